@@ -1,0 +1,144 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst: review findings of the plan and what covers them
+.. -----------------------------------------------------------------------------
+
+==============
+Design review
+==============
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again by a second reading of both. Each
+finding below was worked as a concrete case, the plan was fixed, and each
+fix is covered by the bench run, model or check named in the last column.
+Bench runs are ``+test=NAME`` of ``tb/sequencer_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One session of back-to-back 16-byte messages: a commit in cycle 1 of
+       the pop and re-insertion loop is missed by the loop, stranding the
+       head, or inserted twice with its slot returned twice.
+     - high
+     - Head state per session; a commit is counted on arrival and inserts
+       only in state NONE; the loop takes the key from the commit register
+       while the meta write waits.
+     - ``model/session.m``; bench ``single_session``
+   * - R2
+     - A re-inserted later key passes an earlier commit still waiting for
+       the arbiter; with 64 sessions starting together about 12 later keys
+       pass the last head.
+     - high
+     - Commits held until taken; the arbiter grants the earliest key; a pop
+       takes the earlier of the sorter head and the granted entry;
+       eligibility stated at the ports.
+     - bench ``burst``
+   * - R3
+     - An insertion in transit to cell 1 is passed by a pop that pulls cell
+       1's entry into cell 0.
+     - medium
+     - On a pop each cell takes the earliest of its neighbours' entries and
+       the entry in transit; with a pop and an insertion, cell 0 takes the
+       earliest.
+     - ``model/pipeline.m``; sorter unit bench; bench ``mix``
+   * - R4
+     - Pops in consecutive slots keep one port's bank reading; the port's
+       4-word write buffer overflows with ``tready`` still high.
+     - high
+     - Write buffer of 6 words; ``tready`` falls at 2 free words.
+     - bench ``drain_stream``; overflow assertion in ``seq_ingress_port``
+   * - R5
+     - A flush with the egress stalled and 64 heads in the sorter inserts a
+       65th entry; a flush during the loop re-inserts an old-epoch key.
+     - high
+     - The session stays IN_SORTER until its stale entry is discarded at
+       cell 0; a new commit waits as HELD; re-insertion checks the epoch.
+     - ``model/session.m``; bench ``mix``
+   * - R6
+     - A 12 ms egress stall lets keys age past 2^23 ticks, so a fresh key
+       sorts ahead of older ones; a long mask does the same.
+     - high
+     - Keys carry an age (see S1), which replaces the clamp.
+     - bench ``ageing``
+   * - R7
+     - A core reset in mid-message lets the rest leave as a short message;
+       a first beat right after reset is stamped 0.
+     - high
+     - Ports drop through the first ``tlast`` after reset; ``tready`` stays
+       low until the stamper's time is valid; integration notes on the
+       egress MAC.
+     - bench ``core_reset``
+   * - R8
+     - A ring reset in mid-frame makes the node read frames off by one
+       byte.
+     - high
+     - Start-of-frame bits; after a ring reset the node waits for ``sof``.
+     - bench ``ring``
+   * - R9
+     - With an 8-beat egress FIFO the slot rule pops only every 6 cycles.
+     - high
+     - Egress FIFO of 12 beats.
+     - bench ``workload`` (``bench_cycles_per_message``)
+   * - R10
+     - Cells smaller than estimated shrink W, and the bank array passes
+       0.63W.
+     - medium
+     - Bank array from the west edge, channels narrow first; CI holds it
+       inside 0.65W.
+     - CI floorplan check
+   * - R11
+     - The pop slot adds up to 3 cycles, leaving 2 spare cycles, not 5.
+     - low
+     - Latency table includes the slot wait.
+     - bench ``latency`` (``bench_uncontended_latency_cycles``)
+   * - R12
+     - Registers at the mean minus and plus 50 ps meet the skew target yet
+       lie 100 ps apart.
+     - low
+     - None: each register's offset lies in its own port path's slack,
+       since budgets count from the mean arrival.
+     - sign-off port skew; project port skew script
+   * - S1
+     - After a 4.9 ms egress stall, clamped keys follow insertion order (B2
+       leaves after A2), and past 2^24 ticks a stored time looks new again.
+     - high
+     - Age in every key (per slot in the meta store, in requests and sorter
+       entries), advanced at each 2^21-tick boundary; age decides first.
+     - bench ``ageing``
+   * - S2
+     - Masking a congested session keeps its port's ``tready`` low, and its
+       head in the sorter is either sent or blocks all sessions.
+     - high
+     - Masked sessions are left out of the ``tready`` and alert compare; a
+       masked entry is removed at cell 0 and its head HELD.
+     - bench ``mix``; ``model/session.m``
+   * - S3
+     - An insertion in the cycle before a pop, then a pop with an
+       insertion, needs two entries to enter cell 1 in one cycle.
+     - high
+     - No pop or discard in the cycle after an insertion, and none in two
+       consecutive cycles; asserted in the sorter.
+     - sorter unit bench; ``model/pipeline.m``
+   * - S4
+     - Equal times at an idle arbiter fall back on a fixed port order,
+       and port 0 wins 62.5% of ties.
+     - medium
+     - A rank is drawn per request on arrival at the arbiter, and the
+       arbiter orders by rank.
+     - hub unit bench (tie statistics)
+   * - S5
+     - A refilled head granted in the pop slot delays a backlogged
+       session's re-insertion, and the pop slot is lost.
+     - medium
+     - The pop needs the re-insertion request at the arbiter, not its
+       grant.
+     - ``model/pipeline.m``; bench ``mix``

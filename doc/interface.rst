@@ -1,0 +1,245 @@
+.. -----------------------------------------------------------------------------
+.. interface.rst: ports, ring frames and registers of the sequencer
+.. -----------------------------------------------------------------------------
+
+=====================
+Sequencer interfaces
+=====================
+
+1. Ports
+========
+
+Every input is sampled by a port register before any logic, and every output
+comes from a register. The ports are listed in the following table. Budgets
+count from the mean clock arrival at the port registers.
+
+=====================  =====  ===========  ==========  ===============================================
+Port                   Dir    Clock        Budget      Use
+=====================  =====  ===========  ==========  ===============================================
+``clk``                in     \-           \-          core clock, 1.176 ns
+``rst_n``              in     async        \-          core reset, low active
+``ring_clk``           in     \-           \-          ring clock, 10 ns
+``ring_rst_n``         in     async        \-          ring reset, low active
+``in<p>_tdata[63:0]``  in     clk          590 ps      ingress data, byte 0 in bits 7:0
+``in<p>_tkeep[7:0]``   in     clk          590 ps      byte enables
+``in<p>_tuser[3:0]``   in     clk          590 ps      local session id
+``in<p>_tlast``        in     clk          590 ps      last beat of a message
+``in<p>_tvalid``       in     clk          590 ps      beat valid
+``in<p>_tready``       out    clk          590 ps      port ready
+``eg_tdata[127:0]``    out    clk          420 ps      egress data, byte 0 in bits 7:0
+``eg_tkeep[15:0]``     out    clk          420 ps      byte enables, in 4-byte groups
+``eg_tuser[30:0]``     out    clk          420 ps      {port, session, arrival time}
+``eg_tlast``           out    clk          420 ps      last beat of a message
+``eg_tvalid``          out    clk          420 ps      beat valid
+``eg_tready``          in     clk          420 ps      MAC ready
+``time_in[63:0]``      in     clk          520 ps      chip time
+``time_in_valid``      in     clk          520 ps      chip time valid
+``time_out[63:0]``     out    clk          420 ps      chip time, 4 cycles later
+``time_out_valid``     out    clk          420 ps      its valid, 4 cycles later
+``ring_rx[7:0]``       in     ring_clk     4.0 ns      ring byte in
+``ring_rx_valid``      in     ring_clk     4.0 ns      byte valid
+``ring_rx_sof``        in     ring_clk     4.0 ns      first byte of a frame
+``ring_tx[7:0]``       out    ring_clk     4.0 ns      ring byte out
+``ring_tx_valid``      out    ring_clk     4.0 ns      byte valid
+``ring_tx_sof``        out    ring_clk     4.0 ns      first byte of a frame
+``ring_alert``         out    ring_clk     4.0 ns      some session's alert is set
+``scan_en``            in     both         4.0 ns      scan shift enable, 0 in func
+``scan_mode``          in     static       \-          test mode, 0 in func
+``scan_in[15:0]``      in     shift        4.0 ns      scan chain inputs
+``scan_out[15:0]``     out    shift        4.0 ns      scan chain outputs
+=====================  =====  ===========  ==========  ===============================================
+
+``<p>`` is 0 to 7. The ring and scan budgets count from ``ring_clk`` and, in
+shift, from either clock, which have one waveform there.
+
+2. Ingress
+==========
+
+A beat transfers on a rising edge of ``clk`` where ``in<p>_tvalid`` and
+``in<p>_tready`` are both high. A message is 2 to 8 beats. Every beat but the
+last has ``tkeep`` 0xFF, and the last has 0x0F or 0xFF, so that a message is
+a whole number of 32-bit words. Its length in words is ``2*(beats-1) + 1``
+or ``+ 2`` and must be 4 to 16 (16 to 64 bytes). ``tuser`` is the local
+session id, which must be below ``S`` and must not change inside the
+message.
+
+The arrival time of a message is the value of the port's 24-bit chip-time
+copy in the cycle in which its first beat is in the port register. Every
+stamper sees chip time through the same register depth (4 cycles from
+``time_in``), so arrival times of different ports compare directly.
+
+The outcomes at the first beat and at the last beat are given in the
+following table, in order of precedence. A dropped message leaves no trace
+beyond its counter.
+
+======================================================  =====================
+Condition                                               Outcome
+======================================================  =====================
+input after a core reset, up to and including a tlast   dropped, DROP_RESET once
+session id S or more, bad length, bad tkeep, tuser      dropped, DROP_MALFORMED
+changed
+session masked at the first beat                        dropped, DROP_MASKED
+session without a free slot at the first beat           dropped, DROP_NO_SLOT
+otherwise                                               accepted, ACCEPTED
+======================================================  =====================
+
+``in<p>_tready`` is low while the core is in reset, while the port's stamper
+has no valid time, while the port's write buffer has 2 or fewer of its 6
+words free, and while any unmasked session of the port has used slots at or
+above a nonzero threshold. Used slots count a session's messages from the
+first beat until their pop.
+
+3. Egress
+=========
+
+A beat transfers on a rising edge of ``clk`` where ``eg_tvalid`` and
+``eg_tready`` are both high. A message of ``w`` words leaves as
+``ceil(w/4)`` beats of 128 bits, with byte 0 of the message in bits 7:0 of
+the first beat. ``eg_tkeep`` is 0xFFFF on every beat but the last, whose
+value follows from ``w mod 4`` as listed in the following table.
+
+===========  ================
+w mod 4      last ``eg_tkeep``
+===========  ================
+0            0xFFFF
+1            0x000F
+2            0x00FF
+3            0x0FFF
+===========  ================
+
+``eg_tuser`` holds the same value on every beat of a message, as listed in
+the following table.
+
+=======  ===================================
+Bits     Field
+=======  ===================================
+30:28    ingress port
+27:24    local session id
+23:0     arrival time
+=======  ===================================
+
+The beats of a message are contiguous unless ``eg_tready`` is low. The block
+never lowers ``eg_tvalid`` inside a message while it has the message's next
+beat, and sustains one 64-byte message every 4 cycles while an eligible head
+exists and ``eg_tready`` is high.
+
+Messages leave in key order among eligible heads (``doc/spec.rst``, section
+5). Each session's messages leave in the order in which they arrived.
+
+4. Chip time
+============
+
+``time_out`` and ``time_out_valid`` equal ``time_in`` and ``time_in_valid``
+exactly 4 cycles of ``clk`` earlier, in every cycle after reset. The block
+uses only ``time_in[23:0]`` itself. Time may advance by any amount between
+cycles, and the block takes it as given.
+
+5. Control ring
+===============
+
+5.1 Frames
+----------
+
+A frame is four bytes on consecutive valid cycles, the first with
+``ring_rx_sof`` high. The bytes are listed in the following table.
+
+=====  ===================
+Byte   Content
+=====  ===================
+0      header
+1      address bits 15:8
+2      address bits 7:0
+3      data
+=====  ===================
+
+The header bits are listed in the following table.
+
+=====  ===============  =============================================
+Bits   Name             Meaning
+=====  ===============  =============================================
+7      WRITE            1 for a write, 0 for a read
+6      DONE             set by the node that executed the frame
+5      NOT_EXECUTED     set with DONE when the core was in reset
+4      \-               0
+3:0    HOP              nodes still to pass before the target
+=====  ===============  =============================================
+
+Each node sends every byte out 4 ``ring_clk`` cycles after it arrives, with
+its valid and sof. A frame with DONE = 0 and HOP > 0 leaves with HOP - 1. A
+frame with DONE = 0 and HOP = 0 is executed: it leaves with DONE = 1, a write
+is applied, and a read leaves with the register's value in its data byte. If
+the core is in reset, the frame leaves with DONE = 1 and NOT_EXECUTED = 1, a
+read's data byte is 0x00, and a write is not applied. A frame with DONE = 1
+passes unchanged. Frames may follow each other on consecutive cycles.
+
+A read takes its value within the frame's 4-cycle delay. If the core clock
+runs at 10 ns (shift mode, or a slowed core clock), the value may not arrive
+in time, and the frame then leaves with NOT_EXECUTED = 1.
+
+After a ring reset the node passes nothing until a byte with
+``ring_rx_sof`` arrives, and treats that byte as a header.
+
+5.2 Registers
+-------------
+
+The registers are 8 bits wide. Unmapped addresses read 0x00 and ignore
+writes. Registers marked RC count events and clear on any write. Per-session
+registers are at ``0x1000 + 8g`` for the global session ``g = port*S +
+local``, and per-port registers at ``0x0100 + 16p``. The map is given in the
+following table.
+
+=================  ===============  ======  =======  ================================================
+Address            Name             Access  Reset    Meaning
+=================  ===============  ======  =======  ================================================
+0x0000             ID               RO      0x51     block identifier
+0x0001             SESSIONS         RO      S        sessions per port
+0x0008             ALERT_PORTS      RO      0x00     bit p: a session of port p has its alert set
+0x0020             AGE_SATURATED    RC      0x00     keys inserted with age 3, saturating at 255
+0x0021             STALE_DISCARDS   RC      0x00     stale or masked entries removed at sorter cell 0, saturating
+0x0022             SENT             RC      0x00     messages sent on egress, wrapping
+0x0100 + 16p + 0   DROP_MALFORMED   RC      0x00     port p, saturating
+0x0100 + 16p + 1   DROP_NO_SLOT     RC      0x00     port p, saturating
+0x0100 + 16p + 2   DROP_MASKED      RC      0x00     port p, saturating
+0x0100 + 16p + 3   DROP_RESET       RC      0x00     port p, saturating
+0x0100 + 16p + 4   ACCEPTED         RC      0x00     port p, committed messages, wrapping
+0x1000 + 8g + 0    RATE             RW      0x00     tokens added per walker visit
+0x1000 + 8g + 1    BURST_LO         RW      0xFF     burst bits 7:0
+0x1000 + 8g + 2    BURST_HI         RW      0x0F     burst bits 11:8, bits 7:4 read 0
+0x1000 + 8g + 3    CONTROL          RW      0x00     bit 0 CAP_EN, bit 1 MASK, bit 2 FLUSH (reads 0)
+0x1000 + 8g + 4    THRESHOLD        RW      K        almost-full threshold in slots, 0 disables
+0x1000 + 8g + 5    STATUS           RO      0x00     bit 0 ALERT, bits 7:4 used slots
+=================  ===============  ======  =======  ================================================
+
+Writing 1 to FLUSH flushes the session once. MASK and CAP_EN written in the
+same write as FLUSH take effect in the same cycle as the flush.
+
+6. Requests that meet
+=====================
+
+Where two requests meet on one session, slot or resource in one cycle, the
+outcome is given in the following table.
+
+===============================================  ==================================================================
+Requests                                         Outcome
+===============================================  ==================================================================
+Ring write of CONTROL and a flush already        The ring writes are applied in arrival order. A second FLUSH of
+in progress on one session                       the session advances the epoch again and empties what the first
+                                                 left.
+Walker refill and a pop on one session           Both apply: tokens = min(tokens + RATE, BURST) - cost.
+Commit and pop of one session                    The commit is counted. The pop's re-insertion finds it through
+                                                 the count, in any cycle of the loop, and it is inserted once.
+Commits of several ports in one cycle            All are counted in that cycle. Their insertion requests meet at
+                                                 the insert arbiter, which grants the earliest key first, by age,
+                                                 time, rank and session.
+Flush during a bank read of the session          The read completes and its message leaves. The flush takes the
+                                                 remaining messages.
+Flush and a commit of the session in one cycle   The commit carries the epoch sampled at its first beat; if that
+                                                 is the old epoch, it is discarded and its slot returned.
+Mask while the session's head is in the sorter   The entry is removed at cell 0, the message kept, the head HELD.
+Two insertion requests with equal keys           Cannot occur: the session number differs.
+Equal arrival times on two ports                 The lower rank leaves first; ranks are drawn independently at the
+                                                 arbiter, so each order is equally likely.
+Bank read and write in one cycle                 The read is served; the write waits in the port's write buffer.
+Meta read and meta write in one cycle            The read is served; the write waits one cycle.
+Ring read of a counter in the cycle it counts    The value read is either the old or the new count (order free).
+===============================================  ==================================================================

@@ -1,0 +1,381 @@
+.. -----------------------------------------------------------------------------
+.. spec.rst: specification of the ingress order sequencer
+.. -----------------------------------------------------------------------------
+
+==================================
+Nagpuri-SEQ ingress order sequencer
+==================================
+
+1. Design
+=========
+
+The sequencer merges the messages of 64 member sessions, arriving on eight
+AXI4-Stream ingress ports, onto one 128-bit egress stream to the
+matching-engine MAC in order of arrival time. It is one of four identical
+sequencers on the exchange gateway aggregation ASIC, one per matching-engine
+partition. The block is flat, in ASAP7, clocked at 850 MHz, and holds 24 SRAM
+macros.
+
+Each port stamps a message with a 24-bit copy of chip time when its first beat
+reaches the port register, and writes the message into its own payload bank.
+Only the head (oldest message) of each session is sorted. A systolic priority
+queue of 64 cells keeps the heads in key order, and a scheduler pops the
+earliest eligible head every fourth cycle, reads it from its bank and sends it
+on the egress port. Rate caps, almost-full thresholds, masking and flush are
+set over a daisy-chained control ring on its own clock.
+
+The main figures are given in the following table.
+
+=====================================  ===========================================
+Figure                                 Value
+=====================================  ===========================================
+Top module and sign-off level          ``sequencer`` (flat)
+Ingress ports                          8, AXI4-Stream, 64-bit data
+Sessions per port (``S``)              8 (``SESSIONS_PER_PORT``, 6 to 10 allowed)
+Sessions in all (``N`` = 8S)           64
+Slots per session (``K`` = 64 div S)   8
+Message length                         16 to 64 bytes, whole 32-bit words
+Egress                                 1 port, AXI4-Stream, 128-bit data
+Egress throughput                      one 64-byte message every 4 cycles
+Latency, uncontended                   at most 16 cycles, last ingress beat to first egress beat
+Core clock ``clk``                     1.176 ns (850 MHz) at SS, 0.63 V, 100 C
+Ring clock ``ring_clk``                10 ns, asynchronous to ``clk``
+Macros                                 16 fakeram_256x64, 8 fakeram7_64x28
+=====================================  ===========================================
+
+2. Sizes
+========
+
+``SESSIONS_PER_PORT`` in ``seq_pkg`` sets the number of sessions of a port.
+The sorter has one cell per session, so the sorter and the session table scale
+with it, while the banks, the read path and the egress do not. Session ``s``
+of a port owns slots ``s*K`` to ``s*K+K-1`` of the port's 64 slots; with
+``S`` = 10 the last four slots are unused. Throughput does not depend on
+``S``. The value was set after the first synthesis to bring the block nearest
+to 50,000 cells (``runs/``).
+
+The widths used throughout are listed in the following table.
+
+==============  =====  ==============================================
+Field           Bits   Meaning
+==============  =====  ==============================================
+time            24     arrival time, ticks of chip time
+age             2      2^21-tick boundaries crossed since arrival, saturating
+rank            8      random tie-break, drawn at the insert arbiter
+session         6      global session, ``port*S + local``
+epoch           2      flush generation of the session
+length          4      message length in 32-bit words, minus one
+tokens          12     rate-cap tokens in 16-byte beats
+==============  =====  ==============================================
+
+3. Clocks, resets and modes
+===========================
+
+Two clock domains exist. The core domain on ``clk`` holds all message logic,
+the macros, chip time and the registers. The ring domain on ``ring_clk``
+holds only the control ring node and its side of the crossings.
+
+Every flop of a domain resets synchronously from that domain's reset
+synchronizer (asynchronous assertion, release after two flops), so that every
+flop has a scan twin. With ``scan_mode`` high the synchronizer output follows
+the reset pin, so that the tester controls it.
+
+The modes are given in the following table.
+
+=======  ===================  ===================  =========  ===========
+Mode     ``clk``              ``ring_clk``         scan_en    scan_mode
+=======  ===================  ===================  =========  ===========
+func     1.176 ns             10 ns, asynchronous  0          0
+shift    10 ns                10 ns, same edge     1          1
+=======  ===================  ===================  =========  ===========
+
+A reset of the core alone (``rst_n``) lowers every ``in*_tready`` and
+``eg_tvalid``, empties every queue and bank pointer, and returns the core
+registers to their reset values. The ring node keeps running and answers
+frames addressed to this block with ``NOT_EXECUTED`` until the core is out of
+reset. An egress frame in progress ends without ``tlast``, so the egress MAC
+must be reset with ``rst_n`` or discard such a frame. After the core reset
+each ingress port drops its input up to and including the first ``tlast``,
+and counts it in ``DROP_RESET``, because that message began before the reset.
+
+A reset of the ring alone (``ring_rst_n``) leaves traffic running with its
+configuration. Frames in the node are lost. After the ring reset the node
+ignores its input until the next byte with ``ring_rx_sof``, so that it never
+reads a frame from its middle. A write already in the crossing FIFO is either
+completed or dropped whole, never applied twice.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+4. Message path
+===============
+
+4.1 Ingress and storage
+-----------------------
+
+A message is written to its slot as it arrives. The port takes a slot at the
+first beat (the session's tail slot) and writes 64-bit word ``b`` of the
+message to macro A of its bank when ``b`` is even and to macro B when it is
+odd, at address ``{slot, b[2:1]}``. When the last word is in the bank, the
+port raises a commit {session, slot, time, age, length, epoch} and holds it
+until the session table takes it.
+
+The session table counts the commit, writes the time and length to the port's
+meta store, and either requests its insertion (the session had no head) or
+leaves it queued behind the head.
+
+4.2 Head states
+---------------
+
+Each session has one head state, as listed in the following table.
+
+==========  =======================================================================
+State       Meaning
+==========  =======================================================================
+NONE        the session has no committed message
+HELD        a committed head waits outside the sorter (tokens short, or masked)
+PENDING     the head's insertion request is at the insert arbiter
+IN_SORTER   the head is in the sorter
+IN_FLIGHT   the head was popped and the session's next head is being read
+==========  =======================================================================
+
+A commit requests an insertion only in state NONE. In every other state it is
+only counted. In IN_FLIGHT the re-insertion step finds the new commit through
+the count, so a message is never inserted twice and its slot credit is never
+returned twice. Where the re-insertion would read a slot whose meta write is
+still waiting, it takes the key from the commit register instead.
+
+4.3 Insert arbiter and pop
+--------------------------
+
+The insert arbiter sees at most 10 requests: the 8 ports' commits in state
+NONE, the re-insertion of a popped session, and the walker's release of a
+held head. A random 8-bit rank is drawn for each request in the cycle it first
+reaches the arbiter. The arbiter grants the earliest key, by age, time, rank
+and session, one per cycle, and the granted entry is inserted at sorter cell 0.
+
+The scheduler owns one pop slot every 4 cycles. It pops when the egress FIFO
+has room for 4 beats beyond the reads in flight and the last popped session's
+re-insertion request has reached the arbiter (or the session had no further
+message). A pop takes the earlier of the sorter head and the arbiter's
+granted entry. A granted entry that wins the pop leaves without entering the
+sorter.
+
+4.4 Read and egress
+-------------------
+
+A pop reads its message from the bank in ``ceil(words/4)`` consecutive
+cycles, beat ``j`` at address ``{slot, j}`` of both macros (A in the low 64
+bits), charges the session's tokens, and returns the slot to the port. The
+session table then reads the next head's time and length from the meta store
+and re-inserts it.
+
+The uncontended latency budget of a message is given in the following table.
+Cycle 0 is the cycle in which the last beat is in the port register.
+
+=========  ===============================================================
+Cycle      Step
+=========  ===============================================================
+0          last beat in the port register
+1          last word in the write buffer, commit formed
+2          last word written, commit station toward the hub
+3          commit at the session table and the insert arbiter
+4          granted and inserted at sorter cell 0
+5 to 8     popped in the first pop slot (wait of 0 to 3 cycles)
+P+1        read command station toward the bank
+P+2        address sampled by the macros
+P+3        read data in the capture register
+P+4, P+5   read path stations
+P+6        first beat on ``eg_tdata`` (cycle 11 to 14)
+=========  ===============================================================
+
+The re-insertion loop closes in 4 cycles, as given in the following table, so
+that a single session of 64-byte messages leaves every 4 cycles. The sorter
+accepts an insertion and a pop in one cycle, and that pop considers the
+granted entry.
+
+=====  ============================================================
+Cycle  Step
+=====  ============================================================
+0      pop of session ``s``, head state IN_FLIGHT
+1      head pointer advanced, count decremented, tokens charged, meta read issued
+2      meta store read
+3      key at the insert arbiter after the token, mask and epoch checks
+4      granted and inserted, and available to the pop of this cycle
+=====  ============================================================
+
+5. Order
+========
+
+5.1 Key order
+-------------
+
+A key is {age, time, rank, session}. Key ``a`` is earlier than key ``b`` when
+its age is higher; with equal ages, when its time precedes by the wrapped
+compare used for timestamp-wise hit sorting in *Back-end and interface
+implementation of the STS-XYTER2 prototype ASIC for the CBM experiment at
+FAIR* (section "STS-XYTER2 Back-end"), that is when ``(a.time - b.time) mod 2^24`` is ``2^23`` or more; with equal
+times, when its rank is lower; with equal ranks, when its session number is
+lower.
+
+The age of a key counts the boundaries of chip time at multiples of 2^21
+ticks crossed since the message arrived, and saturates at 3. Every register
+that holds a key advances its age in the cycle in which the stampers' time
+crosses such a boundary, whether it keeps the key or passes it on. A key with
+a higher age therefore arrived strictly earlier, and two keys with equal ages
+below 3 lie within 2^21 ticks of each other, where the wrapped compare is
+exact. The order is exact for every pair of keys except two saturated keys
+more than 2^23 ticks (9.9 ms at one tick a cycle) apart, which are ordered by
+the wrapped compare of their times. ``AGE_SATURATED`` counts keys inserted
+with age 3.
+
+5.2 Eligibility
+---------------
+
+A message is eligible from the second cycle after its commit reaches the
+insert arbiter as the session's head, as long as its session is neither
+masked nor short of tokens. No message leaves ahead of an earlier eligible
+one. Seen at the ports, a message whose last beat entered the port register
+in cycle ``c`` is eligible by cycle ``c + 5`` when its session had no head,
+its bank was not reading, and the arbiter was not busy with earlier keys; a
+bank drain delays the commit by the cycles in which the bank reads.
+
+6. Sorter
+=========
+
+The sorter has ``N`` cells in a line, and each cell talks only to its
+neighbours. A cell holds a permanent entry and may receive an entry in transit
+from the cell before it. An entry is {valid, age, time, rank, session,
+epoch}. Cell 0 always holds the earliest entry after each clock edge.
+
+An insertion enters cell 0. Each cell keeps the earlier of its entry and the
+entry in transit and passes the later one on, one cell per cycle. A pop
+removes cell 0; cell 0 then takes the earlier of the entry inserted in the
+same cycle (if any) and cell 1's entry, and the emptied cell travels down as
+a hole, each cell refilling from the next in the same way.
+
+The hub keeps three rules, which the sorter asserts:
+
+* at most one insertion in a cycle;
+* no pop or discard in the cycle after a cycle with an insertion;
+* no pop or discard in two consecutive cycles.
+
+Under these rules a hole never meets an insertion wave at its neighbour, so
+no entry is lost or passed. The second rule answers the case of an insertion
+in the cycle before a pop slot, in which two entries would have had to enter
+cell 1 in one cycle. A request deferred by it still takes part in the pop
+through the granted entry. Each session has at most one entry, so the sorter
+cannot overflow.
+
+7. Ingress backpressure and drops
+=================================
+
+``in<p>_tready`` is registered. It is low while the core is in reset, while
+the port's stamper has no valid time, while the port's write buffer of 6
+words has 2 or fewer free words, and while any unmasked session of the port
+has used slots at or above its threshold. The write buffer absorbs the beats
+that arrive while the bank serves reads, which take priority, so a drain of
+the port's backlog stalls the port and never loses a word.
+
+A message is dropped and counted when its session id is ``S`` or more, its
+length lies outside 16 to 64 bytes, a beat other than the last has a
+``tkeep`` other than 0xFF, the last has one other than 0x0F or 0xFF, or
+``tuser`` changes inside it. It is also dropped and counted when its session
+is masked, or has no free slot, at its first beat. A dropped message leaves
+no trace.
+
+8. Rate caps, thresholds, mask and flush
+========================================
+
+Tokens are counted in 16-byte beats, and a message costs ``ceil(length/16)``.
+Each session has a rate (tokens added per walker visit), a burst (the most
+tokens held) and a cap enable. The walker visits one session per cycle, so
+each session is refilled once every ``N`` cycles. With the cap enabled, a head
+whose cost exceeds its tokens is held out of the sorter with its arrival time
+kept, and its insertion is requested when the walker has refilled it. The
+walker and a pop on one session in one cycle both apply.
+
+A session whose used slots reach its threshold sets its alert bit, which
+drives ``ring_alert``, and lowers its port's ``tready``. A masked session is
+left out of both, because its arrivals are dropped anyway.
+
+A masked session's head is held. An entry of a masked session that reaches
+sorter cell 0 is removed there, its message kept and its head state set to
+HELD. Unmasking makes the head eligible again through the walker.
+
+A flush empties the session's queue, returns its slots and advances its
+epoch. A sorter entry, a commit or a re-insertion with an old epoch is
+discarded. The session stays IN_SORTER until its stale entry reaches cell 0
+and is discarded, in a cycle outside the pop slots, and a new commit waits as
+HELD until then. A bank read already issued completes.
+
+9. Control ring
+===============
+
+The ring is 8 bits wide with a valid and a start-of-frame bit, runs on
+``ring_clk`` and passes through the four sequencers in a daisy chain. Each
+node delays the ring by 4 cycles, which gives a read the time to fetch a core
+register. Writes cross into the core through a 4-entry asynchronous FIFO with
+Gray pointers, and reads cross by a request and acknowledge handshake with the
+data held stable. The frame format and the register map are given in
+``doc/interface.rst``.
+
+10. Floorplan
+=============
+
+The outline is an L with a bounding box of width W = 2H, whose north-east
+corner (0.35W by 0.45H) belongs to the egress MAC. Its area is 0.8425 WH. At
+RTL freeze it is fixed from the synthesized cell area with scan at 50%
+utilization. The first estimate of 9,000 um2 of cells and 11,940 um2 of
+macros needs 41,900 um2 of L, so W = 316 um and H = 158 um, with a notch of
+111 by 71 um.
+
+The regions follow the data flow, as given in the following table.
+
+============  ==================================  ===============================================
+Region        Place                               Holds
+============  ==================================  ===============================================
+South band    y below 10 um, full width           port registers, stampers, time tree leaves
+Bank array    from the west edge, y 10 to 100 um  8 columns of 2 payload macros in port order
+Meta row      above each bank column              the 8 meta stores
+Sorter band   x below 0.63W, top of the die       sorter cells in a snake, head by the inner corner
+Hub           by the inner corner                 session table, insert arbiter, scheduler
+East bay      under the notch                     ports 5 to 7, last read station, egress FIFO
+West corner   x below 15 um, above the banks      ring node, crossings, CSR, chip-time input
+============  ==================================  ===============================================
+
+Ingress pins stand on the south edge in port order. Chip time, the ring,
+scan, clocks and resets stand on the west edge. The egress pins stand on the
+notch's south wall and the forwarded time on its west wall.
+
+11. Clock, power and scan
+=========================
+
+One tree serves ``clk``. Port registers on every edge lie within 58 ps (5% of
+the period) of the mean arrival, from which the port budgets count. The macro
+clock pins are hung on the register tree after it is built. ``ring_clk`` has
+its own small tree. Configuration and counter registers are clock-gated
+through ``seq_clock_gate``, whose test enable is ``scan_en``.
+
+Cells are LVT, with SLVT only where timing needs it (at most 28% of cells).
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and
+M8 and M9 straps, and the M9 straps are the block's supply pins. The static
+drop is at most 3% on each rail with 3 mW for each payload macro and 0.8 mW
+for each meta macro.
+
+Full scan has 16 chains within 10% of each other's length, stitched by
+location after global placement, with a lockup latch where the chain that
+holds the ring flops enters the core domain.
+
+12. Derived sizes
+=================
+
+The egress FIFO holds 12 beats. A pop's first beat leaves 6 cycles after it,
+so a pop reserves its beats 6 cycles before they can drain. With a pop every
+4 cycles, the 4 beats of the next pop and about 6 beats of the pops before it
+are reserved at once, and the slot rule needs 10 beats to pop every 4 cycles.
+The remaining 2 beats cover the credit return station.
+
+The write buffer holds 6 words. ``tready`` is registered, so the port can
+take one more beat after it decides to lower it, and a bank read burst of 4
+cycles can stop the writes. Lowering ``tready`` at 2 free words leaves room
+for the beat in the port register and the beat in flight.
