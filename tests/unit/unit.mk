@@ -18,6 +18,7 @@ unit-egress:
 	@test -n "$(value four_state_sim)" || { echo "unit-egress: four_state_sim is not defined in tools/tools.mk"; exit 1; }
 	set -e; \
 	for bench in $(UNIT_EGRESS_BENCHES); do \
+	  mkdir -p $(UNIT_EGRESS_BUILD)/$$bench; \
 	  verilator --binary --timing --assert -j 2 --top-module $$bench -Mdir $(UNIT_EGRESS_BUILD)/$$bench \
 	    $(UNIT_EGRESS_RTL) $(ROOT)/tests/unit/egress/$$bench.sv > $(UNIT_EGRESS_BUILD)/$$bench/build.log; \
 	  $(UNIT_EGRESS_BUILD)/$$bench/V$$bench; \
