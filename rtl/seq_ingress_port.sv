@@ -1,0 +1,550 @@
+// -----------------------------------------------------------------------------
+// seq_ingress_port.sv: ingress port, slot allocation and bank writes
+// -----------------------------------------------------------------------------
+
+module seq_ingress_port
+  import seq_pkg::*;
+#(
+  parameter int PORT_INDEX = 0
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic [63:0]            s_tdata,
+  input  logic [7:0]             s_tkeep,
+  input  logic [3:0]             s_tuser,
+  input  logic                   s_tlast,
+  input  logic                   s_tvalid,
+  output logic                   s_tready,
+  input  logic [TIME_BITS-1:0]   stamp_time,
+  input  logic                   stamp_valid,
+  input  logic                   age_strobe,
+  input  logic [EPOCH_BITS-1:0]  session_epoch [SESSIONS_PER_PORT],
+  input  logic                   session_mask [SESSIONS_PER_PORT],
+  input  logic [3:0]             session_threshold [SESSIONS_PER_PORT],
+  input  logic                   release_valid,
+  input  logic [PORT_BITS-1:0]   release_port,
+  input  logic [LOCAL_BITS-1:0]  release_session,
+  input  logic [COUNT_BITS-1:0]  release_count,
+  output logic                   wr_valid_a,
+  output logic [7:0]             wr_addr_a,
+  output logic [63:0]            wr_data_a,
+  input  logic                   wr_ready_a,
+  output logic                   wr_valid_b,
+  output logic [7:0]             wr_addr_b,
+  output logic [63:0]            wr_data_b,
+  input  logic                   wr_ready_b,
+  output logic                   commit_valid,
+  input  logic                   commit_ready,
+  output logic [LOCAL_BITS-1:0]  commit_session,
+  output logic [SLOT_BITS-1:0]   commit_slot,
+  output logic [TIME_BITS-1:0]   commit_time,
+  output logic [AGE_BITS-1:0]    commit_age,
+  output logic [LENGTH_BITS-1:0] commit_length,
+  output logic [EPOCH_BITS-1:0]  commit_epoch,
+  output logic                   session_alert [SESSIONS_PER_PORT],
+  output logic [3:0]             session_used [SESSIONS_PER_PORT],
+  output logic                   drop_malformed,
+  output logic                   drop_no_slot,
+  output logic                   drop_masked,
+  output logic                   drop_reset,
+  output logic                   accepted
+);
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+
+  localparam int BUFFER_WORDS  = 6;
+  localparam int POINTER_BITS  = 3;
+  localparam int WRITTEN_LIMIT = 2;
+  localparam int RECORDS       = 3 + WRITTEN_LIMIT;
+  localparam int RECORD_BITS   = 3;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [7:0]  address;
+  } word_t;
+
+  typedef struct packed {
+    logic [LOCAL_BITS-1:0]  session;
+    logic [SLOT_BITS-1:0]   slot;
+    logic [TIME_BITS-1:0]   time_stamp;
+    logic [AGE_BITS-1:0]    age;
+    logic [LENGTH_BITS-1:0] length;
+    logic [EPOCH_BITS-1:0]  epoch;
+  } record_t;
+
+  // ---------------------------------------------------------------------------
+  // Port register
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] beat_data;
+  logic [7:0]  beat_keep;
+  logic [3:0]  beat_user;
+  logic        beat_last;
+  logic        beat_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end
+    else begin
+      beat_valid <= s_tvalid && s_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= s_tdata;
+    beat_keep <= s_tkeep;
+    beat_user <= s_tuser;
+    beat_last <= s_tlast;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Release station
+  // ---------------------------------------------------------------------------
+
+  logic                  release_hit;
+  logic [LOCAL_BITS-1:0] release_local;
+  logic [COUNT_BITS-1:0] release_slots;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_hit <= 1'b0;
+    end
+    else begin
+      release_hit <= release_valid && (release_port == PORT_BITS'(PORT_INDEX));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_local <= release_session;
+    release_slots <= release_count;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Session state
+  // ---------------------------------------------------------------------------
+
+  logic [COUNT_BITS-1:0] used [SESSIONS_PER_PORT];
+  logic [SLOT_BITS-1:0]  tail [SESSIONS_PER_PORT];
+  logic                  alert_now [SESSIONS_PER_PORT];
+  logic                  any_alert;
+
+  logic                  selected_mask;
+  logic                  selected_full;
+  logic [SLOT_BITS-1:0]  selected_tail;
+  logic [EPOCH_BITS-1:0] selected_epoch;
+
+  // Lookup by the beat's session
+  always_comb begin
+    selected_mask  = 1'b0;
+    selected_full  = 1'b0;
+    selected_tail  = '0;
+    selected_epoch = '0;
+    for (int s = 0; s < SESSIONS_PER_PORT; s++) begin
+      if (beat_user == LOCAL_BITS'(s)) begin
+        selected_mask  = session_mask[s];
+        selected_full  = used[s] == COUNT_BITS'(SLOTS_PER_SESSION);
+        selected_tail  = tail[s];
+        selected_epoch = session_epoch[s];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Message checks
+  // ---------------------------------------------------------------------------
+
+  logic                   after_reset;
+  logic                   in_message;
+  logic                   discarding;
+  logic [LOCAL_BITS-1:0]  message_session;
+  logic [SLOT_BITS-1:0]   message_slot;
+  logic [TIME_BITS-1:0]   message_time;
+  logic [AGE_BITS-1:0]    message_age;
+  logic [EPOCH_BITS-1:0]  message_epoch;
+  logic [3:0]             next_beat;
+
+  logic keep_full;
+  logic keep_half;
+  logic first_bad;
+  logic next_bad;
+  logic open_beat;
+  logic start;
+  logic carry;
+  logic take;
+  logic keep_word;
+  logic rollback;
+  logic finish;
+
+  assign keep_full = beat_keep == 8'hFF;
+  assign keep_half = beat_keep == 8'h0F;
+
+  // A first beat that is also the last is shorter than 16 bytes.
+  assign first_bad = (beat_user >= LOCAL_BITS'(SESSIONS_PER_PORT)) || beat_last || !keep_full;
+
+  // A ninth beat is too long, and a second beat of 0x0F makes 12 bytes.
+  assign next_bad = (beat_user != message_session)
+                 || next_beat[3]
+                 || (beat_last ? !(keep_full || (keep_half && next_beat != 4'd1)) : !keep_full);
+
+  assign open_beat = beat_valid && !after_reset;
+  assign start     = open_beat && !in_message;
+  assign carry     = open_beat && in_message && !discarding;
+  assign take      = start && !first_bad && !selected_mask && !selected_full;
+  assign keep_word = take || (carry && !next_bad);
+  assign rollback  = carry && next_bad;
+  assign finish    = carry && !next_bad && beat_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      after_reset <= 1'b1;
+      in_message  <= 1'b0;
+      discarding  <= 1'b0;
+    end
+    else begin
+      if (beat_valid && beat_last) begin
+        after_reset <= 1'b0;
+      end
+      if (open_beat) begin
+        in_message <= !beat_last;
+      end
+      if (start) begin
+        discarding <= !take;
+      end
+      else if (carry) begin
+        discarding <= next_bad;
+      end
+    end
+  end
+
+  // Message in progress
+  always_ff @(posedge clk) begin
+    if (start) begin
+      message_session <= beat_user;
+      message_slot    <= selected_tail;
+      message_time    <= stamp_time;
+      message_age     <= '0;
+      message_epoch   <= selected_epoch;
+      next_beat       <= 4'd1;
+    end
+    else begin
+      message_age <= age_advance(message_age, age_strobe);
+      if (keep_word) begin
+        next_beat <= next_beat + 1'b1;
+      end
+    end
+  end
+
+  // Drop pulses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_malformed <= 1'b0;
+      drop_masked    <= 1'b0;
+      drop_no_slot   <= 1'b0;
+      drop_reset     <= 1'b0;
+    end
+    else begin
+      drop_malformed <= (start && first_bad) || rollback;
+      drop_masked    <= start && !first_bad && selected_mask;
+      drop_no_slot   <= start && !first_bad && !selected_mask && selected_full;
+      drop_reset     <= beat_valid && after_reset && beat_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot allocation
+  // ---------------------------------------------------------------------------
+
+  // A message found malformed after its first beat gives its slot back, so
+  // that it leaves no trace. Its words already buffered still land in the
+  // free slot and are overwritten by the next message of the session.
+  for (genvar s = 0; s < SESSIONS_PER_PORT; s++) begin : g_session
+    localparam logic [SLOT_BITS-1:0] FIRST_SLOT = SLOT_BITS'(s * SLOTS_PER_SESSION);
+    localparam logic [SLOT_BITS-1:0] LAST_SLOT  = SLOT_BITS'(s * SLOTS_PER_SESSION + SLOTS_PER_SESSION - 1);
+
+    logic                  take_here;
+    logic                  back_here;
+    logic [COUNT_BITS-1:0] freed;
+    logic [COUNT_BITS-1:0] remaining;
+
+    assign take_here = take && (beat_user == LOCAL_BITS'(s));
+    assign back_here = rollback && (message_session == LOCAL_BITS'(s));
+    assign freed     = (release_hit && release_local == LOCAL_BITS'(s)) ? release_slots : '0;
+    assign remaining = used[s] - freed;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        used[s] <= '0;
+        tail[s] <= FIRST_SLOT;
+      end
+      else begin
+        if (take_here) begin
+          used[s] <= remaining + 1'b1;
+          tail[s] <= (tail[s] == LAST_SLOT) ? FIRST_SLOT : tail[s] + 1'b1;
+        end
+        else if (back_here) begin
+          used[s] <= remaining - 1'b1;
+          tail[s] <= (tail[s] == FIRST_SLOT) ? LAST_SLOT : tail[s] - 1'b1;
+        end
+        else begin
+          used[s] <= remaining;
+        end
+      end
+    end
+
+    // Almost-full compare
+    assign alert_now[s]    = !session_mask[s]
+                          && (session_threshold[s] != 4'd0)
+                          && (4'(used[s]) >= session_threshold[s]);
+    assign session_used[s] = 4'(used[s]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        session_alert[s] <= 1'b0;
+      end
+      else begin
+        session_alert[s] <= alert_now[s];
+      end
+    end
+
+    freed_within_used : assert property (@(posedge clk) disable iff (reset)
+      (release_hit && release_local == LOCAL_BITS'(s)) |-> (release_slots <= used[s]))
+      else $error("port %0d session %0d releases more slots than it holds", PORT_INDEX, s);
+  end
+
+  always_comb begin
+    any_alert = 1'b0;
+    for (int s = 0; s < SESSIONS_PER_PORT; s++) begin
+      any_alert = any_alert || alert_now[s];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write buffer
+  // ---------------------------------------------------------------------------
+
+  typedef logic [BUFFER_WORDS-1:0] select_t;
+
+  // Entry i+1 follows entry i, and entry 0 follows the last.
+  function automatic select_t rotate(select_t select);
+    return {select[BUFFER_WORDS-2:0], select[BUFFER_WORDS-1]};
+  endfunction
+
+  word_t                   buffer [BUFFER_WORDS];
+  select_t                 word_odd;
+  select_t                 word_last;
+  select_t                 odd_next;
+  select_t                 head_select;
+  select_t                 second_select;
+  select_t                 head_next;
+  select_t                 even_select;
+  select_t                 odd_select;
+  logic                    head_odd_next;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] buffer_count;
+  word_t                   word_in;
+  logic                    word_in_odd;
+  logic [2:0]              beat_index;
+
+  logic                    head_odd;
+  logic                    head_last;
+  logic                    second_last;
+  logic [RECORD_BITS-1:0]  written_count;
+  logic                    commit_room;
+  logic                    head_allowed;
+  logic                    second_allowed;
+  logic                    head_written;
+  logic                    second_written;
+  logic                    last_written;
+  logic [1:0]              drained;
+
+  // Word b of a message goes to macro A if even, B if odd, at {slot, b[2:1]}.
+  assign beat_index      = start ? 3'd0 : next_beat[2:0];
+  assign word_in.data    = beat_data;
+  assign word_in.address = {start ? selected_tail : message_slot, beat_index[2:1]};
+  assign word_in_odd     = beat_index[0];
+
+  always_ff @(posedge clk) begin
+    if (keep_word) begin
+      buffer[write_pointer] <= word_in;
+    end
+  end
+
+  // The free entry at the write pointer takes the odd bit of the beat in the
+  // port register whether or not the beat is kept, which keeps the late
+  // drop decision out of the select path.
+  always_comb begin
+    for (int i = 0; i < BUFFER_WORDS; i++) begin
+      odd_next[i] = (write_pointer == POINTER_BITS'(i) && buffer_count != POINTER_BITS'(BUFFER_WORDS))
+                  ? word_in_odd
+                  : word_odd[i];
+    end
+  end
+
+  // The macro selects are one-hot registers, worked out a cycle ahead, so
+  // that the data multiplexers start straight from flip-flops.
+  assign second_select = rotate(head_select);
+  assign head_odd      = |(head_select & word_odd);
+  assign head_last     = |(head_select & word_last);
+  assign second_last   = |(second_select & word_last);
+
+  always_comb begin
+    wr_addr_a = '0;
+    wr_data_a = '0;
+    wr_addr_b = '0;
+    wr_data_b = '0;
+    for (int i = 0; i < BUFFER_WORDS; i++) begin
+      wr_addr_a = wr_addr_a | (even_select[i] ? buffer[i].address : '0);
+      wr_data_a = wr_data_a | (even_select[i] ? buffer[i].data : '0);
+      wr_addr_b = wr_addr_b | (odd_select[i] ? buffer[i].address : '0);
+      wr_data_b = wr_data_b | (odd_select[i] ? buffer[i].data : '0);
+    end
+  end
+
+  // Bank writes
+  // A last word is written only while a commit record can still wait for the
+  // hub, so that commits back up into this buffer and lower tready.
+  assign commit_room    = written_count < RECORD_BITS'(WRITTEN_LIMIT);
+  assign head_allowed   = (buffer_count != '0) && (!head_last || commit_room);
+  assign second_allowed = (buffer_count >= POINTER_BITS'(2))
+                       && (|(second_select & word_odd) != head_odd)
+                       && (!second_last || commit_room);
+
+  assign wr_valid_a = head_odd ? (head_allowed && wr_ready_b && second_allowed) : head_allowed;
+  assign wr_valid_b = head_odd ? head_allowed : (head_allowed && wr_ready_a && second_allowed);
+
+  assign head_written   = head_allowed && (head_odd ? wr_ready_b : wr_ready_a);
+  assign second_written = head_written && second_allowed && (head_odd ? wr_ready_a : wr_ready_b);
+  assign last_written   = (head_written && head_last) || (second_written && second_last);
+  assign drained        = {1'b0, head_written} + {1'b0, second_written};
+
+  assign head_next     = second_written ? rotate(second_select) : (head_written ? second_select : head_select);
+  assign head_odd_next = |(head_next & odd_next);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_odd      <= '0;
+      word_last     <= '0;
+      write_pointer <= '0;
+      buffer_count  <= '0;
+      head_select   <= select_t'(1);
+      even_select   <= select_t'(1);
+      odd_select    <= select_t'(2);
+    end
+    else begin
+      word_odd <= odd_next;
+      if (keep_word) begin
+        word_last[write_pointer] <= beat_last;
+        write_pointer            <= (write_pointer == POINTER_BITS'(BUFFER_WORDS - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      buffer_count <= buffer_count + POINTER_BITS'(keep_word) - POINTER_BITS'(drained);
+      head_select  <= head_next;
+      even_select  <= head_odd_next ? rotate(head_next) : head_next;
+      odd_select   <= head_odd_next ? head_next : rotate(head_next);
+    end
+  end
+
+  // Two beats can arrive after tready is decided, one in the port register
+  // and one in flight, so tready falls at two free words or fewer.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s_tready <= 1'b0;
+    end
+    else begin
+      s_tready <= stamp_valid
+               && (buffer_count <= POINTER_BITS'(BUFFER_WORDS - 3))
+               && !any_alert;
+    end
+  end
+
+  buffer_never_overflows : assert property (@(posedge clk) disable iff (reset)
+    keep_word |-> (buffer_count < POINTER_BITS'(BUFFER_WORDS)))
+    else $error("port %0d write buffer overflow", PORT_INDEX);
+
+  // ---------------------------------------------------------------------------
+  // Commit records
+  // ---------------------------------------------------------------------------
+
+  // Records wait in order. The first written_count of them have their last
+  // word in the bank, and record 0 is the commit offered to the hub.
+  record_t                records [RECORDS];
+  record_t                records_next [RECORDS];
+  record_t                record_in;
+  logic [RECORD_BITS-1:0] record_count;
+  logic [RECORD_BITS-1:0] written_next;
+  logic                   handed;
+
+  assign handed = commit_valid && commit_ready;
+
+  assign record_in.session    = message_session;
+  assign record_in.slot       = message_slot;
+  assign record_in.time_stamp = message_time;
+  assign record_in.age        = age_advance(message_age, age_strobe);
+  assign record_in.length     = {next_beat[2:0], keep_full};
+  assign record_in.epoch      = message_epoch;
+
+  // Both outcomes are formed first and the handshake picks one, because
+  // commit_ready arrives late from the hub and fans out to every record.
+  always_comb begin
+    record_t kept;
+    record_t shifted;
+    for (int i = 0; i < RECORDS; i++) begin
+      kept        = records[i];
+      kept.age    = age_advance(kept.age, age_strobe);
+      shifted     = records[(i + 1) % RECORDS];
+      shifted.age = age_advance(shifted.age, age_strobe);
+      if (finish && record_count == RECORD_BITS'(i)) begin
+        kept = record_in;
+      end
+      if (finish && record_count == RECORD_BITS'(i + 1)) begin
+        shifted = record_in;
+      end
+      records_next[i] = handed ? shifted : kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    records <= records_next;
+  end
+
+  assign written_next = written_count - RECORD_BITS'(handed) + RECORD_BITS'(last_written);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_count  <= '0;
+      written_count <= '0;
+      commit_valid  <= 1'b0;
+      accepted      <= 1'b0;
+    end
+    else begin
+      record_count  <= record_count - RECORD_BITS'(handed) + RECORD_BITS'(finish);
+      written_count <= written_next;
+      commit_valid  <= written_next != '0;
+      accepted      <= handed;
+    end
+  end
+
+  assign commit_session = records[0].session;
+  assign commit_slot    = records[0].slot;
+  assign commit_time    = records[0].time_stamp;
+  assign commit_age     = records[0].age;
+  assign commit_length  = records[0].length;
+  assign commit_epoch   = records[0].epoch;
+
+  records_never_overflow : assert property (@(posedge clk) disable iff (reset)
+    finish |-> ((record_count < RECORD_BITS'(RECORDS)) || handed))
+    else $error("port %0d commit records overflow", PORT_INDEX);
+
+  written_has_record : assert property (@(posedge clk) disable iff (reset)
+    last_written |-> (written_count < record_count))
+    else $error("port %0d last word written without a record", PORT_INDEX);
+
+  commit_held : assert property (@(posedge clk) disable iff (reset)
+    (commit_valid && !commit_ready) |=> (commit_valid
+      && $stable(commit_session) && $stable(commit_slot) && $stable(commit_time)
+      && $stable(commit_length) && $stable(commit_epoch)))
+    else $error("port %0d commit changed before it was taken", PORT_INDEX);
+
+endmodule

@@ -1,0 +1,727 @@
+// -----------------------------------------------------------------------------
+// ingress_tb.sv: unit testbench of the ingress port and payload bank
+// -----------------------------------------------------------------------------
+
+module ingress_tb;
+
+  import seq_pkg::*;
+
+  localparam int PORT = 5;
+  localparam int S    = SESSIONS_PER_PORT;
+  localparam int K    = SLOTS_PER_SESSION;
+
+  // ---------------------------------------------------------------------------
+  // Clock, time and reset
+  // ---------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic reset;
+  int   cycle = 0;
+
+  always #1 clk = !clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  logic [TIME_BITS-1:0] stamp_time;
+  logic                 stamp_valid;
+  logic                 age_strobe;
+  int                   strobe_period;
+
+  assign stamp_time = TIME_BITS'(cycle);
+  assign age_strobe = (strobe_period != 0) && (cycle % strobe_period == 0);
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+
+  logic [63:0]            s_tdata;
+  logic [7:0]             s_tkeep;
+  logic [3:0]             s_tuser;
+  logic                   s_tlast;
+  logic                   s_tvalid;
+  logic                   s_tready;
+  logic [EPOCH_BITS-1:0]  session_epoch [S];
+  logic                   session_mask [S];
+  logic [3:0]             session_threshold [S];
+  logic                   release_valid;
+  logic [PORT_BITS-1:0]   release_port;
+  logic [LOCAL_BITS-1:0]  release_session;
+  logic [COUNT_BITS-1:0]  release_count;
+  logic                   wr_valid_a;
+  logic [7:0]             wr_addr_a;
+  logic [63:0]            wr_data_a;
+  logic                   wr_ready_a;
+  logic                   wr_valid_b;
+  logic [7:0]             wr_addr_b;
+  logic [63:0]            wr_data_b;
+  logic                   wr_ready_b;
+  logic                   commit_valid;
+  logic                   commit_ready;
+  logic [LOCAL_BITS-1:0]  commit_session;
+  logic [SLOT_BITS-1:0]   commit_slot;
+  logic [TIME_BITS-1:0]   commit_time;
+  logic [AGE_BITS-1:0]    commit_age;
+  logic [LENGTH_BITS-1:0] commit_length;
+  logic [EPOCH_BITS-1:0]  commit_epoch;
+  logic                   session_alert [S];
+  logic [3:0]             session_used [S];
+  logic                   drop_malformed;
+  logic                   drop_no_slot;
+  logic                   drop_masked;
+  logic                   drop_reset;
+  logic                   accepted;
+  logic                   rd_valid;
+  logic [7:0]             rd_addr;
+  logic [127:0]           rd_data;
+  logic                   rd_data_valid;
+
+  seq_ingress_port #(.PORT_INDEX(PORT)) u_port (.*);
+
+  seq_payload_bank u_bank (.*);
+
+  // ---------------------------------------------------------------------------
+  // Failures
+  // ---------------------------------------------------------------------------
+
+  int failures = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("ERROR at cycle %0d: %s", cycle, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stream source
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic [3:0]  user;
+    logic        last;
+    int          gap;
+  } beat_t;
+
+  typedef enum {
+    GOOD, BAD_SESSION, ONE_BEAT, TWELVE_BYTES, NINE_BEATS,
+    BAD_KEEP_FIRST, BAD_KEEP_MIDDLE, BAD_KEEP_LAST, USER_CHANGE
+  } kind_t;
+
+  beat_t source [$];
+  int    source_gap = 0;
+
+  always @(posedge clk) begin
+    if (!s_tvalid || s_tready) begin
+      if (source_gap > 0) begin
+        source_gap--;
+        s_tvalid <= 1'b0;
+      end
+      else if (source.size() == 0) begin
+        s_tvalid <= 1'b0;
+      end
+      else if (source[0].gap > 0) begin
+        source_gap     = source[0].gap - 1;
+        source[0].gap  = 0;
+        s_tvalid      <= 1'b0;
+      end
+      else begin
+        beat_t beat;
+        beat      = source.pop_front();
+        s_tvalid <= 1'b1;
+        s_tdata  <= beat.data;
+        s_tkeep  <= beat.keep;
+        s_tuser  <= beat.user;
+        s_tlast  <= beat.last;
+      end
+    end
+  end
+
+  // Message of a number of 32-bit words, or a malformed one of the given kind
+  task automatic send(int session, int words, kind_t kind = GOOD, int gap = 0);
+    int beats = (words + 1) / 2;
+    beat_t beat;
+    case (kind)
+      ONE_BEAT     : beats = 1;
+      TWELVE_BYTES : beats = 2;
+      NINE_BEATS   : beats = 9;
+      default      : ;
+    endcase
+    for (int b = 0; b < beats; b++) begin
+      beat.data = {$urandom(), $urandom()};
+      beat.user = 4'(session);
+      beat.last = b == beats - 1;
+      beat.keep = (beat.last && words % 2 == 1) ? 8'h0F : 8'hFF;
+      beat.gap  = (b == 0) ? gap : 0;
+      case (kind)
+        BAD_SESSION     : beat.user = 4'(S + b % (16 - S));
+        TWELVE_BYTES    : beat.keep = beat.last ? 8'h0F : 8'hFF;
+        BAD_KEEP_FIRST  : if (b == 0) beat.keep = 8'h7F;
+        BAD_KEEP_MIDDLE : if (b == 1) beat.keep = 8'h0F;
+        BAD_KEEP_LAST   : if (beat.last) beat.keep = 8'h03;
+        USER_CHANGE     : if (b == 2) beat.user = 4'((session + 1) % S);
+        default         : ;
+      endcase
+      source.push_back(beat);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hub and scheduler stand-in
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    int          session;
+    int          slot;
+    int          words;
+    logic [63:0] data [8];
+  } job_t;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [127:0] mask;
+    bit           check;
+  } tag_t;
+
+  typedef struct {
+    int port;
+    int session;
+    int count;
+  } release_t;
+
+  int       ready_percent = 100;
+  int       steal_cycles  = 0;
+  int       steal_pattern = 0;
+  bit       auto_release  = 1'b1;
+  job_t     jobs [$];
+  job_t     job;
+  int       job_beat = -1;
+  tag_t     tags [$];
+  release_t releases [$];
+  int       held [S];
+
+  always @(posedge clk) begin
+    commit_ready <= ($urandom_range(99) < ready_percent);
+  end
+
+  // Reads have the bank whenever they want it, as pops of this port do. A
+  // message is read on consecutive cycles, and its slot is returned with the
+  // first read command, as early as the hub may return it.
+  always @(posedge clk) begin
+    tag_t tag;
+    rd_valid      <= 1'b0;
+    release_valid <= 1'b0;
+    if (reset) begin
+      jobs.delete();
+      releases.delete();
+      job_beat = -1;
+    end
+    else begin
+      if (job_beat < 0 && steal_cycles > 0 && !(steal_pattern != 0 && cycle % steal_pattern == 0)) begin
+        steal_cycles--;
+        rd_valid  <= 1'b1;
+        rd_addr   <= 8'($urandom());
+        tag.check  = 1'b0;
+        tags.push_back(tag);
+      end
+      else if (job_beat >= 0 || jobs.size() != 0) begin
+        if (job_beat < 0) begin
+          job      = jobs.pop_front();
+          job_beat = 0;
+          if (auto_release) begin
+            releases.push_back('{PORT, job.session, 1});
+          end
+          else begin
+            held[job.session]++;
+          end
+        end
+        rd_valid  <= 1'b1;
+        rd_addr   <= {6'(job.slot), 2'(job_beat)};
+        tag.check  = 1'b1;
+        tag.data   = {job.data[2 * job_beat + 1], job.data[2 * job_beat]};
+        for (int i = 0; i < 4; i++) begin
+          tag.mask[32 * i +: 32] = (4 * job_beat + i < job.words) ? '1 : '0;
+        end
+        tags.push_back(tag);
+        job_beat = (4 * (job_beat + 1) >= job.words) ? -1 : job_beat + 1;
+      end
+      if (releases.size() != 0) begin
+        release_t entry;
+        entry            = releases.pop_front();
+        release_valid   <= 1'b1;
+        release_port    <= PORT_BITS'(entry.port);
+        release_session <= LOCAL_BITS'(entry.session);
+        release_count   <= COUNT_BITS'(entry.count);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      tags.delete();
+    end
+    else if (rd_data_valid) begin
+      tag_t tag;
+      if (tags.size() == 0) begin
+        fail("read data without a read");
+      end
+      else begin
+        tag = tags.pop_front();
+        if (tag.check && ((rd_data ^ tag.data) & tag.mask) != '0) begin
+          fail($sformatf("read data %h, expected %h", rd_data & tag.mask, tag.data & tag.mask));
+        end
+      end
+    end
+  end
+
+  task automatic give_back(int session, int count, int port = PORT);
+    releases.push_back('{port, session, count});
+    if (port == PORT) begin
+      held[session] -= count;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reference model of the port
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    int          session;
+    int          slot;
+    int          time_stamp;
+    int          length;
+    int          epoch;
+    int          strobe_base;
+    int          finish_cycle;
+    logic [63:0] data [8];
+  } expect_t;
+
+  expect_t expected [$];
+  expect_t message;
+  bit      model_after_reset;
+  bit      model_in_message;
+  bit      model_discarding;
+  int      model_beat;
+  int      used [S];
+  int      tail [S];
+  bit      alert_expected [S];
+  bit      tready_allowed;
+  bit      held_beat_valid;
+  beat_t   held_beat;
+  bit      release_pending;
+  release_t release_seen;
+  int      strobes = 0;
+  bit      expect_malformed;
+  bit      expect_masked;
+  bit      expect_no_slot;
+  bit      expect_reset;
+  bit      expect_accepted;
+  int      count_malformed;
+  int      count_masked;
+  int      count_no_slot;
+  int      count_reset;
+  int      count_commits;
+  int      tready_low_cycles;
+  bit      check_latency;
+
+  task automatic model_reset();
+    model_after_reset = 1'b1;
+    model_in_message  = 1'b0;
+    held_beat_valid   = 1'b0;
+    release_pending   = 1'b0;
+    expect_malformed  = 1'b0;
+    expect_masked     = 1'b0;
+    expect_no_slot    = 1'b0;
+    expect_reset      = 1'b0;
+    expect_accepted   = 1'b0;
+    tready_allowed    = 1'b0;
+    expected.delete();
+    for (int s = 0; s < S; s++) begin
+      used[s]           = 0;
+      tail[s]           = s * K;
+      held[s]           = 0;
+      alert_expected[s] = 1'b0;
+    end
+  endtask
+
+  // One beat in the port register
+  task automatic model_beat_step(beat_t beat);
+    bit bad;
+    int s = int'(beat.user);
+    if (model_after_reset) begin
+      if (beat.last) begin
+        model_after_reset = 1'b0;
+        expect_reset      = 1'b1;
+      end
+    end
+    else if (!model_in_message) begin
+      model_in_message = !beat.last;
+      model_discarding = 1'b1;
+      if (int'(beat.user) >= S || beat.last || beat.keep != 8'hFF) begin
+        expect_malformed = 1'b1;
+      end
+      else if (session_mask[s]) begin
+        expect_masked = 1'b1;
+      end
+      else if (used[s] == K) begin
+        expect_no_slot = 1'b1;
+      end
+      else begin
+        model_discarding    = 1'b0;
+        message.session     = s;
+        message.slot        = tail[s];
+        message.time_stamp  = cycle % (1 << TIME_BITS);
+        message.epoch       = int'(session_epoch[s]);
+        message.strobe_base = strobes + int'(age_strobe);
+        message.data[0]     = beat.data;
+        model_beat          = 1;
+        used[s]++;
+        tail[s] = (tail[s] == s * K + K - 1) ? s * K : tail[s] + 1;
+      end
+    end
+    else begin
+      model_in_message = !beat.last;
+      if (!model_discarding) begin
+        s   = message.session;
+        bad = int'(beat.user) != s || model_beat == 8
+           || (beat.last ? !(beat.keep == 8'hFF || (beat.keep == 8'h0F && model_beat != 1)) : beat.keep != 8'hFF);
+        if (bad) begin
+          expect_malformed = 1'b1;
+          model_discarding = 1'b1;
+          used[s]--;
+          tail[s] = (tail[s] == s * K) ? s * K + K - 1 : tail[s] - 1;
+        end
+        else begin
+          message.data[model_beat] = beat.data;
+          if (beat.last) begin
+            message.finish_cycle = cycle;
+            message.length       = 2 * model_beat + int'(beat.keep == 8'hFF);
+            expected.push_back(message);
+          end
+          model_beat++;
+        end
+      end
+    end
+  endtask
+
+  // Every check reads the values of the cycle that ends at this edge.
+  always @(posedge clk) begin
+    if (reset) begin
+      model_reset();
+    end
+    else begin
+      bit      any_alert;
+      expect_t want;
+      int      age;
+
+      // Pulses and status
+      if (drop_malformed != expect_malformed || drop_masked != expect_masked
+          || drop_no_slot != expect_no_slot || drop_reset != expect_reset) begin
+        fail($sformatf("drop pulses %b%b%b%b, expected %b%b%b%b",
+                       drop_malformed, drop_masked, drop_no_slot, drop_reset,
+                       expect_malformed, expect_masked, expect_no_slot, expect_reset));
+      end
+      if (accepted != expect_accepted) begin
+        fail("accepted pulse");
+      end
+      for (int s = 0; s < S; s++) begin
+        if (session_used[s] != 4'(used[s])) begin
+          fail($sformatf("session %0d uses %0d slots, expected %0d", s, session_used[s], used[s]));
+        end
+        if (session_alert[s] != alert_expected[s]) begin
+          fail($sformatf("session %0d alert %b", s, session_alert[s]));
+        end
+      end
+      if ($isunknown({s_tready, wr_valid_a, wr_valid_b, commit_valid, accepted, rd_data_valid,
+                      drop_malformed, drop_masked, drop_no_slot, drop_reset})) begin
+        fail("unknown control output");
+      end
+      if (s_tready && !tready_allowed) begin
+        fail("tready high while reset, time or a threshold forbids it");
+      end
+      count_malformed += int'(drop_malformed);
+      count_masked    += int'(drop_masked);
+      count_no_slot   += int'(drop_no_slot);
+      count_reset     += int'(drop_reset);
+      count_commits   += int'(accepted);
+      tready_low_cycles += int'(s_tvalid && !s_tready);
+
+      // Commit against the oldest expected message
+      expect_accepted = commit_valid && commit_ready;
+      if (commit_valid && commit_ready) begin
+        if (expected.size() == 0) begin
+          fail("commit without a message");
+        end
+        else begin
+          want = expected.pop_front();
+          age  = strobes - want.strobe_base;
+          age  = (age > 3) ? 3 : age;
+          if (commit_session != LOCAL_BITS'(want.session) || commit_slot != SLOT_BITS'(want.slot)
+              || commit_time != TIME_BITS'(want.time_stamp) || commit_length != LENGTH_BITS'(want.length)
+              || commit_epoch != EPOCH_BITS'(want.epoch) || commit_age != AGE_BITS'(age)) begin
+            fail($sformatf("commit s%0d slot %0d time %0d len %0d epoch %0d age %0d, expected s%0d slot %0d time %0d len %0d epoch %0d age %0d",
+                           commit_session, commit_slot, commit_time, commit_length, commit_epoch, commit_age,
+                           want.session, want.slot, want.time_stamp, want.length, want.epoch, age));
+          end
+          // Last beat in the port register in cycle 0, commit offered in cycle 2
+          if (check_latency && cycle - want.finish_cycle != 2) begin
+            fail($sformatf("commit %0d cycles after the last beat", cycle - want.finish_cycle));
+          end
+          jobs.push_back('{want.session, want.slot, want.length + 1, want.data});
+        end
+      end
+
+      // Port register stage
+      expect_malformed = 1'b0;
+      expect_masked    = 1'b0;
+      expect_no_slot   = 1'b0;
+      expect_reset     = 1'b0;
+      any_alert        = 1'b0;
+      for (int s = 0; s < S; s++) begin
+        alert_expected[s] = !session_mask[s] && session_threshold[s] != 0 && used[s] >= session_threshold[s];
+        any_alert         = any_alert || alert_expected[s];
+      end
+      tready_allowed = stamp_valid && !any_alert;
+      if (held_beat_valid) begin
+        model_beat_step(held_beat);
+      end
+      if (release_pending) begin
+        used[release_seen.session] -= release_seen.count;
+      end
+      release_pending = release_valid && release_port == PORT_BITS'(PORT);
+      release_seen    = '{PORT, int'(release_session), int'(release_count)};
+      held_beat_valid = s_tvalid && s_tready;
+      held_beat       = '{s_tdata, s_tkeep, s_tuser, s_tlast, 0};
+    end
+    strobes += int'(age_strobe);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test steps
+  // ---------------------------------------------------------------------------
+
+  // Steps act at the falling edge, clear of the registers' edge
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic apply_reset(int length);
+    reset = 1'b1;
+    cycles(length);
+    reset = 1'b0;
+    if (s_tready) fail("tready high in the first cycle after reset");
+  endtask
+
+  // Waits until every message has passed, or for the limit
+  task automatic settle(string step, int limit = 3000);
+    int quiet = 0;
+    for (int i = 0; i < limit && quiet < 20; i++) begin
+      @(negedge clk);
+      quiet = (source.size() == 0 && !s_tvalid && expected.size() == 0 && jobs.size() == 0
+               && job_beat < 0 && tags.size() == 0 && releases.size() == 0) ? quiet + 1 : 0;
+    end
+    if (quiet < 20) begin
+      fail($sformatf("%s did not finish: %0d beats, %0d commits outstanding", step, source.size(), expected.size()));
+    end
+  endtask
+
+  task automatic expect_counts(string step, int malformed, int masked, int no_slot, int resets, int commits);
+    if (count_malformed != malformed || count_masked != masked || count_no_slot != no_slot
+        || count_reset != resets || count_commits != commits) begin
+      fail($sformatf("%s counted %0d malformed, %0d masked, %0d no slot, %0d reset, %0d commits; expected %0d %0d %0d %0d %0d",
+                     step, count_malformed, count_masked, count_no_slot, count_reset, count_commits,
+                     malformed, masked, no_slot, resets, commits));
+    end
+    count_malformed = 0;
+    count_masked    = 0;
+    count_no_slot   = 0;
+    count_reset     = 0;
+    count_commits   = 0;
+    $display("step %s done at cycle %0d", step, cycle);
+  endtask
+
+  // After a reset the port drops up to the first tlast, so one short message
+  // clears that before each step that counts commits.
+  task automatic clear_reset_drop();
+    send(0, 4);
+    settle("reset drop");
+    expect_counts("reset drop", 0, 0, 0, 1, 0);
+  endtask
+
+  initial begin
+    s_tvalid      = 1'b0;
+    release_valid = 1'b0;
+    rd_valid      = 1'b0;
+    commit_ready  = 1'b0;
+    stamp_valid   = 1'b0;
+    strobe_period = 0;
+    for (int s = 0; s < S; s++) begin
+      session_epoch[s]     = EPOCH_BITS'(s);
+      session_mask[s]      = 1'b0;
+      session_threshold[s] = 4'(K);
+    end
+
+    // Time not yet valid after reset
+    apply_reset(3);
+    cycles(5);
+    if (s_tready) fail("tready high before the time is valid");
+    stamp_valid = 1'b1;
+    cycles(2);
+    if (!s_tready) fail("tready low with valid time");
+    clear_reset_drop();
+
+    // Every good length, each alone and committed in the budgeted cycle
+    check_latency = 1'b1;
+    for (int words = 4; words <= 16; words++) begin
+      send(words % S, words);
+      settle("lengths");
+    end
+    check_latency = 1'b0;
+    expect_counts("lengths", 0, 0, 0, 0, 13);
+
+    // Each malformed kind, then good messages in the slots given back
+    send(1, 8, BAD_SESSION);
+    send(1, 6, ONE_BEAT);
+    send(1, 3, TWELVE_BYTES);
+    send(1, 16, NINE_BEATS);
+    send(1, 8, BAD_KEEP_FIRST);
+    send(1, 8, BAD_KEEP_MIDDLE);
+    send(1, 7, BAD_KEEP_LAST);
+    send(1, 16, USER_CHANGE);
+    send(1, 4);
+    send(1, 6, USER_CHANGE);
+    send(1, 13);
+    settle("malformed");
+    expect_counts("malformed", 9, 0, 0, 0, 2);
+
+    // Masked and no-slot drops, and releases
+    session_mask[2] = 1'b1;
+    session_threshold[3] = 4'd0;
+    cycles(2);
+    send(2, 16);
+    send(2, 4);
+    auto_release = 1'b0;
+    for (int i = 0; i <= K; i++) send(3, 5);
+    settle("no slot");
+    give_back(3, 1, (PORT + 1) % PORTS);
+    send(3, 5, GOOD, 6);
+    settle("other port");
+    give_back(3, 2);
+    send(3, 9, GOOD, 6);
+    send(3, 10);
+    send(3, 11);
+    settle("release");
+    give_back(3, K);
+    auto_release = 1'b1;
+    session_mask[2] = 1'b0;
+    session_threshold[3] = 4'(K);
+    settle("release");
+    expect_counts("drops", 0, 2, 3, 0, K + 2);
+
+    // Threshold backpressure, and a masked session left out of it
+    auto_release = 1'b0;
+    session_threshold[4] = 4'd3;
+    for (int i = 0; i < 3; i++) send(4, 16);
+    cycles(40);
+    for (int i = 0; i < 4; i++) send(5, 4);
+    tready_low_cycles = 0;
+    cycles(30);
+    if (!session_alert[4] || s_tready || tready_low_cycles < 25) fail("threshold did not hold the port");
+    session_mask[4] = 1'b1;
+    cycles(30);
+    if (session_alert[4] || source.size() != 0) fail("masked session still holds the port");
+    session_mask[4] = 1'b0;
+    give_back(4, 3);
+    give_back(5, 4);
+    auto_release = 1'b1;
+    session_threshold[4] = 4'(K);
+    settle("threshold");
+    expect_counts("threshold", 0, 0, 0, 0, 7);
+
+    // Reads take the bank while 64-byte messages arrive at line rate
+    for (int i = 0; i < 24; i++) send(i % S, 16);
+    cycles(6);
+    steal_cycles = 40;
+    tready_low_cycles = 0;
+    cycles(60);
+    if (tready_low_cycles == 0) fail("reads never stalled the port");
+    steal_pattern = 5;
+    steal_cycles  = 60;
+    for (int i = 0; i < 20; i++) send(i % S, 4 + i % 13);
+    settle("bank reads");
+    steal_pattern = 0;
+    expect_counts("bank reads", 0, 0, 0, 0, 44);
+
+    // Commits held by the hub while short messages stream, ages advancing
+    strobe_period = 7;
+    ready_percent = 0;
+    for (int i = 0; i < 16; i++) send(i % S, 4);
+    cycles(60);
+    ready_percent = 100;
+    settle("commit hold");
+    ready_percent = 40;
+    steal_cycles  = 30;
+    for (int i = 0; i < 16; i++) send(i % S, 4 + i % 2);
+    settle("commit hold");
+    ready_percent = 100;
+    strobe_period = 0;
+    expect_counts("commit hold", 0, 0, 0, 0, 32);
+
+    // Random mix
+    begin
+      int    session;
+      kind_t kind;
+      strobe_period = 11;
+      ready_percent = 70;
+      for (int i = 0; i < 300; i++) begin
+        session = $urandom_range(S - 1);
+        kind    = ($urandom_range(9) < 8) ? GOOD : kind_t'($urandom_range(8));
+        send(session, $urandom_range(16, 4), kind, ($urandom_range(3) == 0) ? $urandom_range(3) : 0);
+        if (i % 50 == 10) steal_cycles = $urandom_range(20);
+        if (i % 40 == 5) session_mask[$urandom_range(S - 1)] = 1'b1;
+        if (i % 40 == 25) for (int s = 0; s < S; s++) session_mask[s] = 1'b0;
+        if (i % 8 == 0) cycles(8);
+      end
+      settle("random", 20000);
+      for (int s = 0; s < S; s++) session_mask[s] = 1'b0;
+      ready_percent = 100;
+      strobe_period = 0;
+      $display("random mix: %0d commits, %0d malformed, %0d masked, %0d no slot",
+               count_commits, count_malformed, count_masked, count_no_slot);
+      if (count_commits < 150 || count_malformed == 0 || count_masked == 0) fail("random mix too narrow");
+      expect_counts("random", count_malformed, count_masked, count_no_slot, 0, count_commits);
+    end
+
+    // Reset in mid-message, then the rest of it and a new message
+    send(S - 2, 16);
+    wait (source.size() == 5);
+    cycles(1);
+    apply_reset(3);
+    send(S - 2, 6);
+    settle("reset mid-message");
+    expect_counts("reset mid", 0, 0, 0, 1, 1);
+
+    // Reset while idle, a new message from the first cycle after it
+    reset = 1'b1;
+    cycles(1);
+    send(S - 1, 12);
+    send(S - 1, 14);
+    apply_reset(1);
+    settle("reset idle");
+    expect_counts("reset idle", 0, 0, 0, 1, 1);
+
+    cycles(10);
+    if (failures != 0) begin
+      $fatal(1, "BENCH FAIL (%0d errors)", failures);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $fatal(1, "BENCH FAIL (watchdog)");
+  end
+
+endmodule
