@@ -218,7 +218,9 @@ times, when its rank is lower; with equal ranks, when its session number is
 lower.
 
 The age of a key counts the boundaries of chip time at multiples of 2^21
-ticks crossed since the message arrived, and saturates at 3. Every register
+ticks crossed since the message arrived, and saturates at 3. A boundary
+counts when the stampers' time changes bit 21 between two cycles in which it
+is valid, so the first valid time after a reset crosses none. Every register
 that holds a key advances its age in the cycle in which the stampers' time
 crosses such a boundary, whether it keeps the key or passes it on. A key with
 a higher age therefore arrived strictly earlier, and two keys with equal ages

@@ -448,16 +448,22 @@ module seq_ingress_port
 
   // Two beats can arrive after tready is decided, one in the port register
   // and one in flight, so tready falls at two free words or fewer.
+  logic ready_state;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      s_tready <= 1'b0;
+      ready_state <= 1'b0;
     end
     else begin
-      s_tready <= stamp_valid
-               && (buffer_count <= POINTER_BITS'(BUFFER_WORDS - 3))
-               && !any_alert;
+      ready_state <= stamp_valid
+                  && (buffer_count <= POINTER_BITS'(BUFFER_WORDS - 3))
+                  && !any_alert;
     end
   end
+
+  // Reset asserts without a clock edge, so tready drops with it and no beat
+  // transfers at the first edge of a reset.
+  assign s_tready = ready_state && !reset;
 
   buffer_never_overflows : assert property (@(posedge clk) disable iff (reset)
     keep_word |-> (buffer_count < POINTER_BITS'(BUFFER_WORDS)))
