@@ -1,3 +1,118 @@
 # ------------------------------------------------------------------------------
-# tools.mk
+# tools.mk: synthesis, layout, simulation and equivalence commands
 # ------------------------------------------------------------------------------
+
+# The layout settings come first, whichever file the Makefile includes first.
+include $(ROOT)/flow/flow.mk
+
+SYNTHESIS   = gatesyn
+LAYOUT      = laypnr
+SIMULATOR   = poppy
+EQUIVALENCE = eqcheck
+
+# Every tool runs on at most 8 threads, whatever THREADS asks for.
+export FLOW_THREADS := $(shell t=$(or $(THREADS),8); echo $$(( t > 8 ? 8 : t )))
+
+export RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+# $(call refresh_stamp,FILES,SETTINGS,VERSION COMMAND): rewrites the stamp $@
+# only when the content of the files, the settings or the tool change, so
+# that a stage is redone when its inputs change and not when they are touched.
+refresh_stamp = @mkdir -p $(@D); \
+  { sha256sum $(1) | cut -c1-64; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); $(3); } > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Warnings of the timer that mean a constraint matched nothing.
+UNMATCHED_CONSTRAINT = STA-0363|STA-0366|STA-0471|STA-0472
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_OUT = $(FLOW_OUT)/synth
+SYNTH_NETLIST    = $(SYNTH_OUT)/$(DESIGN_NAME).v
+SYNTH_INPUTS     = $(RTL_FILES) $(ROOT)/tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
+SYNTH_SETTINGS   = SLOW_LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS DESIGN_NAME
+
+$(SYNTH_OUT)/inputs.sha: FORCE
+	$(call refresh_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),$(SYNTHESIS) --version)
+
+$(SYNTH_NETLIST): $(SYNTH_OUT)/inputs.sha
+	rm -rf $(SYNTH_OUT)/stages
+	cd $(SYNTH_OUT) && $(SYNTHESIS) $(ROOT)/tools/synth.tcl > synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_OUT)/synth.log || true
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# $(call layout_stage,STAGE,SCRIPT): runs one stage's script on the database
+# of the stage before it, and fails on a constraint that matches nothing.
+layout_stage = cd $(@D) && $(LAYOUT) -exit $(FLOW_DIR)/$(2).tcl > $(1).log 2>&1 \
+  || { tail -30 $(@D)/$(1).log; exit 1; }; \
+  if grep -E '$(UNMATCHED_CONSTRAINT)' $(@D)/$(1).log; then \
+    echo "$(1): a constraint matches nothing"; exit 1; fi
+
+LAYOUT_COMMON = $(FLOW_DIR)/setup.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
+LAYOUT_LIBS   = TECH_LEF SC_LEF_FILES MACRO_LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
+
+stage_db = $(FLOW_OUT)/$(1)/$(DESIGN_NAME).odb
+
+$(FLOW_OUT)/floorplan/inputs.sha: FORCE
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/floorplan.tcl $(SYNTH_NETLIST),$(LAYOUT_LIBS) $(FLOORPLAN_SETTINGS),$(LAYOUT) -version)
+$(call stage_db,floorplan): $(FLOW_OUT)/floorplan/inputs.sha $(SYNTH_NETLIST)
+	$(call layout_stage,floorplan,floorplan)
+
+$(FLOW_OUT)/scan_swap/inputs.sha: FORCE
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/scan.tcl $(call stage_db,floorplan),$(LAYOUT_LIBS) $(SCAN_SETTINGS),$(LAYOUT) -version)
+$(call stage_db,scan_swap): $(FLOW_OUT)/scan_swap/inputs.sha $(call stage_db,floorplan)
+	export SCAN_STEP=swap; $(call layout_stage,scan_swap,scan)
+
+$(FLOW_OUT)/pdn/inputs.sha: FORCE
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/pdn.tcl $(call stage_db,scan_swap),$(LAYOUT_LIBS) $(PDN_SETTINGS),$(LAYOUT) -version)
+$(call stage_db,pdn): $(FLOW_OUT)/pdn/inputs.sha $(call stage_db,scan_swap)
+	$(call layout_stage,pdn,pdn)
+
+$(FLOW_OUT)/place_first/inputs.sha: FORCE
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/place.tcl $(call stage_db,pdn),$(LAYOUT_LIBS) $(PLACE_SETTINGS),$(LAYOUT) -version)
+$(call stage_db,place_first): $(FLOW_OUT)/place_first/inputs.sha $(call stage_db,pdn)
+	export PLACE_STEP=first; $(call layout_stage,place_first,place)
+
+$(FLOW_OUT)/scan_stitch/inputs.sha: FORCE
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/scan.tcl $(call stage_db,place_first),$(LAYOUT_LIBS) $(SCAN_SETTINGS),$(LAYOUT) -version)
+$(call stage_db,scan_stitch): $(FLOW_OUT)/scan_stitch/inputs.sha $(call stage_db,place_first)
+	export SCAN_STEP=stitch; $(call layout_stage,scan_stitch,scan)
+
+$(FLOW_OUT)/place/inputs.sha: FORCE
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/place.tcl $(call stage_db,scan_stitch),$(LAYOUT_LIBS) $(PLACE_SETTINGS),$(LAYOUT) -version)
+$(call stage_db,place): $(FLOW_OUT)/place/inputs.sha $(call stage_db,scan_stitch)
+	export PLACE_STEP=final; $(call layout_stage,place,place)
+
+.PHONY: floorplan place
+floorplan: $(call stage_db,floorplan)
+place: $(call stage_db,place)
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# $(call four_state_sim,SOURCES,TOP,BUILD FOLDER,THREADS): compiles and runs a
+# bench in four states; fails on an error or a failed assertion.
+four_state_sim = mkdir -p $(3) && ( cd $(3) && $(SIMULATOR) sim --top $(2) --threads $(4) \
+  --build-threads $(4) --cache $(3)/cache $(1) ) 2>&1 | tee $(3)/sim.log; test $${PIPESTATUS[0]} -eq 0
+
+# ------------------------------------------------------------------------------
+# Layout tool on a script of one's own, with the flow's settings
+# ------------------------------------------------------------------------------
+
+.PHONY: layout-script
+layout-script:
+	cd $(dir $(abspath $(SCRIPT))) && $(LAYOUT) -exit $(abspath $(SCRIPT))
