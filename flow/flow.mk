@@ -1,3 +1,132 @@
 # ------------------------------------------------------------------------------
-# flow.mk
+# flow.mk: layout settings of the sequencer, by stage
 # ------------------------------------------------------------------------------
+
+# Read once, by tools/tools.mk or by the Makefile, whichever comes first.
+ifndef FLOW_SETTINGS_READ
+FLOW_SETTINGS_READ = 1
+
+export DESIGN_NAME  = sequencer
+export FLOW_HOME   ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR     = $(ROOT)/flow
+export FLOW_OUT     = $(BUILD)/flow
+
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# $(call cell_libs,VT,CORNER): the five Liberty files of one threshold and corner
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+
+# LVT comes first and sets the units (ps, fF). The RVT buffers only model the
+# port driver of the constraints; they have no LEF here, so the layout never
+# places them.
+export SLOW_LIB_FILES  = $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) \
+                         $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES  = $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) \
+                         $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# The macros have a typical view alone (ns, pF), read last at both corners.
+export MACRO_LIB_FILES = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
+
+export TECH_LEF        = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF_FILES    = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEF_FILES = $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x28.lef
+
+# DFFHQx4 and the negative-edge flops have no scan twin, and the x1p and xp
+# sizes crowd the pins. Scan flops, clock gates and latches come only from
+# the wrappers and the scan step.
+export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL* *_ASAP7_75t_R
+export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+export FUNC_SDC  = $(ROOT)/constraints/sequencer_func.sdc
+export SHIFT_SDC = $(ROOT)/constraints/sequencer_shift.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Empty DIE_WIDTH and DIE_HEIGHT derive the outline from the cell area with
+# scan; the outline is fixed here at RTL freeze.
+export CORE_UTILIZATION   = 50
+export DIE_WIDTH          =
+export DIE_HEIGHT         =
+export NOTCH_WIDTH_SHARE  = 0.35
+export NOTCH_HEIGHT_SHARE = 0.45
+export CORE_MARGIN        = 1.08
+export MACRO_HALO         = 1.5
+export BANK_CHANNELS      = 8 7 6
+export BANK_ARRAY_SHARE   = 0.65
+export SOUTH_BAND_HEIGHT  = 10
+export PIN_NOTCH_INSET    = 0.1
+export REGION_DENSITY     = 0.55
+
+FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH_SHARE NOTCH_HEIGHT_SHARE \
+                     CORE_MARGIN MACRO_HALO BANK_CHANNELS BANK_ARRAY_SHARE SOUTH_BAND_HEIGHT \
+                     PIN_NOTCH_INSET REGION_DENSITY LAYOUT_DONT_USE_CELLS
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_CHAINS        = 16
+export SCAN_LENGTH_SPREAD = 0.10
+export SCAN_LOCKUP_CELL   = DLLx1_ASAP7_75t_L
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
+export SYNC_FIRST_STAGE   = first_stage
+
+SCAN_SETTINGS = SCAN_CHAINS SCAN_LENGTH_SPREAD SCAN_LOCKUP_CELL SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT \
+                SYNC_FIRST_STAGE
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export PDN_M5_PITCH = 10.8
+export PDN_M6_PITCH = 10.8
+export PDN_M8_PITCH = 21.6
+export PDN_M9_PITCH = 21.6
+
+PDN_SETTINGS = PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY     = 0.62
+export PLACE_SEED        = 1
+
+PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED LAYOUT_DONT_USE_CELLS
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# A stage's layout as a PNG (make picture STAGE=place), drawn by OpenROAD
+# from the stage's DEF.
+STAGE ?= place
+
+.PHONY: picture
+picture:
+	cd $(FLOW_OUT)/$(STAGE) && QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(FLOW_OUT)/$(STAGE)/$(DESIGN_NAME).def \
+	  PICTURE_PNG=$(FLOW_OUT)/$(STAGE)/$(DESIGN_NAME).png \
+	  openroad -no_init -exit $(ROOT)/scripts/layout_picture.tcl > picture.log 2>&1 \
+	  || { tail -20 picture.log; exit 1; }
+
+endif

@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------------------
+# sequencer_shift.sdc: scan shift mode constraints of the sequencer
+# ------------------------------------------------------------------------------
+
+set_units -time ps -capacitance fF
+
+# The flow sets clock_tree_built once the tree exists and reads this file
+# again, so that port delays count from the tree's mean arrival.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# The tester drives both clocks with one waveform, so they are timed together
+# and the chain through the lockup latch is checked like any other path.
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift: every scan mux selects SI, the clock gates are open, and the reset
+# synchronizers pass the reset pins straight through.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical timing view alone, so they carry twice the
+# derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+
+# ------------------------------------------------------------------------------
+# Port electrical environment
+# ------------------------------------------------------------------------------
+
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# ------------------------------------------------------------------------------
+# clk: scan ports, west edge
+# ------------------------------------------------------------------------------
+
+# Chain 0 begins with the ring flops, so scan_in[0] counts against ring_clk.
+set scan_inputs  [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+                             scan_in[13] scan_in[14] scan_in[15] scan_en scan_mode}]
+set scan_outputs [get_ports {scan_out*}]
+
+set_input_delay  {*}$core_edge -max 4000 $scan_inputs
+set_input_delay  {*}$core_edge -min 0    $scan_inputs
+set_output_delay {*}$core_edge -max 4000 $scan_outputs
+set_output_delay {*}$core_edge -min 0    $scan_outputs
+
+# ------------------------------------------------------------------------------
+# clk: functional ports at their functional budgets
+# ------------------------------------------------------------------------------
+
+# Shift never captures them, but the flops keep their data paths, which stay
+# timed since their checks carry no condition on SE.
+set ingress_inputs  [get_ports {in?_tdata* in?_tkeep* in?_tuser* in?_tlast in?_tvalid}]
+set ingress_outputs [get_ports {in?_tready}]
+set egress_inputs   [get_ports eg_tready]
+set egress_outputs  [get_ports {eg_tdata* eg_tkeep* eg_tuser* eg_tlast eg_tvalid}]
+set time_inputs     [get_ports {time_in*}]
+set time_outputs    [get_ports {time_out*}]
+
+set_input_delay  {*}$core_edge -max 590 $ingress_inputs
+set_input_delay  {*}$core_edge -min 0   $ingress_inputs
+set_output_delay {*}$core_edge -max 590 $ingress_outputs
+set_output_delay {*}$core_edge -min 0   $ingress_outputs
+set_input_delay  {*}$core_edge -max 420 $egress_inputs
+set_input_delay  {*}$core_edge -min 0   $egress_inputs
+set_output_delay {*}$core_edge -max 420 $egress_outputs
+set_output_delay {*}$core_edge -min 0   $egress_outputs
+set_input_delay  {*}$core_edge -max 520 $time_inputs
+set_input_delay  {*}$core_edge -min 0   $time_inputs
+set_output_delay {*}$core_edge -max 420 $time_outputs
+set_output_delay {*}$core_edge -min 0   $time_outputs
+
+# ------------------------------------------------------------------------------
+# ring_clk: control ring and the head of chain 0, west edge
+# ------------------------------------------------------------------------------
+
+set ring_inputs  [get_ports {ring_rx* scan_in[0]}]
+set ring_outputs [get_ports {ring_tx* ring_alert}]
+
+set_input_delay  {*}$ring_edge -max 4000 $ring_inputs
+set_input_delay  {*}$ring_edge -min 0    $ring_inputs
+set_output_delay {*}$ring_edge -max 4000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0    $ring_outputs
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# rst_n and ring_rst_n stay asynchronous to the clocks: they clear their own
+# reset synchronizer and, with scan_mode high, drive the resets straight.
+# The delay is bounded to one period, and hold is not checked, since the
+# source has no edge to hold against.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]

@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------------------
+# place.tcl: global placement, port buffers, repair and legalization
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# ------------------------------------------------------------------------------
+# First pass, for the scan chains
+# ------------------------------------------------------------------------------
+
+# Wire length alone: the chains are stitched by these places.
+if {$::env(PLACE_STEP) eq "first"} {
+  load_stage pdn
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+  save_stage place_first
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing-driven placement with the chains in
+# ------------------------------------------------------------------------------
+
+load_stage scan_stitch
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Inputs under case analysis get no port buffer from buffer_ports.
+buffer_ports -inputs -outputs
+insert_buffer -net [get_nets -of_objects [get_ports scan_mode]] -buffer_cell BUFx2_ASAP7_75t_L
+
+global_placement -timing_driven -skip_initial_place \
+  -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports at the slow corner
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $out/place/reports
+file mkdir $reports
+
+report_worst_slack -max -digits 3                                   > $reports/slack.txt
+report_tns -max -digits 3                                           >> $reports/slack.txt
+report_worst_slack -min -digits 3                                   >> $reports/slack.txt
+report_checks -path_delay max -corner slow -group_path_count 30 \
+  -fields {slew cap input fanout} -digits 3                         > $reports/setup_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 1000 \
+  -format end -digits 3                                             > $reports/setup_ends.txt
+report_design_area                                                  > $reports/area.txt
+report_cell_usage                                                   >> $reports/area.txt
+
+source $::env(FLOW_DIR)/check.tcl
+
+save_stage place
+write_verilog $out/place/$design.v

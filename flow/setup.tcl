@@ -1,0 +1,65 @@
+# ------------------------------------------------------------------------------
+# setup.tcl: platform, libraries, corners and wire RC
+# ------------------------------------------------------------------------------
+
+set_thread_count $::env(FLOW_THREADS)
+
+set design   $::env(DESIGN_NAME)
+set platform $::env(PLATFORM_DIR)
+set out      $::env(FLOW_OUT)
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
+  read_lef $lef
+}
+
+# ------------------------------------------------------------------------------
+# Timing views at the slow and fast corners
+# ------------------------------------------------------------------------------
+
+define_corners slow fast
+
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty -corner fast $lib
+}
+
+# ------------------------------------------------------------------------------
+# Wire RC
+# ------------------------------------------------------------------------------
+
+source $platform/setRC.tcl
+
+# The platform takes clock wires at 51 ohm/um, but the tree is routed on M5
+# and above at about 19.
+set_wire_rc -clock -layer M5
+
+# M8 and M9 carry only the grid; the platform leaves them without resistance,
+# which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ------------------------------------------------------------------------------
+# Stage helpers
+# ------------------------------------------------------------------------------
+
+# Loads a stage's database and the functional constraints.
+proc load_stage {stage} {
+  read_db $::out/$stage/$::design.odb
+  read_sdc $::env(FUNC_SDC)
+  set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
+}
+
+# Writes the database and a DEF of a stage, for the next stage and for the
+# tools that cannot read the database.
+proc save_stage {stage} {
+  file mkdir $::out/$stage
+  write_db  $::out/$stage/$::design.odb
+  write_def $::out/$stage/$::design.def
+}
