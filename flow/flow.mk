@@ -129,4 +129,30 @@ picture:
 	  openroad -no_init -exit $(ROOT)/scripts/layout_picture.tcl > picture.log 2>&1 \
 	  || { tail -20 picture.log; exit 1; }
 
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+
+# Holds a placed DEF to the outline, keep-outs, pin sides, macro orientation,
+# bank array width, chains and routing layers. The bad case must fail.
+export CHECK_UTILIZATION_MAX = 65
+export CHECK_TOP_LAYER       = M7
+CHECK_DEF ?= $(FLOW_OUT)/place/$(DESIGN_NAME).def
+
+.PHONY: check-floorplan check-floorplan-case
+check-floorplan:
+	CHECK_DEF=$(CHECK_DEF) openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl 2>&1 \
+	  | grep -E '^check-floorplan|ERROR|Error'; test $${PIPESTATUS[0]} -eq 0
+
+# The planted faults must each be found, and the check must fail.
+check-floorplan-case:
+	@mkdir -p $(FLOW_OUT)
+	! $(MAKE) -s check-floorplan CHECK_DEF=$(ROOT)/tests/cases/floorplan_bad/$(DESIGN_NAME).def \
+	  > $(FLOW_OUT)/check_floorplan_case.log 2>&1
+	grep -q 'u_bank.u_even.u_macro is R0, not MY' $(FLOW_OUT)/check_floorplan_case.log
+	grep -q 'the bank array ends at' $(FLOW_OUT)/check_floorplan_case.log
+	grep -q 'in3_tdata.63. is on the west edge' $(FLOW_OUT)/check_floorplan_case.log
+	grep -q 'chains: ' $(FLOW_OUT)/check_floorplan_case.log
+	@echo "check-floorplan-case: the bad floorplan fails as planted"
+
 endif
