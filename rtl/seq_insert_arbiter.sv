@@ -9,12 +9,14 @@ module seq_insert_arbiter
   input  logic   reset,
   input  logic   age_strobe,
 
-  input  logic   commit_load  [PORTS],
-  input  entry_t commit_entry [PORTS],
-  output logic   commit_held  [PORTS],
+  input  logic   commit_load   [PORTS],
+  input  entry_t commit_entry  [PORTS],
+  input  logic   commit_cancel [PORTS],
+  output logic   commit_held   [PORTS],
 
   input  logic   walker_load,
   input  entry_t walker_entry,
+  input  logic   walker_cancel,
   output logic   walker_held,
 
   input  logic   grant_take,
@@ -75,7 +77,9 @@ module seq_insert_arbiter
   // Source i < PORTS is port i's commit, source WALKER the walker's request.
   logic   load    [SOURCES];
   entry_t arrival [SOURCES];
+  logic   cancel  [SOURCES];
   logic   take    [SOURCES];
+  logic   leave   [SOURCES];
   logic   valid   [SOURCES];
   entry_t request [SOURCES];
   logic   settled [SOURCES];
@@ -83,15 +87,18 @@ module seq_insert_arbiter
   for (genvar i = 0; i < PORTS; i++) begin : g_port_source
     assign load[i]        = commit_load[i];
     assign arrival[i]     = commit_entry[i];
+    assign cancel[i]      = commit_cancel[i];
     assign commit_held[i] = valid[i];
   end
 
   assign load[WALKER]    = walker_load;
   assign arrival[WALKER] = walker_entry;
+  assign cancel[WALKER]  = walker_cancel;
   assign walker_held     = valid[WALKER];
 
   for (genvar i = 0; i < SOURCES; i++) begin : g_source
-    assign take[i] = grant_take && (grant_walker ? (i == WALKER) : (i == int'(grant_port)));
+    assign take[i]  = grant_take && (grant_walker ? (i == WALKER) : (i == int'(grant_port)));
+    assign leave[i] = take[i] || cancel[i];
 
     // A request is settled once its row of the order matrix has been
     // registered, which takes one cycle after it arrives.
@@ -100,8 +107,8 @@ module seq_insert_arbiter
         valid[i]   <= 1'b0;
         settled[i] <= 1'b0;
       end else begin
-        valid[i]   <= load[i] || (valid[i] && !take[i]);
-        settled[i] <= valid[i] && !take[i];
+        valid[i]   <= load[i] || (valid[i] && !leave[i]);
+        settled[i] <= valid[i] && !leave[i];
       end
     end
 
@@ -182,13 +189,22 @@ module seq_insert_arbiter
     end
   end
 
-  // The grant of a cycle with a take still shows the taken source, so the
-  // grant is withheld for one cycle after every take.
+  // The grant that follows a take or a cancel may still show the source that
+  // left, so it is withheld for that one cycle.
+  logic any_cancel;
+
+  always_comb begin
+    any_cancel = 1'b0;
+    for (int i = 0; i < SOURCES; i++) begin
+      any_cancel = any_cancel || cancel[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_valid <= 1'b0;
     end else begin
-      grant_valid <= any_wins && !grant_take;
+      grant_valid <= any_wins && !grant_take && !any_cancel;
     end
   end
 

@@ -17,11 +17,13 @@ module insert_arbiter_tb;
   logic   clk = 1'b0;
   logic   reset = 1'b1;
   logic   age_strobe = 1'b0;
-  logic   commit_load  [PORTS];
-  entry_t commit_entry [PORTS];
-  logic   commit_held  [PORTS];
+  logic   commit_load   [PORTS];
+  entry_t commit_entry  [PORTS];
+  logic   commit_cancel [PORTS];
+  logic   commit_held   [PORTS];
   logic   walker_load = 1'b0;
   entry_t walker_entry = '0;
+  logic   walker_cancel = 1'b0;
   logic   walker_held;
   logic   grant_take = 1'b0;
   logic   grant_valid;
@@ -42,9 +44,11 @@ module insert_arbiter_tb;
     .age_strobe       (age_strobe),
     .commit_load      (commit_load),
     .commit_entry     (commit_entry),
+    .commit_cancel    (commit_cancel),
     .commit_held      (commit_held),
     .walker_load      (walker_load),
     .walker_entry     (walker_entry),
+    .walker_cancel    (walker_cancel),
     .walker_held      (walker_held),
     .grant_take       (grant_take),
     .grant_valid      (grant_valid),
@@ -208,12 +212,31 @@ module insert_arbiter_tb;
   // ---------------------------------------------------------------------------
 
   task automatic drive(int load_percent, int take_percent, int strobe_percent);
-    int session;
+    int  session;
+    bit  cancelled;
+    bit  left [SOURCES];
     grant_take = grant_valid && !took_last && below(100) < take_percent;
     if (grant_take) begin
       live[grant_walker ? WALKER : int'(grant_port)] = 1'b0;
     end
-    took_last = grant_take;
+
+    // A cancel of a waiting request, as a flush does
+    cancelled = 1'b0;
+    for (int i = 0; i < SOURCES; i++) begin
+      logic cut;
+      cut     = live[i] && below(1000) < 5;
+      left[i] = cut;
+      if (cut) begin
+        live[i]   = 1'b0;
+        cancelled = 1'b1;
+      end
+      if (i == WALKER) begin
+        walker_cancel = cut;
+      end else begin
+        commit_cancel[i] = cut;
+      end
+    end
+    took_last = grant_take || cancelled;
 
     for (int i = 0; i < SOURCES; i++) begin
       entry_t key;
@@ -223,7 +246,7 @@ module insert_arbiter_tb;
       load    = 1'b0;
       session = (i == WALKER) ? below(SESSIONS) : i * SESSIONS_PER_PORT + below(SESSIONS_PER_PORT);
       birth   = pick_birth();
-      if (!live[i] && !(grant_take && i == (grant_walker ? WALKER : int'(grant_port)))
+      if (!live[i] && !left[i] && !(grant_take && i == (grant_walker ? WALKER : int'(grant_port)))
           && session_free(session) && birth >= 0 && below(100) < load_percent) begin
         born[i]       = birth;
         key           = new_key(birth, below(8), session);
@@ -379,8 +402,9 @@ module insert_arbiter_tb;
 
   initial begin
     for (int i = 0; i < PORTS; i++) begin
-      commit_load[i]  = 1'b0;
-      commit_entry[i] = '0;
+      commit_load[i]   = 1'b0;
+      commit_entry[i]  = '0;
+      commit_cancel[i] = 1'b0;
     end
     for (int i = 0; i < SOURCES; i++) begin
       live[i]       = 1'b0;
@@ -391,6 +415,10 @@ module insert_arbiter_tb;
     generation = 8;
 
     random_run();
+    for (int i = 0; i < PORTS; i++) begin
+      commit_cancel[i] = 1'b0;
+    end
+    walker_cancel = 1'b0;
     $display("random run: %0d grants checked, at most %0d settled requests", grants_checked, most_waiting);
     for (int i = 0; i < PORTS; i++) begin
       commit_load[i] = 1'b0;

@@ -1,0 +1,690 @@
+// -----------------------------------------------------------------------------
+// seq_session_table.sv: per-session head state, count, tokens and epoch
+// -----------------------------------------------------------------------------
+
+module seq_session_table
+  import seq_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    age_strobe,
+  input  logic [1:0]              slot_phase,
+
+  input  logic                    commit_valid   [PORTS],
+  output logic                    commit_ready   [PORTS],
+  input  logic [LOCAL_BITS-1:0]   commit_session [PORTS],
+  input  logic [SLOT_BITS-1:0]    commit_slot    [PORTS],
+  input  logic [TIME_BITS-1:0]    commit_time    [PORTS],
+  input  logic [AGE_BITS-1:0]     commit_age     [PORTS],
+  input  logic [LENGTH_BITS-1:0]  commit_length  [PORTS],
+  input  logic [EPOCH_BITS-1:0]   commit_epoch   [PORTS],
+
+  output logic                    release_valid,
+  output logic [PORT_BITS-1:0]    release_port,
+  output logic [LOCAL_BITS-1:0]   release_session,
+  output logic [COUNT_BITS-1:0]   release_count,
+  output logic [EPOCH_BITS-1:0]   session_epoch  [SESSIONS],
+
+  output logic                    meta_access_valid [PORTS],
+  output logic                    meta_access_write [PORTS],
+  output logic [SLOT_BITS-1:0]    meta_access_slot  [PORTS],
+  output logic [TIME_BITS-1:0]    meta_write_time   [PORTS],
+  output logic [LENGTH_BITS-1:0]  meta_write_length [PORTS],
+  output logic [AGE_BITS-1:0]     meta_write_age    [PORTS],
+  input  logic                    meta_read_valid   [PORTS],
+  input  logic [TIME_BITS-1:0]    meta_read_time    [PORTS],
+  input  logic [LENGTH_BITS-1:0]  meta_read_length  [PORTS],
+  input  logic [AGE_BITS-1:0]     meta_read_age     [PORTS],
+
+  input  logic [7:0]              rate           [SESSIONS],
+  input  logic [TOKEN_BITS-1:0]   burst          [SESSIONS],
+  input  logic                    cap_enable     [SESSIONS],
+  input  logic                    mask           [SESSIONS],
+  input  logic                    flush_valid,
+  input  logic [SESSION_BITS-1:0] flush_session,
+
+  output logic                    commit_load    [PORTS],
+  output entry_t                  commit_entry   [PORTS],
+  output logic                    commit_cancel  [PORTS],
+  input  logic                    commit_held    [PORTS],
+  output logic                    walker_load,
+  output entry_t                  walker_entry,
+  output logic                    walker_cancel,
+  input  logic                    walker_held,
+  output logic                    reinsert_load,
+  output entry_t                  reinsert_entry,
+  input  logic                    grant_valid,
+  input  entry_t                  grant_entry,
+  input  logic                    grant_walker,
+  input  logic [PORT_BITS-1:0]    grant_port,
+  input  logic                    reinsert_valid,
+  input  entry_t                  reinsert_request,
+
+  input  logic                    head_valid,
+  input  entry_t                  head_entry,
+
+  output logic                    head_bad,
+  output logic [SLOT_BITS-1:0]    head_slot,
+  output logic [LENGTH_BITS-1:0]  head_length,
+  output logic                    grant_bad,
+  output logic                    grant_blocked,
+  output logic [SLOT_BITS-1:0]    grant_slot,
+  output logic [LENGTH_BITS-1:0]  grant_length,
+  output logic                    reinsert_bad,
+  output logic [SLOT_BITS-1:0]    reinsert_slot,
+  output logic [LENGTH_BITS-1:0]  reinsert_length,
+
+  input  logic                    grant_accept,
+  input  logic                    grant_drop,
+  input  logic                    reinsert_accept,
+  input  logic                    reinsert_drop,
+  input  logic                    discard,
+  input  logic                    pop_valid,
+  input  logic [SESSION_BITS-1:0] pop_session,
+  input  logic [SLOT_BITS-1:0]    pop_slot,
+  input  logic [LENGTH_BITS-1:0]  pop_length
+);
+
+  localparam int K          = SLOTS_PER_SESSION;
+  localparam int INDEX_BITS = $clog2(K);
+
+  typedef enum logic [2:0] {
+    NONE      = 3'd0,
+    HELD      = 3'd1,
+    PENDING   = 3'd2,
+    IN_SORTER = 3'd3,
+    IN_FLIGHT = 3'd4
+  } head_state_t;
+
+  typedef struct packed {
+    logic [AGE_BITS-1:0]    age;
+    logic [TIME_BITS-1:0]   time_stamp;
+    logic [LENGTH_BITS-1:0] length;
+  } head_key_t;
+
+  function automatic logic [PORT_BITS-1:0] port_of(logic [SESSION_BITS-1:0] session);
+    return PORT_BITS'(session / SESSIONS_PER_PORT);
+  endfunction
+
+  function automatic logic [LOCAL_BITS-1:0] local_of(logic [SESSION_BITS-1:0] session);
+    return LOCAL_BITS'(session % SESSIONS_PER_PORT);
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] slot_of(logic [SESSION_BITS-1:0] session, logic [INDEX_BITS-1:0] index);
+    return SLOT_BITS'(int'(local_of(session)) * K + int'(index));
+  endfunction
+
+  function automatic logic [INDEX_BITS-1:0] index_of(logic [SESSION_BITS-1:0] session, logic [SLOT_BITS-1:0] slot);
+    return INDEX_BITS'(int'(slot) - int'(local_of(session)) * K);
+  endfunction
+
+  function automatic logic [INDEX_BITS-1:0] index_after(logic [INDEX_BITS-1:0] index);
+    return (int'(index) == K - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [2:0] cost_of(logic [LENGTH_BITS-1:0] length);
+    return 3'(length[3:2]) + 3'd1;
+  endfunction
+
+  function automatic logic covers(logic [TOKEN_BITS-1:0] tokens, logic [2:0] cost);
+    return tokens >= TOKEN_BITS'(cost);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Per-session registers
+  // ---------------------------------------------------------------------------
+
+  head_state_t             head_state  [SESSIONS];
+  logic [COUNT_BITS-1:0]   count       [SESSIONS];
+  logic [INDEX_BITS-1:0]   head_index  [SESSIONS];
+  head_key_t               head_key    [SESSIONS];
+  logic [EPOCH_BITS-1:0]   epoch       [SESSIONS];
+  logic [TOKEN_BITS-1:0]   tokens      [SESSIONS];
+  logic                    entry_stale [SESSIONS];
+
+  assign session_epoch = epoch;
+
+  // ---------------------------------------------------------------------------
+  // Phases
+  // ---------------------------------------------------------------------------
+
+  // Phase 0 carries the pop's first loop step, phase 1 the loop's meta read
+  // and any flush, phase 2 the loop's resolution.
+  logic loop_step;
+  logic flush_phase;
+  logic stale_phase;
+
+  assign loop_step   = slot_phase == 2'd0 && pop_valid;
+  assign flush_phase = slot_phase == 2'd1;
+  assign stale_phase = slot_phase == 2'd2 || slot_phase == 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Flush register
+  // ---------------------------------------------------------------------------
+
+  logic                    flush_pending;
+  logic [SESSION_BITS-1:0] flush_target;
+  logic                    flushing;
+  logic [PORT_BITS-1:0]    flush_port;
+  logic [LOCAL_BITS-1:0]   flush_local;
+
+  assign flushing    = flush_pending && flush_phase;
+  assign flush_port  = port_of(flush_target);
+  assign flush_local = local_of(flush_target);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_pending <= 1'b0;
+    end else begin
+      flush_pending <= flush_valid || (flush_pending && !flush_phase);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_valid) begin
+      flush_target <= flush_session;
+    end
+  end
+
+  flush_not_lost : assert property (@(posedge clk) disable iff (reset) flush_valid |-> !(flush_pending && !flush_phase))
+    else $error("session table: flush while another flush waits");
+
+  // ---------------------------------------------------------------------------
+  // Loop registers
+  // ---------------------------------------------------------------------------
+
+  logic                    loop_read_phase;
+  logic                    loop_resolve;
+  logic [SESSION_BITS-1:0] loop_session;
+  logic                    loop_read;
+  logic                    loop_flushed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loop_read_phase <= 1'b0;
+      loop_resolve    <= 1'b0;
+    end else begin
+      loop_read_phase <= loop_step;
+      loop_resolve    <= loop_read_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loop_step) begin
+      loop_session <= pop_session;
+      loop_read    <= count[pop_session] > COUNT_BITS'(1);
+      loop_flushed <= 1'b0;
+    end else if (flushing && flush_target == loop_session) begin
+      loop_flushed <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Commits
+  // ---------------------------------------------------------------------------
+
+  logic                    commit_open    [PORTS];
+  logic [SESSION_BITS-1:0] commit_global  [PORTS];
+  logic                    commit_stale   [PORTS];
+  logic                    commit_counted [PORTS];
+  logic                    commit_holds   [PORTS];
+  logic                    commit_writes  [PORTS];
+  logic                    stale_take     [PORTS];
+  logic                    grant_takes    [PORTS];
+  logic [LOCAL_BITS-1:0]   request_local  [PORTS];
+  logic                    stale_claimed;
+
+  always_comb begin
+    stale_claimed = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [SESSION_BITS-1:0] g;
+      logic                    blocked;
+      logic                    short;
+      g                = SESSION_BITS'(p * SESSIONS_PER_PORT) + SESSION_BITS'(commit_session[p]);
+      commit_global[p] = g;
+      short            = cap_enable[g] && !covers(tokens[g], cost_of(commit_length[p]));
+
+      // The loop's meta read of phase 1 must not meet a write, a flushed
+      // session takes nothing in its flush cycle, and a commit that would be
+      // the head of a resolving loop waits for the loop to end.
+      blocked = commit_held[p]
+             || commit_ready[p]
+             || (loop_step && port_of(pop_session) == PORT_BITS'(p))
+             || (flushing && flush_target == g)
+             || (loop_resolve && loop_session == g && count[g] == '0);
+
+      commit_open[p]    = commit_valid[p] && !blocked;
+      commit_stale[p]   = commit_epoch[p] != epoch[g];
+      commit_holds[p]   = commit_open[p] && !commit_stale[p] && head_state[g] == NONE && (mask[g] || short);
+      commit_counted[p] = commit_open[p] && !commit_stale[p] && head_state[g] != NONE;
+      commit_writes[p]  = commit_counted[p] && count[g] != '0;
+      commit_load[p]    = commit_open[p] && !commit_stale[p] && head_state[g] == NONE && !mask[g] && !short;
+
+      // One stale commit a cycle, in the phases where the release bus is free
+      stale_take[p]  = commit_open[p] && commit_stale[p] && stale_phase && !stale_claimed;
+      stale_claimed  = stale_claimed || stale_take[p];
+
+      grant_takes[p] = grant_accept && !grant_walker && grant_port == PORT_BITS'(p);
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    assign commit_entry[p] = '{age:        commit_age[p],
+                               time_stamp: commit_time[p],
+                               rank:       '0,
+                               session:    commit_global[p],
+                               epoch:      commit_epoch[p]};
+
+    assign commit_cancel[p] = flushing && commit_held[p] && flush_port == PORT_BITS'(p)
+                           && request_local[p] == flush_local;
+
+    // The port hands the commit over at the edge after it was taken
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        commit_ready[p] <= 1'b0;
+      end else begin
+        commit_ready[p] <= commit_holds[p] || commit_counted[p] || stale_take[p] || grant_takes[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (commit_load[p]) begin
+        request_local[p] <= commit_session[p];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Meta store access
+  // ---------------------------------------------------------------------------
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_meta
+    logic loop_reads;
+
+    assign loop_reads = loop_step && port_of(pop_session) == PORT_BITS'(p);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        meta_access_valid[p] <= 1'b0;
+      end else begin
+        meta_access_valid[p] <= loop_reads || commit_writes[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      meta_access_write[p] <= !loop_reads;
+      meta_access_slot[p]  <= loop_reads ? slot_of(pop_session, index_after(index_of(pop_session, pop_slot)))
+                                         : commit_slot[p];
+      meta_write_time[p]   <= commit_time[p];
+      meta_write_length[p] <= commit_length[p];
+      meta_write_age[p]    <= age_advance(commit_age[p], age_strobe);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Release bus
+  // ---------------------------------------------------------------------------
+
+  // The pop releases in phase 1, a flush in phase 2, stale commits in phases
+  // 3 and 0, so the sources never meet.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= 1'b0;
+      if (loop_step) begin
+        release_valid <= 1'b1;
+      end else if (flushing) begin
+        release_valid <= count[flush_target] != '0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (stale_take[p]) begin
+          release_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loop_step) begin
+      release_port    <= port_of(pop_session);
+      release_session <= local_of(pop_session);
+      release_count   <= COUNT_BITS'(1);
+    end else if (flushing) begin
+      release_port    <= flush_port;
+      release_session <= flush_local;
+      release_count   <= count[flush_target];
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (stale_take[p]) begin
+          release_port    <= PORT_BITS'(p);
+          release_session <= commit_session[p];
+          release_count   <= COUNT_BITS'(1);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Loop resolution
+  // ---------------------------------------------------------------------------
+
+  // The next head's key comes from the meta read when one was issued and no
+  // flush came between, else from the head register, which a commit that
+  // arrived during the loop has written.
+  logic                    resolve_meta;
+  head_key_t               resolve_key;
+  logic                    resolve_none;
+  logic                    resolve_holds;
+  logic [PORT_BITS-1:0]    loop_port;
+
+  assign loop_port    = port_of(loop_session);
+  assign resolve_meta = loop_read && !loop_flushed;
+  assign resolve_none = count[loop_session] == '0;
+
+  always_comb begin
+    if (resolve_meta) begin
+      resolve_key = '{meta_read_age[loop_port], meta_read_time[loop_port], meta_read_length[loop_port]};
+    end else begin
+      resolve_key = head_key[loop_session];
+    end
+  end
+
+  assign resolve_holds = mask[loop_session]
+                      || (cap_enable[loop_session] && !covers(tokens[loop_session], cost_of(resolve_key.length)));
+
+  assign reinsert_load  = loop_resolve && !resolve_none && !resolve_holds;
+  assign reinsert_entry = '{age:        resolve_key.age,
+                            time_stamp: resolve_key.time_stamp,
+                            rank:       '0,
+                            session:    loop_session,
+                            epoch:      epoch[loop_session]};
+
+  meta_read_answered : assert property (@(posedge clk) disable iff (reset)
+    (loop_resolve && loop_read) |-> meta_read_valid[loop_port])
+    else $error("session table: loop resolves without its meta read");
+
+  // ---------------------------------------------------------------------------
+  // Token walker
+  // ---------------------------------------------------------------------------
+
+  // The walker reads a session's tokens, adds the rate and caps at the burst,
+  // then writes two cycles later. Charges that land in those cycles are
+  // taken off the written value, so every charge counts once.
+  logic [2:0]              charge_cost;
+  logic                    charging;
+
+  assign charging    = loop_step && cap_enable[pop_session];
+  assign charge_cost = charging ? cost_of(pop_length) : 3'd0;
+
+  logic [SESSION_BITS-1:0] walk_read;
+  logic [SESSION_BITS-1:0] walk_sum_session;
+  logic [SESSION_BITS-1:0] walk_write;
+  logic [SESSION_BITS-1:0] walk_check;
+  logic                    walk_started;
+  logic                    walk_sum_valid;
+  logic                    walk_write_valid;
+  logic                    walk_check_valid;
+  logic [TOKEN_BITS-1:0]   walk_tokens;
+  logic [7:0]              walk_rate;
+  logic [TOKEN_BITS-1:0]   walk_burst;
+  logic [TOKEN_BITS-1:0]   walk_capped;
+  logic [2:0]              walk_charge_sum;
+  logic [2:0]              walk_charge_write;
+  logic [TOKEN_BITS:0]     walk_sum;
+  logic [TOKEN_BITS-1:0]   walk_value;
+  logic [2:0]              walk_charge_total;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_read        <= '0;
+      walk_started     <= 1'b0;
+      walk_sum_valid   <= 1'b0;
+      walk_write_valid <= 1'b0;
+      walk_check_valid <= 1'b0;
+    end else begin
+      walk_read        <= walk_read + 1'b1;
+      walk_started     <= 1'b1;
+      walk_sum_valid   <= walk_started;
+      walk_write_valid <= walk_sum_valid;
+      walk_check_valid <= walk_write_valid;
+    end
+  end
+
+  assign walk_sum          = {1'b0, walk_tokens} + (TOKEN_BITS+1)'(walk_rate);
+  assign walk_charge_total = walk_charge_write | ((charging && pop_session == walk_write) ? charge_cost : 3'd0);
+  assign walk_value        = walk_capped > TOKEN_BITS'(walk_charge_total) ? walk_capped - TOKEN_BITS'(walk_charge_total) : '0;
+
+  always_ff @(posedge clk) begin
+    walk_sum_session  <= walk_read;
+    walk_tokens       <= tokens[walk_read];
+    walk_rate         <= rate[walk_read];
+    walk_burst        <= burst[walk_read];
+    walk_charge_sum   <= (charging && pop_session == walk_read) ? charge_cost : 3'd0;
+
+    walk_write        <= walk_sum_session;
+    walk_capped       <= walk_sum > {1'b0, walk_burst} ? walk_burst : walk_sum[TOKEN_BITS-1:0];
+    walk_charge_write <= walk_charge_sum | ((charging && pop_session == walk_sum_session) ? charge_cost : 3'd0);
+
+    walk_check        <= walk_write;
+  end
+
+  // A held head is requested again once its session is unmasked and covered
+  logic walk_requests;
+
+  assign walk_requests = walk_check_valid
+                      && head_state[walk_check] == HELD
+                      && !mask[walk_check]
+                      && (!cap_enable[walk_check] || covers(tokens[walk_check], cost_of(head_key[walk_check].length)))
+                      && !walker_held
+                      && !(flushing && flush_target == walk_check);
+
+  assign walker_load  = walk_requests;
+  assign walker_entry = '{age:        head_key[walk_check].age,
+                          time_stamp: head_key[walk_check].time_stamp,
+                          rank:       '0,
+                          session:    walk_check,
+                          epoch:      epoch[walk_check]};
+
+  logic [SESSION_BITS-1:0] walker_session;
+
+  always_ff @(posedge clk) begin
+    if (walker_load) begin
+      walker_session <= walk_check;
+    end
+  end
+
+  assign walker_cancel = flushing && walker_held && walker_session == flush_target;
+
+  // ---------------------------------------------------------------------------
+  // Checks and positions for the scheduler
+  // ---------------------------------------------------------------------------
+
+  logic [SESSION_BITS-1:0] head_owner;
+  logic [SESSION_BITS-1:0] grant_owner;
+  logic [SESSION_BITS-1:0] reinsert_owner;
+
+  assign head_owner     = head_entry.session;
+  assign grant_owner    = grant_entry.session;
+  assign reinsert_owner = reinsert_request.session;
+
+  assign head_bad      = head_valid && (mask[head_owner] || entry_stale[head_owner])
+                      && !(flushing && flush_target == head_owner);
+  assign head_slot     = slot_of(head_owner, head_index[head_owner]);
+  assign head_length   = head_key[head_owner].length;
+
+  assign grant_bad     = grant_valid && mask[grant_owner];
+  assign grant_blocked = flushing && flush_target == grant_owner;
+  assign grant_slot    = grant_walker ? slot_of(grant_owner, head_index[grant_owner]) : commit_slot[grant_port];
+  assign grant_length  = grant_walker ? head_key[grant_owner].length : commit_length[grant_port];
+
+  assign reinsert_bad    = reinsert_valid && mask[reinsert_owner];
+  assign reinsert_slot   = slot_of(reinsert_owner, head_index[reinsert_owner]);
+  assign reinsert_length = head_key[reinsert_owner].length;
+
+  // ---------------------------------------------------------------------------
+  // Per-session next state
+  // ---------------------------------------------------------------------------
+
+  head_state_t             state_next  [SESSIONS];
+  logic [COUNT_BITS-1:0]   count_next  [SESSIONS];
+  logic [INDEX_BITS-1:0]   index_next  [SESSIONS];
+  head_key_t               key_next    [SESSIONS];
+  logic [EPOCH_BITS-1:0]   epoch_next  [SESSIONS];
+  logic [TOKEN_BITS-1:0]   tokens_next [SESSIONS];
+  logic                    stale_next  [SESSIONS];
+
+  always_comb begin
+    for (int g = 0; g < SESSIONS; g++) begin
+      int          p;
+      logic        from_commit;
+      logic        commit_here;
+      logic        commit_heads;
+      logic        granted;
+      logic        popped;
+      logic        resolved;
+      logic        discarded;
+      logic        flushed;
+      head_key_t   commit_key;
+
+      p          = g / SESSIONS_PER_PORT;
+      commit_key = '{age_advance(commit_age[p], age_strobe), commit_time[p], commit_length[p]};
+
+      state_next[g]  = head_state[g];
+      count_next[g]  = count[g];
+      index_next[g]  = head_index[g];
+      key_next[g]    = head_key[g];
+      key_next[g].age = age_advance(head_key[g].age, age_strobe);
+      epoch_next[g]  = epoch[g];
+      tokens_next[g] = tokens[g];
+      stale_next[g]  = entry_stale[g];
+
+      from_commit  = commit_global[p] == SESSION_BITS'(g);
+      commit_here  = from_commit && (commit_counted[p] || commit_holds[p]);
+      commit_heads = from_commit && (commit_holds[p] || (commit_counted[p] && count[g] == '0));
+      granted      = from_commit && grant_takes[p];
+      popped       = loop_step && pop_session == SESSION_BITS'(g);
+      resolved     = loop_resolve && loop_session == SESSION_BITS'(g);
+      discarded    = discard && head_owner == SESSION_BITS'(g);
+      flushed      = flushing && flush_target == SESSION_BITS'(g);
+
+      // Count and head position
+      if (commit_here) begin
+        count_next[g] = count_next[g] + 1'b1;
+      end
+      if (granted) begin
+        count_next[g] = COUNT_BITS'(1);
+      end
+      if (popped) begin
+        count_next[g] = count_next[g] - 1'b1;
+        index_next[g] = index_after(head_index[g]);
+      end
+      if (commit_heads || granted) begin
+        index_next[g] = index_of(SESSION_BITS'(g), commit_slot[p]);
+        key_next[g]   = commit_key;
+      end
+      if (resolved && resolve_meta && !resolve_none) begin
+        key_next[g]     = resolve_key;
+        key_next[g].age = age_advance(resolve_key.age, age_strobe);
+      end
+      if (flushed) begin
+        count_next[g] = '0;
+        epoch_next[g] = epoch[g] + 1'b1;
+      end
+
+      // Head state
+      if (commit_holds[p] && from_commit) begin
+        state_next[g] = HELD;
+      end
+      if (granted) begin
+        state_next[g] = IN_SORTER;
+      end
+      if (grant_accept && grant_walker && grant_owner == SESSION_BITS'(g)) begin
+        state_next[g] = IN_SORTER;
+      end
+      if (grant_drop && grant_walker && grant_owner == SESSION_BITS'(g)) begin
+        state_next[g] = HELD;
+      end
+      if (reinsert_accept && reinsert_owner == SESSION_BITS'(g)) begin
+        state_next[g] = IN_SORTER;
+      end
+      if (reinsert_drop && reinsert_owner == SESSION_BITS'(g)) begin
+        state_next[g] = HELD;
+      end
+      if (walk_requests && walk_check == SESSION_BITS'(g)) begin
+        state_next[g] = PENDING;
+      end
+      if (popped) begin
+        state_next[g] = IN_FLIGHT;
+      end
+      if (resolved) begin
+        if (resolve_none) begin
+          state_next[g] = NONE;
+        end else if (resolve_holds) begin
+          state_next[g] = HELD;
+        end else begin
+          state_next[g] = PENDING;
+        end
+      end
+      if (discarded) begin
+        stale_next[g] = 1'b0;
+        if (entry_stale[g] && count_next[g] == '0) begin
+          state_next[g] = NONE;
+        end else begin
+          state_next[g] = HELD;
+        end
+      end
+      if (flushed) begin
+        case (head_state[g])
+          HELD, PENDING: state_next[g] = NONE;
+          IN_SORTER:     stale_next[g] = 1'b1;
+          default:       ;
+        endcase
+      end
+
+      // Tokens: a walker write already holds the charges of its cycles
+      if (walk_write_valid && walk_write == SESSION_BITS'(g)) begin
+        tokens_next[g] = walk_value;
+      end else if (charging && popped) begin
+        tokens_next[g] = tokens[g] > TOKEN_BITS'(charge_cost) ? tokens[g] - TOKEN_BITS'(charge_cost) : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int g = 0; g < SESSIONS; g++) begin
+        head_state[g]  <= NONE;
+        count[g]       <= '0;
+        epoch[g]       <= '0;
+        tokens[g]      <= '0;
+        entry_stale[g] <= 1'b0;
+      end
+    end else begin
+      head_state  <= state_next;
+      count       <= count_next;
+      epoch       <= epoch_next;
+      tokens      <= tokens_next;
+      entry_stale <= stale_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_index <= index_next;
+    head_key   <= key_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Protocol checks
+  // ---------------------------------------------------------------------------
+
+  for (genvar g = 0; g < SESSIONS; g++) begin : g_check
+    none_has_no_count : assert property (@(posedge clk) disable iff (reset)
+      (head_state[g] == NONE) |-> (count[g] == '0))
+      else $error("session table: session %0d in NONE with a count", g);
+
+    count_in_range : assert property (@(posedge clk) disable iff (reset) count[g] <= COUNT_BITS'(K))
+      else $error("session table: session %0d counts more than its slots", g);
+  end
+
+endmodule

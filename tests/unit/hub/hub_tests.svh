@@ -1,0 +1,461 @@
+// -----------------------------------------------------------------------------
+// hub_tests.svh: directed and random runs of the hub testbench
+// -----------------------------------------------------------------------------
+
+// ---------------------------------------------------------------------------
+// Helpers
+// ---------------------------------------------------------------------------
+
+function automatic int session_of(int port, int local_session);
+  return port * SESSIONS_PER_PORT + local_session;
+endfunction
+
+task automatic wait_idle();
+  int waited;
+  waited = 0;
+  while (busy() && waited < 5000) begin
+    tick();
+    waited++;
+  end
+  tick(8);
+endtask
+
+task automatic wait_pop(int session, int count_limit = 2000);
+  int earlier_pop;
+  int waited;
+  earlier_pop = last_pop[session];
+  waited = 0;
+  while (last_pop[session] == earlier_pop && waited < count_limit) begin
+    tick();
+    waited++;
+  end
+  if (waited >= count_limit) begin
+    fail($sformatf("session %0d was not popped", session));
+  end
+endtask
+
+// Index of a message in the pop order, or -1
+function automatic int pop_rank(int id);
+  foreach (pops[i]) begin
+    if (pops[i] == id) begin
+      return i;
+    end
+  end
+  return -1;
+endfunction
+
+// ---------------------------------------------------------------------------
+// Single session: the re-insertion loop closes in 4 cycles (R1 also)
+// ---------------------------------------------------------------------------
+
+task automatic test_loop();
+  int s;
+  int worst;
+  int seen;
+  int previous;
+
+  // A 64-bit port brings a 64-byte message in 8 cycles, so the backlog
+  // builds up behind a stalled egress and then drains.
+  s = session_of(3, 2);
+  egress_ready_percent = 0;
+  for (int n = 0; n < 20; n++) begin
+    void'(send(s, 16));
+  end
+  tick(300);
+  egress_ready_percent = 100;
+  wait_idle();
+  worst    = 0;
+  seen     = 0;
+  previous = -1;
+  foreach (pops[i]) begin
+    if (messages[pops[i]].session == s) begin
+      if (seen >= 4 && seen < 4 + K && pop_cycles[i] - previous > worst) begin
+        worst = pop_cycles[i] - previous;
+      end
+      previous = pop_cycles[i];
+      seen++;
+    end
+  end
+  $display("FIGURE single_session_cycles_per_message %0d", worst);
+  if (worst != 4) begin
+    fail($sformatf("single session of 64-byte messages leaves every %0d cycles", worst));
+  end
+
+  // 16-byte messages with every spacing, so that commits meet every loop cycle
+  s = session_of(5, 7);
+  for (int gap = 0; gap < 12; gap++) begin
+    for (int n = 0; n < 6; n++) begin
+      void'(send(s, 4));
+      tick(gap);
+    end
+  end
+  wait_idle();
+  for (int n = 0; n < 30; n++) begin
+    void'(send(s, 4 + n % 3));
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// All sessions backlogged with 64-byte messages
+// ---------------------------------------------------------------------------
+
+task automatic test_sustained();
+  int first;
+  int last_index;
+  int window;
+  for (int n = 0; n < 12; n++) begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      void'(send(s, 16));
+    end
+  end
+  tick(600);
+  first = pops.size();
+  tick(1200);
+  last_index = pops.size() - 1;
+  window = pop_cycles[last_index] - pop_cycles[first];
+  $display("FIGURE cycles_per_message %0d.%02d", window / (last_index - first),
+           (window * 100 / (last_index - first)) % 100);
+  for (int i = first + 1; i <= last_index; i++) begin
+    if (pop_cycles[i] - pop_cycles[i-1] != 4) begin
+      fail($sformatf("pops %0d cycles apart while every session is backlogged", pop_cycles[i] - pop_cycles[i-1]));
+      break;
+    end
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// Uncontended latency at every pop-slot phase (R11)
+// ---------------------------------------------------------------------------
+
+task automatic test_latency();
+  int worst;
+  worst = 0;
+  for (int phase = 0; phase < 16; phase++) begin
+    int id;
+    int latency;
+    int last_beat;
+    wait_idle();
+    tick(phase % 4 + 5);
+    id = send(session_of(phase % PORTS, phase % SESSIONS_PER_PORT), phase < 8 ? 16 : 4 + phase % 5);
+    wait_idle();
+    last_beat = messages[id].start_cycle + (messages[id].words + 1) / 2 - 1;
+    latency   = messages[id].pop_cycle + 6 - last_beat;
+    if (messages[id].pop_cycle - messages[id].seen_cycle < 4 || messages[id].pop_cycle - messages[id].seen_cycle > 7) begin
+      fail($sformatf("pop %0d cycles after the commit reached the hub", messages[id].pop_cycle - messages[id].seen_cycle));
+    end
+    worst = latency > worst ? latency : worst;
+  end
+  $display("FIGURE uncontended_latency_cycles %0d", worst);
+  if (worst > 16) begin
+    fail($sformatf("uncontended latency of %0d cycles", worst));
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// All sessions go non-empty together (R2)
+// ---------------------------------------------------------------------------
+
+task automatic test_burst();
+  for (int round = 0; round < 20; round++) begin
+    for (int n = 0; n < SESSIONS; n++) begin
+      void'(send(below(SESSIONS), 4 + below(13)));
+      if (chance(60)) begin
+        tick();
+      end
+    end
+    wait_idle();
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// Random traffic with egress stalls, masks and flushes
+// ---------------------------------------------------------------------------
+
+task automatic test_random();
+  for (int n = 0; n < 20000; n++) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_queue[p].size() < 3 && chance(25)) begin
+        void'(send(session_of(p, below(SESSIONS_PER_PORT)), 4 + below(13)));
+      end
+    end
+    if (n % 1000 == 0) begin
+      egress_ready_percent = (n / 1000) % 4 == 3 ? 0 : 40 + below(61);
+    end
+    if (chance(1)) begin
+      set_mask(below(SESSIONS), 1'b1);
+    end
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (mask[s] && cycle - mask_changed[s] > 150 && chance(5)) begin
+        set_mask(s, 1'b0);
+      end
+    end
+    if (n % 97 == 0) begin
+      flush(below(SESSIONS));
+    end else begin
+      tick();
+    end
+  end
+  egress_ready_percent = 100;
+  for (int s = 0; s < SESSIONS; s++) begin
+    if (mask[s]) begin
+      set_mask(s, 1'b0);
+    end
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// Flush with the egress stalled and every head in the sorter (R5), and a
+// flush in every cycle of the loop
+// ---------------------------------------------------------------------------
+
+task automatic test_flush();
+  int s;
+  egress_ready_percent = 0;
+  for (int n = 0; n < 3; n++) begin
+    for (int t = 0; t < SESSIONS; t++) begin
+      void'(send(t, 16));
+    end
+  end
+  tick(400);
+  for (int t = 0; t < SESSIONS; t += 7) begin
+    flush(t);
+    tick(40);
+    void'(send(t, 8));
+    void'(send(t, 12));
+  end
+  tick(200);
+  egress_ready_percent = 100;
+  wait_idle();
+
+  s = session_of(6, 1);
+  for (int offset = 0; offset < 10; offset++) begin
+    for (int n = 0; n < 6; n++) begin
+      void'(send(s, 4 + 4 * (n % 4)));
+    end
+    wait_pop(s);
+    wait_pop(s);
+    tick(offset);
+    flush(s);
+    void'(send(s, 16));
+    void'(send(s, 4));
+    wait_idle();
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// Mask of a session whose head is in the sorter, and in every loop cycle
+// ---------------------------------------------------------------------------
+
+task automatic test_mask();
+  int a;
+  a = session_of(0, 3);
+
+  // Filler takes every egress credit, then the masked session's head waits
+  // in the sorter among the others
+  egress_ready_percent = 0;
+  for (int n = 0; n < 3; n++) begin
+    void'(send(session_of(7, 0), 16));
+  end
+  tick(60);
+  for (int n = 0; n < 4; n++) begin
+    void'(send(a, 16));
+  end
+  tick(30);
+  for (int t = 0; t < SESSIONS; t++) begin
+    if (t != a) begin
+      void'(send(t, 16));
+    end
+  end
+  tick(200);
+  set_mask(a, 1'b1);
+  egress_ready_percent = 100;
+  tick(1500);
+  for (int t = 0; t < SESSIONS; t++) begin
+    if (t != a && session_fifo[t].size() != 0) begin
+      fail($sformatf("session %0d waits behind masked session %0d", t, a));
+    end
+  end
+  if (session_fifo[a].size() != 4) begin
+    fail($sformatf("masked session %0d has %0d of its 4 messages", a, session_fifo[a].size()));
+  end
+  if (dut_state(a) != 1) begin
+    fail($sformatf("masked session %0d is in head state %0d, not HELD", a, dut_state(a)));
+  end
+  set_mask(a, 1'b0);
+  wait_idle();
+
+  for (int offset = 0; offset < 10; offset++) begin
+    for (int n = 0; n < 5; n++) begin
+      void'(send(a, 8));
+    end
+    wait_pop(a);
+    tick(offset);
+    set_mask(a, 1'b1);
+    tick(300);
+    set_mask(a, 1'b0);
+    wait_idle();
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// Ages across a long egress stall and a long mask (case 1 of the second review)
+// ---------------------------------------------------------------------------
+
+task automatic test_ages();
+  int a;
+  int b;
+  int c;
+  int id_a1;
+  int id_b1;
+  int id_b2;
+  int id_a2;
+  int id_c1;
+  int id_d1;
+  a = session_of(1, 0);
+  b = session_of(4, 5);
+  c = session_of(2, 6);
+
+  // Filler fills the egress FIFO, then the four messages arrive 10 ticks apart
+  egress_ready_percent = 0;
+  for (int n = 0; n < 4; n++) begin
+    void'(send(session_of(7, 7), 16));
+  end
+  tick(60);
+  id_a1 = send(a, 16);
+  tick(10);
+  id_b1 = send(b, 16);
+  tick(10);
+  id_b2 = send(b, 16);
+  tick(10);
+  id_a2 = send(a, 16);
+  tick(40);
+
+  // 2^22 + 1000 ticks pass while the egress is stalled
+  time_step = 64'd1 << 14;
+  tick(256);
+  time_step = 64'd1;
+  tick(1000);
+  egress_ready_percent = 100;
+  wait_idle();
+  if (!(pop_rank(id_a1) < pop_rank(id_b1) && pop_rank(id_b1) < pop_rank(id_b2) && pop_rank(id_b2) < pop_rank(id_a2))) begin
+    fail($sformatf("after the stall the order is A1 %0d, B1 %0d, B2 %0d, A2 %0d",
+                   pop_rank(id_a1), pop_rank(id_b1), pop_rank(id_b2), pop_rank(id_a2)));
+  end
+
+  // A head masked for more than 2^24 ticks still sorts ahead of new messages
+  egress_ready_percent = 0;
+  for (int n = 0; n < 4; n++) begin
+    void'(send(session_of(7, 7), 16));
+  end
+  tick(60);
+  id_c1 = send(c, 16);
+  tick(20);
+  set_mask(c, 1'b1);
+  time_step = 64'd1 << 16;
+  tick(300);
+  time_step = 64'd1;
+  id_d1 = send(session_of(5, 5), 16);
+  tick(40);
+  set_mask(c, 1'b0);
+  egress_ready_percent = 100;
+  wait_idle();
+  if (pop_rank(id_c1) > pop_rank(id_d1)) begin
+    fail("a head masked for 2^24 ticks leaves after a newer message");
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// Rate caps: a refilled head costs no pop slot (case 5 of the second review)
+// ---------------------------------------------------------------------------
+
+task automatic test_caps();
+  int b;
+  int worst;
+  int b_count;
+  int backlog_end;
+
+  // Four ports keep a backlog of 64-byte messages, more than the egress
+  // takes, while the capped session is refilled by the walker beside them.
+  b = session_of(5, 0);
+  cap_enable[b] = 1'b1;
+  rate[b]       = 8'd3;
+  burst[b]      = TOKEN_BITS'(8);
+  for (int n = 0; n < 40; n++) begin
+    for (int p = 0; p < 4; p++) begin
+      void'(send(session_of(p, 4), 16));
+    end
+    if (n % 2 == 0) begin
+      void'(send(b, 16));
+    end
+  end
+  wait_idle();
+  worst       = 0;
+  b_count     = 0;
+  backlog_end = 0;
+  foreach (pops[i]) begin
+    if (messages[pops[i]].session != b) begin
+      backlog_end = i;
+    end
+  end
+  foreach (pops[i]) begin
+    if (i > 8 && i < backlog_end - 8 && pop_cycles[i] - pop_cycles[i-1] > worst) begin
+      worst = pop_cycles[i] - pop_cycles[i-1];
+    end
+    b_count += messages[pops[i]].session == b ? 1 : 0;
+  end
+  $display("caps: worst pop interval %0d with a capped session refilled beside a backlog, %0d capped messages", worst, b_count);
+  if (worst != 4) begin
+    fail($sformatf("a refilled head cost the egress: pops %0d cycles apart", worst));
+  end
+  if (b_count != 20) begin
+    fail($sformatf("capped session sent %0d of 20 messages", b_count));
+  end
+  cap_enable[b] = 1'b0;
+endtask
+
+// ---------------------------------------------------------------------------
+// Equal arrival times on ports 0 and 7 (case 4 of the second review)
+// ---------------------------------------------------------------------------
+
+task automatic test_ties();
+  int port0_first;
+  int trials;
+  port0_first = 0;
+  trials      = 400;
+  for (int n = 0; n < trials; n++) begin
+    int x;
+    int y;
+    x = send(session_of(0, 1), 8);
+    y = send(session_of(7, 1), 8);
+    wait_idle();
+    if (messages[x].arrival != messages[y].arrival) begin
+      fail("tie run without equal times");
+    end
+    port0_first += pop_rank(x) < pop_rank(y) ? 1 : 0;
+    tick(below(4));
+  end
+  $display("ties: port 0 first in %0d of %0d", port0_first, trials);
+  if (port0_first < trials * 40 / 100 || port0_first > trials * 60 / 100) begin
+    fail("equal times favour one port");
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// Selection
+// ---------------------------------------------------------------------------
+
+task automatic run_test(string name);
+  case (name)
+    "loop":      test_loop();
+    "sustained": test_sustained();
+    "latency":   test_latency();
+    "burst":     test_burst();
+    "random":    test_random();
+    "flush":     test_flush();
+    "mask":      test_mask();
+    "ages":      test_ages();
+    "caps":      test_caps();
+    "ties":      test_ties();
+    default:     fail($sformatf("no test %s", name));
+  endcase
+endtask
