@@ -43,3 +43,42 @@ unit-ingress:
 	  $(UNIT_INGRESS_FILES) > $(UNIT_INGRESS_BUILD)/build.log
 	$(UNIT_INGRESS_BUILD)/verilator/Vingress_tb
 	$(call four_state_sim,$(UNIT_INGRESS_FILES),ingress_tb,$(UNIT_INGRESS_BUILD)/four_state,2)
+
+# ------------------------------------------------------------------------------
+# Hub: insert arbiter, meta store, session table and scheduler with the sorter
+# ------------------------------------------------------------------------------
+
+UNIT_HUB_BUILD   := $(BUILD)/unit/hub
+UNIT_HUB_DIR     := $(ROOT)/tests/unit/hub
+UNIT_HUB_META    := $(addprefix $(ROOT)/,rtl/seq_pkg.sv models/fakeram7_64x28.sv rtl/seq_sram_64x28.sv \
+                      rtl/seq_meta_store.sv)
+UNIT_HUB_PARTS   := $(ROOT)/rtl/seq_pkg.sv $(ROOT)/rtl/seq_insert_arbiter.sv $(UNIT_HUB_DIR)/insert_arbiter_tb.sv
+UNIT_HUB_FILES   := $(UNIT_HUB_META) $(addprefix $(ROOT)/rtl/,seq_sorter_cell.sv seq_sorter.sv seq_insert_arbiter.sv \
+                      seq_session_table.sv seq_scheduler.sv) $(UNIT_HUB_DIR)/hub_tb.sv
+UNIT_HUB_TESTS   := loop sustained latency burst random flush mask ages caps ties loop_commits contention \
+                      held_walker
+
+# Each bench and each hub run goes through Verilator and the four-state
+# simulator, on 3 threads.
+.PHONY: unit-hub
+unit: unit-hub
+
+unit-hub:
+	@test -n "$(value four_state_sim)" || { echo "unit-hub: four_state_sim is not defined in tools/tools.mk"; exit 1; }
+	mkdir -p $(UNIT_HUB_BUILD)
+	verilator --binary --timing --assert -j 3 --top-module insert_arbiter_tb -Mdir $(UNIT_HUB_BUILD)/arbiter \
+	  $(UNIT_HUB_PARTS) > $(UNIT_HUB_BUILD)/arbiter.log 2>&1 || { tail -30 $(UNIT_HUB_BUILD)/arbiter.log; exit 1; }
+	$(UNIT_HUB_BUILD)/arbiter/Vinsert_arbiter_tb
+	$(call four_state_sim,$(UNIT_HUB_PARTS),insert_arbiter_tb,$(UNIT_HUB_BUILD)/arbiter_four_state,3)
+	verilator --binary --timing --assert -j 3 --top-module meta_store_tb -Mdir $(UNIT_HUB_BUILD)/meta \
+	  $(UNIT_HUB_META) $(UNIT_HUB_DIR)/meta_store_tb.sv > $(UNIT_HUB_BUILD)/meta.log 2>&1 \
+	  || { tail -30 $(UNIT_HUB_BUILD)/meta.log; exit 1; }
+	$(UNIT_HUB_BUILD)/meta/Vmeta_store_tb
+	$(call four_state_sim,$(UNIT_HUB_META) $(UNIT_HUB_DIR)/meta_store_tb.sv,meta_store_tb,$(UNIT_HUB_BUILD)/meta_four_state,3)
+	verilator --binary --timing --assert -j 3 --top-module hub_tb -Mdir $(UNIT_HUB_BUILD)/hub -I$(UNIT_HUB_DIR) \
+	  $(UNIT_HUB_FILES) > $(UNIT_HUB_BUILD)/hub.log 2>&1 || { tail -30 $(UNIT_HUB_BUILD)/hub.log; exit 1; }
+	set -e; \
+	for test in $(UNIT_HUB_TESTS); do \
+	  $(UNIT_HUB_BUILD)/hub/Vhub_tb +test=$$test; \
+	  $(call four_state_sim,-I$(UNIT_HUB_DIR) $(UNIT_HUB_FILES) +test=$$test,hub_tb,$(UNIT_HUB_BUILD)/hub_four_state,3); \
+	done

@@ -568,6 +568,82 @@ module hub_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Coverage of the hub's cases
+  // ---------------------------------------------------------------------------
+
+  typedef enum int {
+    POP_HEAD, POP_GRANT, POP_REINSERT, INSERT_WITH_POP, DISCARD_FIRST, DISCARD_SECOND,
+    DROP_GRANT, DROP_REINSERT, WALKER_REQUEST, STALE_COMMIT, COMMIT_LOOP_HEAD, COMMIT_LOOP_QUEUED,
+    COMMIT_LOOP_WAITS, RESOLVE_NONE, RESOLVE_HELD, RESOLVE_META, RESOLVE_REGISTER, FLUSH_NONE,
+    FLUSH_HELD, FLUSH_PENDING, FLUSH_IN_SORTER, FLUSH_IN_FLIGHT, AGE_SATURATED_INSERT, COVER_POINTS
+  } cover_t;
+
+  int    covered [COVER_POINTS];
+  string cover_names [COVER_POINTS] = '{
+    "pop_head", "pop_grant", "pop_reinsert", "insert_with_pop", "discard_phase1", "discard_phase2",
+    "drop_grant", "drop_reinsert", "walker_request", "stale_commit", "commit_loop_head", "commit_loop_queued",
+    "commit_loop_waits", "resolve_none", "resolve_held", "resolve_meta", "resolve_register", "flush_none",
+    "flush_held", "flush_pending", "flush_in_sorter", "flush_in_flight", "age_saturated_insert"};
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (u_scheduler.pop_valid) begin
+        covered[POP_HEAD]     += u_scheduler.chosen[0];
+        covered[POP_GRANT]    += u_scheduler.chosen[1];
+        covered[POP_REINSERT] += u_scheduler.chosen[2];
+      end
+      covered[INSERT_WITH_POP] += sorter_insert_valid && sorter_pop;
+      covered[DISCARD_FIRST]   += u_scheduler.discarding && slot_phase == 2'd0;
+      covered[DISCARD_SECOND]  += u_scheduler.discarding && slot_phase == 2'd1;
+      covered[DROP_GRANT]      += grant_drop;
+      covered[DROP_REINSERT]   += reinsert_drop;
+      covered[WALKER_REQUEST]  += walker_load;
+      for (int p = 0; p < PORTS; p++) begin
+        int g;
+        g = int'(u_table.commit_global[p]);
+        covered[STALE_COMMIT] += u_table.stale_take[p];
+        if (u_table.commit_counted[p] && u_table.head_state[g] == 3'd4) begin
+          covered[COMMIT_LOOP_HEAD]   += u_table.count[g] == '0;
+          covered[COMMIT_LOOP_QUEUED] += u_table.count[g] != '0;
+        end
+        covered[COMMIT_LOOP_WAITS] += commit_valid[p] && !commit_ready[p] && u_table.loop_resolve
+                                      && u_table.loop_session == SESSION_BITS'(g) && u_table.count[g] == '0;
+      end
+      if (u_table.loop_resolve) begin
+        covered[RESOLVE_NONE]     += u_table.resolve_none;
+        covered[RESOLVE_HELD]     += !u_table.resolve_none && u_table.resolve_holds;
+        covered[RESOLVE_META]     += !u_table.resolve_none && u_table.resolve_meta;
+        covered[RESOLVE_REGISTER] += !u_table.resolve_none && !u_table.resolve_meta;
+      end
+      if (u_table.flushing) begin
+        case (int'(u_table.head_state[u_table.flush_target]))
+          0: covered[FLUSH_NONE]++;
+          1: covered[FLUSH_HELD]++;
+          2: covered[FLUSH_PENDING]++;
+          3: covered[FLUSH_IN_SORTER]++;
+          default: covered[FLUSH_IN_FLIGHT]++;
+        endcase
+      end
+      covered[AGE_SATURATED_INSERT] += age_saturated;
+    end
+  end
+
+  task automatic report_cover();
+    string line;
+    line = "cover:";
+    for (int i = 0; i < COVER_POINTS; i++) begin
+      line = {line, $sformatf(" %s=%0d", cover_names[i], covered[i])};
+    end
+    $display("%s", line);
+  endtask
+
+  task automatic require_cover(cover_t point);
+    if (covered[point] == 0) begin
+      fail($sformatf("case %s never occurred", cover_names[point]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tests
   // ---------------------------------------------------------------------------
 
@@ -580,6 +656,9 @@ module hub_tb;
   string test;
 
   initial begin
+    for (int i = 0; i < COVER_POINTS; i++) begin
+      covered[i] = 0;
+    end
     for (int s = 0; s < SESSIONS; s++) begin
       rate[s]            = 8'd0;
       burst[s]           = TOKEN_BITS'(12'hFFF);
@@ -613,6 +692,7 @@ module hub_tb;
 
     run_test(test);
     drain();
+    report_cover();
 
     $display("hub %s: %0d messages popped, egress FIFO at most %0d beats", test, pops.size(), fifo_most);
     if (errors != 0) begin

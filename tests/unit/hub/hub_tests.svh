@@ -201,6 +201,15 @@ task automatic test_random();
       set_mask(s, 1'b0);
     end
   end
+  require_cover(POP_HEAD);
+  require_cover(POP_GRANT);
+  require_cover(POP_REINSERT);
+  require_cover(INSERT_WITH_POP);
+  require_cover(DISCARD_FIRST);
+  require_cover(DISCARD_SECOND);
+  require_cover(STALE_COMMIT);
+  require_cover(FLUSH_IN_SORTER);
+  require_cover(FLUSH_IN_FLIGHT);
 endtask
 
 // ---------------------------------------------------------------------------
@@ -342,26 +351,39 @@ task automatic test_ages();
                    pop_rank(id_a1), pop_rank(id_b1), pop_rank(id_b2), pop_rank(id_a2)));
   end
 
-  // A head masked for more than 2^24 ticks still sorts ahead of new messages
+  // A head masked for more than 2^24 ticks is removed at cell 0, waits HELD
+  // with its age saturated, and still sorts ahead of a new message
   egress_ready_percent = 0;
-  for (int n = 0; n < 4; n++) begin
+  for (int n = 0; n < 3; n++) begin
     void'(send(session_of(7, 7), 16));
   end
   tick(60);
   id_c1 = send(c, 16);
-  tick(20);
+  tick(40);
   set_mask(c, 1'b1);
+  egress_ready_percent = 100;
+  tick(200);
+  if (dut_state(c) != 1) begin
+    fail($sformatf("masked session %0d is in head state %0d, not HELD", c, dut_state(c)));
+  end
   time_step = 64'd1 << 16;
   tick(300);
   time_step = 64'd1;
+  egress_ready_percent = 0;
+  for (int n = 0; n < 3; n++) begin
+    void'(send(session_of(7, 7), 16));
+  end
+  tick(60);
   id_d1 = send(session_of(5, 5), 16);
   tick(40);
   set_mask(c, 1'b0);
+  tick(100);
   egress_ready_percent = 100;
   wait_idle();
   if (pop_rank(id_c1) > pop_rank(id_d1)) begin
     fail("a head masked for 2^24 ticks leaves after a newer message");
   end
+  require_cover(AGE_SATURATED_INSERT);
 endtask
 
 // ---------------------------------------------------------------------------
@@ -441,6 +463,107 @@ task automatic test_ties();
 endtask
 
 // ---------------------------------------------------------------------------
+// A commit of a popped session in every cycle of its loop (R1)
+// ---------------------------------------------------------------------------
+
+task automatic test_loop_commits();
+  int s;
+  s = session_of(4, 3);
+  for (int offset = 2; offset < 20; offset++) begin
+    int first;
+    int second;
+    wait_idle();
+    tick(offset % 4);
+    first = send(s, 4);
+    tick(offset);
+    second = send(s, 4 + offset % 3);
+    wait_idle();
+    if (messages[first].state != POPPED || messages[second].state != POPPED) begin
+      fail($sformatf("offset %0d: a message of the loop was lost", offset));
+    end
+  end
+  require_cover(COMMIT_LOOP_HEAD);
+  require_cover(COMMIT_LOOP_WAITS);
+  require_cover(RESOLVE_REGISTER);
+endtask
+
+// ---------------------------------------------------------------------------
+// Requests of many sessions meet at the arbiter while sessions are masked
+// ---------------------------------------------------------------------------
+
+task automatic test_contention();
+  for (int round = 0; round < 30; round++) begin
+    for (int t = 0; t < SESSIONS; t++) begin
+      void'(send(t, 4 + below(3)));
+    end
+    for (int n = 0; n < 40; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (u_arbiter.valid[p] && chance(10)) begin
+          set_mask(int'(u_arbiter.request[p].session), 1'b1);
+        end
+      end
+      tick();
+    end
+    tick(100);
+    for (int t = 0; t < SESSIONS; t++) begin
+      if (mask[t]) begin
+        set_mask(t, 1'b0);
+      end
+    end
+    wait_idle();
+  end
+  require_cover(DROP_GRANT);
+endtask
+
+// ---------------------------------------------------------------------------
+// Flush of a session whose held head waits at the arbiter for the walker
+// ---------------------------------------------------------------------------
+
+task automatic test_held_walker();
+  for (int n = 0; n < 24; n++) begin
+    int s;
+    int waited;
+    s = session_of(n % PORTS, (n * 3) % SESSIONS_PER_PORT);
+    egress_ready_percent = 0;
+    for (int m = 0; m < 3; m++) begin
+      void'(send(session_of((n + 1) % PORTS, 7), 16));
+    end
+    tick(60);
+    void'(send(s, 16));
+    void'(send(s, 8));
+    tick(30);
+    set_mask(s, 1'b1);
+    egress_ready_percent = 100;
+    tick(100);
+    egress_ready_percent = 0;
+    for (int m = 0; m < 3; m++) begin
+      void'(send(session_of((n + 2) % PORTS, 6), 16));
+    end
+    tick(60);
+    if (n % 4 == 3) begin
+      flush(s);
+      void'(send(s, 8));
+      tick(20);
+    end
+    set_mask(s, 1'b0);
+    waited = 0;
+    while (!(walker_load && walker_entry.session == SESSION_BITS'(s)) && waited < 200) begin
+      tick();
+      waited++;
+    end
+    tick(n % 3);
+    flush(s);
+    void'(send(s, 12));
+    tick(20);
+    egress_ready_percent = 100;
+    wait_idle();
+  end
+  require_cover(WALKER_REQUEST);
+  require_cover(FLUSH_PENDING);
+  require_cover(FLUSH_HELD);
+endtask
+
+// ---------------------------------------------------------------------------
 // Selection
 // ---------------------------------------------------------------------------
 
@@ -456,6 +579,9 @@ task automatic run_test(string name);
     "ages":      test_ages();
     "caps":      test_caps();
     "ties":      test_ties();
+    "loop_commits": test_loop_commits();
+    "contention":   test_contention();
+    "held_walker":  test_held_walker();
     default:     fail($sformatf("no test %s", name));
   endcase
 endtask
