@@ -493,6 +493,7 @@ set x0 [expr {0.15 * $width}]
 set x1 [expr {$inner_x - $margin - 8}]
 set y0 [expr {max($array_top + $halo, $top - [fence_height $sorter [expr {$x1 - $x0}]])}]
 fence sorter_band [list [list $x0 $y0 $x1 $top]] $sorter
+set sorter_bottom $y0
 
 # West corner: ring node, crossings and registers, west of the sorter band
 set west {u_ring_node.* u_ring_cdc.* u_csr.*}
@@ -501,13 +502,13 @@ set x1 [expr {0.15 * $width}]
 set y0 [expr {max($array_top + $halo, $top - [fence_height $west [expr {$x1 - $x0}]])}]
 fence west_corner [list [list $x0 $y0 $x1 $top]] $west
 
-# Hub: beside the bank array, up to the inner corner
-set hub {u_session_table.* u_insert_arbiter.* u_scheduler.* u_time_dist.hub_*}
+# Hub: the column between the bank array and the notch, and above it up to
+# the sorter band, so that the sorter's head and the inner corner meet there
+set hub {u_table.* u_arbiter.* u_scheduler.* u_time_dist.hub_*}
 set x0 [expr {$bank_end + 2}]
-set x1 [expr {$inner_x - $margin}]
-set y1 [expr {$inner_y - $margin}]
-set y0 [expr {max($south, $y1 - [fence_height $hub [expr {$x1 - $x0}]])}]
-fence hub [list [list $x0 $y0 $x1 $y1]] $hub
+set corner_y [expr {$inner_y - $margin}]
+fence hub [list [list $x0 $south [expr {$inner_x - $margin}] $corner_y] \
+                [list $x0 $corner_y [expr {$inner_x - $margin - 8}] [expr {$sorter_bottom - 1}]]] $hub
 
 # East bay: ingress logic of ports 5 to 7 over their port registers
 set east {g_port[5].u_ingress.* g_port[6].u_ingress.* g_port[7].u_ingress.*}

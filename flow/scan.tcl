@@ -80,9 +80,6 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A unit is a list of scan flops that stay together and in this order: a
-# synchronizer's stages, or a single flop. A chain that ended on a first
-# stage would load it with a port.
 # Before the tree, every flop of the ring domain hangs on the ring_clk net.
 set ring_clock_net [[$block findBTerm ring_clk] getNet]
 
@@ -126,6 +123,8 @@ proc next_stage {inst} {
   dict get $found [lindex [dict keys $found] 0]
 }
 
+# A unit is a synchronizer's two stages, in order, or a single flop. Units
+# stay whole, so no chain ends on a first stage, which a port would load.
 set second_of {}
 set seconds {}
 foreach inst $scan_cells {
