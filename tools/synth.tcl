@@ -34,9 +34,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Modules stay as groups after optimisation across their borders, so that
-# every cell name carries the path of its unit.
-set_keep_hierarchy -all -across
+# Units stay as groups after optimisation across their borders, so that every
+# cell name carries the path of its unit. The ring crossing and the
+# synchronizers are flattened (named here by one of their registers), so that
+# the constraints find their registers under the dotted names of the final
+# netlist.
+set_keep_hierarchy -all -across -as_named {u_ring_cdc.u_write_pointer_sync.first_stage}
 
 link_design
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)

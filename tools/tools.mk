@@ -15,6 +15,8 @@ export FLOW_THREADS := $(shell t=$(or $(THREADS),8); echo $$(( t > 8 ? 8 : t )))
 
 export RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
 
+comma := ,
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 FORCE:
@@ -109,10 +111,61 @@ place: $(call stage_db,place)
 four_state_sim = mkdir -p $(3) && ( cd $(3) && $(SIMULATOR) sim --top $(2) --threads $(4) \
   --build-threads $(4) --cache $(3)/cache $(1) ) 2>&1 | tee $(3)/sim.log; test $${PIPESTATUS[0]} -eq 0
 
+# $(call four_state_check,SOURCES,LIBRARIES,TOP,BUILD FOLDER,THREADS,LOG,PLUSARGS):
+# runs a check's harness in four states, with cell timing off, and keeps its
+# output in LOG; fails on an error or a failed assertion. Modules of the
+# LIBRARIES files are taken only where the sources instantiate them.
+four_state_check = mkdir -p $(4) && cd $(4) && $(SIMULATOR) sim --top $(3) --threads $(5) \
+  --build-threads $(5) --cache $(4)/cache -nospecify $(1) $(foreach library,$(2),-v $(library)) \
+  $(7) > $(6) 2>&1
+
 # ------------------------------------------------------------------------------
-# Layout tool on a script of one's own, with the flow's settings
+# Layout tool or synthesis on a script of one's own, with the flow's settings
 # ------------------------------------------------------------------------------
 
-.PHONY: layout-script
+.PHONY: layout-script synth-script
 layout-script:
 	cd $(dir $(abspath $(SCRIPT))) && $(LAYOUT) -exit $(abspath $(SCRIPT))
+
+synth-script:
+	cd $(dir $(abspath $(SCRIPT))) && $(SYNTHESIS) $(abspath $(SCRIPT))
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it
+# runs in the build folder's real path with its inputs one folder below. The
+# scan outputs leave both designs, since stitching rewired them, and scan_en
+# is held at 0.
+EQUIV_NETLIST ?= $(FLOW_OUT)/place/$(DESIGN_NAME).v
+EQUIV_LIBS     = $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	set -e; equiv=$$(realpath $(FLOW_OUT))/equiv; rm -rf $$equiv; mkdir -p $$equiv/in; cd $$equiv; \
+	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  -o in/ref.v --findings ref_findings.txt $(RTL_FILES) > ref.log 2>&1 || { tail ref.log; exit 1; }; \
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, body = text.split(");", 1); \
+	  head = re.sub(r",\s*scan_out\b", "", re.sub(r"\bscan_out,\s*", "", head)); \
+	  body = re.sub(r"\n\s*output \[15:0\] scan_out;", "", body); \
+	  body = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", body); \
+	  open(sys.argv[2], "w").write(head + ");" + body)' $(EQUIV_NETLIST) in/net.v; \
+	cp -r $(SYNTH_OUT)/stages in/stages; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(FLOW_THREADS)"; } > job.yaml; \
+	$(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
