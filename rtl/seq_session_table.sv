@@ -239,24 +239,28 @@ module seq_session_table
     for (int p = 0; p < PORTS; p++) begin
       logic [SESSION_BITS-1:0] g;
       logic                    blocked;
+      logic                    meta_busy;
       logic                    short;
       g                = SESSION_BITS'(p * SESSIONS_PER_PORT) + SESSION_BITS'(commit_session[p]);
       commit_global[p] = g;
       short            = cap_enable[g] && !covers(tokens[g], cost_of(commit_length[p]));
 
-      // The loop's meta read of phase 1 must not meet a write, a flushed
-      // session takes nothing in its flush cycle, and a commit that would be
-      // the head of a resolving loop waits for the loop to end.
+      // A flushed session takes nothing in its flush cycle, and a commit that
+      // would be the head of a resolving loop waits for the loop to end.
       blocked = commit_held[p]
              || commit_ready[p]
-             || (loop_step && port_of(pop_session) == PORT_BITS'(p))
              || (flushing && flush_target == g)
              || (loop_resolve && loop_session == g && count[g] == '0);
+
+      // A commit that writes the meta store waits while a pop's meta read of
+      // the next phase takes the port's macro.
+      meta_busy = loop_step && port_of(pop_session) == PORT_BITS'(p);
 
       commit_open[p]    = commit_valid[p] && !blocked;
       commit_stale[p]   = commit_epoch[p] != epoch[g];
       commit_holds[p]   = commit_open[p] && !commit_stale[p] && head_state[g] == NONE && (mask[g] || short);
-      commit_counted[p] = commit_open[p] && !commit_stale[p] && head_state[g] != NONE;
+      commit_counted[p] = commit_open[p] && !commit_stale[p] && head_state[g] != NONE
+                       && !(meta_busy && count[g] != '0);
       commit_writes[p]  = commit_counted[p] && count[g] != '0;
       commit_load[p]    = commit_open[p] && !commit_stale[p] && head_state[g] == NONE && !mask[g] && !short;
 

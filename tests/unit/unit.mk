@@ -55,7 +55,7 @@ UNIT_HUB_META    := $(addprefix $(ROOT)/,rtl/seq_pkg.sv models/fakeram7_64x28.sv
 UNIT_HUB_PARTS   := $(ROOT)/rtl/seq_pkg.sv $(ROOT)/rtl/seq_insert_arbiter.sv $(UNIT_HUB_DIR)/insert_arbiter_tb.sv
 UNIT_HUB_FILES   := $(UNIT_HUB_META) $(addprefix $(ROOT)/rtl/,seq_sorter_cell.sv seq_sorter.sv seq_insert_arbiter.sv \
                       seq_session_table.sv seq_scheduler.sv) $(UNIT_HUB_DIR)/hub_tb.sv
-UNIT_HUB_TESTS   := loop sustained latency burst random flush mask ages caps ties loop_commits contention \
+UNIT_HUB_TESTS   := loop sustained latency burst order random flush mask ages caps ties loop_commits contention \
                       held_walker
 
 # Each bench and each hub run goes through Verilator and the four-state

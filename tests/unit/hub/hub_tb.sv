@@ -229,9 +229,9 @@ module hub_tb;
   // ---------------------------------------------------------------------------
 
   // The first cycle from which a pop must consider the message, from the
-  // cycles at which the hub saw its commit and popped its predecessor. The
-  // margins are those of the pipeline: 4 cycles from a commit at the hub or
-  // from the predecessor's pop.
+  // cycles at which the hub saw its commit and popped its predecessor: 4
+  // cycles after the predecessor's pop when the commit came by the cycle
+  // after it, else 4 cycles after the hub could first take the commit.
   int eligible_margin = 4;
 
   function automatic int eligible_from(int id);
@@ -273,7 +273,7 @@ module hub_tb;
         continue;
       end
       h = session_fifo[s][0];
-      if (messages[h].state == COMMITTED && messages[h].arrival < m.arrival
+      if ((messages[h].state == COMMITTED || messages[h].state == WRITING) && messages[h].arrival < m.arrival
           && quiet(s, pop_cycle) && eligible_from(h) <= pop_cycle) begin
         fail($sformatf("message %0d (session %0d, time %0d) leaves ahead of eligible message %0d (session %0d, time %0d)",
                        id, m.session, m.arrival, h, s, messages[h].arrival));
@@ -654,6 +654,7 @@ module hub_tb;
   // ---------------------------------------------------------------------------
 
   string test;
+  int    seed;
 
   initial begin
     for (int i = 0; i < COVER_POINTS; i++) begin
@@ -682,6 +683,9 @@ module hub_tb;
       port_free[p]      = 0;
     end
     trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    end
     if (!$value$plusargs("test=%s", test)) begin
       test = "loop";
     end

@@ -564,6 +564,29 @@ task automatic test_held_walker();
 endtask
 
 // ---------------------------------------------------------------------------
+// Commits of eight ports reach the hub in one cycle in reverse arrival order
+// ---------------------------------------------------------------------------
+
+// Port p starts 16 - 2p words one cycle after port p - 1, so ports 0 to 6
+// have their last words in the same cycle and the earliest message commits
+// beside the latest.
+task automatic test_order();
+  for (int round = 0; round < 24; round++) begin
+    wait_idle();
+    tick(round % 4);
+    for (int p = 0; p < PORTS - 1; p++) begin
+      void'(send(session_of(p, round % SESSIONS_PER_PORT), 16 - 2 * p));
+      tick();
+    end
+    if (round % 3 == 0) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(send(session_of((p + 3) % PORTS, (round + 1) % SESSIONS_PER_PORT), 4 + p));
+      end
+    end
+  end
+endtask
+
+// ---------------------------------------------------------------------------
 // Selection
 // ---------------------------------------------------------------------------
 
@@ -579,6 +602,7 @@ task automatic run_test(string name);
     "ages":      test_ages();
     "caps":      test_caps();
     "ties":      test_ties();
+    "order":        test_order();
     "loop_commits": test_loop_commits();
     "contention":   test_contention();
     "held_walker":  test_held_walker();
