@@ -209,10 +209,13 @@ module seq_session_table
     end
   end
 
+  logic [2:0]              loop_cost;
+
   always_ff @(posedge clk) begin
     if (loop_step) begin
       loop_session <= pop_session;
       loop_read    <= count[pop_session] > COUNT_BITS'(1);
+      loop_cost    <= cost_of(pop_length);
       loop_flushed <= 1'b0;
     end else if (flushing && flush_target == loop_session) begin
       loop_flushed <= 1'b1;
@@ -378,24 +381,37 @@ module seq_session_table
   // arrived during the loop has written.
   logic                    resolve_meta;
   head_key_t               resolve_key;
+  head_key_t               loop_key;
   logic                    resolve_none;
   logic                    resolve_holds;
   logic [PORT_BITS-1:0]    loop_port;
+  logic [TOKEN_BITS-1:0]   loop_tokens;
 
   assign loop_port    = port_of(loop_session);
   assign resolve_meta = loop_read && !loop_flushed;
   assign resolve_none = count[loop_session] == '0;
 
+  // Only a commit in phase 1 can become the head during the loop, so a copy
+  // of its key serves the resolution.
+  always_ff @(posedge clk) begin
+    if (loop_read_phase) begin
+      loop_key     <= '{commit_age[loop_port], commit_time[loop_port], commit_length[loop_port]};
+      loop_key.age <= age_advance(commit_age[loop_port], age_strobe);
+    end else begin
+      loop_key.age <= age_advance(loop_key.age, age_strobe);
+    end
+  end
+
   always_comb begin
     if (resolve_meta) begin
       resolve_key = '{meta_read_age[loop_port], meta_read_time[loop_port], meta_read_length[loop_port]};
     end else begin
-      resolve_key = head_key[loop_session];
+      resolve_key = loop_key;
     end
   end
 
   assign resolve_holds = mask[loop_session]
-                      || (cap_enable[loop_session] && !covers(tokens[loop_session], cost_of(resolve_key.length)));
+                      || (cap_enable[loop_session] && !covers(loop_tokens, cost_of(resolve_key.length)));
 
   assign reinsert_load  = loop_resolve && !resolve_none && !resolve_holds;
   assign reinsert_entry = '{age:        resolve_key.age,
@@ -418,8 +434,9 @@ module seq_session_table
   logic [2:0]              charge_cost;
   logic                    charging;
 
-  assign charging    = loop_step && cap_enable[pop_session];
-  assign charge_cost = charging ? cost_of(pop_length) : 3'd0;
+  // The pop's charge lands in phase 1, from the tokens taken in phase 0.
+  assign charging    = loop_read_phase && cap_enable[loop_session];
+  assign charge_cost = charging ? loop_cost : 3'd0;
 
   logic [SESSION_BITS-1:0] walk_read;
   logic [SESSION_BITS-1:0] walk_sum_session;
@@ -438,6 +455,7 @@ module seq_session_table
   logic [TOKEN_BITS:0]     walk_sum;
   logic [TOKEN_BITS-1:0]   walk_value;
   logic [2:0]              walk_charge_total;
+  logic [TOKEN_BITS-1:0]   walk_checked;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -456,7 +474,7 @@ module seq_session_table
   end
 
   assign walk_sum          = {1'b0, walk_tokens} + (TOKEN_BITS+1)'(walk_rate);
-  assign walk_charge_total = walk_charge_write | ((charging && pop_session == walk_write) ? charge_cost : 3'd0);
+  assign walk_charge_total = walk_charge_write | ((charging && loop_session == walk_write) ? charge_cost : 3'd0);
   assign walk_value        = walk_capped > TOKEN_BITS'(walk_charge_total) ? walk_capped - TOKEN_BITS'(walk_charge_total) : '0;
 
   always_ff @(posedge clk) begin
@@ -464,22 +482,45 @@ module seq_session_table
     walk_tokens       <= tokens[walk_read];
     walk_rate         <= rate[walk_read];
     walk_burst        <= burst[walk_read];
-    walk_charge_sum   <= (charging && pop_session == walk_read) ? charge_cost : 3'd0;
+    walk_charge_sum   <= (charging && loop_session == walk_read) ? charge_cost : 3'd0;
 
     walk_write        <= walk_sum_session;
     walk_capped       <= walk_sum > {1'b0, walk_burst} ? walk_burst : walk_sum[TOKEN_BITS-1:0];
-    walk_charge_write <= walk_charge_sum | ((charging && pop_session == walk_sum_session) ? charge_cost : 3'd0);
+    walk_charge_write <= walk_charge_sum | ((charging && loop_session == walk_sum_session) ? charge_cost : 3'd0);
 
     walk_check        <= walk_write;
+    walk_checked      <= walk_value;
   end
 
-  // A held head is requested again once its session is unmasked and covered
+  // Charge of the popped session, one shared subtractor
+  logic [TOKEN_BITS-1:0] charge_base;
+  logic [TOKEN_BITS-1:0] charge_value;
+  logic                  walker_takes_charge;
+
+  assign charge_value        = charge_base > TOKEN_BITS'(charge_cost) ? charge_base - TOKEN_BITS'(charge_cost) : '0;
+  assign walker_takes_charge = walk_write_valid && walk_write == loop_session;
+
+  always_ff @(posedge clk) begin
+    if (walk_write_valid && walk_write == pop_session) begin
+      charge_base <= walk_value;
+    end else begin
+      charge_base <= tokens[pop_session];
+    end
+    if (walker_takes_charge) begin
+      loop_tokens <= walk_value;
+    end else begin
+      loop_tokens <= charge_value;
+    end
+  end
+
+  // A held head is requested again once its session is unmasked and covered.
+  // A held session is never charged, so the value just written stands.
   logic walk_requests;
 
   assign walk_requests = walk_check_valid
                       && head_state[walk_check] == HELD
                       && !mask[walk_check]
-                      && (!cap_enable[walk_check] || covers(tokens[walk_check], cost_of(head_key[walk_check].length)))
+                      && (!cap_enable[walk_check] || covers(walk_checked, cost_of(head_key[walk_check].length)))
                       && !walker_held
                       && !(flushing && flush_target == walk_check);
 
@@ -649,8 +690,8 @@ module seq_session_table
       // Tokens: a walker write already holds the charges of its cycles
       if (walk_write_valid && walk_write == SESSION_BITS'(g)) begin
         tokens_next[g] = walk_value;
-      end else if (charging && popped) begin
-        tokens_next[g] = tokens[g] > TOKEN_BITS'(charge_cost) ? tokens[g] - TOKEN_BITS'(charge_cost) : '0;
+      end else if (charging && loop_session == SESSION_BITS'(g)) begin
+        tokens_next[g] = charge_value;
       end
     end
   end
