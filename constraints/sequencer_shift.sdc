@@ -121,5 +121,6 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# ring_rst_n likewise, into the ring domain's synchronizer.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
