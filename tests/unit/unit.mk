@@ -82,3 +82,38 @@ unit-hub:
 	  $(UNIT_HUB_BUILD)/hub/Vhub_tb +test=$$test; \
 	  $(call four_state_sim,-I$(UNIT_HUB_DIR) $(UNIT_HUB_FILES) +test=$$test,hub_tb,$(UNIT_HUB_BUILD)/hub_four_state,3); \
 	done
+
+# ------------------------------------------------------------------------------
+# Sorter
+# ------------------------------------------------------------------------------
+
+UNIT_SORTER_BUILD := $(BUILD)/unit/sorter
+UNIT_SORTER_FILES := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_sorter_cell.sv rtl/seq_sorter.sv \
+                       tests/unit/sorter/sorter_tb.sv)
+UNIT_SORTER_TESTS := random:1 random:2 random:3 random:4 full_queue:1 pop_after_insertion:1
+
+# Each of these runs breaks a hub rule and must end on the sorter's own
+# assertion, whose message follows the test name.
+UNIT_SORTER_REFUSED := pop_after_insertion_back_to_back:pop.in.the.cycle.after.an.insertion \
+                       pop_twice:pop.in.two.consecutive.cycles overflow:entry.pushed.past.the.last.cell
+
+.PHONY: unit-sorter
+unit: unit-sorter
+
+unit-sorter:
+	@test -n "$(value four_state_sim)" || { echo "unit-sorter: four_state_sim is not defined in tools/tools.mk"; exit 1; }
+	mkdir -p $(UNIT_SORTER_BUILD)
+	verilator --binary --timing --assert -j 2 --top-module sorter_tb -Mdir $(UNIT_SORTER_BUILD)/verilator \
+	  $(UNIT_SORTER_FILES) > $(UNIT_SORTER_BUILD)/build.log 2>&1 || { tail -30 $(UNIT_SORTER_BUILD)/build.log; exit 1; }
+	set -eo pipefail; \
+	for run in $(UNIT_SORTER_TESTS); do \
+	  $(UNIT_SORTER_BUILD)/verilator/Vsorter_tb +test=$${run%%:*} +seed=$${run##*:} | grep -E '^(COVER|SORTER|ERROR)'; \
+	  $(call four_state_sim,$(UNIT_SORTER_FILES) +test=$${run%%:*} +seed=$${run##*:},sorter_tb,$(UNIT_SORTER_BUILD)/four_state,2); \
+	done
+	set -e; \
+	for run in $(UNIT_SORTER_REFUSED); do \
+	  log=$(UNIT_SORTER_BUILD)/$${run%%:*}.log; \
+	  if $(UNIT_SORTER_BUILD)/verilator/Vsorter_tb +test=$${run%%:*} > $$log 2>&1; then \
+	    echo "unit-sorter: $${run%%:*} ran to its end"; exit 1; fi; \
+	  grep -E "sorter: $${run##*:}" $$log || { echo "unit-sorter: $${run%%:*} ended without its assertion"; exit 1; }; \
+	done

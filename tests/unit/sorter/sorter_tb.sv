@@ -1,0 +1,610 @@
+// -----------------------------------------------------------------------------
+// sorter_tb.sv: sorter unit testbench against a queue model
+// -----------------------------------------------------------------------------
+
+module sorter_tb;
+  import seq_pkg::*;
+
+  localparam longint WINDOW     = 64'd1 << AGE_STROBE_BIT;
+  localparam longint SPAN       = (64'd1 << (TIME_BITS - 1)) - 1;
+  localparam int     ERROR_STOP = 10;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic   clk = 1'b0;
+  logic   reset = 1'b1;
+  logic   age_strobe = 1'b0;
+  logic   insert_valid = 1'b0;
+  entry_t insert_entry = '0;
+  logic   pop = 1'b0;
+  logic   head_valid;
+  entry_t head_entry;
+
+  always #5 clk = !clk;
+
+  seq_sorter dut (
+    .clk          (clk),
+    .reset        (reset),
+    .age_strobe   (age_strobe),
+    .insert_valid (insert_valid),
+    .insert_entry (insert_entry),
+    .pop          (pop),
+    .head_valid   (head_valid),
+    .head_entry   (head_entry)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Cell probes
+  // ---------------------------------------------------------------------------
+
+  logic   probe_own_valid  [SESSIONS];
+  entry_t probe_own_entry  [SESSIONS];
+  logic   probe_temp_valid [SESSIONS];
+  entry_t probe_temp_entry [SESSIONS];
+
+  assign probe_own_valid[0]  = head_valid;
+  assign probe_own_entry[0]  = head_entry;
+  assign probe_temp_valid[0] = 1'b0;
+  assign probe_temp_entry[0] = '0;
+
+  for (genvar i = 1; i < SESSIONS; i++) begin : probe
+    assign probe_own_valid[i]  = dut.cells[i].u_cell.own_valid;
+    assign probe_own_entry[i]  = dut.cells[i].u_cell.own_entry;
+    assign probe_temp_valid[i] = dut.cells[i].u_cell.temp_valid;
+    assign probe_temp_entry[i] = dut.cells[i].u_cell.temp_entry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic longint below(longint limit);
+    return longint'(random64() % 64'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < longint'(percent);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Queue model
+  // ---------------------------------------------------------------------------
+
+  // Entries are kept by true arrival time, which orders them exactly as the
+  // sorter must as long as any two lie less than 2^23 ticks apart.
+  longint                  now;
+  int                      count;
+  longint                  model_arrival [SESSIONS];
+  logic [RANK_BITS-1:0]    model_rank    [SESSIONS];
+  logic [SESSION_BITS-1:0] model_session [SESSIONS];
+  logic [EPOCH_BITS-1:0]   model_epoch   [SESSIONS];
+
+  int     errors = 0;
+  int     inserts = 0;
+  int     pops = 0;
+  bit     inserted_before;
+  bit     inserted_earlier;
+  bit     popped_before;
+
+  int     cover_insert_pop;
+  int     cover_insert_pop_full;
+  int     cover_full;
+  int     cover_strobe;
+  int     cover_equal_time;
+  int     cover_equal_key;
+  int     cover_wrap;
+  int     cover_saturated;
+  int     cover_insert_after_pop;
+  int     cover_pop_after_gap;
+
+  function automatic longint window_of(longint t);
+    return t / WINDOW;
+  endfunction
+
+  function automatic logic [AGE_BITS-1:0] age_at(longint arrival, longint at);
+    longint crossed;
+    crossed = window_of(at) - window_of(arrival);
+    if (crossed > 3) begin
+      return 2'd3;
+    end
+    return AGE_BITS'(crossed);
+  endfunction
+
+  function automatic entry_t model_entry(int index);
+    entry_t entry;
+    entry.age        = age_at(model_arrival[index], now);
+    entry.time_stamp = TIME_BITS'(model_arrival[index]);
+    entry.rank       = model_rank[index];
+    entry.session    = model_session[index];
+    entry.epoch      = model_epoch[index];
+    return entry;
+  endfunction
+
+  function automatic bit model_before(int a, int b);
+    if (model_arrival[a] != model_arrival[b]) begin
+      return model_arrival[a] < model_arrival[b];
+    end
+    if (model_rank[a] != model_rank[b]) begin
+      return model_rank[a] < model_rank[b];
+    end
+    return model_session[a] < model_session[b];
+  endfunction
+
+  function automatic int model_first();
+    int first;
+    first = 0;
+    for (int i = 1; i < count; i++) begin
+      if (model_before(i, first)) begin
+        first = i;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic bit session_used(logic [SESSION_BITS-1:0] session);
+    for (int i = 0; i < count; i++) begin
+      if (model_session[i] == session) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void model_remove(int index);
+    count--;
+    model_arrival[index] = model_arrival[count];
+    model_rank[index]    = model_rank[count];
+    model_session[index] = model_session[count];
+    model_epoch[index]   = model_epoch[count];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0t: %s", $time, message);
+    if (errors >= ERROR_STOP) begin
+      $fatal(1, "SORTER FAIL: %0d errors", errors);
+    end
+  endfunction
+
+  function automatic void check_head();
+    entry_t expected;
+    if (head_valid !== (count > 0)) begin
+      fail($sformatf("head_valid %b with %0d entries", head_valid, count));
+      return;
+    end
+    if (count == 0) begin
+      return;
+    end
+    expected = model_entry(model_first());
+    if (head_entry !== expected) begin
+      fail($sformatf("head session %0d time %0d age %0d rank %0d, expected session %0d time %0d age %0d rank %0d",
+                     head_entry.session, head_entry.time_stamp, head_entry.age, head_entry.rank,
+                     expected.session, expected.time_stamp, expected.age, expected.rank));
+    end
+  endfunction
+
+  // Every model entry must sit in exactly one place of the sorter, unchanged
+  // apart from its age, and the sorter must hold nothing else.
+  function automatic void check_contents();
+    int     found [SESSIONS];
+    int     held;
+    int     index;
+    entry_t entry;
+    for (int s = 0; s < SESSIONS; s++) begin
+      found[s] = -1;
+    end
+    for (int i = 0; i < count; i++) begin
+      found[model_session[i]] = i;
+    end
+    held = 0;
+    for (int c = 0; c < SESSIONS; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        if ((k == 0) ? (probe_own_valid[c] === 1'b1) : (probe_temp_valid[c] === 1'b1)) begin
+          entry = (k == 0) ? probe_own_entry[c] : probe_temp_entry[c];
+          held++;
+          index = found[entry.session];
+          if (index < 0) begin
+            fail($sformatf("cell %0d holds session %0d, which is not queued or is held twice", c, entry.session));
+          end else if (entry !== model_entry(index)) begin
+            fail($sformatf("cell %0d holds session %0d with time %0d age %0d, expected time %0d age %0d",
+                           c, entry.session, entry.time_stamp, entry.age,
+                           model_entry(index).time_stamp, model_entry(index).age));
+          end
+          if (index >= 0) begin
+            found[entry.session] = -1;
+          end
+        end
+      end
+    end
+    if (held != count) begin
+      fail($sformatf("sorter holds %0d entries, model %0d", held, count));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // One cycle
+  // ---------------------------------------------------------------------------
+
+  // Inputs change at the falling edge, the model follows the rising edge and
+  // the checks run at the next falling edge. The model is written by this
+  // process alone.
+  bit running = 1'b0;
+
+  task automatic cycle(bit                      do_insert,
+                       longint                  arrival,
+                       logic [RANK_BITS-1:0]    rank,
+                       logic [SESSION_BITS-1:0] session,
+                       logic [EPOCH_BITS-1:0]   epoch,
+                       bit                      do_pop,
+                       longint                  step);
+    entry_t entry;
+    longint later;
+
+    later            = now + step;
+    entry.age        = age_at(arrival, now);
+    entry.time_stamp = TIME_BITS'(arrival);
+    entry.rank       = rank;
+    entry.session    = session;
+    entry.epoch      = epoch;
+    insert_valid     = do_insert;
+    insert_entry     = entry;
+    pop              = do_pop;
+    age_strobe       = window_of(later) != window_of(now);
+    if (!do_insert) begin
+      insert_entry = ENTRY_BITS'(random64());
+    end
+
+    if (do_insert && do_pop) begin
+      cover_insert_pop++;
+      if (count == SESSIONS) begin
+        cover_insert_pop_full++;
+      end
+    end
+    if (do_insert && popped_before) begin
+      cover_insert_after_pop++;
+    end
+    if (do_pop && inserted_earlier) begin
+      cover_pop_after_gap++;
+    end
+    if (age_strobe) begin
+      cover_strobe++;
+    end
+    if ((later >> TIME_BITS) != (now >> TIME_BITS)) begin
+      cover_wrap++;
+    end
+
+    @(posedge clk);
+
+    if (do_pop && count > 0) begin
+      model_remove(model_first());
+      pops++;
+    end
+    if (do_insert) begin
+      for (int i = 0; i < count; i++) begin
+        if (model_arrival[i] == arrival) begin
+          cover_equal_time++;
+          if (model_rank[i] == rank) begin
+            cover_equal_key++;
+          end
+        end
+      end
+      if (entry.age == 2'd3) begin
+        cover_saturated++;
+      end
+      model_arrival[count] = arrival;
+      model_rank[count]    = rank;
+      model_session[count] = session;
+      model_epoch[count]   = epoch;
+      count++;
+      inserts++;
+    end
+    if (count == SESSIONS) begin
+      cover_full++;
+    end
+    inserted_earlier = inserted_before;
+    inserted_before  = do_insert;
+    popped_before    = do_pop;
+    now              = later;
+
+    @(negedge clk);
+  endtask
+
+  always @(negedge clk) begin
+    if (running) begin
+      check_head();
+      check_contents();
+    end
+  end
+
+  task automatic idle(int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      cycle(1'b0, 0, 0, 0, 0, 1'b0, 1);
+    end
+  endtask
+
+  task automatic insert(longint arrival, logic [RANK_BITS-1:0] rank, logic [SESSION_BITS-1:0] session);
+    cycle(1'b1, arrival, rank, session, 0, 1'b0, 1);
+  endtask
+
+  task automatic drain();
+    idle(1);
+    while (count > 0) begin
+      cycle(1'b0, 0, 0, 0, 0, 1'b1, 1);
+      idle(1);
+    end
+    idle(SESSIONS + 2);
+  endtask
+
+  task automatic start(longint start_time);
+    reset            = 1'b1;
+    insert_valid     = 1'b0;
+    pop              = 1'b0;
+    age_strobe       = 1'b0;
+    count            = 0;
+    now              = start_time;
+    inserted_before  = 1'b0;
+    inserted_earlier = 1'b0;
+    popped_before    = 1'b0;
+    running          = 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    reset   = 1'b0;
+    running = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic
+  // ---------------------------------------------------------------------------
+
+  // Arrivals stay within 2^23 - 1 ticks of every queued entry, the limit up to
+  // which the wrapped compare with a saturated age is exact.
+  function automatic longint pick_arrival(bit do_pop);
+    longint low;
+    longint high;
+    longint arrival;
+    int     skip;
+    int     mode;
+
+    skip = do_pop ? model_first() : -1;
+    low  = now - SPAN;
+    high = now;
+    for (int i = 0; i < count; i++) begin
+      if (i != skip) begin
+        if (model_arrival[i] - SPAN > low) begin
+          low = model_arrival[i] - SPAN;
+        end
+        if (model_arrival[i] + SPAN < high) begin
+          high = model_arrival[i] + SPAN;
+        end
+      end
+    end
+
+    mode = int'(below(100));
+    if (mode < 45) begin
+      arrival = now - below(16);
+    end else if (mode < 65 && count > 0) begin
+      arrival = model_arrival[int'(below(longint'(count)))];
+    end else if (mode < 80) begin
+      arrival = low + below(high - low + 1);
+    end else if (mode < 90) begin
+      arrival = high - below(4);
+    end else begin
+      arrival = low + below(4);
+    end
+
+    if (arrival < low) begin
+      arrival = low;
+    end
+    if (arrival > high) begin
+      arrival = high;
+    end
+    return arrival;
+  endfunction
+
+  function automatic logic [SESSION_BITS-1:0] pick_session(bit do_pop);
+    logic [SESSION_BITS-1:0] session;
+    logic [SESSION_BITS-1:0] popped;
+    popped = do_pop ? model_session[model_first()] : '0;
+    session = SESSION_BITS'(below(SESSIONS));
+    forever begin
+      if (!session_used(session) || (do_pop && session == popped)) begin
+        return session;
+      end
+      session++;
+    end
+  endfunction
+
+  function automatic logic [RANK_BITS-1:0] pick_rank();
+    case (below(4))
+      0:       return 8'd0;
+      1:       return 8'd255;
+      2:       return RANK_BITS'(below(3));
+      default: return RANK_BITS'(random64());
+    endcase
+  endfunction
+
+  task automatic random_traffic(int cycles);
+    int     insert_percent;
+    int     pop_percent;
+    int     fast_percent;
+    int     phase_left;
+    bit     do_insert;
+    bit     do_pop;
+    longint step;
+    longint arrival;
+    logic [SESSION_BITS-1:0] session;
+
+    phase_left = 0;
+    for (int c = 0; c < cycles; c++) begin
+      if (phase_left == 0) begin
+        phase_left     = 200 + int'(below(800));
+        insert_percent = int'(below(4)) * 30 + 5;
+        pop_percent    = int'(below(4)) * 30 + 5;
+        fast_percent   = chance(50) ? 0 : int'(below(3)) * 20 + 5;
+      end
+      phase_left--;
+
+      do_pop    = count > 0 && !inserted_before && !popped_before && chance(pop_percent);
+      do_insert = (count < SESSIONS || do_pop) && chance(insert_percent);
+      step      = chance(fast_percent) ? below(WINDOW) : below(3);
+      arrival   = 0;
+      session   = '0;
+      if (do_insert) begin
+        arrival = pick_arrival(do_pop);
+        session = pick_session(do_pop);
+      end
+      cycle(do_insert, arrival, pick_rank(), session, EPOCH_BITS'(random64()), do_pop, step);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed cases
+  // ---------------------------------------------------------------------------
+
+  // Cells 0 to 2 hold 5, 10 and 20, then 50 is inserted. The pop with the
+  // insertion of 100 must wait one cycle, and all five then leave in order.
+  task automatic pop_after_insertion(bit back_to_back);
+    start(1000);
+    insert(20, 8'd1, 6'd2);
+    insert(10, 8'd1, 6'd1);
+    insert(5, 8'd1, 6'd0);
+    idle(4);
+    insert(50, 8'd1, 6'd3);
+    if (!back_to_back) begin
+      idle(1);
+    end
+    cycle(1'b1, 100, 8'd1, 6'd4, 0, 1'b1, 1);
+    idle(4);
+    drain();
+  endtask
+
+  // Sixty-four entries inserted latest first, so that every insertion wave
+  // runs to the end of the queue, then a pop with an insertion while full.
+  task automatic full_queue();
+    longint base;
+    start(64'd5 << TIME_BITS);
+    base = now;
+    for (int s = 0; s < SESSIONS; s++) begin
+      insert(base - longint'(s), 8'(s), SESSION_BITS'(s));
+    end
+    idle(SESSIONS);
+    cycle(1'b1, now - 3, 8'd7, 6'd63, 0, 1'b1, 1);
+    idle(1);
+    cycle(1'b1, now - 200, 8'd0, 6'd62, 0, 1'b1, 1);
+    idle(1);
+    drain();
+  endtask
+
+  // The hub rules are broken on purpose, and the sorter's own assertion must
+  // stop the run before the end of the task.
+  task automatic pop_twice();
+    start(1000);
+    insert(30, 8'd0, 6'd0);
+    insert(20, 8'd0, 6'd1);
+    insert(10, 8'd0, 6'd2);
+    idle(4);
+    cycle(1'b0, 0, 0, 0, 0, 1'b1, 1);
+    cycle(1'b0, 0, 0, 0, 0, 1'b1, 1);
+    idle(4);
+    fail("a pop in two consecutive cycles was accepted");
+  endtask
+
+  task automatic overflow();
+    longint base;
+    start(64'd5 << TIME_BITS);
+    base = now;
+    for (int s = 0; s < SESSIONS; s++) begin
+      insert(base - longint'(s), 8'd0, SESSION_BITS'(s));
+    end
+    running = 1'b0;
+    insert(base - longint'(SESSIONS), 8'd0, 6'd0);
+    idle(SESSIONS + 2);
+    fail("an entry past the last cell was accepted");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  string       test;
+  longint      seed;
+  int          cycles;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cycles=%d", cycles)) begin
+      cycles = 200000;
+    end
+    random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    if (random_state == 0) begin
+      random_state = 64'h1;
+    end
+
+    case (test)
+      "random": begin
+        start((64'd3 << TIME_BITS) - 3000);
+        random_traffic(cycles);
+        drain();
+        $display("COVER insert_pop %0d insert_pop_full %0d full %0d strobe %0d wrap %0d",
+                 cover_insert_pop, cover_insert_pop_full, cover_full, cover_strobe, cover_wrap);
+        $display("COVER equal_time %0d equal_key %0d saturated %0d insert_after_pop %0d pop_after_gap %0d",
+                 cover_equal_time, cover_equal_key, cover_saturated, cover_insert_after_pop, cover_pop_after_gap);
+        if (cover_insert_pop == 0 || cover_insert_pop_full == 0 || cover_full == 0 ||
+            cover_strobe == 0 || cover_wrap == 0 || cover_equal_time == 0 ||
+            cover_equal_key == 0 || cover_saturated == 0 || cover_insert_after_pop == 0 ||
+            cover_pop_after_gap == 0) begin
+          fail("a coverage goal was not reached");
+        end
+      end
+      "pop_after_insertion": begin
+        pop_after_insertion(1'b0);
+      end
+      "pop_after_insertion_back_to_back": begin
+        pop_after_insertion(1'b1);
+      end
+      "full_queue": begin
+        full_queue();
+      end
+      "pop_twice": begin
+        pop_twice();
+      end
+      "overflow": begin
+        overflow();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+
+    if (inserts != pops) begin
+      fail($sformatf("%0d insertions but %0d pops", inserts, pops));
+    end
+    $display("SORTER %s: test %s seed %0d, %0d insertions, %0d pops, %0d errors",
+             errors == 0 ? "PASS" : "FAIL", test, seed, inserts, pops, errors);
+    if (errors != 0) begin
+      $fatal(1, "SORTER FAIL");
+    end
+    $finish;
+  end
+
+endmodule
