@@ -154,6 +154,7 @@ module hub_tb;
   int       port_queue   [PORTS][$];
   int       commit_queue [PORTS][$];
   int       port_free    [PORTS];
+  bit       port_stalled [PORTS];
   int       session_fifo [SESSIONS][$];
   int       credits      [SESSIONS];
   int       tail         [SESSIONS];
@@ -321,7 +322,7 @@ module hub_tb;
 
     // Offer the oldest written commit
     commit_valid[p] = 1'b0;
-    if (commit_queue[p].size() != 0 && messages[commit_queue[p][0]].commit_cycle <= cycle) begin
+    if (commit_queue[p].size() != 0 && messages[commit_queue[p][0]].commit_cycle <= cycle && !port_stalled[p]) begin
       message_t m;
       m = messages[commit_queue[p][0]];
       commit_valid[p]   = 1'b1;
@@ -401,7 +402,22 @@ module hub_tb;
       s = p * SESSIONS_PER_PORT + int'(tag_tuser[27:24]);
       if (read_message < 0) begin
         if (session_fifo[s].size() == 0) begin
-          fail($sformatf("read of session %0d, which has no message", s));
+          int flushed;
+          flushed = -1;
+          foreach (messages[i]) begin
+            if (messages[i].session == s && messages[i].state == FLUSHED
+                && {SLOT_BITS'(messages[i].slot), 2'b00} == bank_rd_addr) begin
+              flushed = i;
+            end
+          end
+          if (flushed >= 0) begin
+            fail($sformatf("flushed message %0d of session %0d delivered", flushed, s));
+            messages[flushed].state = POPPED;
+            read_message = flushed;
+            read_beat    = 0;
+          end else begin
+            fail($sformatf("read of session %0d, which has no message", s));
+          end
         end else begin
           read_message = session_fifo[s][0];
           read_beat    = 0;
@@ -575,7 +591,8 @@ module hub_tb;
     POP_HEAD, POP_GRANT, POP_REINSERT, INSERT_WITH_POP, DISCARD_FIRST, DISCARD_SECOND,
     DROP_GRANT, DROP_REINSERT, WALKER_REQUEST, STALE_COMMIT, COMMIT_LOOP_HEAD, COMMIT_LOOP_QUEUED,
     COMMIT_LOOP_WAITS, RESOLVE_NONE, RESOLVE_HELD, RESOLVE_META, RESOLVE_REGISTER, FLUSH_NONE,
-    FLUSH_HELD, FLUSH_PENDING, FLUSH_IN_SORTER, FLUSH_IN_FLIGHT, AGE_SATURATED_INSERT, COVER_POINTS
+    FLUSH_HELD, FLUSH_PENDING, FLUSH_IN_SORTER, FLUSH_IN_FLIGHT, AGE_SATURATED_INSERT, GRANT_OVER_REINSERT,
+    COVER_POINTS
   } cover_t;
 
   int    covered [COVER_POINTS];
@@ -583,7 +600,8 @@ module hub_tb;
     "pop_head", "pop_grant", "pop_reinsert", "insert_with_pop", "discard_phase1", "discard_phase2",
     "drop_grant", "drop_reinsert", "walker_request", "stale_commit", "commit_loop_head", "commit_loop_queued",
     "commit_loop_waits", "resolve_none", "resolve_held", "resolve_meta", "resolve_register", "flush_none",
-    "flush_held", "flush_pending", "flush_in_sorter", "flush_in_flight", "age_saturated_insert"};
+    "flush_held", "flush_pending", "flush_in_sorter", "flush_in_flight", "age_saturated_insert",
+    "grant_over_reinsert"};
 
   always @(posedge clk) begin
     if (!reset) begin
@@ -625,6 +643,7 @@ module hub_tb;
         endcase
       end
       covered[AGE_SATURATED_INSERT] += age_saturated;
+      covered[GRANT_OVER_REINSERT]  += u_scheduler.popping && u_scheduler.grant_first && reinsert_valid;
     end
   end
 
@@ -681,6 +700,7 @@ module hub_tb;
       commit_length[p]  = '0;
       commit_epoch[p]   = '0;
       port_free[p]      = 0;
+      port_stalled[p]   = 1'b0;
     end
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) begin

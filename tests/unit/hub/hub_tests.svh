@@ -587,6 +587,81 @@ task automatic test_order();
 endtask
 
 // ---------------------------------------------------------------------------
+// Counterexamples of the session model
+// ---------------------------------------------------------------------------
+
+// S1: four flushes while the session's entry waits in a stalled sorter make
+// a 2-bit epoch look current again; the flushed entry must still be removed.
+task automatic test_model_s1();
+  int a;
+  int flushed;
+  int later;
+  a = session_of(2, 3);
+  egress_ready_percent = 0;
+  for (int n = 0; n < 3; n++) begin
+    void'(send(session_of(6, 6), 16));
+  end
+  tick(60);
+  flushed = send(a, 8);
+  tick(40);
+  for (int n = 0; n < 4; n++) begin
+    flush(a);
+    tick(12);
+  end
+  later = send(a, 4);
+  tick(40);
+  egress_ready_percent = 100;
+  wait_idle();
+  if (messages[flushed].state != FLUSHED || messages[later].state != POPPED) begin
+    fail($sformatf("after four flushes: flushed message in state %0d, later message in state %0d",
+                   messages[flushed].state, messages[later].state));
+  end
+  require_cover(DISCARD_FIRST);
+endtask
+
+// S2: a message in progress across four flushes commits with an epoch that
+// matches again; it must be discarded, not delivered.
+task automatic test_model_s2();
+  int a;
+  int stuck;
+  a = session_of(3, 1);
+  port_stalled[3] = 1'b1;
+  stuck = send(a, 12);
+  tick(30);
+  for (int n = 0; n < 4; n++) begin
+    flush(a);
+    tick(12);
+  end
+  port_stalled[3] = 1'b0;
+  wait_idle();
+  if (messages[stuck].state == POPPED) begin
+    fail("a message in progress across four flushes was delivered");
+  end
+endtask
+
+// S3: a pop takes the grant of one session while another session's
+// re-insertion waits; the re-insertion must leave its register before the
+// next loop needs it.
+task automatic test_model_s3();
+  int a;
+  int b;
+  a = session_of(1, 2);
+  b = session_of(5, 6);
+  for (int offset = 0; offset < 24; offset++) begin
+    wait_idle();
+    tick(offset % 4);
+    void'(send(a, 4));
+    tick(2);
+    void'(send(a, 4));
+    tick(offset / 4);
+    void'(send(b, 16));
+    void'(send(a, 4));
+    void'(send(b, 4));
+  end
+  require_cover(GRANT_OVER_REINSERT);
+endtask
+
+// ---------------------------------------------------------------------------
 // Selection
 // ---------------------------------------------------------------------------
 
@@ -606,6 +681,9 @@ task automatic run_test(string name);
     "loop_commits": test_loop_commits();
     "contention":   test_contention();
     "held_walker":  test_held_walker();
+    "model_s1":     test_model_s1();
+    "model_s2":     test_model_s2();
+    "model_s3":     test_model_s3();
     default:     fail($sformatf("no test %s", name));
   endcase
 endtask
