@@ -26,21 +26,30 @@ proc snap_up {value grid} {
   expr {ceil(double($value) / $grid - 1e-9) * $grid}
 }
 
+# Scan twin of a flop, or the master itself.
+proc scan_master {master} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(S?L)$} [$master getName] -> drive vt]} {
+    return [$::db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  return $master
+}
+
+# Area in um2 of an instance, a flop counted at its scan twin's area, since
+# the twin replaces it in the next stage.
+proc instance_area {inst} {
+  set master [scan_master [$inst getMaster]]
+  expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
-# Cell area counts each flop at the area of its scan twin, which replaces it
-# in the next stage.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(S?L)$} [$master getName] -> drive vt]} {
-    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
+  set area [instance_area $inst]
+  if {[[$inst getMaster] isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
@@ -263,19 +272,6 @@ if {[llength $unplaced]} {
 # placement, so that the logic between stations follows them. They are
 # spaced for their scan twins, which take their places in the next stage.
 
-# Scan twin of a flop, or the master itself.
-proc scan_master {master} {
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(S?L)$} [$master getName] -> drive vt]} {
-    return [$::db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-  }
-  return $master
-}
-
-proc cell_area {inst} {
-  set master [scan_master [$inst getMaster]]
-  expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
-}
-
 # Instances whose plain names match one of the patterns, in natural order.
 # Brackets in a pattern are literal.
 proc members {patterns} {
@@ -472,7 +468,7 @@ proc fence {name boxes patterns} {
   set used 0.0
   foreach inst $cells {
     $group addInst $inst
-    set used [expr {$used + [cell_area $inst]}]
+    set used [expr {$used + [instance_area $inst]}]
   }
   puts [format "floorplan: fence %-12s %6d cells %8.1f um2 in %8.1f um2 (%3.0f%%)" \
     $name [llength $cells] $used $room [expr {100 * $used / $room}]]
@@ -482,7 +478,7 @@ proc fence {name boxes patterns} {
 proc fence_height {patterns width} {
   set used 0.0
   foreach inst [members $patterns] {
-    set used [expr {$used + [cell_area $inst]}]
+    set used [expr {$used + [instance_area $inst]}]
   }
   expr {$used / $::density / $width}
 }

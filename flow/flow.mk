@@ -155,4 +155,18 @@ check-floorplan-case:
 	grep -q 'chains: ' $(FLOW_OUT)/check_floorplan_case.log
 	@echo "check-floorplan-case: the bad floorplan fails as planted"
 
+# ------------------------------------------------------------------------------
+# Placed-stage check on planted faults
+# ------------------------------------------------------------------------------
+
+# flow/check.tcl must stop on an open supply, an unconstrained output and
+# overlapping macros.
+.PHONY: check-place-case
+check-place-case:
+	! $(MAKE) -s layout-script SCRIPT=$(ROOT)/tests/cases/place_check_bad.tcl > $(FLOW_OUT)/check_place_case.log 2>&1
+	grep -q 'supply pin .* is unconnected' $(FLOW_OUT)/check_place_case.log
+	grep -q 'There is 1 unconstrained endpoint' $(FLOW_OUT)/check_place_case.log
+	grep -q 'overlaps' $(FLOW_OUT)/check_place_case.log
+	@echo "check-place-case: the planted faults stop the placed stage's check"
+
 endif

@@ -273,8 +273,8 @@ proc port_net {name} {
 # An output port takes a net of its own, and a tie cell that drove only it
 # goes.
 # An output port leaves its tie cell, which goes with its net if nothing
-# else uses them, and takes the net of the chain's last flop.
-proc drive_output {name net} {
+# else uses them, and takes a buffer of its own behind the chain's last flop.
+proc drive_output {name net last} {
   set bterm [$::block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
@@ -291,10 +291,18 @@ proc drive_output {name net} {
       }
     }
   }
-  $bterm connect $net
+  set suffix [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $::block $::buffer_master "${suffix}_buffer"]
+  set out [odb::dbNet_create $::block "${suffix}_port"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $bterm connect $out
+  $buffer setLocation {*}[center $last]
+  $buffer setPlacementStatus PLACED
 }
 
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 set chain_lengths {}
 
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -324,7 +332,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       incr length
     }
   }
-  drive_output "scan_out\[$index\]" $net
+  drive_output "scan_out\[$index\]" $net $inst
   lappend chain_lengths $length
 }
 
@@ -340,7 +348,8 @@ if {$longest > $shortest * (1 + $::env(SCAN_LENGTH_SPREAD))} {
 # ------------------------------------------------------------------------------
 
 # Every scan flop's SE joins the clock gates' test enables on scan_en, through
-# a tree of buffers placed at the middle of the loads that each one drives.
+# a tree of buffers placed at the middle of the loads that each one drives,
+# down to one buffer at the port.
 set enable_net [port_net scan_en]
 set loads {}
 foreach iterm [$enable_net getITerms] {
@@ -352,7 +361,6 @@ foreach inst $scan_cells {
   lappend loads [$inst findITerm SE]
 }
 
-set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 set fanout $::env(SCAN_ENABLE_FANOUT)
 set level 0
 
@@ -373,7 +381,7 @@ proc group_loads {loads size} {
   concat [group_loads [lrange $sorted 0 $half-1] $size] [group_loads [lrange $sorted $half end] $size]
 }
 
-while {[llength $loads] > $fanout} {
+while {[llength $loads] > 1 || $level == 0} {
   set drivers {}
   set group_index 0
   foreach group [group_loads $loads $fanout] {
