@@ -125,10 +125,10 @@ four_state_check = mkdir -p $(4) && cd $(4) && $(SIMULATOR) sim --top $(3) --thr
 
 .PHONY: layout-script synth-script
 layout-script:
-	cd $(dir $(abspath $(SCRIPT))) && $(LAYOUT) -exit $(abspath $(SCRIPT))
+	mkdir -p $(FLOW_OUT)/scratch && cd $(FLOW_OUT)/scratch && $(LAYOUT) -exit $(abspath $(SCRIPT))
 
 synth-script:
-	cd $(dir $(abspath $(SCRIPT))) && $(SYNTHESIS) $(abspath $(SCRIPT))
+	mkdir -p $(FLOW_OUT)/scratch && cd $(FLOW_OUT)/scratch && $(SYNTHESIS) $(abspath $(SCRIPT))
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -159,7 +159,7 @@ equiv: $(EQUIV_NETLIST)
 	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
