@@ -1,0 +1,148 @@
+# ------------------------------------------------------------------------------
+# scripts.mk: the project's own checks beside sign-off
+# ------------------------------------------------------------------------------
+
+CHECKS_OUT = $(BUILD)/checks
+CHECKS_DIR = $(ROOT)/scripts
+
+.PHONY: checks check-reset-x check-reset-x-netlist check-slvt check-port-skew check-scan-shift check-cases
+checks: check-reset-x check-reset-x-netlist check-slvt check-port-skew check-scan-shift
+
+# $(call require,FILES,CHECK): fails the check on a missing input
+require = for file in $(1); do test -f $$file || { echo "$(2): FAIL: no $$file"; exit 1; }; done
+
+# ------------------------------------------------------------------------------
+# Simulation models
+# ------------------------------------------------------------------------------
+
+# The macros' models and the clock gate's stand in models/. The kit has
+# behavioural models for RVT alone; threshold_cells.py writes LVT and SLVT
+# cells over them into the build folder, and the simulator reads the kit's
+# files where they are.
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+DESIGN_MACROS   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["macros"]))')
+CHECK_MODELS    = $(foreach cell,$(DESIGN_MACROS) $(CLOCK_GATE_CELL),$(ROOT)/models/$(cell).sv)
+KIT_MODEL_DIR   = $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS      = $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+CELL_MODELS     = $(CHECKS_OUT)/cells/threshold_cells.v
+
+$(CELL_MODELS): $(CHECKS_DIR)/threshold_cells.py $(CHECK_MODELS)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@$(call require,$(KIT_MODEL_DIR)/empty.v $(CHECK_MODELS),cell models)
+	mkdir -p $(@D)
+	python3 $< --kit $(KIT_MODELS) $(KIT_MODEL_DIR)/empty.v --own $(CHECK_MODELS) --output $@
+
+# ------------------------------------------------------------------------------
+# Control outputs after each domain's reset, four states
+# ------------------------------------------------------------------------------
+
+RESET_X_OUT     = $(CHECKS_OUT)/reset_x
+RESET_X_BENCH   = $(ROOT)/tests/checks/reset_x_tb.sv
+RESET_X_RTL     ?= $(RTL_FILES)
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+RESET_X_NAME    ?= rtl
+
+# $(call reset_x,NAME,SOURCES,LIBRARIES): runs the harness on one design; it
+# passes only on the harness's own verdict and a clean exit.
+reset_x = $(call require,$(2) $(3),check-reset-x); \
+  log=$(RESET_X_OUT)/$(1)/sim.log; rm -f $$log; status=0; \
+  ( $(call four_state_check,$(2),$(3),reset_x_tb,$(RESET_X_OUT)/$(1),$(FLOW_THREADS),$$log) ) || status=$$?; \
+  grep -E '^(UNKNOWN|egress beats)' $$log; \
+  if [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $$log; then echo "check-reset-x: PASS ($(1))"; \
+  else tail -5 $$log; echo "check-reset-x: FAIL ($(1), simulator exit $$status, log $$log)"; exit 1; fi
+
+check-reset-x:
+	@$(call reset_x,$(RESET_X_NAME),$(RESET_X_RTL) $(RESET_X_BENCH),$(CHECK_MODELS))
+
+check-reset-x-netlist: $(CELL_MODELS)
+	@$(call reset_x,netlist,$(RESET_X_NETLIST) $(RESET_X_BENCH),$(KIT_MODELS) $(CELL_MODELS) $(CHECK_MODELS))
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+SLVT_DESIGN        ?= $(SYNTH_NETLIST)
+SLVT_LIMIT_PERCENT  = 28
+
+check-slvt:
+	@mkdir -p $(CHECKS_OUT)
+	@python3 $(CHECKS_DIR)/check_slvt.py --limit $(SLVT_LIMIT_PERCENT) --macros $(ROOT)/design.json \
+	  $(SLVT_DESIGN) | tee $(CHECKS_OUT)/slvt.txt; exit $${PIPESTATUS[0]}
+
+# ------------------------------------------------------------------------------
+# Clock arrival at the port registers
+# ------------------------------------------------------------------------------
+
+# Read after the clock tree, from the DEF, which every tool reads. The limits
+# are 5% of each clock's period, in ps.
+PORT_SKEW_DESIGN ?= $(FLOW_OUT)/cts/$(DESIGN_NAME).def
+PORT_SKEW_SDC    ?= $(FUNC_SDC)
+PORT_SKEW_LIMITS  = clk 58 ring_clk 500
+PORT_SKEW_NAME   ?= cts
+PORT_SKEW_OUT     = $(CHECKS_OUT)/port_skew/$(PORT_SKEW_NAME)
+
+check-port-skew:
+	@$(call require,$(PORT_SKEW_DESIGN) $(PORT_SKEW_SDC) $(CHECKS_DIR)/check_port_skew.tcl,check-port-skew)
+	@mkdir -p $(PORT_SKEW_OUT); log=$(PORT_SKEW_OUT)/openroad.log; status=0; \
+	  ( cd $(PORT_SKEW_OUT) && PORT_SKEW_DESIGN=$(PORT_SKEW_DESIGN) PORT_SKEW_SDC="$(PORT_SKEW_SDC)" \
+	    PORT_SKEW_LIMITS="$(PORT_SKEW_LIMITS)" PORT_SKEW_REPORT=$(PORT_SKEW_OUT)/port_registers.txt \
+	    openroad -no_init -threads $(FLOW_THREADS) -exit $(CHECKS_DIR)/check_port_skew.tcl > $$log 2>&1 ) || status=$$?; \
+	  sed -n '/^check-port-skew: /,$$p' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^check-port-skew: PASS' $$log; then \
+	    grep -q '^check-port-skew: FAIL' $$log || { tail -5 $$log; echo "check-port-skew: FAIL (exit $$status, log $$log)"; }; \
+	    exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+# Stitching writes the chains, one line each: the chain's index, then its
+# instances from scan_in to scan_out.
+SCAN_NETLIST         ?= $(FLOW_OUT)/place/$(DESIGN_NAME).v
+SCAN_CHAIN_FILE      ?= $(FLOW_OUT)/place/scan_chains.txt
+SCAN_CHAIN_COUNT      = 16
+SCAN_SPREAD_PERCENT   = 10
+SCAN_SHIFT_OUT        = $(CHECKS_OUT)/scan_shift
+SCAN_SHIFT_BENCH      = $(ROOT)/tests/checks/scan_shift_tb.sv
+SCAN_SHIFT_NAME      ?= netlist
+
+# $(call scan_shift,NAME,NETLIST): plans the shift from the chain file,
+# simulates it and judges each chain's output.
+scan_shift = $(call require,$(2) $(SCAN_CHAIN_FILE) $(SCAN_SHIFT_BENCH),check-scan-shift); \
+  out=$(SCAN_SHIFT_OUT)/$(1); mkdir -p $$out; rm -f $$out/sim.log; \
+  python3 $(CHECKS_DIR)/check_scan_shift.py plan --chains $(SCAN_CHAIN_FILE) --netlist $(2) \
+    --count $(SCAN_CHAIN_COUNT) --plan $$out/plan.json || exit 1; \
+  cycles=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["cycles"])' $$out/plan.json); \
+  status=0; \
+  ( $(call four_state_check,$(2) $(SCAN_SHIFT_BENCH),$(KIT_MODELS) $(CELL_MODELS) $(CHECK_MODELS),scan_shift_tb,$$out,$(FLOW_THREADS),$$out/sim.log,+cycles=$$cycles) ) || status=$$?; \
+  python3 $(CHECKS_DIR)/check_scan_shift.py judge --plan $$out/plan.json --log $$out/sim.log \
+    --status $$status --spread $(SCAN_SPREAD_PERCENT) | tee $$out/chains.txt; exit $${PIPESTATUS[0]}
+
+check-scan-shift: $(CELL_MODELS)
+	@$(call scan_shift,$(SCAN_SHIFT_NAME),$(SCAN_NETLIST))
+
+# ------------------------------------------------------------------------------
+# Bad inputs that every check must fail
+# ------------------------------------------------------------------------------
+
+CASES        = $(ROOT)/tests/cases
+TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+# $(call must_fail,NAME,MAKE ARGUMENTS,VERDICT): the check must end in its own
+# verdict, not in a missing file or a crash.
+must_fail = mkdir -p $(CHECKS_OUT)/cases; log=$(CHECKS_OUT)/cases/$(1).log; \
+  if $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(2) > $$log 2>&1; then echo "$(1): passed a bad input"; exit 1; fi; \
+  if grep -q '$(3)' $$log; then echo "$(1): fails as it must: $$(grep -m1 '$(3)' $$log)"; \
+  else tail -5 $$log; echo "$(1): failed without its verdict"; exit 1; fi
+
+check-cases: $(CELL_MODELS)
+	@$(call must_fail,slvt_over_limit,check-slvt SLVT_DESIGN=$(CASES)/slvt_over_limit.v,check-slvt: FAIL: SLVT)
+	@$(call must_fail,slvt_unparsed,check-slvt SLVT_DESIGN=$(CASES)/slvt_unparsed.def,unparsed component)
+	@$(call must_fail,reset_x_unreset_valid,check-reset-x RESET_X_RTL=$(CASES)/reset_x_unreset_valid.sv RESET_X_NAME=case,UNKNOWN eg_tvalid)
+	@$(call must_fail,port_skew_late_register,check-port-skew PORT_SKEW_NAME=case \
+	  PORT_SKEW_SDC="$(PORT_SKEW_SDC) $(CASES)/port_skew_late_register.sdc",check-port-skew: FAIL: clk at)
+	@$(call require,$(SCAN_NETLIST) $(SCAN_CHAIN_FILE),check-cases); \
+	  mkdir -p $(SCAN_SHIFT_OUT)/cut; \
+	  python3 $(CHECKS_DIR)/check_scan_shift.py cut --chains $(SCAN_CHAIN_FILE) --netlist $(SCAN_NETLIST) \
+	    --case $(CASES)/scan_cut_chain.txt --output $(SCAN_SHIFT_OUT)/cut/netlist.v || exit 1; \
+	  $(call must_fail,scan_cut_chain,check-scan-shift SCAN_NETLIST=$(SCAN_SHIFT_OUT)/cut/netlist.v SCAN_SHIFT_NAME=cut,chain [0-9]*: broken)
