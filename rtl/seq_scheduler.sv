@@ -41,6 +41,7 @@ module seq_scheduler
   output logic                    discard,
   output logic                    pop_valid,
   output logic [SESSION_BITS-1:0] pop_session,
+  output logic [PORT_BITS-1:0]    pop_port,
   output logic [SLOT_BITS-1:0]    pop_slot,
   output logic [LENGTH_BITS-1:0]  pop_length,
 
@@ -226,6 +227,18 @@ module seq_scheduler
       chosen <= '0;
     end else begin
       chosen <= popping ? {reinsert_first, grant_first, head_first} : 3'b000;
+    end
+  end
+
+  // The popped port is registered apart, because the session table gates
+  // every commit of that port with it in phase 0.
+  always_ff @(posedge clk) begin
+    if (head_first) begin
+      pop_port <= PORT_BITS'(head_entry.session / SESSIONS_PER_PORT);
+    end else if (grant_first) begin
+      pop_port <= PORT_BITS'(grant_entry.session / SESSIONS_PER_PORT);
+    end else begin
+      pop_port <= PORT_BITS'(reinsert_request.session / SESSIONS_PER_PORT);
     end
   end
 

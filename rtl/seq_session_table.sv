@@ -81,6 +81,7 @@ module seq_session_table
   input  logic                    discard,
   input  logic                    pop_valid,
   input  logic [SESSION_BITS-1:0] pop_session,
+  input  logic [PORT_BITS-1:0]    pop_port,
   input  logic [SLOT_BITS-1:0]    pop_slot,
   input  logic [LENGTH_BITS-1:0]  pop_length
 );
@@ -226,50 +227,78 @@ module seq_session_table
   // Commits
   // ---------------------------------------------------------------------------
 
-  logic                    commit_open    [PORTS];
-  logic [SESSION_BITS-1:0] commit_global  [PORTS];
-  logic                    commit_stale   [PORTS];
-  logic                    commit_counted [PORTS];
-  logic                    commit_holds   [PORTS];
-  logic                    commit_writes  [PORTS];
-  logic                    stale_take     [PORTS];
-  logic                    grant_takes    [PORTS];
-  logic [LOCAL_BITS-1:0]   request_local  [PORTS];
+  // Each session judges its own port's commit with its own state, so that
+  // no multiplexer by the commit's session id lies on the path.
+  logic                    session_holds   [SESSIONS];
+  logic                    session_counted [SESSIONS];
+  logic                    session_heads   [SESSIONS];
+  logic                    session_loads   [SESSIONS];
+  logic                    session_stale   [SESSIONS];
+  logic [SESSION_BITS-1:0] commit_global   [PORTS];
+  logic                    commit_counted  [PORTS];
+  logic                    commit_holds    [PORTS];
+  logic                    commit_writes   [PORTS];
+  logic                    commit_stale    [PORTS];
+  logic                    stale_take      [PORTS];
+  logic                    grant_takes     [PORTS];
+  logic [LOCAL_BITS-1:0]   request_local   [PORTS];
   logic                    stale_claimed;
 
   always_comb begin
-    stale_claimed = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      logic [SESSION_BITS-1:0] g;
-      logic                    blocked;
-      logic                    meta_busy;
-      logic                    short;
-      g                = SESSION_BITS'(p * SESSIONS_PER_PORT) + SESSION_BITS'(commit_session[p]);
-      commit_global[p] = g;
-      short            = cap_enable[g] && !covers(tokens[g], cost_of(commit_length[p]));
+    for (int g = 0; g < SESSIONS; g++) begin
+      int   p;
+      logic chosen_here;
+      logic blocked;
+      logic meta_busy;
+      logic open;
+      logic short;
+      p           = g / SESSIONS_PER_PORT;
+      chosen_here = commit_valid[p] && commit_session[p] == local_of(SESSION_BITS'(g));
 
       // A flushed session takes nothing in its flush cycle, and a commit that
       // would be the head of a resolving loop waits for the loop to end.
       blocked = commit_held[p]
              || commit_ready[p]
-             || (flushing && flush_target == g)
-             || (loop_resolve && loop_session == g && count[g] == '0);
+             || (flushing && flush_target == SESSION_BITS'(g))
+             || (loop_resolve && loop_session == SESSION_BITS'(g) && count[g] == '0);
 
       // A commit that writes the meta store waits while a pop's meta read of
       // the next phase takes the port's macro.
-      meta_busy = loop_step && port_of(pop_session) == PORT_BITS'(p);
+      meta_busy = loop_step && pop_port == PORT_BITS'(p);
 
-      commit_open[p]    = commit_valid[p] && !blocked;
-      commit_stale[p]   = commit_epoch[p] != epoch[g];
-      commit_holds[p]   = commit_open[p] && !commit_stale[p] && head_state[g] == NONE && (mask[g] || short);
-      commit_counted[p] = commit_open[p] && !commit_stale[p] && head_state[g] != NONE
-                       && !(meta_busy && count[g] != '0);
-      commit_writes[p]  = commit_counted[p] && count[g] != '0;
-      commit_load[p]    = commit_open[p] && !commit_stale[p] && head_state[g] == NONE && !mask[g] && !short;
+      open  = chosen_here && !blocked;
+      short = cap_enable[g] && !covers(tokens[g], cost_of(commit_length[p]));
+
+      session_stale[g]   = open && commit_epoch[p] != epoch[g];
+      session_holds[g]   = open && !session_stale[g] && head_state[g] == NONE && (mask[g] || short);
+      session_loads[g]   = open && !session_stale[g] && head_state[g] == NONE && !mask[g] && !short;
+      session_counted[g] = open && !session_stale[g] && head_state[g] != NONE && !(meta_busy && count[g] != '0);
+      session_heads[g]   = session_holds[g] || (session_counted[g] && count[g] == '0);
+    end
+  end
+
+  always_comb begin
+    stale_claimed = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      commit_global[p]  = SESSION_BITS'(p * SESSIONS_PER_PORT) + SESSION_BITS'(commit_session[p]);
+      commit_counted[p] = 1'b0;
+      commit_holds[p]   = 1'b0;
+      commit_writes[p]  = 1'b0;
+      commit_load[p]    = 1'b0;
+      commit_stale[p]   = 1'b0;
+      for (int l = 0; l < SESSIONS_PER_PORT; l++) begin
+        int g;
+        g = p * SESSIONS_PER_PORT + l;
+        commit_counted[p] = commit_counted[p] || session_counted[g];
+        commit_holds[p]   = commit_holds[p] || session_holds[g];
+        commit_writes[p]  = commit_writes[p] || (session_counted[g] && !session_heads[g]);
+        commit_load[p]    = commit_load[p] || session_loads[g];
+        commit_stale[p]   = commit_stale[p] || session_stale[g];
+      end
 
       // One stale commit a cycle, in the phases where the release bus is free
-      stale_take[p]  = commit_open[p] && commit_stale[p] && stale_phase && !stale_claimed;
-      stale_claimed  = stale_claimed || stale_take[p];
+      stale_take[p] = commit_stale[p] && stale_phase && !stale_claimed;
+      stale_claimed = stale_claimed || stale_take[p];
 
       grant_takes[p] = grant_accept && !grant_walker && grant_port == PORT_BITS'(p);
     end
@@ -604,9 +633,9 @@ module seq_session_table
       tokens_next[g] = tokens[g];
       stale_next[g]  = entry_stale[g];
 
-      from_commit  = commit_global[p] == SESSION_BITS'(g);
-      commit_here  = from_commit && (commit_counted[p] || commit_holds[p]);
-      commit_heads = from_commit && (commit_holds[p] || (commit_counted[p] && count[g] == '0));
+      from_commit  = commit_session[p] == local_of(SESSION_BITS'(g));
+      commit_here  = session_counted[g] || session_holds[g];
+      commit_heads = session_heads[g];
       granted      = from_commit && grant_takes[p];
       popped       = loop_step && pop_session == SESSION_BITS'(g);
       resolved     = loop_resolve && loop_session == SESSION_BITS'(g);
@@ -638,7 +667,7 @@ module seq_session_table
       end
 
       // Head state
-      if (commit_holds[p] && from_commit) begin
+      if (session_holds[g]) begin
         state_next[g] = HELD;
       end
       if (granted) begin

@@ -444,6 +444,7 @@ module sequencer
   logic                    discard;
   logic                    pop_valid;
   logic [SESSION_BITS-1:0] pop_session;
+  logic [PORT_BITS-1:0]    pop_port;
   logic [SLOT_BITS-1:0]    pop_slot;
   logic [LENGTH_BITS-1:0]  pop_length;
 
@@ -516,6 +517,7 @@ module sequencer
     .discard           (discard),
     .pop_valid         (pop_valid),
     .pop_session       (pop_session),
+    .pop_port          (pop_port),
     .pop_slot          (pop_slot),
     .pop_length        (pop_length)
   );
@@ -577,6 +579,7 @@ module sequencer
     .discard          (discard),
     .pop_valid        (pop_valid),
     .pop_session      (pop_session),
+    .pop_port         (pop_port),
     .pop_slot         (pop_slot),
     .pop_length       (pop_length),
     .bank_rd_valid    (bank_rd_valid),

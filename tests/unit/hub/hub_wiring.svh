@@ -41,6 +41,7 @@
   logic                    discard;
   logic                    pop_valid;
   logic [SESSION_BITS-1:0] pop_session;
+  logic [PORT_BITS-1:0]    pop_port;
   logic [SLOT_BITS-1:0]    pop_slot;
   logic [LENGTH_BITS-1:0]  pop_length;
 
@@ -113,6 +114,7 @@
     .discard           (discard),
     .pop_valid         (pop_valid),
     .pop_session       (pop_session),
+    .pop_port          (pop_port),
     .pop_slot          (pop_slot),
     .pop_length        (pop_length)
   );
@@ -174,6 +176,7 @@
     .discard          (discard),
     .pop_valid        (pop_valid),
     .pop_session      (pop_session),
+    .pop_port         (pop_port),
     .pop_slot         (pop_slot),
     .pop_length       (pop_length),
     .bank_rd_valid    (bank_rd_valid),
