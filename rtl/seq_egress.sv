@@ -49,7 +49,9 @@ module seq_egress
   // held and for an advancing output register, and advance chooses.
   logic advance;
 
-  assign advance = !m_tvalid || m_tready;
+  logic out_valid;
+
+  assign advance = !out_valid || m_tready;
 
   // ---------------------------------------------------------------------------
   // Beat store
@@ -161,11 +163,15 @@ module seq_egress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_tvalid <= 1'b0;
+      out_valid <= 1'b0;
     end else if (advance) begin
-      m_tvalid <= has_beat;
+      out_valid <= has_beat;
     end
   end
+
+  // Reset asserts without a clock edge, so tvalid drops with it and no beat
+  // transfers at the first edge of a reset.
+  assign m_tvalid = out_valid && !reset;
 
   assign m_tdata = out_beat.data;
   assign m_tkeep = out_beat.keep;
@@ -181,8 +187,8 @@ module seq_egress
       beat_sent    <= 1'b0;
       message_sent <= 1'b0;
     end else begin
-      beat_sent    <= m_tvalid && m_tready;
-      message_sent <= m_tvalid && m_tready && out_beat.last;
+      beat_sent    <= out_valid && m_tready;
+      message_sent <= out_valid && m_tready && out_beat.last;
     end
   end
 
@@ -193,7 +199,7 @@ module seq_egress
   no_overflow_a: assert property (@(posedge clk) disable iff (reset) push && count == COUNT_WIDTH'(ENTRIES) |-> pop)
     else $error("egress FIFO overflow");
 
-  stable_beat_a: assert property (@(posedge clk) disable iff (reset) m_tvalid && !m_tready |=> m_tvalid && $stable(out_beat))
+  stable_beat_a: assert property (@(posedge clk) disable iff (reset) out_valid && !m_tready |=> out_valid && $stable(out_beat))
     else $error("egress beat changed before it was accepted");
 
 endmodule

@@ -1,0 +1,63 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst: notes for chip integration of the sequencer
+.. -----------------------------------------------------------------------------
+
+=========================
+Sequencer integration
+=========================
+
+1. Placement in the chip
+========================
+
+The sequencer is a flat hard block with an L-shaped outline. The north-east
+corner of its bounding box, 35% of the width by 45% of the height, is left
+for the egress MAC, which sits against the notch's two inner walls. The
+ingress MACs sit along the south edge in port order, and chip time, the
+control ring and scan enter on the west edge. Four sequencers are placed on
+the ASIC, one per matching-engine partition.
+
+2. Clocks and resets
+====================
+
+``clk`` (850 MHz) and ``ring_clk`` (100 MHz) are asynchronous. Port budgets
+count from the mean clock arrival at the block's port registers, so the
+chip's clock tree must deliver ``clk`` to the block pin with the latency that
+the chip balances its own registers to. ``rst_n`` and ``ring_rst_n`` are
+asynchronous and low active; each is synchronized inside the block.
+
+A core reset ends an egress frame in progress without ``eg_tlast``. The
+egress MAC must be reset with ``rst_n``, or must discard a frame that its
+reset cut short.
+
+3. Chip time
+============
+
+The chip-time bus enters on the west edge and leaves on the notch's west
+wall exactly 4 cycles later, for the egress MAC. Every sequencer must receive
+chip time with the same latency, so that arrival times compare across the
+four sequencers' egress streams.
+
+4. Control ring
+===============
+
+The ring passes through the four sequencers in a daisy chain. A frame for
+the n-th node after the host carries HOP = n - 1. Each node adds 4 cycles of
+``ring_clk``. ``ring_alert`` of the four blocks can be ORed by the host.
+
+5. Egress pin order
+===================
+
+The egress pins stand on the notch's south wall, from west to east, in the
+order that the floorplan script ``flow/floorplan.tcl`` writes into
+``build/flow/floorplan/egress_pin_order.txt``, and the forwarded chip time on
+its west wall, from south to north. The order is part of the hand-off to the
+egress MAC and is fixed at RTL freeze.
+
+6. Power
+========
+
+The supply pins are the M9 straps of VDD and VSS. Signals use M1 to M7, so
+the chip may route over the block on M8 and M9 only where it leaves the
+block's straps clear. The static drop inside the block is at most 3% of the
+supply with 3 mW for each payload macro and 0.8 mW for each meta macro; the
+chip's own drop comes on top and must be budgeted separately.
