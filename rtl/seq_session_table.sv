@@ -494,7 +494,7 @@ module seq_session_table
       walk_write_valid <= 1'b0;
       walk_check_valid <= 1'b0;
     end else begin
-      walk_read        <= walk_read + 1'b1;
+      walk_read        <= (walk_read == SESSION_BITS'(SESSIONS - 1)) ? '0 : walk_read + 1'b1;
       walk_started     <= 1'b1;
       walk_sum_valid   <= walk_started;
       walk_write_valid <= walk_sum_valid;

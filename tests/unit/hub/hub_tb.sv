@@ -6,6 +6,9 @@ module hub_tb;
   import seq_pkg::*;
 
   localparam int     K          = SLOTS_PER_SESSION;
+
+  // Queues per session are sized to a power of two, because the simulator
+  // mishandled an array of queues of 48 in a run with 6 sessions a port.
   localparam longint WINDOW     = 64'd1 << AGE_STROBE_BIT;
   localparam int     ERROR_STOP = 20;
 
@@ -155,7 +158,7 @@ module hub_tb;
   int       commit_queue [PORTS][$];
   int       port_free    [PORTS];
   bit       port_stalled [PORTS];
-  int       session_fifo [SESSIONS][$];
+  int       session_fifo [1 << SESSION_BITS][$];
   int       credits      [SESSIONS];
   int       tail         [SESSIONS];
   int       released     [SESSIONS];
@@ -180,7 +183,7 @@ module hub_tb;
   int       read_beat = 0;
   int       pops [$];
   int       pop_cycles [$];
-  int       release_due [SESSIONS][$];
+  int       release_due [1 << SESSION_BITS][$];
 
   task automatic fail(string message);
     errors++;
@@ -252,8 +255,10 @@ module hub_tb;
     return m.seen_cycle + eligible_margin;
   endfunction
 
+  // A head held by a mask comes back through the walker, which visits each
+  // session once every SESSIONS cycles and may find its register busy.
   function automatic bit quiet(int session, int at);
-    return !mask[session] && !cap_enable[session] && at - mask_changed[session] > 200;
+    return !mask[session] && !cap_enable[session] && at - mask_changed[session] > 4 * SESSIONS;
   endfunction
 
   task automatic check_pop(int id, int pop_cycle);

@@ -82,7 +82,7 @@ task automatic test_loop();
   end
 
   // 16-byte messages with every spacing, so that commits meet every loop cycle
-  s = session_of(5, 7);
+  s = session_of(5, SESSIONS_PER_PORT - 1);
   for (int gap = 0; gap < 12; gap++) begin
     for (int n = 0; n < 6; n++) begin
       void'(send(s, 4));
@@ -321,13 +321,13 @@ task automatic test_ages();
   int id_c1;
   int id_d1;
   a = session_of(1, 0);
-  b = session_of(4, 5);
-  c = session_of(2, 6);
+  b = session_of(4, SESSIONS_PER_PORT - 3);
+  c = session_of(2, SESSIONS_PER_PORT - 2);
 
   // Filler fills the egress FIFO, then the four messages arrive 10 ticks apart
   egress_ready_percent = 0;
   for (int n = 0; n < 4; n++) begin
-    void'(send(session_of(7, 7), 16));
+    void'(send(session_of(7, SESSIONS_PER_PORT - 1), 16));
   end
   tick(60);
   id_a1 = send(a, 16);
@@ -355,7 +355,7 @@ task automatic test_ages();
   // with its age saturated, and still sorts ahead of a new message
   egress_ready_percent = 0;
   for (int n = 0; n < 3; n++) begin
-    void'(send(session_of(7, 7), 16));
+    void'(send(session_of(7, SESSIONS_PER_PORT - 1), 16));
   end
   tick(60);
   id_c1 = send(c, 16);
@@ -371,10 +371,10 @@ task automatic test_ages();
   time_step = 64'd1;
   egress_ready_percent = 0;
   for (int n = 0; n < 3; n++) begin
-    void'(send(session_of(7, 7), 16));
+    void'(send(session_of(7, SESSIONS_PER_PORT - 1), 16));
   end
   tick(60);
-  id_d1 = send(session_of(5, 5), 16);
+  id_d1 = send(session_of(5, SESSIONS_PER_PORT - 3), 16);
   tick(40);
   set_mask(c, 1'b0);
   tick(100);
@@ -526,7 +526,7 @@ task automatic test_held_walker();
     s = session_of(n % PORTS, (n * 3) % SESSIONS_PER_PORT);
     egress_ready_percent = 0;
     for (int m = 0; m < 3; m++) begin
-      void'(send(session_of((n + 1) % PORTS, 7), 16));
+      void'(send(session_of((n + 1) % PORTS, SESSIONS_PER_PORT - 1), 16));
     end
     tick(60);
     void'(send(s, 16));
@@ -537,7 +537,7 @@ task automatic test_held_walker();
     tick(100);
     egress_ready_percent = 0;
     for (int m = 0; m < 3; m++) begin
-      void'(send(session_of((n + 2) % PORTS, 6), 16));
+      void'(send(session_of((n + 2) % PORTS, SESSIONS_PER_PORT - 2), 16));
     end
     tick(60);
     if (n % 4 == 3) begin
@@ -599,7 +599,7 @@ task automatic test_model_s1();
   a = session_of(2, 3);
   egress_ready_percent = 0;
   for (int n = 0; n < 3; n++) begin
-    void'(send(session_of(6, 6), 16));
+    void'(send(session_of(6, SESSIONS_PER_PORT - 2), 16));
   end
   tick(60);
   flushed = send(a, 8);
@@ -646,7 +646,7 @@ task automatic test_model_s3();
   int a;
   int b;
   a = session_of(1, 2);
-  b = session_of(5, 6);
+  b = session_of(5, SESSIONS_PER_PORT - 2);
   for (int offset = 0; offset < 24; offset++) begin
     wait_idle();
     tick(offset % 4);
