@@ -284,7 +284,19 @@ if {$high_wires} {
 
 # A chain runs from scan_in[i] through buffers to an SI pin, from each scan
 # flop's QN to the next SI (through the lockup latch where it changes clock),
-# and from the last QN to scan_out[i].
+# and from the last QN to scan_out[i]. Repair may put any one-input cell in
+# the way (buffers, inverters, clock inverters).
+proc passes {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  expr {$inputs == 1 && $outputs == 1 && ![string match DLL* [$master getName]]}
+}
+
 proc through_buffers {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -292,7 +304,7 @@ proc through_buffers {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[passes [$inst getMaster]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[through_buffers [$output getNet]]
@@ -312,7 +324,7 @@ proc reaches_port {net name} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[passes [$inst getMaster]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $name]} {
           return 1
