@@ -45,6 +45,25 @@ unit-ingress:
 	$(call four_state_sim,$(UNIT_INGRESS_FILES),ingress_tb,$(UNIT_INGRESS_BUILD)/four_state,2)
 
 # ------------------------------------------------------------------------------
+# Control: ring node, crossing and CSR
+# ------------------------------------------------------------------------------
+
+UNIT_CONTROL_BUILD := $(BUILD)/unit/control
+UNIT_CONTROL_FILES := $(addprefix $(ROOT)/rtl/,seq_pkg.sv seq_sync.sv seq_reset_sync.sv seq_clock_gate.sv \
+                        seq_ring_node.sv seq_ring_cdc.sv seq_csr.sv) \
+                      $(ROOT)/models/ICGx1_ASAP7_75t_L.sv $(ROOT)/tests/unit/control/control_tb.sv
+
+# The bench runs in Verilator and in the four-state simulator, on 2 threads.
+.PHONY: unit-control
+unit-control:
+	@test -n "$(value four_state_sim)" || { echo "unit-control: four_state_sim is not defined in tools/tools.mk"; exit 1; }
+	mkdir -p $(UNIT_CONTROL_BUILD)
+	verilator --binary --timing --assert -j 2 --top-module control_tb -Mdir $(UNIT_CONTROL_BUILD)/verilator \
+	  $(UNIT_CONTROL_FILES) > $(UNIT_CONTROL_BUILD)/build.log 2>&1 || { tail -30 $(UNIT_CONTROL_BUILD)/build.log; exit 1; }
+	$(UNIT_CONTROL_BUILD)/verilator/Vcontrol_tb
+	$(call four_state_sim,$(UNIT_CONTROL_FILES),control_tb,$(UNIT_CONTROL_BUILD)/four_state,2)
+
+# ------------------------------------------------------------------------------
 # Hub: insert arbiter, meta store, session table and scheduler with the sorter
 # ------------------------------------------------------------------------------
 
