@@ -164,6 +164,7 @@ module hub_tb;
   int       released     [SESSIONS];
   int       last_pop     [SESSIONS];
   int       mask_changed [SESSIONS];
+  int       last_held    [SESSIONS];
   int       epoch_seen   [SESSIONS];
 
   int       cycle = 0;
@@ -255,10 +256,13 @@ module hub_tb;
     return m.seen_cycle + eligible_margin;
   endfunction
 
-  // A head held by a mask comes back through the walker, which visits each
-  // session once every SESSIONS cycles and may find its register busy.
+  // A held head, by a mask or behind a flushed entry that still waits in the
+  // sorter, is eligible only once the walker has requested it again, which
+  // can take more than one walker period when the walker's register is busy
+  // at the session's visit. The hub's own head state tells when that is.
   function automatic bit quiet(int session, int at);
-    return !mask[session] && !cap_enable[session] && at - mask_changed[session] > 4 * SESSIONS;
+    return !mask[session] && !cap_enable[session] && at - mask_changed[session] > 4 * SESSIONS
+        && at - last_held[session] > 8;
   endfunction
 
   task automatic check_pop(int id, int pop_cycle);
@@ -497,6 +501,12 @@ module hub_tb;
     end
     fifo_most = fifo_beats > fifo_most ? fifo_beats : fifo_most;
 
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (dut_state(s) == 1 || u_table.entry_stale[s]) begin
+        last_held[s] = cycle;
+      end
+    end
+
     // Chip time and inputs of this cycle
     previous_now = now;
     now          = now + time_step;
@@ -694,6 +704,7 @@ module hub_tb;
       released[s]        = 0;
       last_pop[s]        = -1;
       mask_changed[s]    = -1000;
+      last_held[s]       = -1000;
       epoch_seen[s]      = 0;
     end
     for (int p = 0; p < PORTS; p++) begin

@@ -158,7 +158,9 @@ endtask
 task automatic test_burst();
   for (int round = 0; round < 20; round++) begin
     for (int n = 0; n < SESSIONS; n++) begin
-      void'(send(below(SESSIONS), 4 + below(13)));
+      int session;
+      session = below(SESSIONS);
+      void'(send(session, 4 + below(13)));
       if (chance(60)) begin
         tick();
       end
@@ -175,7 +177,9 @@ task automatic test_random();
   for (int n = 0; n < 20000; n++) begin
     for (int p = 0; p < PORTS; p++) begin
       if (port_queue[p].size() < 3 && chance(25)) begin
-        void'(send(session_of(p, below(SESSIONS_PER_PORT)), 4 + below(13)));
+        int local_session;
+        local_session = below(SESSIONS_PER_PORT);
+        void'(send(session_of(p, local_session), 4 + below(13)));
       end
     end
     if (n % 1000 == 0) begin
@@ -190,7 +194,12 @@ task automatic test_random();
       end
     end
     if (n % 97 == 0) begin
-      flush(below(SESSIONS));
+      int target;
+      target = below(SESSIONS);
+      if (chance(50) && pops.size() != 0) begin
+        target = messages[pops[pops.size() - 1]].session;
+      end
+      flush(target);
     end else begin
       tick();
     end
