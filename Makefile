@@ -21,3 +21,29 @@ include tools/tools.mk
 include tests/unit/unit.mk
 include model/model.mk
 include flow/flow.mk
+include scripts/scripts.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off runs
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/sequencer.toml
+PLACED_DEF     := build/flow/place/sequencer.def
+
+.PHONY: signoff-function signoff-early signoff
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_STEPS := signoff-function unit place equiv signoff-early check-floorplan check-floorplan-case
+
+.PHONY: ci
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
