@@ -148,8 +148,8 @@ equiv: $(EQUIV_NETLIST)
 	  -o in/ref.v --findings ref_findings.txt $(RTL_FILES) > ref.log 2>&1 || { tail ref.log; exit 1; }; \
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, body = text.split(");", 1); \
 	  head = re.sub(r",\s*scan_out\b", "", re.sub(r"\bscan_out,\s*", "", head)); \
-	  body = re.sub(r"\n\s*output \[15:0\] scan_out;", "", body); \
-	  body = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", body); \
+	  body = re.sub(r"\n\s*output \[15:0\] scan_out;", "\n  wire [15:0] scan_out_unread;", body); \
+	  body = re.sub(r"\bscan_out\[", "scan_out_unread[", body); \
 	  open(sys.argv[2], "w").write(head + ");" + body)' $(EQUIV_NETLIST) in/net.v; \
 	cp -r $(SYNTH_OUT)/stages in/stages; \
 	{ echo "input_paths:"; \
@@ -166,6 +166,8 @@ equiv: $(EQUIV_NETLIST)
 	  echo "constants: {scan_en: 0}"; \
 	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
 	  echo "hints: ['in/stages']"; \
+	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "threads: $(FLOW_THREADS)"; } > job.yaml; \
 	$(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
