@@ -75,7 +75,7 @@ UNIT_HUB_PARTS   := $(ROOT)/rtl/seq_pkg.sv $(ROOT)/rtl/seq_insert_arbiter.sv $(U
 UNIT_HUB_FILES   := $(UNIT_HUB_META) $(addprefix $(ROOT)/rtl/,seq_sorter_cell.sv seq_sorter.sv seq_insert_arbiter.sv \
                       seq_session_table.sv seq_scheduler.sv) $(UNIT_HUB_DIR)/hub_tb.sv
 UNIT_HUB_TESTS   := loop sustained latency burst order random flush mask ages caps ties loop_commits contention \
-                      held_walker model_s1 model_s3 model_s2
+                      held_walker model_s1 model_s3 model_p1 model_discard_commit model_s2
 
 # Each bench and each hub run goes through Verilator and the four-state
 # simulator, on 3 threads. model_s2 fails until the ports pass a sticky stale

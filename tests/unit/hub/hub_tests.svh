@@ -670,6 +670,90 @@ task automatic test_model_s3();
   require_cover(GRANT_OVER_REINSERT);
 endtask
 
+// P1 of the pipeline model: a masked entry at cell 0 in a pop slot, an
+// earlier eligible entry behind it, and a later commit granted in that slot.
+// The grant must not leave ahead of the entry behind the masked one. The
+// later commit, the mask and the return of egress credits are swept against
+// the slot phase so that they meet in one pop slot.
+task automatic wait_phase(int phase);
+  while (int'(slot_phase) != phase) begin
+    tick();
+  end
+endtask
+
+task automatic test_masked_head_slot();
+  int a;
+  int b;
+  int c;
+  a = session_of(0, 1);
+  b = session_of(3, 3);
+  c = session_of(6, 4);
+  for (int resume = 0; resume < 3; resume++) begin
+    for (int commit = 0; commit < 3; commit++) begin
+      for (int masking = 0; masking < 3; masking++) begin
+        egress_ready_percent = 0;
+        for (int n = 0; n < 3; n++) begin
+          void'(send(session_of(1, 1), 16));
+        end
+        tick(60);
+        void'(send(b, 4));
+        tick(2);
+        void'(send(c, 4));
+        tick(30);
+        wait_phase(3);
+        fork
+          begin
+            tick(2 + resume);
+            egress_ready_percent = 100;
+          end
+          begin
+            tick(commit);
+            void'(send(a, 4));
+          end
+          begin
+            tick(5 + masking);
+            set_mask(b, 1'b1);
+          end
+        join
+        tick(40);
+        set_mask(b, 1'b0);
+        wait_idle();
+      end
+    end
+  end
+  require_cover(BLOCKED_SLOT_GRANT);
+endtask
+
+// Same-cycle discard and commit of one session (pipeline model): a flushed
+// entry reaches cell 0 and is removed in the cycle a new commit of its
+// session is counted, and the session must keep that commit. An earlier
+// entry of another session holds the flushed one in cell 1 until the
+// egress resumes, and the new commit is swept across that time.
+task automatic test_discard_commit();
+  int a;
+  int b;
+  a = session_of(4, 2);
+  b = session_of(2, 5 % SESSIONS_PER_PORT);
+  for (int offset = 0; offset < 24; offset++) begin
+    egress_ready_percent = 0;
+    for (int n = 0; n < 3; n++) begin
+      void'(send(session_of(1, 1), 16));
+    end
+    tick(60);
+    void'(send(b, 4));
+    tick(4);
+    void'(send(a, 4));
+    tick(30);
+    flush(a);
+    tick(10);
+    egress_ready_percent = 100;
+    tick(offset);
+    void'(send(a, 4));
+    wait_idle();
+  end
+  require_cover(DISCARD_WITH_COMMIT);
+endtask
+
 // ---------------------------------------------------------------------------
 // Selection
 // ---------------------------------------------------------------------------
@@ -693,6 +777,8 @@ task automatic run_test(string name);
     "model_s1":     test_model_s1();
     "model_s2":     test_model_s2();
     "model_s3":     test_model_s3();
+    "model_p1":     test_masked_head_slot();
+    "model_discard_commit": test_discard_commit();
     default:     fail($sformatf("no test %s", name));
   endcase
 endtask
