@@ -31,6 +31,7 @@ module seq_scheduler
   input  logic [SLOT_BITS-1:0]    grant_slot,
   input  logic [LENGTH_BITS-1:0]  grant_length,
   input  logic                    reinsert_bad,
+  input  logic                    reinsert_blocked,
   input  logic [SLOT_BITS-1:0]    reinsert_slot,
   input  logic [LENGTH_BITS-1:0]  reinsert_length,
 
@@ -156,6 +157,7 @@ module seq_scheduler
   // ---------------------------------------------------------------------------
 
   logic   popping;
+  logic   hold_first;
   logic   insert_grant;
   logic   insert_reinsert;
   logic   discarding;
@@ -163,18 +165,23 @@ module seq_scheduler
 
   assign popping = decide_pop && can_pop && !head_blocks && (head_ok || grant_ok || reinsert_ok);
 
-  // The re-insertion goes first in phase 0, so that its register is free
-  // before the next loop needs it.
-  assign insert_reinsert = decide_first && reinsert_ok;
+  // When cell 0 turns stale or masked behind an action of phase 0, phase 1
+  // inserts nothing, so that the discard goes in phase 2 and the entry never
+  // holds a pop slot.
+  assign hold_first = decide_first && head_blocks && (pop || insert_valid);
+
+  // The re-insertion goes first in phases 0 and 1, so that its register is
+  // free before the next loop needs it.
+  assign insert_reinsert = reinsert_ok && ((decide_first && !hold_first) || (decide_second && !reinsert_blocked));
 
   always_comb begin
     insert_grant = 1'b0;
     if (decide_pop) begin
       insert_grant = grant_ok && !head_blocks && !(popping && grant_first);
     end else if (decide_first) begin
-      insert_grant = grant_ok && !reinsert_ok;
+      insert_grant = grant_ok && !reinsert_ok && !hold_first;
     end else if (decide_second) begin
-      insert_grant = grant_ok && !grant_blocked;
+      insert_grant = grant_ok && !grant_blocked && !reinsert_valid;
     end
   end
 
@@ -188,7 +195,8 @@ module seq_scheduler
   assign grant_drop      = grant_valid && grant_bad && (decide_pop || decide_first || (decide_second && !grant_blocked));
   assign grant_take      = grant_accept || grant_drop;
   assign reinsert_accept = insert_reinsert || (popping && reinsert_first);
-  assign reinsert_drop   = reinsert_valid && reinsert_bad && (decide_pop || decide_first);
+  assign reinsert_drop   = reinsert_valid && (decide_pop || decide_first || decide_second)
+                        && (reinsert_bad || (decide_second && reinsert_blocked));
   assign reinsert_take   = reinsert_accept || reinsert_drop;
   assign discard         = discarding;
 
@@ -209,8 +217,8 @@ module seq_scheduler
   one_first : assert property (@(posedge clk) disable iff (reset) $onehot0({head_first, grant_first, reinsert_first}))
     else $error("scheduler: more than one pop candidate first");
 
-  reinsert_resolved : assert property (@(posedge clk) disable iff (reset) !(decide_second && reinsert_valid))
-    else $error("scheduler: re-insertion request still waiting in phase 1");
+  reinsert_resolved : assert property (@(posedge clk) disable iff (reset) !(slot_phase == 2'd2 && reinsert_valid))
+    else $error("scheduler: re-insertion request still waiting in phase 2");
 
   // ---------------------------------------------------------------------------
   // Popped message

@@ -71,6 +71,7 @@ module seq_session_table
   output logic [SLOT_BITS-1:0]    grant_slot,
   output logic [LENGTH_BITS-1:0]  grant_length,
   output logic                    reinsert_bad,
+  output logic                    reinsert_blocked,
   output logic [SLOT_BITS-1:0]    reinsert_slot,
   output logic [LENGTH_BITS-1:0]  reinsert_length,
 
@@ -592,9 +593,10 @@ module seq_session_table
   assign grant_slot    = grant_walker ? slot_of(grant_owner, head_index[grant_owner]) : commit_slot[grant_port];
   assign grant_length  = grant_walker ? head_key[grant_owner].length : commit_length[grant_port];
 
-  assign reinsert_bad    = reinsert_valid && mask[reinsert_owner];
-  assign reinsert_slot   = slot_of(reinsert_owner, head_index[reinsert_owner]);
-  assign reinsert_length = head_key[reinsert_owner].length;
+  assign reinsert_bad     = reinsert_valid && mask[reinsert_owner];
+  assign reinsert_blocked = flushing && flush_target == reinsert_owner;
+  assign reinsert_slot    = slot_of(reinsert_owner, head_index[reinsert_owner]);
+  assign reinsert_length  = head_key[reinsert_owner].length;
 
   // ---------------------------------------------------------------------------
   // Per-session next state

@@ -435,6 +435,7 @@ module sequencer
   logic [SLOT_BITS-1:0]    grant_slot;
   logic [LENGTH_BITS-1:0]  grant_length;
   logic                    reinsert_bad;
+  logic                    reinsert_blocked;
   logic [SLOT_BITS-1:0]    reinsert_slot;
   logic [LENGTH_BITS-1:0]  reinsert_length;
   logic                    grant_accept;
@@ -508,6 +509,7 @@ module sequencer
     .grant_slot        (grant_slot),
     .grant_length      (grant_length),
     .reinsert_bad      (reinsert_bad),
+    .reinsert_blocked  (reinsert_blocked),
     .reinsert_slot     (reinsert_slot),
     .reinsert_length   (reinsert_length),
     .grant_accept      (grant_accept),
@@ -570,6 +572,7 @@ module sequencer
     .grant_slot       (grant_slot),
     .grant_length     (grant_length),
     .reinsert_bad     (reinsert_bad),
+    .reinsert_blocked (reinsert_blocked),
     .reinsert_slot    (reinsert_slot),
     .reinsert_length  (reinsert_length),
     .grant_accept     (grant_accept),

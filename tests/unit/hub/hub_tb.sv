@@ -607,7 +607,7 @@ module hub_tb;
     DROP_GRANT, DROP_REINSERT, WALKER_REQUEST, STALE_COMMIT, COMMIT_LOOP_HEAD, COMMIT_LOOP_QUEUED,
     COMMIT_LOOP_WAITS, RESOLVE_NONE, RESOLVE_HELD, RESOLVE_META, RESOLVE_REGISTER, FLUSH_NONE,
     FLUSH_HELD, FLUSH_PENDING, FLUSH_IN_SORTER, FLUSH_IN_FLIGHT, AGE_SATURATED_INSERT, GRANT_OVER_REINSERT,
-    DISCARD_WITH_COMMIT, BLOCKED_SLOT_GRANT, COVER_POINTS
+    DISCARD_WITH_COMMIT, BLOCKED_SLOT_GRANT, HOLD_FIRST, COVER_POINTS
   } cover_t;
 
   int    covered [COVER_POINTS];
@@ -616,7 +616,7 @@ module hub_tb;
     "drop_grant", "drop_reinsert", "walker_request", "stale_commit", "commit_loop_head", "commit_loop_queued",
     "commit_loop_waits", "resolve_none", "resolve_held", "resolve_meta", "resolve_register", "flush_none",
     "flush_held", "flush_pending", "flush_in_sorter", "flush_in_flight", "age_saturated_insert",
-    "grant_over_reinsert", "discard_with_commit", "blocked_slot_grant"};
+    "grant_over_reinsert", "discard_with_commit", "blocked_slot_grant", "hold_first"};
 
   always @(posedge clk) begin
     if (!reset) begin
@@ -659,6 +659,7 @@ module hub_tb;
       end
       covered[AGE_SATURATED_INSERT] += age_saturated;
       covered[GRANT_OVER_REINSERT]  += u_scheduler.popping && u_scheduler.grant_first && reinsert_valid;
+      covered[HOLD_FIRST]         += u_scheduler.hold_first;
       covered[BLOCKED_SLOT_GRANT] += u_scheduler.decide_pop && u_scheduler.head_blocks && grant_valid && !grant_bad
                                      && u_sorter.cells[1].u_cell.own_valid;
       if (discard) begin

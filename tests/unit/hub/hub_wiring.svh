@@ -32,6 +32,7 @@
   logic [SLOT_BITS-1:0]    grant_slot;
   logic [LENGTH_BITS-1:0]  grant_length;
   logic                    reinsert_bad;
+  logic                    reinsert_blocked;
   logic [SLOT_BITS-1:0]    reinsert_slot;
   logic [LENGTH_BITS-1:0]  reinsert_length;
   logic                    grant_accept;
@@ -105,6 +106,7 @@
     .grant_slot        (grant_slot),
     .grant_length      (grant_length),
     .reinsert_bad      (reinsert_bad),
+    .reinsert_blocked  (reinsert_blocked),
     .reinsert_slot     (reinsert_slot),
     .reinsert_length   (reinsert_length),
     .grant_accept      (grant_accept),
@@ -167,6 +169,7 @@
     .grant_slot       (grant_slot),
     .grant_length     (grant_length),
     .reinsert_bad     (reinsert_bad),
+    .reinsert_blocked (reinsert_blocked),
     .reinsert_slot    (reinsert_slot),
     .reinsert_length  (reinsert_length),
     .grant_accept     (grant_accept),
