@@ -9,7 +9,7 @@ package seq_pkg;
   // ---------------------------------------------------------------------------
 
   localparam int PORTS             = 8;
-  localparam int SESSIONS_PER_PORT = 8;
+  localparam int SESSIONS_PER_PORT = 6;
   localparam int SESSIONS          = PORTS * SESSIONS_PER_PORT;
   localparam int SLOTS             = 64;
   localparam int SLOTS_PER_SESSION = SLOTS / SESSIONS_PER_PORT;
