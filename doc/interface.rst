@@ -228,9 +228,9 @@ in progress on one session                       the session advances the epoch 
 Walker refill and a pop on one session           Both apply: tokens = min(tokens + RATE, BURST) - cost.
 Commit and pop of one session                    The commit is counted. The pop's re-insertion finds it through
                                                  the count, in any cycle of the loop, and it is inserted once.
-Commits of several ports in one cycle            All are counted in that cycle. Their insertion requests meet at
-                                                 the insert arbiter, which grants the earliest key first, by age,
-                                                 time, rank and session.
+Commits of several ports in one cycle            Each is taken in that cycle. Insertion requests meet at the insert
+                                                 arbiter, which grants the earliest key first, by age, time, rank
+                                                 and session.
 Flush during a bank read of the session          The read completes and its message leaves. The flush takes the
                                                  remaining messages.
 Flush and a commit of the session in one cycle   The commit carries the epoch sampled at its first beat; if that
@@ -240,6 +240,7 @@ Two insertion requests with equal keys           Cannot occur: the session numbe
 Equal arrival times on two ports                 The lower rank leaves first; ranks are drawn independently at the
                                                  arbiter, so each order is equally likely.
 Bank read and write in one cycle                 The read is served; the write waits in the port's write buffer.
-Meta read and meta write in one cycle            The read is served; the write waits one cycle.
+Meta read and meta write in one cycle            Cannot occur: a commit that writes waits at its port in the cycle
+                                                 of the loop's read.
 Ring read of a counter in the cycle it counts    The value read is either the old or the new count (order free).
 ===============================================  ==================================================================

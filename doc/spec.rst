@@ -138,27 +138,42 @@ IN_SORTER   the head is in the sorter
 IN_FLIGHT   the head was popped and the session's next head is being read
 ==========  =======================================================================
 
-A commit requests an insertion only in state NONE. In every other state it is
-only counted. In IN_FLIGHT the re-insertion step finds the new commit through
-the count, so a message is never inserted twice and its slot credit is never
-returned twice. Where the re-insertion would read a slot whose meta write is
-still waiting, it takes the key from the commit register instead.
+A commit of a session in state NONE becomes an insertion request straight
+from the port's commit register, and is counted when it is granted (or at
+once, as HELD, when the session is masked or short of tokens). In every
+other state a commit is counted when it arrives. The first message counted
+behind nothing becomes the head, and its key is kept in the session's head
+register; later messages write their time and length to the meta store. In
+IN_FLIGHT the re-insertion step finds a new commit through the count, so a
+message is never inserted twice and its slot credit is never returned twice.
+A commit that must write the meta store waits at its port in the cycle in
+which the loop reads that port's meta store, so the loop never reads a slot
+whose write is still waiting.
 
 4.3 Insert arbiter and pop
 --------------------------
 
 The insert arbiter sees at most 10 requests: the 8 ports' commits in state
 NONE, the re-insertion of a popped session, and the walker's release of a
-held head. A random 8-bit rank is drawn for each request in the cycle it first
-reaches the arbiter. The arbiter grants the earliest key, by age, time, rank
-and session, one per cycle, and the granted entry is inserted at sorter cell 0.
+held head. Each request is registered with a random 8-bit rank, drawn from
+its own bits of one LFSR in the cycle it first reaches the arbiter, so that
+ties between ports are decided by chance. A registered order matrix compares
+the 9 port and walker requests, and the arbiter grants the earliest key, by
+age, time, rank and session, one per cycle. The re-insertion request is
+compared directly by the pop. Grants are made in the three cycles after a
+pop slot and never in the cycle before one, and in the two cycles after a pop
+slot the re-insertion request goes first, so that its register is free
+before the next loop needs it.
 
-The scheduler owns one pop slot every 4 cycles. It pops when the egress FIFO
-has room for 4 beats beyond the reads in flight and the last popped session's
-re-insertion request has reached the arbiter (or the session had no further
-message). A pop takes the earlier of the sorter head and the arbiter's
-granted entry. A granted entry that wins the pop leaves without entering the
-sorter.
+The scheduler owns one pop slot every 4 cycles, at phase 0 of a free-running
+4-cycle counter. It pops when the egress FIFO has room for 4 beats beyond the
+reads in flight and the last popped session's re-insertion request has
+reached the arbiter (or the session had no further message). A pop takes the
+earliest of the sorter head, the granted entry and the re-insertion request.
+An entry that wins the pop without having entered the sorter leaves directly.
+While a stale or masked entry sits at sorter cell 0, no pop is made until it
+has been discarded, because an entry behind it may be earlier than the
+granted entry.
 
 4.4 Read and egress
 -------------------
@@ -178,20 +193,22 @@ Cycle      Step
 0          last beat in the port register
 1          last word in the write buffer, commit formed
 2          last word written, commit station toward the hub
-3          commit at the session table and the insert arbiter
-4          granted and inserted at sorter cell 0
-5 to 8     popped in the first pop slot (wait of 0 to 3 cycles)
+3          commit at the session table
+4          insertion request registered at the arbiter, rank drawn
+5          order matrix registered
+6          grant registered
+7 to 10    popped in the first pop slot (wait of 0 to 3 cycles)
 P+1        read command station toward the bank
 P+2        address sampled by the macros
 P+3        read data in the capture register
 P+4, P+5   read path stations
-P+6        first beat on ``eg_tdata`` (cycle 11 to 14)
+P+6        first beat on ``eg_tdata`` (cycle 13 to 16)
 =========  ===============================================================
 
 The re-insertion loop closes in 4 cycles, as given in the following table, so
-that a single session of 64-byte messages leaves every 4 cycles. The sorter
-accepts an insertion and a pop in one cycle, and that pop considers the
-granted entry.
+that a single session of 64-byte messages leaves every 4 cycles. The pop of
+cycle 4 compares the re-insertion request directly, so it needs only the
+request, not its grant.
 
 =====  ============================================================
 Cycle  Step
@@ -199,8 +216,8 @@ Cycle  Step
 0      pop of session ``s``, head state IN_FLIGHT
 1      head pointer advanced, count decremented, tokens charged, meta read issued
 2      meta store read
-3      key at the insert arbiter after the token, mask and epoch checks
-4      granted and inserted, and available to the pop of this cycle
+3      key in the re-insertion register after the token, mask and epoch checks
+4      compared by the pop of this cycle, and inserted when it does not win
 =====  ============================================================
 
 5. Order
@@ -233,13 +250,16 @@ with age 3.
 5.2 Eligibility
 ---------------
 
-A message is eligible from the second cycle after its commit reaches the
-insert arbiter as the session's head, as long as its session is neither
-masked nor short of tokens. No message leaves ahead of an earlier eligible
-one. Seen at the ports, a message whose last beat entered the port register
-in cycle ``c`` is eligible by cycle ``c + 5`` when its session had no head,
-its bank was not reading, and the arbiter was not busy with earlier keys; a
-bank drain delays the commit by the cycles in which the bank reads.
+A message is eligible from the fourth cycle after its commit reaches the
+session table as the session's head, as long as its session is neither
+masked nor short of tokens. A head that was held becomes eligible four cycles
+after the walker's visit that finds it refilled or unmasked, and the walker
+visits each session once every ``N`` cycles. No message leaves ahead of an
+earlier eligible one. Seen at the ports, a message whose last beat entered
+the port register in cycle ``c`` is eligible by cycle ``c + 7`` when its
+session had no head and its bank was not reading; a bank drain delays the
+commit by the cycles in which the bank reads, and a commit held behind the
+loop's meta read waits one cycle more.
 
 6. Sorter
 =========
