@@ -32,12 +32,12 @@ module seq_ring_cdc
   localparam int POINTER_BITS = 3;
   localparam int WORD_BITS    = 24;
 
-  // A read fits the node's delay when clk is at most 4/30 of the ring
-  // period. The core counts at least 32 of its cycles between ticks that are
-  // 4 ring cycles apart only if it is that fast.
+  // A read fits the node's delay while seven clk periods fit in a ring
+  // period. The core counts its cycles between ticks 4 ring cycles apart, and
+  // a count of 31 or more bounds the clk period to 4/29 of the ring period.
   localparam int TICK_BITS     = 3;
   localparam int INTERVAL_BITS = 6;
-  localparam logic [INTERVAL_BITS-1:0] FAST_INTERVAL = INTERVAL_BITS'(32);
+  localparam logic [INTERVAL_BITS-1:0] FAST_INTERVAL = INTERVAL_BITS'(31);
 
   function automatic logic [POINTER_BITS-1:0] gray_of(logic [POINTER_BITS-1:0] binary);
     return binary ^ (binary >> 1);
@@ -347,7 +347,9 @@ module seq_ring_cdc
   // Core clock check
   // ---------------------------------------------------------------------------
 
-  // One short interval alone does not clear the flag, because a ring reset
+  // The check has no reset, so that a core reset does not restart it: its
+  // state is known from the second tick after the first ring reset. One
+  // short interval alone does not clear the flag, because a ring reset
   // restarts the tick.
   logic                     tick_core;
   logic                     tick_seen;
@@ -356,32 +358,25 @@ module seq_ring_cdc
 
   seq_sync u_tick_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .d     (tick_count[TICK_BITS-1]),
     .q     (tick_core)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      tick_seen           <= 1'b0;
-      interval            <= '0;
-      clock_fast          <= 1'b0;
-      short_interval_seen <= 1'b0;
-    end else begin
-      tick_seen <= tick_core;
-      if (tick_core != tick_seen) begin
-        interval <= INTERVAL_BITS'(1);
-        if (interval >= FAST_INTERVAL) begin
-          clock_fast          <= 1'b1;
-          short_interval_seen <= 1'b0;
-        end else if (short_interval_seen) begin
-          clock_fast <= 1'b0;
-        end else begin
-          short_interval_seen <= 1'b1;
-        end
-      end else if (interval != '1) begin
-        interval <= interval + 1'b1;
+    tick_seen <= tick_core;
+    if (tick_core != tick_seen) begin
+      interval <= INTERVAL_BITS'(1);
+      if (interval >= FAST_INTERVAL) begin
+        clock_fast          <= 1'b1;
+        short_interval_seen <= 1'b0;
+      end else if (short_interval_seen) begin
+        clock_fast <= 1'b0;
+      end else begin
+        short_interval_seen <= 1'b1;
       end
+    end else if (interval != '1) begin
+      interval <= interval + 1'b1;
     end
   end
 

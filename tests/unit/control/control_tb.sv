@@ -11,8 +11,9 @@ module control_tb;
   // ---------------------------------------------------------------------------
 
   // Delays are in picoseconds, whatever the simulator's time unit
-  localparam int CORE_HALF_PS = 588;
-  localparam int SLOW_HALF_PS = 5000;
+  localparam int CORE_HALF_PS   = 588;
+  localparam int MARGIN_HALF_PS = 618;
+  localparam int SLOW_HALF_PS   = 5000;
   localparam int RING_HALF_PS = 5000;
   localparam int RING_START   = 1234;
 
@@ -23,6 +24,7 @@ module control_tb;
   localparam longint UP_SETTLE_PS   = 400_000;
 
   bit   core_slow  = 1'b0;
+  bit   core_late  = 1'b0;
   logic clk        = 1'b0;
   logic ring_clk   = 1'b0;
   logic rst_n      = 1'b1;
@@ -42,6 +44,8 @@ module control_tb;
   always begin
     if (core_slow) begin
       #(SLOW_HALF_PS);
+    end else if (core_late) begin
+      #(MARGIN_HALF_PS);
     end else begin
       #(CORE_HALF_PS);
     end
@@ -860,29 +864,44 @@ module control_tb;
     repeat (12) @(posedge ring_clk);
   endtask
 
-  task automatic pulse(int p, int i, int count);
-    repeat (count) begin
+  // Pulses event i of port p (p = -1: block counter i) in the given number
+  // of cycles, each kind on its own input, all at once
+  task automatic pulse_events(int p [], int i [], int count []);
+    int longest;
+    longest = 0;
+    foreach (count[k]) begin
+      longest = (count[k] > longest) ? count[k] : longest;
+    end
+    for (int t = 0; t < longest; t++) begin
       @(negedge clk);
-      if (p < 0) begin
-        case (i)
-          0: age_saturated = 1'b1;
-          1: stale_discard = 1'b1;
-          default: message_sent = 1'b1;
-        endcase
-      end else begin
-        case (i)
-          0: drop_malformed[p] = 1'b1;
-          1: drop_no_slot[p]   = 1'b1;
-          2: drop_masked[p]    = 1'b1;
-          3: drop_reset[p]     = 1'b1;
-          default: accepted[p] = 1'b1;
-        endcase
+      foreach (count[k]) begin
+        if (t < count[k]) begin
+          set_event(p[k], i[k]);
+          model_count(0, p[k], i[k]);
+        end
       end
-      model_count(0, p, i);
       @(negedge clk);
       clear_events();
     end
   endtask
+
+  function automatic void set_event(int p, int i);
+    if (p < 0) begin
+      case (i)
+        0: age_saturated = 1'b1;
+        1: stale_discard = 1'b1;
+        default: message_sent = 1'b1;
+      endcase
+    end else begin
+      case (i)
+        0: drop_malformed[p] = 1'b1;
+        1: drop_no_slot[p]   = 1'b1;
+        2: drop_masked[p]    = 1'b1;
+        3: drop_reset[p]     = 1'b1;
+        default: accepted[p] = 1'b1;
+      endcase
+    end
+  endfunction
 
   function automatic void clear_events();
     for (int p = 0; p < PORTS; p++) begin
@@ -1161,14 +1180,7 @@ module control_tb;
     check_outputs("after writes");
 
     // Counters: saturating, wrapping, cleared by any write
-    fork
-      pulse(2, 0, 300);
-      pulse(5, 4, 300);
-      pulse(7, 3, 3);
-      pulse(-1, 0, 2);
-      pulse(-1, 1, 1);
-      pulse(-1, 2, 260);
-    join
+    pulse_events('{2, 5, 7, -1, -1, -1}, '{0, 4, 3, 0, 1, 2}, '{300, 300, 3, 2, 1, 260});
     repeat (4) @(negedge clk);
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 5; i++) begin
@@ -1283,8 +1295,10 @@ module control_tb;
     watch_first_done = 1'b1;
     wait_script();
     watch_first_done = 1'b0;
-    if (!frame_decided[first_after_reset] || !frame_ne[first_after_reset]) begin
-      fail("the write in the first ring cycle after the core reset was not answered NOT_EXECUTED");
+    // Either answer is allowed for that write, and the checks above hold it
+    // to its answer
+    if (!frame_decided[first_after_reset]) begin
+      fail("the write in the first ring cycle after the core reset was not answered");
     end
     if (frame_ne[settled]) begin
       fail("the core did not come back after its reset");
@@ -1299,7 +1313,8 @@ module control_tb;
         done_seen |= !frame_ne[f];
       end
     end
-    $display("core reset: first executed frame header %0d ring cycles after rst_n rose", first_done_after_up);
+    $display("core reset: the write in the first ring cycle after it was %0s; first executed header %0d ring cycles after rst_n rose",
+             frame_ne[first_after_reset] ? "not executed" : "executed", first_done_after_up);
     check_outputs("after the core reset");
 
     // Slow core clock: frames are answered NOT_EXECUTED until it is fast again
@@ -1327,6 +1342,23 @@ module control_tb;
       fail("reads did not return after the core clock came back");
     end
 
+    // Core clock 5% slower than its period: reads must still be answered
+    @(negedge clk);
+    core_late = 1'b1;
+    add_idle(30);
+    for (int k = 0; k < 30; k++) begin
+      id = add_write(session_address(41, 0), 8'(k));
+      id = add_read(session_address(41, 0));
+    end
+    wait_script();
+    @(negedge clk);
+    core_late = 1'b0;
+    for (int f = id - 59; f <= id; f++) begin
+      if (frame_ne[f]) begin
+        fail($sformatf("frame %0d: NOT_EXECUTED with clk 5%% slow", f));
+      end
+    end
+
     // Resets of either domain at random bytes of back-to-back traffic
     jitter_actions = 1'b1;
     for (int round = 0; round < 24; round++) begin
@@ -1337,7 +1369,7 @@ module control_tb;
       bit [15:0] targets [6];
       for (int k = 0; k < 6; k++) begin
         targets[k] = (k == 5) ? port_address($urandom_range(0, PORTS - 1), 4)
-                              : session_address(48 + $urandom_range(0, 7), $urandom_range(0, 4));
+                              : session_address(SESSIONS - 8 + $urandom_range(0, 7), $urandom_range(0, 4));
       end
       base = script.size();
       for (int k = 0; k < 12; k++) begin
