@@ -55,6 +55,8 @@ UNIT_CONTROL_FILES := $(addprefix $(ROOT)/rtl/,seq_pkg.sv seq_sync.sv seq_reset_
 
 # The bench runs in Verilator and in the four-state simulator, on 2 threads.
 .PHONY: unit-control
+unit: unit-control
+
 unit-control:
 	@test -n "$(value four_state_sim)" || { echo "unit-control: four_state_sim is not defined in tools/tools.mk"; exit 1; }
 	mkdir -p $(UNIT_CONTROL_BUILD)
