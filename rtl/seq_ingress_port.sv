@@ -41,6 +41,7 @@ module seq_ingress_port
   output logic [AGE_BITS-1:0]    commit_age,
   output logic [LENGTH_BITS-1:0] commit_length,
   output logic [EPOCH_BITS-1:0]  commit_epoch,
+  output logic                   commit_stale,
   output logic                   session_alert [SESSIONS_PER_PORT],
   output logic [3:0]             session_used [SESSIONS_PER_PORT],
   output logic                   drop_malformed,
@@ -72,7 +73,19 @@ module seq_ingress_port
     logic [AGE_BITS-1:0]    age;
     logic [LENGTH_BITS-1:0] length;
     logic [EPOCH_BITS-1:0]  epoch;
+    logic                   stale;
   } record_t;
+
+  typedef logic [SESSIONS_PER_PORT-1:0] sessions_t;
+
+  function automatic logic session_flag(sessions_t flags, logic [LOCAL_BITS-1:0] session);
+    logic flag;
+    flag = 1'b0;
+    for (int s = 0; s < SESSIONS_PER_PORT; s++) begin
+      flag = flag || (flags[s] && session == LOCAL_BITS'(s));
+    end
+    return flag;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Port register
@@ -152,6 +165,23 @@ module seq_ingress_port
     end
   end
 
+  // Epoch moves
+  // A message held from its first beat until its commit is taken is marked
+  // stale when its session's epoch moves, and the mark is sticky, because the
+  // 2-bit epoch that the message carries matches again after four flushes.
+  logic [EPOCH_BITS-1:0] epoch_before [SESSIONS_PER_PORT];
+  sessions_t             epoch_moved;
+
+  always_ff @(posedge clk) begin
+    epoch_before <= session_epoch;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SESSIONS_PER_PORT; s++) begin
+      epoch_moved[s] = session_epoch[s] != epoch_before[s];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Message checks
   // ---------------------------------------------------------------------------
@@ -164,6 +194,7 @@ module seq_ingress_port
   logic [TIME_BITS-1:0]   message_time;
   logic [AGE_BITS-1:0]    message_age;
   logic [EPOCH_BITS-1:0]  message_epoch;
+  logic                   message_stale;
   logic [3:0]             next_beat;
 
   logic keep_full;
@@ -227,10 +258,12 @@ module seq_ingress_port
       message_time    <= stamp_time;
       message_age     <= '0;
       message_epoch   <= selected_epoch;
+      message_stale   <= 1'b0;
       next_beat       <= 4'd1;
     end
     else begin
-      message_age <= age_advance(message_age, age_strobe);
+      message_age   <= age_advance(message_age, age_strobe);
+      message_stale <= message_stale || session_flag(epoch_moved, message_session);
       if (keep_word) begin
         next_beat <= next_beat + 1'b1;
       end
@@ -490,6 +523,7 @@ module seq_ingress_port
   assign record_in.age        = age_advance(message_age, age_strobe);
   assign record_in.length     = {next_beat[2:0], keep_full};
   assign record_in.epoch      = message_epoch;
+  assign record_in.stale      = message_stale || session_flag(epoch_moved, message_session);
 
   // Both outcomes are formed first and the handshake picks one, because
   // commit_ready arrives late from the hub and fans out to every record.
@@ -497,10 +531,12 @@ module seq_ingress_port
     record_t kept;
     record_t shifted;
     for (int i = 0; i < RECORDS; i++) begin
-      kept        = records[i];
-      kept.age    = age_advance(kept.age, age_strobe);
-      shifted     = records[(i + 1) % RECORDS];
-      shifted.age = age_advance(shifted.age, age_strobe);
+      kept          = records[i];
+      kept.age      = age_advance(kept.age, age_strobe);
+      kept.stale    = kept.stale || session_flag(epoch_moved, kept.session);
+      shifted       = records[(i + 1) % RECORDS];
+      shifted.age   = age_advance(shifted.age, age_strobe);
+      shifted.stale = shifted.stale || session_flag(epoch_moved, shifted.session);
       if (finish && record_count == RECORD_BITS'(i)) begin
         kept = record_in;
       end
@@ -538,6 +574,7 @@ module seq_ingress_port
   assign commit_age     = records[0].age;
   assign commit_length  = records[0].length;
   assign commit_epoch   = records[0].epoch;
+  assign commit_stale   = records[0].stale;
 
   records_never_overflow : assert property (@(posedge clk) disable iff (reset)
     finish |-> ((record_count < RECORD_BITS'(RECORDS)) || handed))
@@ -552,5 +589,9 @@ module seq_ingress_port
       && $stable(commit_session) && $stable(commit_slot) && $stable(commit_time)
       && $stable(commit_length) && $stable(commit_epoch)))
     else $error("port %0d commit changed before it was taken", PORT_INDEX);
+
+  stale_mark_kept : assert property (@(posedge clk) disable iff (reset)
+    (commit_valid && !commit_ready && commit_stale) |=> commit_stale)
+    else $error("port %0d stale mark cleared before the commit was taken", PORT_INDEX);
 
 endmodule

@@ -18,6 +18,7 @@ module seq_session_table
   input  logic [AGE_BITS-1:0]     commit_age     [PORTS],
   input  logic [LENGTH_BITS-1:0]  commit_length  [PORTS],
   input  logic [EPOCH_BITS-1:0]   commit_epoch   [PORTS],
+  input  logic                    commit_stale   [PORTS],
 
   output logic                    release_valid,
   output logic [PORT_BITS-1:0]    release_port,
@@ -239,7 +240,7 @@ module seq_session_table
   logic                    commit_counted  [PORTS];
   logic                    commit_holds    [PORTS];
   logic                    commit_writes   [PORTS];
-  logic                    commit_stale    [PORTS];
+  logic                    stale_commit    [PORTS];
   logic                    stale_take      [PORTS];
   logic                    grant_takes     [PORTS];
   logic [LOCAL_BITS-1:0]   request_local   [PORTS];
@@ -270,7 +271,10 @@ module seq_session_table
       open  = chosen_here && !blocked;
       short = cap_enable[g] && !covers(tokens[g], cost_of(commit_length[p]));
 
-      session_stale[g]   = open && commit_epoch[p] != epoch[g];
+      // The port marks a held commit stale one cycle after the epoch moves, and
+      // the epoch compare covers that cycle. After four flushes the 2-bit
+      // epochs match again, and only the mark tells.
+      session_stale[g]   = open && (commit_stale[p] || commit_epoch[p] != epoch[g]);
       session_holds[g]   = open && !session_stale[g] && head_state[g] == NONE && (mask[g] || short);
       session_loads[g]   = open && !session_stale[g] && head_state[g] == NONE && !mask[g] && !short;
       session_counted[g] = open && !session_stale[g] && head_state[g] != NONE && !(meta_busy && count[g] != '0);
@@ -286,7 +290,7 @@ module seq_session_table
       commit_holds[p]   = 1'b0;
       commit_writes[p]  = 1'b0;
       commit_load[p]    = 1'b0;
-      commit_stale[p]   = 1'b0;
+      stale_commit[p]   = 1'b0;
       for (int l = 0; l < SESSIONS_PER_PORT; l++) begin
         int g;
         g = p * SESSIONS_PER_PORT + l;
@@ -294,11 +298,11 @@ module seq_session_table
         commit_holds[p]   = commit_holds[p] || session_holds[g];
         commit_writes[p]  = commit_writes[p] || (session_counted[g] && !session_heads[g]);
         commit_load[p]    = commit_load[p] || session_loads[g];
-        commit_stale[p]   = commit_stale[p] || session_stale[g];
+        stale_commit[p]   = stale_commit[p] || session_stale[g];
       end
 
       // One stale commit a cycle, in the phases where the release bus is free
-      stale_take[p] = commit_stale[p] && stale_phase && !stale_claimed;
+      stale_take[p] = stale_commit[p] && stale_phase && !stale_claimed;
       stale_claimed = stale_claimed || stale_take[p];
 
       grant_takes[p] = grant_accept && !grant_walker && grant_port == PORT_BITS'(p);

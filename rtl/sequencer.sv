@@ -233,6 +233,7 @@ module sequencer
   logic [AGE_BITS-1:0]     commit_age     [PORTS];
   logic [LENGTH_BITS-1:0]  commit_length  [PORTS];
   logic [EPOCH_BITS-1:0]   commit_epoch   [PORTS];
+  logic                    commit_stale   [PORTS];
 
   logic                    release_valid;
   logic [PORT_BITS-1:0]    release_port;
@@ -340,6 +341,7 @@ module sequencer
       .commit_age        (commit_age[port]),
       .commit_length     (commit_length[port]),
       .commit_epoch      (commit_epoch[port]),
+      .commit_stale      (commit_stale[port]),
       .session_alert     (port_alert),
       .session_used      (port_used),
       .drop_malformed    (drop_malformed[port]),
@@ -462,6 +464,7 @@ module sequencer
     .commit_age        (commit_age),
     .commit_length     (commit_length),
     .commit_epoch      (commit_epoch),
+    .commit_stale      (commit_stale),
     .release_valid     (release_valid),
     .release_port      (release_port),
     .release_session   (release_session),

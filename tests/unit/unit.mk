@@ -80,8 +80,7 @@ UNIT_HUB_TESTS   := loop sustained latency burst order random flush mask ages ca
                       held_walker model_s1 model_s3 model_p1 model_discard_commit model_s2
 
 # Each bench and each hub run goes through Verilator and the four-state
-# simulator, on 3 threads. model_s2 fails until the ports pass a sticky stale
-# mark with their commits, and runs last.
+# simulator, on 3 threads.
 .PHONY: unit-hub
 unit: unit-hub
 

@@ -36,6 +36,7 @@ module hub_tb;
   logic [AGE_BITS-1:0]     commit_age     [PORTS];
   logic [LENGTH_BITS-1:0]  commit_length  [PORTS];
   logic [EPOCH_BITS-1:0]   commit_epoch   [PORTS];
+  logic                    commit_stale   [PORTS];
 
   logic                    release_valid;
   logic [PORT_BITS-1:0]    release_port;
@@ -145,6 +146,7 @@ module hub_tb;
     int             words;
     longint         arrival;
     int             epoch;
+    int             stale_from;
     int             slot;
     int             start_cycle;
     int             commit_cycle;
@@ -218,6 +220,7 @@ module hub_tb;
     m.words         = words;
     m.arrival       = -1;
     m.epoch         = -1;
+    m.stale_from    = -1;
     m.slot          = -1;
     m.start_cycle   = -1;
     m.commit_cycle  = -1;
@@ -341,6 +344,7 @@ module hub_tb;
       commit_age[p]     = age_of(m.arrival, previous_now);
       commit_length[p]  = LENGTH_BITS'(m.words - 1);
       commit_epoch[p]   = EPOCH_BITS'(m.epoch);
+      commit_stale[p]   = m.stale_from >= 0 && m.stale_from <= cycle;
       if (m.seen_cycle < 0) begin
         messages[commit_queue[p][0]].seen_cycle = cycle;
       end
@@ -368,9 +372,17 @@ module hub_tb;
     end
     cycle++;
 
-    // Epoch changes mark the messages of the old epoch flushed
+    // Epoch changes mark the messages of the old epoch flushed. A port marks
+    // the messages that it holds stale from the cycle after the change.
     for (int s = 0; s < SESSIONS; s++) begin
       if (int'(session_epoch[s]) != epoch_seen[s]) begin
+        foreach (commit_queue[port_of(s)][i]) begin
+          int id;
+          id = commit_queue[port_of(s)][i];
+          if (messages[id].session == s && messages[id].stale_from < 0) begin
+            messages[id].stale_from = cycle + 1;
+          end
+        end
         for (int i = 0; i < session_fifo[s].size(); i++) begin
           int id;
           id = session_fifo[s][i];
@@ -722,6 +734,7 @@ module hub_tb;
       commit_age[p]     = '0;
       commit_length[p]  = '0;
       commit_epoch[p]   = '0;
+      commit_stale[p]   = 1'b0;
       port_free[p]      = 0;
       port_stalled[p]   = 1'b0;
     end

@@ -628,11 +628,13 @@ task automatic test_model_s1();
   require_cover(DISCARD_FIRST);
 endtask
 
-// S2: a message in progress across four flushes commits with an epoch that
-// matches again; it must be discarded, not delivered.
+// S2: a message held at its port across four flushes commits with an epoch
+// that matches again; its stale mark must have it discarded, not delivered,
+// and the session's next message must leave.
 task automatic test_model_s2();
   int a;
   int stuck;
+  int later;
   a = session_of(3, 1);
   port_stalled[3] = 1'b1;
   stuck = send(a, 12);
@@ -642,10 +644,16 @@ task automatic test_model_s2();
     tick(12);
   end
   port_stalled[3] = 1'b0;
+  tick(20);
+  later = send(a, 8);
   wait_idle();
   if (messages[stuck].state == POPPED) begin
     fail("a message in progress across four flushes was delivered");
   end
+  if (messages[later].state != POPPED) begin
+    fail($sformatf("message after the flushes in state %0d", messages[later].state));
+  end
+  require_cover(STALE_COMMIT);
 endtask
 
 // S3: a pop takes the grant of one session while another session's

@@ -59,6 +59,7 @@
     .commit_age        (commit_age),
     .commit_length     (commit_length),
     .commit_epoch      (commit_epoch),
+    .commit_stale      (commit_stale),
     .release_valid     (release_valid),
     .release_port      (release_port),
     .release_session   (release_session),

@@ -65,6 +65,7 @@ module ingress_tb;
   logic [AGE_BITS-1:0]    commit_age;
   logic [LENGTH_BITS-1:0] commit_length;
   logic [EPOCH_BITS-1:0]  commit_epoch;
+  logic                   commit_stale;
   logic                   session_alert [S];
   logic [3:0]             session_used [S];
   logic                   drop_malformed;
@@ -292,6 +293,7 @@ module ingress_tb;
     int          time_stamp;
     int          length;
     int          epoch;
+    bit          stale;
     int          strobe_base;
     int          finish_cycle;
     logic [63:0] data [8];
@@ -322,8 +324,11 @@ module ingress_tb;
   int      count_no_slot;
   int      count_reset;
   int      count_commits;
+  int      count_stale;
   int      tready_low_cycles;
   bit      check_latency;
+
+  logic [EPOCH_BITS-1:0] epoch_before [S];
 
   task automatic model_reset();
     model_after_reset = 1'b1;
@@ -373,6 +378,7 @@ module ingress_tb;
         message.slot        = tail[s];
         message.time_stamp  = cycle % (1 << TIME_BITS);
         message.epoch       = int'(session_epoch[s]);
+        message.stale       = 1'b0;
         message.strobe_base = strobes + int'(age_strobe);
         message.data[0]     = beat.data;
         model_beat          = 1;
@@ -459,16 +465,32 @@ module ingress_tb;
           age  = (age > 3) ? 3 : age;
           if (commit_session != LOCAL_BITS'(want.session) || commit_slot != SLOT_BITS'(want.slot)
               || commit_time != TIME_BITS'(want.time_stamp) || commit_length != LENGTH_BITS'(want.length)
-              || commit_epoch != EPOCH_BITS'(want.epoch) || commit_age != AGE_BITS'(age)) begin
-            fail($sformatf("commit s%0d slot %0d time %0d len %0d epoch %0d age %0d, expected s%0d slot %0d time %0d len %0d epoch %0d age %0d",
-                           commit_session, commit_slot, commit_time, commit_length, commit_epoch, commit_age,
-                           want.session, want.slot, want.time_stamp, want.length, want.epoch, age));
+              || commit_epoch != EPOCH_BITS'(want.epoch) || commit_stale != want.stale
+              || commit_age != AGE_BITS'(age)) begin
+            fail($sformatf("commit s%0d slot %0d time %0d len %0d epoch %0d stale %0b age %0d, expected s%0d slot %0d time %0d len %0d epoch %0d stale %0b age %0d",
+                           commit_session, commit_slot, commit_time, commit_length, commit_epoch, commit_stale, commit_age,
+                           want.session, want.slot, want.time_stamp, want.length, want.epoch, want.stale, age));
           end
+          count_stale += int'(commit_stale);
           // Last beat in the port register in cycle 0, commit offered in cycle 2
           if (check_latency && cycle - want.finish_cycle != 2) begin
             fail($sformatf("commit %0d cycles after the last beat", cycle - want.finish_cycle));
           end
           jobs.push_back('{want.session, want.slot, want.length + 1, want.data});
+        end
+      end
+
+      // Stale marks of the messages held, from the cycle after the first beat
+      for (int s = 0; s < S; s++) begin
+        if (session_epoch[s] != epoch_before[s]) begin
+          foreach (expected[i]) begin
+            if (expected[i].session == s) begin
+              expected[i].stale = 1'b1;
+            end
+          end
+          if (message.session == s) begin
+            message.stale = 1'b1;
+          end
         end
       end
 
@@ -495,6 +517,7 @@ module ingress_tb;
       held_beat       = '{s_tdata, s_tkeep, s_tuser, s_tlast, 0};
     end
     strobes += int'(age_strobe);
+    epoch_before = session_epoch;
   end
 
   // ---------------------------------------------------------------------------
@@ -539,6 +562,14 @@ module ingress_tb;
     count_reset     = 0;
     count_commits   = 0;
     $display("step %s done at cycle %0d", step, cycle);
+  endtask
+
+  // Four flushes bring a 2-bit epoch back to its value
+  task automatic flush_four(int session);
+    repeat (4) begin
+      session_epoch[session] = session_epoch[session] + 1'b1;
+      cycles(4);
+    end
   endtask
 
   // After a reset the port drops up to the first tlast, so one short message
@@ -668,10 +699,43 @@ module ingress_tb;
     strobe_period = 0;
     expect_counts("commit hold", 0, 0, 0, 0, 32);
 
+    // Messages held across four flushes: by a paused sender, by tready low in
+    // mid-message and by the hub. Each carries the stale mark with its commit,
+    // and a message started after the flushes does not.
+    count_stale = 0;
+    send(1, 16);
+    source[4].gap = 40;
+    cycles(10);
+    flush_four(1);
+    settle("stale marks");
+
+    // A threshold of one slot lowers tready after the third beat
+    session_threshold[3] = 4'd1;
+    send(3, 16);
+    cycles(10);
+    if (s_tready || source.size() == 0) fail("tready did not stop the message");
+    flush_four(3);
+    session_threshold[3] = 4'(K);
+    settle("stale marks");
+
+    ready_percent = 0;
+    send(4, 8);
+    send(5, 6);
+    cycles(20);
+    if (!commit_valid) fail("no commit waits for the hub");
+    flush_four(4);
+    send(4, 5);
+    cycles(20);
+    ready_percent = 100;
+    settle("stale marks");
+    if (count_stale != 3) fail($sformatf("%0d commits marked stale, expected 3", count_stale));
+    expect_counts("stale marks", 0, 0, 0, 0, 5);
+
     // Random mix
     begin
       int    session;
       kind_t kind;
+      count_stale   = 0;
       strobe_period = 11;
       ready_percent = 70;
       for (int i = 0; i < 300; i++) begin
@@ -681,15 +745,19 @@ module ingress_tb;
         if (i % 50 == 10) steal_cycles = $urandom_range(20);
         if (i % 40 == 5) session_mask[$urandom_range(S - 1)] = 1'b1;
         if (i % 40 == 25) for (int s = 0; s < S; s++) session_mask[s] = 1'b0;
+        if (i % 10 == 7) begin
+          session = commit_valid ? int'(commit_session) : $urandom_range(S - 1);
+          session_epoch[session] = session_epoch[session] + 1'b1;
+        end
         if (i % 8 == 0) cycles(8);
       end
       settle("random", 20000);
       for (int s = 0; s < S; s++) session_mask[s] = 1'b0;
       ready_percent = 100;
       strobe_period = 0;
-      $display("random mix: %0d commits, %0d malformed, %0d masked, %0d no slot",
-               count_commits, count_malformed, count_masked, count_no_slot);
-      if (count_commits < 150 || count_malformed == 0 || count_masked == 0) fail("random mix too narrow");
+      $display("random mix: %0d commits, %0d malformed, %0d masked, %0d no slot, %0d stale",
+               count_commits, count_malformed, count_masked, count_no_slot, count_stale);
+      if (count_commits < 150 || count_malformed == 0 || count_masked == 0 || count_stale == 0) fail("random mix too narrow");
       expect_counts("random", count_malformed, count_masked, count_no_slot, 0, count_commits);
     end
 
