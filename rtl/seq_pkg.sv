@@ -38,7 +38,6 @@ package seq_pkg;
     logic [TIME_BITS-1:0]    time_stamp;
     logic [RANK_BITS-1:0]    rank;
     logic [SESSION_BITS-1:0] session;
-    logic [EPOCH_BITS-1:0]   epoch;
   } entry_t;
 
   localparam int ENTRY_BITS = $bits(entry_t);

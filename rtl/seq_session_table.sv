@@ -313,8 +313,7 @@ module seq_session_table
     assign commit_entry[p] = '{age:        commit_age[p],
                                time_stamp: commit_time[p],
                                rank:       '0,
-                               session:    commit_global[p],
-                               epoch:      commit_epoch[p]};
+                               session:    commit_global[p]};
 
     assign commit_cancel[p] = flushing && commit_held[p] && flush_port == PORT_BITS'(p)
                            && request_local[p] == flush_local;
@@ -451,8 +450,7 @@ module seq_session_table
   assign reinsert_entry = '{age:        resolve_key.age,
                             time_stamp: resolve_key.time_stamp,
                             rank:       '0,
-                            session:    loop_session,
-                            epoch:      epoch[loop_session]};
+                            session:    loop_session};
 
   meta_read_answered : assert property (@(posedge clk) disable iff (reset)
     (loop_resolve && loop_read) |-> meta_read_valid[loop_port])
@@ -562,8 +560,7 @@ module seq_session_table
   assign walker_entry = '{age:        head_key[walk_check].age,
                           time_stamp: head_key[walk_check].time_stamp,
                           rank:       '0,
-                          session:    walk_check,
-                          epoch:      epoch[walk_check]};
+                          session:    walk_check};
 
   logic [SESSION_BITS-1:0] walker_session;
 

@@ -107,7 +107,6 @@ module insert_arbiter_tb;
     key.age        = age_of(birth);
     key.time_stamp = TIME_BITS'(birth * (1 << AGE_STROBE_BIT) + offset);
     key.session    = SESSION_BITS'(session);
-    key.epoch      = EPOCH_BITS'(session);
     return key;
   endfunction
 

@@ -88,7 +88,6 @@ module sorter_tb;
   longint                  model_arrival [SESSIONS];
   logic [RANK_BITS-1:0]    model_rank    [SESSIONS];
   logic [SESSION_BITS-1:0] model_session [SESSIONS];
-  logic [EPOCH_BITS-1:0]   model_epoch   [SESSIONS];
 
   int     errors = 0;
   int     inserts = 0;
@@ -127,7 +126,6 @@ module sorter_tb;
     entry.time_stamp = TIME_BITS'(model_arrival[index]);
     entry.rank       = model_rank[index];
     entry.session    = model_session[index];
-    entry.epoch      = model_epoch[index];
     return entry;
   endfunction
 
@@ -166,7 +164,6 @@ module sorter_tb;
     model_arrival[index] = model_arrival[count];
     model_rank[index]    = model_rank[count];
     model_session[index] = model_session[count];
-    model_epoch[index]   = model_epoch[count];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -249,7 +246,6 @@ module sorter_tb;
                        longint                  arrival,
                        logic [RANK_BITS-1:0]    rank,
                        logic [SESSION_BITS-1:0] session,
-                       logic [EPOCH_BITS-1:0]   epoch,
                        bit                      do_pop,
                        longint                  step);
     entry_t entry;
@@ -260,7 +256,6 @@ module sorter_tb;
     entry.time_stamp = TIME_BITS'(arrival);
     entry.rank       = rank;
     entry.session    = session;
-    entry.epoch      = epoch;
     insert_valid     = do_insert;
     insert_entry     = entry;
     pop              = do_pop;
@@ -309,7 +304,6 @@ module sorter_tb;
       model_arrival[count] = arrival;
       model_rank[count]    = rank;
       model_session[count] = session;
-      model_epoch[count]   = epoch;
       count++;
       inserts++;
     end
@@ -333,18 +327,18 @@ module sorter_tb;
 
   task automatic idle(int cycles);
     for (int i = 0; i < cycles; i++) begin
-      cycle(1'b0, 0, 0, 0, 0, 1'b0, 1);
+      cycle(1'b0, 0, 0, 0, 1'b0, 1);
     end
   endtask
 
   task automatic insert(longint arrival, logic [RANK_BITS-1:0] rank, logic [SESSION_BITS-1:0] session);
-    cycle(1'b1, arrival, rank, session, 0, 1'b0, 1);
+    cycle(1'b1, arrival, rank, session, 1'b0, 1);
   endtask
 
   task automatic drain();
     idle(1);
     while (count > 0) begin
-      cycle(1'b0, 0, 0, 0, 0, 1'b1, 1);
+      cycle(1'b0, 0, 0, 0, 1'b1, 1);
       idle(1);
     end
     idle(SESSIONS + 2);
@@ -468,7 +462,7 @@ module sorter_tb;
         arrival = pick_arrival(do_pop);
         session = pick_session(do_pop);
       end
-      cycle(do_insert, arrival, pick_rank(), session, EPOCH_BITS'(random64()), do_pop, step);
+      cycle(do_insert, arrival, pick_rank(), session, do_pop, step);
     end
   endtask
 
@@ -488,7 +482,7 @@ module sorter_tb;
     if (!back_to_back) begin
       idle(1);
     end
-    cycle(1'b1, 100, 8'd1, 6'd4, 0, 1'b1, 1);
+    cycle(1'b1, 100, 8'd1, 6'd4, 1'b1, 1);
     idle(4);
     drain();
   endtask
@@ -503,9 +497,9 @@ module sorter_tb;
       insert(base - longint'(s), 8'(s), SESSION_BITS'(s));
     end
     idle(SESSIONS);
-    cycle(1'b1, now - 3, 8'd7, 6'd63, 0, 1'b1, 1);
+    cycle(1'b1, now - 3, 8'd7, 6'd63, 1'b1, 1);
     idle(1);
-    cycle(1'b1, now - 200, 8'd0, 6'd62, 0, 1'b1, 1);
+    cycle(1'b1, now - 200, 8'd0, 6'd62, 1'b1, 1);
     idle(1);
     drain();
   endtask
@@ -518,8 +512,8 @@ module sorter_tb;
     insert(20, 8'd0, 6'd1);
     insert(10, 8'd0, 6'd2);
     idle(4);
-    cycle(1'b0, 0, 0, 0, 0, 1'b1, 1);
-    cycle(1'b0, 0, 0, 0, 0, 1'b1, 1);
+    cycle(1'b0, 0, 0, 0, 1'b1, 1);
+    cycle(1'b0, 0, 0, 0, 1'b1, 1);
     idle(4);
     fail("a pop in two consecutive cycles was accepted");
   endtask
