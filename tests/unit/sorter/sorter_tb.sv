@@ -419,7 +419,7 @@ module sorter_tb;
       if (!session_used(session) || (do_pop && session == popped)) begin
         return session;
       end
-      session++;
+      session = (session == SESSION_BITS'(SESSIONS - 1)) ? '0 : session + 1'b1;
     end
   endfunction
 
@@ -487,7 +487,7 @@ module sorter_tb;
     drain();
   endtask
 
-  // Sixty-four entries inserted latest first, so that every insertion wave
+  // One entry per session inserted latest first, so that every insertion wave
   // runs to the end of the queue, then a pop with an insertion while full.
   task automatic full_queue();
     longint base;
@@ -497,9 +497,9 @@ module sorter_tb;
       insert(base - longint'(s), 8'(s), SESSION_BITS'(s));
     end
     idle(SESSIONS);
-    cycle(1'b1, now - 3, 8'd7, 6'd63, 1'b1, 1);
+    cycle(1'b1, now - 3, 8'd7, SESSION_BITS'(SESSIONS - 1), 1'b1, 1);
     idle(1);
-    cycle(1'b1, now - 200, 8'd0, 6'd62, 1'b1, 1);
+    cycle(1'b1, now - 200, 8'd0, SESSION_BITS'(SESSIONS - 2), 1'b1, 1);
     idle(1);
     drain();
   endtask
