@@ -233,8 +233,8 @@ Commits of several ports in one cycle            Each is taken in that cycle. In
                                                  and session.
 Flush during a bank read of the session          The read completes and its message leaves. The flush takes the
                                                  remaining messages.
-Flush and a commit of the session in one cycle   The commit carries the epoch sampled at its first beat; if that
-                                                 is the old epoch, it is discarded and its slot returned.
+Flush and a commit of the session in one cycle   A message whose port held it while the epoch changed carries a
+                                                 stale mark; it is discarded and its slot returned.
 Mask while the session's head is in the sorter   The entry is removed at cell 0, the message kept, the head HELD.
 Two insertion requests with equal keys           Cannot occur: the session number differs.
 Equal arrival times on two ports                 The lower rank leaves first; ranks are drawn independently at the

@@ -9,7 +9,7 @@ Nagpuri-SEQ ingress order sequencer
 1. Design
 =========
 
-The sequencer merges the messages of 64 member sessions, arriving on eight
+The sequencer merges the messages of 48 member sessions, arriving on eight
 AXI4-Stream ingress ports, onto one 128-bit egress stream to the
 matching-engine MAC in order of arrival time. It is one of four identical
 sequencers on the exchange gateway aggregation ASIC, one per matching-engine
@@ -19,7 +19,7 @@ macros.
 Each port stamps a message with a 24-bit copy of chip time when its first beat
 reaches the port register, and writes the message into its own payload bank.
 Only the head (oldest message) of each session is sorted. A systolic priority
-queue of 64 cells keeps the heads in key order, and a scheduler pops the
+queue of 48 cells keeps the heads in key order, and a scheduler pops the
 earliest eligible head every fourth cycle, reads it from its bank and sends it
 on the egress port. Rate caps, almost-full thresholds, masking and flush are
 set over a daisy-chained control ring on its own clock.
@@ -31,9 +31,9 @@ Figure                                 Value
 =====================================  ===========================================
 Top module and sign-off level          ``sequencer`` (flat)
 Ingress ports                          8, AXI4-Stream, 64-bit data
-Sessions per port (``S``)              8 (``SESSIONS_PER_PORT``, 6 to 10 allowed)
-Sessions in all (``N`` = 8S)           64
-Slots per session (``K`` = 64 div S)   8
+Sessions per port (``S``)              6 (``SESSIONS_PER_PORT``, 6 to 10 allowed)
+Sessions in all (``N`` = 8S)           48
+Slots per session (``K`` = 64 div S)   10
 Message length                         16 to 64 bytes, whole 32-bit words
 Egress                                 1 port, AXI4-Stream, 128-bit data
 Egress throughput                      one 64-byte message every 4 cycles
@@ -50,9 +50,9 @@ Macros                                 16 fakeram_256x64, 8 fakeram7_64x28
 The sorter has one cell per session, so the sorter and the session table scale
 with it, while the banks, the read path and the egress do not. Session ``s``
 of a port owns slots ``s*K`` to ``s*K+K-1`` of the port's 64 slots; with
-``S`` = 10 the last four slots are unused. Throughput does not depend on
-``S``. The value was set after the first synthesis to bring the block nearest
-to 50,000 cells (``runs/``).
+``S`` = 6 or 10 the last four slots are unused. Throughput does not depend on
+``S``. The value was set to 6 after the first synthesis, as the allowed value
+nearest to 50,000 cells (``runs/sessions_per_port.rst``).
 
 The widths used throughout are listed in the following table.
 
@@ -116,7 +116,7 @@ A message is written to its slot as it arrives. The port takes a slot at the
 first beat (the session's tail slot) and writes 64-bit word ``b`` of the
 message to macro A of its bank when ``b`` is even and to macro B when it is
 odd, at address ``{slot, b[2:1]}``. When the last word is in the bank, the
-port raises a commit {session, slot, time, age, length, epoch} and holds it
+port raises a commit {session, slot, time, age, length, epoch, stale} and holds it
 until the session table takes it.
 
 The session table counts the commit, writes the time and length to the port's
@@ -267,7 +267,7 @@ loop's meta read waits one cycle more.
 The sorter has ``N`` cells in a line, and each cell talks only to its
 neighbours. A cell holds a permanent entry and may receive an entry in transit
 from the cell before it. An entry is {valid, age, time, rank, session,
-epoch}. Cell 0 always holds the earliest entry after each clock edge.
+session}. Cell 0 always holds the earliest entry after each clock edge.
 
 An insertion enters cell 0. Each cell keeps the earlier of its entry and the
 entry in transit and passes the later one on, one cell per cycle. A pop
@@ -325,10 +325,16 @@ sorter cell 0 is removed there, its message kept and its head state set to
 HELD. Unmasking makes the head eligible again through the walker.
 
 A flush empties the session's queue, returns its slots and advances its
-epoch. A sorter entry, a commit or a re-insertion with an old epoch is
-discarded. The session stays IN_SORTER until its stale entry reaches cell 0
-and is discarded, in a cycle outside the pop slots, and a new commit waits as
-HELD until then. A bank read already issued completes.
+2-bit epoch. The flush is applied in the cycle two after a pop slot, and
+waits up to 3 cycles for it. A message held at its port while the epoch
+changes is marked stale; the mark is sticky, because four flushes would bring
+the epoch back to its old value. A commit that is marked or carries an old
+epoch is discarded and its slot returned. A sorter entry of a flushed session
+is marked stale in the session table, and the session stays IN_SORTER until
+that entry reaches cell 0 and is discarded, in a cycle outside the pop slots;
+a new commit waits as HELD until then. A pending re-insertion or walker
+request of the session is cancelled. A bank read already issued completes,
+and its message leaves.
 
 9. Control ring
 ===============
