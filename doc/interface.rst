@@ -172,12 +172,26 @@ the core is in reset, the frame leaves with DONE = 1 and NOT_EXECUTED = 1, a
 read's data byte is 0x00, and a write is not applied. A frame with DONE = 1
 passes unchanged. Frames may follow each other on consecutive cycles.
 
-A read takes its value within the frame's 4-cycle delay. If the core clock
-runs at 10 ns (shift mode, or a slowed core clock), the value may not arrive
-in time, and the frame then leaves with NOT_EXECUTED = 1.
+A read takes its value within the frame's 4-cycle delay. The node counts
+core clock cycles between ring clock ticks, and executes frames only while
+the core clock is fast enough for a read to make it: at a core period of
+1.25 ns or less frames are always executed, and at 1.38 ns or more (shift
+mode, or a slowed core clock) every frame for this block, a write too,
+leaves with NOT_EXECUTED = 1.
 
 After a ring reset the node passes nothing until a byte with
-``ring_rx_sof`` arrives, and treats that byte as a header.
+``ring_rx_sof`` arrives, and treats that byte as a header. A frame is taken
+if its first byte is sampled at the second ``ring_clk`` edge after
+``ring_rst_n`` rises or later. ``ring_tx_valid`` is 0 from the first
+``ring_clk`` edge after ``ring_rst_n`` falls.
+
+Frames for this block leave with NOT_EXECUTED = 1 from at most 3 ring cycles
+after ``rst_n`` falls until at most 7 ring cycles after it rises. A write
+answered DONE within about 3 ring cycles of the start of a reset of either
+domain may be lost; a write is never applied twice, and never applied after
+a core reset that began after it was answered. A read that overlaps the start
+of a core reset returns the old value, the reset value or 0x00. A write frame
+cut short before its data byte leaves with DONE and is not applied.
 
 5.2 Registers
 -------------
