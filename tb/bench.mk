@@ -16,17 +16,19 @@ BENCH_RUNS    := $(shell $(call bench_design," ".join(a.split("=", 1)[1] for a i
 BENCH_PERIOD  := $(shell $(call bench_design,d["clocks"][0]["period_ns"]))
 BENCH_BINARY  := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
-# The C++ is compiled at -O1: -O2 takes about nine minutes for the whole
-# design, and -O1 keeps all runs together well inside their time budget.
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+# The C++ is compiled without optimization: at -O1 or -O2 the whole design
+# takes about nine minutes to compile, against under two, while all runs
+# together take about 30 s instead of 4.
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(ROOT)/tb/bench.mk
 	@mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(BENCH_THREADS) \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --top-module $(BENCH_TOP) -Mdir $(@D) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module $(BENCH_TOP) -Mdir $(@D) \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(@D)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
-# $(call bench_verdict,LOG): the bench's last line, past the simulator's own
-bench_verdict = grep -v '^- ' $(1) | tail -1
+# $(call bench_verdict,LOG): the bench's verdict, which the simulators follow
+# with lines of their own
+bench_verdict = grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -1
 
 .PHONY: bench bench-four-state
 
@@ -43,11 +45,11 @@ bench: $(BENCH_BINARY) $(BENCH_CASES)
 	[ -z "$$failed" ] || { echo "bench: failed runs:$$failed (logs in $(BENCH_BUILD))"; exit 1; }
 
 bench-four-state: $(BENCH_CASES)
-	@test -n "$(value four_state_sim)" || { echo "bench-four-state: four_state_sim is not defined in tools/tools.mk"; exit 1; }
+	@$(if $(value four_state_sim),true,echo "bench-four-state: four_state_sim is not defined in tools/tools.mk"; exit 1)
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
-	  $(call four_state_sim,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) +test=$$run +period_ns=$(BENCH_PERIOD) \
-	    +cases=$(ROOT)/tests/cases,$(BENCH_TOP),$(BENCH_BUILD)/four_state/$$run,$(BENCH_THREADS)) > /dev/null; \
+	  { $(call four_state_sim,$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	    +cases=$(ROOT)/tests/cases,$(BENCH_TOP),$(BENCH_BUILD)/four_state/$$run,$(BENCH_THREADS)); } > /dev/null; \
 	  verdict=$$($(call bench_verdict,$(BENCH_BUILD)/four_state/$$run/sim.log)); \
 	  printf '%-16s %s\n' $$run "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed="$$failed $$run"; \

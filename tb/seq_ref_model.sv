@@ -336,7 +336,7 @@ package seq_ref_model_pkg;
     function int state_at(int field, int session, longint edge_index);
       int value;
       value = reset_value(field);
-      foreach (changes[field][session][i]) begin
+      for (int i = 0; i < changes[field][session].size(); i++) begin
         if (edge_index >= changes[field][session][i].hi) begin
           value = changes[field][session][i].value;
         end
@@ -356,7 +356,7 @@ package seq_ref_model_pkg;
       if (start == value || start == UNKNOWN) begin
         return 1;
       end
-      foreach (changes[field][session][i]) begin
+      for (int i = 0; i < changes[field][session].size(); i++) begin
         if (changes[field][session][i].lo <= last && changes[field][session][i].hi >= first &&
             changes[field][session][i].value == value) begin
           return 1;
@@ -369,7 +369,7 @@ package seq_ref_model_pkg;
     function longint settled_since(int field, int session, longint edge_index);
       longint since;
       since = release_edge;
-      foreach (changes[field][session][i]) begin
+      for (int i = 0; i < changes[field][session].size(); i++) begin
         if (changes[field][session][i].lo <= edge_index && changes[field][session][i].hi > since) begin
           since = changes[field][session][i].hi;
         end
@@ -378,7 +378,7 @@ package seq_ref_model_pkg;
     endfunction
 
     function bit changed_during(int field, int session, longint first, longint last);
-      foreach (changes[field][session][i]) begin
+      for (int i = 0; i < changes[field][session].size(); i++) begin
         if (changes[field][session][i].lo <= last && changes[field][session][i].hi >= first) begin
           return 1;
         end
@@ -392,7 +392,7 @@ package seq_ref_model_pkg;
       entry.hi = hi;
       flushes[session].push_back(entry);
       knowledge++;
-      foreach (queue[session][i]) begin
+      for (int i = 0; i < queue[session].size(); i++) begin
         if (!queue[session][i].departed && !queue[session][i].resolved) begin
           queue[session][i].may_discard = 1;
           if (hi < queue[session][i].pop_deadline) begin
@@ -403,7 +403,7 @@ package seq_ref_model_pkg;
     endfunction
 
     function bit flush_during(int session, longint first, longint last);
-      foreach (flushes[session][i]) begin
+      for (int i = 0; i < flushes[session].size(); i++) begin
         if (flushes[session][i].lo <= last && flushes[session][i].hi >= first) begin
           return 1;
         end
@@ -536,7 +536,7 @@ package seq_ref_model_pkg;
       if (!message.arrival_valid) begin
         error($sformatf("message %s was taken while its port had no valid chip time", message.describe()));
       end
-      foreach (flushes[session][i]) begin
+      for (int i = 0; i < flushes[session].size(); i++) begin
         if (flushes[session][i].lo > message.first_edge) begin
           message.may_discard = 1;
           if (flushes[session][i].hi < message.pop_deadline) begin
@@ -561,7 +561,7 @@ package seq_ref_model_pkg;
     function int evaluate_slot(seq_message message);
       int index;
       index = -1;
-      foreach (history[message.session][i]) begin
+      for (int i = 0; i < history[message.session].size(); i++) begin
         if (history[message.session][i] == message) begin
           index = i;
         end
@@ -609,7 +609,7 @@ package seq_ref_model_pkg;
     endfunction
 
     function bit flushed_before(seq_message message, longint edge_index);
-      foreach (flushes[message.session][i]) begin
+      for (int i = 0; i < flushes[message.session].size(); i++) begin
         if (flushes[message.session][i].lo > message.first_edge &&
             flushes[message.session][i].hi + RELEASE_SETTLE <= edge_index) begin
           return 1;
@@ -718,14 +718,14 @@ package seq_ref_model_pkg;
       end
       session = port * SESSIONS_PER_PORT + local_session;
       found   = -1;
-      foreach (queue[session][i]) begin
+      for (int i = 0; i < queue[session].size(); i++) begin
         if (!queue[session][i].departed && !queue[session][i].resolved && queue[session][i].egress_user() == user) begin
           found = i;
           break;
         end
       end
       if (found < 0) begin
-        foreach (queue[session][i]) begin
+        for (int i = 0; i < queue[session].size(); i++) begin
           if (!queue[session][i].departed && !queue[session][i].resolved && first_beat_matches(queue[session][i], data, keep,
                                                                                                  queue[session][i].egress_user())) begin
             error($sformatf("egress message with tuser 0x%08h carries the data of message %s, whose tuser is 0x%08h",
@@ -881,7 +881,7 @@ package seq_ref_model_pkg;
     function int bank_delay(int port, longint first, longint last);
       int cycles;
       cycles = 0;
-      foreach (port_pops[port][i]) begin
+      for (int i = 0; i < port_pops[port].size(); i++) begin
         if (port_pops[port][i].hi + 2 >= first && port_pops[port][i].lo + 2 <= last) begin
           cycles += port_pops[port][i].beats;
         end
@@ -925,14 +925,14 @@ package seq_ref_model_pkg;
       fields[1] = FIELD_CAP;
       fields[2] = FIELD_RATE;
       for (int f = 0; f < 3; f++) begin
-        foreach (changes[fields[f]][session][i]) begin
+        for (int i = 0; i < changes[fields[f]][session].size(); i++) begin
           if (changes[fields[f]][session][i].hi > release_edge) begin
             text = {text, $sformatf(" %s=%0d in %0d..%0d", names[f], changes[fields[f]][session][i].value,
                                     changes[fields[f]][session][i].lo, changes[fields[f]][session][i].hi)};
           end
         end
       end
-      foreach (flushes[session][i]) begin
+      for (int i = 0; i < flushes[session].size(); i++) begin
         text = {text, $sformatf(" flush in %0d..%0d", flushes[session][i].lo, flushes[session][i].hi)};
       end
       return (text == "") ? "" : {"; its session:", text};
@@ -960,7 +960,7 @@ package seq_ref_model_pkg;
           continue;
         end
         waiting = null;
-        foreach (queue[session][i]) begin
+        for (int i = 0; i < queue[session].size(); i++) begin
           if (!queue[session][i].departed && !queue[session][i].resolved) begin
             waiting = queue[session][i];
             break;
@@ -1028,7 +1028,7 @@ package seq_ref_model_pkg;
       rate  = state_at(FIELD_RATE, session, leaving.pop_lb);
       burst = state_at(FIELD_BURST, session, leaving.pop_lb);
       initial_tokens = rate_never_set(session, start) ? 0 : burst;
-      foreach (history[session][i]) begin
+      for (int i = 0; i < history[session].size(); i++) begin
         if (history[session][i].departed && history[session][i].pop_lb >= start &&
             history[session][i].depart_index <= leaving.depart_index) begin
           pops.push_back(history[session][i]);
@@ -1052,7 +1052,7 @@ package seq_ref_model_pkg;
     endfunction
 
     function bit rate_never_set(int session, longint limit_edge);
-      foreach (changes[FIELD_RATE][session][i]) begin
+      for (int i = 0; i < changes[FIELD_RATE][session].size(); i++) begin
         if (changes[FIELD_RATE][session][i].lo >= release_edge && changes[FIELD_RATE][session][i].lo < limit_edge &&
             changes[FIELD_RATE][session][i].value != 0) begin
           return 0;
@@ -1088,7 +1088,7 @@ package seq_ref_model_pkg;
         if (session_holding(g)) begin
           continue;
         end
-        foreach (queue[g][i]) begin
+        for (int i = 0; i < queue[g].size(); i++) begin
           if (!queue[g][i].departed && !queue[g][i].resolved && must_leave(queue[g][i])) begin
             count++;
           end
@@ -1105,7 +1105,7 @@ package seq_ref_model_pkg;
         if (session_holding(g)) begin
           continue;
         end
-        foreach (queue[g][i]) begin
+        for (int i = 0; i < queue[g].size(); i++) begin
           if (!queue[g][i].departed && !queue[g][i].resolved && accept_possible(queue[g][i])) begin
             count++;
           end
@@ -1118,7 +1118,7 @@ package seq_ref_model_pkg;
       int count;
       count = 0;
       for (int g = 0; g < SESSIONS; g++) begin
-        foreach (queue[g][i]) begin
+        for (int i = 0; i < queue[g].size(); i++) begin
           if (!queue[g][i].departed && !queue[g][i].resolved) begin
             count++;
           end
@@ -1148,7 +1148,7 @@ package seq_ref_model_pkg;
           end
         end
       end
-      foreach (queue[session][i]) begin
+      for (int i = 0; i < queue[session].size(); i++) begin
         if (queue[session][i].departed || queue[session][i].resolved) begin
           continue;
         end
@@ -1280,12 +1280,12 @@ package seq_ref_model_pkg;
           end
         end
         for (int g = 0; g < SESSIONS; g++) begin
-          foreach (flushes[g][i]) begin
+          for (int i = 0; i < flushes[g].size(); i++) begin
             if (flushes[g][i].hi > since) begin
               high++;
             end
           end
-          foreach (changes[FIELD_MASK][g][i]) begin
+          for (int i = 0; i < changes[FIELD_MASK][g].size(); i++) begin
             if (changes[FIELD_MASK][g][i].hi > since && changes[FIELD_MASK][g][i].value == 1) begin
               high++;
             end

@@ -174,9 +174,9 @@ module sequencer_tb;
   // Clocks and edge counts
   // ---------------------------------------------------------------------------
 
-  longint edge_index;
-  longint ring_edge_index;
-  bit     clocks_running;
+  longint edge_index      = 0;
+  longint ring_edge_index = 0;
+  bit     clocks_running  = 0;
 
   initial begin
     clk      = 0;
@@ -197,11 +197,6 @@ module sequencer_tb;
     join_none
   end
 
-  initial begin
-    edge_index      = 0;
-    ring_edge_index = 0;
-  end
-
   always @(posedge clk) begin
     edge_index <= edge_index + 1;
   end
@@ -218,7 +213,7 @@ module sequencer_tb;
   // Chip time
   // ---------------------------------------------------------------------------
 
-  longint unsigned time_step;
+  longint unsigned time_step = 1;
 
   always @(posedge clk) begin
     time_in <= time_in + time_step;
@@ -239,7 +234,7 @@ module sequencer_tb;
   stimulus_t stimulus   [PORTS][$];
   bit        presenting [PORTS];
   int        gap_left   [PORTS];
-  int        sent_serial;
+  int        sent_serial = 0;
 
   always @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
@@ -316,8 +311,8 @@ module sequencer_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_TOGGLE = 3;
 
-  int eg_mode;
-  int eg_percent;
+  int eg_mode    = 0;
+  int eg_percent = 100;
 
   always @(posedge clk) begin
     case (eg_mode)
@@ -333,27 +328,25 @@ module sequencer_tb;
   // ---------------------------------------------------------------------------
 
   // Reset as the core's synchronous logic sees it on each edge
-  bit              core_reset_active;
-  bit              core_reset_previous;
-  int              core_reset_tail;
+  bit              core_reset_active        = 0;
+  bit              core_reset_previous      = 0;
+  int              core_reset_tail          = 0;
   longint          core_reset_edges[$];
-  longint          core_release_edge;
-  bit              feedthrough_history_valid [8];
-  bit              eg_valid_previous;
-  bit              eg_pending;
-  bit [127:0]      eg_pending_data;
-  bit [15:0]       eg_pending_keep;
-  bit [30:0]       eg_pending_user;
-  bit              eg_pending_last;
-  longint          eg_beat_valid_since;
-  bit              eg_beat_idle_before;
-  bit              eg_inside_message;
-  bit              eg_ready_dropped;
-  longint          eg_last_activity;
-  longint          eg_beats_total;
-  int              reset_active_window;
-  bit              reset_window [16];
-  longint          ready_low_while_valid [PORTS];
+  longint          core_release_edge        = 0;
+  bit              eg_valid_previous        = 0;
+  bit              eg_pending               = 0;
+  logic [127:0]    eg_pending_data          = '0;
+  logic [15:0]     eg_pending_keep          = '0;
+  logic [30:0]     eg_pending_user          = '0;
+  logic            eg_pending_last          = 0;
+  longint          eg_beat_valid_since      = 0;
+  bit              eg_beat_idle_before      = 0;
+  bit              eg_inside_message        = 0;
+  bit              eg_ready_dropped         = 0;
+  longint          eg_last_activity         = 0;
+  longint          eg_beats_total           = 0;
+  bit              reset_window [16]        = '{default: 0};
+  longint          ready_low_while_valid [PORTS] = '{default: 0};
 
   function automatic bit reset_in_window(int first_back, int last_back);
     for (int i = first_back; i <= last_back; i++) begin
@@ -530,8 +523,8 @@ module sequencer_tb;
   localparam int FRAME_DROPPED = 2;
 
   ring_byte_t ring_stimulus[$];
-  int         ring_rx_frame;
-  int         ring_frame_next;
+  int         ring_rx_frame   = -1;
+  int         ring_frame_next = 0;
   bit [7:0]   frame_header   [int];
   int         frame_address  [int];
   bit [7:0]   frame_data     [int];
@@ -654,16 +647,15 @@ module sequencer_tb;
     int       frame;
   } ring_entry_t;
 
-  ring_entry_t ring_pipe [16];
-  bit          ring_reset_window [16];
-  bit          ring_reset_active;
-  int          ring_reset_tail;
-  bit          ring_listening;
-  int          ring_position;
-  bit [7:0]    ring_header;
-  int          ring_frame_current;
-  bit [7:0]    ring_out_header_seen;
-  bit          ring_started;
+  ring_entry_t ring_pipe [16]          = '{default: '{0, 0, 0, 0, 0, -1}};
+  bit          ring_reset_window [16]  = '{default: 0};
+  bit          ring_reset_active       = 0;
+  int          ring_reset_tail         = 0;
+  bit          ring_listening          = 0;
+  int          ring_position           = 0;
+  bit [7:0]    ring_header             = 0;
+  int          ring_frame_current      = -1;
+  bit [7:0]    ring_out_header_seen    = 0;
 
   always @(posedge ring_clk) begin
     if (clocks_running) begin
@@ -821,7 +813,7 @@ module sequencer_tb;
 
   int  shadow      [int];
   bit  shadow_loose[int];
-  bit  ring_writes_uncertain;
+  bit  ring_writes_uncertain = 0;
 
   function automatic int register_reset_value(int address);
     int kind;
@@ -1079,7 +1071,7 @@ module sequencer_tb;
     int shown;
     shown = 0;
     for (int g = 0; g < SESSIONS && shown < 8; g++) begin
-      foreach (model.queue[g][i]) begin
+      for (int i = 0; i < model.queue[g].size(); i++) begin
         if (!model.queue[g][i].departed && !model.queue[g][i].resolved && shown < 8) begin
           $display("  waiting: %s", model.queue[g][i].describe());
           shown++;
@@ -1174,8 +1166,8 @@ module sequencer_tb;
 
   task automatic finish_run();
     model.finish();
-    $display("SUMMARY test %s: %0d messages offered, %0d left on egress, %0d egress beats, %0d errors",
-             test_name, model.messages.size(), model.departures.size(), eg_beats_total, model.errors);
+    $display("SUMMARY test %s: %0d cycles, %0d messages offered, %0d left on egress, %0d egress beats, %0d errors",
+             test_name, edge_index, model.messages.size(), model.departures.size(), eg_beats_total, model.errors);
     $display("SUMMARY %s", model.statistics());
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -1196,7 +1188,7 @@ module sequencer_tb;
   // Traffic generators
   // ---------------------------------------------------------------------------
 
-  bit feeders_stop;
+  bit feeders_stop = 0;
 
   // Keeps a port's queue filled with messages
   task automatic feed_port(int port, int bytes_fixed, int session_mask, int gap_percent, int max_gap,
@@ -1245,7 +1237,7 @@ module sequencer_tb;
   // Test inputs kept in tests/cases
   // ---------------------------------------------------------------------------
 
-  int case_file;
+  int case_file = 0;
 
   function automatic bit open_case(string name);
     case_file = $fopen({cases_dir, "/", name}, "r");
