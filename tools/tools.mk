@@ -131,43 +131,71 @@ synth-script:
 	mkdir -p $(FLOW_OUT)/scratch && cd $(FLOW_OUT)/scratch && $(SYNTHESIS) $(abspath $(SCRIPT))
 
 # ------------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# Equivalence: RTL against synthesis, then synthesis against placement
 # ------------------------------------------------------------------------------
 
-# eqcheck refuses a path through a link and inputs in its own folder, so it
-# runs in the build folder's real path with its inputs one folder below. The
-# scan outputs leave both designs, since stitching rewired them, and scan_en
-# is held at 0.
+# The proof runs in two steps whose claims chain: the RTL against the
+# synthesized netlist, guided by the stages that synthesis wrote, and that
+# netlist against the placed one, register by register. In one step from the
+# RTL to the placed netlist the stages no longer match, and the search had not
+# ended after 27 minutes. Each step has a budget of ten minutes; only exit 0
+# passes, and an undecided proof fails the target.
+#
+# eqcheck refuses a path through a link and inputs in its own folder, so each
+# step runs in the build folder's real path with its inputs one folder below.
+# Both steps reset both domains and list both clocks; with two clocks the
+# control rule is off, so glitches and crossings rest on the crossing check.
+#
+# The reference keeps the x of reads past the end of the session arrays
+# (seq_session_table.sv, read with a 6-bit index over 48 sessions), which the
+# netlist fills with any value, so an x of the reference counts as don't care.
+EQUIV_OUT      = $(FLOW_OUT)/equiv
 EQUIV_NETLIST ?= $(FLOW_OUT)/place/$(DESIGN_NAME).v
 EQUIV_LIBS     = $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+EQUIV_BUDGET_S = 600
 
-.PHONY: equiv
-equiv: $(EQUIV_NETLIST)
-	set -e; equiv=$$(realpath $(FLOW_OUT))/equiv; rm -rf $$equiv; mkdir -p $$equiv/in; cd $$equiv; \
-	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+# $(call equiv_job,GOLDEN,CANDIDATE,EXTRA LINES): the job file of one step
+equiv_job = { echo "input_paths:"; echo "  - [$(1)]"; echo "  - [$(2)]"; \
+  echo "verilog_design1_top: '$(DESIGN_NAME)'"; echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+  echo "mode: replace"; echo "clock: ['clk', 'ring_clk']"; echo "control_rule: off"; \
+  echo "reset: {rst_n: 0, ring_rst_n: 0}"; echo "reset_cycles: 4"; \
+  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
+  $(3) echo "budget_wall_s: $(EQUIV_BUDGET_S)"; echo "threads: $(FLOW_THREADS)"; \
+  echo "report_json: report.json"; } > job.yaml
+
+# $(call equiv_run,STEP): runs the job in the current folder and passes on exit 0 alone
+equiv_run = start=$$(date +%s); status=0; $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+  grep -E 'Verdict|diagnosis' equiv.log | cut -c1-400; \
+  echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# A copy of a netlist whose scan outputs become an unread wire. Stitching
+# rewired them, and synthesis ties them low, so neither side compares them.
+strip_scan_out = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, body = text.split(");", 1); \
+  head = re.sub(r",\s*scan_out\b", "", re.sub(r"\bscan_out,\s*", "", head)); \
+  body = re.sub(r"\n\s*output \[15:0\] scan_out;", "\n  wire [15:0] scan_out_unread;", body); \
+  body = re.sub(r"\bscan_out\[", "scan_out_unread[", body); \
+  open(sys.argv[2], "w").write(head + ");" + body)'
+
+.PHONY: equiv equiv-synth equiv-place
+equiv: equiv-synth equiv-place
+
+# RTL against the synthesized netlist, from the reference that gatesyn writes
+# of the same sources, with the stages of that synthesis as hints.
+equiv-synth: $(SYNTH_NETLIST)
+	@set -e; out=$$(realpath $(FLOW_OUT))/equiv/synth; rm -rf $$out; mkdir -p $$out/in; cd $$out; \
+	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  -o in/ref.v --findings ref_findings.txt $(RTL_FILES) > ref.log 2>&1 || { tail ref.log; exit 1; }; \
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, body = text.split(");", 1); \
-	  head = re.sub(r",\s*scan_out\b", "", re.sub(r"\bscan_out,\s*", "", head)); \
-	  body = re.sub(r"\n\s*output \[15:0\] scan_out;", "\n  wire [15:0] scan_out_unread;", body); \
-	  body = re.sub(r"\bscan_out\[", "scan_out_unread[", body); \
-	  open(sys.argv[2], "w").write(head + ");" + body)' $(EQUIV_NETLIST) in/net.v; \
-	cp -r $(SYNTH_OUT)/stages in/stages; \
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
-	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'ring_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "budget_wall_s: 3600"; \
-	  echo "threads: $(FLOW_THREADS)"; } > job.yaml; \
-	$(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+	cp $(SYNTH_NETLIST) in/net.v; cp -r $(SYNTH_OUT)/stages in/stages; \
+	$(call equiv_job,'in/ref.v'$(comma) 'in/ref.v.boxes','in/net.v'$(comma) 'in/ref.v.boxes', \
+	  echo "golden_x: dont_care"; echo "coarse_cells: true"; echo "hints: ['in/stages']";); \
+	$(call equiv_run,equiv-synth)
+
+# The synthesized netlist against the placed one, in functional mode, with
+# scan_en held low and the scan outputs off both.
+equiv-place: $(call stage_db,place)
+	@set -e; out=$$(realpath $(FLOW_OUT))/equiv/place; rm -rf $$out; mkdir -p $$out/in; cd $$out; \
+	$(strip_scan_out) $(SYNTH_NETLIST) in/golden.v; \
+	$(strip_scan_out) $(EQUIV_NETLIST) in/net.v; \
+	$(call equiv_job,'in/golden.v','in/net.v',echo "constants: {scan_en: 0}";); \
+	$(call equiv_run,equiv-place)
