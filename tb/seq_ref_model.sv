@@ -1407,7 +1407,7 @@ package seq_ref_model_pkg;
             high++;
           end
         end
-        if (held) begin
+        if (held && age_at(message.arrival, message.departed ? message.pop_ub : now) == AGE_LIMIT) begin
           high += 2;
         end
       end

@@ -376,6 +376,15 @@ module sequencer_tb;
       end
       reset_window[edge_index & 15] = core_reset_active;
       if (core_reset_active && !core_reset_previous) begin
+        if (edge_index > 0) begin
+          int ports_inside;
+          ports_inside = 0;
+          for (int p = 0; p < PORTS; p++) begin
+            ports_inside += (model.assembling[p] != null);
+          end
+          $display("INFO core reset at edge %0d: %0d ports inside a message, egress %s", edge_index, ports_inside,
+                   (eg_inside_message || eg_pending) ? "inside a message" : "between messages");
+        end
         model.core_reset_assert(edge_index);
         core_reset_edges.push_back(edge_index);
         eg_pending        = 0;
@@ -923,6 +932,11 @@ module sequencer_tb;
   // Reads a register in a quiet state and compares it with the model
   task automatic check_register(int address, string name);
     bit [7:0] value;
+    ring_read(address, value);
+    check_register_value(address, name, value);
+  endtask
+
+  function automatic void check_register_value(int address, string name, bit [7:0] value);
     int       low;
     int       high;
     bit       saturating;
@@ -931,7 +945,6 @@ module sequencer_tb;
     int       used_low;
     int       used_high;
     int       alert;
-    ring_read(address, value);
     if (address == ADDRESS_ALERT_PORTS) begin
       model.register_range(address, 0, 0, low, high, saturating, wrapping);
       if ((value & low) != low || (value & ~high & 8'hff) != 0) begin
@@ -955,7 +968,7 @@ module sequencer_tb;
     if (!counter_matches(value, low, high, saturating, wrapping)) begin
       model.error($sformatf("%s (0x%04h) read 0x%02h (%0d), expected %0d to %0d", name, address, value, value, low, high));
     end
-  endtask
+  endfunction
 
   function automatic string counter_name(int kind);
     case (kind)
@@ -2058,6 +2071,12 @@ module sequencer_tb;
     if (executed && value != 8'h51) begin
       model.error($sformatf("ID read right after the core reset gave 0x%02h", value));
     end
+    if (executed) begin
+      $display("INFO ring read in the first ring cycle after the core reset: executed");
+    end
+    else begin
+      $display("INFO ring read in the first ring cycle after the core reset: not executed");
+    end
     if (valid_delay > 0) begin
       wait_cycles(valid_delay);
       time_in_valid <= 1;
@@ -2145,58 +2164,111 @@ module sequencer_tb;
     return text.atohex();
   endfunction
 
+  // Rows go in batches of distinct addresses: reads of the values after
+  // reset, writes, reads back once the writes are done, and restores, each
+  // batch as back-to-back frames.
   task automatic register_cases();
     string    line;
     string    address_text;
-    string    access;
+    string    access_text;
     string    reset_text;
     string    write_text;
     string    read_text;
-    int       address;
-    int       reset_value;
-    int       write_value;
-    int       read_back;
-    int       rows;
+    string    names[$];
+    string    access[$];
+    int       address[$];
+    int       reset_value[$];
+    int       write_value[$];
+    int       read_back[$];
+    int       ids[$];
+    int       first;
+    int       last;
+    bit       repeated;
+    bit       executed;
     bit [7:0] value;
-    rows = 0;
     if (!open_case("registers.txt")) begin
       return;
     end
     while (case_line(line)) begin
-      if ($sscanf(line, "%s %s %s %s %s", address_text, access, reset_text, write_text, read_text) != 5) begin
+      if ($sscanf(line, "%s %s %s %s %s", address_text, access_text, reset_text, write_text, read_text) != 5) begin
         model.error($sformatf("unreadable line in registers.txt: %s", line));
         continue;
       end
-      address     = case_address(address_text);
-      reset_value = case_value(reset_text);
-      write_value = case_value(write_text);
-      read_back   = case_value(read_text);
-      rows++;
-      if (access == "rc" || access == "ro") begin
-        check_register(address, $sformatf("register %s (0x%04h)", address_text, address));
-      end
-      else begin
-        ring_read(address, value);
-        if (value != 8'(reset_value)) begin
-          model.error($sformatf("register %s (0x%04h) read 0x%02h after reset, expected 0x%02h", address_text, address,
-                                value, reset_value));
+      names.push_back($sformatf("register %s (0x%04h)", address_text, case_address(address_text)));
+      access.push_back(access_text);
+      address.push_back(case_address(address_text));
+      reset_value.push_back(case_value(reset_text));
+      write_value.push_back(case_value(write_text));
+      read_back.push_back(case_value(read_text));
+    end
+    first = 0;
+    while (first < address.size()) begin
+      last = first;
+      repeated = 0;
+      while (last + 1 < address.size() && !repeated) begin
+        for (int i = first; i <= last; i++) begin
+          if (address[i] == address[last + 1]) begin
+            repeated = 1;
+          end
+        end
+        if (!repeated) begin
+          last++;
         end
       end
-      ring_write(address, write_value);
-      ring_read(address, value);
-      if (access == "rc" || access == "ro") begin
-        check_register(address, $sformatf("register %s (0x%04h) after a write", address_text, address));
+
+      // Values after reset
+      ids.delete();
+      for (int i = first; i <= last; i++) begin
+        ids.push_back(ring_post(0, address[i], 8'(random64())));
       end
-      else if (value != 8'(read_back)) begin
-        model.error($sformatf("register %s (0x%04h) read 0x%02h after writing 0x%02h, expected 0x%02h", address_text,
-                              address, value, write_value, read_back));
+      for (int i = first; i <= last; i++) begin
+        ring_result(ids[i - first], 0, executed, value);
+        if (access[i] == "rc" || access[i] == "ro") begin
+          check_register_value(address[i], names[i], value);
+        end
+        else if (value != 8'(reset_value[i])) begin
+          model.error($sformatf("%s read 0x%02h after reset, expected 0x%02h", names[i], value, reset_value[i]));
+        end
       end
-      if (access == "rw") begin
-        ring_write(address, reset_value);
-        settle_config();
+
+      // Writes, then reads back
+      ids.delete();
+      for (int i = first; i <= last; i++) begin
+        ids.push_back(ring_post(1, address[i], write_value[i]));
       end
+      for (int i = first; i <= last; i++) begin
+        ring_result(ids[i - first], 0, executed, value);
+      end
+      settle_config();
+      ids.delete();
+      for (int i = first; i <= last; i++) begin
+        ids.push_back(ring_post(0, address[i], 8'(random64())));
+      end
+      for (int i = first; i <= last; i++) begin
+        ring_result(ids[i - first], 0, executed, value);
+        if (access[i] == "rc" || access[i] == "ro") begin
+          check_register_value(address[i], {names[i], " after a write"}, value);
+        end
+        else if (value != 8'(read_back[i])) begin
+          model.error($sformatf("%s read 0x%02h after writing 0x%02h, expected 0x%02h", names[i], value,
+                                write_value[i], read_back[i]));
+        end
+      end
+
+      // Restores
+      ids.delete();
+      for (int i = first; i <= last; i++) begin
+        if (access[i] == "rw") begin
+          ids.push_back(ring_post(1, address[i], reset_value[i]));
+        end
+      end
+      foreach (ids[i]) begin
+        ring_result(ids[i], 0, executed, value);
+      end
+      settle_config();
+      first = last + 1;
     end
-    $display("INFO %0d register cases", rows);
+    $display("INFO %0d register cases", address.size());
   endtask
 
   // Back-to-back writes, then back-to-back reads of the same registers
@@ -2356,8 +2428,12 @@ module sequencer_tb;
       if (frame_status[ids[1]] != FRAME_DONE || frame_out_data[ids[1]] != 8'(S)) begin
         model.error("the second ring frame after a ring reset failed");
       end
-      $display("INFO ring access starting %0d ring cycles after the reset pin rose: %s", start,
-               (frame_status[ids[0]] == FRAME_DONE) ? "executed" : "ignored");
+      if (frame_status[ids[0]] == FRAME_DONE) begin
+        $display("INFO ring access starting %0d ring cycles after the reset pin rose: executed", start);
+      end
+      else begin
+        $display("INFO ring access starting %0d ring cycles after the reset pin rose: ignored", start);
+      end
     end
 
     // A write in the crossing when the ring resets: done once or not at all
