@@ -27,7 +27,10 @@ asynchronous and low active; each is synchronized inside the block.
 
 A core reset ends an egress frame in progress without ``eg_tlast``. The
 egress MAC must be reset with ``rst_n``, or must discard a frame that its
-reset cut short.
+reset cut short. After every core reset, power-up included, each ingress port
+drops its input up to and including the first ``tlast``, so an ingress MAC
+that knows it starts at a message boundary may send one short message of its
+own (two beats) to open the port.
 
 3. Chip time
 ============

@@ -86,8 +86,12 @@ otherwise                                               accepted, ACCEPTED
 ``in<p>_tready`` is low while the core is in reset, while the port's stamper
 has no valid time, while the port's write buffer has 2 or fewer of its 6
 words free, and while any unmasked session of the port has used slots at or
-above a nonzero threshold. Used slots count a session's messages from the
-first beat until their pop.
+above a nonzero threshold, counting its messages from the last beat until
+their pop. The message in progress is not counted there, and one message can
+start in the cycle after the compare rises. Used slots in STATUS and for the
+DROP_NO_SLOT rule count a message from its first beat until its pop. A pop
+frees its slot for a first beat at the port 4 cycles after the pop at the
+latest.
 
 3. Egress
 =========
@@ -208,7 +212,7 @@ Address            Name             Access  Reset    Meaning
 0x0000             ID               RO      0x51     block identifier
 0x0001             SESSIONS         RO      S        sessions per port
 0x0008             ALERT_PORTS      RO      0x00     bit p: a session of port p has its alert set
-0x0020             AGE_SATURATED    RC      0x00     keys inserted with age 3, saturating at 255
+0x0020             AGE_SATURATED    RC      0x00     keys with age 3 taken by the sorter or a pop, saturating
 0x0021             STALE_DISCARDS   RC      0x00     stale or masked entries removed at sorter cell 0, saturating
 0x0022             SENT             RC      0x00     messages sent on egress, wrapping
 0x0100 + 16p + 0   DROP_MALFORMED   RC      0x00     port p, saturating
@@ -220,12 +224,16 @@ Address            Name             Access  Reset    Meaning
 0x1000 + 8g + 1    BURST_LO         RW      0xFF     burst bits 7:0
 0x1000 + 8g + 2    BURST_HI         RW      0x0F     burst bits 11:8, bits 7:4 read 0
 0x1000 + 8g + 3    CONTROL          RW      0x00     bit 0 CAP_EN, bit 1 MASK, bit 2 FLUSH (reads 0)
-0x1000 + 8g + 4    THRESHOLD        RW      K        almost-full threshold in slots, 0 disables
+0x1000 + 8g + 4    THRESHOLD        RW      K-1      almost-full threshold in slots, 0 disables
 0x1000 + 8g + 5    STATUS           RO      0x00     bit 0 ALERT, bits 7:4 used slots
 =================  ===============  ======  =======  ================================================
 
 Writing 1 to FLUSH flushes the session once. MASK and CAP_EN written in the
-same write as FLUSH take effect in the same cycle as the flush.
+same write as FLUSH take effect in the same cycle as the flush. Bits that the
+table leaves undefined read 0. Frames are executed in their order on the
+ring, so a read behind a write to the same register returns the written
+value. A write takes effect in the core within 16 core cycles after the ring
+edge that samples its data byte.
 
 6. Requests that meet
 =====================

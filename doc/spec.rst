@@ -96,7 +96,9 @@ frames addressed to this block with ``NOT_EXECUTED`` until the core is out of
 reset. An egress frame in progress ends without ``tlast``, so the egress MAC
 must be reset with ``rst_n`` or discard such a frame. After the core reset
 each ingress port drops its input up to and including the first ``tlast``,
-and counts it in ``DROP_RESET``, because that message began before the reset.
+and counts it in ``DROP_RESET``, because that message may have begun before
+the reset. This holds after every core reset, power-up included, so the
+first message that each port offers after a reset is dropped whole.
 
 A reset of the ring alone (``ring_rst_n``) leaves traffic running with its
 configuration. Frames in the node are lost. After the ring reset the node
@@ -294,9 +296,18 @@ cannot overflow.
 ``in<p>_tready`` is registered. It is low while the core is in reset, while
 the port's stamper has no valid time, while the port's write buffer of 6
 words has 2 or fewer free words, and while any unmasked session of the port
-has used slots at or above its threshold. The write buffer absorbs the beats
-that arrive while the bank serves reads, which take priority, so a drain of
-the port's backlog stalls the port and never loses a word.
+has complete messages (used slots without the message in progress) at or
+above its nonzero threshold. The write buffer absorbs the beats that arrive
+while the bank serves reads, which take priority, so a drain of the port's
+backlog stalls the port and never loses a word.
+
+The message in progress is left out of the threshold compare, so that a
+session's own message never stops its port in mid-message waiting for a slot
+that only its own completion could free (a threshold of 1 would otherwise
+hang the port). Because ``tready`` is registered, one more message can start
+in the cycle after the compare rises. The threshold's reset value is
+therefore ``K - 1``, which leaves that message its slot; a threshold of
+``K`` lets such a message find the session full and be dropped.
 
 A message is dropped and counted when its session id is ``S`` or more, its
 length lies outside 16 to 64 bytes, a beat other than the last has a
@@ -316,7 +327,7 @@ whose cost exceeds its tokens is held out of the sorter with its arrival time
 kept, and its insertion is requested when the walker has refilled it. The
 walker and a pop on one session in one cycle both apply.
 
-A session whose used slots reach its threshold sets its alert bit, which
+A session whose complete messages reach its threshold sets its alert bit, which
 drives ``ring_alert``, and lowers its port's ``tready``. A masked session is
 left out of both, because its arrivals are dropped anyway.
 
