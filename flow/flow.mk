@@ -44,8 +44,14 @@ export MACRO_LEF_FILES = $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x28
 # DFFHQx4 and the negative-edge flops have no scan twin, and the x1p and xp
 # sizes crowd the pins. Scan flops, clock gates and latches come only from
 # the wrappers and the scan step.
-export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL* *_ASAP7_75t_R
-export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*
+#
+# The clock inverters and the tree's buffers are kept for the clock trees:
+# neither synthesis nor data repair picks them, so that every such cell is a
+# clock cell.
+export CLOCK_CELLS           = CKINVDC* BUFx12f_ASAP7* BUFx16f_ASAP7*
+export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL* *_ASAP7_75t_R \
+                               $(CLOCK_CELLS)
+export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL* $(CLOCK_CELLS)
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -112,6 +118,23 @@ export PLACE_DENSITY     = 0.62
 export PLACE_SEED        = 1
 
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED LAYOUT_DONT_USE_CELLS
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# LVT buffers, in ps; the clock slew limit at the registers is 60 ps at the
+# typical corner.
+export CTS_BUFFERS      = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW     = 40
+export CTS_MAX_SLEW     = 45
+export SETUP_MARGIN     = 5
+export HOLD_MARGIN      = 5
+
+CTS_SETTINGS = CLOCK_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
+               SETUP_MARGIN HOLD_MARGIN LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -49,10 +49,14 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Stage helpers
 # ------------------------------------------------------------------------------
 
-# Loads a stage's database and the functional constraints.
+# Loads a stage's database and the functional constraints. Behind the tree
+# (::clock_tree_built set to 1) the clocks are propagated.
 proc load_stage {stage} {
   read_db $::out/$stage/$::design.odb
   read_sdc $::env(FUNC_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 }
 
