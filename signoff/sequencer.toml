@@ -6,9 +6,14 @@ include = "signoff/sequencer.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout under judgement; an earlier stage's DEF serves the netlist
+# checks while the layout is built (-D stage=place).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth/sequencer.v"
-def   = "build/flow/final/sequencer.def"
+def   = "build/flow/$stage/sequencer.def"
 gds   = "build/flow/final/sequencer.gds"
 
 # ------------------------------------------------------------------------------
@@ -44,6 +49,63 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup"]
+reason = "lockup latch where scan chain 0 passes from the ring flops to the core flops; open while ring_clk is low, it holds the last ring bit until the core edge"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.frozen", "u_ring_cdc.clear_announce", "u_ring_cdc.write_pointer",
+          "u_ring_cdc.tick_count[2]", "u_ring_node.read_request"]
+to     = ["u_ring_cdc.u_frozen_sync.first_stage", "u_ring_cdc.u_announce_sync.first_stage",
+          "u_ring_cdc.u_write_pointer_sync.first_stage", "u_ring_cdc.u_tick_sync.first_stage",
+          "u_ring_cdc.u_read_request_sync.first_stage"]
+reason = "ring to core: freeze, reset announcement, clock tick and read request levels and the Gray write pointer, each into a two-flop seq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.running", "u_ring_cdc.read_pointer", "u_ring_cdc.read_acknowledge",
+          "u_ring_cdc.clock_fast", "u_csr.alert_any"]
+to     = ["u_ring_cdc.u_running_sync.first_stage", "u_ring_cdc.u_read_pointer_sync.first_stage",
+          "u_ring_cdc.u_acknowledge_sync.first_stage", "u_ring_cdc.u_fast_sync.first_stage",
+          "u_ring_cdc.u_alert_sync.first_stage"]
+reason = "core to ring: running and clock check levels, the acknowledge toggle, the alert and the Gray read pointer, each into a two-flop seq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.fifo_word"]
+to     = ["u_ring_cdc.write_address", "u_ring_cdc.write_data"]
+reason = "write FIFO words, held in the ring domain from the push until the core has read them behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.read_address"]
+to     = ["u_ring_cdc.read_address"]
+reason = "read address, held by the ring node from the request until the acknowledge; the core loads it on the rise of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.read_hold"]
+to     = ["u_ring_node.tx_data"]
+reason = "read data, held by the core from its acknowledge toggle until the next read; the ring node takes it on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset pin clears only its own domain's two-flop reset synchronizer, which releases the domain's synchronous reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift scan_mode passes each reset pin straight to its domain, so that the tester drives the reset; shift captures no functional data"
 
 # ------------------------------------------------------------------------------
 # Power
