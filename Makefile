@@ -22,6 +22,7 @@ include tests/unit/unit.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/scripts.mk
+include tb/bench.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off runs
