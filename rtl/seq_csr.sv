@@ -168,7 +168,7 @@ module seq_csr
 
     always_ff @(posedge threshold_clk) begin
       if (reset) begin
-        threshold_value <= 4'(SLOTS_PER_SESSION);
+        threshold_value <= 4'(SLOTS_PER_SESSION - 1);
       end else begin
         threshold_value <= write_data[3:0];
       end

@@ -299,6 +299,8 @@ module seq_ingress_port
 
     logic                  take_here;
     logic                  back_here;
+    logic                  open_here;
+    logic                  at_threshold;
     logic [COUNT_BITS-1:0] freed;
     logic [COUNT_BITS-1:0] remaining;
 
@@ -328,9 +330,14 @@ module seq_ingress_port
     end
 
     // Almost-full compare
+    // The message open at the port is left out of the count. Counted, it would
+    // stop tready in its own middle for good at a threshold of 1.
+    assign open_here       = in_message && !discarding && (message_session == LOCAL_BITS'(s));
+    assign at_threshold    = open_here ? (4'(used[s]) > session_threshold[s])
+                                       : (4'(used[s]) >= session_threshold[s]);
     assign alert_now[s]    = !session_mask[s]
                           && (session_threshold[s] != 4'd0)
-                          && (4'(used[s]) >= session_threshold[s]);
+                          && at_threshold;
     assign session_used[s] = 4'(used[s]);
 
     always_ff @(posedge clk) begin
@@ -341,6 +348,10 @@ module seq_ingress_port
         session_alert[s] <= alert_now[s];
       end
     end
+
+    open_holds_slot : assert property (@(posedge clk) disable iff (reset)
+      open_here |-> (used[s] != '0))
+      else $error("port %0d session %0d has a message open without a slot", PORT_INDEX, s);
 
     freed_within_used : assert property (@(posedge clk) disable iff (reset)
       (release_hit && release_local == LOCAL_BITS'(s)) |-> (release_slots <= used[s]))

@@ -291,7 +291,7 @@ module control_tb;
       model_burst[m][g]     = 12'hFFF;
       model_cap[m][g]       = 1'b0;
       model_mask[m][g]      = 1'b0;
-      model_threshold[m][g] = 4'(SLOTS_PER_SESSION);
+      model_threshold[m][g] = 4'(SLOTS_PER_SESSION - 1);
     end
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 5; i++) begin

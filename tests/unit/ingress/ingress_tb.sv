@@ -10,6 +10,8 @@ module ingress_tb;
   localparam int S    = SESSIONS_PER_PORT;
   localparam int K    = SLOTS_PER_SESSION;
 
+  localparam logic [3:0] THRESHOLD_RESET = 4'(K - 1);
+
   // ---------------------------------------------------------------------------
   // Clock, time and reset
   // ---------------------------------------------------------------------------
@@ -283,6 +285,31 @@ module ingress_tb;
     end
   endtask
 
+  // Slow releases: one slot of a popped message every release_period cycles
+  int release_period = 0;
+
+  always @(negedge clk) begin
+    if (!reset && release_period != 0 && cycle % release_period == 0) begin
+      for (int s = 0; s < S; s++) begin
+        if (held[s] > 0) begin
+          give_back(s, 1);
+          break;
+        end
+      end
+    end
+  end
+
+  task automatic wait_released(string step, int limit = 2000);
+    int outstanding;
+    for (int i = 0; i < limit; i++) begin
+      outstanding = 0;
+      for (int s = 0; s < S; s++) outstanding += held[s];
+      if (outstanding == 0 && releases.size() == 0) return;
+      cycles(1);
+    end
+    fail($sformatf("%s: %0d slots never released", step, outstanding));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Reference model of the port
   // ---------------------------------------------------------------------------
@@ -326,13 +353,21 @@ module ingress_tb;
   int      count_commits;
   int      count_stale;
   int      tready_low_cycles;
+  int      split_stall_cycles;
+  int      most_used [S];
+  bit      bus_first;
   bit      check_latency;
+  int      release_cycle;
+  int      probe_cycle;
+  bit      probe_taken;
 
   logic [EPOCH_BITS-1:0] epoch_before [S];
 
   task automatic model_reset();
     model_after_reset = 1'b1;
     model_in_message  = 1'b0;
+    model_discarding  = 1'b0;
+    bus_first         = 1'b1;
     held_beat_valid   = 1'b0;
     release_pending   = 1'b0;
     expect_malformed  = 1'b0;
@@ -363,6 +398,8 @@ module ingress_tb;
     else if (!model_in_message) begin
       model_in_message = !beat.last;
       model_discarding = 1'b1;
+      probe_cycle      = cycle;
+      probe_taken      = 1'b0;
       if (int'(beat.user) >= S || beat.last || beat.keep != 8'hFF) begin
         expect_malformed = 1'b1;
       end
@@ -374,6 +411,7 @@ module ingress_tb;
       end
       else begin
         model_discarding    = 1'b0;
+        probe_taken         = 1'b1;
         message.session     = s;
         message.slot        = tail[s];
         message.time_stamp  = cycle % (1 << TIME_BITS);
@@ -452,6 +490,16 @@ module ingress_tb;
       count_reset     += int'(drop_reset);
       count_commits   += int'(accepted);
       tready_low_cycles += int'(s_tvalid && !s_tready);
+      split_stall_cycles += int'(s_tvalid && !s_tready && !bus_first);
+      if (s_tvalid && s_tready) begin
+        bus_first = s_tlast;
+      end
+      for (int s = 0; s < S; s++) begin
+        most_used[s] = (int'(session_used[s]) > most_used[s]) ? int'(session_used[s]) : most_used[s];
+      end
+      if (release_valid && release_port == PORT_BITS'(PORT)) begin
+        release_cycle = cycle;
+      end
 
       // Commit against the oldest expected message
       expect_accepted = commit_valid && commit_ready;
@@ -500,8 +548,11 @@ module ingress_tb;
       expect_no_slot   = 1'b0;
       expect_reset     = 1'b0;
       any_alert        = 1'b0;
+      // The message open at the port is not counted against the threshold
       for (int s = 0; s < S; s++) begin
-        alert_expected[s] = !session_mask[s] && session_threshold[s] != 0 && used[s] >= session_threshold[s];
+        int complete;
+        complete          = used[s] - int'(model_in_message && !model_discarding && message.session == s);
+        alert_expected[s] = !session_mask[s] && session_threshold[s] != 0 && complete >= int'(session_threshold[s]);
         any_alert         = any_alert || alert_expected[s];
       end
       tready_allowed = stamp_valid && !any_alert;
@@ -590,7 +641,7 @@ module ingress_tb;
     for (int s = 0; s < S; s++) begin
       session_epoch[s]     = EPOCH_BITS'(s);
       session_mask[s]      = 1'b0;
-      session_threshold[s] = 4'(K);
+      session_threshold[s] = THRESHOLD_RESET;
     end
 
     // Time not yet valid after reset
@@ -646,7 +697,7 @@ module ingress_tb;
     give_back(3, K);
     auto_release = 1'b1;
     session_mask[2] = 1'b0;
-    session_threshold[3] = 4'(K);
+    session_threshold[3] = THRESHOLD_RESET;
     settle("release");
     expect_counts("drops", 0, 2, 3, 0, K + 2);
 
@@ -666,9 +717,77 @@ module ingress_tb;
     give_back(4, 3);
     give_back(5, 4);
     auto_release = 1'b1;
-    session_threshold[4] = 4'(K);
+    session_threshold[4] = THRESHOLD_RESET;
     settle("threshold");
     expect_counts("threshold", 0, 0, 0, 0, 7);
+
+    // Back-to-back 2-beat messages of one session against its threshold
+    begin
+      int session;
+      session = 2;
+
+      // Threshold 1: a single message completes, although no slot returns
+      auto_release = 1'b0;
+      session_threshold[session] = 4'd1;
+      send(session, 16);
+      settle("threshold 1", 200);
+      if (!session_alert[session] || s_tready) fail("threshold 1 did not hold the port after the message");
+      give_back(session, 1);
+      settle("threshold 1");
+      expect_counts("threshold 1", 0, 0, 0, 0, 1);
+
+      // Threshold K-1 with slow releases: the message that starts while
+      // tready falls takes the last slot, never stops in its middle, and
+      // nothing is dropped
+      session_threshold[session] = THRESHOLD_RESET;
+      release_period = 12;
+      tready_low_cycles  = 0;
+      split_stall_cycles = 0;
+      most_used[session] = 0;
+      for (int i = 0; i < 4 * K; i++) send(session, 4);
+      settle("threshold K-1", 3000);
+      wait_released("threshold K-1");
+      if (tready_low_cycles == 0) fail("threshold K-1 never lowered tready");
+      if (most_used[session] != K) fail($sformatf("threshold K-1 used at most %0d slots, expected %0d", most_used[session], K));
+      if (split_stall_cycles != 0) fail($sformatf("tready stopped %0d cycles inside a message", split_stall_cycles));
+      expect_counts("threshold K-1", 0, 0, 0, 0, 4 * K);
+
+      // Threshold K: the message that starts in the cycle after the compare
+      // rises finds the session full, and is the only one dropped
+      release_period = 0;
+      session_threshold[session] = 4'(K);
+      for (int i = 0; i < K + 2; i++) send(session, 4);
+      cycles(20 + 2 * K);
+      if (count_no_slot != 1 || !s_tvalid || s_tready) fail("threshold K did not drop exactly one message and hold the next");
+      give_back(session, K);
+      settle("threshold K");
+      give_back(session, 1);
+      settle("threshold K");
+      expect_counts("threshold K", 0, 0, 1, 0, K + 1);
+
+      // A release on the bus frees its slot for a first beat in the port
+      // register 2 cycles later
+      session_threshold[session] = 4'd0;
+      for (int i = 0; i < K; i++) send(session, 4);
+      settle("release timing");
+      for (int offset = 0; offset < 4; offset++) begin
+        give_back(session, 1);
+        send(session, 4, GOOD, offset);
+        settle("release timing");
+        $display("release timing: first beat %0d cycles after the release, %0s",
+                 probe_cycle - release_cycle, probe_taken ? "accepted" : "dropped");
+        if (probe_taken != (probe_cycle - release_cycle >= 2)) fail("slot freed in the wrong cycle");
+        if (!probe_taken) begin
+          send(session, 4);
+          settle("release timing");
+        end
+      end
+      give_back(session, K);
+      auto_release = 1'b1;
+      session_threshold[session] = THRESHOLD_RESET;
+      settle("release timing");
+      expect_counts("release timing", 0, 0, 1, 0, K + 4);
+    end
 
     // Reads take the bank while 64-byte messages arrive at line rate
     for (int i = 0; i < 24; i++) send(i % S, 16);
@@ -709,14 +828,20 @@ module ingress_tb;
     flush_four(1);
     settle("stale marks");
 
-    // A threshold of one slot lowers tready after the third beat
+    // At a threshold of one slot, a complete message waiting for its pop
+    // stops the next message of the session after its second beat
+    auto_release = 1'b0;
     session_threshold[3] = 4'd1;
+    send(3, 4);
     send(3, 16);
-    cycles(10);
+    cycles(12);
     if (s_tready || source.size() == 0) fail("tready did not stop the message");
     flush_four(3);
-    session_threshold[3] = 4'(K);
+    give_back(3, 1);
     settle("stale marks");
+    give_back(3, 1);
+    auto_release = 1'b1;
+    session_threshold[3] = THRESHOLD_RESET;
 
     ready_percent = 0;
     send(4, 8);
@@ -729,7 +854,7 @@ module ingress_tb;
     ready_percent = 100;
     settle("stale marks");
     if (count_stale != 3) fail($sformatf("%0d commits marked stale, expected 3", count_stale));
-    expect_counts("stale marks", 0, 0, 0, 0, 5);
+    expect_counts("stale marks", 0, 0, 0, 0, 6);
 
     // Random mix
     begin
