@@ -8,12 +8,14 @@ set db    [ord::get_db]
 set block ""
 
 # Replaces an instance by one of another master under the same name, with
-# the same nets and place. dbInst swapMaster refuses masters with more pins.
+# the same nets, place and fence. dbInst swapMaster refuses masters with more
+# pins, and a new instance belongs to no group until it is added.
 proc replace_master {inst master} {
   set name     [$inst getName]
   set location [$inst getLocation]
   set orient   [$inst getOrient]
   set status   [$inst getPlacementStatus]
+  set group    [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -29,6 +31,9 @@ proc replace_master {inst master} {
   $new setOrient $orient
   $new setLocation {*}$location
   $new setPlacementStatus $status
+  if {$group ne "NULL"} {
+    $group addInst $new
+  }
   return $new
 }
 
