@@ -114,7 +114,7 @@ PDN_SETTINGS = PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY     = 0.62
+export PLACE_DENSITY     = 0.58
 export PLACE_SEED        = 1
 
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED LAYOUT_DONT_USE_CELLS
@@ -135,6 +135,33 @@ export HOLD_MARGIN      = 5
 
 CTS_SETTINGS = CLOCK_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
                SETUP_MARGIN HOLD_MARGIN LAYOUT_DONT_USE_CELLS
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# MIN_ROUTING_LAYER and MAX_ROUTING_LAYER bound the signals (placement).
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_ADJUSTMENT      = 0.25
+export ROUTE_ITERATIONS        = 64
+
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
+                 ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN LAYOUT_DONT_USE_CELLS
+
+# ------------------------------------------------------------------------------
+# Fill and GDS
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# The cells' layouts; the macros have none and stay empty in the GDS.
+export GDS_FILES  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_EMPTY  = fakeram.*
+export GDS_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+FINISH_SETTINGS = FILL_CELLS LAYOUT_DONT_USE_CELLS
+GDS_SETTINGS    = GDS_FILES GDS_EMPTY GDS_TECH
 
 # ------------------------------------------------------------------------------
 # Picture
