@@ -103,10 +103,28 @@ $(FLOW_OUT)/cts/inputs.sha: FORCE
 $(call stage_db,cts): $(FLOW_OUT)/cts/inputs.sha $(call stage_db,place)
 	$(call layout_stage,cts,cts)
 
-.PHONY: floorplan place cts
+$(FLOW_OUT)/groute/inputs.sha: FORCE
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/check.tcl $(call stage_db,cts),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
+$(call stage_db,groute): $(FLOW_OUT)/groute/inputs.sha $(call stage_db,cts)
+	export ROUTE_STEP=global; $(call layout_stage,groute,route)
+
+$(FLOW_OUT)/droute/inputs.sha: FORCE
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/route.tcl $(call stage_db,groute),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
+$(call stage_db,droute): $(FLOW_OUT)/droute/inputs.sha $(call stage_db,groute)
+	export ROUTE_STEP=detail; $(call layout_stage,droute,route)
+
+$(FLOW_OUT)/final/inputs.sha: FORCE
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/finish.tcl $(call stage_db,droute),$(LAYOUT_LIBS) $(FINISH_SETTINGS),$(LAYOUT) -version)
+$(call stage_db,final): $(FLOW_OUT)/final/inputs.sha $(call stage_db,droute)
+	$(call layout_stage,final,finish)
+
+.PHONY: floorplan place cts groute droute final
 floorplan: $(call stage_db,floorplan)
 place: $(call stage_db,place)
 cts: $(call stage_db,cts)
+groute: $(call stage_db,groute)
+droute: $(call stage_db,droute)
+final: $(call stage_db,final)
 
 # ------------------------------------------------------------------------------
 # Simulation
