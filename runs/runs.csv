@@ -2,3 +2,4 @@ run,date,commit,sessions_per_port,stage,cells,registers,area_um2,wns_ns,tns_ns,h
 synth-s8,2026-12-21,724c82b,8,synthesis,114148,25602,28281.1,-0.170,-171.5,,,,"first full synthesis, ideal clocks, before repair"
 place-s8,2026-12-21,724c82b,8,global placement,129901,,19235.5,-0.0129,-0.0347,-0.0004,,,"5% derates, scan flops and clock gates in, ideal clocks"
 synth-s6,2026-12-21,a1263f9,6,synthesis,100043,22845,26227.0,-0.153,-117.6,,,,"trial synthesis for the choice of sessions per port"
+place-s6,2026-12-21,a31ffac,6,global placement,114037,22988,29576.4,-0.0106,-0.0106,-0.0139,,,"L outline 371.52 x 185.76 um, notch 129.60 x 83.16 um; 5% derates, scan in, ideal clocks; cells without taps"

@@ -20,11 +20,11 @@ given in the following table. Each figure names the run that made it
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | placed WNS -12.9 ps (ideal clocks) | `place-s8` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | placed WNS -10.6 ps, TNS -10.6 ps (ideal clocks) | `place-s6` |
 | Sustained egress rate | 4 cycles a 64-byte message | 4.000 | bench `workload` |
 | Single-session drain | 4 cycles a message | open | bench `single_session` |
 | Uncontended latency | 16 cycles | 16 | bench `latency` |
-| Ring clock | 10 ns | placed, met | `place-s8` |
+| Ring clock | 10 ns | placed, met | `place-s6` |
 | Scan chains | 16 within 10% | 16 of 1,599 to 1,600 flops | `place-s8` |
 | SLVT share | at most 28% of cells | 3.7% | `place-s8` |
 | Routing layers | M1 to M7 | not routed yet | |
