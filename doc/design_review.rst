@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again by a second reading of both. Each
 finding below was worked as a concrete case, the plan was fixed, and each
 fix is covered by the bench run, model or check named in the last column.
-Bench runs are ``+test=NAME`` of ``tb/sequencer_tb.sv``.
+Bench runs are ``+test=NAME`` of ``tb/sequencer_tb.sv``; unit runs are those
+of ``tests/unit`` (``make unit``); models are run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,8 @@ Bench runs are ``+test=NAME`` of ``tb/sequencer_tb.sv``.
      - Head state per session; a commit is counted on arrival and inserts
        only in state NONE; the loop takes the key from the commit register
        while the meta write waits.
-     - ``model/session.m``; bench ``single_session``
+     - ``model/session.m``; bench ``single_session``; hub unit
+       ``loop_commits`` and ``model_s3``
    * - R2
      - A re-inserted later key passes an earlier commit still waiting for
        the arbiter; with 64 sessions starting together about 12 later keys
@@ -41,7 +43,7 @@ Bench runs are ``+test=NAME`` of ``tb/sequencer_tb.sv``.
      - Commits held until taken; the arbiter grants the earliest key; a pop
        takes the earlier of the sorter head and the granted entry;
        eligibility stated at the ports.
-     - bench ``burst``
+     - bench ``burst``; hub unit ``burst`` and ``order``
    * - R3
      - An insertion in transit to cell 1 is passed by a pop that pulls cell
        1's entry into cell 0.
@@ -49,26 +51,29 @@ Bench runs are ``+test=NAME`` of ``tb/sequencer_tb.sv``.
      - On a pop each cell takes the earliest of its neighbours' entries and
        the entry in transit; with a pop and an insertion, cell 0 takes the
        earliest.
-     - ``model/pipeline.m``; sorter unit bench; bench ``mix``
+     - ``model/pipeline.m``; sorter unit bench (random runs); bench
+       ``mix``
    * - R4
      - Pops in consecutive slots keep one port's bank reading; the port's
        4-word write buffer overflows with ``tready`` still high.
      - high
      - Write buffer of 6 words; ``tready`` falls at 2 free words.
-     - bench ``drain_stream``; overflow assertion in ``seq_ingress_port``
+     - bench ``drain_stream``; ingress unit bench; overflow assertion in
+       ``seq_ingress_port``
    * - R5
      - A flush with the egress stalled and 64 heads in the sorter inserts a
        65th entry; a flush during the loop re-inserts an old-epoch key.
      - high
      - The session stays IN_SORTER until its stale entry is discarded at
        cell 0; a new commit waits as HELD; re-insertion checks the epoch.
-     - ``model/session.m``; bench ``mix``
+     - ``model/session.m`` (and its counterexamples S1, S2 as hub unit
+       ``model_s1``, ``model_s2``); hub unit ``flush``; bench ``mix``
    * - R6
      - A 12 ms egress stall lets keys age past 2^23 ticks, so a fresh key
        sorts ahead of older ones; a long mask does the same.
      - high
      - Keys carry an age (see S1), which replaces the clamp.
-     - bench ``ageing``
+     - bench ``ageing``; hub unit ``ages``
    * - R7
      - A core reset in mid-message lets the rest leave as a short message;
        a first beat right after reset is stamped 0.
@@ -82,7 +87,7 @@ Bench runs are ``+test=NAME`` of ``tb/sequencer_tb.sv``.
        byte.
      - high
      - Start-of-frame bits; after a ring reset the node waits for ``sof``.
-     - bench ``ring``
+     - bench ``ring``; control unit bench (ring reset rounds)
    * - R9
      - With an 8-beat egress FIFO the slot rule pops only every 6 cycles.
      - high
@@ -120,25 +125,30 @@ Bench runs are ``+test=NAME`` of ``tb/sequencer_tb.sv``.
      - high
      - Masked sessions are left out of the ``tready`` and alert compare; a
        masked entry is removed at cell 0 and its head HELD.
-     - bench ``mix``; ``model/session.m``
+     - bench ``mix``; hub unit ``mask`` and ``model_p1``;
+       ``model/session.m``; ingress unit bench (masked session clears the
+       compare)
    * - S3
      - An insertion in the cycle before a pop, then a pop with an
        insertion, needs two entries to enter cell 1 in one cycle.
      - high
      - No pop or discard in the cycle after an insertion, and none in two
        consecutive cycles; asserted in the sorter.
-     - sorter unit bench; ``model/pipeline.m``
+     - sorter unit bench (the case itself, which stops on the rule's
+       assertion, and the random runs); ``model/pipeline.m``
    * - S4
      - Equal times at an idle arbiter fall back on a fixed port order,
        and port 0 wins 62.5% of ties.
      - medium
      - A rank is drawn per request on arrival at the arbiter, and the
        arbiter orders by rank.
-     - hub unit bench (tie statistics)
+     - hub unit ``ties``; insert arbiter unit bench (2,000 of 4,000 ties to
+       each of two ports)
    * - S5
      - A refilled head granted in the pop slot delays a backlogged
        session's re-insertion, and the pop slot is lost.
      - medium
      - The pop needs the re-insertion request at the arbiter, not its
        grant.
-     - ``model/pipeline.m``; bench ``mix``
+     - ``model/pipeline.m``; hub unit ``contention`` and ``held_walker``;
+       bench ``mix``
