@@ -152,3 +152,61 @@ of ``tests/unit`` (``make unit``); models are run by ``make model``.
        grant.
      - ``model/pipeline.m``; hub unit ``contention`` and ``held_walker``;
        bench ``mix``
+
+2. Findings during design
+=========================
+
+The protocol models and the benches found further faults of the plan while
+the RTL was written. Each changed the specification, and is listed in the
+following table with what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With the egress stalled, four flushes bring a session's 2-bit epoch
+       back to the value of its old sorter entry, which is then sent after
+       its slot was returned.
+     - high
+     - The session table marks the sorter entry of a flushed session stale.
+     - ``model/session.m``; hub unit ``model_s1``
+   * - M2
+     - A message held at its port across four flushes commits with a
+       matching epoch and is sent although it was flushed.
+     - high
+     - The port keeps a sticky stale mark per held message.
+     - ``model/session.m``; hub unit ``model_s2``; ingress unit bench
+   * - M3
+     - The loop's third cycle decides that a head exists from whether a
+       meta read was issued, and strands a commit that arrived in the loop.
+     - high
+     - The loop resolves from the count.
+     - ``model/session.m``; hub unit ``model_s3``
+   * - M4
+     - With a masked or stale entry at cell 0, a pop that skips it sends a
+       later granted key past an earlier entry in cell 1.
+     - high
+     - No pop while a masked or stale entry is at cell 0.
+     - ``model/pipeline.m``; hub unit ``model_p1``
+   * - M5
+     - A grant in the cycle before a pop slot breaks the sorter rule of no
+       pop right after an insertion.
+     - high
+     - The arbiter grants only in the three cycles after a pop slot.
+     - ``model/pipeline.m``; sorter assertions in every bench
+   * - B1
+     - Threshold 1: the first beat of a session's message makes the compare
+       rise, and the port stops inside the message for a slot that only the
+       message's own completion could free. At threshold K, a message
+       starting in the cycle after the compare rose found the session full
+       and was dropped (45 of 150 back-to-back 16-byte messages).
+     - high
+     - The compare leaves out the message in progress; the threshold resets
+       to K - 1.
+     - bench ``single_session``; ingress unit bench (threshold steps)
