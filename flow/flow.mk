@@ -131,7 +131,7 @@ export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW     = 40
 export CTS_MAX_SLEW     = 45
 export SETUP_MARGIN     = 5
-export HOLD_MARGIN      = 5
+export HOLD_MARGIN      = 15
 
 CTS_SETTINGS = CLOCK_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
                SETUP_MARGIN HOLD_MARGIN LAYOUT_DONT_USE_CELLS
@@ -144,9 +144,10 @@ CTS_SETTINGS = CLOCK_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MAX_
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_ADJUSTMENT      = 0.25
 export ROUTE_ITERATIONS        = 64
+export ROUTED_HOLD_MARGIN      = 5
 
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
-                 ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN LAYOUT_DONT_USE_CELLS
+                 ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
 # Fill and GDS
@@ -161,7 +162,23 @@ export GDS_EMPTY  = fakeram.*
 export GDS_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 FINISH_SETTINGS = FILL_CELLS LAYOUT_DONT_USE_CELLS
-GDS_SETTINGS    = GDS_FILES GDS_EMPTY GDS_TECH
+
+# The GDS is streamed by KLayout from the final DEF.
+FINAL_DEF = $(FLOW_OUT)/final/$(DESIGN_NAME).def
+FINAL_GDS = $(FLOW_OUT)/final/$(DESIGN_NAME).gds
+
+$(FINAL_GDS): $(FLOW_OUT)/final/$(DESIGN_NAME).odb $(ROOT)/flow/merge_gds.py
+	rm -f $(FLOW_OUT)/final/partial.gds
+	cd $(FLOW_OUT)/final && klayout -zz -r $(ROOT)/flow/merge_gds.py \
+	  -rd design_def=$(FINAL_DEF) -rd output_gds=$(FLOW_OUT)/final/partial.gds -rd top_cell=$(DESIGN_NAME) \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)" -rd cell_gds="$(GDS_FILES)" \
+	  -rd empty_cells='$(GDS_EMPTY)' -rd tech_file=$(GDS_TECH) > gds.log 2>&1 \
+	  || { tail -20 gds.log; exit 1; }
+	mv $(FLOW_OUT)/final/partial.gds $@
+	@tail -1 $(FLOW_OUT)/final/gds.log
+
+.PHONY: gds
+gds: $(FINAL_GDS)
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -58,3 +58,6 @@ source $::env(FLOW_DIR)/check.tcl
 
 save_stage place
 write_verilog $out/place/$design.v
+
+# The chain order goes beside the netlist that the shift simulation reads.
+file copy -force $out/scan_stitch/scan_chains.txt $out/place/scan_chains.txt

@@ -309,10 +309,12 @@ proc drive_output {name net last} {
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 set chain_lengths {}
+set chain_lines {}
 
 for {set index 0} {$index < $chain_count} {incr index} {
   set net [port_net "scan_in\[$index\]"]
   set length 0
+  set members {}
   foreach unit [lindex $chains $index] {
     if {$unit eq "LOCKUP"} {
       # The lockup latch is open while ring_clk is low, so the first core
@@ -325,6 +327,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       $lockup setPlacementStatus PLACED
       set net [odb::dbNet_create $block scan_lockup_out]
       [$lockup findITerm Q] connect $net
+      lappend members [$lockup getName]
       continue
     }
     foreach inst $unit {
@@ -334,12 +337,20 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set net [odb::dbNet_create $block "scan_chain_[$inst getId]"]
         [$inst findITerm QN] connect $net
       }
+      lappend members [string map {\\ {}} [$inst getName]]
       incr length
     }
   }
   drive_output "scan_out\[$index\]" $net $inst
   lappend chain_lengths $length
+  lappend chain_lines [join [concat $index $members]]
 }
+
+# The chain order, one line a chain from scan_in to scan_out, for the shift
+# simulation of the netlist.
+set chain_file [open $out/scan_stitch/scan_chains.txt w]
+puts $chain_file [join $chain_lines \n]
+close $chain_file
 
 set shortest [tcl::mathfunc::min {*}$chain_lengths]
 set longest  [tcl::mathfunc::max {*}$chain_lengths]

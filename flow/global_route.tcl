@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# global_route.tcl: global route on M2 to M7 with repair
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+set ::clock_tree_built 1
+load_stage cts
+set reports $out/groute/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# Signals route on M2 to M7, the tree's inner nets from M4 up, where its wires
+# were estimated. M1 holds the cells' pins and rails, M8 and M9 the grid.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_ADJUSTMENT)
+
+# ------------------------------------------------------------------------------
+# Route and repair
+# ------------------------------------------------------------------------------
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3                                  > $reports/slack_before_repair.txt
+report_worst_slack -min -digits 3                                  >> $reports/slack_before_repair.txt
+
+# Repair moves cells, so the nets that it touches are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports at both corners
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3                                  > $reports/slack.txt
+report_tns -max -digits 3                                          >> $reports/slack.txt
+report_worst_slack -min -digits 3                                  >> $reports/slack.txt
+report_tns -min -digits 3                                          >> $reports/slack.txt
+report_checks -path_delay max -corner slow -group_path_count 30 \
+  -fields {slew cap input fanout} -digits 3                        > $reports/setup_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 1000 \
+  -format end -digits 3                                            > $reports/setup_ends.txt
+report_checks -path_delay min -corner fast -group_path_count 30 \
+  -fields {slew cap input fanout} -digits 3                        > $reports/hold_paths.txt
+report_clock_skew -digits 1                                        > $reports/clock_skew.txt
+report_design_area                                                 > $reports/area.txt
+
+source $::env(FLOW_DIR)/check.tcl
+
+save_stage groute
+write_guides $out/groute/$design.guide
