@@ -104,14 +104,14 @@ $(call stage_db,cts): $(FLOW_OUT)/cts/inputs.sha $(call stage_db,place)
 	$(call layout_stage,cts,cts)
 
 $(FLOW_OUT)/groute/inputs.sha: FORCE
-	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/check.tcl $(call stage_db,cts),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/check.tcl $(call stage_db,cts),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,groute): $(FLOW_OUT)/groute/inputs.sha $(call stage_db,cts)
-	export ROUTE_STEP=global; $(call layout_stage,groute,route)
+	$(call layout_stage,groute,global_route)
 
 $(FLOW_OUT)/droute/inputs.sha: FORCE
-	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/route.tcl $(call stage_db,groute),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/detail_route.tcl $(call stage_db,groute),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,droute): $(FLOW_OUT)/droute/inputs.sha $(call stage_db,groute)
-	export ROUTE_STEP=detail; $(call layout_stage,droute,route)
+	$(call layout_stage,droute,detail_route)
 
 $(FLOW_OUT)/final/inputs.sha: FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/finish.tcl $(call stage_db,droute),$(LAYOUT_LIBS) $(FINISH_SETTINGS),$(LAYOUT) -version)
