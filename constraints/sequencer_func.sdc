@@ -125,8 +125,8 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # ------------------------------------------------------------------------------
 
 # rst_n and ring_rst_n are asynchronous to both clocks and reach only the
-# clear pins of their own reset synchronizer, which releases the reset two
-# cycles later. The delay is bounded to one period of that synchronizer's
+# first stage of their own reset synchronizer, which asserts and releases the
+# reset two cycles later. The delay is bounded to one period of that synchronizer's
 # clock, and hold is not checked, since the source has no edge to hold against.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -114,7 +114,7 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # Resets
 # ------------------------------------------------------------------------------
 
-# rst_n and ring_rst_n stay asynchronous to the clocks: they clear their own
+# rst_n and ring_rst_n stay asynchronous to the clocks: they feed their own
 # reset synchronizer and, with scan_mode high, drive the resets straight.
 # The delay is bounded to one period, and hold is not checked, since the
 # source has no edge to hold against.

@@ -23,7 +23,9 @@ the ASIC, one per matching-engine partition.
 count from the mean clock arrival at the block's port registers, so the
 chip's clock tree must deliver ``clk`` to the block pin with the latency that
 the chip balances its own registers to. ``rst_n`` and ``ring_rst_n`` are
-asynchronous and low active; each is synchronized inside the block.
+asynchronous and low active. Each is sampled by a two-flop synchronizer
+inside the block, so its clock must run while it is low, and a reset pulse
+must last at least three cycles of its clock.
 
 A core reset ends an egress frame in progress without ``eg_tlast``. The
 egress MAC must be reset with ``rst_n``, or must discard a frame that its

@@ -186,8 +186,9 @@ leaves with NOT_EXECUTED = 1.
 After a ring reset the node passes nothing until a byte with
 ``ring_rx_sof`` arrives, and treats that byte as a header. A frame is taken
 if its first byte is sampled at the second ``ring_clk`` edge after
-``ring_rst_n`` rises or later. ``ring_tx_valid`` is 0 from the first
-``ring_clk`` edge after ``ring_rst_n`` falls.
+``ring_rst_n`` rises or later. ``ring_tx_valid`` is 0 from the third
+``ring_clk`` edge after ``ring_rst_n`` falls, since the reset synchronizer
+samples the pin in two flops.
 
 Frames for this block leave with NOT_EXECUTED = 1 from at most 3 ring cycles
 after ``rst_n`` falls until at most 7 ring cycles after it rises. A write

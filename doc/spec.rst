@@ -76,9 +76,12 @@ the macros, chip time and the registers. The ring domain on ``ring_clk``
 holds only the control ring node and its side of the crossings.
 
 Every flop of a domain resets synchronously from that domain's reset
-synchronizer (asynchronous assertion, release after two flops), so that every
-flop has a scan twin. With ``scan_mode`` high the synchronizer output follows
-the reset pin, so that the tester controls it.
+synchronizer, so that every flop has a scan twin. The synchronizer samples
+its pin in two flops like any other foreign signal, so both the assertion and
+the release of a reset reach the domain two edges after the pin moves, and
+the clock must run while the pin is low. The raw pin then drives nothing but
+the synchronizer's first stage. With ``scan_mode`` high the synchronizer
+output follows the reset pin, so that the tester controls it.
 
 The modes are given in the following table.
 
@@ -90,8 +93,11 @@ shift    10 ns                10 ns, same edge     1          1
 =======  ===================  ===================  =========  ===========
 
 A reset of the core alone (``rst_n``) lowers every ``in*_tready`` and
-``eg_tvalid``, empties every queue and bank pointer, and returns the core
-registers to their reset values. The ring node keeps running and answers
+``eg_tvalid`` in the same cycle in which the synchronized reset rises (they
+are gated by it behind their registers), empties every queue and bank
+pointer, and returns the core registers to their reset values. A beat that
+transfers in the two cycles before that is taken by the logic and then lost
+with the rest of the queues. The ring node keeps running and answers
 frames addressed to this block with ``NOT_EXECUTED`` until the core is out of
 reset. An egress frame in progress ends without ``tlast``, so the egress MAC
 must be reset with ``rst_n`` or discard such a frame. After the core reset

@@ -46,8 +46,7 @@ if {$::env(SCAN_STEP) eq "swap"} {
   set block [ord::get_db_block]
 
   # Each rising-edge flop takes the scan flop of the same drive and
-  # threshold. The reset synchronizers' flops have an asynchronous clear and
-  # no scan twin, so they stay out of the chains.
+  # threshold.
   set swapped 0
   foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(S?L)$} [[$inst getMaster] getName] -> drive vt]} {
@@ -256,9 +255,24 @@ proc serpentine {units} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
-set chains [list [concat [serpentine $ring_units] LOCKUP [serpentine $chain0_core]]]
+# The last flop of a chain drives scan_out, a port whose register must be
+# clocked near the tree's mean. A flop behind a clock gate is clocked apart,
+# so the last unit of the walk that hangs on clk itself goes to the end.
+set core_clock_net [[$block findBTerm clk] getNet]
+
+proc end_on_plain_clock {units} {
+  for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+    set unit [lindex $units $index]
+    if {[[[lindex $unit end] findITerm CLK] getNet] eq $::core_clock_net} {
+      return [concat [lreplace $units $index $index] [list $unit]]
+    }
+  }
+  error "scan: a chain has no flop on clk to end on"
+}
+
+set chains [list [end_on_plain_clock [concat [serpentine $ring_units] LOCKUP [serpentine $chain0_core]]]]
 foreach group [bisect $rest [expr {$chain_count - 1}]] {
-  lappend chains [serpentine $group]
+  lappend chains [end_on_plain_clock [serpentine $group]]
 }
 
 # ------------------------------------------------------------------------------

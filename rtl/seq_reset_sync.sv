@@ -9,17 +9,18 @@ module seq_reset_sync (
   output logic reset
 );
 
-  logic [1:0] stage;
+  // The pin is sampled like any other foreign signal, so both assertion and
+  // release reach the domain two edges later, and the raw pin drives nothing
+  // but the first stage. The clock must run while the pin is low.
+  logic first_stage;
+  logic second_stage;
 
-  always_ff @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in) begin
-      stage <= 2'b11;
-    end else begin
-      stage <= {stage[0], 1'b0};
-    end
+  always_ff @(posedge clk) begin
+    first_stage  <= !reset_n_in;
+    second_stage <= first_stage;
   end
 
   // The tester drives the reset pin directly in scan mode
-  assign reset = scan_mode ? !reset_n_in : stage[1];
+  assign reset = scan_mode ? !reset_n_in : second_stage;
 
 endmodule

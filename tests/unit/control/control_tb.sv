@@ -850,7 +850,7 @@ module control_tb;
   // ---------------------------------------------------------------------------
 
   always @(negedge ring_clk) begin
-    if (checks_on && !ring_rst_n && $time - ring_down_time > 2 * RING_HALF_PS && ring_tx_valid) begin
+    if (checks_on && !ring_rst_n && $time - ring_down_time > 6 * RING_HALF_PS && ring_tx_valid) begin
       fail("ring_tx_valid high while ring_rst_n is low");
     end
   end
