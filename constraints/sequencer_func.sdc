@@ -128,10 +128,16 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # first stage of their own reset synchronizer, which asserts and releases the
 # reset two cycles later. The delay is bounded to one period of that synchronizer's
 # clock, and hold is not checked, since the source has no edge to hold against.
+# Each pin also counts from its synchronizer's clock, so that the first
+# stage's D pin is a timed endpoint. It counts from the clock's source edge
+# with no delay, not from the tree's mean arrival: the pin has no edge of its
+# own, and the bound governs the path.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n likewise, into the ring domain's synchronizer.
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

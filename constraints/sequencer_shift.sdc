@@ -118,9 +118,28 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # reset synchronizer and, with scan_mode high, drive the resets straight.
 # The delay is bounded to one period, and hold is not checked, since the
 # source has no edge to hold against.
+# Each pin also counts from its synchronizer's clock, so that the first
+# stage's D pin is a timed endpoint. It counts from the clock's source edge
+# with no delay, not from the tree's mean arrival: the pin has no edge of its
+# own, and the bound governs the path.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n likewise, into the ring domain's synchronizer.
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ------------------------------------------------------------------------------
+
+# The two clocks share a waveform here, so the functional crossings from the
+# ring domain are timed like any path, and the core tree comes some 250 ps
+# after the ring tree. Their hold checks are dropped: in shift every scan flop
+# takes SI, so the D pins of the synchronizer first stages and of the
+# registers that load ring-held words capture nothing. Setup stays timed.
+set shift_ring_ends [get_pins {u_ring_cdc.u_*_sync.first_stage*/D u_ring_cdc.write_address*/D
+                               u_ring_cdc.write_data*/D u_ring_cdc.read_address*/D}]
+set_false_path -hold -from [get_clocks ring_clk] -to $shift_ring_ends
