@@ -9,6 +9,20 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ------------------------------------------------------------------------------
+# Fences off
+# ------------------------------------------------------------------------------
+
+# The fences have placed their units. Kept, they would hold every new cell out
+# of them: the tree's leaf buffers then stood up to 25 um from their sinks,
+# with leaf slews over 100 ps and 110 ps of skew.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# ------------------------------------------------------------------------------
 # Macro clock pins off the clock net
 # ------------------------------------------------------------------------------
 
@@ -35,13 +49,16 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 # The clock cells are barred from data repair; the tree alone may use them.
 unset_dont_use $::env(CLOCK_CELLS)
 
-# Skew is bounded so that the port registers on the three edges and the notch
-# stay near the mean arrival, from which the port budgets count.
+# The tree is balanced without regard to the data paths, and its skew is
+# bounded, so that the port registers on the three edges and the notch stay
+# near the mean arrival, from which the port budgets count. Built by timing,
+# it spent over 100 ps of skew and let leaf slews pass 100 ps.
 clock_tree_synthesis \
   -buf_list    $::env(CTS_BUFFERS) \
   -root_buf    $::env(CTS_ROOT_BUFFER) \
   -max_skew    $::env(CTS_MAX_SKEW) \
-  -max_slew    $::env(CTS_MAX_SLEW)
+  -max_slew    $::env(CTS_MAX_SLEW) \
+  -no_timing
 
 # ------------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -106,6 +123,7 @@ detailed_placement
 # Port budgets now count from the tree's mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+free_test_inputs
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -123,8 +123,9 @@ PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED LA
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# LVT buffers, in ps; the clock slew limit at the registers is 60 ps at the
-# typical corner.
+# LVT buffers, in ps. The clock slew limit at the registers is 60 ps at the
+# typical corner; leaf nets route on the lower layers, slower than the M5
+# wires that the tree is estimated with, so the tree aims well below it.
 export CTS_BUFFERS      = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L

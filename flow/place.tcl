@@ -24,7 +24,7 @@ if {$::env(PLACE_STEP) eq "first"} {
 load_stage scan_stitch
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Inputs under case analysis get no port buffer from buffer_ports.
+# scan_mode stays under case analysis, so buffer_ports gives it no buffer.
 buffer_ports -inputs -outputs
 insert_buffer -net [get_nets -of_objects [get_ports scan_mode]] -buffer_cell BUFx2_ASAP7_75t_L
 

@@ -54,10 +54,24 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 proc load_stage {stage} {
   read_db $::out/$stage/$::design.odb
   read_sdc $::env(FUNC_SDC)
+  free_test_inputs
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
   set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
+}
+
+# scan_en is held by case analysis in each mode's constraints, and repair
+# leaves a held net alone. Freed here, its tree gets its slew repaired and the
+# shift paths their hold, which sign-off judges in shift. scan_mode stays
+# held, since it passes the reset pins straight to the domains.
+#
+# The SDC times scan_en against clk. Into the ring flops it then meets
+# ring_clk 8 ps after a clk edge, a path that exists only in shift, where both
+# clocks share one waveform; it is cut here and judged there.
+proc free_test_inputs {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Writes the database and a DEF of a stage, for the next stage and for the
