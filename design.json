@@ -34,7 +34,7 @@
     "top": "sequencer_tb",
     "files": ["tb/seq_ref_model.sv", "tb/sequencer_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -21,19 +21,22 @@ package seq_ref_model_pkg;
   // A pop in cycle P puts its first beat on eg_tdata in cycle P + 6, which is
   // sampled at edge P + 7; POP_TO_VALID_MIN and _MAX bound that by one cycle
   // each way. The re-insertion of the popped session is eligible at P + 4.
-  localparam int COMMIT_TO_ELIGIBLE  = 5;
+  localparam int COMMIT_TO_ELIGIBLE  = 7;
   localparam int POP_TO_VALID_MIN    = 6;
   localparam int POP_TO_VALID_MAX    = 8;
   localparam int POP_SPACING         = 4;
   localparam int REINSERT_CYCLES     = 4;
-  localparam int ORDER_ALLOWANCE     = 1;
 
-  // Used slots count until the pop, so a popped message's slot is taken as
-  // free for first beats RELEASE_SETTLE cycles after its nominal pop, which
-  // is POP_TO_VALID edges before its first beat is valid on eg.
+  // A popped message's slot is free for a first beat RELEASE_SETTLE cycles
+  // after its pop at the latest, and its pop lies POP_TO_VALID edges before
+  // its first beat is valid on eg when that beat waited behind no other.
   localparam int POP_TO_VALID        = 7;
-  localparam int RELEASE_SETTLE      = 2;
+  localparam int RELEASE_SETTLE      = 4;
   localparam int WALKER_PERIOD       = SESSIONS;
+
+  // A ring write takes effect in the core within 16 core cycles after the
+  // ring edge that samples its data byte; one more covers the edge count.
+  localparam int CONFIG_CYCLES       = 17;
   localparam int FLUSH_SETTLE        = 1024;
   localparam int AGE_LIMIT           = (1 << AGE_BITS) - 1;
   localparam int MAX_BEATS           = 8;
@@ -218,6 +221,7 @@ package seq_ref_model_pkg;
     bit              drop_after_reset[PORTS];
     seq_message      last_departed[SESSION_SLOTS];
     seq_message      departures[$];
+    bit [30:0]       unmatched_users[$];
 
     // Egress
     seq_message      egress_message;
@@ -319,7 +323,7 @@ package seq_ref_model_pkg;
     function int reset_value(int field);
       case (field)
         FIELD_BURST:     return 'hfff;
-        FIELD_THRESHOLD: return SLOTS_PER_SESSION;
+        FIELD_THRESHOLD: return SLOTS_PER_SESSION - 1;
         default:         return 0;
       endcase
     endfunction
@@ -392,6 +396,9 @@ package seq_ref_model_pkg;
       entry.hi = hi;
       flushes[session].push_back(entry);
       knowledge++;
+      if (trace) begin
+        $display("TRACE edge %0d: flush of session %0d in cycles %0d to %0d", now, session, lo, hi);
+      end
       for (int i = 0; i < queue[session].size(); i++) begin
         if (!queue[session][i].departed && !queue[session][i].resolved) begin
           queue[session][i].may_discard = 1;
@@ -552,6 +559,10 @@ package seq_ref_model_pkg;
       queue[session].push_back(message);
       message.slot_knowledge = knowledge;
       message.slot_state     = evaluate_slot(message);
+      if (trace) begin
+        $display("TRACE edge %0d: #%0d mask %0d slot %0d%s", edge_index, message.serial, message.mask_state,
+                 message.slot_state, message.may_discard ? ", may be discarded" : "");
+      end
     endfunction
 
     // Whether the session surely had a free slot at the message's first beat
@@ -735,6 +746,7 @@ package seq_ref_model_pkg;
         end
         error($sformatf("egress message of port %0d session %0d (time 0x%06h, first beat 0x%032h) matches no accepted message",
                         port, local_session, user[23:0], data));
+        unmatched_users.push_back(user);
         return null;
       end
       for (int j = 0; j < found; j++) begin
@@ -980,15 +992,20 @@ package seq_ref_model_pkg;
         end
         eligible = waiting.last_edge + COMMIT_TO_ELIGIBLE;
         if (last_departed[session] != null) begin
+          // A commit that meets the loop of its session's previous pop joins
+          // the session as its head one cycle later
+          if (last_departed[session].pop_ub + REINSERT_CYCLES >= waiting.last_edge + 3) begin
+            eligible++;
+          end
           if (last_departed[session].pop_ub + REINSERT_CYCLES > eligible) begin
             eligible = last_departed[session].pop_ub + REINSERT_CYCLES;
           end
         end
-        if (eligible + ORDER_ALLOWANCE > pop_lb) begin
+        if (eligible > pop_lb) begin
           continue;
         end
         eligible += bank_delay(waiting.port, waiting.last_edge - 8, pop_lb);
-        if (eligible + ORDER_ALLOWANCE > pop_lb) begin
+        if (eligible > pop_lb) begin
           continue;
         end
         order_violations++;
@@ -1114,6 +1131,19 @@ package seq_ref_model_pkg;
       return count;
     endfunction
 
+    // Left on egress, whether or not the model expected it to
+    function bit left_egress(seq_message message);
+      if (message.departed) begin
+        return 1;
+      end
+      foreach (unmatched_users[i]) begin
+        if (unmatched_users[i] == message.egress_user()) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     function int waiting_count();
       int count;
       count = 0;
@@ -1128,15 +1158,16 @@ package seq_ref_model_pkg;
     endfunction
 
     // Used slots of a session in a quiet state: lo and hi bounds. A message
-    // still arriving holds its slot from its first beat.
-    function void used_slots(int session, output int low, output int high);
+    // still arriving holds its slot from its first beat and counts with
+    // arriving_counts (STATUS); the threshold compare leaves it out.
+    function void used_slots(int session, bit arriving_counts, output int low, output int high);
       seq_message arriving;
       int         mask;
       int         slot;
       low  = 0;
       high = 0;
       arriving = assembling[session / SESSIONS_PER_PORT];
-      if (arriving != null) begin
+      if (arriving != null && arriving_counts) begin
         if (arriving.session == session && !arriving.reset_drop) begin
           mask = state_at(FIELD_MASK, session, arriving.first_edge);
           slot = slot_before(session, arriving.first_edge, history[session].size());
@@ -1164,13 +1195,14 @@ package seq_ref_model_pkg;
       end
     endfunction
 
-    // Alert bit of a session in a quiet state: 0, 1 or UNKNOWN
+    // Alert bit of a session in a quiet state, from its complete messages:
+    // 0, 1 or UNKNOWN
     function int alert_state(int session);
       int low;
       int high;
       int threshold;
       int mask;
-      used_slots(session, low, high);
+      used_slots(session, 0, low, high);
       threshold = state_at(FIELD_THRESHOLD, session, now);
       mask      = state_at(FIELD_MASK, session, now);
       if (threshold == UNKNOWN || mask == UNKNOWN) begin
@@ -1371,19 +1403,18 @@ package seq_ref_model_pkg;
       endcase
     endfunction
 
-    // Keys inserted into the sorter with age 3. A message that waited well
-    // past its commit surely entered the sorter; one popped at once may have
-    // left as the granted entry without entering it.
+    // Keys with age 3 taken by the sorter or by a pop. Each key is taken
+    // once, unless its head was held and requested again; one whose age was
+    // 3 already when it could first be taken surely counts.
     function void age_saturated_range(longint since, output int low, output int high);
       seq_message message;
       longint     earliest;
-      longint     latest;
       bit         held;
       low  = 0;
       high = 0;
       foreach (messages[i]) begin
         message = messages[i];
-        if (!message.in_history || !accept_possible(message) || message.last_edge <= since) begin
+        if (!message.in_history || !accept_possible(message) || (message.departed && message.pop_ub <= since)) begin
           continue;
         end
         earliest = message.last_edge + 3;
@@ -1393,12 +1424,10 @@ package seq_ref_model_pkg;
         held = hold_possible(message.session, message.first_edge, message.departed ? message.pop_ub : now) ||
                message.may_discard;
         if (message.departed) begin
-          latest = message.pop_ub;
-          if (age_at(message.arrival, latest) == AGE_LIMIT) begin
+          if (age_at(message.arrival, message.pop_ub) == AGE_LIMIT) begin
             high++;
           end
-          if (!held && age_at(message.arrival, earliest) == AGE_LIMIT &&
-              message.pop_lb > earliest + 16 + bank_delay(message.port, message.last_edge - 8, message.last_edge + 16)) begin
+          if (age_at(message.arrival, earliest) == AGE_LIMIT && earliest > since + CONFIG_CYCLES) begin
             low++;
           end
         end
@@ -1478,7 +1507,7 @@ package seq_ref_model_pkg;
         kind    = (address - SESSION_BASE) % 8;
         if (kind == SESSION_STATUS) begin
           alert = alert_state(session);
-          used_slots(session, used_low, used_high);
+          used_slots(session, 1, used_low, used_high);
           low  = (used_low << 4) | ((alert == 1) ? 1 : 0);
           high = (used_high << 4) | ((alert != 0) ? 1 : 0);
         end

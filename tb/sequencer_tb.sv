@@ -19,6 +19,9 @@ module sequencer_tb;
   localparam longint unsigned TIME_START        = 64'h0000_0002_00ff_f000;
   localparam int              RESET_SYNC_EDGES  = 2;
   localparam int              RING_DELAY        = 4;
+  localparam int              FLUSH_WAIT        = 4;
+  localparam int              SLOW_CLOCK_SEEN   = 16;
+  localparam int              FAST_CLOCK_SEEN   = 10;
   localparam int              K                 = SLOTS_PER_SESSION;
   localparam int              S                 = SESSIONS_PER_PORT;
   localparam real             THROUGHPUT_LIMIT  = 4.0;
@@ -330,7 +333,7 @@ module sequencer_tb;
   // Reset as the core's synchronous logic sees it on each edge
   bit              core_reset_active        = 0;
   bit              core_reset_previous      = 0;
-  int              core_reset_tail          = 0;
+  bit              core_pin_low [16]        = '{default: 0};
   longint          core_reset_edges[$];
   longint          core_release_edge        = 0;
   bit              eg_valid_previous        = 0;
@@ -361,18 +364,16 @@ module sequencer_tb;
     if (clocks_running) begin
       model.time_sample(edge_index, time_in, time_in_valid === 1'b1);
 
-      // Reset seen by the logic: the pin, then two synchronizer edges
+      // Reset seen by the logic: the synchronizer takes the pin in two
+      // flops, so both edges of the pin reach the logic two edges later;
+      // with scan_mode high the reset follows the pin.
       core_reset_previous = core_reset_active;
-      if (rst_n !== 1'b1) begin
-        core_reset_active = 1;
-        core_reset_tail   = RESET_SYNC_EDGES;
-      end
-      else if (core_reset_tail > 0) begin
-        core_reset_active = 1;
-        core_reset_tail--;
+      core_pin_low[edge_index & 15] = (rst_n !== 1'b1);
+      if (scan_mode === 1'b1) begin
+        core_reset_active = core_pin_low[edge_index & 15];
       end
       else begin
-        core_reset_active = 0;
+        core_reset_active = core_pin_low[(edge_index - RESET_SYNC_EDGES) & 15];
       end
       reset_window[edge_index & 15] = core_reset_active;
       if (core_reset_active && !core_reset_previous) begin
@@ -395,8 +396,9 @@ module sequencer_tb;
         core_release_edge = edge_index;
       end
 
-      // Outputs registered during reset are low
-      if (edge_index > 0 && reset_in_window(1, 1)) begin
+      // The synchronized reset gates tready and tvalid behind their
+      // registers, which it then clears
+      if (edge_index >= RESET_SYNC_EDGES && (core_reset_active || reset_in_window(1, 1))) begin
         for (int p = 0; p < PORTS; p++) begin
           if (in_tready[p] !== 1'b0) begin
             model.error($sformatf("in%0d_tready is %b while the core is in reset", p, in_tready[p]));
@@ -407,7 +409,7 @@ module sequencer_tb;
         end
       end
 
-      if (edge_index > 0 && !reset_in_window(1, 1)) begin
+      if (edge_index >= RESET_SYNC_EDGES && !core_reset_active && !reset_in_window(1, 1)) begin
         check_unknown_outputs();
         monitor_ingress();
         monitor_egress();
@@ -649,6 +651,7 @@ module sequencer_tb;
 
   typedef struct {
     bit       taken;
+    bit       maybe;
     bit       sof;
     bit [7:0] data;
     int       position;
@@ -656,15 +659,82 @@ module sequencer_tb;
     int       frame;
   } ring_entry_t;
 
-  ring_entry_t ring_pipe [16]          = '{default: '{0, 0, 0, 0, 0, -1}};
+  typedef struct {
+    bit [7:0] data;
+    longint   lo;
+  } ring_write_t;
+
+  localparam int LISTEN_NO    = 0;
+  localparam int LISTEN_YES   = 1;
+  localparam int LISTEN_MAYBE = 2;
+
+  ring_entry_t ring_pipe [16]          = '{default: '{0, 0, 0, 0, 0, 0, -1}};
   bit          ring_reset_window [16]  = '{default: 0};
-  bit          ring_reset_active       = 0;
-  int          ring_reset_tail         = 0;
-  bit          ring_listening          = 0;
+  bit          ring_pin_low [16]       = '{default: 1};
+  bit          ring_input_reset        = 0;
+  bit          ring_reset_first_edge   = 0;
+  int          ring_listening          = LISTEN_NO;
   int          ring_position           = 0;
   bit [7:0]    ring_header             = 0;
   int          ring_frame_current      = -1;
   bit [7:0]    ring_out_header_seen    = 0;
+  bit          ring_maybe_taken        = 0;
+  longint      frame_header_edge [int];
+  ring_write_t ring_write_pending [int];
+
+  // Core reset pin edges, and the times with a slow core clock, as the
+  // number of the first ring edge after each change
+  longint      core_fall_ring[$];
+  longint      core_rise_ring[$];
+  longint      slow_start_ring[$];
+  longint      slow_end_ring[$];
+
+  always @(negedge rst_n) begin
+    if (core_rise_ring.size() == core_fall_ring.size()) begin
+      core_fall_ring.push_back(ring_edge_index);
+    end
+  end
+
+  always @(posedge rst_n) begin
+    if (core_rise_ring.size() < core_fall_ring.size()) begin
+      core_rise_ring.push_back(ring_edge_index);
+    end
+  end
+
+  // Whether a frame for this node whose header leaves on the given ring edge
+  // is executed (0), answered NOT_EXECUTED (1) or either (UNKNOWN). Edges at
+  // least 3 ring cycles after rst_n falls answer NOT_EXECUTED, and edges at
+  // least 7 ring cycles after it rises execute; the first such edge is the
+  // fourth, or the eighth, counted from the first edge after the pin moves.
+  // The node is given SLOW_CLOCK_SEEN ring cycles to see a slow core clock,
+  // and FAST_CLOCK_SEEN to see it fast again, which the interface leaves open.
+  function automatic int ring_core_expect(longint launch);
+    longint fall;
+    longint rise;
+    longint slow_end;
+    int     result;
+    result = 0;
+    foreach (slow_start_ring[i]) begin
+      slow_end = (i < slow_end_ring.size()) ? slow_end_ring[i] : 64'h3fff_ffff_ffff_ffff;
+      if (launch >= slow_start_ring[i] + SLOW_CLOCK_SEEN && launch < slow_end) begin
+        return 1;
+      end
+      if (launch >= slow_start_ring[i] - 1 && launch < slow_end + FAST_CLOCK_SEEN) begin
+        result = UNKNOWN;
+      end
+    end
+    foreach (core_fall_ring[i]) begin
+      fall = core_fall_ring[i];
+      rise = (i < core_rise_ring.size()) ? core_rise_ring[i] : 64'h3fff_ffff_ffff_ffff;
+      if (launch >= fall + 3 && launch < rise) begin
+        return 1;
+      end
+      if (launch >= fall - 1 && launch < rise + 7) begin
+        result = UNKNOWN;
+      end
+    end
+    return result;
+  endfunction
 
   always @(posedge ring_clk) begin
     if (clocks_running) begin
@@ -686,30 +756,28 @@ module sequencer_tb;
     ring_entry_t source;
     bit          expect_valid;
     bit [7:0]    expected;
+    int          core_expect;
 
-    // Reset as the node sees it
-    if (ring_rst_n !== 1'b1) begin
-      ring_reset_active = 1;
-      ring_reset_tail   = RESET_SYNC_EDGES;
-    end
-    else if (ring_reset_tail > 0) begin
-      ring_reset_active = 1;
-      ring_reset_tail--;
-    end
-    else begin
-      ring_reset_active = 0;
-    end
-    ring_reset_window[ring_edge_index & 15] = ring_reset_active;
+    // Reset as the node sees it: the synchronizer takes the pin in two
+    // flops, so the node's logic is reset on the second edge after the pin
+    // is sampled low, and it ignores a byte sampled one edge after the pin
+    // was low. A frame whose first byte is sampled on the first edge after
+    // the pin rises may or may not be taken.
+    ring_pin_low[ring_edge_index & 15] = (ring_rst_n !== 1'b1);
+    ring_reset_window[ring_edge_index & 15] = ring_pin_low[(ring_edge_index - RESET_SYNC_EDGES) & 15];
+    ring_input_reset      = ring_pin_low[(ring_edge_index - 1) & 15];
+    ring_reset_first_edge = ring_input_reset && !ring_pin_low[ring_edge_index & 15];
 
     // Input side: bytes are ignored after a reset until a sof
     entry.taken    = 0;
+    entry.maybe    = 0;
     entry.sof      = ring_rx_sof;
     entry.data     = ring_rx;
     entry.position = 0;
     entry.header   = 0;
     entry.frame    = ring_rx_frame;
-    if (ring_reset_active) begin
-      ring_listening = 0;
+    if (ring_input_reset && !(ring_reset_first_edge && ring_rx_valid === 1'b1 && ring_rx_sof === 1'b1)) begin
+      ring_listening = LISTEN_NO;
       ring_position  = 0;
       if (ring_rx_valid === 1'b1 && ring_rx_sof === 1'b1 && ring_rx_frame >= 0) begin
         frame_status[ring_rx_frame] = FRAME_DROPPED;
@@ -717,20 +785,24 @@ module sequencer_tb;
     end
     else if (ring_rx_valid === 1'b1) begin
       if (ring_rx_sof === 1'b1) begin
-        ring_listening = 1;
+        ring_listening = ring_reset_first_edge ? LISTEN_MAYBE : LISTEN_YES;
         ring_position  = 0;
       end
-      if (ring_listening) begin
+      if (ring_listening != LISTEN_NO) begin
         entry.taken    = 1;
+        entry.maybe    = (ring_listening == LISTEN_MAYBE);
         entry.position = ring_position;
         if (ring_position == 0) begin
           ring_header        = ring_rx;
           ring_frame_current = ring_rx_frame;
+          if (ring_rx_frame >= 0) begin
+            frame_header_edge[ring_rx_frame] = ring_edge_index;
+          end
         end
         entry.header = ring_header;
         entry.frame  = ring_frame_current;
         if (ring_position == 3) begin
-          ring_data_taken(ring_header, entry.frame, ring_rx);
+          ring_data_taken(ring_header, entry.frame, ring_rx, entry.maybe);
         end
         ring_position = (ring_position + 1) % 4;
       end
@@ -745,9 +817,18 @@ module sequencer_tb;
       return;
     end
     source       = ring_pipe[(ring_edge_index - RING_DELAY) & 15];
-    expect_valid = source.taken && !ring_reset_in(1, RING_DELAY);
+    expect_valid = source.taken && !ring_reset_in(1, RING_DELAY - 1);
+    if (expect_valid && source.maybe) begin
+      if (source.position == 0) begin
+        ring_maybe_taken = (ring_tx_valid === 1'b1);
+        $display("INFO ring frame starting on the first ring edge after the ring reset: %s",
+                 ring_maybe_taken ? "taken" : "ignored");
+      end
+      expect_valid = ring_maybe_taken;
+    end
     if (source.taken && !expect_valid && source.frame >= 0) begin
       frame_status[source.frame] = FRAME_DROPPED;
+      ring_write_pending.delete(source.frame);
     end
     if (ring_reset_in(1, 1)) begin
       if (ring_tx_valid !== 1'b0) begin
@@ -777,15 +858,24 @@ module sequencer_tb;
           expected = source.data - 1;
         end
         else if (!source.data[6]) begin
-          expected = source.data | 8'h40;
-          if (ring_tx === (expected | 8'h20)) begin
+          // Executed here: DONE, and NOT_EXECUTED as the core reset allows
+          core_expect = ring_core_expect(ring_edge_index - 1);
+          expected    = source.data | 8'h40;
+          if (core_expect == 1 || (core_expect == UNKNOWN && ring_tx === (expected | 8'h20))) begin
             expected = expected | 8'h20;
+          end
+          if (source.frame >= 0 && ring_write_pending.exists(source.frame)) begin
+            if (ring_tx === expected && !expected[5]) begin
+              ring_write_apply(source.frame, ring_write_pending[source.frame].data,
+                               ring_write_pending[source.frame].lo);
+            end
+            ring_write_pending.delete(source.frame);
           end
         end
         ring_out_header_seen = ring_tx;
         if (ring_tx !== expected) begin
-          model.error($sformatf("ring header out 0x%02h, expected 0x%02h for header in 0x%02h",
-                                ring_tx, expected, source.data));
+          model.error($sformatf("ring header out 0x%02h, expected 0x%02h for header in 0x%02h (launched on ring edge %0d; rst_n fell before ring edges %p, rose before %p)",
+                                ring_tx, expected, source.data, ring_edge_index - 1, core_fall_ring, core_rise_ring));
         end
         if (source.frame >= 0) begin
           frame_out_header[source.frame] = ring_tx;
@@ -831,7 +921,7 @@ module sequencer_tb;
       case (kind)
         SESSION_BURST_LO:  return 'hff;
         SESSION_BURST_HI:  return 'h0f;
-        SESSION_THRESHOLD: return K;
+        SESSION_THRESHOLD: return K - 1;
         default:           return 0;
       endcase
     end
@@ -845,21 +935,32 @@ module sequencer_tb;
     return register_reset_value(address);
   endfunction
 
-  function automatic void ring_data_taken(bit [7:0] header, int frame, bit [7:0] data);
-    int     address;
-    int     session;
-    int     kind;
-    longint lo;
-    longint hi;
+  // The data byte of a write for this node. Its header leaves on this ring
+  // edge, so the write is applied now when the core surely runs, and when
+  // the header shows it executed if that is open.
+  function automatic void ring_data_taken(bit [7:0] header, int frame, bit [7:0] data, bit maybe);
+    int core_expect;
     if (header[6] || header[3:0] != 0 || !header[7] || frame < 0) begin
       return;
     end
-    if (core_reset_active || rst_n !== 1'b1) begin
+    core_expect = ring_core_expect(ring_edge_index);
+    if (core_expect == 1) begin
       return;
     end
+    if (core_expect == UNKNOWN || maybe) begin
+      ring_write_pending[frame] = '{data: data, lo: edge_index};
+      return;
+    end
+    ring_write_apply(frame, data, edge_index);
+  endfunction
+
+  function automatic void ring_write_apply(int frame, bit [7:0] data, longint lo);
+    int     address;
+    int     session;
+    int     kind;
+    longint hi;
     address = frame_address[frame];
-    lo      = edge_index;
-    hi      = edge_index + config_latency;
+    hi      = lo + config_latency;
     frame_core_edge[frame] = lo;
     if (address >= SESSION_BASE && address < SESSION_BASE + 8 * SESSIONS) begin
       session = (address - SESSION_BASE) / 8;
@@ -885,7 +986,7 @@ module sequencer_tb;
           model.change(FIELD_CAP, session, data[0], lo, hi);
           model.change(FIELD_MASK, session, data[1], lo, hi);
           if (data[2]) begin
-            model.flush(session, lo, hi);
+            model.flush(session, lo, hi + FLUSH_WAIT);
           end
         end
         SESSION_THRESHOLD: begin
@@ -955,7 +1056,7 @@ module sequencer_tb;
     end
     if (address >= SESSION_BASE && address < SESSION_BASE + 8 * SESSIONS && (address - SESSION_BASE) % 8 == SESSION_STATUS) begin
       session = (address - SESSION_BASE) / 8;
-      model.used_slots(session, used_low, used_high);
+      model.used_slots(session, 1, used_low, used_high);
       alert = model.alert_state(session);
       if (value[7:4] < used_low || value[7:4] > used_high || value[3:1] != 0 ||
           (alert != UNKNOWN && value[0] != alert)) begin
@@ -1127,6 +1228,9 @@ module sequencer_tb;
 
   task automatic start_up();
     rst_n         = 0;
+    if (core_fall_ring.size() == 0) begin
+      core_fall_ring.push_back(0);
+    end
     ring_rst_n    = 0;
     time_in       = TIME_START;
     time_step     = 1;
@@ -1310,6 +1414,39 @@ module sequencer_tb;
   // Run: single_session
   // ---------------------------------------------------------------------------
 
+  // With the egress stalled, a session reaches its threshold in complete
+  // messages, and at most one more message may start.
+  task automatic threshold_case(int port, int user, int threshold, int bytes);
+    int session;
+    int first_serial;
+    int started;
+    int complete;
+    session = port * S + user;
+    ring_write(session_address(session, SESSION_THRESHOLD), threshold);
+    settle_config();
+    stall_egress_full((port + 1) % PORTS);
+    first_serial = model.messages.size();
+    for (int i = 0; i < threshold + 3; i++) begin
+      queue_message(port, user, bytes);
+    end
+    wait_cycles(150);
+    started  = model.messages.size() - first_serial;
+    complete = 0;
+    for (int i = first_serial; i < model.messages.size(); i++) begin
+      complete += model.messages[i].in_history;
+    end
+    if (complete < threshold || started > threshold + 1) begin
+      model.error($sformatf("threshold %0d: in%0d took %0d messages and completed %0d, expected at most one more than the threshold",
+                            threshold, port, started, complete));
+    end
+    check_register(session_address(session, SESSION_STATUS), "STATUS at the threshold");
+    check_register(ADDRESS_ALERT_PORTS, "ALERT_PORTS at the threshold");
+    eg_mode = READY_HIGH;
+    wait_drained();
+    ring_write(session_address(session, SESSION_THRESHOLD), K - 1);
+    settle_config();
+  endtask
+
   task automatic test_single_session();
     int     session;
     int     port;
@@ -1334,8 +1471,9 @@ module sequencer_tb;
     if (model.departures.size() != 0) begin
       model.error("a session with no tokens sent a message");
     end
-    // The session's threshold stops its port at the first beat of the K-th
-    // message, so the drain is measured over the messages complete by then.
+    // At K - 1 complete messages the session's threshold stops its port,
+    // inside the one message that may still start, so the drain is measured
+    // over the messages complete by then.
     first_index = model.departures.size();
     backlog     = 0;
     foreach (model.messages[i]) begin
@@ -1392,6 +1530,22 @@ module sequencer_tb;
     for (int i = 0; i < 60; i++) begin
       queue_message(4, i % 2, random_bytes());
     end
+    wait_drained();
+
+    // A threshold of one: the session's own open message never stops its port
+    ring_write(session_address(5 * S + 2, SESSION_THRESHOLD), 1);
+    settle_config();
+    for (int i = 0; i < 30; i++) begin
+      queue_message(5, 2, (i % 2 == 0) ? 64 : 16);
+      queue_message(5, 3, 24);
+    end
+    wait_drained();
+    ring_write(session_address(5 * S + 2, SESSION_THRESHOLD), K - 1);
+    settle_config();
+
+    threshold_case(0, 1, 3, 16);
+    threshold_case(7, S - 1, K - 1, 16);
+    threshold_case(3, 0, 1, 64);
     end_of_test();
   endtask
 
@@ -1399,11 +1553,11 @@ module sequencer_tb;
   // Run: latency
   // ---------------------------------------------------------------------------
 
-  // The latency of a message counts edges from the one on which its last
-  // beat transfers on in<p> to the one on which its first beat transfers on
-  // eg. In the specification's budget, cycle 0 is the cycle after the
-  // former edge, and a first beat on eg_tdata in cycle c transfers on the
-  // edge c + 1 after it, so the budget's cycles 11 to 14 measure 12 to 15.
+  // The latency of a message counts cycles from the one in which its last
+  // beat is in the port register (cycle 0, after the edge on which it
+  // transfers on in<p>) to the one in which its first beat is on eg_tdata,
+  // which transfers on the edge after that cycle. The specification's budget
+  // puts that beat in cycle 13 to 16.
   task automatic test_latency();
     int histogram[int];
     int latency;
@@ -1420,7 +1574,7 @@ module sequencer_tb;
         return;
       end
       message = model.departures[model.departures.size() - 1];
-      latency = int'(message.depart_edge - message.last_edge);
+      latency = int'(message.valid_edge - message.last_edge) - 1;
       if (!histogram.exists(latency)) begin
         histogram[latency] = 0;
       end
@@ -1526,7 +1680,7 @@ module sequencer_tb;
     drain_round(0);
     drain_round(64);
     for (int s = 0; s < S; s++) begin
-      ring_write(session_address(3 * S + s, SESSION_THRESHOLD), K);
+      ring_write(session_address(3 * S + s, SESSION_THRESHOLD), K - 1);
     end
     end_of_test();
   endtask
@@ -1643,9 +1797,80 @@ module sequencer_tb;
     wait_drained();
   endtask
 
-  // A flush with the egress stalled and all 64 heads in the sorter (R5)
+  // Flushes of a backlogged session and of a capped one that the walker
+  // releases at its visits, with the egress ready half of the time
+  task automatic flush_backpressure();
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    int       capped;
+    capped = 4 * S + 1;
+    ring_write(session_address(capped, SESSION_RATE), 2);
+    ring_write(session_address(capped, SESSION_BURST_LO), 4);
+    ring_write(session_address(capped, SESSION_BURST_HI), 0);
+    ring_write(session_address(capped, SESSION_CONTROL), 1);
+    settle_config();
+    feeders_stop = 0;
+    fork
+      feed_port(3, 64, 8'b0000_1000, 0, 1, 0);
+      feed_port(4, 64, 8'b0000_0010, 0, 1, 0);
+    join_none
+    eg_mode    = READY_RANDOM;
+    eg_percent = 50;
+    wait_cycles(200);
+    for (int f = 0; f < 24; f++) begin
+      wait_ring_cycles(random_range(2, 9));
+      ids.push_back(ring_post(1, session_address((f % 2 == 0) ? 3 * S + 3 : capped, SESSION_CONTROL),
+                              (f % 2 == 0) ? 4 : 5));
+      ring_result(ids[f], 0, executed, value);
+    end
+    stop_feeders();
+    eg_mode = READY_HIGH;
+    ring_write(session_address(capped, SESSION_CONTROL), 0);
+    ring_write(session_address(capped, SESSION_RATE), 0);
+    ring_write(session_address(capped, SESSION_BURST_LO), 8'hff);
+    ring_write(session_address(capped, SESSION_BURST_HI), 8'h0f);
+    wait_drained();
+  endtask
+
+  // Flushes of held heads, one short of tokens and one removed by its
+  // mask; the same write clears the cap and the mask
+  task automatic flush_held_heads();
+    int       capped;
+    int       masked;
+    capped = 4 * S + 4;
+    masked = 6 * S + 3;
+    ring_write(session_address(capped, SESSION_CONTROL), 1);
+    settle_config();
+    stall_egress_full(0);
+    for (int i = 0; i < 3; i++) begin
+      queue_message(4, 4, random_bytes());
+      queue_message(6, 3, random_bytes());
+    end
+    wait_ingress_idle();
+    wait_cycles(40);
+    ring_write(session_address(masked, SESSION_CONTROL), 2);
+    model.expect_stale_discard();
+    wait_cycles(60);
+    ring_write(session_address(capped, SESSION_CONTROL), 4);
+    ring_write(session_address(masked, SESSION_CONTROL), 4);
+    settle_config();
+    check_register(session_address(capped, SESSION_STATUS), "STATUS after the flush of a head held for tokens");
+    check_register(session_address(masked, SESSION_STATUS), "STATUS after the flush of a masked head");
+    for (int i = 0; i < 2; i++) begin
+      queue_message(4, 4, random_bytes());
+      queue_message(6, 3, random_bytes());
+    end
+    wait_ingress_idle();
+    eg_mode = READY_HIGH;
+    wait_drained();
+  endtask
+
+  // Flushes with the egress stalled and every session's head in the sorter (R5)
   task automatic flush_full_sorter();
-    int session;
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
     stall_egress_full(0);
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < S; s++) begin
@@ -1654,15 +1879,176 @@ module sequencer_tb;
     end
     wait_ingress_idle();
     wait_cycles(80);
-    session = 5 * S + 5;
-    ring_write(session_address(session, SESSION_CONTROL), 4);
-    model.expect_stale_discard();
+
+    // Three sessions flushed back to back: each stale entry is discarded
+    // on its own reaching cell 0, and each session's next message leaves
+    ids.push_back(ring_post(1, session_address(5 * S + 5, SESSION_CONTROL), 4));
+    ids.push_back(ring_post(1, session_address(1 * S + 2, SESSION_CONTROL), 4));
+    ids.push_back(ring_post(1, session_address(6 * S + 0, SESSION_CONTROL), 4));
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+      model.expect_stale_discard();
+    end
     wait_cycles(60);
     queue_message(5, 5, 32);
+    queue_message(1, 2, 24);
+    queue_message(6, 0, 40);
     wait_ingress_idle();
     wait_cycles(40);
     eg_mode = READY_HIGH;
     wait_drained();
+  endtask
+
+  // A message of a session flushed four times while it arrives is stale,
+  // although its epoch has come round again; the next one leaves
+  task automatic flush_sticky_stale();
+    int       ids[$];
+    int       user[PORTS];
+    bit       executed;
+    bit [7:0] value;
+    stimulus_t beat;
+    for (int p = 0; p < PORTS; p++) begin
+      user[p] = (p == PORTS - 1) ? 0 : (p + 2) % S;
+      for (int b = 0; b < 4; b++) begin
+        beat.data = random64();
+        beat.keep = 8'hff;
+        beat.user = 4'(user[p]);
+        beat.last = (b == 3);
+        beat.gap  = (b == 3) ? 1400 : 0;
+        stimulus[p].push_back(beat);
+      end
+    end
+    wait_cycles(20);
+    for (int f = 0; f < 4; f++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        ids.push_back(ring_post(1, session_address(p * S + user[p], SESSION_CONTROL), 4));
+      end
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    wait_ingress_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      queue_message(p, user[p], random_bytes());
+    end
+    wait_drained();
+  endtask
+
+  // Heads held for tokens keep their arrival time: released by the walker
+  // behind a stalled egress, they leave ahead of every later message
+  task automatic held_release_order();
+    int       held_serial[$];
+    int       later_serial[$];
+    int       first_index;
+    int       last_held;
+    int       first_later;
+    for (int p = 0; p < PORTS; p++) begin
+      ring_write(session_address(p * S + 1, SESSION_CONTROL), 1);
+    end
+    settle_config();
+    eg_mode = READY_LOW;
+    wait_cycles(2);
+    queue_message(6, 4, 64);
+    queue_message(6, 5, 64);
+    queue_message(7, 4, 64);
+    wait_ingress_idle();
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      held_serial.push_back(sent_serial);
+      queue_message(p, 1, 16);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 2; s < 4; s++) begin
+        later_serial.push_back(sent_serial);
+        queue_message(p, s, 16);
+      end
+    end
+    wait_ingress_idle();
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      ring_write(session_address(p * S + 1, SESSION_CONTROL), 0);
+    end
+    wait_cycles(WALKER_PERIOD + config_latency + 20);
+    first_index = model.departures.size();
+    eg_mode = READY_HIGH;
+    wait_drained();
+    last_held   = -1;
+    first_later = 1 << 30;
+    for (int i = first_index; i < model.departures.size(); i++) begin
+      foreach (held_serial[j]) begin
+        if (model.departures[i].words[0][63:48] == 16'(held_serial[j])) begin
+          last_held = i;
+        end
+      end
+      foreach (later_serial[j]) begin
+        if (model.departures[i].words[0][63:48] == 16'(later_serial[j]) && i < first_later) begin
+          first_later = i;
+        end
+      end
+    end
+    if (last_held < 0 || last_held > first_later) begin
+      model.error($sformatf("a head released by the walker left in place %0d, behind a later message in place %0d",
+                            last_held - first_index + 1, first_later - first_index + 1));
+    end
+  endtask
+
+  // Heads removed from the sorter by a mask keep their keys: unmasked
+  // behind a stalled egress, they leave ahead of every later message
+  task automatic masked_release_order();
+    int       held_serial[$];
+    int       later_serial[$];
+    int       first_index;
+    int       last_held;
+    int       first_later;
+    eg_mode = READY_LOW;
+    wait_cycles(2);
+    queue_message(6, 4, 64);
+    queue_message(6, 5, 64);
+    queue_message(7, 4, 64);
+    wait_ingress_idle();
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      held_serial.push_back(sent_serial);
+      queue_message(p, 1, 16);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 2; s < 4; s++) begin
+        later_serial.push_back(sent_serial);
+        queue_message(p, s, 16);
+      end
+    end
+    wait_ingress_idle();
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      ring_write(session_address(p * S + 1, SESSION_CONTROL), 2);
+      model.expect_stale_discard();
+    end
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      ring_write(session_address(p * S + 1, SESSION_CONTROL), 0);
+    end
+    wait_cycles(WALKER_PERIOD + config_latency + 20);
+    first_index = model.departures.size();
+    eg_mode = READY_HIGH;
+    wait_drained();
+    last_held   = -1;
+    first_later = 1 << 30;
+    for (int i = first_index; i < model.departures.size(); i++) begin
+      foreach (held_serial[j]) begin
+        if (model.departures[i].words[0][63:48] == 16'(held_serial[j])) begin
+          last_held = i;
+        end
+      end
+      foreach (later_serial[j]) begin
+        if (model.departures[i].words[0][63:48] == 16'(later_serial[j]) && i < first_later) begin
+          first_later = i;
+        end
+      end
+    end
+    if (last_held < 0 || last_held > first_later) begin
+      model.error($sformatf("a head unmasked behind a stalled egress left in place %0d, behind a later message in place %0d",
+                            last_held - first_index + 1, first_later - first_index + 1));
+    end
   endtask
 
   // Masking a congested session frees its port (S2)
@@ -1718,27 +2104,45 @@ module sequencer_tb;
       model.error("messages of unmasked sessions waited behind a masked session");
     end
     ring_write(session_address(session, SESSION_CONTROL), 0);
-    ring_write(session_address(session, SESSION_THRESHOLD), K);
+    ring_write(session_address(session, SESSION_THRESHOLD), K - 1);
     settle_config();
     wait_drained();
   endtask
 
-  // No free slot with the threshold disabled
+  // No free slot with the threshold disabled. Then the full session keeps
+  // receiving while the egress drains it: each pop frees a slot for a first
+  // beat within 4 cycles, and the model holds every message to that.
   task automatic no_slot_case();
-    int session;
+    int       session;
+    bit [7:0] drops_before;
+    bit [7:0] drops_after;
+    bit [7:0] status;
     session = 7 * S + 2;
     ring_write(session_address(session, SESSION_THRESHOLD), 0);
     settle_config();
+
+    // The fillers hold every egress credit, so nothing is popped meanwhile
     stall_egress_full(6);
+    ring_read(PORT_BASE + 16 * 7 + PORT_NO_SLOT, drops_before);
     for (int i = 0; i < K + 2; i++) begin
       queue_message(7, 2, 16);
     end
     wait_ingress_idle();
     wait_cycles(30);
-    check_register(session_address(session, SESSION_STATUS), "STATUS of a full session");
+    ring_read(session_address(session, SESSION_STATUS), status);
+    check_register_value(session_address(session, SESSION_STATUS), "STATUS of a full session", status);
+    ring_read(PORT_BASE + 16 * 7 + PORT_NO_SLOT, drops_after);
+    if (status[7:4] != K || drops_after != drops_before + 2) begin
+      model.error($sformatf("a full session of %0d slots took %0d messages of %0d and counted %0d DROP_NO_SLOT",
+                            K, status[7:4], K + 2, drops_after - drops_before));
+    end
+    for (int i = 0; i < 40; i++) begin
+      queue_message(7, 2, 16);
+    end
+    wait_cycles(6);
     eg_mode = READY_HIGH;
     wait_drained();
-    ring_write(session_address(session, SESSION_THRESHOLD), K);
+    ring_write(session_address(session, SESSION_THRESHOLD), K - 1);
     settle_config();
   endtask
 
@@ -1776,8 +2180,8 @@ module sequencer_tb;
       ring_write(session_address(capped[i], SESSION_CONTROL), 0);
       ring_write(session_address(capped[i], SESSION_RATE), 0);
     end
-    ring_write(session_address(9, SESSION_THRESHOLD), K);
-    ring_write(session_address(SESSIONS - 1, SESSION_THRESHOLD), K);
+    ring_write(session_address(9, SESSION_THRESHOLD), K - 1);
+    ring_write(session_address(SESSIONS - 1, SESSION_THRESHOLD), K - 1);
     stop_feeders();
     eg_mode = READY_HIGH;
     wait_drained();
@@ -1788,7 +2192,12 @@ module sequencer_tb;
     check_counters(1);
     malformed_cases();
     flush_loop_phases();
+    flush_backpressure();
+    flush_held_heads();
     flush_full_sorter();
+    flush_sticky_stale();
+    held_release_order();
+    masked_release_order();
     mask_congested_session();
     no_slot_case();
     end_of_test();
@@ -1812,6 +2221,56 @@ module sequencer_tb;
     time_step <= total;
     @(posedge clk);
     time_step <= 1;
+  endtask
+
+  // Moves chip time just past the next multiple of 2^21 ticks, so that the
+  // age strobe fires once
+  task automatic cross_age_boundary();
+    longint unsigned now_time;
+    longint unsigned step;
+    @(posedge clk);
+    now_time = time_in + time_step;
+    step     = (((now_time >> AGE_STROBE_BIT) + 1) << AGE_STROBE_BIT) - now_time;
+    time_step <= step;
+    @(posedge clk);
+    time_step <= 1;
+  endtask
+
+  // Every session's head arrives within a few cycles behind a stalled
+  // egress, and a boundary is crossed while the insertions still travel
+  // down the sorter, at a different offset in each round; then boundaries
+  // are crossed while pops move the entries up
+  task automatic ageing_transit();
+    for (int round = 0; round < 3; round++) begin
+      stall_egress_full(round);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < S; s++) begin
+          queue_message(p, s, 16);
+        end
+      end
+      wait_cycles(40 + 9 * round);
+      cross_age_boundary();
+      wait_cycles(80);
+      eg_mode = READY_HIGH;
+      wait_drained();
+    end
+
+    // The same with the boundaries crossed while pops move the entries up
+    for (int round = 0; round < 2; round++) begin
+      stall_egress_full(round + 3);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < S; s++) begin
+          queue_message(p, s, 16);
+        end
+      end
+      wait_cycles(100);
+      eg_mode = READY_HIGH;
+      wait_cycles(30 + round);
+      for (int i = 0; i < 3; i++) begin
+        cross_age_boundary();
+      end
+      wait_drained();
+    end
   endtask
 
   task automatic ageing_case_table();
@@ -1982,6 +2441,7 @@ module sequencer_tb;
 
   task automatic test_ageing();
     ageing_case_table();
+    ageing_transit();
     ageing_stall();
     ageing_saturated_wrap();
     ageing_mask();
@@ -2021,12 +2481,23 @@ module sequencer_tb;
 
   // Asserts rst_n mid-traffic, on an edge where no port offers a last beat,
   // so that no message ends in the cycle the reset arrives.
-  task automatic core_reset_pulse(int cycles, int valid_delay);
-    int ids[$];
-    int expected_not_executed[$];
-    bit executed;
+  // rst_n stays low across the given number of clk edges; a reset shorter
+  // than 40 of them skips the frames sent while it lasts.
+  task automatic core_reset_pulse(int cycles, int valid_delay, int lead_ring_cycles = 6);
+    int       ids[$];
+    int       write_frames[$];
+    bit       write_late[$];
+    bit       executed;
     bit [7:0] value;
-    int search;
+    int       search;
+
+    // Reads back to back across the fall of rst_n: the ring monitor holds
+    // each to NOT_EXECUTED from the third ring edge after the fall
+    for (int i = 0; i < 3; i++) begin
+      ids.push_back(ring_post(0, ADDRESS_ID, 0));
+      ids.push_back(ring_post(1, session_address(14 + i, SESSION_RATE), 8'h5c + i));
+    end
+    wait_ring_cycles(lead_ring_cycles);
     search = 0;
     while (search < 200) begin
       bit clean;
@@ -2047,36 +2518,60 @@ module sequencer_tb;
     if (valid_delay > 0) begin
       time_in_valid = 0;
     end
+    if (cycles < 40) begin
+      repeat (cycles) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1;
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], -1, executed, value);
+      if (i % 2 == 0 && value != 8'h51 && value != 8'h00) begin
+        model.error($sformatf("ID read across the start of a core reset gave 0x%02h", value));
+      end
+      if (i % 2 == 1) begin
+        write_frames.push_back(ids[i]);
+        write_late.push_back(executed && frame_header_edge[ids[i]] + 3 >= core_fall_ring[core_fall_ring.size() - 1]);
+      end
+    end
 
     // Frames during the reset come back NOT_EXECUTED, the write not applied
-    wait_ring_cycles(3);
-    ids.push_back(ring_post(0, ADDRESS_ID, 0));
-    ids.push_back(ring_post(1, session_address(12, SESSION_RATE), 7));
-    ids.push_back(ring_post(0, session_address(10, SESSION_RATE), 0));
-    ids.push_back(ring_post(0, ADDRESS_SENT, 0));
-    foreach (ids[i]) begin
-      ring_result(ids[i], 1, executed, value);
+    if (cycles >= 40) begin
+      ids.delete();
+      wait_ring_cycles(3);
+      ids.push_back(ring_post(0, ADDRESS_ID, 0));
+      ids.push_back(ring_post(1, session_address(12, SESSION_RATE), 7));
+      ids.push_back(ring_post(0, session_address(10, SESSION_RATE), 0));
+      ids.push_back(ring_post(0, ADDRESS_SENT, 0));
+      foreach (ids[i]) begin
+        ring_result(ids[i], 1, executed, value);
+      end
+      wait_cycles(cycles);
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1;
     end
-    wait_cycles(cycles);
-    @(posedge clk);
-    #(period_ns / 4.0);
-    rst_n = 1;
     shadow_reset();
 
-    // An access in the first ring cycle after the reset ends: either answer
+    // Frames back to back from the first ring cycle after the reset ends:
+    // the first may go either way, and from the seventh ring edge on they
+    // are executed, a read behind a write seeing the written value
     @(posedge ring_clk);
     ids.delete();
     ids.push_back(ring_post(0, ADDRESS_ID, 0));
+    ids.push_back(ring_post(1, session_address(13, SESSION_RATE), 8'h33));
+    ids.push_back(ring_post(0, session_address(13, SESSION_RATE), 0));
+    ids.push_back(ring_post(1, session_address(13, SESSION_RATE), 0));
     ring_result(ids[0], -1, executed, value);
     if (executed && value != 8'h51) begin
       model.error($sformatf("ID read right after the core reset gave 0x%02h", value));
     end
-    if (executed) begin
-      $display("INFO ring read in the first ring cycle after the core reset: executed");
+    $display("INFO ring read in the first ring cycle after the core reset: %s", executed ? "executed" : "not executed");
+    ring_result(ids[1], -1, executed, value);
+    ring_result(ids[2], -1, executed, value);
+    if (executed && value != 8'h33) begin
+      model.error($sformatf("RATE read behind its write right after the core reset gave 0x%02h", value));
     end
-    else begin
-      $display("INFO ring read in the first ring cycle after the core reset: not executed");
-    end
+    ring_result(ids[3], -1, executed, value);
     if (valid_delay > 0) begin
       wait_cycles(valid_delay);
       time_in_valid <= 1;
@@ -2086,6 +2581,62 @@ module sequencer_tb;
     check_register(session_address(10, SESSION_RATE), "RATE after the core reset");
     check_register(session_address(11, SESSION_THRESHOLD), "THRESHOLD after the core reset");
     check_register(session_address(12, SESSION_RATE), "RATE written during the core reset");
+
+    // A write answered before the fall of rst_n is never applied after the
+    // reset; one answered executed after it may be
+    foreach (write_frames[i]) begin
+      ring_read(session_address(14 + i, SESSION_RATE), value);
+      if (value != 8'h00 && !(write_late[i] && value == 8'h5c + i)) begin
+        model.error($sformatf("RATE written %0s the start of a core reset read 0x%02h after it",
+                              write_late[i] ? "after" : "before", value));
+      end
+      if (value != 8'h00) begin
+        ring_write(session_address(14 + i, SESSION_RATE), 0);
+      end
+    end
+  endtask
+
+  // With scan_mode high the reset follows rst_n without the synchronizer:
+  // a reset of three cycles, while every session's head enters a stalled
+  // sorter, empties the core
+  task automatic scan_mode_resets();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    scan_mode = 1;
+    for (int round = 0; round < 3; round++) begin
+      eg_mode = READY_LOW;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < S; s++) begin
+          queue_message(p, s, 16);
+        end
+      end
+      wait_cycles(26 + 7 * round);
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 0;
+      repeat (3) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1;
+      shadow_reset();
+      eg_mode = READY_HIGH;
+      wait_drained();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < S; s++) begin
+          queue_message(p, s, random_bytes());
+        end
+      end
+      wait_drained();
+    end
+    @(posedge clk);
+    #(period_ns / 4.0);
+    scan_mode = 0;
+  endtask
+
+  // Each port drops the first message after a core reset, and counts it once
+  task automatic check_reset_drops();
+    for (int p = 0; p < PORTS; p++) begin
+      check_register(PORT_BASE + 16 * p + PORT_RESET, $sformatf("DROP_RESET of port %0d", p));
+    end
   endtask
 
   task automatic test_core_reset();
@@ -2095,11 +2646,13 @@ module sequencer_tb;
     start_feeders(0, 8'hff, 20, 6, 0);
     wait_cycles(1500);
     core_reset_pulse(300, 0);
-    wait_cycles(1200);
+    wait_cycles(600);
+    check_reset_drops();
 
     // chip time invalid for a while after the release
     core_reset_pulse(100, 60);
-    wait_cycles(1000);
+    wait_cycles(600);
+    check_reset_drops();
 
     // reset with the egress stalling inside a message
     eg_mode    = READY_RANDOM;
@@ -2109,6 +2662,29 @@ module sequencer_tb;
     eg_mode = READY_HIGH;
     wait_cycles(800);
     stop_feeders();
+    wait_drained();
+
+    // Resets while every session's head enters a stalled sorter: one of 20
+    // cycles, then one of the shortest length allowed; nothing of before
+    // may leave
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      eg_mode = READY_LOW;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < S; s++) begin
+          queue_message(p, s, 16);
+        end
+      end
+      core_reset_pulse((pulse == 0) ? 20 : 3, 0, 2);
+      eg_mode = READY_HIGH;
+      wait_drained();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < S; s++) begin
+          queue_message(p, s, random_bytes());
+        end
+      end
+      wait_drained();
+    end
+    scan_mode_resets();
     end_of_test();
   endtask
 
@@ -2118,7 +2694,7 @@ module sequencer_tb;
 
   // A register in tests/cases/registers.txt: a hex address, or pN+OFF and
   // gN+OFF for port and session registers, where N may be last or end (one
-  // beyond the last); values are hex, or k (slots per session) or s
+  // beyond the last); values are hex, or k (slots per session), k-1 or s
   // (sessions per port).
   function automatic int case_address(string text);
     int    base;
@@ -2157,6 +2733,9 @@ module sequencer_tb;
   function automatic int case_value(string text);
     if (text == "k") begin
       return K;
+    end
+    if (text == "k-1") begin
+      return K - 1;
     end
     if (text == "s") begin
       return S;
@@ -2307,7 +2886,9 @@ module sequencer_tb;
     ids.push_back(ring_post(0, session_address(SESSIONS - 1, SESSION_RATE), 0));
     ring_result(ids[0], 0, executed, value);
     ring_result(ids[1], 0, executed, value);
-    $display("INFO read right behind a write of 0x3c to the same register returned 0x%02h", value);
+    if (value != 8'h3c) begin
+      model.error($sformatf("a read right behind a write of 0x3c to the same register returned 0x%02h", value));
+    end
 
     // Restore the rates and bursts
     ids.delete();
@@ -2340,6 +2921,21 @@ module sequencer_tb;
       check_register(session_address(hop, SESSION_RATE), "RATE after a frame for another node");
     end
     check_register(session_address(20, SESSION_RATE), "RATE after a frame already executed");
+
+    // A write cut short by the next frame's sof leaves with DONE and is not
+    // applied; the read behind it sees the old value
+    ids.delete();
+    ids.push_back(ring_post(1, session_address(35, SESSION_RATE), 8'h6b));
+    void'(ring_stimulus.pop_back());
+    ids.push_back(ring_post(0, session_address(35, SESSION_RATE), 0));
+    ring_result(ids[1], 0, executed, value);
+    if (!frame_out_header.exists(ids[0]) || !frame_out_header[ids[0]][6]) begin
+      model.error("a write cut short before its data byte did not leave with DONE");
+    end
+    if (value != 8'(shadow_value(session_address(35, SESSION_RATE)))) begin
+      model.error($sformatf("a write cut short before its data byte was applied (read 0x%02h)", value));
+    end
+    frame_status[ids[0]] = FRAME_DONE;
   endtask
 
   task automatic ring_reset_pulse(int low_cycles);
@@ -2401,9 +2997,9 @@ module sequencer_tb;
     end
     check_register(session_address(31, SESSION_RATE), "RATE written after a ring reset");
 
-    // An access starting on the first ring cycle after the reset pin rises,
-    // and one starting when the synchronizer has released
-    for (int start = 0; start <= RESET_SYNC_EDGES; start += RESET_SYNC_EDGES) begin
+    // A frame whose first byte is sampled on the first ring edge after the
+    // reset pin rises (either outcome), and one on the second (taken)
+    for (int start = 0; start <= 1; start++) begin
       @(posedge ring_clk);
       #(2.0);
       ring_rst_n = 0;
@@ -2419,20 +3015,14 @@ module sequencer_tb;
       ring_rst_n = 1;
       ring_wait(ids[0]);
       ring_wait(ids[1]);
-      if (start == RESET_SYNC_EDGES && frame_status[ids[0]] != FRAME_DONE) begin
-        model.error("a ring access right after the ring reset released was lost");
+      if (start == 1 && frame_status[ids[0]] != FRAME_DONE) begin
+        model.error("a ring frame starting on the second ring edge after the ring reset was lost");
       end
       if (frame_status[ids[0]] == FRAME_DONE && frame_out_data[ids[0]] != 8'h51) begin
         model.error($sformatf("ID read right after a ring reset gave 0x%02h", frame_out_data[ids[0]]));
       end
       if (frame_status[ids[1]] != FRAME_DONE || frame_out_data[ids[1]] != 8'(S)) begin
         model.error("the second ring frame after a ring reset failed");
-      end
-      if (frame_status[ids[0]] == FRAME_DONE) begin
-        $display("INFO ring access starting %0d ring cycles after the reset pin rose: executed", start);
-      end
-      else begin
-        $display("INFO ring access starting %0d ring cycles after the reset pin rose: ignored", start);
       end
     end
 
@@ -2459,6 +3049,60 @@ module sequencer_tb;
     end
     ring_write(session_address(32, SESSION_RATE), 0);
     shadow_loose.delete(session_address(32, SESSION_RATE));
+
+    // A ring reset replays none of the writes that the crossing has already
+    // delivered: two registers take turns, so that every entry of the last
+    // round of the crossing holds a value since overwritten
+    for (int extra = 0; extra < 4; extra++) begin
+      ids.delete();
+      for (int i = 0; i < 4 + extra; i++) begin
+        ids.push_back(ring_post(1, session_address(36 + i % 2, SESSION_RATE), 16 * extra + i + 1));
+      end
+      foreach (ids[i]) begin
+        ring_result(ids[i], 0, executed, value);
+      end
+      wait_ring_cycles(4);
+      ring_reset_pulse(2);
+      wait_ring_cycles(4);
+      check_register(session_address(36, SESSION_RATE), "RATE after a ring reset behind back-to-back writes");
+      check_register(session_address(37, SESSION_RATE), "RATE after a ring reset behind back-to-back writes");
+    end
+    ring_write(session_address(36, SESSION_RATE), 0);
+    ring_write(session_address(37, SESSION_RATE), 0);
+  endtask
+
+  // Frames while the core clock runs at a given period, which begins and
+  // ends on a core edge; a write to RATE of session 38 and reads behind it
+  task automatic ring_clock_period_case(real period, bit slow);
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    real      nominal;
+    nominal = period_ns;
+    @(posedge clk);
+    period_ns = period;
+    if (slow) begin
+      slow_start_ring.push_back(ring_edge_index);
+    end
+    wait_ring_cycles(SLOW_CLOCK_SEEN);
+    ids.push_back(ring_post(0, ADDRESS_ID, 0));
+    ids.push_back(ring_post(1, session_address(38, SESSION_RATE), 8'h4d));
+    ids.push_back(ring_post(0, session_address(38, SESSION_RATE), 0));
+    ids.push_back(ring_post(0, ADDRESS_SESSIONS, 0));
+    foreach (ids[i]) begin
+      ring_result(ids[i], slow ? 1 : 0, executed, value);
+    end
+    if (!slow && value != 8'(S)) begin
+      model.error($sformatf("SESSIONS read 0x%02h with the core clock at %0.3f ns", value, period));
+    end
+    @(posedge clk);
+    period_ns = nominal;
+    if (slow) begin
+      slow_end_ring.push_back(ring_edge_index);
+    end
+    wait_ring_cycles(FAST_CLOCK_SEEN);
+    check_register(session_address(38, SESSION_RATE), $sformatf("RATE written with the core clock at %0.3f ns", period));
+    ring_write(session_address(38, SESSION_RATE), 0);
   endtask
 
   task automatic ring_alert_case();
@@ -2483,7 +3127,44 @@ module sequencer_tb;
       model.error("ring_alert stays high after the session drained");
     end
     check_register(ADDRESS_ALERT_PORTS, "ALERT_PORTS after the drain");
-    ring_write(session_address(session, SESSION_THRESHOLD), K);
+    ring_write(session_address(session, SESSION_THRESHOLD), K - 1);
+  endtask
+
+  // A CONTROL write lands while one session streams 16-byte messages back
+  // to back. The model holds each message to the write's window, and the
+  // first message that the write reached is reported: for a mask the first
+  // one dropped, for a flush the first one that its flush spared.
+  task automatic write_timing_case(int port, int user, int value);
+    int       session;
+    int       id;
+    int       first_serial;
+    bit       executed;
+    bit [7:0] data;
+    longint   landing;
+    session      = port * S + user;
+    first_serial = model.messages.size();
+    for (int i = 0; i < 40; i++) begin
+      queue_message(port, user, 16);
+    end
+    wait_cycles(30);
+    id = ring_post(1, session_address(session, SESSION_CONTROL), value);
+    ring_result(id, 0, executed, data);
+    landing = frame_core_edge[id];
+    wait_ingress_idle();
+    if (value[1]) begin
+      ring_write(session_address(session, SESSION_CONTROL), 0);
+      settle_config();
+    end
+    wait_drained();
+    // Messages the write finds after it takes effect: dropped by a mask,
+    // spared by a flush
+    for (int i = first_serial + 1; i < model.messages.size(); i++) begin
+      if (model.left_egress(model.messages[i]) == value[2] && model.left_egress(model.messages[i - 1]) != value[2]) begin
+        $display("INFO CONTROL write 0x%02h took effect between first beats %0d and %0d core cycles after its data byte",
+                 value, model.messages[i - 1].first_edge - landing, model.messages[i].first_edge - landing);
+        break;
+      end
+    end
   endtask
 
   task automatic test_ring();
@@ -2496,6 +3177,12 @@ module sequencer_tb;
     stop_feeders();
     wait_drained();
     ring_alert_case();
+
+    // Frames execute at a core period of 1.25 ns, and at 1.45 ns none does
+    ring_clock_period_case(1.25, 0);
+    ring_clock_period_case(1.45, 1);
+    write_timing_case(2, 1, 2);
+    write_timing_case(5, 4, 4);
 
     // Counters count, clear on a write, and count again
     for (int i = 0; i < 10; i++) begin
@@ -2537,7 +3224,7 @@ module sequencer_tb;
     if (seed == 0) begin
       seed = 1;
     end
-    config_latency = int'(30.0 / period_ns) + 16;
+    config_latency = CONFIG_CYCLES;
     cycle_limit    = 60000;
     $display("INFO test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, run_seed);
     start_up();
