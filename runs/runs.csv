@@ -3,3 +3,5 @@ synth-s8,2026-12-21,724c82b,8,synthesis,114148,25602,28281.1,-0.170,-171.5,,,,"f
 place-s8,2026-12-21,724c82b,8,global placement,129901,,19235.5,-0.0129,-0.0347,-0.0004,,,"5% derates, scan flops and clock gates in, ideal clocks"
 synth-s6,2026-12-21,a1263f9,6,synthesis,100043,22845,26227.0,-0.153,-117.6,,,,"trial synthesis for the choice of sessions per port"
 place-s6,2026-12-21,a31ffac,6,global placement,114037,22988,29576.4,-0.0106,-0.0106,-0.0139,,,"L outline 371.52 x 185.76 um, notch 129.60 x 83.16 um; 5% derates, scan in, ideal clocks; cells without taps"
+route-s6,2026-12-21,f2c694d,6,detailed route and GDS,,,,0.0529,0.0,0.0123,0,0,"flow's own report after post-route repair; router's final check empty"
+signoff-first,2026-12-21,f2c694d,6,whole sign-off,,,,0.1545,0.0,-0.2035,0,695,"setup met in every mode and corner; hold misses in shift only; DRC 59 M7.W.2 and 636 V6.S markers (runs/signoff_first.rst)"

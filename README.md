@@ -10,26 +10,33 @@ heads, rate caps, almost-full alerts and a control ring on its own clock.
 ports and registers, and `doc/integration.rst` the notes for chip
 integration.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
 ## Targets and results
 
 The targets of the requirements against the latest measured results are
 given in the following table. Each figure names the run that made it
-(`runs/runs.csv`).
+(`runs/runs.csv`, `runs/signoff_first.rst`). The whole sign-off run judged a
+routed layout that predates the last RTL changes (threshold compare, stale
+mark, reset synchronizer).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | placed WNS -10.6 ps, TNS -10.6 ps (ideal clocks) | `place-s6` |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns | met in func and shift at SS and FF, worst func SS +0.155 ns | first whole sign-off |
+| Hold at SS and FF, 8 ps | 0 ns | func met (+0.012 ns); shift SS -0.203 ns on 47 ring crossing endpoints | first whole sign-off |
+| Placed WNS, slow corner, ideal clocks | within 5% (-0.059 ns) | -0.0106 ns, TNS -0.0106 ns | `place-s6` |
 | Sustained egress rate | 4 cycles a 64-byte message | 4.000 | bench `workload` |
-| Single-session drain | 4 cycles a message | open | bench `single_session` |
-| Uncontended latency | 16 cycles | 16 | bench `latency` |
-| Ring clock | 10 ns | placed, met | `place-s6` |
+| Single-session drain | 4 cycles a message | 4.000 | bench `single_session` |
+| Uncontended latency | 16 cycles | 15 | bench `latency` |
+| Bench runs | all pass | 8 of 10 (mix, ring open) | `make bench` at e5b6e5b |
 | Scan chains | 16 within 10% | 16 of 1,599 to 1,600 flops | `place-s8` |
-| SLVT share | at most 28% of cells | 3.7% | `place-s8` |
-| Routing layers | M1 to M7 | not routed yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| Sign-off | SIGNOFF PASS | not run yet | |
+| SLVT share | at most 28% of cells | 3.9% | `check-slvt` on the placed DEF |
+| Routing layers | M1 to M7 | routed on M1 to M7; the router's final check is empty | flow stage `droute` at f2c694d |
+| DRC | no class beyond a stock block's | M7.W.2 and V6.S.1-2-3 in the grid's via arrays | first whole sign-off |
+| LVS | clean | pass | first whole sign-off |
+| Static IR drop | 3% per rail | not measured (workload failed on the final netlist) | first whole sign-off |
+| Cells | about 50,000 | 100,307 synthesized | `synth-s6` |
+| Sign-off | SIGNOFF PASS | not reached | |
 
 The design is **not signed off**. `signoff/pending` lists every open item
 with its figure.
