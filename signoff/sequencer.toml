@@ -99,13 +99,7 @@ reason = "read data, held by the core from its acknowledge toggle until the next
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "each reset pin clears only its own domain's two-flop reset synchronizer, which releases the domain's synchronous reset"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "in shift scan_mode passes each reset pin straight to its domain, so that the tester drives the reset; shift captures no functional data"
+reason = "each reset pin feeds only its own domain's two-flop reset synchronizer, whose output is the domain's synchronous reset; shift, where scan_mode passes the pin straight through, only shifts the chains and is not searched"
 
 # ------------------------------------------------------------------------------
 # Power
