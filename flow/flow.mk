@@ -103,10 +103,11 @@ SCAN_SETTINGS = SCAN_CHAINS SCAN_LENGTH_SPREAD SCAN_LOCKUP_CELL SCAN_ENABLE_BUFF
 
 export PDN_M5_PITCH = 10.8
 export PDN_M6_PITCH = 10.8
+export PDN_M7_PITCH = 21.6
 export PDN_M8_PITCH = 21.6
 export PDN_M9_PITCH = 21.6
 
-PDN_SETTINGS = PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH
+PDN_SETTINGS = PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -125,7 +126,7 @@ PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED LA
 
 # LVT buffers, in ps. The clock slew limit at the registers is 60 ps at the
 # typical corner; leaf nets route on the lower layers, slower than the M5
-# wires that the tree is estimated with, so the tree aims well below it.
+# wires that the tree is estimated with, so the tree aims below it.
 export CTS_BUFFERS      = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
