@@ -51,8 +51,8 @@ unset_dont_use $::env(CLOCK_CELLS)
 
 # The tree is balanced without regard to the data paths, and its skew is
 # bounded, so that the port registers on the three edges and the notch stay
-# near the mean arrival, from which the port budgets count. Built by timing,
-# it spent over 100 ps of skew and let leaf slews pass 100 ps.
+# near the mean arrival, from which the port budgets count. Built with timing,
+# it had twice the skew (32 ps) and left 35 ps less setup slack after repair.
 clock_tree_synthesis \
   -buf_list    $::env(CTS_BUFFERS) \
   -root_buf    $::env(CTS_ROOT_BUFFER) \
