@@ -3160,8 +3160,8 @@ module sequencer_tb;
     // spared by a flush
     for (int i = first_serial + 1; i < model.messages.size(); i++) begin
       if (model.left_egress(model.messages[i]) == value[2] && model.left_egress(model.messages[i - 1]) != value[2]) begin
-        $display("INFO CONTROL write 0x%02h took effect between first beats %0d and %0d core cycles after its data byte",
-                 value, model.messages[i - 1].first_edge - landing, model.messages[i].first_edge - landing);
+        $display("INFO CONTROL write 0x%02h (data byte before core edge %0d) took effect between first beats %0d and %0d core cycles after it",
+                 value, landing, model.messages[i - 1].first_edge - landing, model.messages[i].first_edge - landing);
         break;
       end
     end
