@@ -402,8 +402,12 @@ its own small tree. Configuration and counter registers are clock-gated
 through ``seq_clock_gate``, whose test enable is ``scan_en``.
 
 Cells are LVT, with SLVT only where timing needs it (at most 28% of cells).
-Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and
-M8 and M9 straps, and the M9 straps are the block's supply pins. The static
+Signals route on M2 to M7, with M1 for cell pins and rails. The grid has M1
+and M2 rails, M5 and M6 straps, narrow M7 straps that join M6 to M8 with
+spread cuts (a via stack straight from M6 to M9 left M7 pads wider than the
+0.64 um maximum), and M8 and M9 straps, and the M9 straps are the block's
+supply pins. The unit fences come off before the clock tree, so that leaf
+buffers can stand beside the registers they serve. The static
 drop is at most 3% on each rail with 3 mW for each payload macro and 0.8 mW
 for each meta macro.
 
