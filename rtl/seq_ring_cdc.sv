@@ -64,21 +64,19 @@ module seq_ring_cdc
   // Ring reset announcement
   // ---------------------------------------------------------------------------
 
-  // The reset asserts asynchronously, so it is taken through two flops first.
-  // The announcement then rises one ring cycle before the write pointer is
-  // cleared and falls one ring cycle after, so the core never sees the
-  // pointer jump.
-  logic reset_seen;
+  // The announcement rises a cycle before the write pointer is cleared and
+  // falls a cycle after the last clear, so the core never sees the pointer
+  // jump. A frame that the node takes in the first cycle after the release
+  // pushes its write three cycles later, after the announcement has fallen.
   logic reset_held;
   logic reset_late;
   logic clear_announce;
   logic clear_pointer;
 
   always_ff @(posedge ring_clk) begin
-    reset_seen     <= ring_reset;
-    reset_held     <= reset_seen;
+    reset_held     <= ring_reset;
     reset_late     <= reset_held;
-    clear_announce <= reset_held || reset_late;
+    clear_announce <= ring_reset || reset_held || reset_late;
   end
 
   assign clear_pointer = reset_late && clear_announce;

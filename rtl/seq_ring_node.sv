@@ -187,27 +187,13 @@ module seq_ring_node
   // Write toward the crossing
   // ---------------------------------------------------------------------------
 
-  logic load_write;
-
-  assign load_write = arriving.valid && arriving.payload && arriving.local_frame
-                      && arriving.write_frame && !frame_not_executed;
-
-  always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= load_write;
-    end
-  end
-
-  // Address and data take no reset, so that a reset that asserts near an
-  // edge can only drop a write, never change one.
-  always_ff @(posedge ring_clk) begin
-    if (load_write) begin
-      write_address <= {address_high, address_low};
-      write_data    <= port_data;
-    end
-  end
+  // The write leaves straight from the port registers, so that the crossing
+  // pushes it on the edge after the data byte is sampled. A register here
+  // would cost a whole ring cycle of the core's 16-cycle write bound.
+  assign write_valid   = port_valid && (locked || port_sof) && position == DATA_POSITION
+                         && frame_local && frame_write && !frame_not_executed && !ring_reset;
+  assign write_address = {address_high, address_low};
+  assign write_data    = port_data;
 
   // ---------------------------------------------------------------------------
   // Output stage
