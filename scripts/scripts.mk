@@ -15,13 +15,15 @@ require = for file in $(1); do test -f $$file || { echo "$(2): FAIL: no $$file";
 # Simulation models
 # ------------------------------------------------------------------------------
 
-# The macros' models and the clock gate's stand in models/. The kit has
+# The macros' models and those of the kit cells that the RTL instantiates
+# (the clock gate and the reset bypass) stand in models/. The kit has
 # behavioural models for RVT alone; threshold_cells.py writes LVT and SLVT
 # cells over them into the build folder, and the simulator reads the kit's
 # files where they are.
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+RTL_KIT_CELLS   = $(CLOCK_GATE_CELL) AO22x1_ASAP7_75t_L
 DESIGN_MACROS   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["macros"]))')
-CHECK_MODELS    = $(foreach cell,$(DESIGN_MACROS) $(CLOCK_GATE_CELL),$(ROOT)/models/$(cell).sv)
+CHECK_MODELS    = $(foreach cell,$(DESIGN_MACROS) $(RTL_KIT_CELLS),$(ROOT)/models/$(cell).sv)
 KIT_MODEL_DIR   = $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS      = $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 CELL_MODELS     = $(CHECKS_OUT)/cells/threshold_cells.v

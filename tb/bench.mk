@@ -6,7 +6,7 @@ BENCH_BUILD   := $(BUILD)/bench
 BENCH_TOP     := sequencer_tb
 BENCH_THREADS := 3
 BENCH_SOURCES := $(ROOT)/tb/seq_ref_model.sv $(ROOT)/tb/sequencer_tb.sv
-BENCH_MODELS  := $(addprefix $(ROOT)/models/,fakeram_256x64.sv fakeram7_64x28.sv ICGx1_ASAP7_75t_L.sv)
+BENCH_MODELS  := $(addprefix $(ROOT)/models/,fakeram_256x64.sv fakeram7_64x28.sv ICGx1_ASAP7_75t_L.sv AO22x1_ASAP7_75t_L.sv)
 BENCH_CASES   := $(wildcard $(ROOT)/tests/cases/*.txt)
 
 # Design files, runs and clock period as the sign-off configuration has them

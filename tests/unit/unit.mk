@@ -51,7 +51,8 @@ unit-ingress:
 UNIT_CONTROL_BUILD := $(BUILD)/unit/control
 UNIT_CONTROL_FILES := $(addprefix $(ROOT)/rtl/,seq_pkg.sv seq_sync.sv seq_reset_sync.sv seq_clock_gate.sv \
                         seq_ring_node.sv seq_ring_cdc.sv seq_csr.sv) \
-                      $(ROOT)/models/ICGx1_ASAP7_75t_L.sv $(ROOT)/tests/unit/control/control_tb.sv
+                      $(ROOT)/models/ICGx1_ASAP7_75t_L.sv $(ROOT)/models/AO22x1_ASAP7_75t_L.sv \
+                      $(ROOT)/tests/unit/control/control_tb.sv
 
 # The bench runs in Verilator and in the four-state simulator, on 2 threads.
 .PHONY: unit-control
