@@ -196,10 +196,10 @@ module seq_egress
   // Assertions
   // ---------------------------------------------------------------------------
 
-  no_overflow_a: assert property (@(posedge clk) disable iff (reset) push && count == COUNT_WIDTH'(ENTRIES) |-> pop)
+  no_overflow_a: assert property (@(posedge clk) disable iff (reset !== 1'b0) push && count == COUNT_WIDTH'(ENTRIES) |-> pop)
     else $error("egress FIFO overflow");
 
-  stable_beat_a: assert property (@(posedge clk) disable iff (reset) out_valid && !m_tready |=> out_valid && $stable(out_beat))
+  stable_beat_a: assert property (@(posedge clk) disable iff (reset !== 1'b0) out_valid && !m_tready |=> out_valid && $stable(out_beat))
     else $error("egress beat changed before it was accepted");
 
 endmodule

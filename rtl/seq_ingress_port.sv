@@ -349,11 +349,11 @@ module seq_ingress_port
       end
     end
 
-    open_holds_slot : assert property (@(posedge clk) disable iff (reset)
+    open_holds_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       open_here |-> (used[s] != '0))
       else $error("port %0d session %0d has a message open without a slot", PORT_INDEX, s);
 
-    freed_within_used : assert property (@(posedge clk) disable iff (reset)
+    freed_within_used : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (release_hit && release_local == LOCAL_BITS'(s)) |-> (release_slots <= used[s]))
       else $error("port %0d session %0d releases more slots than it holds", PORT_INDEX, s);
   end
@@ -509,7 +509,7 @@ module seq_ingress_port
   // transfers at the first edge of a reset.
   assign s_tready = ready_state && !reset;
 
-  buffer_never_overflows : assert property (@(posedge clk) disable iff (reset)
+  buffer_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     keep_word |-> (buffer_count < POINTER_BITS'(BUFFER_WORDS)))
     else $error("port %0d write buffer overflow", PORT_INDEX);
 
@@ -587,21 +587,21 @@ module seq_ingress_port
   assign commit_epoch   = records[0].epoch;
   assign commit_stale   = records[0].stale;
 
-  records_never_overflow : assert property (@(posedge clk) disable iff (reset)
+  records_never_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     finish |-> ((record_count < RECORD_BITS'(RECORDS)) || handed))
     else $error("port %0d commit records overflow", PORT_INDEX);
 
-  written_has_record : assert property (@(posedge clk) disable iff (reset)
+  written_has_record : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     last_written |-> (written_count < record_count))
     else $error("port %0d last word written without a record", PORT_INDEX);
 
-  commit_held : assert property (@(posedge clk) disable iff (reset)
+  commit_held : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (commit_valid && !commit_ready) |=> (commit_valid
       && $stable(commit_session) && $stable(commit_slot) && $stable(commit_time)
       && $stable(commit_length) && $stable(commit_epoch)))
     else $error("port %0d commit changed before it was taken", PORT_INDEX);
 
-  stale_mark_kept : assert property (@(posedge clk) disable iff (reset)
+  stale_mark_kept : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (commit_valid && !commit_ready && commit_stale) |=> commit_stale)
     else $error("port %0d stale mark cleared before the commit was taken", PORT_INDEX);
 

@@ -120,7 +120,7 @@ module seq_insert_arbiter
       end
     end
 
-    load_when_free : assert property (@(posedge clk) disable iff (reset) load[i] |-> !valid[i])
+    load_when_free : assert property (@(posedge clk) disable iff (reset !== 1'b0) load[i] |-> !valid[i])
       else $error("insert arbiter: source %0d loaded while it holds a request", i);
   end
 
@@ -214,7 +214,7 @@ module seq_insert_arbiter
     grant_port   <= PORT_BITS'(winner_index);
   end
 
-  one_winner : assert property (@(posedge clk) disable iff (reset) $onehot0(wins))
+  one_winner : assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(wins))
     else $error("insert arbiter: more than one winner");
 
   // ---------------------------------------------------------------------------

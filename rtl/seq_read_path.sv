@@ -122,10 +122,10 @@ module seq_read_path
 
   assign any_bank_valid = valid_banks != 0;
 
-  one_bank_a: assert property (@(posedge clk) disable iff (reset) valid_banks <= 1)
+  one_bank_a: assert property (@(posedge clk) disable iff (reset !== 1'b0) valid_banks <= 1)
     else $error("more than one bank returned data in a cycle");
 
-  tag_meets_data_a: assert property (@(posedge clk) disable iff (reset) any_bank_valid == tag_delay_valid[1])
+  tag_meets_data_a: assert property (@(posedge clk) disable iff (reset !== 1'b0) any_bank_valid == tag_delay_valid[1])
     else $error("bank data and tag are out of step");
 
 endmodule

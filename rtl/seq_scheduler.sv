@@ -118,7 +118,7 @@ module seq_scheduler
     end
   end
 
-  credits_in_range : assert property (@(posedge clk) disable iff (reset) credits <= CREDIT_BITS'(EGRESS_BEATS))
+  credits_in_range : assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= CREDIT_BITS'(EGRESS_BEATS))
     else $error("scheduler: egress credits above the FIFO size");
 
   // ---------------------------------------------------------------------------
@@ -214,10 +214,10 @@ module seq_scheduler
     insert_entry <= aged(insert_next, age_strobe);
   end
 
-  one_first : assert property (@(posedge clk) disable iff (reset) $onehot0({head_first, grant_first, reinsert_first}))
+  one_first : assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({head_first, grant_first, reinsert_first}))
     else $error("scheduler: more than one pop candidate first");
 
-  reinsert_resolved : assert property (@(posedge clk) disable iff (reset) !(slot_phase == 2'd2 && reinsert_valid))
+  reinsert_resolved : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(slot_phase == 2'd2 && reinsert_valid))
     else $error("scheduler: re-insertion request still waiting in phase 2");
 
   // ---------------------------------------------------------------------------

@@ -189,7 +189,7 @@ module seq_session_table
     end
   end
 
-  flush_not_lost : assert property (@(posedge clk) disable iff (reset) flush_valid |-> !(flush_pending && !flush_phase))
+  flush_not_lost : assert property (@(posedge clk) disable iff (reset !== 1'b0) flush_valid |-> !(flush_pending && !flush_phase))
     else $error("session table: flush while another flush waits");
 
   // ---------------------------------------------------------------------------
@@ -452,7 +452,7 @@ module seq_session_table
                             rank:       '0,
                             session:    loop_session};
 
-  meta_read_answered : assert property (@(posedge clk) disable iff (reset)
+  meta_read_answered : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (loop_resolve && loop_read) |-> meta_read_valid[loop_port])
     else $error("session table: loop resolves without its meta read");
 
@@ -756,11 +756,11 @@ module seq_session_table
   // ---------------------------------------------------------------------------
 
   for (genvar g = 0; g < SESSIONS; g++) begin : g_check
-    none_has_no_count : assert property (@(posedge clk) disable iff (reset)
+    none_has_no_count : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (head_state[g] == NONE) |-> (count[g] == '0))
       else $error("session table: session %0d in NONE with a count", g);
 
-    count_in_range : assert property (@(posedge clk) disable iff (reset) count[g] <= COUNT_BITS'(K))
+    count_in_range : assert property (@(posedge clk) disable iff (reset !== 1'b0) count[g] <= COUNT_BITS'(K))
       else $error("session table: session %0d counts more than its slots", g);
   end
 

@@ -140,19 +140,19 @@ module seq_sorter
   assert property (@(posedge clk) !reset |-> !$isunknown({insert_valid, pop}))
     else $error("sorter: insert_valid or pop unknown");
 
-  assert property (@(posedge clk) disable iff (reset) insert_valid |=> !pop)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) insert_valid |=> !pop)
     else $error("sorter: pop in the cycle after an insertion");
 
-  assert property (@(posedge clk) disable iff (reset) pop |=> !pop)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |=> !pop)
     else $error("sorter: pop in two consecutive cycles");
 
   for (genvar i = 2; i < SESSIONS; i++) begin : check
-    assert property (@(posedge clk) disable iff (reset) !(hole[i-1] && (hole[i] || temp_valid[i])))
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(hole[i-1] && (hole[i] || temp_valid[i])))
       else $error("sorter: hole in cell %0d meets a busy cell %0d", i - 1, i);
   end
 
   // More than SESSIONS entries would push one past the last cell.
-  assert property (@(posedge clk) disable iff (reset) !move_valid[SESSIONS-1])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !move_valid[SESSIONS-1])
     else $error("sorter: entry pushed past the last cell");
 
 endmodule
