@@ -45,12 +45,17 @@ proc instance_area {inst} {
 # Outline
 # ------------------------------------------------------------------------------
 
+# A macro counts with its halo, which no cell may use.
 set cell_area  0.0
 set macro_area 0.0
+set halo       $::env(MACRO_HALO)
 foreach inst [$block getInsts] {
   set area [instance_area $inst]
   if {[[$inst getMaster] isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set master     [$inst getMaster]
+    set halo_width [expr {double([$master getWidth]) / $::dbu + 2 * $halo}]
+    set halo_depth [expr {double([$master getHeight]) / $::dbu + 2 * $halo}]
+    set macro_area [expr {$macro_area + $halo_width * $halo_depth}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -104,7 +109,6 @@ source $platform/openRoad/make_tracks.tcl
 # Port p's two payload macros stack in column p, even words at the bottom.
 # Columns pair up (0-1, 2-3, 4-5, 6-7) with their pins facing a shared
 # channel of bank logic, and each column's meta macro sits on top of it.
-set halo $::env(MACRO_HALO)
 set bank_master [$db findMaster fakeram_256x64]
 set meta_master [$db findMaster fakeram7_64x28]
 set bank_width  [expr {double([$bank_master getWidth])  / $dbu}]

@@ -64,11 +64,12 @@ export SHIFT_SDC = $(ROOT)/constraints/sequencer_shift.sdc
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Empty DIE_WIDTH and DIE_HEIGHT derive the outline from the cell area with
-# scan; the outline is fixed here at RTL freeze.
+# The outline was frozen at RTL freeze from the cell area with scan at 50%
+# utilization, macros counted with their halos. Empty
+# DIE_WIDTH and DIE_HEIGHT derive it again.
 export CORE_UTILIZATION   = 50
-export DIE_WIDTH          =
-export DIE_HEIGHT         =
+export DIE_WIDTH          = 393.12
+export DIE_HEIGHT         = 196.56
 export NOTCH_WIDTH_SHARE  = 0.35
 export NOTCH_HEIGHT_SHARE = 0.45
 export CORE_MARGIN        = 1.08
@@ -222,6 +223,7 @@ check-floorplan-case:
 	grep -q 'the bank array ends at' $(FLOW_OUT)/check_floorplan_case.log
 	grep -q 'in3_tdata.63. is on the west edge' $(FLOW_OUT)/check_floorplan_case.log
 	grep -q 'chains: ' $(FLOW_OUT)/check_floorplan_case.log
+	grep -q 'is not the frozen' $(FLOW_OUT)/check_floorplan_case.log
 	@echo "check-floorplan-case: the bad floorplan fails as planted"
 
 # ------------------------------------------------------------------------------

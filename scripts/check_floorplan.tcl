@@ -49,6 +49,13 @@ for {set i 0} {$i < [$vertices size]} {incr i} {
 }
 note [format "die %.2f x %.2f um, %d corners" $width $height [llength $points]]
 
+# The outline is frozen: its box must be the one that the settings give.
+if {$::env(DIE_WIDTH) eq "" || $::env(DIE_HEIGHT) eq ""} {
+  fault "outline: DIE_WIDTH and DIE_HEIGHT are not set, so the outline is not frozen"
+} elseif {abs($width - $::env(DIE_WIDTH)) > 0.005 || abs($height - $::env(DIE_HEIGHT)) > 0.005} {
+  fault [format "outline: box of %.2f x %.2f is not the frozen %.2f x %.2f" $width $height $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+}
+
 if {abs($width / $height - 2.0) > 0.02} {
   fault [format "outline: box of %.2f x %.2f is not 2:1" $width $height]
 }
