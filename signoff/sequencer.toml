@@ -2,7 +2,7 @@
 # sequencer.toml: sign-off configuration of the sequencer
 # ------------------------------------------------------------------------------
 
-include = "signoff/sequencer.limits.toml"
+include = ["signoff/sequencer.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
