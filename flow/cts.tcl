@@ -9,20 +9,6 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ------------------------------------------------------------------------------
-# Fences off
-# ------------------------------------------------------------------------------
-
-# The fences have placed their units. Kept, they would hold every new cell out
-# of them: the tree's leaf buffers then stood up to 25 um from their sinks,
-# with leaf slews over 100 ps and 110 ps of skew.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
-# ------------------------------------------------------------------------------
 # Macro clock pins off the clock net
 # ------------------------------------------------------------------------------
 

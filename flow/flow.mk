@@ -119,7 +119,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.58
 export PLACE_SEED        = 1
 
-PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED LAYOUT_DONT_USE_CELLS
+PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED SETUP_MARGIN LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -239,5 +239,45 @@ check-place-case:
 	grep -q 'There is 1 unconstrained endpoint' $(FLOW_OUT)/check_place_case.log
 	grep -q 'overlaps' $(FLOW_OUT)/check_place_case.log
 	@echo "check-place-case: the planted faults stop the placed stage's check"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The final GDS, the abstract, the netlists, each mode's constraints as the
+# timer writes them, and each corner's parasitics and timing model, all taken
+# from the final database into build/views/.
+export VIEWS_OUT         ?= $(BUILD)/views
+export TYPICAL_LIB_FILES  = $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) \
+                            $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+VIEWS_MODES   = func shift
+VIEWS_CORNERS = slow typical fast
+VIEWS_SCRIPT  = $(FLOW_DIR)/views.tcl
+FINAL_DB      = $(FLOW_OUT)/final/$(DESIGN_NAME).odb
+VIEWS_NAME    = $(VIEWS_OUT)/$(DESIGN_NAME)
+
+VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v \
+        $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
+        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef)
+
+$(VIEWS_NAME).gds: $(FINAL_GDS)
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v &: $(FINAL_DB) $(VIEWS_SCRIPT)
+	mkdir -p $(@D)
+	export VIEWS_STEP=abstract; $(call layout_stage,views_abstract,views)
+
+# One session a corner, on the functional constraints
+$(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(FINAL_DB) $(VIEWS_SCRIPT) $(FUNC_SDC) /opt/signoff/sdc.tcl
+	mkdir -p $(@D)
+	export VIEWS_STEP=corner VIEWS_CORNER=$*; $(call layout_stage,views_$*,views)
+
+# One session a mode, on the slow corner's parasitics
+$(VIEWS_NAME)_%.sdc: $(FINAL_DB) $(VIEWS_SCRIPT) $(ROOT)/constraints/$(DESIGN_NAME)_%.sdc $(VIEWS_NAME)_slow.spef
+	export VIEWS_STEP=mode VIEWS_MODE=$*; $(call layout_stage,views_$*,views)
+
+.PHONY: views
+views: $(VIEWS)
 
 endif

@@ -34,6 +34,24 @@ global_placement -timing_driven -skip_initial_place \
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Fences off
+# The fences have placed their units. Kept, they would hold every new cell out
+# of them: repair buffers were legalized up to 100 um from their nets, and the
+# tree's leaf buffers stood up to 25 um from their sinks.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Setup repair here already, so that the clock tree starts from placed paths
+# that meet with ideal clocks; the session table's loop paths otherwise leave
+# placement about 65 ps short.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
