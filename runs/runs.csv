@@ -5,3 +5,8 @@ synth-s6,2026-12-21,a1263f9,6,synthesis,100043,22845,26227.0,-0.153,-117.6,,,,"t
 place-s6,2026-12-21,a31ffac,6,global placement,114037,22988,29576.4,-0.0106,-0.0106,-0.0139,,,"L outline 371.52 x 185.76 um, notch 129.60 x 83.16 um; 5% derates, scan in, ideal clocks; cells without taps"
 route-s6,2026-12-21,f2c694d,6,detailed route and GDS,,,,0.0529,0.0,0.0123,0,0,"flow's own report after post-route repair; router's final check empty"
 signoff-first,2026-12-21,f2c694d,6,whole sign-off,,,,0.1545,0.0,-0.2035,0,695,"setup met in every mode and corner; hold misses in shift only; DRC 59 M7.W.2 and 636 V6.S markers (runs/signoff_first.rst)"
+synth-frozen,2026-12-21,aa1ec6b,6,synthesis,100610,22961,26314.0,-0.117,,,,,"frozen RTL; synthesis's own estimate of the layout"
+place-frozen,2026-12-21,b2366c9,6,placement,120516,,29675.5,-0.065,-0.895,-0.002,,,"frozen outline 393.12 x 196.56 um; no setup repair at placement, so the session table's loop paths were 65 ps short"
+route-frozen,2026-12-21,b2366c9,6,detailed route and GDS,,,30727,0.0686,0.0,0.0109,400,0,"flow's own final report; global route left 400 overflowing gcell edges, cleared by detailed routing"
+place-repair,2026-12-21,8bf9ac8,6,placement,120617,,29751.5,0.1271,0.0,-0.002,,,"setup repair at placement with the fences off; ideal clocks"
+route-repair,2026-12-21,8bf9ac8,6,detailed route and GDS,,,30957,0.1060,0.0,0.0112,300,0,"flow's own final report; global route left 300 overflowing gcell edges by the notch's inner corner, which detailed routing cleared"

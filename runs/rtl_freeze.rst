@@ -1,0 +1,91 @@
+.. -----------------------------------------------------------------------------
+.. rtl_freeze.rst: RTL freeze and the frozen outline
+.. -----------------------------------------------------------------------------
+
+=============================
+Run record: RTL freeze
+=============================
+
+1. Freeze
+=========
+
+The RTL is frozen at commit aa1ec6b. Any later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, given in its commit
+message.
+
+The last changes before the freeze each answered a failing run, as listed in
+the following table.
+
+=======================================  ==============================================================
+Change                                   Reason
+=======================================  ==============================================================
+Ring node write leaves from its port     Bench runs ``mix`` and ``ring``: masks and flushes written
+registers (b2ac6c6)                      over the ring acted about 21 core cycles after the data byte,
+                                         against the interface's bound of 16
+Ring reset announcement one flop         Control unit bench: a write taken in the first ring cycle
+shorter (b2ac6c6)                        after a ring reset was refused once the push came a cycle
+                                         sooner
+Reset bypass on the kit cell AO22x1      Sign-off ``crossings``: the behavioural mux was synthesized
+(bc68eae)                                with a consensus term, so scan_mode = 0 did not cut the raw
+                                         reset pin
+Assertions disabled until reset is 0     Four-state runs: the sorter's assertions fired before the
+(aa1ec6b)                                two-edge reset reached the sorter
+=======================================  ==============================================================
+
+After these changes all ten bench runs and every unit bench passed
+(``make bench``, ``make unit``).
+
+2. Outline
+==========
+
+Synthesis of the frozen RTL gave 100,610 cells, 22,961 of them registers,
+and 26,314 um2 of cell area (run ``synth-frozen``). The floorplan derives the
+outline from that area with every flop counted at its scan twin's area, and
+the 24 macros counted with their 1.5 um halos, at 50% utilization of the core.
+The box is 2:1 and the north-east notch takes 35% of the width by 45% of the
+height, both snapped to the 1.08 um grid. The frozen figures are given in the
+following table.
+
+==================  =============
+Figure              Value
+==================  =============
+die_area_um2        65,124.78
+Box width           393.12 um
+Box height          196.56 um
+Notch width         137.16 um
+Notch height        88.56 um
+Inner corner        (255.96, 108.00) um
+Bank array limit    0.65 W = 255.53 um
+==================  =============
+
+The settings ``DIE_WIDTH`` and ``DIE_HEIGHT`` in ``flow/flow.mk`` hold the
+box, and ``make check-floorplan`` fails on any other box, on a notch of other
+shares and on a pin off its side. Its planted bad floorplan fails on all of
+these.
+
+Counting the halos made the box 5% wider than the first derivation (373.68 x
+186.84 um without them).
+
+3. First layout on the frozen outline
+=====================================
+
+On the frozen outline, placement without setup repair left the session
+table's loop paths 65 ps short with ideal clocks (run ``place-frozen``, worst
+endpoint ``u_table.head_state[17][0]``, 25 levels from ``u_table.loop_session``).
+Setup repair at placement with the fences still in place legalized new
+buffers up to 100 um from their nets and gave -469 ps. With the fences
+removed at the end of placement instead of at the start of the clock tree
+stage, placement closed at +127 ps and the flow's final report at +106 ps
+(run ``route-repair``).
+
+==============  ==============  ==============
+Run             Placed WNS      Final setup
+==============  ==============  ==============
+place-frozen    -0.065 ns       +0.069 ns
+place-repair    +0.127 ns       +0.106 ns
+==============  ==============  ==============
+
+Global routing of ``route-repair`` left 300 overflowing gcell edges, mostly
+horizontal, by the notch's inner corner where the forwarded time, the egress
+pins and the read path's last station meet. Detailed routing cleared them
+with no marker. The pin pitch there was not changed.
