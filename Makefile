@@ -11,7 +11,7 @@ THREADS ?= 8
 all: help
 
 help:
-	@echo "make bench | unit | model | synth | floorplan | place | route | final | signoff | ci"
+	@echo "make bench | unit | model | synth | floorplan | place | route | final | views | signoff | signoff-only | ci"
 
 # ------------------------------------------------------------------------------
 # Parts
@@ -31,13 +31,66 @@ include tb/bench.mk
 SIGNOFF_CONFIG := signoff/sequencer.toml
 PLACED_DEF     := build/flow/place/sequencer.def
 
-.PHONY: signoff-function signoff-early signoff
+.PHONY: signoff-function signoff-early signoff signoff-only
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# The command and the project's own checks on the final layout. Every step
+# runs whatever the steps before it gave, and the target fails when any step
+# failed. The logs and exit statuses stand in build/checks/signoff/.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_OUT      = build/signoff/full
+SIGNOFF_LOGS     = $(CHECKS_OUT)/signoff
+FINAL_NETLIST    = $(FLOW_OUT)/final/$(DESIGN_NAME).v
+FINAL_CHAINS     = $(FLOW_OUT)/place/scan_chains.txt
+SIGNOFF_STEPS    = signoff check-slvt check-port-skew check-scan-shift check-reset-x check-reset-x-netlist \
+                   check-bus-plan
+
+# $(call signoff_step,NAME,COMMAND): runs one step into its log and keeps its
+# exit status, so that the steps behind it still run.
+signoff_step = mkdir -p $(SIGNOFF_LOGS); echo "$(1): running, log $(SIGNOFF_LOGS)/$(1).log"; status=0; \
+  { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1 || status=$$?; echo $$status > $(SIGNOFF_LOGS)/$(1).status
+
+# $(call signoff_check,TARGET,VARIABLES): one of the project's checks on the final layout
+signoff_check = $(call signoff_step,$(1),$(MAKE) --no-print-directory $(1) $(2))
+
+# The command's items other than those passed and its verdict, then each
+# check's verdict; a step without a status counts as failed.
+signoff_summary = failed=0; for step in $(SIGNOFF_STEPS); do log=$(SIGNOFF_LOGS)/$$step.log; \
+    status=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo none); \
+    echo "---- $$step: exit $$status"; \
+    if [ $$step = signoff ]; then grep -vE '^(PASS |signoff |SIGNOFF )' $$log | head -30; grep '^SIGNOFF ' $$log || tail -3 $$log; \
+    else grep -E '^check-[a-z-]+: (PASS|FAIL)' $$log || tail -5 $$log; fi; \
+    [ "$$status" = 0 ] || failed=1; \
+  done; exit $$failed
+
+define signoff_steps
+@rm -rf $(SIGNOFF_LOGS)
+@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT))
+@$(call signoff_check,check-slvt,SLVT_DESIGN=$(FINAL_NETLIST))
+@$(call signoff_check,check-port-skew,PORT_SKEW_DESIGN=$(FINAL_DEF) PORT_SKEW_NAME=final)
+@$(call signoff_check,check-scan-shift,SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAIN_FILE=$(FINAL_CHAINS) SCAN_SHIFT_NAME=final)
+@$(call signoff_check,check-reset-x,)
+@$(call signoff_check,check-reset-x-netlist,RESET_X_NETLIST=$(FINAL_NETLIST))
+@$(call signoff_check,check-bus-plan,BUS_PLAN_DEF=$(FINAL_DEF) BUS_PLAN_SIGNOFF=$(ROOT)/$(SIGNOFF_OUT))
+@$(signoff_summary)
+endef
+
+# From the sources to GDS and the hand-off views, then every step
+signoff: gds views
+	$(signoff_steps)
+
+# Every step on the layout as it stands, without rebuilding it
+signoff-only:
+	$(signoff_steps)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
