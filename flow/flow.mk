@@ -264,9 +264,12 @@ VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.
 $(VIEWS_NAME).gds: $(FINAL_GDS)
 	mkdir -p $(@D) && cp $< $@
 
-$(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v &: $(FINAL_DB) $(VIEWS_SCRIPT)
+# The abstract's obstructions are cut back to the L, so that the notch stays
+# free for the egress MAC on every layer.
+$(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v &: $(FINAL_DB) $(VIEWS_SCRIPT) $(FLOW_DIR)/abstract_notch.py
 	mkdir -p $(@D)
 	export VIEWS_STEP=abstract; $(call layout_stage,views_abstract,views)
+	python3 $(FLOW_DIR)/abstract_notch.py $(VIEWS_NAME).lef --def $(FINAL_DEF)
 
 # One session a corner, on the functional constraints
 $(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(FINAL_DB) $(VIEWS_SCRIPT) $(FUNC_SDC) /opt/signoff/sdc.tcl
