@@ -2,9 +2,9 @@
 .. spec.rst: specification of the ingress order sequencer
 .. -----------------------------------------------------------------------------
 
-==================================
+===================================
 Nagpuri-SEQ ingress order sequencer
-==================================
+===================================
 
 1. Design
 =========
@@ -66,6 +66,7 @@ session         6      global session, ``port*S + local``
 epoch           2      flush generation of the session
 length          4      message length in 32-bit words, minus one
 tokens          12     rate-cap tokens in 16-byte beats
+threshold       4      almost-full threshold in slots, 0 disables
 ==============  =====  ==============================================
 
 3. Clocks, resets and modes
@@ -79,9 +80,19 @@ Every flop of a domain resets synchronously from that domain's reset
 synchronizer, so that every flop has a scan twin. The synchronizer samples
 its pin in two flops like any other foreign signal, so both the assertion and
 the release of a reset reach the domain two edges after the pin moves, and
-the clock must run while the pin is low. The raw pin then drives nothing but
-the synchronizer's first stage. With ``scan_mode`` high the synchronizer
-output follows the reset pin, so that the tester controls it.
+the clock must run while the pin is low. In functional mode the raw pin then
+drives nothing but the synchronizer's first stage.
+
+The scan bypass is the kit's AND-OR cell AO22x1, placed by hand in
+``seq_reset_sync``, whose output is
+``scan_mode & !pin | !scan_mode & second_stage``. With ``scan_mode`` high the
+domain's reset follows the pin, so that the tester controls it, and with
+``scan_mode`` low the cell blocks the pin. The cell replaces a behavioural
+multiplexer, which synthesis wrote with a consensus term (raw pin and second
+stage) that holding ``scan_mode`` at 0 does not remove. The raw pin then
+reached the domain's flops in functional mode, and the sign-off crossing check
+failed on it. The RTL simulations use a model of the cell
+(``models/AO22x1_ASAP7_75t_L.sv``).
 
 The modes are given in the following table.
 
@@ -94,23 +105,25 @@ shift    10 ns                10 ns, same edge     1          1
 
 A reset of the core alone (``rst_n``) lowers every ``in*_tready`` and
 ``eg_tvalid`` in the same cycle in which the synchronized reset rises (they
-are gated by it behind their registers), empties every queue and bank
-pointer, and returns the core registers to their reset values. A beat that
-transfers in the two cycles before that is taken by the logic and then lost
-with the rest of the queues. The ring node keeps running and answers
-frames addressed to this block with ``NOT_EXECUTED`` until the core is out of
-reset. An egress frame in progress ends without ``tlast``, so the egress MAC
-must be reset with ``rst_n`` or discard such a frame. After the core reset
-each ingress port drops its input up to and including the first ``tlast``,
-and counts it in ``DROP_RESET``, because that message may have begun before
-the reset. This holds after every core reset, power-up included, so the
-first message that each port offers after a reset is dropped whole.
+are gated by it behind their registers), empties every queue and bank pointer,
+and returns the core registers to their reset values. A beat that transfers in
+the two cycles before that is taken by the logic and then lost with the rest
+of the queues. The ring node keeps running and answers frames addressed to
+this block with ``NOT_EXECUTED`` until the core is out of reset, and a write
+that it answered as executed just as ``rst_n`` fell is lost (section 9.3). An
+egress frame in progress ends without ``tlast``, so the egress MAC must be
+reset with ``rst_n`` or discard such a frame. After the core reset each
+ingress port drops its input up to and including the first ``tlast``, and
+counts it in ``DROP_RESET``, because that message may have begun before the
+reset. This holds after every core reset, power-up included, so the first
+message that each port offers after a reset is dropped whole.
 
 A reset of the ring alone (``ring_rst_n``) leaves traffic running with its
 configuration. Frames in the node are lost. After the ring reset the node
 ignores its input until the next byte with ``ring_rx_sof``, so that it never
-reads a frame from its middle. A write already in the crossing FIFO is either
-completed or dropped whole, never applied twice.
+reads a frame from its middle. A write pushed into the crossing before the
+ring reset asserts is applied, and one that the node had not pushed by then is
+lost, so no write is applied twice (section 9.3).
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -124,8 +137,8 @@ A message is written to its slot as it arrives. The port takes a slot at the
 first beat (the session's tail slot) and writes 64-bit word ``b`` of the
 message to macro A of its bank when ``b`` is even and to macro B when it is
 odd, at address ``{slot, b[2:1]}``. When the last word is in the bank, the
-port raises a commit {session, slot, time, age, length, epoch, stale} and holds it
-until the session table takes it.
+port raises a commit {session, slot, time, age, length, epoch, stale} and
+holds it until the session table takes it.
 
 The session table counts the commit, writes the time and length to the port's
 meta store, and either requests its insertion (the session had no head) or
@@ -238,9 +251,9 @@ A key is {age, time, rank, session}. Key ``a`` is earlier than key ``b`` when
 its age is higher; with equal ages, when its time precedes by the wrapped
 compare used for timestamp-wise hit sorting in *Back-end and interface
 implementation of the STS-XYTER2 prototype ASIC for the CBM experiment at
-FAIR* (section "STS-XYTER2 Back-end"), that is when ``(a.time - b.time) mod 2^24`` is ``2^23`` or more; with equal
-times, when its rank is lower; with equal ranks, when its session number is
-lower.
+FAIR* (section "STS-XYTER2 Back-end"), that is when
+``(a.time - b.time) mod 2^24`` is ``2^23`` or more; with equal times, when its
+rank is lower; with equal ranks, when its session number is lower.
 
 The age of a key counts the boundaries of chip time at multiples of 2^21
 ticks crossed since the message arrived, and saturates at 3. A boundary
@@ -252,8 +265,15 @@ a higher age therefore arrived strictly earlier, and two keys with equal ages
 below 3 lie within 2^21 ticks of each other, where the wrapped compare is
 exact. The order is exact for every pair of keys except two saturated keys
 more than 2^23 ticks (9.9 ms at one tick a cycle) apart, which are ordered by
-the wrapped compare of their times. ``AGE_SATURATED`` counts keys inserted
-with age 3.
+the wrapped compare of their times.
+
+``AGE_SATURATED`` counts the keys that have age 3 when the scheduler takes
+them from the insert arbiter's granted entry or from the re-insertion
+register, either into the sorter or straight to a pop. This covers every key
+that enters the sorter and every key that leaves without entering it, each
+once, by the age that it holds in the cycle in which it is taken. An entry
+whose age reaches 3 inside the sorter, or through the strobe of that very
+cycle, is not counted.
 
 5.2 Eligibility
 ---------------
@@ -296,6 +316,10 @@ cell 1 in one cycle. A request deferred by it still takes part in the pop
 through the granted entry. Each session has at most one entry, so the sorter
 cannot overflow.
 
+These assertions, like every other assertion in the RTL, are disabled while
+the reset is not 0, so that a four-state simulation stays quiet until the
+synchronized reset reaches them.
+
 7. Ingress backpressure and drops
 =================================
 
@@ -311,9 +335,11 @@ The message in progress is left out of the threshold compare, so that a
 session's own message never stops its port in mid-message waiting for a slot
 that only its own completion could free (a threshold of 1 would otherwise
 hang the port). Because ``tready`` is registered, one more message can start
-in the cycle after the compare rises. The threshold's reset value is
-therefore ``K - 1``, which leaves that message its slot; a threshold of
-``K`` lets such a message find the session full and be dropped.
+in the cycle after the compare rises, so the threshold resets to ``K - 1``
+(9 at ``S`` = 6), which leaves that message its slot. A threshold of ``K``
+lets such a message find the session full and be dropped. The threshold is
+4 bits wide. A value of 0 disables the compare, and so does any value above
+``K`` (11 to 15), which the used slots never reach.
 
 A message is dropped and counted when its session id is ``S`` or more, its
 length lies outside 16 to 64 bytes, a beat other than the last has a
@@ -341,28 +367,130 @@ A masked session's head is held. An entry of a masked session that reaches
 sorter cell 0 is removed there, its message kept and its head state set to
 HELD. Unmasking makes the head eligible again through the walker.
 
-A flush empties the session's queue, returns its slots and advances its
-2-bit epoch. The flush is applied in the cycle two after a pop slot, and
-waits up to 3 cycles for it. A message held at its port while the epoch
-changes is marked stale; the mark is sticky, because four flushes would bring
+A flush empties the session's queue, returns its slots and advances its 2-bit
+epoch. The session table registers the CSR's flush pulse and applies the flush
+in the next cycle that lies two after a pop slot, so a flush acts 2 to 5 core
+cycles after the CSR's edge. A message held at its port while the epoch
+changes is marked stale. The mark is sticky, because four flushes would bring
 the epoch back to its old value. A commit that is marked or carries an old
 epoch is discarded and its slot returned. A sorter entry of a flushed session
 is marked stale in the session table, and the session stays IN_SORTER until
-that entry reaches cell 0 and is discarded, in a cycle outside the pop slots;
-a new commit waits as HELD until then. A pending re-insertion or walker
-request of the session is cancelled. A bank read already issued completes,
-and its message leaves.
+that entry reaches cell 0 and is discarded, in a cycle outside the pop slots,
+and a new commit waits as HELD until then. A pending re-insertion or walker
+request of the session is cancelled. A bank read already issued completes, and
+its message leaves.
 
 9. Control ring
 ===============
 
+9.1 Node
+--------
+
 The ring is 8 bits wide with a valid and a start-of-frame bit, runs on
 ``ring_clk`` and passes through the four sequencers in a daisy chain. Each
 node delays the ring by 4 cycles, which gives a read the time to fetch a core
-register. Writes cross into the core through a 4-entry asynchronous FIFO with
-Gray pointers, and reads cross by a request and acknowledge handshake with the
-data held stable. The frame format and the register map are given in
+register. The header decides, as it leaves the node, whether the frame is
+executed, and the read request, the write and the data byte follow that
+decision. The frame format and the register map are given in
 ``doc/interface.rst``.
+
+9.2 Write crossing
+------------------
+
+A write leaves the node straight from its port registers, as the data byte
+and the two address registers, and the crossing pushes it into a 4-entry
+asynchronous FIFO with Gray pointers on the ring edge after the one that
+samples the data byte. The core side takes the write pointer through a
+``seq_sync``, pops one word per cycle into its write register, and the CSR
+registers the write at the next edge. Reads cross by a request and
+acknowledge handshake with the data held stable.
+
+The interface bounds a write's effect to 16 core cycles after the ring edge
+that samples its data byte. The steps at the core period of 1.176 ns are
+given in the following table.
+
+===============================================================  ===========
+Step                                                             Core cycles
+===============================================================  ===========
+push on the next ring edge (10 ns)                               8.5
+to the first core edge, which may miss the pointer's change      1
+the pointer synchronizer's two edges                             2
+write register of the crossing                                   1
+CSR register (configuration bits or flush pulse)                 1
+total                                                            13.5
+===============================================================  ===========
+
+The total leaves 2.5 core cycles of the bound. A flush then acts 2 to 5 core
+cycles after the CSR's edge (section 8), so at most 18.5 core cycles after
+the data byte, inside the 20 cycles that the interface allows a flush.
+
+The bench holds every ring write to these bounds. Its reference model lets a
+write act from the core edge at the data byte's ring edge to 17 core edges
+later (16 cycles and one edge for the count), and a flush 4 edges more. The
+ring run writes a MASK and a FLUSH into a stream of one session's 16-byte
+messages and reports between which first beats each took effect, so the
+report is only as fine as the spacing of the messages. At the current RTL
+the mask acted between the first beats 10 and 12 core cycles after the data
+byte, and the flush between 12 and 20.
+
+9.3 Resets and the core clock check
+-----------------------------------
+
+Pushes stop while the core is not running. A core reset clears the core's
+running flag, and the ring side, seeing it through a ``seq_sync``, freezes
+its pushes and acknowledges one ring cycle later, when its last push is
+already visible to the core. After the reset, and until the core sees the
+acknowledge, its read pointer follows the write pointer, which drops every
+word pushed before the freeze. The node answers frames for this block with
+``NOT_EXECUTED`` while the freeze holds. A write that the node answered as
+executed just as ``rst_n`` fell is therefore lost in every case: the freeze
+refuses its push, the crossing drops it, or it reaches the CSR and the reset
+then clears the register. It is never applied after the reset.
+
+The ring reset from ``seq_reset_sync`` is already synchronous, so the crossing
+takes it directly. Two flops (``reset_held`` and ``reset_late``) follow it,
+and the announcement (``clear_announce``) is high from one ring cycle after
+the reset asserts until one ring cycle after the last clear of the write
+pointer. The write pointer is cleared from the third ring edge after the
+assertion to the second edge after the release, and the announcement falls at
+the third. While the core sees the announcement, its read pointer follows the
+synchronized write pointer, so it never sees the pointer jump, and any word
+still in the FIFO is dropped. Pushes are refused while the reset or the
+announcement is high.
+
+A word pushed before the ring reset asserts reaches the CSR within 5 core
+cycles, well before the announcement reaches the core, so it is applied. A
+write whose data byte the node had not pushed by then is lost, which happens
+when ``ring_rst_n`` is already low at the ring edge that samples the frame's
+third byte. A frame that the node takes in the first ring cycle after the
+release (its header sampled at the release edge) has its data byte in the
+port registers three cycles later and pushes at the end of that cycle, after
+the announcement has fallen, so it is not lost.
+
+A read fits the node's delay while seven core cycles fit in one ring cycle
+(a core period up to 1.43 ns), so the node executes frames only while the
+core clock is measured fast. The ring side toggles a tick every 4 ring cycles
+(40 ns), and the core counts its own cycles between the toggles that it sees
+through a ``seq_sync``. A count of 31 or more marks the clock fast, and two
+short counts in a row mark it slow. The flag returns to the ring domain
+through a ``seq_sync``, and the node answers ``NOT_EXECUTED`` while it is low,
+as it does while the freeze holds. With the synchronizer's cycle of doubt,
+every count is 31 or more at a core period of 1.25 ns or less, and 30 or
+less at 1.38 ns or more.
+
+After the clock slows, the interval in progress may still count as fast and
+two slow intervals must follow, about 12 ring cycles, and the flag takes up
+to 3 ring cycles more to reach a header. After the clock is fast again, one
+whole fast interval must follow, about 8 ring cycles, and the same 3. Both
+stay within the 16 and 13 ring cycles that the interface allows. The ring run
+of the bench sets the core period to 1.25 ns, where every frame must be
+executed, and to 1.45 ns, where frames must leave ``NOT_EXECUTED`` from 16
+ring cycles on.
+
+The check has no reset, so that a core reset does not restart it, and its
+state is known from the second tick after the first ring reset. It runs on
+the core clock, so a stopped core clock freezes it as it was, and the node
+goes on executing frames.
 
 10. Floorplan
 =============
@@ -372,7 +500,9 @@ corner (0.35W by 0.45H) belongs to the egress MAC. Its area is 0.8425 WH. At
 RTL freeze it is fixed from the synthesized cell area with scan at 50%
 utilization. The first estimate of 9,000 um2 of cells and 11,940 um2 of
 macros needs 41,900 um2 of L, so W = 316 um and H = 158 um, with a notch of
-111 by 71 um.
+111 by 71 um. The outline frozen from the synthesized netlist is 393.12 by
+196.56 um, with a notch of 137.16 by 88.56 um and the inner corner at
+(255.96, 108.00) um.
 
 The regions follow the data flow, as given in the following table.
 
@@ -390,7 +520,8 @@ West corner   x below 15 um, above the banks      ring node, crossings, CSR, chi
 
 Ingress pins stand on the south edge in port order. Chip time, the ring,
 scan, clocks and resets stand on the west edge. The egress pins stand on the
-notch's south wall and the forwarded time on its west wall.
+notch's south wall and the forwarded time on its west wall, in the order that
+``doc/integration.rst`` lists.
 
 11. Clock, power and scan
 =========================
@@ -413,7 +544,11 @@ for each meta macro.
 
 Full scan has 16 chains within 10% of each other's length, stitched by
 location after global placement, with a lockup latch where the chain that
-holds the ring flops enters the core domain.
+holds the ring flops enters the core domain. With ``scan_mode`` high, the
+bypass cell of each reset synchronizer passes the reset pin straight to its
+domain (section 3), so the tester drives both resets directly. With
+``scan_mode`` low the cell's scan term is 0, and the raw pins reach only the
+synchronizers' first stages.
 
 12. Derived sizes
 =================
