@@ -72,26 +72,25 @@ The outcomes at the first beat and at the last beat are given in the
 following table, in order of precedence. A dropped message leaves no trace
 beyond its counter.
 
-======================================================  =====================
-Condition                                               Outcome
-======================================================  =====================
-input after a core reset, up to and including a tlast   dropped, DROP_RESET once
-session id S or more, bad length, bad tkeep, tuser      dropped, DROP_MALFORMED
-changed
-session masked at the first beat                        dropped, DROP_MASKED
-session without a free slot at the first beat           dropped, DROP_NO_SLOT
-otherwise                                               accepted, ACCEPTED
-======================================================  =====================
+============================================================  ========================
+Condition                                                     Outcome
+============================================================  ========================
+input after a core reset, up to and including a tlast         dropped, DROP_RESET once
+session id S or more, bad length, bad tkeep, tuser changed    dropped, DROP_MALFORMED
+session masked at the first beat                              dropped, DROP_MASKED
+session without a free slot at the first beat                 dropped, DROP_NO_SLOT
+otherwise                                                     accepted, ACCEPTED
+============================================================  ========================
 
 ``in<p>_tready`` is low while the core is in reset, while the port's stamper
-has no valid time, while the port's write buffer has 2 or fewer of its 6
-words free, and while any unmasked session of the port has used slots at or
-above a nonzero threshold, counting its messages from the last beat until
-their pop. The message in progress is not counted there, and one message can
-start in the cycle after the compare rises. Used slots in STATUS and for the
-DROP_NO_SLOT rule count a message from its first beat until its pop. A pop
-frees its slot for a first beat at the port 4 cycles after the pop at the
-latest.
+has no valid time, while the port's write buffer has 2 or fewer of its 6 words
+free, and while any unmasked session of the port has used slots at or above a
+nonzero threshold, counting its messages from the last beat until their pop. A
+threshold above ``K`` (11 to 15) is never reached. The message in progress is
+not counted there, and one message can start in the cycle after the compare
+rises. Used slots in STATUS and for the DROP_NO_SLOT rule count a message from
+its first beat until its pop. A pop frees its slot for a first beat at the
+port 4 cycles after the pop at the latest.
 
 3. Egress
 =========
@@ -176,44 +175,55 @@ the core is in reset, the frame leaves with DONE = 1 and NOT_EXECUTED = 1, a
 read's data byte is 0x00, and a write is not applied. A frame with DONE = 1
 passes unchanged. Frames may follow each other on consecutive cycles.
 
-A read takes its value within the frame's 4-cycle delay. The node counts
-core clock cycles between ring clock ticks, and executes frames only while
-the core clock is fast enough for a read to make it: at a core period of
-1.25 ns or less frames are always executed, and at 1.38 ns or more (shift
-mode, or a slowed core clock) every frame for this block, a write too,
-leaves with NOT_EXECUTED = 1.
+A read takes its value within the frame's 4-cycle delay, so the node counts
+core clock cycles between ring clock ticks and executes frames only while the
+core clock is fast enough for a read. At a core period of 1.25 ns or less,
+frames are executed. When the core period rises to 1.38 ns or more, every
+frame for this block, a write too, leaves with NOT_EXECUTED = 1 from at most
+16 ring cycles after the change, and frames are executed again from at most 13
+ring cycles after the period is back at 1.25 ns or less. Between 1.25 and
+1.38 ns either answer may come. Until the node has seen a slow clock, frames are
+executed, and a read at a core period above 1.43 ns can then return 0x00
+without NOT_EXECUTED. In shift mode the core clock runs at 10 ns, so every
+frame leaves with NOT_EXECUTED = 1.
+
+A stopped core clock is not detected, because the count runs on the core
+clock. Frames for this block then keep leaving as executed, reads return 0x00,
+up to four writes wait in the crossing and are applied when the clock starts
+again, and later writes are lost. ``clk`` must therefore run while the ring
+addresses this block.
 
 After a ring reset the node passes nothing until a byte with
 ``ring_rx_sof`` arrives, and treats that byte as a header. A frame is taken
 if its first byte is sampled at the second ``ring_clk`` edge after
-``ring_rst_n`` rises or later. ``ring_tx_valid`` is 0 from the third
-``ring_clk`` edge after ``ring_rst_n`` falls, since the reset synchronizer
-samples the pin in two flops.
+``ring_rst_n`` rises or later, and a write taken at that edge is applied.
+``ring_tx_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n``
+falls, since the reset synchronizer samples the pin in two flops.
 
 Frames for this block leave with NOT_EXECUTED = 1 from at most 3 ring cycles
-after ``rst_n`` falls until at most 7 ring cycles after it rises. A write
-answered DONE within about 3 ring cycles of the start of a reset of either
-domain may be lost; a write is never applied twice, and never applied after
-a core reset that began after it was answered. A read that overlaps the start
-of a core reset returns the old value, the reset value or 0x00. A write frame
-cut short before its data byte leaves with DONE and is not applied.
+after ``rst_n`` falls until at most 7 ring cycles after it rises. A write is
+never applied twice, and never applied after a core reset that began after it
+was answered, and section 6 gives the writes that meet a reset of either
+domain. A read that overlaps the start of a core reset returns the old value,
+the reset value or 0x00. A write frame cut short before its data byte leaves
+with DONE and is not applied.
 
 5.2 Registers
 -------------
 
-The registers are 8 bits wide. Unmapped addresses read 0x00 and ignore
-writes. Registers marked RC count events and clear on any write. Per-session
-registers are at ``0x1000 + 8g`` for the global session ``g = port*S +
-local``, and per-port registers at ``0x0100 + 16p``. The map is given in the
-following table.
+The registers are 8 bits wide. Unmapped addresses read 0x00 and ignore writes.
+Registers marked RC count events and clear on any write. Per-session registers
+are at ``0x1000 + 8g`` for the global session ``g = port*S + local``, and
+per-port registers at ``0x0100 + 16p``. The map is given in the following
+table.
 
-=================  ===============  ======  =======  ================================================
+=================  ===============  ======  =======  =================================================================
 Address            Name             Access  Reset    Meaning
-=================  ===============  ======  =======  ================================================
+=================  ===============  ======  =======  =================================================================
 0x0000             ID               RO      0x51     block identifier
 0x0001             SESSIONS         RO      S        sessions per port
 0x0008             ALERT_PORTS      RO      0x00     bit p: a session of port p has its alert set
-0x0020             AGE_SATURATED    RC      0x00     keys with age 3 taken by the sorter or a pop, saturating
+0x0020             AGE_SATURATED    RC      0x00     keys of age 3 entering the sorter or popped before it, saturating
 0x0021             STALE_DISCARDS   RC      0x00     stale or masked entries removed at sorter cell 0, saturating
 0x0022             SENT             RC      0x00     messages sent on egress, wrapping
 0x0100 + 16p + 0   DROP_MALFORMED   RC      0x00     port p, saturating
@@ -225,45 +235,74 @@ Address            Name             Access  Reset    Meaning
 0x1000 + 8g + 1    BURST_LO         RW      0xFF     burst bits 7:0
 0x1000 + 8g + 2    BURST_HI         RW      0x0F     burst bits 11:8, bits 7:4 read 0
 0x1000 + 8g + 3    CONTROL          RW      0x00     bit 0 CAP_EN, bit 1 MASK, bit 2 FLUSH (reads 0)
-0x1000 + 8g + 4    THRESHOLD        RW      K-1      almost-full threshold in slots, 0 disables
+0x1000 + 8g + 4    THRESHOLD        RW      K-1 (9)  almost-full threshold in slots, bits 3:0, 0 disables
 0x1000 + 8g + 5    STATUS           RO      0x00     bit 0 ALERT, bits 7:4 used slots
-=================  ===============  ======  =======  ================================================
+=================  ===============  ======  =======  =================================================================
 
 Writing 1 to FLUSH flushes the session once. MASK and CAP_EN written in the
-same write as FLUSH take effect in the same cycle as the flush. Bits that the
-table leaves undefined read 0. Frames are executed in their order on the
-ring, so a read behind a write to the same register returns the written
-value. A write takes effect in the core within 16 core cycles after the ring
-edge that samples its data byte.
+same write as FLUSH apply from the register's edge, which comes 2 to 5 core
+cycles before the edge at which the flush acts. Bits that the table leaves
+undefined read 0. Frames are executed in their order on the ring, so a read
+behind a write to the same register returns the written value. A write takes
+effect in the core within 16 core cycles after the ring edge that samples its
+data byte, and a flush acts on its session within 20 core cycles after that
+edge.
+
+AGE_SATURATED counts a key once, when it is taken into the sorter from the
+insert arbiter or the re-insertion register with age 3, or popped from there
+with age 3 without entering the sorter (``doc/spec.rst``, section 5.1). A key
+whose age reaches 3 inside the sorter is not counted.
 
 6. Requests that meet
 =====================
 
-Where two requests meet on one session, slot or resource in one cycle, the
-outcome is given in the following table.
+Where two requests meet on one session, slot or resource in one cycle, or a
+ring write meets a reset, the outcome is given in the following table.
 
-===============================================  ==================================================================
-Requests                                         Outcome
-===============================================  ==================================================================
-Ring write of CONTROL and a flush already        The ring writes are applied in arrival order. A second FLUSH of
-in progress on one session                       the session advances the epoch again and empties what the first
-                                                 left.
-Walker refill and a pop on one session           Both apply: tokens = min(tokens + RATE, BURST) - cost.
-Commit and pop of one session                    The commit is counted. The pop's re-insertion finds it through
-                                                 the count, in any cycle of the loop, and it is inserted once.
-Commits of several ports in one cycle            Each is taken in that cycle. Insertion requests meet at the insert
-                                                 arbiter, which grants the earliest key first, by age, time, rank
-                                                 and session.
-Flush during a bank read of the session          The read completes and its message leaves. The flush takes the
-                                                 remaining messages.
-Flush and a commit of the session in one cycle   A message whose port held it while the epoch changed carries a
-                                                 stale mark; it is discarded and its slot returned.
-Mask while the session's head is in the sorter   The entry is removed at cell 0, the message kept, the head HELD.
-Two insertion requests with equal keys           Cannot occur: the session number differs.
-Equal arrival times on two ports                 The lower rank leaves first; ranks are drawn independently at the
-                                                 arbiter, so each order is equally likely.
-Bank read and write in one cycle                 The read is served; the write waits in the port's write buffer.
-Meta read and meta write in one cycle            Cannot occur: a commit that writes waits at its port in the cycle
-                                                 of the loop's read.
-Ring read of a counter in the cycle it counts    The value read is either the old or the new count (order free).
-===============================================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Ring write of CONTROL and a flush already in progress on one session
+     - The ring writes are applied in arrival order. A second FLUSH of the
+       session advances the epoch again and empties what the first left.
+   * - Ring write for this block answered as executed just as ``rst_n`` falls
+     - Lost. After the core reset the register holds its reset value, whether
+       the write reached the core before the reset, was dropped in the crossing
+       or was refused at its push. It is never applied after the reset.
+   * - Ring reset while a write frame for this block passes the node
+     - Applied when ``ring_rst_n`` is still high at the ring edge that samples
+       byte 2 (address bits 7:0), and lost when it is low there (either, when
+       it changes at that edge). A lost write's header may leave with DONE
+       while the rest of its frame is cut.
+   * - Walker refill and a pop on one session
+     - Both apply: tokens = min(tokens + RATE, BURST) - cost.
+   * - Commit and pop of one session
+     - The commit is counted. The pop's re-insertion finds it through the
+       count, in any cycle of the loop, and it is inserted once.
+   * - Commits of several ports in one cycle
+     - Each is taken in that cycle. Insertion requests meet at the insert
+       arbiter, which grants the earliest key first, by age, time, rank and
+       session.
+   * - Flush during a bank read of the session
+     - The read completes and its message leaves. The flush takes the remaining
+       messages.
+   * - Flush and a commit of the session in one cycle
+     - A message whose port held it while the epoch changed carries a stale
+       mark. It is discarded and its slot returned.
+   * - Mask while the session's head is in the sorter
+     - The entry is removed at cell 0, the message kept, the head HELD.
+   * - Two insertion requests with equal keys
+     - Cannot occur, because the session number differs.
+   * - Equal arrival times on two ports
+     - The lower rank leaves first. Ranks are drawn independently at the
+       arbiter, so each order is equally likely.
+   * - Bank read and write in one cycle
+     - The read is served, and the write waits in the port's write buffer.
+   * - Meta read and meta write in one cycle
+     - Cannot occur, because a commit that writes waits at its port in the
+       cycle of the loop's read.
+   * - Ring read of a counter in the cycle it counts
+     - The value read is either the old or the new count (order free).
