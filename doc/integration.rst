@@ -25,7 +25,9 @@ chip's clock tree must deliver ``clk`` to the block pin with the latency that
 the chip balances its own registers to. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and low active. Each is sampled by a two-flop synchronizer
 inside the block, so its clock must run while it is low, and a reset pulse
-must last at least three cycles of its clock.
+must last at least three cycles of its clock. ``clk`` must also run while the
+host addresses the block on the ring, because a stopped core clock is not
+seen by the ring node (``doc/interface.rst``, section 5.1).
 
 A core reset ends an egress frame in progress without ``eg_tlast``. The
 egress MAC must be reset with ``rst_n``, or must discard a frame that its
@@ -52,11 +54,34 @@ the n-th node after the host carries HOP = n - 1. Each node adds 4 cycles of
 5. Egress pin order
 ===================
 
-The egress pins stand on the notch's south wall, from west to east, in the
-order that the floorplan script ``flow/floorplan.tcl`` writes into
-``build/flow/floorplan/egress_pin_order.txt``, and the forwarded chip time on
-its west wall, from south to north. The order is part of the hand-off to the
-egress MAC and is fixed at RTL freeze.
+The egress pins stand on the notch's south wall, from west to east, starting
+2 um east of the inner corner, and the forwarded chip time stands on the
+notch's west wall, from south to north, level with ``time_in`` on the west
+edge. The order is part of the hand-off to the egress MAC and is fixed at RTL
+freeze. Every pin sits on a routing track, 0.48 um from the next, with its
+centre 0.142 um inside the wall (a gap of 0.1 um from the wall and half the
+pin's length of 0.084 um). The south wall's pins are on M5 and the west
+wall's on M4. The floorplan script (``flow/floorplan.tcl``) shares the south
+wall's length, less 2 um at each end, among the 178 egress pins in whole
+tracks and caps the pitch at 0.48 um, which the frozen outline of
+``flow/flow.mk`` reaches. The forwarded time takes the pitch of ``time_in``.
+
+The pin centres with the frozen outline (393.12 by 196.56 um, inner corner at
+255.96, 108.00 um) are given in the following table, in block coordinates.
+
+==========================================  =====  =================  ================
+Pins, in order                              Layer  First centre (um)  Last centre (um)
+==========================================  =====  =================  ================
+``eg_tdata[0]`` to ``eg_tdata[127]``        M5     257.964, 107.858   318.924, 107.858
+``eg_tkeep[0]`` to ``eg_tkeep[15]``         M5     319.404, 107.858   326.604, 107.858
+``eg_tuser[0]`` to ``eg_tuser[30]``         M5     327.084, 107.858   341.484, 107.858
+``eg_tlast``, ``eg_tvalid``, ``eg_tready``  M5     341.964, 107.858   342.924, 107.858
+``time_out[0]`` to ``time_out[63]``         M4     255.818, 112.188   255.818, 142.428
+``time_out_valid``                          M4     255.818, 142.908   255.818, 142.908
+==========================================  =====  =================  ================
+
+The table was read from the floorplan's DEF and from the routed layout's,
+which agree.
 
 6. Power
 ========
