@@ -537,10 +537,22 @@ Signals route on M2 to M7, with M1 for cell pins and rails. The grid has M1
 and M2 rails, M5 and M6 straps, narrow M7 straps that join M6 to M8 with
 spread cuts (a via stack straight from M6 to M9 left M7 pads wider than the
 0.64 um maximum), and M8 and M9 straps, and the M9 straps are the block's
-supply pins. The unit fences come off before the clock tree, so that leaf
-buffers can stand beside the registers they serve. The static
-drop is at most 3% on each rail with 3 mW for each payload macro and 0.8 mW
-for each meta macro.
+supply pins. The unit fences come off at the end of placement, so that
+repair buffers and the tree's leaf buffers can stand beside the cells they
+serve. The static drop is at most 3% on each rail with 3 mW for each payload
+macro and 0.8 mW for each meta macro.
+
+The drop is judged from feed points where the chip's bumps would sit, not
+along the whole length of the M9 straps. The chip feeds the block from a
+bump array above it through its redistribution layer, so current flows along
+M9 between bumps, and feeding every strap end to end would hide that lateral
+drop. The requirements give no bump map, so the block assumes a bump of each
+rail every 43.2 um (two M9 strap pitches) in both directions, with the VSS
+array offset by half a pitch, a micro-bump pitch. Each bump feeds the nearest M9
+strap of its rail. ``scripts/power_sources.py`` writes the points from the
+final DEF into ``signoff/power_sources.toml`` (39 VDD and 30 VSS points). A
+chip whose bumps are sparser over the block must repeat the analysis with
+its own map.
 
 Full scan has 16 chains within 10% of each other's length, stitched by
 location after global placement, with a lockup latch where the chain that
