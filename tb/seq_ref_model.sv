@@ -982,6 +982,11 @@ package seq_ref_model_pkg;
           continue;
         end
         order_guarded++;
+
+        // Equal times leave in rank order, then by session, but the rank is
+        // drawn inside the block, so their order is free at the ports. A
+        // fault in the session tie-break behind equal ranks changes only
+        // that order, and no check can see it.
         if (waiting.arrival >= leaving.arrival) begin
           continue;
         end

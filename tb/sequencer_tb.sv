@@ -768,6 +768,15 @@ module sequencer_tb;
     ring_input_reset      = ring_pin_low[(ring_edge_index - 1) & 15];
     ring_reset_first_edge = ring_input_reset && !ring_pin_low[ring_edge_index & 15];
 
+    // With scan_mode high the node's reset follows the pin. A byte sampled
+    // here meets the pin as it is after this edge, which the bench moves
+    // only with the ring idle, so the pin sampled here stands for it.
+    if (scan_mode === 1'b1) begin
+      ring_reset_window[ring_edge_index & 15] = ring_pin_low[ring_edge_index & 15];
+      ring_input_reset      = ring_pin_low[ring_edge_index & 15];
+      ring_reset_first_edge = 0;
+    end
+
     // Input side: bytes are ignored after a reset until a sof
     entry.taken    = 0;
     entry.maybe    = 0;
@@ -804,7 +813,10 @@ module sequencer_tb;
         if (ring_position == 3) begin
           ring_data_taken(ring_header, entry.frame, ring_rx, entry.maybe);
         end
-        ring_position = (ring_position + 1) % 4;
+        // A byte past the fourth belongs to no frame and passes unchanged
+        if (ring_position < 4) begin
+          ring_position++;
+        end
       end
       else if (ring_rx_sof !== 1'b1 && ring_rx_frame >= 0 && frame_status.exists(ring_rx_frame)) begin
         frame_status[ring_rx_frame] = FRAME_DROPPED;
@@ -1447,15 +1459,72 @@ module sequencer_tb;
     settle_config();
   endtask
 
+  // Chip time from the next edge on ends in the given four bits and steps by
+  // 16 ticks a cycle, so that every arrival carries them
+  task automatic hold_time_nibble(int nibble);
+    longint unsigned next_time;
+    @(posedge clk);
+    next_time = time_in + time_step;
+    time_step <= ((longint'(nibble) - next_time) & 64'hf) + 16;
+    @(posedge clk);
+    time_step <= 16;
+  endtask
+
+  // A head held for tokens waits outside the sorter, and its port goes on
+  // committing the other sessions' messages. The walker then releases it
+  // with the key it was held with, here an arrival time ending in 0x0.
+  // One local session of every port a round, so that every session is held
+  // once; the sessions have no tokens yet.
+  task automatic held_heads_free_ports();
+    int       ids[$];
+    int       first_index;
+    bit       executed;
+    bit [7:0] value;
+    for (int user = 0; user < S; user++) begin
+      ids.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        ids.push_back(ring_post(1, session_address(p * S + user, SESSION_CONTROL), 1));
+      end
+      foreach (ids[i]) begin
+        ring_result(ids[i], 0, executed, value);
+      end
+      settle_config();
+      hold_time_nibble(0);
+      first_index = model.departures.size();
+      for (int p = 0; p < PORTS; p++) begin
+        queue_message(p, user, 16);
+        queue_message(p, (user + 1) % S, 16);
+      end
+      wait_departures(first_index + PORTS, 400);
+      ids.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        ids.push_back(ring_post(1, session_address(p * S + user, SESSION_CONTROL), 0));
+      end
+      foreach (ids[i]) begin
+        ring_result(ids[i], 0, executed, value);
+      end
+      wait_drained();
+      if (model.departures.size() != first_index + 2 * PORTS) begin
+        model.error($sformatf("held heads of local session %0d: %0d of %0d messages left", user,
+                              model.departures.size() - first_index, 2 * PORTS));
+      end
+    end
+    @(posedge clk);
+    time_step <= 1;
+  endtask
+
   task automatic test_single_session();
     int     session;
     int     port;
     int     user;
     int     first_index;
+    int     first_serial;
     int     backlog;
     real    cycles_per_message;
     longint first;
     longint last;
+
+    held_heads_free_ports();
 
     // 64-byte backlog of one session, held by its token bucket and released
     // at once, so that the egress FIFO starts empty.
@@ -1464,19 +1533,20 @@ module sequencer_tb;
     session = port * S + user;
     ring_write(session_address(session, SESSION_CONTROL), 1);
     settle_config();
+    first_index  = model.departures.size();
+    first_serial = model.messages.size();
     for (int i = 0; i < K + 8; i++) begin
       queue_message(port, user, 64);
     end
     wait_cycles(200);
-    if (model.departures.size() != 0) begin
+    if (model.departures.size() != first_index) begin
       model.error("a session with no tokens sent a message");
     end
     // At K - 1 complete messages the session's threshold stops its port,
     // inside the one message that may still start, so the drain is measured
     // over the messages complete by then.
-    first_index = model.departures.size();
-    backlog     = 0;
-    foreach (model.messages[i]) begin
+    backlog = 0;
+    for (int i = first_serial; i < model.messages.size(); i++) begin
       if (model.messages[i].in_history && model.messages[i].session == session) begin
         backlog++;
       end
@@ -1899,6 +1969,94 @@ module sequencer_tb;
     wait_drained();
   endtask
 
+  // Every session flushed with its head in the stalled sorter: each stale
+  // entry is discarded at cell 0 and none leaves. Then every session flushed
+  // while it has no message at all: its next message passes cell 0 with no
+  // discard, so STALE_DISCARDS stays at 0 from its clear.
+  task automatic flush_every_session();
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    stall_egress_full(0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < S; s++) begin
+        queue_message(p, s, 16);
+      end
+    end
+    wait_ingress_idle();
+    wait_cycles(80);
+    for (int g = 0; g < SESSIONS; g++) begin
+      ids.push_back(ring_post(1, session_address(g, SESSION_CONTROL), 4));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+      model.expect_stale_discard();
+    end
+    wait_cycles(100);
+    eg_mode = READY_HIGH;
+    wait_drained();
+    check_register(ADDRESS_STALE_DISCARDS, "STALE_DISCARDS after flushes of every session in the sorter");
+
+    ring_write(ADDRESS_STALE_DISCARDS, 0);
+    ids.delete();
+    for (int g = 0; g < SESSIONS; g++) begin
+      ids.push_back(ring_post(1, session_address(g, SESSION_CONTROL), 4));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+    stall_egress_full(1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < S; s++) begin
+        queue_message(p, s, 16);
+      end
+    end
+    wait_ingress_idle();
+    wait_cycles(80);
+    eg_mode = READY_HIGH;
+    wait_drained();
+    ring_read(ADDRESS_STALE_DISCARDS, value);
+    if (value != 0) begin
+      model.error($sformatf("STALE_DISCARDS read %0d after flushes of sessions with no message, expected 0", value));
+    end
+  endtask
+
+  // A session flushed between the first and the last beat of a message: the
+  // message is stale, its commit is discarded and the port goes on with the
+  // next one. One local session of every port a round.
+  task automatic flush_in_arrival();
+    int        ids[$];
+    bit        executed;
+    bit [7:0]  value;
+    stimulus_t beat;
+    for (int user = 0; user < S; user++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int b = 0; b < 4; b++) begin
+          beat.data = random64();
+          beat.keep = 8'hff;
+          beat.user = 4'(user);
+          beat.last = (b == 3);
+          beat.gap  = (b == 3) ? 500 : 0;
+          stimulus[p].push_back(beat);
+        end
+      end
+      wait_cycles(20);
+      ids.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        ids.push_back(ring_post(1, session_address(p * S + user, SESSION_CONTROL), 4));
+      end
+      foreach (ids[i]) begin
+        ring_result(ids[i], 0, executed, value);
+      end
+      wait_ingress_idle();
+      for (int p = 0; p < PORTS; p++) begin
+        queue_message(p, user, random_bytes());
+      end
+      wait_drained();
+    end
+  endtask
+
   // A message of a session flushed four times while it arrives is stale,
   // although its epoch has come round again; the next one leaves
   task automatic flush_sticky_stale();
@@ -2195,7 +2353,9 @@ module sequencer_tb;
     flush_backpressure();
     flush_held_heads();
     flush_full_sorter();
+    flush_every_session();
     flush_sticky_stale();
+    flush_in_arrival();
     held_release_order();
     masked_release_order();
     mask_congested_session();
@@ -2267,6 +2427,44 @@ module sequencer_tb;
       eg_mode = READY_HIGH;
       wait_cycles(30 + round);
       for (int i = 0; i < 3; i++) begin
+        cross_age_boundary();
+      end
+      wait_drained();
+    end
+  endtask
+
+  // Every session holds two messages behind a stalled egress when a boundary
+  // is crossed, first with the sorter at rest, then while pops move holes
+  // down the sorter, at each phase of the pop slots in turn. The second
+  // messages, re-inserted with the age they took in the meta store, must
+  // not pass a first message that a cell or a moving hole left unaged.
+  task automatic ageing_reinsertion();
+    int waited;
+    for (int round = 0; round < 5; round++) begin
+      stall_egress_full(round);
+      for (int n = 0; n < 2; n++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          for (int s = 0; s < S; s++) begin
+            queue_message(p, s, 16);
+          end
+        end
+      end
+      wait_ingress_idle();
+      wait_cycles(60);
+      if (round == 0) begin
+        cross_age_boundary();
+        wait_cycles(20);
+      end
+      eg_mode = READY_HIGH;
+      if (round > 0) begin
+        // 16-byte messages leave one beat a pop, so a beat marks the phase
+        wait_cycles(40);
+        waited = 0;
+        while (eg_tvalid !== 1'b1 && waited < 100) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(round - 1);
         cross_age_boundary();
       end
       wait_drained();
@@ -2442,6 +2640,7 @@ module sequencer_tb;
   task automatic test_ageing();
     ageing_case_table();
     ageing_transit();
+    ageing_reinsertion();
     ageing_stall();
     ageing_saturated_wrap();
     ageing_mask();
@@ -2665,16 +2864,21 @@ module sequencer_tb;
     wait_drained();
 
     // Resets while every session's head enters a stalled sorter: one of 20
-    // cycles, then one of the shortest length allowed; nothing of before
-    // may leave
-    for (int pulse = 0; pulse < 2; pulse++) begin
+    // cycles, then one of the shortest length allowed, early in the
+    // insertions; then two while insertions still travel behind twenty or
+    // more entries. Nothing of before may leave.
+    // A sorter cell whose entry in transit kept its valid through reset would
+    // still lose it on the second reset edge, when the emptied cell before it
+    // passes nothing on. Resets last at least three cycles, so that fault
+    // cannot be seen at the ports, and no run looks for it.
+    for (int pulse = 0; pulse < 4; pulse++) begin
       eg_mode = READY_LOW;
       for (int p = 0; p < PORTS; p++) begin
         for (int s = 0; s < S; s++) begin
           queue_message(p, s, 16);
         end
       end
-      core_reset_pulse((pulse == 0) ? 20 : 3, 0, 2);
+      core_reset_pulse((pulse % 3 == 0) ? 20 : 3, 0, (pulse < 2) ? 2 : 2 * pulse + 1);
       eg_mode = READY_HIGH;
       wait_drained();
       for (int p = 0; p < PORTS; p++) begin
@@ -2936,6 +3140,25 @@ module sequencer_tb;
       model.error($sformatf("a write cut short before its data byte was applied (read 0x%02h)", value));
     end
     frame_status[ids[0]] = FRAME_DONE;
+
+    // Stray bytes after a frame pass unchanged, and the frame behind them
+    // is read as usual
+    ids.delete();
+    ids.push_back(ring_post(0, ADDRESS_ID, 0));
+    for (int i = 0; i < 2; i++) begin
+      ring_byte_t stray;
+      stray.valid = 1;
+      stray.sof   = 0;
+      stray.data  = 8'h80 + 8'(i);
+      stray.frame = -1;
+      ring_stimulus.push_back(stray);
+    end
+    ids.push_back(ring_post(0, ADDRESS_SESSIONS, 0));
+    ring_result(ids[0], 0, executed, value);
+    ring_result(ids[1], 0, executed, value);
+    if (value != 8'(S)) begin
+      model.error($sformatf("SESSIONS read 0x%02h behind stray ring bytes", value));
+    end
   endtask
 
   task automatic ring_reset_pulse(int low_cycles);
@@ -3069,6 +3292,49 @@ module sequencer_tb;
     end
     ring_write(session_address(36, SESSION_RATE), 0);
     ring_write(session_address(37, SESSION_RATE), 0);
+    ring_scan_mode_reset();
+  endtask
+
+  // With scan_mode high the ring reset follows ring_rst_n without the
+  // synchronizer, so a frame whose first byte is sampled on the first ring
+  // edge after the pin rises is taken, and the next one behind it too
+  task automatic ring_scan_mode_reset();
+    int ids[$];
+    while (ring_stimulus.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    wait_ring_cycles(8);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    scan_mode = 1;
+    for (int round = 0; round < 2; round++) begin
+      wait_ring_cycles(2);
+      @(posedge ring_clk);
+      #(2.0);
+      ring_rst_n = 0;
+      wait_ring_cycles(2 + round);
+      @(posedge ring_clk);
+      #(2.0);
+      ids.delete();
+      ids.push_back(ring_post(0, ADDRESS_ID, 0));
+      ids.push_back(ring_post(0, ADDRESS_SESSIONS, 0));
+      @(posedge ring_clk);
+      #(2.0);
+      ring_rst_n = 1;
+      ring_wait(ids[0]);
+      ring_wait(ids[1]);
+      if (frame_status[ids[0]] != FRAME_DONE || frame_out_data[ids[0]] != 8'h51) begin
+        model.error("in scan mode, a ring frame starting on the first ring edge after the ring reset was lost");
+      end
+      if (frame_status[ids[1]] != FRAME_DONE || frame_out_data[ids[1]] != 8'(S)) begin
+        model.error("in scan mode, the second ring frame after a ring reset failed");
+      end
+      wait_ring_cycles(4);
+    end
+    @(posedge clk);
+    #(period_ns / 4.0);
+    scan_mode = 0;
+    wait_ring_cycles(4);
   endtask
 
   // Frames while the core clock runs at a given period, which begins and
