@@ -10,3 +10,4 @@ place-frozen,2026-12-21,b2366c9,6,placement,120516,,29675.5,-0.065,-0.895,-0.002
 route-frozen,2026-12-21,b2366c9,6,detailed route and GDS,,,30727,0.0686,0.0,0.0109,400,0,"flow's own final report; global route left 400 overflowing gcell edges, cleared by detailed routing"
 place-repair,2026-12-21,8bf9ac8,6,placement,120617,,29751.5,0.1271,0.0,-0.002,,,"setup repair at placement with the fences off; ideal clocks"
 route-repair,2026-12-21,8bf9ac8,6,detailed route and GDS,,,30957,0.1060,0.0,0.0112,300,0,"flow's own final report; global route left 300 overflowing gcell edges by the notch's inner corner, which detailed routing cleared"
+signoff-frozen,2026-12-21,b2366c9,6,whole sign-off,123297,,,0.0761,0.0,0.0097,,0,"20 passed; crossings, drc, coverage failed only on stale pending rows; gatesim, power, ir open on a bench race; rtl open on array naming; mutants 25 of 30 (runs/signoff_frozen.rst)"
