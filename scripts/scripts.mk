@@ -148,3 +148,40 @@ check-cases: $(CELL_MODELS)
 	  python3 $(CHECKS_DIR)/check_scan_shift.py cut --chains $(SCAN_CHAIN_FILE) --netlist $(SCAN_NETLIST) \
 	    --case $(CASES)/scan_cut_chain.txt --output $(SCAN_SHIFT_OUT)/cut/netlist.v || exit 1; \
 	  $(call must_fail,scan_cut_chain,check-scan-shift SCAN_NETLIST=$(SCAN_SHIFT_OUT)/cut/netlist.v SCAN_SHIFT_NAME=cut,chain [0-9]*: broken)
+
+# ------------------------------------------------------------------------------
+# Bus plan against the routed layout and sign-off timing
+# ------------------------------------------------------------------------------
+
+# OpenROAD can't read the layout tool's database, so the routed layout is
+# read from its DEF. The sign-off run must have timed that same DEF.
+BUS_PLAN_LAYOUT   ?= $(FLOW_OUT)/final
+BUS_PLAN_DEF      ?= $(BUS_PLAN_LAYOUT)/$(DESIGN_NAME).def
+BUS_PLAN_SIGNOFF  ?= $(BUILD)/signoff/full
+BUS_PLAN_DOCUMENT ?= $(ROOT)/doc/bus_plan.rst
+BUS_PLAN_NAME     ?= final
+BUS_PLAN_PRINT    ?=
+BUS_PLAN_OUT       = $(BUILD)/busplan/$(BUS_PLAN_NAME)
+
+.PHONY: check-bus-plan check-bus-plan-case
+check-bus-plan:
+	@$(call require,$(BUS_PLAN_DEF) $(BUS_PLAN_DOCUMENT) $(CHECKS_DIR)/check_bus_plan.tcl $(CHECKS_DIR)/check_bus_plan.py,check-bus-plan)
+	@mkdir -p $(BUS_PLAN_OUT); log=$(BUS_PLAN_OUT)/openroad.log; rm -f $(BUS_PLAN_OUT)/facts.tsv; status=0; \
+	  ( cd $(BUS_PLAN_OUT) && BUS_PLAN_DEF=$(BUS_PLAN_DEF) BUS_PLAN_FACTS=$(BUS_PLAN_OUT)/facts.tsv \
+	    openroad -no_init -threads 1 -exit $(CHECKS_DIR)/check_bus_plan.tcl > $$log 2>&1 ) || status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^check-bus-plan: measured' $$log; then \
+	    grep '^check-bus-plan: FAIL' $$log || { tail -5 $$log; echo "check-bus-plan: FAIL (exit $$status, log $$log)"; }; \
+	    exit 1; fi; \
+	  python3 $(CHECKS_DIR)/check_bus_plan.py --facts $(BUS_PLAN_OUT)/facts.tsv --signoff $(BUS_PLAN_SIGNOFF) \
+	    --document $(BUS_PLAN_DOCUMENT) $(BUS_PLAN_PRINT) | tee $(BUS_PLAN_OUT)/result.txt; exit $${PIPESTATUS[0]}
+
+# The bad case holds the tables with a layer list that leaves out the upper
+# layers of the feedthrough's middle stage and a slack above the measured one.
+check-bus-plan-case:
+	@mkdir -p $(BUILD)/busplan; log=$(BUILD)/busplan/bus_plan_bad.log; \
+	  if $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) check-bus-plan BUS_PLAN_NAME=case \
+	    BUS_PLAN_DOCUMENT=$(CASES)/bus_plan_bad.rst > $$log 2>&1; then echo "bus_plan_bad: passed a bad input"; exit 1; fi; \
+	  for verdict in 'stage feed_0 > feed_1 uses M[4-7].*, outside M1-M3' \
+	                 'stage read_out > egress has [0-9.]* ns of setup slack, below the table.s 0.950 ns'; do \
+	    grep -q "$$verdict" $$log || { tail -5 $$log; echo "bus_plan_bad: failed without: $$verdict"; exit 1; }; \
+	  done; echo "bus_plan_bad: fails as planted: $$(grep -m1 'feed_0 > feed_1 uses' $$log | sed 's/^check-bus-plan: FAIL //')"
