@@ -411,11 +411,16 @@ for {set pair 0} {$pair < 4} {incr pair} {
   station time_south_$pair [list [expr {$x - 6}] [expr {$margin + 1.5}] [expr {$x + 6}] $south] \
     [list "u_time_dist.south_time\[$pair\]\[*" "u_time_dist.south_valid\[$pair\]*"]
 }
+# The stamper outputs are an array port of the unit, which synthesis flattens
+# with the last port first: port p's time bit b is stamp_time[24 (7 - p) + b].
 for {set port 0} {$port < 8} {incr port} {
   set x [expr {($port + 0.5) * $segment}]
-  station stamp_$port [list [expr {$x - 6}] [expr {$margin + 1.5}] [expr {$x + 6}] $south] \
-    [list "u_time_dist.stamp_time\[$port\]\[*" "u_time_dist.stamp_valid\[$port\]*" \
-          "u_time_dist.stamp_strobe\[$port\]*"]
+  set flat [expr {7 - $port}]
+  set patterns [list "u_time_dist.stamp_valid\[$flat\]*" "u_time_dist.stamp_strobe\[$flat\]*"]
+  for {set bit 0} {$bit < 24} {incr bit} {
+    lappend patterns "u_time_dist.stamp_time\[[expr {24 * $flat + $bit}]\]*"
+  }
+  station stamp_$port [list [expr {$x - 6}] [expr {$margin + 1.5}] [expr {$x + 6}] $south] $patterns
 }
 
 # Feedthrough: two stations across the sorter band and the output register

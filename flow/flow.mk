@@ -119,7 +119,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.58
 export PLACE_SEED        = 1
 
-PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED SETUP_MARGIN LAYOUT_DONT_USE_CELLS
+# Longest unbuffered wire, in um, as the bus plan allows a stage between
+# repeaters; without it the write buses of the banks ran 250 um in one wire.
+export MAX_WIRE_LENGTH   = 150
+
+PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED MAX_WIRE_LENGTH SETUP_MARGIN LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -137,7 +141,7 @@ export SETUP_MARGIN     = 5
 export HOLD_MARGIN      = 15
 
 CTS_SETTINGS = CLOCK_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
-               SETUP_MARGIN HOLD_MARGIN LAYOUT_DONT_USE_CELLS
+               MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -149,7 +153,7 @@ export ROUTING_ADJUSTMENT      = 0.25
 export ROUTE_ITERATIONS        = 64
 export ROUTED_HOLD_MARGIN      = 5
 
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT MAX_WIRE_LENGTH \
                  ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------

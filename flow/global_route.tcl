@@ -32,7 +32,7 @@ report_worst_slack -min -digits 3                                  >> $reports/s
 
 # Repair moves cells, so the nets that it touches are routed again.
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 detailed_placement

@@ -32,7 +32,7 @@ global_placement -timing_driven -skip_initial_place \
   -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 
 # Fences off
