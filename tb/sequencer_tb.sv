@@ -1471,13 +1471,14 @@ module sequencer_tb;
   endtask
 
   // A head held for tokens waits outside the sorter, and its port goes on
-  // committing the other sessions' messages. The walker then releases it
-  // with the key it was held with, here an arrival time ending in 0x0.
-  // One local session of every port a round, so that every session is held
-  // once; the sessions have no tokens yet.
+  // committing the other sessions' messages, as ACCEPTED shows while the
+  // egress is stalled. The walker then releases the head with the key it
+  // was held with, here an arrival time ending in 0x0, and it leaves behind
+  // the messages that arrived before it. One local session of every port a
+  // round, so that every session is held once; the sessions have no tokens
+  // yet.
   task automatic held_heads_free_ports();
     int       ids[$];
-    int       first_index;
     bit       executed;
     bit [7:0] value;
     for (int user = 0; user < S; user++) begin
@@ -1489,13 +1490,37 @@ module sequencer_tb;
         ring_result(ids[i], 0, executed, value);
       end
       settle_config();
+
+      // Egress FIFO full of fillers of sessions that are not capped
+      eg_mode = READY_LOW;
+      wait_cycles(2);
+      for (int i = 3; i < 6; i++) begin
+        queue_message(0, (user + i) % S, 64);
+      end
+      wait_ingress_idle();
+      wait_cycles(40);
+
+      for (int p = 0; p < PORTS; p++) begin
+        queue_message(p, (user + 2) % S, 16);
+      end
+      wait_ingress_idle();
       hold_time_nibble(0);
-      first_index = model.departures.size();
       for (int p = 0; p < PORTS; p++) begin
         queue_message(p, user, 16);
         queue_message(p, (user + 1) % S, 16);
       end
-      wait_departures(first_index + PORTS, 400);
+      wait_ingress_idle();
+      wait_cycles(40);
+      ids.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        ids.push_back(ring_post(0, PORT_BASE + 16 * p + PORT_ACCEPTED, 0));
+      end
+      foreach (ids[i]) begin
+        ring_result(ids[i], 0, executed, value);
+        check_register_value(PORT_BASE + 16 * i + PORT_ACCEPTED, $sformatf("ACCEPTED of port %0d with a head held", i),
+                             value);
+      end
+
       ids.delete();
       for (int p = 0; p < PORTS; p++) begin
         ids.push_back(ring_post(1, session_address(p * S + user, SESSION_CONTROL), 0));
@@ -1503,11 +1528,9 @@ module sequencer_tb;
       foreach (ids[i]) begin
         ring_result(ids[i], 0, executed, value);
       end
+      wait_cycles(WALKER_PERIOD + config_latency + 20);
+      eg_mode = READY_HIGH;
       wait_drained();
-      if (model.departures.size() != first_index + 2 * PORTS) begin
-        model.error($sformatf("held heads of local session %0d: %0d of %0d messages left", user,
-                              model.departures.size() - first_index, 2 * PORTS));
-      end
     end
     @(posedge clk);
     time_step <= 1;
@@ -1740,7 +1763,83 @@ module sequencer_tb;
     end
   endtask
 
+  // Every port drops a message of a full session and one of a masked
+  // session, which its counters show. The fillers hold every egress credit,
+  // so nothing is popped meanwhile.
+  task automatic drops_every_port();
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    bit [7:0] counts_before[2 * PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      ids.push_back(ring_post(0, PORT_BASE + 16 * p + PORT_NO_SLOT, 0));
+      ids.push_back(ring_post(0, PORT_BASE + 16 * p + PORT_MASKED, 0));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, counts_before[i]);
+    end
+    ids.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      ids.push_back(ring_post(1, session_address(p * S + 4, SESSION_THRESHOLD), 0));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+    eg_mode = READY_LOW;
+    wait_cycles(2);
+    for (int s = 0; s < 3; s++) begin
+      queue_message(0, s, 64);
+    end
+    wait_ingress_idle();
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < K + 1; i++) begin
+        queue_message(p, 4, 16);
+      end
+    end
+    wait_ingress_idle();
+
+    ids.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      ids.push_back(ring_post(1, session_address(p * S + 5, SESSION_CONTROL), 2));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+    for (int p = 0; p < PORTS; p++) begin
+      queue_message(p, 5, 24);
+    end
+    wait_ingress_idle();
+    wait_cycles(20);
+    ids.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      ids.push_back(ring_post(0, PORT_BASE + 16 * p + PORT_NO_SLOT, 0));
+      ids.push_back(ring_post(0, PORT_BASE + 16 * p + PORT_MASKED, 0));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+      if (value != counts_before[i] + 8'd1) begin
+        model.error($sformatf("%s of port %0d went from %0d to %0d, expected one drop",
+                              (i % 2 == 0) ? "DROP_NO_SLOT" : "DROP_MASKED", i / 2, counts_before[i], value));
+      end
+    end
+
+    ids.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      ids.push_back(ring_post(1, session_address(p * S + 5, SESSION_CONTROL), 0));
+      ids.push_back(ring_post(1, session_address(p * S + 4, SESSION_THRESHOLD), K - 1));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    eg_mode = READY_HIGH;
+    wait_drained();
+  endtask
+
   task automatic test_drain_stream();
+    drops_every_port();
     for (int s = 0; s < S; s++) begin
       ring_write(session_address(3 * S + s, SESSION_THRESHOLD), 0);
     end
@@ -1865,6 +1964,37 @@ module sequencer_tb;
       queue_message(3, 3, random_bytes());
     end
     wait_drained();
+  endtask
+
+  // Masks landing while a backlogged session drains at full rate, so that
+  // some land between the loop's mask check and the pop slot that takes
+  // the re-insertion. The head is held with its key in every case, and the
+  // session drains after the unmask.
+  task automatic mask_loop_phases();
+    int       session;
+    int       id;
+    bit       executed;
+    bit [7:0] value;
+    session = 5 * S + 1;
+    ring_write(session_address(session, SESSION_THRESHOLD), 0);
+    settle_config();
+    for (int f = 0; f < 16; f++) begin
+      stall_egress_full(4);
+      for (int i = 0; i < K; i++) begin
+        queue_message(5, 1, 16);
+      end
+      wait_ingress_idle();
+      wait_cycles(20);
+      id = ring_post(1, session_address(session, SESSION_CONTROL), 2);
+      wait_cycles(random_range(0, 30));
+      eg_mode = READY_HIGH;
+      ring_result(id, 0, executed, value);
+      wait_cycles(60);
+      ring_write(session_address(session, SESSION_CONTROL), 0);
+      wait_drained();
+    end
+    ring_write(session_address(session, SESSION_THRESHOLD), K - 1);
+    settle_config();
   endtask
 
   // Flushes of a backlogged session and of a capped one that the walker
@@ -2058,7 +2188,10 @@ module sequencer_tb;
   endtask
 
   // A message of a session flushed four times while it arrives is stale,
-  // although its epoch has come round again; the next one leaves
+  // although its epoch has come round again; the next one leaves.
+  // An epoch register with one bit stuck would still change at every flush,
+  // and the port marks a message stale whenever the epoch changes, so such
+  // a fault cannot be seen at the ports.
   task automatic flush_sticky_stale();
     int       ids[$];
     int       user[PORTS];
@@ -2350,6 +2483,7 @@ module sequencer_tb;
     check_counters(1);
     malformed_cases();
     flush_loop_phases();
+    mask_loop_phases();
     flush_backpressure();
     flush_held_heads();
     flush_full_sorter();
@@ -2435,9 +2569,10 @@ module sequencer_tb;
 
   // Every session holds two messages behind a stalled egress when a boundary
   // is crossed, first with the sorter at rest, then while pops move holes
-  // down the sorter, at each phase of the pop slots in turn. The second
-  // messages, re-inserted with the age they took in the meta store, must
-  // not pass a first message that a cell or a moving hole left unaged.
+  // down the sorter, at each phase of the pop slots in turn, before and
+  // after every age has reached 3. The second messages, re-inserted with the
+  // age they took in the meta store, must not pass a first message that a
+  // cell or a moving hole aged wrongly.
   task automatic ageing_reinsertion();
     int waited;
     for (int round = 0; round < 5; round++) begin
@@ -2451,21 +2586,38 @@ module sequencer_tb;
       end
       wait_ingress_idle();
       wait_cycles(60);
+      // A message of a younger age reaches every port after the boundary,
+      // so the meta store holds ages 1 and 0 side by side
       if (round == 0) begin
         cross_age_boundary();
         wait_cycles(20);
+        for (int p = 0; p < PORTS; p++) begin
+          queue_message(p, (p + 3) % S, 16);
+        end
+        wait_ingress_idle();
+        wait_cycles(20);
       end
       eg_mode = READY_HIGH;
+
+      // 16-byte messages leave one beat a pop, so a beat marks the phase.
+      // The second boundary at that phase comes with every age at 3.
       if (round > 0) begin
-        // 16-byte messages leave one beat a pop, so a beat marks the phase
-        wait_cycles(40);
-        waited = 0;
-        while (eg_tvalid !== 1'b1 && waited < 100) begin
-          @(posedge clk);
-          waited++;
+        for (int crossing = 0; crossing < 2; crossing++) begin
+          wait_cycles(20);
+          waited = 0;
+          while (eg_tvalid !== 1'b1 && waited < 100) begin
+            @(posedge clk);
+            waited++;
+          end
+          wait_cycles(round - 1);
+          cross_age_boundary();
+          if (crossing == 0) begin
+            wait_cycles(60);
+            cross_age_boundary();
+            wait_cycles(3);
+            cross_age_boundary();
+          end
         end
-        wait_cycles(round - 1);
-        cross_age_boundary();
       end
       wait_drained();
     end
@@ -2795,6 +2947,43 @@ module sequencer_tb;
     end
   endtask
 
+  // A core reset while capped sessions keep the walker's request at the
+  // insert arbiter busy: each holds at most one token, refilled at every
+  // walker visit, so that each of its messages waits as a held head for the
+  // walker. Nothing of before may leave.
+  task automatic reset_during_walker_release();
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    for (int round = 0; round < 2; round++) begin
+      ids.delete();
+      for (int g = 0; g < SESSIONS; g += 4) begin
+        ids.push_back(ring_post(1, session_address(g, SESSION_RATE), 1));
+        ids.push_back(ring_post(1, session_address(g, SESSION_BURST_LO), 1));
+        ids.push_back(ring_post(1, session_address(g, SESSION_BURST_HI), 0));
+        ids.push_back(ring_post(1, session_address(g, SESSION_CONTROL), 1));
+      end
+      foreach (ids[i]) begin
+        ring_result(ids[i], 0, executed, value);
+      end
+      settle_config();
+      for (int n = 0; n < 6; n++) begin
+        for (int g = 0; g < SESSIONS; g += 4) begin
+          queue_message(g / S, g % S, 16);
+        end
+      end
+      wait_cycles(200 + 17 * round);
+      core_reset_pulse(3, 0, 0);
+      wait_drained();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < S; s++) begin
+          queue_message(p, s, random_bytes());
+        end
+      end
+      wait_drained();
+    end
+  endtask
+
   // With scan_mode high the reset follows rst_n without the synchronizer:
   // a reset of three cycles, while every session's head enters a stalled
   // sorter, empties the core
@@ -2888,6 +3077,7 @@ module sequencer_tb;
       end
       wait_drained();
     end
+    reset_during_walker_release();
     scan_mode_resets();
     end_of_test();
   endtask
@@ -3275,7 +3465,11 @@ module sequencer_tb;
 
     // A ring reset replays none of the writes that the crossing has already
     // delivered: two registers take turns, so that every entry of the last
-    // round of the crossing holds a value since overwritten
+    // round of the crossing holds a value since overwritten.
+    // The crossing's words have no reset. A write pointer that stepped past
+    // words no push has written would apply their power-up contents, zero or
+    // random here, which mostly address ID or unmapped space and are
+    // ignored, so no run can rely on seeing such a fault.
     for (int extra = 0; extra < 4; extra++) begin
       ids.delete();
       for (int i = 0; i < 4 + extra; i++) begin
@@ -3433,6 +3627,71 @@ module sequencer_tb;
     end
   endtask
 
+  // Every session's configuration registers are written with values of
+  // their own and read back, so that no session's register, clock gate or
+  // decode is left out; invert complements the values. At the threshold of
+  // 1 that the first values set, every session sends two messages before
+  // CONTROL is written, and its own open message must not stop its port.
+  task automatic register_sweep(bit invert);
+    int       ids[$];
+    int       addresses[$];
+    bit       executed;
+    bit [7:0] value;
+    bit [7:0] data;
+    for (int g = 0; g < SESSIONS; g++) begin
+      for (int kind = SESSION_RATE; kind <= SESSION_THRESHOLD; kind++) begin
+        case (kind)
+          SESSION_RATE:      data = 8'(37 * g + 5);
+          SESSION_BURST_LO:  data = 8'(91 * g + 66);
+          SESSION_BURST_HI:  data = 8'(23 * g + 130);
+          SESSION_CONTROL:   data = 8'(g % 4);
+          default:           data = 8'h01;
+        endcase
+        if (invert) begin
+          data = ~data;
+        end
+        if (kind == SESSION_CONTROL) begin
+          data[2] = 1'b0;
+        end
+        addresses.push_back(session_address(g, kind));
+        if (kind != SESSION_CONTROL) begin
+          ids.push_back(ring_post(1, session_address(g, kind), data));
+        end
+      end
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+    if (!invert) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int n = 0; n < 2; n++) begin
+          for (int s = 0; s < S; s++) begin
+            queue_message(p, s, 64);
+          end
+        end
+      end
+      wait_drained();
+    end
+
+    ids.delete();
+    for (int g = 0; g < SESSIONS; g++) begin
+      ids.push_back(ring_post(1, session_address(g, SESSION_CONTROL), invert ? (~(g % 4) & 8'hfb) : (g % 4)));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+    ids.delete();
+    foreach (addresses[i]) begin
+      ids.push_back(ring_post(0, addresses[i], 0));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+      check_register_value(addresses[i], $sformatf("register 0x%04h after the sweep", addresses[i]), value);
+    end
+  endtask
+
   task automatic test_ring();
     bit [7:0] value;
     register_cases();
@@ -3458,6 +3717,8 @@ module sequencer_tb;
     check_counters(1);
     wait_ring_cycles(4);
     check_counters(0);
+    register_sweep(0);
+    register_sweep(1);
     end_of_test();
   endtask
 
@@ -3491,7 +3752,7 @@ module sequencer_tb;
       seed = 1;
     end
     config_latency = CONFIG_CYCLES;
-    cycle_limit    = 60000;
+    cycle_limit    = (test_name == "ring") ? 90000 : 60000;
     $display("INFO test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, run_seed);
     start_up();
     case (test_name)
