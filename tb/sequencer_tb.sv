@@ -2567,17 +2567,17 @@ module sequencer_tb;
     end
   endtask
 
-  // Every session holds two messages behind a stalled egress when a boundary
-  // is crossed, first with the sorter at rest, then while pops move holes
-  // down the sorter, at each phase of the pop slots in turn, before and
-  // after every age has reached 3. The second messages, re-inserted with the
-  // age they took in the meta store, must not pass a first message that a
-  // cell or a moving hole aged wrongly.
+  // Every session holds messages behind a stalled egress when a boundary is
+  // crossed, first eight with the sorter at rest, then two while pops move
+  // holes down the sorter, at each phase of the pop slots in turn, before
+  // and after every age has reached 3. The messages behind each head,
+  // re-inserted with the age they took in the meta store, must not pass an
+  // earlier message that a cell, a moving hole or a slot aged wrongly.
   task automatic ageing_reinsertion();
     int waited;
     for (int round = 0; round < 5; round++) begin
       stall_egress_full(round);
-      for (int n = 0; n < 2; n++) begin
+      for (int n = 0; n < ((round == 0) ? 8 : 2); n++) begin
         for (int p = 0; p < PORTS; p++) begin
           for (int s = 0; s < S; s++) begin
             queue_message(p, s, 16);
@@ -2587,7 +2587,7 @@ module sequencer_tb;
       wait_ingress_idle();
       wait_cycles(60);
       // A message of a younger age reaches every port after the boundary,
-      // so the meta store holds ages 1 and 0 side by side
+      // so that each meta store holds ages 1 and 0 side by side
       if (round == 0) begin
         cross_age_boundary();
         wait_cycles(20);
@@ -3728,6 +3728,7 @@ module sequencer_tb;
 
   int     cycle_limit;
   longint run_seed;
+  int     run_index = 0;
 
   initial begin
     model = new();
@@ -3756,20 +3757,83 @@ module sequencer_tb;
     $display("INFO test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, run_seed);
     start_up();
     case (test_name)
-      "workload":       test_workload();
-      "single_session": test_single_session();
-      "latency":        test_latency();
-      "burst":          test_burst();
-      "drain_stream":   test_drain_stream();
-      "mix":            test_mix();
-      "ageing":         test_ageing();
-      "backpressure":   test_backpressure();
-      "core_reset":     test_core_reset();
-      "ring":           test_ring();
+      "workload":       run_index = 1;
+      "single_session": run_index = 2;
+      "latency":        run_index = 3;
+      "burst":          run_index = 4;
+      "drain_stream":   run_index = 5;
+      "mix":            run_index = 6;
+      "ageing":         run_index = 7;
+      "backpressure":   run_index = 8;
+      "core_reset":     run_index = 9;
+      "ring":           run_index = 10;
       default: begin
         model.error($sformatf("unknown test %s", test_name));
+        finish_run();
       end
     endcase
+  end
+
+  // Each run has a process of its own. In one process, with every loop
+  // unrolled and every task inlined, the runs made a function of over
+  // 40,000 lambdas in the coverage build, whose C++ no longer assembled.
+  initial begin
+    wait (run_index == 1);
+    test_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 2);
+    test_single_session();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 3);
+    test_latency();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 4);
+    test_burst();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 5);
+    test_drain_stream();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 6);
+    test_mix();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 7);
+    test_ageing();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 8);
+    test_backpressure();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 9);
+    test_core_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 10);
+    test_ring();
     finish_run();
   end
 
