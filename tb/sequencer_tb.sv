@@ -16,6 +16,7 @@ module sequencer_tb;
 
   localparam real             RING_PERIOD_NS    = 10.0;
   localparam real             RING_PHASE_NS     = 3.37;
+  localparam real             PIN_SKEW_NS       = 0.1;
   localparam longint unsigned TIME_START        = 64'h0000_0002_00ff_f000;
   localparam int              RESET_SYNC_EDGES  = 2;
   localparam int              RING_DELAY        = 4;
@@ -39,11 +40,64 @@ module sequencer_tb;
   // Design under test
   // ---------------------------------------------------------------------------
 
+  // The bench never reads or drives a pin at the clock edge that the DUT's
+  // flops sample, because a netlist orders its flops against the bench's
+  // processes differently from the RTL. Every pin is sampled PIN_SKEW_NS
+  // before each rising edge of its clock into the variables that the checks
+  // read, and the inputs driven at an edge reach their pins PIN_SKEW_NS after
+  // it. Resets, scan_mode and time_in_valid move only between edges and go
+  // straight to their pins.
+
   logic            clk;
   logic            rst_n;
   logic            ring_clk;
   logic            ring_rst_n;
+  logic            scan_en;
+  logic            scan_mode;
+  logic [15:0]     scan_in;
+  wire  [15:0]     scan_out;
 
+  // Pins
+  logic [63:0]     dut_in_tdata  [PORTS];
+  logic [7:0]      dut_in_tkeep  [PORTS];
+  logic [3:0]      dut_in_tuser  [PORTS];
+  logic            dut_in_tlast  [PORTS];
+  logic            dut_in_tvalid [PORTS];
+  wire             dut_in_tready [PORTS];
+
+  wire  [127:0]    dut_eg_tdata;
+  wire  [15:0]     dut_eg_tkeep;
+  wire  [30:0]     dut_eg_tuser;
+  wire             dut_eg_tlast;
+  wire             dut_eg_tvalid;
+  logic            dut_eg_tready;
+
+  logic [63:0]     dut_time_in;
+  logic            dut_time_in_valid;
+  wire  [63:0]     dut_time_out;
+  wire             dut_time_out_valid;
+
+  logic [7:0]      dut_ring_rx;
+  logic            dut_ring_rx_valid;
+  logic            dut_ring_rx_sof;
+  wire  [7:0]      dut_ring_tx;
+  wire             dut_ring_tx_valid;
+  wire             dut_ring_tx_sof;
+  wire             dut_ring_alert;
+
+  // Inputs as the bench drives them
+  logic [63:0]     drive_in_tdata  [PORTS];
+  logic [7:0]      drive_in_tkeep  [PORTS];
+  logic [3:0]      drive_in_tuser  [PORTS];
+  logic            drive_in_tlast  [PORTS];
+  logic            drive_in_tvalid [PORTS];
+  logic            drive_eg_tready;
+  logic [63:0]     drive_time_in;
+  logic [7:0]      drive_ring_rx;
+  logic            drive_ring_rx_valid;
+  logic            drive_ring_rx_sof;
+
+  // Pins as sampled before the last rising edge
   logic [63:0]     in_tdata  [PORTS];
   logic [7:0]      in_tkeep  [PORTS];
   logic [3:0]      in_tuser  [PORTS];
@@ -71,86 +125,116 @@ module sequencer_tb;
   logic            ring_tx_sof;
   logic            ring_alert;
 
-  logic            scan_en;
-  logic            scan_mode;
-  logic [15:0]     scan_in;
-  logic [15:0]     scan_out;
-
   sequencer dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
-    .in0_tdata      (in_tdata[0]),
-    .in0_tkeep      (in_tkeep[0]),
-    .in0_tuser      (in_tuser[0]),
-    .in0_tlast      (in_tlast[0]),
-    .in0_tvalid     (in_tvalid[0]),
-    .in0_tready     (in_tready[0]),
-    .in1_tdata      (in_tdata[1]),
-    .in1_tkeep      (in_tkeep[1]),
-    .in1_tuser      (in_tuser[1]),
-    .in1_tlast      (in_tlast[1]),
-    .in1_tvalid     (in_tvalid[1]),
-    .in1_tready     (in_tready[1]),
-    .in2_tdata      (in_tdata[2]),
-    .in2_tkeep      (in_tkeep[2]),
-    .in2_tuser      (in_tuser[2]),
-    .in2_tlast      (in_tlast[2]),
-    .in2_tvalid     (in_tvalid[2]),
-    .in2_tready     (in_tready[2]),
-    .in3_tdata      (in_tdata[3]),
-    .in3_tkeep      (in_tkeep[3]),
-    .in3_tuser      (in_tuser[3]),
-    .in3_tlast      (in_tlast[3]),
-    .in3_tvalid     (in_tvalid[3]),
-    .in3_tready     (in_tready[3]),
-    .in4_tdata      (in_tdata[4]),
-    .in4_tkeep      (in_tkeep[4]),
-    .in4_tuser      (in_tuser[4]),
-    .in4_tlast      (in_tlast[4]),
-    .in4_tvalid     (in_tvalid[4]),
-    .in4_tready     (in_tready[4]),
-    .in5_tdata      (in_tdata[5]),
-    .in5_tkeep      (in_tkeep[5]),
-    .in5_tuser      (in_tuser[5]),
-    .in5_tlast      (in_tlast[5]),
-    .in5_tvalid     (in_tvalid[5]),
-    .in5_tready     (in_tready[5]),
-    .in6_tdata      (in_tdata[6]),
-    .in6_tkeep      (in_tkeep[6]),
-    .in6_tuser      (in_tuser[6]),
-    .in6_tlast      (in_tlast[6]),
-    .in6_tvalid     (in_tvalid[6]),
-    .in6_tready     (in_tready[6]),
-    .in7_tdata      (in_tdata[7]),
-    .in7_tkeep      (in_tkeep[7]),
-    .in7_tuser      (in_tuser[7]),
-    .in7_tlast      (in_tlast[7]),
-    .in7_tvalid     (in_tvalid[7]),
-    .in7_tready     (in_tready[7]),
-    .eg_tdata       (eg_tdata),
-    .eg_tkeep       (eg_tkeep),
-    .eg_tuser       (eg_tuser),
-    .eg_tlast       (eg_tlast),
-    .eg_tvalid      (eg_tvalid),
-    .eg_tready      (eg_tready),
-    .time_in        (time_in),
-    .time_in_valid  (time_in_valid),
-    .time_out       (time_out),
-    .time_out_valid (time_out_valid),
-    .ring_rx        (ring_rx),
-    .ring_rx_valid  (ring_rx_valid),
-    .ring_rx_sof    (ring_rx_sof),
-    .ring_tx        (ring_tx),
-    .ring_tx_valid  (ring_tx_valid),
-    .ring_tx_sof    (ring_tx_sof),
-    .ring_alert     (ring_alert),
+    .in0_tdata      (dut_in_tdata[0]),
+    .in0_tkeep      (dut_in_tkeep[0]),
+    .in0_tuser      (dut_in_tuser[0]),
+    .in0_tlast      (dut_in_tlast[0]),
+    .in0_tvalid     (dut_in_tvalid[0]),
+    .in0_tready     (dut_in_tready[0]),
+    .in1_tdata      (dut_in_tdata[1]),
+    .in1_tkeep      (dut_in_tkeep[1]),
+    .in1_tuser      (dut_in_tuser[1]),
+    .in1_tlast      (dut_in_tlast[1]),
+    .in1_tvalid     (dut_in_tvalid[1]),
+    .in1_tready     (dut_in_tready[1]),
+    .in2_tdata      (dut_in_tdata[2]),
+    .in2_tkeep      (dut_in_tkeep[2]),
+    .in2_tuser      (dut_in_tuser[2]),
+    .in2_tlast      (dut_in_tlast[2]),
+    .in2_tvalid     (dut_in_tvalid[2]),
+    .in2_tready     (dut_in_tready[2]),
+    .in3_tdata      (dut_in_tdata[3]),
+    .in3_tkeep      (dut_in_tkeep[3]),
+    .in3_tuser      (dut_in_tuser[3]),
+    .in3_tlast      (dut_in_tlast[3]),
+    .in3_tvalid     (dut_in_tvalid[3]),
+    .in3_tready     (dut_in_tready[3]),
+    .in4_tdata      (dut_in_tdata[4]),
+    .in4_tkeep      (dut_in_tkeep[4]),
+    .in4_tuser      (dut_in_tuser[4]),
+    .in4_tlast      (dut_in_tlast[4]),
+    .in4_tvalid     (dut_in_tvalid[4]),
+    .in4_tready     (dut_in_tready[4]),
+    .in5_tdata      (dut_in_tdata[5]),
+    .in5_tkeep      (dut_in_tkeep[5]),
+    .in5_tuser      (dut_in_tuser[5]),
+    .in5_tlast      (dut_in_tlast[5]),
+    .in5_tvalid     (dut_in_tvalid[5]),
+    .in5_tready     (dut_in_tready[5]),
+    .in6_tdata      (dut_in_tdata[6]),
+    .in6_tkeep      (dut_in_tkeep[6]),
+    .in6_tuser      (dut_in_tuser[6]),
+    .in6_tlast      (dut_in_tlast[6]),
+    .in6_tvalid     (dut_in_tvalid[6]),
+    .in6_tready     (dut_in_tready[6]),
+    .in7_tdata      (dut_in_tdata[7]),
+    .in7_tkeep      (dut_in_tkeep[7]),
+    .in7_tuser      (dut_in_tuser[7]),
+    .in7_tlast      (dut_in_tlast[7]),
+    .in7_tvalid     (dut_in_tvalid[7]),
+    .in7_tready     (dut_in_tready[7]),
+    .eg_tdata       (dut_eg_tdata),
+    .eg_tkeep       (dut_eg_tkeep),
+    .eg_tuser       (dut_eg_tuser),
+    .eg_tlast       (dut_eg_tlast),
+    .eg_tvalid      (dut_eg_tvalid),
+    .eg_tready      (dut_eg_tready),
+    .time_in        (dut_time_in),
+    .time_in_valid  (dut_time_in_valid),
+    .time_out       (dut_time_out),
+    .time_out_valid (dut_time_out_valid),
+    .ring_rx        (dut_ring_rx),
+    .ring_rx_valid  (dut_ring_rx_valid),
+    .ring_rx_sof    (dut_ring_rx_sof),
+    .ring_tx        (dut_ring_tx),
+    .ring_tx_valid  (dut_ring_tx_valid),
+    .ring_tx_sof    (dut_ring_tx_sof),
+    .ring_alert     (dut_ring_alert),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
+
+  // Pins of the clk domain, driven after a rising edge of clk and sampled
+  // before one
+  function automatic void drive_core_pins();
+    for (int p = 0; p < PORTS; p++) begin
+      dut_in_tdata[p]  = drive_in_tdata[p];
+      dut_in_tkeep[p]  = drive_in_tkeep[p];
+      dut_in_tuser[p]  = drive_in_tuser[p];
+      dut_in_tlast[p]  = drive_in_tlast[p];
+      dut_in_tvalid[p] = drive_in_tvalid[p];
+    end
+    dut_eg_tready = drive_eg_tready;
+    dut_time_in   = drive_time_in;
+  endfunction
+
+  function automatic void sample_core_pins();
+    for (int p = 0; p < PORTS; p++) begin
+      in_tdata[p]  = dut_in_tdata[p];
+      in_tkeep[p]  = dut_in_tkeep[p];
+      in_tuser[p]  = dut_in_tuser[p];
+      in_tlast[p]  = dut_in_tlast[p];
+      in_tvalid[p] = dut_in_tvalid[p];
+      in_tready[p] = dut_in_tready[p];
+    end
+    eg_tdata       = dut_eg_tdata;
+    eg_tkeep       = dut_eg_tkeep;
+    eg_tuser       = dut_eg_tuser;
+    eg_tlast       = dut_eg_tlast;
+    eg_tvalid      = dut_eg_tvalid;
+    eg_tready      = dut_eg_tready;
+    time_in        = dut_time_in;
+    time_in_valid  = dut_time_in_valid;
+    time_out       = dut_time_out;
+    time_out_valid = dut_time_out_valid;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Random numbers (xorshift, the same in every simulator)
@@ -180,21 +264,38 @@ module sequencer_tb;
   longint edge_index      = 0;
   longint ring_edge_index = 0;
   bit     clocks_running  = 0;
+  real    high_phase_ns;
 
   initial begin
     clk      = 0;
     ring_clk = 0;
     wait (clocks_running);
+
+    // The high phase is taken before the rising edge, so that a task that
+    // changes period_ns at that edge changes the cycles after it.
     fork
       forever begin
-        #(period_ns / 2.0);
-        clk = ~clk;
+        #(period_ns / 2.0 - PIN_SKEW_NS);
+        sample_core_pins();
+        high_phase_ns = period_ns / 2.0;
+        #(PIN_SKEW_NS);
+        clk = 1;
+        #(PIN_SKEW_NS);
+        drive_core_pins();
+        #(high_phase_ns - PIN_SKEW_NS);
+        clk = 0;
       end
       begin
         #(RING_PHASE_NS);
         forever begin
-          #(RING_PERIOD_NS / 2.0);
-          ring_clk = ~ring_clk;
+          #(RING_PERIOD_NS / 2.0 - PIN_SKEW_NS);
+          sample_ring_pins();
+          #(PIN_SKEW_NS);
+          ring_clk = 1;
+          #(PIN_SKEW_NS);
+          drive_ring_pins();
+          #(RING_PERIOD_NS / 2.0 - PIN_SKEW_NS);
+          ring_clk = 0;
         end
       end
     join_none
@@ -219,7 +320,7 @@ module sequencer_tb;
   longint unsigned time_step = 1;
 
   always @(posedge clk) begin
-    time_in <= time_in + time_step;
+    drive_time_in <= drive_time_in + time_step;
   end
 
   // ---------------------------------------------------------------------------
@@ -253,22 +354,22 @@ module sequencer_tb;
           beat          = stimulus[p].pop_front();
           gap_left[p]   = -1;
           presenting[p] = 1;
-          in_tdata[p]  <= beat.data;
-          in_tkeep[p]  <= beat.keep;
-          in_tuser[p]  <= beat.user;
-          in_tlast[p]  <= beat.last;
-          in_tvalid[p] <= 1;
+          drive_in_tdata[p]  <= beat.data;
+          drive_in_tkeep[p]  <= beat.keep;
+          drive_in_tuser[p]  <= beat.user;
+          drive_in_tlast[p]  <= beat.last;
+          drive_in_tvalid[p] <= 1;
         end
         else begin
           gap_left[p]--;
         end
       end
       if (!presenting[p]) begin
-        in_tvalid[p] <= 0;
-        in_tdata[p]  <= random64();
-        in_tkeep[p]  <= 8'(random64());
-        in_tuser[p]  <= 4'(random64());
-        in_tlast[p]  <= 1'(random64());
+        drive_in_tvalid[p] <= 0;
+        drive_in_tdata[p]  <= random64();
+        drive_in_tkeep[p]  <= 8'(random64());
+        drive_in_tuser[p]  <= 4'(random64());
+        drive_in_tlast[p]  <= 1'(random64());
       end
     end
   end
@@ -319,10 +420,10 @@ module sequencer_tb;
 
   always @(posedge clk) begin
     case (eg_mode)
-      READY_HIGH:   eg_tready <= 1;
-      READY_LOW:    eg_tready <= 0;
-      READY_TOGGLE: eg_tready <= ~eg_tready;
-      default:      eg_tready <= (random_range(0, 99) < eg_percent);
+      READY_HIGH:   drive_eg_tready <= 1;
+      READY_LOW:    drive_eg_tready <= 0;
+      READY_TOGGLE: drive_eg_tready <= ~drive_eg_tready;
+      default:      drive_eg_tready <= (random_range(0, 99) < eg_percent);
     endcase
   end
 
@@ -534,8 +635,9 @@ module sequencer_tb;
   localparam int FRAME_DROPPED = 2;
 
   ring_byte_t ring_stimulus[$];
-  int         ring_rx_frame   = -1;
-  int         ring_frame_next = 0;
+  int         drive_ring_rx_frame = -1;
+  int         ring_rx_frame       = -1;
+  int         ring_frame_next     = 0;
   bit [7:0]   frame_header   [int];
   int         frame_address  [int];
   bit [7:0]   frame_data     [int];
@@ -548,18 +650,37 @@ module sequencer_tb;
     if (ring_stimulus.size() > 0) begin
       ring_byte_t value;
       value = ring_stimulus.pop_front();
-      ring_rx_valid <= value.valid;
-      ring_rx_sof   <= value.sof;
-      ring_rx       <= value.valid ? value.data : 8'(random64());
-      ring_rx_frame <= value.frame;
+      drive_ring_rx_valid <= value.valid;
+      drive_ring_rx_sof   <= value.sof;
+      drive_ring_rx       <= value.valid ? value.data : 8'(random64());
+      drive_ring_rx_frame <= value.frame;
     end
     else begin
-      ring_rx_valid <= 0;
-      ring_rx_sof   <= 0;
-      ring_rx       <= 8'(random64());
-      ring_rx_frame <= -1;
+      drive_ring_rx_valid <= 0;
+      drive_ring_rx_sof   <= 0;
+      drive_ring_rx       <= 8'(random64());
+      drive_ring_rx_frame <= -1;
     end
   end
+
+  // Pins of the ring domain, driven after a rising edge of ring_clk and
+  // sampled before one, with the frame of the byte on ring_rx
+  function automatic void drive_ring_pins();
+    dut_ring_rx       = drive_ring_rx;
+    dut_ring_rx_valid = drive_ring_rx_valid;
+    dut_ring_rx_sof   = drive_ring_rx_sof;
+  endfunction
+
+  function automatic void sample_ring_pins();
+    ring_rx       = dut_ring_rx;
+    ring_rx_valid = dut_ring_rx_valid;
+    ring_rx_sof   = dut_ring_rx_sof;
+    ring_rx_frame = drive_ring_rx_frame;
+    ring_tx       = dut_ring_tx;
+    ring_tx_valid = dut_ring_tx_valid;
+    ring_tx_sof   = dut_ring_tx_sof;
+    ring_alert    = dut_ring_alert;
+  endfunction
 
   function automatic void ring_idle(int cycles);
     ring_byte_t value;
@@ -1239,33 +1360,35 @@ module sequencer_tb;
   // ---------------------------------------------------------------------------
 
   task automatic start_up();
-    rst_n         = 0;
+    rst_n               = 0;
     if (core_fall_ring.size() == 0) begin
       core_fall_ring.push_back(0);
     end
-    ring_rst_n    = 0;
-    time_in       = TIME_START;
-    time_step     = 1;
-    time_in_valid = 0;
-    scan_en       = 0;
-    scan_mode     = 0;
-    scan_in       = '0;
-    eg_mode       = READY_HIGH;
-    eg_percent    = 100;
-    eg_tready     = 1;
-    ring_rx       = 0;
-    ring_rx_valid = 0;
-    ring_rx_sof   = 0;
-    ring_rx_frame = -1;
+    ring_rst_n          = 0;
+    drive_time_in       = TIME_START;
+    time_step           = 1;
+    dut_time_in_valid   = 0;
+    scan_en             = 0;
+    scan_mode           = 0;
+    scan_in             = '0;
+    eg_mode             = READY_HIGH;
+    eg_percent          = 100;
+    drive_eg_tready     = 1;
+    drive_ring_rx       = 0;
+    drive_ring_rx_valid = 0;
+    drive_ring_rx_sof   = 0;
+    drive_ring_rx_frame = -1;
     for (int p = 0; p < PORTS; p++) begin
-      in_tvalid[p]  = 0;
-      in_tdata[p]   = 0;
-      in_tkeep[p]   = 0;
-      in_tuser[p]   = 0;
-      in_tlast[p]   = 0;
-      presenting[p] = 0;
-      gap_left[p]   = -1;
+      drive_in_tvalid[p] = 0;
+      drive_in_tdata[p]  = 0;
+      drive_in_tkeep[p]  = 0;
+      drive_in_tuser[p]  = 0;
+      drive_in_tlast[p]  = 0;
+      presenting[p]      = 0;
+      gap_left[p]        = -1;
     end
+    drive_core_pins();
+    drive_ring_pins();
     clocks_running = 1;
     wait_cycles(12);
     @(posedge ring_clk);
@@ -1287,8 +1410,9 @@ module sequencer_tb;
         model.error($sformatf("in%0d took a beat before chip time was valid", p));
       end
     end
+    #(period_ns / 4.0);
+    dut_time_in_valid = 1;
     @(posedge clk);
-    time_in_valid <= 1;
     wait_ingress_idle(200);
     wait_cycles(16);
   endtask
@@ -2856,7 +2980,7 @@ module sequencer_tb;
       #(period_ns / 4.0);
       clean = 1;
       for (int p = 0; p < PORTS; p++) begin
-        if (in_tvalid[p] === 1'b1 && in_tlast[p] === 1'b1) begin
+        if (drive_in_tvalid[p] === 1'b1 && drive_in_tlast[p] === 1'b1) begin
           clean = 0;
         end
       end
@@ -2867,7 +2991,7 @@ module sequencer_tb;
     end
     rst_n = 0;
     if (valid_delay > 0) begin
-      time_in_valid = 0;
+      dut_time_in_valid = 0;
     end
     if (cycles < 40) begin
       repeat (cycles) @(posedge clk);
@@ -2924,8 +3048,10 @@ module sequencer_tb;
     end
     ring_result(ids[3], -1, executed, value);
     if (valid_delay > 0) begin
-      wait_cycles(valid_delay);
-      time_in_valid <= 1;
+      wait_cycles(valid_delay - 1);
+      #(period_ns / 4.0);
+      dut_time_in_valid = 1;
+      @(posedge clk);
     end
     wait_ring_cycles(6);
     check_register(ADDRESS_ID, "ID after the core reset");
