@@ -126,19 +126,19 @@ four pair stations, so the four stages into read_out share their inputs.
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 From         To           Count  Box (um)                       Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
-banks_0_1    capture_0_1  258    placed                         M1-M7   150        37.2       0.739       no
-banks_2_3    capture_2_3  258    placed                         M1-M7   150        30.2       0.732       no
-banks_4_5    capture_4_5  258    placed                         M1-M6   150        29.4       0.613       no
-banks_6_7    capture_6_7  258    placed                         M1-M7   150        37.7       0.622       no
-capture_0_1  read_pair_0  128    20.81, 86.32, 25.82, 100.32    M1-M7   150        75.4       0.664       yes
-capture_2_3  read_pair_1  128    65.20, 86.32, 70.21, 100.32    M1-M7   150        81.8       0.610       yes
-capture_4_5  read_pair_2  128    109.70, 86.32, 114.71, 100.32  M1-M7   150        95.4       0.682       yes
-capture_6_7  read_pair_3  128    154.08, 86.32, 159.10, 100.32  M1-M7   150        102.5      0.722       yes
-read_pair_0  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        151.0      0.546       yes
-read_pair_1  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        151.0      0.546       no
-read_pair_2  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        151.0      0.546       no
-read_pair_3  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        151.0      0.546       no
-read_out     egress       2142   placed                         M1-M7   150        72.2       0.465       yes
+banks_0_1    capture_0_1  258    placed                         M1-M7   150        40.3       0.566       no
+banks_2_3    capture_2_3  258    placed                         M1-M7   150        31.7       0.624       no
+banks_4_5    capture_4_5  258    placed                         M1-M7   150        29.0       0.747       no
+banks_6_7    capture_6_7  258    placed                         M1-M6   150        36.4       0.641       no
+capture_0_1  read_pair_0  128    20.81, 86.32, 25.82, 100.32    M1-M7   150        70.7       0.574       yes
+capture_2_3  read_pair_1  128    65.20, 86.32, 70.21, 100.32    M1-M7   150        77.0       0.662       yes
+capture_4_5  read_pair_2  128    109.70, 86.32, 114.71, 100.32  M1-M7   150        90.3       0.641       yes
+capture_6_7  read_pair_3  128    154.08, 86.32, 159.10, 100.32  M1-M7   150        101.6      0.716       yes
+read_pair_0  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        142.3      0.541       yes
+read_pair_1  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        122.7      0.541       no
+read_pair_2  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        122.0      0.541       no
+read_pair_3  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        122.0      0.541       no
+read_out     egress       2142   placed                         M1-M7   150        62.9       0.505       yes
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 
 5. Chip-time tree
@@ -150,20 +150,20 @@ feedthrough shares its input station.
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 From          To            Count  Box (um)                     Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
-time_in       time_input    65     1.08, 112.18, 7.08, 195.48   M1-M7   150        26.0       0.337       yes
-time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        113.1      0.677       no
-time_west     time_south_0  25     43.14, 2.58, 55.14, 11.46    M1-M7   150        41.5       0.592       no
-time_west     time_south_1  25     141.42, 2.58, 153.42, 11.46  M1-M7   150        140.0      0.442       no
-time_west     time_south_2  25     239.70, 2.58, 251.70, 11.46  M1-M7   150        140.0      0.351       no
-time_west     time_south_3  25     337.98, 2.58, 349.98, 11.46  M1-M7   150        140.0      0.330       no
-time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        130.1      0.441       yes
-time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        130.1      0.382       yes
-time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M7   150        84.7       0.595       no
-time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M7   150        84.7       0.615       no
-time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M7   150        74.8       0.634       no
-time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M7   150        75.8       0.566       no
-time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M7   150        118.5      0.418       no
-time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M7   150        116.2      0.401       no
+time_in       time_input    65     1.08, 112.18, 7.08, 195.48   M1-M7   150        22.5       0.380       yes
+time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        111.9      0.674       no
+time_west     time_south_0  25     43.14, 2.58, 55.14, 11.46    M1-M7   150        42.0       0.603       no
+time_west     time_south_1  25     141.42, 2.58, 153.42, 11.46  M1-M7   150        112.3      0.455       no
+time_west     time_south_2  25     239.70, 2.58, 251.70, 11.46  M1-M7   150        113.1      0.281       no
+time_west     time_south_3  25     337.98, 2.58, 349.98, 11.46  M1-M7   150        118.7      0.263       no
+time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        45.2       0.568       no
+time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        26.2       0.595       no
+time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M7   150        48.5       0.593       no
+time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M7   150        26.1       0.597       no
+time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M7   150        43.2       0.450       no
+time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M7   150        27.2       0.447       no
+time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M7   150        35.8       0.455       no
+time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M7   150        31.4       0.454       no
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 
 6. Feedthrough
@@ -174,10 +174,10 @@ The feedthrough's stages are given in the following table.
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 From        To        Count  Box (um)                        Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
-time_input  feed_0    65     86.49, 125.18, 98.49, 131.18    M1-M7   150        96.8       0.692       no
-feed_0      feed_1    65     169.04, 125.18, 181.04, 131.18  M1-M7   150        83.7       0.844       no
-feed_1      feed_out  65     248.88, 112.18, 254.88, 195.48  M1-M7   150        91.2       0.790       no
-feed_out    time_out  65     pins                            M1-M7   150        27.2       0.538       yes
+time_input  feed_0    65     86.49, 125.18, 98.49, 131.18    M1-M7   150        97.8       0.685       no
+feed_0      feed_1    65     169.04, 125.18, 181.04, 131.18  M1-M7   150        82.4       0.723       no
+feed_1      feed_out  65     248.88, 112.18, 254.88, 195.48  M1-M7   150        90.7       0.718       no
+feed_out    time_out  65     pins                            M1-M6   150        27.4       0.555       yes
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 
 7. Ingress to bank
@@ -189,41 +189,41 @@ within one port.
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 From      To        Count  Box (um)                    Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
-in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        4.9        0.271       yes
-in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        5.2        0.270       yes
-in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        4.2        0.268       yes
-in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        4.2        0.270       yes
-in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        5.4        0.268       yes
-in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        3.5        0.308       yes
-in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        4.1        0.296       yes
-in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        3.2        0.283       yes
-port_0    buffer_0  432    placed                      M1-M7   150        129.7      0.288       yes
-port_1    buffer_1  432    placed                      M1-M7   150        141.3      0.296       yes
-port_2    buffer_2  432    placed                      M1-M7   150        130.1      0.294       yes
-port_3    buffer_3  432    placed                      M1-M7   150        147.2      0.244       yes
-port_4    buffer_4  432    placed                      M1-M7   150        122.5      0.264       yes
-port_5    buffer_5  432    placed                      M1-M7   150        38.7       0.296       no
-port_6    buffer_6  432    placed                      M1-M7   150        66.9       0.274       no
-port_7    buffer_7  432    placed                      M1-M7   150        105.2      0.317       no
-buffer_0  bank_0    2      macros                      M1-M7   150        93.0       0.468       no
-buffer_1  bank_1    2      macros                      M1-M7   150        117.4      0.453       no
-buffer_2  bank_2    2      macros                      M1-M7   150        117.6      0.388       no
-buffer_3  bank_3    2      macros                      M1-M7   150        154.7      0.398       no
-buffer_4  bank_4    2      macros                      M1-M7   150        169.2      0.435       no
-buffer_5  bank_5    2      macros                      M1-M7   150        218.2      0.454       no
-buffer_6  bank_6    2      macros                      M1-M7   150        224.5      0.481       no
-buffer_7  bank_7    2      macros                      M1-M7   150        251.4      0.470       no
+in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        4.9        0.334       yes
+in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        4.5        0.315       yes
+in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        5.0        0.297       yes
+in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        5.2        0.299       yes
+in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        4.3        0.278       yes
+in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        4.0        0.279       yes
+in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        3.7        0.269       yes
+in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        4.5        0.266       yes
+port_0    buffer_0  432    placed                      M1-M7   150        113.7      0.283       yes
+port_1    buffer_1  432    placed                      M1-M7   150        121.1      0.271       yes
+port_2    buffer_2  432    placed                      M1-M7   150        111.2      0.248       yes
+port_3    buffer_3  432    placed                      M1-M7   150        131.8      0.255       yes
+port_4    buffer_4  432    placed                      M1-M7   150        113.6      0.267       no
+port_5    buffer_5  432    placed                      M1-M7   150        36.4       0.310       no
+port_6    buffer_6  432    placed                      M1-M7   150        63.9       0.285       no
+port_7    buffer_7  432    placed                      M1-M7   150        76.6       0.223       no
+buffer_0  bank_0    2      macros                      M1-M7   150        87.9       0.481       no
+buffer_1  bank_1    2      macros                      M1-M7   150        117.4      0.393       no
+buffer_2  bank_2    2      macros                      M1-M7   150        114.4      0.420       no
+buffer_3  bank_3    2      macros                      M1-M7   150        149.8      0.383       no
+buffer_4  bank_4    2      macros                      M1-M7   150        149.4      0.437       no
+buffer_5  bank_5    2      macros                      M1-M7   150        149.9      0.422       no
+buffer_6  bank_6    2      macros                      M1-M7   150        150.0      0.427       no
+buffer_7  bank_7    2      macros                      M1-M7   150        148.5      0.434       no
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 
 8. Measured figures and their check
 ===================================
 
 The boxes in sections 4 to 7 are those of the frozen outline. The measured
-figures (layers, spans, slacks and Exact) are of the routed layout built from
-commit b2366c9 (``build/flow/final``, routed on 2026-12-21 at 16:19, DEF
-SHA-256 70a3defd...), and of the whole sign-off run that started on that DEF
-at 16:22 (``build/signoff/full``). They are renewed from each new layout and
-its sign-off run.
+figures (layers, spans, slacks and Exact) are of the routed layout that
+``make signoff`` built from a clean checkout of commit 7f9977e (DEF SHA-256
+279f70d996624f70...), and of the whole sign-off run on that DEF (run
+``signoff-final``, ``runs/signoff_final.rst``). They are renewed from each
+new layout and its sign-off run.
 
 The figures are held to the layout by ``make check-bus-plan``, which reads
 the routed DEF (``BUS_PLAN_LAYOUT``, by default ``build/flow/final``) in
@@ -256,35 +256,13 @@ measured one, and passes only when the check fails on both.
 9. Deviations of the measured layout
 ====================================
 
-The measured layout differs from the plan in two ways, which the check
-reports.
+Every station holds its registers in its box, and no stage hops further than
+the planned 150 um. Two earlier deviations were mended in the flow at commit
+af36340. The stamp stations held none of their own registers, because the
+floorplan took ``stamp_time[p]`` as port p's while synthesis flattens the
+stampers' outputs as given in section 2. Nine stages hopped up to 251 um, six
+of them on the write path from a gate of a bank's macro wrapper to the
+macro's data pin; the flow's design repair now splits every wire over 150 um
+(``MAX_WIRE_LENGTH``), and the longest hop is 150.0 um (buffer_6 > bank_6).
 
-The stamp stations hold none of their own registers. The floorplan takes
-``stamp_time[p]``, ``stamp_valid[p]`` and ``stamp_strobe[p]`` as port p's,
-while synthesis names them as given in section 2. Its time pattern therefore
-matches nothing, and the placer spreads the 192 stamp time registers over
-the die up to y = 127 um (port 0's between x = 136 and 209 um, against its box
-at x = 18.6 to 30.6 um). Its valid and strobe pattern fixes port p's valid
-and strobe in the box of port 7 - p, so that port 0's stamp valid stands at
-x = 369 um. The stamps' hops reach 130 um. The floorplan's stamp patterns
-need the flattened names.
-
-Nine stages hop further than 150 um, on the six wires given in the
-following table. The four stages into read_out share one of them. The long
-hops of the write path start at a gate of the odd-word macro's wrapper that
-the placer puts near the port's write buffer, from which one wire runs to the
-macro's data pin. A wire length limit in the flow's design repair would split
-them.
-
-=================  =========  ================================================================
-Stage              Hop (um)   From and to
-=================  =========  ================================================================
-read_pair_n > out  151.0      ``rebuffer14041/Y`` to ``u_read_path.out_data[66]/D``
-buffer_3 > bank_3  154.7      ``g_port[3].u_bank.u_odd._360_/Y`` to its macro's ``wd_in[50]``
-buffer_4 > bank_4  169.2      ``g_port[4].u_bank.u_odd._290_/Y`` to its macro's ``wd_in[57]``
-buffer_5 > bank_5  218.2      ``g_port[5].u_bank.u_odd._415_/Y`` to its macro's ``wd_in[56]``
-buffer_6 > bank_6  224.5      ``g_port[6].u_bank.u_odd._314_/Y`` to its macro's ``wd_in[2]``
-buffer_7 > bank_7  251.4      ``rebuffer14211/Y`` to ``g_port[7].u_bank.u_odd.u_macro/wd_in[47]``
-=================  =========  ================================================================
-
-Every stage meets setup with at least 0.244 ns at the slow corner.
+Every stage meets setup with at least 0.223 ns at the slow corner.
