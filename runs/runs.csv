@@ -11,3 +11,6 @@ route-frozen,2026-12-21,b2366c9,6,detailed route and GDS,,,30727,0.0686,0.0,0.01
 place-repair,2026-12-21,8bf9ac8,6,placement,120617,,29751.5,0.1271,0.0,-0.002,,,"setup repair at placement with the fences off; ideal clocks"
 route-repair,2026-12-21,8bf9ac8,6,detailed route and GDS,,,30957,0.1060,0.0,0.0112,300,0,"flow's own final report; global route left 300 overflowing gcell edges by the notch's inner corner, which detailed routing cleared"
 signoff-frozen,2026-12-21,b2366c9,6,whole sign-off,123297,,,0.0761,0.0,0.0097,,0,"20 passed; crossings, drc, coverage failed only on stale pending rows; gatesim, power, ir open on a bench race; rtl open on array naming; mutants 25 of 30 (runs/signoff_frozen.rst)"
+place-stations,2026-12-21,af36340,6,placement,121701,,29796.1,0.0491,0.0,-0.002,,,"stamp stations filled (26 registers each), wires over 150 um split by repair; ideal clocks"
+route-stations,2026-12-21,af36340,6,detailed route and GDS,,,30720,0.0706,0.0,0.0090,316,0,"flow's own final report; the layout of the final sign-off run"
+signoff-final,2026-12-21,7f9977e,6,whole sign-off (make signoff),123655,,,0.0807,0.0,0.0073,,0,"23 passed; gatesim, rtl, power failed only on stale pending rows; ir open at 14.6% (runs/signoff_final.rst)"
