@@ -7,54 +7,62 @@ sequencers of the exchange gateway aggregation ASIC: a flat ASAP7 block at
 850 MHz with 24 SRAM macros, a 48-cell systolic priority queue of session
 heads, rate caps, almost-full alerts and a control ring on its own clock.
 `doc/spec.rst` is the specification, `doc/interface.rst` what is seen at the
-ports and registers, and `doc/integration.rst` the notes for chip
-integration.
+ports and registers, `doc/integration.rst` the notes for chip integration
+and `doc/bus_plan.rst` the plan of the long buses.
 
 ![Routed layout](runs/layout_routed.png)
 
 ## Targets and results
 
-The targets of the requirements against the latest measured results are
-given in the following table. Each figure names the run that made it
-(`runs/runs.csv`, `runs/signoff_first.rst`). The whole sign-off run judged a
-routed layout that predates the last RTL changes (threshold compare, stale
-mark, reset synchronizer).
+The RTL is frozen (`runs/rtl_freeze.rst`), and the outline is frozen at
+393.12 x 196.56 um with a 137.16 x 88.56 um north-east notch. The targets of
+the requirements against the latest measured results are given in the
+following table. Every figure comes from the whole sign-off run `signoff-final`
+(`make signoff` on a clean checkout of 7f9977e, `runs/signoff_final.rst`)
+unless its row names another run of `runs/runs.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns | met in func and shift at SS and FF, worst func SS +0.155 ns | first whole sign-off |
-| Hold at SS and FF, 8 ps | 0 ns | func met (+0.012 ns); shift SS -0.203 ns on 47 ring crossing endpoints | first whole sign-off |
-| Placed WNS, slow corner, ideal clocks | within 5% (-0.059 ns) | -0.0106 ns, TNS -0.0106 ns | `place-s6` |
+| Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns | +0.081 ns in func at SS; shift +4.875 ns | signoff-final |
+| Hold at SS, TT and FF | 0 ns | +0.007 ns (func and shift at FF) | signoff-final |
+| Clock skew and port skew | 58 ps at the ports | clock skew 36 ps, port skew 15 ps | signoff-final |
+| Placed WNS, slow corner, ideal clocks | within 5% (-0.059 ns) | +0.049 ns, TNS 0 | `place-stations` |
 | Sustained egress rate | 4 cycles a 64-byte message | 4.000 | bench `workload` |
 | Single-session drain | 4 cycles a message | 4.000 | bench `single_session` |
 | Uncontended latency | 16 cycles | 15 | bench `latency` |
-| Bench runs | all pass | 8 of 10 (mix, ring open) | `make bench` at e5b6e5b |
-| Scan chains | 16 within 10% | 16 of 1,599 to 1,600 flops | `place-s8` |
-| SLVT share | at most 28% of cells | 3.9% | `check-slvt` on the placed DEF |
-| Routing layers | M1 to M7 | routed on M1 to M7; the router's final check is empty | flow stage `droute` at f2c694d |
-| DRC | no class beyond a stock block's | M7.W.2 and V6.S.1-2-3 in the grid's via arrays | first whole sign-off |
-| LVS | clean | pass | first whole sign-off |
-| Static IR drop | 3% per rail | not measured (workload failed on the final netlist) | first whole sign-off |
-| Cells | about 50,000 | 100,307 synthesized | `synth-s6` |
-| Sign-off | SIGNOFF PASS | not reached | |
+| Bench runs, RTL and both netlists | all pass | 10 of 10 on the RTL; 40 of 40 on each netlist | signoff-final |
+| Coverage | 90% of lines and branches | 99.83% lines, 99.76% branches | `signoff-function` at b3e2b9e |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff-final |
+| Scan chains | 16 within 10% | 16 chains of 1,435 to 1,436 flops; a shift passes through each on the final netlist | `check-scan-shift` in `make signoff` |
+| SLVT share | at most 28% of cells | 1.2% of 123,655 cells | `check-slvt` in `make signoff` |
+| Routing layers | M1 to M7 | routed on M2 to M7, no router marker | signoff-final |
+| DRC and LVS | clean | both pass; the macros are black boxes | signoff-final |
+| Static IR drop | 3% per rail | **14.5% on VDD, 14.6% on VSS** (open) | signoff-final |
+| Power, workload at TT | | 154.8 mW, 112.5 mW of it in the macros | signoff-final |
+| Cells | about 50,000 | 100,586 synthesized | signoff-final |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: every check but `ir` passed | signoff-final |
 
-The design is **not signed off**. `signoff/pending` lists every open item
-with its figure.
+The design is **not signed off**. The static drop is 14.6% against 3%, and the final run also failed on three pending rows that no longer had a miss under them (gate simulation, power, rtl), which were then removed. `signoff/pending` lists every open item with its figure.
 
 ## Use
 
 The tools that the project needs are the machine's sign-off command
 `signoff`, the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, and the open tools OpenROAD, KLayout, Verilator and
-rumur (installed by `make model` when missing).
+`tools/README.rst` (with their versions and the step each one runs), and
+the open tools OpenROAD, KLayout, Verilator and rumur (installed by
+`make model` when missing).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function sign-off (lock, design, bench, mutants), unit benches, synthesis and placement, equivalence, early sign-off and the floorplan checks |
+| `make ci` | the test command: function sign-off (lock, design, bench, coverage, mutants), unit benches, synthesis and placement, equivalence, early sign-off and the floorplan checks |
+| `make bench` | the top-level bench's runs in Verilator |
 | `make unit` | the unit benches of the RTL units, in both simulators |
 | `make model` | the protocol models of the session hub (outside CI) |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make gds` | every layout stage to the merged GDS |
+| `make views` | the hand-off views: GDS, abstract LEF, netlists, SDC of each mode, SPEF and Liberty of each corner |
+| `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run --record` and the project's own checks |
+| `make signoff-only` | the same command and checks on the existing layout |
 
 `build/` holds every generated file and may be a link to a cache folder.
 
@@ -63,14 +71,14 @@ rumur (installed by `make model` when missing).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `models/` | behavioural models of the macros and the clock-gate cell |
+| `models/` | behavioural models of the macros and of the kit cells that the RTL instantiates |
 | `tb/` | top-level testbench and its reference model |
 | `tests/` | unit benches, check harnesses, test inputs (`cases/`) |
 | `model/` | Murphi models of the session protocol and the pop loop |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout scripts and settings by stage |
+| `flow/` | layout scripts and settings by stage, and the views |
 | `tools/` | tool-specific make rules and scripts, and their versions |
 | `scripts/` | the project's own checks beside sign-off |
-| `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, integration notes, design review |
+| `signoff/` | sign-off configuration, locked limits, feed points, open items |
+| `doc/` | specification, interface, integration notes, bus plan, design review |
 | `runs/` | table of runs and records of the runs that decided something |
