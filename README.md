@@ -44,6 +44,19 @@ unless its row names another run of `runs/runs.csv`.
 
 The design is **not signed off**. The static drop is 14.6% against 3%, and the final run also failed on three pending rows that no longer had a miss under them (gate simulation, power, rtl), which were then removed. `signoff/pending` lists every open item with its figure.
 
+## Closed and open
+
+Closed: the function sign-off (bench on the RTL and both netlists, coverage,
+mutants), equivalence and the rtl check, timing in both modes at every
+corner, clocks and port skew, electrical limits, crossings, DRC, LVS,
+routing, the grid's connectivity, the scan chains and their shift, the SLVT
+share, the reset checks in four states and the bus plan.
+
+Open, each with its figure in `signoff/pending`: the static drop (14.6%
+against 3%, the grid over the bank array needs rework), the macro power as
+sign-off applies the locked figures, the cell count (about twice the planned
+50,000), and the core clock check, which misses a stopped core clock.
+
 ## Use
 
 The tools that the project needs are the machine's sign-off command
