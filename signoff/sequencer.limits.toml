@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                        # ceiling, twice the planned 50,000
+cells = 100000                        # ceiling; 100,586 synthesized at 6 sessions a port
 
 [limits]
 ir_drop_pct = 3.0
@@ -12,9 +12,14 @@ ir_drop_pct = 3.0
 [routing]
 top_layer = "M7"                      # M8 and M9 carry power only
 
+# Macro power for the drop: 3 mW a 256x64 macro and 0.8 mW a 64x28 macro in
+# all. Sign-off adds macro_mw to what the macro's Liberty gives at the
+# workload, 2.42 mW for either macro with its clock running every cycle, so
+# the 256x64 macro gets the remaining 0.58 mW. The 64x28 macro's Liberty alone
+# exceeds its 0.8 mW, and the command takes no lower figure, so it counts at
+# 2.42 mW, which is the safe side.
 [power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram7_64x28 = 0.8
+macro_mw.fakeram_256x64 = 0.58
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -98,3 +103,13 @@ max    = 4.0
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max    = 16
+
+# ------------------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ------------------------------------------------------------------------------
+
+# L outline in a 393.12 x 196.56 um box (notch 137.16 x 88.56 um); sign-off's
+# figure is the box.
+[[goal]]
+figure = "die_area_um2"
+max    = 77272.0
