@@ -52,7 +52,7 @@ SIGNOFF_LOGS     = $(CHECKS_OUT)/signoff
 FINAL_NETLIST    = $(FLOW_OUT)/final/$(DESIGN_NAME).v
 FINAL_CHAINS     = $(FLOW_OUT)/place/scan_chains.txt
 SIGNOFF_STEPS    = signoff check-slvt check-port-skew check-scan-shift check-reset-x check-reset-x-netlist \
-                   check-bus-plan
+                   check-bus-plan check-pin-order
 
 # $(call signoff_step,NAME,COMMAND): runs one step into its log and keeps its
 # exit status, so that the steps behind it still run.
@@ -81,6 +81,7 @@ define signoff_steps
 @$(call signoff_check,check-reset-x,)
 @$(call signoff_check,check-reset-x-netlist,RESET_X_NETLIST=$(FINAL_NETLIST))
 @$(call signoff_check,check-bus-plan,BUS_PLAN_DEF=$(FINAL_DEF) BUS_PLAN_SIGNOFF=$(ROOT)/$(SIGNOFF_OUT))
+@$(call signoff_check,check-pin-order,PIN_ORDER_DEF=$(FINAL_DEF))
 @$(signoff_summary)
 endef
 

@@ -1,93 +1,592 @@
 .. -----------------------------------------------------------------------------
-.. integration.rst: notes for chip integration of the sequencer
+.. integration.rst: integration datasheet of the sequencer
 .. -----------------------------------------------------------------------------
 
 =========================
 Sequencer integration
 =========================
 
-1. Placement in the chip
-========================
+1. Design
+=========
 
-The sequencer is a flat hard block with an L-shaped outline. The north-east
-corner of its bounding box, 35% of the width by 45% of the height, is left
-for the egress MAC, which sits against the notch's two inner walls. The
-ingress MACs sit along the south edge in port order, and chip time, the
-control ring and scan enter on the west edge. Four sequencers are placed on
-the ASIC, one per matching-engine partition.
+The sequencer is a flat hard block in ASAP7 that merges the messages of 48
+member sessions, arriving from eight ingress MACs, onto one 128-bit stream to
+the egress MAC of a matching-engine partition. The exchange gateway
+aggregation ASIC holds four copies, one per partition, chained on one control
+ring. The hand-off views and the make targets that build them are listed in
+``README.md``.
 
-2. Clocks and resets
+Figures in these notes come from the whole sign-off run at 7f9977e
+(``runs/signoff_final.rst``), and each names the item or figure of that run's
+report that it was taken from. Pin positions come from the final DEF of the
+same run. All of them will be restated from the run that signs the block off.
+
+2. Outline and notch
 ====================
 
-``clk`` (850 MHz) and ``ring_clk`` (100 MHz) are asynchronous. Port budgets
-count from the mean clock arrival at the block's port registers, so the
-chip's clock tree must deliver ``clk`` to the block pin with the latency that
-the chip balances its own registers to. ``rst_n`` and ``ring_rst_n`` are
-asynchronous and low active. Each is sampled by a two-flop synchronizer
-inside the block, so its clock must run while it is low, and a reset pulse
-must last at least three cycles of its clock. ``clk`` must also run while the
-host addresses the block on the ring, because a stopped core clock is not
-seen by the ring node (``doc/interface.rst``, section 5.1).
+The outline is an L, whose dimensions are given in the following table in
+block coordinates, with the origin at the south-west corner.
 
-A core reset ends an egress frame in progress without ``eg_tlast``. The
-egress MAC must be reset with ``rst_n``, or must discard a frame that its
-reset cut short. After every core reset, power-up included, each ingress port
-drops its input up to and including the first ``tlast``, so an ingress MAC
-that knows it starts at a message boundary may send one short message of its
-own (two beats) to open the port.
+=======================  ===================================
+Dimension                Value
+=======================  ===================================
+Bounding box             393.12 x 196.56 um
+Notch, north-east        137.16 x 88.56 um
+Inner corner             (255.96, 108.00) um
+Area of the L            65,124.8 um2
+Core margin              1.08 um inside every edge and wall
+Orientation signed off   N
+=======================  ===================================
 
-3. Chip time
-============
+The notch is the keep-out of the egress MAC, and the block has no shape in it
+on any layer. The abstract (``sequencer.lef``) is a rectangle of the bounding
+box, as LEF requires, with its obstructions cut back to the L by
+``flow/abstract_notch.py``, so the notch is free on M1 to M9. The M9 supply
+straps that run under the notch end at y = 107.0 um, 1.0 um short of its
+south wall. The abstract obstructs the L up to both inner walls, so the
+egress MAC keeps the kit's spacing from them with its own shapes. It connects
+to the pins of section 10 from inside the notch, on M5 across the south wall
+and on M4 across the west wall.
 
-The chip-time bus enters on the west edge and leaves on the notch's west
-wall exactly 4 cycles later, for the egress MAC. Every sequencer must receive
+Each of the four copies keeps its notch for its own egress MAC. The block was
+signed off in orientation N alone. A mirrored copy moves the notch to another
+corner of its box and reverses the pin order of section 10 in chip
+coordinates, and its straps then need the bump check of section 7 again.
+
+3. Pins
+=======
+
+Every signal pin is 0.024 by 0.084 um. Its centre lies 0.042 um inside the
+outer edges and 0.142 um inside the notch's walls, which leaves a gap of
+0.1 um that the router keeps from the notch. The sides, layers and pitches of
+the final DEF are given in the following table.
+
+===================================  ============  =====  ==========  ===========================
+Pins                                 Side          Layer  Pitch (um)  Span (um)
+===================================  ============  =====  ==========  ===========================
+``in<p>_*``, 79 a port               south edge    M5     0.576       x 1.020 to 389.916
+``eg_*``, 178                        notch, south  M5     0.48        x 257.964 to 342.924
+``time_out*``, 65                    notch, west   M4     0.48        y 112.188 to 142.908
+``time_in*``, 65                     west edge     M4     0.48        y 112.188 to 142.908
+``ring_*``, 23                       west edge     M4     0.48        y 99.132 to 109.692
+``clk``, ``rst_n``                   west edge     M4     \-          y 89.388 and 88.476
+``scan_en``, ``scan_mode``           west edge     M4     0.96        y 14.940 and 15.900
+``scan_in*``, ``scan_out*``, 32      west edge     M4     0.96        y 16.860 to 46.620
+===================================  ============  =====  ==========  ===========================
+
+The eight ingress ports stand in port order from west to east. Within a port
+the pins run from west to east as ``tdata[0]`` to ``tdata[63]``, ``tkeep``,
+``tuser``, ``tlast``, ``tvalid`` and ``tready``. The span of each port is
+given in the following table.
+
+====  =============  ============
+Port  First pin x    Last pin x
+====  =============  ============
+0     1.020          45.948
+1     50.124         95.052
+2     99.276         144.204
+3     148.428        193.356
+4     197.580        242.508
+5     246.684        291.612
+6     295.836        340.764
+7     344.988        389.916
+====  =============  ============
+
+On the west edge the ring pins run from south to north as ``ring_clk``,
+``ring_rst_n``, ``ring_rx_sof``, ``ring_rx_valid``, ``ring_rx[0]`` to
+``ring_rx[7]``, ``ring_tx[0]`` to ``ring_tx[7]``, ``ring_tx_valid``,
+``ring_tx_sof`` and ``ring_alert``. ``time_in`` stands level with
+``time_out``, so that the feedthrough crosses the block in a straight line.
+
+4. Clocks
+=========
+
+``clk`` (1.176 ns) and ``ring_clk`` (10 ns) are asynchronous. Each has its own
+tree inside the block. The insertion delay is the mean clock arrival at the
+port registers, counted from the block's clock pin, and the port skew is the
+largest offset of a port register from that mean. Their values at each corner
+are given in the following table, from the report's figures
+``clock_arrival_<clock>_func_<corner>_ns`` and its items
+``clocks/port_skew/func/<corner>/<clock>``. The shift mode gives the same
+values.
+
+======  ===============  ==============  ===============  ==============
+Corner  clk insertion    clk port skew   ring_clk         ring_clk port
+        (ns)             (ps)            insertion (ns)   skew (ps)
+======  ===============  ==============  ===============  ==============
+SS      0.304            14.7            0.100            2.3
+TT      0.233            13.1            0.075            1.5
+FF      0.194            12.4            0.061            1.2
+======  ===============  ==============  ===============  ==============
+
+The port skew limits are 58.8 ps for ``clk`` and 500 ps for ``ring_clk`` (5%
+of each period). The block's clock skew is 36 ps (figure
+``clock_skew_ns``).
+
+Every port budget counts from the mean arrival at the port registers. The
+chip must therefore balance the block's ``clk`` pin as a sink with the
+insertion delay of the table, at each corner, against the registers of the
+ingress MACs, the egress MAC and the chip-time source that face the block, so
+that both sides take the same edge. What the chip leaves of skew between those
+registers and the block's mean arrival comes out of the port budgets of
+``doc/interface.rst``, section 1. The timing models carry the insertion delay
+as clock-tree-path arcs on ``clk`` and ``ring_clk`` (section 8).
+
+The ring's data passes from copy to copy. Its setup check is loose at 10 ns,
+but hold bounds how late a copy may receive ``ring_clk`` after the copy before
+it on the ring. In the fast model, at the smallest clock slew and load, the
+earliest ``ring_tx`` arc is 117.5 ps and the largest ``ring_rx`` hold check is
+34.7 ps, so ``ring_clk`` may reach a copy up to about 80 ps after it reaches
+the one before it, plus the delay of the wire between them.
+
+``clk`` must run while the host addresses the block on the ring, because a
+stopped core clock is not seen by the ring node (``doc/interface.rst``,
+section 5.1).
+
+5. Resets
+=========
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and low active. Each reaches its
+domain through a two-flop synchronizer, so its clock must run while it is low,
+and a pulse must last at least three cycles of that clock. No port accepts a
+transfer while the logic behind it is in reset. What a reset of one domain
+alone does, and when the first access after it is served, are given in the
+following table, with the sections that hold the full rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 34 16
+
+   * - Reset
+     - Effect
+     - First access after it
+     - Rules
+   * - ``rst_n`` alone
+     - Every ``in<p>_tready`` and ``eg_tvalid`` falls in the cycle in which
+       the synchronized reset rises. The queues and core registers are
+       cleared, and an egress frame in progress ends without ``eg_tlast``.
+       The ring keeps running, and frames for this block leave with
+       NOT_EXECUTED.
+     - Each port raises ``tready`` once its stamper holds a valid time, and
+       drops the first message that it then receives, counted in DROP_RESET.
+       Frames for this block are executed again from at most 7 ring cycles
+       after ``rst_n`` rises.
+     - ``doc/spec.rst`` sections 3 and 9.3, ``doc/interface.rst`` sections 2
+       and 5.1
+   * - ``ring_rst_n`` alone
+     - Traffic goes on with its configuration. Frames in the node are lost,
+       and ``ring_tx_valid`` is low from the third ``ring_clk`` edge after
+       the pin falls.
+     - The node passes nothing until a byte with ``ring_rx_sof``. A frame is
+       taken when its first byte is sampled at the second ``ring_clk`` edge
+       after the release or later.
+     - ``doc/spec.rst`` sections 3 and 9.3, ``doc/interface.rst`` section 5.1
+
+The egress MAC must be reset with ``rst_n``, or must discard a frame that a
+core reset cut short. After every core reset, power-up included, an ingress
+MAC that knows it starts at a message boundary may send one short message of
+its own (two beats) to open the port. A core reset returns the configuration
+to its reset values and loses a write that the ring node answered as executed
+just as ``rst_n`` fell (``doc/interface.rst``, section 6), so the host writes
+the configuration again after each core reset.
+
+6. Scan
+=======
+
+The block has full scan in 16 chains, stitched by location after global
+placement, and all of its 22,961 registers (figure ``registers``) are scan
+flops. The scan ports are given in the following table.
+
+=====================  =====  ===========================================================
+Port                   Dir    Use
+=====================  =====  ===========================================================
+``scan_in[15:0]``      in     chain inputs, chain ``i`` at bit ``i``
+``scan_out[15:0]``     out    chain outputs
+``scan_en``            in     shift enable, and the test enable of the clock gates
+``scan_mode``          in     test mode, in which the resets follow their pins
+=====================  =====  ===========================================================
+
+Chain 0 begins with the 211 flops of the ring domain, so ``scan_in[0]`` is
+timed against ``ring_clk``. A lockup latch (``scan_lockup``, a
+DLLx1_ASAP7_75t_L) follows them where the chain enters the core domain, and
+holds the last ring bit until the core edge. Chain 0 holds 1,436 flops and
+chains 1 to 15 hold 1,435 each. Chains 1 to 15 invert the data shifted through
+them and chain 0 does not, so the tester's expected values follow that
+polarity. The lengths and the polarity are the results of ``check-scan-shift``
+in the whole sign-off run at 7f9977e, which shifted a pattern through every
+chain of the final netlist.
+
+The settings of the shift mode (``constraints/sequencer_shift.sdc``) are given
+in the following table.
+
+===========================  ===============================================
+Setting                      Shift mode
+===========================  ===============================================
+``scan_en``, ``scan_mode``   1, 1
+``clk``, ``ring_clk``        10 ns each, one waveform from the tester
+``rst_n``, ``ring_rst_n``    drive the domains' resets directly
+Scan port budgets            4.0 ns in and out
+===========================  ===============================================
+
+In functional mode the chip must hold ``scan_en`` and ``scan_mode`` low.
+Sign-off compares the RTL, which has no chains, with the netlist under these
+values, and lists the scan ports as inserted at layout (the ``[[inserted]]``
+table of ``signoff/sequencer.toml``).
+
+7. Supply
+=========
+
+The supply pins are the block's M9 straps, given in the following table. Each
+strap runs the full height west of the inner corner and ends at y = 107.0 um
+under the notch.
+
+======  ======  ===========  ==========  ======================
+Net     Straps  Width (um)   Pitch (um)  Centres x (um)
+======  ======  ===========  ==========  ======================
+VDD     18      1.6          21.6        5.88 to 373.08
+VSS     19      1.6          21.6        3.08 to 391.88
+======  ======  ===========  ==========  ======================
+
+Signals use M1 to M7, so the chip may route over the block on M8 and M9 only
+where it leaves the straps clear. The block's share of the static drop is 3%
+of the supply on each rail. The drop of the chip's own grid and bumps adds to
+it and must fit the rest of the chip's budget.
+
+The block's drop analysis assumes a bump of each rail every 43.2 um (two strap
+pitches) in both directions over the block, the VSS array offset by half a
+pitch, each bump feeding the nearest M9 strap of its rail. That gives 39 VDD
+and 30 VSS feed points, which ``scripts/power_sources.py`` writes into
+``signoff/power_sources.toml`` (``doc/spec.rst``, section 11). A chip whose
+bumps over the block are sparser must repeat the analysis with its own map.
+The macro power that the analysis counts is given in the same section of the
+specification.
+
+The whole sign-off run at 7f9977e measured a drop of 14.47% on VDD and 14.60%
+on VSS (items ``ir/drop/VDD`` and ``ir/drop/VSS``) at 154.8 mW
+(``power/total``), so the block does not yet meet its share. That run added
+3.0 mW to each 256x64 macro and 0.8 mW to each 64x28 macro on top of their
+Liberty figures, 112.5 mW of macro power in all (figure ``macro_power_mw``),
+more than the figures locked since. Power and drop rest on the macros'
+typical-only views and are estimates.
+
+8. Timing models
+================
+
+One Liberty model is written for each corner, as given in the following table.
+Each is written in a session of its own with only that corner's cell libraries
+loaded, on that corner's parasitics, from the functional constraints without
+their ``set_driving_cell`` lines, because the chip drives the ports with its
+own cells.
+
+=========  =========================  ==================  =====================
+Corner     File                       Conditions          ``clk`` min. period
+=========  =========================  ==================  =====================
+slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1105.4 ps
+typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    785.7 ps
+fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     684.7 ps
+=========  =========================  ==================  =====================
+
+The models cover the functional mode. The shift mode is timed at the top from
+the netlist, the parasitics and ``sequencer_shift.sdc``. The SRAM macros have
+a typical view alone, which every model takes at every corner with a derate
+of 10%, so arcs through the macros are estimates. The kit gives one set of
+extraction rules, so the three SPEF files hold the same parasitics.
+
+The constraints derate cell and net delays by 0.95 early and 1.05 late, the
+macros by 0.90 and 1.10. To see where the derate lands, the slow model was
+written again from the same constraints without the derate lines, on the
+release database. Against it the model carries the derate in its input setup
+checks (16.5 to 35.1 ps more on ``clk``), its input hold checks (19.2 to
+28.9 ps more), its pulse widths and its minimum period (53.2 ps more), and
+none in its clock-to-output arcs or its clock-tree paths. The chip must
+therefore apply its own OCV derate to the block's output arcs and insertion
+delay, and must not derate the input checks again. The minimum period holds
+the 35 ps setup uncertainty of ``clk``, while the input checks hold none, so
+the chip's own uncertainty applies to the port paths. The model writer leaves
+out path exceptions with ``-through`` or ``-to``, so a model can be tighter
+than the block.
+
+9. Four copies
+==============
+
+The control ring passes through the four copies in a daisy chain, and each
+node delays it by 4 cycles of ``ring_clk``. A frame for the n-th copy after
+the host carries HOP = n - 1 in its header (``doc/interface.rst``, section
+5.1), and a frame returns to the host with DONE = 0 when its HOP was 4 or
+more. Every copy answers the same ID (0x51), so a copy is known only by its
+place on the ring. The ``ring_alert`` outputs of the four copies can be ORed
+by the host.
+
+The chip-time bus enters each copy on the west edge and leaves on the notch's
+west wall exactly 4 cycles later, for the egress MAC. Every copy must receive
 chip time with the same latency, so that arrival times compare across the
-four sequencers' egress streams.
+four egress streams.
 
-4. Control ring
-===============
+10. Egress pin order
+====================
 
-The ring passes through the four sequencers in a daisy chain. A frame for
-the n-th node after the host carries HOP = n - 1. Each node adds 4 cycles of
-``ring_clk``. ``ring_alert`` of the four blocks can be ORed by the host.
-
-5. Egress pin order
-===================
-
-The egress pins stand on the notch's south wall, from west to east, starting
+The egress pins stand on the notch's south wall from west to east, starting
 2 um east of the inner corner, and the forwarded chip time stands on the
-notch's west wall, from south to north, level with ``time_in`` on the west
-edge. The order is part of the hand-off to the egress MAC and is fixed at RTL
-freeze. Every pin sits on a routing track, 0.48 um from the next, with its
-centre 0.142 um inside the wall (a gap of 0.1 um from the wall and half the
-pin's length of 0.084 um). The south wall's pins are on M5 and the west
-wall's on M4. The floorplan script (``flow/floorplan.tcl``) shares the south
-wall's length, less 2 um at each end, among the 178 egress pins in whole
-tracks and caps the pitch at 0.48 um, which the frozen outline of
-``flow/flow.mk`` reaches. The forwarded time takes the pitch of ``time_in``.
+notch's west wall from south to north. Every pin sits on a routing track
+0.48 um from the next. The order is part of the hand-off to the egress MAC
+and was fixed at RTL freeze. The pins are given in the following table, in
+order from the inner corner along each wall, with their centres in block
+coordinates. The coordinate along the south wall is x and along the west wall
+y. ``make check-pin-order`` holds the table to the routed DEF, and
+``make views`` writes the same order as ``sequencer_pin_order.csv``.
 
-The pin centres with the frozen outline (393.12 by 196.56 um, inner corner at
-255.96, 108.00 um) are given in the following table, in block coordinates.
+.. pin-order table begin
 
-==========================================  =====  =================  ================
-Pins, in order                              Layer  First centre (um)  Last centre (um)
-==========================================  =====  =================  ================
-``eg_tdata[0]`` to ``eg_tdata[127]``        M5     257.964, 107.858   318.924, 107.858
-``eg_tkeep[0]`` to ``eg_tkeep[15]``         M5     319.404, 107.858   326.604, 107.858
-``eg_tuser[0]`` to ``eg_tuser[30]``         M5     327.084, 107.858   341.484, 107.858
-``eg_tlast``, ``eg_tvalid``, ``eg_tready``  M5     341.964, 107.858   342.924, 107.858
-``time_out[0]`` to ``time_out[63]``         M4     255.818, 112.188   255.818, 142.428
-``time_out_valid``                          M4     255.818, 142.908   255.818, 142.908
-==========================================  =====  =================  ================
+The table was written by ``scripts/pin_order.py`` from the final DEF of the
+whole sign-off run at 7f9977e (SHA-256 beginning 279f70d996624f70, as the
+run's report lists it).
 
-The table was read from the floorplan's DEF and from the routed layout's,
-which agree.
+=====  =====  ==================  ===  =====  =======  =======
+Wall   Order  Pin                 Bit  Layer  x (um)   y (um)
+=====  =====  ==================  ===  =====  =======  =======
+south  1      ``eg_tdata``        0    M5     257.964  107.858
+south  2      ``eg_tdata``        1    M5     258.444  107.858
+south  3      ``eg_tdata``        2    M5     258.924  107.858
+south  4      ``eg_tdata``        3    M5     259.404  107.858
+south  5      ``eg_tdata``        4    M5     259.884  107.858
+south  6      ``eg_tdata``        5    M5     260.364  107.858
+south  7      ``eg_tdata``        6    M5     260.844  107.858
+south  8      ``eg_tdata``        7    M5     261.324  107.858
+south  9      ``eg_tdata``        8    M5     261.804  107.858
+south  10     ``eg_tdata``        9    M5     262.284  107.858
+south  11     ``eg_tdata``        10   M5     262.764  107.858
+south  12     ``eg_tdata``        11   M5     263.244  107.858
+south  13     ``eg_tdata``        12   M5     263.724  107.858
+south  14     ``eg_tdata``        13   M5     264.204  107.858
+south  15     ``eg_tdata``        14   M5     264.684  107.858
+south  16     ``eg_tdata``        15   M5     265.164  107.858
+south  17     ``eg_tdata``        16   M5     265.644  107.858
+south  18     ``eg_tdata``        17   M5     266.124  107.858
+south  19     ``eg_tdata``        18   M5     266.604  107.858
+south  20     ``eg_tdata``        19   M5     267.084  107.858
+south  21     ``eg_tdata``        20   M5     267.564  107.858
+south  22     ``eg_tdata``        21   M5     268.044  107.858
+south  23     ``eg_tdata``        22   M5     268.524  107.858
+south  24     ``eg_tdata``        23   M5     269.004  107.858
+south  25     ``eg_tdata``        24   M5     269.484  107.858
+south  26     ``eg_tdata``        25   M5     269.964  107.858
+south  27     ``eg_tdata``        26   M5     270.444  107.858
+south  28     ``eg_tdata``        27   M5     270.924  107.858
+south  29     ``eg_tdata``        28   M5     271.404  107.858
+south  30     ``eg_tdata``        29   M5     271.884  107.858
+south  31     ``eg_tdata``        30   M5     272.364  107.858
+south  32     ``eg_tdata``        31   M5     272.844  107.858
+south  33     ``eg_tdata``        32   M5     273.324  107.858
+south  34     ``eg_tdata``        33   M5     273.804  107.858
+south  35     ``eg_tdata``        34   M5     274.284  107.858
+south  36     ``eg_tdata``        35   M5     274.764  107.858
+south  37     ``eg_tdata``        36   M5     275.244  107.858
+south  38     ``eg_tdata``        37   M5     275.724  107.858
+south  39     ``eg_tdata``        38   M5     276.204  107.858
+south  40     ``eg_tdata``        39   M5     276.684  107.858
+south  41     ``eg_tdata``        40   M5     277.164  107.858
+south  42     ``eg_tdata``        41   M5     277.644  107.858
+south  43     ``eg_tdata``        42   M5     278.124  107.858
+south  44     ``eg_tdata``        43   M5     278.604  107.858
+south  45     ``eg_tdata``        44   M5     279.084  107.858
+south  46     ``eg_tdata``        45   M5     279.564  107.858
+south  47     ``eg_tdata``        46   M5     280.044  107.858
+south  48     ``eg_tdata``        47   M5     280.524  107.858
+south  49     ``eg_tdata``        48   M5     281.004  107.858
+south  50     ``eg_tdata``        49   M5     281.484  107.858
+south  51     ``eg_tdata``        50   M5     281.964  107.858
+south  52     ``eg_tdata``        51   M5     282.444  107.858
+south  53     ``eg_tdata``        52   M5     282.924  107.858
+south  54     ``eg_tdata``        53   M5     283.404  107.858
+south  55     ``eg_tdata``        54   M5     283.884  107.858
+south  56     ``eg_tdata``        55   M5     284.364  107.858
+south  57     ``eg_tdata``        56   M5     284.844  107.858
+south  58     ``eg_tdata``        57   M5     285.324  107.858
+south  59     ``eg_tdata``        58   M5     285.804  107.858
+south  60     ``eg_tdata``        59   M5     286.284  107.858
+south  61     ``eg_tdata``        60   M5     286.764  107.858
+south  62     ``eg_tdata``        61   M5     287.244  107.858
+south  63     ``eg_tdata``        62   M5     287.724  107.858
+south  64     ``eg_tdata``        63   M5     288.204  107.858
+south  65     ``eg_tdata``        64   M5     288.684  107.858
+south  66     ``eg_tdata``        65   M5     289.164  107.858
+south  67     ``eg_tdata``        66   M5     289.644  107.858
+south  68     ``eg_tdata``        67   M5     290.124  107.858
+south  69     ``eg_tdata``        68   M5     290.604  107.858
+south  70     ``eg_tdata``        69   M5     291.084  107.858
+south  71     ``eg_tdata``        70   M5     291.564  107.858
+south  72     ``eg_tdata``        71   M5     292.044  107.858
+south  73     ``eg_tdata``        72   M5     292.524  107.858
+south  74     ``eg_tdata``        73   M5     293.004  107.858
+south  75     ``eg_tdata``        74   M5     293.484  107.858
+south  76     ``eg_tdata``        75   M5     293.964  107.858
+south  77     ``eg_tdata``        76   M5     294.444  107.858
+south  78     ``eg_tdata``        77   M5     294.924  107.858
+south  79     ``eg_tdata``        78   M5     295.404  107.858
+south  80     ``eg_tdata``        79   M5     295.884  107.858
+south  81     ``eg_tdata``        80   M5     296.364  107.858
+south  82     ``eg_tdata``        81   M5     296.844  107.858
+south  83     ``eg_tdata``        82   M5     297.324  107.858
+south  84     ``eg_tdata``        83   M5     297.804  107.858
+south  85     ``eg_tdata``        84   M5     298.284  107.858
+south  86     ``eg_tdata``        85   M5     298.764  107.858
+south  87     ``eg_tdata``        86   M5     299.244  107.858
+south  88     ``eg_tdata``        87   M5     299.724  107.858
+south  89     ``eg_tdata``        88   M5     300.204  107.858
+south  90     ``eg_tdata``        89   M5     300.684  107.858
+south  91     ``eg_tdata``        90   M5     301.164  107.858
+south  92     ``eg_tdata``        91   M5     301.644  107.858
+south  93     ``eg_tdata``        92   M5     302.124  107.858
+south  94     ``eg_tdata``        93   M5     302.604  107.858
+south  95     ``eg_tdata``        94   M5     303.084  107.858
+south  96     ``eg_tdata``        95   M5     303.564  107.858
+south  97     ``eg_tdata``        96   M5     304.044  107.858
+south  98     ``eg_tdata``        97   M5     304.524  107.858
+south  99     ``eg_tdata``        98   M5     305.004  107.858
+south  100    ``eg_tdata``        99   M5     305.484  107.858
+south  101    ``eg_tdata``        100  M5     305.964  107.858
+south  102    ``eg_tdata``        101  M5     306.444  107.858
+south  103    ``eg_tdata``        102  M5     306.924  107.858
+south  104    ``eg_tdata``        103  M5     307.404  107.858
+south  105    ``eg_tdata``        104  M5     307.884  107.858
+south  106    ``eg_tdata``        105  M5     308.364  107.858
+south  107    ``eg_tdata``        106  M5     308.844  107.858
+south  108    ``eg_tdata``        107  M5     309.324  107.858
+south  109    ``eg_tdata``        108  M5     309.804  107.858
+south  110    ``eg_tdata``        109  M5     310.284  107.858
+south  111    ``eg_tdata``        110  M5     310.764  107.858
+south  112    ``eg_tdata``        111  M5     311.244  107.858
+south  113    ``eg_tdata``        112  M5     311.724  107.858
+south  114    ``eg_tdata``        113  M5     312.204  107.858
+south  115    ``eg_tdata``        114  M5     312.684  107.858
+south  116    ``eg_tdata``        115  M5     313.164  107.858
+south  117    ``eg_tdata``        116  M5     313.644  107.858
+south  118    ``eg_tdata``        117  M5     314.124  107.858
+south  119    ``eg_tdata``        118  M5     314.604  107.858
+south  120    ``eg_tdata``        119  M5     315.084  107.858
+south  121    ``eg_tdata``        120  M5     315.564  107.858
+south  122    ``eg_tdata``        121  M5     316.044  107.858
+south  123    ``eg_tdata``        122  M5     316.524  107.858
+south  124    ``eg_tdata``        123  M5     317.004  107.858
+south  125    ``eg_tdata``        124  M5     317.484  107.858
+south  126    ``eg_tdata``        125  M5     317.964  107.858
+south  127    ``eg_tdata``        126  M5     318.444  107.858
+south  128    ``eg_tdata``        127  M5     318.924  107.858
+south  129    ``eg_tkeep``        0    M5     319.404  107.858
+south  130    ``eg_tkeep``        1    M5     319.884  107.858
+south  131    ``eg_tkeep``        2    M5     320.364  107.858
+south  132    ``eg_tkeep``        3    M5     320.844  107.858
+south  133    ``eg_tkeep``        4    M5     321.324  107.858
+south  134    ``eg_tkeep``        5    M5     321.804  107.858
+south  135    ``eg_tkeep``        6    M5     322.284  107.858
+south  136    ``eg_tkeep``        7    M5     322.764  107.858
+south  137    ``eg_tkeep``        8    M5     323.244  107.858
+south  138    ``eg_tkeep``        9    M5     323.724  107.858
+south  139    ``eg_tkeep``        10   M5     324.204  107.858
+south  140    ``eg_tkeep``        11   M5     324.684  107.858
+south  141    ``eg_tkeep``        12   M5     325.164  107.858
+south  142    ``eg_tkeep``        13   M5     325.644  107.858
+south  143    ``eg_tkeep``        14   M5     326.124  107.858
+south  144    ``eg_tkeep``        15   M5     326.604  107.858
+south  145    ``eg_tuser``        0    M5     327.084  107.858
+south  146    ``eg_tuser``        1    M5     327.564  107.858
+south  147    ``eg_tuser``        2    M5     328.044  107.858
+south  148    ``eg_tuser``        3    M5     328.524  107.858
+south  149    ``eg_tuser``        4    M5     329.004  107.858
+south  150    ``eg_tuser``        5    M5     329.484  107.858
+south  151    ``eg_tuser``        6    M5     329.964  107.858
+south  152    ``eg_tuser``        7    M5     330.444  107.858
+south  153    ``eg_tuser``        8    M5     330.924  107.858
+south  154    ``eg_tuser``        9    M5     331.404  107.858
+south  155    ``eg_tuser``        10   M5     331.884  107.858
+south  156    ``eg_tuser``        11   M5     332.364  107.858
+south  157    ``eg_tuser``        12   M5     332.844  107.858
+south  158    ``eg_tuser``        13   M5     333.324  107.858
+south  159    ``eg_tuser``        14   M5     333.804  107.858
+south  160    ``eg_tuser``        15   M5     334.284  107.858
+south  161    ``eg_tuser``        16   M5     334.764  107.858
+south  162    ``eg_tuser``        17   M5     335.244  107.858
+south  163    ``eg_tuser``        18   M5     335.724  107.858
+south  164    ``eg_tuser``        19   M5     336.204  107.858
+south  165    ``eg_tuser``        20   M5     336.684  107.858
+south  166    ``eg_tuser``        21   M5     337.164  107.858
+south  167    ``eg_tuser``        22   M5     337.644  107.858
+south  168    ``eg_tuser``        23   M5     338.124  107.858
+south  169    ``eg_tuser``        24   M5     338.604  107.858
+south  170    ``eg_tuser``        25   M5     339.084  107.858
+south  171    ``eg_tuser``        26   M5     339.564  107.858
+south  172    ``eg_tuser``        27   M5     340.044  107.858
+south  173    ``eg_tuser``        28   M5     340.524  107.858
+south  174    ``eg_tuser``        29   M5     341.004  107.858
+south  175    ``eg_tuser``        30   M5     341.484  107.858
+south  176    ``eg_tlast``        \-   M5     341.964  107.858
+south  177    ``eg_tvalid``       \-   M5     342.444  107.858
+south  178    ``eg_tready``       \-   M5     342.924  107.858
+west   1      ``time_out``        0    M4     255.818  112.188
+west   2      ``time_out``        1    M4     255.818  112.668
+west   3      ``time_out``        2    M4     255.818  113.148
+west   4      ``time_out``        3    M4     255.818  113.628
+west   5      ``time_out``        4    M4     255.818  114.108
+west   6      ``time_out``        5    M4     255.818  114.588
+west   7      ``time_out``        6    M4     255.818  115.068
+west   8      ``time_out``        7    M4     255.818  115.548
+west   9      ``time_out``        8    M4     255.818  116.028
+west   10     ``time_out``        9    M4     255.818  116.508
+west   11     ``time_out``        10   M4     255.818  116.988
+west   12     ``time_out``        11   M4     255.818  117.468
+west   13     ``time_out``        12   M4     255.818  117.948
+west   14     ``time_out``        13   M4     255.818  118.428
+west   15     ``time_out``        14   M4     255.818  118.908
+west   16     ``time_out``        15   M4     255.818  119.388
+west   17     ``time_out``        16   M4     255.818  119.868
+west   18     ``time_out``        17   M4     255.818  120.348
+west   19     ``time_out``        18   M4     255.818  120.828
+west   20     ``time_out``        19   M4     255.818  121.308
+west   21     ``time_out``        20   M4     255.818  121.788
+west   22     ``time_out``        21   M4     255.818  122.268
+west   23     ``time_out``        22   M4     255.818  122.748
+west   24     ``time_out``        23   M4     255.818  123.228
+west   25     ``time_out``        24   M4     255.818  123.708
+west   26     ``time_out``        25   M4     255.818  124.188
+west   27     ``time_out``        26   M4     255.818  124.668
+west   28     ``time_out``        27   M4     255.818  125.148
+west   29     ``time_out``        28   M4     255.818  125.628
+west   30     ``time_out``        29   M4     255.818  126.108
+west   31     ``time_out``        30   M4     255.818  126.588
+west   32     ``time_out``        31   M4     255.818  127.068
+west   33     ``time_out``        32   M4     255.818  127.548
+west   34     ``time_out``        33   M4     255.818  128.028
+west   35     ``time_out``        34   M4     255.818  128.508
+west   36     ``time_out``        35   M4     255.818  128.988
+west   37     ``time_out``        36   M4     255.818  129.468
+west   38     ``time_out``        37   M4     255.818  129.948
+west   39     ``time_out``        38   M4     255.818  130.428
+west   40     ``time_out``        39   M4     255.818  130.908
+west   41     ``time_out``        40   M4     255.818  131.388
+west   42     ``time_out``        41   M4     255.818  131.868
+west   43     ``time_out``        42   M4     255.818  132.348
+west   44     ``time_out``        43   M4     255.818  132.828
+west   45     ``time_out``        44   M4     255.818  133.308
+west   46     ``time_out``        45   M4     255.818  133.788
+west   47     ``time_out``        46   M4     255.818  134.268
+west   48     ``time_out``        47   M4     255.818  134.748
+west   49     ``time_out``        48   M4     255.818  135.228
+west   50     ``time_out``        49   M4     255.818  135.708
+west   51     ``time_out``        50   M4     255.818  136.188
+west   52     ``time_out``        51   M4     255.818  136.668
+west   53     ``time_out``        52   M4     255.818  137.148
+west   54     ``time_out``        53   M4     255.818  137.628
+west   55     ``time_out``        54   M4     255.818  138.108
+west   56     ``time_out``        55   M4     255.818  138.588
+west   57     ``time_out``        56   M4     255.818  139.068
+west   58     ``time_out``        57   M4     255.818  139.548
+west   59     ``time_out``        58   M4     255.818  140.028
+west   60     ``time_out``        59   M4     255.818  140.508
+west   61     ``time_out``        60   M4     255.818  140.988
+west   62     ``time_out``        61   M4     255.818  141.468
+west   63     ``time_out``        62   M4     255.818  141.948
+west   64     ``time_out``        63   M4     255.818  142.428
+west   65     ``time_out_valid``  \-   M4     255.818  142.908
+=====  =====  ==================  ===  =====  =======  =======
 
-6. Power
-========
-
-The supply pins are the M9 straps of VDD and VSS. Signals use M1 to M7, so
-the chip may route over the block on M8 and M9 only where it leaves the
-block's straps clear. The static drop inside the block is at most 3% of the
-supply with 3 mW for each payload macro and 0.8 mW for each meta macro; the
-chip's own drop comes on top and must be budgeted separately.
+.. pin-order table end

@@ -249,8 +249,8 @@ check-place-case:
 # ------------------------------------------------------------------------------
 
 # The final GDS, the abstract, the netlists, each mode's constraints as the
-# timer writes them, and each corner's parasitics and timing model, all taken
-# from the final database into build/views/.
+# timer writes them, each corner's parasitics and timing model, and the egress
+# pin order, all taken from the final database into build/views/.
 export VIEWS_OUT         ?= $(BUILD)/views
 export TYPICAL_LIB_FILES  = $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) \
                             $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
@@ -263,7 +263,8 @@ VIEWS_NAME    = $(VIEWS_OUT)/$(DESIGN_NAME)
 
 VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v \
         $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
-        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef)
+        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef) \
+        $(VIEWS_NAME)_pin_order.csv
 
 $(VIEWS_NAME).gds: $(FINAL_GDS)
 	mkdir -p $(@D) && cp $< $@
@@ -283,6 +284,12 @@ $(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(FINAL_DB) $(VIEWS_SCRIPT) $(FUNC_SDC
 # One session a mode, on the slow corner's parasitics
 $(VIEWS_NAME)_%.sdc: $(FINAL_DB) $(VIEWS_SCRIPT) $(ROOT)/constraints/$(DESIGN_NAME)_%.sdc $(VIEWS_NAME)_slow.spef
 	export VIEWS_STEP=mode VIEWS_MODE=$*; $(call layout_stage,views_$*,views)
+
+# Egress and forwarded-time pins in order along the notch's walls, for the
+# egress MAC, read from the DEF written beside the final database
+$(VIEWS_NAME)_pin_order.csv: $(FINAL_DB) $(ROOT)/scripts/pin_order.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/scripts/pin_order.py $(FINAL_DEF) --csv $@
 
 .PHONY: views
 views: $(VIEWS)

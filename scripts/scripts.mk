@@ -185,3 +185,22 @@ check-bus-plan-case:
 	                 'stage read_out > egress has [0-9.]* ns of setup slack, below the table.s 0.950 ns'; do \
 	    grep -q "$$verdict" $$log || { tail -5 $$log; echo "bus_plan_bad: failed without: $$verdict"; exit 1; }; \
 	  done; echo "bus_plan_bad: fails as planted: $$(grep -m1 'feed_0 > feed_1 uses' $$log | sed 's/^check-bus-plan: FAIL //')"
+
+# ------------------------------------------------------------------------------
+# Egress pin order against the routed layout
+# ------------------------------------------------------------------------------
+
+# The table in the integration notes is written by pin_order.py --update from
+# a routed DEF and handed to the egress MAC's owner. The check holds every
+# pin's wall, order, layer and centre in it to the DEF.
+PIN_ORDER_DEF      ?= $(FINAL_DEF)
+PIN_ORDER_DOCUMENT ?= $(ROOT)/doc/integration.rst
+
+.PHONY: check-pin-order check-pin-order-case
+check-pin-order:
+	@$(call require,$(PIN_ORDER_DEF) $(PIN_ORDER_DOCUMENT) $(CHECKS_DIR)/pin_order.py,check-pin-order)
+	@python3 $(CHECKS_DIR)/pin_order.py $(PIN_ORDER_DEF) --check $(PIN_ORDER_DOCUMENT)
+
+# The bad case is the table with eg_tdata[63] and eg_tdata[64] swapped.
+check-pin-order-case:
+	@$(call must_fail,pin_order_swapped,check-pin-order PIN_ORDER_DOCUMENT=$(CASES)/pin_order_swapped.rst,order 64: the table has eg_tdata.64.)
