@@ -41,6 +41,7 @@ Latency, uncontended                   at most 16 cycles, last ingress beat to f
 Core clock ``clk``                     1.176 ns (850 MHz) at SS, 0.63 V, 100 C
 Ring clock ``ring_clk``                10 ns, asynchronous to ``clk``
 Macros                                 16 fakeram_256x64, 8 fakeram7_64x28
+Planned size                           about 100,000 cells at ``S`` = 6 (section 2)
 =====================================  ===========================================
 
 2. Sizes
@@ -51,8 +52,16 @@ The sorter has one cell per session, so the sorter and the session table scale
 with it, while the banks, the read path and the egress do not. Session ``s``
 of a port owns slots ``s*K`` to ``s*K+K-1`` of the port's 64 slots; with
 ``S`` = 6 or 10 the last four slots are unused. Throughput does not depend on
-``S``. The value was set to 6 after the first synthesis, as the allowed value
-nearest to 50,000 cells (``runs/sessions_per_port.rst``).
+``S``.
+
+The requirements' original estimate was about 50,000 cells. The first
+synthesis gave 114,148 cells at ``S`` = 8 and 100,043 at ``S`` = 6
+(``runs/sessions_per_port.rst``), twice that estimate at every allowed value,
+because the library has neither a scan flop with a true output nor a flop
+with an enable. Registers keep their polarity, so an inverter stands behind
+each scan flop, and each register that loads on an enable has its own hold
+multiplexer. ``S`` was then set to 6, the allowed value nearest to the
+estimate, and the planned size is about 100,000 cells at ``S`` = 6.
 
 The widths used throughout are listed in the following table.
 
@@ -553,6 +562,16 @@ strap of its rail. ``scripts/power_sources.py`` writes the points from the
 final DEF into ``signoff/power_sources.toml`` (39 VDD and 30 VSS points). A
 chip whose bumps are sparser over the block must repeat the analysis with
 its own map.
+
+The macro power for the static drop is counted as follows. Sign-off adds a
+locked figure for each macro to the power that the macro's Liberty gives at
+the workload, which is 2.42 mW for either macro with its clock running every
+cycle. The 256x64 macro gets 0.58 mW on top, for 3 mW in all, as the drop
+target assumes. The 64x28 macro counts its Liberty's 2.42 mW, above the
+0.8 mW that the target assumes, because sign-off can add to the Liberty's
+figure but not lower it, and the higher figure is the safe side. The macro
+clocks run every cycle, as these figures assume, and a change that gates them
+needs the figures stated again.
 
 Full scan has 16 chains within 10% of each other's length, stitched by
 location after global placement, with a lockup latch where the chain that
