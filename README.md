@@ -23,8 +23,8 @@ unless its row names another run of `runs/runs.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns | +0.081 ns in func at SS; shift +4.875 ns | signoff-final |
-| Hold at SS, TT and FF | 0 ns | +0.007 ns (func and shift at FF) | signoff-final |
+| Setup, SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns | +0.081 ns in func at SS; shift +4.875 ns (estimate) | signoff-final |
+| Hold at SS, TT and FF | 0 ns | +0.007 ns (func and shift at FF, estimate) | signoff-final |
 | Clock skew and port skew | 58 ps at the ports | clock skew 36 ps, port skew 15 ps | signoff-final |
 | Placed WNS, slow corner, ideal clocks | within 5% (-0.059 ns) | +0.049 ns, TNS 0 | `place-stations` |
 | Sustained egress rate | 4 cycles a 64-byte message | 4.000 | bench `workload` |
@@ -36,11 +36,15 @@ unless its row names another run of `runs/runs.csv`.
 | Scan chains | 16 within 10% | 16 chains of 1,435 to 1,436 flops; a shift passes through each on the final netlist | `check-scan-shift` in `make signoff` |
 | SLVT share | at most 28% of cells | 1.2% of 123,655 cells | `check-slvt` in `make signoff` |
 | Routing layers | M1 to M7 | routed on M2 to M7, no router marker | signoff-final |
-| DRC and LVS | clean | both pass; the macros are black boxes | signoff-final |
-| Static IR drop | 3% per rail | **14.5% on VDD, 14.6% on VSS** (open) | signoff-final |
-| Power, workload at TT | | 154.8 mW, 112.5 mW of it in the macros | signoff-final |
-| Cells | about 50,000 | 100,586 synthesized | signoff-final |
+| DRC and LVS | clean | both pass, with the macros as abstracts (estimate) | signoff-final |
+| Static IR drop | 3% per rail | **14.5% on VDD, 14.6% on VSS** (open, estimate) | signoff-final |
+| Power, workload at TT | | 154.8 mW, 112.5 mW of it in the macros (estimate) | signoff-final |
+| Cells | about 100,000, planned at 6 sessions a port from an original estimate of about 50,000 (`runs/sessions_per_port.rst`) | 100,586 synthesized | signoff-final |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: every check but `ir` passed | signoff-final |
+
+Figures marked as estimates rest on the SRAM macros' typical-only views
+(timing at SS and FF, power and the static drop) or on the macros' abstracts,
+which stand without a layout in the GDS, DRC and LVS.
 
 The design is **not signed off**. The static drop is 14.6% against 3%, and the final run also failed on three pending rows that no longer had a miss under them (gate simulation, power, rtl), which were then removed. `signoff/pending` lists every open item with its figure.
 
@@ -54,8 +58,8 @@ share, the reset checks in four states and the bus plan.
 
 Open, each with its figure in `signoff/pending`: the static drop (14.6%
 against 3%, the grid over the bank array needs rework), the macro power as
-sign-off applies the locked figures, the cell count (about twice the planned
-50,000), and the core clock check, which misses a stopped core clock.
+sign-off applies the locked figures, and the core clock check, which misses a
+stopped core clock.
 
 ## Use
 
@@ -73,11 +77,27 @@ the open tools OpenROAD, KLayout, Verilator and rumur (installed by
 | `make model` | the protocol models of the session hub (outside CI) |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make gds` | every layout stage to the merged GDS |
-| `make views` | the hand-off views: GDS, abstract LEF, netlists, SDC of each mode, SPEF and Liberty of each corner |
+| `make views` | the hand-off views: GDS, abstract LEF, netlists, SDC of each mode, SPEF and Liberty of each corner, egress pin order |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run --record` and the project's own checks |
 | `make signoff-only` | the same command and checks on the existing layout |
 
 `build/` holds every generated file and may be a link to a cache folder.
+
+## Hand-off views
+
+`make views` writes the hand-off views into `build/views/`, as listed in the
+following table. `doc/integration.rst` gives what chip integration needs to
+use them.
+
+| View | Files | Target | Rests on |
+|---|---|---|---|
+| GDS | `sequencer.gds` | `make gds`, copied by `make views` | the final DEF merged with the cells' layouts, with the macros left empty |
+| Netlist | `sequencer.v`, and `sequencer_power.v` with the supplies | `make views` | the final database |
+| Abstract | `sequencer.lef` | `make views` | the final database, its obstructions cut back to the L by `flow/abstract_notch.py`, so that the notch stays free |
+| Timing model of each corner | `sequencer_slow.lib`, `sequencer_typical.lib`, `sequencer_fast.lib` | `make views` | one session a corner with that corner alone loaded, the functional constraints without `set_driving_cell`, and that corner's parasitics. Estimates, since the macros have a typical view alone |
+| Parasitics of each corner | `sequencer_slow.spef`, `sequencer_typical.spef`, `sequencer_fast.spef` | `make views` | extraction of the final database with the kit's one set of rules, so the three hold the same parasitics |
+| Constraints of each mode | `sequencer_func.sdc`, `sequencer_shift.sdc` | `make views` | the mode's constraints as the timer holds them on the routed tree at the slow corner |
+| Egress pin order | `sequencer_pin_order.csv` | `make views` | `scripts/pin_order.py` on the final DEF. `make check-pin-order` holds the table of `doc/integration.rst` to the same DEF |
 
 ## Repository
 
