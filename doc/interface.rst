@@ -162,7 +162,7 @@ Bits   Name             Meaning
 =====  ===============  =============================================
 7      WRITE            1 for a write, 0 for a read
 6      DONE             set by the node that executed the frame
-5      NOT_EXECUTED     set with DONE when the core was in reset
+5      NOT_EXECUTED     set with DONE when the frame was not executed
 4      \-               0
 3:0    HOP              nodes still to pass before the target
 =====  ===============  =============================================
@@ -170,28 +170,50 @@ Bits   Name             Meaning
 Each node sends every byte out 4 ``ring_clk`` cycles after it arrives, with
 its valid and sof. A frame with DONE = 0 and HOP > 0 leaves with HOP - 1. A
 frame with DONE = 0 and HOP = 0 is executed: it leaves with DONE = 1, a write
-is applied, and a read leaves with the register's value in its data byte. If
-the core is in reset, the frame leaves with DONE = 1 and NOT_EXECUTED = 1, a
-read's data byte is 0x00, and a write is not applied. A frame with DONE = 1
-passes unchanged. Frames may follow each other on consecutive cycles.
+is applied, and a read leaves with the register's value in its data byte. A
+frame that is not executed, because the core is in reset or for the reasons
+below, leaves with DONE = 1 and NOT_EXECUTED = 1, a read's data byte is 0x00,
+and a write is not applied. A frame with DONE = 1 passes unchanged. Frames may
+follow each other on consecutive cycles.
 
-A read takes its value within the frame's 4-cycle delay, so the node counts
-core clock cycles between ring clock ticks and executes frames only while the
-core clock is fast enough for a read. At a core period of 1.25 ns or less,
-frames are executed. When the core period rises to 1.38 ns or more, every
-frame for this block, a write too, leaves with NOT_EXECUTED = 1 from at most
-16 ring cycles after the change, and frames are executed again from at most 13
-ring cycles after the period is back at 1.25 ns or less. Between 1.25 and
-1.38 ns either answer may come. Until the node has seen a slow clock, frames are
-executed, and a read at a core period above 1.43 ns can then return 0x00
-without NOT_EXECUTED. In shift mode the core clock runs at 10 ns, so every
+A read takes its value within the frame's 4-cycle delay, and a write waits in
+a crossing of 4 entries until the core takes it. The node therefore executes
+frames only while the core clock runs fast enough for a read and the crossing
+has room. It counts core clock cycles between ring clock ticks, and it watches
+a level that the core returns for each tick, which stops moving when ``clk``
+stops. Its answers to frames for this block are given in the following table.
+A bound counts from the change of ``clk`` to the rising edge of ``ring_clk``
+at which the frame's header leaves.
+
+=================================  ===========================================================
+Core clock                         Frames for this block
+=================================  ===========================================================
+period 1.25 ns or less             executed
+period above 1.25, below 1.38 ns   either answer
+period 1.38 ns or more             NOT_EXECUTED from at most 16 ring cycles after the change
+stopped                            NOT_EXECUTED from at most 10 ring cycles after the last
+                                   rising edge of ``clk``, or 11 ring cycles after
+                                   ``ring_rst_n`` last rose, whichever is later
+back at 1.25 ns or less            executed from at most 13 ring cycles after the first
+                                   rising edge of ``clk`` at that period
+=================================  ===========================================================
+
+Between these bounds a frame may get either answer, and an executed frame has
+its effect as follows. In shift mode the core clock runs at 10 ns, so every
 frame leaves with NOT_EXECUTED = 1.
 
-A stopped core clock is not detected, because the count runs on the core
-clock. Frames for this block then keep leaving as executed, reads return 0x00,
-up to four writes wait in the crossing and are applied when the clock starts
-again, and later writes are lost. ``clk`` must therefore run while the ring
-addresses this block.
+A write that leaves executed is applied exactly once. While four writes wait
+in the crossing, every frame for this block leaves NOT_EXECUTED, so no write
+is dropped for want of room. Writes that wait when ``clk`` stops are applied
+in their order, ahead of any later write, by the 8th rising edge of ``clk``
+after it runs again. Section 6 gives the resets that meet them.
+
+A read that leaves executed carries the register's value if ``clk`` runs at
+1.43 ns or less throughout the ring cycle after its header leaves. Otherwise
+its data byte can be 0x00 or the value of an earlier read of this block, which
+can happen only inside the bounds of the table. A read whose header leaves
+in the first ring cycle after ``clk`` runs again can return the value from
+before the writes that waited in the crossing.
 
 After a ring reset the node passes nothing until a byte with
 ``ring_rx_sof`` arrives, and treats that byte as a header. A frame is taken
@@ -200,13 +222,13 @@ if its first byte is sampled at the second ``ring_clk`` edge after
 ``ring_tx_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n``
 falls, since the reset synchronizer samples the pin in two flops.
 
-Frames for this block leave with NOT_EXECUTED = 1 from at most 3 ring cycles
-after ``rst_n`` falls until at most 7 ring cycles after it rises. A write is
-never applied twice, and never applied after a core reset that began after it
-was answered, and section 6 gives the writes that meet a reset of either
-domain. A read that overlaps the start of a core reset returns the old value,
-the reset value or 0x00. A write frame cut short before its data byte leaves
-with DONE and is not applied.
+While ``clk`` runs, frames for this block leave with NOT_EXECUTED = 1 from at
+most 3 ring cycles after ``rst_n`` falls until at most 7 ring cycles after it
+rises. A write is never applied twice, and never applied after a core reset
+that began after it was answered, and section 6 gives the writes that meet a
+reset of either domain. A read that overlaps the start of a core reset
+returns the old value, the reset value or 0x00. A write frame cut short before
+its data byte leaves with DONE and is not applied.
 
 5.2 Registers
 -------------
@@ -256,8 +278,9 @@ whose age reaches 3 inside the sorter is not counted.
 6. Requests that meet
 =====================
 
-Where two requests meet on one session, slot or resource in one cycle, or a
-ring write meets a reset, the outcome is given in the following table.
+Where two requests meet on one session, slot or resource in one cycle, a ring
+write meets a reset, or a reset meets a stop of ``clk``, the outcome is given
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +300,19 @@ ring write meets a reset, the outcome is given in the following table.
        byte 2 (address bits 7:0), and lost when it is low there (either, when
        it changes at that edge). A lost write's header may leave with DONE
        while the rest of its frame is cut.
+   * - Core reset while ``clk`` is stopped
+     - The reset acts on ``clk`` edges alone, so ``rst_n`` must stay low for
+       two rising edges of ``clk``. A reset that begins during a stop acts
+       when ``clk`` runs again. Frames for this block leave NOT_EXECUTED
+       meanwhile (section 5.1), and the writes that waited in the crossing are
+       lost. None of them is applied after the reset.
+   * - Ring reset while ``clk`` is stopped
+     - The node restarts as after any ring reset, and frames for this block
+       leave NOT_EXECUTED within the bound of section 5.1. Writes that waited
+       in the crossing are applied when ``clk`` runs again if ``ring_rst_n``
+       fell 10 ring cycles or more after the last rising edge of ``clk``.
+       After an earlier fall each of them is applied once or lost (order
+       free). No write is applied twice.
    * - Walker refill and a pop on one session
      - Both apply: tokens = min(tokens + RATE, BURST) - cost.
    * - Commit and pop of one session
