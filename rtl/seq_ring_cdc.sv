@@ -39,6 +39,12 @@ module seq_ring_cdc
   localparam int INTERVAL_BITS = 6;
   localparam logic [INTERVAL_BITS-1:0] FAST_INTERVAL = INTERVAL_BITS'(31);
 
+  // The echo of the tick moves 2 or 3 ring cycles after each tick while clk
+  // runs at 2.5 ns or less, so every 3 to 5 ring cycles. An age of 5 (six
+  // cycles without a move) means that clk has stopped.
+  localparam int ECHO_AGE_BITS = 3;
+  localparam logic [ECHO_AGE_BITS-1:0] STOPPED_AGE = ECHO_AGE_BITS'(5);
+
   function automatic logic [POINTER_BITS-1:0] gray_of(logic [POINTER_BITS-1:0] binary);
     return binary ^ (binary >> 1);
   endfunction
@@ -64,22 +70,27 @@ module seq_ring_cdc
   // Ring reset announcement
   // ---------------------------------------------------------------------------
 
-  // The announcement rises a cycle before the write pointer is cleared and
-  // falls a cycle after the last clear, so the core never sees the pointer
+  // The announcement rises a cycle or more before the write pointer is
+  // cleared and falls a cycle after it, so the core never sees the pointer
   // jump. A frame that the node takes in the first cycle after the release
   // pushes its write three cycles later, after the announcement has fallen.
+  // With clk found stopped there is neither announcement nor clear, so the
+  // writes waiting in the FIFO are applied when clk runs again.
   logic reset_held;
   logic reset_late;
   logic clear_announce;
   logic clear_pointer;
+  logic core_stopped;
 
   always_ff @(posedge ring_clk) begin
     reset_held     <= ring_reset;
     reset_late     <= reset_held;
-    clear_announce <= ring_reset || reset_held || reset_late;
+    clear_announce <= (ring_reset || reset_held || reset_late) && !core_stopped;
   end
 
-  assign clear_pointer = reset_late && clear_announce;
+  // The single clear comes in the second cycle after the release, the first
+  // in which the read pointer's synchronizer is out of reset.
+  assign clear_pointer = reset_late && !reset_held && clear_announce;
 
   // ---------------------------------------------------------------------------
   // Core reset handshake, ring side
@@ -87,6 +98,8 @@ module seq_ring_cdc
 
   // Pushes stop while the core is not running. The acknowledge follows one
   // ring cycle later, when the last push is already visible to the core.
+  // The synchronizer has no reset, so that the pointer clear at the end of a
+  // ring reset knows whether the core is running.
   logic running;
   logic running_ring;
   logic freeze;
@@ -94,7 +107,7 @@ module seq_ring_cdc
 
   seq_sync u_running_sync (
     .clk   (ring_clk),
-    .reset (ring_reset),
+    .reset (1'b0),
     .d     (running),
     .q     (running_ring)
   );
@@ -131,17 +144,26 @@ module seq_ring_cdc
   assign fifo_full = write_pointer == {~read_pointer_ring[POINTER_BITS-1:POINTER_BITS-2],
                                        read_pointer_ring[POINTER_BITS-3:0]};
 
-  // The node writes only while the core counts as ready, which needs the
-  // freeze to be off, so a push is refused only in the cycles in which a
-  // reset begins.
+  // The node executes a frame only while the core counts as ready, which
+  // needs the freeze to be off and room in the FIFO, and no other push comes
+  // between the header's decision and the data byte. A push is therefore
+  // refused only in the cycles in which a reset begins.
   assign push = ring_write_valid && !reset_held && !reset_late && !clear_announce && !freeze
                 && !fifo_full;
 
   assign write_binary = binary_of(write_pointer);
 
+  // The clear sets the write pointer to the read pointer as this side sees
+  // it, so that a running core with the FIFO empty sees no move at all, and
+  // a core whose clock stopped before it saw the announcement finds its own
+  // read pointer there when clk returns and pops nothing stale. A frozen core
+  // follows any value, and takes zero, which also gives the pointer its
+  // first value after power-up.
   always_ff @(posedge ring_clk) begin
-    if (clear_pointer) begin
+    if (clear_pointer && freeze) begin
       write_pointer <= '0;
+    end else if (clear_pointer) begin
+      write_pointer <= read_pointer_ring;
     end else if (push) begin
       write_pointer <= gray_next(write_pointer);
     end
@@ -198,6 +220,46 @@ module seq_ring_cdc
   end
 
   // ---------------------------------------------------------------------------
+  // Core clock activity
+  // ---------------------------------------------------------------------------
+
+  // The synchronizer and the previous echo have no reset, so that a ring
+  // reset shows no false move. A ring reset holds the tick, so the age
+  // restarts while the reset is announced, unless clk is already found
+  // stopped.
+  logic                     tick_echo;
+  logic                     echo_ring;
+  logic                     echo_previous;
+  logic                     echo_moved;
+  logic [ECHO_AGE_BITS-1:0] echo_age;
+
+  seq_sync u_echo_sync (
+    .clk   (ring_clk),
+    .reset (1'b0),
+    .d     (tick_echo),
+    .q     (echo_ring)
+  );
+
+  assign echo_moved   = echo_ring != echo_previous;
+  assign core_stopped = echo_age == STOPPED_AGE;
+
+  always_ff @(posedge ring_clk) begin
+    echo_previous <= echo_ring;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (core_stopped) begin
+      if (echo_moved) begin
+        echo_age <= '0;
+      end
+    end else if (ring_reset || clear_announce || echo_moved) begin
+      echo_age <= '0;
+    end else begin
+      echo_age <= echo_age + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Status toward the node and the alert pin
   // ---------------------------------------------------------------------------
 
@@ -211,7 +273,9 @@ module seq_ring_cdc
     .q     (fast_ring)
   );
 
-  assign ring_core_in_reset = freeze || !fast_ring;
+  // Frames are refused while the core is frozen, slow or stopped, and while
+  // the FIFO is full, so that a write answered as executed always finds room.
+  assign ring_core_in_reset = freeze || !fast_ring || core_stopped || fifo_full;
 
   seq_sync u_alert_sync (
     .clk   (ring_clk),
@@ -265,6 +329,8 @@ module seq_ring_cdc
 
   logic [POINTER_BITS-1:0] write_pointer_core;
   logic [POINTER_BITS-1:0] read_binary;
+  logic [POINTER_BITS-1:0] fill;
+  logic                    pointer_lost;
   logic                    pop;
 
   seq_sync #(.WIDTH(POINTER_BITS)) u_write_pointer_sync (
@@ -274,13 +340,18 @@ module seq_ring_cdc
     .q     (write_pointer_core)
   );
 
-  assign pop         = !clearing && (write_pointer_core != read_pointer);
-  assign read_binary = binary_of(read_pointer);
+  // A fill above the depth is a pointer that a ring reset moved while clk
+  // was stopped, and the stale stage of the synchronizer let one pop through
+  // first. The read pointer then takes the write pointer and pops nothing.
+  assign read_binary  = binary_of(read_pointer);
+  assign fill         = binary_of(write_pointer_core) - read_binary;
+  assign pointer_lost = fill > POINTER_BITS'(FIFO_DEPTH);
+  assign pop          = !clearing && !pointer_lost && fill != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= '0;
-    end else if (clearing) begin
+    end else if (clearing || pointer_lost) begin
       read_pointer <= write_pointer_core;
     end else if (pop) begin
       read_pointer <= gray_next(read_pointer);
@@ -360,6 +431,11 @@ module seq_ring_cdc
     .d     (tick_count[TICK_BITS-1]),
     .q     (tick_core)
   );
+
+  // Echo toward the ring side's activity check
+  always_ff @(posedge clk) begin
+    tick_echo <= tick_core;
+  end
 
   always_ff @(posedge clk) begin
     tick_seen <= tick_core;

@@ -79,11 +79,11 @@ reason = "ring to core: freeze, reset announcement, clock tick and read request 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_cdc.running", "u_ring_cdc.read_pointer", "u_ring_cdc.read_acknowledge",
-          "u_ring_cdc.clock_fast", "u_csr.alert_any"]
+          "u_ring_cdc.clock_fast", "u_ring_cdc.tick_echo", "u_csr.alert_any"]
 to     = ["u_ring_cdc.u_running_sync.first_stage", "u_ring_cdc.u_read_pointer_sync.first_stage",
           "u_ring_cdc.u_acknowledge_sync.first_stage", "u_ring_cdc.u_fast_sync.first_stage",
-          "u_ring_cdc.u_alert_sync.first_stage"]
-reason = "core to ring: running and clock check levels, the acknowledge toggle, the alert and the Gray read pointer, each into a two-flop seq_sync"
+          "u_ring_cdc.u_echo_sync.first_stage", "u_ring_cdc.u_alert_sync.first_stage"]
+reason = "core to ring: running and clock check levels, the tick's echo and the acknowledge toggle, the alert and the Gray read pointer, each into a two-flop seq_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -23,6 +23,15 @@ module control_tb;
   localparam longint SLOW_SETTLE_PS = 300_000;
   localparam longint UP_SETTLE_PS   = 400_000;
 
+  // Bounds of the interface for a stopped, slowed or returning clk
+  localparam longint RING_PERIOD_PS     = 2 * RING_HALF_PS;
+  localparam longint STOP_BOUND_PS      = 10 * RING_PERIOD_PS;
+  localparam longint RING_UP_BOUND_PS   = 11 * RING_PERIOD_PS;
+  localparam longint SLOW_BOUND_PS      = 16 * RING_PERIOD_PS;
+  localparam longint RETURN_BOUND_PS    = 13 * RING_PERIOD_PS;
+  localparam int     WAITING_EDGES      = 8;
+  localparam int     READ_LIMIT_HALF_PS = 715;
+
   bit   core_slow  = 1'b0;
   bit   core_late  = 1'b0;
   logic clk        = 1'b0;
@@ -41,8 +50,25 @@ module control_tb;
     checks_on = 1'b1;
   end
 
+  // clk stops low after the falling edge that follows core_stop, and rises
+  // half a period after core_stop is cleared. core_half_ps, when nonzero,
+  // sets the half period in steps of 50 ps.
+  bit     core_stop       = 1'b0;
+  bit     clk_halted      = 1'b0;
+  int     core_half_ps    = 0;
+  longint last_clk_rise   = 0;
+  longint stop_rise       = -1;
+  longint clk_return_time = -1;
+  int     return_cycle    = -1;
+  longint stop_from [$];
+  longint stop_to   [$];
+  bit     return_pending  = 1'b0;
+  int     halted_writes   = 0;
+
   always begin
-    if (core_slow) begin
+    if (core_half_ps != 0) begin
+      repeat (core_half_ps / 50) #50;
+    end else if (core_slow) begin
       #(SLOW_HALF_PS);
     end else if (core_late) begin
       #(MARGIN_HALF_PS);
@@ -50,6 +76,23 @@ module control_tb;
       #(CORE_HALF_PS);
     end
     clk = !clk;
+    if (clk) begin
+      last_clk_rise = $time;
+      if (clk_halted) begin
+        clk_halted      = 1'b0;
+        clk_return_time = $time;
+        return_cycle    = core_cycle + 1;
+        return_pending  = 1'b1;
+        stop_to[stop_to.size() - 1] = $time;
+      end
+    end else if (core_stop) begin
+      clk_halted    = 1'b1;
+      stop_rise     = last_clk_rise;
+      halted_writes = 0;
+      stop_from.push_back(last_clk_rise);
+      stop_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      wait (!core_stop);
+    end
   end
 
   initial begin
@@ -430,6 +473,8 @@ module control_tb;
   bit         frame_decided [MAX_FRAMES];
   bit         frame_cut     [MAX_FRAMES];
   bit         frame_ne      [MAX_FRAMES];
+  longint     frame_time    [MAX_FRAMES];
+  bit [7:0]   frame_alt     [MAX_FRAMES];
   int         frame_count = 0;
 
   function automatic bit [7:0] header_of(bit write, int hop);
@@ -498,6 +543,7 @@ module control_tb;
   longint     core_down_time = 0;
   longint     core_up_time   = 0;
   longint     ring_down_time = -1_000_000;
+  longint     ring_up_time   = 0;
   longint     slow_time      = -1;
   longint     fast_time      = 0;
   int         core_release_cycle = -1;
@@ -514,6 +560,8 @@ module control_tb;
       if (!item.level) begin
         ring_down_time = $time;
         reset_times.push_back($time);
+      end else begin
+        ring_up_time = $time;
       end
     end else begin
       rst_n = item.level;
@@ -618,15 +666,26 @@ module control_tb;
   localparam longint LOSS_BEFORE_PS = 30_000;
   localparam longint LOSS_AFTER_PS  = 60_000;
 
+  // Writes that wait in the crossing while clk is stopped and a reset
+  // begins are lost or applied once, as section 6 of the interface allows
+  longint loss_from [$];
+  longint loss_to   [$];
+
   function automatic bit may_be_lost(longint decision);
     foreach (reset_times[k]) begin
       if (decision >= reset_times[k] - LOSS_BEFORE_PS && decision <= reset_times[k] + LOSS_AFTER_PS) begin
         return 1'b1;
       end
     end
+    foreach (loss_from[k]) begin
+      if (decision >= loss_from[k] && decision <= loss_to[k]) begin
+        return 1'b1;
+      end
+    end
     return 1'b0;
   endfunction
   int     writes_seen    = 0;
+  longint stale_limit    = -1;
   int     writes_lost    = 0;
 
   // ---------------------------------------------------------------------------
@@ -640,13 +699,28 @@ module control_tb;
   int  ring_reads_open      = 0;
   int  first_done_after_up  = -1;
   bit  watch_first_done     = 1'b0;
+  int  spoilt_reads         = 0;
+  int  early_reads          = 0;
+  bit  read_values [bit [7:0]];
+
+  // Set while a period of 1.38 ns or more runs, and when one of 1.25 ns or
+  // less follows it
+  longint period_slow_since = -1;
+  longint period_fast_since = -1_000_000;
+  bit     stop_checks       = 1'b1;
 
   function automatic bit ne_required(longint decision);
     bit down;
     bit slow;
-    down = !rst_n && decision - core_down_time >= DOWN_SETTLE_PS;
-    slow = slow_time >= 0 && decision - slow_time >= SLOW_SETTLE_PS;
-    return down || slow;
+    bit stopped;
+    bit slowed;
+    down    = !rst_n && decision - core_down_time >= DOWN_SETTLE_PS && !clk_halted
+              && (clk_return_time < 0 || decision - clk_return_time >= DOWN_SETTLE_PS);
+    slow    = slow_time >= 0 && decision - slow_time >= SLOW_SETTLE_PS;
+    stopped = stop_checks && clk_halted && decision - stop_rise >= STOP_BOUND_PS
+              && decision - ring_up_time >= RING_UP_BOUND_PS;
+    slowed  = period_slow_since >= 0 && decision - period_slow_since >= SLOW_BOUND_PS;
+    return down || slow || stopped || slowed;
   endfunction
 
   // A read that was under way when the core reset began may return the old
@@ -659,7 +733,34 @@ module control_tb;
 
   function automatic bit ne_forbidden(longint decision);
     return rst_n && decision - core_up_time >= UP_SETTLE_PS && slow_time < 0
-           && decision - fast_time >= UP_SETTLE_PS;
+           && decision - fast_time >= UP_SETTLE_PS && stop_checks && !clk_halted
+           && (clk_return_time < 0 || decision - clk_return_time >= RETURN_BOUND_PS)
+           && period_slow_since < 0 && decision - period_fast_since >= RETURN_BOUND_PS
+           && (core_half_ps == 0 || core_half_ps <= CORE_HALF_PS);
+  endfunction
+
+  // A read needs clk at 1.43 ns or less throughout the ring cycle after its
+  // header leaves
+  longint slow_from [$];
+  longint slow_to   [$];
+
+  function automatic bit read_spoilt(longint header_time);
+    foreach (stop_from[k]) begin
+      if (stop_from[k] < header_time + RING_PERIOD_PS && stop_to[k] > header_time) begin
+        return 1'b1;
+      end
+    end
+    foreach (slow_from[k]) begin
+      if (slow_from[k] < header_time + RING_PERIOD_PS && slow_to[k] > header_time) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit first_cycle_after_return(longint header_time);
+    return clk_return_time >= 0 && header_time >= clk_return_time
+           && header_time < clk_return_time + RING_PERIOD_PS;
   endfunction
 
   always @(negedge ring_clk) begin
@@ -701,6 +802,9 @@ module control_tb;
               expected = {header[7], 1'b1, ring_tx[5], header[4:0]};
               frame_decided[f] = 1'b1;
               frame_ne[f]      = ring_tx[5];
+              frame_time[f]    = decision;
+              frame_alt[f]     = model_read(0, frame_address[f]);
+              note_decision(f, decision, ring_tx[5], header[7]);
               if (ring_tx[5] && ne_forbidden(decision)) begin
                 fail($sformatf("frame %0d: NOT_EXECUTED while the core is up", f));
               end
@@ -743,8 +847,22 @@ module control_tb;
               if (!frame_ne[f] && read_overlaps_core_reset(decision)) begin
                 expected = ring_tx;
                 ring_reads_open++;
+              end else if (!frame_ne[f] && read_spoilt(frame_time[f]) && ring_tx != expected) begin
+                if (ring_tx != 8'h00 && !read_values.exists(ring_tx)) begin
+                  fail($sformatf("frame %0d: read with clk stopped or slow gave %02h, neither 0x00 nor an earlier read's value",
+                                 f, ring_tx));
+                end
+                expected = ring_tx;
+                spoilt_reads++;
+              end else if (!frame_ne[f] && first_cycle_after_return(frame_time[f]) && ring_tx == frame_alt[f]
+                           && ring_tx != expected) begin
+                expected = ring_tx;
+                early_reads++;
               end else if (!frame_ne[f]) begin
                 ring_reads_checked++;
+              end
+              if (!frame_ne[f]) begin
+                read_values[ring_tx] = 1'b1;
               end
             end else begin
               expected = frame_data[f];
@@ -766,17 +884,93 @@ module control_tb;
   int core_cycle = 0;
   int flush_expected [int];
 
+  // ---------------------------------------------------------------------------
+  // Stopped clk: answers and waiting writes
+  // ---------------------------------------------------------------------------
+
+  bit     waiting_check     = 1'b1;
+  int     waiting_at_return = 0;
+  int     seen_at_return    = 0;
+  bit     waiting_open      = 1'b0;
+  int     waiting_edge_max  = 0;
+  int     halted_writes_max = 0;
+
+  // Figures of the stop, ring reset and slow runs (measure 1, 2 and 3)
+  int     measure           = 0;
+  longint stop_exec_max     = -1;
+  longint ring_exec_max     = -1;
+  longint return_ne_max     = -1;
+  longint slow_exec_max     = -1;
+  longint fast_ne_max       = -1;
+
   always @(posedge clk) begin
     core_cycle = core_cycle + 1;
+    if (return_pending) begin
+      return_pending    = 1'b0;
+      return_cycle      = core_cycle;
+      seen_at_return    = writes_seen;
+      waiting_at_return = 0;
+      foreach (expected_writes[k]) begin
+        if (expected_writes[k].decision + RING_PERIOD_PS <= clk_return_time) begin
+          waiting_at_return++;
+        end
+      end
+      waiting_open = waiting_check && waiting_at_return > 0;
+    end
+
+    // Edge n after the return is core_cycle = return_cycle + n - 1, and it
+    // applies the writes seen at the falling edges before it
+    if (waiting_open && writes_seen - seen_at_return >= waiting_at_return) begin
+      waiting_open = 1'b0;
+      if (core_cycle - return_cycle + 1 > waiting_edge_max) begin
+        waiting_edge_max = core_cycle - return_cycle + 1;
+      end
+    end
+    if (waiting_open && core_cycle == return_cycle + WAITING_EDGES - 1) begin
+      waiting_open = 1'b0;
+      fail($sformatf("%0d of %0d writes that waited while clk was stopped applied by clk edge %0d after it returned",
+                     writes_seen - seen_at_return, waiting_at_return, WAITING_EDGES));
+    end
   end
+
+  function automatic void note_decision(int f, longint decision, bit not_executed, bit write);
+    if (measure == 1 && clk_halted && !not_executed && decision - stop_rise > stop_exec_max) begin
+      stop_exec_max = decision - stop_rise;
+    end
+    if (measure == 2 && clk_halted && !not_executed && ring_up_time > stop_rise
+        && decision - ring_up_time > ring_exec_max) begin
+      ring_exec_max = decision - ring_up_time;
+    end
+    if (measure == 3 && period_slow_since >= 0 && !not_executed && decision - period_slow_since > slow_exec_max) begin
+      slow_exec_max = decision - period_slow_since;
+    end
+    if (measure == 3 && period_slow_since < 0 && not_executed && decision - period_fast_since > fast_ne_max) begin
+      fast_ne_max = decision - period_fast_since;
+    end
+    if ((measure == 1 || measure == 2) && !clk_halted && clk_return_time >= 0 && not_executed
+        && decision - clk_return_time > return_ne_max) begin
+      return_ne_max = decision - clk_return_time;
+    end
+    if (clk_halted && !not_executed) begin
+      if (write) begin
+        halted_writes++;
+        if (halted_writes > halted_writes_max) begin
+          halted_writes_max = halted_writes;
+        end
+      end
+    end
+  endfunction
 
   always @(negedge clk) begin
     int g;
     int offset;
     if (!checks_on) begin
     end else if (reset) begin
-      // A core reset that begins between a write and its flush takes both
+      // A core reset that begins between a write and its flush takes both.
+      // The model follows the synchronized reset too, because a write that
+      // reaches the CSR between the pin and the reset is cleared with the rest.
       flush_expected.delete(core_cycle);
+      model_reset(0);
     end else if ((flush_valid === 1'b1) != flush_expected.exists(core_cycle)) begin
       fail($sformatf("flush_valid %0b, expected %0b", flush_valid, flush_expected.exists(core_cycle)));
     end else if (flush_valid === 1'b1 && int'(flush_session) != flush_expected[core_cycle]) begin
@@ -803,6 +997,10 @@ module control_tb;
                        expected_writes[0].address, expected_writes[0].data));
         void'(expected_writes.pop_front());
       end else begin
+        if (expected_writes[0].decision < stale_limit) begin
+          fail($sformatf("write of frame %0d, waiting while clk was stopped, applied after the core reset acted",
+                         expected_writes[0].frame));
+        end
         if (core_up_time > core_down_time && expected_writes[0].decision >= core_down_time - LOSS_BEFORE_PS
             && expected_writes[0].decision < core_up_time) begin
           fail($sformatf("write of frame %0d, decided before the core reset ended, applied after it",
@@ -862,6 +1060,50 @@ module control_tb;
   task automatic wait_script();
     wait (script_next == script.size());
     repeat (12) @(posedge ring_clk);
+  endtask
+
+  // Back-to-back writes and reads on eight registers of the last sessions but
+  // eight, closed by a read; returns that read's frame
+  function automatic int add_mixed_traffic(int frames);
+    bit [15:0] targets [8];
+    int        id;
+    for (int k = 0; k < 8; k++) begin
+      targets[k] = session_address(SESSIONS - 16 + k, $urandom_range(0, 4));
+    end
+    for (int k = 0; k < frames; k++) begin
+      if ($urandom_range(0, 1) == 0) begin
+        id = add_read(targets[$urandom_range(0, 7)]);
+      end else begin
+        id = add_write(targets[$urandom_range(0, 7)], 8'($urandom_range(0, 255)));
+      end
+    end
+    return add_read(targets[0]);
+  endfunction
+
+  // Stops clk at a random point of the ring cycle in which the driver
+  // reaches the given byte of the script
+  task automatic stop_clock_at(int index);
+    while (script_next < index) begin
+      @(negedge ring_clk);
+    end
+    wait_ps(int'($urandom_range(0, 9_999)));
+    core_stop = 1'b1;
+    wait (clk_halted);
+  endtask
+
+  // Delays in steps of 100 ps, since a computed delay may be zero
+  task automatic wait_ps(int delay);
+    repeat (delay / 100) #100;
+  endtask
+
+  task automatic start_clock();
+    core_stop = 1'b0;
+    wait (!clk_halted);
+  endtask
+
+  task automatic reset_pin(int action, bit level);
+    apply_action('{action: action, level: level, valid: 1'b0, sof: 1'b0, data: 8'h00, frame: -1,
+                   position: -1});
   endtask
 
   // Pulses event i of port p (p = -1: block counter i) in the given number
@@ -1081,7 +1323,7 @@ module control_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    #(200_000_000);
+    #(400_000_000);
     $display("ERROR: watchdog");
     $fatal(1, "control_tb: FAIL (watchdog)");
   end
@@ -1407,6 +1649,217 @@ module control_tb;
     end
     jitter_actions = 1'b0;
     check_outputs("after random resets");
+
+    // clk stopped at random points of back-to-back writes and reads, in one
+    // round of four too briefly to be found
+    measure = 1;
+    for (int round = 0; round < 16; round++) begin
+      int base;
+      base = script.size();
+      id   = add_mixed_traffic(48);
+      stop_clock_at(base + $urandom_range(8, 48));
+      repeat ((round % 4 == 0) ? $urandom_range(1, 8) : $urandom_range(12, 60)) @(posedge ring_clk);
+      wait_ps(int'($urandom_range(0, 9_999)));
+      start_clock();
+      wait_script();
+      if (frame_ne[id]) begin
+        fail($sformatf("stop round %0d: the block did not come back after clk returned", round));
+      end
+    end
+    check_outputs("after clk stops");
+
+    // A write or a read whose header leaves in the first ring cycle after
+    // clk returns, after a stop that is found and after one too brief. The
+    // driver puts a header on ring_rx 35 ns before it leaves.
+    for (int round = 0; round < 8; round++) begin
+      int     base;
+      int     target;
+      bit     brief;
+      longint header_leaves;
+      brief = round >= 2;
+      base  = script.size();
+      id    = add_mixed_traffic(48);
+      if (!brief) begin
+        stop_clock_at(base + $urandom_range(8, 16));
+        repeat ($urandom_range(20, 40)) @(posedge ring_clk);
+      end else begin
+        repeat ($urandom_range(8, 16)) @(negedge ring_clk);
+      end
+      forever begin
+        @(negedge ring_clk);
+        #1;
+        if (ring_rx_valid && ring_rx_sof && ring_rx[7] == 1'(round % 2)) begin
+          break;
+        end
+      end
+      target        = sent[ring_cycle].frame;
+      header_leaves = longint'($time) - 1 + 7 * RING_HALF_PS;
+      if (brief) begin
+        core_stop = 1'b1;
+        wait (clk_halted);
+      end
+      wait_ps(int'(header_leaves - longint'($time)) - CORE_HALF_PS - int'($urandom_range(500, 9_000)));
+      start_clock();
+      wait_script();
+      if (!frame_decided[target] || !first_cycle_after_return(frame_time[target])) begin
+        fail($sformatf("first-cycle round %0d: frame %0d did not leave in the first ring cycle after clk returned",
+                       round, target));
+      end
+      $display("clk returned %0d ps before the header of %0s frame %0d left, after a %0s stop: %0s",
+               frame_time[target] - clk_return_time, (round % 2 == 1) ? "write" : "read", target,
+               brief ? "brief" : "long", frame_ne[target] ? "not executed" : "executed");
+      if (frame_ne[id]) begin
+        fail($sformatf("first-cycle round %0d: the block did not come back after clk returned", round));
+      end
+    end
+
+    // Ring reset during a stop. When ring_rst_n falls 10 ring cycles or more
+    // after the last clk edge the waiting writes must be applied when clk
+    // returns; after an earlier fall they may be lost.
+    measure = 2;
+    for (int round = 0; round < 6; round++) begin
+      int base;
+      bit late;
+      late = round < 3;
+      base = script.size();
+      id   = add_mixed_traffic(56);
+      stop_clock_at(base + $urandom_range(8, 24));
+      if (late) begin
+        repeat ($urandom_range(11, 20)) @(negedge ring_clk);
+      end else begin
+        repeat ($urandom_range(0, 8)) @(negedge ring_clk);
+        loss_from.push_back(stop_rise - 2 * RING_PERIOD_PS);
+        loss_to.push_back(longint'($time) + RING_PERIOD_PS + LOSS_AFTER_PS);
+        waiting_check = 1'b0;
+      end
+      wait_ps(int'($urandom_range(100, 9_000)));
+      reset_pin(ACTION_RING_RESET, 1'b0);
+      repeat ($urandom_range(1, 8)) @(negedge ring_clk);
+      wait_ps(int'($urandom_range(100, 9_000)));
+      reset_pin(ACTION_RING_RESET, 1'b1);
+      repeat ($urandom_range(15, 30)) @(posedge ring_clk);
+      start_clock();
+      wait_script();
+      waiting_check = 1'b1;
+      if (frame_ne[id]) begin
+        fail($sformatf("ring reset round %0d: the block did not come back after clk returned", round));
+      end
+    end
+    check_outputs("after ring resets during stops");
+
+    // Core reset that begins during a stop: it acts when clk returns, and the
+    // waiting writes are lost. One popped in the last cycle before the stop
+    // may reach the CSR in the edge before the reset acts, which clears it.
+    measure = 0;
+    for (int round = 0; round < 2; round++) begin
+      int base;
+      base = script.size();
+      id   = add_mixed_traffic(64);
+      stop_clock_at(base + $urandom_range(8, 24));
+      repeat ($urandom_range(0, 20)) @(negedge ring_clk);
+      loss_from.push_back(stop_rise - 2 * RING_PERIOD_PS);
+      loss_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      waiting_check = 1'b0;
+      reset_pin(ACTION_CORE_RESET, 1'b0);
+      repeat ($urandom_range(5, 20)) @(negedge ring_clk);
+      start_clock();
+      wait (reset === 1'b1);
+      stale_limit = core_down_time;
+      loss_to[loss_to.size() - 1] = longint'($time) + LOSS_AFTER_PS;
+      repeat ($urandom_range(2, 10)) @(negedge ring_clk);
+      reset_pin(ACTION_CORE_RESET, 1'b1);
+      wait_script();
+      waiting_check = 1'b1;
+      if (frame_ne[id]) begin
+        fail($sformatf("core reset round %0d: the block did not come back after its reset", round));
+      end
+    end
+    check_outputs("after core resets during stops");
+
+    // Slowed clk: periods above the read limit during traffic, then the
+    // normal period again. A change takes effect after the half period in
+    // progress.
+    begin
+      int slow_halves [4];
+      slow_halves = '{800, 1_100, 1_500, 10_000};
+      measure     = 3;
+      foreach (slow_halves[k]) begin
+        int base;
+        int stop_at;
+        base = script.size();
+        id   = add_mixed_traffic(48);
+        stop_at = base + $urandom_range(8, 24);
+        while (script_next < stop_at) begin
+          @(negedge ring_clk);
+        end
+        wait_ps(int'($urandom_range(0, 9_999)));
+        core_half_ps      = slow_halves[k];
+        period_slow_since = longint'($time) + longint'(CORE_HALF_PS);
+        slow_from.push_back(longint'($time));
+        slow_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+        repeat (40) @(posedge ring_clk);
+        wait_ps(int'($urandom_range(0, 9_999)));
+        core_half_ps      = 0;
+        period_slow_since = -1;
+        period_fast_since = longint'($time) + longint'(slow_halves[k]);
+        slow_to[slow_to.size() - 1] = period_fast_since;
+        wait_script();
+        if (frame_ne[id]) begin
+          fail($sformatf("slow clk %0d ps: the block did not come back at the normal period", 2 * slow_halves[k]));
+        end
+      end
+    end
+    check_outputs("after slowed clk");
+
+    measure = 0;
+
+    // Crossing full: with the activity check held blind (age forced to 0)
+    // and clk stopped, four writes wait and every later frame for this block
+    // leaves NOT_EXECUTED, so none is dropped
+    begin
+      int first;
+      add_idle(10);
+      wait_script();
+      stop_checks = 1'b0;
+      force u_ring_cdc.echo_age = '0;
+      core_stop = 1'b1;
+      wait (clk_halted);
+      first = frame_count;
+      for (int k = 0; k < 8; k++) begin
+        id = add_write(session_address(SESSIONS - 24 + k, 0), 8'(8'h90 + k));
+      end
+      for (int k = 0; k < 4; k++) begin
+        id = add_read(session_address(SESSIONS - 24 + k, 0));
+      end
+      wait_script();
+      for (int f = first; f <= id; f++) begin
+        if (frame_ne[f] != (f >= first + 4)) begin
+          fail($sformatf("crossing full: frame %0d %0s", f, frame_ne[f] ? "not executed" : "executed"));
+        end
+      end
+      release u_ring_cdc.echo_age;
+      start_clock();
+      add_idle(20);
+      wait_script();
+      stop_checks = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        id = add_read(session_address(SESSIONS - 24 + k, 0));
+      end
+      wait_script();
+      if (frame_ne[id]) begin
+        fail("crossing full: the block did not come back after clk returned");
+      end
+    end
+    check_outputs("after the full crossing");
+    $display("clk stopped: latest executed header %0d ps after the last clk edge, latest NOT_EXECUTED header %0d ps after clk returned",
+             stop_exec_max, return_ne_max);
+    $display("ring reset during a stop: latest executed header %0d ps after ring_rst_n rose", ring_exec_max);
+    $display("clk slowed: latest executed header %0d ps after the change, latest NOT_EXECUTED header %0d ps after the normal period returned",
+             slow_exec_max, fast_ne_max);
+    $display("clk stopped: at most %0d writes executed in one stop, waiting writes applied by clk edge %0d after the return",
+             halted_writes_max, waiting_edge_max);
+    $display("reads: %0d spoilt by a stopped or slow clk, %0d in the first ring cycle after the return with the older value",
+             spoilt_reads, early_reads);
 
     // Settle and close
     repeat (20) @(negedge ring_clk);
