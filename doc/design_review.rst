@@ -223,3 +223,33 @@ following table with what covers it.
      - bench ``single_session`` (a threshold of 1, and 150 back-to-back
        16-byte messages at the reset threshold), ``unit-ingress`` (threshold
        steps)
+
+3. Findings after the freeze
+============================
+
+A weakness that the interface listed after RTL freeze changed the frozen RTL.
+It is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``clk`` stops while the ring addresses the block: the count of core
+       cycles runs on ``clk`` and freezes at "fast", so frames keep leaving as
+       executed, reads return 0x00, and the fifth and later writes are refused
+       at the full crossing after their headers left as executed.
+     - high
+     - The core echoes the ring tick, and the ring side answers NOT_EXECUTED
+       after six cycles without a move of the echo, or while the crossing is
+       full. A ring reset during a stop keeps or safely drops the waiting
+       writes. Reads inside the detection bound can still return 0x00
+       (interface, section 5.1).
+     - ``unit-control`` (stops at random points of back-to-back frames,
+       accesses in the first ring cycle after ``clk`` returns, ring and core
+       resets during a stop, four slowed periods, a full crossing)

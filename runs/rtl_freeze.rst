@@ -89,3 +89,44 @@ Global routing of ``route-repair`` left 300 overflowing gcell edges, mostly
 horizontal, by the notch's inner corner where the forwarded time, the egress
 pins and the read path's last station meet. Detailed routing cleared them
 with no marker. The pin pitch there was not changed.
+
+4. Change after the freeze: core clock check
+============================================
+
+The interface listed a weakness in its section 5.1: with ``clk`` stopped the
+node kept executing frames for this block, reads returned 0x00, and writes
+beyond the four that the crossing holds were lost after their headers had
+left as executed. The control unit bench, extended with stop runs, fails on
+the frozen RTL with 23 executed writes never applied and frames executed
+571 ns after the last ``clk`` edge. The change is made in
+``rtl/seq_ring_cdc.sv`` alone (commit 1271319), and
+``runs/core_clock_check.rst`` gives its design, the bounds and the runs.
+
+The changes are listed in the following table.
+
+=========================================  ==================================================
+Change                                     Effect
+=========================================  ==================================================
+Tick echoed by the core, 3-bit age of the  NOT_EXECUTED from at most 10 ring cycles after the
+echo on the ring side                      last ``clk`` edge
+Full crossing answers NOT_EXECUTED         no write answered as executed is dropped
+No ring reset clear while ``clk`` is       waiting writes are applied when ``clk`` returns
+found stopped
+Single clear to the ring side's read       a core that missed the announcement pops nothing
+pointer; core drops a fill above 4         stale when ``clk`` returns
+Running flag synchronizer without ring     the clear knows whether the core is frozen
+reset
+=========================================  ==================================================
+
+The crossing gains 7 registers. Synthesized alone it grows from 692 to 800
+cells (106.78 to 115.52 um2). A scratch synthesis of the whole design gave
+100,146 cells and 22,968 registers against 100,610 and 22,961 for the frozen
+RTL, so the net cell figure moves with optimization elsewhere. The outline was
+not derived again, since 7 registers do not change it.
+
+At the normal core period the answers and latencies are unchanged. ``make
+unit`` passes, the control unit bench passes at 60 of 60 seeds in two states
+and 3 in four, ``make check-reset-x`` passes on the RTL, and the sign-off run
+``--only lock,design,bench,coverage`` passes with all ten bench runs. Mutants,
+equivalence, the netlist crossings check, layout and timing were not run on
+the new RTL.
