@@ -46,7 +46,8 @@
       "+test=ageing",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=core_clock"
     ],
     "timescale": "1ns/1ps"
   },

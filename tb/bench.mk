@@ -17,9 +17,9 @@ BENCH_PERIOD  := $(shell $(call bench_design,d["clocks"][0]["period_ns"]))
 BENCH_BINARY  := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
 # The C++ is compiled without optimization: at -O1 or -O2 the whole design
-# takes about nine minutes to compile, against under two, while all runs
-# together take about 60 s instead of 15 (the sign-off command's own -O1
-# build measured 12 to 15 s for all runs at 7f9977e).
+# takes about nine minutes to compile, against under two, while all eleven
+# runs together take about 65 s instead of 10 (the sign-off command's own
+# -O1 build measured 9.6 s for all runs once core_clock was added).
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(ROOT)/tb/bench.mk
 	@mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(BENCH_THREADS) \

@@ -34,6 +34,10 @@ package seq_ref_model_pkg;
   localparam int RELEASE_SETTLE      = 4;
   localparam int WALKER_PERIOD       = SESSIONS;
 
+  // A pop's charge lands in the cycle after it; a refill within this many
+  // cycles of that may fall on either side of it.
+  localparam int CHARGE_MARGIN       = 3;
+
   // A ring write takes effect in the core within 16 core cycles after the
   // ring edge that samples its data byte; one more covers the edge count.
   localparam int CONFIG_CYCLES       = 17;
@@ -882,6 +886,7 @@ package seq_ref_model_pkg;
 
       check_order(message);
       check_rate(message);
+      check_tokens(message);
 
       port_pops[message.port].push_back('{lo: lb, hi: ub, beats: message.egress_beats});
       while (port_pops[message.port].size() > 64) begin
@@ -984,9 +989,12 @@ package seq_ref_model_pkg;
         order_guarded++;
 
         // Equal times leave in rank order, then by session, but the rank is
-        // drawn inside the block, so their order is free at the ports. A
-        // fault in the session tie-break behind equal ranks changes only
-        // that order, and no check can see it.
+        // drawn inside the block from a source that the specification does
+        // not state, so their order is free at the ports. No run can make
+        // two ranks equal on purpose, and any order of equal times fits some
+        // set of ranks. A fault in the session tie-break behind equal ranks
+        // therefore changes only an order that the ports allow, and no check
+        // can see it.
         if (waiting.arrival >= leaving.arrival) begin
           continue;
         end
@@ -1042,9 +1050,9 @@ package seq_ref_model_pkg;
       if (settled_since(FIELD_BURST, session, leaving.pop_lb) > start) begin
         start = settled_since(FIELD_BURST, session, leaving.pop_lb);
       end
-      if (changed_during(FIELD_CAP, session, start, leaving.pop_ub) ||
-          changed_during(FIELD_RATE, session, start, leaving.pop_ub) ||
-          changed_during(FIELD_BURST, session, start, leaving.pop_ub)) begin
+      if (changed_during(FIELD_CAP, session, start + 1, leaving.pop_ub) ||
+          changed_during(FIELD_RATE, session, start + 1, leaving.pop_ub) ||
+          changed_during(FIELD_BURST, session, start + 1, leaving.pop_ub)) begin
         return;
       end
       rate  = state_at(FIELD_RATE, session, leaving.pop_lb);
@@ -1071,6 +1079,85 @@ package seq_ref_model_pkg;
         error($sformatf("rate cap: session %0d of port %0d sent %0d beats since cycle %0d, more than %0d plus rate %0d times %0d visits",
                         leaving.user, leaving.port, charged, start, initial_tokens, rate, visits));
       end
+    endfunction
+
+    // Token bucket, refill by refill. The walker refills a session once
+    // every WALKER_PERIOD cycles, at a phase that the ports do not show, so
+    // every phase is tried. For one phase an upper bound of the bucket is
+    // followed through the session's pops: a refill adds the rate up to the
+    // burst, and a pop needs its cost and takes it. A refill that may fall on
+    // either side of a charge pays for the pop and is added after the charge,
+    // which bounds both orders. The pops fail when no phase pays for them.
+    function void check_tokens(seq_message leaving);
+      int         session;
+      longint     start;
+      int         rate;
+      int         burst;
+      longint     bound;
+      longint     visit;
+      longint     first;
+      longint     last;
+      int         around;
+      bit         paid;
+      seq_message pops[$];
+      session = leaving.session;
+      if (state_at(FIELD_CAP, session, leaving.pop_lb) != 1 || state_at(FIELD_CAP, session, leaving.pop_ub) != 1) begin
+        return;
+      end
+      start = settled_since(FIELD_CAP, session, leaving.pop_lb);
+      if (settled_since(FIELD_RATE, session, leaving.pop_lb) > start) begin
+        start = settled_since(FIELD_RATE, session, leaving.pop_lb);
+      end
+      if (settled_since(FIELD_BURST, session, leaving.pop_lb) > start) begin
+        start = settled_since(FIELD_BURST, session, leaving.pop_lb);
+      end
+      if (changed_during(FIELD_CAP, session, start + 1, leaving.pop_ub) ||
+          changed_during(FIELD_RATE, session, start + 1, leaving.pop_ub) ||
+          changed_during(FIELD_BURST, session, start + 1, leaving.pop_ub)) begin
+        return;
+      end
+      rate  = state_at(FIELD_RATE, session, leaving.pop_lb);
+      burst = state_at(FIELD_BURST, session, leaving.pop_lb);
+      for (int i = 0; i < history[session].size(); i++) begin
+        if (history[session][i].departed && history[session][i].pop_lb >= start &&
+            history[session][i].depart_index <= leaving.depart_index) begin
+          pops.push_back(history[session][i]);
+        end
+      end
+
+      for (int phase = 0; phase < WALKER_PERIOD; phase++) begin
+        // Until the first refill the bucket may hold more than a burst that
+        // was just lowered
+        bound = rate_never_set(session, start) ? 0 : (1 << TOKEN_BITS) - 1;
+        visit = start + phase;
+        paid  = 1;
+        foreach (pops[i]) begin
+          first = pops[i].pop_lb + 1 - CHARGE_MARGIN;
+          last  = pops[i].pop_ub + 1 + CHARGE_MARGIN;
+          while (visit < first) begin
+            bound = (bound + rate > burst) ? burst : bound + rate;
+            visit += WALKER_PERIOD;
+          end
+          around = 0;
+          while (visit <= last) begin
+            around++;
+            visit += WALKER_PERIOD;
+          end
+          if (bound + around * rate < pops[i].egress_beats) begin
+            paid = 0;
+            break;
+          end
+          bound = bound - pops[i].egress_beats + around * rate;
+          if (bound > burst) begin
+            bound = burst;
+          end
+        end
+        if (paid) begin
+          return;
+        end
+      end
+      error($sformatf("rate cap: session %0d of port %0d: no refill phase pays for its %0d pops since cycle %0d at rate %0d and burst %0d, the last %s",
+                      leaving.user, leaving.port, pops.size(), start, rate, burst, leaving.describe()));
     endfunction
 
     function bit rate_never_set(int session, longint limit_edge);

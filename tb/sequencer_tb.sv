@@ -22,7 +22,13 @@ module sequencer_tb;
   localparam int              RING_DELAY        = 4;
   localparam int              FLUSH_WAIT        = 4;
   localparam int              SLOW_CLOCK_SEEN   = 16;
-  localparam int              FAST_CLOCK_SEEN   = 10;
+  localparam int              FAST_CLOCK_SEEN   = 13;
+  localparam int              STOP_SEEN         = 10;
+  localparam int              STOP_SEEN_RING    = 11;
+  localparam int              STOP_APPLY_EDGES  = 8;
+  localparam real             FAST_PERIOD_NS    = 1.25;
+  localparam real             SLOW_PERIOD_NS    = 1.38;
+  localparam real             READ_PERIOD_NS    = 1.43;
   localparam int              K                 = SLOTS_PER_SESSION;
   localparam int              S                 = SESSIONS_PER_PORT;
   localparam real             THROUGHPUT_LIMIT  = 4.0;
@@ -272,9 +278,16 @@ module sequencer_tb;
     wait (clocks_running);
 
     // The high phase is taken before the rising edge, so that a task that
-    // changes period_ns at that edge changes the cycles after it.
+    // changes period_ns at that edge changes the cycles after it. A hold
+    // stops clk low after its falling edge.
     fork
       forever begin
+        if (clock_held) begin
+          clock_stopped = 1;
+          clock_stop_begins();
+          wait (!clock_held);
+          clock_stopped = 0;
+        end
         #(period_ns / 2.0 - PIN_SKEW_NS);
         sample_core_pins();
         high_phase_ns = period_ns / 2.0;
@@ -304,6 +317,125 @@ module sequencer_tb;
   always @(posedge clk) begin
     edge_index <= edge_index + 1;
   end
+
+  // ---------------------------------------------------------------------------
+  // Core clock as the ring node sees it
+  // ---------------------------------------------------------------------------
+
+  // Each change of the core clock is kept with the number of the first ring
+  // edge after it: a stop after the last rising edge of clk, and a period
+  // after the first rising edge at that period. Times with clk stopped or
+  // slower than READ_PERIOD_NS are kept in ns for the reads that they spoil.
+  localparam int CLOCK_FAST    = 0;
+  localparam int CLOCK_EITHER  = 1;
+  localparam int CLOCK_SLOW    = 2;
+  localparam int CLOCK_STOPPED = 3;
+
+  typedef struct {
+    longint ring_edge;
+    int     kind;
+  } clock_change_t;
+
+  typedef struct {
+    real first_ns;
+    real last_ns;
+  } clock_spell_t;
+
+  bit            clock_held       = 0;
+  bit            clock_stopped    = 0;
+  bit            period_pending   = 0;
+  bit            restart_pending  = 0;
+  real           last_rise_ns     = 0.0;
+  longint        last_rise_ring   = 0;
+  longint        restart_ring     = -100;
+  longint        ring_release_ring = 0;
+  clock_change_t clock_changes[$];
+  clock_spell_t  read_spoilers[$];
+  real           spoil_since_ns   = -1.0;
+
+  function automatic int clock_kind(real period);
+    if (period <= FAST_PERIOD_NS) begin
+      return CLOCK_FAST;
+    end
+    return (period < SLOW_PERIOD_NS) ? CLOCK_EITHER : CLOCK_SLOW;
+  endfunction
+
+  function automatic void clock_change(int kind, longint ring_edge);
+    if (clock_changes.size() == 0 || clock_changes[clock_changes.size() - 1].kind != kind) begin
+      clock_changes.push_back('{ring_edge: ring_edge, kind: kind});
+    end
+  endfunction
+
+  function automatic void spoil_begin(real since_ns);
+    if (spoil_since_ns < 0.0) begin
+      spoil_since_ns = since_ns;
+    end
+  endfunction
+
+  function automatic void spoil_end(real until_ns);
+    if (spoil_since_ns >= 0.0) begin
+      read_spoilers.push_back('{first_ns: spoil_since_ns, last_ns: until_ns});
+      spoil_since_ns = -1.0;
+    end
+  endfunction
+
+  function automatic void clock_stop_begins();
+    clock_change(CLOCK_STOPPED, last_rise_ring);
+    spoil_begin(last_rise_ns);
+    restart_pending = 1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (restart_pending || period_pending) begin
+      if (restart_pending) begin
+        restart_ring = ring_edge_index;
+      end
+      clock_change(clock_kind(period_ns), ring_edge_index);
+      if (period_ns <= READ_PERIOD_NS) begin
+        spoil_end($realtime);
+      end
+      else begin
+        spoil_begin(last_rise_ns);
+      end
+      restart_pending = 0;
+      period_pending  = 0;
+    end
+    last_rise_ns   = $realtime;
+    last_rise_ring = ring_edge_index;
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_release_ring = ring_edge_index;
+  end
+
+  // Last changes of the core clock, for error reports
+  function automatic string clock_notes();
+    string text;
+    string names[4];
+    names = '{"fast", "either", "slow", "stopped"};
+    text  = "core clock";
+    for (int i = (clock_changes.size() > 3) ? clock_changes.size() - 3 : 0; i < clock_changes.size(); i++) begin
+      text = {text, $sformatf(" %s before ring edge %0d", names[clock_changes[i].kind], clock_changes[i].ring_edge)};
+    end
+    return text;
+  endfunction
+
+  // Holds clk low after its next falling edge, and lets it run again
+  task automatic stop_core_clock();
+    clock_held = 1;
+    wait (clock_stopped);
+  endtask
+
+  function automatic void start_core_clock();
+    clock_held = 0;
+  endfunction
+
+  // A new period from the next rising edge of clk
+  task automatic set_core_period(real period);
+    @(posedge clk);
+    period_ns      = period;
+    period_pending = 1;
+  endtask
 
   always @(posedge ring_clk) begin
     ring_edge_index <= ring_edge_index + 1;
@@ -801,14 +933,15 @@ module sequencer_tb;
   bit [7:0]    ring_out_header_seen    = 0;
   bit          ring_maybe_taken        = 0;
   longint      frame_header_edge [int];
+  longint      frame_launch [int];
+  real         frame_out_ns [int];
+  bit          read_value_seen [256] = '{default: 0};
   ring_write_t ring_write_pending [int];
 
   // Core reset pin edges, and the times with a slow core clock, as the
   // number of the first ring edge after each change
   longint      core_fall_ring[$];
   longint      core_rise_ring[$];
-  longint      slow_start_ring[$];
-  longint      slow_end_ring[$];
 
   always @(negedge rst_n) begin
     if (core_rise_ring.size() == core_fall_ring.size()) begin
@@ -827,22 +960,50 @@ module sequencer_tb;
   // least 3 ring cycles after rst_n falls answer NOT_EXECUTED, and edges at
   // least 7 ring cycles after it rises execute; the first such edge is the
   // fourth, or the eighth, counted from the first edge after the pin moves.
-  // The node is given SLOW_CLOCK_SEEN ring cycles to see a slow core clock,
-  // and FAST_CLOCK_SEEN to see it fast again, which the interface leaves open.
+  // The core clock is counted from its last change that the edge may see:
+  // NOT_EXECUTED from SLOW_CLOCK_SEEN ring cycles after it slowed, and from
+  // STOP_SEEN after its last rising edge (STOP_SEEN_RING after a ring
+  // reset); executed from FAST_CLOCK_SEEN after it is fast again, or from
+  // the start of the run.
   function automatic int ring_core_expect(longint launch);
     longint fall;
     longint rise;
-    longint slow_end;
+    longint start;
+    longint settled;
     int     result;
     result = 0;
-    foreach (slow_start_ring[i]) begin
-      slow_end = (i < slow_end_ring.size()) ? slow_end_ring[i] : 64'h3fff_ffff_ffff_ffff;
-      if (launch >= slow_start_ring[i] + SLOW_CLOCK_SEEN && launch < slow_end) begin
-        return 1;
+    for (int i = clock_changes.size() - 1; i >= 0; i--) begin
+      if (clock_changes[i].ring_edge - 1 > launch) begin
+        continue;
       end
-      if (launch >= slow_start_ring[i] - 1 && launch < slow_end + FAST_CLOCK_SEEN) begin
-        result = UNKNOWN;
-      end
+      start = clock_changes[i].ring_edge;
+      case (clock_changes[i].kind)
+        CLOCK_FAST: begin
+          if (i > 0 && launch < start + FAST_CLOCK_SEEN) begin
+            result = UNKNOWN;
+          end
+        end
+        CLOCK_SLOW: begin
+          if (launch >= start + SLOW_CLOCK_SEEN) begin
+            return 1;
+          end
+          result = UNKNOWN;
+        end
+        CLOCK_STOPPED: begin
+          settled = start + STOP_SEEN;
+          if (ring_release_ring + STOP_SEEN_RING > settled) begin
+            settled = ring_release_ring + STOP_SEEN_RING;
+          end
+          if (launch >= settled) begin
+            return 1;
+          end
+          result = UNKNOWN;
+        end
+        default: begin
+          result = UNKNOWN;
+        end
+      endcase
+      break;
     end
     foreach (core_fall_ring[i]) begin
       fall = core_fall_ring[i];
@@ -1006,9 +1167,14 @@ module sequencer_tb;
           end
         end
         ring_out_header_seen = ring_tx;
+        if (source.frame >= 0) begin
+          frame_launch[source.frame] = ring_edge_index - 1;
+          frame_out_ns[source.frame] = $realtime;
+        end
         if (ring_tx !== expected) begin
-          model.error($sformatf("ring header out 0x%02h, expected 0x%02h for header in 0x%02h (launched on ring edge %0d; rst_n fell before ring edges %p, rose before %p)",
-                                ring_tx, expected, source.data, ring_edge_index - 1, core_fall_ring, core_rise_ring));
+          model.error($sformatf("ring header out 0x%02h, expected 0x%02h for header in 0x%02h (launched on ring edge %0d; rst_n fell before ring edges %p, rose before %p; %s)",
+                                ring_tx, expected, source.data, ring_edge_index - 1, core_fall_ring, core_rise_ring,
+                                clock_notes()));
         end
         if (source.frame >= 0) begin
           frame_out_header[source.frame] = ring_tx;
@@ -1018,6 +1184,9 @@ module sequencer_tb;
         if (!source.header[6] && source.header[3:0] == 0 && !source.header[7]) begin
           if (ring_out_header_seen[5] && ring_tx !== 8'h00) begin
             model.error($sformatf("NOT_EXECUTED read came back with data 0x%02h", ring_tx));
+          end
+          if (!ring_out_header_seen[5] && !$isunknown(ring_tx)) begin
+            read_value_seen[ring_tx] = 1;
           end
           expected = ring_tx;
         end
@@ -1045,6 +1214,15 @@ module sequencer_tb;
 
   int  shadow      [int];
   bit  shadow_loose[int];
+
+  // Values that each register held before a write, with the ring edge of
+  // the write's data byte
+  typedef struct {
+    longint ring_edge;
+    int     value;
+  } shadow_old_t;
+
+  shadow_old_t shadow_log [int][$];
   bit  ring_writes_uncertain = 0;
 
   function automatic int register_reset_value(int address);
@@ -1094,6 +1272,7 @@ module sequencer_tb;
     longint hi;
     address = frame_address[frame];
     hi      = lo + config_latency;
+    shadow_log[address].push_back('{ring_edge: ring_edge_index, value: shadow_value(address)});
     frame_core_edge[frame] = lo;
     if (address >= SESSION_BASE && address < SESSION_BASE + 8 * SESSIONS) begin
       session = (address - SESSION_BASE) / 8;
@@ -1389,6 +1568,7 @@ module sequencer_tb;
     end
     drive_core_pins();
     drive_ring_pins();
+    clock_change(CLOCK_FAST, 0);
     clocks_running = 1;
     wait_cycles(12);
     @(posedge ring_clk);
@@ -2927,6 +3107,73 @@ module sequencer_tb;
   // Run: backpressure
   // ---------------------------------------------------------------------------
 
+  // Capped sessions spend a full bucket behind a congested egress, so that
+  // their pops and charges fall in every cycle of the walker's round, and
+  // then live on their refills. The model holds each session to its burst
+  // plus one rate a visit, so a charge that the walker's refill drops shows
+  // as beats sent ahead of the tokens. Messages of 32 and 48 bytes cost 2
+  // and 3 beats.
+  task automatic cap_charge_refill();
+    localparam int BURST   = 16;
+    localparam int CAPPED  = 16;
+    localparam int CYCLES  = 3600;
+    int       ids[$];
+    int       capped[$];
+    bit       executed;
+    bit [7:0] value;
+    longint   stop_edge;
+
+    // Buckets filled at a rate of one burst a visit, then capped at 1
+    for (int i = 0; i < CAPPED; i++) begin
+      capped.push_back(3 * i);
+    end
+    foreach (capped[i]) begin
+      ids.push_back(ring_post(1, session_address(capped[i], SESSION_BURST_LO), BURST));
+      ids.push_back(ring_post(1, session_address(capped[i], SESSION_BURST_HI), 0));
+      ids.push_back(ring_post(1, session_address(capped[i], SESSION_RATE), BURST));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    wait_cycles(2 * WALKER_PERIOD + config_latency);
+    ids.delete();
+    foreach (capped[i]) begin
+      ids.push_back(ring_post(1, session_address(capped[i], SESSION_RATE), 1));
+      ids.push_back(ring_post(1, session_address(capped[i], SESSION_CONTROL), 1));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+
+    // Every capped session kept backlogged
+    eg_mode    = READY_RANDOM;
+    eg_percent = 90;
+    stop_edge  = edge_index + CYCLES;
+    while (edge_index < stop_edge) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (stimulus[p].size() < 8) begin
+          queue_message(p, (random_range(0, 1) == 0) ? 0 : 3, 16 * random_range(2, 3));
+        end
+      end
+    end
+
+    // Caps off, buckets back to their reset values
+    ids.delete();
+    foreach (capped[i]) begin
+      ids.push_back(ring_post(1, session_address(capped[i], SESSION_CONTROL), 0));
+      ids.push_back(ring_post(1, session_address(capped[i], SESSION_RATE), 0));
+      ids.push_back(ring_post(1, session_address(capped[i], SESSION_BURST_LO), 8'hff));
+      ids.push_back(ring_post(1, session_address(capped[i], SESSION_BURST_HI), 8'h0f));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    eg_mode = READY_HIGH;
+    wait_drained();
+  endtask
+
   task automatic test_backpressure();
     start_feeders(0, 8'hff, 70, 30, 15);
     eg_mode = READY_LOW;
@@ -2947,6 +3194,8 @@ module sequencer_tb;
       wait_cycles(random_range(1, 20));
     end
     stop_feeders();
+    wait_drained();
+    cap_charge_refill();
     end_of_test();
   endtask
 
@@ -3184,8 +3433,10 @@ module sequencer_tb;
     // more entries. Nothing of before may leave.
     // A sorter cell whose entry in transit kept its valid through reset would
     // still lose it on the second reset edge, when the emptied cell before it
-    // passes nothing on. Resets last at least three cycles, so that fault
-    // cannot be seen at the ports, and no run looks for it.
+    // passes nothing on. rst_n must stay low for two rising edges of clk,
+    // and the synchronized reset then lasts two cycles or more, so that
+    // fault cannot be seen at the ports, and no run looks for it. A run with
+    // a reset of one cycle would test outside the interface.
     for (int pulse = 0; pulse < 4; pulse++) begin
       eg_mode = READY_LOW;
       for (int p = 0; p < PORTS; p++) begin
@@ -3665,11 +3916,8 @@ module sequencer_tb;
     bit [7:0] value;
     real      nominal;
     nominal = period_ns;
+    set_core_period(period);
     @(posedge clk);
-    period_ns = period;
-    if (slow) begin
-      slow_start_ring.push_back(ring_edge_index);
-    end
     wait_ring_cycles(SLOW_CLOCK_SEEN);
     ids.push_back(ring_post(0, ADDRESS_ID, 0));
     ids.push_back(ring_post(1, session_address(38, SESSION_RATE), 8'h4d));
@@ -3681,11 +3929,8 @@ module sequencer_tb;
     if (!slow && value != 8'(S)) begin
       model.error($sformatf("SESSIONS read 0x%02h with the core clock at %0.3f ns", value, period));
     end
+    set_core_period(nominal);
     @(posedge clk);
-    period_ns = nominal;
-    if (slow) begin
-      slow_end_ring.push_back(ring_edge_index);
-    end
     wait_ring_cycles(FAST_CLOCK_SEEN);
     check_register(session_address(38, SESSION_RATE), $sformatf("RATE written with the core clock at %0.3f ns", period));
     ring_write(session_address(38, SESSION_RATE), 0);
@@ -3848,11 +4093,328 @@ module sequencer_tb;
     end_of_test();
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // Run: core_clock
+  // ---------------------------------------------------------------------------
+
+  // An executed read carries its register's value, written frames ahead of
+  // it included. Where clk stopped or ran slower than READ_PERIOD_NS in the
+  // ring cycle after the header left, 0x00 or the value of an earlier read
+  // may come instead, and a header that left in the first ring cycle after
+  // clk ran again may still see the value from before the writes that
+  // waited in the crossing.
+  function automatic bit read_may_return(int id, int address, bit [7:0] value, longint stop_ring);
+    real    out_ns;
+    longint launch;
+    bit     spoiled;
+    if (value == 8'(shadow_value(address))) begin
+      return 1;
+    end
+    out_ns  = frame_out_ns[id];
+    launch  = frame_launch[id];
+    spoiled = (spoil_since_ns >= 0.0 && spoil_since_ns <= out_ns + PIN_SKEW_NS);
+    foreach (read_spoilers[i]) begin
+      if (read_spoilers[i].first_ns <= out_ns + PIN_SKEW_NS &&
+          read_spoilers[i].last_ns >= out_ns - RING_PERIOD_NS - PIN_SKEW_NS) begin
+        spoiled = 1;
+      end
+    end
+    if (spoiled && (value == 8'h00 || read_value_seen[value])) begin
+      return 1;
+    end
+    if (launch >= restart_ring - 1 && launch <= restart_ring + 1 && shadow_log.exists(address)) begin
+      foreach (shadow_log[address][i]) begin
+        if (shadow_log[address][i].ring_edge >= stop_ring - 2 && 8'(shadow_log[address][i].value) == value) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Results of a stream of frames: each answer is held to the interface by
+  // the ring monitor, and each executed read to its register here
+  task automatic stream_results(int ids[$], int addresses[$], bit writes[$], longint stop_ring, string label);
+    bit       executed;
+    bit [7:0] value;
+    int       done;
+    int       refused;
+    done    = 0;
+    refused = 0;
+    foreach (ids[i]) begin
+      ring_result(ids[i], -1, executed, value);
+      if (frame_status[ids[i]] != FRAME_DONE) begin
+        continue;
+      end
+      if (executed) begin
+        done++;
+      end
+      else begin
+        refused++;
+      end
+      if (!writes[i] && executed && !read_may_return(ids[i], addresses[i], value, stop_ring)) begin
+        model.error($sformatf("%s: read of 0x%04h (header out at ring edge %0d) returned 0x%02h, expected 0x%02h",
+                              label, addresses[i], frame_launch[ids[i]], value, shadow_value(addresses[i])));
+      end
+    end
+    $display("INFO %s: %0d frames executed, %0d NOT_EXECUTED", label, done, refused);
+  endtask
+
+  // Every register of the stream read back once clk has run fast for long
+  // enough: an executed write is applied once, and a refused one never
+  task automatic stream_read_back(int addresses[$], string label);
+    int checked [int];
+    wait_ring_cycles(FAST_CLOCK_SEEN + 4);
+    wait_cycles(STOP_APPLY_EDGES + config_latency);
+    foreach (addresses[i]) begin
+      if (!checked.exists(addresses[i])) begin
+        checked[addresses[i]] = 1;
+        check_register(addresses[i], $sformatf("register written %s", label));
+      end
+    end
+  endtask
+
+  // A write and a read behind it to each of a run of registers, back to back
+  function automatic void post_stream(int frames, int first_session, ref int ids[$], ref int addresses[$],
+                                      ref bit writes[$]);
+    int address;
+    for (int i = 0; i < frames / 2; i++) begin
+      address = session_address((first_session + i) % SESSIONS, (i % 2 == 0) ? SESSION_RATE : SESSION_BURST_LO);
+      ids.push_back(ring_post(1, address, random_range(1, 254)));
+      addresses.push_back(address);
+      writes.push_back(1);
+      ids.push_back(ring_post(0, address, 0));
+      addresses.push_back(address);
+      writes.push_back(0);
+    end
+  endfunction
+
+  // clk stops inside a frame of a stream and runs again after the given
+  // number of ring cycles. With restart_frames, the stream ends during the
+  // stop, and a second stream to the same registers has its first header
+  // sampled by the node restart_lag ring cycles before the first ring edge
+  // after clk runs again (0: on that edge, 3: sent out on it). A write that
+  // waited in the crossing must land ahead of the second stream's.
+  task automatic clock_stop_case(int frames, int lead_ring_cycles, real lead_ns, int stop_ring_cycles,
+                                 int restart_frames, int restart_lag, int first_session);
+    int     ids[$];
+    int     addresses[$];
+    bit     writes[$];
+    longint stop_ring;
+    string  label;
+    label = $sformatf("stop of %0d ring cycles, %0d ring cycles and %0.1f ns into the stream", stop_ring_cycles,
+                      lead_ring_cycles, lead_ns);
+
+    // Messages in flight across the stop
+    for (int p = 0; p < PORTS; p++) begin
+      queue_message(p, (p + first_session) % S, random_bytes());
+    end
+    post_stream(frames, first_session, ids, addresses, writes);
+    wait_ring_cycles(lead_ring_cycles);
+    #(lead_ns);
+    stop_core_clock();
+    stop_ring = last_rise_ring;
+    if (restart_frames > 0) begin
+      wait_ring_cycles(stop_ring_cycles - restart_lag - 2);
+      while (ring_stimulus.size() > 0) begin
+        @(posedge ring_clk);
+      end
+      #(1.0);
+
+      // The first byte posted here leaves the driver on the next ring edge
+      // and is sampled on the one after it
+      post_stream(restart_frames, first_session, ids, addresses, writes);
+      repeat (restart_lag + 1) @(posedge ring_clk);
+      #(1.0);
+    end
+    else begin
+      wait_ring_cycles(stop_ring_cycles);
+      #(lead_ns);
+    end
+    start_core_clock();
+    @(posedge clk);
+    stream_results(ids, addresses, writes, stop_ring, label);
+    foreach (ids[i]) begin
+      if (frame_status[ids[i]] != FRAME_DONE) begin
+        continue;
+      end
+      if (frame_header_edge[ids[i]] == restart_ring || frame_launch[ids[i]] == restart_ring) begin
+        $display("INFO %0s: %0s whose header was %0s the first ring edge after clk ran again: %0s", label,
+                 writes[i] ? "write" : "read", (frame_launch[ids[i]] == restart_ring) ? "sent out on" : "taken on",
+                 frame_out_header[ids[i]][5] ? "NOT_EXECUTED" : "executed");
+      end
+    end
+    stream_read_back(addresses, label);
+  endtask
+
+  // clk runs at the given period from inside a frame of a stream for the
+  // given number of ring cycles, then at its own period again
+  task automatic clock_period_case(real period, int frames, int lead_ring_cycles, int slow_ring_cycles,
+                                   int first_session);
+    int     ids[$];
+    int     addresses[$];
+    bit     writes[$];
+    real    nominal;
+    string  label;
+    label   = $sformatf("clk at %0.3f ns for %0d ring cycles", period, slow_ring_cycles);
+    nominal = period_ns;
+    for (int p = 0; p < PORTS; p++) begin
+      queue_message(p, (p + first_session) % S, random_bytes());
+    end
+    post_stream(frames, first_session, ids, addresses, writes);
+    wait_ring_cycles(lead_ring_cycles);
+    set_core_period(period);
+    wait_ring_cycles(slow_ring_cycles);
+    set_core_period(nominal);
+    stream_results(ids, addresses, writes, 0, label);
+    stream_read_back(addresses, label);
+  endtask
+
+  task automatic restore_streams();
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    for (int g = 0; g < SESSIONS; g++) begin
+      ids.push_back(ring_post(1, session_address(g, SESSION_RATE), 0));
+      ids.push_back(ring_post(1, session_address(g, SESSION_BURST_LO), 8'hff));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+  endtask
+
+
+  // Waits until the given clk edge has passed, and a quarter period more
+  task automatic wait_edge(longint edge_number);
+    while (edge_index < edge_number) begin
+      @(posedge clk);
+    end
+    #(period_ns / 4.0);
+  endtask
+
+  // Queues a message queued now so that its first beat transfers on the
+  // given edge: the driver presents a beat queued after edge m on edge m + 1
+  // and it transfers on edge m + 2, after the gap.
+  function automatic void queue_message_at(int port, int user, int bytes, longint first_edge);
+    queue_message(port, user, bytes, int'(first_edge - edge_index - 1));
+  endfunction
+
+  // Two writes that waited in the crossing while clk was stopped land in
+  // consecutive cycles when it runs again: a MASK of session R, whose
+  // re-insertion request loses the pop slot T in which the mask lands, then
+  // a MASK of session M, whose long message commits late with an early
+  // arrival. Message A is granted in the cycle after T, and M's request
+  // overtakes it at the arbiter just as M's mask lands, so the grant offered
+  // to the next pop decision is masked and dropped. A must still leave in
+  // that pop, ahead of the later head H2. Each trial stops clk one cycle
+  // earlier against T, so that the writes land at some trial on T.
+  task automatic waiting_writes_meet_pop(int trial, int lead_cycles);
+    int       user;
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    longint   pop_slot;
+    longint   slot;
+    longint   stop_edge;
+    int       serial_a;
+    int       serial_h2;
+    int       position_a;
+    int       position_h2;
+    user = trial % S;
+
+    // Pop slots from the first beat of a lone message
+    queue_message(7, user, 16);
+    wait_drained();
+    pop_slot = model.departures[model.departures.size() - 1].valid_edge - POP_TO_VALID;
+    slot     = pop_slot + 4 * ((edge_index + 80 - pop_slot) / 4 + 1);
+
+    // R1 < H1 < R2 < M < A < H2 by arrival; R1 pops in slot T - 4, H1 in T
+    wait_edge(slot - 60);
+    queue_message_at(0, user, 16, slot - 13);
+    queue_message(0, user, 16);
+    queue_message_at(1, user, 16, slot - 12);
+    queue_message(1, user, 16, 6);
+    serial_h2 = sent_serial - 1;
+    queue_message_at(3, user, 64, slot - 9);
+    queue_message_at(2, user, 16, slot - 5);
+    serial_a  = sent_serial - 1;
+
+    // The writes go out about three ring cycles before the stop, so that the
+    // node answers them while clk is stopped
+    stop_edge = slot - trial;
+    wait_edge(stop_edge - lead_cycles);
+    ids.push_back(ring_post(1, session_address(0 * S + user, SESSION_CONTROL), 2));
+    ids.push_back(ring_post(1, session_address(3 * S + user, SESSION_CONTROL), 2));
+    wait_edge(stop_edge);
+    stop_core_clock();
+    wait_ring_cycles(12);
+    start_core_clock();
+    foreach (ids[i]) begin
+      ring_result(ids[i], -1, executed, value);
+    end
+    if (frame_out_header[ids[0]][5] || frame_out_header[ids[1]][5]) begin
+      $display("INFO waiting writes: a write came back NOT_EXECUTED");
+    end
+    wait_drained();
+    ring_write(session_address(0 * S + user, SESSION_CONTROL), 0);
+    ring_write(session_address(3 * S + user, SESSION_CONTROL), 0);
+    settle_config();
+    wait_drained();
+    position_a  = -1;
+    position_h2 = -1;
+    foreach (model.departures[i]) begin
+      if (model.departures[i].words[0][63:48] == 16'(serial_a)) begin
+        position_a = i;
+      end
+      if (model.departures[i].words[0][63:48] == 16'(serial_h2)) begin
+        position_h2 = i;
+      end
+    end
+    $display("INFO waiting writes: stop %0d cycles before slot %0d, writes out %0d cycles before it, A left %0s H2",
+             slot - stop_edge, slot, lead_cycles, (position_a < position_h2) ? "ahead of" : "behind");
+  endtask
+
+  // A crossing that took itself for full after a single waiting write would
+  // answer NOT_EXECUTED only inside the bounds of a stop, where either
+  // answer may come, and would still apply every write that it answered as
+  // executed, so no run can see it.
+  task automatic test_core_clock();
+    // Stops inside a stream, at every byte of a frame and both phases of a
+    // ring cycle, short and long
+    clock_stop_case(16, 5, 2.0, 24, 0, 0, 0);
+    clock_stop_case(16, 10, 7.0, 40, 0, 0, 8);
+    clock_stop_case(16, 15, 4.5, 14, 0, 0, 16);
+    clock_stop_case(16, 20, 9.0, 60, 0, 0, 24);
+
+    // Stops with frames that meet the first ring cycle after clk returns,
+    // long enough to be seen, and too short to be seen
+    for (int lag = 0; lag < 6; lag++) begin
+      clock_stop_case(4, 3 + lag, 1.0 + 1.5 * lag, 30, 6, lag, 4 * lag);
+    end
+    for (int lag = 0; lag < 6; lag++) begin
+      clock_stop_case(6, 2 + lag, 8.5 - 1.5 * lag, 5 + lag, 4, lag, 4 * lag + 2);
+    end
+
+    // Slowed inside a stream: to either answer, to NOT_EXECUTED with good
+    // reads, and below the read limit
+    clock_period_case(1.31, 16, 6, 40, 32);
+    clock_period_case(1.40, 16, 9, 40, 36);
+    clock_period_case(1.70, 16, 13, 40, 40);
+    clock_period_case(2.50, 12, 2, 24, 44);
+    restore_streams();
+    for (int trial = 0; trial < 20; trial++) begin
+      waiting_writes_meet_pop(trial % 10, (trial < 10) ? 30 : 25);
+    end
+    end_of_test();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
   int     cycle_limit;
+  real    time_limit_ns;
   longint run_seed;
   int     run_index = 0;
 
@@ -3880,6 +4442,7 @@ module sequencer_tb;
     end
     config_latency = CONFIG_CYCLES;
     cycle_limit    = (test_name == "ring") ? 90000 : 60000;
+    time_limit_ns  = 2.0 * 90000 * 1.25;
     $display("INFO test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, run_seed);
     start_up();
     case (test_name)
@@ -3893,6 +4456,7 @@ module sequencer_tb;
       "backpressure":   run_index = 8;
       "core_reset":     run_index = 9;
       "ring":           run_index = 10;
+      "core_clock":     run_index = 11;
       default: begin
         model.error($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3963,7 +4527,24 @@ module sequencer_tb;
     finish_run();
   end
 
-  // Watchdog
+  initial begin
+    wait (run_index == 11);
+    test_core_clock();
+    finish_run();
+  end
+
+  // Watchdog, also in time, since clk may be held
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(1000.0);
+      if ($realtime > time_limit_ns) begin
+        model.error($sformatf("watchdog: the run passed %0.0f ns", time_limit_ns));
+        finish_run();
+      end
+    end
+  end
+
   initial begin
     wait (clocks_running);
     forever begin
