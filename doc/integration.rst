@@ -139,9 +139,11 @@ earliest ``ring_tx`` arc is 117.5 ps and the largest ``ring_rx`` hold check is
 34.7 ps, so ``ring_clk`` may reach a copy up to about 80 ps after it reaches
 the one before it, plus the delay of the wire between them.
 
-``clk`` must run while the host addresses the block on the ring, because a
-stopped core clock is not seen by the ring node (``doc/interface.rst``,
-section 5.1).
+While ``clk`` is stopped or slower than 2.5 ns, the ring node answers every
+frame for the block ``NOT_EXECUTED``, within the bounds that the interface
+gives in its section 5.1. A read answered just as ``clk`` stops can carry
+0x00, so the host should not read a copy whose core clock it is about to
+stop.
 
 5. Resets
 =========
