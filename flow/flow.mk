@@ -102,13 +102,22 @@ SCAN_SETTINGS = SCAN_CHAINS SCAN_LENGTH_SPREAD SCAN_LOCKUP_CELL SCAN_ENABLE_BUFF
 # Power grid
 # ------------------------------------------------------------------------------
 
-export PDN_M5_PITCH = 10.8
-export PDN_M6_PITCH = 10.8
-export PDN_M7_PITCH = 21.6
-export PDN_M8_PITCH = 21.6
-export PDN_M9_PITCH = 21.6
+# Straps by region, width and pitch of each rail's strap in um; the
+# specification derives them from each region's current and drop budget.
+# Core: cells' rails fed from M5 every 5.4 um
+export PDN_CORE_M5 = 0.12 5.4
+export PDN_CORE_M6 = 0.288 5.4
+export PDN_CORE_M7 = 0.544 10.8
+export PDN_CORE_M8 = 1.8 5.8
+export PDN_CORE_M9 = 1.8 5.8
 
-PDN_SETTINGS = PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH
+# Over the macros: M5 across every M4 supply stripe
+export PDN_META_M5    = 0.216 1.44
+export PDN_PAYLOAD_M5 = 0.216 2.88
+export PDN_MACRO_HALO = 0.3
+
+PDN_SETTINGS = PDN_CORE_M5 PDN_CORE_M6 PDN_CORE_M7 PDN_CORE_M8 PDN_CORE_M9 \
+               PDN_META_M5 PDN_PAYLOAD_M5 PDN_MACRO_HALO
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -20,22 +20,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# M1 and M2 follow the rails; M5 straps cross the macros' M4 supply stripes.
-# M6 and M8 both run east-west, so narrow M7 straps join them. A via stack
-# straight from M6 to M9 left M7 pads 1.6 um wide, and M7 may be 0.64 um wide
-# at most (M7.W.2).
+# M1 follows the rails, and V1 to V4 stacks join it to each M5 strap. M2
+# carries no rail: at the strap pitch the M1 rail alone keeps its share of the
+# drop small, and M2 rails cost one horizontal track in seven, where the hub's
+# global route ran short. Straps of one rail pair up with the other rail's
+# beside them. M8 and M9 carry no signals, so their straps are close to the
+# deck's widest (2.0 um), with the spacing of wide metal (1.0 um) and more.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch $::env(PDN_M7_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.2   -pitch $::env(PDN_M8_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.2   -pitch $::env(PDN_M9_PITCH) -offset 2.0
 
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+lassign $::env(PDN_CORE_M5) width pitch
+add_pdn_stripe -grid core -layer M5 -width $width -spacing 0.072 -pitch $pitch -offset 0.3
+lassign $::env(PDN_CORE_M6) width pitch
+add_pdn_stripe -grid core -layer M6 -width $width -spacing 0.096 -pitch $pitch -offset 0.5
+lassign $::env(PDN_CORE_M7) width pitch
+add_pdn_stripe -grid core -layer M7 -width $width -spacing 0.416 -pitch $pitch -offset 2.0
+lassign $::env(PDN_CORE_M8) width pitch
+add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 1.0
+lassign $::env(PDN_CORE_M9) width pitch
+add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 1.0
+
+add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen's own via arrays break the cut spacing of V6 to V8 in the deck
@@ -45,13 +51,31 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ------------------------------------------------------------------------------
 
-# The macros' supplies are M4 stripes, joined to the M5 straps above them.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-  -halo [lrepeat 4 $::env(MACRO_HALO)]
-add_pdn_connect -grid macros -layers {M4 M5}
+# The macros' supplies are M4 stripes 0.384 um apart. M5 straps of both rails
+# alternate across them, so that every stripe has a via within half a strap
+# pitch, and the core grid's M6 straps pass over them. M6 stays the core's
+# over the macros because it is the only horizontal routing layer there. The
+# metadata macro draws nearly as much as a payload macro from a seventh of
+# the area, so its straps are twice as dense.
+# The macro grids keep the core straps only 0.3 um off each macro, well
+# inside the placement halo, so that the rows in the 3.4 um between a payload
+# macro and the metadata macro above it still reach a strap.
+set halo [lrepeat 4 $::env(PDN_MACRO_HALO)]
+
+define_pdn_grid -name meta -voltage_domains CORE -macro -cells fakeram7_64x28 -halo $halo
+lassign $::env(PDN_META_M5) width pitch
+add_pdn_stripe -grid meta -layer M5 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 0.36
+add_pdn_connect -grid meta -layers {M4 M5}
+add_pdn_connect -grid meta -layers {M5 M6}
+
+define_pdn_grid -name payload -voltage_domains CORE -macro -cells fakeram_256x64 -halo $halo
+lassign $::env(PDN_PAYLOAD_M5) width pitch
+add_pdn_stripe -grid payload -layer M5 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 0.36
+add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
 
 pdngen
 
