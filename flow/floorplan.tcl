@@ -366,20 +366,40 @@ proc station {name box patterns} {
   }
   set per_row [expr {int(ceil(double([llength $cells]) / $rows))}]
   set step [expr {($x1 - $x0) / $per_row}]
+
+  # Rows spread over the box's height, so that a bus entering from the side
+  # keeps its wires apart.
+  set row_step [expr {max(0.27, floor(($y1 - $y0) / $rows / 0.27) * 0.27)}]
   set index 0
   foreach inst $cells {
     set column [expr {$index % $per_row}]
     set row    [expr {$index / $per_row}]
-    fix_at $inst [expr {$x0 + $column * $step}] [expr {$y0 + 0.27 * $row}]
+    fix_at $inst [expr {$x0 + $column * $step}] [expr {$y0 + 0.1 + $row_step * $row}]
     incr index
   }
-  lappend ::station_log [format "%-14s %4d registers in %d rows at (%.1f, %.1f)" $name [llength $cells] $rows $x0 $y0]
+  lappend ::station_log [format "%-14s %4d registers in %d rows %.2f um apart at (%.1f, %.1f)" \
+    $name [llength $cells] $rows $row_step $x0 $y0]
+}
+
+# Places a chip-time station's registers level with the time pins, bit b at
+# the height of pin b and the valid bit last, so that the feedthrough runs
+# straight at the pins' pitch.
+proc level_station {name x patterns} {
+  set cells [members $patterns]
+  if {[llength $cells] != 65} {
+    error "floorplan: station $name has [llength $cells] registers, not 65"
+  }
+  set index 0
+  foreach inst $cells {
+    fix_at $inst $x [expr {$::time_in_start + 0.1 + $::time_pitch * $index}]
+    incr index
+  }
+  lappend ::station_log [format "%-14s %4d registers level with the time pins at x %.1f" $name [llength $cells] $x]
 }
 
 set right  [expr {$width - $margin}]
 set top    [expr {$height - $margin}]
 set south  [expr {$even_y - $halo}]
-set feed_y [expr {$time_in_start + 16}]
 set bank_end [expr {$margin + 4 * $pair_pitch}]
 
 # Port registers stand in four staggered rows right over their pins.
@@ -404,7 +424,7 @@ for {set port 0} {$port < 8} {incr port} {
 # Chip-time tree: input register by its pins, the west stage at the foot of
 # the west edge, a station on each port pair's boundary, and the stampers'
 # copies at their ports
-station time_input [list $margin $time_in_start [expr {$margin + 6}] $top] {u_time_dist.input_*}
+level_station time_input [expr {$margin + 1}] {u_time_dist.input_*}
 station time_west  [list $margin [expr {$margin + 1.5}] [expr {$margin + 12}] $south] {u_time_dist.west_*}
 for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {(2 * $pair + 1) * $segment}]
@@ -425,21 +445,18 @@ for {set port 0} {$port < 8} {incr port} {
 
 # Feedthrough: two stations across the sorter band and the output register
 # by the notch's west wall, all level with the time pins
-station feed_0   [list [expr {0.22 * $width}] [expr {$feed_y - 3}] [expr {0.22 * $width + 12}] [expr {$feed_y + 3}]] \
-  {u_time_dist.feed_time[0][* u_time_dist.feed_valid[0]*}
-station feed_1   [list [expr {0.43 * $width}] [expr {$feed_y - 3}] [expr {0.43 * $width + 12}] [expr {$feed_y + 3}]] \
-  {u_time_dist.feed_time[1][* u_time_dist.feed_valid[1]*}
-station feed_out [list [expr {$inner_x - $margin - 6}] $time_in_start [expr {$inner_x - $margin}] $top] \
-  {u_time_dist.time_out*}
+level_station feed_0   [expr {0.22 * $width}] {u_time_dist.feed_time[0][* u_time_dist.feed_valid[0]*}
+level_station feed_1   [expr {0.43 * $width}] {u_time_dist.feed_time[1][* u_time_dist.feed_valid[1]*}
+level_station feed_out [expr {$inner_x - $margin - 2}] {u_time_dist.time_out*}
 
 # Read path: the first station at the top of each pair's channel, the last
 # by the egress FIFO under the notch
 dict for {pair span} $channels {
   lassign $span x0 x1
-  station read_pair_$pair [list [expr {$x0 + $halo}] [expr {$odd_y + $bank_height - 14}] [expr {$x1 - $halo}] [expr {$odd_y + $bank_height}]] \
+  station read_pair_$pair [list [expr {$x0 + $halo}] [expr {$odd_y + $bank_height - 28}] [expr {$x1 - $halo}] [expr {$odd_y + $bank_height}]] \
     [list "u_read_path.pair_data\[$pair\]\[*"]
 }
-station read_out [list [expr {$inner_x + 2}] [expr {$inner_y - $margin - 8}] [expr {$inner_x + 40}] [expr {$inner_y - $margin - 1}]] \
+station read_out [list [expr {$inner_x + 2}] [expr {$inner_y - $margin - 15}] [expr {$inner_x + 40}] [expr {$inner_y - $margin - 1}]] \
   {u_read_path.out_*}
 
 foreach line $station_log {
@@ -455,6 +472,38 @@ foreach line $station_log {
 # planned place, and the rest of the die stays open for glue logic and
 # buffers.
 set density $::env(REGION_DENSITY)
+
+# Top-level cells that synthesis left outside every unit's name and whose
+# nets mostly reach the given cells. Outside a fence they crowd its edge.
+proc glue_of {cells} {
+  set inside [dict create]
+  foreach inst $cells {
+    dict set inside [$inst getName] 1
+  }
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^_\d+_$} [$inst getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+    set members 0
+    set others 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $inside [$neighbour getName]]} {
+          incr members
+        } else {
+          incr others
+        }
+      }
+    }
+    if {$members > $others} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
 
 proc fence {name boxes patterns} {
   set cells [lmap inst [members $patterns] {
@@ -475,6 +524,7 @@ proc fence {name boxes patterns} {
   }
   set group [odb::dbGroup_create $region $name]
   set used 0.0
+  set cells [concat $cells [glue_of $cells]]
   foreach inst $cells {
     $group addInst $inst
     set used [expr {$used + [instance_area $inst]}]
@@ -486,7 +536,8 @@ proc fence {name boxes patterns} {
 # Height of a box of the given width that holds the cells at the density.
 proc fence_height {patterns width} {
   set used 0.0
-  foreach inst [members $patterns] {
+  set cells [members $patterns]
+  foreach inst [concat $cells [glue_of $cells]] {
     set used [expr {$used + [instance_area $inst]}]
   }
   expr {$used / $::density / $width}
@@ -500,16 +551,20 @@ set y0 [expr {max($array_top + $halo, $top - [fence_height $sorter [expr {$x1 - 
 fence sorter_band [list [list $x0 $y0 $x1 $top]] $sorter
 set sorter_bottom $y0
 
-# West corner: ring node, crossings and registers, west of the sorter band
-set west {u_ring_node.* u_ring_cdc.* u_csr.*}
+# West corner: ring node and crossings, west of the sorter band, by the
+# ring's pins
+set west {u_ring_node.* u_ring_cdc.*}
 set x0 [expr {$margin + 8}]
 set x1 [expr {0.15 * $width}]
 set y0 [expr {max($array_top + $halo, $top - [fence_height $west [expr {$x1 - $x0}]])}]
 fence west_corner [list [list $x0 $y0 $x1 $top]] $west
 
 # Hub: the column between the bank array and the notch, and above it up to
-# the sorter band, so that the sorter's head and the inner corner meet there
-set hub {u_table.* u_arbiter.* u_scheduler.* u_time_dist.hub_*}
+# the sorter band, so that the sorter's head and the inner corner meet there.
+# The registers sit here beside the session table, which reads about 1,300
+# bits of their settings every cycle; only the ring's write and read buses
+# cross from the west corner.
+set hub {u_table.* u_arbiter.* u_scheduler.* u_time_dist.hub_* u_csr.*}
 set x0 [expr {$bank_end + 2}]
 set corner_y [expr {$inner_y - $margin}]
 fence hub [list [list $x0 $south [expr {$inner_x - $margin}] $corner_y] \
@@ -521,5 +576,18 @@ set x0 [expr {$inner_x + 2}]
 set y0 [expr {$south}]
 set y1 [expr {min($inner_y - $margin - 10, $y0 + [fence_height $east [expr {$right - $x0}]])}]
 fence east_bay [list [list $x0 $y0 $right $y1]] $east
+
+# ------------------------------------------------------------------------------
+# Corridor
+# ------------------------------------------------------------------------------
+
+# The write buses of ports 5 to 7 run west from the east bay to their banks
+# along the foot of the hub, about 370 wires with the ports' settings. A soft
+# blockage keeps the session table's cells out of their way; buffers may
+# still be placed in it.
+set corridor [odb::dbBlockage_create $block \
+  [expr {round(($bank_end + 2) * $dbu)}] [expr {round($south * $dbu)}] \
+  [expr {round(($inner_x - $margin) * $dbu)}] [expr {round(($south + $::env(CORRIDOR_HEIGHT)) * $dbu)}]]
+$corridor setSoft
 
 save_stage floorplan

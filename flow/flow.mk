@@ -79,10 +79,11 @@ export BANK_ARRAY_SHARE   = 0.65
 export SOUTH_BAND_HEIGHT  = 10
 export PIN_NOTCH_INSET    = 0.1
 export REGION_DENSITY     = 0.55
+export CORRIDOR_HEIGHT    = 28
 
 FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH_SHARE NOTCH_HEIGHT_SHARE \
                      CORE_MARGIN MACRO_HALO BANK_CHANNELS BANK_ARRAY_SHARE SOUTH_BAND_HEIGHT \
-                     PIN_NOTCH_INSET REGION_DENSITY LAYOUT_DONT_USE_CELLS
+                     PIN_NOTCH_INSET REGION_DENSITY CORRIDOR_HEIGHT LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -125,7 +126,7 @@ PDN_SETTINGS = PDN_CORE_M5 PDN_CORE_M6 PDN_CORE_M7 PDN_CORE_M8 PDN_CORE_M9 \
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY     = 0.58
+export PLACE_DENSITY     = 0.45
 export PLACE_SEED        = 1
 
 # Longest unbuffered wire, in um, as the bus plan allows a stage between
