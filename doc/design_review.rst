@@ -253,3 +253,68 @@ It is given in the following table.
      - ``unit-control`` (stops at random points of back-to-back frames,
        accesses in the first ring cycle after ``clk`` returns, ring and core
        resets during a stop, four slowed periods, a full crossing)
+   * - F2
+     - Static drop of the frozen layout, fed from a bump of each rail every
+       43.2 um: 14.5% on VDD and 14.6% on VSS at the metadata macros, against
+       3%. A metadata macro's 3.5 mA reached its M4 stripes through one or
+       two 0.12 um M5 straps running up to 5 um to the nearest M6 strap, and
+       the 1.6 um M8 and M9 straps every 21.6 um spread each bump's current
+       poorly.
+     - high
+     - The grid is designed by level from each load's current
+       (specification, section 11.1): M8 and M9 straps of 1.8 um every
+       5.8 um, M5 to M7 twice as dense in the core, and macro grids of M5
+       straps across every M4 stripe, twice as dense over the metadata
+       macros.
+     - sign-off ``ir`` on the final layout; ``runs/ir_grid.rst``
+   * - F3
+     - Global routing of the frozen layout left 316 gcell edges over the
+       adjusted capacity, most at the hub by the notch's inner corner, where
+       top-level cells that the hub's fence kept out piled up against its
+       edge, and about 1,300 configuration bits ran from the registers in the
+       west corner to the session table.
+     - medium
+     - The hub's fence takes the top-level cells whose nets mostly reach it,
+       the registers move into the hub, a soft blockage keeps the session
+       table off the write buses of ports 5 to 7, and placement is
+       routability-driven at a density of 0.45. 42 edges remain over the
+       adjusted capacity after repair, all with free tracks, mostly at the
+       read path's first station in the channel of port pair 0.
+     - layout runs ``groute-before`` and ``groute-after``;
+       ``runs/route_overflow.rst``
+
+4. Faults that no port can show
+===============================
+
+Four mutants of sign-off's draws survive every bench run. Each changes only
+what the interface leaves free or what a legal input never reaches, as given
+in the following table. The bench holds the argument beside the check that
+would otherwise catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Why no port can show it
+   * - 90 (default draw)
+     - The session tie-break behind equal arrival times and ranks inverted
+       (``seq_pkg.sv``, in the scheduler's grant before re-insertion).
+     - The rank is drawn inside the block from a source that the
+       specification does not state, so no run can make two ranks equal on
+       purpose, and any order of equal arrival times fits some set of ranks.
+   * - 106 (default draw)
+     - The in-transit valid of sorter cell 18 has no reset.
+     - It is cleared on the second reset cycle anyway, and ``rst_n`` must
+       stay low for two ``clk`` edges. Only a one-cycle reset, outside the
+       interface, would show it.
+   * - 14 (draw of seed 2)
+     - One bit of the crossing's Gray write pointer inverted.
+     - The crossing takes itself for full after one waiting write. The extra
+       NOT_EXECUTED answers fall only inside a stop's bounds, where the
+       interface allows either answer, and every executed write is applied.
+   * - 28 (draw of seed 2)
+     - One epoch bit stuck at 1.
+     - The epoch still changes at every flush, and the port marks a message
+       stale on any change of the epoch.

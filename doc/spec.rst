@@ -456,19 +456,23 @@ executed just as ``rst_n`` fell is therefore lost in every case: the freeze
 refuses its push, the crossing drops it, or it reaches the CSR and the reset
 then clears the register. It is never applied after the reset.
 
-The ring reset from ``seq_reset_sync`` is already synchronous, so the crossing
-takes it directly. Two flops (``reset_held`` and ``reset_late``) follow it,
-and the announcement (``clear_announce``) is high from one ring cycle after
-the reset asserts until one ring cycle after the last clear of the write
-pointer. The write pointer is cleared from the third ring edge after the
-assertion to the second edge after the release, and the announcement falls at
-the third. While the core sees the announcement, its read pointer follows the
-synchronized write pointer, so it never sees the pointer jump, and any word
-still in the FIFO is dropped. Pushes are refused while the reset or the
-announcement is high.
+The ring reset from ``seq_reset_sync`` is already synchronous, so the
+crossing takes it directly. Two flops (``reset_held`` and ``reset_late``)
+follow it, and the announcement (``clear_announce``) is high from one ring
+cycle after the reset asserts until the third ring edge after the release.
+At the second edge after the release the write pointer is set once, to the
+read pointer as the ring side sees it, or to zero while the core is frozen.
+A running core with the FIFO empty therefore sees no move, and a frozen core
+follows any value, which also sets the pointer after power-up. The running
+flag's ``seq_sync`` has no ring reset, so that this choice is known at the
+release. Pushes are refused while the reset or the announcement is high.
+While the core clock is found stopped, a ring reset neither announces nor
+sets the pointer, and the writes waiting in the FIFO are applied when the
+clock returns.
 
-A word pushed before the ring reset asserts reaches the CSR within 5 core
-cycles, well before the announcement reaches the core, so it is applied. A
+While the core clock runs, a word pushed before the ring reset asserts
+reaches the CSR within 5 core cycles, well before the announcement reaches
+the core, so it is applied. A
 write whose data byte the node had not pushed by then is lost, which happens
 when ``ring_rst_n`` is already low at the ring edge that samples the frame's
 third byte. A frame that the node takes in the first ring cycle after the
@@ -497,9 +501,27 @@ executed, and to 1.45 ns, where frames must leave ``NOT_EXECUTED`` from 16
 ring cycles on.
 
 The check has no reset, so that a core reset does not restart it, and its
-state is known from the second tick after the first ring reset. It runs on
-the core clock, so a stopped core clock freezes it as it was, and the node
-goes on executing frames.
+state is known from the second tick after the first ring reset.
+
+The count of core cycles runs on the core clock, so a second check in the
+ring domain watches that the clock runs. The core copies the synchronized
+tick into ``tick_echo``, which returns through a ``seq_sync``. While four
+core periods fit in a ring period (2.5 ns), the echo follows each tick by 2
+or 3 ring cycles and moves every 3 to 5 ring cycles. The ring side counts the
+cycles since the echo last moved, and an age of 5 marks the clock stopped, so
+a frame for this block leaves ``NOT_EXECUTED`` from at most 10 ring cycles
+after the last core clock edge. The age stays at 5 until the echo moves. It
+is held at 0 while a ring reset or its announcement is high, because the tick
+is held then, unless the clock is already found stopped. The node also
+answers ``NOT_EXECUTED`` while the FIFO is full. The header decides two ring
+cycles before its data byte pushes, and the read pointer only advances, so a
+write answered as executed always finds room. The core side sets its read
+pointer to the write pointer when the fill exceeds 4, which only a stale
+synchronizer stage after a stop can show.
+
+A read answered as executed can still carry 0x00 when the core clock stops or
+slows within the ring cycle after its header leaves, because the header's
+answer is already sent. The interface states this, and the bound on it.
 
 10. Floorplan
 =============
@@ -522,10 +544,22 @@ South band    y below 10 um, full width           port registers, stampers, time
 Bank array    from the west edge, y 10 to 100 um  8 columns of 2 payload macros in port order
 Meta row      above each bank column              the 8 meta stores
 Sorter band   x below 0.63W, top of the die       sorter cells in a snake, head by the inner corner
-Hub           by the inner corner                 session table, insert arbiter, scheduler
+Hub           by the inner corner                 session table, insert arbiter, scheduler, CSR
 East bay      under the notch                     ports 5 to 7, last read station, egress FIFO
-West corner   x below 15 um, above the banks      ring node, crossings, CSR, chip-time input
+West corner   x below 15 um, above the banks      ring node, crossings, chip-time input
 ============  ==================================  ===============================================
+
+The large units are fenced during placement, and the fences come off before
+timing repair. A fence also takes the top-level cells whose nets mostly reach
+its unit, because synthesis leaves some of a unit's logic outside its name,
+and outside the fence that logic piled up against the hub's edge by the inner
+corner. The registers (CSR) sit in the hub, beside the session table that
+reads about 1,300 bits of their settings in every cycle, so that only the
+ring's write and read buses cross from the west corner. A soft blockage 28 um
+tall along the foot of the hub keeps the session table off the write buses of
+ports 5 to 7, which run west from the east bay to their banks. The bus
+stations of the chip-time feedthrough stand level with the time pins, bit b at
+the height of pin b, and the rows of every other station spread over its box.
 
 Ingress pins stand on the south edge in port order. Chip time, the ring,
 scan, clocks and resets stand on the west edge. The egress pins stand on the
@@ -542,24 +576,100 @@ its own small tree. Configuration and counter registers are clock-gated
 through ``seq_clock_gate``, whose test enable is ``scan_en``.
 
 Cells are LVT, with SLVT only where timing needs it (at most 28% of cells).
-Signals route on M2 to M7, with M1 for cell pins and rails. The grid has M1
-and M2 rails, M5 and M6 straps, narrow M7 straps that join M6 to M8 with
-spread cuts (a via stack straight from M6 to M9 left M7 pads wider than the
-0.64 um maximum), and M8 and M9 straps, and the M9 straps are the block's
-supply pins. The unit fences come off at the end of placement, so that
-repair buffers and the tree's leaf buffers can stand beside the cells they
-serve. The static drop is at most 3% on each rail with 3 mW for each payload
-macro and 0.8 mW for each meta macro.
+Signals route on M2 to M7, with M1 for cell pins and rails. The unit fences
+come off at the end of placement, so that repair buffers and the tree's leaf
+buffers can stand beside the cells they serve.
+
+11.1 Power grid
+---------------
+
+The static drop is at most 3% (21 mV) on each rail. The grid is sized for
+2.2% (15 mV), which leaves margin for the clock tree, repair buffers and
+activity that the estimates below leave out. The currents at 0.7 V that size
+it are given in the following table, with the power of the workload run of
+the bench and the macro power of section 11.2.
+
+=============================  =========  ==========================================
+Load                           Current    Area it is drawn from
+=============================  =========  ==========================================
+Whole block                    157 mA     65,125 um2 of L, 44 VDD and 30 VSS bumps
+Payload macro (256x64)         4.3 mA     16.7 x 42 um, 56 M4 stripes of each rail
+Metadata macro (64x28)         3.5 mA     14.6 x 6 um, 8 M4 stripes of each rail
+Logic, average                 0.85 uA/um2  about 50,000 um2 of rows
+Bank array                     about 107 mA  177 x 100 um, about 11 mA a bump
+=============================  =========  ==========================================
+
+The metadata macro draws nearly as much as a payload macro from a seventh of
+its area, and the bank array draws three times the block's average current
+for each bump, so both set the grid. The grid by level is given in the
+following table, with the drop budget of each level at the metadata macro,
+the worst load. The straps of one rail are given with their width and pitch.
+Both rails have the same grid.
+
+=======  ==========================  ===========================  ========
+Level    Core                        Over the macros              Budget
+=======  ==========================  ===========================  ========
+M9, V8   1.8 um every 5.8 um         as core                      7 mV
+M8, V7   1.8 um every 5.8 um         as core                      (in M9)
+M7, V6   0.544 um every 10.8 um      as core                      1 mV
+M6, V5   0.288 um every 5.4 um       as core                      5 mV
+M5, V4   0.12 um every 5.4 um        0.216 um every 1.44 um        3 mV
+                                     (metadata), 2.88 um (payload)
+M4       macro stripes               0.096 um, 0.768 um apart     0.1 mV
+M1, V1   rail, stacks to each M5     none                         1 mV
+Sum                                                               17 mV
+=======  ==========================  ===========================  ========
+
+The budgets follow from the strap resistances that sign-off applies (0.401
+ohm a square on M7 to M9, 0.38 on M6, 0.463 on M5, and 11.8 ohm a V4 cut).
+
+- M9 and M8 together act as a sheet of 1.3 ohm a square in each direction
+  (0.401 x 5.8 / 1.8). A bump's 11 mA spreads from its 1.6 um pad over the
+  43.2 um square that it feeds, which drops 11 mA / 2 pi x 1.3 x (ln(24 /
+  0.9) - 0.5), or 6.5 mV. M8 and M9 carry no signals, so they take the widest
+  straps that the deck allows (2.0 um) less a margin, with the 1.0 um spacing
+  of wide metal.
+- M7 only joins M8 to M6, over at most 2.9 um between M8 straps, and carries
+  0.4 mA a strap there.
+- M6 collects a metadata macro's 3.5 mA along its 14.6 um, between M7 straps
+  10.8 um apart. A loaded line fed at both ends drops w L^2 R / 8, here 0.24
+  mA/um x (10.8 um)^2 x 1.32 ohm/um / 8, or 4.6 mV. One M6 strap of each rail
+  crosses every metadata macro, since the macro is 6 um tall and the pitch is
+  5.4 um. M6 stays the core grid's over the macros, because it is the only
+  horizontal routing layer there.
+- M5 carries each strap's share (0.35 mA) down the 6 um of the metadata
+  macro, 2.2 mV, and 8 V4 cuts a strap take it into the M4 stripes, 0.5 mV.
+  Over a payload macro the current is a sixth as dense, so half the strap
+  density serves. Every M4 stripe has a via within half a strap pitch.
+- In the core, M5 straps every 5.4 um keep the M1 rail's run to 2.7 um. At
+  three times the average logic current the rail drops 0.4 mV and the V1 to
+  V4 stack 0.5 mV. M2 carries no rail: at this strap pitch the M1 rail alone
+  suffices, and M2 rails would take one horizontal track in seven.
+- The macro grids hold the core straps 0.3 um off each macro, inside the
+  1.5 um placement halo, so that the rows between a payload macro and the
+  metadata macro above it reach a strap.
+
+The grid takes about 7% of the M5 tracks, 14% of M6 and 12% of M7 in the core,
+and over the macros 30% of M5 and 14% of M6. Signals over the macros use M5
+to M7, and the read path and the feedthrough use M5 to M7 in the core, so the
+grid leaves M2 and M4 whole and M6 and M7 at their core density.
+
+The M9 straps are the block's supply pins. The measured drop is given in
+section 11.3.
+
+11.2 Feed points and macro power
+--------------------------------
 
 The drop is judged from feed points where the chip's bumps would sit, not
 along the whole length of the M9 straps. The chip feeds the block from a
 bump array above it through its redistribution layer, so current flows along
 M9 between bumps, and feeding every strap end to end would hide that lateral
 drop. The requirements give no bump map, so the block assumes a bump of each
-rail every 43.2 um (two M9 strap pitches) in both directions, with the VSS
-array offset by half a pitch, a micro-bump pitch. Each bump feeds the nearest M9
-strap of its rail. ``scripts/power_sources.py`` writes the points from the
-final DEF into ``signoff/power_sources.toml`` (39 VDD and 30 VSS points). A
+rail every 43.2 um in both directions, with the VSS array offset by half a
+pitch, a micro-bump pitch. Each bump feeds the nearest M9 strap of its rail,
+within half a bump pitch. ``scripts/power_sources.py`` writes the points from
+the final DEF into ``signoff/power_sources.toml`` (44 VDD and 30 VSS points;
+the bumps over the notch and beyond the outline feed nothing). A
 chip whose bumps are sparser over the block must repeat the analysis with
 its own map.
 
@@ -572,6 +682,31 @@ target assumes. The 64x28 macro counts its Liberty's 2.42 mW, above the
 figure but not lower it, and the higher figure is the safe side. The macro
 clocks run every cycle, as these figures assume, and a change that gates them
 needs the figures stated again.
+
+11.3 Measured drop
+------------------
+
+The measured drop is given in the following table, from sign-off's static
+analysis of the layout at commit a10a942 (run ``ir-grid``,
+``runs/ir_grid.rst``).
+
+==========================  ===========  ===========
+Point                       VDD          VSS
+==========================  ===========  ===========
+Worst, any instance pin     12.1 mV      11.9 mV
+                            (1.72%)      (1.70%)
+Metadata macros, worst      10.4 mV      9.2 mV
+Payload macros, worst       5.7 mV       6.9 mV
+Average                     2.0 mV       2.3 mV
+==========================  ===========  ===========
+
+The worst points are the macros' clock buffers at the top of the bank
+channels of pairs 1 and 3, where the rows meet the strip between the payload
+and metadata macros. The workload's power is 109.4 mW, of which the macros
+draw 67.4 mW.
+
+11.4 Scan
+---------
 
 Full scan has 16 chains within 10% of each other's length, stitched by
 location after global placement, with a lockup latch where the chain that

@@ -14,3 +14,7 @@ signoff-frozen,2026-12-21,b2366c9,6,whole sign-off,123297,,,0.0761,0.0,0.0097,,0
 place-stations,2026-12-21,af36340,6,placement,121701,,29796.1,0.0491,0.0,-0.002,,,"stamp stations filled (26 registers each), wires over 150 um split by repair; ideal clocks"
 route-stations,2026-12-21,af36340,6,detailed route and GDS,,,30720,0.0706,0.0,0.0090,316,0,"flow's own final report; the layout of the final sign-off run"
 signoff-final,2026-12-21,7f9977e,6,whole sign-off (make signoff),123655,,,0.0807,0.0,0.0073,,0,"23 passed; gatesim, rtl, power failed only on stale pending rows; ir open at 14.6% (runs/signoff_final.rst)"
+ir-base,2026-12-21,7f9977e,6,static drop (own analysis),,,,,,,,,"frozen grid at the locked macro power: 10.28% VDD, 10.21% VSS at the metadata macros (runs/ir_grid.rst)"
+groute-v21,2026-12-21,working,6,global route,,,,0.0989,0.0,0.0150,27,,"routability-driven placement, no M2 rails; overflow after repair, 54 in the full route (runs/route_overflow.rst)"
+route-grid,2026-12-21,a10a942,6,detailed route and GDS,,,30603,0.0862,0.0,0.0067,42,0,"flow's own final report; new grid and floorplan; global route left 42 edges over the adjusted capacity after repair (runs/route_overflow.rst)"
+ir-grid,2026-12-21,a10a942,6,sign-off power and ir,,,,,,,,,"1.72% VDD, 1.70% VSS at 109.4 mW; ir failed only on its stale pending row (runs/ir_grid.rst)"

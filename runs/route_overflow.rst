@@ -1,0 +1,110 @@
+.. -----------------------------------------------------------------------------
+.. route_overflow.rst: global route overflow at the notch and in the hub
+.. -----------------------------------------------------------------------------
+
+==================================
+Run record: global route overflow
+==================================
+
+1. Before
+=========
+
+The frozen layout (run ``groute-before``, the layout of ``signoff-final`` at
+7f9977e) left overflow after global routing, and detailed routing cleared it.
+The global route's own lines were as follows.
+
+.. code-block:: text
+
+   [INFO GRT-9010] 316 gcell edges exceed the adjusted capacity by 322 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (180.1, 118.6) (182.4, 120.8) um: 110% of what detailed routing can fill
+   [INFO GRT-9010] 241 gcell edges exceed the adjusted capacity by 242 tracks; all have free tracks.
+
+The first line is the full route and the last the route after repair. The
+adjusted capacity keeps 25% of each layer's tracks for detailed routing.
+Most edges were horizontal, in the hub west of the notch's inner corner
+(x 230 to 250 um, y 100 to 130 um).
+
+2. Diagnosis
+============
+
+``scripts/congestion_map.py`` draws the overflowing gcells over the placement
+with the units in colour, and names the nets through them. Of the 2,216 nets
+through the corner's overflowing gcells, 2,130 stayed west of the notch, and
+most joined the session table to top-level cells (``_NNNN_``) that synthesis
+had left outside every unit's name. The hub's fence held those cells out, so
+they piled up in the 9 um between the fence and the notch's west wall and
+drew the table's wires across the fence's edge. Neither the egress pins at
+0.48 um pitch nor the egress FIFO was among them: the egress and
+forwarded-time buses made up fewer than 100 of those nets.
+
+Once the corner was clear, the overflow moved under the sorter band, on about
+1,300 nets from the configuration registers in the west corner to the session
+table in the hub, and then to the foot of the hub, where the write buses of
+ports 5 to 7 run west from the east bay to their banks.
+
+3. Fixes
+========
+
+The runs that decided something are given in the following table. Each
+starts from the one above it, with the frozen netlist up to ``v9`` and the
+netlist of 1271319 from ``v12``. Overflow is the edge count of the full
+route and of the route after repair.
+
+=========  ====================================================  ============  =========
+Run        Change                                                Overflow      Setup
+=========  ====================================================  ============  =========
+before     frozen layout                                         316 / 241     +0.063
+v1         new power grid                                        277 / n.r.    +0.023
+v3         feedthrough stations level with the time pins,        585 / n.r.    +0.038
+           taller last read station
+v4         routability-driven placement on v3                    1,106 / n.r.  +0.047
+v5         the hub's fence takes its top-level cells             300 / 230     +0.063
+v7         registers (CSR) into the hub                          183 / 171     +0.037
+v8         placement density 0.50 from 0.58                      121 / 68      +0.082
+v10        soft blockage 28 um tall at the foot of the hub       156 / 83      +0.045
+v12        netlist of 1271319, density 0.45                      146 / 88      +0.104
+v20        no M2 rails                                           172 / 61      +0.083
+v21        routability-driven placement                          54 / 27       +0.099
+a10a942    final, 8 threads, macro grid halo 0.3 um              61 / 42       +0.086
+=========  ====================================================  ============  =========
+
+Setup is the global route's worst slack in ns at the slow corner, after
+repair. Up to ``v8`` the first figure counts tracks over the adjusted
+capacity, which is within a few percent of the edge count, and the second
+the gcells of the congestion report after repair. "n.r." marks a figure that
+was not recorded before the run was replaced.
+
+Runs that changed nothing beyond the spread between runs (about 20 edges)
+are not listed as fixes: padding every cell by one or two sites during global
+placement (134 and 112 after repair), global routing with timing left out
+(90), more rounds of congestion removal (88, the router stops once every
+overflowing edge has free tracks), a density of 0.40 or 0.35 (134 and 98),
+a lower density in the east bay's fence (112), and a routability target of
+0.9 or 0.8 (34 and 40).
+
+4. After
+========
+
+The final layout's global route (commit a10a942) ends as follows.
+
+.. code-block:: text
+
+   [INFO GRT-9010] 61 gcell edges exceed the adjusted capacity by 61 tracks; all have free tracks.
+   [INFO GRT-9010] 42 gcell edges exceed the adjusted capacity by 43 tracks; all have free tracks.
+
+The notch's inner corner has none. Of the 41 gcells left, 19 lie at the read
+path's first station in the channel of port pair 0, where the station's 128
+registers take their data from the macros and send it east on vertical tracks
+that the channel's 8 um share with the ingress write buses. The rest are
+single gcells at the foot of the hub and the top of the bank array. Detailed
+routing ends with no violation, and the flow's final report gives setup
++0.086 ns and hold +0.007 ns.
+
+5. Open
+=======
+
+The global route does not yet end with no overflow: 42 edges remain over the
+adjusted capacity after repair, each by one track and each with free tracks.
+The channel of pair 0 is the largest group. A wider channel would take room
+from the hub, which is the more crowded region, and the station's place at
+the top of its channel is fixed by the bus plan, so neither was tried.
