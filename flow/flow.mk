@@ -205,6 +205,13 @@ gds: $(FINAL_GDS)
 # from the stage's DEF.
 STAGE ?= place
 
+# The README's picture: macros, bus stations and the M8 and M9 straps of the
+# final DEF, drawn by scripts/floorplan_picture.py into runs/.
+.PHONY: readme-picture
+readme-picture:
+	python3 $(ROOT)/scripts/floorplan_picture.py $(FINAL_DEF) --lef $(MACRO_LEF_FILES) --scale 2 \
+	  --output $(ROOT)/runs/layout.png
+
 .PHONY: picture
 picture:
 	cd $(FLOW_OUT)/$(STAGE) && QT_QPA_PLATFORM=offscreen \

@@ -10,7 +10,12 @@ heads, rate caps, almost-full alerts and a control ring on its own clock.
 ports and registers, `doc/integration.rst` the notes for chip integration
 and `doc/bus_plan.rst` the plan of the long buses.
 
-![Routed layout](runs/layout_routed.png)
+![Layout: macros, bus stations and the M8 and M9 grid](runs/layout.png)
+
+The picture shows the final layout's macros (dark), the fixed registers of
+the bus stations and ports (orange), the other cells (grey) and the M8 and M9
+straps of VDD (red) and VSS (blue). `make readme-picture` draws it from the
+final DEF with `scripts/floorplan_picture.py`.
 
 ## Targets and results
 
