@@ -47,20 +47,24 @@ The boxes follow from the frozen outline of 393.12 by 196.56 um, with W the
 die width, m the core margin of 1.08 um and h the macro halo of 1.5 um. The
 south band runs from m + 1.5 um up to the halo under the even-word macros,
 which is y = 2.58 to 11.46 um. Within its box a station's registers are spread
-evenly, row by row. The stations are given in the following table.
+evenly, row by row, and the rows spread over the box's height. The stations of
+chip time stand level with the time pins instead: bit b lies at the height of
+pin b and the valid bit at the height of its pin, so that the feedthrough runs
+straight at the pins' pitch of 0.48 um. The stations are given in the
+following table.
 
 ==============  =================================================  ===========================================================================
 Station         Registers                                          Box
 ==============  =================================================  ===========================================================================
-time_input      ``u_time_dist.input_*``                            6 um wide at the west core edge, from 1 um above the meta row to the top
+time_input      ``u_time_dist.input_*``                            6 um wide at the west core edge, level with the 65 time pins
 time_west       ``u_time_dist.west_*``                             12 um wide at the west core edge, south band
 time_south_n    ``u_time_dist.south_time[n]``, ``south_valid[n]``  12 um wide, centered at x = (2n + 1) W/8, south band
 stamp_p         ``u_time_dist.stamp_time``, ``stamp_valid`` and    12 um wide, centered on port p's eighth of the south edge, south band
                 ``stamp_strobe`` of port p
-feed_0, feed_1  ``u_time_dist.feed_time[k]``, ``feed_valid[k]``    12 by 6 um from x = 0.22W and 0.43W, centered 16 um above time_input's foot
-feed_out        ``u_time_dist.time_out*``                          6 um wide against the notch's west wall, from time_input's foot to the top
-read_pair_n     ``u_read_path.pair_data[n]``                       pair n's channel less the halos, top 14 um of the odd-word macros
-read_out        ``u_read_path.out_*``                              38 by 7 um, 2 um east of the inner corner and 1 um under the notch
+feed_0, feed_1  ``u_time_dist.feed_time[k]``, ``feed_valid[k]``    12 um wide from x = 0.22W and 0.43W, level with the time pins
+feed_out        ``u_time_dist.time_out*``                          6 um wide against the notch's west wall, level with the time pins
+read_pair_n     ``u_read_path.pair_data[n]``                       pair n's channel less the halos, top 28 um of the odd-word macros
+read_out        ``u_read_path.out_*``                              38 by 14 um, 2 um east of the inner corner and 1 um under the notch
 port_p          ``g_port[p].u_ingress.beat_data``, ``beat_keep``,  port p's eighth of the south edge, rows 1 to 4 of the core
                 ``beat_user`` and ``beat_last``
 ==============  =================================================  ===========================================================================
@@ -106,8 +110,9 @@ the worst path starts at the stage's first end, so that the figure is the
 stage's own. It is no when the worst path starts elsewhere, and then the stage's
 own paths have at least that slack. On the measured layout such paths start
 at the core reset synchronizer (valid bits of the time stations), at a bank's
-read flag (capture enables), at the write selects (macro inputs), at the
-session masks (write buffers of ports 5 to 7) or at pair station 0 (the
+read flag (capture enables), at the scheduler's bank read valids and the write
+selects (macro inputs), at a session mask (write buffer of port 0), at a
+session's slot count (write buffer of port 5) or at pair station 0 (the
 output register that the four pairs share).
 
 In the tables, Count is the number of registers, macros or pins of the
@@ -126,19 +131,19 @@ four pair stations, so the four stages into read_out share their inputs.
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 From         To           Count  Box (um)                       Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
-banks_0_1    capture_0_1  258    placed                         M1-M7   150        40.3       0.566       no
-banks_2_3    capture_2_3  258    placed                         M1-M7   150        31.7       0.624       no
-banks_4_5    capture_4_5  258    placed                         M1-M7   150        29.0       0.747       no
-banks_6_7    capture_6_7  258    placed                         M1-M6   150        36.4       0.641       no
-capture_0_1  read_pair_0  128    20.81, 86.32, 25.82, 100.32    M1-M7   150        70.7       0.574       yes
-capture_2_3  read_pair_1  128    65.20, 86.32, 70.21, 100.32    M1-M7   150        77.0       0.662       yes
-capture_4_5  read_pair_2  128    109.70, 86.32, 114.71, 100.32  M1-M7   150        90.3       0.641       yes
-capture_6_7  read_pair_3  128    154.08, 86.32, 159.10, 100.32  M1-M7   150        101.6      0.716       yes
-read_pair_0  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        142.3      0.541       yes
-read_pair_1  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        122.7      0.541       no
-read_pair_2  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        122.0      0.541       no
-read_pair_3  read_out     177    257.96, 98.92, 295.96, 105.92  M1-M7   150        122.0      0.541       no
-read_out     egress       2142   placed                         M1-M7   150        62.9       0.505       yes
+banks_0_1    capture_0_1  258    placed                         M1-M7   150        75.9       0.594       no
+banks_2_3    capture_2_3  258    placed                         M1-M7   150        56.4       0.647       no
+banks_4_5    capture_4_5  258    placed                         M1-M7   150        45.9       0.754       no
+banks_6_7    capture_6_7  258    placed                         M1-M7   150        46.3       0.573       no
+capture_0_1  read_pair_0  128    20.81, 72.32, 25.82, 100.32    M1-M7   150        109.8      0.646       yes
+capture_2_3  read_pair_1  128    65.20, 72.32, 70.21, 100.32    M1-M7   150        70.0       0.663       yes
+capture_4_5  read_pair_2  128    109.70, 72.32, 114.71, 100.32  M1-M7   150        79.1       0.653       yes
+capture_6_7  read_pair_3  128    154.08, 72.32, 159.10, 100.32  M1-M7   150        73.0       0.603       yes
+read_pair_0  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        124.9      0.634       yes
+read_pair_1  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.4      0.634       no
+read_pair_2  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.4      0.634       no
+read_pair_3  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.4      0.634       no
+read_out     egress       2142   placed                         M1-M7   150        68.5       0.446       yes
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 
 5. Chip-time tree
@@ -150,20 +155,20 @@ feedthrough shares its input station.
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 From          To            Count  Box (um)                     Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
-time_in       time_input    65     1.08, 112.18, 7.08, 195.48   M1-M7   150        22.5       0.380       yes
-time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        111.9      0.674       no
-time_west     time_south_0  25     43.14, 2.58, 55.14, 11.46    M1-M7   150        42.0       0.603       no
-time_west     time_south_1  25     141.42, 2.58, 153.42, 11.46  M1-M7   150        112.3      0.455       no
-time_west     time_south_2  25     239.70, 2.58, 251.70, 11.46  M1-M7   150        113.1      0.281       no
-time_west     time_south_3  25     337.98, 2.58, 349.98, 11.46  M1-M7   150        118.7      0.263       no
-time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        45.2       0.568       no
-time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        26.2       0.595       no
-time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M7   150        48.5       0.593       no
-time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M7   150        26.1       0.597       no
-time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M7   150        43.2       0.450       no
-time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M7   150        27.2       0.447       no
-time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M7   150        35.8       0.455       no
-time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M7   150        31.4       0.454       no
+time_in       time_input    65     1.08, 112.18, 7.08, 143.88   M1-M4   150        3.2        0.337       yes
+time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        114.2      0.638       no
+time_west     time_south_0  25     43.14, 2.58, 55.14, 11.46    M1-M7   150        41.8       0.559       no
+time_west     time_south_1  25     141.42, 2.58, 153.42, 11.46  M1-M7   150        112.1      0.438       no
+time_west     time_south_2  25     239.70, 2.58, 251.70, 11.46  M1-M7   150        112.7      0.323       no
+time_west     time_south_3  25     337.98, 2.58, 349.98, 11.46  M1-M7   150        112.7      0.307       no
+time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        36.9       0.523       no
+time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        31.0       0.522       no
+time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M7   150        39.1       0.504       no
+time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M7   150        27.9       0.525       no
+time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M7   150        39.1       0.617       no
+time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M7   150        27.8       0.617       no
+time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M7   150        36.8       0.491       no
+time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M7   150        36.7       0.498       no
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 
 6. Feedthrough
@@ -174,10 +179,10 @@ The feedthrough's stages are given in the following table.
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 From        To        Count  Box (um)                        Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
-time_input  feed_0    65     86.49, 125.18, 98.49, 131.18    M1-M7   150        97.8       0.685       no
-feed_0      feed_1    65     169.04, 125.18, 181.04, 131.18  M1-M7   150        82.4       0.723       no
-feed_1      feed_out  65     248.88, 112.18, 254.88, 195.48  M1-M7   150        90.7       0.718       no
-feed_out    time_out  65     pins                            M1-M6   150        27.4       0.555       yes
+time_input  feed_0    65     86.49, 112.18, 98.49, 143.88    M1-M7   150        83.3       0.646       no
+feed_0      feed_1    65     169.04, 112.18, 181.04, 143.88  M1-M7   150        79.3       0.555       no
+feed_1      feed_out  65     248.88, 112.18, 254.88, 143.88  M1-M7   150        82.8       0.669       no
+feed_out    time_out  65     pins                            M1-M6   150        18.4       0.556       yes
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 
 7. Ingress to bank
@@ -189,41 +194,41 @@ within one port.
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 From      To        Count  Box (um)                    Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
-in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        4.9        0.334       yes
-in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        4.5        0.315       yes
-in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        5.0        0.297       yes
-in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        5.2        0.299       yes
-in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        4.3        0.278       yes
-in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        4.0        0.279       yes
-in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        3.7        0.269       yes
-in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        4.5        0.266       yes
-port_0    buffer_0  432    placed                      M1-M7   150        113.7      0.283       yes
-port_1    buffer_1  432    placed                      M1-M7   150        121.1      0.271       yes
-port_2    buffer_2  432    placed                      M1-M7   150        111.2      0.248       yes
-port_3    buffer_3  432    placed                      M1-M7   150        131.8      0.255       yes
-port_4    buffer_4  432    placed                      M1-M7   150        113.6      0.267       no
-port_5    buffer_5  432    placed                      M1-M7   150        36.4       0.310       no
-port_6    buffer_6  432    placed                      M1-M7   150        63.9       0.285       no
-port_7    buffer_7  432    placed                      M1-M7   150        76.6       0.223       no
-buffer_0  bank_0    2      macros                      M1-M7   150        87.9       0.481       no
-buffer_1  bank_1    2      macros                      M1-M7   150        117.4      0.393       no
-buffer_2  bank_2    2      macros                      M1-M7   150        114.4      0.420       no
-buffer_3  bank_3    2      macros                      M1-M7   150        149.8      0.383       no
-buffer_4  bank_4    2      macros                      M1-M7   150        149.4      0.437       no
-buffer_5  bank_5    2      macros                      M1-M7   150        149.9      0.422       no
-buffer_6  bank_6    2      macros                      M1-M7   150        150.0      0.427       no
-buffer_7  bank_7    2      macros                      M1-M7   150        148.5      0.434       no
+in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        4.3        0.317       yes
+in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        4.0        0.309       yes
+in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        4.2        0.310       yes
+in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        4.9        0.279       yes
+in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        3.7        0.277       yes
+in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        4.0        0.276       yes
+in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        3.5        0.280       yes
+in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        4.0        0.271       yes
+port_0    buffer_0  432    placed                      M1-M7   150        102.8      0.248       no
+port_1    buffer_1  432    placed                      M1-M7   150        122.4      0.266       yes
+port_2    buffer_2  432    placed                      M1-M7   150        115.7      0.269       yes
+port_3    buffer_3  432    placed                      M1-M7   150        119.2      0.252       yes
+port_4    buffer_4  432    placed                      M1-M7   150        104.3      0.267       yes
+port_5    buffer_5  432    placed                      M1-M7   150        40.7       0.330       no
+port_6    buffer_6  432    placed                      M1-M7   150        52.3       0.281       yes
+port_7    buffer_7  432    placed                      M1-M7   150        46.5       0.292       yes
+buffer_0  bank_0    2      macros                      M1-M7   150        96.0       0.435       no
+buffer_1  bank_1    2      macros                      M1-M7   150        105.8      0.459       no
+buffer_2  bank_2    2      macros                      M1-M7   150        109.1      0.448       no
+buffer_3  bank_3    2      macros                      M1-M7   150        137.1      0.436       no
+buffer_4  bank_4    2      macros                      M1-M7   150        149.9      0.400       no
+buffer_5  bank_5    2      macros                      M1-M7   150        147.1      0.463       no
+buffer_6  bank_6    2      macros                      M1-M7   150        149.9      0.448       no
+buffer_7  bank_7    2      macros                      M1-M7   150        147.1      0.375       no
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 
 8. Measured figures and their check
 ===================================
 
 The boxes in sections 4 to 7 are those of the frozen outline. The measured
-figures (layers, spans, slacks and Exact) are of the routed layout that
-``make signoff`` built from a clean checkout of commit 7f9977e (DEF SHA-256
-279f70d996624f70...), and of the whole sign-off run on that DEF (run
-``signoff-final``, ``runs/signoff_final.rst``). They are renewed from each
-new layout and its sign-off run.
+figures (layers, spans, slacks and Exact) are of the routed layout of commit
+a10a942 (DEF SHA-256 6ab1929e4c513bb6...), and of sign-off's timing of that
+DEF (run ``timing-grid``, ``signoff run --only slack,electrical,clocks``,
+``runs/ir_grid.rst``). They are renewed from each new layout and its sign-off
+run, and ``make signoff`` holds them to its own run on a rebuilt layout.
 
 The figures are held to the layout by ``make check-bus-plan``, which reads
 the routed DEF (``BUS_PLAN_LAYOUT``, by default ``build/flow/final``) in
@@ -263,6 +268,7 @@ floorplan took ``stamp_time[p]`` as port p's while synthesis flattens the
 stampers' outputs as given in section 2. Nine stages hopped up to 251 um, six
 of them on the write path from a gate of a bank's macro wrapper to the
 macro's data pin; the flow's design repair now splits every wire over 150 um
-(``MAX_WIRE_LENGTH``), and the longest hop is 150.0 um (buffer_6 > bank_6).
+(``MAX_WIRE_LENGTH``), and the longest hop is 149.9 um (buffer_4 > bank_4 and
+buffer_6 > bank_6).
 
-Every stage meets setup with at least 0.223 ns at the slow corner.
+Every stage meets setup with at least 0.248 ns at the slow corner.

@@ -102,7 +102,10 @@ set south       [expr {[um [[$even getBBox] yMin]] - $halo}]
 set odd_top     [expr {[um [[$odd getBBox] yMin]] + $bank_height}]
 set array_top   [expr {[um [[$meta getBBox] yMax]] + $halo}]
 set time_start  [expr {$array_top + 1}]
-set feed_y      [expr {$time_start + 16}]
+
+# The feedthrough's stations stand level with the 65 time pins, which lie at
+# most 0.48 um apart.
+set time_end    [expr {$time_start + 65 * 0.48 + 0.5}]
 
 fact layout def $::env(BUS_PLAN_DEF)
 
@@ -134,16 +137,16 @@ for {set pair 0} {$pair < 4} {incr pair} {
   define_end capture_${a}_${b} placed {} [list "g_port\[$a\].u_bank.rd_data*" "g_port\[$b\].u_bank.rd_data*"]
   set x0 [expr {[macro_x "g_port\[$a\].u_bank.u_even.u_macro"] + $bank_width}]
   set x1 [macro_x "g_port\[$b\].u_bank.u_even.u_macro"]
-  define_end read_pair_$pair box [list [expr {$x0 + $halo}] [expr {$odd_top - 14}] [expr {$x1 - $halo}] $odd_top] \
+  define_end read_pair_$pair box [list [expr {$x0 + $halo}] [expr {$odd_top - 28}] [expr {$x1 - $halo}] $odd_top] \
     [list "u_read_path.pair_data\[$pair\]\[*"]
 }
-define_end read_out box [list [expr {$inner_x + 2}] [expr {$inner_y - $margin - 8}] [expr {$inner_x + 40}] [expr {$inner_y - $margin - 1}]] \
+define_end read_out box [list [expr {$inner_x + 2}] [expr {$inner_y - $margin - 15}] [expr {$inner_x + 40}] [expr {$inner_y - $margin - 1}]] \
   {u_read_path.out_*}
 define_end egress placed {} {u_egress.*}
 
 # Chip-time tree
 define_end time_in pins {} {time_in[*] time_in_valid}
-define_end time_input box [list $margin $time_start [expr {$margin + 6}] $top] {u_time_dist.input_*}
+define_end time_input box [list $margin $time_start [expr {$margin + 6}] $time_end] {u_time_dist.input_*}
 define_end time_west box [list $margin [expr {$margin + 1.5}] [expr {$margin + 12}] $south] {u_time_dist.west_*}
 for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {(2 * $pair + 1) * $segment}]
@@ -167,10 +170,10 @@ for {set port 0} {$port < 8} {incr port} {
 # Feedthrough
 foreach {station share} {0 0.22 1 0.43} {
   set x [expr {$share * $width}]
-  define_end feed_$station box [list $x [expr {$feed_y - 3}] [expr {$x + 12}] [expr {$feed_y + 3}]] \
+  define_end feed_$station box [list $x $time_start [expr {$x + 12}] $time_end] \
     [list "u_time_dist.feed_time\[$station\]\[*" "u_time_dist.feed_valid\[$station\]*"]
 }
-define_end feed_out box [list [expr {$inner_x - $margin - 6}] $time_start [expr {$inner_x - $margin}] $top] {u_time_dist.time_out*}
+define_end feed_out box [list [expr {$inner_x - $margin - 6}] $time_start [expr {$inner_x - $margin}] $time_end] {u_time_dist.time_out*}
 define_end time_out pins {} {time_out[*] time_out_valid}
 
 # Ingress to bank: port registers in four rows over their pins. The beat
