@@ -150,10 +150,13 @@ stop.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and low active. Each reaches its
 domain through a two-flop synchronizer, so its clock must run while it is low,
-and a pulse must last at least three cycles of that clock. No port accepts a
-transfer while the logic behind it is in reset. What a reset of one domain
-alone does, and when the first access after it is served, are given in the
-following table, with the sections that hold the full rules.
+and the interface requires the pin to be low at two rising edges of that clock
+or more (``doc/interface.rst``, section 1). A pulse of three cycles or more is
+recommended, so that a pin that moves close to an edge is still sampled low at
+two edges. Three cycles is also the shortest reset that the testbench applies.
+No port accepts a transfer while the logic behind it is in reset. What a reset
+of one domain alone does, and when the first access after it is served, are
+given in the following table, with the sections that hold the full rules.
 
 .. list-table::
    :header-rows: 1

@@ -52,6 +52,11 @@ Port                   Dir    Clock        Budget      Use
 ``<p>`` is 0 to 7. The ring and scan budgets count from ``ring_clk`` and, in
 shift, from either clock, which have one waveform there.
 
+Each reset pin is sampled by two flops on its own domain's clock, so both its
+assertion and its release reach the domain two rising edges after the pin
+moves. The clock must run while the pin is low, and the pin must be low at two
+rising edges of that clock or more.
+
 2. Ingress
 ==========
 
@@ -301,11 +306,11 @@ in the following table.
        it changes at that edge). A lost write's header may leave with DONE
        while the rest of its frame is cut.
    * - Core reset while ``clk`` is stopped
-     - The reset acts on ``clk`` edges alone, so ``rst_n`` must stay low for
-       two rising edges of ``clk``. A reset that begins during a stop acts
-       when ``clk`` runs again. Frames for this block leave NOT_EXECUTED
-       meanwhile (section 5.1), and the writes that waited in the crossing are
-       lost. None of them is applied after the reset.
+     - The reset acts on ``clk`` edges alone (section 1), so a reset that
+       begins during a stop acts when ``clk`` runs again. Frames for this
+       block leave NOT_EXECUTED meanwhile (section 5.1), and the writes that
+       waited in the crossing are lost. None of them is applied after the
+       reset.
    * - Ring reset while ``clk`` is stopped
      - The node restarts as after any ring reset, and frames for this block
        leave NOT_EXECUTED within the bound of section 5.1. Writes that waited
