@@ -139,11 +139,11 @@ earliest ``ring_tx`` arc is 117.5 ps and the largest ``ring_rx`` hold check is
 34.7 ps, so ``ring_clk`` may reach a copy up to about 80 ps after it reaches
 the one before it, plus the delay of the wire between them.
 
-While ``clk`` is stopped or slower than 2.5 ns, the ring node answers every
-frame for the block ``NOT_EXECUTED``, within the bounds that the interface
-gives in its section 5.1. A read answered just as ``clk`` stops can carry
-0x00, so the host should not read a copy whose core clock it is about to
-stop.
+While ``clk`` is stopped, or runs with a period of 1.38 ns or more, the ring
+node answers every frame for the block ``NOT_EXECUTED``, within the bounds
+that the interface gives in its section 5.1. A read answered just as ``clk``
+stops or slows can carry 0x00 or the value of an earlier read, so the host
+should not read a copy whose core clock it is about to stop or slow.
 
 5. Resets
 =========
