@@ -242,26 +242,27 @@ table of ``signoff/sequencer.toml``).
 =========
 
 The supply pins are the block's M9 straps, given in the following table. Each
-strap runs the full height west of the inner corner and ends at y = 107.0 um
-under the notch.
+strap runs the full height of the core west of the inner corner and ends at
+y = 107.0 um under the notch. The straps of the two rails alternate, 2.9 um
+apart, and M8 carries horizontal straps of the same width and pitch.
 
 ======  ======  ===========  ==========  ======================
 Net     Straps  Width (um)   Pitch (um)  Centres x (um)
 ======  ======  ===========  ==========  ======================
-VDD     18      1.6          21.6        5.88 to 373.08
-VSS     19      1.6          21.6        3.08 to 391.88
+VDD     67      1.8          5.8         4.98 to 387.78
+VSS     68      1.8          5.8         2.08 to 390.68
 ======  ======  ===========  ==========  ======================
 
-Signals use M1 to M7, so the chip may route over the block on M8 and M9 only
-where it leaves the straps clear. The block's share of the static drop is 3%
+Signals use M1 to M7. M8 and M9 leave only 1.1 um between straps, so the chip
+should not route over the block. The block's share of the static drop is 3%
 of the supply on each rail. The drop of the chip's own grid and bumps adds to
 it and must fit the rest of the chip's budget.
 
-The block's drop analysis assumes a bump of each rail every 43.2 um (two strap
-pitches) in both directions over the block, the VSS array offset by half a
-pitch, each bump feeding the nearest M9 strap of its rail. That gives 39 VDD
-and 30 VSS feed points, which ``scripts/power_sources.py`` writes into
-``signoff/power_sources.toml`` (``doc/spec.rst``, section 11). A chip whose
+The block's drop analysis assumes a bump of each rail every 43.2 um in both
+directions over the block, the VSS array offset by half a pitch, each bump
+feeding the nearest M9 strap of its rail. That gives 44 VDD and 30 VSS feed
+points, which ``scripts/power_sources.py`` writes into
+``signoff/power_sources.toml`` (``doc/spec.rst``, section 11.2). A chip whose
 bumps over the block are sparser must repeat the analysis with its own map.
 The macro power that the analysis counts is given in the same section of the
 specification.
