@@ -92,7 +92,7 @@ the release of a reset reach the domain two edges after the pin moves, and
 the clock must run while the pin is low. In functional mode the raw pin then
 drives nothing but the synchronizer's first stage.
 
-The scan bypass is the kit's AND-OR cell AO22x1, placed by hand in
+The scan bypass is the kit's AND-OR cell AO22x1, instantiated by hand in
 ``seq_reset_sync``, whose output is
 ``scan_mode & !pin | !scan_mode & second_stage``. With ``scan_mode`` high the
 domain's reset follows the pin, so that the tester controls it, and with
@@ -543,23 +543,25 @@ Region        Place                               Holds
 South band    y below 10 um, full width           port registers, stampers, time tree leaves
 Bank array    from the west edge, y 10 to 100 um  8 columns of 2 payload macros in port order
 Meta row      above each bank column              the 8 meta stores
-Sorter band   x below 0.63W, top of the die       sorter cells in a snake, head by the inner corner
+Sorter band   x 0.15W to 0.63W, top of the die    sorter cells in a snake, head by the inner corner
 Hub           by the inner corner                 session table, insert arbiter, scheduler, CSR
 East bay      under the notch                     ports 5 to 7, last read station, egress FIFO
-West corner   x below 15 um, above the banks      ring node, crossings, chip-time input
+West corner   x below 0.15W, above the banks      ring node, crossings, chip-time input
 ============  ==================================  ===============================================
 
-The large units are fenced during placement, and the fences come off before
-timing repair. A fence also takes the top-level cells whose nets mostly reach
-its unit, because synthesis leaves some of a unit's logic outside its name,
-and outside the fence that logic piled up against the hub's edge by the inner
-corner. The registers (CSR) sit in the hub, beside the session table that
-reads about 1,300 bits of their settings in every cycle, so that only the
-ring's write and read buses cross from the west corner. A soft blockage 28 um
-tall along the foot of the hub keeps the session table off the write buses of
-ports 5 to 7, which run west from the east bay to their banks. The bus
-stations of the chip-time feedthrough stand level with the time pins, bit b at
-the height of pin b, and the rows of every other station spread over its box.
+The large units are fenced during global placement, and the fences come off
+before setup repair, so that repair buffers and the tree's leaf buffers can
+stand beside the cells that they serve. A fence also takes the top-level cells
+whose nets mostly reach its unit, because synthesis leaves some of a unit's
+logic outside its name, and outside the fence that logic piled up against the
+hub's edge by the inner corner. The registers (CSR) sit in the hub, beside the
+session table that reads about 1,300 bits of their settings in every cycle, so
+that only the ring's write and read buses cross from the west corner. A soft
+blockage 28 um tall along the foot of the hub keeps the session table off the
+write buses of ports 5 to 7, which run west from the east bay to their banks.
+The bus stations of the chip-time feedthrough stand level with the time pins,
+bit b at the height of pin b, and the rows of every other station spread over
+its box.
 
 Ingress pins stand on the south edge in port order. Chip time, the ring,
 scan, clocks and resets stand on the west edge. The egress pins stand on the
@@ -569,16 +571,14 @@ notch's south wall and the forwarded time on its west wall, in the order that
 11. Clock, power and scan
 =========================
 
-One tree serves ``clk``. Port registers on every edge lie within 58 ps (5% of
-the period) of the mean arrival, from which the port budgets count. The macro
-clock pins are hung on the register tree after it is built. ``ring_clk`` has
-its own small tree. Configuration and counter registers are clock-gated
+One tree serves ``clk``. Port registers on every edge lie within 58.8 ps (5%
+of the period) of the mean arrival, from which the port budgets count. The
+macro clock pins are hung on the register tree after it is built. ``ring_clk``
+has its own small tree. Configuration and counter registers are clock-gated
 through ``seq_clock_gate``, whose test enable is ``scan_en``.
 
 Cells are LVT, with SLVT only where timing needs it (at most 28% of cells).
-Signals route on M2 to M7, with M1 for cell pins and rails. The unit fences
-come off at the end of placement, so that repair buffers and the tree's leaf
-buffers can stand beside the cells they serve.
+Signals route on M2 to M7, with M1 for cell pins and rails.
 
 11.1 Power grid
 ---------------
