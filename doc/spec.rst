@@ -498,7 +498,9 @@ whole fast interval must follow, about 8 ring cycles, and the same 3. Both
 stay within the 16 and 13 ring cycles that the interface allows. The ring run
 of the bench sets the core period to 1.25 ns, where every frame must be
 executed, and to 1.45 ns, where frames must leave ``NOT_EXECUTED`` from 16
-ring cycles on.
+ring cycles on. Its core_clock run slows ``clk`` to periods from 1.31 to
+2.50 ns and stops it inside streams of frames, and holds every answer to the
+interface's bounds.
 
 The check has no reset, so that a core reset does not restart it, and its
 state is known from the second tick after the first ring reset.
