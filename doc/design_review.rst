@@ -227,8 +227,10 @@ following table with what covers it.
 3. Findings after the freeze
 ============================
 
-A weakness that the interface listed after RTL freeze changed the frozen RTL.
-It is given in the following table.
+After RTL freeze, a weakness that the interface listed changed the frozen RTL
+(F1), and the whole sign-off run and the global route of the frozen layout
+showed faults of its power grid and floorplan (F2 and F3). They are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +254,9 @@ It is given in the following table.
        (interface, section 5.1).
      - ``unit-control`` (stops at random points of back-to-back frames,
        accesses in the first ring cycle after ``clk`` returns, ring and core
-       resets during a stop, four slowed periods, a full crossing)
+       resets during a stop, four slowed periods, a full crossing), bench
+       ``core_clock`` (stops at every byte of a frame, slowed periods of
+       1.31 to 2.50 ns)
    * - F2
      - Static drop of the frozen layout, fed from a bump of each rail every
        43.2 um: 14.5% on VDD and 14.6% on VSS at the metadata macros, against
