@@ -99,20 +99,20 @@ capacitance, a wire of that length costs 16 ps on M7 and 33 ps on M4
 (0.38 rcL²), less than 3% of the period. A longer wire must be split by a
 repeater.
 
-The slack of a stage is the worst setup slack at its inputs (the D pins of
-its second end's registers, the macro inputs or the output pins), as the
-whole sign-off run timed them in mode ``func`` at the slow corner (SS). It is
-read from that run's per-endpoint table (``timing/func/SS/sta.tsv``), which
-keeps for each input and path group the slack of the worst path and where
-that path starts. No timing is run for this plan. Paths from other input pins
-(the reset pins, which have their own budgets) are left out. The column Exact is yes when
+The slack of a stage is the worst setup slack at its inputs (the D pins of its
+second end's registers, the macro inputs or the output pins), as sign-off
+timed them in mode ``func`` at the slow corner (SS). It is read from the
+sign-off run's per-endpoint table (``timing/func/SS/sta.tsv``), which keeps
+for each input and path group the slack of the worst path and where that path
+starts. No timing is run for this plan. Paths from other input pins (the reset
+pins, which have their own budgets) are left out. The column Exact is yes when
 the worst path starts at the stage's first end, so that the figure is the
-stage's own. It is no when the worst path starts elsewhere, and then the stage's
-own paths have at least that slack. On the measured layout such paths start
-at the core reset synchronizer (valid bits of the time stations), at a bank's
-read flag (capture enables), at the scheduler's bank read valids and the write
-selects (macro inputs), at a session mask (write buffer of port 0), at a
-session's slot count (write buffer of port 5) or at pair station 0 (the
+stage's own. It is no when the worst path starts elsewhere, and then the
+stage's own paths have at least that slack. On the measured layout such paths
+start at the core reset synchronizer (valid bits of the time stations), at a
+bank's read flag (capture enables), at the scheduler's bank read valids and
+the write selects (macro inputs), at a session mask (write buffer of port 0),
+at a session's slot count (write buffer of port 5) or at pair station 0 (the
 output register that the four pairs share).
 
 In the tables, Count is the number of registers, macros or pins of the
@@ -226,9 +226,10 @@ buffer_7  bank_7    2      macros                      M1-M7   150        147.1 
 The boxes in sections 4 to 7 are those of the frozen outline. The measured
 figures (layers, spans, slacks and Exact) are of the routed layout of commit
 a10a942 (DEF SHA-256 6ab1929e4c513bb6...), and of sign-off's timing of that
-DEF (run ``timing-grid``, ``signoff run --only slack,electrical,clocks``,
-``runs/ir_grid.rst``). They are renewed from each new layout and its sign-off
-run, and ``make signoff`` holds them to its own run on a rebuilt layout.
+DEF (run ``timing-grid`` of ``runs/runs.csv``,
+``signoff run --only slack,electrical,clocks``). They are renewed from each
+new layout and its sign-off run, and ``make signoff`` holds them to its own
+run on a rebuilt layout.
 
 The figures are held to the layout by ``make check-bus-plan``, which reads
 the routed DEF (``BUS_PLAN_LAYOUT``, by default ``build/flow/final``) in
