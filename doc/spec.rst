@@ -591,15 +591,15 @@ activity that the estimates below leave out. The currents at 0.7 V that size
 it are given in the following table, with the power of the workload run of
 the bench and the macro power of section 11.2.
 
-=============================  =========  ==========================================
-Load                           Current    Area it is drawn from
-=============================  =========  ==========================================
-Whole block                    157 mA     65,125 um2 of L, 44 VDD and 30 VSS bumps
-Payload macro (256x64)         4.3 mA     16.7 x 42 um, 56 M4 stripes of each rail
-Metadata macro (64x28)         3.5 mA     14.6 x 6 um, 8 M4 stripes of each rail
-Logic, average                 0.85 uA/um2  about 50,000 um2 of rows
+=============================  ============  ==========================================
+Load                           Current       Area it is drawn from
+=============================  ============  ==========================================
+Whole block                    157 mA        65,125 um2 of L, 44 VDD and 30 VSS bumps
+Payload macro (256x64)         4.3 mA        16.7 x 42 um, 56 M4 stripes of each rail
+Metadata macro (64x28)         3.5 mA        14.6 x 6 um, 8 M4 stripes of each rail
+Logic, average                 0.85 uA/um2   about 50,000 um2 of rows
 Bank array                     about 107 mA  177 x 100 um, about 11 mA a bump
-=============================  =========  ==========================================
+=============================  ============  ==========================================
 
 The metadata macro draws nearly as much as a payload macro from a seventh of
 its area, and the bank array draws three times the block's average current
@@ -608,19 +608,19 @@ following table, with the drop budget of each level at the metadata macro,
 the worst load. The straps of one rail are given with their width and pitch.
 Both rails have the same grid.
 
-=======  ==========================  ===========================  ========
-Level    Core                        Over the macros              Budget
-=======  ==========================  ===========================  ========
-M9, V8   1.8 um every 5.8 um         as core                      7 mV
-M8, V7   1.8 um every 5.8 um         as core                      (in M9)
-M7, V6   0.544 um every 10.8 um      as core                      1 mV
-M6, V5   0.288 um every 5.4 um       as core                      5 mV
-M5, V4   0.12 um every 5.4 um        0.216 um every 1.44 um        3 mV
+=======  ==========================  =============================  ========
+Level    Core                        Over the macros                Budget
+=======  ==========================  =============================  ========
+M9, V8   1.8 um every 5.8 um         as core                        7 mV
+M8, V7   1.8 um every 5.8 um         as core                        (in M9)
+M7, V6   0.544 um every 10.8 um      as core                        1 mV
+M6, V5   0.288 um every 5.4 um       as core                        5 mV
+M5, V4   0.12 um every 5.4 um        0.216 um every 1.44 um         3 mV
                                      (metadata), 2.88 um (payload)
-M4       macro stripes               0.096 um, 0.768 um apart     0.1 mV
-M1, V1   rail, stacks to each M5     none                         1 mV
-Sum                                                               17 mV
-=======  ==========================  ===========================  ========
+M4       macro stripes               0.096 um, 0.768 um apart       0.1 mV
+M1, V1   rail, stacks to each M5     none                           1 mV
+Sum                                                                 17 mV
+=======  ==========================  =============================  ========
 
 The budgets follow from the strap resistances that sign-off applies (0.401
 ohm a square on M7 to M9, 0.38 on M6, 0.463 on M5, and 11.8 ohm a V4 cut).
