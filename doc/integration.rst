@@ -16,10 +16,16 @@ aggregation ASIC holds four copies, one per partition, chained on one control
 ring. The hand-off views and the make targets that build them are listed in
 ``README.md``.
 
-Figures in these notes come from the whole sign-off run at 7f9977e
-(``runs/signoff_final.rst``), and each names the item or figure of that run's
-report that it was taken from. Pin positions come from the final DEF of the
-same run. All of them will be restated from the run that signs the block off.
+Figures in these notes come from the routed layout of commit a10a942, which
+``make signoff`` on a clean checkout of 951c5ae rebuilt with the same final
+DEF (SHA-256 beginning 6ab1929e4c513bb6). Clock figures come from sign-off's
+timing of that DEF (run ``timing-grid`` of ``runs/runs.csv``), supply figures
+from its power and drop checks (run ``ir-grid``, ``runs/ir_grid.rst``), and
+pin positions, scan chains and timing models from the rebuild's own checks and
+views. In that rebuild the sign-off command stopped before its first check, so
+no whole sign-off run has judged this layout yet. Each figure names the item,
+figure or check that gave it. All of them will be restated from the run that
+signs the block off.
 
 2. Outline and notch
 ====================
@@ -108,19 +114,19 @@ largest offset of a port register from that mean. Their values at each corner
 are given in the following table, from the report's figures
 ``clock_arrival_<clock>_func_<corner>_ns`` and its items
 ``clocks/port_skew/func/<corner>/<clock>``. The shift mode gives the same
-values.
+insertion delays.
 
 ======  ===============  ==============  ===============  ==============
 Corner  clk insertion    clk port skew   ring_clk         ring_clk port
         (ns)             (ps)            insertion (ns)   skew (ps)
 ======  ===============  ==============  ===============  ==============
-SS      0.304            14.7            0.100            2.3
-TT      0.233            13.1            0.075            1.5
-FF      0.194            12.4            0.061            1.2
+SS      0.302            24.6            0.127            0.9
+TT      0.232            18.5            0.096            1.1
+FF      0.192            16.2            0.079            1.3
 ======  ===============  ==============  ===============  ==============
 
 The port skew limits are 58.8 ps for ``clk`` and 500 ps for ``ring_clk`` (5%
-of each period). The block's clock skew is 36 ps (figure
+of each period). The block's clock skew is 38 ps (figure
 ``clock_skew_ns``).
 
 Every port budget counts from the mean arrival at the port registers. The
@@ -135,9 +141,11 @@ as clock-tree-path arcs on ``clk`` and ``ring_clk`` (section 8).
 The ring's data passes from copy to copy. Its setup check is loose at 10 ns,
 but hold bounds how late a copy may receive ``ring_clk`` after the copy before
 it on the ring. In the fast model, at the smallest clock slew and load, the
-earliest ``ring_tx`` arc is 117.5 ps and the largest ``ring_rx`` hold check is
-34.7 ps, so ``ring_clk`` may reach a copy up to about 80 ps after it reaches
-the one before it, plus the delay of the wire between them.
+earliest arc of ``ring_tx``, ``ring_tx_valid`` and ``ring_tx_sof`` is 136.7 ps
+(``ring_tx_valid``) and the largest hold check of ``ring_rx``,
+``ring_rx_valid`` and ``ring_rx_sof`` is 57.5 ps (``ring_rx``), so
+``ring_clk`` may reach a copy up to about 79 ps after it reaches the one
+before it, plus the delay of the wire between them.
 
 While ``clk`` is stopped, or runs with a period of 1.38 ns or more, the ring
 node answers every frame for the block ``NOT_EXECUTED``, within the bounds
@@ -199,8 +207,8 @@ the configuration again after each core reset.
 =======
 
 The block has full scan in 16 chains, stitched by location after global
-placement, and all of its 22,961 registers (figure ``registers``) are scan
-flops. The scan ports are given in the following table.
+placement, and all of its 22,968 registers are scan flops. The scan ports are
+given in the following table.
 
 =====================  =====  ===========================================================
 Port                   Dir    Use
@@ -211,15 +219,26 @@ Port                   Dir    Use
 ``scan_mode``          in     test mode, in which the resets follow their pins
 =====================  =====  ===========================================================
 
-Chain 0 begins with the 211 flops of the ring domain, so ``scan_in[0]`` is
+Chain 0 begins with the 217 flops of the ring domain, so ``scan_in[0]`` is
 timed against ``ring_clk``. A lockup latch (``scan_lockup``, a
 DLLx1_ASAP7_75t_L) follows them where the chain enters the core domain, and
-holds the last ring bit until the core edge. Chain 0 holds 1,436 flops and
-chains 1 to 15 hold 1,435 each. Chains 1 to 15 invert the data shifted through
-them and chain 0 does not, so the tester's expected values follow that
-polarity. The lengths and the polarity are the results of ``check-scan-shift``
-in the whole sign-off run at 7f9977e, which shifted a pattern through every
-chain of the final netlist.
+holds the last ring bit until the core edge. The lengths of the chains, and
+whether a chain inverts the data shifted through it, are given in the
+following table. The tester's expected values follow that polarity.
+
+==============================  =====  =======
+Chains                          Flops  Inverts
+==============================  =====  =======
+0, 1, 2, 4, 6, 8, 10, 12        1,436  no
+3, 5, 7, 9, 11, 13, 14, 15      1,435  yes
+==============================  =====  =======
+
+The lengths and the polarity are the results of ``check-scan-shift`` in
+``make signoff`` at 951c5ae, which shifted a pattern through every chain of
+the final netlist. Stitching orders the chains afresh on each layout, so they
+must be taken again with each new netlist. The stitching step writes them to
+``build/flow/place/scan_chains.txt``, one line a chain from ``scan_in`` to
+``scan_out``.
 
 The settings of the shift mode (``constraints/sequencer_shift.sdc``) are given
 in the following table.
@@ -267,13 +286,13 @@ bumps over the block are sparser must repeat the analysis with its own map.
 The macro power that the analysis counts is given in the same section of the
 specification.
 
-The whole sign-off run at 7f9977e measured a drop of 14.47% on VDD and 14.60%
-on VSS (items ``ir/drop/VDD`` and ``ir/drop/VSS``) at 154.8 mW
-(``power/total``), so the block does not yet meet its share. That run added
-3.0 mW to each 256x64 macro and 0.8 mW to each 64x28 macro on top of their
-Liberty figures, 112.5 mW of macro power in all (figure ``macro_power_mw``),
-more than the figures locked since. Power and drop rest on the macros'
-typical-only views and are estimates.
+Sign-off's drop analysis of the layout (run ``ir-grid``) measured 1.72% on VDD
+and 1.70% on VSS (items ``ir/drop/VDD`` and ``ir/drop/VSS``, 12.1 and 11.9 mV
+at macro clock buffers in the bank channels) at 109.4 mW (``power/total``, the
+workload at the typical corner), within the block's share. Of that power the
+macros draw 67.4 mW (figure ``macro_power_mw``), with 0.58 mW added to each
+256x64 macro's Liberty figure and none to the 64x28 macro's. Power and drop
+rest on the macros' typical-only views and are estimates.
 
 8. Timing models
 ================
@@ -287,9 +306,9 @@ own cells.
 =========  =========================  ==================  =====================
 Corner     File                       Conditions          ``clk`` min. period
 =========  =========================  ==================  =====================
-slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1105.4 ps
-typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    785.7 ps
-fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     684.7 ps
+slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1089.8 ps
+typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    772.8 ps
+fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     659.7 ps
 =========  =========================  ==================  =====================
 
 The models cover the functional mode. The shift mode is timed at the top from
@@ -300,17 +319,21 @@ extraction rules, so the three SPEF files hold the same parasitics.
 
 The constraints derate cell and net delays by 0.95 early and 1.05 late, the
 macros by 0.90 and 1.10. To see where the derate lands, the slow model was
-written again from the same constraints without the derate lines, on the
-release database. Against it the model carries the derate in its input setup
-checks (16.5 to 35.1 ps more on ``clk``), its input hold checks (19.2 to
-28.9 ps more), its pulse widths and its minimum period (53.2 ps more), and
-none in its clock-to-output arcs or its clock-tree paths. The chip must
-therefore apply its own OCV derate to the block's output arcs and insertion
-delay, and must not derate the input checks again. The minimum period holds
-the 35 ps setup uncertainty of ``clk``, while the input checks hold none, so
-the chip's own uncertainty applies to the port paths. The model writer leaves
-out path exceptions with ``-through`` or ``-to``, so a model can be tighter
-than the block.
+written again from the same constraints without the derate lines, on the final
+database of ``make signoff`` at 951c5ae, beside a control written the same way
+with the derate, which matched the hand-off model to within 0.1 ps. Against
+the model without derate, the hand-off model carries the derate in its input
+setup checks (17.2 to 37.1 ps more on ``clk``, 6.5 to 13.9 ps on
+``ring_clk``), its input hold checks (19.5 to 33.3 ps more on ``clk``), its
+pulse widths and its minimum period (70.3 ps more on ``clk``), and none in its
+clock-to-output arcs or its clock-tree paths. The chip must therefore apply
+its own OCV derate to the block's output arcs and insertion delay, and must
+not derate the input checks again. A third model, written without the
+uncertainty lines, differs only in its minimum period, by 35 ps. The minimum
+period therefore holds the 35 ps setup uncertainty of ``clk``, while the input
+checks hold none, so the chip's own uncertainty applies to the port paths. The
+model writer leaves out path exceptions with ``-through`` or ``-to``, so a
+model can be tighter than the block.
 
 9. Four copies
 ==============
@@ -343,9 +366,10 @@ y. ``make check-pin-order`` holds the table to the routed DEF, and
 
 .. pin-order table begin
 
-The table was written by ``scripts/pin_order.py`` from the final DEF of the
-whole sign-off run at 7f9977e (SHA-256 beginning 279f70d996624f70, as the
-run's report lists it).
+The table was written by ``scripts/pin_order.py`` from the final DEF of
+``make signoff`` on a clean checkout of 951c5ae (SHA-256 beginning
+6ab1929e4c513bb6, the layout of a10a942), and ``check-pin-order`` passed on
+that DEF in the same run.
 
 =====  =====  ==================  ===  =====  =======  =======
 Wall   Order  Pin                 Bit  Layer  x (um)   y (um)
