@@ -247,8 +247,13 @@ module seq_ring_cdc
     echo_previous <= echo_ring;
   end
 
+  // While the core is frozen, its reset synchronizer has seen clk run, so
+  // the age restarts. This also gives the age a known value after power-up,
+  // where the echo stands still until the ring reset ends.
   always_ff @(posedge ring_clk) begin
-    if (core_stopped) begin
+    if (freeze) begin
+      echo_age <= '0;
+    end else if (core_stopped) begin
       if (echo_moved) begin
         echo_age <= '0;
       end

@@ -130,3 +130,31 @@ and 3 in four, ``make check-reset-x`` passes on the RTL, and the sign-off run
 ``--only lock,design,bench,coverage`` passes with all ten bench runs. Mutants,
 equivalence, the netlist crossings check, layout and timing were not run on
 the new RTL.
+
+5. Change after the freeze: known echo age after power-up
+=========================================================
+
+The reset check of the final netlist failed on the layout of a clean
+checkout of 951c5ae (``make signoff``, ``check-reset-x-netlist``):
+
+.. code-block:: text
+
+   UNKNOWN in0_tready = 000000000000000x in core cycle 206 (after both resets)
+   RESET X FAIL: 16708 unknown control outputs
+
+The echo's age has no reset, so that a ring reset during a stop keeps the
+clock found stopped. After power-up the age, and with it ``core_stopped``,
+the announcement and the write pointer's single clear, stayed unknown in
+four states, and the ring's writes reached the registers as unknown. The RTL
+check passed, because a simulator takes an unknown condition of ``if`` as
+false. In silicon the age starts at any value, and the core reset's handshake
+then aligns the pointers, so the fault is of the unreset state, not of the
+function.
+
+The age now restarts while the core is frozen (commit after 951c5ae, one
+condition in ``rtl/seq_ring_cdc.sv``). The core is frozen only after its reset
+synchronizer has seen ``clk`` run, so a stop is never masked, and a clock that
+stops while the core is frozen leaves every frame NOT_EXECUTED through the
+freeze as before. ``make check-reset-x-netlist`` passes on the synthesized
+netlist, ``make check-reset-x`` on the RTL, ``make unit`` passes, and the
+sign-off run ``--only lock,design,bench`` passes with all eleven bench runs.
