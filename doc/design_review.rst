@@ -270,7 +270,8 @@ the following table.
        5.8 um, M5 to M7 twice as dense in the core, and macro grids of M5
        straps across every M4 stripe, twice as dense over the metadata
        macros.
-     - sign-off ``ir`` on the final layout; ``runs/ir_grid.rst``
+     - sign-off ``power`` and ``ir`` on the final layout (run ``ir-grid``:
+       1.72% on VDD, 1.70% on VSS); ``runs/ir_grid.rst``
    * - F3
      - Global routing of the frozen layout left 316 gcell edges over the
        adjusted capacity, most at the hub by the notch's inner corner, where
