@@ -505,21 +505,24 @@ interface's bounds.
 The check has no reset, so that a core reset does not restart it, and its
 state is known from the second tick after the first ring reset.
 
-The count of core cycles runs on the core clock, so a second check in the
-ring domain watches that the clock runs. The core copies the synchronized
-tick into ``tick_echo``, which returns through a ``seq_sync``. While four
-core periods fit in a ring period (2.5 ns), the echo follows each tick by 2
-or 3 ring cycles and moves every 3 to 5 ring cycles. The ring side counts the
-cycles since the echo last moved, and an age of 5 marks the clock stopped, so
-a frame for this block leaves ``NOT_EXECUTED`` from at most 10 ring cycles
-after the last core clock edge. The age stays at 5 until the echo moves. It
-is held at 0 while a ring reset or its announcement is high, because the tick
-is held then, unless the clock is already found stopped. The node also
-answers ``NOT_EXECUTED`` while the FIFO is full. The header decides two ring
-cycles before its data byte pushes, and the read pointer only advances, so a
-write answered as executed always finds room. The core side sets its read
-pointer to the write pointer when the fill exceeds 4, which only a stale
-synchronizer stage after a stop can show.
+The count of core cycles runs on the core clock, so a second check in the ring
+domain watches that the clock runs. The core copies the synchronized tick into
+``tick_echo``, which returns through a ``seq_sync``. While four core periods
+fit in a ring period (2.5 ns), the echo follows each tick by 2 or 3 ring
+cycles and moves every 3 to 5 ring cycles. The ring side counts the cycles
+since the echo last moved, and an age of 5 marks the clock stopped, so a frame
+for this block leaves ``NOT_EXECUTED`` from at most 10 ring cycles after the
+last core clock edge. The age stays at 5 until the echo moves. It is held at 0
+while a ring reset or its announcement is high, because the tick is held then,
+unless the clock is already found stopped. It is also held at 0 while the core
+is frozen, because the core's reset synchronizer has then just seen ``clk``
+run, and the freeze refuses every frame anyway. This gives the age, which has
+no reset, a known value after power-up. The node also answers ``NOT_EXECUTED``
+while the FIFO is full. The header decides two ring cycles before its data
+byte pushes, and the read pointer only advances, so a write answered as
+executed always finds room. The core side sets its read pointer to the write
+pointer when the fill exceeds 4, which only a stale synchronizer stage after a
+stop can show.
 
 A read answered as executed can still carry 0x00 when the core clock stops or
 slows within the ring cycle after its header leaves, because the header's
