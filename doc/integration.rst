@@ -23,9 +23,11 @@ timing of that DEF (run ``timing-grid`` of ``runs/runs.csv``), supply figures
 from its power and drop checks (run ``ir-grid``, ``runs/ir_grid.rst``), and
 pin positions, scan chains and timing models from the rebuild's own checks and
 views. In that rebuild the sign-off command stopped before its first check, so
-no whole sign-off run has judged this layout yet. Each figure names the item,
-figure or check that gave it. All of them will be restated from the run that
-signs the block off.
+no whole sign-off run has judged this layout yet. The ring crossing changed
+after 951c5ae (the echo's age, ``doc/spec.rst`` section 9.3), so the layout of
+the current RTL differs from the one that these figures describe. Each figure
+names the item, figure or check that gave it. All of them will be restated
+from the run that signs the block off.
 
 2. Outline and notch
 ====================
