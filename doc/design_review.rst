@@ -229,8 +229,9 @@ following table with what covers it.
 
 After RTL freeze, a weakness that the interface listed changed the frozen RTL
 (F1), and the whole sign-off run and the global route of the frozen layout
-showed faults of its power grid and floorplan (F2 and F3). They are given in
-the following table.
+showed faults of its power grid and floorplan (F2 and F3). The reset check of
+a later final netlist changed the RTL once more (F4). They are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +288,20 @@ the following table.
        read path's first station in the channel of port pair 0.
      - layout runs ``groute-before`` and ``groute-after``;
        ``runs/route_overflow.rst``
+   * - F4
+     - Four-state reset check of the final netlist after both resets: the
+       echo's age has no reset, so ``core_stopped``, the ring reset's
+       announcement and the write pointer's clear stay unknown after
+       power-up, ring writes reach the registers as unknown, and 16,708
+       control outputs (``in<p>_tready`` from core cycle 206) are unknown.
+     - medium
+     - The age is held at 0 while the core is frozen (specification,
+       section 9.3). In silicon the age starts at any value and the core
+       reset's handshake aligns the pointers, so the fault was of the
+       unreset state.
+     - ``make check-reset-x-netlist`` (on the synthesized netlist) and
+       ``check-reset-x``, with ``unit-control`` for the stop bounds;
+       ``runs/rtl_freeze.rst``
 
 4. Faults that no port can show
 ===============================
