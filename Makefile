@@ -49,8 +49,10 @@ signoff-early: place
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT      = build/signoff/full
 
-# SIGNOFF_RELEASE=--release applies the release bars, with nothing open.
-SIGNOFF_RELEASE ?=
+# The run writes its figures to runs/signoff.csv. SIGNOFF_MODE=--release
+# applies the release bars instead, with nothing open, and compares the
+# figures with that record, which a release run may not write.
+SIGNOFF_MODE ?= --record
 SIGNOFF_LOGS     = $(CHECKS_OUT)/signoff
 FINAL_NETLIST    = $(FLOW_OUT)/final/$(DESIGN_NAME).v
 FINAL_CHAINS     = $(FLOW_OUT)/place/scan_chains.txt
@@ -77,7 +79,7 @@ signoff_summary = failed=0; for step in $(SIGNOFF_STEPS); do log=$(SIGNOFF_LOGS)
 
 define signoff_steps
 @rm -rf $(SIGNOFF_LOGS)
-@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT))
+@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_MODE) --out $(SIGNOFF_OUT))
 @$(call signoff_check,check-slvt,SLVT_DESIGN=$(FINAL_NETLIST))
 @$(call signoff_check,check-port-skew,PORT_SKEW_DESIGN=$(FINAL_DEF) PORT_SKEW_NAME=final)
 @$(call signoff_check,check-scan-shift,SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAIN_FILE=$(FINAL_CHAINS) SCAN_SHIFT_NAME=final)

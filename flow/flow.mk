@@ -281,7 +281,7 @@ VIEWS_NAME    = $(VIEWS_OUT)/$(DESIGN_NAME)
 VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v \
         $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
         $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef) \
-        $(VIEWS_NAME)_pin_order.csv
+        $(VIEWS_NAME)_pin_order.csv $(VIEWS_NAME)_scan_chains.txt
 
 $(VIEWS_NAME).gds: $(FINAL_GDS)
 	mkdir -p $(@D) && cp $< $@
@@ -308,7 +308,36 @@ $(VIEWS_NAME)_pin_order.csv: $(FINAL_DB) $(ROOT)/scripts/pin_order.py
 	mkdir -p $(@D)
 	python3 $(ROOT)/scripts/pin_order.py $(FINAL_DEF) --csv $@
 
+# Scan chains in shift order, as the stitch wrote them, for the tester
+$(VIEWS_NAME)_scan_chains.txt: $(FINAL_DB)
+	mkdir -p $(@D) && cp $(FLOW_OUT)/place/scan_chains.txt $@
+
 .PHONY: views
 views: $(VIEWS)
+
+# ------------------------------------------------------------------------------
+# Drop map
+# ------------------------------------------------------------------------------
+
+# The static drop of each rail from the feed points of signoff/, by
+# flow/ir_map.tcl in OpenROAD, with the power of a sign-off run's workload
+# (IR_POWER, its power/instances.tsv) and the macros' figure on top, and its
+# map by scripts/drop_map.py. Sign-off's ir check stays the judge.
+IR_POWER    ?= $(BUILD)/signoff/full/power/instances.tsv
+IR_MACRO_MW ?= fakeram_256x64 0.58
+IR_OUT       = $(BUILD)/ir/final
+
+.PHONY: drop-map
+drop-map:
+	mkdir -p $(IR_OUT)
+	for net in VDD VSS; do \
+	  IR_DEF=$(FINAL_DEF) IR_POWER=$(IR_POWER) IR_MACRO_MW='$(IR_MACRO_MW)' \
+	  IR_SOURCES=$(ROOT)/signoff/power_sources.toml IR_NET=$$net IR_OUT=$(IR_OUT) \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/ir_map.tcl > $(IR_OUT)/$$net.log 2>&1 \
+	  || { tail -5 $(IR_OUT)/$$net.log; exit 1; }; \
+	  grep 'Percentage drop' $(IR_OUT)/$$net.log || { echo "drop-map: no figure for $$net"; exit 1; }; \
+	  python3 $(ROOT)/scripts/drop_map.py $(IR_OUT)/$$net.voltage.csv --def $(FINAL_DEF) \
+	    --lef $(MACRO_LEF_FILES) --scale 3 $$( [ $$net = VSS ] && echo --ground ) --output $(IR_OUT)/$$net.png; \
+	done
 
 endif

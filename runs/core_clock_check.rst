@@ -208,6 +208,9 @@ design the cell count falls, because optimization across unit borders moved
 elsewhere (the session table alone changed by 310 cells), so that figure does
 not measure the change.
 
-Not run: mutants, equivalence, the sign-off crossings check on a netlist of
-the new RTL, layout and timing. The top-level bench has no stop run yet, so
-only the unit bench covers the new behaviour.
+Not run at the time of this change: mutants, equivalence, the sign-off
+crossings check on a netlist of the new RTL, layout and timing, and the
+top-level bench had no stop run. The bench's ``core_clock`` run (f6832eb)
+has since covered the stops and slowed clocks at the top level, and failed
+with 63 errors on the frozen RTL. The whole sign-off of the closed layout
+(``runs/signoff_closure.rst``) runs the rest.

@@ -10,7 +10,7 @@ Run record: static drop and grid
 =======
 
 The runs of this record are listed in the following table. Own analysis is
-``flow/ir_map.tcl`` in the layout tool, with sign-off's sheet and cut
+``flow/ir_map.tcl`` in OpenROAD (``make drop-map``), with sign-off's sheet and cut
 resistances, sign-off's workload power of the frozen layout (its
 ``power/instances.tsv``) plus 0.58 mW for each payload macro, and the feed
 points of ``scripts/power_sources.py``. Instances that a later netlist added
@@ -146,7 +146,7 @@ layout is ``runs/signoff_closure.rst``.
 5. Not checked
 ==============
 
-The split is a sensitivity, not an additive budget, and it was made with the
-layout tool's analysis and the frozen workload's power. Electromigration was
+The split is a sensitivity, not an additive budget, and it was made with
+OpenROAD's analysis and the frozen workload's power. Electromigration was
 not judged: the kit's LEF has no current limits. The drop of a chip-level
 grid above the block adds to these figures (``doc/integration.rst``).
