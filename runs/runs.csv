@@ -19,3 +19,4 @@ groute-v21,2026-12-21,working,6,global route,,,,0.0989,0.0,0.0150,27,,"routabili
 route-grid,2026-12-21,a10a942,6,detailed route and GDS,,,30603,0.0862,0.0,0.0067,42,0,"flow's own final report; new grid and floorplan; global route left 42 edges over the adjusted capacity after repair (runs/route_overflow.rst)"
 ir-grid,2026-12-21,a10a942,6,sign-off power and ir,,,,,,,,,"1.72% VDD, 1.70% VSS at 109.4 mW; ir failed only on its stale pending row (runs/ir_grid.rst)"
 timing-grid,2026-12-21,a10a942,6,sign-off slack electrical clocks,,,,0.0988,0.0,0.0027,,,"setup func SS +0.099 ns, hold FF +0.003 ns, clock skew 38 ps, port skew 25 ps; the bus plan's figures come from this run"
+signoff-record,2026-12-22,b701f2d,6,sign-off --only with --record,100290,,18404.9,0.0816,0.0,0.0051,25,0,"size, placement, bench, power, slack, exceptions, constrained, ir and routing pass; drop 1.68%, power 109.5 mW, wire 1.245 m; writes runs/signoff.csv; the bus plan's figures come from this run"
