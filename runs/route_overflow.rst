@@ -65,7 +65,8 @@ v10        soft blockage 28 um tall at the foot of the hub       156 / 83      +
 v12        netlist of 1271319, density 0.45                      146 / 88      +0.104
 v20        no M2 rails                                           172 / 61      +0.083
 v21        routability-driven placement                          54 / 27       +0.099
-a10a942    final, 8 threads, macro grid halo 0.3 um              61 / 42       +0.086
+a10a942    final, 8 threads, macro grid halo 0.3 um              61 / 42       n.r.
+b701f2d    netlist with the echo age's reset                     29 / 25       +0.055
 =========  ====================================================  ============  =========
 
 Setup is the global route's worst slack in ns at the slow corner, after
@@ -85,26 +86,29 @@ a lower density in the east bay's fence (112), and a routability target of
 4. After
 ========
 
-The final layout's global route (commit a10a942) ends as follows.
+The final layout's global route (commit b701f2d, with the core clock check's
+last RTL change; a10a942 before it ended at 61 and 42) ends as follows.
 
 .. code-block:: text
 
-   [INFO GRT-9010] 61 gcell edges exceed the adjusted capacity by 61 tracks; all have free tracks.
-   [INFO GRT-9010] 42 gcell edges exceed the adjusted capacity by 43 tracks; all have free tracks.
+   [INFO GRT-9010] 29 gcell edges exceed the adjusted capacity by 29 tracks; all have free tracks.
+   [INFO GRT-9010] 25 gcell edges exceed the adjusted capacity by 25 tracks; all have free tracks.
 
-The notch's inner corner has none. Of the 41 gcells left, 19 lie at the read
-path's first station in the channel of port pair 0, where the station's 128
-registers take their data from the macros and send it east on vertical tracks
-that the channel's 8 um share with the ingress write buses. The rest are
-single gcells at the foot of the hub and the top of the bank array. Detailed
-routing ends with no violation, and the flow's final report gives setup
-+0.086 ns and hold +0.007 ns.
+The notch's inner corner has none. Of the 25 gcells left, 9 lie over the
+payload macros of port 7 (x 170 um, y 40 um), on the write buses of ports 5
+to 7 and their length buffers, where M6 is the only horizontal layer. Nine
+lie over the top of the bank array by pair station 2 (x 110 um, y 90 to
+100 um), on the read path's wires east to the hub, and the rest are single
+gcells. Detailed routing ends with no violation. The flow's final report
+gives setup +0.064 ns and hold +0.006 ns, and sign-off's run
+``signoff-record`` +0.082 ns and +0.005 ns.
 
 5. Open
 =======
 
-The global route does not yet end with no overflow: 42 edges remain over the
+The global route does not yet end with no overflow: 25 edges remain over the
 adjusted capacity after repair, each by one track and each with free tracks.
-The channel of pair 0 is the largest group. A wider channel would take room
-from the hub, which is the more crowded region, and the station's place at
-the top of its channel is fixed by the bus plan, so neither was tried.
+Both groups lie over macros, where M6 alone carries horizontal wires and the
+grid's M6 straps every 5.4 um take about 14% of it. Thinning M6 over the
+macros would have to keep one strap of each rail across every metadata
+macro (``runs/ir_grid.rst``, run ``ir-v14``), and was not tried.
