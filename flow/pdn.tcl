@@ -20,15 +20,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# M1 follows the rails, and V1 to V4 stacks join it to each M5 strap. M2
-# carries no rail: at the strap pitch the M1 rail alone keeps its share of the
-# drop small, and M2 rails cost one horizontal track in seven, where the hub's
-# global route ran short. Straps of one rail pair up with the other rail's
+# M1 and M2 follow the rails, and V2 to V4 stacks join them to each M5 strap.
+# The M2 rail is kept for the deck: V1 stacks landing on a bare M1 rail have
+# no M2 end-cap, and broke the corner spacing of V1 (V1.S.3) 249 times in the
+# release run on c024895. Straps of one rail pair up with the other rail's
 # beside them. M8 and M9 carry no signals, so their straps are close to the
 # deck's widest (2.0 um), with the spacing of wide metal (1.0 um) and more.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 lassign $::env(PDN_CORE_M5) width pitch
 add_pdn_stripe -grid core -layer M5 -width $width -spacing 0.072 -pitch $pitch -offset 0.3
@@ -41,7 +42,8 @@ add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $
 lassign $::env(PDN_CORE_M9) width pitch
 add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 1.0
 
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen's own via arrays break the cut spacing of V6 to V8 in the deck
