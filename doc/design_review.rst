@@ -9,10 +9,9 @@ Design review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again by a second reading of both. Each
-finding below was worked as a concrete case, the plan was fixed, and each
-fix is covered by the runs named in the last column. A bench run is a
+The plan's review findings are given below, each as a concrete failing case
+with the fix made to the plan. Each fix is covered by the runs named in the
+last column. A bench run is a
 ``+test=NAME`` run of ``tb/sequencer_tb.sv`` as ``design.json`` lists it
 (``make bench``). A unit run is a target of ``tests/unit/unit.mk``
 (``make unit``), and ``unit-hub`` and ``unit-sorter`` name their
