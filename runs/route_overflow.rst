@@ -67,6 +67,7 @@ v20        no M2 rails                                           172 / 61      +
 v21        routability-driven placement                          54 / 27       +0.099
 a10a942    final, 8 threads, macro grid halo 0.3 um              61 / 42       n.r.
 b701f2d    netlist with the echo age's reset                     29 / 25       +0.055
+2944843    M1 and M2 rails again, for V1's corner spacing        31 / 13       +0.097
 =========  ====================================================  ============  =========
 
 Setup is the global route's worst slack in ns at the slow corner, after
@@ -81,34 +82,41 @@ placement (134 and 112 after repair), global routing with timing left out
 (90), more rounds of congestion removal (88, the router stops once every
 overflowing edge has free tracks), a density of 0.40 or 0.35 (134 and 98),
 a lower density in the east bay's fence (112), and a routability target of
-0.9 or 0.8 (34 and 40).
+0.9 or 0.8 (34 and 40). On the layout of 2944843, the east bay's fence 8 um
+east of the notch's inner corner in place of 2 um (34 and 30, setup
++0.060 ns) and a corridor 40 um tall (45 and 43, +0.062 ns) moved the
+overflowing gcells between the same places without removing them.
 
 4. After
 ========
 
-The final layout's global route (commit b701f2d, with the core clock check's
-last RTL change; a10a942 before it ended at 61 and 42) ends as follows.
+The final layout's global route (run ``route-rails``, commit 2944843, the
+grid with its M2 rails again; b701f2d before it ended at 29 and 25) ends as
+follows.
 
 .. code-block:: text
 
-   [INFO GRT-9010] 29 gcell edges exceed the adjusted capacity by 29 tracks; all have free tracks.
-   [INFO GRT-9010] 25 gcell edges exceed the adjusted capacity by 25 tracks; all have free tracks.
+   [INFO GRT-9010] 31 gcell edges exceed the adjusted capacity by 31 tracks; all have free tracks.
+   [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 13 tracks; all have free tracks.
 
-The notch's inner corner has none. Of the 25 gcells left, 9 lie over the
-payload macros of port 7 (x 170 um, y 40 um), on the write buses of ports 5
-to 7 and their length buffers, where M6 is the only horizontal layer. Nine
-lie over the top of the bank array by pair station 2 (x 110 um, y 90 to
-100 um), on the read path's wires east to the hub, and the rest are single
-gcells. Detailed routing ends with no violation. The flow's final report
-gives setup +0.064 ns and hold +0.006 ns, and sign-off's run
-``signoff-record`` +0.082 ns and +0.005 ns.
+The notch's inner corner has none. Of the 13 gcells left after repair, 8 lie
+in the east bay just above the corridor (x 250 to 300 um, y 20 to 40 um),
+six of them by the bay's west edge, where the write buses of ports 5 to 7
+leave it.
+Four lie in the channel of port pair 0 by its read station (x 10 to 20 um,
+y 90 um), where the macros' M4 pins and the read path's wires east share the
+horizontal layers, and one over the top of the bank array (x 110 um,
+y 100 um). Detailed routing ends with no violation, and the flow's final
+report gives setup +0.106 ns and hold +0.013 ns.
 
 5. Open
 =======
 
-The global route does not yet end with no overflow: 25 edges remain over the
+The global route does not yet end with no overflow: 13 edges remain over the
 adjusted capacity after repair, each by one track and each with free tracks.
-Both groups lie over macros, where M6 alone carries horizontal wires and the
-grid's M6 straps every 5.4 um take about 14% of it. Thinning M6 over the
-macros would have to keep one strap of each rail across every metadata
+The moves tried on this layout (section 3) shifted them between the east
+bay's west edge, the channel of pair 0 and the top of the bank array, within
+the spread between runs. Over the macros M6 alone carries horizontal wires,
+and the grid's M6 straps every 5.4 um take about 14% of it. Thinning M6 over
+the macros would have to keep one strap of each rail across every metadata
 macro (``runs/ir_grid.rst``, run ``ir-v14``), and was not tried.

@@ -20,3 +20,7 @@ route-grid,2026-12-21,a10a942,6,detailed route and GDS,,,30603,0.0862,0.0,0.0067
 ir-grid,2026-12-21,a10a942,6,sign-off power and ir,,,,,,,,,"1.72% VDD, 1.70% VSS at 109.4 mW; ir failed only on its stale pending row (runs/ir_grid.rst)"
 timing-grid,2026-12-21,a10a942,6,sign-off slack electrical clocks,,,,0.0988,0.0,0.0027,,,"setup func SS +0.099 ns, hold FF +0.003 ns, clock skew 38 ps, port skew 25 ps; the bus plan's figures come from this run"
 signoff-record,2026-12-22,b701f2d,6,sign-off --only with --record,100290,,18404.9,0.0816,0.0,0.0051,25,0,"size, placement, bench, power, slack, exceptions, constrained, ir and routing pass; drop 1.68%, power 109.5 mW, wire 1.245 m; writes runs/signoff.csv; the bus plan's figures come from this run"
+release-try,2026-12-22,c024895,6,whole sign-off (make signoff SIGNOFF_MODE=--release),,,,,,,,249,"drc failed on V1.S.3 with 249 markers, V1 stacks on bare M1 rails with no M2 end-cap; 18 checks passed before the run was cut off, the rest did not run (runs/signoff_closure.rst)"
+route-rails,2026-12-22,2944843,6,detailed route and GDS,,,30693,0.1062,0.0,0.0130,13,0,"flow's own final report; M1 and M2 rails again; global route 31 edges over the adjusted capacity in the full route, 13 after repair (runs/route_overflow.rst)"
+groute-gap8,2026-12-22,2944843,6,global route,,,,0.0598,0.0,0.0150,30,,"east bay's fence 8 um east of the inner corner; 34 edges in the full route (runs/route_overflow.rst)"
+groute-corridor40,2026-12-22,2944843,6,global route,,,,0.0620,0.0,0.0150,43,,"corridor 40 um tall; 45 edges in the full route (runs/route_overflow.rst)"
