@@ -130,19 +130,19 @@ four pair stations, so the four stages into read_out share their inputs.
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 From         To           Count  Box (um)                       Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
-banks_0_1    capture_0_1  258    placed                         M1-M7   150        99.9       0.697       no
-banks_2_3    capture_2_3  258    placed                         M1-M7   150        55.0       0.664       no
-banks_4_5    capture_4_5  258    placed                         M1-M7   150        44.0       0.659       no
-banks_6_7    capture_6_7  258    placed                         M1-M7   150        40.4       0.718       no
-capture_0_1  read_pair_0  128    20.81, 72.32, 25.82, 100.32    M1-M7   150        94.7       0.650       yes
-capture_2_3  read_pair_1  128    65.20, 72.32, 70.21, 100.32    M1-M7   150        71.7       0.673       yes
-capture_4_5  read_pair_2  128    109.70, 72.32, 114.71, 100.32  M1-M7   150        73.9       0.673       yes
-capture_6_7  read_pair_3  128    154.08, 72.32, 159.10, 100.32  M1-M7   150        84.2       0.753       yes
-read_pair_0  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        124.3      0.638       yes
-read_pair_1  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        124.3      0.638       no
-read_pair_2  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        124.3      0.638       no
-read_pair_3  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        124.3      0.638       no
-read_out     egress       2142   placed                         M1-M7   150        70.1       0.337       yes
+banks_0_1    capture_0_1  258    placed                         M1-M7   150        90.7       0.553       no
+banks_2_3    capture_2_3  258    placed                         M1-M7   150        56.0       0.663       no
+banks_4_5    capture_4_5  258    placed                         M1-M7   150        44.3       0.576       no
+banks_6_7    capture_6_7  258    placed                         M1-M7   150        40.3       0.628       no
+capture_0_1  read_pair_0  128    20.81, 72.32, 25.82, 100.32    M1-M7   150        93.0       0.629       yes
+capture_2_3  read_pair_1  128    65.20, 72.32, 70.21, 100.32    M1-M7   150        64.5       0.651       yes
+capture_4_5  read_pair_2  128    109.70, 72.32, 114.71, 100.32  M1-M7   150        76.4       0.669       yes
+capture_6_7  read_pair_3  128    154.08, 72.32, 159.10, 100.32  M1-M7   150        84.6       0.725       yes
+read_pair_0  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.5      0.600       yes
+read_pair_1  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.5      0.600       no
+read_pair_2  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.5      0.600       no
+read_pair_3  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.5      0.600       no
+read_out     egress       2142   placed                         M1-M7   150        70.5       0.348       yes
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 
 5. Chip-time tree
@@ -154,20 +154,20 @@ feedthrough shares its input station.
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 From          To            Count  Box (um)                     Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
-time_in       time_input    65     1.08, 112.18, 7.08, 143.88   M1-M4   150        3.4        0.372       yes
-time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        119.9      0.579       no
-time_west     time_south_0  25     43.14, 2.58, 55.14, 11.46    M1-M7   150        41.5       0.584       no
-time_west     time_south_1  25     141.42, 2.58, 153.42, 11.46  M1-M7   150        113.0      0.456       no
-time_west     time_south_2  25     239.70, 2.58, 251.70, 11.46  M1-M7   150        114.9      0.385       no
-time_west     time_south_3  25     337.98, 2.58, 349.98, 11.46  M1-M7   150        121.6      0.359       no
-time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        37.2       0.531       no
-time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        26.9       0.517       no
-time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M7   150        50.3       0.613       no
-time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M7   150        26.7       0.620       no
-time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M7   150        37.4       0.697       no
-time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M7   150        30.8       0.719       no
-time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M7   150        37.3       0.399       no
-time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M7   150        33.4       0.404       no
+time_in       time_input    65     1.08, 112.18, 7.08, 143.88   M1-M4   150        3.0        0.322       yes
+time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        115.3      0.681       no
+time_west     time_south_0  25     43.14, 2.58, 55.14, 11.46    M1-M7   150        41.7       0.695       no
+time_west     time_south_1  25     141.42, 2.58, 153.42, 11.46  M1-M7   150        111.8      0.508       no
+time_west     time_south_2  25     239.70, 2.58, 251.70, 11.46  M1-M7   150        112.7      0.396       no
+time_west     time_south_3  25     337.98, 2.58, 349.98, 11.46  M1-M7   150        115.2      0.376       no
+time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        36.4       0.654       no
+time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        26.3       0.632       no
+time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M7   150        50.0       0.642       no
+time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M7   150        26.6       0.646       no
+time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M7   150        37.7       0.708       no
+time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M7   150        32.5       0.720       no
+time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M6   150        36.4       0.483       no
+time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M6   150        29.0       0.489       no
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 
 6. Feedthrough
@@ -178,10 +178,10 @@ The feedthrough's stages are given in the following table.
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 From        To        Count  Box (um)                        Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
-time_input  feed_0    65     86.49, 112.18, 98.49, 143.88    M1-M7   150        82.0       0.597       no
-feed_0      feed_1    65     169.04, 112.18, 181.04, 143.88  M1-M7   150        81.1       0.748       no
-feed_1      feed_out  65     248.88, 112.18, 254.88, 143.88  M1-M7   150        83.9       0.715       no
-feed_out    time_out  65     pins                            M1-M6   150        1.8        0.565       yes
+time_input  feed_0    65     86.49, 112.18, 98.49, 143.88    M1-M7   150        83.0       0.679       no
+feed_0      feed_1    65     169.04, 112.18, 181.04, 143.88  M1-M7   150        81.3       0.807       no
+feed_1      feed_out  65     248.88, 112.18, 254.88, 143.88  M1-M7   150        83.5       0.681       no
+feed_out    time_out  65     pins                            M1-M7   150        1.7        0.557       yes
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 
 7. Ingress to bank
@@ -193,30 +193,30 @@ within one port.
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 From      To        Count  Box (um)                    Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
-in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        4.0        0.307       yes
-in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        4.0        0.283       yes
-in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        4.0        0.288       yes
-in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        3.6        0.279       yes
-in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        3.3        0.294       yes
-in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        3.5        0.286       yes
-in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        3.1        0.291       yes
-in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        3.4        0.277       yes
-port_0    buffer_0  432    placed                      M1-M7   150        113.7      0.255       yes
-port_1    buffer_1  432    placed                      M1-M7   150        116.7      0.216       yes
-port_2    buffer_2  432    placed                      M1-M7   150        122.2      0.252       yes
-port_3    buffer_3  432    placed                      M1-M7   150        123.0      0.232       yes
-port_4    buffer_4  432    placed                      M1-M7   150        124.0      0.250       yes
-port_5    buffer_5  432    placed                      M1-M7   150        48.0       0.234       yes
-port_6    buffer_6  432    placed                      M1-M7   150        78.4       0.269       yes
-port_7    buffer_7  432    placed                      M1-M7   150        45.6       0.260       yes
-buffer_0  bank_0    2      macros                      M1-M7   150        96.8       0.456       no
-buffer_1  bank_1    2      macros                      M1-M7   150        101.5      0.414       no
-buffer_2  bank_2    2      macros                      M1-M7   150        101.7      0.409       no
-buffer_3  bank_3    2      macros                      M1-M7   150        127.9      0.391       no
-buffer_4  bank_4    2      macros                      M1-M7   150        149.6      0.277       no
-buffer_5  bank_5    2      macros                      M1-M7   150        149.5      0.369       no
-buffer_6  bank_6    2      macros                      M1-M7   150        149.2      0.429       no
-buffer_7  bank_7    2      macros                      M1-M7   150        147.0      0.453       no
+in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        4.5        0.245       yes
+in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        4.1        0.242       yes
+in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        5.3        0.252       yes
+in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        4.2        0.287       yes
+in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        4.2        0.279       yes
+in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        3.6        0.276       yes
+in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        2.8        0.306       yes
+in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        3.6        0.305       yes
+port_0    buffer_0  432    placed                      M1-M7   150        122.3      0.271       yes
+port_1    buffer_1  432    placed                      M1-M7   150        112.0      0.273       yes
+port_2    buffer_2  432    placed                      M1-M7   150        116.6      0.268       yes
+port_3    buffer_3  432    placed                      M1-M7   150        121.0      0.265       no
+port_4    buffer_4  432    placed                      M1-M7   150        119.3      0.259       yes
+port_5    buffer_5  432    placed                      M1-M7   150        48.7       0.284       yes
+port_6    buffer_6  432    placed                      M1-M7   150        77.3       0.292       yes
+port_7    buffer_7  432    placed                      M1-M7   150        46.1       0.330       yes
+buffer_0  bank_0    2      macros                      M1-M7   150        100.1      0.458       no
+buffer_1  bank_1    2      macros                      M1-M7   150        104.8      0.423       no
+buffer_2  bank_2    2      macros                      M1-M7   150        101.7      0.453       no
+buffer_3  bank_3    2      macros                      M1-M7   150        127.3      0.391       no
+buffer_4  bank_4    2      macros                      M1-M7   150        149.1      0.254       no
+buffer_5  bank_5    2      macros                      M1-M7   150        147.4      0.399       no
+buffer_6  bank_6    2      macros                      M1-M7   150        149.7      0.382       no
+buffer_7  bank_7    2      macros                      M1-M7   150        146.9      0.368       no
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 
 8. Measured figures and their check
@@ -224,8 +224,8 @@ buffer_7  bank_7    2      macros                      M1-M7   150        147.0 
 
 The boxes in sections 4 to 7 are those of the frozen outline. The measured
 figures (layers, spans, slacks and Exact) are of the routed layout of commit
-b701f2d (DEF SHA-256 101563c02274c282...), and of sign-off's timing of that
-DEF (run ``signoff-record`` of ``runs/runs.csv``, ``signoff run --only`` with
+7aff228 (DEF SHA-256 9e7e9320449e08f6...), and of sign-off's timing of that
+DEF (run ``record-2`` of ``runs/runs.csv``, ``signoff run --only`` with
 ``--record``). They are renewed from each
 new layout and its sign-off run, and ``make signoff`` holds them to its own
 run on a rebuilt layout.
@@ -268,7 +268,7 @@ floorplan took ``stamp_time[p]`` as port p's while synthesis flattens the
 stampers' outputs as given in section 2. Nine stages hopped up to 251 um, six
 of them on the write path from a gate of a bank's macro wrapper to the
 macro's data pin; the flow's design repair now splits every wire over 150 um
-(``MAX_WIRE_LENGTH``), and the longest hop is 149.6 um (buffer_4 > bank_4).
+(``MAX_WIRE_LENGTH``), and the longest hop is 149.7 um (buffer_6 > bank_6).
 
-Every stage meets setup with at least 0.216 ns at the slow corner
-(port_1 > buffer_1).
+Every stage meets setup with at least 0.242 ns at the slow corner
+(in_1 > port_1).

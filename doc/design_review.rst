@@ -229,7 +229,8 @@ following table with what covers it.
 After RTL freeze, a weakness that the interface listed changed the frozen RTL
 (F1), and the whole sign-off run and the global route of the frozen layout
 showed faults of its power grid and floorplan (F2 and F3). The reset check of
-a later final netlist changed the RTL once more (F4). They are given in the
+a later final netlist changed the RTL once more (F4), and the deck of a
+release try found a fault of the new grid (F5). They are given in the
 following table.
 
 .. list-table::
@@ -282,10 +283,11 @@ following table.
      - The hub's fence takes the top-level cells whose nets mostly reach it,
        the registers move into the hub, a soft blockage keeps the session
        table off the write buses of ports 5 to 7, and placement is
-       routability-driven at a density of 0.45. 42 edges remain over the
-       adjusted capacity after repair, all with free tracks, mostly at the
-       read path's first station in the channel of port pair 0.
-     - layout runs ``groute-before`` and ``groute-after``;
+       routability-driven at a density of 0.45. 13 edges remain over the
+       adjusted capacity after repair, each by one track and all with free
+       tracks, in the east bay above the corridor, in the channel of port
+       pair 0 and over the bank array (open).
+     - layout runs ``groute-before`` and ``route-rails``;
        ``runs/route_overflow.rst``
    * - F4
      - Four-state reset check of the final netlist after both resets: the
@@ -301,6 +303,16 @@ following table.
      - ``make check-reset-x-netlist`` (on the synthesized netlist) and
        ``check-reset-x``, with ``unit-control`` for the stop bounds;
        ``runs/rtl_freeze.rst``
+   * - F5
+     - The deck's check of the release try on c024895: 249 markers of V1's
+       corner spacing (V1.S.3). The grid of F2 had dropped the M2 rails and
+       stacked V1 to V4 from each M1 rail to the M5 straps, so the stacks'
+       V1 stood on bare M1 with no M2 end-cap.
+     - medium
+     - The M1 and M2 rails are kept, joined by V1 along the rail, and the
+       stacks to M5 start on M2 (specification, section 11.1).
+     - sign-off ``drc`` on the final layout (run ``drc-rails``, 3 of 3
+       items); ``runs/signoff_closure.rst``
 
 4. Faults that no port can show
 ===============================

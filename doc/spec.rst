@@ -621,7 +621,7 @@ M6, V5   0.288 um every 5.4 um       as core                        5 mV
 M5, V4   0.12 um every 5.4 um        0.216 um every 1.44 um         3 mV
                                      (metadata), 2.88 um (payload)
 M4       macro stripes               0.096 um, 0.768 um apart       0.1 mV
-M1, V1   rail, stacks to each M5     none                           1 mV
+M1, M2   rails, V2-V4 to each M5    none                           1 mV
 Sum                                                                 17 mV
 =======  ==========================  =============================  ========
 
@@ -647,9 +647,11 @@ ohm a square on M7 to M9, 0.38 on M6, 0.463 on M5, and 11.8 ohm a V4 cut).
   Over a payload macro the current is a sixth as dense, so half the strap
   density serves. Every M4 stripe has a via within half a strap pitch.
 - In the core, M5 straps every 5.4 um keep the M1 rail's run to 2.7 um. At
-  three times the average logic current the rail drops 0.4 mV and the V1 to
-  V4 stack 0.5 mV. M2 carries no rail: at this strap pitch the M1 rail alone
-  suffices, and M2 rails would take one horizontal track in seven.
+  three times the average logic current the rail drops 0.4 mV and the V2 to
+  V4 stack 0.5 mV. M2 carries a rail over each M1 rail, joined to it by V1
+  along its length, and the stacks to M5 start on M2. The M2 rail takes one
+  horizontal track in seven, but a V1 stack on a bare M1 rail has no M2
+  end-cap and breaks the deck's corner spacing of V1 (design review, F5).
 - The macro grids hold the core straps 0.3 um off each macro, inside the
   1.5 um placement halo, so that the rows between a payload macro and the
   metadata macro above it reach a strap.
@@ -657,7 +659,7 @@ ohm a square on M7 to M9, 0.38 on M6, 0.463 on M5, and 11.8 ohm a V4 cut).
 The grid takes about 7% of the M5 tracks, 14% of M6 and 12% of M7 in the core,
 and over the macros 30% of M5 and 14% of M6. Signals over the macros use M5
 to M7, and the read path and the feedthrough use M5 to M7 in the core, so the
-grid leaves M2 and M4 whole and M6 and M7 at their core density.
+grid leaves M4 whole and M6 and M7 at their core density.
 
 The M9 straps are the block's supply pins. The measured drop is given in
 section 11.3.
@@ -692,23 +694,24 @@ needs the figures stated again.
 ------------------
 
 The measured drop is given in the following table, from sign-off's static
-analysis of the layout at commit a10a942 (run ``ir-grid``,
-``runs/ir_grid.rst``).
+analysis of the final layout at commit 7aff228 (run ``record-2``,
+``runs/signoff_closure.rst``).
 
 ==========================  ===========  ===========
 Point                       VDD          VSS
 ==========================  ===========  ===========
-Worst, any instance pin     12.1 mV      11.9 mV
-                            (1.72%)      (1.70%)
+Worst, any instance pin     10.4 mV      9.2 mV
+                            (1.49%)      (1.32%)
 Metadata macros, worst      10.4 mV      9.2 mV
 Payload macros, worst       5.7 mV       6.9 mV
-Average                     2.0 mV       2.3 mV
+Average                     2.1 mV       2.4 mV
 ==========================  ===========  ===========
 
-The worst points are the macros' clock buffers at the top of the bank
-channels of pairs 1 and 3, where the rows meet the strip between the payload
-and metadata macros. The workload's power is 109.4 mW, of which the macros
-draw 67.4 mW.
+The worst points are the metadata macros at the top of the bank array (port
+1 on VDD, port 0 on VSS), which draw nearly a payload macro's current from a
+seventh of its area. The worst cells are the macros' clock buffers in the
+bank channels, at 7.6 mV on VDD and 7.9 mV on VSS. The workload's power
+is 109.9 mW, of which the macros draw 67.4 mW.
 
 11.4 Scan
 ---------

@@ -24,3 +24,5 @@ release-try,2026-12-22,c024895,6,whole sign-off (make signoff SIGNOFF_MODE=--rel
 route-rails,2026-12-22,2944843,6,detailed route and GDS,,,30693,0.1062,0.0,0.0130,13,0,"flow's own final report; M1 and M2 rails again; global route 31 edges over the adjusted capacity in the full route, 13 after repair (runs/route_overflow.rst)"
 groute-gap8,2026-12-22,2944843,6,global route,,,,0.0598,0.0,0.0150,30,,"east bay's fence 8 um east of the inner corner; 34 edges in the full route (runs/route_overflow.rst)"
 groute-corridor40,2026-12-22,2944843,6,global route,,,,0.0620,0.0,0.0150,43,,"corridor 40 um tall; 45 edges in the full route (runs/route_overflow.rst)"
+drc-rails,2026-12-22,7aff228,6,sign-off --only drc,,,,,,,,0,"3 of 3 items, no V1.S.3 marker; the deck ran on 160 of 800 windows (runs/signoff_closure.rst)"
+record-2,2026-12-22,7aff228,6,sign-off --only with --record,100293,22968,18522.4,0.1181,0.0,0.0090,13,0,"12 checks pass (size, placement, bench, power, slack, exceptions, constrained, ir, routing, clocks, electrical, corners); drop 1.49% VDD, 1.32% VSS, power 109.9 mW, wire 1.240 m; writes runs/signoff.csv; the bus plan's and integration notes' figures come from this run"
