@@ -27,7 +27,7 @@ release-try         c024895   ``make signoff SIGNOFF_MODE=--release`` on a clean
 drc-rails           7aff228   ``signoff run --only drc`` on the working layout       3 of 3 items (PARTIAL)    
 record-2            7aff228   ``signoff run --only`` twelve checks ``--record``,     12 passed (PARTIAL)       
                               on the working layout
-release-1.0         RELCOMMIT ``make signoff SIGNOFF_MODE=--release`` on a clean     RELEASE_VERDICT
+release-1.0         see 6     ``make signoff SIGNOFF_MODE=--release`` on a clean     see section 6
                               checkout
 ==================  ========  =====================================================  ===========================
 
@@ -132,4 +132,9 @@ worst drop fell to the metadata macros' 10.4 mV, since the cells in the bank
 channels now reach the M5 straps through both rails (``doc/spec.rst``,
 section 11.3). The bus plan's tables were renewed from this run.
 
-RELEASE_SECTION
+6. Release run
+==============
+
+``release-1.0`` runs the release bars on a clean checkout of the commit that
+follows this record. Its verdict and figures are given in
+``runs/release_1.0.rst``.
