@@ -14,20 +14,18 @@ member sessions, arriving from eight ingress MACs, onto one 128-bit stream to
 the egress MAC of a matching-engine partition. The exchange gateway
 aggregation ASIC holds four copies, one per partition, chained on one control
 ring. The hand-off views and the make targets that build them are listed in
-``README.md``.
+the README.
 
-Figures in these notes come from the routed layout of commit a10a942, which
-``make signoff`` on a clean checkout of 951c5ae rebuilt with the same final
-DEF (SHA-256 beginning 6ab1929e4c513bb6). Clock figures come from sign-off's
-timing of that DEF (run ``timing-grid`` of ``runs/runs.csv``), supply figures
-from its power and drop checks (run ``ir-grid``, ``runs/ir_grid.rst``), and
-pin positions, scan chains and timing models from the rebuild's own checks and
-views. In that rebuild the sign-off command stopped before its first check, so
-no whole sign-off run has judged this layout yet. The ring crossing changed
-after 951c5ae (the echo's age, ``doc/spec.rst`` section 9.3), so the layout of
-the current RTL differs from the one that these figures describe. Each figure
-names the item, figure or check that gave it. All of them will be restated
-from the run that signs the block off.
+Figures in these notes describe the routed layout of commit 7aff228, which is
+the layout of the current RTL (final DEF SHA-256 beginning 9e7e9320449e08f6).
+Clock, timing and supply figures come from sign-off run ``record-2`` on that
+layout, whose checks of size, placement, bench, electrical limits, slack,
+corners, exceptions, constraints, clocks, power, static drop and routing all
+passed. It left out the other checks of a whole run, among them DRC, LVS,
+antennas, the grid, crossings and equivalence. Pin positions, scan chains and
+timing models come from ``make views`` on the same database. Each figure names
+the item, figure, view or check that gave it. The figures of the release run
+are given in the README and in the release record (``runs/release_1.0.rst``).
 
 2. Outline and notch
 ====================
@@ -43,23 +41,23 @@ Notch, north-east        137.16 x 88.56 um
 Inner corner             (255.96, 108.00) um
 Area of the L            65,124.8 um2
 Core margin              1.08 um inside every edge and wall
-Orientation signed off   N
+Orientation              N, the only one checked
 =======================  ===================================
 
 The notch is the keep-out of the egress MAC, and the block has no shape in it
 on any layer. The abstract (``sequencer.lef``) is a rectangle of the bounding
 box, as LEF requires, with its obstructions cut back to the L by
-``flow/abstract_notch.py``, so the notch is free on M1 to M9. The M9 supply
-straps that run under the notch end at y = 107.0 um, 1.0 um short of its
-south wall. The abstract obstructs the L up to both inner walls, so the
-egress MAC keeps the kit's spacing from them with its own shapes. It connects
-to the pins of section 10 from inside the notch, on M5 across the south wall
-and on M4 across the west wall.
+``flow/abstract_notch.py``, so the notch is free on M1 to M9. The abstract
+obstructs M2 to M7 up to both inner walls, so the egress MAC keeps the kit's
+spacing from them with its own shapes. It connects to the pins of section 10
+from inside the notch, on M5 across the south wall and on M4 across the west
+wall.
 
-Each of the four copies keeps its notch for its own egress MAC. The block was
-signed off in orientation N alone. A mirrored copy moves the notch to another
-corner of its box and reverses the pin order of section 10 in chip
-coordinates, and its straps then need the bump check of section 7 again.
+Each of the four copies keeps its notch for its own egress MAC. The views and
+the sign-off checks describe orientation N alone. A mirrored copy moves the
+notch to another corner of its box and reverses the pin order of section 10
+in chip coordinates, and its straps then need the bump check of section 7
+again.
 
 3. Pins
 =======
@@ -113,45 +111,45 @@ On the west edge the ring pins run from south to north as ``ring_clk``,
 tree inside the block. The insertion delay is the mean clock arrival at the
 port registers, counted from the block's clock pin, and the port skew is the
 largest offset of a port register from that mean. Their values at each corner
-are given in the following table, from the report's figures
-``clock_arrival_<clock>_func_<corner>_ns`` and its items
-``clocks/port_skew/func/<corner>/<clock>``. The shift mode gives the same
-insertion delays.
+are given in the following table, from the figures
+``clock_arrival_<clock>_func_<corner>_ns`` and the items
+``clocks/port_skew/func/<corner>/<clock>`` of run ``record-2``. The shift
+mode gives the same insertion delays.
 
 ======  ===============  ==============  ===============  ==============
 Corner  clk insertion    clk port skew   ring_clk         ring_clk port
         (ns)             (ps)            insertion (ns)   skew (ps)
 ======  ===============  ==============  ===============  ==============
-SS      0.302            24.6            0.127            0.9
-TT      0.232            18.5            0.096            1.1
-FF      0.192            16.2            0.079            1.3
+SS      0.330            14.3            0.126            3.5
+TT      0.252            12.5            0.096            1.6
+FF      0.209            11.0            0.078            1.2
 ======  ===============  ==============  ===============  ==============
 
 The port skew limits are 58.8 ps for ``clk`` and 500 ps for ``ring_clk`` (5%
-of each period). The block's clock skew is 38 ps (figure
-``clock_skew_ns``).
+of each period). The block's clock skew is 24.7 ps (figure
+``clock_skew_ns`` of the same run).
 
 Every port budget counts from the mean arrival at the port registers. The
 chip must therefore balance the block's ``clk`` pin as a sink with the
 insertion delay of the table, at each corner, against the registers of the
 ingress MACs, the egress MAC and the chip-time source that face the block, so
 that both sides take the same edge. What the chip leaves of skew between those
-registers and the block's mean arrival comes out of the port budgets of
-``doc/interface.rst``, section 1. The timing models carry the insertion delay
-as clock-tree-path arcs on ``clk`` and ``ring_clk`` (section 8).
+registers and the block's mean arrival comes out of the port budgets given in
+*Sequencer interfaces*, section 1. The timing models carry the insertion
+delay as clock-tree-path arcs on ``clk`` and ``ring_clk`` (section 8).
 
 The ring's data passes from copy to copy. Its setup check is loose at 10 ns,
 but hold bounds how late a copy may receive ``ring_clk`` after the copy before
-it on the ring. In the fast model, at the smallest clock slew and load, the
-earliest arc of ``ring_tx``, ``ring_tx_valid`` and ``ring_tx_sof`` is 136.7 ps
-(``ring_tx_valid``) and the largest hold check of ``ring_rx``,
-``ring_rx_valid`` and ``ring_rx_sof`` is 57.5 ps (``ring_rx``), so
-``ring_clk`` may reach a copy up to about 79 ps after it reaches the one
+it on the ring. In ``sequencer_fast.lib``, at the smallest clock slew and
+load, the earliest arc of ``ring_tx``, ``ring_tx_valid`` and ``ring_tx_sof``
+is 140.2 ps (``ring_tx_sof``) and the largest hold check of ``ring_rx``,
+``ring_rx_valid`` and ``ring_rx_sof`` is 58.8 ps (``ring_rx_valid``), so
+``ring_clk`` may reach a copy up to about 81 ps after it reaches the one
 before it, plus the delay of the wire between them.
 
 While ``clk`` is stopped, or runs with a period of 1.38 ns or more, the ring
 node answers every frame for the block ``NOT_EXECUTED``, within the bounds
-that the interface gives in its section 5.1. A read answered just as ``clk``
+given in *Sequencer interfaces*, section 5.1. A read answered just as ``clk``
 stops or slows can carry 0x00 or the value of an earlier read, so the host
 should not read a copy whose core clock it is about to stop or slow.
 
@@ -160,13 +158,15 @@ should not read a copy whose core clock it is about to stop or slow.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and low active. Each reaches its
 domain through a two-flop synchronizer, so its clock must run while it is low,
-and the interface requires the pin to be low at two rising edges of that clock
-or more (``doc/interface.rst``, section 1). A pulse of three cycles or more is
+and the pin must be low at two rising edges of that clock or more
+(*Sequencer interfaces*, section 1). A pulse of three cycles or more is
 recommended, so that a pin that moves close to an edge is still sampled low at
 two edges. Three cycles is also the shortest reset that the testbench applies.
 No port accepts a transfer while the logic behind it is in reset. What a reset
 of one domain alone does, and when the first access after it is served, are
-given in the following table, with the sections that hold the full rules.
+given in the following table, with the sections of the specification
+(*Nagpuri-SEQ ingress order sequencer*) and of *Sequencer interfaces* that
+hold the full rules.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +186,7 @@ given in the following table, with the sections that hold the full rules.
        drops the first message that it then receives, counted in DROP_RESET.
        Frames for this block are executed again from at most 7 ring cycles
        after ``rst_n`` rises.
-     - ``doc/spec.rst`` sections 3 and 9.3, ``doc/interface.rst`` sections 2
-       and 5.1
+     - Specification, sections 3 and 9.3. Interfaces, sections 2 and 5.1
    * - ``ring_rst_n`` alone
      - Traffic goes on with its configuration. Frames in the node are lost,
        and ``ring_tx_valid`` is low from the third ``ring_clk`` edge after
@@ -195,22 +194,23 @@ given in the following table, with the sections that hold the full rules.
      - The node passes nothing until a byte with ``ring_rx_sof``. A frame is
        taken when its first byte is sampled at the second ``ring_clk`` edge
        after the release or later.
-     - ``doc/spec.rst`` sections 3 and 9.3, ``doc/interface.rst`` section 5.1
+     - Specification, sections 3 and 9.3. Interfaces, section 5.1
 
 The egress MAC must be reset with ``rst_n``, or must discard a frame that a
 core reset cut short. After every core reset, power-up included, an ingress
 MAC that knows it starts at a message boundary may send one short message of
 its own (two beats) to open the port. A core reset returns the configuration
 to its reset values and loses a write that the ring node answered as executed
-just as ``rst_n`` fell (``doc/interface.rst``, section 6), so the host writes
+just as ``rst_n`` fell (*Sequencer interfaces*, section 6), so the host writes
 the configuration again after each core reset.
 
 6. Scan
 =======
 
 The block has full scan in 16 chains, stitched by location after global
-placement, and all of its 22,968 registers are scan flops. The scan ports are
-given in the following table.
+placement, and all of its 22,968 registers are scan flops (figure
+``registers`` of run ``record-2``). The scan ports are given in the following
+table.
 
 =====================  =====  ===========================================================
 Port                   Dir    Use
@@ -221,12 +221,19 @@ Port                   Dir    Use
 ``scan_mode``          in     test mode, in which the resets follow their pins
 =====================  =====  ===========================================================
 
+``make views`` writes the chains as ``sequencer_scan_chains.txt``, one line a
+chain, with the chain's index followed by its instances from ``scan_in`` to
+``scan_out``. Stitching orders the chains afresh on each layout, so the file
+must be taken again with each new netlist.
+
 Chain 0 begins with the 217 flops of the ring domain, so ``scan_in[0]`` is
 timed against ``ring_clk``. A lockup latch (``scan_lockup``, a
 DLLx1_ASAP7_75t_L) follows them where the chain enters the core domain, and
-holds the last ring bit until the core edge. The lengths of the chains, and
-whether a chain inverts the data shifted through it, are given in the
-following table. The tester's expected values follow that polarity.
+holds the last ring bit until the core edge. The latch is listed in the chain
+file but is not a shift stage. The scan flops of the kit have an inverting
+output alone, so a chain with an odd number of flops inverts the data shifted
+through it. The lengths and polarity of the chains are given in the following
+table, and the tester's expected values follow that polarity.
 
 ==============================  =====  =======
 Chains                          Flops  Inverts
@@ -235,12 +242,9 @@ Chains                          Flops  Inverts
 3, 5, 7, 9, 11, 13, 14, 15      1,435  yes
 ==============================  =====  =======
 
-The lengths and the polarity are the results of ``check-scan-shift`` in
-``make signoff`` at 951c5ae, which shifted a pattern through every chain of
-the final netlist. Stitching orders the chains afresh on each layout, so they
-must be taken again with each new netlist. The stitching step writes them to
-``build/flow/place/scan_chains.txt``, one line a chain from ``scan_in`` to
-``scan_out``.
+The table is read from the chain file of 7aff228. ``check-scan-shift`` on the
+hand-off netlist with that file shifted a pattern through every chain and
+measured the same lengths and polarity.
 
 The settings of the shift mode (``constraints/sequencer_shift.sdc``) are given
 in the following table.
@@ -262,10 +266,9 @@ table of ``signoff/sequencer.toml``).
 7. Supply
 =========
 
-The supply pins are the block's M9 straps, given in the following table. Each
-strap runs the full height of the core west of the inner corner and ends at
-y = 107.0 um under the notch. The straps of the two rails alternate, 2.9 um
-apart, and M8 carries horizontal straps of the same width and pitch.
+The supply pins are the block's M9 straps, given in the following table. The
+straps of the two rails alternate, 2.9 um apart, and M8 carries horizontal
+straps of the same width and pitch.
 
 ======  ======  ===========  ==========  ======================
 Net     Straps  Width (um)   Pitch (um)  Centres x (um)
@@ -274,25 +277,42 @@ VDD     67      1.8          5.8         4.98 to 387.78
 VSS     68      1.8          5.8         2.08 to 390.68
 ======  ======  ===========  ==========  ======================
 
-Signals use M1 to M7. M8 and M9 leave only 1.1 um between straps, so the chip
-should not route over the block. The block's share of the static drop is 3%
-of the supply on each rail. The drop of the chip's own grid and bumps adds to
-it and must fit the rest of the chip's budget.
+Every strap runs the full height of the core, except the 24 of each rail
+whose centres lie at x = 254.38 um (VDD) or 257.28 um (VSS) and east of it,
+which end at y = 107.0 um, 1.0 um below the notch.
+
+Signals are routed on M2 to M7. Run ``record-2`` found no signal wire on M1
+(figure ``wire_length_M1_um``) and no net above M7 (item
+``routing/top_layer``). M8 and M9 leave only 1.1 um between straps, so the
+chip should not route over the block. The block's share of the static drop is
+3% of the supply on each rail. The drop of the chip's own grid and bumps adds
+to it and must fit the rest of the chip's budget.
 
 The block's drop analysis assumes a bump of each rail every 43.2 um in both
 directions over the block, the VSS array offset by half a pitch, each bump
-feeding the nearest M9 strap of its rail. That gives 44 VDD and 30 VSS feed
-points, which ``scripts/power_sources.py`` writes into
-``signoff/power_sources.toml`` (``doc/spec.rst``, section 11.2). A chip whose
+feeding the nearest M9 strap of its rail. On the final DEF that gives 44 VDD
+and 30 VSS feed points, which ``scripts/power_sources.py`` writes into
+``signoff/power_sources.toml`` (specification, section 11.2). A chip whose
 bumps over the block are sparser must repeat the analysis with its own map.
 The macro power that the analysis counts is given in the same section of the
 specification.
 
-Sign-off's drop analysis of the layout (run ``ir-grid``) measured 1.72% on VDD
-and 1.70% on VSS (items ``ir/drop/VDD`` and ``ir/drop/VSS``, 12.1 and 11.9 mV
-at macro clock buffers in the bank channels) at 109.4 mW (``power/total``, the
-workload at the typical corner), within the block's share. Of that power the
-macros draw 67.4 mW (figure ``macro_power_mw``), with 0.58 mW added to each
+The results of run ``record-2`` are given in the following table. Power is
+that of the testbench's workload run at the typical corner, and the drop is
+the static drop from the feed points above.
+
+==========================  ============================  ==============================
+Figure                      Value                         Item or figure
+==========================  ============================  ==============================
+Drop on VDD                 10.4 mV (1.49%)               ``ir/drop/VDD``
+Drop on VSS                 9.2 mV (1.32%)                ``ir/drop/VSS``
+Total power                 109.9 mW                      ``power/total``
+Macro power                 67.4 mW                       ``macro_power_mw``
+==========================  ============================  ==============================
+
+The worst drop of both rails lies at the metadata macros at the top of the
+bank array, on VDD at the macro of port 1 (34.6, 106.8 um) and on VSS at that
+of port 0 (12.0, 106.4 um). The macro power holds 0.58 mW added to each
 256x64 macro's Liberty figure and none to the 64x28 macro's. Power and drop
 rest on the macros' typical-only views and are estimates.
 
@@ -303,14 +323,15 @@ One Liberty model is written for each corner, as given in the following table.
 Each is written in a session of its own with only that corner's cell libraries
 loaded, on that corner's parasitics, from the functional constraints without
 their ``set_driving_cell`` lines, because the chip drives the ports with its
-own cells.
+own cells. The minimum periods are those of the models that ``make views``
+wrote on 7aff228.
 
 =========  =========================  ==================  =====================
 Corner     File                       Conditions          ``clk`` min. period
 =========  =========================  ==================  =====================
-slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1089.8 ps
-typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    772.8 ps
-fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     659.7 ps
+slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1069.8 ps
+typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    753.8 ps
+fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     656.1 ps
 =========  =========================  ==================  =====================
 
 The models cover the functional mode. The shift mode is timed at the top from
@@ -321,32 +342,43 @@ extraction rules, so the three SPEF files hold the same parasitics.
 
 The constraints derate cell and net delays by 0.95 early and 1.05 late, the
 macros by 0.90 and 1.10. To see where the derate lands, the slow model was
-written again from the same constraints without the derate lines, on the final
-database of ``make signoff`` at 951c5ae, beside a control written the same way
-with the derate, which matched the hand-off model to within 0.1 ps. Against
-the model without derate, the hand-off model carries the derate in its input
-setup checks (17.2 to 37.1 ps more on ``clk``, 6.5 to 13.9 ps on
-``ring_clk``), its input hold checks (19.5 to 33.3 ps more on ``clk``), its
-pulse widths and its minimum period (70.3 ps more on ``clk``), and none in its
-clock-to-output arcs or its clock-tree paths. The chip must therefore apply
-its own OCV derate to the block's output arcs and insertion delay, and must
-not derate the input checks again. A third model, written without the
-uncertainty lines, differs only in its minimum period, by 35 ps. The minimum
-period therefore holds the 35 ps setup uncertainty of ``clk``, while the input
-checks hold none, so the chip's own uncertainty applies to the port paths. The
-model writer leaves out path exceptions with ``-through`` or ``-to``, so a
-model can be tighter than the block.
+written again without the derate lines, on the final database and slow SPEF
+of 7aff228. A control written the same way with the derate matched the
+hand-off model to within 0.1 ps at every table point that both share. What
+the hand-off model carries beyond the model without derate is given in the
+following table.
+
+=========================  ==================  ==================
+Arcs                       ``clk`` (ps)        ``ring_clk`` (ps)
+=========================  ==================  ==================
+Input setup checks         19.0 to 36.0        6.5 to 14.3
+Input hold checks          19.6 to 34.4        7.4 to 14.7
+Minimum pulse widths       30.1 to 36.0        11.0 to 15.4
+Minimum period             54.9                38.1
+Clock-to-output arcs       below 0.1           below 0.1
+Clock-tree paths           below 0.1           below 0.1
+=========================  ==================  ==================
+
+The chip must therefore apply its own OCV derate to the block's output arcs
+and insertion delay, and must not derate the input checks again. A third
+model, written without the uncertainty lines, differs only in its minimum
+periods, by 35.0 ps. The minimum period therefore holds the 35 ps setup
+uncertainty, while the input checks hold none, so the chip's own uncertainty
+applies to the port paths. The model writer leaves out path exceptions with
+``-through`` or ``-to``, so a model can be tighter than the block.
 
 9. Four copies
 ==============
 
 The control ring passes through the four copies in a daisy chain, and each
 node delays it by 4 cycles of ``ring_clk``. A frame for the n-th copy after
-the host carries HOP = n - 1 in its header (``doc/interface.rst``, section
-5.1), and a frame returns to the host with DONE = 0 when its HOP was 4 or
-more. Every copy answers the same ID (0x51), so a copy is known only by its
-place on the ring. The ``ring_alert`` outputs of the four copies can be ORed
-by the host.
+the host carries HOP = n - 1 in its header (*Sequencer interfaces*, section
+5.1). Each copy that the frame passes lowers HOP by one, the copy that sees
+HOP = 0 executes it and sets DONE, and a frame returns to the host with
+DONE = 0 when its HOP was 4 or more. Every copy answers the same ID (0x51), so
+a copy is known only by its place on the ring. The ``ring_alert`` outputs of
+the four copies can be ORed by the host, which then reads ALERT_PORTS of each
+copy to find the port.
 
 The chip-time bus enters each copy on the west edge and leaves on the notch's
 west wall exactly 4 cycles later, for the egress MAC. Every copy must receive
@@ -369,9 +401,8 @@ y. ``make check-pin-order`` holds the table to the routed DEF, and
 .. pin-order table begin
 
 The table was written by ``scripts/pin_order.py`` from the final DEF of
-``make signoff`` on a clean checkout of 951c5ae (SHA-256 beginning
-6ab1929e4c513bb6, the layout of a10a942), and ``check-pin-order`` passed on
-that DEF in the same run.
+7aff228 (SHA-256 beginning 9e7e9320449e08f6), and ``check-pin-order`` passed
+on that DEF.
 
 =====  =====  ==================  ===  =====  =======  =======
 Wall   Order  Pin                 Bit  Layer  x (um)   y (um)
