@@ -271,8 +271,9 @@ following table.
        5.8 um, M5 to M7 twice as dense in the core, and macro grids of M5
        straps across every M4 stripe, twice as dense over the metadata
        macros.
-     - sign-off ``power`` and ``ir`` on the final layout (run ``ir-grid``:
-       1.72% on VDD, 1.70% on VSS); ``runs/ir_grid.rst``
+     - sign-off ``power`` and ``ir`` on the final layout (run ``record-2``:
+       1.49% on VDD, 1.32% on VSS; run ``ir-grid``, before the M2 rails of
+       F5, 1.72% and 1.70%); ``runs/ir_grid.rst``
    * - F3
      - Global routing of the frozen layout left 316 gcell edges over the
        adjusted capacity, most at the hub by the notch's inner corner, where

@@ -140,7 +140,13 @@ The drop map of the final layout (run ``ir-v26``) below runs from 0 to 3%.
 .. image:: ir_drop_after.png
 
 The grid takes M5, M6 and M7 tracks. Global routing and timing of the same
-layout are in ``runs/route_overflow.rst``. The whole sign-off of the closed
+layout are in ``runs/route_overflow.rst``.
+
+The grid of this record had no M2 rails, and its V1 stacks on bare M1 broke
+the deck's V1.S.3 in a later release try. The M1 and M2 rails are back since
+2944843, and sign-off's drop on that layout (run ``record-2``) is 1.49% on
+VDD and 1.32% on VSS, at the metadata macros of ports 1 and 0; the macros'
+clock buffers in the channels fell to 7.6 and 7.9 mV. The whole sign-off of the closed
 layout is ``runs/signoff_closure.rst``.
 
 5. Not checked
