@@ -50,18 +50,20 @@ Planned size                           about 100,000 cells at ``S`` = 6 (section
 ``SESSIONS_PER_PORT`` in ``seq_pkg`` sets the number of sessions of a port.
 The sorter has one cell per session, so the sorter and the session table scale
 with it, while the banks, the read path and the egress do not. Session ``s``
-of a port owns slots ``s*K`` to ``s*K+K-1`` of the port's 64 slots; with
+of a port owns slots ``s*K`` to ``s*K+K-1`` of the port's 64 slots. With
 ``S`` = 6 or 10 the last four slots are unused. Throughput does not depend on
 ``S``.
 
-The requirements' original estimate was about 50,000 cells. The first
-synthesis gave 114,148 cells at ``S`` = 8 and 100,043 at ``S`` = 6
-(``runs/sessions_per_port.rst``), twice that estimate at every allowed value,
-because the library has neither a scan flop with a true output nor a flop
-with an enable. Registers keep their polarity, so an inverter stands behind
-each scan flop, and each register that loads on an enable has its own hold
-multiplexer. ``S`` was then set to 6, the allowed value nearest to the
-estimate, and the planned size is about 100,000 cells at ``S`` = 6.
+The requirements plan 8 sessions a port (64 in all), accept 6 to 10 after trial
+synthesis, and estimate about 50,000 cells. The first synthesis gave 114,148
+cells at ``S`` = 8 and 100,043 at ``S`` = 6 (runs ``synth-s8`` and
+``synth-s6``, ``runs/sessions_per_port.rst``), twice that estimate at every
+allowed value, because the library has neither a scan flop with a true output
+nor a flop with an enable. Registers keep their polarity, so an inverter stands
+behind each scan flop, and each register that loads on an enable has its own
+hold multiplexer. ``S`` was then set to 6, the allowed value nearest to the
+estimate, and the planned size is about 100,000 cells at ``S`` = 6. Run
+``record-2`` of the final layout synthesized 100,293 cells.
 
 The widths used throughout are listed in the following table.
 
@@ -92,7 +94,7 @@ the release of a reset reach the domain two edges after the pin moves, and
 the clock must run while the pin is low. In functional mode the raw pin then
 drives nothing but the synchronizer's first stage.
 
-The scan bypass is the kit's AND-OR cell AO22x1, instantiated by hand in
+The scan bypass is the kit's AND-OR cell AO22x1, instantiated directly in
 ``seq_reset_sync``, whose output is
 ``scan_mode & !pin | !scan_mode & second_stage``. With ``scan_mode`` high the
 domain's reset follows the pin, so that the tester controls it, and with
@@ -113,7 +115,7 @@ shift    10 ns                10 ns, same edge     1          1
 =======  ===================  ===================  =========  ===========
 
 A reset of the core alone (``rst_n``) lowers every ``in*_tready`` and
-``eg_tvalid`` in the same cycle in which the synchronized reset rises (they
+``eg_tvalid`` in the same cycle in which the synchronized reset asserts (they
 are gated by it behind their registers), empties every queue and bank pointer,
 and returns the core registers to their reset values. A beat that transfers in
 the two cycles before that is taken by the logic and then lost with the rest
@@ -173,7 +175,7 @@ from the port's commit register, and is counted when it is granted (or at
 once, as HELD, when the session is masked or short of tokens). In every
 other state a commit is counted when it arrives. The first message counted
 behind nothing becomes the head, and its key is kept in the session's head
-register; later messages write their time and length to the meta store. In
+register. Later messages write their time and length to the meta store. In
 IN_FLIGHT the re-insertion step finds a new commit through the count, so a
 message is never inserted twice and its slot credit is never returned twice.
 A commit that must write the meta store waits at its port in the cycle in
@@ -256,13 +258,17 @@ Cycle  Step
 5.1 Key order
 -------------
 
-A key is {age, time, rank, session}. Key ``a`` is earlier than key ``b`` when
-its age is higher; with equal ages, when its time precedes by the wrapped
-compare used for timestamp-wise hit sorting in *Back-end and interface
-implementation of the STS-XYTER2 prototype ASIC for the CBM experiment at
-FAIR* (section "STS-XYTER2 Back-end"), that is when
-``(a.time - b.time) mod 2^24`` is ``2^23`` or more; with equal times, when its
-rank is lower; with equal ranks, when its session number is lower.
+A key is {age, time, rank, session}. Key ``a`` is earlier than key ``b`` by
+the first of the following rules that tells them apart.
+
+1. The key with the higher age is earlier.
+2. With equal ages, ``a`` is earlier when its time precedes by the wrapped
+   compare used for timestamp-wise hit sorting in *Back-end and interface
+   implementation of the STS-XYTER2 prototype ASIC for the CBM experiment at
+   FAIR* (section "STS-XYTER2 Back-end"), that is when
+   ``(a.time - b.time) mod 2^24`` is ``2^23`` or more.
+3. With equal times, the key with the lower rank is earlier.
+4. With equal ranks, the key with the lower session number is earlier.
 
 The age of a key counts the boundaries of chip time at multiples of 2^21
 ticks crossed since the message arrived, and saturates at 3. A boundary
@@ -294,7 +300,7 @@ after the walker's visit that finds it refilled or unmasked, and the walker
 visits each session once every ``N`` cycles. No message leaves ahead of an
 earlier eligible one. Seen at the ports, a message whose last beat entered
 the port register in cycle ``c`` is eligible by cycle ``c + 7`` when its
-session had no head and its bank was not reading; a bank drain delays the
+session had no head and its bank was not reading. A bank drain delays the
 commit by the cycles in which the bank reads, and a commit held behind the
 loop's meta read waits one cycle more.
 
@@ -303,12 +309,12 @@ loop's meta read waits one cycle more.
 
 The sorter has ``N`` cells in a line, and each cell talks only to its
 neighbours. A cell holds a permanent entry and may receive an entry in transit
-from the cell before it. An entry is {valid, age, time, rank, session,
+from the cell before it. An entry is {valid, age, time, rank,
 session}. Cell 0 always holds the earliest entry after each clock edge.
 
 An insertion enters cell 0. Each cell keeps the earlier of its entry and the
 entry in transit and passes the later one on, one cell per cycle. A pop
-removes cell 0; cell 0 then takes the earlier of the entry inserted in the
+removes cell 0, and cell 0 then takes the earlier of the entry inserted in the
 same cycle (if any) and cell 1's entry, and the emptied cell travels down as
 a hole, each cell refilling from the next in the same way.
 
@@ -400,8 +406,8 @@ The ring is 8 bits wide with a valid and a start-of-frame bit, runs on
 node delays the ring by 4 cycles, which gives a read the time to fetch a core
 register. The header decides, as it leaves the node, whether the frame is
 executed, and the read request, the write and the data byte follow that
-decision. The frame format and the register map are given in
-``doc/interface.rst``.
+decision. The frame format and the register map are given in *Sequencer
+interfaces*, section 5.
 
 9.2 Write crossing
 ------------------
@@ -415,8 +421,8 @@ registers the write at the next edge. Reads cross by a request and
 acknowledge handshake with the data held stable.
 
 The interface bounds a write's effect to 16 core cycles after the ring edge
-that samples its data byte. The steps at the core period of 1.176 ns are
-given in the following table.
+that samples its data byte (*Sequencer interfaces*, section 5.2). The steps
+at the core period of 1.176 ns are given in the following table.
 
 ===============================================================  ===========
 Step                                                             Core cycles
@@ -438,9 +444,9 @@ write act from the core edge at the data byte's ring edge to 17 core edges
 later (16 cycles and one edge for the count), and a flush 4 edges more. The
 ring run writes a MASK and a FLUSH into a stream of one session's 16-byte
 messages and reports between which first beats each took effect, so the
-report is only as fine as the spacing of the messages. At the current RTL
-the mask acted between the first beats 10 and 12 core cycles after the data
-byte, and the flush between 12 and 20.
+report is only as fine as the spacing of the messages. In the ring run on the
+RTL of commit b701f2d (Verilator), the mask acted between the first beats 10
+and 12 core cycles after the data byte, and the flush between 9 and 14.
 
 9.3 Resets and the core clock check
 -----------------------------------
@@ -495,10 +501,10 @@ After the clock slows, the interval in progress may still count as fast and
 two slow intervals must follow, about 12 ring cycles, and the flag takes up
 to 3 ring cycles more to reach a header. After the clock is fast again, one
 whole fast interval must follow, about 8 ring cycles, and the same 3. Both
-stay within the 16 and 13 ring cycles that the interface allows. The ring run
-of the bench sets the core period to 1.25 ns, where every frame must be
-executed, and to 1.45 ns, where frames must leave ``NOT_EXECUTED`` from 16
-ring cycles on. Its core_clock run slows ``clk`` to periods from 1.31 to
+stay within the 16 and 13 ring cycles that the interface allows
+(*Sequencer interfaces*, section 5.1). The ring run of the bench sets the
+core period to 1.25 ns, where every frame must be executed, and to 1.45 ns,
+where frames must leave ``NOT_EXECUTED`` from 16 ring cycles on. Its core_clock run slows ``clk`` to periods from 1.31 to
 2.50 ns and stops it inside streams of frames, and holds every answer to the
 interface's bounds.
 
@@ -524,9 +530,11 @@ executed always finds room. The core side sets its read pointer to the write
 pointer when the fill exceeds 4, which only a stale synchronizer stage after a
 stop can show.
 
-A read answered as executed can still carry 0x00 when the core clock stops or
-slows within the ring cycle after its header leaves, because the header's
-answer is already sent. The interface states this, and the bound on it.
+A read answered as executed can still carry 0x00, or the value of an earlier
+read of this block, when the core clock stops or slows within the ring cycle
+after its header leaves, because the header's answer is already sent. The
+interface states this, and the bound on it (*Sequencer interfaces*, section
+5.1).
 
 10. Floorplan
 =============
@@ -571,7 +579,7 @@ its box.
 Ingress pins stand on the south edge in port order. Chip time, the ring,
 scan, clocks and resets stand on the west edge. The egress pins stand on the
 notch's south wall and the forwarded time on its west wall, in the order that
-``doc/integration.rst`` lists.
+the integration notes list (*Sequencer integration*, section 10).
 
 11. Clock, power and scan
 =========================
@@ -583,16 +591,18 @@ has its own small tree. Configuration and counter registers are clock-gated
 through ``seq_clock_gate``, whose test enable is ``scan_en``.
 
 Cells are LVT, with SLVT only where timing needs it (at most 28% of cells).
-Signals route on M2 to M7, with M1 for cell pins and rails.
+Signals route on M2 to M7. M1 carries the cell pins and the rails, and M2
+also carries a rail over each M1 rail (section 11.1).
 
 11.1 Power grid
 ---------------
 
-The static drop is at most 3% (21 mV) on each rail. The grid is sized for
-2.2% (15 mV), which leaves margin for the clock tree, repair buffers and
-activity that the estimates below leave out. The currents at 0.7 V that size
-it are given in the following table, with the power of the workload run of
-the bench and the macro power of section 11.2.
+The static drop is at most 3% (21 mV) on each rail. The budgets of the
+levels below add up to 17 mV (2.4%) at the worst load, which leaves 4 mV of
+the limit for the clock tree, repair buffers and activity that the estimates
+below leave out. The currents at 0.7 V that size the grid are given in the
+following table, with the power of the workload run of the bench and the
+macro power of section 11.2.
 
 =============================  ============  ==========================================
 Load                           Current       Area it is drawn from
@@ -621,7 +631,7 @@ M6, V5   0.288 um every 5.4 um       as core                        5 mV
 M5, V4   0.12 um every 5.4 um        0.216 um every 1.44 um         3 mV
                                      (metadata), 2.88 um (payload)
 M4       macro stripes               0.096 um, 0.768 um apart       0.1 mV
-M1, M2   rails, V2-V4 to each M5    none                           1 mV
+M1, M2   rails, V2-V4 to each M5     none                           1 mV
 Sum                                                                 17 mV
 =======  ==========================  =============================  ========
 
@@ -651,7 +661,7 @@ ohm a square on M7 to M9, 0.38 on M6, 0.463 on M5, and 11.8 ohm a V4 cut).
   V4 stack 0.5 mV. M2 carries a rail over each M1 rail, joined to it by V1
   along its length, and the stacks to M5 start on M2. The M2 rail takes one
   horizontal track in seven, but a V1 stack on a bare M1 rail has no M2
-  end-cap and breaks the deck's corner spacing of V1 (design review, F5).
+  end-cap and breaks the deck's corner spacing of V1 (*Design review*, F5).
 - The macro grids hold the core straps 0.3 um off each macro, inside the
   1.5 um placement halo, so that the rows between a payload macro and the
   metadata macro above it reach a strap.
@@ -675,10 +685,10 @@ drop. The requirements give no bump map, so the block assumes a bump of each
 rail every 43.2 um in both directions, with the VSS array offset by half a
 pitch, a micro-bump pitch. Each bump feeds the nearest M9 strap of its rail,
 within half a bump pitch. ``scripts/power_sources.py`` writes the points from
-the final DEF into ``signoff/power_sources.toml`` (44 VDD and 30 VSS points;
-the bumps over the notch and beyond the outline feed nothing). A
-chip whose bumps are sparser over the block must repeat the analysis with
-its own map.
+the final DEF into ``signoff/power_sources.toml``, 44 for VDD and 30 for VSS,
+since the bumps over the notch and beyond the outline feed nothing. A chip
+whose bumps are sparser over the block must repeat the analysis with its own
+map.
 
 The macro power for the static drop is counted as follows. Sign-off adds a
 locked figure for each macro to the power that the macro's Liberty gives at
@@ -695,7 +705,8 @@ needs the figures stated again.
 
 The measured drop is given in the following table, from sign-off's static
 analysis of the final layout at commit 7aff228 (run ``record-2``,
-``runs/signoff_closure.rst``).
+``runs/signoff_closure.rst``). The figures are estimates, because the macros'
+power rests on their typical-only Liberty and the figures of section 11.2.
 
 ==========================  ===========  ===========
 Point                       VDD          VSS
