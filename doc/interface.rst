@@ -131,8 +131,9 @@ never lowers ``eg_tvalid`` inside a message while it has the message's next
 beat, and sustains one 64-byte message every 4 cycles while an eligible head
 exists and ``eg_tready`` is high.
 
-Messages leave in key order among eligible heads (``doc/spec.rst``, section
-5). Each session's messages leave in the order in which they arrived.
+Messages leave in key order among eligible heads, with the key order and
+eligibility of the specification, sections 5.1 and 5.2. Each session's
+messages leave in the order in which they arrived.
 
 4. Chip time
 ============
@@ -205,7 +206,7 @@ back at 1.25 ns or less            executed from at most 13 ring cycles after th
 
 Between these bounds a frame may get either answer, and an executed frame has
 its effect as follows. In shift mode the core clock runs at 10 ns, so every
-frame leaves with NOT_EXECUTED = 1.
+frame for this block leaves with NOT_EXECUTED = 1.
 
 A write that leaves executed is applied exactly once. While four writes wait
 in the crossing, every frame for this block leaves NOT_EXECUTED, so no write
@@ -248,7 +249,7 @@ table.
 Address            Name             Access  Reset    Meaning
 =================  ===============  ======  =======  =================================================================
 0x0000             ID               RO      0x51     block identifier
-0x0001             SESSIONS         RO      S        sessions per port
+0x0001             SESSIONS         RO      S (6)    sessions per port
 0x0008             ALERT_PORTS      RO      0x00     bit p: a session of port p has its alert set
 0x0020             AGE_SATURATED    RC      0x00     keys of age 3 entering the sorter or popped before it, saturating
 0x0021             STALE_DISCARDS   RC      0x00     stale or masked entries removed at sorter cell 0, saturating
@@ -277,7 +278,7 @@ edge.
 
 AGE_SATURATED counts a key once, when it is taken into the sorter from the
 insert arbiter or the re-insertion register with age 3, or popped from there
-with age 3 without entering the sorter (``doc/spec.rst``, section 5.1). A key
+with age 3 without entering the sorter (specification, section 5.1). A key
 whose age reaches 3 inside the sorter is not counted.
 
 6. Requests that meet
