@@ -88,8 +88,9 @@ register off a taken site to the nearest free one.
 3. Layers, repeaters and slack
 ==============================
 
-Signals route on M2 to M7 and reach the cell pins on M1. M8 and M9 carry
-power. The layers of a stage are those that the routed wires of its nets use.
+Signals route on M2 to M7 and reach the cell pins on M1, where M1 and M2 also
+carry the cells' supply rails. M8 and M9 carry power. The layers of a stage
+are those that the routed wires of its nets use.
 
 A hop is the distance between two consecutive cells of a stage (registers,
 repeaters or logic gates), measured from a net's driver pin to a sink pin of
@@ -226,14 +227,15 @@ The boxes in sections 4 to 7 are those of the frozen outline. The measured
 figures (layers, spans, slacks and Exact) are of the routed layout of commit
 7aff228 (DEF SHA-256 9e7e9320449e08f6...), and of sign-off's timing of that
 DEF (run ``record-2`` of ``runs/runs.csv``, ``signoff run --only`` with
-``--record``). They are renewed from each
-new layout and its sign-off run, and ``make signoff`` holds them to its own
-run on a rebuilt layout.
+``--record``). ``make check-bus-plan`` passes on that DEF with the timing of
+``record-2``. The tables are renewed from each new layout and its sign-off
+run, and ``make signoff`` holds them to its own run on a rebuilt layout.
 
 The figures are held to the layout by ``make check-bus-plan``, which reads
 the routed DEF (``BUS_PLAN_LAYOUT``, by default ``build/flow/final``) in
-OpenROAD, and the whole sign-off run (``BUS_PLAN_SIGNOFF``, by default
-``build/signoff/full``). A stage's nets and cells are those on paths from the
+OpenROAD, and the timing of a sign-off run from its output folder
+(``BUS_PLAN_SIGNOFF``, by default ``build/signoff/full``, where ``make
+signoff`` writes). A stage's nets and cells are those on paths from the
 outputs of its first end to the data inputs of its second end, stopping at
 registers and macros. The check fails, with a line that says why, when:
 
@@ -261,14 +263,15 @@ measured one, and passes only when the check fails on both.
 9. Deviations of the measured layout
 ====================================
 
-Every station holds its registers in its box, and no stage hops further than
-the planned 150 um. Two earlier deviations were mended in the flow at commit
-af36340. The stamp stations held none of their own registers, because the
-floorplan took ``stamp_time[p]`` as port p's while synthesis flattens the
-stampers' outputs as given in section 2. Nine stages hopped up to 251 um, six
-of them on the write path from a gate of a bank's macro wrapper to the
-macro's data pin; the flow's design repair now splits every wire over 150 um
-(``MAX_WIRE_LENGTH``), and the longest hop is 149.7 um (buffer_6 > bank_6).
+On the measured layout every station holds its registers in its box, no
+stage hops further than the planned 150 um, and every stage meets setup with
+at least 0.242 ns at the slow corner (in_1 > port_1). The longest hop is
+149.7 um (buffer_6 > bank_6).
 
-Every stage meets setup with at least 0.242 ns at the slow corner
-(in_1 > port_1).
+Two earlier deviations were mended in the flow at commit af36340. The stamp
+stations held none of their own registers, because the floorplan took
+``stamp_time[p]`` as port p's while synthesis flattens the stampers' outputs
+as given in section 2. Nine stages hopped up to 251 um, six of them on the
+write path from a gate of a bank's macro wrapper to the macro's data pin. The
+flow's design repair now splits every wire over 150 um
+(``MAX_WIRE_LENGTH``).
