@@ -9,14 +9,16 @@ Design review
 1. Findings
 ===========
 
-The plan's review findings are given below, each as a concrete failing case
-with the fix made to the plan. Each fix is covered by the runs named in the
-last column. A bench run is a
-``+test=NAME`` run of ``tb/sequencer_tb.sv`` as ``design.json`` lists it
-(``make bench``). A unit run is a target of ``tests/unit/unit.mk``
-(``make unit``), and ``unit-hub`` and ``unit-sorter`` name their
-``+test=NAME`` runs. A model run is a run of ``model/model.mk``
+The tables of this document name the runs that cover each fix. A bench run
+is a ``+test=NAME`` run of the testbench ``tb/sequencer_tb.sv`` as
+``design.json`` lists it (``make bench``). A unit run is a target of
+``tests/unit/unit.mk`` (``make unit``), and ``unit-hub`` and ``unit-sorter``
+name their ``+test=NAME`` runs. A model run is a run of ``model/model.mk``
 (``make model``).
+
+The findings of the plan's review are given in the following table, each as a
+concrete failing case with its severity, the fix made to the plan and the
+runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -32,66 +34,70 @@ last column. A bench run is a
        the pop and re-insertion loop is missed by the loop, stranding the
        head, or inserted twice with its slot returned twice.
      - high
-     - Head state per session; a commit is counted on arrival and inserts
-       only in state NONE; the loop takes the key from the commit register
+     - Head state per session. A commit is counted on arrival and inserts
+       only in state NONE. The loop takes the key from the commit register
        while the meta write waits.
      - model ``session``, bench ``single_session``, ``unit-hub``
        ``loop_commits`` and ``model_s3``
    * - R2
      - A re-inserted later key passes an earlier commit still waiting for
-       the arbiter; with 64 sessions starting together about 12 later keys
-       pass the last head.
+       the arbiter. With every session starting together (64 at the plan's
+       8 sessions a port), about 12 later keys pass the last head.
      - high
-     - Commits held until taken; the arbiter grants the earliest key; a pop
-       takes the earlier of the sorter head and the granted entry;
-       eligibility stated at the ports.
+     - Commits are held until taken, and the arbiter grants the earliest
+       key. A pop takes the earlier of the sorter head and the granted
+       entry. Eligibility is stated at the ports.
      - bench ``burst``, ``unit-hub`` ``burst`` and ``order``
    * - R3
      - An insertion in transit to cell 1 is passed by a pop that pulls cell
        1's entry into cell 0.
      - medium
      - On a pop each cell takes the earliest of its neighbours' entries and
-       the entry in transit; with a pop and an insertion, cell 0 takes the
+       the entry in transit. With a pop and an insertion, cell 0 takes the
        earliest.
      - model ``pipeline_wide`` and ``pipeline_deep``, ``unit-sorter``
        ``random`` (four seeds), bench ``mix``
    * - R4
-     - Pops in consecutive slots keep one port's bank reading; the port's
-       4-word write buffer overflows with ``tready`` still high.
+     - Pops in consecutive slots keep one port's bank reading, and the
+       port's 4-word write buffer overflows with ``tready`` still high.
      - high
-     - Write buffer of 6 words; ``tready`` falls at 2 free words.
+     - Write buffer of 6 words, and ``tready`` falls at 2 free words.
      - bench ``drain_stream``, ``unit-ingress`` (reads against 64-byte
        messages at line rate), and the write buffer's overflow assertion in
        every run
    * - R5
-     - A flush with the egress stalled and 64 heads in the sorter inserts a
-       65th entry; a flush during the loop re-inserts an old-epoch key.
+     - A flush with the egress stalled and a head of every session in the
+       sorter inserts one entry more than the sorter has cells. A flush
+       during the loop re-inserts an old-epoch key.
      - high
      - The session stays IN_SORTER until its stale entry is discarded at
-       cell 0; a new commit waits as HELD; re-insertion checks the epoch.
+       cell 0, and a new commit waits as HELD. Re-insertion checks the
+       epoch.
      - model ``session``, ``session_entry_epoch`` and
        ``session_port_epoch``, ``unit-hub`` ``flush``, ``model_s1`` and
        ``model_s2``, bench ``mix`` (flushes in each loop cycle and into a
        full sorter)
    * - R6
      - A 12 ms egress stall lets keys age past 2^23 ticks, so a fresh key
-       sorts ahead of older ones; a long mask does the same.
+       sorts ahead of older ones. A long mask does the same.
      - high
      - Keys carry an age (see S1), which replaces the clamp.
      - bench ``ageing``, ``unit-hub`` ``ages``
    * - R7
-     - A core reset in mid-message lets the rest leave as a short message;
-       a first beat right after reset is stamped 0.
+     - A core reset in mid-message lets the rest leave as a short message,
+       and a first beat right after reset is stamped 0.
      - high
-     - Ports drop through the first ``tlast`` after reset; ``tready`` stays
-       low until the stamper's time is valid; integration notes on the
-       egress MAC.
+     - Ports drop through the first ``tlast`` after reset, and ``tready``
+       stays low until the stamper's time is valid. The integration notes
+       require the egress MAC to be reset with ``rst_n`` or to discard a
+       frame cut short.
      - bench ``core_reset``, ``unit-ingress`` (reset in mid-message)
    * - R8
      - A ring reset in mid-frame makes the node read frames off by one
        byte.
      - high
-     - Start-of-frame bits; after a ring reset the node waits for ``sof``.
+     - Start-of-frame bits. After a ring reset the node waits for
+       ``sof``.
      - bench ``ring`` (ring resets in mid-frame), ``unit-control`` (resets
        at random bytes of back-to-back frames)
    * - R9
@@ -103,8 +109,8 @@ last column. A bench run is a
      - Cells smaller than estimated shrink W, and the bank array passes
        0.63W.
      - medium
-     - Bank array from the west edge, channels narrow first; CI holds it
-       inside 0.65W.
+     - Bank array from the west edge, with the channels narrowed first. CI
+       holds it inside 0.65W.
      - ``make check-floorplan`` in CI, with its bad case
        ``check-floorplan-case``
    * - R11
@@ -120,17 +126,18 @@ last column. A bench run is a
        since budgets count from the mean arrival.
      - the sign-off port skew check, ``make check-port-skew``
    * - S1
-     - After a 4.9 ms egress stall, clamped keys follow insertion order (B2
-       leaves after A2), and past 2^24 ticks a stored time looks new again.
+     - After a 4.9 ms egress stall, clamped keys follow insertion order
+       instead of arrival order, and past 2^24 ticks a stored time looks new
+       again.
      - high
      - Age in every key (per slot in the meta store, in requests and sorter
-       entries), advanced at each 2^21-tick boundary; age decides first.
+       entries), advanced at each 2^21-tick boundary. Age decides first.
      - bench ``ageing``, ``unit-hub`` ``ages``
    * - S2
      - Masking a congested session keeps its port's ``tready`` low, and its
        head in the sorter is either sent or blocks all sessions.
      - high
-     - Masked sessions are left out of the ``tready`` and alert compare; a
+     - Masked sessions are left out of the ``tready`` and alert compare. A
        masked entry is removed at cell 0 and its head HELD.
      - bench ``mix`` (mask of a congested session), ``unit-hub`` ``mask``
        and ``model_p1``, model ``session``, ``unit-ingress`` (masked
@@ -140,7 +147,7 @@ last column. A bench run is a
        insertion, needs two entries to enter cell 1 in one cycle.
      - high
      - No pop or discard in the cycle after an insertion, and none in two
-       consecutive cycles; asserted in the sorter.
+       consecutive cycles. The sorter asserts both rules.
      - ``unit-sorter`` ``pop_after_insertion_back_to_back`` (must end on
        the rule's assertion), ``pop_after_insertion`` and ``random``, model
        ``pipeline_late_grant``
@@ -226,8 +233,8 @@ following table with what covers it.
 3. Findings after the freeze
 ============================
 
-After RTL freeze, a weakness that the interface listed changed the frozen RTL
-(F1), and the whole sign-off run and the global route of the frozen layout
+After RTL freeze, a weakness that the interface then listed changed the frozen
+RTL (F1), and the whole sign-off run and the global route of the frozen layout
 showed faults of its power grid and floorplan (F2 and F3). The reset check of
 a later final netlist changed the RTL once more (F4), and the deck of a
 release try found a fault of the new grid (F5). They are given in the
@@ -249,31 +256,34 @@ following table.
        at the full crossing after their headers left as executed.
      - high
      - The core echoes the ring tick, and the ring side answers NOT_EXECUTED
-       after six cycles without a move of the echo, or while the crossing is
-       full. A ring reset during a stop keeps or safely drops the waiting
-       writes. Reads inside the detection bound can still return 0x00
-       (interface, section 5.1).
+       once the echo's age (ring cycles since it last moved) reaches 5, or
+       while the crossing is full. A ring reset during a stop keeps or
+       safely drops the waiting writes. Reads inside the detection bound can
+       still return 0x00 or an earlier read's value (*Sequencer interfaces*,
+       section 5.1).
      - ``unit-control`` (stops at random points of back-to-back frames,
        accesses in the first ring cycle after ``clk`` returns, ring and core
        resets during a stop, four slowed periods, a full crossing), bench
        ``core_clock`` (stops at every byte of a frame, slowed periods of
        1.31 to 2.50 ns)
    * - F2
-     - Static drop of the frozen layout, fed from a bump of each rail every
-       43.2 um: 14.5% on VDD and 14.6% on VSS at the metadata macros, against
-       3%. A metadata macro's 3.5 mA reached its M4 stripes through one or
-       two 0.12 um M5 straps running up to 5 um to the nearest M6 strap, and
-       the 1.6 um M8 and M9 straps every 21.6 um spread each bump's current
-       poorly.
+     - Static drop of the frozen layout (run ``signoff-final``), fed from a
+       bump of each rail every 43.2 um: 14.5% on VDD and 14.6% on VSS at the
+       metadata macros, against 3%. A metadata macro's 3.5 mA reached its M4
+       stripes through one or two 0.12 um M5 straps running up to 5 um to
+       the nearest M6 strap, and the 1.6 um M8 and M9 straps every 21.6 um
+       spread each bump's current poorly.
      - high
      - The grid is designed by level from each load's current
        (specification, section 11.1): M8 and M9 straps of 1.8 um every
        5.8 um, M5 to M7 twice as dense in the core, and macro grids of M5
        straps across every M4 stripe, twice as dense over the metadata
        macros.
-     - sign-off ``power`` and ``ir`` on the final layout (run ``record-2``:
-       1.49% on VDD, 1.32% on VSS; run ``ir-grid``, before the M2 rails of
-       F5, 1.72% and 1.70%); ``runs/ir_grid.rst``
+     - sign-off ``power`` and ``ir`` on the final layout (run ``record-2``,
+       1.49% on VDD and 1.32% on VSS, ``runs/signoff_closure.rst``), and on
+       the grid before the M2 rails of F5 (run ``ir-grid``, 1.72% and 1.70%,
+       ``runs/ir_grid.rst``). The drops are estimates, because the macros'
+       power rests on their typical-only Liberty.
    * - F3
      - Global routing of the frozen layout left 316 gcell edges over the
        adjusted capacity, most at the hub by the notch's inner corner, where
@@ -288,8 +298,8 @@ following table.
        adjusted capacity after repair, each by one track and all with free
        tracks, in the east bay above the corridor, in the channel of port
        pair 0 and over the bank array (open).
-     - layout runs ``groute-before`` and ``route-rails``;
-       ``runs/route_overflow.rst``
+     - layout runs ``groute-before`` and ``route-rails``
+       (``runs/route_overflow.rst``)
    * - F4
      - Four-state reset check of the final netlist after both resets: the
        echo's age has no reset, so ``core_stopped``, the ring reset's
@@ -298,12 +308,12 @@ following table.
        control outputs (``in<p>_tready`` from core cycle 206) are unknown.
      - medium
      - The age is held at 0 while the core is frozen (specification,
-       section 9.3). In silicon the age starts at any value and the core
-       reset's handshake aligns the pointers, so the fault was of the
-       unreset state.
-     - ``make check-reset-x-netlist`` (on the synthesized netlist) and
-       ``check-reset-x``, with ``unit-control`` for the stop bounds;
-       ``runs/rtl_freeze.rst``
+       section 9.3). In silicon the age powers up at some value and the core
+       reset's handshake aligns the pointers, so only the four-state
+       simulation of the unreset age showed the fault.
+     - ``make check-reset-x-netlist`` (on the synthesized netlist, and on
+       the final netlist in ``make signoff``) and ``check-reset-x``, with
+       ``unit-control`` for the stop bounds (``runs/rtl_freeze.rst``)
    * - F5
      - The deck's check of the release try on c024895: 249 markers of V1's
        corner spacing (V1.S.3). The grid of F2 had dropped the M2 rails and
@@ -313,15 +323,20 @@ following table.
      - The M1 and M2 rails are kept, joined by V1 along the rail, and the
        stacks to M5 start on M2 (specification, section 11.1).
      - sign-off ``drc`` on the final layout (run ``drc-rails``, 3 of 3
-       items); ``runs/signoff_closure.rst``
+       items, with the deck run on 160 of the die's 800 windows,
+       ``runs/signoff_closure.rst``)
 
 4. Faults that no port can show
 ===============================
 
-Four mutants of sign-off's draws survive every bench run. Each changes only
-what the interface leaves free or what a legal input never reaches, as given
-in the following table. The bench holds the argument beside the check that
-would otherwise catch it.
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic. With the default draw, run ``signoff-final``, the last recorded run of
+that check, caught 30 of 30 and 18 of 20. Mutants 14 and 28 below come from
+a draw with seed 2, a run that has no record in ``runs/``. Each of the four
+mutants below changes only what the interface leaves free or what a legal
+input never reaches, as given in the following table. The testbench and its
+reference model state each argument in a comment beside the check that would
+otherwise catch the mutant.
 
 .. list-table::
    :header-rows: 1
