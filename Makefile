@@ -11,7 +11,7 @@ THREADS ?= 8
 all: help
 
 help:
-	@echo "make bench | unit | model | synth | floorplan | place | route | final | views | signoff | signoff-only | ci"
+	@echo "make bench | unit | model | synth | floorplan | place | cts | groute | droute | final | gds | views | signoff | signoff-only | ci"
 
 # ------------------------------------------------------------------------------
 # Parts
