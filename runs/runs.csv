@@ -26,3 +26,6 @@ groute-gap8,2026-12-22,2944843,6,global route,,,,0.0598,0.0,0.0150,30,,"east bay
 groute-corridor40,2026-12-22,2944843,6,global route,,,,0.0620,0.0,0.0150,43,,"corridor 40 um tall; 45 edges in the full route (runs/route_overflow.rst)"
 drc-rails,2026-12-22,7aff228,6,sign-off --only drc,,,,,,,,0,"3 of 3 items, no V1.S.3 marker; the deck ran on 160 of 800 windows (runs/signoff_closure.rst)"
 record-2,2026-12-22,7aff228,6,sign-off --only with --record,100293,22968,18522.4,0.1181,0.0,0.0090,13,0,"12 checks pass (size, placement, bench, power, slack, exceptions, constrained, ir, routing, clocks, electrical, corners); drop 1.49% VDD, 1.32% VSS, power 109.9 mW, wire 1.240 m; writes runs/signoff.csv; the bus plan's and integration notes' figures come from this run"
+lock-1,2026-12-22,defa3d3,6,sign-off --only lock,,,,,,,,,"2 of 2 items; the working checkout's lock equals the locked limits"
+floorplan-final,2026-12-22,7aff228,6,check-floorplan on the placed DEF,119192,,,,,,,,"outline, notch, pin sides, macro halos, bank array and 16 chains of 1435 to 1436 flops as at RTL freeze: PASS"
+release-1.0,2026-12-22,0e94d03,6,whole sign-off (make signoff SIGNOFF_MODE=--release),100293,22968,18522.4,0.1181,0.0,0.0090,13,0,"SIGNOFF PASS, 28 passed, 6 not applicable; every project check passed; final DEF equal to record-2's; drop 1.49% VDD, 1.32% VSS, power 109.9 mW (runs/release_1.0.rst)"

@@ -2,9 +2,9 @@
 .. signoff_closure.rst: sign-off of the closed layout
 .. -----------------------------------------------------------------------------
 
-=======================================
+=========================================
 Run record: sign-off of the closed layout
-=======================================
+=========================================
 
 1. Runs
 =======
@@ -27,8 +27,8 @@ release-try         c024895   ``make signoff SIGNOFF_MODE=--release`` on a clean
 drc-rails           7aff228   ``signoff run --only drc`` on the working layout       3 of 3 items (PARTIAL)    
 record-2            7aff228   ``signoff run --only`` twelve checks ``--record``,     12 passed (PARTIAL)       
                               on the working layout
-release-1.0         see 6     ``make signoff SIGNOFF_MODE=--release`` on a clean     see section 6
-                              checkout
+release-1.0         0e94d03   ``make signoff SIGNOFF_MODE=--release`` on a clean     SIGNOFF PASS, and every
+                              checkout                                               project check passed
 ==================  ========  =====================================================  ===========================
 
 2. First attempt
@@ -135,6 +135,9 @@ section 11.3). The bus plan's tables were renewed from this run.
 6. Release run
 ==============
 
-``release-1.0`` runs the release bars on a clean checkout of the commit that
-follows this record. Its verdict and figures are given in
+``release-1.0`` ran the release bars on a clean checkout of 0e94d03, the
+commit that added the record above. It rebuilt the final DEF of 7aff228
+byte for byte and ended with ``SIGNOFF PASS sequencer: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults``. Every project
+check after it passed. Its checks and figures are given in
 ``runs/release_1.0.rst``.
