@@ -7,6 +7,7 @@ module seq_egress
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [127:0] in_data,
   input  logic [15:0]  in_keep,

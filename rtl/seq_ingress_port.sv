@@ -9,6 +9,7 @@ module seq_ingress_port
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic [63:0]            s_tdata,
   input  logic [7:0]             s_tkeep,
   input  logic [3:0]             s_tuser,

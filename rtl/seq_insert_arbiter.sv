@@ -7,6 +7,7 @@ module seq_insert_arbiter
 (
   input  logic   clk,
   input  logic   reset,
+  input  logic   scan_en,
   input  logic   age_strobe,
 
   input  logic   commit_load   [PORTS],

@@ -7,6 +7,7 @@ module seq_meta_store
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic                   age_strobe,
   input  logic                   access_valid,
   input  logic                   access_write,

@@ -5,6 +5,7 @@
 module seq_payload_bank (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         rd_valid,
   input  logic [7:0]   rd_addr,
   input  logic         wr_valid_a,

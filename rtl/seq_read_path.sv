@@ -7,6 +7,7 @@ module seq_read_path
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         tag_valid,
   input  logic         tag_last,
   input  logic [15:0]  tag_keep,

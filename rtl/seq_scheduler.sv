@@ -7,6 +7,7 @@ module seq_scheduler
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    age_strobe,
   output logic [1:0]              slot_phase,
 

@@ -7,6 +7,7 @@ module seq_session_table
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    age_strobe,
   input  logic [1:0]              slot_phase,
 

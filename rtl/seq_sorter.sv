@@ -7,6 +7,7 @@ module seq_sorter
 (
   input  logic   clk,
   input  logic   reset,
+  input  logic   scan_en,
   input  logic   age_strobe,
   input  logic   insert_valid,
   input  entry_t insert_entry,
@@ -114,6 +115,7 @@ module seq_sorter
     seq_sorter_cell u_cell (
       .clk        (clk),
       .reset      (reset),
+      .scan_en    (scan_en),
       .age_strobe (age_strobe),
       .left_valid (move_valid[i-1]),
       .left_entry (move_entry[i-1]),

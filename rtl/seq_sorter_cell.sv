@@ -7,6 +7,7 @@ module seq_sorter_cell
 (
   input  logic   clk,
   input  logic   reset,
+  input  logic   scan_en,
   input  logic   age_strobe,
   input  logic   left_valid,
   input  entry_t left_entry,

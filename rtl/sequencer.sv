@@ -309,6 +309,7 @@ module sequencer
     seq_ingress_port #(.PORT_INDEX(port)) u_ingress (
       .clk               (clk),
       .reset             (reset),
+      .scan_en           (scan_en),
       .s_tdata           (port_tdata[port]),
       .s_tkeep           (port_tkeep[port]),
       .s_tuser           (port_tuser[port]),
@@ -354,6 +355,7 @@ module sequencer
     seq_payload_bank u_bank (
       .clk           (clk),
       .reset         (reset),
+      .scan_en       (scan_en),
       .rd_valid      (bank_rd_valid[port]),
       .rd_addr       (bank_rd_addr),
       .wr_valid_a    (wr_valid_a[port]),
@@ -371,6 +373,7 @@ module sequencer
     seq_meta_store u_meta (
       .clk          (clk),
       .reset        (reset),
+      .scan_en      (scan_en),
       .age_strobe   (hub_strobe),
       .access_valid (meta_access_valid[port]),
       .access_write (meta_access_write[port]),
@@ -393,6 +396,7 @@ module sequencer
   seq_sorter u_sorter (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .age_strobe   (hub_strobe),
     .insert_valid (sorter_insert_valid),
     .insert_entry (sorter_insert_entry),
@@ -454,6 +458,7 @@ module sequencer
   seq_session_table u_table (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .age_strobe        (hub_strobe),
     .slot_phase        (slot_phase),
     .commit_valid      (commit_valid),
@@ -530,6 +535,7 @@ module sequencer
   seq_insert_arbiter u_arbiter (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .age_strobe       (hub_strobe),
     .commit_load      (commit_load),
     .commit_entry     (commit_entry),
@@ -554,6 +560,7 @@ module sequencer
   seq_scheduler u_scheduler (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .age_strobe       (hub_strobe),
     .slot_phase       (slot_phase),
     .head_valid       (sorter_head_valid),
@@ -614,6 +621,7 @@ module sequencer
   seq_read_path u_read_path (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .tag_valid  (tag_valid),
     .tag_last   (tag_last),
     .tag_keep   (tag_keep),
@@ -630,6 +638,7 @@ module sequencer
   seq_egress u_egress (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .in_valid     (gather_valid),
     .in_data      (gather_data),
     .in_keep      (gather_keep),

@@ -7,7 +7,8 @@
 # ------------------------------------------------------------------------------
 
 UNIT_EGRESS_BUILD   := $(BUILD)/unit/egress
-UNIT_EGRESS_RTL     := $(addprefix $(ROOT)/rtl/,seq_pkg.sv seq_time_dist.sv seq_read_path.sv seq_egress.sv)
+UNIT_EGRESS_RTL     := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv \
+                         rtl/seq_time_dist.sv rtl/seq_read_path.sv rtl/seq_egress.sv)
 UNIT_EGRESS_BENCHES := time_dist_tb egress_path_tb
 
 # Each bench runs in Verilator and in the four-state simulator, on 2 threads.
@@ -30,7 +31,7 @@ unit-egress:
 # ------------------------------------------------------------------------------
 
 UNIT_INGRESS_BUILD := $(BUILD)/unit/ingress
-UNIT_INGRESS_FILES := $(addprefix $(ROOT)/,rtl/seq_pkg.sv models/fakeram_256x64.sv rtl/seq_sram_256x64.sv \
+UNIT_INGRESS_FILES := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv models/fakeram_256x64.sv rtl/seq_sram_256x64.sv \
                         rtl/seq_payload_bank.sv rtl/seq_ingress_port.sv tests/unit/ingress/ingress_tb.sv)
 
 .PHONY: unit-ingress
@@ -72,9 +73,9 @@ unit-control:
 
 UNIT_HUB_BUILD   := $(BUILD)/unit/hub
 UNIT_HUB_DIR     := $(ROOT)/tests/unit/hub
-UNIT_HUB_META    := $(addprefix $(ROOT)/,rtl/seq_pkg.sv models/fakeram7_64x28.sv rtl/seq_sram_64x28.sv \
+UNIT_HUB_META    := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv models/fakeram7_64x28.sv rtl/seq_sram_64x28.sv \
                       rtl/seq_meta_store.sv)
-UNIT_HUB_PARTS   := $(ROOT)/rtl/seq_pkg.sv $(ROOT)/rtl/seq_insert_arbiter.sv $(UNIT_HUB_DIR)/insert_arbiter_tb.sv
+UNIT_HUB_PARTS   := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv) $(ROOT)/rtl/seq_insert_arbiter.sv $(UNIT_HUB_DIR)/insert_arbiter_tb.sv
 UNIT_HUB_FILES   := $(UNIT_HUB_META) $(addprefix $(ROOT)/rtl/,seq_sorter_cell.sv seq_sorter.sv seq_insert_arbiter.sv \
                       seq_session_table.sv seq_scheduler.sv) $(UNIT_HUB_DIR)/hub_tb.sv
 UNIT_HUB_TESTS   := loop sustained latency burst order random flush mask ages caps ties loop_commits contention \
@@ -110,7 +111,7 @@ unit-hub:
 # ------------------------------------------------------------------------------
 
 UNIT_SORTER_BUILD := $(BUILD)/unit/sorter
-UNIT_SORTER_FILES := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_sorter_cell.sv rtl/seq_sorter.sv \
+UNIT_SORTER_FILES := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv rtl/seq_sorter_cell.sv rtl/seq_sorter.sv \
                        tests/unit/sorter/sorter_tb.sv)
 UNIT_SORTER_TESTS := random:1 random:2 random:3 random:4 full_queue:1 pop_after_insertion:1
 

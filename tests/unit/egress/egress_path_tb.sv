@@ -47,6 +47,7 @@ module egress_path_tb;
   seq_read_path u_read_path (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (1'b0),
     .tag_valid  (tag_valid),
     .tag_last   (tag_last),
     .tag_keep   (tag_keep),
@@ -63,6 +64,7 @@ module egress_path_tb;
   seq_egress u_egress (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (1'b0),
     .in_valid     (gather_valid),
     .in_data      (gather_data),
     .in_keep      (gather_keep),

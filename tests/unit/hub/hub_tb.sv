@@ -81,6 +81,7 @@ module hub_tb;
     seq_meta_store u_meta (
       .clk          (clk),
       .reset        (reset),
+      .scan_en      (1'b0),
       .age_strobe   (hub_strobe),
       .access_valid (meta_access_valid[port]),
       .access_write (meta_access_write[port]),
@@ -98,6 +99,7 @@ module hub_tb;
   seq_sorter u_sorter (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (1'b0),
     .age_strobe   (hub_strobe),
     .insert_valid (sorter_insert_valid),
     .insert_entry (sorter_insert_entry),

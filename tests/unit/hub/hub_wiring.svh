@@ -49,6 +49,7 @@
   seq_session_table u_table (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (1'b0),
     .age_strobe        (hub_strobe),
     .slot_phase        (slot_phase),
     .commit_valid      (commit_valid),
@@ -125,6 +126,7 @@
   seq_insert_arbiter u_arbiter (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (1'b0),
     .age_strobe       (hub_strobe),
     .commit_load      (commit_load),
     .commit_entry     (commit_entry),
@@ -149,6 +151,7 @@
   seq_scheduler u_scheduler (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (1'b0),
     .age_strobe       (hub_strobe),
     .slot_phase       (slot_phase),
     .head_valid       (sorter_head_valid),

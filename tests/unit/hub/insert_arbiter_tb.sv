@@ -41,6 +41,7 @@ module insert_arbiter_tb;
   seq_insert_arbiter dut (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (1'b0),
     .age_strobe       (age_strobe),
     .commit_load      (commit_load),
     .commit_entry     (commit_entry),

@@ -30,6 +30,7 @@ module meta_store_tb;
   seq_meta_store dut (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (1'b0),
     .age_strobe   (age_strobe),
     .access_valid (access_valid),
     .access_write (access_write),

@@ -18,6 +18,7 @@ module ingress_tb;
 
   logic clk = 1'b0;
   logic reset;
+  logic scan_en = 1'b0;
   int   cycle = 0;
 
   always #1 clk = !clk;

@@ -27,6 +27,7 @@ module sorter_tb;
   seq_sorter dut (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (1'b0),
     .age_strobe   (age_strobe),
     .insert_valid (insert_valid),
     .insert_entry (insert_entry),
