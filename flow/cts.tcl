@@ -53,13 +53,18 @@ clock_tree_synthesis \
 # Each macro takes a buffer of its own, driven by the net that feeds the
 # nearest leaf buffer of the tree, so that it is clocked as late as the
 # registers beside it. The leaf nets themselves would slow down under the
-# macro's 25 fF pin.
+# macro's 25 fF pin. Only leaves whose input reaches clk through buffers
+# alone qualify, since a macro below a clock gate would miss the edges that
+# sample its address and write data.
+source $::env(FLOW_DIR)/macro_clock.tcl
+
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $::env(CTS_BUFFERS)} continue
   set output [$inst findITerm Y]
   set net [$output getNet]
   if {$net eq "NULL"} continue
+  if {![clock_net_is_free [[$inst findITerm A] getNet]]} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
       lappend leaf_buffers $inst
@@ -97,6 +102,7 @@ foreach iterm $macro_clock_pins {
   incr index
 }
 puts "cts: $index macro clock buffers on the register tree"
+check_macro_clocks
 
 set_dont_use $::env(CLOCK_CELLS)
 global_connect
@@ -150,5 +156,6 @@ report_design_area                                                 > $reports/ar
 report_cell_usage                                                  >> $reports/area.txt
 
 source $::env(FLOW_DIR)/check.tcl
+check_macro_clocks
 
 save_stage cts

@@ -261,6 +261,14 @@ check-place-case:
 	grep -q 'overlaps' $(FLOW_OUT)/check_place_case.log
 	@echo "check-place-case: the planted faults stop the placed stage's check"
 
+# The clock tree stage must stop when a macro's clock pin hangs below a clock
+# gate; the case moves one macro onto a gate's output net of the built tree.
+.PHONY: check-cts-case
+check-cts-case: $(FLOW_OUT)/cts/$(DESIGN_NAME).odb
+	! $(MAKE) -s layout-script SCRIPT=$(ROOT)/tests/cases/macro_under_gate.tcl > $(FLOW_OUT)/check_cts_case.log 2>&1
+	grep -q 'macro clock check: 1 of 24 macro clock pins have a clock gate' $(FLOW_OUT)/check_cts_case.log
+	@echo "check-cts-case: a macro below a clock gate stops the clock tree stage's check"
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
