@@ -99,7 +99,7 @@ $(call stage_db,place): $(FLOW_OUT)/place/inputs.sha $(call stage_db,scan_stitch
 	export PLACE_STEP=final; $(call layout_stage,place,place)
 
 $(FLOW_OUT)/cts/inputs.sha: FORCE
-	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/check.tcl $(call stage_db,place),$(LAYOUT_LIBS) $(CTS_SETTINGS),$(LAYOUT) -version)
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/check.tcl $(call stage_db,place),$(LAYOUT_LIBS) $(CTS_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,cts): $(FLOW_OUT)/cts/inputs.sha $(call stage_db,place)
 	$(call layout_stage,cts,cts)
 
