@@ -215,6 +215,24 @@ equiv-synth: $(SYNTH_NETLIST)
 	  echo "golden_x: dont_care"; echo "coarse_cells: true"; echo "hints: ['in/stages']";); \
 	$(call equiv_run,equiv-synth)
 
+# Release 1.0's RTL against the synthesized netlist of today's sources,
+# which must equal it register by register. The older reference is written
+# from the release commit's sources; the stages of today's synthesis guide
+# the proof as in equiv-synth.
+RELEASE_COMMIT ?= 0e94d03
+
+.PHONY: equiv-release
+equiv-release: $(SYNTH_NETLIST)
+	@set -e; out=$$(realpath $(FLOW_OUT))/equiv/release; rm -rf $$out; mkdir -p $$out/in $$out/old; cd $$out; \
+	git -C $(ROOT) archive $(RELEASE_COMMIT) rtl design.json | tar -x -C old; \
+	old_files=$$(python3 -c 'import json; print(" ".join("old/" + f for f in json.load(open("old/design.json"))["files"]))'); \
+	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  -o in/ref.v --findings ref_findings.txt $$old_files > ref.log 2>&1 || { tail ref.log; exit 1; }; \
+	cp $(SYNTH_NETLIST) in/net.v; cp -r $(SYNTH_OUT)/stages in/stages; \
+	$(call equiv_job,'in/ref.v'$(comma) 'in/ref.v.boxes','in/net.v'$(comma) 'in/ref.v.boxes', \
+	  echo "golden_x: dont_care"; echo "coarse_cells: true"; echo "hints: ['in/stages']";); \
+	$(call equiv_run,equiv-release)
+
 # The synthesized netlist against the placed one, in functional mode, with
 # scan_en held low and the scan outputs off both.
 equiv-place: $(call stage_db,place)
