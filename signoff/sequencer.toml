@@ -115,3 +115,17 @@ reason = "each reset pin feeds only its own domain's two-flop reset synchronizer
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Goals of release 1.1
+# ------------------------------------------------------------------------------
+
+# Area and power recovery: the release 1.0 netlist had 100,293 cells and drew
+# 109.9 mW in the workload.
+[[goal]]
+figure = "synth_cells"
+max    = 80000
+
+[[goal]]
+figure = "power_mw"
+max    = 100.0
