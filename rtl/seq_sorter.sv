@@ -100,7 +100,22 @@ module seq_sorter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // head_entry changes only on an insertion, a pop (a discard included) or an
+  // age strobe. All three are registers of the scheduler and the time
+  // distribution, so the gate opens on them and the compares select behind it.
+  logic head_enable;
+  logic head_clk;
+
+  assign head_enable = insert_valid || pop || age_strobe;
+
+  seq_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     head_entry <= keep_entry;
   end
 

@@ -108,8 +108,30 @@ module seq_sorter_cell
     end
   end
 
+  // own_entry changes only while the cell holds a wave or a hole, or on an
+  // age strobe. The gate opens on those registers alone, because the compare
+  // that picks keep_entry is the block's longest path.
+  logic own_enable;
+  logic own_clk;
+
+  assign own_enable = temp_valid || hole || age_strobe;
+
+  seq_clock_gate u_own_gate (
+    .clk         (clk),
+    .enable      (own_enable),
+    .test_enable (scan_en),
+    .gated_clk   (own_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    own_entry <= keep_entry;
+  end
+
+  // temp_entry takes the left cell's move_entry in every cycle, which shifts
+  // the insertion port's entry down the line even while no cell is valid.
+  // Only a compare of the two entries would bound its changes, so it keeps
+  // the free clock.
   always_ff @(posedge clk) begin
-    own_entry  <= keep_entry;
     temp_entry <= left_entry;
   end
 
