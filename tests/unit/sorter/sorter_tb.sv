@@ -44,17 +44,23 @@ module sorter_tb;
   entry_t probe_own_entry  [SESSIONS];
   logic   probe_temp_valid [SESSIONS];
   entry_t probe_temp_entry [SESSIONS];
+  logic   probe_hole       [SESSIONS];
+  logic   probe_enable     [SESSIONS];
 
   assign probe_own_valid[0]  = head_valid;
   assign probe_own_entry[0]  = head_entry;
   assign probe_temp_valid[0] = 1'b0;
   assign probe_temp_entry[0] = '0;
+  assign probe_hole[0]       = 1'b0;
+  assign probe_enable[0]     = dut.head_enable;
 
   for (genvar i = 1; i < SESSIONS; i++) begin : probe
     assign probe_own_valid[i]  = dut.cells[i].u_cell.own_valid;
     assign probe_own_entry[i]  = dut.cells[i].u_cell.own_entry;
     assign probe_temp_valid[i] = dut.cells[i].u_cell.temp_valid;
     assign probe_temp_entry[i] = dut.cells[i].u_cell.temp_entry;
+    assign probe_hole[i]       = dut.cells[i].u_cell.hole;
+    assign probe_enable[i]     = dut.cells[i].u_cell.own_enable;
   end
 
   // ---------------------------------------------------------------------------
@@ -93,6 +99,7 @@ module sorter_tb;
   int     errors = 0;
   int     inserts = 0;
   int     pops = 0;
+  int     dropped = 0;
   bit     inserted_before;
   bit     inserted_earlier;
   bit     popped_before;
@@ -235,6 +242,159 @@ module sorter_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Ungated next state
+  // ---------------------------------------------------------------------------
+
+  // At every rising edge each register is predicted from the state before the
+  // edge by the sorter's equations with every register clocked, and compared
+  // at the falling edge. A gate that stays shut while its group would change,
+  // even an empty cell's entry, fails here. While a mutant is forced the
+  // differences are counted as catches instead of errors.
+  logic   expect_own_valid  [SESSIONS];
+  entry_t expect_own_entry  [SESSIONS];
+  logic   expect_temp_valid [SESSIONS];
+  entry_t expect_temp_entry [SESSIONS];
+  logic   expect_hole       [SESSIONS];
+  bit     reset_seen = 1'b0;
+  bit     predicted  = 1'b0;
+  bit     mutant     = 1'b0;
+  int     catches;
+  longint gate_open;
+  longint gate_shut;
+
+  function automatic entry_t aged(entry_t entry, logic strobe);
+    entry_t older;
+    older     = entry;
+    older.age = age_advance(entry.age, strobe);
+    return older;
+  endfunction
+
+  function automatic void predict();
+    logic   move_valid;
+    entry_t move_entry;
+    logic   move_hole;
+    logic   next_valid;
+    entry_t next_entry;
+    logic   first;
+    logic   before_next;
+    logic   moves_up;
+    logic   takes;
+    logic   keep_valid;
+    entry_t keep_entry;
+
+    // Head cell
+    first       = key_earlier(insert_entry, head_entry);
+    before_next = key_earlier(insert_entry, probe_own_entry[1]);
+    moves_up    = pop && probe_own_valid[1] && (!insert_valid || !before_next);
+    takes       = !pop && insert_valid && (!head_valid || first);
+    if (moves_up) begin
+      keep_valid = 1'b1;
+      keep_entry = aged(probe_own_entry[1], age_strobe);
+    end else if (pop || takes) begin
+      keep_valid = insert_valid;
+      keep_entry = aged(insert_entry, age_strobe);
+    end else begin
+      keep_valid = head_valid;
+      keep_entry = aged(head_entry, age_strobe);
+    end
+    expect_own_valid[0] = reset ? 1'b0 : keep_valid;
+    expect_own_entry[0] = keep_entry;
+    move_hole           = moves_up;
+    if (takes) begin
+      move_valid = head_valid;
+      move_entry = aged(head_entry, age_strobe);
+    end else begin
+      move_valid = insert_valid && (moves_up || !pop);
+      move_entry = aged(insert_entry, age_strobe);
+    end
+
+    // Cells behind the head, each from its left cell's move
+    for (int i = 1; i < SESSIONS; i++) begin
+      next_valid = (i < SESSIONS - 1) ? probe_own_valid[i + 1] : 1'b0;
+      next_entry = (i < SESSIONS - 1) ? probe_own_entry[i + 1] : '0;
+      first      = key_earlier(probe_temp_entry[i], probe_hole[i] ? next_entry : probe_own_entry[i]);
+      moves_up   = probe_hole[i] && next_valid && (!probe_temp_valid[i] || !first);
+      takes      = !probe_hole[i] && probe_temp_valid[i] && (!probe_own_valid[i] || first);
+      if (moves_up) begin
+        keep_valid = 1'b1;
+        keep_entry = aged(next_entry, age_strobe);
+      end else if (probe_hole[i] || takes) begin
+        keep_valid = probe_temp_valid[i];
+        keep_entry = aged(probe_temp_entry[i], age_strobe);
+      end else begin
+        keep_valid = probe_own_valid[i];
+        keep_entry = aged(probe_own_entry[i], age_strobe);
+      end
+      expect_own_valid[i]  = reset ? 1'b0 : keep_valid && !move_hole;
+      expect_own_entry[i]  = keep_entry;
+      expect_temp_valid[i] = reset ? 1'b0 : move_valid;
+      expect_temp_entry[i] = move_entry;
+      expect_hole[i]       = reset ? 1'b0 : move_hole;
+      move_hole            = moves_up;
+      if (takes) begin
+        move_valid = probe_own_valid[i];
+        move_entry = aged(probe_own_entry[i], age_strobe);
+      end else begin
+        move_valid = probe_temp_valid[i] && (moves_up || !probe_hole[i]);
+        move_entry = aged(probe_temp_entry[i], age_strobe);
+      end
+    end
+  endfunction
+
+  function automatic void differs(int index, string name);
+    if (mutant) begin
+      catches++;
+    end else begin
+      fail($sformatf("cell %0d %s differs from its ungated next state", index, name));
+    end
+  endfunction
+
+  function automatic void check_next_state();
+    for (int i = 0; i < SESSIONS; i++) begin
+      if (probe_own_valid[i] !== expect_own_valid[i]) begin
+        differs(i, "own_valid");
+      end
+      if (probe_own_entry[i] !== expect_own_entry[i]) begin
+        differs(i, "own_entry");
+      end
+      if (i > 0 && probe_temp_valid[i] !== expect_temp_valid[i]) begin
+        differs(i, "temp_valid");
+      end
+      if (i > 0 && probe_temp_entry[i] !== expect_temp_entry[i]) begin
+        differs(i, "temp_entry");
+      end
+      if (i > 0 && probe_hole[i] !== expect_hole[i]) begin
+        differs(i, "hole");
+      end
+    end
+  endfunction
+
+  // The state is unknown until the first reset edge has cleared the flags.
+  always @(posedge clk) begin
+    predicted <= 1'b0;
+    if (reset_seen) begin
+      predict();
+      predicted <= 1'b1;
+      for (int i = 0; i < SESSIONS; i++) begin
+        if (probe_enable[i] === 1'b1) begin
+          gate_open++;
+        end else begin
+          gate_shut++;
+        end
+      end
+    end
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (predicted) begin
+      check_next_state();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // One cycle
   // ---------------------------------------------------------------------------
 
@@ -350,6 +510,7 @@ module sorter_tb;
     insert_valid     = 1'b0;
     pop              = 1'b0;
     age_strobe       = 1'b0;
+    dropped         += count;
     count            = 0;
     now              = start_time;
     inserted_before  = 1'b0;
@@ -505,6 +666,69 @@ module sorter_tb;
     drain();
   endtask
 
+  // A reset lands while an insertion wave and a hole are both in the line,
+  // and an insertion follows in the first cycle after it.
+  task automatic reset_in_traffic();
+    longint base;
+    int     busy;
+    start(64'd7 << TIME_BITS);
+    base = now;
+    for (int s = 0; s < 12; s++) begin
+      insert(base - longint'(s), 8'(s), SESSION_BITS'(s));
+    end
+    idle(12);
+    cycle(1'b1, base - 20, 8'd3, 6'd20, 1'b0, 1);
+    idle(2);
+    cycle(1'b0, 0, 0, 0, 1'b1, 1);
+    idle(1);
+    cycle(1'b1, base - 2, 8'd9, 6'd21, 1'b0, 1);
+    idle(2);
+    busy = 0;
+    for (int i = 1; i < SESSIONS; i++) begin
+      busy += int'(probe_temp_valid[i] === 1'b1 || probe_hole[i] === 1'b1);
+    end
+    if (busy < 2) begin
+      fail($sformatf("reset in traffic finds %0d busy cells", busy));
+    end
+    start(now);
+    insert(now - 5, 8'd1, 6'd30);
+    insert(now - 9, 8'd2, 6'd31);
+    idle(4);
+    drain();
+  endtask
+
+  // Each mutant weakens one gate enable while traffic passes its cell, and
+  // the next-state check must catch it. The last mutant opens on an
+  // insertion or a pop in the same cycle, which misses the wave or hole that
+  // reaches the cell cycles later.
+  task automatic gate_mutants();
+    string names [3] = '{"head_without_pop", "cell_shut", "cell_on_port_action"};
+    foreach (names[m]) begin
+      start(64'd9 << TIME_BITS);
+      running = 1'b0;
+      mutant  = 1'b1;
+      catches = 0;
+      case (m)
+        0:       force dut.head_enable = insert_valid || age_strobe;
+        1:       force dut.cells[5].u_cell.own_enable = 1'b0;
+        default: force dut.cells[5].u_cell.own_enable = insert_valid || pop || age_strobe;
+      endcase
+      for (int s = 0; s < 10; s++) begin
+        insert(now - longint'(s), 8'(s), SESSION_BITS'(s));
+      end
+      idle(12);
+      drain();
+      release dut.head_enable;
+      release dut.cells[5].u_cell.own_enable;
+      mutant = 1'b0;
+      $display("SORTER mutant %s: %0d differences caught", names[m], catches);
+      if (catches == 0) begin
+        fail($sformatf("mutant %s of a gate enable was not caught", names[m]));
+      end
+    end
+    start(1000);
+  endtask
+
   // The hub rules are broken on purpose, and the sorter's own assertion must
   // stop the run before the end of the task.
   task automatic pop_twice();
@@ -564,10 +788,11 @@ module sorter_tb;
                  cover_insert_pop, cover_insert_pop_full, cover_full, cover_strobe, cover_wrap);
         $display("COVER equal_time %0d equal_key %0d saturated %0d insert_after_pop %0d pop_after_gap %0d",
                  cover_equal_time, cover_equal_key, cover_saturated, cover_insert_after_pop, cover_pop_after_gap);
+        $display("COVER gate_open %0d gate_shut %0d", gate_open, gate_shut);
         if (cover_insert_pop == 0 || cover_insert_pop_full == 0 || cover_full == 0 ||
             cover_strobe == 0 || cover_wrap == 0 || cover_equal_time == 0 ||
             cover_equal_key == 0 || cover_saturated == 0 || cover_insert_after_pop == 0 ||
-            cover_pop_after_gap == 0) begin
+            cover_pop_after_gap == 0 || gate_open == 0 || gate_shut == 0) begin
           fail("a coverage goal was not reached");
         end
       end
@@ -579,6 +804,8 @@ module sorter_tb;
       end
       "full_queue": begin
         full_queue();
+        reset_in_traffic();
+        gate_mutants();
       end
       "pop_twice": begin
         pop_twice();
@@ -591,8 +818,8 @@ module sorter_tb;
       end
     endcase
 
-    if (inserts != pops) begin
-      fail($sformatf("%0d insertions but %0d pops", inserts, pops));
+    if (inserts != pops + dropped) begin
+      fail($sformatf("%0d insertions but %0d pops and %0d dropped by a reset", inserts, pops, dropped));
     end
     $display("SORTER %s: test %s seed %0d, %0d insertions, %0d pops, %0d errors",
              errors == 0 ? "PASS" : "FAIL", test, seed, inserts, pops, errors);
