@@ -60,19 +60,30 @@ module seq_egress
 
   // Every incoming beat is written at the write pointer, also when it takes
   // the bypass. The pointer then stays, so the entry is still free, and the
-  // large write enable does not depend on eg_tready.
+  // row's write enable does not depend on eg_tready and can gate its clock.
+  /* verilator lint_off MULTIDRIVEN */
   beat_t                  store [ENTRIES];
+  /* verilator lint_on MULTIDRIVEN */
   logic [ENTRIES-1:0]     write_select;
   logic [ENTRIES-1:0]     read_select;
   logic [COUNT_WIDTH-1:0] count;
   logic                   store_empty;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (in_valid && write_select[entry]) begin
-        store[entry] <= beat_in;
-      end
+
+    logic row_clk;
+
+    seq_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (in_valid && write_select[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      store[entry] <= beat_in;
     end
+
   end
 
   always_comb begin
@@ -107,6 +118,8 @@ module seq_egress
   assign pop        = advance && pop_when_advanced;
   assign next_count = advance ? count_when_advanced : count_when_held;
 
+  // The write pointer keeps its multiplexer, because push depends on
+  // eg_tready and its early enable, in_valid, is high at full rate.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_select <= ENTRIES'(1);
@@ -115,7 +128,18 @@ module seq_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read pointer's gate opens whenever the store holds a beat, because
+  // pop itself waits for eg_tready. The pop select stays behind the gate.
+  logic read_select_clk;
+
+  seq_clock_gate u_read_select_gate (
+    .clk         (clk),
+    .enable      (reset || !store_empty),
+    .test_enable (scan_en),
+    .gated_clk   (read_select_clk)
+  );
+
+  always_ff @(posedge read_select_clk) begin
     if (reset) begin
       read_select <= ENTRIES'(1);
     end else if (pop) begin
@@ -139,6 +163,10 @@ module seq_egress
 
   // The register holds while it has nothing new, so the pins do not follow
   // idle values. TKEEP and TLAST are reset to be known from reset on.
+  // The stage keeps its hold multiplexer on the free-running clock, because
+  // load depends on eg_tready in the same cycle. A gate's early clock would
+  // break the port budget and port skew, which count from the mean clock
+  // arrival at the registers.
   logic has_beat;
   logic load;
 
