@@ -37,6 +37,8 @@ module seq_read_path
   tag_t tag_delay       [TAG_DELAY];
   logic tag_delay_valid [TAG_DELAY];
 
+  // The tag stages stay on the free-running clock. A tag also changes in the
+  // cycle after a last beat, with its valid low, so the valid cannot gate it.
   always_ff @(posedge clk) begin
     tag_delay[0] <= '{last: tag_last, keep: tag_keep, tuser: tag_tuser};
     for (int stage = 1; stage < TAG_DELAY; stage++) begin
@@ -63,17 +65,32 @@ module seq_read_path
 
   // A capture register keeps its last read, so each bank is gated by its own
   // valid and a pair register holds zero when neither bank returned data.
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] pair_data [PAIRS];
+  /* verilator lint_on MULTIDRIVEN */
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair_stage
 
     logic [127:0] even_data;
     logic [127:0] odd_data;
+    logic         holds_data;
+    logic         pair_clk;
 
     assign even_data = bank_valid[2*pair] ? bank_data[2*pair] : '0;
     assign odd_data  = bank_valid[2*pair+1] ? bank_data[2*pair+1] : '0;
 
-    always_ff @(posedge clk) begin
+    // The gate also opens while the register is not zero, so that it clears
+    // in the cycle after the pair's last read.
+    assign holds_data = pair_data[pair] != '0;
+
+    seq_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (bank_valid[2*pair] || bank_valid[2*pair+1] || holds_data),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
       pair_data[pair] <= even_data | odd_data;
     end
 
@@ -92,6 +109,9 @@ module seq_read_path
     end
   end
 
+  // The output station stays on the free-running clock. It loads in every
+  // cycle at full rate, and its exact enable would need a zero detect of the
+  // four pair stations across the hop from them.
   always_ff @(posedge clk) begin
     out_data  <= gathered_data;
     out_keep  <= tag_delay[TAG_DELAY-1].keep;
