@@ -241,6 +241,81 @@ module egress_path_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Gated registers
+  // ---------------------------------------------------------------------------
+
+  // Every gated group is compared in every cycle with the value that it
+  // takes on the free-running clock with its hold multiplexer.
+  localparam int PAIRS   = PORTS / 2;
+  localparam int ENTRIES = EGRESS_BEATS - 1;
+
+  logic [127:0]             reference_pair [PAIRS];
+  logic [$bits(beat_t)-1:0] reference_row  [ENTRIES];
+  logic                     row_written    [ENTRIES];
+  logic [ENTRIES-1:0]       reference_read_select;
+  logic                     reference_known = 1'b0;
+  int                       compared_cycles = 0;
+  int                       register_misses = 0;
+
+  initial begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      row_written[entry] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      reference_pair[pair] <= (bank_valid[2*pair] ? bank_data[2*pair] : '0) |
+                              (bank_valid[2*pair+1] ? bank_data[2*pair+1] : '0);
+    end
+
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (gather_valid && u_egress.write_select[entry]) begin
+        reference_row[entry] <= {gather_data, gather_keep, gather_last, gather_tuser};
+        row_written[entry]   <= 1'b1;
+      end
+    end
+
+    if (reset) begin
+      reference_read_select <= ENTRIES'(1);
+    end else if (u_egress.pop) begin
+      reference_read_select <= {reference_read_select[ENTRIES-2:0], reference_read_select[ENTRIES-1]};
+    end
+
+    reference_known <= 1'b1;
+  end
+
+  task automatic register_miss(input string what);
+    register_misses++;
+    if (register_misses <= 5) begin
+      miss(what);
+    end else begin
+      errors++;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (reference_known) begin
+      compared_cycles++;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        if (u_read_path.pair_data[pair] !== reference_pair[pair]) begin
+          register_miss($sformatf("pair_data[%0d] is %h, expected %h", pair, u_read_path.pair_data[pair],
+                                  reference_pair[pair]));
+        end
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (row_written[entry] && u_egress.store[entry] !== reference_row[entry]) begin
+          register_miss($sformatf("store[%0d] is %h, expected %h", entry, u_egress.store[entry],
+                                  reference_row[entry]));
+        end
+      end
+      if (u_egress.read_select !== reference_read_select) begin
+        register_miss($sformatf("read_select is %b, expected %b", u_egress.read_select, reference_read_select));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Tests
   // ---------------------------------------------------------------------------
 
@@ -295,11 +370,10 @@ module egress_path_tb;
     run(20, 0, 100);
   endtask
 
-  // A reset in mid-traffic empties the egress and clears TKEEP and TLAST.
-  // The scheduler stand-in restarts with full credits and issues in the
-  // first cycle after the reset.
-  task automatic check_reset();
-    run(60, 80, 60);
+  // The reset empties the egress and clears TKEEP and TLAST. The scheduler
+  // stand-in restarts with full credits and issues in the first cycle after
+  // the reset.
+  task automatic apply_reset();
     @(negedge clk);
     cycle++;
     sink_cycle(1'($urandom));
@@ -329,6 +403,29 @@ module egress_path_tb;
     reset = 1'b0;
     sink_cycle(1'b1);
     drive_cycle(1'b1);
+  endtask
+
+  // Reset in mid-traffic
+  task automatic check_reset();
+    run(60, 80, 60);
+    apply_reset();
+    run(200, 80, 70);
+  endtask
+
+  // A reset with the store drained and its read pointer away from the first
+  // entry must still return the pointer, although no beat is held.
+  task automatic check_reset_drained();
+    int tries;
+    tries = 0;
+    do begin
+      run(1 + int'($urandom % 20), 100, 0);
+      run(100, 0, 100);
+      tries++;
+    end while (u_egress.read_select == ENTRIES'(1) && tries < 20);
+    if (u_egress.store_empty !== 1'b1 || u_egress.read_select == ENTRIES'(1)) begin
+      miss("no drained store with the read pointer away from the first entry");
+    end
+    apply_reset();
     run(200, 80, 70);
   endtask
 
@@ -361,6 +458,8 @@ module egress_path_tb;
 
     check_reset();
 
+    check_reset_drained();
+
     // Stalls of random length
     repeat (20) begin
       run(int'($urandom % 150), 90, 0);
@@ -381,6 +480,7 @@ module egress_path_tb;
       miss($sformatf("credits ended at %0d", credits));
     end
     $display("beats %0d, messages %0d, cycles %0d", received, messages_out, cycle);
+    $display("gated registers compared in %0d cycles, %0d mismatches", compared_cycles, register_misses);
     if (errors != 0) begin
       $fatal(1, "EGRESS_PATH FAIL: %0d errors", errors);
     end
