@@ -218,7 +218,8 @@ equiv-synth: $(SYNTH_NETLIST)
 # Release 1.0's RTL against the synthesized netlist of today's sources,
 # which must equal it register by register. The older reference is written
 # from the release commit's sources; the stages of today's synthesis guide
-# the proof as in equiv-synth.
+# the proof as in equiv-synth. scan_en is held low, since it opens every
+# clock gate.
 RELEASE_COMMIT ?= 0e94d03
 
 .PHONY: equiv-release
@@ -230,7 +231,8 @@ equiv-release: $(SYNTH_NETLIST)
 	  -o in/ref.v --findings ref_findings.txt $$old_files > ref.log 2>&1 || { tail ref.log; exit 1; }; \
 	cp $(SYNTH_NETLIST) in/net.v; cp -r $(SYNTH_OUT)/stages in/stages; \
 	$(call equiv_job,'in/ref.v'$(comma) 'in/ref.v.boxes','in/net.v'$(comma) 'in/ref.v.boxes', \
-	  echo "golden_x: dont_care"; echo "coarse_cells: true"; echo "hints: ['in/stages']";); \
+	  echo "golden_x: dont_care"; echo "coarse_cells: true"; echo "hints: ['in/stages']"; \
+	  echo "constants: {scan_en: 0}";); \
 	$(call equiv_run,equiv-release)
 
 # The synthesized netlist against the placed one, in functional mode, with
