@@ -140,8 +140,11 @@ module seq_ingress_port
   // Session state
   // ---------------------------------------------------------------------------
 
+  // Count and tail elements are clocked by their session's gate.
+  /* verilator lint_off MULTIDRIVEN */
   logic [COUNT_BITS-1:0] used [SESSIONS_PER_PORT];
   logic [SLOT_BITS-1:0]  tail [SESSIONS_PER_PORT];
+  /* verilator lint_on MULTIDRIVEN */
   logic                  alert_now [SESSIONS_PER_PORT];
   logic                  any_alert;
 
@@ -252,15 +255,30 @@ module seq_ingress_port
   end
 
   // Message in progress
+  logic message_clk;
+
+  seq_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
+    message_session <= beat_user;
+    message_slot    <= selected_tail;
+    message_time    <= stamp_time;
+    message_epoch   <= selected_epoch;
+  end
+
+  // Age, stale mark and beat count
+  // These also step on the strobe, a moved epoch or a kept word, and are too
+  // few for a gate of their own, so they keep their multiplexers.
   always_ff @(posedge clk) begin
     if (start) begin
-      message_session <= beat_user;
-      message_slot    <= selected_tail;
-      message_time    <= stamp_time;
-      message_age     <= '0;
-      message_epoch   <= selected_epoch;
-      message_stale   <= 1'b0;
-      next_beat       <= 4'd1;
+      message_age   <= '0;
+      message_stale <= 1'b0;
+      next_beat     <= 4'd1;
     end
     else begin
       message_age   <= age_advance(message_age, age_strobe);
@@ -298,19 +316,35 @@ module seq_ingress_port
     localparam logic [SLOT_BITS-1:0] FIRST_SLOT = SLOT_BITS'(s * SLOTS_PER_SESSION);
     localparam logic [SLOT_BITS-1:0] LAST_SLOT  = SLOT_BITS'(s * SLOTS_PER_SESSION + SLOTS_PER_SESSION - 1);
 
+    logic                  first_here;
     logic                  take_here;
     logic                  back_here;
+    logic                  release_here;
     logic                  open_here;
     logic                  at_threshold;
+    logic                  session_clk;
     logic [COUNT_BITS-1:0] freed;
     logic [COUNT_BITS-1:0] remaining;
 
-    assign take_here = take && (beat_user == LOCAL_BITS'(s));
-    assign back_here = rollback && (message_session == LOCAL_BITS'(s));
-    assign freed     = (release_hit && release_local == LOCAL_BITS'(s)) ? release_slots : '0;
-    assign remaining = used[s] - freed;
+    assign first_here   = start && (beat_user == LOCAL_BITS'(s));
+    assign take_here    = take && (beat_user == LOCAL_BITS'(s));
+    assign back_here    = rollback && (message_session == LOCAL_BITS'(s));
+    assign release_here = release_hit && (release_local == LOCAL_BITS'(s));
+    assign freed        = release_here ? release_slots : '0;
+    assign remaining    = used[s] - freed;
 
-    always_ff @(posedge clk) begin
+    // Count and tail
+    // The gate opens on every first beat of the session, taken or not, which
+    // keeps the mask and full lookup out of the enable. The take select and
+    // the tail's hold stay behind the gate for that reason.
+    seq_clock_gate u_session_gate (
+      .clk         (clk),
+      .enable      (reset || first_here || back_here || release_here),
+      .test_enable (scan_en),
+      .gated_clk   (session_clk)
+    );
+
+    always_ff @(posedge session_clk) begin
       if (reset) begin
         used[s] <= '0;
         tail[s] <= FIRST_SLOT;
@@ -377,7 +411,10 @@ module seq_ingress_port
     return {select[BUFFER_WORDS-2:0], select[BUFFER_WORDS-1]};
   endfunction
 
+  // Each row is clocked by its row gate.
+  /* verilator lint_off MULTIDRIVEN */
   word_t                   buffer [BUFFER_WORDS];
+  /* verilator lint_on MULTIDRIVEN */
   select_t                 word_odd;
   select_t                 word_last;
   select_t                 odd_next;
@@ -411,9 +448,19 @@ module seq_ingress_port
   assign word_in.address = {start ? selected_tail : message_slot, beat_index[2:1]};
   assign word_in_odd     = beat_index[0];
 
-  always_ff @(posedge clk) begin
-    if (keep_word) begin
-      buffer[write_pointer] <= word_in;
+  // Rows
+  for (genvar i = 0; i < BUFFER_WORDS; i++) begin : g_row
+    logic row_clk;
+
+    seq_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (keep_word && write_pointer == POINTER_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      buffer[i] <= word_in;
     end
   end
 
@@ -559,7 +606,20 @@ module seq_ingress_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Records gate
+  // commit_ready arrives late from the hub, so the gate opens on
+  // commit_valid and the handshake still picks the shift behind it. A
+  // finish, the age strobe or a moved epoch can change a record as well.
+  logic records_clk;
+
+  seq_clock_gate u_records_gate (
+    .clk         (clk),
+    .enable      (commit_valid || finish || age_strobe || (|epoch_moved)),
+    .test_enable (scan_en),
+    .gated_clk   (records_clk)
+  );
+
+  always_ff @(posedge records_clk) begin
     records <= records_next;
   end
 

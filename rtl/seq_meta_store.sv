@@ -46,8 +46,18 @@ module seq_meta_store
   // Ages live in flops beside the macro, because every slot's age must step
   // at each strobe while its message waits.
   logic [AGE_BITS-1:0] age [SLOTS];
+  logic                age_clk;
 
-  always_ff @(posedge clk) begin
+  // The two bits of a slot are too few for a gate, so one gate serves all 64
+  // ages and opens on the strobe or any write. The slot select stays behind it.
+  seq_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (age_strobe || (access_valid && access_write)),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (access_valid && access_write && access_slot == SLOT_BITS'(slot)) begin
         age[slot] <= age_advance(write_age, age_strobe);

@@ -29,6 +29,7 @@ module seq_payload_bank (
   logic [63:0] macro_data_a;
   logic [63:0] macro_data_b;
   logic        read_done;
+  logic        capture_clk;
 
   // Read first
   assign wr_ready_a = !rd_valid;
@@ -75,10 +76,15 @@ module seq_payload_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rd_data <= {macro_data_b, macro_data_a};
-    end
+  seq_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rd_data <= {macro_data_b, macro_data_a};
   end
 
 endmodule
