@@ -312,6 +312,63 @@ module ingress_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Registers behind the clock gates
+  // ---------------------------------------------------------------------------
+
+  // Every first beat loads the message registers, dropped or not, and only a
+  // kept word loads a write-buffer row, the one at the write pointer. Loads
+  // beyond these do not always show at the ports, so the registers are
+  // compared themselves, and so is the capture register, which holds between
+  // reads.
+  localparam int ROWS = 6;
+
+  typedef struct packed {
+    logic [LOCAL_BITS-1:0] session;
+    logic [SLOT_BITS-1:0]  slot;
+    logic [TIME_BITS-1:0]  time_stamp;
+    logic [EPOCH_BITS-1:0] epoch;
+  } message_regs_t;
+
+  bit            gated_known;
+  message_regs_t message_expected;
+  logic [71:0]   rows_expected [ROWS];
+  logic [127:0]  capture_expected;
+  int            model_pointer;
+
+  function automatic message_regs_t message_seen();
+    return {u_port.message_session, u_port.message_slot, u_port.message_time, u_port.message_epoch};
+  endfunction
+
+  task automatic keep_row(logic [63:0] data, int slot, int beat);
+    rows_expected[model_pointer] = {data, 6'(slot), 2'(beat >> 1)};
+    model_pointer                = (model_pointer + 1) % ROWS;
+  endtask
+
+  // Compares the registers with the loads of the previous edge, then takes
+  // them as the values that this edge keeps unless the model loads them.
+  task automatic check_gated();
+    if (gated_known) begin
+      if (message_seen() !== message_expected) begin
+        fail($sformatf("message registers %h, expected %h", message_seen(), message_expected));
+      end
+      for (int i = 0; i < ROWS; i++) begin
+        if (u_port.buffer[i] !== rows_expected[i]) begin
+          fail($sformatf("write-buffer row %0d holds %h, expected %h", i, u_port.buffer[i], rows_expected[i]));
+        end
+      end
+      if (!rd_data_valid && rd_data !== capture_expected) begin
+        fail("capture register changed without a read");
+      end
+    end
+    message_expected = message_seen();
+    for (int i = 0; i < ROWS; i++) begin
+      rows_expected[i] = u_port.buffer[i];
+    end
+    capture_expected = rd_data;
+    gated_known      = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Reference model of the port
   // ---------------------------------------------------------------------------
 
@@ -397,6 +454,10 @@ module ingress_tb;
       end
     end
     else if (!model_in_message) begin
+      message_expected.session    = beat.user;
+      message_expected.slot       = (s < S) ? SLOT_BITS'(tail[s]) : '0;
+      message_expected.time_stamp = TIME_BITS'(cycle);
+      message_expected.epoch      = (s < S) ? session_epoch[s] : '0;
       model_in_message = !beat.last;
       model_discarding = 1'b1;
       probe_cycle      = cycle;
@@ -420,6 +481,7 @@ module ingress_tb;
         message.stale       = 1'b0;
         message.strobe_base = strobes + int'(age_strobe);
         message.data[0]     = beat.data;
+        keep_row(beat.data, tail[s], 0);
         model_beat          = 1;
         used[s]++;
         tail[s] = (tail[s] == s * K + K - 1) ? s * K : tail[s] + 1;
@@ -439,6 +501,7 @@ module ingress_tb;
         end
         else begin
           message.data[model_beat] = beat.data;
+          keep_row(beat.data, message.slot, model_beat);
           if (beat.last) begin
             message.finish_cycle = cycle;
             message.length       = 2 * model_beat + int'(beat.keep == 8'hFF);
@@ -454,11 +517,15 @@ module ingress_tb;
   always @(posedge clk) begin
     if (reset) begin
       model_reset();
+      gated_known   = 1'b0;
+      model_pointer = 0;
     end
     else begin
       bit      any_alert;
       expect_t want;
       int      age;
+
+      check_gated();
 
       // Pulses and status
       if (drop_malformed != expect_malformed || drop_masked != expect_masked
