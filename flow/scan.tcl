@@ -270,9 +270,37 @@ proc end_on_plain_clock {units} {
   error "scan: a chain has no flop on clk to end on"
 }
 
-set chains [list [end_on_plain_clock [concat [serpentine $ring_units] LOCKUP [serpentine $chain0_core]]]]
+# The flops behind one clock gate hang on one leaf of the tree, so a chain
+# takes each gate's flops in a row, where the walk meets the first of them.
+# Hops between leaves need hold buffers in shift wherever the leaves' clocks
+# part; in release 1.0 a quarter of the hops crossed leaves and took most of
+# the 4,964 hold buffers of the scan paths.
+proc by_clock_net {units} {
+  set gated {}
+  foreach unit $units {
+    set net [[[lindex $unit 0] findITerm CLK] getNet]
+    if {$net ne $::core_clock_net && $net ne $::ring_clock_net} {
+      dict lappend gated [$net getName] $unit
+    }
+  }
+  set ordered {}
+  set done {}
+  foreach unit $units {
+    set net [[[lindex $unit 0] findITerm CLK] getNet]
+    set name [$net getName]
+    if {![dict exists $gated $name]} {
+      lappend ordered $unit
+    } elseif {![dict exists $done $name]} {
+      lappend ordered {*}[dict get $gated $name]
+      dict set done $name 1
+    }
+  }
+  return $ordered
+}
+
+set chains [list [end_on_plain_clock [concat [serpentine $ring_units] LOCKUP [by_clock_net [serpentine $chain0_core]]]]]
 foreach group [bisect $rest [expr {$chain_count - 1}]] {
-  lappend chains [end_on_plain_clock [serpentine $group]]
+  lappend chains [end_on_plain_clock [by_clock_net [serpentine $group]]]
 }
 
 # ------------------------------------------------------------------------------
