@@ -132,7 +132,7 @@ report_worst_slack -min -digits 3                                  >> $reports/s
 
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_connect
 check_placement -verbose

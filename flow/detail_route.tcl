@@ -32,11 +32,13 @@ detailed_route {*}$layers \
 # Port registers whose clock comes later than the mean take hold from the
 # input ports, and the routed tree differs from its estimate by some 15 ps
 # there.
+unset_dont_use $::env(HOLD_CELLS)
 repair_routed_timing \
   -setup_margin $::env(SETUP_MARGIN) \
   -hold_margin  $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args   $layers
+set_dont_use $::env(HOLD_CELLS)
 
 # ------------------------------------------------------------------------------
 # Antennas

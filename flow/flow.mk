@@ -147,11 +147,15 @@ export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW     = 40
 export CTS_MAX_SLEW     = 45
+# The constraints carry the limits' 8 ps of hold uncertainty; the margin
+# covers the estimate before routing. Release 1.0's 15 ps left the ingress
+# registers 31 ps of hold at the fast corner after routing.
 export SETUP_MARGIN     = 5
-export HOLD_MARGIN      = 15
+export HOLD_MARGIN      = 8
+export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 CTS_SETTINGS = CLOCK_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
-               MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN LAYOUT_DONT_USE_CELLS
+               MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN HOLD_CELLS LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -164,7 +168,7 @@ export ROUTE_ITERATIONS        = 64
 export ROUTED_HOLD_MARGIN      = 5
 
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT MAX_WIRE_LENGTH \
-                 ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN LAYOUT_DONT_USE_CELLS
+                 ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_CELLS LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
 # Fill and GDS

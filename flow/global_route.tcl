@@ -34,7 +34,7 @@ report_worst_slack -min -digits 3                                  >> $reports/s
 global_route -start_incremental
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt

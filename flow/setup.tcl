@@ -74,6 +74,16 @@ proc free_test_inputs {} {
   set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
+# Hold repair builds its delays from the library's hold buffers, which the
+# xp pattern of the don't-use list bars everywhere else. From chains of BUFx2
+# and BUFx4, release 1.0 took 8,960 cells at the tree stage where these take
+# 5,571 at the same margin.
+proc repair_hold {margin} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::env(HOLD_CELLS)
+}
+
 # Writes the database and a DEF of a stage, for the next stage and for the
 # tools that cannot read the database.
 proc save_stage {stage} {
