@@ -294,14 +294,26 @@ module seq_scheduler
 
   assign reading = pop_valid || read_left != '0;
 
+  logic                  read_clk;
+
+  seq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (pop_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_port  <= PORT_BITS'(pop_session / SESSIONS_PER_PORT);
+    read_local <= LOCAL_BITS'(pop_session % SESSIONS_PER_PORT);
+    read_slot  <= pop_slot;
+    read_time  <= popped.time_stamp;
+    last_words <= 2'(pop_length + 1'b1);
+  end
+
   always_ff @(posedge clk) begin
     if (pop_valid) begin
-      read_port  <= PORT_BITS'(pop_session / SESSIONS_PER_PORT);
-      read_local <= LOCAL_BITS'(pop_session % SESSIONS_PER_PORT);
-      read_slot  <= pop_slot;
-      read_beat  <= 2'd0;
-      read_time  <= popped.time_stamp;
-      last_words <= 2'(pop_length + 1'b1);
+      read_beat <= 2'd0;
     end else begin
       read_beat <= read_beat + 2'd1;
     end

@@ -138,15 +138,19 @@ module seq_session_table
   // Per-session registers
   // ---------------------------------------------------------------------------
 
-  head_state_t             head_state  [SESSIONS];
-  logic [COUNT_BITS-1:0]   count       [SESSIONS];
-  logic [INDEX_BITS-1:0]   head_index  [SESSIONS];
-  head_key_t               head_key    [SESSIONS];
-  logic [EPOCH_BITS-1:0]   epoch       [SESSIONS];
-  logic [TOKEN_BITS-1:0]   tokens      [SESSIONS];
-  logic                    entry_stale [SESSIONS];
+  typedef struct packed {
+    head_state_t             head_state;
+    logic [COUNT_BITS-1:0]   count;
+    logic [INDEX_BITS-1:0]   head_index;
+    head_key_t               head_key;
+    logic [EPOCH_BITS-1:0]   epoch;
+    logic [TOKEN_BITS-1:0]   tokens;
+    logic                    entry_stale;
+  } session_t;
 
-  assign session_epoch = epoch;
+  // Each session's registers stand in g_session, behind its own clock gates.
+  // This array only gathers them for the logic that picks a session.
+  session_t sessions [SESSIONS];
 
   // ---------------------------------------------------------------------------
   // Phases
@@ -214,12 +218,23 @@ module seq_session_table
   end
 
   logic [2:0]              loop_cost;
+  logic                    loop_clk;
+
+  seq_clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (loop_step),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    loop_session <= pop_session;
+    loop_read    <= sessions[pop_session].count > COUNT_BITS'(1);
+    loop_cost    <= cost_of(pop_length);
+  end
 
   always_ff @(posedge clk) begin
     if (loop_step) begin
-      loop_session <= pop_session;
-      loop_read    <= count[pop_session] > COUNT_BITS'(1);
-      loop_cost    <= cost_of(pop_length);
       loop_flushed <= 1'b0;
     end else if (flushing && flush_target == loop_session) begin
       loop_flushed <= 1'b1;
@@ -229,6 +244,15 @@ module seq_session_table
   // ---------------------------------------------------------------------------
   // Commits
   // ---------------------------------------------------------------------------
+
+  // A commit that is neither held at the arbiter nor being handed over
+  logic commit_fresh [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      commit_fresh[p] = commit_valid[p] && !commit_held[p] && !commit_ready[p];
+    end
+  end
 
   // Each session judges its own port's commit with its own state, so that
   // no multiplexer by the commit's session id lies on the path.
@@ -263,23 +287,23 @@ module seq_session_table
       blocked = commit_held[p]
              || commit_ready[p]
              || (flushing && flush_target == SESSION_BITS'(g))
-             || (loop_resolve && loop_session == SESSION_BITS'(g) && count[g] == '0);
+             || (loop_resolve && loop_session == SESSION_BITS'(g) && sessions[g].count == '0);
 
       // A commit that writes the meta store waits while a pop's meta read of
       // the next phase takes the port's macro.
       meta_busy = loop_step && pop_port == PORT_BITS'(p);
 
       open  = chosen_here && !blocked;
-      short = cap_enable[g] && !covers(tokens[g], cost_of(commit_length[p]));
+      short = cap_enable[g] && !covers(sessions[g].tokens, cost_of(commit_length[p]));
 
       // The port marks a held commit stale one cycle after the epoch moves, and
       // the epoch compare covers that cycle. After four flushes the 2-bit
       // epochs match again, and only the mark tells.
-      session_stale[g]   = open && (commit_stale[p] || commit_epoch[p] != epoch[g]);
-      session_holds[g]   = open && !session_stale[g] && head_state[g] == NONE && (mask[g] || short);
-      session_loads[g]   = open && !session_stale[g] && head_state[g] == NONE && !mask[g] && !short;
-      session_counted[g] = open && !session_stale[g] && head_state[g] != NONE && !(meta_busy && count[g] != '0);
-      session_heads[g]   = session_holds[g] || (session_counted[g] && count[g] == '0);
+      session_stale[g]   = open && (commit_stale[p] || commit_epoch[p] != sessions[g].epoch);
+      session_holds[g]   = open && !session_stale[g] && sessions[g].head_state == NONE && (mask[g] || short);
+      session_loads[g]   = open && !session_stale[g] && sessions[g].head_state == NONE && !mask[g] && !short;
+      session_counted[g] = open && !session_stale[g] && sessions[g].head_state != NONE && !(meta_busy && sessions[g].count != '0);
+      session_heads[g]   = session_holds[g] || (session_counted[g] && sessions[g].count == '0);
     end
   end
 
@@ -376,7 +400,7 @@ module seq_session_table
       if (loop_step) begin
         release_valid <= 1'b1;
       end else if (flushing) begin
-        release_valid <= count[flush_target] != '0;
+        release_valid <= sessions[flush_target].count != '0;
       end
       for (int p = 0; p < PORTS; p++) begin
         if (stale_take[p]) begin
@@ -386,7 +410,26 @@ module seq_session_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A stale commit is known late in the cycle, so the gate opens on any
+  // fresh commit in the stale phases and the fields hold when none is taken.
+  logic release_enable;
+  logic release_clk;
+
+  always_comb begin
+    release_enable = loop_step || flushing;
+    for (int p = 0; p < PORTS; p++) begin
+      release_enable = release_enable || (stale_phase && commit_fresh[p]);
+    end
+  end
+
+  seq_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_enable),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
     if (loop_step) begin
       release_port    <= port_of(pop_session);
       release_session <= local_of(pop_session);
@@ -394,7 +437,7 @@ module seq_session_table
     end else if (flushing) begin
       release_port    <= flush_port;
       release_session <= flush_local;
-      release_count   <= count[flush_target];
+      release_count   <= sessions[flush_target].count;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         if (stale_take[p]) begin
@@ -405,6 +448,10 @@ module seq_session_table
       end
     end
   end
+
+  release_gate_covers : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !release_enable |-> !stale_claimed)
+    else $error("session table: stale commit taken behind the closed release gate");
 
   // ---------------------------------------------------------------------------
   // Loop resolution
@@ -423,11 +470,21 @@ module seq_session_table
 
   assign loop_port    = port_of(loop_session);
   assign resolve_meta = loop_read && !loop_flushed;
-  assign resolve_none = count[loop_session] == '0;
+  assign resolve_none = sessions[loop_session].count == '0;
 
   // Only a commit in phase 1 can become the head during the loop, so a copy
-  // of its key serves the resolution.
-  always_ff @(posedge clk) begin
+  // of its key serves the resolution. The age strobe opens the gate for the
+  // age alone, and the time and length then hold.
+  logic loop_key_clk;
+
+  seq_clock_gate u_loop_key_gate (
+    .clk         (clk),
+    .enable      (loop_read_phase || age_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (loop_key_clk)
+  );
+
+  always_ff @(posedge loop_key_clk) begin
     if (loop_read_phase) begin
       loop_key     <= '{commit_age[loop_port], commit_time[loop_port], commit_length[loop_port]};
       loop_key.age <= age_advance(commit_age[loop_port], age_strobe);
@@ -512,7 +569,7 @@ module seq_session_table
 
   always_ff @(posedge clk) begin
     walk_sum_session  <= walk_read;
-    walk_tokens       <= tokens[walk_read];
+    walk_tokens       <= sessions[walk_read].tokens;
     walk_rate         <= rate[walk_read];
     walk_burst        <= burst[walk_read];
     walk_charge_sum   <= (charging && loop_session == walk_read) ? charge_cost : 3'd0;
@@ -537,7 +594,7 @@ module seq_session_table
     if (walk_write_valid && walk_write == pop_session) begin
       charge_base <= walk_value;
     end else begin
-      charge_base <= tokens[pop_session];
+      charge_base <= sessions[pop_session].tokens;
     end
     if (walker_takes_charge) begin
       loop_tokens <= walk_value;
@@ -551,15 +608,15 @@ module seq_session_table
   logic walk_requests;
 
   assign walk_requests = walk_check_valid
-                      && head_state[walk_check] == HELD
+                      && sessions[walk_check].head_state == HELD
                       && !mask[walk_check]
-                      && (!cap_enable[walk_check] || covers(walk_checked, cost_of(head_key[walk_check].length)))
+                      && (!cap_enable[walk_check] || covers(walk_checked, cost_of(sessions[walk_check].head_key.length)))
                       && !walker_held
                       && !(flushing && flush_target == walk_check);
 
   assign walker_load  = walk_requests;
-  assign walker_entry = '{age:        head_key[walk_check].age,
-                          time_stamp: head_key[walk_check].time_stamp,
+  assign walker_entry = '{age:        sessions[walk_check].head_key.age,
+                          time_stamp: sessions[walk_check].head_key.time_stamp,
                           rank:       '0,
                           session:    walk_check};
 
@@ -585,20 +642,20 @@ module seq_session_table
   assign grant_owner    = grant_entry.session;
   assign reinsert_owner = reinsert_request.session;
 
-  assign head_bad      = head_valid && (mask[head_owner] || entry_stale[head_owner])
+  assign head_bad      = head_valid && (mask[head_owner] || sessions[head_owner].entry_stale)
                       && !(flushing && flush_target == head_owner);
-  assign head_slot     = slot_of(head_owner, head_index[head_owner]);
-  assign head_length   = head_key[head_owner].length;
+  assign head_slot     = slot_of(head_owner, sessions[head_owner].head_index);
+  assign head_length   = sessions[head_owner].head_key.length;
 
   assign grant_bad     = grant_valid && mask[grant_owner];
   assign grant_blocked = flushing && flush_target == grant_owner;
-  assign grant_slot    = grant_walker ? slot_of(grant_owner, head_index[grant_owner]) : commit_slot[grant_port];
-  assign grant_length  = grant_walker ? head_key[grant_owner].length : commit_length[grant_port];
+  assign grant_slot    = grant_walker ? slot_of(grant_owner, sessions[grant_owner].head_index) : commit_slot[grant_port];
+  assign grant_length  = grant_walker ? sessions[grant_owner].head_key.length : commit_length[grant_port];
 
   assign reinsert_bad     = reinsert_valid && mask[reinsert_owner];
   assign reinsert_blocked = flushing && flush_target == reinsert_owner;
-  assign reinsert_slot    = slot_of(reinsert_owner, head_index[reinsert_owner]);
-  assign reinsert_length  = head_key[reinsert_owner].length;
+  assign reinsert_slot    = slot_of(reinsert_owner, sessions[reinsert_owner].head_index);
+  assign reinsert_length  = sessions[reinsert_owner].head_key.length;
 
   // ---------------------------------------------------------------------------
   // Per-session next state
@@ -609,7 +666,6 @@ module seq_session_table
   logic [INDEX_BITS-1:0]   index_next  [SESSIONS];
   head_key_t               key_next    [SESSIONS];
   logic [EPOCH_BITS-1:0]   epoch_next  [SESSIONS];
-  logic [TOKEN_BITS-1:0]   tokens_next [SESSIONS];
   logic                    stale_next  [SESSIONS];
 
   always_comb begin
@@ -628,14 +684,13 @@ module seq_session_table
       p          = g / SESSIONS_PER_PORT;
       commit_key = '{age_advance(commit_age[p], age_strobe), commit_time[p], commit_length[p]};
 
-      state_next[g]  = head_state[g];
-      count_next[g]  = count[g];
-      index_next[g]  = head_index[g];
-      key_next[g]    = head_key[g];
-      key_next[g].age = age_advance(head_key[g].age, age_strobe);
-      epoch_next[g]  = epoch[g];
-      tokens_next[g] = tokens[g];
-      stale_next[g]  = entry_stale[g];
+      state_next[g]  = sessions[g].head_state;
+      count_next[g]  = sessions[g].count;
+      index_next[g]  = sessions[g].head_index;
+      key_next[g]    = sessions[g].head_key;
+      key_next[g].age = age_advance(sessions[g].head_key.age, age_strobe);
+      epoch_next[g]  = sessions[g].epoch;
+      stale_next[g]  = sessions[g].entry_stale;
 
       from_commit  = commit_session[p] == local_of(SESSION_BITS'(g));
       commit_here  = session_counted[g] || session_holds[g];
@@ -655,7 +710,7 @@ module seq_session_table
       end
       if (popped) begin
         count_next[g] = count_next[g] - 1'b1;
-        index_next[g] = index_after(head_index[g]);
+        index_next[g] = index_after(sessions[g].head_index);
       end
       if (commit_heads || granted) begin
         index_next[g] = index_of(SESSION_BITS'(g), commit_slot[p]);
@@ -667,7 +722,7 @@ module seq_session_table
       end
       if (flushed) begin
         count_next[g] = '0;
-        epoch_next[g] = epoch[g] + 1'b1;
+        epoch_next[g] = sessions[g].epoch + 1'b1;
       end
 
       // Head state
@@ -706,50 +761,115 @@ module seq_session_table
       end
       if (discarded) begin
         stale_next[g] = 1'b0;
-        if (entry_stale[g] && count_next[g] == '0) begin
+        if (sessions[g].entry_stale && count_next[g] == '0) begin
           state_next[g] = NONE;
         end else begin
           state_next[g] = HELD;
         end
       end
       if (flushed) begin
-        case (head_state[g])
+        case (sessions[g].head_state)
           HELD, PENDING: state_next[g] = NONE;
           IN_SORTER:     stale_next[g] = 1'b1;
           default:       ;
         endcase
       end
-
-      // Tokens: a walker write already holds the charges of its cycles
-      if (walk_write_valid && walk_write == SESSION_BITS'(g)) begin
-        tokens_next[g] = walk_value;
-      end else if (charging && loop_session == SESSION_BITS'(g)) begin
-        tokens_next[g] = charge_value;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int g = 0; g < SESSIONS; g++) begin
-        head_state[g]  <= NONE;
-        count[g]       <= '0;
-        epoch[g]       <= '0;
-        tokens[g]      <= '0;
-        entry_stale[g] <= 1'b0;
-      end
-    end else begin
-      head_state  <= state_next;
-      count       <= count_next;
-      epoch       <= epoch_next;
-      tokens      <= tokens_next;
-      entry_stale <= stale_next;
-    end
-  end
+  // ---------------------------------------------------------------------------
+  // Session registers and their clock gates
+  // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    head_index <= index_next;
-    head_key   <= key_next;
+  for (genvar g = 0; g < SESSIONS; g++) begin : g_session
+    localparam int                      PORT    = g / SESSIONS_PER_PORT;
+    localparam logic [SESSION_BITS-1:0] SESSION = SESSION_BITS'(g);
+    localparam logic [LOCAL_BITS-1:0]   LOCAL   = LOCAL_BITS'(g % SESSIONS_PER_PORT);
+
+    head_state_t             head_state;
+    logic [COUNT_BITS-1:0]   count;
+    logic [INDEX_BITS-1:0]   head_index;
+    head_key_t               head_key;
+    logic [EPOCH_BITS-1:0]   epoch;
+    logic [TOKEN_BITS-1:0]   tokens;
+    logic                    entry_stale;
+
+    logic                    entry_enable;
+    logic                    entry_clk;
+    logic                    walker_writes;
+    logic                    pop_charges;
+    logic                    tokens_clk;
+
+    assign sessions[g]      = '{head_state, count, head_index, head_key, epoch, tokens, entry_stale};
+    assign session_epoch[g] = epoch;
+
+    // The entry's enable is early: the scheduler's accepts, drops and discard
+    // and the table's own commit checks settle too late for a gate, so it
+    // opens on the requests behind them and the next state still decides
+    // behind the gate. The age strobe opens every entry for the key's age.
+    assign entry_enable = reset
+                       || age_strobe
+                       || (commit_fresh[PORT] && commit_session[PORT] == LOCAL)
+                       || (grant_valid && grant_walker && grant_owner == SESSION)
+                       || (grant_valid && !grant_walker && grant_port == PORT_BITS'(PORT) && commit_session[PORT] == LOCAL)
+                       || (reinsert_valid && reinsert_owner == SESSION)
+                       || (walk_check_valid && walk_check == SESSION && head_state == HELD)
+                       || (loop_step && pop_session == SESSION)
+                       || (loop_resolve && loop_session == SESSION)
+                       || (head_valid && head_owner == SESSION && (mask[g] || entry_stale))
+                       || (flushing && flush_target == SESSION);
+
+    seq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        head_state  <= NONE;
+        count       <= '0;
+        epoch       <= '0;
+        entry_stale <= 1'b0;
+      end else begin
+        head_state  <= state_next[g];
+        count       <= count_next[g];
+        epoch       <= epoch_next[g];
+        entry_stale <= stale_next[g];
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      head_index <= index_next[g];
+      head_key   <= key_next[g];
+    end
+
+    entry_gate_covers : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !entry_enable |-> {state_next[g], count_next[g], index_next[g], key_next[g], epoch_next[g], stale_next[g]}
+                        === {head_state, count, head_index, head_key, epoch, entry_stale})
+      else $error("session table: session %0d changes behind its closed entry gate", g);
+
+    // Tokens: a walker write already holds the charges of its cycles
+    assign walker_writes = walk_write_valid && walk_write == SESSION;
+    assign pop_charges   = loop_read_phase && cap_enable[g] && loop_session == SESSION;
+
+    seq_clock_gate u_tokens_gate (
+      .clk         (clk),
+      .enable      (reset || walker_writes || pop_charges),
+      .test_enable (scan_en),
+      .gated_clk   (tokens_clk)
+    );
+
+    always_ff @(posedge tokens_clk) begin
+      if (reset) begin
+        tokens <= '0;
+      end else if (walker_writes) begin
+        tokens <= walk_value;
+      end else begin
+        tokens <= charge_value;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -758,10 +878,10 @@ module seq_session_table
 
   for (genvar g = 0; g < SESSIONS; g++) begin : g_check
     none_has_no_count : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      (head_state[g] == NONE) |-> (count[g] == '0))
+      (sessions[g].head_state == NONE) |-> (sessions[g].count == '0))
       else $error("session table: session %0d in NONE with a count", g);
 
-    count_in_range : assert property (@(posedge clk) disable iff (reset !== 1'b0) count[g] <= COUNT_BITS'(K))
+    count_in_range : assert property (@(posedge clk) disable iff (reset !== 1'b0) sessions[g].count <= COUNT_BITS'(K))
       else $error("session table: session %0d counts more than its slots", g);
   end
 

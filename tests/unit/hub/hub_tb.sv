@@ -296,6 +296,31 @@ module hub_tb;
     end
   endtask
 
+  // The key of an insertion belongs to a committed message of its session
+  // with the same time stamp. Its age counts the strobes since that arrival,
+  // up to the strobe of the cycle that has just ended. Keys of flushed
+  // messages are not checked, since they are discarded.
+  int insert_ages_checked = 0;
+  int insert_ages_raised  = 0;
+
+  task automatic check_insert_age(entry_t entry);
+    int s;
+    s = int'(entry.session);
+    foreach (session_fifo[s][i]) begin
+      message_t m;
+      m = messages[session_fifo[s][i]];
+      if (TIME_BITS'(m.arrival) == entry.time_stamp) begin
+        insert_ages_checked++;
+        insert_ages_raised += entry.age != '0 ? 1 : 0;
+        if (entry.age != age_of(m.arrival, now)) begin
+          fail($sformatf("message %0d of session %0d enters the sorter with age %0d, not %0d", session_fifo[s][i], s,
+                         entry.age, age_of(m.arrival, now)));
+        end
+        return;
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Port, bank and egress models, one step per cycle after the rising edge
   // ---------------------------------------------------------------------------
@@ -360,7 +385,7 @@ module hub_tb;
       $display("c%0d ph%0d pop_v%0b s%0d R%0b(%0d) G%0b(%0d) H%0b(%0d) ins%0b pop%0b st%0d cnt%0d cred%0d", cycle, slot_phase,
                pop_valid, pop_session, reinsert_valid, reinsert_request.session, grant_valid, grant_entry.session,
                sorter_head_valid, sorter_head_entry.session, sorter_insert_valid, sorter_pop,
-               u_table.head_state[26], u_table.count[26], u_scheduler.credits);
+               u_table.sessions[26].head_state, u_table.sessions[26].count, u_scheduler.credits);
     end
     // Commits handed at the edge that just passed
     for (int p = 0; p < PORTS; p++) begin
@@ -477,6 +502,11 @@ module hub_tb;
       end
     end
 
+    // Sorter insertions carry the age of their message's arrival
+    if (sorter_insert_valid) begin
+      check_insert_age(sorter_insert_entry);
+    end
+
     // Releases
     if (release_valid) begin
       int s;
@@ -516,7 +546,7 @@ module hub_tb;
     fifo_most = fifo_beats > fifo_most ? fifo_beats : fifo_most;
 
     for (int s = 0; s < SESSIONS; s++) begin
-      if (dut_state(s) == 1 || u_table.entry_stale[s]) begin
+      if (dut_state(s) == 1 || u_table.sessions[s].entry_stale) begin
         last_held[s] = cycle;
       end
     end
@@ -609,7 +639,7 @@ module hub_tb;
   endtask
 
   function automatic int dut_state(int session);
-    return int'(u_table.head_state[session]);
+    return int'(u_table.sessions[session].head_state);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -649,12 +679,12 @@ module hub_tb;
         int g;
         g = int'(u_table.commit_global[p]);
         covered[STALE_COMMIT] += u_table.stale_take[p];
-        if (u_table.commit_counted[p] && u_table.head_state[g] == 3'd4) begin
-          covered[COMMIT_LOOP_HEAD]   += u_table.count[g] == '0;
-          covered[COMMIT_LOOP_QUEUED] += u_table.count[g] != '0;
+        if (u_table.commit_counted[p] && u_table.sessions[g].head_state == 3'd4) begin
+          covered[COMMIT_LOOP_HEAD]   += u_table.sessions[g].count == '0;
+          covered[COMMIT_LOOP_QUEUED] += u_table.sessions[g].count != '0;
         end
         covered[COMMIT_LOOP_WAITS] += commit_valid[p] && !commit_ready[p] && u_table.loop_resolve
-                                      && u_table.loop_session == SESSION_BITS'(g) && u_table.count[g] == '0;
+                                      && u_table.loop_session == SESSION_BITS'(g) && u_table.sessions[g].count == '0;
       end
       if (u_table.loop_resolve) begin
         covered[RESOLVE_NONE]     += u_table.resolve_none;
@@ -663,7 +693,7 @@ module hub_tb;
         covered[RESOLVE_REGISTER] += !u_table.resolve_none && !u_table.resolve_meta;
       end
       if (u_table.flushing) begin
-        case (int'(u_table.head_state[u_table.flush_target]))
+        case (int'(u_table.sessions[u_table.flush_target].head_state))
           0: covered[FLUSH_NONE]++;
           1: covered[FLUSH_HELD]++;
           2: covered[FLUSH_PENDING]++;
@@ -756,7 +786,8 @@ module hub_tb;
     drain();
     report_cover();
 
-    $display("hub %s: %0d messages popped, egress FIFO at most %0d beats", test, pops.size(), fifo_most);
+    $display("hub %s: %0d messages popped, egress FIFO at most %0d beats, %0d insertion ages checked (%0d above 0)",
+             test, pops.size(), fifo_most, insert_ages_checked, insert_ages_raised);
     if (errors != 0) begin
       $fatal(1, "HUB FAIL: %s, %0d errors", test, errors);
     end

@@ -34,6 +34,43 @@ task automatic wait_pop(int session, int count_limit = 2000);
   end
 endtask
 
+// Reset of the hub in mid-traffic: every message that the hub or the ports
+// hold is lost, and the models start again as after the first reset.
+task automatic core_reset(int cycles = 4);
+  reset = 1'b1;
+  for (int p = 0; p < PORTS; p++) begin
+    commit_valid[p] = 1'b0;
+    offered[p]      = 1'b0;
+  end
+  tick(cycles);
+  foreach (messages[i]) begin
+    if (messages[i].state != POPPED && messages[i].state != FLUSHED) begin
+      messages[i].state = DROPPED;
+    end
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    port_queue[p].delete();
+    commit_queue[p].delete();
+    port_free[p]    = 0;
+    port_stalled[p] = 1'b0;
+  end
+  for (int t = 0; t < SESSIONS; t++) begin
+    session_fifo[t].delete();
+    release_due[t].delete();
+    credits[t]    = K;
+    tail[t]       = 0;
+    last_pop[t]   = -1;
+    epoch_seen[t] = 0;
+  end
+  read_message = -1;
+  read_beat    = 0;
+  fifo_beats   = 0;
+  beats_due.delete();
+  sent_last    = 1'b0;
+  beat_sent    = 1'b0;
+  reset        = 1'b0;
+endtask
+
 // Index of a message in the pop order, or -1
 function automatic int pop_rank(int id);
   foreach (pops[i]) begin
@@ -170,7 +207,7 @@ task automatic test_burst();
 endtask
 
 // ---------------------------------------------------------------------------
-// Random traffic with egress stalls, masks and flushes
+// Random traffic with egress stalls, masks, flushes and a reset
 // ---------------------------------------------------------------------------
 
 task automatic test_random();
@@ -192,6 +229,10 @@ task automatic test_random();
       if (mask[s] && cycle - mask_changed[s] > 150 && chance(5)) begin
         set_mask(s, 1'b0);
       end
+    end
+    // A reset in mid-traffic, with the ports sending again in the cycle after
+    if (n == 10000) begin
+      core_reset();
     end
     if (n % 97 == 0) begin
       int target;
@@ -329,6 +370,7 @@ task automatic test_ages();
   int id_a2;
   int id_c1;
   int id_d1;
+  int checked_before;
   a = session_of(1, 0);
   b = session_of(4, SESSIONS_PER_PORT - 3);
   c = session_of(2, SESSIONS_PER_PORT - 2);
@@ -393,6 +435,29 @@ task automatic test_ages();
     fail("a head masked for 2^24 ticks leaves after a newer message");
   end
   require_cover(AGE_SATURATED_INSERT);
+
+  // One strobe a round, at every offset from a burst of commits of all
+  // ports, which wait at the arbiter, and from a single session's loop with
+  // commits inside it. The insertion check sees every key's age.
+  checked_before = insert_ages_raised;
+  for (int offset = 0; offset < 40; offset++) begin
+    wait_idle();
+    tick(offset % 4);
+    for (int t = 0; t < SESSIONS; t++) begin
+      void'(send(t, 4 + (t + offset) % 5));
+    end
+    for (int n = 0; n < 4; n++) begin
+      void'(send(c, 4 + n));
+    end
+    tick(offset);
+    time_step = WINDOW;
+    tick();
+    time_step = 64'd1;
+  end
+  wait_idle();
+  if (insert_ages_raised - checked_before < 200) begin
+    fail($sformatf("strobe rounds checked only %0d raised ages", insert_ages_raised - checked_before));
+  end
 endtask
 
 // ---------------------------------------------------------------------------
@@ -404,6 +469,10 @@ task automatic test_caps();
   int worst;
   int b_count;
   int backlog_end;
+  int fast;
+  int slow;
+  int first_pop;
+  int held;
 
   // Four ports keep a backlog of 64-byte messages, more than the egress
   // takes, while the capped session is refilled by the walker beside them.
@@ -442,6 +511,69 @@ task automatic test_caps();
     fail($sformatf("capped session sent %0d of 20 messages", b_count));
   end
   cap_enable[b] = 1'b0;
+
+  // Two capped sessions alone, with 64-byte messages (4 beats each): 8 beats
+  // a walker visit give one message every 24 cycles, 4 beats one every 48.
+  // Twenty messages after the burst is spent must take that long, within
+  // one walker period.
+  wait_idle();
+  fast = session_of(2, 1);
+  slow = session_of(6, 4);
+  cap_enable[fast] = 1'b1;
+  rate[fast]       = 8'd8;
+  burst[fast]      = TOKEN_BITS'(16);
+  cap_enable[slow] = 1'b1;
+  rate[slow]       = 8'd4;
+  burst[slow]      = TOKEN_BITS'(8);
+  tick(2 * SESSIONS);
+  first_pop = pops.size();
+  for (int n = 0; n < 30; n++) begin
+    void'(send(fast, 16));
+    void'(send(slow, 16));
+  end
+  wait_idle();
+  for (int i = 0; i < 2; i++) begin
+    int t;
+    int seen;
+    int start;
+    int span;
+    t     = i == 0 ? fast : slow;
+    seen  = 0;
+    start = 0;
+    span  = 0;
+    for (int j = first_pop; j < pops.size(); j++) begin
+      if (messages[pops[j]].session == t) begin
+        if (seen == 6) begin
+          start = pop_cycles[j];
+        end
+        if (seen == 26) begin
+          span = pop_cycles[j] - start;
+        end
+        seen++;
+      end
+    end
+    $display("caps: session %0d at rate %0d sent 20 messages in %0d cycles", t, rate[t], span);
+    if (span < 20 * 4 * SESSIONS / int'(rate[t]) - SESSIONS || span > 20 * 4 * SESSIONS / int'(rate[t]) + SESSIONS) begin
+      fail($sformatf("session %0d at rate %0d sent 20 messages in %0d cycles", t, rate[t], span));
+    end
+  end
+
+  // The reset empties the tokens: with no rate after it, the head waits
+  wait_idle();
+  rate[fast]  = 8'd16;
+  burst[fast] = TOKEN_BITS'(200);
+  tick(16 * SESSIONS);
+  core_reset();
+  rate[fast] = 8'd0;
+  held = send(fast, 16);
+  tick(400);
+  if (messages[held].state == POPPED) begin
+    fail("a capped session kept its tokens across the reset");
+  end
+  rate[fast] = 8'd8;
+  wait_idle();
+  cap_enable[fast] = 1'b0;
+  cap_enable[slow] = 1'b0;
 endtask
 
 // ---------------------------------------------------------------------------
@@ -508,7 +640,7 @@ task automatic test_contention();
     for (int n = 0; n < 40; n++) begin
       for (int p = 0; p < PORTS; p++) begin
         if (u_arbiter.valid[p] && chance(10)) begin
-          set_mask(int'(u_arbiter.request[p].session), 1'b1);
+          set_mask(int'(u_arbiter.requests[p].session), 1'b1);
         end
       end
       tick();
