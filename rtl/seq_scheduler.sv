@@ -227,7 +227,7 @@ module seq_scheduler
 
   // The three candidates are registered whole and chosen in phase 0, which
   // keeps the compare out of the multiplexers.
-  candidate_t candidate [3];
+  candidate_t [2:0] candidate;
   logic [2:0] chosen;
   candidate_t popped;
 

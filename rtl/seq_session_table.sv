@@ -268,7 +268,6 @@ module seq_session_table
   logic                    stale_commit    [PORTS];
   logic                    stale_take      [PORTS];
   logic                    grant_takes     [PORTS];
-  logic [LOCAL_BITS-1:0]   request_local   [PORTS];
   logic                    stale_claimed;
 
   always_comb begin
@@ -335,13 +334,15 @@ module seq_session_table
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [LOCAL_BITS-1:0] request_local;
+
     assign commit_entry[p] = '{age:        commit_age[p],
                                time_stamp: commit_time[p],
                                rank:       '0,
                                session:    commit_global[p]};
 
     assign commit_cancel[p] = flushing && commit_held[p] && flush_port == PORT_BITS'(p)
-                           && request_local[p] == flush_local;
+                           && request_local == flush_local;
 
     // The port hands the commit over at the edge after it was taken
     always_ff @(posedge clk) begin
@@ -354,7 +355,7 @@ module seq_session_table
 
     always_ff @(posedge clk) begin
       if (commit_load[p]) begin
-        request_local[p] <= commit_session[p];
+        request_local <= commit_session[p];
       end
     end
   end
