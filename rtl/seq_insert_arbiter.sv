@@ -76,61 +76,26 @@ module seq_insert_arbiter
   // ---------------------------------------------------------------------------
 
   // Source i < PORTS is port i's commit, source WALKER the walker's request.
-  logic   load     [SOURCES];
-  entry_t arrival  [SOURCES];
-  logic   cancel   [SOURCES];
-  logic   take     [SOURCES];
-  logic   leave    [SOURCES];
-  logic   valid    [SOURCES];
-  entry_t requests [SOURCES];
-  logic   settled  [SOURCES];
+  logic                 load    [SOURCES];
+  entry_t               arrival [SOURCES];
+  logic                 cancel  [SOURCES];
+  logic                 take    [SOURCES];
+  logic                 leave   [SOURCES];
+  logic                 valid   [SOURCES];
+  entry_t [SOURCES-1:0] request;
+  logic                 settled [SOURCES];
 
   for (genvar i = 0; i < PORTS; i++) begin : g_port_source
-    entry_t request;
-    logic   request_clk;
-
     assign load[i]        = commit_load[i];
     assign arrival[i]     = commit_entry[i];
     assign cancel[i]      = commit_cancel[i];
     assign commit_held[i] = valid[i];
-    assign requests[i]    = request;
-
-    // The age strobe opens the gate for the age alone, and the rest of the
-    // request then holds.
-    seq_clock_gate u_request_gate (
-      .clk         (clk),
-      .enable      (load[i] || age_strobe),
-      .test_enable (scan_en),
-      .gated_clk   (request_clk)
-    );
-
-    always_ff @(posedge request_clk) begin
-      if (load[i]) begin
-        request <= arrive(arrival[i], lfsr[RANK_BITS*i +: RANK_BITS], age_strobe);
-      end else begin
-        request <= aged(request, age_strobe);
-      end
-    end
   end
 
-  // The walker's request keeps its hold multiplexer on the free clock,
-  // because walker_load comes through the walker's session multiplexers and
-  // token compare, too late for a gate.
-  entry_t walker_request;
-
-  assign load[WALKER]     = walker_load;
-  assign arrival[WALKER]  = walker_entry;
-  assign cancel[WALKER]   = walker_cancel;
-  assign walker_held      = valid[WALKER];
-  assign requests[WALKER] = walker_request;
-
-  always_ff @(posedge clk) begin
-    if (walker_load) begin
-      walker_request <= arrive(walker_entry, lfsr[RANK_BITS*WALKER +: RANK_BITS], age_strobe);
-    end else begin
-      walker_request <= aged(walker_request, age_strobe);
-    end
-  end
+  assign load[WALKER]    = walker_load;
+  assign arrival[WALKER] = walker_entry;
+  assign cancel[WALKER]  = walker_cancel;
+  assign walker_held     = valid[WALKER];
 
   for (genvar i = 0; i < SOURCES; i++) begin : g_source
     assign take[i]  = grant_take && (grant_walker ? (i == WALKER) : (i == int'(grant_port)));
@@ -145,6 +110,17 @@ module seq_insert_arbiter
       end else begin
         valid[i]   <= load[i] || (valid[i] && !leave[i]);
         settled[i] <= valid[i] && !leave[i];
+      end
+    end
+
+    // The requests keep their hold multiplexers on the free clock, because
+    // a load comes from the session table's commit checks or the walker's
+    // session multiplexers and token compare, too late for a gate.
+    always_ff @(posedge clk) begin
+      if (load[i]) begin
+        request[i] <= arrive(arrival[i], lfsr[RANK_BITS*i +: RANK_BITS], age_strobe);
+      end else begin
+        request[i] <= aged(request[i], age_strobe);
       end
     end
 
@@ -164,7 +140,7 @@ module seq_insert_arbiter
   always_ff @(posedge clk) begin
     for (int i = 0; i < SOURCES; i++) begin
       for (int j = i + 1; j < SOURCES; j++) begin
-        precedes[i][j] <= key_earlier(requests[i], requests[j]);
+        precedes[i][j] <= key_earlier(request[i], request[j]);
       end
     end
   end
@@ -212,7 +188,7 @@ module seq_insert_arbiter
     winner_entry = '0;
     winner_index = '0;
     for (int i = 0; i < SOURCES; i++) begin
-      winner_entry = winner_entry | (chosen[i] ? requests[i] : '0);
+      winner_entry = winner_entry | (chosen[i] ? request[i] : '0);
       winner_index = winner_index | (chosen[i] ? SOURCE_BITS'(i) : '0);
     end
   end
@@ -251,8 +227,8 @@ module seq_insert_arbiter
 
   // The re-insertion stays outside the order matrix, because the pop slot
   // after its loop compares it directly with the sorter head and the grant.
-  // Its request keeps the hold multiplexer on the free clock, because
-  // reinsert_load settles late behind the meta read and the token check.
+  // Its request keeps the hold multiplexer too, because reinsert_load settles
+  // late behind the meta read and the token check.
   always_ff @(posedge clk) begin
     if (reset) begin
       reinsert_valid <= 1'b0;

@@ -640,7 +640,7 @@ task automatic test_contention();
     for (int n = 0; n < 40; n++) begin
       for (int p = 0; p < PORTS; p++) begin
         if (u_arbiter.valid[p] && chance(10)) begin
-          set_mask(int'(u_arbiter.requests[p].session), 1'b1);
+          set_mask(int'(u_arbiter.request[p].session), 1'b1);
         end
       end
       tick();

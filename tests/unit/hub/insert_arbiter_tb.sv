@@ -162,7 +162,7 @@ module insert_arbiter_tb;
     bit settled_any;
     for (int i = 0; i < SOURCES; i++) begin
       if (live[i] && rank_known[i] == 1'b0 && arrived[i] <= cycle) begin
-        model[i].rank = dut.requests[i].rank;
+        model[i].rank = dut.request[i].rank;
         rank_known[i] = 1'b1;
       end
     end
