@@ -61,9 +61,7 @@ module seq_egress
   // Every incoming beat is written at the write pointer, also when it takes
   // the bypass. The pointer then stays, so the entry is still free, and the
   // row's write enable does not depend on eg_tready and can gate its clock.
-  /* verilator lint_off MULTIDRIVEN */
   beat_t                  store [ENTRIES];
-  /* verilator lint_on MULTIDRIVEN */
   logic [ENTRIES-1:0]     write_select;
   logic [ENTRIES-1:0]     read_select;
   logic [COUNT_WIDTH-1:0] count;
@@ -71,7 +69,8 @@ module seq_egress
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
 
-    logic row_clk;
+    logic  row_clk;
+    beat_t row;
 
     seq_clock_gate u_row_gate (
       .clk         (clk),
@@ -80,9 +79,12 @@ module seq_egress
       .gated_clk   (row_clk)
     );
 
+    // A register of its own per row, so that the store is no memory
     always_ff @(posedge row_clk) begin
-      store[entry] <= beat_in;
+      row <= beat_in;
     end
+
+    assign store[entry] = row;
 
   end
 

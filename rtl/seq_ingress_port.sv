@@ -141,10 +141,8 @@ module seq_ingress_port
   // ---------------------------------------------------------------------------
 
   // Count and tail elements are clocked by their session's gate.
-  /* verilator lint_off MULTIDRIVEN */
   logic [COUNT_BITS-1:0] used [SESSIONS_PER_PORT];
   logic [SLOT_BITS-1:0]  tail [SESSIONS_PER_PORT];
-  /* verilator lint_on MULTIDRIVEN */
   logic                  alert_now [SESSIONS_PER_PORT];
   logic                  any_alert;
 
@@ -325,6 +323,13 @@ module seq_ingress_port
     logic                  session_clk;
     logic [COUNT_BITS-1:0] freed;
     logic [COUNT_BITS-1:0] remaining;
+    logic [COUNT_BITS-1:0] slot_count;
+    logic [SLOT_BITS-1:0]  slot_tail;
+
+    // Each session's registers stand in its own block, so that the gated
+    // clocks of one array's elements do not make the array a memory.
+    assign used[s] = slot_count;
+    assign tail[s] = slot_tail;
 
     assign first_here   = start && (beat_user == LOCAL_BITS'(s));
     assign take_here    = take && (beat_user == LOCAL_BITS'(s));
@@ -346,20 +351,20 @@ module seq_ingress_port
 
     always_ff @(posedge session_clk) begin
       if (reset) begin
-        used[s] <= '0;
-        tail[s] <= FIRST_SLOT;
+        slot_count <= '0;
+        slot_tail  <= FIRST_SLOT;
       end
       else begin
         if (take_here) begin
-          used[s] <= remaining + 1'b1;
-          tail[s] <= (tail[s] == LAST_SLOT) ? FIRST_SLOT : tail[s] + 1'b1;
+          slot_count <= remaining + 1'b1;
+          slot_tail  <= (slot_tail == LAST_SLOT) ? FIRST_SLOT : slot_tail + 1'b1;
         end
         else if (back_here) begin
-          used[s] <= remaining - 1'b1;
-          tail[s] <= (tail[s] == FIRST_SLOT) ? LAST_SLOT : tail[s] - 1'b1;
+          slot_count <= remaining - 1'b1;
+          slot_tail  <= (slot_tail == FIRST_SLOT) ? LAST_SLOT : slot_tail - 1'b1;
         end
         else begin
-          used[s] <= remaining;
+          slot_count <= remaining;
         end
       end
     end
@@ -411,10 +416,7 @@ module seq_ingress_port
     return {select[BUFFER_WORDS-2:0], select[BUFFER_WORDS-1]};
   endfunction
 
-  // Each row is clocked by its row gate.
-  /* verilator lint_off MULTIDRIVEN */
   word_t                   buffer [BUFFER_WORDS];
-  /* verilator lint_on MULTIDRIVEN */
   select_t                 word_odd;
   select_t                 word_last;
   select_t                 odd_next;
@@ -449,8 +451,10 @@ module seq_ingress_port
   assign word_in_odd     = beat_index[0];
 
   // Rows
+  // Each row is a register of its own block behind its row gate.
   for (genvar i = 0; i < BUFFER_WORDS; i++) begin : g_row
-    logic row_clk;
+    logic  row_clk;
+    word_t row;
 
     seq_clock_gate u_row_gate (
       .clk         (clk),
@@ -460,8 +464,10 @@ module seq_ingress_port
     );
 
     always_ff @(posedge row_clk) begin
-      buffer[i] <= word_in;
+      row <= word_in;
     end
+
+    assign buffer[i] = row;
   end
 
   // The free entry at the write pointer takes the odd bit of the beat in the

@@ -65,9 +65,7 @@ module seq_read_path
 
   // A capture register keeps its last read, so each bank is gated by its own
   // valid and a pair register holds zero when neither bank returned data.
-  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] pair_data [PAIRS];
-  /* verilator lint_on MULTIDRIVEN */
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair_stage
 
@@ -75,6 +73,7 @@ module seq_read_path
     logic [127:0] odd_data;
     logic         holds_data;
     logic         pair_clk;
+    logic [127:0] station;
 
     assign even_data = bank_valid[2*pair] ? bank_data[2*pair] : '0;
     assign odd_data  = bank_valid[2*pair+1] ? bank_data[2*pair+1] : '0;
@@ -90,9 +89,12 @@ module seq_read_path
       .gated_clk   (pair_clk)
     );
 
+    // A register of its own per pair, so that the stations are no memory
     always_ff @(posedge pair_clk) begin
-      pair_data[pair] <= even_data | odd_data;
+      station <= even_data | odd_data;
     end
+
+    assign pair_data[pair] = station;
 
   end
 
