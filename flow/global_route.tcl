@@ -13,12 +13,18 @@ file mkdir $reports
 # Layers
 # ------------------------------------------------------------------------------
 
-# Signals route on M2 to M7, the tree's inner nets from M4 up, where its wires
-# were estimated. M1 holds the cells' pins and rails, M8 and M9 the grid.
+# Signals and clocks route on M2 to M7. M1 holds the cells' pins and rails,
+# M8 and M9 the grid. The gated clocks' small leaf nets take the lower layers
+# too; kept on M4 and above, they crowded the hub's horizontal tracks.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# M2 to M4 keep a quarter of their tracks for detailed routing, which needs
+# them for pin access and the macros' M4 pins. M5 to M7 carry no pins, and
+# over the bank array M6 is the only horizontal layer, so they keep a tenth.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ROUTING_ADJUSTMENT)
 
 # ------------------------------------------------------------------------------
 # Route and repair

@@ -30,7 +30,12 @@ insert_buffer -net [get_nets -of_objects [get_ports scan_mode]] -buffer_cell BUF
 
 # Routability-driven as well: cells swell where global routes crowd, which
 # took the overflow left after repair from about 90 gcell edges to about 30.
+# The placer's own buffering for timing is not kept, and slack beyond the
+# target goes to area: on the gated RTL it had left 8,700 buffers, where the
+# repairs below then added 1,700 and the layout ended 2,500 cells smaller.
+set_opt_config -spend_slack 1
 global_placement -timing_driven -routability_driven -skip_initial_place \
+  -keep_resize_below_overflow 0 \
   -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 estimate_parasitics -placement
