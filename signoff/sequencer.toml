@@ -55,14 +55,6 @@ what   = "latch"
 names  = ["scan_lockup"]
 reason = "lockup latch where scan chain 0 passes from the ring flops to the core flops; open while ring_clk is low, it holds the last ring bit until the core edge"
 
-# Synthesis names each bit of the session table's register arrays by element
-# and bit (count[g][b]), where the RTL reader numbers them flat (count[4g+b]),
-# so none of them pairs, and the arbiter's and scheduler's registers that they
-# feed cannot be compared either. Listing the four arrays alone left all 615.
-[[retimed]]
-registers = ["u_table.*", "u_arbiter.*", "u_scheduler.*"]
-reason    = "array bits named by element and bit in the netlist and flat in the RTL reader; the two-step equivalence proof (make equiv: RTL to synthesis, synthesis to placement) and sign-off's equiv cover these modules"
-
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
