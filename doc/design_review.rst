@@ -326,7 +326,76 @@ following table.
        items, with the deck run on 160 of the die's 800 windows,
        ``runs/signoff_closure.rst``)
 
-4. Faults that no port can show
+4. Findings of the area and power recovery
+==========================================
+
+The plan of release 1.1 (specification, section 13) was reviewed against the
+clean rebuild of release 1.0, and the plan was fixed as given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The clock tree stage hung each macro clock pin on the nearest leaf
+       buffer that drives registers. With the bank's read capture behind a
+       gate, the payload macro below that gate misses the edge that samples
+       a pop's first read address, and most payload writes are lost.
+     - high
+     - Macro clock pins hang only on tree nets that reach ``clk`` through
+       buffers alone, and the clock tree stage stops with an error when a
+       macro clock pin has a gate or any other cell in its fan-in
+       (specification, section 13.2).
+     - ``make check-cts-case`` (one macro moved below a gate of the built
+       tree stops the check), the stage's own check on every build, and
+       sign-off ``gatesim`` on the final netlist
+   * - A2
+     - Absorbing the inverter on a register's input side stores the
+       complement (``u_egress.out_beat[0]``), so register pairing and
+       equivalence fail.
+     - medium
+     - Register polarity is kept as in the RTL; inverters are absorbed only
+       into the logic behind the flop, and those that stay are counted by
+       class.
+     - ``make equiv`` and ``make equiv-release``, sign-off ``equiv`` and
+       ``rtl``, the inverter table of ``runs/recovery.rst``
+   * - A3
+     - The egress output stage loads on ``eg_tready`` in the same cycle. A
+       gate on it would end the ``eg_tready`` path at a gate clocked about
+       140 ps ahead of the registers' mean, beyond the 58.8 ps port skew,
+       and the port skew script would find no register on that endpoint.
+     - medium
+     - Groups whose enable depends on an input port in the same cycle keep
+       their multiplexers (specification, section 13.1).
+     - sign-off ``clocks`` and ``slack``, ``make check-port-skew`` on the
+       final layout
+   * - A4
+     - 75,000 synthesized cells need 25,293 fewer than release 1.0, but the
+       plan's rules remove at most about 23,400, and the placed target of
+       95,000 needs hold, repair and clock buffers under 18,000.
+     - medium
+     - Targets restated to at most 80,000 synthesized and 100,000 placed
+       cells.
+     - sign-off ``size`` and the ``synth_cells`` goal, ``make check-cells``,
+       the cell table of ``runs/recovery.rst``
+   * - A5
+     - 95.0 mW needs the standard cells to fall by 14.9 mW, and the
+       gateable groups give at most 14.2 mW.
+     - medium
+     - Further groups gated (sorter cells on their own wave and hole flags,
+       metadata ages per port, read-path pair stations), and the target
+       restated to at most 100.0 mW with the standard cells at most
+       32.6 mW.
+     - sign-off ``power`` and the ``power_mw`` goal, the power table of
+       ``runs/recovery.rst``
+
+5. Faults that no port can show
 ===============================
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control

@@ -748,3 +748,181 @@ The write buffer holds 6 words. ``tready`` is registered, so the port can
 take one more beat after it decides to lower it, and a bank read burst of 4
 cycles can stop the writes. Lowering ``tready`` at 2 free words leaves room
 for the beat in the port register and the beat in flight.
+
+13. Area and power recovery
+===========================
+
+Release 1.0 (commit 0e94d03) holds 100,317 synthesized and 123,876 placed
+cells and draws 109.9 mW in the sustained workload, of which the standard
+cells draw 42.5 mW. A clean rebuild of that commit and one sign-off power run
+on its final netlist (run ``power-r10``) show where the cells and the power
+go, and release 1.1 recovers them without changing the function, the ports,
+the outline, the pin positions, the macros or any limit. Every register of
+release 1.1 holds, in every cycle, the value that it holds in release 1.0.
+
+The placed cells and their power in the workload at TT are given in the
+following table (run ``power-r10``).
+
+============================  =======  ========
+Class                           Cells  Power
+============================  =======  ========
+Scan flops                     22,969  24.17 mW
+Clock buffers                     745  10.12 mW
+Clock gates                       237   0.09 mW
+Inverters                      19,091   1.05 mW
+AO32                           18,048   0.70 mW
+Hold buffers                   12,177   1.27 mW
+Repair buffers and inverters   11,247   3.04 mW
+Other logic                    39,362   2.05 mW
+Macros (Liberty)                   24  58.14 mW
+============================  =======  ========
+
+Sign-off adds 9.28 mW of macro power from the limits, for 109.9 mW. A flop
+draws about 1.0 uW from its clock alone (a fit over every flop of the run),
+so the clock takes about 32 of the 42.5 mW of the standard cells. Most
+enabled registers held their value through an AO32 multiplexer behind a
+free-running clock, and 13,308 flops had an inverter behind their QN pin.
+
+13.1 Register groups
+--------------------
+
+A group is a set of registers that share an enable. A group of at least 8
+flops whose enable settles early in the cycle takes a clock gate
+(``seq_clock_gate``, test enable ``scan_en``), and its registers are written
+without a hold branch. Where the exact enable is late, an earlier enable that
+covers it opens the gate, and the late selection stays behind the gate, so
+the registers still take exactly the release 1.0 values. A synchronous reset
+opens the gate of a group that resets. The macros' clocks stay free-running
+(section 13.2).
+
+The register groups are given in the following table. Activity is the share
+of the workload's cycles in which the gate opens, from the unit benches'
+counters on the sustained workload run, or the mean toggles of a bit a cycle
+where a group stays free-running. Clock power is that of release 1.0 (run
+``power-r10``), the flops' clock part and their share of the tree.
+
+=================  ============================  =====  ===========================================  =========  =======  ===============
+Unit               Group                         Flops  Enable (from)                                Activity   Clock    Choice
+=================  ============================  =====  ===========================================  =========  =======  ===============
+Ingress (8 ports)  write-buffer row (48)         3,456  beat kept at this row (port register)        4.2%       5.03 mW  gated
+Ingress            commit records (8)            1,720  commit valid, finish, age strobe or a        9.4%       2.50 mW  gated, early
+                                                        moved epoch (flops); commit_ready behind
+Ingress            session count and tail (48)     480  first beat, rollback or release of the       1%         0.70 mW  gated, early
+                                                        session, reset (port register, station)
+Ingress            message header (8)              288  first beat (port register)                   3.1%       0.42 mW  gated
+Ingress            port register (8)               616  none, samples the pins                       0.28       0.91 mW  free-running
+Ingress            epoch copy, release station     168  none, loads every cycle                      0.02       0.25 mW  free-running
+Payload banks      read capture (8)              1,024  read done (a flop)                           12.5%      1.51 mW  gated
+Meta stores        slot ages (8)                 1,024  age strobe or a write (flops)                3.2%       1.51 mW  gated
+Sorter             head entry                       40  insertion, pop or age strobe (flops)         50%        0.06 mW  gated, early
+Sorter             cell entry (47)               1,880  own wave, hole or age strobe (flops)         50%        2.69 mW  gated, early
+Sorter             cell wave register (47)       1,880  none, shifts the insertion entry             0.18       2.69 mW  free-running
+Session table      session entry (48)            2,112  requests that can reach the session          2.6%       3.76 mW  gated, early
+                                                        (commit, grant, loop, flush, strobe)
+Session table      session tokens (48)             576  walker write or pop charge (flops)           2.1%       0.86 mW  gated
+Session table      loop, release, loop key (3)      49  loop step, release, loop read phase or       25%        0.19 mW  gated
+                                                        age strobe (flops)
+Insert arbiter     request slots (10)              400  commit, walker or re-insertion load, late    0 to 25%   0.52 mW  multiplexer
+                                                        from the session table
+Scheduler          read command                     39  pop valid (a flop)                           25%        0.24 mW  gated
+Read path          pair station (4)                512  either bank's valid, or data held            31%        0.74 mW  gated
+Read path          tag stages, output station      320  none, load every cycle                       0.3        0.46 mW  free-running
+Egress             FIFO row (11)                 1,936  beat written at this row (read path valid)   row 0      2.81 mW  gated
+                                                                                                     100%,
+                                                                                                     others 0%
+Egress             read pointer                     11  reset or a held beat (flops); pop behind     0%         small    gated, early
+Egress             output stage                    176  ``eg_tready``, an input port                 0.30       0.26 mW  multiplexer
+Time distribution  all stations                    600  none, ``time_out`` follows ``time_in``       0.03-0.08  0.88 mW  free-running
+Registers (CSR)    configuration and counters    1,576  write or event (release 1.0 gates)           small      0.66 mW  gated
+=================  ============================  =====  ===========================================  =========  =======  ===============
+
+Of the 22,968 flops, 16,725 stand behind 529 gates and 6,243 keep the free
+clock (synthesis of commit a70ebdf).
+
+Three kinds of group keep a free-running clock. The port registers and the
+chip-time stations load in every cycle. The egress output stage loads on
+``(!out_valid || eg_tready) && has_beat``, which depends on the input port
+``eg_tready`` in the same cycle: a gate's clock, about 140 ps ahead of the
+registers, would break the port budget and the port skew, which count from the
+mean clock arrival at the registers. The sorter's wave registers take the left
+neighbour's entry in every cycle, valid or not, so no enable from registers
+covers every change that they make, and an exact one would need a 40-bit
+compare in each cell. The insert arbiter's request slots load late in the
+cycle: a port's commit load came from the session table's commit checks and
+token compare and reached the slot's gate at 0.94 ns in synthesis, which
+leaves 16 ps once the gate's clock leads the registers by 140 ps, before
+wires. They keep their multiplexers.
+
+The sorter cells' compare is the critical path, so their gates open on the
+cell's own wave and hole flags and the age strobe, all flops, and the compare
+selects behind the gate. An insertion or pop in this cycle alone does not
+cover a cell's change, because an insertion wave and a pop's hole move one
+cell a cycle after it.
+
+13.2 Macro clocks
+-----------------
+
+The macro clocks stay free-running, because the locked macro power assumes a
+clock edge in every cycle and a macro samples its address and write data on
+every edge. Each macro clock pin hangs only on a tree net that reaches ``clk``
+through buffers alone. The clock tree stage checks every macro clock pin's
+fan-in and stops with an error when it meets a clock gate or any cell other
+than a buffer or an inverter.
+
+13.3 Register polarity and inverters
+------------------------------------
+
+Synthesis keeps each register's polarity as in the RTL, so that equivalence
+and the register pairing of the rtl check hold. Every scan flop of the kit has
+only a QN pin, so a register whose true value is read needs an inverter
+unless the gate behind it takes the complement. The inverters behind flops of
+release 1.0 are given by what they feed in the following table (release 1.0
+rebuild).
+
+==================================  =========  ==========================================
+Feeds                               Inverters  Units
+==================================  =========  ==========================================
+Logic only                             12,168  sorter, ingress, session table, banks
+Flop D pins only (stations)               496  time distribution 294, read path 141
+Flop D pins and logic                     238  session table, ingress, arbiter
+Ports                                     252  egress 176, ``time_out`` 65, ring 11
+Meta macro pins                           154  session table's meta access station
+==================================  =========  ==========================================
+
+The gated registers lose their hold multiplexers, which read the true phase
+in every enabled register, and with them part of these inverters. The
+inverters that feed a flop's D pin or a port must stay (section 13.6 gives the
+count of release 1.1).
+
+13.4 Hold buffers
+-----------------
+
+The hold buffers of release 1.0 are given by endpoint class in the following
+table (release 1.0 rebuild, traced from each buffer to the endpoints that it
+feeds).
+
+=============================  =======  ===========================================  =============================================
+Class                          Buffers  Cause                                        Fix
+=============================  =======  ===========================================  =============================================
+Scan paths                       4,964  5,766 of 22,968 hops cross clock leaves      chains take each gate's flops in a row
+                                        and carry 0.60 buffers a hop, against 0.09
+                                        within a leaf
+Ingress inputs                   3,996  minimum input delay 0 from the mean          inherent; built from hold cells
+                                        arrival, port registers later by skew
+                                        and derate, 8 to 35 ps short at FF
+Macro inputs                     2,403  the macro model's 50 ps hold on every        inherent; built from hold cells
+                                        input, mostly payload write data
+Chip-time inputs                   468  as the ingress inputs                        inherent; built from hold cells
+Read path and time stations        156  short station-to-station paths               margin
+Sorter moves                        98  wave register through the select logic       margin
+Others (ports, flop to flop)       106  short paths                                  margin
+=============================  =======  ===========================================  =============================================
+
+Two causes are common to every class. The layout's don't-use list barred the
+library's hold buffers (HB1xp67 to HB4xp67), so repair built each delay from
+chains of BUFx2 and BUFx4, about 6.4 cells an ingress endpoint. Repair also
+aimed 15 ps past the constraints' own 8 ps of hold uncertainty before routing,
+and the ingress registers were left with 31 ps of hold at FF after routing.
+Hold repair now takes the hold buffers, freed for that repair alone, and aims
+8 ps past the uncertainty. On the release 1.0 tree database these two changes
+alone took the tree stage's hold repair from 8,960 cells to 2,887.
