@@ -351,7 +351,7 @@ following table.
      - Macro clock pins hang only on tree nets that reach ``clk`` through
        buffers alone, and the clock tree stage stops with an error when a
        macro clock pin has a gate or any other cell in its fan-in
-       (specification, section 13.2).
+       (specification, section 13.3).
      - ``make check-cts-case`` (one macro moved below a gate of the built
        tree stops the check), the stage's own check on every build, and
        sign-off ``gatesim`` on the final netlist

@@ -793,7 +793,7 @@ without a hold branch. Where the exact enable is late, an earlier enable that
 covers it opens the gate, and the late selection stays behind the gate, so
 the registers still take exactly the release 1.0 values. A synchronous reset
 opens the gate of a group that resets. The macros' clocks stay free-running
-(section 13.2).
+(section 13.3).
 
 The register groups are given in the following table. Activity is the share
 of the workload's cycles in which the gate opens, from the unit benches'
@@ -859,7 +859,47 @@ selects behind the gate. An insertion or pop in this cycle alone does not
 cover a cell's change, because an insertion wave and a pop's hole move one
 cell a cycle after it.
 
-13.2 Macro clocks
+13.2 Enable timing
+------------------
+
+A gate's clock pin sits above its group in the tree, so its enable must
+settle before the gate's own clock edge, about 140 to 220 ps ahead of the
+registers' edge. The enable timing of each gated group is given in the
+following table, from the flow's final timing of the layout of commit 0b3c186
+at the slow corner with the flow's extracted wires. Times count from the
+clock's source, so the enable's arrival includes the launching register's
+clock latency, and the required time the gate's own latency less its setup
+and the clock uncertainty. The configuration registers' gates of release 1.0
+are left out (at least 0.390 ns of slack).
+
+==============================  =====  ==========  ==========  ==========
+Group                           Gates  Enable      Required    Worst slack
+==============================  =====  ==========  ==========  ==========
+Ingress write-buffer rows          48    1.179 ns    1.305 ns    0.126 ns
+Session entries                    48    1.173 ns    1.375 ns    0.203 ns
+Read-path pair stations             4    1.155 ns    1.372 ns    0.217 ns
+Ingress commit records              8    1.062 ns    1.325 ns    0.263 ns
+Ingress count and tail             48    1.024 ns    1.404 ns    0.380 ns
+Session tokens                     48    0.916 ns    1.405 ns    0.489 ns
+Session table release               1    0.910 ns    1.406 ns    0.497 ns
+Sorter cell entries                47    0.902 ns    1.403 ns    0.501 ns
+Meta slot ages                      8    0.860 ns    1.371 ns    0.511 ns
+Sorter head entry                   1    0.827 ns    1.405 ns    0.578 ns
+Ingress message header              8    0.737 ns    1.350 ns    0.613 ns
+Session table loop                  1    0.750 ns    1.425 ns    0.675 ns
+Scheduler read command              1    0.663 ns    1.361 ns    0.697 ns
+Session table loop key              1    0.717 ns    1.427 ns    0.710 ns
+Egress FIFO rows                   11    0.654 ns    1.366 ns    0.712 ns
+Bank read capture                   8    0.632 ns    1.372 ns    0.740 ns
+Egress read pointer                 1    0.648 ns    1.427 ns    0.779 ns
+==============================  =====  ==========  ==========  ==========
+
+The write-buffer rows have the least slack, because their enable comes
+through the beat's mask and full lookup from the configuration registers and
+the ingress port's counters. Sign-off times every gate's enable in its
+``slack`` check as a setup check at the gate.
+
+13.3 Macro clocks
 -----------------
 
 The macro clocks stay free-running, because the locked macro power assumes a
@@ -869,7 +909,7 @@ through buffers alone. The clock tree stage checks every macro clock pin's
 fan-in and stops with an error when it meets a clock gate or any cell other
 than a buffer or an inverter.
 
-13.3 Register polarity and inverters
+13.4 Register polarity and inverters
 ------------------------------------
 
 Synthesis keeps each register's polarity as in the RTL, so that equivalence
@@ -894,7 +934,7 @@ in every enabled register, and with them part of these inverters. The
 inverters that feed a flop's D pin or a port must stay (section 13.6 gives the
 count of release 1.1).
 
-13.4 Hold buffers
+13.5 Hold buffers
 -----------------
 
 The hold buffers of release 1.0 are given by endpoint class in the following

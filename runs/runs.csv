@@ -29,3 +29,15 @@ record-2,2026-12-22,7aff228,6,sign-off --only with --record,100293,22968,18522.4
 lock-1,2026-12-22,defa3d3,6,sign-off --only lock,,,,,,,,,"2 of 2 items; the working checkout's lock equals the locked limits"
 floorplan-final,2026-12-22,7aff228,6,check-floorplan on the placed DEF,119192,,,,,,,,"outline, notch, pin sides, macro halos, bank array and 16 chains of 1435 to 1436 flops as at RTL freeze: PASS"
 release-1.0,2026-12-22,0e94d03,6,whole sign-off (make signoff SIGNOFF_MODE=--release),100293,22968,18522.4,0.1181,0.0,0.0090,13,0,"SIGNOFF PASS, 28 passed, 6 not applicable; every project check passed; final DEF equal to record-2's; drop 1.49% VDD, 1.32% VSS, power 109.9 mW (runs/release_1.0.rst)"
+power-r10,2026-12-22,0e94d03,6,sign-off --only power on a clean rebuild,100317,22968,,0.1062,0.0,0.0130,13,,"release 1.0 rebuild for the recovery's diagnosis: 123,876 placed cells, 109.9 mW, standard cells 42.5 mW, 12,177 hold buffers (runs/recovery.rst)"
+layout-gated-1,2026-12-22,c35705a,6,final (flow),93139,22968,,0.0524,0.0,0.0098,24,0,"ingress, bank, meta, sorter and egress gated; hold repair from HB cells at 8 ps; scan chains by gate: 109,064 placed, 5,100 hold cells at the tree and global route; sign-off --only power: 94.5 mW, standard cells 27.1 mW (run power-integ1)"
+layout-gated-2,2026-12-22,378c88b,6,final (flow),93508,22966,,0.0366,0.0,0.0095,75,0,"hub gated as well: 110,390 placed; overflow 90 full, 75 after repair, at the east edge of the bank array and the channel tops"
+synth-price,2026-12-22,378c88b,6,final (flow),91285,22966,,0.0410,0.0,0.0097,91,0,"rejected: synthesis pricing two-phase reads (wire_price 0.35, pin_price 0): 2,200 fewer synthesized cells but 7,328 hold cells and 109,966 placed, overflow 214 full, 91 after repair"
+route-clock-m2,2026-12-22,378c88b,6,final (flow),93508,22966,,0.0562,0.0,0.0098,51,0,"clock nets from M2: overflow 68 full, 51 after repair"
+place-density-40,2026-12-22,378c88b,6,final (flow),93508,22966,,0.0573,0.0,0.0097,45,0,"placement density 0.40: overflow 93 full, 45 after repair"
+route-upper-10,2026-12-22,378c88b,6,final (flow),93508,22966,,0.0238,0.0,0.0100,11,0,"M5 to M7 keep a tenth of their tracks: overflow 1 full, 11 after repair; with clock nets from M2 as well: 1 and 5, 111,268 placed"
+route-upper-m4,2026-12-22,378c88b,6,final (flow),93508,22966,,0.0245,0.0,0.0100,,0,"M4 to M7 at a tenth, clocks from M2: no overflow line from the router, but its congestion report lists 67 and 50 gcells; not taken"
+place-no-gpl-buffers,2026-12-22,378c88b,6,final (flow),93508,22966,,0.0263,0.0,0.0086,7,0,"placement keeps none of the timing-driven placer's buffers and spends slack on area, upper layers at a tenth: 107,878 placed (rebuffer cells 8,731 to 1,691), overflow 2 full, 7 after repair"
+layout-11a,2026-12-22,ee12176,6,final (flow),92832,22968,,0.0301,0.0,0.0100,3,0,"all of the above: 107,104 placed, overflow 3 and 3; sign-off rtl could not read the RTL (arrays written from several gated clocks)"
+rtl-11b,2026-12-22,a70ebdf,6,sign-off --only rtl and equiv,92832,22968,,,,,,,"rows and counters as one register per generate block: rtl proves 22,936 of 22,936 registers, 261 outputs, 1,496 macro inputs; equiv 6 of 6"
+layout-11b,2026-12-22,0b3c186,6,final (flow),92832,22968,,0.0317,0.0,0.0101,6,0,"the release 1.1 layout: 108,327 placed, overflow 6 full, 6 after repair, router clean"
