@@ -317,26 +317,47 @@ proc port_net {name} {
   return $net
 }
 
-# An output port takes a net of its own, and a tie cell that drove only it
-# goes.
-# An output port leaves its tie cell, which goes with its net if nothing
-# else uses them, and takes a buffer of its own behind the chain's last flop.
+# An output port leaves the constant that synthesis gave it and takes a
+# buffer of its own behind the chain's last flop. The constant's tie cell and
+# any buffers between it and the port go with their nets; a buffer left
+# driving a net of the port's name reads as a second driver of the port in
+# the netlist that sign-off writes from the layout.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(TIE|BUF|INV)} $master]} {
+      return
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc drive_output {name net last} {
   set bterm [$::block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {[llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_dead_drivers $old
   }
   set suffix [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $::block $::buffer_master "${suffix}_buffer"]
