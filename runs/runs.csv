@@ -41,3 +41,6 @@ place-no-gpl-buffers,2026-12-22,378c88b,6,final (flow),93508,22966,,0.0263,0.0,0
 layout-11a,2026-12-22,ee12176,6,final (flow),92832,22968,,0.0301,0.0,0.0100,3,0,"all of the above: 107,104 placed, overflow 3 and 3; sign-off rtl could not read the RTL (arrays written from several gated clocks)"
 rtl-11b,2026-12-22,a70ebdf,6,sign-off --only rtl and equiv,92832,22968,,,,,,,"rows and counters as one register per generate block: rtl proves 22,936 of 22,936 registers, 261 outputs, 1,496 macro inputs; equiv 6 of 6"
 layout-11b,2026-12-22,0b3c186,6,final (flow),92832,22968,,0.0317,0.0,0.0101,6,0,"the release 1.1 layout: 108,327 placed, overflow 6 full, 6 after repair, router clean"
+record-3,2026-12-22,f95b0e5,6,make signoff --record (stopped),92832,22968,,,,,6,,"stopped after 13 checks: structure found a second driver on each scan_out, a buffer that the stitch had left on a net of the port's name (runs/recovery.rst)"
+layout-11c,2026-12-22,f125469,6,final (flow),92832,22968,,0.0266,0.0,0.0101,2,0,"the stitch removes the old port drivers: 107,849 placed, overflow 1 full, 2 after repair, router clean; final DEF SHA-256 989c26cc88b58b06, rebuilt equal by make signoff"
+ci-6,2026-12-22,f125469,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"7 passed, 0 failed (signoff-function 734 s, unit 131 s, place 73 s, equiv 126 s, signoff-early 280 s, floorplan checks 15 s), beside the record run"
