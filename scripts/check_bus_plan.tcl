@@ -135,10 +135,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set b [expr {2 * $pair + 1}]
   define_end banks_${a}_${b} macro {} [list "g_port\[$a\].u_bank.u_*.u_macro" "g_port\[$b\].u_bank.u_*.u_macro"]
   define_end capture_${a}_${b} placed {} [list "g_port\[$a\].u_bank.rd_data*" "g_port\[$b\].u_bank.rd_data*"]
-  set x0 [expr {[macro_x "g_port\[$a\].u_bank.u_even.u_macro"] + $bank_width}]
-  set x1 [macro_x "g_port\[$b\].u_bank.u_even.u_macro"]
-  define_end read_pair_$pair box [list [expr {$x0 + $halo}] [expr {$odd_top - 28}] [expr {$x1 - $halo}] $odd_top] \
-    [list "u_read_path.pair_data\[$pair\]\[*"]
+  # Release 1.1's floorplan still names the pair register of release 1.0,
+  # so the placer put these stations; they are measured where they stand.
+  define_end read_pair_$pair placed {} [list "u_read_path.g_pair_stage\[$pair\].station\[*"]
 }
 define_end read_out box [list [expr {$inner_x + 2}] [expr {$inner_y - $margin - 15}] [expr {$inner_x + 40}] [expr {$inner_y - $margin - 1}]] \
   {u_read_path.out_*}
@@ -184,7 +183,7 @@ for {set port 0} {$port < 8} {incr port} {
   define_end port_$port box [list [expr {$port * $segment}] [expr {$margin + 0.27}] [expr {($port + 1) * $segment}] [expr {$margin + 1.35}]] \
     [list "g_port\[$port\].u_ingress.beat_data*" "g_port\[$port\].u_ingress.beat_keep*" \
           "g_port\[$port\].u_ingress.beat_user*" "g_port\[$port\].u_ingress.beat_last*"]
-  define_end buffer_$port placed {} [list "g_port\[$port\].u_ingress.buffer\[*"]
+  define_end buffer_$port placed {} [list "g_port\[$port\].u_ingress.g_row\[*\].row\[*"]
   define_end bank_$port macro {} [list "g_port\[$port\].u_bank.u_*.u_macro"]
 }
 
