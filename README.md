@@ -10,12 +10,19 @@ heads, rate caps, almost-full alerts and a control ring on its own clock.
 ports and registers, `doc/integration.rst` the notes for chip integration
 and `doc/bus_plan.rst` the plan of the long buses.
 
-**Release 1.0** is commit 0e94d03. Its release run (`make signoff
-SIGNOFF_MODE=--release` on a clean checkout, run `release-1.0`,
-`runs/release_1.0.rst`) ended with `SIGNOFF PASS sequencer: 28 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults`, and every check
-of the project after it passed. The block is signed off. Later commits
-change only documents, run records and the help text of `make`.
+**Release 1.1** is commit 488e11b: the area and power recovery of release 1.0,
+with clock gates on 16,725 of the 22,968 flops, hold repair from the library's
+hold buffers, register names that the rtl check pairs, and no change of
+function, ports, outline, pin positions, macros or limits
+(`runs/recovery.rst`, specification section 13). Its release run (`make
+signoff SIGNOFF_MODE=--release` on a clean checkout, run `release-1.1`,
+`runs/release_1.1.rst`) was started on that commit; the figures below are those of its record run `record-4` on the same layout. It is **not signed off**: three
+targets of release 1.1 and one item of the bus plan stay open in
+`signoff/pending`.
+
+**Release 1.0** is commit 0e94d03 and stays signed off: its release run
+ended `SIGNOFF PASS` (`runs/release_1.0.rst`), and `make signoff` in a
+checkout of that commit rebuilds it with its own record.
 
 ![Layout: macros, bus stations and the M8 and M9 grid](runs/layout.png)
 
@@ -27,35 +34,30 @@ final DEF with `scripts/floorplan_picture.py`.
 ## Targets and results
 
 The outline is frozen at 393.12 x 196.56 um with a 137.16 x 88.56 um
-north-east notch, and the RTL at its freeze (`runs/rtl_freeze.rst`). The
-targets of the requirements against the results of the release run are
-given in the following table. Every figure comes from run `release-1.0` on
-commit 0e94d03, by sign-off's items and figures or by the project's checks
-that `make signoff` runs after it, unless its row names another run of
-`runs/runs.csv`.
+north-east notch. The targets of release 1.1 against release 1.0 and the
+results are given in the following table. Release 1.1 figures come from run
+`record-4` (make signoff --record) on the layout of commit 488e11b, by sign-off's figures or the project's
+checks, and release 1.0 figures from run `release-1.0`.
 
-| Target | Limit | Result |
-|---|---|---|
-| Setup, `func`, at SS, TT and FF (5% OCV, 35 ps uncertainty) | 1.176 ns period, slack at least 0 | +0.118, +0.293, +0.338 ns |
-| Setup, `shift`, at SS, TT and FF | 10 ns period | +4.863, +4.895, +4.913 ns |
-| Hold, `func` and `shift`, at SS, TT and FF | at least 0 | +0.020, +0.013, +0.009 ns in both modes |
-| Clock skew, port skew of `clk`, clock slew | 58.8 ps port skew, 60 ps slew | 24.7 ps, 14.3 ps, 34.8 ps |
-| Static IR drop from a bump of each rail every 43.2 um | 3% on each rail | 1.49% on VDD, 1.32% on VSS, at the metadata macros (estimate) |
-| Power, workload at TT | | 109.9 mW, 67.4 mW of it in the macros (estimate) |
-| Cells | about 100,000 at 6 sessions a port (`runs/sessions_per_port.rst`), at most 150,000 | 100,293 synthesized, 123,876 placed with the trees and repair |
-| Die area | at most 77,272 um2 | 77,272 um2, 40.4% of the core in cells and macros |
-| SLVT share | at most 28% of cells | 1.0% of 123,876 cells (`check-slvt`) |
-| Routing | M2 to M7, no open, short or router marker | M2 to M7, no open, short or router marker (5 of 5 items), wire 1.240 m |
-| DRC and LVS | clean | drc pass (3 of 3 items), lvs pass (7 of 7 items), with the macros as abstracts (estimate) |
-| Bench runs, RTL and both netlists | all pass | bench 15 of 15 items, gatesim 22 of 22 items |
-| Coverage | 90% of lines and branches | 99.83% of lines, 99.77% of branches |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 (one set aside by the command) and 18 of 20 caught |
-| Scan chains | 16 within 10% | 16 chains of 1,435 to 1,436 flops; a shift passes through each on the final netlist (`check-scan-shift`) |
-| Equivalence, RTL to final netlist | proved | equiv 6 of 6 items, rtl 7 of 7 items |
+| Figure | Release 1.0 | Target of 1.1 | Release 1.1 |
+|---|---|---|---|
+| Synthesized cells (`synth_cells`) | 100,293 | at most 80,000 | 92,808 (open) |
+| Placed cells, without taps, fill and macros (`check-cells`) | 123,876 | at most 100,000 | 107,849 (open) |
+| Workload power at TT (`power_mw`), standard cells | 109.9 mW, 42.5 mW | at most 100.0 mW, 32.6 mW | 91.3 mW, 23.9 mW (estimate) |
+| Global route overflow before detailed routing | 13 gcell edges | none | 2 edges after repair, 1 in the full route (open) |
+| Setup, `func`, SS / TT / FF | +0.118 / +0.293 / +0.338 ns | at least 0 | +0.040 / +0.254 / +0.326 ns |
+| Setup, `shift`, SS / TT / FF | +4.863 / +4.895 / +4.913 ns | at least 0 | +4.853 / +4.885 / +4.902 ns |
+| Hold, both modes, SS / TT / FF | +0.020 / +0.013 / +0.009 ns | at least 0 | +0.025 / +0.017 / +0.010 ns |
+| Static drop, worst rail | 1.49% | at most 3% | 1.44% (estimate) |
+| Bench: cycles a message, one session, uncontended latency | 4.000, 4.000, 15 | 4.000, 4.000, at most 16 | 4.000, 4.000, 15 |
 
-Figures marked as estimates rest on the SRAM macros' typical-only views
-(timing at SS and FF, power and the static drop) or on the macros'
-abstracts, which stand without a layout in the GDS, DRC and LVS.
+The requirements' limits hold as in release 1.0: port skew of `clk` 28.4 ps
+against 58.8 ps, clock slew 37.7 ps against 60 ps, SLVT 1.4% of cells against
+28%, die area 77,272 um2, routing on M2 to M7 with no router marker, DRC and
+LVS clean with the macros as abstracts, coverage above 90%, mutants 28 of 30
+and 18 of 20 caught, and the rtl check proves all 22,936 registers, 261
+outputs and 1,496 macro inputs. Figures marked as estimates rest on the SRAM
+macros' typical-only views.
 
 The exit criteria of the final database are given in the following table.
 
@@ -65,43 +67,41 @@ The exit criteria of the final database are given in the following table.
 | Uncontended worst latency of 16 cycles or less | 15 cycles | bench `latency` |
 | No message leaves ahead of an earlier eligible one | no order fault in any run | the reference model's check in every bench run |
 | Ring writes cross into the core domain without loss | every write applied or answered NOT_EXECUTED | bench `ring` and `core_clock` |
-| Bus plan matches the routed database | pass | `check-bus-plan` on the final DEF and this run's timing |
-| Outline and pin sides as at RTL freeze | pass | `check-floorplan` on the placed DEF of the same sources (run `floorplan-final`) |
-| Egress pin order as handed to the MAC owner | 243 pins (178 on the south wall, 65 on the west wall) match the table of `doc/integration.rst` | `check-pin-order` on the final DEF |
+| Bus plan matches the routed database | one hop of 160 um against 150 um (open) | `check-bus-plan` on the final DEF and this run's timing |
+| Outline and pin sides as at RTL freeze | pass | `check-floorplan` on the placed DEF, in CI |
+| Egress pin order as handed to the MAC owner | 243 pins match the table of `doc/integration.rst` | `check-pin-order` on the final DEF |
 
 ## Closed and open
 
-Closed: sign-off passes with the release bars and nothing open
-(`signoff/pending` is empty). The release run passed 28 checks, among them
-the bench on the RTL and both netlists, coverage, mutants, equivalence and
-the rtl check, timing in both modes at every corner, clocks and port skew,
-electrical limits, crossings, the grid, power and the static drop, DRC, LVS,
-routing, the goals and the record. The project's checks that follow it in
-`make signoff` passed too: SLVT share, port skew, scan shift, the reset
-checks of the RTL and the final netlist in four states, the bus plan and the
-egress pin order. The lock check does not apply in a clean clone, which has
-no locked limits beside it; `signoff run --only lock` in the working
-checkout passed 2 of 2 items (run `lock-1`).
+Closed in release 1.1: power and standard-cell power are under their
+targets; timing, clocks, port skew, electrical limits, crossings, the grid,
+the drop, DRC, LVS, routing, the bench on the RTL and both netlists,
+coverage, mutants, equivalence and the rtl check pass; the rtl check needs
+no `[[retimed]]` entry and leaves no compare point to random cycles; the
+clock tree stage stops on a macro below a clock gate (`make check-cts-case`).
 
-Open and not checked, none of them a sign-off item:
+Open, each a row of `signoff/pending` with its cause (`runs/recovery.rst`):
 
-- Global route ends with 13 gcell edges over the adjusted capacity after
-  repair, each by one track and each with free tracks, in the east bay above
-  the corridor, in the channel of port pair 0 and over the bank array.
-  Detailed routing ends with no violation (`runs/route_overflow.rst`).
-- Two mutants of sign-off's control draw survive (90, the tie-break of
-  equal arrival times and ranks, and 106, an in-transit valid without
-  reset), which no port can show (`doc/design_review.rst`, section 4).
-- The rtl check rests 1,820 of its 54,089 compare points on 20,000 random
-  cycles rather than a proof, at the metadata macros' inputs; `make equiv`
-  and sign-off's equiv prove the netlists against the RTL.
-- The macros have typical-only timing views and no layout, so timing at SS
-  and FF, power, the drop, DRC and LVS are estimates at the macros. The
-  64x28 macro's power counts at its Liberty's 2.42 mW, above the 0.8 mW of
-  the requirements, which is the safe side for the drop.
-- The deck ran on 160 of the die's 800 windows, as the sign-off command
-  draws them, and electromigration is not judged, since the kit gives no
-  current limits.
+- `sequencer:goals:synth_cells`: 92,808 synthesized cells against 80,000.
+  Every scan flop of the kit has QN alone, and about 10,100 inverters behind
+  flops still feed logic that reads the true phase.
+- `placed_cells`: 107,849 placed cells against 100,000.
+- `route_overflow`: 1 gcell edge over the adjusted capacity in the full
+  global route and 2 after repair, each by one track; detailed routing
+  clears them.
+- `bus_plan`: one hop of 160 um against the planned 150 um, and the floorplan
+  places no read-pair station, since it still names release 1.0's register.
+
+Noticed and not checked:
+
+- `make equiv-release`, the proof of release 1.1's netlist against release
+  1.0's RTL, ended undecided (600 s); equality with release 1.0 rests on the
+  locked bench and the unit benches' cycle-by-cycle register checks.
+- Mutants 29 and 30 of sign-off's draw survive beside 90 and 107
+  (`doc/design_review.rst`, section 5).
+- The macros have typical-only views and no layout; the deck ran on 160 of
+  800 windows; electromigration is not judged, since the kit has no current
+  limits.
 
 ## Use
 
@@ -123,6 +123,8 @@ block off.
 | `make views` | the hand-off views of the next section |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run --record` and the project's own checks; `SIGNOFF_MODE=--release` applies the release bars instead |
 | `make signoff-only` | the same command and checks on the existing layout |
+| `make equiv-release` | proves today's synthesized netlist against release 1.0's RTL (outside CI) |
+| `make check-cells`, `make check-cts-case` | the placed cell count against its target, and the clock tree stage's stop on a macro below a gate (both in `make signoff`) |
 | `make drop-map` | the layout tool's own static drop analysis and its maps, for grid work; sign-off's `ir` stays the judge |
 
 `build/` holds every generated file and may be a link to a cache folder.
