@@ -434,3 +434,38 @@ otherwise catch the mutant.
      - One epoch bit stuck at 1.
      - The epoch still changes at every flush, and the port marks a message
        stale on any change of the epoch.
+
+
+Release 1.1's RTL gets a new draw. Run ``record-4`` caught 28 of 30 and 18 of
+20, with mutant 13 set aside by the command's rule. Its survivors are given
+in the following table. Mutants 29 and 30 were applied by hand to scratch
+copies of the RTL and run through the unit benches, which fail on them; the
+top-level testbench is locked and was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Why the testbench passes, and what catches it
+   * - 29 (``record-4``)
+     - One bit of a session's slot count inverted in port 0's full compare
+       (``seq_ingress_port.sv``, ``selected_full``).
+     - A session reaches its 10 slots only with its threshold off or above
+       10, which no bench run sets on port 0. ``unit-ingress`` with the same
+       change in its port failed with 19,847 errors.
+   * - 30 (``record-4``)
+     - The time compare of the insert arbiter's order skipped, so requests
+       of equal age are granted by rank.
+     - The bench's contended runs rarely hold two requests of different times
+       at the arbiter at once, and the sorter still orders what it holds.
+       ``unit-hub``'s arbiter bench with the same change failed with 18,246
+       errors.
+   * - 90 (``record-4``)
+     - As mutant 90 of the release 1.0 draw below.
+     - As given there.
+   * - 107 (``record-4``)
+     - The reset of sorter cell 18's wave valid skipped.
+     - As mutant 106 of the release 1.0 draw: the valid clears on the second
+       reset cycle anyway.

@@ -97,8 +97,10 @@ Noticed and not checked:
 - `make equiv-release`, the proof of release 1.1's netlist against release
   1.0's RTL, ended undecided (600 s); equality with release 1.0 rests on the
   locked bench and the unit benches' cycle-by-cycle register checks.
-- Mutants 29 and 30 of sign-off's draw survive beside 90 and 107
-  (`doc/design_review.rst`, section 5).
+- Mutants 29 and 30 of sign-off's draw survive the locked testbench; the
+  ingress and hub unit benches fail on them in scratch runs. Mutants 90 and
+  107 change nothing that a port can show (`doc/design_review.rst`,
+  section 5).
 - The macros have typical-only views and no layout; the deck ran on 160 of
   800 windows; electromigration is not judged, since the kit has no current
   limits.
