@@ -538,7 +538,7 @@ Total                            12,177        5,353  -6,824         70         
 ==========================  ===========  ===========  ======  =========  =========  ===========  ===========  ===========  ===========
 
 The other inputs are, in release 1.0, ring_rx 7, eg_tready 3, ring_rx_sof 1, and in
-release 1.1, . The other flop-to-flop buffers end, by unit, in release 1.0 at
+release 1.1 none. The other flop-to-flop buffers end, by unit, in release 1.0 at
 u_table 18, port u_ingress 12, u_csr 9, u_egress 2, u_scheduler 2, and in release
 1.1 at port u_ingress 228, u_table 43, u_csr 35, u_arbiter 18, u_scheduler 5,
 u_egress 1. Release 1.0 has no hold buffer of the macro outputs, and in release 1.1
