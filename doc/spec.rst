@@ -966,3 +966,37 @@ and the ingress registers were left with 31 ps of hold at FF after routing.
 Hold repair now takes the hold buffers, freed for that repair alone, and aims
 8 ps past the uncertainty. On the release 1.0 tree database these two changes
 alone took the tree stage's hold repair from 8,960 cells to 2,887.
+
+13.6 Savings by unit
+--------------------
+
+The plan's review bounded the savings from its rules at about 23,400 cells
+(13,308 inverters behind flops and 10,327 hold cells of gateable flops, less
+about 200 gates) and about 14.2 mW of standard-cell power (finding A4 and
+A5). The measured savings of the release 1.1 layout (commit f125469, sign-off
+run ``record-4``) by unit are given in the following table, with power in the
+workload at TT and cells placed.
+
+======================  ============  ============
+Unit                    Cells         Power
+======================  ============  ============
+Ingress ports (8)       -7,273        -7.83 mW
+Payload banks (8)       -3,874        -1.37 mW
+Meta stores (8)         -1,612        -1.38 mW
+Sorter                  -582          -1.29 mW
+Session table           +84           -3.42 mW
+Insert arbiter          -301          +0.08 mW
+Egress                  -2,377        -2.42 mW
+Read path, scheduler    +9            -0.44 mW
+Others, clock trunk     -101          -0.54 mW
+Total                   -16,027       -18.61 mW
+Target                  -23,876       -9.91 mW
+======================  ============  ============
+
+Power beats its target by 8.7 mW, and the standard cells draw 23.9 mW against
+32.6 mW. The cells miss their target by 7,849: the session table and the
+insert arbiter kept most of their multiplexers, since their enables settle
+late, the sorter's select multiplexers stay behind its gates, and the
+inverters behind flops that feed logic fell only from 12,168 to about 10,100
+(``runs/recovery.rst``). The inverters that stay at ports are 252, and those
+that feed a flop's D pin 1,622 (``runs/recovery.rst``, section 9).
