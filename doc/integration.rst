@@ -16,16 +16,20 @@ aggregation ASIC holds four copies, one per partition, chained on one control
 ring. The hand-off views and the make targets that build them are listed in
 the README.
 
-Figures in these notes describe the routed layout of commit 7aff228, which is
-the layout of the current RTL (final DEF SHA-256 beginning 9e7e9320449e08f6).
-Clock, timing and supply figures come from sign-off run ``record-2`` on that
-layout, whose checks of size, placement, bench, electrical limits, slack,
-corners, exceptions, constraints, clocks, power, static drop and routing all
-passed. It left out the other checks of a whole run, among them DRC, LVS,
-antennas, the grid, crossings and equivalence. Pin positions, scan chains and
-timing models come from ``make views`` on the same database. Each figure names
-the item, figure, view or check that gave it. The figures of the release run
-are given in the README and in the release record (``runs/release_1.0.rst``).
+Figures in these notes describe release 1.1, the routed layout of commit
+f125469 (final DEF SHA-256 beginning 989c26cc88b58b06). The RTL, the
+constraints and the flow have not changed since that commit. Clock, timing,
+supply and power figures come from sign-off run ``record-4`` (``make signoff``
+with ``--record`` at f125469), which ran every check of a whole run on that
+layout. Twenty-seven checks passed, and the goals check stayed open on the
+synthesized cell count alone (92,808 against the release 1.1 target of
+80,000), so the verdict was SIGNOFF OPEN. The antenna check did not apply,
+because the kit has no antenna rules. Pin positions, scan chains and timing
+models come from ``make views`` on the same database. Each figure names the
+run or view and the item, figure or check that gave it. What changed for chip
+integration since release 1.0 is given in section 11. The figures of the
+release 1.0 release run are given in the release record
+(``runs/release_1.0.rst``), and the README gives the state of release 1.1.
 
 2. Outline and notch
 ====================
@@ -65,7 +69,8 @@ again.
 Every signal pin is 0.024 by 0.084 um. Its centre lies 0.042 um inside the
 outer edges and 0.142 um inside the notch's walls, which leaves a gap of
 0.1 um that the router keeps from the notch. The sides, layers and pitches of
-the final DEF are given in the following table.
+the final DEF of f125469, which ``sequencer.lef`` repeats, are given in the
+following table.
 
 ===================================  ============  =====  ==========  ===========================
 Pins                                 Side          Layer  Pitch (um)  Span (um)
@@ -113,20 +118,20 @@ port registers, counted from the block's clock pin, and the port skew is the
 largest offset of a port register from that mean. Their values at each corner
 are given in the following table, from the figures
 ``clock_arrival_<clock>_func_<corner>_ns`` and the items
-``clocks/port_skew/func/<corner>/<clock>`` of run ``record-2``. The shift
-mode gives the same insertion delays.
+``clocks/port_skew/func/<corner>/<clock>`` of run ``record-4`` on f125469.
+The shift mode gives the same insertion delays.
 
 ======  ===============  ==============  ===============  ==============
 Corner  clk insertion    clk port skew   ring_clk         ring_clk port
         (ns)             (ps)            insertion (ns)   skew (ps)
 ======  ===============  ==============  ===============  ==============
-SS      0.330            14.3            0.126            3.5
-TT      0.252            12.5            0.096            1.6
-FF      0.209            11.0            0.078            1.2
+SS      0.364            28.4            0.128            2.9
+TT      0.276            23.8            0.097            2.3
+FF      0.228            25.3            0.079            2.4
 ======  ===============  ==============  ===============  ==============
 
 The port skew limits are 58.8 ps for ``clk`` and 500 ps for ``ring_clk`` (5%
-of each period). The block's clock skew is 24.7 ps (figure
+of each period). The block's clock skew is 46.7 ps (figure
 ``clock_skew_ns`` of the same run).
 
 Every port budget counts from the mean arrival at the port registers. The
@@ -135,17 +140,18 @@ insertion delay of the table, at each corner, against the registers of the
 ingress MACs, the egress MAC and the chip-time source that face the block, so
 that both sides take the same edge. What the chip leaves of skew between those
 registers and the block's mean arrival comes out of the port budgets given in
-*Sequencer interfaces*, section 1. The timing models carry the insertion
-delay as clock-tree-path arcs on ``clk`` and ``ring_clk`` (section 8).
+*Sequencer interfaces*, section 1. The timing models carry the earliest and
+the latest clock sink as clock-tree-path arcs on ``clk`` and ``ring_clk``
+(section 8). Neither arc is this insertion delay.
 
 The ring's data passes from copy to copy. Its setup check is loose at 10 ns,
 but hold bounds how late a copy may receive ``ring_clk`` after the copy before
-it on the ring. In ``sequencer_fast.lib``, at the smallest clock slew and
-load, the earliest arc of ``ring_tx``, ``ring_tx_valid`` and ``ring_tx_sof``
-is 140.2 ps (``ring_tx_sof``) and the largest hold check of ``ring_rx``,
-``ring_rx_valid`` and ``ring_rx_sof`` is 58.8 ps (``ring_rx_valid``), so
-``ring_clk`` may reach a copy up to about 81 ps after it reaches the one
-before it, plus the delay of the wire between them.
+it on the ring. In ``sequencer_fast.lib`` of f125469, at the smallest clock
+slew and load, the earliest arc of ``ring_tx``, ``ring_tx_valid`` and
+``ring_tx_sof`` is 147.8 ps (``ring_tx[1]``) and the largest hold check of
+``ring_rx``, ``ring_rx_valid`` and ``ring_rx_sof`` is 45.1 ps
+(``ring_rx[3]``), so ``ring_clk`` may reach a copy up to about 103 ps after
+it reaches the one before it, plus the delay of the wire between them.
 
 While ``clk`` is stopped, or runs with a period of 1.38 ns or more, the ring
 node answers every frame for the block ``NOT_EXECUTED``, within the bounds
@@ -209,7 +215,7 @@ the configuration again after each core reset.
 
 The block has full scan in 16 chains, stitched by location after global
 placement, and all of its 22,968 registers are scan flops (figure
-``registers`` of run ``record-2``). The scan ports are given in the following
+``registers`` of run ``record-4``). The scan ports are given in the following
 table.
 
 =====================  =====  ===========================================================
@@ -242,9 +248,10 @@ Chains                          Flops  Inverts
 3, 5, 7, 9, 11, 13, 14, 15      1,435  yes
 ==============================  =====  =======
 
-The table is read from the chain file of 7aff228. ``check-scan-shift`` on the
-hand-off netlist with that file shifted a pattern through every chain and
-measured the same lengths and polarity.
+The table is read from the chain file that ``make views`` wrote on f125469.
+``check-scan-shift``, which ``make signoff`` ran after the command in run
+``record-4``, shifted a pattern through every chain of the final netlist with
+the same chain file and measured the same lengths and polarity.
 
 The settings of the shift mode (``constraints/sequencer_shift.sdc``) are given
 in the following table.
@@ -266,9 +273,9 @@ table of ``signoff/sequencer.toml``).
 7. Supply
 =========
 
-The supply pins are the block's M9 straps, given in the following table. The
-straps of the two rails alternate, 2.9 um apart, and M8 carries horizontal
-straps of the same width and pitch.
+The supply pins are the block's M9 straps, given in the following table from
+``sequencer.lef`` of f125469. The straps of the two rails alternate, 2.9 um
+apart, and M8 carries horizontal straps of the same width and pitch.
 
 ======  ======  ===========  ==========  ======================
 Net     Straps  Width (um)   Pitch (um)  Centres x (um)
@@ -281,7 +288,7 @@ Every strap runs the full height of the core, except the 24 of each rail
 whose centres lie at x = 254.38 um (VDD) or 257.28 um (VSS) and east of it,
 which end at y = 107.0 um, 1.0 um below the notch.
 
-Signals are routed on M2 to M7. Run ``record-2`` found no signal wire on M1
+Signals are routed on M2 to M7. Run ``record-4`` found no signal wire on M1
 (figure ``wire_length_M1_um``) and no net above M7 (item
 ``routing/top_layer``). M8 and M9 leave only 1.1 um between straps, so the
 chip should not route over the block. The block's share of the static drop is
@@ -290,31 +297,33 @@ to it and must fit the rest of the chip's budget.
 
 The block's drop analysis assumes a bump of each rail every 43.2 um in both
 directions over the block, the VSS array offset by half a pitch, each bump
-feeding the nearest M9 strap of its rail. On the final DEF that gives 44 VDD
-and 30 VSS feed points, which ``scripts/power_sources.py`` writes into
+feeding the nearest M9 strap of its rail. On the final DEF of f125469 that
+gives 44 VDD and 30 VSS feed points (run ``record-4``, check ``ir``), which
+``scripts/power_sources.py`` writes into
 ``signoff/power_sources.toml`` (specification, section 11.2). A chip whose
 bumps over the block are sparser must repeat the analysis with its own map.
 The macro power that the analysis counts is given in the same section of the
 specification.
 
-The results of run ``record-2`` are given in the following table. Power is
-that of the testbench's workload run at the typical corner, and the drop is
-the static drop from the feed points above.
+The results of run ``record-4`` on f125469 are given in the following table.
+Power is that of the testbench's workload run at the typical corner, and the
+drop is the static drop from the feed points above.
 
 ==========================  ============================  ==============================
 Figure                      Value                         Item or figure
 ==========================  ============================  ==============================
-Drop on VDD                 10.4 mV (1.49%)               ``ir/drop/VDD``
-Drop on VSS                 9.2 mV (1.32%)                ``ir/drop/VSS``
-Total power                 109.9 mW                      ``power/total``
+Drop on VDD                 10.1 mV (1.44%)               ``ir/drop/VDD``
+Drop on VSS                 8.8 mV (1.26%)                ``ir/drop/VSS``
+Total power                 91.3 mW                       ``power/total``
 Macro power                 67.4 mW                       ``macro_power_mw``
 ==========================  ============================  ==============================
 
 The worst drop of both rails lies at the metadata macros at the top of the
 bank array, on VDD at the macro of port 1 (34.6, 106.8 um) and on VSS at that
-of port 0 (12.0, 106.4 um). The macro power holds 0.58 mW added to each
-256x64 macro's Liberty figure and none to the 64x28 macro's. Power and drop
-rest on the macros' typical-only views and are estimates.
+of port 0 (12.0, 106.4 um), as in release 1.0. The macro power holds
+0.58 mW added to each 256x64 macro's Liberty figure and none to the 64x28
+macro's. Power and drop rest on the macros' typical-only views and are
+estimates.
 
 8. Timing models
 ================
@@ -324,14 +333,14 @@ Each is written in a session of its own with only that corner's cell libraries
 loaded, on that corner's parasitics, from the functional constraints without
 their ``set_driving_cell`` lines, because the chip drives the ports with its
 own cells. The minimum periods are those of the models that ``make views``
-wrote on 7aff228.
+wrote on f125469.
 
 =========  =========================  ==================  =====================
 Corner     File                       Conditions          ``clk`` min. period
 =========  =========================  ==================  =====================
-slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1069.8 ps
-typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    753.8 ps
-fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     656.1 ps
+slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1149.4 ps
+typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    839.1 ps
+fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     727.9 ps
 =========  =========================  ==================  =====================
 
 The models cover the functional mode. The shift mode is timed at the top from
@@ -340,23 +349,33 @@ a typical view alone, which every model takes at every corner with a derate
 of 10%, so arcs through the macros are estimates. The kit gives one set of
 extraction rules, so the three SPEF files hold the same parasitics.
 
+The clock-tree-path arcs span the earliest and the latest clock sink, not the
+port registers alone. At the smallest clock slew, ``sequencer_slow.lib`` of
+f125469 gives 165.2 ps (minimum) and 377.6 ps (maximum) on ``clk``, and
+104.5 ps and 118.2 ps on ``ring_clk``. A timing run on the hand-off netlist and
+slow SPEF with the functional constraints found the earliest ``clk`` sink at
+a macro clock pin, since the macros hang on free-running leaves above the
+clock gates, and the earliest ``ring_clk`` sink at the lockup latch. The chip
+must therefore balance ``clk`` to the insertion delay of section 4 and not
+to the minimum arc.
+
 The constraints derate cell and net delays by 0.95 early and 1.05 late, the
 macros by 0.90 and 1.10. To see where the derate lands, the slow model was
 written again without the derate lines, on the final database and slow SPEF
-of 7aff228. A control written the same way with the derate matched the
-hand-off model to within 0.1 ps at every table point that both share. What
-the hand-off model carries beyond the model without derate is given in the
-following table.
+of f125469, in a session like that of ``make views``. A control written the
+same way with the derate matched the hand-off model to within 0.12 ps at
+every table point that both share. What the control carries beyond the model
+without derate is given in the following table.
 
 =========================  ==================  ==================
 Arcs                       ``clk`` (ps)        ``ring_clk`` (ps)
 =========================  ==================  ==================
-Input setup checks         19.0 to 36.0        6.5 to 14.3
-Input hold checks          19.6 to 34.4        7.4 to 14.7
-Minimum pulse widths       30.1 to 36.0        11.0 to 15.4
-Minimum period             54.9                38.1
-Clock-to-output arcs       below 0.1           below 0.1
-Clock-tree paths           below 0.1           below 0.1
+Input setup checks         20.8 to 40.3        6.7 to 15.2
+Input hold checks          22.1 to 35.9        8.7 to 15.4
+Minimum pulse widths       23.3 to 40.1        11.7 to 16.2
+Minimum period             56.4                38.6
+Clock-to-output arcs       none                none
+Clock-tree paths           none                none
 =========================  ==================  ==================
 
 The chip must therefore apply its own OCV derate to the block's output arcs
@@ -401,8 +420,11 @@ y. ``make check-pin-order`` holds the table to the routed DEF, and
 .. pin-order table begin
 
 The table was written by ``scripts/pin_order.py`` from the final DEF of
-7aff228 (SHA-256 beginning 9e7e9320449e08f6), and ``check-pin-order`` passed
-on that DEF.
+7aff228 (SHA-256 beginning 9e7e9320449e08f6). ``check-pin-order``, which
+``make signoff`` ran after the command in run ``record-4``, passed on the
+final DEF of f125469 (SHA-256 beginning 989c26cc88b58b06), and the
+``sequencer_pin_order.csv`` that ``make views`` wrote on f125469 holds the
+same 243 rows.
 
 =====  =====  ==================  ===  =====  =======  =======
 Wall   Order  Pin                 Bit  Layer  x (um)   y (um)
@@ -653,3 +675,86 @@ west   65     ``time_out_valid``  \-   M4     255.818  142.908
 =====  =====  ==================  ===  =====  =======  =======
 
 .. pin-order table end
+
+11. Release 1.1
+===============
+
+Release 1.1 gates the clocks of the registers that hold their value, repairs
+hold with the library's hold buffers and stitches the flops behind each clock
+gate together in their scan chain (specification, section 13). The function,
+the ports, the macros and the limits are those of release 1.0. The final DEF
+of 7aff228 (SHA-256 beginning 9e7e9320449e08f6) is also the one that a clean
+rebuild of the release 1.0 commit (0e94d03) gives, so release 1.0 figures
+come from run ``record-2`` and the views of 7aff228. Release 1.1 figures come
+from run ``record-4`` and the views of f125469. The figures that changed for
+chip integration are given in the following table.
+
+========================================  ==================  ==================  ======================================
+Figure                                    Release 1.0         Release 1.1         Source
+========================================  ==================  ==================  ======================================
+Workload power at TT (mW)                 109.9               91.3                ``power/total``
+Standard cells (mW)                       42.5                23.9                ``power_mw`` less ``macro_power_mw``
+Macros (mW)                               67.4                67.4                ``macro_power_mw``
+Static drop, VDD and VSS                  1.49%, 1.32%        1.44%, 1.26%        ``ir/drop/VDD``, ``ir/drop/VSS``
+``clk`` insertion, SS/TT/FF (ns)          0.330/0.252/0.209   0.364/0.276/0.228   ``clock_arrival_clk_func_*_ns``
+``clk`` port skew, SS/TT/FF (ps)          14.3/12.5/11.0      28.4/23.8/25.3      ``clocks/port_skew/func/*/clk``
+``ring_clk`` insertion, SS/TT/FF (ns)     0.126/0.096/0.078   0.128/0.097/0.079   ``clock_arrival_ring_clk_func_*_ns``
+``ring_clk`` port skew, SS/TT/FF (ps)     3.5/1.6/1.2         2.9/2.3/2.4         ``clocks/port_skew/func/*/ring_clk``
+Clock skew (ps)                           24.7                46.7                ``clock_skew_ns``
+``clk`` min. period, slow/typ/fast (ps)   1069.8/753.8/656.1  1149.4/839.1/727.9  ``sequencer_<corner>.lib``
+``ring_clk`` lag, copy to copy (ps)       about 81            about 103           ``sequencer_fast.lib`` (section 4)
+Clock gates (ICGx1)                       237                 529                 final DEF
+========================================  ==================  ==================  ======================================
+
+The power fell by 18.6 mW, all of it in the standard cells. The macro power
+is unchanged, because the macro clocks stay free-running. The
+insertion delay of ``clk`` grew by 34 ps at SS, and its port skew roughly
+doubled but stays within the 58.8 ps limit. The chip's tree must therefore be
+balanced to the new figures of section 4. The ring's hold window widened, so
+the copies may stand further apart on ``ring_clk`` than before.
+
+The timing models now contain the clock gates. The gates' enable setup and
+hold checks lie inside the block, between internal registers and the gates,
+and are timed with the other internal paths. Run ``record-4`` gave setup
++0.040 ns and hold +0.010 ns worst over both modes and the three corners
+(figures ``setup_slack_ns`` and ``hold_slack_ns``). A timing run on the
+hand-off netlist with the slow libraries, the slow SPEF and the functional
+constraints gave the enables of all 529 gates at least +113.8 ps of setup
+slack and +126.6 ps of hold slack. The fast corner was not run for them.
+The models have no pin or arc for these checks, so the chip has no gating
+check to time at the block's boundary. What the gates change for the chip is
+the minimum period and the spread of the clock-tree-path arcs (section 8).
+
+What stays as in release 1.0, and how each was compared, is given in the
+following table.
+
+==========================  ===============================================================
+Item                        Comparison
+==========================  ===============================================================
+Outline                     The final DEFs of 7aff228 and f125469 have the same DIEAREA.
+                            ``sequencer.lef`` of f125469 has the size 393.12 by 196.56 um
+                            and no obstruction in the notch on any layer.
+Pins                        The PINS sections of the two final DEFs hold the same 1,001
+                            pins with the same direction, layer, shape and position. Only
+                            the nets of the 16 ``scan_out`` pins are named differently.
+                            A script read the sides, layers, pitches and spans of section
+                            3, the port spans and the ring order from ``sequencer.lef``
+                            of f125469 and found them as given.
+Egress pin order            ``sequencer_pin_order.csv`` of f125469 equals the table of
+                            section 10 row by row, and ``check-pin-order`` passed on the
+                            final DEF of f125469.
+Supply straps               The M8 and M9 stripes of VDD and VSS in the two final DEFs are
+                            the same, and the supply pins of ``sequencer.lef`` give the
+                            table of section 7.
+Scan ports and chains       The 16 chains and their ports are the same, with the lengths
+                            and polarity of section 6 and the 217 ring flops and lockup
+                            latch at the head of chain 0. The chains were stitched afresh, so
+                            the chain file of release 1.0 does not apply. Of the 11,981
+                            flops whose names both chain files hold, 7,566 stay in their
+                            chain and 33 at their place.
+Constraints                 ``constraints/sequencer_func.sdc``, ``sequencer_shift.sdc``
+                            and the locked limits are unchanged since 7aff228. The
+                            hand-off SDC is written from them on the new tree, so the
+                            register that it names as the reference of the port delays
+                            is the one nearest the new mean arrival.
+==========================  ===============================================================
