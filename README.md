@@ -16,7 +16,7 @@ hold buffers, register names that the rtl check pairs, and no change of
 function, ports, outline, pin positions, macros or limits
 (`runs/recovery.rst`, specification section 13). Its release run (`make
 signoff SIGNOFF_MODE=--release` on a clean checkout, run `release-1.1`,
-`runs/release_1.1.rst`) was started on that commit; the figures below are those of its record run `record-4` on the same layout. It is **not signed off**: three
+`runs/release_1.1.rst`) rebuilt the same layout and ended with `SIGNOFF FAIL sequencer (not signed off): 27 passed; failed: goals`, the open goal of synthesized cells failing under the release bars. It is **not signed off**: three
 targets of release 1.1 and one item of the bus plan stay open in
 `signoff/pending`.
 
@@ -36,7 +36,7 @@ final DEF with `scripts/floorplan_picture.py`.
 The outline is frozen at 393.12 x 196.56 um with a 137.16 x 88.56 um
 north-east notch. The targets of release 1.1 against release 1.0 and the
 results are given in the following table. Release 1.1 figures come from run
-`record-4` (make signoff --record) on the layout of commit 488e11b, by sign-off's figures or the project's
+`release-1.1` on commit 488e11b (equal to those of its record run `record-4`), by sign-off's figures or the project's
 checks, and release 1.0 figures from run `release-1.0`.
 
 | Figure | Release 1.0 | Target of 1.1 | Release 1.1 |
