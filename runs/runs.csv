@@ -45,6 +45,6 @@ record-3,2026-12-22,f95b0e5,6,make signoff --record (stopped),92832,22968,,,,,6,
 layout-11c,2026-12-22,f125469,6,final (flow),92832,22968,,0.0266,0.0,0.0101,2,0,"the stitch removes the old port drivers: 107,849 placed, overflow 1 full, 2 after repair, router clean; final DEF SHA-256 989c26cc88b58b06, rebuilt equal by make signoff"
 ci-6,2026-12-22,f125469,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"7 passed, 0 failed (signoff-function 734 s, unit 131 s, place 73 s, equiv 126 s, signoff-early 280 s, floorplan checks 15 s), beside the record run"
 record-4,2026-12-22,f125469,6,make signoff with --record,92808,22968,17113.5,0.0404,0.0,0.0098,2,0,"SIGNOFF OPEN, 27 passed, open: goals (synth_cells 92,808 against 80,000); 107,849 placed cells, 91.3 mW (standard cells 23.9), drop 1.44%, skew 46.7 ps, port skew 28.4 ps; project checks pass but check-cells (pending) and check-bus-plan (release 1.0 tables, renewed after it); writes runs/signoff.csv (runs/recovery.rst)"
-lock-2,2026-12-22,00d3f4f,6,sign-off --only lock,,,,,,,,,"3 of 3 items; the bench sources and cases are locked too"
+lock-2,2026-12-22,9f01528,6,sign-off --only lock,,,,,,,,,"3 of 3 items; the bench sources and cases are locked too"
 release-1.1,2026-12-22,488e11b,6,whole sign-off (make signoff SIGNOFF_MODE=--release),92808,22968,17113.5,0.0404,0.0,0.0098,2,0,"SIGNOFF FAIL, 27 passed, failed: goals (synth_cells 92,808 against 80,000, pending); check-bus-plan and check-cells fail on their pending rows, the other project checks pass; final DEF equal to record-4's (runs/release_1.1.rst)"
 ci-7,2026-12-22,897930f,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"7 passed, 0 failed, beside the release run"
