@@ -37,10 +37,12 @@ set_opt_config -spend_slack 1
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -keep_resize_below_overflow 0 \
   -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+source $::env(FLOW_DIR)/spares.tcl
 
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
+fix_spares
 
 # Fences off
 # The fences have placed their units. Kept, they would hold every new cell out
