@@ -27,11 +27,15 @@ CLASSES = (
 
 
 def main():
-    parser = argparse.ArgumentParser(description="placed cells of a DEF, without taps and fill")
+    parser = argparse.ArgumentParser(description="placed cells of a DEF, without spares, taps and fill")
     parser.add_argument("design", help="placed or routed DEF")
-    parser.add_argument("--limit", type=int, required=True, help="most cells allowed")
+    parser.add_argument("--limit", type=int, required=True, help="most cells allowed, spares aside")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
     parser.add_argument("--macros", default="design.json", help="design.json that lists the macros")
     arguments = parser.parse_args()
+    if not arguments.spare_prefix:
+        print("check-cells: FAIL: an empty spare prefix would take every cell for a spare")
+        return 1
 
     try:
         with open(arguments.macros) as handle:
@@ -42,20 +46,25 @@ def main():
         return 1
 
     counts = collections.Counter()
-    for master, _ in instances:
+    for master, name in instances:
         if PHYSICAL_ONLY.match(master):
             counts["taps and fill"] += 1
         elif master in macros:
             counts["macros"] += 1
+        elif name.startswith(arguments.spare_prefix):
+            counts["spares"] += 1
         else:
-            name = next((label for label, pattern in CLASSES if pattern.match(master)), "other logic")
-            counts[name] += 1
+            label = next((label for label, pattern in CLASSES if pattern.match(master)), "other logic")
+            counts[label] += 1
             counts["cells"] += 1
 
-    for label in ("flops", "clock gates", "inverters", "buffers", "AO32", "other logic", "macros", "taps and fill"):
+    for label in ("flops", "clock gates", "inverters", "buffers", "AO32", "other logic", "spares", "macros",
+                  "taps and fill"):
         print(f"  {label:<14} {counts[label]:>8,}")
+    share = 100.0 * counts["spares"] / max(1, counts["cells"] + counts["spares"])
+    print(f"check-cells: {counts['spares']:,} spares ({arguments.spare_prefix}*), {share:.2f}% of the placed cells")
     verdict = "PASS" if counts["cells"] <= arguments.limit else "FAIL"
-    print(f"check-cells: {verdict}: {counts['cells']:,} placed cells without taps, fill and macros, "
+    print(f"check-cells: {verdict}: {counts['cells']:,} placed cells without spares, taps, fill and macros, "
           f"limit {arguments.limit:,} ({arguments.design})")
     return 0 if verdict == "PASS" else 1
 
