@@ -24,8 +24,13 @@ FORCE:
 # $(call refresh_stamp,FILES,SETTINGS,VERSION COMMAND): rewrites the stamp $@
 # only when the content of the files, the settings or the tool change, so
 # that a stage is redone when its inputs change and not when they are touched.
-refresh_stamp = @mkdir -p $(@D); \
-  { sha256sum $(1) | cut -c1-64; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); $(3); } > $@.new; \
+#
+# Each stage's stamp waits for the database of the stage before it, because a
+# stamp written before that file exists lacks its line, and the next make
+# redoes the stage. A missing file fails the stamp.
+refresh_stamp = @mkdir -p $(@D); set -o pipefail; \
+  { sha256sum $(1) | cut -c1-64 && printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))') && $(3); } > $@.new \
+    || { rm -f $@.new; exit 1; }; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Warnings of the timer that mean a constraint matched nothing.
@@ -68,52 +73,52 @@ LAYOUT_LIBS   = TECH_LEF SC_LEF_FILES MACRO_LEF_FILES SLOW_LIB_FILES FAST_LIB_FI
 
 stage_db = $(FLOW_OUT)/$(1)/$(DESIGN_NAME).odb
 
-$(FLOW_OUT)/floorplan/inputs.sha: FORCE
+$(FLOW_OUT)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/floorplan.tcl $(SYNTH_NETLIST),$(LAYOUT_LIBS) $(FLOORPLAN_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,floorplan): $(FLOW_OUT)/floorplan/inputs.sha $(SYNTH_NETLIST)
 	$(call layout_stage,floorplan,floorplan)
 
-$(FLOW_OUT)/scan_swap/inputs.sha: FORCE
+$(FLOW_OUT)/scan_swap/inputs.sha: $(call stage_db,floorplan) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/scan.tcl $(call stage_db,floorplan),$(LAYOUT_LIBS) $(SCAN_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,scan_swap): $(FLOW_OUT)/scan_swap/inputs.sha $(call stage_db,floorplan)
 	export SCAN_STEP=swap; $(call layout_stage,scan_swap,scan)
 
-$(FLOW_OUT)/pdn/inputs.sha: FORCE
+$(FLOW_OUT)/pdn/inputs.sha: $(call stage_db,scan_swap) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/pdn.tcl $(call stage_db,scan_swap),$(LAYOUT_LIBS) $(PDN_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,pdn): $(FLOW_OUT)/pdn/inputs.sha $(call stage_db,scan_swap)
 	$(call layout_stage,pdn,pdn)
 
-$(FLOW_OUT)/place_first/inputs.sha: FORCE
+$(FLOW_OUT)/place_first/inputs.sha: $(call stage_db,pdn) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/place.tcl $(call stage_db,pdn),$(LAYOUT_LIBS) $(PLACE_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,place_first): $(FLOW_OUT)/place_first/inputs.sha $(call stage_db,pdn)
 	export PLACE_STEP=first; $(call layout_stage,place_first,place)
 
-$(FLOW_OUT)/scan_stitch/inputs.sha: FORCE
+$(FLOW_OUT)/scan_stitch/inputs.sha: $(call stage_db,place_first) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/scan.tcl $(call stage_db,place_first),$(LAYOUT_LIBS) $(SCAN_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,scan_stitch): $(FLOW_OUT)/scan_stitch/inputs.sha $(call stage_db,place_first)
 	export SCAN_STEP=stitch; $(call layout_stage,scan_stitch,scan)
 
-$(FLOW_OUT)/place/inputs.sha: FORCE
+$(FLOW_OUT)/place/inputs.sha: $(call stage_db,scan_stitch) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/place.tcl $(call stage_db,scan_stitch),$(LAYOUT_LIBS) $(PLACE_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,place): $(FLOW_OUT)/place/inputs.sha $(call stage_db,scan_stitch)
 	export PLACE_STEP=final; $(call layout_stage,place,place)
 
-$(FLOW_OUT)/cts/inputs.sha: FORCE
+$(FLOW_OUT)/cts/inputs.sha: $(call stage_db,place) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/check.tcl $(call stage_db,place),$(LAYOUT_LIBS) $(CTS_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,cts): $(FLOW_OUT)/cts/inputs.sha $(call stage_db,place)
 	$(call layout_stage,cts,cts)
 
-$(FLOW_OUT)/groute/inputs.sha: FORCE
+$(FLOW_OUT)/groute/inputs.sha: $(call stage_db,cts) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/check.tcl $(call stage_db,cts),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,groute): $(FLOW_OUT)/groute/inputs.sha $(call stage_db,cts)
 	$(call layout_stage,groute,global_route)
 
-$(FLOW_OUT)/droute/inputs.sha: FORCE
+$(FLOW_OUT)/droute/inputs.sha: $(call stage_db,groute) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/detail_route.tcl $(call stage_db,groute),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,droute): $(FLOW_OUT)/droute/inputs.sha $(call stage_db,groute)
 	$(call layout_stage,droute,detail_route)
 
-$(FLOW_OUT)/final/inputs.sha: FORCE
+$(FLOW_OUT)/final/inputs.sha: $(call stage_db,droute) FORCE
 	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/finish.tcl $(call stage_db,droute),$(LAYOUT_LIBS) $(FINISH_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,final): $(FLOW_OUT)/final/inputs.sha $(call stage_db,droute)
 	$(call layout_stage,final,finish)
