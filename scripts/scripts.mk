@@ -110,6 +110,32 @@ check-port-skew:
 	    exit 1; fi
 
 # ------------------------------------------------------------------------------
+# Macro clock arrival against the macros' registers
+# ------------------------------------------------------------------------------
+
+# Read from the routed layout with the parasitics extracted beside it. An
+# empty MACRO_CLOCK_SPEF estimates them from the placement instead.
+MACRO_CLOCK_DESIGN   ?= $(FLOW_OUT)/final/$(DESIGN_NAME).def
+MACRO_CLOCK_SPEF     ?= $(basename $(MACRO_CLOCK_DESIGN)).spef
+MACRO_CLOCK_SDC      ?= $(FUNC_SDC)
+MACRO_CLOCK_LIMIT_PS  = 25
+MACRO_CLOCK_NAME     ?= final
+MACRO_CLOCK_OUT       = $(CHECKS_OUT)/macro_clock/$(MACRO_CLOCK_NAME)
+
+.PHONY: check-macro-clock
+check-macro-clock:
+	@$(call require,$(MACRO_CLOCK_DESIGN) $(MACRO_CLOCK_SPEF) $(MACRO_CLOCK_SDC) $(CHECKS_DIR)/check_macro_clock.tcl,check-macro-clock)
+	@mkdir -p $(MACRO_CLOCK_OUT); log=$(MACRO_CLOCK_OUT)/openroad.log; status=0; \
+	  ( cd $(MACRO_CLOCK_OUT) && MACRO_CLOCK_DESIGN=$(MACRO_CLOCK_DESIGN) MACRO_CLOCK_SPEF="$(MACRO_CLOCK_SPEF)" \
+	    MACRO_CLOCK_SDC="$(MACRO_CLOCK_SDC)" MACRO_CLOCK_LIMIT_PS=$(MACRO_CLOCK_LIMIT_PS) \
+	    MACRO_CLOCK_REPORT=$(MACRO_CLOCK_OUT)/macros.txt \
+	    openroad -no_init -threads $(FLOW_THREADS) -exit $(CHECKS_DIR)/check_macro_clock.tcl > $$log 2>&1 ) || status=$$?; \
+	  sed -n '/^check-macro-clock: /,$$p' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^check-macro-clock: PASS' $$log; then \
+	    grep -q '^check-macro-clock: FAIL' $$log || { tail -5 $$log; echo "check-macro-clock: FAIL (exit $$status, log $$log)"; }; \
+	    exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Scan shift through every chain
 # ------------------------------------------------------------------------------
 
@@ -159,6 +185,8 @@ check-cases: $(CELL_MODELS)
 	@$(call must_fail,reset_x_unreset_valid,check-reset-x RESET_X_RTL=$(CASES)/reset_x_unreset_valid.sv RESET_X_NAME=case,UNKNOWN eg_tvalid)
 	@$(call must_fail,port_skew_late_register,check-port-skew PORT_SKEW_NAME=case \
 	  PORT_SKEW_SDC="$(PORT_SKEW_SDC) $(CASES)/port_skew_late_register.sdc",check-port-skew: FAIL: clk at)
+	@$(call must_fail,macro_clock_late,check-macro-clock MACRO_CLOCK_NAME=case \
+	  MACRO_CLOCK_SDC="$(MACRO_CLOCK_SDC) $(CASES)/macro_clock_late.sdc",g_port.3..u_meta.u_sram.u_macro clk is +[0-9])
 	@$(call require,$(SCAN_NETLIST) $(SCAN_CHAIN_FILE),check-cases); \
 	  mkdir -p $(SCAN_SHIFT_OUT)/cut; \
 	  python3 $(CHECKS_DIR)/check_scan_shift.py cut --chains $(SCAN_CHAIN_FILE) --netlist $(SCAN_NETLIST) \
