@@ -47,7 +47,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=ring",
-      "+test=core_clock"
+      "+test=core_clock",
+      "+test=slots_and_grants"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4410,6 +4410,112 @@ module sequencer_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: slots_and_grants
+  // ---------------------------------------------------------------------------
+
+  // A threshold that lets a session reach all of its slots: off, or a value
+  // above the slot count
+  function automatic int open_threshold(int session);
+    return (session % 2 == 0) ? 0 : K + 1 + (session / 2) % (16 - K - 1);
+  endfunction
+
+  // Every session fills its slots behind a stalled egress, so that only the
+  // full compare stops it, and takes two messages more, which are dropped.
+  // The fillers hold every egress credit, so nothing is popped meanwhile.
+  // The fillers' own sessions are left out, because their slots come back
+  // while their messages still wait in the egress FIFO.
+  task automatic full_sessions();
+    localparam int FILLER_PORT = PORTS - 1;
+    int       ids[$];
+    int       addresses[$];
+    bit       executed;
+    bit [7:0] value;
+    bit [7:0] drops_before [PORTS];
+    int       filled [PORTS];
+
+    for (int p = 0; p < PORTS; p++) begin
+      ids.push_back(ring_post(0, PORT_BASE + 16 * p + PORT_NO_SLOT, 0));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, drops_before[i]);
+    end
+    ids.delete();
+    for (int g = 0; g < SESSIONS; g++) begin
+      ids.push_back(ring_post(1, session_address(g, SESSION_THRESHOLD), open_threshold(g)));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+    stall_egress_full(FILLER_PORT);
+
+    for (int p = 0; p < PORTS; p++) begin
+      filled[p] = (p == FILLER_PORT) ? S - 3 : S;
+    end
+    for (int n = 0; n < K + 2; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = S - filled[p]; s < S; s++) begin
+          queue_message(p, s, (n % 3 == 2) ? 24 : 16);
+        end
+      end
+    end
+    wait_ingress_idle();
+    wait_cycles(30);
+
+    // Slots held and drops counted
+    ids.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = S - filled[p]; s < S; s++) begin
+        addresses.push_back(session_address(p * S + s, SESSION_STATUS));
+        ids.push_back(ring_post(0, session_address(p * S + s, SESSION_STATUS), 0));
+      end
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+      check_register_value(addresses[i], "STATUS of a full session", value);
+      if (value[7:4] != K) begin
+        model.error($sformatf("session %0d holds %0d slots after %0d messages, expected all %0d",
+                              (addresses[i] - SESSION_BASE) / 8, value[7:4], K + 2, K));
+      end
+    end
+    ids.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      ids.push_back(ring_post(0, PORT_BASE + 16 * p + PORT_NO_SLOT, 0));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+      if (value != 8'(drops_before[i] + 2 * filled[i])) begin
+        model.error($sformatf("DROP_NO_SLOT of port %0d went from %0d to %0d, expected %0d drops",
+                              i, drops_before[i], value, 2 * filled[i]));
+      end
+    end
+
+    // Port 0 keeps offering while the egress drains the full sessions
+    for (int n = 0; n < 4; n++) begin
+      for (int s = 0; s < S; s++) begin
+        queue_message(0, s, 16);
+      end
+    end
+    wait_cycles(6);
+    eg_mode = READY_HIGH;
+    wait_drained();
+
+    ids.delete();
+    for (int g = 0; g < SESSIONS; g++) begin
+      ids.push_back(ring_post(1, session_address(g, SESSION_THRESHOLD), K - 1));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+  endtask
+
+  task automatic test_slots_and_grants();
+    full_sessions();
+    end_of_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -4446,17 +4552,18 @@ module sequencer_tb;
     $display("INFO test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, run_seed);
     start_up();
     case (test_name)
-      "workload":       run_index = 1;
-      "single_session": run_index = 2;
-      "latency":        run_index = 3;
-      "burst":          run_index = 4;
-      "drain_stream":   run_index = 5;
-      "mix":            run_index = 6;
-      "ageing":         run_index = 7;
-      "backpressure":   run_index = 8;
-      "core_reset":     run_index = 9;
-      "ring":           run_index = 10;
-      "core_clock":     run_index = 11;
+      "workload":         run_index = 1;
+      "single_session":   run_index = 2;
+      "latency":          run_index = 3;
+      "burst":            run_index = 4;
+      "drain_stream":     run_index = 5;
+      "mix":              run_index = 6;
+      "ageing":           run_index = 7;
+      "backpressure":     run_index = 8;
+      "core_reset":       run_index = 9;
+      "ring":             run_index = 10;
+      "core_clock":       run_index = 11;
+      "slots_and_grants": run_index = 12;
       default: begin
         model.error($sformatf("unknown test %s", test_name));
         finish_run();
@@ -4530,6 +4637,12 @@ module sequencer_tb;
   initial begin
     wait (run_index == 11);
     test_core_clock();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 12);
+    test_slots_and_grants();
     finish_run();
   end
 
