@@ -19,11 +19,11 @@ package seq_ref_model_pkg;
   // A message whose last beat transfers at edge L is eligible for a pop in
   // cycle L + COMMIT_TO_ELIGIBLE, plus the cycles in which its bank reads.
   // A pop in cycle P puts its first beat on eg_tdata in cycle P + 6, which is
-  // sampled at edge P + 7; POP_TO_VALID_MIN and _MAX bound that by one cycle
-  // each way. The re-insertion of the popped session is eligible at P + 4.
+  // sampled at edge P + 7 (POP_TO_VALID, below) when the beat waited behind
+  // no other. POP_TO_VALID_MIN allows it one cycle early. The re-insertion
+  // of the popped session is eligible at P + 4.
   localparam int COMMIT_TO_ELIGIBLE  = 7;
   localparam int POP_TO_VALID_MIN    = 6;
-  localparam int POP_TO_VALID_MAX    = 8;
   localparam int POP_SPACING         = 4;
   localparam int REINSERT_CYCLES     = 4;
 
@@ -822,8 +822,8 @@ package seq_ref_model_pkg;
       if (chain_valid && chain_lb + POP_SPACING > lb) begin
         lb = chain_lb + POP_SPACING;
       end
-      if (idle_before && valid_edge - POP_TO_VALID_MAX > lb) begin
-        lb = valid_edge - POP_TO_VALID_MAX;
+      if (idle_before && valid_edge - POP_TO_VALID > lb) begin
+        lb = valid_edge - POP_TO_VALID;
       end
       // At a pop at most EGRESS_BEATS - 1 earlier beats are still unsent
       index = beat_edges.size() - EGRESS_BEATS;

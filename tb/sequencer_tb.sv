@@ -4510,8 +4510,79 @@ module sequencer_tb;
     settle_config();
   endtask
 
+  // Caps a session at one token a visit and finds the walker's visits to
+  // it: of two messages back to back, the second waits for a visit, and its
+  // pop follows that visit by 4 to 7 cycles. The result lies 0 to 3 cycles
+  // after a visit.
+  task automatic find_visit(int session, output longint visit);
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    ids.push_back(ring_post(1, session_address(session, SESSION_RATE), 1));
+    ids.push_back(ring_post(1, session_address(session, SESSION_BURST_LO), 1));
+    ids.push_back(ring_post(1, session_address(session, SESSION_BURST_HI), 0));
+    ids.push_back(ring_post(1, session_address(session, SESSION_CONTROL), 1));
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+    wait_cycles(WALKER_PERIOD + 8);
+    queue_message(session / S, session % S, 16);
+    queue_message(session / S, session % S, 16);
+    wait_drained();
+    visit = model.departures[model.departures.size() - 1].valid_edge - POP_TO_VALID - 4;
+  endtask
+
+  // The walker releases a held head in the cycle in which a 64-byte message
+  // of port 1, which arrived two cycles before the head, commits, so that
+  // the walker's request and the port's meet at the insert arbiter with
+  // different times and equal ages. The model holds the egress to arrival
+  // order whatever ranks the two drew. The capped session spends the token
+  // of the visit before on a message of its own, so that the head is held
+  // until the visit.
+  task automatic walker_meets_commit(int session, longint visit_phase, int offset);
+    longint visit;
+    longint first;
+    visit = visit_phase + WALKER_PERIOD * ((edge_index + 60 - visit_phase) / WALKER_PERIOD + 1);
+    wait_edge(visit - 44);
+    queue_message(session / S, session % S, 16);
+    first = visit - 11 + offset;
+    queue_message_at(1, 0, 64, first);
+    queue_message_at(session / S, session % S, 16, first + 2);
+    wait_drained();
+  endtask
+
+  // The walker visits four consecutive sessions in consecutive cycles, so
+  // that they take the four phases of the pop slots in turn, and the offsets
+  // cover the 0 to 3 cycles by which a visit is known. The two requests
+  // thus meet in every phase, and with new ranks in each round.
+  task automatic walker_release_order();
+    longint   visit;
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    for (int session = 2 * S; session < 2 * S + 4; session++) begin
+      find_visit(session, visit);
+      for (int round = 0; round < 4; round++) begin
+        for (int offset = -2; offset < 4; offset++) begin
+          walker_meets_commit(session, visit, offset);
+        end
+      end
+      ids.delete();
+      ids.push_back(ring_post(1, session_address(session, SESSION_CONTROL), 0));
+      ids.push_back(ring_post(1, session_address(session, SESSION_RATE), 0));
+      ids.push_back(ring_post(1, session_address(session, SESSION_BURST_LO), 'hff));
+      ids.push_back(ring_post(1, session_address(session, SESSION_BURST_HI), 'h0f));
+      foreach (ids[i]) begin
+        ring_result(ids[i], 0, executed, value);
+      end
+      settle_config();
+    end
+  endtask
+
   task automatic test_slots_and_grants();
     full_sessions();
+    walker_release_order();
     end_of_test();
   endtask
 
