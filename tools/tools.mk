@@ -99,7 +99,7 @@ $(call stage_db,scan_stitch): $(FLOW_OUT)/scan_stitch/inputs.sha $(call stage_db
 	export SCAN_STEP=stitch; $(call layout_stage,scan_stitch,scan)
 
 $(FLOW_OUT)/place/inputs.sha: $(call stage_db,scan_stitch) FORCE
-	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/place.tcl $(call stage_db,scan_stitch),$(LAYOUT_LIBS) $(PLACE_SETTINGS),$(LAYOUT) -version)
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $(call stage_db,scan_stitch),$(LAYOUT_LIBS) $(PLACE_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,place): $(FLOW_OUT)/place/inputs.sha $(call stage_db,scan_stitch)
 	export PLACE_STEP=final; $(call layout_stage,place,place)
 
@@ -109,7 +109,7 @@ $(call stage_db,cts): $(FLOW_OUT)/cts/inputs.sha $(call stage_db,place)
 	$(call layout_stage,cts,cts)
 
 $(FLOW_OUT)/groute/inputs.sha: $(call stage_db,cts) FORCE
-	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/check.tcl $(call stage_db,cts),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
+	$(call refresh_stamp,$(LAYOUT_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/check.tcl $(call stage_db,cts),$(LAYOUT_LIBS) $(ROUTE_SETTINGS),$(LAYOUT) -version)
 $(call stage_db,groute): $(FLOW_OUT)/groute/inputs.sha $(call stage_db,cts)
 	$(call layout_stage,groute,global_route)
 
