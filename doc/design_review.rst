@@ -469,3 +469,59 @@ top-level testbench is locked and was not changed.
      - The reset of sorter cell 18's wave valid skipped.
      - As mutant 106 of the release 1.0 draw: the valid clears on the second
        reset cycle anyway.
+
+Release 1.2 keeps that RTL and adds the bench run ``slots_and_grants``. It
+fills every session to its slot count behind a stalled egress, with the
+threshold off or above the slot count, and checks STATUS, DROP_NO_SLOT and the
+egress against the reference model. It then lets the walker release a held
+head in the cycle in which a longer message of port 1, which arrived two
+cycles earlier, commits, in each phase of the pop slots. The model now takes
+a first beat that waited behind no other as popped exactly 7 edges before it
+is valid, as the latency table of the specification gives. It allowed one
+edge more before, and that margin hid a head popped in the first cycle in
+which an earlier message was eligible. Mutants 29 and 30 of ``record-4`` were
+applied by hand to scratch copies of the RTL, and the run failed on each, as
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change as applied
+     - Checks of ``slots_and_grants`` that fail
+   * - 29
+     - Bit 2 of session 3's slot count inverted in port 0's full compare.
+       Session 2, the other reading of the flattened array's bit 14, was
+       tried too.
+     - STATUS of the session reads 12 slots against 10, DROP_NO_SLOT of
+       port 0 counts 9 (10 for session 2) against 12, and the payload and
+       egress order checks fail (384 and 382 errors). With the RTL's
+       assertions on, the session table's count assertion fails first.
+   * - 30
+     - The time compare skipped between port 1 and the walker in the insert
+       arbiter's order matrix.
+     - The egress order check fails 5 times, each with the walker's head
+       popped ahead of the earlier message of port 1 (5 errors).
+
+Run ``mutants-1.2`` (sign-off's lock, design, bench, coverage and mutants
+checks on commit d706570) took the draw again, which the unchanged RTL leaves
+as it was. It caught 30 of 30 and 18 of 20, with mutant 13 set aside as
+before, and mutants 29 and 30 failed ``slots_and_grants``. Its coverage is
+1208 of 1210 lines and 421 of 422 branches. Its survivors are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Why no port can show it
+   * - 90 (``mutants-1.2``)
+     - As mutant 90 of the release 1.0 draw.
+     - As given there.
+   * - 107 (``mutants-1.2``)
+     - As mutant 107 of ``record-4``.
+     - As mutant 106 of the release 1.0 draw: the valid clears on the second
+       reset cycle anyway.
