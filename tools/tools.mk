@@ -225,6 +225,14 @@ equiv-synth: $(SYNTH_NETLIST)
 # from the release commit's sources; the stages of today's synthesis guide
 # the proof as in equiv-synth. scan_en is held low, since it opens every
 # clock gate.
+#
+# Release 1.1 moved the hub's, ingress port's, egress store's and read path's
+# arrays into generate blocks or packed vectors, which left about 3,500
+# register bits of the older reference without a partner of the same name.
+# scripts/release_names.py gives those nets today's names in a copy of the
+# reference and lists them in release_names.map. The registers stay free in
+# mode replace, so the names only guide the search, and a rename that went
+# wrong can leave the proof open but cannot make it pass.
 RELEASE_COMMIT ?= 0e94d03
 
 .PHONY: equiv-release
@@ -233,7 +241,9 @@ equiv-release: $(SYNTH_NETLIST)
 	git -C $(ROOT) archive $(RELEASE_COMMIT) rtl design.json | tar -x -C old; \
 	old_files=$$(python3 -c 'import json; print(" ".join("old/" + f for f in json.load(open("old/design.json"))["files"]))'); \
 	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  -o in/ref.v --findings ref_findings.txt $$old_files > ref.log 2>&1 || { tail ref.log; exit 1; }; \
+	  -o old/ref.v --findings ref_findings.txt $$old_files > ref.log 2>&1 || { tail ref.log; exit 1; }; \
+	python3 $(ROOT)/scripts/release_names.py old/ref.v in/ref.v --map release_names.map; \
+	mv old/ref.v.boxes in/ref.v.boxes; \
 	cp $(SYNTH_NETLIST) in/net.v; cp -r $(SYNTH_OUT)/stages in/stages; \
 	$(call equiv_job,'in/ref.v'$(comma) 'in/ref.v.boxes','in/net.v'$(comma) 'in/ref.v.boxes', \
 	  echo "golden_x: dont_care"; echo "coarse_cells: true"; echo "hints: ['in/stages']"; \
