@@ -104,7 +104,7 @@ signoff-only:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := signoff-function unit place equiv signoff-early check-floorplan check-floorplan-case
+CI_STEPS := signoff-function unit place equiv signoff-early check-floorplan check-floorplan-case check-station-case
 
 .PHONY: ci
 ci:

@@ -352,8 +352,7 @@ proc station {name box patterns} {
   lassign $box x0 y0 x1 y1
   set cells [members $patterns]
   if {![llength $cells]} {
-    lappend ::station_log [format "%-14s no registers yet" $name]
-    return
+    error "floorplan: station $name matches no register ([join $patterns {, }])"
   }
   set slot 0.0
   foreach inst $cells {
@@ -454,7 +453,7 @@ level_station feed_out [expr {$inner_x - $margin - 2}] {u_time_dist.time_out*}
 dict for {pair span} $channels {
   lassign $span x0 x1
   station read_pair_$pair [list [expr {$x0 + $halo}] [expr {$odd_y + $bank_height - 28}] [expr {$x1 - $halo}] [expr {$odd_y + $bank_height}]] \
-    [list "u_read_path.pair_data\[$pair\]\[*"]
+    [list "u_read_path.g_pair_stage\[$pair\].station\[*"]
 }
 station read_out [list [expr {$inner_x + 2}] [expr {$inner_y - $margin - 15}] [expr {$inner_x + 40}] [expr {$inner_y - $margin - 1}]] \
   {u_read_path.out_*}

@@ -253,6 +253,24 @@ check-floorplan-case:
 	@echo "check-floorplan-case: the bad floorplan fails as planted"
 
 # ------------------------------------------------------------------------------
+# Station that matches no register
+# ------------------------------------------------------------------------------
+
+# The floorplan must stop when a station's pattern finds nothing. The case
+# renames the read-pair station registers of pair 2 in a copy of the
+# synthesized netlist, as a change of the RTL's names would.
+STATION_CASE_OUT = $(FLOW_OUT)/station_case
+
+.PHONY: check-station-case
+check-station-case: $(SYNTH_NETLIST)
+	rm -rf $(STATION_CASE_OUT) && mkdir -p $(STATION_CASE_OUT)/synth $(STATION_CASE_OUT)/floorplan
+	sed 's/g_pair_stage\[2\]\.station\[/g_pair_stage[2].renamed[/g' $(SYNTH_NETLIST) > $(STATION_CASE_OUT)/synth/$(DESIGN_NAME).v
+	! ( cd $(STATION_CASE_OUT)/floorplan && FLOW_OUT=$(STATION_CASE_OUT) $(LAYOUT) -exit $(FLOW_DIR)/floorplan.tcl \
+	  > $(STATION_CASE_OUT)/floorplan.log 2>&1 )
+	grep -q 'station read_pair_2 matches no register' $(STATION_CASE_OUT)/floorplan.log
+	@echo "check-station-case: a station without registers stops the floorplan"
+
+# ------------------------------------------------------------------------------
 # Placed-stage check on planted faults
 # ------------------------------------------------------------------------------
 
