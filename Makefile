@@ -57,7 +57,7 @@ SIGNOFF_LOGS     = $(CHECKS_OUT)/signoff
 FINAL_NETLIST    = $(FLOW_OUT)/final/$(DESIGN_NAME).v
 FINAL_CHAINS     = $(FLOW_OUT)/place/scan_chains.txt
 SIGNOFF_STEPS    = signoff check-slvt check-port-skew check-scan-shift check-reset-x check-reset-x-netlist \
-                   check-bus-plan check-pin-order check-cells check-cts-case
+                   check-bus-plan check-pin-order check-cells check-cts-case check-macro-clock
 
 # $(call signoff_step,NAME,COMMAND): runs one step into its log and keeps its
 # exit status, so that the steps behind it still run.
@@ -89,6 +89,7 @@ define signoff_steps
 @$(call signoff_check,check-pin-order,PIN_ORDER_DEF=$(FINAL_DEF))
 @$(call signoff_check,check-cells,CELLS_DESIGN=$(FINAL_DEF))
 @$(call signoff_check,check-cts-case,)
+@$(call signoff_check,check-macro-clock,MACRO_CLOCK_DESIGN=$(FINAL_DEF))
 @$(signoff_summary)
 endef
 

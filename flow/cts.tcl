@@ -51,9 +51,10 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 
 # Each macro takes a buffer of its own, driven by the net that feeds the
-# nearest leaf buffer of the tree, so that it is clocked as late as the
-# registers beside it. The leaf nets themselves would slow down under the
-# macro's 25 fF pin. Only leaves whose input reaches clk through buffers
+# nearest leaf buffer of the tree. The buffer stands beside that leaf, so the
+# tree's net gains a pin and no wire, and the buffer drives the way to the
+# macro. Placed at the macro instead, its wire slowed the tree's nets and
+# spread the registers' arrivals from 27 to 55 ps at the fast corner. Only leaves whose input reaches clk through buffers
 # alone qualify, since a macro below a clock gate would miss the edges that
 # sample its address and write data.
 source $::env(FLOW_DIR)/macro_clock.tcl
@@ -97,16 +98,13 @@ foreach iterm $macro_clock_pins {
   [$buffer findITerm A] connect $parent_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  set box [$nearest getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   incr index
 }
 puts "cts: $index macro clock buffers on the register tree"
 check_macro_clocks
-
-set_dont_use $::env(CLOCK_CELLS)
-global_connect
-detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
@@ -117,6 +115,19 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 free_test_inputs
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Macro clock arrival
+# ------------------------------------------------------------------------------
+
+balance_macro_clocks -placement
+check_macro_clocks
+
+set_dont_use $::env(CLOCK_CELLS)
+global_connect
+detailed_placement
+
 estimate_parasitics -placement
 
 set reports $out/cts/reports

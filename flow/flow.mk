@@ -154,8 +154,21 @@ export SETUP_MARGIN     = 5
 export HOLD_MARGIN      = 8
 export HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
+# Macro clocks arrive at the offset from their registers' mean arrival at
+# the slow corner, within the tolerance, in ps, through these delay cells,
+# largest first, and a buffer of these sizes. The limit on the offset is
+# 25 ps either way. The aim lies before the mean, because the macros'
+# typical-only views ask some 50 ps of hold at their inputs at the fast
+# corner too: at the mean itself, hold repair put 1,302 buffers there.
+export MACRO_CLOCK_OFFSET      = -12
+export MACRO_CLOCK_TOLERANCE   = 4
+export MACRO_CLOCK_DELAY_CELLS = HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+                                 HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export MACRO_CLOCK_BUFFERS     = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                 BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
+
 CTS_SETTINGS = CLOCK_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
-               MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN HOLD_CELLS LAYOUT_DONT_USE_CELLS
+               MACRO_CLOCK_OFFSET MACRO_CLOCK_TOLERANCE MACRO_CLOCK_DELAY_CELLS MACRO_CLOCK_BUFFERS MAX_WIRE_LENGTH SETUP_MARGIN HOLD_MARGIN HOLD_CELLS LAYOUT_DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -169,7 +182,8 @@ export ROUTE_ITERATIONS         = 64
 export ROUTED_HOLD_MARGIN       = 5
 
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT UPPER_ROUTING_ADJUSTMENT MAX_WIRE_LENGTH \
-                 ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_CELLS LAYOUT_DONT_USE_CELLS
+                 ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_CELLS LAYOUT_DONT_USE_CELLS \
+                 MACRO_CLOCK_OFFSET MACRO_CLOCK_TOLERANCE MACRO_CLOCK_DELAY_CELLS MACRO_CLOCK_BUFFERS
 
 # ------------------------------------------------------------------------------
 # Fill and GDS

@@ -36,8 +36,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3                                  > $reports/slack_before_repair.txt
 report_worst_slack -min -digits 3                                  >> $reports/slack_before_repair.txt
 
-# Repair moves cells, so the nets that it touches are routed again.
+# Repair moves cells, so the nets that it touches are routed again. The
+# macro clocks are trimmed first on the routes' parasitics, which put them
+# up to 26 ps earlier against their registers than placement had.
 global_route -start_incremental
+source $::env(FLOW_DIR)/macro_clock.tcl
+balance_macro_clocks -global_routing
+check_macro_clocks
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
