@@ -133,7 +133,21 @@ export PLACE_SEED        = 1
 # repeaters; without it the write buses of the banks ran 250 um in one wire.
 export MAX_WIRE_LENGTH   = 150
 
-PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED MAX_WIRE_LENGTH SETUP_MARGIN LAYOUT_DONT_USE_CELLS
+# Spare groups on a grid of the pitch (x, y in um), each a tie cell and the
+# cells below in rows up to the row width. The gates are the netlist's most
+# used small ones. The flop is the plain one that synthesis maps registers
+# to: a spare stays outside the chains, and the scan checks take every scan
+# flop for a chain member.
+export SPARE_PREFIX    = spare_
+export SPARE_PITCH     = 21.06 20.52
+export SPARE_ROW_WIDTH = 2.16
+export SPARE_TIE_CELL  = TIELOx1_ASAP7_75t_L
+export SPARE_CELLS     = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+                         NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                         DFFHQNx1_ASAP7_75t_L
+
+PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED MAX_WIRE_LENGTH SETUP_MARGIN LAYOUT_DONT_USE_CELLS \
+                 SPARE_PREFIX SPARE_PITCH SPARE_ROW_WIDTH SPARE_TIE_CELL SPARE_CELLS
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -326,7 +340,7 @@ VIEWS_NAME    = $(VIEWS_OUT)/$(DESIGN_NAME)
 VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v \
         $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
         $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef) \
-        $(VIEWS_NAME)_pin_order.csv $(VIEWS_NAME)_scan_chains.txt
+        $(VIEWS_NAME)_pin_order.csv $(VIEWS_NAME)_scan_chains.txt $(VIEWS_NAME)_spares.csv
 
 $(VIEWS_NAME).gds: $(FINAL_GDS)
 	mkdir -p $(@D) && cp $< $@
@@ -356,6 +370,11 @@ $(VIEWS_NAME)_pin_order.csv: $(FINAL_DB) $(ROOT)/scripts/pin_order.py
 # Scan chains in shift order, as the stitch wrote them, for the tester
 $(VIEWS_NAME)_scan_chains.txt: $(FINAL_DB)
 	mkdir -p $(@D) && cp $(FLOW_OUT)/place/scan_chains.txt $@
+
+# Spare cells with their places, for changes in metal
+$(VIEWS_NAME)_spares.csv: $(FINAL_DB) $(ROOT)/scripts/spare_list.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/scripts/spare_list.py $(FINAL_DEF) --prefix $(SPARE_PREFIX) --csv $@
 
 .PHONY: views
 views: $(VIEWS)

@@ -2,18 +2,6 @@
 # spares.tcl: spare cell groups on a grid over the cell area
 # ------------------------------------------------------------------------------
 
-# Spare settings
-# The gates are the netlist's most used small ones. The flop is the plain one
-# that synthesis maps registers to: a spare stays outside the chains, and the
-# scan checks take every scan flop for a chain member.
-set ::env(SPARE_PREFIX)    spare_
-set ::env(SPARE_PITCH)     "21.06 20.52"
-set ::env(SPARE_ROW_WIDTH) 2.16
-set ::env(SPARE_TIE_CELL)  TIELOx1_ASAP7_75t_L
-set ::env(SPARE_CELLS)     "INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
-                            NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                            DFFHQNx1_ASAP7_75t_L"
-
 set spare_block [ord::get_db_block]
 set spare_dbu   [$spare_block getDefUnits]
 
@@ -117,10 +105,12 @@ if {![llength $::spare_points]} {
 # Groups
 # ------------------------------------------------------------------------------
 
-# Every input is tied low through the group's tie cell, the flop's clock too,
-# so that the flop is no sink of the clock tree and no timing path starts or
-# ends in a group. The gates and the tie cell are dont_touch. The flop stays
-# free, because the tree builder stops on a dont_touch register.
+# Every input is tied low through the group's tie cell, but the flop's clock,
+# which hangs on clk and becomes a sink of the tree, so that a change in
+# metal finds it clocked. A flop with a tied clock fails the timer's check for
+# registers without a clock. The gates and the tie cell are dont_touch. The
+# flop stays free, because the tree builder stops on a dont_touch register.
+set clock_net [[$spare_block findBTerm clk] getNet]
 set index 0
 foreach point $::spare_points {
   lassign $point x0 y0
@@ -145,7 +135,10 @@ foreach point $::spare_points {
     $inst setPlacementStatus PLACED
     set direction [expr {$cell == 0 ? "OUTPUT" : "INPUT"}]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $direction} {
+      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne $direction} continue
+      if {[$master isSequential] && [$mterm getName] eq "CLK"} {
+        [$inst findITerm CLK] connect $clock_net
+      } else {
         [$inst findITerm [$mterm getName]] connect $tie_net
       }
     }

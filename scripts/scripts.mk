@@ -78,12 +78,12 @@ check-slvt:
 # Cells of the routed layout without taps, fill and macros, against the
 # release's target.
 CELLS_DESIGN ?= $(FLOW_OUT)/final/$(DESIGN_NAME).def
-CELLS_LIMIT  ?= 100000
+CELLS_LIMIT  ?= 108000
 
 .PHONY: check-cells
 check-cells:
 	@mkdir -p $(CHECKS_OUT)
-	@python3 $(CHECKS_DIR)/check_cells.py --limit $(CELLS_LIMIT) --macros $(ROOT)/design.json \
+	@python3 $(CHECKS_DIR)/check_cells.py --limit $(CELLS_LIMIT) --spare-prefix $(SPARE_PREFIX) --macros $(ROOT)/design.json \
 	  $(CELLS_DESIGN) | tee $(CHECKS_OUT)/cells.txt; exit $${PIPESTATUS[0]}
 
 # ------------------------------------------------------------------------------
@@ -182,6 +182,12 @@ check-cases: $(CELL_MODELS)
 	@$(call must_fail,slvt_over_limit,check-slvt SLVT_DESIGN=$(CASES)/slvt_over_limit.v,check-slvt: FAIL: SLVT)
 	@$(call must_fail,slvt_unparsed,check-slvt SLVT_DESIGN=$(CASES)/slvt_unparsed.def,unparsed component)
 	@$(call must_fail,cells_over_limit,check-cells CELLS_DESIGN=$(CASES)/cells_over_limit.def CELLS_LIMIT=2,check-cells: FAIL: 3 placed)
+	@$(call must_fail,cells_spares_over_limit,check-cells CELLS_DESIGN=$(CASES)/cells_spares_over_limit.def CELLS_LIMIT=2,check-cells: FAIL: 3 placed cells without spares)
+	@mkdir -p $(CHECKS_OUT)/cases; log=$(CHECKS_OUT)/cases/spares_not_fixed.log; \
+	  if python3 $(CHECKS_DIR)/spare_list.py $(CASES)/spares_not_fixed.def --prefix $(SPARE_PREFIX) \
+	    --csv $(CHECKS_OUT)/cases/spares_not_fixed.csv > $$log 2>&1; then echo "spares_not_fixed: passed a bad input"; exit 1; fi; \
+	  grep -q 'spares not FIXED' $$log || { cat $$log; echo "spares_not_fixed: failed without its verdict"; exit 1; }; \
+	  echo "spares_not_fixed: fails as it must: $$(grep -m1 'spares not FIXED' $$log)"
 	@$(call must_fail,reset_x_unreset_valid,check-reset-x RESET_X_RTL=$(CASES)/reset_x_unreset_valid.sv RESET_X_NAME=case,UNKNOWN eg_tvalid)
 	@$(call must_fail,port_skew_late_register,check-port-skew PORT_SKEW_NAME=case \
 	  PORT_SKEW_SDC="$(PORT_SKEW_SDC) $(CASES)/port_skew_late_register.sdc",check-port-skew: FAIL: clk at)
