@@ -123,141 +123,98 @@ one. The measured figures are of the layout and sign-off run given in
 section 8.
 
 4. Read path
+============
+
+The stages of the read path, from the banks to the egress, are given in the following table.
+
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 From         To           Count  Box (um)                       Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
-banks_0_1    capture_0_1  258    placed                         M2-M7   150        59.5       0.937       yes
-banks_2_3    capture_2_3  258    placed                         M1-M7   150        44.5       0.942       yes
-banks_4_5    capture_4_5  258    placed                         M1-M7   150        26.8       0.932       yes
-banks_6_7    capture_6_7  258    placed                         M1-M7   150        29.2       0.940       yes
-capture_0_1  read_pair_0  128    placed                         M1-M7   150        121.8      0.548       yes
-capture_2_3  read_pair_1  128    placed                         M1-M7   150        99.0       0.692       yes
-capture_4_5  read_pair_2  128    placed                         M1-M7   150        106.3      0.585       yes
-capture_6_7  read_pair_3  128    placed                         M1-M7   150        115.6      0.624       yes
-read_pair_0  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        122.4      0.626       no
-read_pair_1  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        122.4      0.626       yes
-read_pair_2  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        122.4      0.626       no
-read_pair_3  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        122.4      0.626       no
-read_out     egress       2154   placed                         M1-M7   150        74.5       0.726       yes
-===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
-banks_0_1    capture_0_1  258    placed                         M1-M7   150        90.7       0.553       no
-banks_2_3    capture_2_3  258    placed                         M1-M7   150        56.0       0.663       no
-banks_4_5    capture_4_5  258    placed                         M1-M7   150        44.3       0.576       no
-banks_6_7    capture_6_7  258    placed                         M1-M7   150        40.3       0.628       no
-capture_0_1  read_pair_0  128    20.81, 72.32, 25.82, 100.32    M1-M7   150        93.0       0.629       yes
-capture_2_3  read_pair_1  128    65.20, 72.32, 70.21, 100.32    M1-M7   150        64.5       0.651       yes
-capture_4_5  read_pair_2  128    109.70, 72.32, 114.71, 100.32  M1-M7   150        76.4       0.669       yes
-capture_6_7  read_pair_3  128    154.08, 72.32, 159.10, 100.32  M1-M7   150        84.6       0.725       yes
-read_pair_0  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.5      0.600       yes
-read_pair_1  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.5      0.600       no
-read_pair_2  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.5      0.600       no
-read_pair_3  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        120.5      0.600       no
-read_out     egress       2142   placed                         M1-M7   150        70.5       0.348       yes
+banks_0_1    capture_0_1  258    placed                         M1-M7   150        39.7       0.855       yes
+banks_2_3    capture_2_3  258    placed                         M1-M7   150        36.2       0.844       yes
+banks_4_5    capture_4_5  258    placed                         M1-M7   150        33.5       0.855       yes
+banks_6_7    capture_6_7  258    placed                         M2-M7   150        28.6       0.843       yes
+capture_0_1  read_pair_0  128    20.81, 72.32, 25.82, 100.32    M1-M7   150        80.5       0.775       yes
+capture_2_3  read_pair_1  128    65.20, 72.32, 70.21, 100.32    M1-M7   150        95.3       0.748       yes
+capture_4_5  read_pair_2  128    109.70, 72.32, 114.71, 100.32  M1-M7   150        110.4      0.641       yes
+capture_6_7  read_pair_3  128    154.08, 72.32, 159.10, 100.32  M1-M7   150        79.0       0.713       yes
+read_pair_0  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        121.5      0.613       yes
+read_pair_1  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        121.1      0.613       no
+read_pair_2  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        121.1      0.613       no
+read_pair_3  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        121.1      0.613       no
+read_out     egress       2154   placed                         M1-M7   150        75.8       0.721       yes
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 
 5. Chip-time tree
+=================
+
+The stages of the chip-time tree are given in the following table.
+
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 From          To            Count  Box (um)                     Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
-time_in       time_input    65     1.08, 112.18, 7.08, 143.88   M1-M4   150        2.8        0.293       yes
-time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        116.7      0.434       no
-time_west     time_south_0  25     43.14, 2.58, 55.14, 11.46    M1-M7   150        46.0       0.434       no
-time_west     time_south_1  25     141.42, 2.58, 153.42, 11.46  M1-M7   150        111.3      0.353       no
-time_west     time_south_2  25     239.70, 2.58, 251.70, 11.46  M1-M7   150        116.0      0.260       no
-time_west     time_south_3  25     337.98, 2.58, 349.98, 11.46  M1-M7   150        118.9      0.191       no
-time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        36.6       0.325       no
-time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        27.4       0.319       no
-time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M7   150        38.2       0.220       no
-time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M7   150        38.9       0.203       no
-time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M6   150        41.4       0.530       no
-time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M6   150        27.5       0.547       no
-time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M6   150        36.6       0.462       no
-time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M6   150        26.9       0.464       no
-============  ============  =====  ===========================  ======  =========  =========  ==========  =====
-time_in       time_input    65     1.08, 112.18, 7.08, 143.88   M1-M4   150        3.0        0.322       yes
-time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        115.3      0.681       no
-time_west     time_south_0  25     43.14, 2.58, 55.14, 11.46    M1-M7   150        41.7       0.695       no
-time_west     time_south_1  25     141.42, 2.58, 153.42, 11.46  M1-M7   150        111.8      0.508       no
-time_west     time_south_2  25     239.70, 2.58, 251.70, 11.46  M1-M7   150        112.7      0.396       no
-time_west     time_south_3  25     337.98, 2.58, 349.98, 11.46  M1-M7   150        115.2      0.376       no
-time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        36.4       0.654       no
-time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        26.3       0.632       no
-time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M7   150        50.0       0.642       no
-time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M7   150        26.6       0.646       no
-time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M7   150        37.7       0.708       no
-time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M7   150        32.5       0.720       no
-time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M6   150        36.4       0.483       no
-time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M6   150        29.0       0.489       no
+time_in       time_input    65     1.08, 112.18, 7.08, 143.88   M1-M4   150        1.8        0.376       yes
+time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        116.3      0.452       no
+time_west     time_south_0  25     43.14, 2.58, 55.14, 11.46    M1-M7   150        41.3       0.564       no
+time_west     time_south_1  25     141.42, 2.58, 153.42, 11.46  M1-M7   150        112.9      0.549       no
+time_west     time_south_2  25     239.70, 2.58, 251.70, 11.46  M1-M7   150        113.6      0.501       no
+time_west     time_south_3  25     337.98, 2.58, 349.98, 11.46  M1-M7   150        122.1      0.401       no
+time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        36.6       0.492       no
+time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        28.0       0.493       no
+time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M6   150        42.0       0.522       no
+time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M6   150        26.8       0.521       no
+time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M6   150        39.4       0.498       no
+time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M6   150        26.2       0.503       no
+time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M6   150        37.1       0.327       no
+time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M6   150        27.3       0.335       no
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 
 6. Feedthrough
+==============
+
+The stages of the chip-time feedthrough to the egress are given in the following table.
+
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 From        To        Count  Box (um)                        Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
-time_input  feed_0    65     86.49, 112.18, 98.49, 143.88    M1-M7   150        84.1       0.420       no
-feed_0      feed_1    65     169.04, 112.18, 181.04, 143.88  M1-M7   150        73.7       0.482       no
-feed_1      feed_out  65     248.88, 112.18, 254.88, 143.88  M1-M7   150        82.6       0.619       no
-feed_out    time_out  65     pins                            M1-M5   150        2.5        0.562       yes
-==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
-time_input  feed_0    65     86.49, 112.18, 98.49, 143.88    M1-M7   150        83.0       0.679       no
-feed_0      feed_1    65     169.04, 112.18, 181.04, 143.88  M1-M7   150        81.3       0.807       no
-feed_1      feed_out  65     248.88, 112.18, 254.88, 143.88  M1-M7   150        83.5       0.681       no
-feed_out    time_out  65     pins                            M1-M7   150        1.7        0.557       yes
+time_input  feed_0    65     86.49, 112.18, 98.49, 143.88    M1-M7   150        83.7       0.470       no
+feed_0      feed_1    65     169.04, 112.18, 181.04, 143.88  M1-M7   150        79.6       0.614       no
+feed_1      feed_out  65     248.88, 112.18, 254.88, 143.88  M1-M7   150        82.8       0.564       no
+feed_out    time_out  65     pins                            M1-M6   150        2.2        0.532       yes
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 
 7. Ingress to bank
+==================
+
+The stages from the ingress pins to the banks are given in the following table.
+
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 From      To        Count  Box (um)                    Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
-in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        2.8        0.221       yes
-in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        3.2        0.258       yes
-in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        3.1        0.236       yes
-in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        3.4        0.216       yes
-in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        3.2        0.232       yes
-in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        2.0        0.259       yes
-in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        3.0        0.261       yes
-in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        2.0        0.275       yes
-port_0    buffer_0  432    placed                      M1-M7   150        119.2      0.462       yes
-port_1    buffer_1  432    placed                      M1-M7   150        114.4      0.467       yes
-port_2    buffer_2  432    placed                      M1-M7   150        125.3      0.325       yes
-port_3    buffer_3  432    placed                      M1-M7   150        115.0      0.382       yes
-port_4    buffer_4  432    placed                      M1-M7   150        110.1      0.599       yes
-port_5    buffer_5  432    placed                      M1-M7   150        51.0       0.605       yes
-port_6    buffer_6  432    placed                      M1-M6   150        59.1       0.614       yes
-port_7    buffer_7  432    placed                      M1-M7   150        34.8       0.621       yes
-buffer_0  bank_0    2      macros                      M1-M7   150        85.5       0.444       no
-buffer_1  bank_1    2      macros                      M1-M7   150        88.2       0.416       no
-buffer_2  bank_2    2      macros                      M1-M7   150        76.6       0.432       no
-buffer_3  bank_3    2      macros                      M1-M7   150        145.8      0.255       no
-buffer_4  bank_4    2      macros                      M1-M7   150        160.0      0.208       no
-buffer_5  bank_5    2      macros                      M1-M7   150        147.3      0.277       no
-buffer_6  bank_6    2      macros                      M1-M7   150        149.8      0.254       no
-buffer_7  bank_7    2      macros                      M1-M7   150        146.9      0.242       no
-========  ========  =====  ==========================  ======  =========  =========  ==========  =====
-in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        4.5        0.245       yes
-in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        4.1        0.242       yes
-in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        5.3        0.252       yes
-in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        4.2        0.287       yes
-in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        4.2        0.279       yes
-in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        3.6        0.276       yes
-in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        2.8        0.306       yes
-in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        3.6        0.305       yes
-port_0    buffer_0  432    placed                      M1-M7   150        122.3      0.271       yes
-port_1    buffer_1  432    placed                      M1-M7   150        112.0      0.273       yes
-port_2    buffer_2  432    placed                      M1-M7   150        116.6      0.268       yes
-port_3    buffer_3  432    placed                      M1-M7   150        121.0      0.265       no
-port_4    buffer_4  432    placed                      M1-M7   150        119.3      0.259       yes
-port_5    buffer_5  432    placed                      M1-M7   150        48.7       0.284       yes
-port_6    buffer_6  432    placed                      M1-M7   150        77.3       0.292       yes
-port_7    buffer_7  432    placed                      M1-M7   150        46.1       0.330       yes
-buffer_0  bank_0    2      macros                      M1-M7   150        100.1      0.458       no
-buffer_1  bank_1    2      macros                      M1-M7   150        104.8      0.423       no
-buffer_2  bank_2    2      macros                      M1-M7   150        101.7      0.453       no
-buffer_3  bank_3    2      macros                      M1-M7   150        127.3      0.391       no
-buffer_4  bank_4    2      macros                      M1-M7   150        149.1      0.254       no
-buffer_5  bank_5    2      macros                      M1-M7   150        147.4      0.399       no
-buffer_6  bank_6    2      macros                      M1-M7   150        149.7      0.382       no
-buffer_7  bank_7    2      macros                      M1-M7   150        146.9      0.368       no
+in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        3.0        0.281       yes
+in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        2.4        0.284       yes
+in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        2.7        0.235       yes
+in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        2.5        0.239       yes
+in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        2.4        0.238       yes
+in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        2.3        0.278       yes
+in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        2.3        0.310       yes
+in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        2.0        0.318       yes
+port_0    buffer_0  432    placed                      M1-M7   150        116.8      0.272       yes
+port_1    buffer_1  432    placed                      M1-M7   150        117.2      0.226       yes
+port_2    buffer_2  432    placed                      M1-M7   150        107.0      0.224       yes
+port_3    buffer_3  432    placed                      M1-M7   150        133.4      0.240       yes
+port_4    buffer_4  432    placed                      M1-M7   150        103.8      0.526       no
+port_5    buffer_5  432    placed                      M1-M6   150        29.4       0.539       yes
+port_6    buffer_6  432    placed                      M1-M7   150        33.1       0.657       yes
+port_7    buffer_7  432    placed                      M1-M6   150        34.3       0.628       yes
+buffer_0  bank_0    2      macros                      M1-M7   150        86.9       0.408       no
+buffer_1  bank_1    2      macros                      M1-M7   150        100.9      0.415       no
+buffer_2  bank_2    2      macros                      M1-M7   150        84.1       0.413       no
+buffer_3  bank_3    2      macros                      M1-M7   150        116.8      0.467       no
+buffer_4  bank_4    2      macros                      M1-M7   150        149.3      0.310       no
+buffer_5  bank_5    2      macros                      M1-M7   150        147.1      0.424       no
+buffer_6  bank_6    2      macros                      M1-M7   150        150.0      0.471       no
+buffer_7  bank_7    2      macros                      M1-M7   150        142.0      0.378       no
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 
 8. Measured figures and their check
@@ -265,11 +222,12 @@ buffer_7  bank_7    2      macros                      M1-M7   150        146.9 
 
 The boxes in sections 4 to 7 are those of the frozen outline. The measured
 figures (layers, spans, slacks and Exact) are of the routed layout of commit
-f125469, release 1.1 (DEF SHA-256 989c26cc88b58b06...), and of sign-off's
-timing of that DEF (run ``record-4`` of ``runs/runs.csv``, ``make signoff``
+f6ff93e, release 1.2 (DEF SHA-256 354338305a36aa28...), and of sign-off's
+timing of that DEF (run ``record-5`` of ``runs/runs.csv``, ``make signoff``
 with ``--record``). ``make check-bus-plan`` on that DEF with the timing of
-``record-4`` finds the one deviation of section 9. The tables are renewed from each new layout and its sign-off
-run, and ``make signoff`` holds them to its own run on a rebuilt layout.
+``record-5`` passes. The tables are renewed from each new layout and its
+sign-off run, and ``make signoff`` holds them to its own run on a rebuilt
+layout.
 
 The figures are held to the layout by ``make check-bus-plan``, which reads
 the routed DEF (``BUS_PLAN_LAYOUT``, by default ``build/flow/final``) in
@@ -303,22 +261,16 @@ measured one, and passes only when the check fails on both.
 9. Deviations of the measured layout
 ====================================
 
-The measured layout of release 1.1 deviates from the plan in two ways.
+The measured layout of release 1.2 keeps the plan. The four pair stations
+stand in their boxes at the top of their channels, every stage hops at most
+150.0 um, and every stage meets setup with at least 0.224 ns at the slow corner
+(port_2 > buffer_2).
 
-* The four pair stations of the read path are not in their boxes. The
-  floorplan places them by the name of release 1.0's pair register
-  (``pair_data``), which the RTL of release 1.1 calls
-  ``g_pair_stage[n].station``, so it placed none and went on, and the
-  placer put them. They are measured as placed ends. Their stages meet setup
-  with at least 0.548 ns (capture_0_1 > read_pair_0) and 0.626 ns onward to
-  ``read_out``.
-* One stage hops further than the planned 150 um: buffer_4 > bank_4, 160.0 um
-  from a repair buffer to the address pin ``addr_in[7]`` of port 4's odd-word
-  macro, with 0.208 ns of setup slack. ``make check-bus-plan`` fails on it.
-
-Both are open in release 1.1 (``signoff/pending``, row ``bus_plan``).
-Every other stage hops at most 150 um, and every stage meets setup with at
-least 0.191 ns at the slow corner (time_west > time_south_3).
+Release 1.1 deviated in two ways, both mended in release 1.2. Its floorplan
+placed the pair stations by the name of release 1.0's pair register, so the
+placer put them, and one stage hopped 160.0 um (buffer_4 > bank_4, a repair
+buffer to an address pin of port 4's odd-word macro). The floorplan now
+stops on a station that matches no register.
 
 Two earlier deviations were mended in the flow at commit af36340. The stamp
 stations held none of their own registers, because the floorplan took

@@ -525,3 +525,85 @@ following table.
      - As mutant 107 of ``record-4``.
      - As mutant 106 of the release 1.0 draw: the valid clears on the second
        reset cycle anyway.
+
+6. Findings of the review of release 1.1
+========================================
+
+A read of release 1.1 (specification, section 14) gave the findings of the
+following table, each with its fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Macro clock pins hang at the level of the gate inputs and arrive up
+       to 180 ps before the gated registers around them, which costs setup
+       into the macros and put 439 hold buffers on the payload read data.
+     - medium
+     - Each macro clock is set on its own free branch to 12 ps before its
+       registers' mean arrival at SS, at the tree and again at global route
+       (specification, section 14.2).
+     - ``make check-macro-clock`` on the final layout in ``make signoff``,
+       with its case ``macro_clock_late`` in ``make check-cases``, and
+       ``make check-cts-case``
+   * - B2
+     - The floorplan logs ``no registers yet`` for a station that matches
+       nothing and goes on, so the four read-pair stations were left to the
+       placer.
+     - medium
+     - The read-pair stations match today's names, and a station without
+       registers stops the floorplan.
+     - ``make check-station-case`` in CI, ``make check-bus-plan`` on the
+       final layout
+   * - B3
+     - The sorter's moves took 896 hold buffers and the ingress port's own
+       register paths 228, against 98 and 12 in release 1.0, from skew
+       between gated leaves.
+     - low
+     - The macro buffers no longer load the tree's nets with their wires,
+       which had spread the registers' arrivals from 27 to 55 ps at FF
+       (``runs/closure_1.2.rst``, section 4). The sorter's moves fell to
+       377. The ingress port's class rose to 328 and stays open.
+     - the hold class table of ``runs/closure_1.2.rst``
+   * - B4
+     - ``make equiv-release`` ended undecided after 600 s, so equality with
+       release 1.0 rested on simulation.
+     - medium
+     - Release 1.0's moved registers are renamed before the proof
+       (``scripts/release_names.py``); the clock gates' latches stay
+       unpaired (``runs/closure_1.2.rst``, section 6).
+     - ``make equiv-release``
+   * - B5
+     - ``check-cts-case`` rebuilt the placement and tree databases after
+       the final stage of a clean release run.
+     - low
+     - Each stage's input stamp waits for the stage before it, and a
+       missing input fails the stamp, so a clean build writes whole stamps.
+     - the release run's log (``runs/release_1.2.rst``)
+   * - B6
+     - Mutants 29 and 30 survive the top-level bench.
+     - medium
+     - Bench run ``slots_and_grants`` (section 5).
+     - sign-off ``bench`` and ``mutants``, run ``mutants-1.2``
+   * - B7
+     - The layout has no spare cells, so a functional change after release
+       needs a new placement.
+     - low
+     - 103 spare groups on a grid (specification, section 14.4), listed by
+       ``make views``.
+     - ``make check-cells`` (spares counted apart), the spare list's case
+       ``spares_not_fixed`` in ``make check-cases``, sign-off ``structure``
+       and ``placement``
+   * - B8
+     - The cell targets of release 1.1 counted on absorbing the inverters
+       behind QN-only scan flops, which four attempts showed to stay.
+     - low
+     - Targets corrected to 93,000 synthesized and 108,000 placed cells
+       (specification, section 14.1).
+     - the ``synth_cells`` goal of sign-off, ``make check-cells``

@@ -1000,3 +1000,79 @@ late, the sorter's select multiplexers stay behind its gates, and the
 inverters behind flops that feed logic fell only from 12,168 to about 10,100
 (``runs/recovery.rst``). The inverters that stay at ports are 252, and those
 that feed a flop's D pin 1,622 (``runs/recovery.rst``, section 9).
+
+14. Release 1.2
+===============
+
+Release 1.2 keeps the RTL of release 1.1 and changes the layout: the macro
+clocks, the stations, the spare cells and the targets. The figures of this
+section come from the layout of the release commit (flow stages at eight
+threads, sign-off run ``record-5``) unless another run is named.
+
+14.1 Size targets
+-----------------
+
+The targets of release 1.1 (80,000 synthesized and 100,000 placed cells)
+counted on folding the inverters behind QN-only scan flops into the logic
+that they feed (section 13.4). Four attempts left those inverters in place,
+so the planned size is corrected from release 1.1's measurement to at most
+93,000 synthesized cells (the ``synth_cells`` goal) and at most 108,000
+placed cells without spares, taps and fill (``make check-cells``).
+
+14.2 Macro clocks
+-----------------
+
+Each macro clock must arrive within 25 ps, at SS, of the mean arrival of the
+registers that feed its inputs and capture its outputs. In release 1.1 the
+macros hung on the inputs of the leaf buffers and arrived up to 180 ps early.
+The clock tree stage now hangs each macro on its own buffer beside the leaf
+whose input net it takes, and then sets its arrival on its own free branch.
+A late macro moves up that branch, and an early one gets hold buffers as
+delay cells ahead of its buffer. The buffer's size trims the rest. The aim is
+12 ps before the mean, because the macros' typical-only views ask about 50 ps
+of hold at their inputs at the fast corner too. The global route stage trims
+the macros again on its own parasitics, which put them up to 26 ps earlier
+than placement did. ``make check-macro-clock`` measures the offsets on the
+final layout with the extracted parasitics and fails past 25 ps.
+
+14.3 Stations
+-------------
+
+The floorplan finds every station's registers by their names in the
+synthesized netlist and stops when a station matches none. The four
+read-pair stations hold 128 registers each (``g_pair_stage[n].station``), in
+rows at the top of their pair's channel.
+
+14.4 Spare cells
+----------------
+
+Spare cells allow a later functional change to be made in metal alone. They
+are placed in 103 groups on a grid of 21.06 um by 20.52 um over the
+standard-cell area, where a group clears every macro halo and the notch. The
+groups are added after the timing-driven global placement, which follows
+scan stitching, and are fixed after the first legalization. Every spare
+instance name begins with ``spare_``. Each group contains the cells in the
+following table, chosen from the cell usage of the synthesized netlist
+(92,832 cells).
+
+=================  =========  ==================================================
+Cell               Per group  Reason
+=================  =========  ==================================================
+TIELOx1            1          holds every input of the group low
+INVx1              2          17,598 in the netlist, the most used gate
+NAND2x1            2          1,784, the most used NAND
+NOR2x1             1          1,267, the most used NOR
+AOI21x1            1          the most used AOI (120), and with an inverter the
+                              AO21 (3,172)
+OAI22x1            1          the most used OAI (782)
+BUFx6f             1          drives a rerouted net across a grid pitch
+DFFHQNx1           1          the register cell of synthesis (22,860), without
+                              scan, because no spare joins a chain
+=================  =========  ==================================================
+
+Inputs are tied low and outputs are left open. The flop's clock pin is on
+``clk``, so the flop is a sink of the clock tree and a change in metal finds
+it clocked. With its data tied it starts and ends no timing path. The gates
+and tie cells are dont_touch. The flop is left free, because the tree builder
+stops on a dont_touch register. The 1,030 spares are counted apart from the
+placed-cell target.

@@ -48,3 +48,23 @@ record-4,2026-12-22,f125469,6,make signoff with --record,92808,22968,17113.5,0.0
 lock-2,2026-12-22,9f01528,6,sign-off --only lock,,,,,,,,,"3 of 3 items; the bench sources and cases are locked too"
 release-1.1,2026-12-22,488e11b,6,whole sign-off (make signoff SIGNOFF_MODE=--release),92808,22968,17113.5,0.0404,0.0,0.0098,2,0,"SIGNOFF FAIL, 27 passed, failed: goals (synth_cells 92,808 against 80,000, pending); check-bus-plan and check-cells fail on their pending rows, the other project checks pass; final DEF equal to record-4's (runs/release_1.1.rst)"
 ci-7,2026-12-22,897930f,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"7 passed, 0 failed, beside the release run"
+layout-12a,2026-12-22,5bf2e39,6,flow to final with the read-pair stations placed,,,,,,,1,,"release 1.1 tree; the four read-pair stations take 128 registers each in 43 rows at the top of their channels; bus plan's 160 um hop gone (worst 150.0 um); overflow 1 edge full and after repair; flow changes of the working tree, committed in 4346a2b and eb4dc3d in their final form"
+diag-12a,2026-12-22,5bf2e39,6,tree diagnosis on the release 1.1 tree database,,,,,,,,,"worst sorter hold pair own_entry (gated) to temp_entry (free) parts at the tree's second level, 80 ps apart at FF; the macro buffers' wires to the macros spread the registers' fast arrivals from 221-247 ps (tree alone) to 225-282 ps; flow changes of the working tree, committed in 4346a2b and eb4dc3d in their final form"
+layout-12b,2026-12-22,5bf2e39,6,flow to final without spares: macro buffer beside its leaf and macros at their registers' mean,106245,22968,,,,,,,"hold buffers 5,161 (sorter moves 60, macro outputs 0, macro inputs 1,302); check-macro-clock on the extracted parasitics FAIL, worst -26.6 ps, while the tree stage's estimate had all within 8 ps; flow changes of the working tree, committed in 4346a2b and eb4dc3d in their final form"
+layout-12c,2026-12-22,5bf2e39,6,as layout-12b with the aim at -12 ps,,,,,,,,,"check-macro-clock FAIL: 6 of 24 past 25 ps, worst -40.7 ps; hold cells at macro inputs 936; placement's parasitics put the macros up to 26 ps late against the routes; flow changes of the working tree, committed in 4346a2b and eb4dc3d in their final form"
+layout-12d,2026-12-22,5bf2e39,6,as layout-12c with the macro clocks trimmed again at global route,,,,,0.0583,,7,,"check-macro-clock PASS, -19.8 to -0.7 ps; hold cells at macro inputs 981; overflow 1 edge full and 7 after repair; flow changes of the working tree, committed in 4346a2b and eb4dc3d in their final form"
+layout-12e,2026-12-22,f6ff93e,6,flow to final at 8 threads with spares (release 1.2 layout),,22968,,,,0.0098,4,,"108,041 placed cells without spares (limit 108,000), 1,030 spares; check-macro-clock PASS, -18.3 to -0.2 ps; hold buffers 5,221 (sorter moves 377, macro inputs 972, macro outputs 0, ingress flop to flop 328); overflow 4 edges full and 4 after repair"
+groute-iter,2026-12-22,f6ff93e,6,global route of layout-12e with 100 and 200 congestion rounds,,,,,,,4,,"4 edges after repair in both, as with 50 rounds"
+place-route-target,2026-12-22,f6ff93e,6,flow to global route with routability target 0.9 and 0.8,,,,,,,1,,"0.9: 4 edges full, 1 after repair; 0.8: 6 and 8"
+corridor-32,2026-12-22,f6ff93e,6,flow to final with a 32 um corridor,,,,,,,2,,"2 edges full and 2 after repair, at the hub's east edge above the corridor and at the top of a bank channel"
+pdn-m5-10.8,2026-12-22,f6ff93e,6,flow to global route with the core M5 straps every 10.8 um,,,,,,,1,,"1 edge full and 1 after repair; the drop was not judged, and the grid stays at 5.4 um"
+scan-enable-48,2026-12-22,f6ff93e,6,flow to final with 48 loads a scan_en buffer,,,,,,,7,,"257 fewer scan_en buffers, but 108,682 placed cells: global route's hold repair took 2,718 buffers against 1,680"
+macro-aim-15,2026-12-22,f6ff93e,6,flow to final with the macro aim at -15 ps,,,,,,,2,,"109,644 placed cells (107,668 with 48 loads a scan_en buffer); hold repair at global route varies by about 1,000 buffers between these runs"
+hold-at-groute,2026-12-22,f6ff93e,6,flow to final with hold repaired only from global route on,,,,,,,2,,"108,684 placed cells; 6,371 hold buffers against about 6,300 with repair at both stages"
+cts-timing,2026-12-22,f6ff93e,6,clock tree stage with the tree built on timing,,,,,0.0357,0.0080,,,"3,312 hold buffers at the tree stage against 3,053 without timing; not kept"
+clock-tree-repair,2026-12-22,f6ff93e,6,tree of layout-12e evened on global route parasitics,,,,,,,,,"register pins under 8 ps of hold rose from 412 to 907; not kept"
+equiv-release-1,2026-12-22,92a19a6,6,make equiv-release at 4 threads,,,,,,,,,"exit 2 after 513 s: every release 1.0 register pairs by name, the 292 clock gate latches stay unpaired, 47,906 compare points undecided, no difference found"
+equiv-release-2,2026-12-22,92a19a6,6,release 1.0 against today unit by unit,,,,,,,,,"ingress port 0, payload bank, meta store, insert arbiter, scheduler, read path, egress and sorter each proved (exit 0 in 0 to 4 s); the session table alone differs (exit 1, inputs the scheduler never gives), with the scheduler undecided at 855 s"
+mutants-1.2,2026-12-22,d706570,6,"sign-off --only lock,design,bench,coverage,mutants",,,,,,,,,"30 of 30 and 18 of 20 caught, survivors 90 and 107; mutants 29 and 30 fail slots_and_grants; 1208 of 1210 lines, 421 of 422 branches"
+ci-8,2026-12-23,f6ff93e,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"8 passed, 0 failed, beside the record run"
+record-5,2026-12-23,f6ff93e,6,make signoff with --record,92808,22968,17177.7,0.0707,0.0,0.0097,4,0,"SIGNOFF FAIL, 27 passed, failed: goals, only on the pending row of synth_cells that the goal of 93,000 no longer needs (row removed after it); 91.2 mW (standard cells 23.7), drop 1.44%, skew 37.4 ps, port skew 18.4 ps, slew 33.5 ps; project checks pass but check-cells (108,041 against 108,000) and check-bus-plan (release 1.1 tables, renewed after it); check-macro-clock passes; check-cts-case rebuilt no stage; writes runs/signoff.csv"

@@ -135,9 +135,14 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set b [expr {2 * $pair + 1}]
   define_end banks_${a}_${b} macro {} [list "g_port\[$a\].u_bank.u_*.u_macro" "g_port\[$b\].u_bank.u_*.u_macro"]
   define_end capture_${a}_${b} placed {} [list "g_port\[$a\].u_bank.rd_data*" "g_port\[$b\].u_bank.rd_data*"]
-  # Release 1.1's floorplan still names the pair register of release 1.0,
-  # so the placer put these stations; they are measured where they stand.
-  define_end read_pair_$pair placed {} [list "u_read_path.g_pair_stage\[$pair\].station\[*"]
+  # The pair's station fills the top 28 um of the channel between the pair's
+  # macros, inside their halos.
+  set west_macro [macro "g_port\[$a\].u_bank.u_odd.u_macro"]
+  set east_macro [macro "g_port\[$b\].u_bank.u_odd.u_macro"]
+  set channel_x0 [expr {[um [[$west_macro getBBox] xMax]] + $halo}]
+  set channel_x1 [expr {[um [[$east_macro getBBox] xMin]] - $halo}]
+  define_end read_pair_$pair box [list $channel_x0 [expr {$odd_top - 28}] $channel_x1 $odd_top] \
+    [list "u_read_path.g_pair_stage\[$pair\].station\[*"]
 }
 define_end read_out box [list [expr {$inner_x + 2}] [expr {$inner_y - $margin - 15}] [expr {$inner_x + 40}] [expr {$inner_y - $margin - 1}]] \
   {u_read_path.out_*}
