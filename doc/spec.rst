@@ -1075,4 +1075,6 @@ Inputs are tied low and outputs are left open. The flop's clock pin is on
 it clocked. With its data tied it starts and ends no timing path. The gates
 and tie cells are dont_touch. The flop is left free, because the tree builder
 stops on a dont_touch register. The 1,030 spares are counted apart from the
-placed-cell target.
+placed-cell target. They take 112.6 um2, 0.66% of the cell area. In the
+workload at TT (run ``record-5``) they draw 0.108 mW, of which 0.107 mW is the
+clock of the 103 spare flops, and 1.1 uW of it is leakage.
