@@ -16,20 +16,23 @@ aggregation ASIC holds four copies, one per partition, chained on one control
 ring. The hand-off views and the make targets that build them are listed in
 the README.
 
-Figures in these notes describe release 1.1, the routed layout of commit
-f125469 (final DEF SHA-256 beginning 989c26cc88b58b06). The RTL, the
-constraints and the flow have not changed since that commit. Clock, timing,
-supply and power figures come from sign-off run ``record-4`` (``make signoff``
-with ``--record`` at f125469), which ran every check of a whole run on that
-layout. Twenty-seven checks passed, and the goals check stayed open on the
-synthesized cell count alone (92,808 against the release 1.1 target of
-80,000), so the verdict was SIGNOFF OPEN. The antenna check did not apply,
-because the kit has no antenna rules. Pin positions, scan chains and timing
-models come from ``make views`` on the same database. Each figure names the
-run or view and the item, figure or check that gave it. What changed for chip
-integration since release 1.0 is given in section 11. The figures of the
-release 1.0 release run are given in the release record
-(``runs/release_1.0.rst``), and the README gives the state of release 1.1.
+Figures in these notes describe release 1.2, the routed layout of commit
+f6ff93e (final DEF SHA-256 beginning 354338305a36aa28). The RTL and the
+constraints are those of release 1.1. Clock, timing, supply and power figures
+come from sign-off run ``record-5`` (``make signoff`` with ``--record`` at
+f6ff93e), which ran every check of a whole run on that layout. Twenty-seven
+checks passed. The goals check failed on one item alone, the pending entry of
+the synthesized cell count, because the count (92,808) met the corrected goal
+of 93,000 and an entry that excuses nothing fails. The verdict was therefore
+SIGNOFF FAIL, and the entry was removed after the run. The antenna check did
+not apply, because the kit has no antenna rules. Pin positions, scan chains,
+the spare list and timing models come from ``make views`` on the same
+database. Each figure names the run or view and the item, figure or check
+that gave it. What changed for chip integration since release 1.1 is given in
+section 12, and since release 1.0 in section 11. The figures of the release
+runs of releases 1.0 and 1.1 are given in their release records
+(``runs/release_1.0.rst``, ``runs/release_1.1.rst``), and the README gives
+the state of release 1.2.
 
 2. Outline and notch
 ====================
@@ -69,7 +72,7 @@ again.
 Every signal pin is 0.024 by 0.084 um. Its centre lies 0.042 um inside the
 outer edges and 0.142 um inside the notch's walls, which leaves a gap of
 0.1 um that the router keeps from the notch. The sides, layers and pitches of
-the final DEF of f125469, which ``sequencer.lef`` repeats, are given in the
+the final DEF of f6ff93e, which ``sequencer.lef`` repeats, are given in the
 following table.
 
 ===================================  ============  =====  ==========  ===========================
@@ -118,20 +121,20 @@ port registers, counted from the block's clock pin, and the port skew is the
 largest offset of a port register from that mean. Their values at each corner
 are given in the following table, from the figures
 ``clock_arrival_<clock>_func_<corner>_ns`` and the items
-``clocks/port_skew/func/<corner>/<clock>`` of run ``record-4`` on f125469.
+``clocks/port_skew/func/<corner>/<clock>`` of run ``record-5`` on f6ff93e.
 The shift mode gives the same insertion delays.
 
 ======  ===============  ==============  ===============  ==============
 Corner  clk insertion    clk port skew   ring_clk         ring_clk port
         (ns)             (ps)            insertion (ns)   skew (ps)
 ======  ===============  ==============  ===============  ==============
-SS      0.364            28.4            0.128            2.9
-TT      0.276            23.8            0.097            2.3
-FF      0.228            25.3            0.079            2.4
+SS      0.348            18.4            0.120            1.6
+TT      0.262            12.4            0.091            1.5
+FF      0.214            11.1            0.076            2.1
 ======  ===============  ==============  ===============  ==============
 
 The port skew limits are 58.8 ps for ``clk`` and 500 ps for ``ring_clk`` (5%
-of each period). The block's clock skew is 46.7 ps (figure
+of each period). The block's clock skew is 37.4 ps (figure
 ``clock_skew_ns`` of the same run).
 
 Every port budget counts from the mean arrival at the port registers. The
@@ -146,11 +149,11 @@ the latest clock sink as clock-tree-path arcs on ``clk`` and ``ring_clk``
 
 The ring's data passes from copy to copy. Its setup check is loose at 10 ns,
 but hold bounds how late a copy may receive ``ring_clk`` after the copy before
-it on the ring. In ``sequencer_fast.lib`` of f125469, at the smallest clock
+it on the ring. In ``sequencer_fast.lib`` of f6ff93e, at the smallest clock
 slew and load, the earliest arc of ``ring_tx``, ``ring_tx_valid`` and
-``ring_tx_sof`` is 147.8 ps (``ring_tx[1]``) and the largest hold check of
-``ring_rx``, ``ring_rx_valid`` and ``ring_rx_sof`` is 45.1 ps
-(``ring_rx[3]``), so ``ring_clk`` may reach a copy up to about 103 ps after
+``ring_tx_sof`` is 135.6 ps (``ring_tx[6]``) and the largest hold check of
+``ring_rx``, ``ring_rx_valid`` and ``ring_rx_sof`` is 44.9 ps
+(``ring_rx[5]``), so ``ring_clk`` may reach a copy up to about 91 ps after
 it reaches the one before it, plus the delay of the wire between them.
 
 While ``clk`` is stopped, or runs with a period of 1.38 ns or more, the ring
@@ -215,7 +218,8 @@ the configuration again after each core reset.
 
 The block has full scan in 16 chains, stitched by location after global
 placement, and all of its 22,968 registers are scan flops (figure
-``registers`` of run ``record-4``). The scan ports are given in the following
+``registers`` of run ``record-5``). The 103 spare flops (section 12) are
+plain flops and belong to no chain. The scan ports are given in the following
 table.
 
 =====================  =====  ===========================================================
@@ -248,9 +252,9 @@ Chains                          Flops  Inverts
 3, 5, 7, 9, 11, 13, 14, 15      1,435  yes
 ==============================  =====  =======
 
-The table is read from the chain file that ``make views`` wrote on f125469.
+The table is read from the chain file that ``make views`` wrote on f6ff93e.
 ``check-scan-shift``, which ``make signoff`` ran after the command in run
-``record-4``, shifted a pattern through every chain of the final netlist with
+``record-5``, shifted a pattern through every chain of the final netlist with
 the same chain file and measured the same lengths and polarity.
 
 The settings of the shift mode (``constraints/sequencer_shift.sdc``) are given
@@ -274,7 +278,7 @@ table of ``signoff/sequencer.toml``).
 =========
 
 The supply pins are the block's M9 straps, given in the following table from
-``sequencer.lef`` of f125469. The straps of the two rails alternate, 2.9 um
+``sequencer.lef`` of f6ff93e. The straps of the two rails alternate, 2.9 um
 apart, and M8 carries horizontal straps of the same width and pitch.
 
 ======  ======  ===========  ==========  ======================
@@ -288,7 +292,7 @@ Every strap runs the full height of the core, except the 24 of each rail
 whose centres lie at x = 254.38 um (VDD) or 257.28 um (VSS) and east of it,
 which end at y = 107.0 um, 1.0 um below the notch.
 
-Signals are routed on M2 to M7. Run ``record-4`` found no signal wire on M1
+Signals are routed on M2 to M7. Run ``record-5`` found no signal wire on M1
 (figure ``wire_length_M1_um``) and no net above M7 (item
 ``routing/top_layer``). M8 and M9 leave only 1.1 um between straps, so the
 chip should not route over the block. The block's share of the static drop is
@@ -297,15 +301,15 @@ to it and must fit the rest of the chip's budget.
 
 The block's drop analysis assumes a bump of each rail every 43.2 um in both
 directions over the block, the VSS array offset by half a pitch, each bump
-feeding the nearest M9 strap of its rail. On the final DEF of f125469 that
-gives 44 VDD and 30 VSS feed points (run ``record-4``, check ``ir``), which
+feeding the nearest M9 strap of its rail. On the final DEF of f6ff93e that
+gives 44 VDD and 30 VSS feed points (run ``record-5``, check ``ir``), which
 ``scripts/power_sources.py`` writes into
 ``signoff/power_sources.toml`` (specification, section 11.2). A chip whose
 bumps over the block are sparser must repeat the analysis with its own map.
 The macro power that the analysis counts is given in the same section of the
 specification.
 
-The results of run ``record-4`` on f125469 are given in the following table.
+The results of run ``record-5`` on f6ff93e are given in the following table.
 Power is that of the testbench's workload run at the typical corner, and the
 drop is the static drop from the feed points above.
 
@@ -314,13 +318,13 @@ Figure                      Value                         Item or figure
 ==========================  ============================  ==============================
 Drop on VDD                 10.1 mV (1.44%)               ``ir/drop/VDD``
 Drop on VSS                 8.8 mV (1.26%)                ``ir/drop/VSS``
-Total power                 91.3 mW                       ``power/total``
+Total power                 91.2 mW                       ``power/total``
 Macro power                 67.4 mW                       ``macro_power_mw``
 ==========================  ============================  ==============================
 
 The worst drop of both rails lies at the metadata macros at the top of the
 bank array, on VDD at the macro of port 1 (34.6, 106.8 um) and on VSS at that
-of port 0 (12.0, 106.4 um), as in release 1.0. The macro power holds
+of port 0 (12.0, 106.4 um), as in releases 1.0 and 1.1. The macro power holds
 0.58 mW added to each 256x64 macro's Liberty figure and none to the 64x28
 macro's. Power and drop rest on the macros' typical-only views and are
 estimates.
@@ -333,14 +337,14 @@ Each is written in a session of its own with only that corner's cell libraries
 loaded, on that corner's parasitics, from the functional constraints without
 their ``set_driving_cell`` lines, because the chip drives the ports with its
 own cells. The minimum periods are those of the models that ``make views``
-wrote on f125469.
+wrote on f6ff93e.
 
 =========  =========================  ==================  =====================
 Corner     File                       Conditions          ``clk`` min. period
 =========  =========================  ==================  =====================
-slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1149.4 ps
-typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    839.1 ps
-fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     727.9 ps
+slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1112.9 ps
+typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    794.5 ps
+fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     681.5 ps
 =========  =========================  ==================  =====================
 
 The models cover the functional mode. The shift mode is timed at the top from
@@ -351,21 +355,27 @@ extraction rules, so the three SPEF files hold the same parasitics.
 
 The clock-tree-path arcs span the earliest and the latest clock sink, not the
 port registers alone. At the smallest clock slew, ``sequencer_slow.lib`` of
-f125469 gives 165.2 ps (minimum) and 377.6 ps (maximum) on ``clk``, and
-104.5 ps and 118.2 ps on ``ring_clk``. A timing run on the hand-off netlist and
-slow SPEF with the functional constraints found the earliest ``clk`` sink at
-a macro clock pin, since the macros hang on free-running leaves above the
-clock gates, and the earliest ``ring_clk`` sink at the lockup latch. The chip
-must therefore balance ``clk`` to the insertion delay of section 4 and not
-to the minimum arc.
+f6ff93e gives 300.4 ps (minimum) and 358.5 ps (maximum) on ``clk``, and
+95.4 ps and 108.1 ps on ``ring_clk``. A timing run on the hand-off netlist of
+f6ff93e with the slow libraries, the slow SPEF and ``sequencer_func.sdc``
+found the earliest ``clk`` sink at an ingress register
+(``g_port[6].u_ingress.release_local[1]``, 302.7 ps with the early derate).
+The macro clock pins, which now arrive close to their registers' mean
+(section 12), follow from 312.8 ps and the spare flops from 303.6 ps. The
+earliest ``ring_clk`` sink is the lockup latch (103.5 ps). The minimum arc
+on ``clk`` now lies about 48 ps below the insertion delay of section 4 at SS,
+against 199 ps in release 1.1. The chip must still balance ``clk`` to the
+insertion delay and not to the minimum arc.
 
 The constraints derate cell and net delays by 0.95 early and 1.05 late, the
-macros by 0.90 and 1.10. To see where the derate lands, the slow model was
-written again without the derate lines, on the final database and slow SPEF
-of f125469, in a session like that of ``make views``. A control written the
-same way with the derate matched the hand-off model to within 0.12 ps at
-every table point that both share. What the control carries beyond the model
-without derate is given in the following table.
+macros by 0.90 and 1.10. To see where the derate lands, the slow model of
+release 1.1 was written again without the derate lines, on the final database
+and slow SPEF of f125469, in a session like that of ``make views``. A control
+written the same way with the derate matched the hand-off model to within
+0.12 ps at every table point that both share. These models were not written
+again for release 1.2, so the figures of this paragraph, the next and the
+following table were measured on release 1.1. What the control carries beyond
+the model without derate is given in the following table.
 
 =========================  ==================  ==================
 Arcs                       ``clk`` (ps)        ``ring_clk`` (ps)
@@ -380,11 +390,12 @@ Clock-tree paths           none                none
 
 The chip must therefore apply its own OCV derate to the block's output arcs
 and insertion delay, and must not derate the input checks again. A third
-model, written without the uncertainty lines, differs only in its minimum
-periods, by 35.0 ps. The minimum period therefore holds the 35 ps setup
-uncertainty, while the input checks hold none, so the chip's own uncertainty
-applies to the port paths. The model writer leaves out path exceptions with
-``-through`` or ``-to``, so a model can be tighter than the block.
+model of release 1.1, written without the uncertainty lines, differs only in
+its minimum periods, by 35.0 ps. The minimum period therefore holds the 35 ps
+setup uncertainty, while the input checks hold none, so the chip's own
+uncertainty applies to the port paths. The model writer leaves out path
+exceptions with ``-through`` or ``-to``, so a model can be tighter than the
+block.
 
 9. Four copies
 ==============
@@ -421,9 +432,9 @@ y. ``make check-pin-order`` holds the table to the routed DEF, and
 
 The table was written by ``scripts/pin_order.py`` from the final DEF of
 7aff228 (SHA-256 beginning 9e7e9320449e08f6). ``check-pin-order``, which
-``make signoff`` ran after the command in run ``record-4``, passed on the
-final DEF of f125469 (SHA-256 beginning 989c26cc88b58b06), and the
-``sequencer_pin_order.csv`` that ``make views`` wrote on f125469 holds the
+``make signoff`` ran after the command in run ``record-5``, passed on the
+final DEF of f6ff93e (SHA-256 beginning 354338305a36aa28), and the
+``sequencer_pin_order.csv`` that ``make views`` wrote on f6ff93e holds the
 same 243 rows.
 
 =====  =====  ==================  ===  =====  =======  =======
@@ -757,4 +768,121 @@ Constraints                 ``constraints/sequencer_func.sdc``, ``sequencer_shif
                             hand-off SDC is written from them on the new tree, so the
                             register that it names as the reference of the port delays
                             is the one nearest the new mean arrival.
+==========================  ===============================================================
+
+12. Release 1.2
+===============
+
+Release 1.2 keeps the RTL, the constraints and the locked limits of release
+1.1 and changes the layout (specification, section 14). Each macro clock is set
+on its own free-running branch to arrive 12 ps before the mean arrival of the
+registers that feed and capture the macro, the floorplan places the read-pair
+stations, and 1,030 spare cells are added for later changes in metal. The
+size targets are corrected from release 1.1's measurement. Release 1.1
+figures come from run ``record-4`` and the views of f125469, and release 1.2
+figures from run ``record-5`` and the views of f6ff93e. The figures for chip
+integration are given in the following table.
+
+==========================================  ==================  ==================  ======================================
+Figure                                      Release 1.1         Release 1.2         Source
+==========================================  ==================  ==================  ======================================
+Placed cells, spares included               107,849             109,071             ``placed_cells``
+Spare cells                                 none                1,030               ``sequencer_spares.csv``
+Workload power at TT (mW)                   91.3                91.2                ``power/total``
+Standard cells (mW)                         23.9                23.7                ``power_mw`` less ``macro_power_mw``
+Spare cells (mW)                            none                0.108               per-instance power, check ``power``
+Static drop, VDD and VSS                    1.44%, 1.26%        1.44%, 1.26%        ``ir/drop/VDD``, ``ir/drop/VSS``
+``clk`` insertion, SS/TT/FF (ns)            0.364/0.276/0.228   0.348/0.262/0.214   ``clock_arrival_clk_func_*_ns``
+``clk`` port skew, SS/TT/FF (ps)            28.4/23.8/25.3      18.4/12.4/11.1      ``clocks/port_skew/func/*/clk``
+``ring_clk`` insertion, SS/TT/FF (ns)       0.128/0.097/0.079   0.120/0.091/0.076   ``clock_arrival_ring_clk_func_*_ns``
+``ring_clk`` port skew, SS/TT/FF (ps)       2.9/2.3/2.4         1.6/1.5/2.1         ``clocks/port_skew/func/*/ring_clk``
+Clock skew (ps)                             46.7                37.4                ``clock_skew_ns``
+Macro clock against its registers, SS (ps)  -180.3 to +24.9     -18.3 to -0.2       ``check-macro-clock``
+Setup and hold, worst (ns)                  +0.040, +0.010      +0.071, +0.010      ``setup_slack_ns``, ``hold_slack_ns``
+``clk`` min. period, slow/typ/fast (ps)     1149.4/839.1/727.9  1112.9/794.5/681.5  ``sequencer_<corner>.lib``
+``clk`` clock-tree paths, slow (ps)         165.2 to 377.6      300.4 to 358.5      ``sequencer_slow.lib`` (section 8)
+``ring_clk`` clock-tree paths, slow (ps)    104.5 to 118.2      95.4 to 108.1       ``sequencer_slow.lib`` (section 8)
+``ring_clk`` lag, copy to copy (ps)         about 103           about 91            ``sequencer_fast.lib`` (section 4)
+Clock gates (ICGx1)                         529                 529                 hand-off netlist
+==========================================  ==================  ==================  ======================================
+
+The macros now sit on the tree at the level of their registers instead of up
+to 180 ps ahead of them. The earliest ``clk`` sink is now an ingress
+register, and the clock-tree-path arcs of ``clk`` lie 58 ps apart instead of
+212 ps (section 8). The insertion delay of ``clk`` fell by 16 ps at SS and
+its port skew by a third or more at each corner, so the chip's tree must be
+balanced to the new figures of section 4. The ring's hold window narrowed by
+about 12 ps, so the copies must stand closer on ``ring_clk`` than release 1.1
+allowed. The minimum periods fell by 36.5 ps to 46.4 ps. Power and drop
+are unchanged within 0.2 mW and 0.01% of the supply. ``check-macro-clock``
+measured release 1.2 in ``make signoff`` after the command in run
+``record-5``, and release 1.1 on the final layout of f125469 with its
+extracted parasitics.
+
+The spares stand in 103 groups on a grid of 21.06 by 20.52 um over the
+standard-cell area, clear of the macro halos and the notch. Each group holds
+one TIELOx1, two INVx1, two NAND2x1, one NOR2x1, one AOI21x1, one OAI22x1,
+one BUFx6f and one DFFHQNx1, all with names that begin with ``spare_``. The
+1,030 spares are 0.94% of the placed cells and take 112.6 um2, 0.66% of the
+17,177.7 um2 of standard cells (figure ``cell_area_um2``). All are FIXED in
+the final DEF. The inputs of a group, the flop's D included, are tied low
+through the group's TIELOx1, and every output is open. In the workload of run
+``record-5`` the spares draw 0.108 mW, the sum over the ``spare_*`` instances
+of the power check's per-instance power. Of this, 1.1 uW is leakage and
+107.0 uW is the internal power of the 103 flops, whose clock pins toggle with
+``clk``. The power of the tree's buffers that drive those pins is not
+separated from the tree's.
+
+``make views`` writes the list of spares as ``sequencer_spares.csv``, one row
+a spare with its instance, cell, placement origin x and y in um and
+orientation, for the scripts of a change in metal. Every spare flop has its
+clock pin on a leaf net of the ``clk`` tree (``spare_41_9`` on
+``clknet_leaf_180_clk``, for example), so it is a sink of the block's tree
+and is already clocked where it stands. A change in metal rewires only the
+flop's D and QN, and the clock pin stays on its leaf net, so the tree and the
+insertion delays of section 4 are not disturbed. A flop used in such a change
+joins no scan chain, so the chain file of section 6 still holds and the
+tester's patterns are unchanged.
+
+What stays as in release 1.1, and how each was compared, is given in the
+following table.
+
+==========================  ===============================================================
+Item                        Comparison
+==========================  ===============================================================
+Function                    ``git diff`` of ``rtl/`` between 488e11b and f6ff93e is empty,
+                            and runs ``record-4`` and ``record-5`` read the same
+                            synthesized netlist (same SHA-256).
+Outline                     The final DEFs of f125469 and f6ff93e have the same DIEAREA.
+                            ``sequencer.lef`` of f6ff93e has the size 393.12 by 196.56 um
+                            and no obstruction in the notch on any layer.
+Pins                        The PINS sections of the two final DEFs are equal line by
+                            line (1,001 pins, their nets, directions, layers, shapes and
+                            positions). The sides, layers, pitches and spans of section
+                            3, the port spans and the ring order read from
+                            ``sequencer.lef`` of f6ff93e are those read from release
+                            1.1's.
+Egress pin order            ``sequencer_pin_order.csv`` of f6ff93e equals that of f125469
+                            byte for byte and the table of section 10 row by row, and
+                            ``check-pin-order`` passed on the final DEF of f6ff93e in
+                            run ``record-5``.
+Supply straps               The 202 M8 and M9 stripes of VDD and VSS in the two final DEFs
+                            are the same, and the supply pins of ``sequencer.lef`` of
+                            f6ff93e give the table of section 7.
+                            ``signoff/power_sources.toml`` is unchanged since 488e11b.
+Scan ports and chains       The scan pins are among the equal PINS sections. The 16
+                            chains keep the lengths and polarity of section 6 and the 217
+                            ring flops and lockup latch at the head of chain 0. Both
+                            chain files hold the same 22,968 flops, but the chains were
+                            stitched afresh on the new placement, so the chain file of
+                            release 1.1 does not apply. Of those flops, 13,058 stay in
+                            their chain and 67 at their place.
+Constraints                 ``git diff`` of ``constraints/`` between 488e11b and f6ff93e is
+                            empty, and the locked limits are unchanged. The goal of
+                            synthesized cells in the sign-off configuration rose from
+                            80,000 to 93,000. The hand-off SDC, written from the
+                            constraints on the new tree, names another register as the
+                            reference of the core port delays
+                            (``u_sorter.cells[21].u_cell.temp_entry[3]``, before
+                            ``u_sorter.cells[30].u_cell.own_entry[10]``).
 ==========================  ===============================================================
