@@ -34,7 +34,9 @@ Bench: cycles a message, one session, latency   4.000, 4.000, 15      4.000, 4.0
 Static drop, VDD and VSS                        1.44%, 1.26%          1.44%, 1.26%         yes
 ==============================================  ====================  ===================  ===========
 
-Every check of the sign-off command passed in ``record-5`` but ``goals``,
+The release run ``release-1.2`` on commit 261384c rebuilt the same layout and
+ended ``SIGNOFF PASS`` (``runs/release_1.2.rst``). Every check of the sign-off
+command passed in ``record-5`` but ``goals``,
 which failed only because ``signoff/pending`` still held the row of
 ``synth_cells`` that the corrected goal no longer needs; the row was removed
 after the run. The project's checks passed but ``check-cells`` and
@@ -271,8 +273,9 @@ database of the stage ahead of it existed, so ``sha256sum`` failed silently and
 the stamp lacked that line. The first sub-make after the final stage found the
 line and redid the stages. Each stamp now waits for the stage ahead of it,
 and a missing input fails the stamp. In ``record-5`` the sub-make of
-``check-cts-case`` rebuilt no stage, and the release run's log is checked in
-``runs/release_1.2.rst``.
+``check-cts-case`` rebuilt no stage, and the log of the release run
+``release-1.2`` holds no synthesis or layout command after the sign-off step
+began (``runs/release_1.2.rst``).
 
 9. Placed cells and overflow
 ============================

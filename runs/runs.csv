@@ -68,3 +68,7 @@ equiv-release-2,2026-12-22,92a19a6,6,release 1.0 against today unit by unit,,,,,
 mutants-1.2,2026-12-22,d706570,6,"sign-off --only lock,design,bench,coverage,mutants",,,,,,,,,"30 of 30 and 18 of 20 caught, survivors 90 and 107; mutants 29 and 30 fail slots_and_grants; 1208 of 1210 lines, 421 of 422 branches"
 ci-8,2026-12-23,f6ff93e,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"8 passed, 0 failed, beside the record run"
 record-5,2026-12-23,f6ff93e,6,make signoff with --record,92808,22968,17177.7,0.0707,0.0,0.0097,4,0,"SIGNOFF FAIL, 27 passed, failed: goals, only on the pending row of synth_cells that the goal of 93,000 no longer needs (row removed after it); 91.2 mW (standard cells 23.7), drop 1.44%, skew 37.4 ps, port skew 18.4 ps, slew 33.5 ps; project checks pass but check-cells (108,041 against 108,000) and check-bus-plan (release 1.1 tables, renewed after it); check-macro-clock passes; check-cts-case rebuilt no stage; writes runs/signoff.csv"
+release-1.2a,2026-12-23,261384c,6,whole sign-off (make signoff SIGNOFF_MODE=--release),,,,,,,,,"stopped at the sign-off step when the disk filled with scratch builds (No space left on device); the layout and views had been rebuilt; no verdict"
+ci-9,2026-12-23,261384c,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"stopped by the same full disk; no verdict"
+ci-10,2026-12-23,977794e,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"8 passed, 0 failed (signoff-function 739 s, unit 150 s, place 79 s, equiv 66 s, signoff-early 307 s, floorplan and station checks 21 s), beside the release run"
+release-1.2,2026-12-23,261384c,6,whole sign-off (make signoff SIGNOFF_MODE=--release),92808,22968,17177.7,0.0707,0.0,0.0097,4,0,"SIGNOFF PASS, 28 passed; final DEF equal to record-5's (354338305a36aa28); no stage rebuilt after the final stage; project checks pass but check-cells (108,041 against 108,000, pending); 78.6 min (runs/release_1.2.rst)"

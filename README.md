@@ -16,9 +16,12 @@ read-pair stations placed by the floorplan, 1,030 spare cells on a grid for
 changes in metal, stage stamps that let a clean release run build each stage
 once, and size targets corrected from release 1.1's measurement
 (`runs/closure_1.2.rst`, specification section 14). Its release run (`make
-signoff SIGNOFF_MODE=--release` on a clean checkout) is recorded in
-`runs/release_1.2.rst`. Three targets stay open in `signoff/pending`: the
-placed cells, the global route's overflow and the proof against release 1.0.
+signoff SIGNOFF_MODE=--release` on a clean checkout, run `release-1.2`,
+`runs/release_1.2.rst`) rebuilt the same layout and ended with `SIGNOFF PASS
+sequencer: 28 passed`. Three project targets that the command does not judge
+stay open in `signoff/pending`, so `make signoff` still exits with an error on
+`check-cells`: the placed cells (108,041 against 108,000), the global route's
+overflow and the proof against release 1.0.
 
 - **Release 1.1**, commit 488e11b, is not signed off: its release run ended
   `SIGNOFF FAIL` on the synthesized-cell goal, and its placed cells, overflow
@@ -38,13 +41,13 @@ final DEF with `scripts/floorplan_picture.py`.
 
 The outline is frozen at 393.12 x 196.56 um with a 137.16 x 88.56 um
 north-east notch. The targets of release 1.2 and the results are given in the
-following table. Release 1.2 figures come from run `record-5` on the layout
-of f6ff93e (the release commit's layout) by sign-off's figures or the
-project's checks, and release 1.1 figures from run `release-1.1`.
+following table. Release 1.2 figures come from run `release-1.2` on commit
+261384c (equal to those of its record run `record-5`), by sign-off's figures or
+the project's checks, and release 1.1 figures from run `release-1.1`.
 
 | Figure | Release 1.1 | Target of 1.2 | Release 1.2 |
 |---|---|---|---|
-| Sign-off with the release bars on a clean checkout | SIGNOFF FAIL (goals) | SIGNOFF PASS, nothing pending | see `runs/release_1.2.rst` |
+| Sign-off with the release bars on a clean checkout | SIGNOFF FAIL (goals) | SIGNOFF PASS, nothing pending | SIGNOFF PASS (run `release-1.2`); three project rows pending |
 | Synthesized cells (`synth_cells`) | 92,808 | at most 93,000 | 92,808 |
 | Placed cells without spares, taps and fill (`check-cells`) | 107,849 | at most 108,000 | 108,041 (open) |
 | Spare cells | none | about 1% of placed cells, on a grid | 1,030 (0.94%), 103 groups |
