@@ -23,21 +23,27 @@ include model/model.mk
 include flow/flow.mk
 include scripts/scripts.mk
 include tb/bench.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off runs
 # ------------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/sequencer.toml
+SIGNOFF_CONFIG ?= signoff/sequencer_eco1.toml
+BASE_CONFIG    := signoff/sequencer.toml
 PLACED_DEF     := build/flow/place/sequencer.def
 
 .PHONY: signoff-function signoff-early signoff signoff-only
 
-signoff-function:
+# The ECO's function checks run on the patched copy of the sources
+signoff-function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
+signoff-base-function:
+	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/base_function
+
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
+	signoff run $(BASE_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
@@ -54,10 +60,13 @@ SIGNOFF_OUT      = build/signoff/full
 # figures with that record, which a release run may not write.
 SIGNOFF_MODE ?= --record
 SIGNOFF_LOGS     = $(CHECKS_OUT)/signoff
-FINAL_NETLIST    = $(FLOW_OUT)/final/$(DESIGN_NAME).v
-FINAL_CHAINS     = $(FLOW_OUT)/place/scan_chains.txt
-SIGNOFF_STEPS    = signoff check-slvt check-port-skew check-scan-shift check-reset-x check-reset-x-netlist \
-                   check-bus-plan check-pin-order check-cells check-cts-case check-macro-clock
+SIGNOFF_LAYOUT  ?= $(BUILD)/eco/final
+SIGNOFF_CHAINS  ?= $(BUILD)/eco/final/scan_chains.txt
+SIGNOFF_RTL     ?= $$(cat $(BUILD)/eco/rtl_files.txt)
+FINAL_NETLIST    = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).v
+SIGNOFF_DEF      = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).def
+SIGNOFF_STEPS    = signoff check-slvt check-port-skew check-scan-shift check-chain-trace check-reset-x \
+                   check-reset-x-netlist check-bus-plan check-pin-order check-cells check-cts-case check-macro-clock
 
 # $(call signoff_step,NAME,COMMAND): runs one step into its log and keeps its
 # exit status, so that the steps behind it still run.
@@ -81,21 +90,41 @@ define signoff_steps
 @rm -rf $(SIGNOFF_LOGS)
 @$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_MODE) --out $(SIGNOFF_OUT))
 @$(call signoff_check,check-slvt,SLVT_DESIGN=$(FINAL_NETLIST))
-@$(call signoff_check,check-port-skew,PORT_SKEW_DESIGN=$(FINAL_DEF) PORT_SKEW_NAME=final)
-@$(call signoff_check,check-scan-shift,SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAIN_FILE=$(FINAL_CHAINS) SCAN_SHIFT_NAME=final)
-@$(call signoff_check,check-reset-x,)
+@$(call signoff_check,check-port-skew,PORT_SKEW_DESIGN=$(SIGNOFF_DEF) PORT_SKEW_NAME=final)
+@$(call signoff_check,check-scan-shift,SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAIN_FILE=$(SIGNOFF_CHAINS) SCAN_SHIFT_NAME=final)
+@$(call signoff_check,check-chain-trace,CHECK_DEF=$(SIGNOFF_DEF) CHECK_CHAINS=$(SIGNOFF_CHAINS))
+@$(call signoff_check,check-reset-x,RESET_X_RTL="$(SIGNOFF_RTL)")
 @$(call signoff_check,check-reset-x-netlist,RESET_X_NETLIST=$(FINAL_NETLIST))
-@$(call signoff_check,check-bus-plan,BUS_PLAN_DEF=$(FINAL_DEF) BUS_PLAN_SIGNOFF=$(ROOT)/$(SIGNOFF_OUT))
-@$(call signoff_check,check-pin-order,PIN_ORDER_DEF=$(FINAL_DEF))
-@$(call signoff_check,check-cells,CELLS_DESIGN=$(FINAL_DEF))
+@$(call signoff_check,check-bus-plan,BUS_PLAN_DEF=$(SIGNOFF_DEF) BUS_PLAN_SIGNOFF=$(ROOT)/$(SIGNOFF_OUT))
+@$(call signoff_check,check-pin-order,PIN_ORDER_DEF=$(SIGNOFF_DEF))
+@$(call signoff_check,check-cells,CELLS_DESIGN=$(SIGNOFF_DEF))
 @$(call signoff_check,check-cts-case,)
-@$(call signoff_check,check-macro-clock,MACRO_CLOCK_DESIGN=$(FINAL_DEF))
+@$(call signoff_check,check-macro-clock,MACRO_CLOCK_DESIGN=$(SIGNOFF_DEF))
 @$(signoff_summary)
 endef
 
-# From the sources to GDS and the hand-off views, then every step
-signoff: gds views
+# From the sources to release 1.2's layout, the change in metal on it and
+# the ECO's hand-off views, then every step on the ECO's layout
+signoff: eco views
 	$(signoff_steps)
+
+# Release 1.2 alone, under its own configuration
+signoff-base: gds base-views
+	$(MAKE) signoff-only SIGNOFF_CONFIG=$(BASE_CONFIG) SIGNOFF_LAYOUT=$(FLOW_OUT)/final \
+	  SIGNOFF_CHAINS=$(FLOW_OUT)/place/scan_chains.txt SIGNOFF_RTL='$$(RTL_FILES)' SIGNOFF_OUT=build/signoff/base
+
+# Hand-off views of the ECO's layout, and of release 1.2's
+.PHONY: views base-views check-chain-trace
+views: eco
+	$(MAKE) layout-views VIEWS_FROM=$(BUILD)/eco/final VIEWS_OUT=$(BUILD)/eco/views \
+	  VIEWS_CHAINS=$(BUILD)/eco/final/scan_chains.txt VIEWS_SPARES_USED=$(BUILD)/eco/edit/spares_used.tsv
+
+base-views: gds
+	$(MAKE) layout-views
+
+# The chains of a routed layout traced against its chain view
+check-chain-trace:
+	$(MAKE) check-floorplan
 
 # Every step on the layout as it stands, without rebuilding it
 signoff-only:

@@ -259,13 +259,16 @@ picture:
 
 # Holds a placed DEF to the outline, keep-outs, pin sides, macro orientation,
 # bank array width, chains and routing layers. The bad case must fail.
+# CHECK_CHAINS names a chain view, from which the chain trace takes the ECO's
+# scan stages. Left empty, the trace follows scan pins alone.
 export CHECK_UTILIZATION_MAX = 65
 export CHECK_TOP_LAYER       = M7
-CHECK_DEF ?= $(FLOW_OUT)/place/$(DESIGN_NAME).def
+CHECK_DEF    ?= $(FLOW_OUT)/place/$(DESIGN_NAME).def
+CHECK_CHAINS ?=
 
 .PHONY: check-floorplan check-floorplan-case
 check-floorplan:
-	CHECK_DEF=$(CHECK_DEF) openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl 2>&1 \
+	CHECK_DEF=$(CHECK_DEF) CHECK_CHAINS=$(CHECK_CHAINS) openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl 2>&1 \
 	  | grep -E '^check-floorplan|ERROR|Error'; test $${PIPESTATUS[0]} -eq 0
 
 # The planted faults must each be found, and the check must fail.
@@ -331,10 +334,17 @@ export VIEWS_OUT         ?= $(BUILD)/views
 export TYPICAL_LIB_FILES  = $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) \
                             $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
+# The layout whose views are written, its chain view, and the spares that a
+# change in metal took (make views takes them from release 1.3's ECO)
+VIEWS_FROM        ?= $(FLOW_OUT)/final
+VIEWS_CHAINS      ?= $(FLOW_OUT)/place/scan_chains.txt
+VIEWS_SPARES_USED ?=
+export VIEWS_DB    = $(VIEWS_FROM)/$(DESIGN_NAME).odb
+
 VIEWS_MODES   = func shift
 VIEWS_CORNERS = slow typical fast
 VIEWS_SCRIPT  = $(FLOW_DIR)/views.tcl
-FINAL_DB      = $(FLOW_OUT)/final/$(DESIGN_NAME).odb
+VIEWS_DEF     = $(VIEWS_FROM)/$(DESIGN_NAME).def
 VIEWS_NAME    = $(VIEWS_OUT)/$(DESIGN_NAME)
 
 VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v \
@@ -342,42 +352,43 @@ VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.
         $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef) \
         $(VIEWS_NAME)_pin_order.csv $(VIEWS_NAME)_scan_chains.txt $(VIEWS_NAME)_spares.csv
 
-$(VIEWS_NAME).gds: $(FINAL_GDS)
+$(VIEWS_NAME).gds: $(VIEWS_FROM)/$(DESIGN_NAME).gds
 	mkdir -p $(@D) && cp $< $@
 
 # The abstract's obstructions are cut back to the L, so that the notch stays
 # free for the egress MAC on every layer.
-$(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v &: $(FINAL_DB) $(VIEWS_SCRIPT) $(FLOW_DIR)/abstract_notch.py
+$(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_power.v &: $(VIEWS_DB) $(VIEWS_SCRIPT) $(FLOW_DIR)/abstract_notch.py
 	mkdir -p $(@D)
 	export VIEWS_STEP=abstract; $(call layout_stage,views_abstract,views)
-	python3 $(FLOW_DIR)/abstract_notch.py $(VIEWS_NAME).lef --def $(FINAL_DEF)
+	python3 $(FLOW_DIR)/abstract_notch.py $(VIEWS_NAME).lef --def $(VIEWS_DEF)
 
 # One session a corner, on the functional constraints
-$(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(FINAL_DB) $(VIEWS_SCRIPT) $(FUNC_SDC) /opt/signoff/sdc.tcl
+$(VIEWS_NAME)_%.lib $(VIEWS_NAME)_%.spef: $(VIEWS_DB) $(VIEWS_SCRIPT) $(FUNC_SDC) /opt/signoff/sdc.tcl
 	mkdir -p $(@D)
 	export VIEWS_STEP=corner VIEWS_CORNER=$*; $(call layout_stage,views_$*,views)
 
 # One session a mode, on the slow corner's parasitics
-$(VIEWS_NAME)_%.sdc: $(FINAL_DB) $(VIEWS_SCRIPT) $(ROOT)/constraints/$(DESIGN_NAME)_%.sdc $(VIEWS_NAME)_slow.spef
+$(VIEWS_NAME)_%.sdc: $(VIEWS_DB) $(VIEWS_SCRIPT) $(ROOT)/constraints/$(DESIGN_NAME)_%.sdc $(VIEWS_NAME)_slow.spef
 	export VIEWS_STEP=mode VIEWS_MODE=$*; $(call layout_stage,views_$*,views)
 
 # Egress and forwarded-time pins in order along the notch's walls, for the
 # egress MAC, read from the DEF written beside the final database
-$(VIEWS_NAME)_pin_order.csv: $(FINAL_DB) $(ROOT)/scripts/pin_order.py
+$(VIEWS_NAME)_pin_order.csv: $(VIEWS_DB) $(ROOT)/scripts/pin_order.py
 	mkdir -p $(@D)
-	python3 $(ROOT)/scripts/pin_order.py $(FINAL_DEF) --csv $@
+	python3 $(ROOT)/scripts/pin_order.py $(VIEWS_DEF) --csv $@
 
 # Scan chains in shift order, as the stitch wrote them, for the tester
-$(VIEWS_NAME)_scan_chains.txt: $(FINAL_DB)
-	mkdir -p $(@D) && cp $(FLOW_OUT)/place/scan_chains.txt $@
+$(VIEWS_NAME)_scan_chains.txt: $(VIEWS_DB) $(VIEWS_CHAINS)
+	mkdir -p $(@D) && cp $(VIEWS_CHAINS) $@
 
 # Spare cells with their places, for changes in metal
-$(VIEWS_NAME)_spares.csv: $(FINAL_DB) $(ROOT)/scripts/spare_list.py
+$(VIEWS_NAME)_spares.csv: $(VIEWS_DB) $(ROOT)/scripts/spare_list.py
 	mkdir -p $(@D)
-	python3 $(ROOT)/scripts/spare_list.py $(FINAL_DEF) --prefix $(SPARE_PREFIX) --csv $@
+	python3 $(ROOT)/scripts/spare_list.py $(VIEWS_DEF) --prefix $(SPARE_PREFIX) --csv $@ \
+	  $(if $(VIEWS_SPARES_USED),--used $(VIEWS_SPARES_USED))
 
-.PHONY: views
-views: $(VIEWS)
+.PHONY: layout-views
+layout-views: $(VIEWS)
 
 # ------------------------------------------------------------------------------
 # Drop map

@@ -22,7 +22,7 @@ if {$step ne "abstract"} {
   }
 }
 
-read_db $::env(FLOW_OUT)/final/$design.odb
+read_db $::env(VIEWS_DB)
 
 # ------------------------------------------------------------------------------
 # Abstract and netlists

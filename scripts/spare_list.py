@@ -52,6 +52,7 @@ def main():
     parser.add_argument("design", help="placed or routed DEF")
     parser.add_argument("--prefix", default="spare_", help="instance name prefix of the spares")
     parser.add_argument("--csv", required=True, help="list to write")
+    parser.add_argument("--used", help="table of spares that a change in metal took (third column)")
     arguments = parser.parse_args()
 
     try:
@@ -61,6 +62,19 @@ def main():
         return 1
 
     spares = [component for component in components if component[0].startswith(arguments.prefix)]
+    if arguments.used:
+        used = set()
+        with open(arguments.used) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if not line.strip() or line.startswith("#"):
+                    continue
+                if len(fields) < 3:
+                    print(f"spare-list: FAIL: unparsed line {line.strip()[:60]!r} in {arguments.used}")
+                    return 1
+                used.add(fields[2])
+        spares = [component for component in spares if component[0] not in used]
+        print(f"spare-list: {len(used)} spares used by the change left out")
     if not spares:
         print(f"spare-list: FAIL: no instance named {arguments.prefix}* in {arguments.design}")
         return 1

@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------------------
+# eco.mk: patched sources of release 1.3
+# ------------------------------------------------------------------------------
+
+ECO_OUT      = $(BUILD)/eco
+ECO_SOURCES  = $(ECO_OUT)/src
+ECO_DESIGN   = $(ECO_OUT)/design.json
+ECO_RTL_LIST = $(ECO_OUT)/rtl_files.txt
+ECO_PATCHES  = $(wildcard $(ROOT)/eco/*.patch)
+ECO_COPIED   = design.json rtl tb
+
+# The base's sources are copied and the patches applied in name order. The
+# copy is redone when a source or a patch changes in content.
+$(ECO_OUT)/sources.sha: FORCE
+	$(call refresh_stamp,$(ECO_PATCHES) $(ROOT)/eco/design.py $(ROOT)/design.json \
+	  $(sort $(wildcard $(ROOT)/rtl/*) $(wildcard $(ROOT)/tb/*.sv)),,true)
+
+$(ECO_DESIGN) $(ECO_RTL_LIST) &: $(ECO_OUT)/sources.sha
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r $(addprefix $(ROOT)/,$(ECO_COPIED)) $(ECO_SOURCES)/
+	cd $(ECO_SOURCES) && for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward --quiet < $$patch \
+	    || { echo "eco: $$(basename $$patch) does not apply"; exit 1; }; \
+	done
+	python3 $(ROOT)/eco/design.py $(ECO_SOURCES)/design.json --root $(ROOT) --output $(ECO_DESIGN) \
+	  --files $(ECO_RTL_LIST)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DESIGN)
+
+# ------------------------------------------------------------------------------
+# Settings of the change in metal
+# ------------------------------------------------------------------------------
+
+# A spare is taken within this distance (um, Manhattan) of the point that its
+# registers, taps and neighbours pull it to. The groups stand 21 um apart,
+# and the change needs 17 AOI21 cells at one a group.
+export ECO_REACH        = 80
+export ECO_OUT          = $(BUILD)/eco
+export ECO_BASE_CHAINS  = $(FLOW_OUT)/place/scan_chains.txt
+export ECO_TAPS         = $(ECO_OUT)/taps/taps.tsv
+ECO_CHANGE_NETLIST      = $(ROOT)/eco/alert_seen.v
+ECO_BINDING             = $(ROOT)/eco/binding.txt
+ECO_LAYERS              = M1 M2 M3 M4 M5
+ECO_SPARE_CELLS         = $(sort $(SPARE_CELLS))
+
+ECO_SETTINGS = ECO_REACH SPARE_PREFIX ECO_LAYERS ROUTE_ITERATIONS
+
+include $(ROOT)/eco/taps.mk
+
+# ------------------------------------------------------------------------------
+# Tables of the change
+# ------------------------------------------------------------------------------
+
+$(ECO_OUT)/change/cells.tsv: $(ECO_CHANGE_NETLIST) $(ECO_BINDING) $(ROOT)/eco/change.py $(ROOT)/scripts/netlist_cells.py
+	python3 $(ROOT)/eco/change.py $(ECO_CHANGE_NETLIST) --binding $(ECO_BINDING) \
+	  --spares $(ECO_SPARE_CELLS) --output $(@D)
+
+.PHONY: eco-change
+eco-change: $(ECO_OUT)/change/cells.tsv
+
+# ------------------------------------------------------------------------------
+# GDS and the change as a whole
+# ------------------------------------------------------------------------------
+
+ECO_FINAL_DIR = $(ECO_OUT)/final
+
+# Streamed by KLayout from the ECO's DEF, as the base's GDS is
+$(ECO_FINAL_DIR)/$(DESIGN_NAME).gds: $(ECO_FINAL_DIR)/$(DESIGN_NAME).odb $(ROOT)/flow/merge_gds.py
+	rm -f $(ECO_FINAL_DIR)/partial.gds
+	cd $(ECO_FINAL_DIR) && klayout -zz -r $(ROOT)/flow/merge_gds.py \
+	  -rd design_def=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def -rd output_gds=$(ECO_FINAL_DIR)/partial.gds \
+	  -rd top_cell=$(DESIGN_NAME) -rd lef_files="$(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)" \
+	  -rd cell_gds="$(GDS_FILES)" -rd empty_cells='$(GDS_EMPTY)' -rd tech_file=$(GDS_TECH) > gds.log 2>&1 \
+	  || { tail -20 gds.log; exit 1; }
+	mv $(ECO_FINAL_DIR)/partial.gds $@
+	@tail -1 $(ECO_FINAL_DIR)/gds.log
+
+# The base's final DEF must rebuild bit for bit
+ECO_BASE_DEF_SHA = 354338305a36aa28
+
+.PHONY: eco eco-base-check
+eco-base-check: $(FLOW_OUT)/final/$(DESIGN_NAME).odb
+	@sum=$$(sha256sum $(FLOW_OUT)/final/$(DESIGN_NAME).def | cut -c1-64); echo "base final DEF: $$sum"; \
+	  case $$sum in $(ECO_BASE_DEF_SHA)*) ;; *) echo "eco: the base's final DEF is not release 1.2's"; exit 1;; esac
+
+# The final stage writes the netlist that the taps are found in
+$(FLOW_OUT)/final/$(DESIGN_NAME).v: $(FLOW_OUT)/final/$(DESIGN_NAME).odb ;
+
+eco: eco-base-check $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DIR)/$(DESIGN_NAME).odb $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
+	@sed -n '1,4p' $(ECO_FINAL_DIR)/reports/slack.txt
