@@ -105,6 +105,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match FILLER* [[$inst getMaster] getName]]} {
+    # Fill closes the rows of a routed layout and counts for no utilization
+    continue
   } else {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
@@ -260,14 +263,19 @@ set flow_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRout
 if {$flow_level > $top_level} {
   fault "routing: the flow routes up to $::env(MAX_ROUTING_LAYER), past $::env(CHECK_TOP_LAYER)"
 }
+
+# dbWire has no shape list in OpenROAD, so the wires are decoded. Points and
+# patches count, vias do not.
+set wire_ops [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
+set decoder [odb::dbWireDecoder]
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op in $wire_ops && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
@@ -342,47 +350,313 @@ proc reaches_port {net name} {
   return 0
 }
 
+# An ECO stage is a plain flop behind a multiplexer of gates, with no SI pin.
+# Given a chain view (CHECK_CHAINS), the trace takes those stages from it and
+# looks for the flop's D pin from the previous element's output through
+# one-input cells and at most eco_depth other gates, with scan_en high. The
+# view must then name every element in trace order.
+set eco_depth 4
+
+proc clocked {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Gate functions
+set cell_functions {
+  {^INVx}    {!$A}
+  {^BUFx}    {$A}
+  {^HB}      {$A}
+  {^NAND2x}  {!($A && $B)}
+  {^NAND3x}  {!($A && $B && $C)}
+  {^NOR2x}   {!($A || $B)}
+  {^NOR3x}   {!($A || $B || $C)}
+  {^AND2x}   {$A && $B}
+  {^OR2x}    {$A || $B}
+  {^AOI21x}  {!(($A1 && $A2) || $B)}
+  {^OAI21x}  {!(($A1 || $A2) && $B)}
+  {^AO21x}   {($A1 && $A2) || $B}
+  {^OA21x}   {($A1 || $A2) && $B}
+  {^AOI22x}  {!(($A1 && $A2) || ($B1 && $B2))}
+  {^OAI22x}  {!(($A1 || $A2) && ($B1 || $B2))}
+}
+
+proc cell_function {master} {
+  foreach {pattern function} $::cell_functions {
+    if {[regexp $pattern [$master getName]]} {
+      return $function
+    }
+  }
+  return ""
+}
+
+proc evaluate {function values} {
+  dict with values {}
+  expr $function
+}
+
+# The inputs of INST with a constant of shift on their net, and the others
+proc shift_inputs {inst} {
+  set known {}
+  set free {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $::shift_constants [$net getId]]} {
+      dict set known $pin [dict get $::shift_constants [$net getId]]
+    } else {
+      lappend free $pin
+    }
+  }
+  list $known $free
+}
+
+# Every assignment of the free inputs of a gate, on top of the known ones
+proc assignments {known free} {
+  set result {}
+  for {set combination 0} {$combination < (1 << [llength $free])} {incr combination} {
+    set values $known
+    for {set bit 0} {$bit < [llength $free]} {incr bit} {
+      dict set values [lindex $free $bit] [expr {($combination >> $bit) & 1}]
+    }
+    lappend result $values
+  }
+  return $result
+}
+
+# The output value of a gate that its constant inputs fix, or ""
+proc constant_output {inst} {
+  set function [cell_function [$inst getMaster]]
+  if {$function eq ""} {
+    return ""
+  }
+  lassign [shift_inputs $inst] known free
+  set outputs {}
+  foreach values [assignments $known $free] {
+    dict set outputs [evaluate $function $values] 1
+  }
+  if {[dict size $outputs] != 1} {
+    return ""
+  }
+  lindex [dict keys $outputs] 0
+}
+
+# Whether a gate's output can follow input PIN, its constant inputs given. A
+# cell without a listed function is taken to follow every input.
+proc follows {inst pin} {
+  set function [cell_function [$inst getMaster]]
+  if {$function eq ""} {
+    return 1
+  }
+  lassign [shift_inputs $inst] known free
+  set free [lsearch -all -inline -exact -not $free $pin]
+  foreach values [assignments $known $free] {
+    if {[evaluate $function [dict replace $values $pin 0]] != [evaluate $function [dict replace $values $pin 1]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hold buffers may sit in front of the multiplexer, as on any other link, so
+# only gates of more than one input count against the limit.
+proc eco_stage {net name limit} {
+  set gates_to [dict create [$net getId] 0]
+  set work [list $net]
+  while {[llength $work]} {
+    set work [lassign $work net]
+    set gates [dict get $gates_to [$net getId]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[plain_name $inst] eq $name} {
+        if {$pin eq "D"} {
+          return $inst
+        }
+        continue
+      }
+      if {[$master isBlock] || [clocked $master] || ![follows $inst $pin]} continue
+      set cost [expr {$gates + ![passes $master]}]
+      if {$cost > $limit} continue
+      foreach output [$inst getITerms] {
+        set output_net [$output getNet]
+        if {![$output isOutputSignal] || $output_net eq "NULL"} continue
+        set id [$output_net getId]
+        if {![dict exists $gates_to $id] || $cost < [dict get $gates_to $id]} {
+          dict set gates_to $id $cost
+          lappend work $output_net
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Chain view
 set chain_count $::env(SCAN_CHAINS)
+set use_view 0
+set view [dict create]
+if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) ne ""} {
+  if {![file readable $::env(CHECK_CHAINS)]} {
+    fault "chains: no chain view $::env(CHECK_CHAINS)"
+  } else {
+    set use_view 1
+    set handle [open $::env(CHECK_CHAINS)]
+    set number 0
+    while {[gets $handle line] >= 0} {
+      incr number
+      set fields [regexp -all -inline {\S+} $line]
+      if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} continue
+      if {![regexp {^[0-9]+$} [lindex $fields 0]] || [llength $fields] < 2} {
+        fault "chains: line $number of the chain view is unparsed"
+        continue
+      }
+      scan [lindex $fields 0] %d index
+      if {[dict exists $view $index]} {
+        fault "chains: chain $index is listed twice in the chain view"
+        continue
+      }
+      set entries {}
+      foreach field [lrange $fields 1 end] {
+        set name [string map {\\ {}} $field]
+        set polarity ""
+        if {![regexp {^(.+):eco:(inv|buf)$} $name -> name polarity] && [string match *:eco* $name]} {
+          fault "chains: ECO stage $name on line $number of the chain view is unparsed"
+        }
+        lappend entries [list $name $polarity]
+      }
+      dict set view $index $entries
+    }
+    close $handle
+    foreach index [dict keys $view] {
+      if {$index >= $chain_count} {
+        fault "chains: the chain view lists chain $index of $chain_count"
+      }
+    }
+  }
+}
+
+# Constants of shift: scan_en high, carried through the gates that it fixes.
+# They keep the trace off the function side of an ECO multiplexer.
+set shift_constants [dict create]
+set enable [$block findBTerm scan_en]
+if {$use_view && ($enable eq "NULL" || [$enable getNet] eq "NULL")} {
+  fault "chains: scan_en is not connected"
+} elseif {$use_view} {
+  dict set shift_constants [[$enable getNet] getId] 1
+  set work [list [$enable getNet]]
+  while {[llength $work]} {
+    set work [lassign $work net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set value [constant_output $inst]
+      if {$value eq ""} continue
+      foreach output [$inst getITerms] {
+        set output_net [$output getNet]
+        if {[$output isOutputSignal] && $output_net ne "NULL" && ![dict exists $shift_constants [$output_net getId]]} {
+          dict set shift_constants [$output_net getId] $value
+          lappend work $output_net
+        }
+      }
+    }
+  }
+  note "[dict size $shift_constants] nets constant in shift"
+}
+
+# Trace
 set lengths {}
 set lockups 0
+set eco_stages 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fault "chains: scan_in\[$chain\] is not connected"
     continue
   }
-  set loads [through_buffers [$bterm getNet]]
+  set entries {}
+  if {$use_view} {
+    if {[dict exists $view $chain]} {
+      set entries [dict get $view $chain]
+    } else {
+      fault "chains: the chain view has no chain $chain"
+    }
+  }
+  set net [$bterm getNet]
+  set previous "scan_in\[$chain\]"
+  set position 0
   set length 0
   set last ""
-  while {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match DLL* [[$inst getMaster] getName]]} {
-      incr lockups
-      set net [[$inst findITerm Q] getNet]
-    } else {
+  while {$length <= 100000} {
+    lassign [lindex $entries $position] name polarity
+    if {$polarity ne ""} {
+      set inst [eco_stage $net $name $eco_depth]
+      if {$inst eq ""} {
+        fault "chains: chain $chain does not reach the D pin of ECO stage $name from $previous through $eco_depth gates or fewer with scan_en high"
+        break
+      }
+      if {![string match DFFHQN* [[$inst getMaster] getName]]} {
+        fault "chains: ECO stage $name is a [[$inst getMaster] getName], not a DFFHQN flop"
+      }
+      if {[llength [through_buffers $net]]} {
+        fault "chains: chain $chain forks at ECO stage $name"
+      }
+      incr eco_stages
       incr length
       set last $inst
       set net [[$inst findITerm QN] getNet]
-    }
-    if {$net eq "NULL" || $length > 100000} break
-    set next [through_buffers $net]
-    if {![llength $next]} {
-      if {![reaches_port $net "scan_out\[$chain\]"]} {
-        fault "chains: chain $chain ends at [plain_name $inst] without reaching scan_out\[$chain\]"
+    } else {
+      set loads [through_buffers $net]
+      if {![llength $loads]} {
+        if {![reaches_port $net "scan_out\[$chain\]"]} {
+          fault "chains: chain $chain ends at $previous without reaching scan_out\[$chain\]"
+        } elseif {$use_view && $position < [llength $entries]} {
+          fault "chains: chain $chain reaches scan_out\[$chain\] after $position of the [llength $entries] elements in the chain view"
+        }
+        break
       }
-      break
+      if {[llength $loads] > 1} {
+        fault "chains: chain $chain forks after $length flops"
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {$use_view && $name ne [plain_name $inst]} {
+        if {$name eq ""} {
+          set name "its end"
+        }
+        fault "chains: chain $chain reaches [plain_name $inst] where the chain view has $name"
+        break
+      }
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        incr lockups
+        set net [[$inst findITerm Q] getNet]
+      } else {
+        incr length
+        set last $inst
+        set net [[$inst findITerm QN] getNet]
+      }
     }
-    set loads $next
-  }
-  if {[llength $loads] > 1} {
-    fault "chains: chain $chain forks after $length flops"
+    set previous [plain_name $inst]
+    incr position
+    if {$net eq "NULL"} break
   }
   if {$last ne "" && [regexp $::env(SYNC_FIRST_STAGE) [plain_name $last]]} {
     fault "chains: chain $chain ends on a synchronizer's first stage, [plain_name $last]"
   }
   lappend lengths $length
 }
-note "chain lengths $lengths, $lockups lockup latch(es)"
+if {$use_view} {
+  note "chain lengths $lengths, $lockups lockup latch(es), $eco_stages ECO stage(s) from the chain view"
+} else {
+  note "chain lengths $lengths, $lockups lockup latch(es)"
+}
 if {[llength $lengths] == $chain_count} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest  [tcl::mathfunc::max {*}$lengths]
@@ -396,8 +670,9 @@ foreach inst $cells {
     incr flops
   }
 }
-if {[tcl::mathop::+ 0 {*}$lengths] != $flops} {
-  fault "chains: they hold [tcl::mathop::+ 0 {*}$lengths] of the $flops scan flops"
+set chained [expr {[tcl::mathop::+ 0 {*}$lengths] - $eco_stages}]
+if {$chained != $flops} {
+  fault "chains: they hold $chained of the $flops scan flops"
 }
 if {$lockups != 1} {
   fault "chains: $lockups lockup latches, not 1"

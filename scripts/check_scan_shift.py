@@ -13,9 +13,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist_cells import ParseError, flat_instances, read_verilog
 
 # SDFH has QN alone, so every scan flop inverts the bit that it shifts. A
-# lockup latch passes its bit within the cycle and counts for no stage.
+# lockup latch passes its bit within the cycle and counts for no stage. A
+# plain flop is a stage only where the chain view marks it as an ECO stage
+# (NAME:eco:inv or NAME:eco:buf), since its multiplexer of gates sets its
+# polarity.
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP    = re.compile(r"^DLL")
+ECO_FLOP  = re.compile(r"^DFFHQN")
+ECO_ENTRY = re.compile(r"^(.+):eco:(inv|buf)$")
 
 
 class CheckError(Exception):
@@ -38,7 +43,16 @@ def read_chains(path):
             index = int(fields[0])
             if index in chains:
                 raise CheckError(f"{path}:{number}: chain {index} listed twice")
-            chains[index] = [plain(name) for name in fields[1:]]
+            entries = []
+            for field in fields[1:]:
+                match = ECO_ENTRY.match(field)
+                if match:
+                    entries.append((plain(match.group(1)), match.group(2)))
+                elif ":eco" in field:
+                    raise CheckError(f"{path}:{number}: unparsed ECO stage {field[:60]!r}")
+                else:
+                    entries.append((plain(field), None))
+            chains[index] = entries
     if not chains:
         raise CheckError(f"{path}: no chain")
     return chains
@@ -63,32 +77,45 @@ def plan(arguments):
     seen = {}
     summary = []
     for index in expected:
-        flops = 0
+        stages = 0
+        eco_stages = 0
         lockups = 0
-        for name in chains[index]:
+        inversion = 0
+        for name, polarity in chains[index]:
             if name in seen:
                 raise CheckError(f"{name} is listed in chains {seen[name]} and {index}")
             seen[name] = index
             master = masters.get(name)
             if master is None:
                 raise CheckError(f"chain {index}: {name} is not in {arguments.netlist}")
-            if SCAN_FLOP.match(master):
-                flops += 1
+            if polarity is not None:
+                if not ECO_FLOP.match(master):
+                    raise CheckError(f"chain {index}: ECO stage {name} is a {master}, not a DFFHQN flop")
+                stages += 1
+                eco_stages += 1
+                inversion ^= polarity == "inv"
+            elif SCAN_FLOP.match(master):
+                stages += 1
+                inversion ^= 1
             elif LOCKUP.match(master):
                 lockups += 1
+            elif ECO_FLOP.match(master):
+                raise CheckError(f"chain {index}: {name} is a plain {master} that the chain view does not mark as an ECO stage")
             else:
                 raise CheckError(f"chain {index}: {name} is a {master}, neither scan flop nor lockup latch")
-        summary.append({"chain": index, "flops": flops, "lockups": lockups})
+        summary.append({"chain": index, "stages": stages, "eco_stages": eco_stages,
+                        "lockups": lockups, "inversion": int(inversion)})
 
     unlisted = sorted(name for name, master in masters.items() if SCAN_FLOP.match(master) and name not in seen)
     if unlisted:
         raise CheckError(f"{len(unlisted)} scan flops in no chain, first {unlisted[0]}")
 
-    longest = max(chain["flops"] for chain in summary)
+    longest = max(chain["stages"] for chain in summary)
     cycles = 2 * longest + 32
     with open(arguments.plan, "w") as handle:
         json.dump({"cycles": cycles, "chains": summary}, handle, indent=1)
-    print(f"check-scan-shift: {len(seen)} instances in {len(summary)} chains, {cycles} shift cycles")
+    eco_total = sum(chain["eco_stages"] for chain in summary)
+    print(f"check-scan-shift: {len(seen)} instances in {len(summary)} chains, {eco_total} ECO stages, {cycles} shift cycles")
     return 0
 
 
@@ -147,28 +174,28 @@ def judge(arguments):
 
     faults = []
     lengths = []
-    print(f"  {'chain':>5} {'flops':>6} {'shifted':>8} {'inverts':>8}  result")
+    print(f"  {'chain':>5} {'stages':>6} {'eco':>4} {'shifted':>8} {'inverts':>8}  result")
     for chain in chains:
         index = chain["chain"]
-        flops = chain["flops"]
+        stages = chain["stages"]
         found = measured_shift(outputs, inputs, index)
         if found is None:
-            first_x = next((cycle for cycle in range(flops, len(outputs)) if outputs[cycle][index] not in "01"), None)
+            first_x = next((cycle for cycle in range(stages, len(outputs)) if outputs[cycle][index] not in "01"), None)
             shifted, inverts = "none", "-"
             result = "broken" if first_x is None else f"broken, unknown from cycle {first_x}"
         else:
             shifted, inversion = found
             inverts = "yes" if inversion else "no"
-            if shifted != flops:
-                result = f"length differs from the {flops} listed flops"
-            elif inversion != flops % 2:
-                result = "polarity differs from the listed flops"
+            if shifted != stages:
+                result = f"length differs from the {stages} listed stages"
+            elif inversion != chain["inversion"]:
+                result = "polarity differs from the listed stages"
             else:
                 result = "ok"
         if result != "ok":
             faults.append(f"chain {index}: {result}")
-        lengths.append(flops)
-        print(f"  {index:>5} {flops:>6} {shifted:>8} {inverts:>8}  {result}")
+        lengths.append(stages)
+        print(f"  {index:>5} {stages:>6} {chain['eco_stages']:>4} {shifted:>8} {inverts:>8}  {result}")
 
     shortest = min(lengths)
     longest = max(lengths)
@@ -204,7 +231,7 @@ def cut(arguments):
         text = handle.read()
     masters = netlist_masters(arguments.netlist)
     for chain, position in cuts:
-        flops = [name for name in chains.get(chain, []) if SCAN_FLOP.match(masters.get(name, ""))]
+        flops = [name for name, polarity in chains.get(chain, []) if polarity is None and SCAN_FLOP.match(masters.get(name, ""))]
         if not 1 <= position <= len(flops):
             raise CheckError(f"{arguments.case}: chain {chain} has no flop {position}")
         name = flops[position - 1]
@@ -216,6 +243,32 @@ def cut(arguments):
         print(f"check-scan-shift: chain {chain} cut at flop {position} ({name}), SI tied low")
     with open(arguments.output, "w") as handle:
         handle.write(text)
+    return 0
+
+
+# ------------------------------------------------------------------------------
+# omit: a copy of the chain view without its first ECO stage
+# ------------------------------------------------------------------------------
+
+def omit(arguments):
+    read_chains(arguments.chains)
+    written = []
+    omitted = None
+    with open(arguments.chains) as handle:
+        for line in handle:
+            fields = line.split()
+            if omitted is None and fields and not fields[0].startswith("#"):
+                for position, field in enumerate(fields[1:], 1):
+                    if ECO_ENTRY.match(field):
+                        omitted = (fields[0], field)
+                        line = " ".join(fields[:position] + fields[position + 1:]) + "\n"
+                        break
+            written.append(line)
+    if omitted is None:
+        raise CheckError(f"{arguments.chains}: no ECO stage to omit")
+    with open(arguments.output, "w") as handle:
+        handle.writelines(written)
+    print(f"check-scan-shift: chain {omitted[0]} written without its ECO stage {omitted[1]}")
     return 0
 
 
@@ -241,9 +294,13 @@ def main():
     step.add_argument("--case", required=True)
     step.add_argument("--output", required=True)
 
+    step = commands.add_parser("omit", help="copy the chain view without its first ECO stage")
+    step.add_argument("--chains", required=True)
+    step.add_argument("--output", required=True)
+
     arguments = parser.parse_args()
     try:
-        return {"plan": plan, "judge": judge, "cut": cut}[arguments.command](arguments)
+        return {"plan": plan, "judge": judge, "cut": cut, "omit": omit}[arguments.command](arguments)
     except (OSError, ValueError, KeyError, ParseError, CheckError) as error:
         print(f"check-scan-shift: FAIL: {error}")
         return 1

@@ -161,8 +161,33 @@ scan_shift = $(call require,$(2) $(SCAN_CHAIN_FILE) $(SCAN_SHIFT_BENCH),check-sc
   python3 $(CHECKS_DIR)/check_scan_shift.py judge --plan $$out/plan.json --log $$out/sim.log \
     --status $$status --spread $(SCAN_SPREAD_PERCENT) | tee $$out/chains.txt; exit $${PIPESTATUS[0]}
 
+# The simulator runs in the output folder, so the netlist's path is made
+# absolute.
 check-scan-shift: $(CELL_MODELS)
-	@$(call scan_shift,$(SCAN_SHIFT_NAME),$(SCAN_NETLIST))
+	@$(call scan_shift,$(SCAN_SHIFT_NAME),$(abspath $(SCAN_NETLIST)))
+
+# ------------------------------------------------------------------------------
+# ECO scan stage left out of the chain view
+# ------------------------------------------------------------------------------
+
+# The ECO's chain view is copied without its first ECO stage. The shift
+# simulation must then find that chain one stage longer than listed, and the
+# trace of the layout must stop at the element before the missing stage.
+SCAN_ECO_NETLIST ?= $(BUILD)/eco/final/$(DESIGN_NAME).v
+SCAN_ECO_DEF     ?= $(BUILD)/eco/final/$(DESIGN_NAME).def
+SCAN_ECO_CHAINS  ?= $(BUILD)/eco/final/scan_chains.txt
+SCAN_ECO_NAME    ?= scan_eco
+SCAN_ECO_OUT      = $(CHECKS_OUT)/$(SCAN_ECO_NAME)
+
+.PHONY: check-scan-eco-case
+check-scan-eco-case: $(CELL_MODELS)
+	@$(call require,$(SCAN_ECO_NETLIST) $(SCAN_ECO_DEF) $(SCAN_ECO_CHAINS),check-scan-eco-case)
+	@mkdir -p $(SCAN_ECO_OUT)
+	@python3 $(CHECKS_DIR)/check_scan_shift.py omit --chains $(SCAN_ECO_CHAINS) --output $(SCAN_ECO_OUT)/scan_chains.txt
+	@$(call must_fail,$(SCAN_ECO_NAME)_shift,check-scan-shift SCAN_NETLIST=$(abspath $(SCAN_ECO_NETLIST)) \
+	  SCAN_CHAIN_FILE=$(SCAN_ECO_OUT)/scan_chains.txt SCAN_SHIFT_NAME=$(SCAN_ECO_NAME),chain [0-9]*: length differs)
+	@$(call must_fail,$(SCAN_ECO_NAME)_trace,check-floorplan CHECK_DEF=$(abspath $(SCAN_ECO_DEF)) \
+	  CHECK_CHAINS=$(SCAN_ECO_OUT)/scan_chains.txt,chains: chain [0-9]* \(ends at\|does not reach\))
 
 # ------------------------------------------------------------------------------
 # Bad inputs that every check must fail
