@@ -66,7 +66,8 @@ SIGNOFF_RTL     ?= $$(cat $(BUILD)/eco/rtl_files.txt)
 FINAL_NETLIST    = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).v
 SIGNOFF_DEF      = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).def
 SIGNOFF_STEPS    = signoff check-slvt check-port-skew check-scan-shift check-chain-trace check-reset-x \
-                   check-reset-x-netlist check-bus-plan check-pin-order check-cells check-cts-case check-macro-clock
+                   check-reset-x-netlist check-bus-plan check-pin-order check-cells check-cts-case check-macro-clock \
+                   check-eco-cells
 
 # $(call signoff_step,NAME,COMMAND): runs one step into its log and keeps its
 # exit status, so that the steps behind it still run.
@@ -100,6 +101,7 @@ define signoff_steps
 @$(call signoff_check,check-cells,CELLS_DESIGN=$(SIGNOFF_DEF))
 @$(call signoff_check,check-cts-case,)
 @$(call signoff_check,check-macro-clock,MACRO_CLOCK_DESIGN=$(SIGNOFF_DEF))
+@$(call signoff_check,check-eco-cells,ECO_CELLS_DEF=$(SIGNOFF_DEF))
 @$(signoff_summary)
 endef
 
@@ -134,7 +136,8 @@ signoff-only:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := signoff-function unit place equiv signoff-early check-floorplan check-floorplan-case check-station-case
+CI_STEPS := eco-sources eco-synth signoff-function signoff-base-function unit place equiv signoff-early check-floorplan \
+            check-floorplan-case check-station-case
 
 .PHONY: ci
 ci:

@@ -279,3 +279,24 @@ check-pin-order:
 # The bad case is the table with eg_tdata[63] and eg_tdata[64] swapped.
 check-pin-order-case:
 	@$(call must_fail,pin_order_swapped,check-pin-order PIN_ORDER_DOCUMENT=$(CASES)/pin_order_swapped.rst,order 64: the table has eg_tdata.64.)
+
+# ------------------------------------------------------------------------------
+# Cells of a change in metal against its base
+# ------------------------------------------------------------------------------
+
+# Stands in for the frozen check's cell figures, which count a spare that
+# only took a register's name as one cell removed and one added.
+ECO_CELLS_BASE ?= $(FLOW_OUT)/final/$(DESIGN_NAME).def
+ECO_CELLS_DEF  ?= $(BUILD)/eco/final/$(DESIGN_NAME).def
+
+.PHONY: check-eco-cells check-eco-cells-case
+check-eco-cells:
+	@$(call require,$(ECO_CELLS_BASE) $(ECO_CELLS_DEF),check-eco-cells)
+	@python3 $(CHECKS_DIR)/check_eco_cells.py $(ECO_CELLS_BASE) $(ECO_CELLS_DEF) | tail -4; exit $${PIPESTATUS[0]}
+
+# The case moves one spare gate of the ECO's layout by one site
+check-eco-cells-case:
+	@mkdir -p $(CHECKS_OUT)/cases
+	@sed -E '0,/- spare_0_1 INVx1_ASAP7_75t_L \+ FIXED \( ([0-9]+) /s//- spare_0_1 INVx1_ASAP7_75t_L + FIXED ( 1\1 /' \
+	  $(ECO_CELLS_DEF) > $(CHECKS_OUT)/cases/eco_cells_moved.def
+	@$(call must_fail,eco_cells_moved,check-eco-cells ECO_CELLS_DEF=$(CHECKS_OUT)/cases/eco_cells_moved.def,check-eco-cells: FAIL: 1 cells moved)
