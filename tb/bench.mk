@@ -2,16 +2,18 @@
 # bench.mk: top-level testbench runs in both simulators
 # ------------------------------------------------------------------------------
 
+BENCH_DESIGN  ?= $(ROOT)/design.json
 BENCH_BUILD   := $(BUILD)/bench
 BENCH_TOP     := sequencer_tb
 BENCH_THREADS := 3
-BENCH_SOURCES := $(ROOT)/tb/seq_ref_model.sv $(ROOT)/tb/sequencer_tb.sv
 BENCH_MODELS  := $(addprefix $(ROOT)/models/,fakeram_256x64.sv fakeram7_64x28.sv ICGx1_ASAP7_75t_L.sv AO22x1_ASAP7_75t_L.sv)
 BENCH_CASES   := $(wildcard $(ROOT)/tests/cases/*.txt)
 
-# Design files, runs and clock period as the sign-off configuration has them
-bench_design   = python3 -c 'import json; d = json.load(open("$(ROOT)/design.json")); print($(1))'
+# Design files, bench files, runs and clock period as the sign-off
+# configuration has them; paths in the design description count from ROOT
+bench_design   = python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print($(1))'
 BENCH_RTL     := $(addprefix $(ROOT)/,$(shell $(call bench_design," ".join(d["files"]))))
+BENCH_SOURCES := $(addprefix $(ROOT)/,$(shell $(call bench_design," ".join(d["bench"]["files"]))))
 BENCH_RUNS    := $(shell $(call bench_design," ".join(a.split("=", 1)[1] for a in d["bench"]["plusargs"])))
 BENCH_PERIOD  := $(shell $(call bench_design,d["clocks"][0]["period_ns"]))
 BENCH_BINARY  := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
@@ -56,3 +58,17 @@ bench-four-state: $(BENCH_CASES)
 	  [ "$$verdict" = "BENCH PASS" ] || failed="$$failed $$run"; \
 	done; \
 	[ -z "$$failed" ] || { echo "bench-four-state: failed runs:$$failed (logs in $(BENCH_BUILD)/four_state)"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Patched sources of release 1.3
+# ------------------------------------------------------------------------------
+
+# The same targets on the copy that eco/eco.mk patches, in a build folder of
+# their own. The copy's design description exists only once the patches are
+# applied, so it is made first and read by a second make.
+ECO_BENCH_BUILD = $(BUILD)/eco/bench
+
+.PHONY: eco-bench eco-bench-four-state
+eco-bench eco-bench-four-state:
+	@$(MAKE) --no-print-directory $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory $(@:eco-%=%) BENCH_DESIGN=$(ECO_DESIGN) BENCH_BUILD=$(ECO_BENCH_BUILD)
