@@ -67,7 +67,7 @@ FINAL_NETLIST    = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).v
 SIGNOFF_DEF      = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).def
 SIGNOFF_STEPS    = signoff check-slvt check-port-skew check-scan-shift check-chain-trace check-reset-x \
                    check-reset-x-netlist check-bus-plan check-pin-order check-cells check-cts-case check-macro-clock \
-                   check-eco-cells
+                   check-eco-cells check-eco-cells-case check-scan-eco-case
 
 # $(call signoff_step,NAME,COMMAND): runs one step into its log and keeps its
 # exit status, so that the steps behind it still run.
@@ -102,6 +102,8 @@ define signoff_steps
 @$(call signoff_check,check-cts-case,)
 @$(call signoff_check,check-macro-clock,MACRO_CLOCK_DESIGN=$(SIGNOFF_DEF))
 @$(call signoff_check,check-eco-cells,ECO_CELLS_DEF=$(SIGNOFF_DEF))
+@$(call signoff_check,check-eco-cells-case,)
+@$(call signoff_check,check-scan-eco-case,)
 @$(signoff_summary)
 endef
 

@@ -89,3 +89,9 @@ $(FLOW_OUT)/final/$(DESIGN_NAME).v: $(FLOW_OUT)/final/$(DESIGN_NAME).odb ;
 
 eco: eco-base-check $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DIR)/$(DESIGN_NAME).odb $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
 	@sed -n '1,4p' $(ECO_FINAL_DIR)/reports/slack.txt
+
+# The README's picture of the ECO's layout, with the spares used in green
+.PHONY: eco-picture
+eco-picture:
+	python3 $(ROOT)/scripts/floorplan_picture.py $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --lef $(MACRO_LEF_FILES) \
+	  --scale 2 --mark $(ECO_OUT)/edit/spares_used.tsv --output $(ROOT)/runs/layout_eco.png

@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
     parser.add_argument("--scale", type=float, default=2.0, help="pixels per um")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--mark", help="table of spares used in metal (x and y in um in its 4th and 5th columns)")
     arguments = parser.parse_args()
 
     sizes = macro_sizes(arguments.lef)
@@ -140,9 +141,24 @@ def main():
         if fixed:
             for dx in (0, 1 / scale):
                 paint(x + dx, y, (240, 140, 0))
+    marks = []
+    if arguments.mark:
+        with open(arguments.mark) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if not line.strip() or line.startswith("#"):
+                    continue
+                try:
+                    marks.append((float(fields[3]), float(fields[4])))
+                except (IndexError, ValueError):
+                    sys.exit(f"floorplan_picture: FAIL: unparsed line {line.strip()[:60]!r} in {arguments.mark}")
+    for x, y in marks:
+        for dx in range(-2, 3):
+            for dy in range(-2, 3):
+                paint(x + dx / scale, y + dy / scale, (0, 170, 60))
     write_png(arguments.output, pixels, width, height)
     print(f"floorplan_picture: {len(cells)} cells, {sum(c[2] for c in cells)} station registers, "
-          f"{len(macros)} macros, {len(straps)} M8 and M9 straps")
+          f"{len(macros)} macros, {len(straps)} M8 and M9 straps, {len(marks)} spares marked")
 
 
 if __name__ == "__main__":
