@@ -95,3 +95,9 @@ eco: eco-base-check $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DIR)/$(DESIGN
 eco-picture:
 	python3 $(ROOT)/scripts/floorplan_picture.py $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --lef $(MACRO_LEF_FILES) \
 	  --scale 2 --mark $(ECO_OUT)/edit/spares_used.tsv --output $(ROOT)/runs/layout_eco.png
+
+# Distance from each tap to the spare that reads it, on the ECO's DEF
+.PHONY: eco-tap-distances
+eco-tap-distances:
+	python3 $(ROOT)/scripts/eco_tap_distances.py $(ECO_FINAL_DIR)/$(DESIGN_NAME).def \
+	  $(ECO_OUT)/edit/spares_used.tsv $(ECO_OUT)/edit/taps_used.tsv | tee $(ECO_OUT)/tap_distances.txt

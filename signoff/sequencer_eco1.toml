@@ -120,7 +120,7 @@ layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
 # so that the equivalence checks pair them. They stay where they were, on the
 # same clock net. flow/eco.tcl picks them, and this list follows its choice.
 except = ["spare_47_9", "spare_48_9", "spare_46_9", "spare_57_9", "spare_49_9", "spare_38_9", "spare_39_9", "spare_66_9",
-          "u_csr.alert_seen[*]$_SDFF_PP0_"]
+          "u_csr.alert_seen*$_SDFF_PP0_"]
 reason = "spare DFFHQNx1 flops renamed to the ALERT_SEEN registers that they became, in place and on the same clock net"
 
 # ------------------------------------------------------------------------------
