@@ -607,3 +607,114 @@ following table, each with its fix and what covers it.
      - Targets corrected to 93,000 synthesized and 108,000 placed cells
        (specification, section 14.1).
      - the ``synth_cells`` goal of sign-off, ``make check-cells``
+
+7. Findings of the review of release 1.3
+========================================
+
+The plan of release 1.3 (specification, section 15) was reviewed against
+release 1.2 before the change was built, and the plan was fixed as given in
+the following table. The bench runs named there are those of the patched
+testbench, which make applies from ``eco/`` and lists in
+``build/eco/design.json``. Runs ``record-6`` and ``release-1.3`` are the
+record and release runs of ``make signoff`` on the ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The new registers are spare DFFHQNx1 flops behind a multiplexer of
+       spare gates, placed on a chain. The shift simulation accepted only
+       scan flops and the lockup latch as chain members, so with a chain view
+       that lists them it stopped at the first new register, and with the
+       old view it found that chain 8 stages longer than listed. The chain
+       trace stopped at a cell without an SI pin. The integration notes said
+       that a spare used in metal joins no chain.
+     - high
+     - The ECO's scan stage (a plain flop behind a gate multiplexer, with its
+       polarity) is an entry of the chain view, ``NAME:eco:buf``, that both
+       checks take. The chain file and the tester's expected values are
+       handed over again, and the integration notes, section 6, are restated.
+     - ``make check-scan-shift`` and ``make check-chain-trace`` on the ECO
+       netlist and layout with ``build/eco/final/scan_chains.txt``, and
+       ``make check-scan-eco-case``, which makes each fail on a chain view
+       that omits a new stage (runs ``record-6`` and ``release-1.3``). On the
+       base both give 16 chains of 1,435 and 1,436 flops.
+   * - C2
+     - An incremental route on the routed database reroutes neighbours and
+       clock trunks whatever their wire type, and reroutes whole a net that
+       gains a pin. The planned route would then change M6 and M7, which the
+       frozen layers keep, or stop. A tapped net with wiring on M6 or M7
+       changes those layers by itself.
+     - high
+     - The changed nets are routed on M2 to M5 in a scratch session from the
+       edited DEF, with every other net, the clock nets included, held as
+       special wiring, and their wiring is spliced into the edited DEF. Only
+       nets wholly on M1 to M5, and no bus of the bus plan, are tapped
+       (specification, section 15.5).
+     - sign-off's frozen check of ``sequencer_eco1`` with M6 to M9 and V5 to
+       V9 kept, and ``make check-bus-plan`` on the ECO layout (runs
+       ``record-6`` and ``release-1.3``)
+   * - C3
+     - ``ring_alert`` was the OR of ALERT_PORTS through two ``ring_clk``
+       flops. An alert of 3 core cycles (3.53 ns) that starts 1 ns after a
+       ring edge has ended before the next one, so the pin never rises
+       (missed with a probability of about 65%). A host that reads on the pin
+       then never reads ALERT_SEEN, although the bit is set.
+     - medium
+     - ``alert_any`` is driven from the OR of ALERT_PORTS and ALERT_SEEN, so
+       the pin stays high until every bit is cleared and no alert is
+       present. The interface and the integration notes restate the pin.
+     - bench ``alert_seen`` (its alerts shorter than a ring cycle, started
+       from every core cycle of a ring cycle, with the pin held to the model
+       at every ring edge), and sign-off ``rtl`` and ``equiv`` of
+       ``sequencer_eco1`` (runs ``record-6`` and ``release-1.3``)
+   * - C4
+     - ALERT_SEEN reads 0x01, and port 0's alert rises and falls again before
+       the host writes back 0x01, which clears bit 0, so the next read gives
+       0x00. The plan had claimed that a write-back loses no alert. An
+       executed read that carries an earlier read's value, inside the core
+       clock bounds of the interface, section 5.1, can also clear bits that
+       the host never saw.
+     - medium
+     - The rule is restated (*Sequencer interfaces*, section 6). Nothing is
+       lost for a bit read as 0. For a bit read as 1, a later alert that has
+       ended before the clear is merged into the one read. The stale read is
+       stated with its bounds.
+     - bench ``alert_seen`` (its write-backs after a second alert of a port
+       whose bit was read as 1, checking the merged outcome, and of a bit
+       read as 0 while its alert rises)
+
+7.1 Mutants of the change
+-------------------------
+
+Sign-off's draw on the patched RTL picked no line of the new logic, and its
+two survivors are mutants 90 and 107 of section 5. Nine mutants of the new
+logic were therefore made by hand and run through the patched bench. Seven
+are caught: the write address, the block-space term of the clear, the lost
+reset, the read multiplexer, an inverted clear, set bit 0 stuck and clear
+bit 3 stuck. The two that survive cannot be seen at any port, for the
+reasons given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - A clear wins over a set in the same cycle
+     - The two orders differ only when the clear lands in the last cycle of
+       an alert. The interface bounds when a write lands only to 16 core
+       cycles, and the clear has no other visible effect, so no access can
+       aim at that cycle. For an alert that stays up the bit is 0 for one
+       cycle, while the alert holds the pin and no read can be timed to that
+       cycle.
+   * - ``alert_any`` driven from ALERT_SEEN alone
+     - ALERT_SEEN is set one core cycle after every alert, so the pin rises
+       one core cycle later. The synchronizer's uncertainty of a ring cycle
+       hides that.

@@ -28,11 +28,18 @@ SIGNOFF FAIL, and the entry was removed after the run. The antenna check did
 not apply, because the kit has no antenna rules. Pin positions, scan chains,
 the spare list and timing models come from ``make views`` on the same
 database. Each figure names the run or view and the item, figure or check
-that gave it. What changed for chip integration since release 1.1 is given in
-section 12, and since release 1.0 in section 11. The figures of the release
-runs of releases 1.0 and 1.1 are given in their release records
-(``runs/release_1.0.rst``, ``runs/release_1.1.rst``), and the README gives
-the state of release 1.2.
+that gave it. What changed for chip integration since release 1.2 is given in
+section 13, since release 1.1 in section 12, and since release 1.0 in section
+11. The figures of the release runs of releases 1.0 and 1.1 are given in
+their release records (``runs/release_1.0.rst``, ``runs/release_1.1.rst``),
+and the README gives the state of release 1.2.
+
+Release 1.3 changes the layout of release 1.2 in metal alone. It adds the
+register ALERT_SEEN and changes the meaning of ``ring_alert`` (section 13).
+Its scan chains (section 6) and spare cells (section 12) are given from the
+ECO build of run ``eco-build-1`` (``make eco`` and ``make views``). Its
+sign-off run ``record-6`` has not been made yet, so the clock, timing, supply
+and power figures of these notes are those of release 1.2 until it is.
 
 2. Outline and notch
 ====================
@@ -217,10 +224,12 @@ the configuration again after each core reset.
 =======
 
 The block has full scan in 16 chains, stitched by location after global
-placement, and all of its 22,968 registers are scan flops (figure
-``registers`` of run ``record-5``). The 103 spare flops (section 12) are
-plain flops and belong to no chain. The scan ports are given in the following
-table.
+placement. The 22,968 registers of the synthesized design are scan flops
+(figure ``registers`` of run ``record-5``). Release 1.3 adds the eight
+registers of ALERT_SEEN, each a spare DFFHQNx1 behind a multiplexer of spare
+gates, as ECO stages of chain 7. The 95 spare flops left (section 12) are
+plain flops and belong to no chain. The scan ports are given in the
+following table.
 
 =====================  =====  ===========================================================
 Port                   Dir    Use
@@ -232,30 +241,50 @@ Port                   Dir    Use
 =====================  =====  ===========================================================
 
 ``make views`` writes the chains as ``sequencer_scan_chains.txt``, one line a
-chain, with the chain's index followed by its instances from ``scan_in`` to
-``scan_out``. Stitching orders the chains afresh on each layout, so the file
-must be taken again with each new netlist.
+chain, with the chain's index followed by its entries from ``scan_in`` to
+``scan_out``. For release 1.3 the file is
+``build/eco/views/sequencer_scan_chains.txt``, a copy of the chain view that
+the change writes. A scan flop or the lockup latch is listed by its instance
+name, and an ECO stage as ``NAME:eco:POLARITY``, for example
+``u_csr.alert_seen[0]$_SDFF_PP0_:eco:buf``. The polarity ``buf`` marks a
+stage that shifts its input unchanged, because its multiplexer passes the
+complement of the scan input to the flop's D and the flop has QN alone.
+Stitching orders the chains afresh on each layout, so the file must be taken
+again with each new netlist.
 
 Chain 0 begins with the 217 flops of the ring domain, so ``scan_in[0]`` is
 timed against ``ring_clk``. A lockup latch (``scan_lockup``, a
 DLLx1_ASAP7_75t_L) follows them where the chain enters the core domain, and
 holds the last ring bit until the core edge. The latch is listed in the chain
 file but is not a shift stage. The scan flops of the kit have an inverting
-output alone, so a chain with an odd number of flops inverts the data shifted
-through it. The lengths and polarity of the chains are given in the following
-table, and the tester's expected values follow that polarity.
+output alone, so a chain with an odd number of scan flops inverts the data
+shifted through it, and an ECO stage of polarity ``buf`` does not change
+that. The lengths and polarity of the chains of release 1.3 are given in the
+following table, and the tester's expected values follow that polarity.
 
-==============================  =====  =======
-Chains                          Flops  Inverts
-==============================  =====  =======
-0, 1, 2, 4, 6, 8, 10, 12        1,436  no
-3, 5, 7, 9, 11, 13, 14, 15      1,435  yes
-==============================  =====  =======
+==============================  ======  ==========  =======
+Chains                          Stages  ECO stages  Inverts
+==============================  ======  ==========  =======
+0, 1, 2, 4, 6, 8, 10, 12        1,436   0           no
+3, 5, 9, 11, 13, 14, 15         1,435   0           yes
+7                               1,443   8           yes
+==============================  ======  ==========  =======
 
-The table is read from the chain file that ``make views`` wrote on f6ff93e.
+The eight ECO stages stand in chain 7 between
+``u_arbiter.request[142]$_DFFE_PP_`` and ``u_arbiter.request[147]$_DFFE_PP_``,
+in the order of bits 0, 1, 4, 3, 7, 6, 5 and 2. The other fifteen chains are
+those of release 1.2, entry for entry. Chain 7 is 8 stages longer than in
+release 1.2, so the tester's patterns and expected values change and must be
+generated again from the new chain file.
+
+The table is read from the chain file of run ``eco-build-1``. In release 1.2,
 ``check-scan-shift``, which ``make signoff`` ran after the command in run
 ``record-5``, shifted a pattern through every chain of the final netlist with
-the same chain file and measured the same lengths and polarity.
+that release's chain file and measured its lengths and polarity, with chain 7
+then of 1,435 flops. On release 1.3, ``make signoff`` runs
+``check-scan-shift`` on the ECO netlist and ``check-chain-trace`` on the ECO
+layout with the new chain file. Their results will come from run
+``record-6``.
 
 The settings of the shift mode (``constraints/sequencer_shift.sdc``) are given
 in the following table.
@@ -407,8 +436,9 @@ the host carries HOP = n - 1 in its header (*Sequencer interfaces*, section
 HOP = 0 executes it and sets DONE, and a frame returns to the host with
 DONE = 0 when its HOP was 4 or more. Every copy answers the same ID (0x51), so
 a copy is known only by its place on the ring. The ``ring_alert`` outputs of
-the four copies can be ORed by the host, which then reads ALERT_PORTS of each
-copy to find the port.
+the four copies can be ORed by the host, which then reads ALERT_SEEN of each
+copy to find the port and writes back the value read to clear it (section
+13).
 
 The chip-time bus enters each copy on the west edge and leaves on the notch's
 west wall exactly 4 cycles later, for the egress MAC. Every copy must receive
@@ -758,11 +788,12 @@ Supply straps               The M8 and M9 stripes of VDD and VSS in the two fina
                             the same, and the supply pins of ``sequencer.lef`` give the
                             table of section 7.
 Scan ports and chains       The 16 chains and their ports are the same, with the lengths
-                            and polarity of section 6 and the 217 ring flops and lockup
-                            latch at the head of chain 0. The chains were stitched afresh, so
-                            the chain file of release 1.0 does not apply. Of the 11,981
-                            flops whose names both chain files hold, 7,566 stay in their
-                            chain and 33 at their place.
+                            and polarity of section 6 without the ECO stages of chain 7,
+                            and with the 217 ring flops and lockup latch at the head of
+                            chain 0. The chains were stitched afresh, so the chain file
+                            of release 1.0 does not apply. Of the 11,981 flops whose
+                            names both chain files hold, 7,566 stay in their chain and
+                            33 at their place.
 Constraints                 ``constraints/sequencer_func.sdc``, ``sequencer_shift.sdc``
                             and the locked limits are unchanged since 7aff228. The
                             hand-off SDC is written from them on the new tree, so the
@@ -840,9 +871,19 @@ clock pin on a leaf net of the ``clk`` tree (``spare_41_9`` on
 ``clknet_leaf_180_clk``, for example), so it is a sink of the block's tree
 and is already clocked where it stands. A change in metal rewires only the
 flop's D and QN, and the clock pin stays on its leaf net, so the tree and the
-insertion delays of section 4 are not disturbed. A flop used in such a change
-joins no scan chain, so the chain file of section 6 still holds and the
-tester's patterns are unchanged.
+insertion delays of section 4 are not disturbed. A spare flop has no scan
+input, so a flop used in such a change joins a chain through a multiplexer of
+spare gates that the change builds in front of it, as an ECO stage of the
+chain file (section 6). The chain file and the tester's expected values then
+change.
+
+Release 1.3 uses 142 of the 1,030 spares in metal (specification, section
+15.3): 37 INVx1, 28 NAND2x1, 15 NOR2x1, 17 AOI21x1, 8 OAI22x1, 29 BUFx6f
+and 8 DFFHQNx1, and no TIELOx1. The eight flops take the names of the
+ALERT_SEEN registers (``u_csr.alert_seen[p]$_SDFF_PP0_``) and keep their
+place and clock net. The 888 spares left, the 103 TIELOx1 included, are
+listed in ``sequencer_spares.csv`` of the ECO's views, from which the next
+change in metal starts.
 
 What stays as in release 1.1, and how each was compared, is given in the
 following table.
@@ -871,12 +912,13 @@ Supply straps               The 202 M8 and M9 stripes of VDD and VSS in the two 
                             f6ff93e give the table of section 7.
                             ``signoff/power_sources.toml`` is unchanged since 488e11b.
 Scan ports and chains       The scan pins are among the equal PINS sections. The 16
-                            chains keep the lengths and polarity of section 6 and the 217
-                            ring flops and lockup latch at the head of chain 0. Both
-                            chain files hold the same 22,968 flops, but the chains were
-                            stitched afresh on the new placement, so the chain file of
-                            release 1.1 does not apply. Of those flops, 13,058 stay in
-                            their chain and 67 at their place.
+                            chains keep the lengths and polarity of section 6 without the
+                            ECO stages of chain 7, and the 217 ring flops and lockup latch
+                            at the head of chain 0. Both chain files hold the same
+                            22,968 flops, but the chains were stitched afresh on the new
+                            placement, so the chain file of release 1.1 does not apply.
+                            Of those flops, 13,058 stay in their chain and 67 at their
+                            place.
 Constraints                 ``git diff`` of ``constraints/`` between 488e11b and f6ff93e is
                             empty, and the locked limits are unchanged. The goal of
                             synthesized cells in the sign-off configuration rose from
@@ -886,3 +928,86 @@ Constraints                 ``git diff`` of ``constraints/`` between 488e11b and
                             (``u_sorter.cells[21].u_cell.temp_entry[3]``, before
                             ``u_sorter.cells[30].u_cell.own_entry[10]``).
 ==========================  ===============================================================
+
+13. Release 1.3
+===============
+
+Release 1.3 changes the layout of release 1.2 (final DEF beginning
+354338305a36aa28) in metal alone (specification, section 15). It adds the
+register ALERT_SEEN at 0x0009, which keeps each port's alert until the host
+clears it, and drives ``ring_alert`` from the OR of ALERT_PORTS and
+ALERT_SEEN. Figures of this section come from the ECO build of run
+``eco-build-1`` and its views unless another run is named. What changes for
+chip integration is given in the following table.
+
+==========================  =================================================================
+Item                        Release 1.3 against release 1.2
+==========================  =================================================================
+Pins, outline, supply       unchanged
+Abstract (LEF)              written again, with the same size and pins
+Masks                       M1 to M5 and V1 to V4 change, all others are kept
+Registers                   ALERT_SEEN (0x0009, W1C) added
+``ring_alert``              OR of ALERT_PORTS and ALERT_SEEN (of ALERT_PORTS alone before)
+Scan chains                 chain 7 holds 8 ECO stages more, new chain file
+Spare cells                 142 used, 888 left
+Hand-off views              Liberty, SDC, netlist, SPEF and GDS written from the ECO layout
+==========================  =================================================================
+
+The host side changes with the pin. ``ring_alert`` now rises for every alert,
+however short, and stays high until the host has cleared every bit of
+ALERT_SEEN and no alert is present (*Sequencer interfaces*, sections 1 and
+5.2). A host that took the pin as a live level and waited for it to fall
+must now clear ALERT_SEEN. It reads the register of each copy whose pin is
+high (of every copy where the pins are ORed), acts on the ports whose bits
+are set, and writes back the value read.
+A bit read as 1 is then cleared, and a later alert of its port that ended
+before the clear is merged into the one read. A bit read as 0 is left as it
+is, so nothing is lost there. The host should not write back a read taken
+just as it stops or slows the copy's core clock (section 4), because such a
+read can carry an earlier read's value and its write-back can clear a bit
+that the host has not seen. A core reset clears ALERT_SEEN, and a ring reset
+alone leaves it.
+
+The tester takes the new chain file (section 6) and generates its patterns
+and expected values again, because chain 7 is 8 stages longer. The scan
+ports and the other fifteen chains are unchanged. The Liberty models, the
+hand-off SDC, the netlist and the SPEF are written again by ``make views``
+from the ECO layout, and the chip must take them again. The eight flops
+of the change were sinks of the ``clk`` tree in release 1.2 already, and the
+tree is unchanged. The clock and timing figures of release 1.3 will come from
+the sign-off run ``record-6``: the insertion delay and port skew of each
+clock at each corner, the setup and hold slack, the minimum periods and
+clock-tree-path arcs of the new models, the workload power and the static
+drop of each rail. Until then the figures of sections 4, 7 and 8 are those
+of release 1.2.
+
+What stays as in release 1.2, and how each was compared, is given in the
+following table.
+
+==========================  ===============================================================
+Item                        Comparison
+==========================  ===============================================================
+Function                    ``git diff`` of ``rtl/`` and ``constraints/`` from release
+                            1.2 (261384c) is empty. The change is the patch
+                            ``eco/rtl.patch``, which touches ``seq_csr.sv`` alone.
+Outline                     The base's and the ECO's final DEFs of run ``eco-build-1``
+                            have the same DIEAREA.
+Pins                        The PINS sections of the two final DEFs are equal line by
+                            line (1,001 pins).
+Supply straps               The SPECIALNETS sections of the two final DEFs are equal.
+Placement                   The COMPONENTS sections of the two final DEFs hold the same
+                            1,192,871 cells with the same masters, places and
+                            orientations. Only the eight spare flops of the change carry
+                            new names.
+Abstract                    ``sequencer.lef`` is written from the ECO layout. Its size
+                            and pins follow from the equal DIEAREA and PINS. Its
+                            obstructions, which follow the layout's shapes, were not
+                            compared with those of release 1.2.
+Scan chains                 Chains 0 to 6 and 8 to 15 of the chain view equal those of
+                            the rebuilt base's chain file, entry for entry.
+==========================  ===============================================================
+
+Sign-off's frozen check holds the base layers, the placement, the clock tree,
+the pins, the pin order, the outline and the layers M6 to M9 and V5 to V9 of
+the ECO layout to release 1.2 (specification, section 15.6). Its verdict will
+come from run ``record-6``.

@@ -42,7 +42,7 @@ Port                   Dir    Clock        Budget      Use
 ``ring_tx[7:0]``       out    ring_clk     4.0 ns      ring byte out
 ``ring_tx_valid``      out    ring_clk     4.0 ns      byte valid
 ``ring_tx_sof``        out    ring_clk     4.0 ns      first byte of a frame
-``ring_alert``         out    ring_clk     4.0 ns      some session's alert is set
+``ring_alert``         out    ring_clk     4.0 ns      a port alert is present or kept in ALERT_SEEN
 ``scan_en``            in     both         4.0 ns      scan shift enable, 0 in func
 ``scan_mode``          in     static       \-          test mode, 0 in func
 ``scan_in[15:0]``      in     shift        4.0 ns      scan chain inputs
@@ -56,6 +56,13 @@ Each reset pin is sampled by two flops on its own domain's clock, so both its
 assertion and its release reach the domain two rising edges after the pin
 moves. The clock must run while the pin is low, and the pin must be low at two
 rising edges of that clock or more.
+
+From release 1.3, ``ring_alert`` is the OR of ALERT_PORTS and ALERT_SEEN
+(section 5.2), registered on ``clk`` and brought to ``ring_clk`` through two
+flops. It therefore rises for every alert, however short, and stays high
+until every bit of ALERT_SEEN is cleared and no alert is present. In earlier
+releases it followed ALERT_PORTS alone, so an alert that rose and fell
+between two ring edges never reached it.
 
 2. Ingress
 ==========
@@ -240,10 +247,11 @@ its data byte leaves with DONE and is not applied.
 -------------
 
 The registers are 8 bits wide. Unmapped addresses read 0x00 and ignore writes.
-Registers marked RC count events and clear on any write. Per-session registers
-are at ``0x1000 + 8g`` for the global session ``g = port*S + local``, and
-per-port registers at ``0x0100 + 16p``. The map is given in the following
-table.
+Registers marked RC count events and clear on any write. In a register
+marked W1C, a write clears each bit written as 1 and leaves the others.
+Per-session registers are at ``0x1000 + 8g`` for the global session
+``g = port*S + local``, and per-port registers at ``0x0100 + 16p``. The map
+is given in the following table.
 
 =================  ===============  ======  =======  =================================================================
 Address            Name             Access  Reset    Meaning
@@ -251,6 +259,7 @@ Address            Name             Access  Reset    Meaning
 0x0000             ID               RO      0x51     block identifier
 0x0001             SESSIONS         RO      S (6)    sessions per port
 0x0008             ALERT_PORTS      RO      0x00     bit p: a session of port p has its alert set
+0x0009             ALERT_SEEN       W1C     0x00     bit p: set at each ``clk`` edge at which ALERT_PORTS bit p is 1
 0x0020             AGE_SATURATED    RC      0x00     keys of age 3 entering the sorter or popped before it, saturating
 0x0021             STALE_DISCARDS   RC      0x00     stale or masked entries removed at sorter cell 0, saturating
 0x0022             SENT             RC      0x00     messages sent on egress, wrapping
@@ -281,12 +290,18 @@ insert arbiter or the re-insertion register with age 3, or popped from there
 with age 3 without entering the sorter (specification, section 5.1). A key
 whose age reaches 3 inside the sorter is not counted.
 
+ALERT_SEEN keeps each port's alert until the host clears it, so that an alert
+that rises and falls between two reads is still seen. Its bits are cleared
+within the bound of a write given above. Address 0x0009 was unmapped before
+release 1.3, so no earlier access to it changes meaning. Section 6 gives the
+outcome where a write-back, a reset or a mask meets an alert.
+
 6. Requests that meet
 =====================
 
 Where two requests meet on one session, slot or resource in one cycle, a ring
-write meets a reset, or a reset meets a stop of ``clk``, the outcome is given
-in the following table.
+write meets a reset, a reset meets a stop of ``clk``, or an access to
+ALERT_SEEN meets an alert, the outcome is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +363,28 @@ in the following table.
        cycle of the loop's read.
    * - Ring read of a counter in the cycle it counts
      - The value read is either the old or the new count (order free).
+   * - Clear and set of one ALERT_SEEN bit in one cycle
+     - The bit stays set, so a bit cannot be cleared while its port's alert
+       stays up. A write of 1 that acts after the alert has ended clears it.
+   * - Ring read of ALERT_SEEN in the cycle in which a bit changes
+     - The value read is either the old or the new one (order free).
+   * - Write-back of an ALERT_SEEN value read, for a bit read as 1
+     - The bit is cleared unless its port's alert is up when the clear acts.
+       A later alert of that port that has ended before the clear is merged
+       into the one read and is not shown again. This is the usual outcome
+       of a W1C register (*Design review*, section 7, finding C4).
+   * - Write-back of an ALERT_SEEN value read, for a bit read as 0
+     - Nothing is lost. The write leaves the bit as it is, so an alert that
+       rose after the read, or rises while the write is under way, stays
+       kept.
+   * - Write-back of an ALERT_SEEN value that an executed read carried from
+       an earlier read (section 5.1)
+     - The write clears the bits of the earlier value, which can include a
+       bit that a later alert set and that the host has not seen. This can
+       happen only inside the core clock bounds of section 5.1.
+   * - Core reset, or ring reset alone, while ALERT_SEEN bits are set
+     - A core reset clears ALERT_SEEN like every other core register. A ring
+       reset alone leaves it as it is.
+   * - Mask of a session while its port's ALERT_SEEN bit is set
+     - The bit stays set until it is cleared. A masked session raises no
+       alert, so it sets no bit while it is masked.
