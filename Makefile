@@ -62,7 +62,7 @@ SIGNOFF_MODE ?= --record
 SIGNOFF_LOGS     = $(CHECKS_OUT)/signoff
 SIGNOFF_LAYOUT  ?= $(BUILD)/eco/final
 SIGNOFF_CHAINS  ?= $(BUILD)/eco/final/scan_chains.txt
-SIGNOFF_RTL     ?= $$(cat $(BUILD)/eco/rtl_files.txt)
+SIGNOFF_RTL     ?= $(shell cat $(BUILD)/eco/rtl_files.txt)
 FINAL_NETLIST    = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).v
 SIGNOFF_DEF      = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).def
 SIGNOFF_STEPS    = signoff check-slvt check-port-skew check-scan-shift check-chain-trace check-reset-x \
@@ -115,7 +115,7 @@ signoff: eco views
 # Release 1.2 alone, under its own configuration
 signoff-base: gds base-views
 	$(MAKE) signoff-only SIGNOFF_CONFIG=$(BASE_CONFIG) SIGNOFF_LAYOUT=$(FLOW_OUT)/final \
-	  SIGNOFF_CHAINS=$(FLOW_OUT)/place/scan_chains.txt SIGNOFF_RTL='$$(RTL_FILES)' SIGNOFF_OUT=build/signoff/base
+	  SIGNOFF_CHAINS=$(FLOW_OUT)/place/scan_chains.txt SIGNOFF_RTL='$(RTL_FILES)' SIGNOFF_OUT=build/signoff/base
 
 # Hand-off views of the ECO's layout, and of release 1.2's
 .PHONY: views base-views check-chain-trace

@@ -37,6 +37,11 @@ eco-sources: $(ECO_DESIGN)
 # and the change needs 17 AOI21 cells at one a group.
 export ECO_REACH        = 80
 export ECO_OUT          = $(BUILD)/eco
+
+# Spares that the change leaves alone. The input pins of spare_48_4 sit at
+# the line end of an M2 wire of the arbiter, and every route to them broke
+# the M2 end-of-line rules (run record-6's routing check).
+export ECO_AVOID_SPARES = spare_48_4
 export ECO_BASE_CHAINS  = $(FLOW_OUT)/place/scan_chains.txt
 export ECO_TAPS         = $(ECO_OUT)/taps/taps.tsv
 ECO_CHANGE_NETLIST      = $(ROOT)/eco/alert_seen.v
@@ -44,7 +49,7 @@ ECO_BINDING             = $(ROOT)/eco/binding.txt
 ECO_LAYERS              = M1 M2 M3 M4 M5
 ECO_SPARE_CELLS         = $(sort $(SPARE_CELLS))
 
-ECO_SETTINGS = ECO_REACH SPARE_PREFIX ECO_LAYERS ROUTE_ITERATIONS
+ECO_SETTINGS = ECO_REACH SPARE_PREFIX ECO_LAYERS ROUTE_ITERATIONS ECO_AVOID_SPARES
 
 include $(ROOT)/eco/taps.mk
 

@@ -236,6 +236,7 @@ if {$step eq "edit"} {
     if {![string match "$::env(SPARE_PREFIX)*" $name]} continue
     set master [$inst getMaster]
     if {[string match TIE* [$master getName]]} continue
+    if {[$inst getName] in $::env(ECO_AVOID_SPARES)} continue
     set used 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {

@@ -17,3 +17,21 @@ sequencer,setup_slack_ns,0.070735
 sequencer,synth_cells,92808
 sequencer,timed_endpoints,96422
 sequencer,wire_length_um,1.21725e+06
+sequencer_eco1,bench_cycles_per_message,4
+sequencer_eco1,bench_single_session_cycles_per_message,4
+sequencer_eco1,bench_uncontended_latency_cycles,15
+sequencer_eco1,bench_workload_end_ns,5790
+sequencer_eco1,bench_workload_start_ns,1086
+sequencer_eco1,cell_area_um2,17177.7
+sequencer_eco1,core_area_um2,76002.6
+sequencer_eco1,die_area_um2,77271.7
+sequencer_eco1,excepted_endpoints,9603
+sequencer_eco1,exceptions,22
+sequencer_eco1,hold_slack_ns,0.009703
+sequencer_eco1,max_delays_ns,11.176
+sequencer_eco1,period_ns,1.176
+sequencer_eco1,power_mw,91.1661
+sequencer_eco1,setup_slack_ns,0.070059
+sequencer_eco1,synth_cells,92657
+sequencer_eco1,timed_endpoints,96446
+sequencer_eco1,wire_length_um,1.22335e+06

@@ -152,11 +152,17 @@ def same_layout(facts, report_path):
             inputs = json.load(handle)["inputs"]
         except (ValueError, KeyError, TypeError):
             raise Unparsed(f"{report_path}: no inputs section")
-    layouts = {path: digest for path, digest in inputs.items() if path.endswith(".def")}
-    if len(layouts) != 1:
-        raise Unparsed(f"{report_path}: {len(layouts)} layouts among the inputs, not one")
-    (path, digest), = layouts.items()
+    # A change in metal's run also reads its base's DEF; the layout judged
+    # is the one at this check's own path
     own_path = facts["layout"]["def"][0]
+    layouts = {path: digest for path, digest in inputs.items() if path.endswith(".def")}
+    if len(layouts) > 1:
+        layouts = {path: digest for path, digest in layouts.items()
+                   if os.path.realpath(path) == os.path.realpath(own_path)
+                   or os.path.realpath(own_path).endswith("/" + path.lstrip("./"))}
+    if len(layouts) != 1:
+        raise Unparsed(f"{report_path}: {len(layouts)} layouts among the inputs match {own_path}, not one")
+    (path, digest), = layouts.items()
     hasher = hashlib.sha256()
     with open(own_path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):

@@ -10,19 +10,16 @@ heads, rate caps, almost-full alerts and a control ring on its own clock.
 ports and registers, `doc/integration.rst` the notes for chip integration
 and `doc/bus_plan.rst` the plan of the long buses.
 
-**Release 1.2** is commit 261384c: the layout of release 1.1's RTL with each
-macro clocked on its own free branch within 25 ps of its registers, the
-read-pair stations placed by the floorplan, 1,030 spare cells on a grid for
-changes in metal, stage stamps that let a clean release run build each stage
-once, and size targets corrected from release 1.1's measurement
-(`runs/closure_1.2.rst`, specification section 14). Its release run (`make
-signoff SIGNOFF_MODE=--release` on a clean checkout, run `release-1.2`,
-`runs/release_1.2.rst`) rebuilt the same layout and ended with `SIGNOFF PASS
-sequencer: 28 passed`. Three project targets that the command does not judge
-stay open in `signoff/pending`, so `make signoff` still exits with an error on
-`check-cells`: the placed cells (108,041 against 108,000), the global route's
-overflow and the proof against release 1.0.
+**Release 1.3** adds the register ALERT_SEEN (0x0009, W1C), which keeps each
+port's alert until the host clears it, and drives `ring_alert` from it, so
+that an alert shorter than a ring cycle still raises the pin. It is a change
+in metal on release 1.2's routed layout: make rebuilds release 1.2 bit for
+bit, and `make eco` maps the patched RTL's change (`eco/`) onto 142 of the
+1,030 spare cells and routes the changed nets on M1 to M5 alone
+(specification section 15, `runs/eco_1.3.rst`). @@VERDICT@@
 
+- **Release 1.2**, commit 261384c, is signed off: its release run ended
+  `SIGNOFF PASS` with three project rows pending (`runs/release_1.2.rst`).
 - **Release 1.1**, commit 488e11b, is not signed off: its release run ended
   `SIGNOFF FAIL` on the synthesized-cell goal, and its placed cells, overflow
   and bus plan missed their targets (`runs/release_1.1.rst`,
