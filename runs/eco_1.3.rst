@@ -13,7 +13,10 @@ database bit for bit (final DEF SHA-256 354338305a36aa28), mapped the change
 onto spare cells, routed the changed nets alone and built the ECO's database.
 The figures below come from run ``eco-build-2`` (``make eco`` at commit
 dd32b07) and from sign-off run ``record-6`` on that layout, unless another run
-is named.
+is named. Run ``eco-build-3`` (commit d9daaea) left one spare out after
+``record-6`` and is the layout of the release run; its cell counts, nets and
+layers equal those of ``eco-build-2``, and its own timing is given in
+section 5.
 
 1. Gate-level change
 ====================
@@ -136,9 +139,14 @@ of the changed registers, the chain link and the tie nets of the used
 spares). The routing session held 110,201 nets as special wiring and routed
 the 221 on M2 to M5 with pin access on M1. Their wiring after the splice uses
 M1 to M5 alone (55 nets on M1 to M3, 11 up to M4, 13 up to M5 among those of
-the base, by the edit's record). The router left 3 markers in the session
-(end-of-line rules on M2 between ``eco_seen_or_45`` and a held net at
-(200.92, 154.66) um), which a second pass did not take up; @@DRCNOTE@@
+the base, by the edit's record). In ``eco-build-2`` the router left 3 markers
+in the session (end-of-line rules on M2 between ``eco_seen_or_45`` and an
+arbiter net held at (200.92, 154.66) um), which further passes did not take
+up, and sign-off's routing check of ``record-6`` failed on the same 4 markers
+in the spliced layout. That spare's input pins lie at the line end of the
+arbiter's M2 wire, so ``ECO_AVOID_SPARES`` leaves ``spare_48_4`` out, and in
+``eco-build-3`` the same gate took another NAND2 and the session ended with
+no marker.
 
 4. Frozen check
 ===============
@@ -154,17 +162,43 @@ Item                                      Result (run ``record-6``)
                                           ``except``
 ``pins``, ``pin_order``, ``outline``      0 changes
 M6 to M9, V5 to V9                        0 changes
-``nets_rerouted``                         @@REROUTED@@
+``nets_rerouted``                         221
 ``cells_moved``, ``cells_resized``        0, 0
-``cells_added``, ``cells_removed``        @@ADDED@@
+``cells_added``, ``cells_removed``        8, 8 (the renamed flops)
 ========================================  ============================================
 
-@@FROZENNOTE@@
+The frozen check counts each renamed spare flop as a cell removed and a cell
+added, although ``except`` lists them and the ``placement`` and
+``clock_tree`` items pass on them, so the goals ``cells_added`` and
+``cells_removed`` fail at 8 each. They stand in ``signoff/pending`` as
+``tool:`` rows, and ``make check-eco-cells`` stands in for them: it pairs a
+renamed cell by master, place and orientation, and finds 0 cells added,
+removed, moved or resized of release 1.2's 1,192,871, with 8 renamed in
+place. Its case, one spare moved by one site, fails as it must.
 
 5. Timing of the new paths
 ==========================
 
-@@NEWPATHS@@
+Sign-off does not report the new paths apart. Its worst slacks of the whole
+layout bound them at each corner, and the flow's own timing of
+``eco-build-3`` (extracted parasitics, SS and FF only) reports them alone,
+as given in the following table.
+
+=======  ======================  ======================  ===================================
+Corner   Setup, whole (ns)       Hold, whole (ns)        New paths, flow (ns)
+=======  ======================  ======================  ===================================
+SS       +0.070                  +0.026                  setup +0.101 (``stage_other[3]``),
+                                                         hold +0.085
+TT       +0.284                  +0.015                  not run
+FF       +0.352                  +0.010                  setup +0.595, hold +0.042
+                                                         (``u_arbiter.request[147]/SI``)
+=======  ======================  ======================  ===================================
+
+The whole-layout figures are those of mode ``func`` in run ``record-6``; in
+mode ``shift`` setup is +4.858, +4.889 and +4.907 ns and hold the same as in
+``func``. The new paths' worst setup is the read byte's data input, which
+the change lengthens by an AOI21 and an INV in the spare group nearest its
+register. No hold or setup fix was needed.
 
 6. Worst setup paths at SS
 ==========================
@@ -172,14 +206,60 @@ M6 to M9, V5 to V9                        0 changes
 The five worst setup paths at SS in mode ``func`` are given in the following
 table (release 1.2: run ``record-5``; release 1.3: run ``record-6``).
 
-@@WORST@@
+=======  ==========  =====================================================
+Release  Slack (ns)  Path
+=======  ==========  =====================================================
+1.2      +0.0707     ``u_arbiter.request[54]`` to ``precedes[17]``
+1.2      +0.0805     ``u_arbiter.request[55]`` to ``precedes[14]``
+1.2      +0.0846     ``u_arbiter.request[54]`` to ``precedes[11]``
+1.2      +0.0909     ``u_arbiter.request[256]`` to ``precedes[24]``
+1.2      +0.0938     ``u_arbiter.request[294]`` to ``precedes[71]``
+1.3      +0.0701     ``u_arbiter.request[54]`` to ``precedes[17]``
+1.3      +0.0801     ``u_arbiter.request[55]`` to ``precedes[14]``
+1.3      +0.0839     ``u_arbiter.request[54]`` to ``precedes[11]``
+1.3      +0.0908     ``u_arbiter.request[256]`` to ``precedes[24]``
+1.3      +0.0936     ``u_arbiter.request[294]`` to ``precedes[71]``
+=======  ==========  =====================================================
+
+The same arbiter compares stay worst, 0.1 to 0.7 ps later, since the chain
+link between ``u_arbiter.request[142]`` and ``[147]`` now carries the first
+ECO stage's scan input.
 
 7. Sign-off
 ===========
 
-@@EXCERPT@@
+``make signoff`` (record mode) on the layout of ``eco-build-2`` ended as
+follows (``build/checks/signoff/signoff.log``)::
+
+    PASS  frozen       16 of 16 items passed, 496 s
+    PASS  equiv        6 of 6 items passed, 868 s
+    PASS  rtl          6 of 6 items passed, 1562 s
+    PASS  slack        36 of 36 items passed, 1958 s
+    PASS  drc          3 of 3 items passed, 2574 s
+    PASS  mutants      2 of 2 items passed, 2794 s
+    PASS  ir           2 of 2 items passed, 3524 s
+    FAIL  routing      4 of 6 items passed, 4219 s
+            fail rules/Lef58EolKeepOut/M2: 3 ... eco_seen_or_45 and u_arbiter._01539_
+            fail rules/Lef58SpacingEndOfLine/M2: 1 ... eco_seen_or_45 and u_arbiter._01539_
+    FAIL  goals        7 of 9 items passed, 0 s
+            fail cells_added: 8 (at most 0)
+            fail cells_removed: 8 (at most 0)
+    SIGNOFF FAIL sequencer_eco1 (not signed off): 27 passed; failed: routing, goals
+
+Its other figures: power 91.2 mW at TT (estimate), drop 1.44% (estimate),
+clock skew 37.4 ps, port skew 18.4 ps, mutants 100% and 90%, bench 4, 4 and
+15 cycles. The project's checks after it passed but check-cells (108,049,
+pending), check-reset-x (a quoting fault in the make rule, since mended; the
+patched RTL then passed by hand) and check-bus-plan (it refused a report
+with two DEFs among its inputs, since mended).
 
 8. Failed or not checked
 ========================
 
-@@NOTCHECKED@@
+* The routing fix (``eco-build-3``) was judged by the router's own markers
+  before the release run, not by a whole record run.
+* The new paths at TT were not reported apart.
+* check-bus-plan and check-reset-x on the RTL did not run to a verdict in
+  ``record-6``; the release run runs both.
+* The two hand-made mutants of the new logic that survive are argued in the
+  design review, section 7.1, and have no test.

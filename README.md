@@ -16,7 +16,13 @@ that an alert shorter than a ring cycle still raises the pin. It is a change
 in metal on release 1.2's routed layout: make rebuilds release 1.2 bit for
 bit, and `make eco` maps the patched RTL's change (`eco/`) onto 142 of the
 1,030 spare cells and routes the changed nets on M1 to M5 alone
-(specification section 15, `runs/eco_1.3.rst`). @@VERDICT@@
+(specification section 15, `runs/eco_1.3.rst`). Release 1.3 is **not signed
+off** yet. Its record run (`record-6`) ended `SIGNOFF FAIL sequencer_eco1` with
+27 checks passed: the routing check found 4 markers at one spare's pins,
+which the next layout avoids, and the goals `cells_added` and
+`cells_removed` count the 8 spare flops renamed to the new registers, which
+stand as `tool:` rows in `signoff/pending` with `make check-eco-cells` in their
+place. The release run on a clean checkout follows in `runs/release_1.3.rst`.
 
 - **Release 1.2**, commit 261384c, is signed off: its release run ended
   `SIGNOFF PASS` with three project rows pending (`runs/release_1.2.rst`).
@@ -27,14 +33,41 @@ bit, and `make eco` maps the patched RTL's change (`eco/`) onto 142 of the
 - **Release 1.0**, commit 0e94d03, is signed off: its release run ended
   `SIGNOFF PASS` (`runs/release_1.0.rst`).
 
-![Layout: macros, bus stations and the M8 and M9 grid](runs/layout.png)
+![Layout of release 1.3 with the spares used in green](runs/layout_eco.png)
 
-The picture shows the final layout's macros (dark), the fixed registers of
-the bus stations and ports (orange), the other cells (grey) and the M8 and M9
-straps of VDD (red) and VSS (blue). `make readme-picture` draws it from the
-final DEF with `scripts/floorplan_picture.py`.
+The picture shows release 1.3's layout: macros (dark), the fixed registers of
+the bus stations and ports (orange), the other cells (grey), the M8 and M9
+straps of VDD (red) and VSS (blue), and the 142 spares that the change used
+(green). `make eco-picture` draws it from the ECO's DEF with
+`scripts/floorplan_picture.py`.
 
 ## Targets and results
+
+The targets of release 1.3 and the results are given in the following
+table, from run `record-6` (sign-off's figures and the project's checks)
+unless named.
+
+| Figure | Release 1.2 | Target of 1.3 | Release 1.3 |
+|---|---|---|---|
+| Sign-off of `sequencer_eco1` with the release bars, clean checkout | (base) SIGNOFF PASS | SIGNOFF PASS | record-6: SIGNOFF FAIL (routing, since mended; goals, `tool:` rows); release run in `runs/release_1.3.rst` |
+| Rebuilt base final DEF, SHA-256 | 354338305a36aa28... | equal | equal (`make eco-base-check`) |
+| `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` | | 0, 0, 0, 0 | 8, 8, 0, 0 by sign-off (the renamed flops, `tool:` rows); 0, 0, 0, 0 by `check-eco-cells` |
+| Layers changed | | M1 to M5, V1 to V4 at most | M6 to M9 and V5 to V9 unchanged (frozen check) |
+| Spares used and left | 1,030 free | reported | 142 used, 888 left (`runs/eco_1.3.rst`, section 2) |
+| Setup, `func`, SS / TT / FF | +0.071 / +0.284 / +0.352 ns | at least +0.040 at SS, 0 elsewhere | +0.070 / +0.284 / +0.352 ns |
+| Setup, `shift`, SS / TT / FF | +4.858 / +4.889 / +4.907 ns | at least 0 | +4.858 / +4.889 / +4.907 ns |
+| Hold, both modes, SS / TT / FF | +0.026 / +0.015 / +0.010 ns | at least 0 | +0.026 / +0.015 / +0.010 ns |
+| Scan | 16 chains of 1,435 and 1,436 | within 10%, new registers on a chain, shifted | 16 chains of 1,435 to 1,443 (chain 7 holds the 8 ECO stages); `check-scan-shift` and `check-chain-trace` pass |
+| Bench: cycles a message, one session, latency | 4.000, 4.000, 15 | 4.000, 4.000, at most 16, new runs pass | 4.000, 4.000, 15; `alert_seen` passes on the RTL and the ECO netlist |
+| `equiv` and `rtl` on the ECO netlist | pass | pass, nothing undecided | pass, pass |
+| Workload power at TT, static drop | 91.2 mW, 1.44% | at most 100.0 mW, 3% | 91.2 mW, 1.44% (estimates) |
+| Floorplan, pin order, bus plan, macro clock | pass | pass on the ECO layout | pin order and macro clock pass; bus plan in the release run |
+| Coverage, mutants | 99.8%, 30 of 30, 18 of 20 | within the limits | pass, 100% and 90% |
+
+Releases 1.2 and earlier are described in `runs/release_1.2.rst`,
+`runs/release_1.1.rst` and `runs/release_1.0.rst`.
+
+### Release 1.2
 
 The outline is frozen at 393.12 x 196.56 um with a 137.16 x 88.56 um
 north-east notch. The targets of release 1.2 and the results are given in the
@@ -126,14 +159,17 @@ block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function sign-off (lock, design, bench, coverage, mutants), unit benches, synthesis and placement, equivalence, early sign-off and the floorplan checks |
+| `make ci` | the test command: the patch of release 1.3 and its synthesis, function sign-off of release 1.3 (lock, design, bench, coverage, mutants) and of release 1.2 (lock, design, bench), unit benches, synthesis and placement, equivalence, early sign-off and the floorplan checks |
+| `make eco` | release 1.2's layout, checked bit for bit, and the change in metal on it (`flow/eco.tcl`, `eco/`) to the ECO's database, DEF and GDS |
+| `make eco-sources`, `make eco-synth`, `make eco-bench` | the patched copy of the sources, its synthesis and its bench |
+| `make eco-taps`, `make eco-equiv`, `make check-eco-cells` | the tap nets and their proofs, the ECO's netlist against the patched synthesis, and the cells of release 1.2 kept in place |
 | `make bench` | the top-level bench's runs in Verilator |
 | `make unit` | the unit benches of the RTL units, in both simulators |
 | `make model` | the protocol models of the session hub (outside CI) |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make gds` | every layout stage to the merged GDS |
-| `make views` | the hand-off views of the next section |
-| `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run --record` and the project's own checks; `SIGNOFF_MODE=--release` applies the release bars instead |
+| `make views` | the hand-off views of release 1.3 (`make base-views`: release 1.2's) |
+| `make signoff` | every stage from a clean checkout to release 1.3's GDS and views, then `signoff run --record` on `signoff/sequencer_eco1.toml` and the project's own checks on the ECO's layout; `SIGNOFF_MODE=--release` applies the release bars instead; `make signoff-base` does the same for release 1.2 alone |
 | `make signoff-only` | the same command and checks on the existing layout |
 | `make equiv-release` | the proof of today's synthesized netlist against release 1.0's RTL (outside CI; undecided in release 1.2) |
 | `make check-cells`, `make check-cts-case`, `make check-macro-clock` | the placed cell count without spares against its target, the clock tree stage's stop on a macro below a gate, and each macro clock against its registers' mean arrival (all in `make signoff`) |
