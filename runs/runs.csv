@@ -74,5 +74,7 @@ ci-10,2026-12-23,977794e,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"
 release-1.2,2026-12-23,261384c,6,whole sign-off (make signoff SIGNOFF_MODE=--release),92808,22968,17177.7,0.0707,0.0,0.0097,4,0,"SIGNOFF PASS, 28 passed; final DEF equal to record-5's (354338305a36aa28); no stage rebuilt after the final stage; project checks pass but check-cells (108,041 against 108,000, pending); 78.6 min (runs/release_1.2.rst)"
 ci-11,2026-12-23,0bf0678,6,.ci/run on a clean clone with an empty HOME,,,,,,,,,"11 passed, 0 failed (signoff-function 835 s, signoff-base-function 89 s, unit 150 s, place 81 s, equiv 64 s, signoff-early 283 s), about 26 min"
 eco-build-1,2026-12-23,69af87f,6,make eco (change in metal on release 1.2),,,,0.0625,0.0,0.0098,,3,"142 spares used, 221 nets rerouted on M1 to M5, eco-equiv EQUIVALENT; flow timing; 3 router markers left in the routing session; flops renamed without escapes (24 clock nets without parasitics in sign-off)"
+eco-build-2,2026-12-23,dd32b07,6,make eco with the flops named as the netlist names its registers,,,,0.0625,0.0,0.0098,,3,"the layout of record-6; 3 router markers left in the routing session at spare_48_4"
 record-6,2026-12-23,dd32b07,6,whole sign-off of sequencer_eco1 (make signoff --record),92657,,17177.7,0.0701,0.0,0.0097,,4,"SIGNOFF FAIL, 27 passed; routing (4 markers at spare_48_4) and goals (cells_added and cells_removed 8, the renamed flops; tool rows); 91.2 mW, drop 1.44% (runs/eco_1.3.rst)"
 eco-build-3,2026-12-23,d9daaea,6,make eco with spare_48_4 left out,,,,0.0626,0.0,0.0098,,0,"no router marker; new paths setup +0.101 ns SS, hold +0.042 ns FF (flow timing)"
+release-1.3a,2026-12-23,d9daaea,6,whole sign-off of sequencer_eco1 (make signoff SIGNOFF_MODE=--release) on a clean clone,,,,,,,,,"stopped by hand at about 20 min, before its verdict, to land within the session's six hours; to be run again"
