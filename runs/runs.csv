@@ -77,4 +77,4 @@ eco-build-1,2026-12-23,69af87f,6,make eco (change in metal on release 1.2),,,,0.
 eco-build-2,2026-12-23,dd32b07,6,make eco with the flops named as the netlist names its registers,,,,0.0625,0.0,0.0098,,3,"the layout of record-6; 3 router markers left in the routing session at spare_48_4"
 record-6,2026-12-23,dd32b07,6,whole sign-off of sequencer_eco1 (make signoff --record),92657,,17177.7,0.0701,0.0,0.0097,,4,"SIGNOFF FAIL, 27 passed; routing (4 markers at spare_48_4) and goals (cells_added and cells_removed 8, the renamed flops; tool rows); 91.2 mW, drop 1.44% (runs/eco_1.3.rst)"
 eco-build-3,2026-12-23,d9daaea,6,make eco with spare_48_4 left out,,,,0.0626,0.0,0.0098,,0,"no router marker; new paths setup +0.101 ns SS, hold +0.042 ns FF (flow timing)"
-release-1.3a,2026-12-23,d9daaea,6,whole sign-off of sequencer_eco1 (make signoff SIGNOFF_MODE=--release) on a clean clone,,,,,,,,,"stopped by hand at about 20 min, before its verdict, to land within the session's six hours; to be run again"
+release-1.3a,2026-12-23,d9daaea,6,whole sign-off of sequencer_eco1 (make signoff SIGNOFF_MODE=--release) on a clean clone,,,,,,,,,"stopped by hand after about 28 min, before its verdict (rebuilt base and ECO equal to the working ones; size, structure, design, crossings, bench, frozen, coverage and equiv passed), to land within the session's six hours; to be run again"
