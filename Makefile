@@ -23,27 +23,21 @@ include model/model.mk
 include flow/flow.mk
 include scripts/scripts.mk
 include tb/bench.mk
-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off runs
 # ------------------------------------------------------------------------------
 
-SIGNOFF_CONFIG ?= signoff/sequencer_eco1.toml
-BASE_CONFIG    := signoff/sequencer.toml
+SIGNOFF_CONFIG ?= signoff/sequencer.toml
 PLACED_DEF     := build/flow/place/sequencer.def
 
 .PHONY: signoff-function signoff-early signoff signoff-only
 
-# The ECO's function checks run on the patched copy of the sources
-signoff-function: eco-sources
+signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-signoff-base-function:
-	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/base_function
-
 signoff-early: place
-	signoff run $(BASE_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
@@ -60,14 +54,13 @@ SIGNOFF_OUT      = build/signoff/full
 # figures with that record, which a release run may not write.
 SIGNOFF_MODE ?= --record
 SIGNOFF_LOGS     = $(CHECKS_OUT)/signoff
-SIGNOFF_LAYOUT  ?= $(BUILD)/eco/final
-SIGNOFF_CHAINS  ?= $(BUILD)/eco/final/scan_chains.txt
-SIGNOFF_RTL     ?= $(shell cat $(BUILD)/eco/rtl_files.txt)
+SIGNOFF_LAYOUT  ?= $(FLOW_OUT)/final
+SIGNOFF_CHAINS  ?= $(FLOW_OUT)/place/scan_chains.txt
+SIGNOFF_RTL     ?= $(RTL_FILES)
 FINAL_NETLIST    = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).v
 SIGNOFF_DEF      = $(SIGNOFF_LAYOUT)/$(DESIGN_NAME).def
 SIGNOFF_STEPS    = signoff check-slvt check-port-skew check-scan-shift check-chain-trace check-reset-x \
-                   check-reset-x-netlist check-bus-plan check-pin-order check-cells check-cts-case check-macro-clock \
-                   check-eco-cells check-eco-cells-case check-scan-eco-case
+                   check-reset-x-netlist check-bus-plan check-pin-order check-cells check-cts-case check-macro-clock
 
 # $(call signoff_step,NAME,COMMAND): runs one step into its log and keeps its
 # exit status, so that the steps behind it still run.
@@ -101,29 +94,15 @@ define signoff_steps
 @$(call signoff_check,check-cells,CELLS_DESIGN=$(SIGNOFF_DEF))
 @$(call signoff_check,check-cts-case,)
 @$(call signoff_check,check-macro-clock,MACRO_CLOCK_DESIGN=$(SIGNOFF_DEF))
-@$(call signoff_check,check-eco-cells,ECO_CELLS_DEF=$(SIGNOFF_DEF))
-@$(call signoff_check,check-eco-cells-case,)
-@$(call signoff_check,check-scan-eco-case,)
 @$(signoff_summary)
 endef
 
-# From the sources to release 1.2's layout, the change in metal on it and
-# the ECO's hand-off views, then every step on the ECO's layout
-signoff: eco views
+# From the sources to GDS and the hand-off views, then every step
+signoff: gds views
 	$(signoff_steps)
 
-# Release 1.2 alone, under its own configuration
-signoff-base: gds base-views
-	$(MAKE) signoff-only SIGNOFF_CONFIG=$(BASE_CONFIG) SIGNOFF_LAYOUT=$(FLOW_OUT)/final \
-	  SIGNOFF_CHAINS=$(FLOW_OUT)/place/scan_chains.txt SIGNOFF_RTL='$(RTL_FILES)' SIGNOFF_OUT=build/signoff/base
-
-# Hand-off views of the ECO's layout, and of release 1.2's
-.PHONY: views base-views check-chain-trace
-views: eco
-	$(MAKE) layout-views VIEWS_FROM=$(BUILD)/eco/final VIEWS_OUT=$(BUILD)/eco/views \
-	  VIEWS_CHAINS=$(BUILD)/eco/final/scan_chains.txt VIEWS_SPARES_USED=$(BUILD)/eco/edit/spares_used.tsv
-
-base-views: gds
+.PHONY: views check-chain-trace
+views: gds
 	$(MAKE) layout-views
 
 # The chains of a routed layout traced against its chain view
@@ -138,8 +117,7 @@ signoff-only:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := eco-sources eco-synth signoff-function signoff-base-function unit place equiv signoff-early check-floorplan \
-            check-floorplan-case check-station-case
+CI_STEPS := signoff-function unit place equiv signoff-early check-floorplan check-floorplan-case check-station-case
 
 .PHONY: ci
 ci:

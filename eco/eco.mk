@@ -106,3 +106,4 @@ eco-picture:
 eco-tap-distances:
 	python3 $(ROOT)/scripts/eco_tap_distances.py $(ECO_FINAL_DIR)/$(DESIGN_NAME).def \
 	  $(ECO_OUT)/edit/spares_used.tsv $(ECO_OUT)/edit/taps_used.tsv | tee $(ECO_OUT)/tap_distances.txt
+include $(ROOT)/tools/eco.mk

@@ -41,6 +41,13 @@ package seq_ref_model_pkg;
   // A ring write takes effect in the core within 16 core cycles after the
   // ring edge that samples its data byte; one more covers the edge count.
   localparam int CONFIG_CYCLES       = 17;
+
+  // A complete message counts toward its session's alert in ALERT_PORTS
+  // from ALERT_LAG cycles after its last beat at the latest, and the alert
+  // follows a change of threshold or mask within ALERT_LAG cycles. The
+  // interface states no bound for this, so the bench allows the commit
+  // steps of the latency budget and the alert's own register.
+  localparam int ALERT_LAG           = 4;
   localparam int FLUSH_SETTLE        = 1024;
   localparam int AGE_LIMIT           = (1 << AGE_BITS) - 1;
   localparam int MAX_BEATS           = 8;
@@ -52,6 +59,7 @@ package seq_ref_model_pkg;
   localparam int ADDRESS_ID             = 'h0000;
   localparam int ADDRESS_SESSIONS       = 'h0001;
   localparam int ADDRESS_ALERT_PORTS    = 'h0008;
+  localparam int ADDRESS_ALERT_SEEN     = 'h0009;
   localparam int ADDRESS_AGE_SATURATED  = 'h0020;
   localparam int ADDRESS_STALE_DISCARDS = 'h0021;
   localparam int ADDRESS_SENT           = 'h0022;
@@ -102,6 +110,15 @@ package seq_ref_model_pkg;
     longint hi;
     int     beats;
   } pop_t;
+
+  // A write of ALERT_SEEN that acts at some edge of [lo, hi]; one that a
+  // ring reset may have cut is not certain
+  typedef struct {
+    longint   lo;
+    longint   hi;
+    bit [7:0] bits;
+    bit       certain;
+  } seen_clear_t;
 
   // ---------------------------------------------------------------------------
   // One message as seen at an ingress port
@@ -241,6 +258,11 @@ package seq_ref_model_pkg;
 
     // Counter clears: address to edge of the clearing write
     longint          clear_edge[int];
+
+    // ALERT_SEEN: its clears, and edges at which a port's alert was surely
+    // up, as quiet reads of ALERT_PORTS found it
+    seen_clear_t     seen_clears[$];
+    longint          seen_points[PORTS][$];
 
     // Figures
     int              max_latency;
@@ -465,6 +487,10 @@ package seq_ref_model_pkg;
       beats_sent  = 0;
       beat_edges.delete();
       clear_edge.delete();
+      seen_clears.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        seen_points[p].delete();
+      end
       stale_expected = 0;
       stale_expected_edge.delete();
     endfunction
@@ -1311,6 +1337,203 @@ package seq_ref_model_pkg;
         return 0;
       end
       return UNKNOWN;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // ALERT_SEEN
+    // -------------------------------------------------------------------------
+
+    function void seen_clear(bit [7:0] bits, longint lo, longint hi, bit certain);
+      if (bits != 0) begin
+        seen_clears.push_back('{lo: lo, hi: hi, bits: bits, certain: certain});
+      end
+      if (trace) begin
+        $display("TRACE edge %0d: ALERT_SEEN write of 0x%02h acts in cycles %0d to %0d", now, bits, lo, hi);
+      end
+    endfunction
+
+    function void seen_point(bit [7:0] bits, longint edge_index);
+      for (int p = 0; p < PORTS; p++) begin
+        if (bits[p]) begin
+          seen_points[p].push_back(edge_index);
+        end
+      end
+    endfunction
+
+    // Edges at which a message may hold (sure = 0), or surely holds
+    // (sure = 1), a complete slot that counts toward its session's alert. A
+    // message that has not left surely holds its slot only until the
+    // earliest pop that the departures so far allow.
+    function bit count_span(seq_message message, bit sure, output longint first, output longint last);
+      longint limit;
+      first = 0;
+      last  = -1;
+      if (sure) begin
+        if (!accept_definite(message) || message.lost_by_reset) begin
+          return 0;
+        end
+        first = message.last_edge + ALERT_LAG;
+        if (message.departed) begin
+          last = message.pop_lb - 1;
+        end
+        else begin
+          last = message.last_edge + 2;
+          if (chain_valid && chain_lb + POP_SPACING - 1 > last) begin
+            last = chain_lb + POP_SPACING - 1;
+          end
+        end
+        for (int i = 0; i < flushes[message.session].size(); i++) begin
+          if (flushes[message.session][i].hi >= message.first_edge && flushes[message.session][i].lo - 1 < last) begin
+            last = flushes[message.session][i].lo - 1;
+          end
+        end
+      end
+      else begin
+        if (!accept_possible(message)) begin
+          return 0;
+        end
+        first = message.last_edge;
+        last  = 64'h3fff_ffff_ffff_ffff;
+        if (message.departed) begin
+          last = message.pop_ub + RELEASE_SETTLE + ALERT_LAG;
+          if (message.valid_edge > last) begin
+            last = message.valid_edge;
+          end
+        end
+        for (int i = 0; i < flushes[message.session].size(); i++) begin
+          limit = flushes[message.session][i].hi + RELEASE_SETTLE + ALERT_LAG;
+          if (flushes[message.session][i].lo > message.first_edge && limit < last) begin
+            last = limit;
+          end
+        end
+      end
+      return first <= last;
+    endfunction
+
+    // Whether a session's alert may be up (sure = 0), or surely is, at an
+    // edge. The threshold and the mask count as they were ALERT_LAG edges
+    // before as well as at the edge.
+    function bit session_alert_at(int session, longint edge_index, bit sure);
+      int     threshold_now;
+      int     threshold_before;
+      int     mask_now;
+      int     mask_before;
+      int     threshold;
+      int     count;
+      longint first;
+      longint last;
+      threshold_now    = state_at(FIELD_THRESHOLD, session, edge_index);
+      threshold_before = state_at(FIELD_THRESHOLD, session, edge_index - ALERT_LAG);
+      mask_now         = state_at(FIELD_MASK, session, edge_index);
+      mask_before      = state_at(FIELD_MASK, session, edge_index - ALERT_LAG);
+      if (sure) begin
+        if (mask_now != 0 || mask_before != 0 || threshold_now == UNKNOWN || threshold_now != threshold_before) begin
+          return 0;
+        end
+        threshold = threshold_now & 'hf;
+      end
+      else begin
+        if (mask_now == 1 && mask_before == 1) begin
+          return 0;
+        end
+        if (threshold_now == UNKNOWN || threshold_before == UNKNOWN) begin
+          threshold = 1;
+        end
+        else if ((threshold_now & 'hf) == 0 || (threshold_before & 'hf) == 0) begin
+          threshold = ((threshold_now | threshold_before) & 'hf);
+        end
+        else begin
+          threshold = ((threshold_now & 'hf) < (threshold_before & 'hf)) ? (threshold_now & 'hf) : (threshold_before & 'hf);
+        end
+      end
+      if (threshold == 0) begin
+        return 0;
+      end
+      count = 0;
+      for (int i = 0; i < history[session].size(); i++) begin
+        if (count_span(history[session][i], sure, first, last) && first <= edge_index && edge_index <= last) begin
+          count++;
+        end
+      end
+      return count >= threshold;
+    endfunction
+
+    // Whether a port's alert may be up, or surely is, at some edge of
+    // [first, last]. Counts change only where a span begins, and the
+    // configuration where a change window opens or settles, so only those
+    // edges are tried.
+    function bit port_alert_during(int port, longint first, longint last, bit sure);
+      longint tried[$];
+      longint span_first;
+      longint span_last;
+      int     session;
+      if (first > last) begin
+        return 0;
+      end
+      for (int i = 0; i < seen_points[port].size(); i++) begin
+        if (seen_points[port][i] >= first && seen_points[port][i] <= last) begin
+          return 1;
+        end
+      end
+      for (int s = 0; s < SESSIONS_PER_PORT; s++) begin
+        session = port * SESSIONS_PER_PORT + s;
+        tried.delete();
+        tried.push_back(first);
+        for (int i = 0; i < history[session].size(); i++) begin
+          if (count_span(history[session][i], sure, span_first, span_last) && span_first > first && span_first <= last) begin
+            tried.push_back(span_first);
+          end
+        end
+        for (int i = 0; i < changes[FIELD_THRESHOLD][session].size(); i++) begin
+          tried.push_back(changes[FIELD_THRESHOLD][session][i].lo);
+          tried.push_back(changes[FIELD_THRESHOLD][session][i].hi + ALERT_LAG);
+        end
+        for (int i = 0; i < changes[FIELD_MASK][session].size(); i++) begin
+          tried.push_back(changes[FIELD_MASK][session][i].lo);
+          tried.push_back(changes[FIELD_MASK][session][i].hi + ALERT_LAG);
+        end
+        foreach (tried[i]) begin
+          if (tried[i] >= first && tried[i] <= last && session_alert_at(session, tried[i], sure)) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // ALERT_SEEN as a read that samples it at some edge of [first, last]
+    // finds it: the bits that must be set, and those that may be. A bit is
+    // surely set by an alert before the read and after every clear that may
+    // act before the read; a set and a clear in one cycle leave it set. It
+    // may be set by an alert up to the read that no clear surely followed.
+    // What came before the last core reset is no longer kept, so a read that
+    // may have sampled before it is left open.
+    function void seen_range(longint first, longint last, output bit [7:0] must, output bit [7:0] may);
+      longint from_sure;
+      longint from_may;
+      must = 0;
+      may  = 0;
+      if (in_reset || first <= reset_edge) begin
+        may = 8'hff;
+        return;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        from_sure = reset_edge + 1;
+        from_may  = reset_edge + 1;
+        foreach (seen_clears[i]) begin
+          if (!seen_clears[i].bits[p]) begin
+            continue;
+          end
+          if (seen_clears[i].lo <= last && seen_clears[i].hi > from_sure) begin
+            from_sure = seen_clears[i].hi;
+          end
+          if (seen_clears[i].certain && seen_clears[i].hi < first && seen_clears[i].lo > from_may) begin
+            from_may = seen_clears[i].lo;
+          end
+        end
+        must[p] = port_alert_during(p, from_sure, first - 1, 1);
+        may[p]  = must[p] || port_alert_during(p, from_may, last, 0);
+      end
     endfunction
 
     // -------------------------------------------------------------------------
