@@ -59,6 +59,7 @@ Station         Registers                                          Box
 time_input      ``u_time_dist.input_*``                            6 um wide at the west core edge, level with the 65 time pins
 time_west       ``u_time_dist.west_*``                             12 um wide at the west core edge, south band
 time_south_n    ``u_time_dist.south_time[n]``, ``south_valid[n]``  12 um wide, centered at x = (2n + 1) W/8, south band
+                and ``south_ready[n]``
 stamp_p         ``u_time_dist.stamp_time``, ``stamp_valid`` and    12 um wide, centered on port p's eighth of the south edge, south band
                 ``stamp_strobe`` of port p
 feed_0, feed_1  ``u_time_dist.feed_time[k]``, ``feed_valid[k]``    12 um wide from x = 0.22W and 0.43W, level with the time pins

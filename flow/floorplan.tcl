@@ -428,7 +428,8 @@ station time_west  [list $margin [expr {$margin + 1.5}] [expr {$margin + 12}] $s
 for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {(2 * $pair + 1) * $segment}]
   station time_south_$pair [list [expr {$x - 6}] [expr {$margin + 1.5}] [expr {$x + 6}] $south] \
-    [list "u_time_dist.south_time\[$pair\]\[*" "u_time_dist.south_valid\[$pair\]*"]
+    [list "u_time_dist.south_time\[$pair\]\[*" "u_time_dist.south_valid\[$pair\]*" \
+      "u_time_dist.south_ready\[$pair\]*"]
 }
 # The stamper outputs are an array port of the unit, which synthesis flattens
 # with the last port first: port p's time bit b is stamp_time[24 (7 - p) + b].

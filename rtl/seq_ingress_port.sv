@@ -17,7 +17,7 @@ module seq_ingress_port
   input  logic                   s_tvalid,
   output logic                   s_tready,
   input  logic [TIME_BITS-1:0]   stamp_time,
-  input  logic                   stamp_valid,
+  input  logic                   stamp_ready,
   input  logic                   age_strobe,
   input  logic [EPOCH_BITS-1:0]  session_epoch [SESSIONS_PER_PORT],
   input  logic                   session_mask [SESSIONS_PER_PORT],
@@ -210,6 +210,10 @@ module seq_ingress_port
   logic keep_word;
   logic rollback;
   logic finish;
+  logic pending_masked;
+  logic pending_no_slot;
+  logic screen;
+  logic screened;
 
   assign keep_full = beat_keep == 8'hFF;
   assign keep_half = beat_keep == 8'h0F;
@@ -230,11 +234,21 @@ module seq_ingress_port
   assign rollback  = carry && next_bad;
   assign finish    = carry && !next_bad && beat_last;
 
+  // A well-formed first beat to a masked session or to one without a free
+  // slot discards the message, but its later beats are still checked, since
+  // a malformed message counts as malformed before either outcome: the
+  // outcome pending from the first beat counts at the last beat only if no
+  // beat was bad.
+  assign screen    = open_beat && in_message && discarding && (pending_masked || pending_no_slot);
+  assign screened  = screen && !next_bad;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      after_reset <= 1'b1;
-      in_message  <= 1'b0;
-      discarding  <= 1'b0;
+      after_reset     <= 1'b1;
+      in_message      <= 1'b0;
+      discarding      <= 1'b0;
+      pending_masked  <= 1'b0;
+      pending_no_slot <= 1'b0;
     end
     else begin
       if (beat_valid && beat_last) begin
@@ -248,6 +262,14 @@ module seq_ingress_port
       end
       else if (carry) begin
         discarding <= next_bad;
+      end
+      if (start) begin
+        pending_masked  <= !first_bad && selected_mask;
+        pending_no_slot <= !first_bad && !selected_mask && selected_full;
+      end
+      else if (screen && (next_bad || beat_last)) begin
+        pending_masked  <= 1'b0;
+        pending_no_slot <= 1'b0;
       end
     end
   end
@@ -281,7 +303,7 @@ module seq_ingress_port
     else begin
       message_age   <= age_advance(message_age, age_strobe);
       message_stale <= message_stale || session_flag(epoch_moved, message_session);
-      if (keep_word) begin
+      if (keep_word || screened) begin
         next_beat <= next_beat + 1'b1;
       end
     end
@@ -296,9 +318,9 @@ module seq_ingress_port
       drop_reset     <= 1'b0;
     end
     else begin
-      drop_malformed <= (start && first_bad) || rollback;
-      drop_masked    <= start && !first_bad && selected_mask;
-      drop_no_slot   <= start && !first_bad && !selected_mask && selected_full;
+      drop_malformed <= (start && first_bad) || rollback || (screen && next_bad);
+      drop_masked    <= screened && beat_last && pending_masked;
+      drop_no_slot   <= screened && beat_last && pending_no_slot;
       drop_reset     <= beat_valid && after_reset && beat_last;
     end
   end
@@ -545,7 +567,9 @@ module seq_ingress_port
   end
 
   // Two beats can arrive after tready is decided, one in the port register
-  // and one in flight, so tready falls at two free words or fewer.
+  // and one in flight, so tready falls at two free words or fewer. The
+  // stamper's copy must be valid in this cycle and the next (stamp_ready),
+  // since a beat taken at the end of a cycle is stamped in the next.
   logic ready_state;
 
   always_ff @(posedge clk) begin
@@ -553,7 +577,7 @@ module seq_ingress_port
       ready_state <= 1'b0;
     end
     else begin
-      ready_state <= stamp_valid
+      ready_state <= stamp_ready
                   && (buffer_count <= POINTER_BITS'(BUFFER_WORDS - 3))
                   && !any_alert;
     end

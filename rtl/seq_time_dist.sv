@@ -13,6 +13,7 @@ module seq_time_dist
   output logic                 time_out_valid,
   output logic [TIME_BITS-1:0] stamp_time   [PORTS],
   output logic                 stamp_valid  [PORTS],
+  output logic                 stamp_ready  [PORTS],
   output logic                 stamp_strobe [PORTS],
   output logic                 hub_strobe
 );
@@ -89,6 +90,7 @@ module seq_time_dist
 
   logic [TIME_BITS-1:0] south_time  [SOUTH_STATIONS];
   logic                 south_valid [SOUTH_STATIONS];
+  logic                 south_ready [SOUTH_STATIONS];
 
   for (genvar station = 0; station < SOUTH_STATIONS; station++) begin : g_south_stage
 
@@ -96,11 +98,18 @@ module seq_time_dist
       south_time[station] <= west_time;
     end
 
+    // The stampers' copy is valid in the next cycle (west_valid) and in the
+    // one after it (input_valid): a port's tready register takes this, so
+    // that tready is high only in a cycle whose copy and the next cycle's
+    // copy are both valid, and no first beat reaches the port register in a
+    // cycle whose copy is invalid.
     always_ff @(posedge clk) begin
       if (reset) begin
         south_valid[station] <= 1'b0;
+        south_ready[station] <= 1'b0;
       end else begin
         south_valid[station] <= west_valid;
+        south_ready[station] <= west_valid && input_valid;
       end
     end
 
@@ -122,6 +131,8 @@ module seq_time_dist
     logic toggle;
 
     assign toggle = south_time[STATION][AGE_STROBE_BIT] ^ stamp_time[port][AGE_STROBE_BIT];
+
+    assign stamp_ready[port] = south_ready[STATION];
 
     always_ff @(posedge clk) begin
       stamp_time[port] <= south_time[STATION];

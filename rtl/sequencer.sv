@@ -189,6 +189,7 @@ module sequencer
 
   logic [TIME_BITS-1:0] stamp_time   [PORTS];
   logic                 stamp_valid  [PORTS];
+  logic                 stamp_ready  [PORTS];
   logic                 stamp_strobe [PORTS];
   logic                 hub_strobe;
 
@@ -201,6 +202,7 @@ module sequencer
     .time_out_valid (time_out_valid),
     .stamp_time     (stamp_time),
     .stamp_valid    (stamp_valid),
+    .stamp_ready    (stamp_ready),
     .stamp_strobe   (stamp_strobe),
     .hub_strobe     (hub_strobe)
   );
@@ -317,7 +319,7 @@ module sequencer
       .s_tvalid          (port_tvalid[port]),
       .s_tready          (port_tready[port]),
       .stamp_time        (stamp_time[port]),
-      .stamp_valid       (stamp_valid[port]),
+      .stamp_ready       (stamp_ready[port]),
       .age_strobe        (stamp_strobe[port]),
       .session_epoch     (port_epoch),
       .session_mask      (port_mask),

@@ -155,7 +155,8 @@ define_end time_west box [list $margin [expr {$margin + 1.5}] [expr {$margin + 1
 for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {(2 * $pair + 1) * $segment}]
   define_end time_south_$pair box [list [expr {$x - 6}] [expr {$margin + 1.5}] [expr {$x + 6}] $south] \
-    [list "u_time_dist.south_time\[$pair\]\[*" "u_time_dist.south_valid\[$pair\]*"]
+    [list "u_time_dist.south_time\[$pair\]\[*" "u_time_dist.south_valid\[$pair\]*" \
+      "u_time_dist.south_ready\[$pair\]*"]
 }
 
 # Synthesis flattens the stampers' outputs, unpacked arrays, into vectors
