@@ -298,6 +298,14 @@ Setting                      Shift mode
 Scan port budgets            4.0 ns in and out
 ===========================  ===============================================
 
+One waveform on both clocks serves shift alone, where the shift constraints
+drop hold on the first stages of the ring-to-core crossing. In a capture
+cycle those 47 flops would miss hold, because the core tree reaches them
+about 230 ps after the ring tree reaches the flops that feed them (section
+4). In capture, ``clk`` and ``ring_clk`` must therefore not pulse in the same
+cycle, or the first stages of the ring-to-core crossing in ``u_ring_cdc``
+must be masked.
+
 In functional mode the chip must hold ``scan_en`` and ``scan_mode`` low.
 Sign-off compares the RTL, which has no chains, with the netlist under these
 values, and lists the scan ports as inserted at layout (the ``[[inserted]]``

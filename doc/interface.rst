@@ -81,8 +81,10 @@ stamper sees chip time through the same register depth (4 cycles from
 ``time_in``), so arrival times of different ports compare directly.
 
 The outcomes at the first beat and at the last beat are given in the
-following table, in order of precedence. A dropped message leaves no trace
-beyond its counter.
+following table, in order of precedence. A message to a masked session or to
+one without a free slot is still checked to its last beat, so a malformed
+one counts only DROP_MALFORMED. A dropped message leaves no trace beyond its
+counter.
 
 ============================================================  ========================
 Condition                                                     Outcome
@@ -94,13 +96,15 @@ session without a free slot at the first beat                 dropped, DROP_NO_S
 otherwise                                                     accepted, ACCEPTED
 ============================================================  ========================
 
-``in<p>_tready`` is low while the core is in reset, while the port's stamper
-has no valid time, while the port's write buffer has 2 or fewer of its 6 words
-free, and while any unmasked session of the port has used slots at or above a
+``in<p>_tready`` is low while the core is in reset, in every cycle whose
+chip-time copy is invalid and in the cycle before it (a beat taken at the end
+of a cycle is stamped in the next), while the port's write buffer has 2 or
+fewer of its 6 words free, and while any unmasked session of the port has used slots at or above a
 nonzero threshold, counting its messages from the last beat until their pop. A
 threshold above ``K`` (11 to 15) is never reached. The message in progress is
-not counted there, and one message can start in the cycle after the compare
-rises. Used slots in STATUS and for the DROP_NO_SLOT rule count a message from
+not counted there. The compare rises in the cycle after the last beat is in
+the port register, and ``tready`` is low from the cycle after that, so one
+message can start in the cycle after the compare rises. Used slots in STATUS and for the DROP_NO_SLOT rule count a message from
 its first beat until its pop. A pop frees its slot for a first beat at the
 port 4 cycles after the pop at the latest.
 
@@ -136,7 +140,9 @@ Bits     Field
 The beats of a message are contiguous unless ``eg_tready`` is low. The block
 never lowers ``eg_tvalid`` inside a message while it has the message's next
 beat, and sustains one 64-byte message every 4 cycles while an eligible head
-exists and ``eg_tready`` is high.
+exists and ``eg_tready`` is high. After a stall that filled the egress FIFO
+of 12 beats, the first message popped after ``eg_tready`` rises may start up
+to 3 cycles late, because pops come only at the pop slot with 4 free beats.
 
 Messages leave in key order among eligible heads, with the key order and
 eligibility of the specification, sections 5.1 and 5.2. Each session's
@@ -146,9 +152,15 @@ messages leave in the order in which they arrived.
 ============
 
 ``time_out`` and ``time_out_valid`` equal ``time_in`` and ``time_in_valid``
-exactly 4 cycles of ``clk`` earlier, in every cycle after reset. The block
-uses only ``time_in[23:0]`` itself. Time may advance by any amount between
-cycles, and the block takes it as given.
+exactly 4 cycles of ``clk`` earlier, from the 4th cycle after the core leaves
+reset. The valid stages are reset, so ``time_out_valid`` is 0 during a core
+reset and until then. The block uses only ``time_in[23:0]`` itself.
+
+Time may advance by any amount between cycles, and the block takes it as
+given. The key order of the specification, section 5.1, is exact while time
+advances by less than 2^21 ticks a cycle. After a larger step, keys of one
+age can spread over half the circle or more, and such keys leave in any
+order.
 
 5. Control ring
 ===============
@@ -156,8 +168,9 @@ cycles, and the block takes it as given.
 5.1 Frames
 ----------
 
-A frame is four bytes on consecutive valid cycles, the first with
-``ring_rx_sof`` high. The bytes are listed in the following table.
+A frame is four bytes on four consecutive ``ring_clk`` cycles, each with
+``ring_rx_valid`` high, the first with ``ring_rx_sof`` high. A gap inside a
+frame is not allowed. The bytes are listed in the following table.
 
 =====  ===================
 Byte   Content
@@ -211,8 +224,10 @@ back at 1.25 ns or less            executed from at most 13 ring cycles after th
                                    rising edge of ``clk`` at that period
 =================================  ===========================================================
 
-Between these bounds a frame may get either answer, and an executed frame has
-its effect as follows. In shift mode the core clock runs at 10 ns, so every
+After power-up, frames for this block are executed from at most 16
+``ring_clk`` cycles after the first ring reset ends, within the other bounds
+of this section. Between these bounds a frame may get either answer, and an
+executed frame has its effect as follows. In shift mode the core clock runs at 10 ns, so every
 frame for this block leaves with NOT_EXECUTED = 1.
 
 A write that leaves executed is applied exactly once. While four writes wait
@@ -223,7 +238,8 @@ after it runs again. Section 6 gives the resets that meet them.
 
 A read that leaves executed carries the register's value if ``clk`` runs at
 1.43 ns or less throughout the ring cycle after its header leaves. Otherwise
-its data byte can be 0x00 or the value of an earlier read of this block, which
+its data byte can be 0x00 or the value fetched for an earlier read of this
+block, one that left NOT_EXECUTED included, which
 can happen only inside the bounds of the table. A read whose header leaves
 in the first ring cycle after ``clk`` runs again can return the value from
 before the writes that waited in the crossing.
@@ -267,7 +283,7 @@ Address            Name             Access  Reset    Meaning
 0x0100 + 16p + 1   DROP_NO_SLOT     RC      0x00     port p, saturating
 0x0100 + 16p + 2   DROP_MASKED      RC      0x00     port p, saturating
 0x0100 + 16p + 3   DROP_RESET       RC      0x00     port p, saturating
-0x0100 + 16p + 4   ACCEPTED         RC      0x00     port p, committed messages, wrapping
+0x0100 + 16p + 4   ACCEPTED         RC      0x00     port p, commits, those that a flush discards included, wrapping
 0x1000 + 8g + 0    RATE             RW      0x00     tokens added per walker visit
 0x1000 + 8g + 1    BURST_LO         RW      0xFF     burst bits 7:0
 0x1000 + 8g + 2    BURST_HI         RW      0x0F     burst bits 11:8, bits 7:4 read 0
@@ -284,6 +300,13 @@ behind a write to the same register returns the written value. A write takes
 effect in the core within 16 core cycles after the ring edge that samples its
 data byte, and a flush acts on its session within 20 core cycles after that
 edge.
+
+Each counter counts within 3 cycles of its event: a drop after the beat that
+decides it is in the port register, ACCEPTED after the session table takes
+the commit, and SENT after the message's last egress beat.
+
+Tokens reset to 0, and a pop charges them only while CAP_EN is 1, so a
+session whose cap was off holds up to its burst when the cap is turned on.
 
 AGE_SATURATED counts a key once, when it is taken into the sorter from the
 insert arbiter or the re-insertion register with age 3, or popped from there
@@ -316,6 +339,9 @@ ALERT_SEEN meets an alert, the outcome is given in the following table.
      - Lost. After the core reset the register holds its reset value, whether
        the write reached the core before the reset, was dropped in the crossing
        or was refused at its push. It is never applied after the reset.
+   * - Ring write for this block answered as executed after ``rst_n`` fell,
+       before the NOT_EXECUTED answers begin
+     - Applied once or lost.
    * - Ring reset while a write frame for this block passes the node
      - Applied when ``ring_rst_n`` is still high at the ring edge that samples
        byte 2 (address bits 7:0), and lost when it is low there (either, when
@@ -363,6 +389,8 @@ ALERT_SEEN meets an alert, the outcome is given in the following table.
        cycle of the loop's read.
    * - Ring read of a counter in the cycle it counts
      - The value read is either the old or the new count (order free).
+   * - Clear of an RC counter and its event in one cycle
+     - The event counts after the clear, so none is lost.
    * - Clear and set of one ALERT_SEEN bit in one cycle
      - The bit stays set, so a bit cannot be cleared while its port's alert
        stays up. A write of 1 that acts after the alert has ended clears it.

@@ -212,7 +212,8 @@ granted entry.
 
 A pop reads its message from the bank in ``ceil(words/4)`` consecutive
 cycles, beat ``j`` at address ``{slot, j}`` of both macros (A in the low 64
-bits), charges the session's tokens, and returns the slot to the port. The
+bits), charges the session's tokens while its CAP_EN is 1, and returns the
+slot to the port. The
 session table then reads the next head's time and length from the meta store
 and re-inserts it.
 
@@ -272,15 +273,21 @@ the first of the following rules that tells them apart.
 
 The age of a key counts the boundaries of chip time at multiples of 2^21
 ticks crossed since the message arrived, and saturates at 3. A boundary
-counts when the stampers' time changes bit 21 between two cycles in which it
-is valid, so the first valid time after a reset crosses none. Every register
-that holds a key advances its age in the cycle in which the stampers' time
-crosses such a boundary, whether it keeps the key or passes it on. A key with
-a higher age therefore arrived strictly earlier, and two keys with equal ages
+counts when the stampers' time changes bit 21 between two consecutive cycles
+in which it is valid, so the first valid time after a reset crosses none.
+Every register that holds a key advances its age in the cycle in which the
+stampers' time crosses such a boundary, whether it keeps the key or passes it
+on. A key with a higher age therefore arrived strictly earlier.
+
+While time advances by less than 2^21 ticks a cycle, two keys with equal ages
 below 3 lie within 2^21 ticks of each other, where the wrapped compare is
-exact. The order is exact for every pair of keys except two saturated keys
-more than 2^23 ticks (9.9 ms at one tick a cycle) apart, which are ordered by
-the wrapped compare of their times.
+exact. The order is then exact for every pair of keys except two saturated
+keys more than 2^23 ticks (9.9 ms at one tick a cycle) apart. These leave in
+either order, because the sorter keeps the order in which the two met and
+does not compare them again when the later one saturates. After a step of
+2^21 ticks or more, keys of one age can spread over half the circle or more,
+where the wrapped compare is no order (at exactly 2^23 ticks apart each key
+precedes the other), and such keys leave in any order.
 
 ``AGE_SATURATED`` counts the keys that have age 3 when the scheduler takes
 them from the insert arbiter's granted entry or from the re-insertion
@@ -300,9 +307,12 @@ after the walker's visit that finds it refilled or unmasked, and the walker
 visits each session once every ``N`` cycles. No message leaves ahead of an
 earlier eligible one. Seen at the ports, a message whose last beat entered
 the port register in cycle ``c`` is eligible by cycle ``c + 7`` when its
-session had no head and its bank was not reading. A bank drain delays the
-commit by the cycles in which the bank reads, and a commit held behind the
-loop's meta read waits one cycle more.
+session had no head, its bank was not reading and no earlier commit of its
+port was waiting. A port hands its commits to the session table in arrival
+order, so a commit also waits while an earlier commit of its port waits at
+the insert arbiter. A bank drain delays the commit by the cycles in which the
+bank reads, and a commit held behind the loop's meta read waits one cycle
+more.
 
 6. Sorter
 =========
@@ -310,7 +320,9 @@ loop's meta read waits one cycle more.
 The sorter has ``N`` cells in a line, and each cell talks only to its
 neighbours. A cell holds a permanent entry and may receive an entry in transit
 from the cell before it. An entry is {valid, age, time, rank,
-session}. Cell 0 always holds the earliest entry after each clock edge.
+session}. Cell 0 holds the earliest entry after each clock edge, except
+among keys that section 5.1 leaves unordered, which keep the order in which
+they met.
 
 An insertion enters cell 0. Each cell keeps the earlier of its entry and the
 entry in transit and passes the later one on, one cell per cycle. A pop
@@ -338,19 +350,32 @@ synchronized reset reaches them.
 7. Ingress backpressure and drops
 =================================
 
-``in<p>_tready`` is registered. It is low while the core is in reset, while
-the port's stamper has no valid time, while the port's write buffer of 6
-words has 2 or fewer free words, and while any unmasked session of the port
-has complete messages (used slots without the message in progress) at or
-above its nonzero threshold. The write buffer absorbs the beats that arrive
-while the bank serves reads, which take priority, so a drain of the port's
-backlog stalls the port and never loses a word.
+``in<p>_tready`` is registered. It is low while the core is in reset, in
+every cycle in which the port's stamper has no valid time and in the cycle
+before each such cycle, while the port's write buffer of 6 words has 2 or
+fewer free words, and while any unmasked session of the port has complete
+messages (used slots without the message in progress) at or above its
+nonzero threshold. A beat taken at the end of a cycle is stamped in the
+next, so no first beat is stamped with a time that is not valid. The
+stampers' south stations register the valid of the next two cycles for this
+(``south_ready``).
+
+The write buffer absorbs the beats that arrive while the bank serves reads,
+which take priority, so a drain of the port's backlog stalls the port and
+never loses a word. The port writes a message's last word to the bank only
+while fewer than two of its commits wait for the session table. The write
+buffer therefore also fills while two earlier commits of the port wait there,
+as they do while the insert arbiter grants earlier keys, and when most
+sessions send their first message at once this holds ``tready`` low for tens
+of cycles.
 
 The message in progress is left out of the threshold compare, so that a
 session's own message never stops its port in mid-message waiting for a slot
 that only its own completion could free (a threshold of 1 would otherwise
-hang the port). Because ``tready`` is registered, one more message can start
-in the cycle after the compare rises, so the threshold resets to ``K - 1``
+hang the port). The compare rises in the cycle after the last beat is in the
+port register, and ``tready`` is low from the cycle after that. Because
+``tready`` is registered, one more message can start in the cycle after the
+compare rises, so the threshold resets to ``K - 1``
 (9 at ``S`` = 6), which leaves that message its slot. A threshold of ``K``
 lets such a message find the session full and be dropped. The threshold is
 4 bits wide. A value of 0 disables the compare, and so does any value above
@@ -359,9 +384,11 @@ lets such a message find the session full and be dropped. The threshold is
 A message is dropped and counted when its session id is ``S`` or more, its
 length lies outside 16 to 64 bytes, a beat other than the last has a
 ``tkeep`` other than 0xFF, the last has one other than 0x0F or 0xFF, or
-``tuser`` changes inside it. It is also dropped and counted when its session
-is masked, or has no free slot, at its first beat. A dropped message leaves
-no trace.
+``tuser`` changes inside it. A well-formed message is also dropped and
+counted when its session is masked, or has no free slot, at its first beat.
+Such a message is still checked beat by beat, and is counted as malformed if
+a later beat is malformed, or as masked or without a slot after its last beat
+otherwise. A dropped message leaves no trace.
 
 8. Rate caps, thresholds, mask and flush
 ========================================
@@ -372,7 +399,9 @@ tokens held) and a cap enable. The walker visits one session per cycle, so
 each session is refilled once every ``N`` cycles. With the cap enabled, a head
 whose cost exceeds its tokens is held out of the sorter with its arrival time
 kept, and its insertion is requested when the walker has refilled it. The
-walker and a pop on one session in one cycle both apply.
+walker and a pop on one session in one cycle both apply. Tokens reset to 0,
+and a pop charges them only while CAP_EN is 1, so a session whose cap was off
+holds up to its burst when the cap is turned on.
 
 A session whose complete messages reach its threshold sets its alert bit, which
 drives ``ring_alert``, and lowers its port's ``tready``. A masked session is
