@@ -131,11 +131,13 @@ package seq_ref_model_pkg;
     int              session;
     longint          first_edge;
     longint          last_edge;
+    longint          decide_edge;
     longint unsigned arrival;
     bit              arrival_valid;
     bit [63:0]       words[$];
     bit [7:0]        keeps[$];
     bit [3:0]        users[$];
+    longint          beat_edges[$];
     int              length_words;
     int              egress_beats;
 
@@ -195,6 +197,23 @@ package seq_ref_model_pkg;
 
     function bit [30:0] egress_user();
       return {3'(port), 4'(user), arrival[TIME_BITS-1:0]};
+    endfunction
+
+    // The beat at which the port finds the message malformed: the first
+    // beat for a session id of S or more, else the first beat that breaks
+    // the length, tkeep or tuser rule
+    function int first_bad_beat();
+      int beats;
+      beats = words.size();
+      if (user >= SESSIONS_PER_PORT) begin
+        return 0;
+      end
+      for (int i = 0; i < beats; i++) begin
+        if (i >= MAX_BEATS || users[i] != users[0] || (i < beats - 1 && keeps[i] != 8'hff)) begin
+          return i;
+        end
+      end
+      return beats - 1;
     endfunction
 
     function string describe();
@@ -328,6 +347,14 @@ package seq_ref_model_pkg;
         return 0;
       end
       return valid_history[edge_index];
+    endfunction
+
+    // Whether tready sampled at an edge may be high. The stampers' copy must
+    // be valid in the cycle before the edge and in the cycle after it, whose
+    // copies are time_in as sampled STAMP_DEPTH and STAMP_DEPTH - 1 edges
+    // earlier.
+    function bit ready_allowed(longint edge_index);
+      return valid_at(edge_index - STAMP_DEPTH) && valid_at(edge_index - (STAMP_DEPTH - 1));
     endfunction
 
     // Age of a key in the cycle after edge_index, from the hub's time copy
@@ -526,6 +553,7 @@ package seq_ref_model_pkg;
       message.words.push_back(data);
       message.keeps.push_back(keep);
       message.users.push_back(user);
+      message.beat_edges.push_back(edge_index);
       if (last) begin
         finish_message(message, edge_index);
         assembling[port] = null;
@@ -554,6 +582,13 @@ package seq_ref_model_pkg;
         if (message.users[i] != message.users[0]) begin
           message.malformed = 1;
         end
+      end
+
+      // A drop counts after the beat that decides it, ACCEPTED after the
+      // commit that follows the last beat
+      message.decide_edge = edge_index;
+      if (message.malformed && !message.reset_drop) begin
+        message.decide_edge = message.beat_edges[message.first_bad_beat()];
       end
       if (message.reset_drop) begin
         drop_after_reset[message.port] = 0;
@@ -1648,7 +1683,8 @@ package seq_ref_model_pkg;
       kind = (address - PORT_BASE) % 16;
       foreach (messages[i]) begin
         message = messages[i];
-        if (message.port != port || message.last_edge <= since || message.last_edge == 0) begin
+        if (message.port != port || message.last_edge == 0 ||
+            ((kind == PORT_ACCEPTED) ? message.last_edge : message.decide_edge) <= since) begin
           continue;
         end
         if (message.words.size() == 0 || (message.lost_by_reset && !message.in_history)) begin

@@ -218,7 +218,7 @@ module sequencer_tb;
       dut_in_tvalid[p] = drive_in_tvalid[p];
     end
     dut_eg_tready = drive_eg_tready;
-    dut_time_in   = drive_time_in;
+    dut_time_in   = time_replaced ? replacement_time : drive_time_in;
   endfunction
 
   function automatic void sample_core_pins();
@@ -455,6 +455,12 @@ module sequencer_tb;
     drive_time_in <= drive_time_in + time_step;
   end
 
+  // A run may drive other values on time_in while time_in_valid is low. The
+  // running time goes on behind them, and no message may leave with one.
+  bit              time_replaced = 0;
+  longint unsigned replacement_time;
+  bit              invalid_times [bit [TIME_BITS-1:0]];
+
   // ---------------------------------------------------------------------------
   // Ingress drivers
   // ---------------------------------------------------------------------------
@@ -583,6 +589,7 @@ module sequencer_tb;
   longint          eg_beats_total           = 0;
   bit              reset_window [16]        = '{default: 0};
   longint          ready_low_while_valid [PORTS] = '{default: 0};
+  bit              ready_exact [PORTS]           = '{default: 0};
 
   function automatic bit reset_in_window(int first_back, int last_back);
     for (int i = first_back; i <= last_back; i++) begin
@@ -666,8 +673,18 @@ module sequencer_tb;
     end
   endfunction
 
+  // tready follows the chip-time copies: it is never high where a copy of
+  // this cycle or the next is invalid, and on a port marked exact it is high
+  // wherever both are valid, as nothing else holds that port
   function automatic void monitor_ingress();
     for (int p = 0; p < PORTS; p++) begin
+      if (in_tready[p] === 1'b1 && !model.ready_allowed(edge_index)) begin
+        model.error($sformatf("in%0d_tready is high, but the chip-time copy of this cycle or the next is invalid", p));
+      end
+      else if (ready_exact[p] && in_tready[p] !== 1'b1 && model.ready_allowed(edge_index)) begin
+        model.error($sformatf("in%0d_tready is %b with the chip-time copies of this cycle and the next valid", p,
+                              in_tready[p]));
+      end
       if (in_tvalid[p] === 1'b1 && in_tready[p] === 1'b1) begin
         if (core_reset_active) begin
           continue;
@@ -708,6 +725,10 @@ module sequencer_tb;
       if (eg_tready === 1'b1) begin
         eg_pending = 0;
         eg_beats_total++;
+        if (invalid_times.exists(eg_tuser[TIME_BITS-1:0])) begin
+          model.error($sformatf("an egress beat carries the arrival time 0x%06h, which time_in held while time_in_valid was low",
+                                eg_tuser[TIME_BITS-1:0]));
+        end
         model.egress_beat(edge_index, eg_tdata, eg_tkeep, eg_tuser, eg_tlast, eg_beat_valid_since, eg_beat_idle_before);
         eg_inside_message = !(eg_tlast === 1'b1);
         if (!eg_inside_message) begin
@@ -5092,6 +5113,242 @@ module sequencer_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: stamp_gaps
+  // ---------------------------------------------------------------------------
+
+  bit stamp_heads [PORTS] = '{default: 0};
+
+  // Three ports stream 24-byte messages one beat out of step with each
+  // other, so that one of them offers a first beat in every cycle, and
+  // time_in_valid is low for the given number of cycles. The run keeps the
+  // egress stalled full, so that no bank read holds a write buffer, and every
+  // session of the three ports gets its head first, so that the stream's
+  // commits are only counted and never wait for the insert arbiter. tready
+  // then follows the chip-time copies alone. While time_in_valid is low,
+  // time_in is half a strobe period away from the running time. Its bits
+  // from AGE_STROBE_BIT up are those of the running time, so that the hub's
+  // copy keeps its age boundaries.
+  task automatic stamp_gap(int cycles, int base);
+    longint unsigned running;
+    longint          gap_edge;
+    longint          ready_edge;
+    longint          first_after;
+    int              to_boundary;
+    bit              loading;
+
+    // Heads first, which wait for the insert arbiter
+    loading = 0;
+    for (int q = 0; q < 3; q++) begin
+      if (!stamp_heads[base + q]) begin
+        stamp_heads[base + q] = 1;
+        loading               = 1;
+        for (int s = 0; s < S; s++) begin
+          queue_message(base + q, s, 16);
+        end
+      end
+    end
+    if (loading) begin
+      wait_ingress_idle();
+      wait_cycles(60);
+    end
+
+    // A strobe cannot come from an invalid copy, so a gap must not straddle
+    // an age boundary
+    to_boundary = (1 << AGE_STROBE_BIT) - int'(drive_time_in[AGE_STROBE_BIT-1:0]);
+    if (to_boundary < 256) begin
+      wait_cycles(to_boundary + 16);
+    end
+
+    for (int q = 0; q < 3; q++) begin
+      ready_exact[base + q] = 1;
+      for (int n = 0; n < 6; n++) begin
+        queue_message(base + q, n % S, 24, (n == 0) ? q : 0);
+      end
+    end
+    wait_cycles(4);
+
+    @(posedge clk);
+    running  = drive_time_in;
+    gap_edge = edge_index;
+    for (int k = 0; k < cycles; k++) begin
+      if (k > 0) begin
+        @(posedge clk);
+      end
+      replacement_time = (running + longint'(k)) ^ (64'd1 << (AGE_STROBE_BIT - 1));
+      invalid_times[TIME_BITS'(replacement_time)] = 1;
+      time_replaced = 1;
+      if (k == 0) begin
+        #(period_ns / 4.0);
+        dut_time_in_valid = 0;
+      end
+    end
+    @(posedge clk);
+    time_replaced = 0;
+    #(period_ns / 4.0);
+    dut_time_in_valid = 1;
+    wait_ingress_idle();
+    wait_cycles(8);
+    for (int q = 0; q < 3; q++) begin
+      ready_exact[base + q] = 0;
+    end
+
+    // The three ports wait with a beat from the cycle in which tready falls,
+    // so the one holding a first beat must transfer it on the first edge at
+    // which tready may be high again
+    while (model.valid_at(gap_edge)) begin
+      gap_edge++;
+    end
+    ready_edge = gap_edge + STAMP_DEPTH + cycles;
+    while (!model.ready_allowed(ready_edge)) begin
+      ready_edge++;
+    end
+    first_after = -1;
+    foreach (model.messages[i]) begin
+      if (model.messages[i].port >= base && model.messages[i].port < base + 3 &&
+          model.messages[i].first_edge >= gap_edge + STAMP_DEPTH - 1 &&
+          (first_after < 0 || model.messages[i].first_edge < first_after)) begin
+        first_after = model.messages[i].first_edge;
+      end
+    end
+    $display("INFO time_in_valid low for %0d cycles from edge %0d: next first beat on in%0d to in%0d at edge %0d, copies valid for edge %0d on",
+             cycles, gap_edge, base, base + 2, first_after, ready_edge);
+    if (first_after != ready_edge) begin
+      model.error($sformatf("after %0d cycles of invalid chip time, in%0d to in%0d took their next first beat at edge %0d, expected edge %0d",
+                            cycles, base, base + 2, first_after, ready_edge));
+    end
+  endtask
+
+  // Ports 3 to 5 and 5 to 7 share port 5, whose sessions thus hold at most
+  // seven messages each, below the threshold of K - 1 left at reset
+  task automatic test_stamp_gaps();
+    int bases[3] = '{0, 3, 5};
+    stall_egress_full(0);
+    for (int cycles = 3; cycles <= 12; cycles++) begin
+      stamp_gap(cycles, bases[cycles % 3]);
+    end
+    $display("INFO %0d times driven on time_in while time_in_valid was low", invalid_times.num());
+    end_of_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: drop_precedence
+  // ---------------------------------------------------------------------------
+
+  int       drop_kinds [3] = '{PORT_MALFORMED, PORT_MASKED, PORT_NO_SLOT};
+  bit [7:0] drop_counts [3];
+
+  // The three drop counters of a port, read back to back and held to the
+  // model as well
+  task automatic read_drops(int port, string label);
+    int       ids[3];
+    bit       executed;
+    bit [7:0] value;
+    foreach (drop_kinds[i]) begin
+      ids[i] = ring_post(0, PORT_BASE + 16 * port + drop_kinds[i], 0);
+    end
+    foreach (drop_kinds[i]) begin
+      ring_result(ids[i], 0, executed, value);
+      check_register_value(PORT_BASE + 16 * port + drop_kinds[i],
+                           $sformatf("%s of port %0d %s", counter_name(drop_kinds[i]), port, label), value);
+      drop_counts[i] = value;
+    end
+  endtask
+
+  // Each kind of tests/cases/malformed_precedence.txt is sent alone to the
+  // session, with the port idle before and after it, and must count as
+  // malformed only. A well-formed message then counts as the session's own
+  // drop, which shows that the session stayed masked or full.
+  task automatic malformed_to_dropped(int port, int user, int own_kind, string target);
+    string    line;
+    string    kind;
+    int       beats;
+    int       last_keep;
+    int       bad_beat;
+    int       bad_keep;
+    int       user_change;
+    int       rows;
+    int       first_serial;
+    bit [7:0] counts_before [3];
+    int       expected [3];
+    rows = 0;
+    wait_ingress_idle();
+    wait_cycles(12);
+    read_drops(port, $sformatf("before the messages to the %s session", target));
+    if (!open_case("malformed_precedence.txt")) begin
+      return;
+    end
+    while (case_line(line)) begin
+      if ($sscanf(line, "%s %d %h %d %h %d", kind, beats, last_keep, bad_beat, bad_keep, user_change) != 6) begin
+        model.error($sformatf("unreadable line in malformed_precedence.txt: %s", line));
+        continue;
+      end
+      counts_before = drop_counts;
+      first_serial  = model.messages.size();
+      queue_malformed(port, user, beats, 8'(last_keep), bad_beat, 8'(bad_keep), user_change);
+      wait_ingress_idle();
+      wait_cycles(12);
+      if (model.messages.size() != first_serial + 1 || !model.messages[first_serial].malformed) begin
+        model.error($sformatf("%s to the %s session of port %0d was not taken as one malformed message", kind, target,
+                              port));
+      end
+      read_drops(port, $sformatf("after %s to the %s session", kind, target));
+      if (drop_counts[0] != counts_before[0] + 8'd1 || drop_counts[1] != counts_before[1] ||
+          drop_counts[2] != counts_before[2]) begin
+        model.error($sformatf("%s to the %s session of port %0d moved DROP_MALFORMED by %0d, DROP_MASKED by %0d and DROP_NO_SLOT by %0d, expected 1, 0 and 0",
+                              kind, target, port, 8'(drop_counts[0] - counts_before[0]),
+                              8'(drop_counts[1] - counts_before[1]), 8'(drop_counts[2] - counts_before[2])));
+      end
+      rows++;
+    end
+
+    counts_before = drop_counts;
+    queue_message(port, user, 16);
+    wait_ingress_idle();
+    wait_cycles(12);
+    read_drops(port, $sformatf("after a well-formed message to the %s session", target));
+    foreach (drop_kinds[i]) begin
+      expected[i] = int'(counts_before[i]) + ((drop_kinds[i] == own_kind) ? 1 : 0);
+      if (drop_counts[i] != 8'(expected[i])) begin
+        model.error($sformatf("a well-formed message to the %s session of port %0d moved %s from %0d to %0d, expected %0d",
+                              target, port, counter_name(drop_kinds[i]), counts_before[i], drop_counts[i], expected[i]));
+      end
+    end
+    $display("INFO %0d malformed kinds sent to the %s session of port %0d", rows, target, port);
+  endtask
+
+  // Session 2 of port 1 is masked, and session 1 of port 2 holds all of its
+  // slots behind a stalled egress with its threshold off
+  task automatic test_drop_precedence();
+    int       masked;
+    int       full;
+    bit [7:0] status;
+    masked = 1 * S + 2;
+    full   = 2 * S + 1;
+    ring_write(session_address(masked, SESSION_CONTROL), 2);
+    ring_write(session_address(full, SESSION_THRESHOLD), 0);
+    settle_config();
+    stall_egress_full(5);
+    for (int i = 0; i < K; i++) begin
+      queue_message(2, 1, 16);
+    end
+    wait_ingress_idle();
+    wait_cycles(30);
+    ring_read(session_address(full, SESSION_STATUS), status);
+    check_register_value(session_address(full, SESSION_STATUS), "STATUS of the full session", status);
+    if (status[7:4] != K) begin
+      model.error($sformatf("the full session holds %0d slots, expected %0d", status[7:4], K));
+    end
+
+    malformed_to_dropped(1, 2, PORT_MASKED, "masked");
+    malformed_to_dropped(2, 1, PORT_NO_SLOT, "full");
+
+    ring_write(session_address(masked, SESSION_CONTROL), 0);
+    ring_write(session_address(full, SESSION_THRESHOLD), K - 1);
+    settle_config();
+    end_of_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -5123,6 +5380,8 @@ module sequencer_tb;
       "core_clock":       return 11;
       "slots_and_grants": return 12;
       "alert_seen":       return 13;
+      "stamp_gaps":       return 14;
+      "drop_precedence":  return 15;
       default:            return 0;
     endcase
   endfunction
@@ -5279,6 +5538,18 @@ module sequencer_tb;
   initial begin
     wait (run_index == 13);
     test_alert_seen();
+    part_done();
+  end
+
+  initial begin
+    wait (run_index == 14);
+    test_stamp_gaps();
+    part_done();
+  end
+
+  initial begin
+    wait (run_index == 15);
+    test_drop_precedence();
     part_done();
   end
 

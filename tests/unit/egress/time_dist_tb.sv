@@ -17,6 +17,7 @@ module time_dist_tb;
   logic                 time_out_valid;
   logic [TIME_BITS-1:0] stamp_time   [PORTS];
   logic                 stamp_valid  [PORTS];
+  logic                 stamp_ready  [PORTS];
   logic                 stamp_strobe [PORTS];
   logic                 hub_strobe;
 
@@ -31,6 +32,7 @@ module time_dist_tb;
     .time_out_valid (time_out_valid),
     .stamp_time     (stamp_time),
     .stamp_valid    (stamp_valid),
+    .stamp_ready    (stamp_ready),
     .stamp_strobe   (stamp_strobe),
     .hub_strobe     (hub_strobe)
   );
@@ -63,6 +65,8 @@ module time_dist_tb;
   int strobes      = 0;
   int toggles      = 0;
   int valid_cycles = 0;
+  int ready_cycles = 0;
+  int ready_checks = 0;
 
   task automatic miss(input string what);
     errors++;
@@ -70,8 +74,13 @@ module time_dist_tb;
   endtask
 
   logic expected_strobe;
+  logic expected_ready;
   logic last_bit;
   logic last_valid;
+
+  // stamp_ready of the last two cycles, and whether a reset fell in them
+  logic ready_before [2];
+  int   since_reset = 0;
 
   always @(negedge clk) begin
     if (history_filled > HISTORY) begin
@@ -84,10 +93,15 @@ module time_dist_tb;
         miss("time_out is not the pin time of 4 cycles before");
       end
 
-      // Every stamper at the same depth
+      // Every stamper at the same depth. stamp_ready is the valid of the
+      // stamper time of the next cycle and of the one after it.
       expected_strobe = history_valid[FEED_CYCLES-1] && history_valid[FEED_CYCLES]
                         && (history_time[FEED_CYCLES-1][AGE_STROBE_BIT] != history_time[FEED_CYCLES][AGE_STROBE_BIT]);
+      expected_ready  = history_valid[FEED_CYCLES-2] && history_valid[FEED_CYCLES-3];
       for (int port = 0; port < PORTS; port++) begin
+        if (stamp_ready[port] !== expected_ready) begin
+          miss($sformatf("stamp_ready of port %0d is not the valid of the next two stamper cycles", port));
+        end
         if (stamp_valid[port] !== history_valid[FEED_CYCLES-1]) begin
           miss($sformatf("stamp_valid of port %0d is not at depth 4", port));
         end
@@ -113,10 +127,22 @@ module time_dist_tb;
       end
       strobes      += int'(stamp_strobe[0]);
       valid_cycles += int'(stamp_valid[0]);
+      ready_cycles += int'(stamp_ready[0]);
+
+      // Ready against the stamper outputs themselves, clear of resets
+      if (!reset && since_reset >= 3) begin
+        ready_checks++;
+        if (ready_before[1] !== (last_valid && stamp_valid[0])) begin
+          miss("stamp_ready of two cycles before does not match the stamper valids that followed");
+        end
+      end
 
     end
-    last_bit   = stamp_time[0][AGE_STROBE_BIT];
-    last_valid = stamp_valid[0];
+    since_reset     = reset ? 0 : since_reset + 1;
+    ready_before[1] = ready_before[0];
+    ready_before[0] = stamp_ready[0];
+    last_bit        = stamp_time[0][AGE_STROBE_BIT];
+    last_valid      = stamp_valid[0];
   end
 
   // ---------------------------------------------------------------------------
@@ -156,6 +182,9 @@ module time_dist_tb;
         if (wait_cycles < TIME_DEPTH && (stamp_valid[port] || stamp_strobe[port] || hub_strobe)) begin
           miss("valid or strobe before the time reached the stampers");
         end
+        if (wait_cycles < TIME_DEPTH - 2 && stamp_ready[port]) begin
+          miss("stamp_ready before the time was two cycles from the stampers");
+        end
       end
     end
     if (wait_cycles != TIME_DEPTH) begin
@@ -188,6 +217,14 @@ module time_dist_tb;
     ticks         = time_in;
     run_ticks(8, 1);
 
+    // Invalid spells of 1 to 12 cycles, each between valid ones
+    for (int spell = 1; spell <= 12; spell++) begin
+      time_in_valid = 1'b0;
+      run_ticks(spell, 1);
+      time_in_valid = 1'b1;
+      run_ticks(6, 1);
+    end
+
     // Reset in mid-run with the source valid, and the first cycle after it
     reset_and_measure(1, 1'b1);
     run_ticks(12, 1 << (AGE_STROBE_BIT - 1));
@@ -201,7 +238,11 @@ module time_dist_tb;
     if (toggles < 20 || strobes != toggles) begin
       miss($sformatf("%0d strobes for %0d toggles", strobes, toggles));
     end
-    $display("cycles with valid stamper time %0d, bit 21 toggles %0d, strobes %0d", valid_cycles, toggles, strobes);
+    if (ready_checks < 500) begin
+      miss($sformatf("stamp_ready held to the stamper valids in only %0d cycles", ready_checks));
+    end
+    $display("cycles with valid stamper time %0d, with stamp_ready %0d, bit 21 toggles %0d, strobes %0d", valid_cycles,
+             ready_cycles, toggles, strobes);
     if (errors != 0) begin
       $fatal(1, "TIME_DIST FAIL: %0d errors", errors);
     end

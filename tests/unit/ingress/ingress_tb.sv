@@ -28,12 +28,26 @@ module ingress_tb;
   end
 
   logic [TIME_BITS-1:0] stamp_time;
-  logic                 stamp_valid;
+  logic                 stamp_ready;
   logic                 age_strobe;
   int                   strobe_period;
 
   assign stamp_time = TIME_BITS'(cycle);
   assign age_strobe = (strobe_period != 0) && (cycle % strobe_period == 0);
+
+  // Stamper copy: copy_valid[k] is the validity of the copy k cycles after
+  // the present one, and copy_next enters at the far end. stamp_ready is the
+  // validity of the next two, as the time distribution drives it.
+  logic copy_valid [3] = '{default: 1'b0};
+  logic copy_next      = 1'b0;
+
+  always @(posedge clk) begin
+    copy_valid[0] <= copy_valid[1];
+    copy_valid[1] <= copy_valid[2];
+    copy_valid[2] <= copy_next;
+  end
+
+  assign stamp_ready = copy_valid[1] && copy_valid[2];
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -389,6 +403,9 @@ module ingress_tb;
   bit      model_after_reset;
   bit      model_in_message;
   bit      model_discarding;
+  bit      model_pending_masked;
+  bit      model_pending_no_slot;
+  int      model_session;
   int      model_beat;
   int      used [S];
   int      tail [S];
@@ -425,6 +442,8 @@ module ingress_tb;
     model_after_reset = 1'b1;
     model_in_message  = 1'b0;
     model_discarding  = 1'b0;
+    model_pending_masked  = 1'b0;
+    model_pending_no_slot = 1'b0;
     bus_first         = 1'b1;
     held_beat_valid   = 1'b0;
     release_pending   = 1'b0;
@@ -460,16 +479,18 @@ module ingress_tb;
       message_expected.epoch      = (s < S) ? session_epoch[s] : '0;
       model_in_message = !beat.last;
       model_discarding = 1'b1;
+      model_session    = s;
+      model_beat       = 1;
       probe_cycle      = cycle;
       probe_taken      = 1'b0;
       if (int'(beat.user) >= S || beat.last || beat.keep != 8'hFF) begin
         expect_malformed = 1'b1;
       end
       else if (session_mask[s]) begin
-        expect_masked = 1'b1;
+        model_pending_masked = 1'b1;
       end
       else if (used[s] == K) begin
-        expect_no_slot = 1'b1;
+        model_pending_no_slot = 1'b1;
       end
       else begin
         model_discarding    = 1'b0;
@@ -489,10 +510,27 @@ module ingress_tb;
     end
     else begin
       model_in_message = !beat.last;
-      if (!model_discarding) begin
-        s   = message.session;
-        bad = int'(beat.user) != s || model_beat == 8
-           || (beat.last ? !(beat.keep == 8'hFF || (beat.keep == 8'h0F && model_beat != 1)) : beat.keep != 8'hFF);
+      bad = int'(beat.user) != model_session || model_beat == 8
+         || (beat.last ? !(beat.keep == 8'hFF || (beat.keep == 8'h0F && model_beat != 1)) : beat.keep != 8'hFF);
+
+      // A message to a masked or full session is checked to its end, and
+      // counts as malformed if any beat is bad
+      if (model_pending_masked || model_pending_no_slot) begin
+        if (bad) begin
+          expect_malformed = 1'b1;
+        end
+        else if (beat.last) begin
+          expect_masked  = model_pending_masked;
+          expect_no_slot = model_pending_no_slot;
+        end
+        if (bad || beat.last) begin
+          model_pending_masked  = 1'b0;
+          model_pending_no_slot = 1'b0;
+        end
+        model_beat++;
+      end
+      else if (!model_discarding) begin
+        s = message.session;
         if (bad) begin
           expect_malformed = 1'b1;
           model_discarding = 1'b1;
@@ -623,7 +661,10 @@ module ingress_tb;
         alert_expected[s] = !session_mask[s] && session_threshold[s] != 0 && complete >= int'(session_threshold[s]);
         any_alert         = any_alert || alert_expected[s];
       end
-      tready_allowed = stamp_valid && !any_alert;
+      tready_allowed = stamp_ready && !any_alert;
+      if (s_tvalid && s_tready && !copy_valid[1]) begin
+        fail("beat taken into a cycle whose stamper copy is invalid");
+      end
       if (held_beat_valid) begin
         model_beat_step(held_beat);
       end
@@ -704,7 +745,7 @@ module ingress_tb;
     release_valid = 1'b0;
     rd_valid      = 1'b0;
     commit_ready  = 1'b0;
-    stamp_valid   = 1'b0;
+    copy_next     = 1'b0;
     strobe_period = 0;
     for (int s = 0; s < S; s++) begin
       session_epoch[s]     = EPOCH_BITS'(s);
@@ -712,12 +753,15 @@ module ingress_tb;
       session_threshold[s] = THRESHOLD_RESET;
     end
 
-    // Time not yet valid after reset
+    // Time not yet valid after reset. A copy that becomes valid two cycles
+    // on raises stamp_ready, and tready follows a cycle later.
     apply_reset(3);
     cycles(5);
     if (s_tready) fail("tready high before the time is valid");
-    stamp_valid = 1'b1;
+    copy_next = 1'b1;
     cycles(2);
+    if (s_tready) fail("tready high a cycle before the copy is valid");
+    cycles(1);
     if (!s_tready) fail("tready low with valid time");
     clear_reset_drop();
 
@@ -768,6 +812,29 @@ module ingress_tb;
     session_threshold[3] = THRESHOLD_RESET;
     settle("release");
     expect_counts("drops", 0, 2, 3, 0, K + 2);
+
+    // Every malformed kind with a session id below S, sent to a masked
+    // session and to a full one, counts as malformed only. A good message
+    // to each then counts as its own drop.
+    session_mask[2] = 1'b1;
+    session_threshold[3] = 4'd0;
+    auto_release = 1'b0;
+    for (int i = 0; i < K; i++) send(3, 5);
+    settle("full session");
+    for (int kind = int'(ONE_BEAT); kind <= int'(USER_CHANGE); kind++) begin
+      send(2, 8, kind_t'(kind));
+      send(3, 8, kind_t'(kind));
+    end
+    settle("malformed to dropped sessions");
+    send(2, 8);
+    send(3, 8);
+    settle("malformed to dropped sessions");
+    give_back(3, K);
+    auto_release = 1'b1;
+    session_mask[2] = 1'b0;
+    session_threshold[3] = THRESHOLD_RESET;
+    settle("malformed to dropped sessions");
+    expect_counts("malformed to dropped sessions", 2 * (int'(USER_CHANGE) - int'(ONE_BEAT) + 1), 1, 1, 0, K);
 
     // Threshold backpressure, and a masked session left out of it
     auto_release = 1'b0;
@@ -856,6 +923,21 @@ module ingress_tb;
       settle("release timing");
       expect_counts("release timing", 0, 0, 1, 0, K + 4);
     end
+
+    // Stamper gaps of 1 to 8 cycles while 16-byte messages stream. The
+    // checks above keep every beat out of a cycle whose copy is invalid, and
+    // each gap holds the port for one cycle more than it lasts.
+    tready_low_cycles = 0;
+    for (int gap = 1; gap <= 8; gap++) begin
+      for (int i = 0; i < 6; i++) send(i % S, 4);
+      cycles(3 + gap % 3);
+      copy_next = 1'b0;
+      cycles(gap);
+      copy_next = 1'b1;
+      settle("stamper gaps");
+    end
+    if (tready_low_cycles < 44) fail($sformatf("stamper gaps held the port for only %0d cycles", tready_low_cycles));
+    expect_counts("stamper gaps", 0, 0, 0, 0, 48);
 
     // Reads take the bank while 64-byte messages arrive at line rate
     for (int i = 0; i < 24; i++) send(i % S, 16);
