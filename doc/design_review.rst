@@ -613,10 +613,11 @@ following table, each with its fix and what covers it.
 
 The plan of release 1.3 (specification, section 15) was reviewed against
 release 1.2 before the change was built, and the plan was fixed as given in
-the following table. The bench runs named there are those of the patched
-testbench, which make applies from ``eco/`` and lists in
-``build/eco/design.json``. Runs ``record-6`` and ``release-1.3`` are the
-record and release runs of ``make signoff`` on the ECO layout.
+the following table. The bench runs named there are listed in
+``design.json``, where release 1.4 holds them (release 1.3 applied them as a
+patch from ``eco/``). Run ``record-6`` is the record run of ``make signoff``
+on the ECO layout of release 1.3, and no release run of that layout was
+made.
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +644,7 @@ record and release runs of ``make signoff`` on the ECO layout.
      - ``make check-scan-shift`` and ``make check-chain-trace`` on the ECO
        netlist and layout with ``build/eco/final/scan_chains.txt``, and
        ``make check-scan-eco-case``, which makes each fail on a chain view
-       that omits a new stage (runs ``record-6`` and ``release-1.3``). On the
+       that omits a new stage (run ``record-6``). On the
        base both give 16 chains of 1,435 and 1,436 flops.
    * - C2
      - An incremental route on the routed database reroutes neighbours and
@@ -656,10 +657,10 @@ record and release runs of ``make signoff`` on the ECO layout.
        edited DEF, with every other net, the clock nets included, held as
        special wiring, and their wiring is spliced into the edited DEF. Only
        nets wholly on M1 to M5, and no bus of the bus plan, are tapped
-       (specification, section 15.5).
+       (``runs/eco_1.3.rst``).
      - sign-off's frozen check of ``sequencer_eco1`` with M6 to M9 and V5 to
        V9 kept, and ``make check-bus-plan`` on the ECO layout (runs
-       ``record-6`` and ``release-1.3``)
+       ``record-6``)
    * - C3
      - ``ring_alert`` was the OR of ALERT_PORTS through two ``ring_clk``
        flops. An alert of 3 core cycles (3.53 ns) that starts 1 ns after a
@@ -673,7 +674,7 @@ record and release runs of ``make signoff`` on the ECO layout.
      - bench ``alert_seen`` (its alerts shorter than a ring cycle, started
        from every core cycle of a ring cycle, with the pin held to the model
        at every ring edge), and sign-off ``rtl`` and ``equiv`` of
-       ``sequencer_eco1`` (runs ``record-6`` and ``release-1.3``)
+       ``sequencer_eco1`` (run ``record-6``)
    * - C4
      - ALERT_SEEN reads 0x01, and port 0's alert rises and falls again before
        the host writes back 0x01, which clears bit 0, so the next read gives

@@ -1046,7 +1046,9 @@ counted on folding the inverters behind QN-only scan flops into the logic
 that they feed (section 13.4). Four attempts left those inverters in place,
 so the planned size is corrected from release 1.1's measurement to at most
 93,000 synthesized cells (the ``synth_cells`` goal) and at most 108,000
-placed cells without spares, taps and fill (``make check-cells``).
+placed cells without spares, taps and fill (``make check-cells``). Release
+1.4 adds 28 registers and their logic (ALERT_SEEN and the ingress mends of
+section 7), and its ceiling of synthesized cells is 93,100.
 
 14.2 Macro clocks
 -----------------
@@ -1108,18 +1110,19 @@ placed-cell target. They take 112.6 um2, 0.66% of the cell area. In the
 workload at TT (run ``record-5``) they draw 0.108 mW, of which 0.107 mW is the
 clock of the 103 spare flops, and 1.1 uW of it is leakage.
 
-15. Release 1.3
-===============
+15. Releases 1.3 and 1.4
+========================
 
-Release 1.3 adds the host register ALERT_SEEN and changes the meaning of
-``ring_alert``, as a change in metal on the routed layout of release 1.2. The
-base layers, the placement, the clock tree, the pins and the outline stay as
-in release 1.2, and the new logic is built from the spare cells of section
-14.4. The RTL, constraints and layout scripts of release 1.2 stay locked. The
-change is kept in ``eco/`` as patches of the sources, a gate-level netlist
-of the change and the scripts that place and route it.
-The figures of this section come from the build of ``make eco`` and
-``make views`` in run ``eco-build-1`` unless another run is named.
+Release 1.3 added the host register ALERT_SEEN and changed the meaning of
+``ring_alert``. It was built as a change in metal on spare cells of release
+1.2's routed layout and was not signed off (``runs/eco_1.3.rst``). Its
+patches, gate-level change and scripts stay in ``eco/`` and
+``flow/eco.tcl``, and run at commit b7f75c1, where the sources are release
+1.2's. Release 1.4 holds ALERT_SEEN in the RTL, adds the two ingress mends of
+section 7 (stamping from valid time alone, and the precedence of the
+malformed outcome), and is laid out anew by the flow of release 1.2. Its
+registers are ordinary scan flops, and all 1,030 spares of section 14.4 are
+free.
 
 15.1 Sticky port alerts
 -----------------------
@@ -1135,9 +1138,8 @@ edges never reached it. An alert of 3 core cycles (3.53 ns) is caught only
 when a ring edge falls inside it, once in every 10 ns, and is missed with a
 probability of about 65%.
 
-The RTL patch ``eco/rtl.patch`` adds ALERT_SEEN (0x0009, W1C) to ``seq_csr``,
-which keeps each port's alert until the host clears it, and drives the pin
-from it. The registers that it adds or changes are given in the following
+ALERT_SEEN (0x0009, W1C) in ``seq_csr`` keeps each port's alert until the
+host clears it, and drives the pin. The registers that it adds or changes are given in the following
 table, with their next value at each ``clk`` edge outside the core reset.
 
 ===================  ==========================================================
@@ -1156,200 +1158,3 @@ synchronizer, so the pin now rises for every alert and stays high until every
 bit is cleared and no alert is present. A host that reads on the pin
 therefore sees every alert. The register's outcomes where a write-back, a
 reset or a mask meets an alert are given in *Sequencer interfaces*, section 6.
-
-15.2 Gate-level change
-----------------------
-
-The change is the netlist ``eco/alert_seen.v``, built from the cells of the
-spare groups. It holds the fan-in cones of the new registers and of the
-registers whose inputs change (the read stage's byte and ``alert_any``).
-``eco/binding.txt`` ties each of its ports to the base as a tap (a base net
-proven to carry a named function), the old net at a register's D pin, the pin
-that the change drives instead, or the scan input of a new stage. The parts
-of the change are given in the following table.
-
-=========================  ======  ===========================================
-Part                       Cells   Content
-=========================  ======  ===========================================
-Bits (8)                   64      per bit a DFFHQNx1, its set, clear and
-                                   reset gates, a scan multiplexer and a
-                                   buffer, in one spare group
-Read byte (8)              16      per bit an AOI21x1 and an INVx1
-Write data (8)             16      per bit an inverter and a buffer at the
-                                   ring interface
-Port alerts                20      joins of base nets and a buffer a port
-Write and read decode      13      a write and a read of 0x0009
-``alert_any``              9       the base's next value or any bit set
-Scan enable, core reset    4       shared selects, buffered once
-Total                      142
-=========================  ======  ===========================================
-
-Spare flops have QN alone, no reset pin and no scan input, so each bit takes
-its reset and scan multiplexer from spare gates. An AOI21x1 and a NOR2x1 form
-the next value (set by the port's alert, kept unless cleared, 0 in the core
-reset), and an OAI22x1 passes it to D while ``scan_en`` is low. In shift the
-OAI22x1 passes the complement of the scan input, so QN shifts the input
-unchanged and the stage has the polarity ``buf``. The flop takes the RTL
-register's name (``u_csr.alert_seen[p]$_SDFF_PP0_``), so that the
-equivalence checks pair it by name. The spare flops are already sinks of the
-``clk`` tree, so the tree is unchanged.
-
-The read byte enters the data inputs of ``stage_other``. Each bit ORs the
-ALERT_SEEN bit, gated by the decode of a read of 0x0009, into the base's D
-net, and the register's D pin moves to the new net. Bit 6's data net runs on
-M6, so the change enters the OAI22x1 that drives it, through its B2 input. At
-0x0009 that cell's B1 input, the read block's complement, is 0, so B2 alone
-holds the old byte's 0 there, and pulling B2 low sets the bit. These gates
-stand in the spare groups nearest their registers, because they lengthen the
-base's read path. ``alert_any`` takes the base's D net, which holds release
-1.2's next value, ORed with the OR of the eight bits outside reset.
-
-Each port's alert is taken from base nets. Port 1's alert is one net on the
-lower layers. For ports 0 and 3 to 7 the base holds sessions 0 to 3 and
-sessions 4 and 5 as two nets, which one NAND2x1 joins. Port 2's two halves
-run on M6, so its alert is formed from the outputs of its six session
-registers. The write data's only nets on M1 to M5 are the outputs of the ring
-interface's registers (``u_ring_cdc.write_data``), up to 278 um from the
-change's centre, because its other nets run on M6 and M7. Each bit is therefore
-inverted beside its register and driven to the change by a buffer.
-
-The taps are found and proven by ``scripts/eco_taps.py`` from
-``eco/taps.txt``. Each tap names a function over register values and input
-ports, and where its nets are searched: the fan-in cones of named register
-pins, or the nets that a named pin or port reaches through buffers and
-inverters. The script screens each candidate net with 4,096 random patterns
-and proves each survivor equal to the function, one net at a time. It stops
-when a tap that is not optional has no proven net. Taps are named by
-registers, pins, ports and hierarchy, never by generated net names. The edit
-then takes, for each tap, the proven net of the needed polarity that lies
-nearest the change and is routed wholly on M1 to M5. ``make eco-taps-case``
-must see the search fail on a function that no net carries, on the same
-function screened with a single pattern, where the proof must refuse every
-net that passes, and on an unparsed line. ``make eco-equiv`` then proves the
-netlist after the change equal to the patched RTL's synthesis with
-``scan_en`` at 0, which covers every reused net and every new gate together.
-
-15.3 Spare cells used
----------------------
-
-The edit takes each spare within 80 um (Manhattan) of the point to which its
-registers, taps and neighbouring cells pull it, and stops with an error when
-no free spare of the cell is left within that reach. Each bit's register and
-its gates share one spare group. The change takes 142 of the 1,030 spares
-from 29 of the 103 groups, the farthest 50.8 um from its point. The spares
-used and left are given by cell in the following table
-(``spares_used.tsv`` and ``spares_left.tsv`` of the edit, and the spare list
-of the views for the tie cells).
-
-============  =====  ====  ====
-Cell          Added  Used  Left
-============  =====  ====  ====
-TIELOx1         103     0   103
-INVx1           206    37   169
-NAND2x1         206    28   178
-NOR2x1          103    15    88
-AOI21x1         103    17    86
-OAI22x1         103     8    95
-BUFx6f          103    29    74
-DFFHQNx1        103     8    95
-Total         1,030   142   888
-============  =====  ====  ====
-
-The reach is set by the AOI21x1, of which each group holds one and the
-change needs 17. A Manhattan reach of 80 um covers 12,800 um2, or about 30
-groups of the 21.06 by 20.52 um grid, around a point clear of the macros and
-the notch. The 888 spares left are listed in ``sequencer_spares.csv`` of the
-views.
-
-15.4 Scan stages
-----------------
-
-The eight new registers join chain 7 between
-``u_arbiter.request[142]$_DFFE_PP_`` and ``u_arbiter.request[147]$_DFFE_PP_``,
-the link nearest to them whose scan net lies on M1 to M5, in the order that
-keeps their scan wires short. The chain grows from 1,435 to 1,443 stages, so
-the 16 chains now span 1,435 to 1,443 stages, well within 10% of each other. The other fifteen
-chains are those of release 1.2, entry for entry. The edit writes the chain
-view ``build/eco/final/scan_chains.txt``, in which a new stage is listed as
-``NAME:eco:buf``. The shift simulation and the chain trace take the new kind
-of stage from the view, and on the base they give the result of release 1.2.
-
-15.5 Change in metal
---------------------
-
-``make eco`` rebuilds release 1.2 and checks that its final DEF has the
-SHA-256 beginning 354338305a36aa28, and stops otherwise. It then runs the
-steps of the following table.
-
-=========  ==================================================================
-Step       Action
-=========  ==================================================================
-Sources    copy the RTL, the testbench and ``design.json`` to
-           ``build/eco/src`` and apply ``eco/*.patch`` in name order
-Synthesis  synthesize the patched RTL with the base's script
-Taps       find and prove the base nets of ``eco/taps.txt``
-Edit       map the change onto spares on release 1.2's final database,
-           connect it, insert the scan stages and remove the wiring of every
-           changed net (``flow/eco.tcl``)
-Route      route the changed nets on M2 to M5 in a scratch session from the
-           edited DEF, with every other net held as special wiring
-Splice     copy the changed nets' wiring into the edited DEF, refusing any
-           layer outside M1 to M5 (``eco/splice.py``)
-Build      build the database from the spliced DEF, extract it and report
-           timing
-GDS        stream the ECO's DEF as the base's GDS is streamed
-Views      ``make views`` writes the hand-off views of the ECO layout
-=========  ==================================================================
-
-The router reroutes neighbours and clock trunks on a routed database
-whatever their wire type, and reroutes whole a net that gains or loses a pin.
-The scratch session therefore turns every other net's wiring, the clock nets
-included, into special wiring, which it leaves alone. The edit stops on a
-changed net with wiring above M5. In run ``eco-build-1`` the edit changed 221
-nets: 142 new nets and 79 base nets whose wiring lay on M1 to M3 (55), M1 to
-M4 (11) and M1 to M5 (13). The scratch route ended with 3 violations on M2
-(two end-of-line keep-outs and one end-of-line spacing), which sign-off's DRC
-will judge on the ECO layout.
-
-The build step times the layout with the functional constraints and the
-flow's own extraction. Its figures in run ``eco-build-1`` are given in the
-following table. They are the flow's, not sign-off's, and the worst paths of
-the whole layout lie outside the change.
-
-=======================================  =========  ==========================================
-Figure                                   Slack      Endpoint
-=======================================  =========  ==========================================
-Setup, worst of the layout, slow         +62.5 ps   ``u_arbiter.precedes[17]``
-Hold, worst of the layout, fast          +9.8 ps    ``u_sorter.head_entry[32]``
-Setup through the change, slow           +96.2 ps   D of ``u_csr.stage_other[3]``
-Hold through the change, fast            +39.2 ps   SI of ``u_arbiter.request[147]``
-=======================================  =========  ==========================================
-
-The total negative slack is 0 for setup and hold, and the electrical report
-lists no slew, capacitance or fanout violator.
-
-15.6 Sign-off of the change
----------------------------
-
-The change has its own configuration, ``signoff/sequencer_eco1.toml``,
-which includes the locked ``signoff/sequencer_eco1.limits.toml`` and through
-it the sequencer's limits. Its files are the patched RTL's synthesis and the
-ECO's DEF and GDS. Its ``[frozen]`` table starts from release 1.2's final DEF
-and keeps the base layers, the placement, the clock tree, the pins, the pin
-order, the outline and the layers M6 to M9 and V5 to V9, so the change can
-cost the masks of M1 to M5 and V1 to V4 alone. Its one exception is the eight
-spare flops renamed to the ALERT_SEEN registers, in place and on the same
-clock net. Its goals hold the cells added, removed, moved and resized at 0
-and the workload power at 100.0 mW at most. The project's
-``check-eco-cells`` compares the cells of the two final DEFs, pairing a
-renamed spare by its master, place and orientation, and its case must see it
-fail on a spare moved by one site. ``make signoff`` rebuilds the base,
-applies the change and runs the command on this configuration, with the
-project's checks on the ECO layout. ``make signoff-base`` runs release 1.2
-alone under its own configuration.
-
-The sign-off run ``record-6`` will measure the setup and hold slack of each
-mode and corner, the workload power, the static drop of each rail, and the
-coverage and mutants of the patched RTL on the ECO layout, and the release
-run ``release-1.3`` will apply the release bars from a clean checkout. None
-of these has been run on release 1.3 yet.

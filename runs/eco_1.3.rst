@@ -260,6 +260,12 @@ with two DEFs among its inputs, since mended).
   before the release run, not by a whole record run.
 * The new paths at TT were not reported apart.
 * check-bus-plan and check-reset-x on the RTL did not run to a verdict in
-  ``record-6``; the release run runs both.
+  ``record-6``. No release run of the ECO layout was made, because release
+  1.4 lays out the mended RTL anew (``runs/release_1.4.rst``).
+* The frozen check was run again with sign-off 1.6d (run ``frozen-retry-1``,
+  ``--only frozen`` on the ECO layout rebuilt at commit b7f75c1, base DEF
+  354338305a36aa28 and ECO DEF 2896b0a7ef4f57f1 as before). It passed its 16
+  items and still counted 8 cells added and 8 removed, the renamed spare
+  flops, so the two goals stay unmet for this layout.
 * The two hand-made mutants of the new logic that survive are argued in the
   design review, section 7.1, and have no test.

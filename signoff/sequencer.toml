@@ -109,16 +109,18 @@ reason = "each reset pin feeds only its own domain's two-flop reset synchronizer
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of release 1.4
 # ------------------------------------------------------------------------------
 
 # Release 1.0's netlist had 100,293 cells and drew 109.9 mW in the workload.
 # Release 1.1's 80,000 counted on folding the inverters behind QN-only scan
 # flops into their logic, which four attempts could not do, and measured
-# 92,808. The size is corrected from that measurement to a ceiling at it.
+# 92,808, from which release 1.2's ceiling of 93,000 was set. Release 1.4 adds
+# ALERT_SEEN and the two ingress mends (28 registers and their logic), and
+# measured 93,004 (run size-1.4), so the ceiling moves by their cost.
 [[goal]]
 figure = "synth_cells"
-max    = 93000
+max    = 93100
 
 [[goal]]
 figure = "power_mw"
