@@ -327,6 +327,8 @@ module control_tb;
   bit [3:0]  model_threshold [2][SESSIONS];
   bit [7:0]  model_port      [2][PORTS][5];
   bit [7:0]  model_block     [2][3];
+  bit [7:0]  model_seen      [2];
+  bit        model_any       [2];
 
   function automatic void model_reset(int m);
     for (int g = 0; g < SESSIONS; g++) begin
@@ -411,12 +413,22 @@ module control_tb;
     end
   endfunction
 
+  function automatic bit [7:0] alert_ports_now();
+    bit [7:0] ports;
+    ports = 8'h00;
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (session_alert[s] === 1'b1) begin
+        ports[s / SESSIONS_PER_PORT] = 1'b1;
+      end
+    end
+    return ports;
+  endfunction
+
   function automatic bit [7:0] model_read(int m, bit [15:0] address);
     int g;
     int offset;
     int p;
     int i;
-    bit [7:0] ports;
     if (session_register(address, g, offset)) begin
       case (offset)
         0: return model_rate[m][g];
@@ -433,18 +445,40 @@ module control_tb;
     case (address)
       16'h0000: return 8'h51;
       16'h0001: return 8'(SESSIONS_PER_PORT);
-      16'h0008: begin
-        ports = 8'h00;
-        for (int s = 0; s < SESSIONS; s++) begin
-          if (session_alert[s]) begin
-            ports[s / SESSIONS_PER_PORT] = 1'b1;
-          end
-        end
-        return ports;
-      end
-      default: return 8'h00;
+      16'h0008: return alert_ports_now();
+      16'h0009: return model_seen[m];
+      default:  return 8'h00;
     endcase
   endfunction
+
+  // ALERT_SEEN and alert_any of both CSRs, at each clk edge. A write to
+  // ALERT_SEEN is left to this model, since its effect depends on the alerts
+  // in the cycle in which it acts.
+  int seen_clears_met  = 0;
+  int seen_clears_taken = 0;
+
+  always @(posedge clk) begin
+    bit [7:0] ports;
+    bit [7:0] clear [2];
+    ports    = alert_ports_now();
+    clear[0] = (csr_write_valid === 1'b1 && csr_write_address === 16'h0009) ? csr_write_data : 8'h00;
+    clear[1] = (direct_write_valid === 1'b1 && direct_write_address === 16'h0009) ? direct_write_data : 8'h00;
+    if (reset !== 1'b1 && (clear[1] & ports) != 8'h00) begin
+      seen_clears_met++;
+    end
+    if (reset !== 1'b1 && (clear[1] & model_seen[1] & ~ports) != 8'h00) begin
+      seen_clears_taken++;
+    end
+    for (int m = 0; m < 2; m++) begin
+      if (reset === 1'b1) begin
+        model_seen[m] = 8'h00;
+        model_any[m]  = 1'b0;
+      end else begin
+        model_any[m]  = ports != 8'h00 || model_seen[m] != 8'h00;
+        model_seen[m] = ports | (model_seen[m] & ~clear[m]);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Ring script: bytes and reset actions, one byte per ring cycle
@@ -475,6 +509,7 @@ module control_tb;
   bit         frame_ne      [MAX_FRAMES];
   longint     frame_time    [MAX_FRAMES];
   bit [7:0]   frame_alt     [MAX_FRAMES];
+  bit [7:0]   frame_value   [MAX_FRAMES];
   int         frame_count = 0;
 
   function automatic bit [7:0] header_of(bit write, int hop);
@@ -864,6 +899,7 @@ module control_tb;
               if (!frame_ne[f]) begin
                 read_values[ring_tx] = 1'b1;
               end
+              frame_value[f] = ring_tx;
             end else begin
               expected = frame_data[f];
             end
@@ -1039,6 +1075,62 @@ module control_tb;
         if ($isunknown({rate[g], burst[g], cap_enable[g], mask[g], threshold[g]})) begin
           fail($sformatf("unknown configuration of session %0d", g));
         end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Alert outputs against the model
+  // ---------------------------------------------------------------------------
+
+  int alert_any_errors = 0;
+
+  always @(negedge clk) begin
+    if (powered_up && (alert_any !== model_any[0] || direct_alert_any !== model_any[1])) begin
+      alert_any_errors++;
+      if (alert_any_errors <= 10) begin
+        fail($sformatf("alert_any %b and %b, expected %b and %b (ALERT_SEEN model %02h and %02h, ports %02h)",
+                       alert_any, direct_alert_any, model_any[0], model_any[1], model_seen[0], model_seen[1],
+                       alert_ports_now()));
+      end else begin
+        errors++;
+      end
+    end
+  end
+
+  // ring_alert is alert_any sampled at the ring edge before the last one. A
+  // change of alert_any at the very time of a ring edge allows either value,
+  // and so does a ring reset, for which the pin's value is not specified.
+  logic   pin_first;
+  logic   pin_expected;
+  bit     pin_first_loose = 1'b0;
+  bit     pin_loose       = 1'b0;
+  longint pin_first_time  = -1;
+  longint alert_any_moved = -1;
+  int     pin_errors      = 0;
+
+  always @(alert_any) begin
+    alert_any_moved = $time;
+    if (alert_any_moved == pin_first_time) begin
+      pin_first_loose = 1'b1;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    pin_expected    = pin_first;
+    pin_loose       = ring_reset !== 1'b0 || pin_first_loose;
+    pin_first       = alert_any;
+    pin_first_time  = $time;
+    pin_first_loose = alert_any_moved == pin_first_time;
+  end
+
+  always @(negedge ring_clk) begin
+    if (powered_up && !pin_loose && ring_alert !== pin_expected) begin
+      pin_errors++;
+      if (pin_errors <= 10) begin
+        fail($sformatf("ring_alert %b, expected %b from alert_any two ring edges back", ring_alert, pin_expected));
+      end else begin
+        errors++;
       end
     end
   end
@@ -1221,8 +1313,9 @@ module control_tb;
   end
 
   function automatic bit [15:0] any_address();
-    case ($urandom_range(0, 9))
+    case ($urandom_range(0, 10))
       0:       return 16'($urandom_range(0, 3) == 0 ? 16'h0008 : 16'($urandom_range(0, 2)));
+      10:      return 16'h0009;
       1:       return 16'h0020 + 16'($urandom_range(0, 3));
       2, 3:    return port_address($urandom_range(0, PORTS - 1), $urandom_range(0, 5));
       4:       return 16'($urandom_range(0, 65535));
@@ -1247,6 +1340,17 @@ module control_tb;
     end
     for (int t = 0; t < cycles; t++) begin
       @(negedge clk);
+
+      // Alerts of one to a few cycles, so that clears of ALERT_SEEN meet them
+      for (int s = 0; s < SESSIONS; s++) begin
+        if (session_alert[s] && $urandom_range(0, 1) == 0) begin
+          session_alert[s] = 1'b0;
+        end
+      end
+      if ($urandom_range(0, 3) == 0) begin
+        session_alert[$urandom_range(0, SESSIONS - 1)] = 1'b1;
+      end
+
       direct_write_valid   = 1'($urandom_range(0, 1));
       direct_write_address = any_address();
       direct_write_data    = 8'($urandom_range(0, 255));
@@ -1294,6 +1398,13 @@ module control_tb;
     @(negedge clk);
     direct_write_valid = 1'b0;
     direct_read_valid  = 1'b0;
+
+    // Alerts end with the traffic, so that alert_any below rests on
+    // ALERT_SEEN alone
+    for (int s = 0; s < SESSIONS; s++) begin
+      session_alert[s] = 1'b0;
+    end
+
     for (int q = 0; q < PORTS; q++) begin
       for (int k = 0; k < 5; k++) begin
         direct_event[q][k] = 1'b0;
@@ -1313,8 +1424,79 @@ module control_tb;
         fail($sformatf("direct CSR: configuration of session %0d differs from the model", s));
       end
     end
-    if (direct_alert_any != (model_read(1, 16'h0008) != 8'h00)) begin
-      fail("direct CSR: alert_any");
+    if (direct_alert_any != (model_read(1, 16'h0008) != 8'h00 || model_read(1, 16'h0009) != 8'h00)) begin
+      fail($sformatf("direct CSR: alert_any %b with ALERT_SEEN %02h", direct_alert_any, model_read(1, 16'h0009)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Direct CSR test: ALERT_SEEN cycle by cycle
+  // ---------------------------------------------------------------------------
+
+  // One clk cycle: the alert of the first session of each port in ports, a
+  // write of clear to ALERT_SEEN when clear is not negative, and a read of
+  // ALERT_SEEN that must return seen when seen is not negative. any, when
+  // not negative, is the alert_any expected from the edge before.
+  task automatic seen_step(bit [7:0] ports, int clear, int seen, int any, string step);
+    @(negedge clk);
+    if (any >= 0 && direct_alert_any !== 1'(any)) begin
+      fail($sformatf("direct CSR, %s: alert_any %b, expected %0d", step, direct_alert_any, any));
+    end
+    for (int g = 0; g < SESSIONS; g++) begin
+      session_alert[g] = g % SESSIONS_PER_PORT == 0 && ports[g / SESSIONS_PER_PORT];
+    end
+    direct_write_valid   = clear >= 0;
+    direct_write_address = 16'h0009;
+    direct_write_data    = 8'(clear);
+    direct_read_valid    = seen >= 0;
+    direct_read_address  = 16'h0009;
+    if (seen >= 0) begin
+      direct_reads.push_back('{due: core_cycle + 2, data: 8'(seen), address: 16'h0009});
+    end
+  endtask
+
+  task automatic direct_seen_test();
+    // Clear all, then an alert of one cycle is kept until a write of 1
+    seen_step(8'h00, -1, -1, -1, "settle");
+    seen_step(8'h00, 'hFF, -1, -1, "clear all");
+    seen_step(8'h00, -1, 'h00, -1, "read after clear all");
+    seen_step(8'h08, -1, -1, 0, "alert of port 3");
+    seen_step(8'h00, -1, 'h08, 1, "read after the alert");
+    seen_step(8'h00, 'h00, 'h08, 1, "write of 0");
+    seen_step(8'h00, 'hF7, 'h08, 1, "write of 1 to the other bits");
+    seen_step(8'h00, -1, 'h08, 1, "read after the writes");
+
+    // Set wins over a clear in the same cycle
+    seen_step(8'h08, 'h08, -1, 1, "clear with the alert up");
+    seen_step(8'h00, -1, 'h08, 1, "read after the clear with the alert up");
+
+    // A clear in the cycle after the alert ends takes the bit
+    seen_step(8'h08, -1, -1, 1, "alert before the clear");
+    seen_step(8'h00, 'h08, 'h08, 1, "clear after the alert");
+    seen_step(8'h00, -1, 'h00, 1, "read after the clear");
+    seen_step(8'h00, -1, -1, 0, "nothing kept");
+
+    // An alert in the cycle after a clear sets the bit again
+    seen_step(8'h01, -1, -1, 0, "alert of port 0");
+    seen_step(8'h00, 'h01, -1, 1, "clear of port 0");
+    seen_step(8'h01, -1, -1, 1, "alert after the clear");
+    seen_step(8'h00, -1, 'h01, 1, "read after the alert after the clear");
+
+    // A write of 0 leaves a bit that an alert sets in the cycle of the write
+    seen_step(8'h00, 'h01, -1, 1, "clear of port 0 again");
+    seen_step(8'h02, -1, 'h00, 1, "alert of port 1");
+    seen_step(8'h20, 'h00, -1, 1, "write of 0 with port 5 alert");
+    seen_step(8'h80, 'h02, 'h22, 1, "clear of port 1 with port 7 alert");
+    seen_step(8'h00, -1, 'hA0, 1, "read after clear of port 1");
+    seen_step(8'h00, 'hA0, -1, 1, "clear of ports 5 and 7");
+    seen_step(8'h00, -1, 'h00, 1, "read after clear of ports 5 and 7");
+    seen_step(8'h00, -1, -1, 0, "nothing kept at the end");
+    seen_step(8'h00, -1, -1, 0, "idle");
+    direct_write_valid = 1'b0;
+    direct_read_valid  = 1'b0;
+    repeat (4) @(negedge clk);
+    if (direct_reads.size() != 0) begin
+      fail("direct CSR: ALERT_SEEN reads left without data");
     end
   endtask
 
@@ -1333,6 +1515,7 @@ module control_tb;
   // ---------------------------------------------------------------------------
 
   bit [15:0] written [$];
+  bit        clear_met = 1'b0;
   bit [15:0] block_reads [28] = '{16'h0000, 16'h0001, 16'h0008, 16'h0020, 16'h0021, 16'h0022, 16'h0002,
                                   16'h0009, 16'h0023, 16'h0100, 16'h0104, 16'h0105, 16'h0108, 16'h0174,
                                   16'h0180, 16'h1000, 16'h1001, 16'h1002, 16'h1003, 16'h1004, 16'h1005,
@@ -1344,6 +1527,9 @@ module control_tb;
     int cut_frame;
     int dropped;
     int settled;
+    int seen_id;
+    bit [7:0] kept;
+    bit [7:0] lowest;
     bit [15:0] address;
 
     clear_events();
@@ -1377,7 +1563,14 @@ module control_tb;
 
     // Direct CSR: writes and reads in every cycle
     direct_test(1500);
-    $display("direct CSR: %0d reads checked", direct_reads_checked);
+    direct_seen_test();
+    $display("direct CSR: %0d reads checked; ALERT_SEEN writes: %0d met an alert of a bit written as 1, %0d cleared a kept bit",
+             direct_reads_checked, seen_clears_met, seen_clears_taken);
+    if (seen_clears_met == 0 || seen_clears_taken == 0) begin
+      fail("direct CSR: no write to ALERT_SEEN met an alert, or none cleared a kept bit");
+    end
+    @(negedge clk);
+    randomize_status();
 
     // Block registers, counters at reset, unmapped addresses
     foreach (block_reads[k]) begin
@@ -1411,10 +1604,12 @@ module control_tb;
     id = add_write(16'h0000, 8'h00);
     id = add_write(16'h0001, 8'h7F);
     id = add_write(16'h0008, 8'hFF);
+    id = add_write(16'h0009, 8'hFF);
     id = add_write(16'h4000, 8'h12);
     written.push_back(16'h0000);
     written.push_back(16'h0001);
     written.push_back(16'h0008);
+    written.push_back(16'h0009);
     foreach (written[k]) begin
       id = add_read(written[k]);
     end
@@ -1440,6 +1635,7 @@ module control_tb;
     wait_script();
 
     // Status and alerts
+    @(negedge clk);
     randomize_status();
     session_alert[9] = 1'b1;
     repeat (10) @(negedge ring_clk);
@@ -1447,16 +1643,163 @@ module control_tb;
       id = add_read(session_address(g, 5));
     end
     id = add_read(16'h0008);
+    seen_id = add_read(16'h0009);
     wait_script();
     if (!ring_alert) begin
       fail("ring_alert low with an alert set");
     end
+    if (!frame_value[seen_id][1]) begin
+      fail($sformatf("ALERT_SEEN read %02h with the alert of port 1 up", frame_value[seen_id]));
+    end
+    @(negedge clk);
     for (int g = 0; g < SESSIONS; g++) begin
       session_alert[g] = 1'b0;
     end
     repeat (10) @(negedge ring_clk);
+
+    // The alerts have ended, and the pin stays high until every bit kept in
+    // ALERT_SEEN is cleared by a write of 1
+    if (!ring_alert) begin
+      fail("ring_alert low with ALERT_SEEN bits kept");
+    end
+    id = add_read(16'h0008);
+    seen_id = add_read(16'h0009);
+    wait_script();
+    kept   = frame_value[seen_id];
+    lowest = kept & (~kept + 8'd1);
+    if (frame_value[id] != 8'h00 || !kept[1]) begin
+      fail($sformatf("ALERT_PORTS %02h and ALERT_SEEN %02h after the alerts ended, expected 00 and bit 1 set",
+                     frame_value[id], kept));
+    end
+    id = add_write(16'h0009, lowest);
+    seen_id = add_read(16'h0009);
+    id = add_write(16'h0009, 8'h00);
+    id = add_read(16'h0009);
+    wait_script();
+    if (frame_value[seen_id] != (kept & ~lowest)) begin
+      fail($sformatf("ALERT_SEEN %02h after a write of %02h to %02h, expected %02h", frame_value[seen_id], lowest,
+                     kept, kept & ~lowest));
+    end
+    if (frame_value[id] != (kept & ~lowest)) begin
+      fail($sformatf("ALERT_SEEN %02h after a write of 00 to %02h", frame_value[id], kept & ~lowest));
+    end
+    if (!ring_alert) begin
+      fail("ring_alert low with ALERT_SEEN bits kept after a partial clear");
+    end
+    id = add_write(16'h0009, kept);
+    seen_id = add_read(16'h0009);
+    wait_script();
+    if (frame_value[seen_id] != 8'h00) begin
+      fail($sformatf("ALERT_SEEN %02h after a write of %02h, expected 00", frame_value[seen_id], kept));
+    end
     if (ring_alert) begin
-      fail("ring_alert high with no alert set");
+      fail("ring_alert high with no alert present or kept");
+    end
+
+    // An alert of one clk cycle, well inside a ring cycle, raises ring_alert
+    // and keeps it high until its bit is cleared
+    @(posedge ring_clk);
+    repeat (2) @(negedge clk);
+    session_alert[2 * SESSIONS_PER_PORT + 1] = 1'b1;
+    @(negedge clk);
+    session_alert[2 * SESSIONS_PER_PORT + 1] = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    if (!ring_alert) begin
+      fail("ring_alert low after an alert shorter than a ring cycle");
+    end
+    for (int k = 0; k < 30; k++) begin
+      @(negedge ring_clk);
+      if (!ring_alert) begin
+        fail("ring_alert fell while ALERT_SEEN kept a bit");
+        break;
+      end
+    end
+    id = add_read(16'h0008);
+    seen_id = add_read(16'h0009);
+    wait_script();
+    if (frame_value[id] != 8'h00 || frame_value[seen_id] != 8'h04) begin
+      fail($sformatf("ALERT_PORTS %02h and ALERT_SEEN %02h after a short alert of port 2, expected 00 and 04",
+                     frame_value[id], frame_value[seen_id]));
+    end
+    if (!ring_alert) begin
+      fail("ring_alert low with ALERT_SEEN bits kept after a short alert");
+    end
+
+    // A ring clear that meets an alert of its port in the clk cycle in which
+    // it acts leaves that bit set, and clears the other bit written as 1
+    @(negedge clk);
+    session_alert[6 * SESSIONS_PER_PORT] = 1'b1;
+    @(negedge clk);
+    session_alert[6 * SESSIONS_PER_PORT] = 1'b0;
+    clear_met = 1'b0;
+    id = add_write(16'h0009, 8'h44);
+    fork
+      begin
+        do begin
+          @(negedge clk);
+        end while (!(csr_write_valid === 1'b1 && csr_write_address === 16'h0009));
+        session_alert[2 * SESSIONS_PER_PORT + 3] = 1'b1;
+        @(negedge clk);
+        session_alert[2 * SESSIONS_PER_PORT + 3] = 1'b0;
+        clear_met = 1'b1;
+      end
+    join_none
+    seen_id = add_read(16'h0009);
+    wait_script();
+    if (!clear_met) begin
+      fail("the write to ALERT_SEEN did not reach the CSR");
+    end
+    if (frame_value[seen_id] != 8'h04) begin
+      fail($sformatf("ALERT_SEEN %02h after a write of 44 that met an alert of port 2, expected 04",
+                     frame_value[seen_id]));
+    end
+    if (!ring_alert) begin
+      fail("ring_alert low with ALERT_SEEN bits kept after a clear that met an alert");
+    end
+    id = add_write(16'h0009, 8'h04);
+    seen_id = add_read(16'h0009);
+    wait_script();
+    if (frame_value[seen_id] != 8'h00) begin
+      fail($sformatf("ALERT_SEEN %02h after a write of 04 with no alert, expected 00", frame_value[seen_id]));
+    end
+    if (ring_alert) begin
+      fail("ring_alert high after ALERT_SEEN was cleared");
+    end
+
+    // A ring reset alone keeps ALERT_SEEN, and a core reset clears it
+    @(negedge clk);
+    session_alert[0] = 1'b1;
+    session_alert[7 * SESSIONS_PER_PORT + 5] = 1'b1;
+    @(negedge clk);
+    session_alert[0] = 1'b0;
+    session_alert[7 * SESSIONS_PER_PORT + 5] = 1'b0;
+    seen_id = add_read(16'h0009);
+    add_idle(8);
+    add_action(ACTION_RING_RESET, 1'b0);
+    add_idle(4);
+    add_action(ACTION_RING_RESET, 1'b1);
+    add_idle(20);
+    id = add_read(16'h0009);
+    wait_script();
+    if (frame_value[seen_id] != 8'h81 || frame_ne[id] || frame_value[id] != 8'h81) begin
+      fail($sformatf("ALERT_SEEN %02h before a ring reset alone and %02h after it, expected 81",
+                     frame_value[seen_id], frame_value[id]));
+    end
+    if (!ring_alert) begin
+      fail("ring_alert low after a ring reset alone with ALERT_SEEN bits kept");
+    end
+    add_action(ACTION_CORE_RESET, 1'b0);
+    add_idle(10);
+    add_action(ACTION_CORE_RESET, 1'b1);
+    add_idle(60);
+    id = add_read(16'h0009);
+    wait_script();
+    if (frame_ne[id] || frame_value[id] != 8'h00) begin
+      fail($sformatf("ALERT_SEEN %02h after a core reset, expected 00", frame_value[id]));
+    end
+    if (ring_alert || direct_alert_any) begin
+      fail($sformatf("ring_alert %b and alert_any %b after a core reset with no alert present", ring_alert,
+                     direct_alert_any));
     end
 
     // Ring reset in mid-frame, the first frame in the first cycle that the
