@@ -16,7 +16,7 @@ UNIT_EGRESS_BENCHES := time_dist_tb egress_path_tb
 unit: unit-egress
 
 unit-egress:
-	@test -n "$(value four_state_sim)" || { echo "unit-egress: four_state_sim is not defined in tools/tools.mk"; exit 1; }
+	@$(if $(value four_state_sim),true,echo "unit-egress: four_state_sim is not defined in tools/tools.mk"; exit 1)
 	set -e; \
 	for bench in $(UNIT_EGRESS_BENCHES); do \
 	  mkdir -p $(UNIT_EGRESS_BUILD)/$$bench; \
@@ -60,7 +60,7 @@ UNIT_CONTROL_FILES := $(addprefix $(ROOT)/rtl/,seq_pkg.sv seq_sync.sv seq_reset_
 unit: unit-control
 
 unit-control:
-	@test -n "$(value four_state_sim)" || { echo "unit-control: four_state_sim is not defined in tools/tools.mk"; exit 1; }
+	@$(if $(value four_state_sim),true,echo "unit-control: four_state_sim is not defined in tools/tools.mk"; exit 1)
 	mkdir -p $(UNIT_CONTROL_BUILD)
 	verilator --binary --timing --assert -j 2 --top-module control_tb -Mdir $(UNIT_CONTROL_BUILD)/verilator \
 	  $(UNIT_CONTROL_FILES) > $(UNIT_CONTROL_BUILD)/build.log 2>&1 || { tail -30 $(UNIT_CONTROL_BUILD)/build.log; exit 1; }
@@ -87,7 +87,7 @@ UNIT_HUB_TESTS   := loop sustained latency burst order random flush mask ages ca
 unit: unit-hub
 
 unit-hub:
-	@test -n "$(value four_state_sim)" || { echo "unit-hub: four_state_sim is not defined in tools/tools.mk"; exit 1; }
+	@$(if $(value four_state_sim),true,echo "unit-hub: four_state_sim is not defined in tools/tools.mk"; exit 1)
 	mkdir -p $(UNIT_HUB_BUILD)
 	verilator --binary --timing --assert -j 3 --top-module insert_arbiter_tb -Mdir $(UNIT_HUB_BUILD)/arbiter \
 	  $(UNIT_HUB_PARTS) > $(UNIT_HUB_BUILD)/arbiter.log 2>&1 || { tail -30 $(UNIT_HUB_BUILD)/arbiter.log; exit 1; }
@@ -124,7 +124,7 @@ UNIT_SORTER_REFUSED := pop_after_insertion_back_to_back:pop.in.the.cycle.after.a
 unit: unit-sorter
 
 unit-sorter:
-	@test -n "$(value four_state_sim)" || { echo "unit-sorter: four_state_sim is not defined in tools/tools.mk"; exit 1; }
+	@$(if $(value four_state_sim),true,echo "unit-sorter: four_state_sim is not defined in tools/tools.mk"; exit 1)
 	mkdir -p $(UNIT_SORTER_BUILD)
 	verilator --binary --timing --assert -j 2 --top-module sorter_tb -Mdir $(UNIT_SORTER_BUILD)/verilator \
 	  $(UNIT_SORTER_FILES) > $(UNIT_SORTER_BUILD)/build.log 2>&1 || { tail -30 $(UNIT_SORTER_BUILD)/build.log; exit 1; }
