@@ -719,3 +719,71 @@ reasons given in the following table.
      - ALERT_SEEN is set one core cycle after every alert, so the pin rises
        one core cycle later. The synchronizer's uncertainty of a ring cycle
        hides that.
+
+8. Ingress faults of release 1.3
+================================
+
+Two faults of the ingress port were found at the block's ports on release
+1.3 and are mended in release 1.4. Each is given in the following table with
+its failing case, the fix and the runs that cover it. Both bench runs fail
+on the RTL before the mend and pass after it (section 8.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``time_in_valid`` low for 3 to 12 cycles with first beats offered in
+       every cycle. ``tready`` followed the copy's valid one cycle late, so a
+       first beat taken at the edge before or at the first invalid copy was
+       stamped with the time driven while ``time_in_valid`` was low and
+       ordered by it.
+     - high
+     - ``tready`` registers the valid of the copy of this cycle and the
+       next, from a register at each south station (specification, section
+       7).
+     - bench ``stamp_gaps`` (``tready`` against both copies in every cycle,
+       the first start after each spell at the first allowed edge, and no
+       egress time from a spell), the ``tready`` rule in every bench run,
+       ``unit-ingress`` and ``time_dist_tb``
+   * - F2
+     - A message whose first beat is well formed, sent to a masked session
+       or to one without a free slot, with a fault in a later beat. It
+       counted DROP_MASKED or DROP_NO_SLOT, because its later beats were not
+       checked.
+     - medium
+     - Such a message is checked beat by beat while it is discarded, and
+       counts DROP_MALFORMED at its bad beat, or the pending outcome after
+       its last beat (*Sequencer interfaces*, section 2).
+     - bench ``drop_precedence`` (18 malformed kinds from
+       ``tests/cases/malformed_precedence.txt`` to a masked and to a full
+       session, the three counters after each) and ``unit-ingress``
+
+8.1 Runs before and after the mend
+----------------------------------
+
+The bench was built on the RTL before the mend with the new runs, and on
+release 1.4's RTL. The verdicts are given in the following table.
+
+=====================  =============================================  ==========
+Run                    Before the mend                                After
+=====================  =============================================  ==========
+``stamp_gaps``         BENCH FAIL, every spell of 3 to 12 cycles      BENCH PASS
+                       (320 errors with the error limit lifted)
+``drop_precedence``    BENCH FAIL, 16 kinds with a good first beat    BENCH PASS
+                       for each session (104 errors), the two one-beat
+                       kinds passing
+=====================  =============================================  ==========
+
+Two weaknesses of the bench remain. The reference model counts age
+boundaries from the difference of times, while the RTL counts one only
+between consecutive valid cycles (specification, section 5.1), so a spell
+of invalid time across a boundary would be predicted wrongly; ``stamp_gaps``
+keeps its spells clear of boundaries, and no run covers that case. The whole
+bench takes about 69 s in sign-off's build, where ``design.json`` gives 40 s
+(the new runs add about 3 s).

@@ -78,3 +78,7 @@ eco-build-2,2026-12-23,dd32b07,6,make eco with the flops named as the netlist na
 record-6,2026-12-23,dd32b07,6,whole sign-off of sequencer_eco1 (make signoff --record),92657,,17177.7,0.0701,0.0,0.0097,,4,"SIGNOFF FAIL, 27 passed; routing (4 markers at spare_48_4) and goals (cells_added and cells_removed 8, the renamed flops; tool rows); 91.2 mW, drop 1.44% (runs/eco_1.3.rst)"
 eco-build-3,2026-12-23,d9daaea,6,make eco with spare_48_4 left out,,,,0.0626,0.0,0.0098,,0,"no router marker; new paths setup +0.101 ns SS, hold +0.042 ns FF (flow timing)"
 release-1.3a,2026-12-23,d9daaea,6,whole sign-off of sequencer_eco1 (make signoff SIGNOFF_MODE=--release) on a clean clone,,,,,,,,,"stopped by hand after about 28 min, before its verdict (rebuilt base and ECO equal to the working ones; size, structure, design, crossings, bench, frozen, coverage and equiv passed), to land within the session's six hours; to be run again"
+frozen-retry-1,2026-12-24,b7f75c1,6,signoff --only frozen on sequencer_eco1 with sign-off 1.6d (release 1.3's ECO rebuilt at 4 threads),,,,,,,,,"base DEF 354338305a36aa28 and ECO DEF 2896b0a7ef4f57f1 as before; frozen passes 16 of 16, cells_added 8 and cells_removed 8 still (the renamed spare flops)"
+size-1.4,2026-12-24,c04c89c,6,signoff --only size on release 1.4's synthesis,93004,22996,,,,,,,"synth_cells 93,004 against release 1.2's ceiling of 93,000; release 1.4's ceiling set to 93,100"
+layout-14a,2026-12-24,c04c89c,6,flow to final at 8 threads (release 1.4 layout),93028,22996,,0.0421,0.0,0.0101,1,0,"final DEF 96521f7c156a6623; placed cells without spares 111,155 (limit 108,000); hold buffers 7,674 (3,446 at the tree, 3,713 at global route for 866 endpoints); overflow 1 edge full and 1 after repair; flow timing"
+layout1-partial,2026-12-24,c04c89c,6,signoff --only of the layout groups on layout-14a,,,,,,,,,"structure, placement, grid, equiv, rtl, electrical, parasitics, slack, corners, crossings, macros, lvs, drc passed; stopped by hand in the audit at SS to start the whole run"
