@@ -16,30 +16,19 @@ aggregation ASIC holds four copies, one per partition, chained on one control
 ring. The hand-off views and the make targets that build them are listed in
 the README.
 
-Figures in these notes describe release 1.2, the routed layout of commit
-f6ff93e (final DEF SHA-256 beginning 354338305a36aa28). The RTL and the
-constraints are those of release 1.1. Clock, timing, supply and power figures
-come from sign-off run ``record-5`` (``make signoff`` with ``--record`` at
-f6ff93e), which ran every check of a whole run on that layout. Twenty-seven
-checks passed. The goals check failed on one item alone, the pending entry of
-the synthesized cell count, because the count (92,808) met the corrected goal
-of 93,000 and an entry that excuses nothing fails. The verdict was therefore
-SIGNOFF FAIL, and the entry was removed after the run. The antenna check did
-not apply, because the kit has no antenna rules. Pin positions, scan chains,
-the spare list and timing models come from ``make views`` on the same
-database. Each figure names the run or view and the item, figure or check
-that gave it. What changed for chip integration since release 1.2 is given in
-section 13, since release 1.1 in section 12, and since release 1.0 in section
-11. The figures of the release runs of releases 1.0 and 1.1 are given in
-their release records (``runs/release_1.0.rst``, ``runs/release_1.1.rst``),
-and the README gives the state of release 1.2.
-
-Release 1.3 changes the layout of release 1.2 in metal alone. It adds the
-register ALERT_SEEN and changes the meaning of ``ring_alert`` (section 13).
-Its scan chains (section 6) and spare cells (section 12) are given from the
-ECO build of run ``eco-build-1`` (``make eco`` and ``make views``). Its
-sign-off run ``record-6`` has not been made yet, so the clock, timing, supply
-and power figures of these notes are those of release 1.2 until it is.
+Figures in these notes describe release 1.4, the routed layout of run
+``layout-14a`` (RTL of commit c04c89c, final DEF SHA-256 beginning
+96521f7c156a6623). Clock, timing, supply and power figures come from sign-off
+run ``record-7`` (``make signoff`` with ``--record``) on that layout, and the
+release run is given in the README. Scan chains, the spare list and timing
+models come from ``make views`` on the same database. The outline, the pins
+and the supply straps are those of release 1.2: the DIEAREA, PINS and
+SPECIALNETS sections of the two final DEFs are equal, so the figures that
+name release 1.2's layout (commit f6ff93e) in sections 2, 3, 7 and 10 hold
+for release 1.4. Each figure names the run or view and the item, figure or
+check that gave it. What changed for chip integration since release 1.3 is
+given in section 14, since release 1.2 in section 13, since release 1.1 in
+section 12, and since release 1.0 in section 11.
 
 2. Outline and notch
 ====================
@@ -128,20 +117,20 @@ port registers, counted from the block's clock pin, and the port skew is the
 largest offset of a port register from that mean. Their values at each corner
 are given in the following table, from the figures
 ``clock_arrival_<clock>_func_<corner>_ns`` and the items
-``clocks/port_skew/func/<corner>/<clock>`` of run ``record-5`` on f6ff93e.
+``clocks/port_skew/func/<corner>/<clock>`` of run ``record-7``.
 The shift mode gives the same insertion delays.
 
 ======  ===============  ==============  ===============  ==============
 Corner  clk insertion    clk port skew   ring_clk         ring_clk port
         (ns)             (ps)            insertion (ns)   skew (ps)
 ======  ===============  ==============  ===============  ==============
-SS      0.348            18.4            0.120            1.6
-TT      0.262            12.4            0.091            1.5
-FF      0.214            11.1            0.076            2.1
+SS      0.375            23.3            0.131            2.1
+TT      0.284            15.5            0.098            0.8
+FF      0.234            13.6            0.080            0.6
 ======  ===============  ==============  ===============  ==============
 
 The port skew limits are 58.8 ps for ``clk`` and 500 ps for ``ring_clk`` (5%
-of each period). The block's clock skew is 37.4 ps (figure
+of each period). The block's clock skew is 54.4 ps (figure
 ``clock_skew_ns`` of the same run).
 
 Every port budget counts from the mean arrival at the port registers. The
@@ -156,11 +145,11 @@ the latest clock sink as clock-tree-path arcs on ``clk`` and ``ring_clk``
 
 The ring's data passes from copy to copy. Its setup check is loose at 10 ns,
 but hold bounds how late a copy may receive ``ring_clk`` after the copy before
-it on the ring. In ``sequencer_fast.lib`` of f6ff93e, at the smallest clock
-slew and load, the earliest arc of ``ring_tx``, ``ring_tx_valid`` and
-``ring_tx_sof`` is 135.6 ps (``ring_tx[6]``) and the largest hold check of
-``ring_rx``, ``ring_rx_valid`` and ``ring_rx_sof`` is 44.9 ps
-(``ring_rx[5]``), so ``ring_clk`` may reach a copy up to about 91 ps after
+it on the ring. In ``sequencer_fast.lib`` of release 1.4, at the smallest
+clock slew and load, the earliest arc of ``ring_tx``, ``ring_tx_valid`` and
+``ring_tx_sof`` is 147.6 ps (``ring_tx[5]``) and the largest hold check of
+``ring_rx``, ``ring_rx_valid`` and ``ring_rx_sof`` is 39.9 ps
+(``ring_rx[7]``), so ``ring_clk`` may reach a copy up to about 107 ps after
 it reaches the one before it, plus the delay of the wire between them.
 
 While ``clk`` is stopped, or runs with a period of 1.38 ns or more, the ring
@@ -224,12 +213,9 @@ the configuration again after each core reset.
 =======
 
 The block has full scan in 16 chains, stitched by location after global
-placement. The 22,968 registers of the synthesized design are scan flops
-(figure ``registers`` of run ``record-5``). Release 1.3 adds the eight
-registers of ALERT_SEEN, each a spare DFFHQNx1 behind a multiplexer of spare
-gates, as ECO stages of chain 7. The 95 spare flops left (section 12) are
-plain flops and belong to no chain. The scan ports are given in the
-following table.
+placement. The 22,996 registers of the synthesized design are scan flops
+(figure ``registers`` of run ``record-7``). The 103 spare flops (section 12) are plain flops and
+belong to no chain. The scan ports are given in the following table.
 
 =====================  =====  ===========================================================
 Port                   Dir    Use
@@ -242,15 +228,9 @@ Port                   Dir    Use
 
 ``make views`` writes the chains as ``sequencer_scan_chains.txt``, one line a
 chain, with the chain's index followed by its entries from ``scan_in`` to
-``scan_out``. For release 1.3 the file is
-``build/eco/views/sequencer_scan_chains.txt``, a copy of the chain view that
-the change writes. A scan flop or the lockup latch is listed by its instance
-name, and an ECO stage as ``NAME:eco:POLARITY``, for example
-``u_csr.alert_seen[0]$_SDFF_PP0_:eco:buf``. The polarity ``buf`` marks a
-stage that shifts its input unchanged, because its multiplexer passes the
-complement of the scan input to the flop's D and the flop has QN alone.
-Stitching orders the chains afresh on each layout, so the file must be taken
-again with each new netlist.
+``scan_out``. A scan flop or the lockup latch is listed by its instance
+name. Stitching orders the chains afresh on each layout, so the file must be
+taken again with each new netlist.
 
 Chain 0 begins with the 217 flops of the ring domain, so ``scan_in[0]`` is
 timed against ``ring_clk``. A lockup latch (``scan_lockup``, a
@@ -258,33 +238,22 @@ DLLx1_ASAP7_75t_L) follows them where the chain enters the core domain, and
 holds the last ring bit until the core edge. The latch is listed in the chain
 file but is not a shift stage. The scan flops of the kit have an inverting
 output alone, so a chain with an odd number of scan flops inverts the data
-shifted through it, and an ECO stage of polarity ``buf`` does not change
-that. The lengths and polarity of the chains of release 1.3 are given in the
-following table, and the tester's expected values follow that polarity.
+shifted through it. The lengths and polarity of the chains of release 1.4
+are given in the following table, and the tester's expected values follow
+that polarity.
 
-==============================  ======  ==========  =======
-Chains                          Stages  ECO stages  Inverts
-==============================  ======  ==========  =======
-0, 1, 2, 4, 6, 8, 10, 12        1,436   0           no
-3, 5, 9, 11, 13, 14, 15         1,435   0           yes
-7                               1,443   8           yes
-==============================  ======  ==========  =======
+==================================================  ======  =======
+Chains                                              Stages  Inverts
+==================================================  ======  =======
+0, 1, 4, 8                                          1,438   no
+2, 3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15            1,437   yes
+==================================================  ======  =======
 
-The eight ECO stages stand in chain 7 between
-``u_arbiter.request[142]$_DFFE_PP_`` and ``u_arbiter.request[147]$_DFFE_PP_``,
-in the order of bits 0, 1, 4, 3, 7, 6, 5 and 2. The other fifteen chains are
-those of release 1.2, entry for entry. Chain 7 is 8 stages longer than in
-release 1.2, so the tester's patterns and expected values change and must be
-generated again from the new chain file.
-
-The table is read from the chain file of run ``eco-build-1``. In release 1.2,
-``check-scan-shift``, which ``make signoff`` ran after the command in run
-``record-5``, shifted a pattern through every chain of the final netlist with
-that release's chain file and measured its lengths and polarity, with chain 7
-then of 1,435 flops. On release 1.3, ``make signoff`` runs
-``check-scan-shift`` on the ECO netlist and ``check-chain-trace`` on the ECO
-layout with the new chain file. Their results will come from run
-``record-6``.
+The table is read from the chain file that ``make views`` wrote for the
+layout of ``layout-14a``. ``check-scan-shift``, which ``make signoff`` ran
+after the command in run ``record-7``, shifted a pattern through every chain
+of the final netlist with that file, and ``check-chain-trace`` traced the
+chains in the final DEF. Both passed.
 
 The settings of the shift mode (``constraints/sequencer_shift.sdc``) are given
 in the following table.
@@ -329,7 +298,7 @@ Every strap runs the full height of the core, except the 24 of each rail
 whose centres lie at x = 254.38 um (VDD) or 257.28 um (VSS) and east of it,
 which end at y = 107.0 um, 1.0 um below the notch.
 
-Signals are routed on M2 to M7. Run ``record-5`` found no signal wire on M1
+Signals are routed on M2 to M7. Run ``record-7`` found no signal wire on M1
 (figure ``wire_length_M1_um``) and no net above M7 (item
 ``routing/top_layer``). M8 and M9 leave only 1.1 um between straps, so the
 chip should not route over the block. The block's share of the static drop is
@@ -339,14 +308,15 @@ to it and must fit the rest of the chip's budget.
 The block's drop analysis assumes a bump of each rail every 43.2 um in both
 directions over the block, the VSS array offset by half a pitch, each bump
 feeding the nearest M9 strap of its rail. On the final DEF of f6ff93e that
-gives 44 VDD and 30 VSS feed points (run ``record-5``, check ``ir``), which
+gives 44 VDD and 30 VSS feed points, which the same straps give in release
+1.4 (run ``record-7``, check ``ir``), and which
 ``scripts/power_sources.py`` writes into
 ``signoff/power_sources.toml`` (specification, section 11.2). A chip whose
 bumps over the block are sparser must repeat the analysis with its own map.
 The macro power that the analysis counts is given in the same section of the
 specification.
 
-The results of run ``record-5`` on f6ff93e are given in the following table.
+The results of run ``record-7`` are given in the following table.
 Power is that of the testbench's workload run at the typical corner, and the
 drop is the static drop from the feed points above.
 
@@ -354,14 +324,14 @@ drop is the static drop from the feed points above.
 Figure                      Value                         Item or figure
 ==========================  ============================  ==============================
 Drop on VDD                 10.1 mV (1.44%)               ``ir/drop/VDD``
-Drop on VSS                 8.8 mV (1.26%)                ``ir/drop/VSS``
-Total power                 91.2 mW                       ``power/total``
+Drop on VSS                 8.85 mV (1.26%)               ``ir/drop/VSS``
+Total power                 92.3 mW                       ``power/total``
 Macro power                 67.4 mW                       ``macro_power_mw``
 ==========================  ============================  ==============================
 
 The worst drop of both rails lies at the metadata macros at the top of the
 bank array, on VDD at the macro of port 1 (34.6, 106.8 um) and on VSS at that
-of port 0 (12.0, 106.4 um), as in releases 1.0 and 1.1. The macro power holds
+of port 0 (12.0, 106.4 um), as in the releases before. The macro power holds
 0.58 mW added to each 256x64 macro's Liberty figure and none to the 64x28
 macro's. Power and drop rest on the macros' typical-only views and are
 estimates.
@@ -374,14 +344,14 @@ Each is written in a session of its own with only that corner's cell libraries
 loaded, on that corner's parasitics, from the functional constraints without
 their ``set_driving_cell`` lines, because the chip drives the ports with its
 own cells. The minimum periods are those of the models that ``make views``
-wrote on f6ff93e.
+wrote on release 1.4's layout.
 
 =========  =========================  ==================  =====================
 Corner     File                       Conditions          ``clk`` min. period
 =========  =========================  ==================  =====================
-slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1112.9 ps
-typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    794.5 ps
-fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     681.5 ps
+slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1133.9 ps
+typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    799.3 ps
+fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     689.2 ps
 =========  =========================  ==================  =====================
 
 The models cover the functional mode. The shift mode is timed at the top from
@@ -392,17 +362,12 @@ extraction rules, so the three SPEF files hold the same parasitics.
 
 The clock-tree-path arcs span the earliest and the latest clock sink, not the
 port registers alone. At the smallest clock slew, ``sequencer_slow.lib`` of
-f6ff93e gives 300.4 ps (minimum) and 358.5 ps (maximum) on ``clk``, and
-95.4 ps and 108.1 ps on ``ring_clk``. A timing run on the hand-off netlist of
-f6ff93e with the slow libraries, the slow SPEF and ``sequencer_func.sdc``
-found the earliest ``clk`` sink at an ingress register
-(``g_port[6].u_ingress.release_local[1]``, 302.7 ps with the early derate).
-The macro clock pins, which now arrive close to their registers' mean
-(section 12), follow from 312.8 ps and the spare flops from 303.6 ps. The
-earliest ``ring_clk`` sink is the lockup latch (103.5 ps). The minimum arc
-on ``clk`` now lies about 48 ps below the insertion delay of section 4 at SS,
-against 199 ps in release 1.1. The chip must still balance ``clk`` to the
-insertion delay and not to the minimum arc.
+release 1.4 gives 318.7 ps (minimum) and 407.9 ps (maximum) on ``clk``, and
+103.6 ps and 123.3 ps on ``ring_clk``. The minimum arc on ``clk`` lies about
+56 ps below the insertion delay of section 4 at SS. Which sinks give the two
+arcs was traced on release 1.2 alone, where the earliest ``clk`` sink was an
+ingress register and the earliest ``ring_clk`` sink the lockup latch. The
+chip must balance ``clk`` to the insertion delay and not to the minimum arc.
 
 The constraints derate cell and net delays by 0.95 early and 1.05 late, the
 macros by 0.90 and 1.10. To see where the derate lands, the slow model of
@@ -982,12 +947,8 @@ ports and the other fifteen chains are unchanged. The Liberty models, the
 hand-off SDC, the netlist and the SPEF are written again by ``make views``
 from the ECO layout, and the chip must take them again. The eight flops
 of the change were sinks of the ``clk`` tree in release 1.2 already, and the
-tree is unchanged. The clock and timing figures of release 1.3 will come from
-the sign-off run ``record-6``: the insertion delay and port skew of each
-clock at each corner, the setup and hold slack, the minimum periods and
-clock-tree-path arcs of the new models, the workload power and the static
-drop of each rail. Until then the figures of sections 4, 7 and 8 are those
-of release 1.2.
+tree is unchanged. Release 1.3 was not signed off, and release 1.4 takes its
+place (section 14).
 
 What stays as in release 1.2, and how each was compared, is given in the
 following table.
@@ -1017,5 +978,40 @@ Scan chains                 Chains 0 to 6 and 8 to 15 of the chain view equal th
 
 Sign-off's frozen check holds the base layers, the placement, the clock tree,
 the pins, the pin order, the outline and the layers M6 to M9 and V5 to V9 of
-the ECO layout to release 1.2 (specification, section 15.6). Its verdict will
-come from run ``record-6``.
+the ECO layout to release 1.2. It passed in run ``record-6``
+(``runs/eco_1.3.rst``).
+
+14. Release 1.4
+===============
+
+Release 1.4 holds ALERT_SEEN in the RTL and mends two faults of the ingress
+ports (*Design review*, section 8). It is a new layout by release 1.2's flow,
+not a change in metal on release 1.3. What changes for chip integration is
+given in the following table, against release 1.3.
+
+==========================  =================================================================
+Item                        Release 1.4 against release 1.3
+==========================  =================================================================
+Pins, outline, supply       unchanged (DIEAREA, PINS and SPECIALNETS equal to release 1.2's)
+Egress pin order            unchanged (``check-pin-order`` in run ``record-7``)
+``in<p>_tready``            also low in the cycle before an invalid chip-time copy
+Drop counters               a malformed message to a masked or full session counts
+                            DROP_MALFORMED; DROP_MASKED and DROP_NO_SLOT count after the
+                            message's last beat
+Registers                   unchanged map; 28 registers more inside than release 1.2
+Scan chains                 16 chains of 1,437 and 1,438 stages, new chain file, no ECO
+                            stage
+Spare cells                 1,030, all free, new places (``sequencer_spares.csv``)
+Clocks and timing           sections 4 and 8 (``record-7``): ``clk`` insertion 0.375 ns at
+                            SS against 0.348, clock skew 54.4 ps against 37.4
+Hand-off views              every view written again from the new layout
+==========================  =================================================================
+
+An ingress MAC sees ``tready`` fall one cycle earlier around a spell of
+invalid chip time, and no other change of the port protocol. A host that
+counts drops sees a malformed message to a masked or full session as
+malformed. The tester takes the new chain file and generates its patterns
+again, since every chain is reordered. The chip takes the new Liberty
+models, SDC, netlist, SPEF and GDS, and balances ``clk`` to the new insertion
+delay.
+
