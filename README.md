@@ -10,20 +10,25 @@ heads, rate caps, almost-full alerts and a control ring on its own clock.
 ports and registers, `doc/integration.rst` the notes for chip integration
 and `doc/bus_plan.rst` the plan of the long buses.
 
-**Release 1.3** adds the register ALERT_SEEN (0x0009, W1C), which keeps each
-port's alert until the host clears it, and drives `ring_alert` from it, so
-that an alert shorter than a ring cycle still raises the pin. It is a change
-in metal on release 1.2's routed layout: make rebuilds release 1.2 bit for
-bit, and `make eco` maps the patched RTL's change (`eco/`) onto 142 of the
-1,030 spare cells and routes the changed nets on M1 to M5 alone
-(specification section 15, `runs/eco_1.3.rst`). Release 1.3 is **not signed
-off** yet. Its record run (`record-6`) ended `SIGNOFF FAIL sequencer_eco1` with
-27 checks passed: the routing check found 4 markers at one spare's pins,
-which the next layout avoids, and the goals `cells_added` and
-`cells_removed` count the 8 spare flops renamed to the new registers, which
-stand as `tool:` rows in `signoff/pending` with `make check-eco-cells` in their
-place. The release run on a clean checkout follows in `runs/release_1.3.rst`.
+**Release 1.4** mends two faults of the ingress ports and holds release 1.3's
+register ALERT_SEEN (0x0009, W1C) in the RTL. `in<p>_tready` now falls in the
+cycle before an invalid chip-time copy as well, so no first beat is stamped
+from invalid time, and a malformed message to a masked or full session counts
+as malformed. It is laid out anew by release 1.2's flow
+(specification section 15, `runs/release_1.4.rst`). Release 1.4 is
+**not signed off** yet. Its record run (`record-7`) ended `SIGNOFF FAIL` with
+27 checks passed and the rtl check failed on register pairing, a check that
+passed on the same netlist and RTL in two other runs; the release run on a
+clean checkout had not ended when this was written (`runs/release_1.4.rst`,
+sections 4 and 5).
 
+- **Release 1.3**, commit b7f75c1, is not signed off: ALERT_SEEN as a change
+  in metal on 142 spares of release 1.2's layout. Its record run ended
+  `SIGNOFF FAIL` on routing (since mended) and on the goals `cells_added` and
+  `cells_removed`, which count the 8 spare flops renamed to the new
+  registers, a count that sign-off 1.6d repeats (`runs/eco_1.3.rst`). Its
+  patches and scripts stay in `eco/` and `flow/eco.tcl` and run at that
+  commit (`make eco`).
 - **Release 1.2**, commit 261384c, is signed off: its release run ended
   `SIGNOFF PASS` with three project rows pending (`runs/release_1.2.rst`).
 - **Release 1.1**, commit 488e11b, is not signed off: its release run ended
@@ -33,36 +38,34 @@ place. The release run on a clean checkout follows in `runs/release_1.3.rst`.
 - **Release 1.0**, commit 0e94d03, is signed off: its release run ended
   `SIGNOFF PASS` (`runs/release_1.0.rst`).
 
-![Layout of release 1.3 with the spares used in green](runs/layout_eco.png)
+![Layout of release 1.4](runs/layout.png)
 
-The picture shows release 1.3's layout: macros (dark), the fixed registers of
-the bus stations and ports (orange), the other cells (grey), the M8 and M9
-straps of VDD (red) and VSS (blue), and the 142 spares that the change used
-(green). `make eco-picture` draws it from the ECO's DEF with
-`scripts/floorplan_picture.py`.
+The picture shows release 1.4's layout: macros (dark), the fixed registers of
+the bus stations and ports (orange), the other cells (grey) and the M8 and M9
+straps of VDD (red) and VSS (blue). `make readme-picture` draws it from the
+final DEF with `scripts/floorplan_picture.py`.
 
 ## Targets and results
 
-The targets of release 1.3 and the results are given in the following
-table, from run `record-6` (sign-off's figures and the project's checks)
+The targets of release 1.4 and the results are given in the following
+table, from run `record-7` (sign-off's figures and the project's checks)
 unless named.
 
-| Figure | Release 1.2 | Target of 1.3 | Release 1.3 |
+| Figure | Release 1.2 | Target of 1.4 | Release 1.4 |
 |---|---|---|---|
-| Sign-off of `sequencer_eco1` with the release bars, clean checkout | (base) SIGNOFF PASS | SIGNOFF PASS | record-6: SIGNOFF FAIL (routing, since mended; goals, `tool:` rows); release run in `runs/release_1.3.rst` |
-| Rebuilt base final DEF, SHA-256 | 354338305a36aa28... | equal | equal (`make eco-base-check`) |
-| `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` | | 0, 0, 0, 0 | 8, 8, 0, 0 by sign-off (the renamed flops, `tool:` rows); 0, 0, 0, 0 by `check-eco-cells` |
-| Layers changed | | M1 to M5, V1 to V4 at most | M6 to M9 and V5 to V9 unchanged (frozen check) |
-| Spares used and left | 1,030 free | reported | 142 used, 888 left (`runs/eco_1.3.rst`, section 2) |
-| Setup, `func`, SS / TT / FF | +0.071 / +0.284 / +0.352 ns | at least +0.040 at SS, 0 elsewhere | +0.070 / +0.284 / +0.352 ns |
-| Setup, `shift`, SS / TT / FF | +4.858 / +4.889 / +4.907 ns | at least 0 | +4.858 / +4.889 / +4.907 ns |
-| Hold, both modes, SS / TT / FF | +0.026 / +0.015 / +0.010 ns | at least 0 | +0.026 / +0.015 / +0.010 ns |
-| Scan | 16 chains of 1,435 and 1,436 | within 10%, new registers on a chain, shifted | 16 chains of 1,435 to 1,443 (chain 7 holds the 8 ECO stages); `check-scan-shift` and `check-chain-trace` pass |
-| Bench: cycles a message, one session, latency | 4.000, 4.000, 15 | 4.000, 4.000, at most 16, new runs pass | 4.000, 4.000, 15; `alert_seen` passes on the RTL and the ECO netlist |
-| `equiv` and `rtl` on the ECO netlist | pass | pass, nothing undecided | pass, pass |
-| Workload power at TT, static drop | 91.2 mW, 1.44% | at most 100.0 mW, 3% | 91.2 mW, 1.44% (estimates) |
-| Floorplan, pin order, bus plan, macro clock | pass | pass on the ECO layout | pin order and macro clock pass; bus plan in the release run |
-| Coverage, mutants | 99.8%, 30 of 30, 18 of 20 | within the limits | pass, 100% and 90% |
+| Sign-off with the release bars, clean checkout | SIGNOFF PASS | SIGNOFF PASS | record-7: SIGNOFF FAIL (rtl, which passed in `layout1-partial` and in the release run); release run `release-1.4` not ended |
+| Bench runs of the two mends | | fail before the mend, pass after | `stamp_gaps` and `drop_precedence` pass; both fail on the RTL before it (design review, section 8.1) |
+| Synthesized cells (`synth_cells`) | 92,808 | at most 93,100 | 93,004 |
+| Placed cells without spares, taps and fill (`check-cells`) | 108,041 | at most 108,000 | 111,155 (open) |
+| Setup, `func`, SS / TT / FF | +0.071 / +0.284 / +0.352 ns | at least +0.040 at SS, 0 elsewhere | +0.053 / +0.257 / +0.323 ns |
+| Setup, `shift`, SS / TT / FF | +4.858 / +4.889 / +4.907 ns | at least 0 | +4.860 / +4.892 / +4.909 ns |
+| Hold, both modes, SS / TT / FF | +0.026 / +0.015 / +0.010 ns | at least 0 | +0.023 / +0.016 / +0.010 ns |
+| Global route overflow, full and after repair | 4 and 4 edges | none | 1 and 1 edge (open) |
+| Workload power at TT (`power_mw`), static drop | 91.2 mW, 1.44% | at most 100.0 mW, 3% | 92.3 mW, 1.44% (estimates) |
+| Clock skew, `clk` port skew, clock slew | 37.4, 18.4, 33.5 ps | port skew within 58.8 ps, slew within 60 ps | 54.4, 23.3, 29.4 ps |
+| Bench: cycles a message, one session, latency | 4.000, 4.000, 15 | 4.000, 4.000, at most 16 | 4.000, 4.000, 15 |
+| Coverage, mutants | 99.8%, 100% and 90% | within the limits | 99.8%, 100% and 90% |
+| Scan | 16 chains of 1,435 and 1,436 | within 10%, shifted | 16 chains of 1,437 and 1,438 |
 
 Releases 1.2 and earlier are described in `runs/release_1.2.rst`,
 `runs/release_1.1.rst` and `runs/release_1.0.rst`.
@@ -116,34 +119,36 @@ The exit criteria of the final database are given in the following table.
 
 ## Closed and open
 
-Closed in release 1.2: the synthesized cells meet the corrected goal; every
-macro clock lies within 25 ps of its registers, and the 439 hold buffers on
-the payload read data are gone; the read-pair stations stand in their boxes,
-a station without registers stops the floorplan (`make
-check-station-case`), and no bus hop exceeds 150 um; spare cells are placed,
-fixed, counted apart and listed; the top-level bench catches mutants 29 and
-30; a clean release run builds each stage once; setup at SS improved from
-+0.040 to +0.071 ns.
+Closed in release 1.4: no first beat is stamped from invalid chip time, and a
+malformed message counts as malformed whatever its session's mask or slots,
+each shown by a bench run that fails before the mend; the control unit bench
+holds ALERT_SEEN and `ring_alert`; the documents state the rules that were
+left open (sections 5 to 8 of the specification and sections 2 to 6 of the
+interface).
 
-Open, each a row of `signoff/pending` with its cause (`runs/closure_1.2.rst`):
+Open, each a row of `signoff/pending` with its cause:
 
-- `placed_cells`: 108,041 placed cells without spares against 108,000. The
-  balanced macro clocks moved about 840 hold buffers onto the macro inputs,
-  and the hold repair at global route varies by about 1,000 buffers between
-  layouts; three attempts ended higher.
-- `route_overflow`: 4 gcell edges over the adjusted capacity in the full
-  global route and 4 after repair, each by one track with free tracks, on the
-  M5 straps' via columns; detailed routing clears them.
-- `equiv_release`: the proof against release 1.0 stays undecided. Every
-  register pairs by name, and eight units prove alone, but the session
-  table's gated entries equal release 1.0's only under the scheduler's
-  behaviour, which the proof does not find.
+- `placed_cells`: 111,155 placed cells without spares against 108,000, most
+  of the excess hold buffers (7,674), not worked on in this release
+  (`runs/release_1.4.rst`, section 3).
+- `route_overflow`: one gcell edge over the adjusted capacity in the full
+  global route and after repair, one track over at the top edge of the hub's
+  corridor; detailed routing clears it.
+
+Not yet closed: a whole run with `SIGNOFF PASS`. The rtl check failed in
+`record-7` under load and passed in `layout1-partial` and in the release run
+`release-1.4`, whose verdict is still to come.
 
 Noticed and not fixed:
 
-- The ingress port's own register paths took 328 hold buffers (228 in
-  release 1.1, 12 in release 1.0), from its port stations at the die's edge
-  to its gated buffer rows. The sorter's moves fell from 896 to 377.
+- Clock skew rose from 37.4 ps in release 1.2 to 54.4 ps; the clocks check
+  passes and the cause was not looked into.
+- The whole bench takes about 69 s in sign-off's build, over the 40 s that
+  `design.json` gives, and the reference model does not model the loss of an
+  age boundary across invalid time (`doc/design_review.rst`, section 8.1).
+- `make equiv-release` proves against release 1.0, whose function release
+  1.3 and 1.4 change, so its row left `signoff/pending`; it was undecided in
+  release 1.2 and was not run again.
 - The macros have typical-only views and no layout; the deck ran on 160 of
   800 windows; electromigration is not judged, since the kit has no current
   limits.
@@ -159,21 +164,19 @@ block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the patch of release 1.3 and its synthesis, function sign-off of release 1.3 (lock, design, bench, coverage, mutants) and of release 1.2 (lock, design, bench), unit benches, synthesis and placement, equivalence, early sign-off and the floorplan checks |
-| `make eco` | release 1.2's layout, checked bit for bit, and the change in metal on it (`flow/eco.tcl`, `eco/`) to the ECO's database, DEF and GDS |
-| `make eco-sources`, `make eco-synth`, `make eco-bench` | the patched copy of the sources, its synthesis and its bench |
-| `make eco-taps`, `make eco-equiv`, `make check-eco-cells` | the tap nets and their proofs, the ECO's netlist against the patched synthesis, and the cells of release 1.2 kept in place |
+| `make ci` | the test command: function sign-off (lock, design, bench, coverage, mutants), unit benches, synthesis and placement, equivalence, early sign-off and the floorplan checks |
 | `make bench` | the top-level bench's runs in Verilator |
 | `make unit` | the unit benches of the RTL units, in both simulators |
 | `make model` | the protocol models of the session hub (outside CI) |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make gds` | every layout stage to the merged GDS |
-| `make views` | the hand-off views of release 1.3 (`make base-views`: release 1.2's) |
-| `make signoff` | every stage from a clean checkout to release 1.3's GDS and views, then `signoff run --record` on `signoff/sequencer_eco1.toml` and the project's own checks on the ECO's layout; `SIGNOFF_MODE=--release` applies the release bars instead; `make signoff-base` does the same for release 1.2 alone |
+| `make views` | the hand-off views of the final layout |
+| `make signoff` | every stage from a clean checkout to GDS and views, then `signoff run --record` on `signoff/sequencer.toml` and the project's own checks; `SIGNOFF_MODE=--release` applies the release bars instead |
 | `make signoff-only` | the same command and checks on the existing layout |
-| `make equiv-release` | the proof of today's synthesized netlist against release 1.0's RTL (outside CI; undecided in release 1.2) |
+| `make equiv-release` | the proof of the synthesized netlist against release 1.0's RTL (outside CI; undecided in release 1.2, and not expected to hold from release 1.3 on, which changes function) |
 | `make check-cells`, `make check-cts-case`, `make check-macro-clock` | the placed cell count without spares against its target, the clock tree stage's stop on a macro below a gate, and each macro clock against its registers' mean arrival (all in `make signoff`) |
 | `make check-station-case` | the floorplan's stop on a station without registers (in CI) |
+| `make readme-picture` | the layout picture of this README from the final DEF |
 | `make drop-map` | the layout tool's own static drop analysis and its maps, for grid work; sign-off's `ir` stays the judge |
 
 `build/` holds every generated file and may be a link to a cache folder.
