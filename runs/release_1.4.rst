@@ -158,7 +158,29 @@ and its final DEF equals that of ``layout-14a`` (SHA-256 beginning
 runs. Before this record was written it had passed the checks in the
 following list, and the rest had not ended:
 
-RELEASE_LIST
+* rebuilt: not applicable
+* lock: not applicable (a clone has no locked limits beside it; lock passed in record-7)
+* frozen: not applicable
+* size: pass
+* structure: pass
+* design: pass
+* antenna: not applicable
+* crossings: pass
+* bench: pass
+* coverage: pass
+* equiv: pass
+* lvs: pass
+* placement: pass
+* rtl: pass
+* gatesim: pass
+* electrical: pass
+* parasitics: pass
+* grid: pass
+* slack: pass
+* corners: pass
+
+At that point the checks still running were macros, power, ir, drc,
+mutants, routing, clocks, sdc, constrained, exceptions, goals and record.
 
 The rtl check passed 6 of 6 items in this run, on the same netlist and RTL
 as ``record-7``. The run's verdict was not reached before the work was
