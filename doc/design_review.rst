@@ -776,8 +776,8 @@ Run                    Before the mend                                After
 ``stamp_gaps``         BENCH FAIL, every spell of 3 to 12 cycles      BENCH PASS
                        (320 errors with the error limit lifted)
 ``drop_precedence``    BENCH FAIL, 16 kinds with a good first beat    BENCH PASS
-                       for each session (104 errors), the two one-beat
-                       kinds passing
+                       for each session (104 errors), the two
+                       one-beat kinds passing
 =====================  =============================================  ==========
 
 Two weaknesses of the bench remain. The reference model counts age
@@ -786,4 +786,10 @@ between consecutive valid cycles (specification, section 5.1), so a spell
 of invalid time across a boundary would be predicted wrongly; ``stamp_gaps``
 keeps its spells clear of boundaries, and no run covers that case. The whole
 bench takes about 69 s in sign-off's build, where ``design.json`` gives 40 s
-(the new runs add about 3 s).
+(the new runs add about 3 s); it took 71 s in the release run
+``release-1.4b``.
+
+In that release run the entry ``latency+stamp_gaps+drop_precedence`` passed
+the bench check on the RTL, and the gatesim check on the synthesized and the
+final netlist from the start states seed1, seed2, seed3 and ones
+(``runs/release_1.4.rst``, section 5).

@@ -19,8 +19,10 @@ the README.
 Figures in these notes describe release 1.4, the routed layout of run
 ``layout-14a`` (RTL of commit c04c89c, final DEF SHA-256 beginning
 96521f7c156a6623). Clock, timing, supply and power figures come from sign-off
-run ``record-7`` (``make signoff`` with ``--record``) on that layout, and the
-release run is given in the README. Scan chains, the spare list and timing
+run ``record-7`` (``make signoff`` with ``--record``) on that layout. The
+release run ``release-1.4b`` on a clean checkout of commit b6b2811 rebuilt
+the same final DEF, ended ``SIGNOFF PASS``, and gave the same figures
+(``runs/release_1.4.rst``, section 5). Scan chains, the spare list and timing
 models come from ``make views`` on the same database. The outline, the pins
 and the supply straps are those of release 1.2: the DIEAREA, PINS and
 SPECIALNETS sections of the two final DEFs are equal, so the figures that

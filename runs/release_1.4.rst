@@ -150,49 +150,108 @@ within the planned 150 um (149.8 um at most).
 5. Release run
 ==============
 
-Run ``release-1.4`` is ``make signoff THREADS=8 SIGNOFF_THREADS=6
-SIGNOFF_MODE=--release`` on a clean clone of commit 3058bcf, with an empty
-``build/``. It rebuilt synthesis, every layout stage, the GDS and the views,
-and its final DEF equals that of ``layout-14a`` (SHA-256 beginning
-96521f7c156a6623). The sign-off step then ran on a machine without other
-runs. Before this record was written it had passed the checks in the
-following list, and the rest had not ended:
+Run ``release-1.4b`` is ``make signoff THREADS=8 SIGNOFF_THREADS=6
+SIGNOFF_MODE=--release`` on a clean clone of commit b6b2811, with an empty
+``build/``, on a machine with no other run. It started at 10:23 and rebuilt
+synthesis (93,004 cells), every layout stage, the GDS and the views by
+10:53. Its final DEF equals that of ``layout-14a`` (SHA-256 beginning
+96521f7c156a6623). Sign-off 1.6d then took 8,208 s and ended::
 
-* rebuilt: not applicable
-* lock: not applicable (a clone has no locked limits beside it; lock passed in record-7)
-* frozen: not applicable
-* size: pass
-* structure: pass
-* design: pass
-* antenna: not applicable
-* crossings: pass
-* bench: pass
-* coverage: pass
-* equiv: pass
-* lvs: pass
-* placement: pass
-* rtl: pass
-* gatesim: pass
-* electrical: pass
-* parasitics: pass
-* grid: pass
-* slack: pass
-* corners: pass
+    SIGNOFF PASS sequencer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-At that point the checks still running were macros, power, ir, drc,
-mutants, routing, clocks, sdc, constrained, exceptions, goals and record.
+Each check, as the run's log gives it (seconds from the start of the
+sign-off step; the reason of the lock line is put in other words):
 
-The rtl check passed 6 of 6 items in this run, on the same netlist and RTL
-as ``record-7``. The run's verdict was not reached before the work was
-landed, so release 1.4 has no ``SIGNOFF PASS``. The bus plan tables in that
-commit are release 1.2's, so its ``check-bus-plan`` will fail as in
-``record-7``; the restated tables came after it.
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
+    PASS  size         2 of 2 items passed, 122 s
+    PASS  structure    7 of 7 items passed, 140 s
+    PASS  design       14 of 14 items passed, 148 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 496 s
+    PASS  crossings    8 of 8 items passed, 628 s
+    PASS  bench        16 of 16 items passed, 646 s
+    PASS  grid         7 of 7 items passed, 806 s
+    PASS  coverage     3 of 3 items passed, 827 s
+    PASS  equiv        6 of 6 items passed, 1273 s
+    PASS  lvs          7 of 7 items passed, 1481 s
+    PASS  rtl          6 of 6 items passed, 3240 s
+    PASS  electrical   13 of 13 items passed, 4301 s
+    PASS  parasitics   3 of 3 items passed, 4308 s
+    PASS  slack        36 of 36 items passed, 4317 s
+    PASS  corners      11 of 11 items passed, 4317 s
+    PASS  macros       11 of 11 items passed, 4744 s
+    PASS  gatesim      24 of 24 items passed, 4762 s
+    PASS  power        4 of 4 items passed, 4973 s
+    PASS  drc          3 of 3 items passed, 6257 s
+    PASS  mutants      2 of 2 items passed, 6437 s
+    PASS  exceptions   3 of 3 items passed, 7131 s
+    PASS  constrained  19 of 19 items passed, 7132 s
+    PASS  clocks       16 of 16 items passed, 7132 s
+    PASS  sdc          21 of 21 items passed, 7134 s
+    PASS  ir           2 of 2 items passed, 7341 s
+    PASS  routing      5 of 5 items passed, 8208 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+
+lock does not apply in a clone, which has no locked limits beside it; it
+passed in ``record-7`` on the working tree. The record check found every
+figure equal to ``runs/signoff.csv`` (``record-7``) within its tolerance,
+and the figures that the run printed are the same: setup slack 0.05268 ns
+(func, SS), hold slack 0.009778 ns (func, FF), 92.3 mW, 93,004 synthesized
+cells, 96,534 timed endpoints. The items read from its report are equal to
+``record-7``'s too: drop 1.4429% (VDD) and 1.2644% (VSS), ``clk`` port skew
+23.3 / 15.5 / 13.6 ps at SS / TT / FF, clock slew 29.4 ps, and the
+survivors 90 and 107 of the mutant draw.
+
+The rtl check passed 6 of 6 items (at 3,240 s), on the netlist and RTL on
+which ``record-7`` had failed it. Its proof ran with a conflict limit of
+3000 and one reading of the RTL (the command's ``rtl`` folder holds no
+second reading). Neither the configuration nor the inputs changed between
+the two runs; ``record-7`` ran beside a CI trial and this run alone.
+
+The project's checks after the command, on the same clone:
+
+==========================  ======  ==================================================
+Check                       Result  Figure
+==========================  ======  ==================================================
+check-slvt                  pass    SLVT 3.1% of 112,185 cells, limit 28%
+check-port-skew             pass    every port register within its clock's limit
+check-scan-shift            pass    16 chains shift their patterns through
+check-chain-trace           pass
+check-reset-x               pass    RTL
+check-reset-x-netlist       pass    final netlist
+check-bus-plan              pass    the restated tables of ff9c8b6
+check-pin-order             pass    243 pins, 178 south and 65 west
+check-cts-case              pass    a macro below a clock gate stops the tree stage
+check-macro-clock           pass    every macro clock within 25 ps of its registers
+check-cells                 fail    111,155 against 108,000 (row ``placed_cells``)
+==========================  ======  ==================================================
+
+``make signoff`` therefore exits with an error, on check-cells alone,
+whose miss stands in ``signoff/pending``. The other pending row,
+``route_overflow``, is a figure of the flow that the command does not judge.
+
+An earlier release run, ``release-1.4`` on a clean clone of commit 3058bcf,
+rebuilt the same final DEF and passed 16 checks (rtl among them) with none
+failed before it was stopped at the end of a working session, without a
+verdict. Commits 3058bcf to b6b2811 change only documents, run records,
+``signoff/pending`` and the bus plan tables.
 
 6. Failed or not checked
 ========================
 
-* The rtl check failed in ``record-7`` and passed in ``layout1-partial`` on
-  the same netlist and RTL; why its settings differed was not found.
+* The rtl check failed in ``record-7`` and passed in ``layout1-partial`` and
+  ``release-1.4b`` on the same netlist and RTL. ``record-7``'s proof ran
+  with a conflict limit of 100 and a second reading of the RTL, the passing
+  runs with a limit of 3000 and one reading; the command chooses these
+  itself, and why it chose differently was not found beyond the load on the
+  machine.
 * The placed cells (111,155 against 108,000) and the one overflowing gcell
   edge stay open in ``signoff/pending``.
 * Clock skew rose from 37.4 to 54.4 ps. Sign-off's clocks check passed, and

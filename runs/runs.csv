@@ -84,3 +84,4 @@ layout-14a,2026-12-24,c04c89c,6,flow to final at 8 threads (release 1.4 layout),
 layout1-partial,2026-12-24,c04c89c,6,signoff --only of the layout groups on layout-14a,,,,,,,,,"structure, placement, grid, equiv, rtl, electrical, parasitics, slack, corners, crossings, macros, lvs, drc passed; stopped by hand in the audit at SS to start the whole run"
 record-7,2026-12-24,d8a12f8,6,whole sign-off (make signoff with --record) on layout-14a,93004,22996,17486.0,0.0527,0.0,0.0098,1,0,"SIGNOFF FAIL, 27 passed, failed: rtl (1,846 RTL registers unpaired, under load; the same check passed in layout1-partial); 92.3 mW, drop 1.44% and 1.26%, clock skew 54.4 ps, port skew 23.3 ps; project checks pass but check-cells (111,155) and check-bus-plan (release 1.2's tables, restated after it) (runs/release_1.4.rst)"
 release-1.4,2026-12-24,3058bcf,6,whole sign-off (make signoff SIGNOFF_MODE=--release) on a clean clone,93004,22996,,,,,,,"final DEF equal to layout-14a's (96521f7c156a6623); rtl, slack, corners, gatesim, lvs, equiv, bench, coverage and 9 more passed after 73 min of sign-off; no verdict before landing (runs/release_1.4.rst, section 5)"
+release-1.4b,2026-12-24,b6b2811,6,whole sign-off (make signoff SIGNOFF_MODE=--release) on a clean clone with an empty build,93004,22996,17486.0,0.0527,0.0,0.0098,1,0,"SIGNOFF PASS, 28 passed, not applicable: lock, frozen, antenna, rebuilt, levels, faults; final DEF equal to layout-14a's (96521f7c156a6623); figures equal to record-7's; sign-off 8,208 s; project checks pass but check-cells (111,155, pending) (runs/release_1.4.rst, section 5)"

@@ -15,12 +15,13 @@ register ALERT_SEEN (0x0009, W1C) in the RTL. `in<p>_tready` now falls in the
 cycle before an invalid chip-time copy as well, so no first beat is stamped
 from invalid time, and a malformed message to a masked or full session counts
 as malformed. It is laid out anew by release 1.2's flow
-(specification section 15, `runs/release_1.4.rst`). Release 1.4 is
-**not signed off** yet. Its record run (`record-7`) ended `SIGNOFF FAIL` with
-27 checks passed and the rtl check failed on register pairing, a check that
-passed on the same netlist and RTL in two other runs; the release run on a
-clean checkout had not ended when this was written (`runs/release_1.4.rst`,
-sections 4 and 5).
+(specification section 15, `runs/release_1.4.rst`). **Release 1.4, commit
+b6b2811, is signed off**: its release run `release-1.4b`, `make signoff
+THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_MODE=--release` on a clean clone with an
+empty `build/`, rebuilt the layout bit for bit (final DEF SHA-256 beginning
+96521f7c156a6623) and ended `SIGNOFF PASS` with two project rows pending
+(`runs/release_1.4.rst`, section 5). The earlier record run `record-7` on the
+same layout had ended `SIGNOFF FAIL` on the rtl check alone (section 4).
 
 - **Release 1.3**, commit b7f75c1, is not signed off: ALERT_SEEN as a change
   in metal on 142 spares of release 1.2's layout. Its record run ended
@@ -48,12 +49,12 @@ final DEF with `scripts/floorplan_picture.py`.
 ## Targets and results
 
 The targets of release 1.4 and the results are given in the following
-table, from run `record-7` (sign-off's figures and the project's checks)
-unless named.
+table, from the release run `release-1.4b` (sign-off's figures and the
+project's checks), whose figures equal those of the record run `record-7`.
 
 | Figure | Release 1.2 | Target of 1.4 | Release 1.4 |
 |---|---|---|---|
-| Sign-off with the release bars, clean checkout | SIGNOFF PASS | SIGNOFF PASS | record-7: SIGNOFF FAIL (rtl, which passed in `layout1-partial` and in the release run); release run `release-1.4` not ended |
+| Sign-off with the release bars, clean checkout | SIGNOFF PASS | SIGNOFF PASS | `release-1.4b`: SIGNOFF PASS, two project rows pending (`record-7` on the same layout: SIGNOFF FAIL on rtl) |
 | Bench runs of the two mends | | fail before the mend, pass after | `stamp_gaps` and `drop_precedence` pass; both fail on the RTL before it (design review, section 8.1) |
 | Synthesized cells (`synth_cells`) | 92,808 | at most 93,100 | 93,004 |
 | Placed cells without spares, taps and fill (`check-cells`) | 108,041 | at most 108,000 | 111,155 (open) |
@@ -135,15 +136,11 @@ Open, each a row of `signoff/pending` with its cause:
   global route and after repair, one track over at the top edge of the hub's
   corridor; detailed routing clears it.
 
-Not yet closed: a whole run with `SIGNOFF PASS`. The rtl check failed in
-`record-7` under load and passed in `layout1-partial` and in the release run
-`release-1.4`, whose verdict is still to come.
-
 Noticed and not fixed:
 
 - Clock skew rose from 37.4 ps in release 1.2 to 54.4 ps; the clocks check
   passes and the cause was not looked into.
-- The whole bench takes about 69 s in sign-off's build, over the 40 s that
+- The whole bench takes 71 s in sign-off's build (`release-1.4b`), over the 40 s that
   `design.json` gives, and the reference model does not model the loss of an
   age boundary across invalid time (`doc/design_review.rst`, section 8.1).
 - `make equiv-release` proves against release 1.0, whose function release
