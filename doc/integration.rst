@@ -272,7 +272,7 @@ Scan port budgets            4.0 ns in and out
 One waveform on both clocks serves shift alone, where the shift constraints
 drop hold on the first stages of the ring-to-core crossing. In a capture
 cycle those 47 flops would miss hold, because the core tree reaches them
-about 230 ps after the ring tree reaches the flops that feed them (section
+about 240 ps after the ring tree reaches the flops that feed them (section
 4). In capture, ``clk`` and ``ring_clk`` must therefore not pulse in the same
 cycle, or the first stages of the ring-to-core crossing in ``u_ring_cdc``
 must be masked.

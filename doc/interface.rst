@@ -153,8 +153,11 @@ messages leave in the order in which they arrived.
 
 ``time_out`` and ``time_out_valid`` equal ``time_in`` and ``time_in_valid``
 exactly 4 cycles of ``clk`` earlier, from the 4th cycle after the core leaves
-reset. The valid stages are reset, so ``time_out_valid`` is 0 during a core
-reset and until then. The block uses only ``time_in[23:0]`` itself.
+reset. The valid stages are reset, so ``time_out_valid`` is 0 from the
+second cycle of a core reset until then. In the first cycle, in which the
+synchronized reset rises, both outputs still equal the inputs of 4 cycles
+earlier. The block uses
+only ``time_in[23:0]`` itself.
 
 Time may advance by any amount between cycles, and the block takes it as
 given. The key order of the specification, section 5.1, is exact while time
