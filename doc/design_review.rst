@@ -643,9 +643,9 @@ made.
        handed over again, and the integration notes, section 6, are restated.
      - ``make check-scan-shift`` and ``make check-chain-trace`` on the ECO
        netlist and layout with ``build/eco/final/scan_chains.txt``, and
-       ``make check-scan-eco-case``, which makes each fail on a chain view
-       that omits a new stage (run ``record-6``). On the
-       base both give 16 chains of 1,435 and 1,436 flops.
+       ``make check-scan-eco-case`` (at commit b7f75c1), which makes each
+       fail on a chain view that omits a new stage (run ``record-6``). On
+       the base both give 16 chains of 1,435 and 1,436 flops.
    * - C2
      - An incremental route on the routed database reroutes neighbours and
        clock trunks whatever their wire type, and reroutes whole a net that

@@ -107,3 +107,61 @@ eco-tap-distances:
 	python3 $(ROOT)/scripts/eco_tap_distances.py $(ECO_FINAL_DIR)/$(DESIGN_NAME).def \
 	  $(ECO_OUT)/edit/spares_used.tsv $(ECO_OUT)/edit/taps_used.tsv | tee $(ECO_OUT)/tap_distances.txt
 include $(ROOT)/tools/eco.mk
+
+# ------------------------------------------------------------------------------
+# Patched sources of release 1.3
+# ------------------------------------------------------------------------------
+
+# The bench's targets on the patched copy, in a build folder of their own.
+# The copy's design description exists only once the patches are applied,
+# so it is made first and read by a second make.
+ECO_BENCH_BUILD = $(BUILD)/eco/bench
+
+.PHONY: eco-bench eco-bench-four-state
+eco-bench eco-bench-four-state:
+	@$(MAKE) --no-print-directory $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory $(@:eco-%=%) BENCH_DESIGN=$(ECO_DESIGN) BENCH_BUILD=$(ECO_BENCH_BUILD)
+
+# ------------------------------------------------------------------------------
+# ECO scan stage left out of the chain view
+# ------------------------------------------------------------------------------
+
+# The ECO's chain view is copied without its first ECO stage. The shift
+# simulation must then find that chain one stage longer than listed, and the
+# trace of the layout must stop at the element before the missing stage.
+SCAN_ECO_NETLIST ?= $(BUILD)/eco/final/$(DESIGN_NAME).v
+SCAN_ECO_DEF     ?= $(BUILD)/eco/final/$(DESIGN_NAME).def
+SCAN_ECO_CHAINS  ?= $(BUILD)/eco/final/scan_chains.txt
+SCAN_ECO_NAME    ?= scan_eco
+SCAN_ECO_OUT      = $(CHECKS_OUT)/$(SCAN_ECO_NAME)
+
+.PHONY: check-scan-eco-case
+check-scan-eco-case: $(CELL_MODELS)
+	@$(call require,$(SCAN_ECO_NETLIST) $(SCAN_ECO_DEF) $(SCAN_ECO_CHAINS),check-scan-eco-case)
+	@mkdir -p $(SCAN_ECO_OUT)
+	@python3 $(CHECKS_DIR)/check_scan_shift.py omit --chains $(SCAN_ECO_CHAINS) --output $(SCAN_ECO_OUT)/scan_chains.txt
+	@$(call must_fail,$(SCAN_ECO_NAME)_shift,check-scan-shift SCAN_NETLIST=$(abspath $(SCAN_ECO_NETLIST)) \
+	  SCAN_CHAIN_FILE=$(SCAN_ECO_OUT)/scan_chains.txt SCAN_SHIFT_NAME=$(SCAN_ECO_NAME),chain [0-9]*: length differs)
+	@$(call must_fail,$(SCAN_ECO_NAME)_trace,check-floorplan CHECK_DEF=$(abspath $(SCAN_ECO_DEF)) \
+	  CHECK_CHAINS=$(SCAN_ECO_OUT)/scan_chains.txt,chains: chain [0-9]* \(ends at\|does not reach\))
+
+# ------------------------------------------------------------------------------
+# Cells of a change in metal against its base
+# ------------------------------------------------------------------------------
+
+# Stands in for the frozen check's cell figures, which count a spare that
+# only took a register's name as one cell removed and one added.
+ECO_CELLS_BASE ?= $(FLOW_OUT)/final/$(DESIGN_NAME).def
+ECO_CELLS_DEF  ?= $(BUILD)/eco/final/$(DESIGN_NAME).def
+
+.PHONY: check-eco-cells check-eco-cells-case
+check-eco-cells:
+	@$(call require,$(ECO_CELLS_BASE) $(ECO_CELLS_DEF),check-eco-cells)
+	@python3 $(CHECKS_DIR)/check_eco_cells.py $(ECO_CELLS_BASE) $(ECO_CELLS_DEF) | tail -4; exit $${PIPESTATUS[0]}
+
+# The case moves one spare gate of the ECO's layout by one site
+check-eco-cells-case:
+	@mkdir -p $(CHECKS_OUT)/cases
+	@sed -E '0,/- spare_0_1 INVx1_ASAP7_75t_L \+ FIXED \( ([0-9]+) /s//- spare_0_1 INVx1_ASAP7_75t_L + FIXED ( 1\1 /' \
+	  $(ECO_CELLS_DEF) > $(CHECKS_OUT)/cases/eco_cells_moved.def
+	@$(call must_fail,eco_cells_moved,check-eco-cells ECO_CELLS_DEF=$(CHECKS_OUT)/cases/eco_cells_moved.def,check-eco-cells: FAIL: 1 cells moved)

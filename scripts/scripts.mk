@@ -167,29 +167,6 @@ check-scan-shift: $(CELL_MODELS)
 	@$(call scan_shift,$(SCAN_SHIFT_NAME),$(abspath $(SCAN_NETLIST)))
 
 # ------------------------------------------------------------------------------
-# ECO scan stage left out of the chain view
-# ------------------------------------------------------------------------------
-
-# The ECO's chain view is copied without its first ECO stage. The shift
-# simulation must then find that chain one stage longer than listed, and the
-# trace of the layout must stop at the element before the missing stage.
-SCAN_ECO_NETLIST ?= $(BUILD)/eco/final/$(DESIGN_NAME).v
-SCAN_ECO_DEF     ?= $(BUILD)/eco/final/$(DESIGN_NAME).def
-SCAN_ECO_CHAINS  ?= $(BUILD)/eco/final/scan_chains.txt
-SCAN_ECO_NAME    ?= scan_eco
-SCAN_ECO_OUT      = $(CHECKS_OUT)/$(SCAN_ECO_NAME)
-
-.PHONY: check-scan-eco-case
-check-scan-eco-case: $(CELL_MODELS)
-	@$(call require,$(SCAN_ECO_NETLIST) $(SCAN_ECO_DEF) $(SCAN_ECO_CHAINS),check-scan-eco-case)
-	@mkdir -p $(SCAN_ECO_OUT)
-	@python3 $(CHECKS_DIR)/check_scan_shift.py omit --chains $(SCAN_ECO_CHAINS) --output $(SCAN_ECO_OUT)/scan_chains.txt
-	@$(call must_fail,$(SCAN_ECO_NAME)_shift,check-scan-shift SCAN_NETLIST=$(abspath $(SCAN_ECO_NETLIST)) \
-	  SCAN_CHAIN_FILE=$(SCAN_ECO_OUT)/scan_chains.txt SCAN_SHIFT_NAME=$(SCAN_ECO_NAME),chain [0-9]*: length differs)
-	@$(call must_fail,$(SCAN_ECO_NAME)_trace,check-floorplan CHECK_DEF=$(abspath $(SCAN_ECO_DEF)) \
-	  CHECK_CHAINS=$(SCAN_ECO_OUT)/scan_chains.txt,chains: chain [0-9]* \(ends at\|does not reach\))
-
-# ------------------------------------------------------------------------------
 # Bad inputs that every check must fail
 # ------------------------------------------------------------------------------
 
@@ -279,24 +256,3 @@ check-pin-order:
 # The bad case is the table with eg_tdata[63] and eg_tdata[64] swapped.
 check-pin-order-case:
 	@$(call must_fail,pin_order_swapped,check-pin-order PIN_ORDER_DOCUMENT=$(CASES)/pin_order_swapped.rst,order 64: the table has eg_tdata.64.)
-
-# ------------------------------------------------------------------------------
-# Cells of a change in metal against its base
-# ------------------------------------------------------------------------------
-
-# Stands in for the frozen check's cell figures, which count a spare that
-# only took a register's name as one cell removed and one added.
-ECO_CELLS_BASE ?= $(FLOW_OUT)/final/$(DESIGN_NAME).def
-ECO_CELLS_DEF  ?= $(BUILD)/eco/final/$(DESIGN_NAME).def
-
-.PHONY: check-eco-cells check-eco-cells-case
-check-eco-cells:
-	@$(call require,$(ECO_CELLS_BASE) $(ECO_CELLS_DEF),check-eco-cells)
-	@python3 $(CHECKS_DIR)/check_eco_cells.py $(ECO_CELLS_BASE) $(ECO_CELLS_DEF) | tail -4; exit $${PIPESTATUS[0]}
-
-# The case moves one spare gate of the ECO's layout by one site
-check-eco-cells-case:
-	@mkdir -p $(CHECKS_OUT)/cases
-	@sed -E '0,/- spare_0_1 INVx1_ASAP7_75t_L \+ FIXED \( ([0-9]+) /s//- spare_0_1 INVx1_ASAP7_75t_L + FIXED ( 1\1 /' \
-	  $(ECO_CELLS_DEF) > $(CHECKS_OUT)/cases/eco_cells_moved.def
-	@$(call must_fail,eco_cells_moved,check-eco-cells ECO_CELLS_DEF=$(CHECKS_OUT)/cases/eco_cells_moved.def,check-eco-cells: FAIL: 1 cells moved)

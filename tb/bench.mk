@@ -58,17 +58,3 @@ bench-four-state: $(BENCH_CASES)
 	  [ "$$verdict" = "BENCH PASS" ] || failed="$$failed $$run"; \
 	done; \
 	[ -z "$$failed" ] || { echo "bench-four-state: failed runs:$$failed (logs in $(BENCH_BUILD)/four_state)"; exit 1; }
-
-# ------------------------------------------------------------------------------
-# Patched sources of release 1.3
-# ------------------------------------------------------------------------------
-
-# The same targets on the copy that eco/eco.mk patches, in a build folder of
-# their own. The copy's design description exists only once the patches are
-# applied, so it is made first and read by a second make.
-ECO_BENCH_BUILD = $(BUILD)/eco/bench
-
-.PHONY: eco-bench eco-bench-four-state
-eco-bench eco-bench-four-state:
-	@$(MAKE) --no-print-directory $(ECO_DESIGN)
-	@$(MAKE) --no-print-directory $(@:eco-%=%) BENCH_DESIGN=$(ECO_DESIGN) BENCH_BUILD=$(ECO_BENCH_BUILD)

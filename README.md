@@ -28,8 +28,9 @@ same layout had ended `SIGNOFF FAIL` on the rtl check alone (section 4).
   `SIGNOFF FAIL` on routing (since mended) and on the goals `cells_added` and
   `cells_removed`, which count the 8 spare flops renamed to the new
   registers, a count that sign-off 1.6d repeats (`runs/eco_1.3.rst`). Its
-  patches and scripts stay in `eco/` and `flow/eco.tcl` and run at that
-  commit (`make eco`).
+  patches, scripts and make rules (its bench and its cell and scan-case
+  checks) stay in `eco/` and `flow/eco.tcl`, outside the build, and run at
+  that commit (`make eco`).
 - **Release 1.2**, commit 261384c, is signed off: its release run ended
   `SIGNOFF PASS` with three project rows pending (`runs/release_1.2.rst`).
 - **Release 1.1**, commit 488e11b, is not signed off: its release run ended
