@@ -131,7 +131,7 @@ runs that cover it.
        again.
      - high
      - Age in every key (per slot in the meta store, in requests and sorter
-       entries), advanced at each 2^21-tick boundary. Age decides first.
+       entries), advanced at each 2^23-tick boundary. Age decides first.
      - bench ``ageing``, ``unit-hub`` ``ages``
    * - S2
      - Masking a congested session keeps its port's ``tready`` low, and its

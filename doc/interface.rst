@@ -161,9 +161,9 @@ only ``time_in[23:0]`` itself.
 
 Time may advance by any amount between cycles, and the block takes it as
 given. The key order of the specification, section 5.1, is exact while time
-advances by less than 2^21 ticks a cycle. After a larger step, keys of one
-age can spread over half the circle or more, and such keys leave in any
-order.
+advances by less than 2^23 ticks a cycle, except between two saturated keys
+(age 3). After a larger step, keys of one age can spread over half the circle
+or more, and such keys leave in any order.
 
 5. Control ring
 ===============
@@ -364,7 +364,9 @@ ALERT_SEEN meets an alert, the outcome is given in the following table.
        After an earlier fall each of them is applied once or lost (order
        free). No write is applied twice.
    * - Walker refill and a pop on one session
-     - Both apply: tokens = min(tokens + RATE, BURST) - cost.
+     - Both apply: tokens = min(tokens + RATE, BURST) - cost. The decision to
+       hold the session's next head, two cycles after the pop, counts the
+       walker visits of the cycles before it.
    * - Commit and pop of one session
      - The commit is counted. The pop's re-insertion finds it through the
        count, in any cycle of the loop, and it is inserted once.

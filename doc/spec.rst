@@ -71,7 +71,7 @@ The widths used throughout are listed in the following table.
 Field           Bits   Meaning
 ==============  =====  ==============================================
 time            24     arrival time, ticks of chip time
-age             2      2^21-tick boundaries crossed since arrival, saturating
+age             2      2^23-tick boundaries crossed since arrival, saturating
 rank            8      random tie-break, drawn at the insert arbiter
 session         6      global session, ``port*S + local``
 epoch           2      flush generation of the session
@@ -191,8 +191,11 @@ held head. Each request is registered with a random 8-bit rank, drawn from
 its own bits of one LFSR in the cycle it first reaches the arbiter, so that
 ties between ports are decided by chance. A registered order matrix compares
 the 9 port and walker requests, and the arbiter grants the earliest key, by
-age, time, rank and session, one per cycle. The re-insertion request is
-compared directly by the pop. Grants are made in the three cycles after a
+age, time, rank and session, one per cycle. Saturated keys can precede one
+another in a ring, so that no request is earliest, and the arbiter then
+grants the lowest-numbered request with a saturated key, which is still
+earlier than every younger one. The re-insertion request is compared directly
+by the pop. Grants are made in the three cycles after a
 pop slot and never in the cycle before one, and in the two cycles after a pop
 slot the re-insertion request goes first, so that its register is free
 before the next loop needs it.
@@ -271,21 +274,25 @@ the first of the following rules that tells them apart.
 3. With equal times, the key with the lower rank is earlier.
 4. With equal ranks, the key with the lower session number is earlier.
 
-The age of a key counts the boundaries of chip time at multiples of 2^21
+The age of a key counts the boundaries of chip time at multiples of 2^23
 ticks crossed since the message arrived, and saturates at 3. A boundary
-counts when the stampers' time changes bit 21 between two consecutive cycles
+counts when the stampers' time changes bit 23 between two consecutive cycles
 in which it is valid, so the first valid time after a reset crosses none.
 Every register that holds a key advances its age in the cycle in which the
 stampers' time crosses such a boundary, whether it keeps the key or passes it
 on. A key with a higher age therefore arrived strictly earlier.
 
-While time advances by less than 2^21 ticks a cycle, two keys with equal ages
-below 3 lie within 2^21 ticks of each other, where the wrapped compare is
-exact. The order is then exact for every pair of keys except two saturated
-keys more than 2^23 ticks (9.9 ms at one tick a cycle) apart. These leave in
-either order, because the sorter keeps the order in which the two met and
-does not compare them again when the later one saturates. After a step of
-2^21 ticks or more, keys of one age can spread over half the circle or more,
+While time advances by less than 2^23 ticks a cycle, two keys of equal age
+below 3 arrived between the same two boundaries, less than 2^23 ticks apart,
+where the wrapped compare is exact. Keys below 3 are then in one exact order,
+which the sorter keeps as they age, and a saturated key (age 3, more than
+2^24 ticks or 19.7 ms at one tick a cycle since arrival) is earlier than
+every younger key. The order is exact for every pair of keys except two
+saturated keys, which leave in either order. Saturated keys compare among
+themselves by the wrapped compare, which is no order once they spread over
+half the circle, and no key of fixed width can order them, because a held
+head that arrived 2^24 ticks earlier carries the same key. After a step of
+2^23 ticks or more, keys of one age can spread over half the circle or more,
 where the wrapped compare is no order (at exactly 2^23 ticks apart each key
 precedes the other), and such keys leave in any order.
 
@@ -303,8 +310,9 @@ cycle, is not counted.
 A message is eligible from the fourth cycle after its commit reaches the
 session table as the session's head, as long as its session is neither
 masked nor short of tokens. A head that was held becomes eligible four cycles
-after the walker's visit that finds it refilled or unmasked, and the walker
-visits each session once every ``N`` cycles. No message leaves ahead of an
+after the walker's check that finds it refilled or unmasked. The check comes
+three cycles after the visit's read of the tokens, and the walker visits each
+session once every ``N`` cycles. No message leaves ahead of an
 earlier eligible one. Seen at the ports, a message whose last beat entered
 the port register in cycle ``c`` is eligible by cycle ``c + 7`` when its
 session had no head, its bank was not reading and no earlier commit of its
@@ -399,7 +407,12 @@ tokens held) and a cap enable. The walker visits one session per cycle, so
 each session is refilled once every ``N`` cycles. With the cap enabled, a head
 whose cost exceeds its tokens is held out of the sorter with its arrival time
 kept, and its insertion is requested when the walker has refilled it. The
-walker and a pop on one session in one cycle both apply. Tokens reset to 0,
+walker and a pop on one session in one cycle both apply. The walker writes a
+visit's sum two cycles after it reads the tokens, and every hold decision
+counts the visits of the cycles before its own, whether written or not: the
+decision on a popped session's next head two cycles after the pop, and the
+decision on a commit to a session without a head in the cycle in which the
+session table takes it. Tokens reset to 0,
 and a pop charges them only while CAP_EN is 1, so a session whose cap was off
 holds up to its burst when the cap is turned on.
 

@@ -167,22 +167,37 @@ module seq_insert_arbiter
     end
   end
 
-  // Two saturated keys more than 2^23 ticks apart compare by wrapped time,
-  // which is not transitive, so three of them can leave no winner. The
-  // lowest settled source is then granted, to avoid stalling every request.
+  // Saturated keys compare by wrapped time, which is not transitive, so
+  // three of them can leave no winner. The lowest settled saturated source
+  // is then granted, because it is still earlier than every younger key.
+  // The lowest settled source of any age serves when none is saturated,
+  // which only a time step of 2^23 ticks or more can bring about.
   logic [SOURCES-1:0] settled_bits;
+  logic [SOURCES-1:0] saturated_bits;
   logic [SOURCES-1:0] lowest_settled;
+  logic [SOURCES-1:0] lowest_saturated;
   logic [SOURCES-1:0] chosen;
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
-      settled_bits[i] = settled[i];
+      settled_bits[i]   = settled[i];
+      saturated_bits[i] = settled[i] && request[i].age == '1;
     end
   end
 
-  assign lowest_settled = settled_bits & (~settled_bits + SOURCES'(1));
-  assign chosen         = (wins != '0) ? wins : lowest_settled;
-  assign any_wins       = settled_bits != '0;
+  assign lowest_settled   = settled_bits & (~settled_bits + SOURCES'(1));
+  assign lowest_saturated = saturated_bits & (~saturated_bits + SOURCES'(1));
+  assign any_wins         = settled_bits != '0;
+
+  always_comb begin
+    if (wins != '0) begin
+      chosen = wins;
+    end else if (saturated_bits != '0) begin
+      chosen = lowest_saturated;
+    end else begin
+      chosen = lowest_settled;
+    end
+  end
 
   always_comb begin
     winner_entry = '0;

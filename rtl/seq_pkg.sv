@@ -26,7 +26,7 @@ package seq_pkg;
   localparam int LENGTH_BITS       = 4;
   localparam int TOKEN_BITS        = 12;
   localparam int TIME_DEPTH        = 4;
-  localparam int AGE_STROBE_BIT    = 21;
+  localparam int AGE_STROBE_BIT    = 23;
   localparam int EGRESS_BEATS      = 12;
 
   // ---------------------------------------------------------------------------
@@ -50,6 +50,9 @@ package seq_pkg;
   endfunction
 
   // A higher age means a strictly earlier arrival, so age decides first.
+  // The age steps at multiples of 2^23 ticks, so that keys of one age
+  // below 3 arrived less than half the circle apart, where the wrapped
+  // compare is an order. Only saturated keys can span the whole circle.
   function automatic logic key_earlier(entry_t a, entry_t b);
     if (a.age != b.age) begin
       return a.age > b.age;

@@ -134,6 +134,19 @@ module seq_session_table
     return tokens >= TOKEN_BITS'(cost);
   endfunction
 
+  // Whether a walker visit in flight covers a cost, from its capped sum or
+  // from its sum and burst, after the charges that it takes off
+  function automatic logic capped_covers(logic [TOKEN_BITS-1:0] capped, logic [2:0] charge, logic [2:0] cost);
+    return {1'b0, capped} >= (TOKEN_BITS+1)'(charge) + (TOKEN_BITS+1)'(cost);
+  endfunction
+
+  function automatic logic sum_covers(logic [TOKEN_BITS:0] sum, logic [TOKEN_BITS-1:0] limit, logic [2:0] charge,
+                                      logic [2:0] cost);
+    logic [TOKEN_BITS:0] need;
+    need = (TOKEN_BITS+1)'(charge) + (TOKEN_BITS+1)'(cost);
+    return sum >= need && {1'b0, limit} >= need;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Per-session registers
   // ---------------------------------------------------------------------------
@@ -254,8 +267,38 @@ module seq_session_table
     end
   end
 
+  // Token walker stages
+  logic [SESSION_BITS-1:0] walk_read;
+  logic [SESSION_BITS-1:0] walk_sum_session;
+  logic [SESSION_BITS-1:0] walk_write;
+  logic [SESSION_BITS-1:0] walk_check;
+  logic                    walk_started;
+  logic                    walk_sum_valid;
+  logic                    walk_write_valid;
+  logic                    walk_check_valid;
+  logic [TOKEN_BITS-1:0]   walk_tokens;
+  logic [7:0]              walk_rate;
+  logic [TOKEN_BITS-1:0]   walk_burst;
+  logic [TOKEN_BITS-1:0]   walk_capped;
+  logic [2:0]              walk_charge_sum;
+  logic [2:0]              walk_charge_write;
+  logic [TOKEN_BITS:0]     walk_sum;
+  logic [TOKEN_BITS-1:0]   walk_value;
+  logic [2:0]              walk_charge_total;
+  logic [TOKEN_BITS-1:0]   walk_checked;
+
   // Each session judges its own port's commit with its own state, so that
   // no multiplexer by the commit's session id lies on the path.
+  logic                    commit_write_covers [PORTS];
+  logic                    commit_sum_covers   [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      commit_write_covers[p] = capped_covers(walk_capped, walk_charge_write, cost_of(commit_length[p]));
+      commit_sum_covers[p]   = sum_covers(walk_sum, walk_burst, walk_charge_sum, cost_of(commit_length[p]));
+    end
+  end
+
   logic                    session_holds   [SESSIONS];
   logic                    session_counted [SESSIONS];
   logic                    session_heads   [SESSIONS];
@@ -292,8 +335,15 @@ module seq_session_table
       // the next phase takes the port's macro.
       meta_busy = loop_step && pop_port == PORT_BITS'(p);
 
-      open  = chosen_here && !blocked;
-      short = cap_enable[g] && !covers(sessions[g].tokens, cost_of(commit_length[p]));
+      // A walker visit of the session in flight counts before it is written
+      open = chosen_here && !blocked;
+      if (walk_write_valid && walk_write == SESSION_BITS'(g)) begin
+        short = cap_enable[g] && !commit_write_covers[p];
+      end else if (walk_sum_valid && walk_sum_session == SESSION_BITS'(g)) begin
+        short = cap_enable[g] && !commit_sum_covers[p];
+      end else begin
+        short = cap_enable[g] && !covers(sessions[g].tokens, cost_of(commit_length[p]));
+      end
 
       // The port marks a held commit stale one cycle after the epoch moves, and
       // the epoch compare covers that cycle. After four flushes the 2-bit
@@ -502,8 +552,22 @@ module seq_session_table
     end
   end
 
-  assign resolve_holds = mask[loop_session]
-                      || (cap_enable[loop_session] && !covers(loop_tokens, cost_of(resolve_key.length)));
+  // The resolve comes two cycles after the pop. A walker visit of the
+  // session read in the pop's cycle is then being written, and one read in
+  // the charge cycle is being summed, and both count before they land.
+  logic loop_covered;
+
+  always_comb begin
+    if (walk_write_valid && walk_write == loop_session) begin
+      loop_covered = capped_covers(walk_capped, walk_charge_write, cost_of(resolve_key.length));
+    end else if (walk_sum_valid && walk_sum_session == loop_session) begin
+      loop_covered = sum_covers(walk_sum, walk_burst, walk_charge_sum, cost_of(resolve_key.length));
+    end else begin
+      loop_covered = covers(loop_tokens, cost_of(resolve_key.length));
+    end
+  end
+
+  assign resolve_holds = mask[loop_session] || (cap_enable[loop_session] && !loop_covered);
 
   assign reinsert_load  = loop_resolve && !resolve_none && !resolve_holds;
   assign reinsert_entry = '{age:        resolve_key.age,
@@ -528,25 +592,6 @@ module seq_session_table
   // The pop's charge lands in phase 1, from the tokens taken in phase 0.
   assign charging    = loop_read_phase && cap_enable[loop_session];
   assign charge_cost = charging ? loop_cost : 3'd0;
-
-  logic [SESSION_BITS-1:0] walk_read;
-  logic [SESSION_BITS-1:0] walk_sum_session;
-  logic [SESSION_BITS-1:0] walk_write;
-  logic [SESSION_BITS-1:0] walk_check;
-  logic                    walk_started;
-  logic                    walk_sum_valid;
-  logic                    walk_write_valid;
-  logic                    walk_check_valid;
-  logic [TOKEN_BITS-1:0]   walk_tokens;
-  logic [7:0]              walk_rate;
-  logic [TOKEN_BITS-1:0]   walk_burst;
-  logic [TOKEN_BITS-1:0]   walk_capped;
-  logic [2:0]              walk_charge_sum;
-  logic [2:0]              walk_charge_write;
-  logic [TOKEN_BITS:0]     walk_sum;
-  logic [TOKEN_BITS-1:0]   walk_value;
-  logic [2:0]              walk_charge_total;
-  logic [TOKEN_BITS-1:0]   walk_checked;
 
   always_ff @(posedge clk) begin
     if (reset) begin
