@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload",
       "+test=single_session",
-      "+test=latency+stamp_gaps+drop_precedence",
+      "+test=latency+stamp_gaps+drop_precedence+saturated_order+cap_alignment",
       "+test=burst+drain_stream",
       "+test=mix",
       "+test=ageing",

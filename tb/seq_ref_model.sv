@@ -1016,13 +1016,11 @@ package seq_ref_model_pkg;
       return (text == "") ? "" : {"; its session:", text};
     endfunction
 
-    function bit both_saturated_far(seq_message a, seq_message b, longint edge_index);
-      longint unsigned difference;
-      if (age_at(a.arrival, edge_index) < AGE_LIMIT || age_at(b.arrival, edge_index) < AGE_LIMIT) begin
-        return 0;
-      end
-      difference = (a.arrival > b.arrival) ? a.arrival - b.arrival : b.arrival - a.arrival;
-      return difference >= (64'd1 << (TIME_BITS - 1));
+    // Two saturated keys leave in either order, however far apart they
+    // arrived. Ages only grow, so both keys saturated at the latest edge of
+    // the pop may have been saturated at the pop itself.
+    function bit both_saturated(seq_message a, seq_message b, longint edge_index);
+      return age_at(a.arrival, edge_index) == AGE_LIMIT && age_at(b.arrival, edge_index) == AGE_LIMIT;
     endfunction
 
     // No message leaves ahead of an earlier eligible head. Each session's
@@ -1060,7 +1058,7 @@ package seq_ref_model_pkg;
           continue;
         end
         if (!must_leave(waiting) || hold_possible(session, waiting.first_edge, pop_lb) ||
-            both_saturated_far(waiting, leaving, pop_lb)) begin
+            both_saturated(waiting, leaving, leaving.pop_ub)) begin
           order_exempt++;
           continue;
         end
@@ -1754,9 +1752,9 @@ package seq_ref_model_pkg;
       endcase
     endfunction
 
-    // Keys with age 3 taken by the sorter or by a pop. Each key is taken
-    // once, unless its head was held and requested again; one whose age was
-    // 3 already when it could first be taken surely counts.
+    // Saturated keys taken by the sorter or by a pop. Each key is taken
+    // once, unless its head was held and requested again; one that was
+    // saturated already when it could first be taken surely counts.
     function void age_saturated_range(longint since, output int low, output int high);
       seq_message message;
       longint     earliest;

@@ -2882,8 +2882,8 @@ module sequencer_tb;
   // Run: ageing (R6, S1)
   // ---------------------------------------------------------------------------
 
-  // Advances chip time by a total in steps below 2^21, so that every
-  // boundary of 2^21 ticks is seen by the age strobe.
+  // Advances chip time by a total in steps shorter than the spacing of the
+  // age boundaries, so that the age strobe sees every boundary.
   task automatic advance_time(longint unsigned total);
     longint unsigned step;
     step = (64'd1 << AGE_STROBE_BIT) - 64'd4099;
@@ -2898,8 +2898,8 @@ module sequencer_tb;
     time_step <= 1;
   endtask
 
-  // Moves chip time just past the next multiple of 2^21 ticks, so that the
-  // age strobe fires once
+  // Moves chip time onto the next age boundary, so that the age strobe
+  // fires once
   task automatic cross_age_boundary();
     longint unsigned now_time;
     longint unsigned step;
@@ -2951,7 +2951,7 @@ module sequencer_tb;
   // Every session holds messages behind a stalled egress when a boundary is
   // crossed, first eight with the sorter at rest, then two while pops move
   // holes down the sorter, at each phase of the pop slots in turn, before
-  // and after every age has reached 3. The messages behind each head,
+  // and after every age has saturated. The messages behind each head,
   // re-inserted with the age they took in the meta store, must not pass an
   // earlier message that a cell, a moving hole or a slot aged wrongly.
   task automatic ageing_reinsertion();
@@ -2981,7 +2981,7 @@ module sequencer_tb;
       eg_mode = READY_HIGH;
 
       // 16-byte messages leave one beat a pop, so a beat marks the phase.
-      // The second boundary at that phase comes with every age at 3.
+      // The second boundary at that phase comes with every age saturated.
       if (round > 0) begin
         for (int crossing = 0; crossing < 2; crossing++) begin
           wait_cycles(20);
@@ -2995,8 +2995,10 @@ module sequencer_tb;
           if (crossing == 0) begin
             wait_cycles(60);
             cross_age_boundary();
-            wait_cycles(3);
-            cross_age_boundary();
+            for (int extra = 2; extra < AGE_LIMIT; extra++) begin
+              wait_cycles(3);
+              cross_age_boundary();
+            end
           end
         end
       end
@@ -3145,8 +3147,9 @@ module sequencer_tb;
     end
   endtask
 
-  // Two groups on either side of a wrap of the 24-bit time, 2^21 ticks
-  // apart, both aged to 3: only the wrapped compare of their times orders them.
+  // Two groups on either side of a wrap of the 24-bit time, one boundary
+  // period apart, both saturated. Their order is free, but the wrapped
+  // compare among saturated keys must neither lose nor stall any of them.
   task automatic ageing_saturated_wrap();
     longint unsigned now_time;
     longint unsigned target;
@@ -3165,7 +3168,7 @@ module sequencer_tb;
     end
     wait_ingress_idle();
     wait_cycles(30);
-    advance_time((64'd1 << 23) + (64'd1 << 22));
+    advance_time(64'(AGE_LIMIT + 3) << AGE_STROBE_BIT);
     eg_mode = READY_HIGH;
     wait_drained();
   endtask
@@ -5349,6 +5352,217 @@ module sequencer_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: saturated_order
+  // ---------------------------------------------------------------------------
+
+  // Chip time advances by a number of equal steps, one a cycle
+  task automatic step_time(int steps, longint unsigned step);
+    repeat (steps) begin
+      @(posedge clk);
+      time_step <= step;
+    end
+    @(posedge clk);
+    time_step <= 1;
+  endtask
+
+  // Chip time moves about 64 ticks past the next age boundary in steps of
+  // at most 2^20 ticks. The steps are planned once, because Verilator can
+  // apply a step at the very edge after which the bench writes it, and a
+  // loop that reads time_in back then lands off the boundary.
+  task automatic step_to_boundary();
+    longint unsigned distance;
+    int              steps;
+    @(posedge clk);
+    distance = (((time_in >> AGE_STROBE_BIT) + 1) << AGE_STROBE_BIT) + 64 - time_in;
+    steps    = int'((distance - 1) >> 20);
+    step_time(steps, 64'd1 << 20);
+    step_time(1, distance - (longint'(steps) << 20));
+  endtask
+
+  function automatic seq_message message_from(int first_serial, int port, int user);
+    for (int i = first_serial; i < model.messages.size(); i++) begin
+      if (model.messages[i].port == port && model.messages[i].user == user) begin
+        return model.messages[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // Message x arrives just after an age boundary and waits in the sorter
+  // behind a stalled egress. p follows 0xC00000 ticks later, and e five
+  // cycles after p, in a capped session without tokens. Time then moves on
+  // by another 0xC00000 ticks, after which x is saturated and p and e hold
+  // one age below it, and a refill sends e's head into the sorter. e lies
+  // more than 2^23 ticks after x, so by the wrapped compare of their times
+  // alone e would stop ahead of x without meeting p. Time never advances by
+  // more than 2^20 ticks in a cycle.
+  task automatic test_saturated_order();
+    int         session;
+    int         first_serial;
+    int         first_departure;
+    int         x_age;
+    int         p_age;
+    int         e_age;
+    seq_message x;
+    seq_message p;
+    seq_message e;
+    session = 2 * S + 2;
+    ring_write(session_address(session, SESSION_CONTROL), 1);
+    settle_config();
+
+    stall_egress_full(3);
+    step_to_boundary();
+    wait_cycles(8);
+    first_serial = model.messages.size();
+    queue_message(0, 0, 16);
+    wait_ingress_idle();
+    wait_cycles(16);
+    step_time(12, 64'd1 << 20);
+    wait_cycles(16);
+    queue_message(1, 3, 16);
+    wait_cycles(5);
+    queue_message(2, 2, 16);
+    wait_ingress_idle();
+    wait_cycles(16);
+    step_time(12, 64'd1 << 20);
+    wait_cycles(16);
+
+    x = message_from(first_serial, 0, 0);
+    p = message_from(first_serial, 1, 3);
+    e = message_from(first_serial, 2, 2);
+    if (x == null || p == null || e == null) begin
+      model.error("saturated order: messages x, p and e were not all taken");
+      end_of_test();
+      return;
+    end
+    x_age = model.age_at(x.arrival, edge_index);
+    p_age = model.age_at(p.arrival, edge_index);
+    e_age = model.age_at(e.arrival, edge_index);
+    $display("INFO saturated order: x 0x%06h age %0d, p 0x%06h age %0d, e 0x%06h age %0d before the refill",
+             x.arrival[TIME_BITS-1:0], x_age, p.arrival[TIME_BITS-1:0], p_age, e.arrival[TIME_BITS-1:0], e_age);
+    if (x_age != AGE_LIMIT || p_age != e_age || p_age == AGE_LIMIT) begin
+      model.error($sformatf("saturated order: ages %0d, %0d and %0d, expected x saturated (%0d) and p and e equal below it",
+                            x_age, p_age, e_age, AGE_LIMIT));
+    end
+
+    // Refill, which the walker turns into e's insertion request
+    ring_write(session_address(session, SESSION_RATE), 8);
+    wait_cycles(config_latency + WALKER_PERIOD + 40);
+    first_departure = model.departures.size();
+    eg_mode = READY_HIGH;
+    wait_drained();
+
+    if (!x.departed || !p.departed || !e.departed) begin
+      model.error("saturated order: x, p or e never left");
+    end
+    else begin
+      $display("INFO saturated order: x, p and e left in places %0d, %0d and %0d after the fillers",
+               x.depart_index - first_departure - 2, p.depart_index - first_departure - 2,
+               e.depart_index - first_departure - 2);
+      if (e.depart_index < p.depart_index) begin
+        model.error($sformatf("saturated order: e %s left ahead of p %s, which arrived %0d ticks earlier",
+                              e.describe(), p.describe(), e.arrival - p.arrival));
+      end
+    end
+    end_of_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: cap_alignment
+  // ---------------------------------------------------------------------------
+
+  // A capped session of 16-byte messages, always backlogged, is popped every
+  // 4 cycles with RATE = BURST = N/4 + 1. The hold decision two cycles after
+  // a pop counts every visit up to the cycle after the pop, so the last one
+  // counted lies at most N - 2 cycles before the pop. That visit filled the
+  // bucket to BURST, less the pops charged from the cycle before it on,
+  // which span at most N cycles and so number at most N/4. One token is
+  // always left for the next head. With RATE = BURST = N/4 that bound is
+  // zero, so the token rule itself breaks the 4-cycle pops in every
+  // alignment. Visits and pop slots both run freely from the core reset, so
+  // the session number modulo 4 sets their alignment.
+  localparam int CAP_TOKENS = WALKER_PERIOD / 4 + 1;
+
+  task automatic cap_alignment_case(int session);
+    localparam int PERIODS = 4;
+    int     port;
+    int     user;
+    int     first_index;
+    int     reported;
+    longint start;
+    longint stop;
+    longint limit;
+    longint pops[$];
+    port = session / S;
+    user = session % S;
+
+    // Backlog until the window closes, one period after the first pop
+    first_index = model.departures.size();
+    start       = -1;
+    stop        = -1;
+    limit       = edge_index + 1000;
+    while (stop < 0 || edge_index < stop + 8) begin
+      @(posedge clk);
+      if (stimulus[port].size() < 8) begin
+        queue_message(port, user, 16);
+      end
+      if (stop < 0 && model.departures.size() > first_index) begin
+        start = model.departures[first_index].valid_edge + WALKER_PERIOD;
+        stop  = start + PERIODS * WALKER_PERIOD;
+      end
+      if (stop < 0 && edge_index > limit) begin
+        model.error($sformatf("cap alignment: session %0d sent nothing", session));
+        break;
+      end
+    end
+    wait_drained();
+
+    for (int i = first_index; i < model.departures.size(); i++) begin
+      if (model.departures[i].session == session && model.departures[i].valid_edge >= start &&
+          model.departures[i].valid_edge < stop) begin
+        pops.push_back(model.departures[i].valid_edge);
+      end
+    end
+    $display("FIGURE cap_alignment_session_%0d_pops_per_period %0.2f", session, real'(pops.size()) / real'(PERIODS));
+    $display("INFO cap alignment: session %0d (%0d modulo 4), %0d pops in %0d walker periods from edge %0d",
+             session, session % 4, pops.size(), PERIODS, start);
+    if (pops.size() != PERIODS * WALKER_PERIOD / 4) begin
+      model.error($sformatf("cap alignment: session %0d at rate and burst %0d was popped %0d times in %0d cycles, expected %0d",
+                            session, CAP_TOKENS, pops.size(), PERIODS * WALKER_PERIOD, PERIODS * WALKER_PERIOD / 4));
+    end
+    reported = 0;
+    for (int i = 1; i < pops.size(); i++) begin
+      if (pops[i] - pops[i - 1] != 4 && reported < 4) begin
+        model.error($sformatf("cap alignment: session %0d popped for first beats at edges %0d and %0d, %0d cycles apart",
+                              session, pops[i - 1], pops[i], pops[i] - pops[i - 1]));
+        reported++;
+      end
+    end
+  endtask
+
+  // Idle capped sessions keep full buckets, so all four are set up at once
+  task automatic test_cap_alignment();
+    int       ids[$];
+    bit       executed;
+    bit [7:0] value;
+    for (int session = 2 * S; session < 2 * S + 4; session++) begin
+      ids.push_back(ring_post(1, session_address(session, SESSION_RATE), CAP_TOKENS));
+      ids.push_back(ring_post(1, session_address(session, SESSION_BURST_LO), CAP_TOKENS));
+      ids.push_back(ring_post(1, session_address(session, SESSION_BURST_HI), 0));
+      ids.push_back(ring_post(1, session_address(session, SESSION_CONTROL), 1));
+    end
+    foreach (ids[i]) begin
+      ring_result(ids[i], 0, executed, value);
+    end
+    settle_config();
+    wait_cycles(WALKER_PERIOD);
+    for (int session = 2 * S; session < 2 * S + 4; session++) begin
+      cap_alignment_case(session);
+    end
+    end_of_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -5382,6 +5596,8 @@ module sequencer_tb;
       "alert_seen":       return 13;
       "stamp_gaps":       return 14;
       "drop_precedence":  return 15;
+      "saturated_order":  return 16;
+      "cap_alignment":    return 17;
       default:            return 0;
     endcase
   endfunction
@@ -5550,6 +5766,18 @@ module sequencer_tb;
   initial begin
     wait (run_index == 15);
     test_drop_precedence();
+    part_done();
+  end
+
+  initial begin
+    wait (run_index == 16);
+    test_saturated_order();
+    part_done();
+  end
+
+  initial begin
+    wait (run_index == 17);
+    test_cap_alignment();
     part_done();
   end
 
