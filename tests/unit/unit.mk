@@ -78,8 +78,8 @@ UNIT_HUB_META    := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_clock_gate.sv mo
 UNIT_HUB_PARTS   := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv) $(ROOT)/rtl/seq_insert_arbiter.sv $(UNIT_HUB_DIR)/insert_arbiter_tb.sv
 UNIT_HUB_FILES   := $(UNIT_HUB_META) $(addprefix $(ROOT)/rtl/,seq_sorter_cell.sv seq_sorter.sv seq_insert_arbiter.sv \
                       seq_session_table.sv seq_scheduler.sv) $(UNIT_HUB_DIR)/hub_tb.sv
-UNIT_HUB_TESTS   := loop sustained latency burst order random flush mask ages caps ties loop_commits contention \
-                      held_walker model_s1 model_s3 model_p1 model_discard_commit model_s2
+UNIT_HUB_TESTS   := loop sustained latency burst order random flush mask ages caps refill_loop refill_commit ties \
+                      loop_commits contention held_walker model_s1 model_s3 model_p1 model_discard_commit model_s2
 
 # Each bench and each hub run goes through Verilator and the four-state
 # simulator, on 3 threads.
@@ -113,7 +113,7 @@ unit-hub:
 UNIT_SORTER_BUILD := $(BUILD)/unit/sorter
 UNIT_SORTER_FILES := $(addprefix $(ROOT)/,rtl/seq_pkg.sv rtl/seq_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv rtl/seq_sorter_cell.sv rtl/seq_sorter.sv \
                        tests/unit/sorter/sorter_tb.sv)
-UNIT_SORTER_TESTS := random:1 random:2 random:3 random:4 full_queue:1 pop_after_insertion:1
+UNIT_SORTER_TESTS := random:1 random:2 random:3 random:4 full_queue:1 pop_after_insertion:1 saturated_pair:1
 
 # Each of these runs breaks a hub rule and must end on the sorter's own
 # assertion, whose message follows the test name.

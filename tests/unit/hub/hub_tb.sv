@@ -10,6 +10,7 @@ module hub_tb;
   // Queues per session are sized to a power of two, because the simulator
   // mishandled an array of queues of 48 in a run with 6 sessions a port.
   localparam longint WINDOW     = 64'd1 << AGE_STROBE_BIT;
+  localparam int     SATURATED  = (1 << AGE_BITS) - 1;
   localparam int     ERROR_STOP = 20;
 
   // ---------------------------------------------------------------------------
@@ -201,7 +202,7 @@ module hub_tb;
   function automatic logic [AGE_BITS-1:0] age_of(longint arrival, longint at);
     longint crossed;
     crossed = at / WINDOW - arrival / WINDOW;
-    return crossed >= 3 ? 2'd3 : AGE_BITS'(crossed);
+    return crossed >= longint'(SATURATED) ? AGE_BITS'(SATURATED) : AGE_BITS'(crossed);
   endfunction
 
   function automatic int port_of(int session);

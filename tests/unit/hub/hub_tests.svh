@@ -390,8 +390,8 @@ task automatic test_ages();
   id_a2 = send(a, 16);
   tick(40);
 
-  // 2^22 + 1000 ticks pass while the egress is stalled
-  time_step = 64'd1 << 14;
+  // Two age windows and 1000 ticks pass while the egress is stalled
+  time_step = WINDOW >> 7;
   tick(256);
   time_step = 64'd1;
   tick(1000);
@@ -402,8 +402,8 @@ task automatic test_ages();
                    pop_rank(id_a1), pop_rank(id_b1), pop_rank(id_b2), pop_rank(id_a2)));
   end
 
-  // A head masked for more than 2^24 ticks is removed at cell 0, waits HELD
-  // with its age saturated, and still sorts ahead of a new message
+  // A head masked for more than nine age windows is removed at cell 0, waits
+  // HELD with its age saturated, and still sorts ahead of a new message
   egress_ready_percent = 0;
   for (int n = 0; n < 3; n++) begin
     void'(send(session_of(7, SESSIONS_PER_PORT - 1), 16));
@@ -417,7 +417,7 @@ task automatic test_ages();
   if (dut_state(c) != 1) begin
     fail($sformatf("masked session %0d is in head state %0d, not HELD", c, dut_state(c)));
   end
-  time_step = 64'd1 << 16;
+  time_step = WINDOW >> 5;
   tick(300);
   time_step = 64'd1;
   egress_ready_percent = 0;
@@ -432,7 +432,7 @@ task automatic test_ages();
   egress_ready_percent = 100;
   wait_idle();
   if (pop_rank(id_c1) > pop_rank(id_d1)) begin
-    fail("a head masked for 2^24 ticks leaves after a newer message");
+    fail("a head masked past saturation leaves after a newer message");
   end
   require_cover(AGE_SATURATED_INSERT);
 
@@ -574,6 +574,201 @@ task automatic test_caps();
   wait_idle();
   cap_enable[fast] = 1'b0;
   cap_enable[slow] = 1'b0;
+endtask
+
+// ---------------------------------------------------------------------------
+// Hold decisions while the walker's refill of the session is in flight
+// ---------------------------------------------------------------------------
+
+// The walker reads a session's tokens in one cycle, sums in the next and
+// writes in the one after. Its visits recur every SESSIONS cycles, a
+// multiple of the 4-cycle pop slot, so the cycle of a session's read keeps
+// its place against the slots.
+int refill_pops   [$];
+int refill_tokens [$];
+int refill_held_at;
+
+function automatic int session_read_at_phase(int port, int phase);
+  int read_now;
+  int phase_now;
+  read_now  = int'(u_table.walk_read);
+  phase_now = int'(slot_phase);
+  for (int l = 0; l < SESSIONS_PER_PORT; l++) begin
+    int s;
+    s = session_of(port, l);
+    if ((phase_now + s - read_now + SESSIONS) % 4 == phase) begin
+      return s;
+    end
+  end
+  return -1;
+endfunction
+
+// One cycle, keeping the pops of the session with the tokens it held in
+// each, and the first cycle in which its head is HELD
+task automatic refill_tick(int s);
+  tick();
+  if (u_table.loop_step && int'(pop_session) == s) begin
+    refill_pops.push_back(cycle);
+    refill_tokens.push_back(int'(u_table.sessions[s].tokens));
+  end
+  if (dut_state(s) == 1 && refill_held_at < 0) begin
+    refill_held_at = cycle;
+  end
+endtask
+
+task automatic refill_wait_read(int s);
+  int waited;
+  waited = 0;
+  refill_tick(s);
+  while (int'(u_table.walk_read) != s && waited < SESSIONS) begin
+    refill_tick(s);
+    waited++;
+  end
+endtask
+
+function automatic int refill_pop_index(int at);
+  foreach (refill_pops[i]) begin
+    if (refill_pops[i] == at) begin
+      return i;
+    end
+  end
+  return -1;
+endfunction
+
+// A capped session with a backlog of 16-byte messages is popped every 4
+// cycles. At one visit the burst is cut to one token more than the pops of a
+// walker period take, so that the pop beside the next visit finds 1 token,
+// its own cost, and its next head is short without that visit. The visit
+// then adds 1 token. Its read falls in the pop's cycle (phase 0), in the
+// charge cycle after it (phase 1) or in the cycle before the pop (phase 3),
+// and the next head must be re-inserted and popped 4 cycles later. With the
+// burst also cut to 1 the visit covers nothing, and the head must be held.
+task automatic test_refill_loop();
+  localparam int PERIOD_POPS = SESSIONS / 4;
+  int phases [3] = '{0, 1, 3};
+  for (int variant = 0; variant < 2; variant++) begin
+    bit covered;
+    covered = variant == 0;
+    foreach (phases[n]) begin
+      int s;
+      int first_read;
+      int second_read;
+      int pop_at;
+      int index;
+      wait_idle();
+      s = session_read_at_phase(2 + n, phases[n]);
+      cap_enable[s] = 1'b1;
+      burst[s]      = TOKEN_BITS'(12'hFFF);
+      rate[s]       = 8'd64;
+      tick(SESSIONS + 4);
+      rate[s] = 8'd0;
+      for (int m = 0; m < 4 * PERIOD_POPS; m++) begin
+        void'(send(s, 4));
+      end
+      refill_pops.delete();
+      refill_tokens.delete();
+      for (int c = 0; c < 40 && refill_pops.size() < 3; c++) begin
+        refill_tick(s);
+      end
+
+      // The visit cuts the tokens to the burst, less the pop beside it
+      refill_wait_read(s);
+      first_read = cycle;
+      burst[s]   = TOKEN_BITS'(PERIOD_POPS + 1);
+      refill_tick(s);
+      burst[s] = TOKEN_BITS'(12'hFFF);
+
+      // The visit a walker period later refills 1 token, or none
+      refill_wait_read(s);
+      second_read    = cycle;
+      refill_held_at = -1;
+      rate[s]        = 8'd1;
+      if (!covered) begin
+        burst[s] = TOKEN_BITS'(1);
+      end
+      refill_tick(s);
+      rate[s]  = 8'd0;
+      burst[s] = TOKEN_BITS'(12'hFFF);
+      for (int c = 0; c < 12; c++) begin
+        refill_tick(s);
+      end
+
+      pop_at = phases[n] == 3 ? second_read + 1 : second_read - phases[n];
+      index  = refill_pop_index(pop_at);
+      if (index < 0 || refill_tokens[index] != 1 || second_read - first_read != SESSIONS) begin
+        fail($sformatf("refill loop: session %0d has no pop with 1 token in cycle %0d, beside its walker reads in %0d and %0d",
+                       s, pop_at, first_read, second_read));
+      end else if (covered && (refill_pop_index(pop_at + 4) < 0 || (refill_held_at >= 0 && refill_held_at <= pop_at + 4))) begin
+        fail($sformatf("refill loop, walker read %0d cycles after the pop: session %0d popped in cycle %0d, next head %s",
+                       second_read - pop_at, s, pop_at,
+                       refill_held_at >= 0 && refill_held_at <= pop_at + 4 ? $sformatf("held in cycle %0d", refill_held_at)
+                                                                          : "not popped 4 cycles later"));
+      end else if (!covered && (refill_pop_index(pop_at + 4) >= 0 || refill_held_at != pop_at + 3)) begin
+        fail($sformatf("refill loop, walker read %0d cycles after the pop: session %0d not held with the refill capped at 1 token",
+                       second_read - pop_at, s));
+      end
+      cap_enable[s] = 1'b0;
+    end
+  end
+endtask
+
+// A 16-byte message of a capped session without tokens and without a head
+// reaches the session table while the walker's visit that adds 1 token is
+// summed (read 1 cycle before) or written (read 2 cycles before). The commit
+// must be requested at once and never held. A visit read 3 cycles before has
+// been written already. With the burst cut to 0 the visit covers nothing,
+// and the commit must be held.
+task automatic test_refill_commit();
+  for (int variant = 0; variant < 2; variant++) begin
+    bit covered;
+    covered = variant == 0;
+    for (int lead = 1; lead <= 3 - variant; lead++) begin
+      int s;
+      int id;
+      int read_at;
+      bit read_seen;
+      s = session_of(4 + lead, 2 * variant + 1);
+      wait_idle();
+      cap_enable[s] = 1'b1;
+      burst[s]      = TOKEN_BITS'(12'hFFF);
+      refill_wait_read(s);
+
+      // A 16-byte message reaches the table 5 cycles after it is sent
+      tick(SESSIONS + lead - 5);
+      id = send(s, 4);
+      refill_held_at = -1;
+      for (int c = 0; c < 5 - lead; c++) begin
+        refill_tick(s);
+      end
+      read_at   = cycle;
+      read_seen = int'(u_table.walk_read) == s;
+      rate[s]   = 8'd1;
+      if (!covered) begin
+        burst[s] = '0;
+      end
+      refill_tick(s);
+      rate[s]  = 8'd0;
+      burst[s] = TOKEN_BITS'(12'hFFF);
+      for (int c = 0; c < 20; c++) begin
+        refill_tick(s);
+      end
+
+      if (!read_seen || messages[id].seen_cycle != read_at + lead) begin
+        fail($sformatf("refill commit: session %0d committed in cycle %0d, not %0d cycles after its walker read",
+                       s, messages[id].seen_cycle, lead));
+      end else if (covered && refill_held_at >= 0) begin
+        fail($sformatf("refill commit: session %0d, committed %0d cycles after its walker read, held in cycle %0d",
+                       s, lead, refill_held_at));
+      end else if (covered && (messages[id].pop_cycle - messages[id].seen_cycle < 4
+                               || messages[id].pop_cycle - messages[id].seen_cycle > 7)) begin
+        fail($sformatf("refill commit: session %0d, committed %0d cycles after its walker read in cycle %0d, popped in cycle %0d",
+                       s, lead, messages[id].seen_cycle, messages[id].pop_cycle));
+      end else if (!covered && refill_held_at != messages[id].seen_cycle + 1) begin
+        fail($sformatf("refill commit: session %0d not held with the refill capped at 0 tokens", s));
+      end
+      cap_enable[s] = 1'b0;
+    end
+  end
 endtask
 
 // ---------------------------------------------------------------------------
@@ -909,6 +1104,8 @@ task automatic run_test(string name);
     "mask":      test_mask();
     "ages":      test_ages();
     "caps":      test_caps();
+    "refill_loop":   test_refill_loop();
+    "refill_commit": test_refill_commit();
     "ties":      test_ties();
     "order":        test_order();
     "loop_commits": test_loop_commits();

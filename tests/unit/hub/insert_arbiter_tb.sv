@@ -5,10 +5,13 @@
 module insert_arbiter_tb;
   import seq_pkg::*;
 
-  localparam int SOURCES    = PORTS + 1;
-  localparam int WALKER     = PORTS;
-  localparam int RANDOM_RUN = 20000;
-  localparam int TIE_TRIALS = 4000;
+  localparam int     SOURCES    = PORTS + 1;
+  localparam int     WALKER     = PORTS;
+  localparam int     RANDOM_RUN = 20000;
+  localparam int     TIE_TRIALS = 4000;
+  localparam int     SATURATED  = (1 << AGE_BITS) - 1;
+  localparam longint WINDOW     = 64'd1 << AGE_STROBE_BIT;
+  localparam longint SPAN       = (64'd1 << (TIME_BITS - 1)) - 1;
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -84,29 +87,33 @@ module insert_arbiter_tb;
   // Model
   // ---------------------------------------------------------------------------
 
-  // Keys are built from an arrival generation (the strobe count at arrival),
-  // so that a higher age always means an earlier arrival, as at the ports.
+  // Keys are built from an arrival tick, and their age from the generation
+  // (the strobe count) of that tick, so that a higher age always means an
+  // earlier arrival, as at the ports.
   int     cycle = 0;
   int     generation = 0;
   int     errors = 0;
   bit     live       [SOURCES];
   int     arrived    [SOURCES];
-  int     born       [SOURCES];
+  longint stamp      [SOURCES];
   entry_t model      [SOURCES];
   bit     rank_known [SOURCES];
   bit     took_last = 1'b0;
   int     grants_checked = 0;
+  int     saturated_grants = 0;
   int     most_waiting = 0;
 
-  function automatic logic [AGE_BITS-1:0] age_of(int birth);
-    return (generation - birth) >= 3 ? 2'd3 : AGE_BITS'(generation - birth);
+  function automatic logic [AGE_BITS-1:0] age_of(longint arrival);
+    longint crossed;
+    crossed = longint'(generation) - arrival / WINDOW;
+    return crossed >= longint'(SATURATED) ? AGE_BITS'(SATURATED) : AGE_BITS'(crossed);
   endfunction
 
-  function automatic entry_t new_key(int birth, int offset, int session);
+  function automatic entry_t new_key(longint arrival, int session);
     entry_t key;
     key            = '0;
-    key.age        = age_of(birth);
-    key.time_stamp = TIME_BITS'(birth * (1 << AGE_STROBE_BIT) + offset);
+    key.age        = age_of(arrival);
+    key.time_stamp = TIME_BITS'(arrival);
     key.session    = SESSION_BITS'(session);
     return key;
   endfunction
@@ -129,20 +136,31 @@ module insert_arbiter_tb;
     return 1'b0;
   endfunction
 
-  // Two saturated keys born 4 or more generations apart lie 2^23 ticks or
-  // more apart, where the order is not exact, so births stay within 3.
-  function automatic int pick_birth();
-    int low;
-    int high;
-    low  = generation - 3;
-    high = generation;
+  // Arrivals of every age up to saturation and beyond, each within 2^23 - 1
+  // ticks of every waiting key. Saturated keys then compare by arrival too,
+  // and a key that saturates while it waits keeps its place. Most arrivals
+  // lie in the first ticks of their generation, so that times often tie.
+  function automatic bit pick_arrival(output longint arrival);
+    longint low;
+    longint high;
+    low  = (longint'(generation) - longint'(below(SATURATED + 2))) * WINDOW;
+    high = low + WINDOW - 1;
     for (int i = 0; i < SOURCES; i++) begin
       if (live[i]) begin
-        low  = born[i] - 3 > low ? born[i] - 3 : low;
-        high = born[i] + 3 < high ? born[i] + 3 : high;
+        low  = stamp[i] - SPAN > low ? stamp[i] - SPAN : low;
+        high = stamp[i] + SPAN < high ? stamp[i] + SPAN : high;
       end
     end
-    return low > high ? -1 : low + below(high - low + 1);
+    arrival = low;
+    if (low > high) begin
+      return 1'b0;
+    end
+    if (below(4) != 0 && high - low >= 8) begin
+      arrival = low + longint'(below(8));
+    end else begin
+      arrival = low + longint'(random64() % 64'(high - low + 1));
+    end
+    return 1'b1;
   endfunction
 
   task automatic fail(string message);
@@ -156,8 +174,41 @@ module insert_arbiter_tb;
   // Checks of one cycle
   // ---------------------------------------------------------------------------
 
+  function automatic bit settled_now(int source);
+    return live[source] && arrived[source] <= cycle - 2;
+  endfunction
+
+  // The earliest settled request. Where saturated keys precede one another
+  // in a ring and none is earliest, the lowest-numbered settled request with
+  // a saturated key, and where none is saturated the lowest-numbered one.
+  function automatic int expected_source();
+    int lowest;
+    int lowest_saturated;
+    lowest           = -1;
+    lowest_saturated = -1;
+    for (int i = 0; i < SOURCES; i++) begin
+      bit earliest;
+      if (!settled_now(i)) begin
+        continue;
+      end
+      earliest = 1'b1;
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j != i && settled_now(j) && !key_earlier(model[i], model[j])) begin
+          earliest = 1'b0;
+        end
+      end
+      if (earliest) begin
+        return i;
+      end
+      lowest           = lowest < 0 ? i : lowest;
+      lowest_saturated = (lowest_saturated < 0 && int'(model[i].age) == SATURATED) ? i : lowest_saturated;
+    end
+    return lowest_saturated >= 0 ? lowest_saturated : lowest;
+  endfunction
+
   task automatic check_grant();
     int source;
+    int expected;
     int crowd;
     bit settled_any;
     for (int i = 0; i < SOURCES; i++) begin
@@ -168,8 +219,10 @@ module insert_arbiter_tb;
     end
 
     settled_any = 1'b0;
+    crowd       = 0;
     for (int i = 0; i < SOURCES; i++) begin
-      settled_any |= live[i] && arrived[i] <= cycle - 2;
+      settled_any |= settled_now(i);
+      crowd       += settled_now(i) ? 1 : 0;
     end
 
     if (took_last) begin
@@ -188,10 +241,7 @@ module insert_arbiter_tb;
 
     source = grant_walker ? WALKER : int'(grant_port);
     grants_checked++;
-    crowd = 0;
-    for (int i = 0; i < SOURCES; i++) begin
-      crowd += (live[i] && arrived[i] <= cycle - 2) ? 1 : 0;
-    end
+    saturated_grants += int'(grant_entry.age) == SATURATED ? 1 : 0;
     most_waiting = crowd > most_waiting ? crowd : most_waiting;
     if (!live[source]) begin
       fail($sformatf("grant of empty source %0d", source));
@@ -200,11 +250,49 @@ module insert_arbiter_tb;
     if (grant_entry !== model[source]) begin
       fail($sformatf("grant of source %0d is %h, model %h", source, grant_entry, model[source]));
     end
-    for (int i = 0; i < SOURCES; i++) begin
-      if (i != source && live[i] && arrived[i] <= cycle - 2 && !key_earlier(grant_entry, model[i])) begin
-        fail($sformatf("grant of source %0d passes earlier source %0d", source, i));
-      end
+    expected = expected_source();
+    if (source != expected) begin
+      fail($sformatf("grant of source %0d with age %0d, expected source %0d with age %0d", source, model[source].age,
+                     expected, model[expected].age));
     end
+  endtask
+
+  // A request placed straight into a source's register, as in the directed runs
+  task automatic load_source(int source, entry_t key);
+    live[source]       = 1'b1;
+    arrived[source]    = cycle + 1;
+    model[source]      = key;
+    rank_known[source] = 1'b0;
+    if (source == WALKER) begin
+      walker_load  = 1'b1;
+      walker_entry = key;
+    end else begin
+      commit_load[source]  = 1'b1;
+      commit_entry[source] = key;
+    end
+  endtask
+
+  // Takes every grant as soon as it is shown, checking each, until no request
+  // waits
+  task automatic take_all(int limit);
+    int waited;
+    waited = 0;
+    while (busy() && waited < limit) begin
+      check_grant();
+      grant_take = grant_valid && !took_last;
+      if (grant_take) begin
+        live[grant_walker ? WALKER : int'(grant_port)] = 1'b0;
+      end
+      took_last = grant_take;
+      step();
+      waited++;
+    end
+    if (busy()) begin
+      fail($sformatf("requests still waiting after %0d cycles", limit));
+    end
+    grant_take = 1'b0;
+    took_last  = 1'b0;
+    repeat (3) step();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -241,15 +329,16 @@ module insert_arbiter_tb;
     for (int i = 0; i < SOURCES; i++) begin
       entry_t key;
       logic   load;
-      int     birth;
+      longint arrival;
+      bit     placed;
       key     = '0;
       load    = 1'b0;
       session = (i == WALKER) ? below(SESSIONS) : i * SESSIONS_PER_PORT + below(SESSIONS_PER_PORT);
-      birth   = pick_birth();
+      placed  = pick_arrival(arrival);
       if (!live[i] && !left[i] && !(grant_take && i == (grant_walker ? WALKER : int'(grant_port)))
-          && session_free(session) && birth >= 0 && below(100) < load_percent) begin
-        born[i]       = birth;
-        key           = new_key(birth, below(8), session);
+          && session_free(session) && placed && below(100) < load_percent) begin
+        stamp[i]      = arrival;
+        key           = new_key(arrival, session);
         load          = 1'b1;
         live[i]       = 1'b1;
         arrived[i]    = cycle + 1;
@@ -299,9 +388,9 @@ module insert_arbiter_tb;
     for (int trial = 0; trial < TIE_TRIALS; trial++) begin
       int taken;
       commit_load[0]  = 1'b1;
-      commit_entry[0] = new_key(generation, 5, 0);
+      commit_entry[0] = new_key(longint'(generation) * WINDOW + 5, 0);
       commit_load[7]  = 1'b1;
-      commit_entry[7] = new_key(generation, 5, 7 * SESSIONS_PER_PORT + 7);
+      commit_entry[7] = new_key(longint'(generation) * WINDOW + 5, 7 * SESSIONS_PER_PORT + 7);
       age_strobe      = 1'b0;
       step();
       commit_load[0] = 1'b0;
@@ -329,27 +418,33 @@ module insert_arbiter_tb;
     end
   endtask
 
+  // The re-insertion request ages with the strobe up to saturation, and no
+  // further
   task automatic reinsert_run();
     entry_t key;
     logic [RANK_BITS-1:0] ranks [2];
     for (int n = 0; n < 2; n++) begin
-      key            = new_key(generation, 3, 9);
-      key.age        = 2'd1;
+      key            = new_key(longint'(generation) * WINDOW + 3, 9);
+      key.age        = AGE_BITS'(SATURATED - 2);
       reinsert_entry = key;
       reinsert_load  = 1'b1;
       age_strobe     = 1'b1;
       step();
       reinsert_load = 1'b0;
       age_strobe    = 1'b0;
-      if (!reinsert_valid || reinsert_request.age != 2'd2 || reinsert_request.time_stamp != key.time_stamp) begin
+      if (!reinsert_valid || reinsert_request.age != AGE_BITS'(SATURATED - 1)
+          || reinsert_request.time_stamp != key.time_stamp) begin
         fail("re-insertion request not loaded with its aged key");
       end
       ranks[n] = reinsert_request.rank;
-      age_strobe = 1'b1;
-      step();
-      age_strobe = 1'b0;
-      if (reinsert_request.age != 2'd3) begin
-        fail("re-insertion request does not follow the strobe");
+      for (int strobe = 0; strobe < 2; strobe++) begin
+        age_strobe = 1'b1;
+        step();
+        age_strobe = 1'b0;
+        if (reinsert_request.age != AGE_BITS'(SATURATED)) begin
+          fail($sformatf("re-insertion request has age %0d after strobe %0d, not %0d", reinsert_request.age,
+                         strobe + 2, SATURATED));
+        end
       end
       reinsert_take = 1'b1;
       step();
@@ -364,40 +459,47 @@ module insert_arbiter_tb;
     end
   endtask
 
-  // Three saturated keys a third of the time circle apart precede one
-  // another in a ring; one of them must still be granted.
-  task automatic ring_run();
-    for (int i = 0; i < 3; i++) begin
-      commit_load[i]             = 1'b1;
-      commit_entry[i]            = new_key(generation, 0, i * SESSIONS_PER_PORT);
-      commit_entry[i].age        = 2'd3;
-      commit_entry[i].time_stamp = TIME_BITS'(i * 24'h55_5555);
-    end
-    step();
-    for (int i = 0; i < 3; i++) begin
+  function automatic entry_t saturated_key(int third, int session);
+    entry_t key;
+    key            = new_key(longint'(generation) * WINDOW, session);
+    key.age        = AGE_BITS'(SATURATED);
+    key.time_stamp = TIME_BITS'(third * ((1 << TIME_BITS) / 3));
+    return key;
+  endfunction
+
+  task automatic clear_loads();
+    for (int i = 0; i < PORTS; i++) begin
       commit_load[i] = 1'b0;
     end
-    for (int taken = 0; taken < 3;) begin
-      int waited;
-      waited = 0;
-      while (!grant_valid || took_last) begin
-        grant_take = 1'b0;
-        took_last  = 1'b0;
-        step();
-        waited++;
-        if (waited > 4) begin
-          fail("no grant among keys that precede one another in a ring");
-          return;
-        end
-      end
-      grant_take = 1'b1;
-      took_last  = 1'b1;
-      taken++;
-      step();
+    walker_load = 1'b0;
+  endtask
+
+  // Three saturated keys a third of the time circle apart precede one
+  // another in a ring. The lowest-numbered must still be granted first.
+  task automatic ring_run();
+    for (int i = 0; i < 3; i++) begin
+      load_source(i, saturated_key(i, i * SESSIONS_PER_PORT));
     end
-    grant_take = 1'b0;
-    took_last  = 1'b0;
-    repeat (3) step();
+    step();
+    clear_loads();
+    take_all(40);
+  endtask
+
+  // A ring of saturated keys on ports 2 and 5 and the walker, beside younger
+  // keys on ports 0 and 1. No request is earliest, and the grants must still
+  // go to the saturated keys first, ports 2 and 5 and then the walker.
+  task automatic ring_beside_younger_run();
+    entry_t key;
+    load_source(2, saturated_key(0, 2 * SESSIONS_PER_PORT));
+    load_source(5, saturated_key(1, 5 * SESSIONS_PER_PORT + 1));
+    load_source(WALKER, saturated_key(2, 7 * SESSIONS_PER_PORT + 2));
+    key     = new_key(longint'(generation) * WINDOW + 1, 0);
+    key.age = AGE_BITS'(SATURATED - 1);
+    load_source(0, key);
+    load_source(1, new_key(longint'(generation) * WINDOW + 2, SESSIONS_PER_PORT));
+    step();
+    clear_loads();
+    take_all(40);
   endtask
 
   initial begin
@@ -419,24 +521,16 @@ module insert_arbiter_tb;
       commit_cancel[i] = 1'b0;
     end
     walker_cancel = 1'b0;
-    $display("random run: %0d grants checked, at most %0d settled requests", grants_checked, most_waiting);
-    for (int i = 0; i < PORTS; i++) begin
-      commit_load[i] = 1'b0;
+    $display("random run: %0d grants checked, %0d of saturated keys, at most %0d settled requests", grants_checked,
+             saturated_grants, most_waiting);
+    if (saturated_grants < 100) begin
+      fail("random run granted too few saturated keys");
     end
-    walker_load = 1'b0;
-    while (busy()) begin
-      grant_take = grant_valid && !took_last;
-      if (grant_take) begin
-        live[grant_walker ? WALKER : int'(grant_port)] = 1'b0;
-      end
-      took_last = grant_take;
-      step();
-    end
-    grant_take = 1'b0;
-    took_last  = 1'b0;
-    repeat (3) step();
+    clear_loads();
+    take_all(1000);
     tie_run();
     ring_run();
+    ring_beside_younger_run();
     reinsert_run();
 
     if (errors != 0) begin

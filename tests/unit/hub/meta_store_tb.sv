@@ -102,7 +102,7 @@ module meta_store_tb;
       access_write = !written[access_slot] || below(100) < 40;
       write_time   = TIME_BITS'(random64());
       write_length = LENGTH_BITS'(random64());
-      write_age    = AGE_BITS'(below(4));
+      write_age    = AGE_BITS'(below(1 << AGE_BITS));
       age_strobe   = below(100) < 10;
 
       expect_read = access_valid && !access_write;

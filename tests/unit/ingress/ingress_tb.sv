@@ -616,7 +616,7 @@ module ingress_tb;
         else begin
           want = expected.pop_front();
           age  = strobes - want.strobe_base;
-          age  = (age > 3) ? 3 : age;
+          age  = (age > (1 << AGE_BITS) - 1) ? (1 << AGE_BITS) - 1 : age;
           if (commit_session != LOCAL_BITS'(want.session) || commit_slot != SLOT_BITS'(want.slot)
               || commit_time != TIME_BITS'(want.time_stamp) || commit_length != LENGTH_BITS'(want.length)
               || commit_epoch != EPOCH_BITS'(want.epoch) || commit_stale != want.stale

@@ -7,6 +7,8 @@ module sorter_tb;
 
   localparam longint WINDOW     = 64'd1 << AGE_STROBE_BIT;
   localparam longint SPAN       = (64'd1 << (TIME_BITS - 1)) - 1;
+  localparam int     SATURATED  = (1 << AGE_BITS) - 1;
+  localparam longint HORIZON    = (longint'(SATURATED) + 1) * WINDOW - 1;
   localparam int     ERROR_STOP = 10;
 
   // ---------------------------------------------------------------------------
@@ -122,8 +124,8 @@ module sorter_tb;
   function automatic logic [AGE_BITS-1:0] age_at(longint arrival, longint at);
     longint crossed;
     crossed = window_of(at) - window_of(arrival);
-    if (crossed > 3) begin
-      return 2'd3;
+    if (crossed > longint'(SATURATED)) begin
+      return AGE_BITS'(SATURATED);
     end
     return AGE_BITS'(crossed);
   endfunction
@@ -459,7 +461,7 @@ module sorter_tb;
           end
         end
       end
-      if (entry.age == 2'd3) begin
+      if (int'(entry.age) == SATURATED) begin
         cover_saturated++;
       end
       model_arrival[count] = arrival;
@@ -527,8 +529,9 @@ module sorter_tb;
   // Random traffic
   // ---------------------------------------------------------------------------
 
-  // Arrivals stay within 2^23 - 1 ticks of every queued entry, the limit up to
-  // which the wrapped compare with a saturated age is exact.
+  // Arrivals reach back far enough to be saturated, and stay within 2^23 - 1
+  // ticks of every queued entry, where the wrapped compare is exact, so that
+  // two saturated entries keep the order of their arrivals.
   function automatic longint pick_arrival(bit do_pop);
     longint low;
     longint high;
@@ -537,7 +540,7 @@ module sorter_tb;
     int     mode;
 
     skip = do_pop ? model_first() : -1;
-    low  = now - SPAN;
+    low  = now - HORIZON;
     high = now;
     for (int i = 0; i < count; i++) begin
       if (i != skip) begin
@@ -697,6 +700,77 @@ module sorter_tb;
     drain();
   endtask
 
+  // A saturated entry waits ahead of the first entry of a close pair, which
+  // it met while the pair was younger, and the second entry of the pair is
+  // inserted with the pair's age, 5 ticks after the first and then before. The
+  // pair must leave in arrival order, whatever the sorter does with the
+  // saturated entry. The pair arrives 3 * 2^21 ticks before a boundary at a
+  // multiple of 2^23, which keeps it below saturation, and the saturated
+  // entry 0x1C00000 ticks before the pair, where the wrapped compare puts
+  // the pair first.
+  task automatic saturated_pair();
+    localparam longint BOUNDARY = 64'd11 << TIME_BITS;
+    localparam longint PAIR     = BOUNDARY - 3 * (64'd1 << 21) + 100;
+    localparam longint FAR      = PAIR - 64'h1C0_0000;
+    int order [$];
+
+    for (int later = 1; later >= 0; later--) begin
+      longint second;
+      int     first_cell;
+      int     second_cell;
+      int     first_out;
+      int     second_out;
+      second = later == 1 ? PAIR + 5 : PAIR - 5;
+      start(BOUNDARY - 20);
+      insert(FAR, 8'd0, 6'd10);
+      insert(PAIR, 8'd0, 6'd11);
+      idle(20);
+      insert(second, 8'd0, 6'd12);
+      idle(4);
+      $display("SORTER saturated_pair: saturated entry age %0d, pair age %0d, second entry %0d ticks from the first",
+               age_at(FAR, now), age_at(PAIR, now), second - PAIR);
+      if (int'(age_at(FAR, now)) != SATURATED || int'(age_at(PAIR, now)) == SATURATED
+          || window_of(now) == window_of(BOUNDARY - 1)) begin
+        fail("saturated pair: ages outside the case");
+      end
+
+      // Places in the line
+      first_cell  = -1;
+      second_cell = -1;
+      for (int c = 0; c < SESSIONS; c++) begin
+        if (probe_own_valid[c] === 1'b1 && probe_own_entry[c].session == 6'd11) begin
+          first_cell = c;
+        end
+        if (probe_own_valid[c] === 1'b1 && probe_own_entry[c].session == 6'd12) begin
+          second_cell = c;
+        end
+      end
+      if ((first_cell < second_cell) != (later == 1)) begin
+        fail($sformatf("saturated pair: the entry %0d ticks from the first sits in cell %0d, the first in cell %0d",
+                       second - PAIR, second_cell, first_cell));
+      end
+
+      // Order of leaving
+      order.delete();
+      idle(1);
+      while (count > 0) begin
+        order.push_back(int'(head_entry.session));
+        cycle(1'b0, 0, 0, 0, 1'b1, 1);
+        idle(1);
+      end
+      first_out  = -1;
+      second_out = -1;
+      foreach (order[i]) begin
+        first_out  = order[i] == 11 ? i : first_out;
+        second_out = order[i] == 12 ? i : second_out;
+      end
+      if ((first_out < second_out) != (later == 1)) begin
+        fail($sformatf("saturated pair: the entry %0d ticks from the first leaves at place %0d, the first at place %0d",
+                       second - PAIR, second_out, first_out));
+      end
+    end
+  endtask
+
   // Each mutant weakens one gate enable while traffic passes its cell, and
   // the next-state check must catch it. The last mutant opens on an
   // insertion or a pop in the same cycle, which misses the wave or hole that
@@ -801,6 +875,9 @@ module sorter_tb;
       end
       "pop_after_insertion_back_to_back": begin
         pop_after_insertion(1'b1);
+      end
+      "saturated_pair": begin
+        saturated_pair();
       end
       "full_queue": begin
         full_queue();
