@@ -109,7 +109,7 @@ reason = "each reset pin feeds only its own domain's two-flop reset synchronizer
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
-# Goals of release 1.4
+# Goals of release 1.5
 # ------------------------------------------------------------------------------
 
 # Release 1.0's netlist had 100,293 cells and drew 109.9 mW in the workload.
@@ -117,10 +117,12 @@ workload = "test=workload"
 # flops into their logic, which four attempts could not do, and measured
 # 92,808, from which release 1.2's ceiling of 93,000 was set. Release 1.4 adds
 # ALERT_SEEN and the two ingress mends (28 registers and their logic), and
-# measured 93,004 (run size-1.4), so the ceiling moves by their cost.
+# measured 93,004 (run size-1.4). Release 1.5's mends of the hold decisions
+# and the arbiter's fallback measured 93,531 (run layout-15a), so the ceiling
+# moves by their cost.
 [[goal]]
 figure = "synth_cells"
-max    = 93100
+max    = 93600
 
 [[goal]]
 figure = "power_mw"
