@@ -793,3 +793,81 @@ In that release run the entry ``latency+stamp_gaps+drop_precedence`` passed
 the bench check on the RTL, and the gatesim check on the synthesized and the
 final netlist from the start states seed1, seed2, seed3 and ones
 (``runs/release_1.4.rst``, section 5).
+
+9. Faults of release 1.4
+========================
+
+Two faults were found at the block's ports on release 1.4 and are mended in
+release 1.5. Each is given in the following table with its failing case, the
+fix and the runs that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Time advancing by at most 2^20 ticks a cycle, a saturated key x in
+       the sorter, p saturating behind it more than 2^23 ticks later, and e
+       of a capped session 5 ticks after p, sent in by a refill. e met x
+       first, won by wrapped time and stopped ahead of p, because the
+       sorter keeps saturated keys in the order in which they met. The same
+       held for any entry of a saturated key.
+     - high
+     - The age steps at 2^23 ticks, so keys below saturation keep one
+       exact order and only keys older than 2^24 ticks saturate, which
+       leave in either order (specification, section 5.1). A ring of
+       saturated requests at the insert arbiter is granted to a saturated
+       one.
+     - bench ``saturated_order`` (p before e, x saturated and p and e
+       below it), ``unit-sorter`` ``saturated_pair``, the insert arbiter's
+       ring beside younger requests and its random run in ``unit-hub``, the
+       order check of every bench run
+   * - G2
+     - A capped session at RATE = BURST, popped every 4 cycles with one
+       token left. A walker visit read in the pop's cycle or in the charge
+       cycle was not seen by the hold decision two cycles after the pop, so
+       the next head was held and popped 8 cycles later, 11 messages in 48
+       cycles at ``S`` = 6.
+     - medium
+     - The hold decisions of the loop and of a commit to a session without
+       a head take the walker's sum or written value while its sum or
+       write stage holds the session (specification, section 8).
+     - bench ``cap_alignment`` (RATE = BURST = N/4 + 1 in all four
+       alignments of the walker to the pops, every pop 4 cycles apart),
+       ``unit-hub`` ``refill_loop`` and ``refill_commit``
+
+9.1 Runs before and after the mend
+----------------------------------
+
+The bench and the unit tests were built on release 1.4's RTL with the new
+runs, and on release 1.5's RTL. The verdicts are given in the following
+table.
+
+==================================  ==========================================  ==========
+Run                                 Before the mend                             After
+==================================  ==========================================  ==========
+bench ``saturated_order``           BENCH FAIL, e left ahead of p, which        BENCH PASS
+                                    arrived 5 ticks earlier
+bench ``cap_alignment``             BENCH FAIL, 46 pops in 192 cycles with      BENCH PASS
+                                    8-cycle gaps in two of the four
+                                    alignments
+``unit-hub`` ``refill_loop``        next head held with the walker's read in    pass
+                                    the pop's and in the charge cycle
+``unit-hub`` ``refill_commit``      commit held with the refill in its sum or   pass
+                                    write stage
+insert arbiter ring beside          granted a younger request                   pass
+younger requests
+``unit-sorter`` ``saturated_pair``  the later key of the pair in cell 0         pass
+==================================  ==========================================  ==========
+
+With RATE = BURST = N/4 exactly, the bucket clips the token of a pop that
+falls in the visit's cycle, so the mended RTL gives 11 pops in 48 cycles in
+every alignment, as section 8 of the specification implies. The bench runs
+with N/4 + 1 for that reason. No bench run covers the commit's hold
+decision with the walker in flight, message costs above one token or ``S``
+other than 6; the unit tests cover the commit's decision.

@@ -1123,8 +1123,8 @@ placed-cell target. They take 112.6 um2, 0.66% of the cell area. In the
 workload at TT (run ``record-5``) they draw 0.108 mW, of which 0.107 mW is the
 clock of the 103 spare flops, and 1.1 uW of it is leakage.
 
-15. Releases 1.3 and 1.4
-========================
+15. Releases 1.3 to 1.5
+=======================
 
 Release 1.3 added the host register ALERT_SEEN and changed the meaning of
 ``ring_alert``. It was built as a change in metal on spare cells of release
@@ -1135,7 +1135,10 @@ patches, gate-level change and scripts stay in ``eco/`` and
 section 7 (stamping from valid time alone, and the precedence of the
 malformed outcome), and is laid out anew by the flow of release 1.2. Its
 registers are ordinary scan flops, and all 1,030 spares of section 14.4 are
-free.
+free. Release 1.5 steps the age at 2^23 ticks and grants a ring of saturated
+requests to a saturated one (sections 4.3 and 5.1), and counts a walker
+visit in flight at every hold decision (section 8). It is laid out anew by
+the same flow.
 
 15.1 Sticky port alerts
 -----------------------

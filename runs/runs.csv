@@ -85,3 +85,7 @@ layout1-partial,2026-12-24,c04c89c,6,signoff --only of the layout groups on layo
 record-7,2026-12-24,d8a12f8,6,whole sign-off (make signoff with --record) on layout-14a,93004,22996,17486.0,0.0527,0.0,0.0098,1,0,"SIGNOFF FAIL, 27 passed, failed: rtl (1,846 RTL registers unpaired, under load; the same check passed in layout1-partial); 92.3 mW, drop 1.44% and 1.26%, clock skew 54.4 ps, port skew 23.3 ps; project checks pass but check-cells (111,155) and check-bus-plan (release 1.2's tables, restated after it) (runs/release_1.4.rst)"
 release-1.4,2026-12-24,3058bcf,6,whole sign-off (make signoff SIGNOFF_MODE=--release) on a clean clone,93004,22996,,,,,,,"final DEF equal to layout-14a's (96521f7c156a6623); rtl, slack, corners, gatesim, lvs, equiv, bench, coverage and 9 more passed after 73 min of sign-off; no verdict before landing (runs/release_1.4.rst, section 5)"
 release-1.4b,2026-12-24,b6b2811,6,whole sign-off (make signoff SIGNOFF_MODE=--release) on a clean clone with an empty build,93004,22996,17486.0,0.0527,0.0,0.0098,1,0,"SIGNOFF PASS, 28 passed, not applicable: lock, frozen, antenna, rebuilt, levels, faults; final DEF equal to layout-14a's (96521f7c156a6623); figures equal to record-7's; sign-off 8,208 s; project checks pass but check-cells (111,155, pending) (runs/release_1.4.rst, section 5)"
+synth-age3,2026-12-24,,6,synthesis (3-bit age saturating at 7 at 2^21-tick steps; not committed),100090,23728,26222.2,,,,,,"over the 100,000 cell ceiling, 4,275 of the added cells in the meta stores' per-slot ages; replaced by 2-bit ages at 2^23-tick steps (runs/release_1.5.rst, section 1); layout stopped at the floorplan"
+layout-15a,2026-12-24,cd3f3e7,6,final DEF (make final THREADS=8),93531,22996,,0.0352,0.0,0.0100,1,0,"flow's own timing; overflow 1 edge after the full global route and 4 after repair; 110,199 placed cells; final DEF 8dd36d879e0844b0 (runs/release_1.5.rst, section 3)"
+slack-15a,2026-12-24,cd3f3e7,6,"signoff --only slack,electrical on layout-15a",,,,0.0454,0.0,0.0095,,,"both passed; timing used to restate the bus plan tables"
+record-8,2026-12-24,6e50b21,6,whole sign-off (make signoff with --record) on a clean clone with an empty build,93507,22996,17339.5,0.0454,0.0,0.0095,1,0,"SIGNOFF PASS, 27 passed, not applicable: lock, frozen, antenna, rebuilt, levels, faults, record; final DEF equal to layout-15a's; 91.6 mW, drop 1.44% and 1.26%, clock skew 37.0 ps, port skew 21.5 ps; project checks pass but check-cells (110,199, pending) (runs/release_1.5.rst, section 4)"

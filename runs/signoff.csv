@@ -1,22 +1,26 @@
 name,figure,value
+sequencer,bench_cap_alignment_session_12_pops_per_period,12
+sequencer,bench_cap_alignment_session_13_pops_per_period,12
+sequencer,bench_cap_alignment_session_14_pops_per_period,12
+sequencer,bench_cap_alignment_session_15_pops_per_period,12
 sequencer,bench_cycles_per_message,4
 sequencer,bench_single_session_cycles_per_message,4
 sequencer,bench_uncontended_latency_cycles,15
 sequencer,bench_workload_end_ns,5785.3
 sequencer,bench_workload_start_ns,1081.3
-sequencer,cell_area_um2,17486
+sequencer,cell_area_um2,17339.5
 sequencer,core_area_um2,76002.6
 sequencer,die_area_um2,77271.7
 sequencer,excepted_endpoints,9643
 sequencer,exceptions,22
-sequencer,hold_slack_ns,0.009778
+sequencer,hold_slack_ns,0.009509
 sequencer,max_delays_ns,11.176
 sequencer,period_ns,1.176
-sequencer,power_mw,92.3004
-sequencer,setup_slack_ns,0.05268
-sequencer,synth_cells,93004
+sequencer,power_mw,91.5603
+sequencer,setup_slack_ns,0.045449
+sequencer,synth_cells,93507
 sequencer,timed_endpoints,96534
-sequencer,wire_length_um,1.24248e+06
+sequencer,wire_length_um,1.21512e+06
 sequencer_eco1,bench_cycles_per_message,4
 sequencer_eco1,bench_single_session_cycles_per_message,4
 sequencer_eco1,bench_uncontended_latency_cycles,15
