@@ -160,8 +160,11 @@ earlier. The block uses
 only ``time_in[23:0]`` itself.
 
 Time may advance by any amount between cycles, and the block takes it as
-given. The key order of the specification, section 5.1, is exact while time
-advances by less than 2^23 ticks a cycle, except between two saturated keys
+given. A boundary at a multiple of 2^23 ticks that time crosses while
+``time_in_valid`` is low counts in the first cycle of valid time after it.
+The key order of the specification, section 5.1, is exact while time advances
+by less than 2^23 ticks from one valid time to the next, whatever the number
+of cycles without valid time between them, except between two saturated keys
 (age 3). After a larger step, keys of one age can spread over half the circle
 or more, and such keys leave in any order.
 

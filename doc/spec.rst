@@ -276,25 +276,28 @@ the first of the following rules that tells them apart.
 
 The age of a key counts the boundaries of chip time at multiples of 2^23
 ticks crossed since the message arrived, and saturates at 3. A boundary
-counts when the stampers' time changes bit 23 between two consecutive cycles
-in which it is valid, so the first valid time after a reset crosses none.
-Every register that holds a key advances its age in the cycle in which the
-stampers' time crosses such a boundary, whether it keeps the key or passes it
-on. A key with a higher age therefore arrived strictly earlier.
+counts in a cycle whose stamper time is valid and differs in bit 23 from the
+last valid stamper time before it. A boundary that time crosses while it is
+invalid therefore counts in the first cycle of valid time after it, and the
+first valid time after a reset crosses none. Every register that holds a key
+advances its age in the cycle in which the stampers' time crosses such a
+boundary, whether it keeps the key or passes it on. A key with a higher age
+therefore arrived strictly earlier.
 
-While time advances by less than 2^23 ticks a cycle, two keys of equal age
-below 3 arrived between the same two boundaries, less than 2^23 ticks apart,
-where the wrapped compare is exact. Keys below 3 are then in one exact order,
-which the sorter keeps as they age, and a saturated key (age 3, more than
-2^24 ticks or 19.7 ms at one tick a cycle since arrival) is earlier than
-every younger key. The order is exact for every pair of keys except two
-saturated keys, which leave in either order. Saturated keys compare among
-themselves by the wrapped compare, which is no order once they spread over
-half the circle, and no key of fixed width can order them, because a held
-head that arrived 2^24 ticks earlier carries the same key. After a step of
-2^23 ticks or more, keys of one age can spread over half the circle or more,
-where the wrapped compare is no order (at exactly 2^23 ticks apart each key
-precedes the other), and such keys leave in any order.
+A step of time runs from one valid time to the next, across any cycles
+without valid time between them. While every step is less than 2^23 ticks,
+two keys of equal age below 3 arrived between the same two boundaries, less
+than 2^23 ticks apart, where the wrapped compare is exact. Keys below 3 are
+then in one exact order, which the sorter keeps as they age, and a saturated
+key (age 3, more than 2^24 ticks or 19.7 ms at one tick a cycle since
+arrival) is earlier than every younger key. The order is exact for every pair
+of keys except two saturated keys, which leave in either order. Saturated
+keys compare among themselves by the wrapped compare, which is no order once
+they spread over half the circle, and no key of fixed width can order them,
+because a held head that arrived 2^24 ticks earlier carries the same key.
+After a step of 2^23 ticks or more, keys of one age can spread over half the
+circle or more, where the wrapped compare is no order (at exactly 2^23 ticks
+apart each key precedes the other), and such keys leave in any order.
 
 ``AGE_SATURATED`` counts the keys that have age 3 when the scheduler takes
 them from the insert arbiter's granted entry or from the re-insertion

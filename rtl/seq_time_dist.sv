@@ -120,17 +120,22 @@ module seq_time_dist
   // ---------------------------------------------------------------------------
 
   // The stamper time is TIME_DEPTH registers from the pins (input, west,
-  // south and port stage). The strobe compares the south stage with the port
-  // stage, that is the next port time with the present one, so it leaves its
-  // register in the same cycle as the time whose bit toggled. It needs both
-  // times valid, so the first time after a reset raises no strobe.
+  // south and port stage). The strobe compares the south stage, that is the
+  // next port time, with the strobe bit of the last valid port time, which
+  // last_bit holds across cycles without valid time. It leaves its register
+  // in the same cycle as the time whose bit differs, and a boundary crossed
+  // while time was invalid counts in the first cycle of valid time after it.
+  // last_seen stays low until a valid time has reached the port stage, so the
+  // first time after a reset raises no strobe.
   for (genvar port = 0; port < PORTS; port++) begin : g_port_stage
 
     localparam int STATION = port / 2;
 
     logic toggle;
+    logic last_bit;
+    logic last_seen;
 
-    assign toggle = south_time[STATION][AGE_STROBE_BIT] ^ stamp_time[port][AGE_STROBE_BIT];
+    assign toggle = south_time[STATION][AGE_STROBE_BIT] ^ last_bit;
 
     assign stamp_ready[port] = south_ready[STATION];
 
@@ -139,12 +144,20 @@ module seq_time_dist
     end
 
     always_ff @(posedge clk) begin
+      if (south_valid[STATION]) begin
+        last_bit <= south_time[STATION][AGE_STROBE_BIT];
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (reset) begin
         stamp_valid[port]  <= 1'b0;
         stamp_strobe[port] <= 1'b0;
+        last_seen          <= 1'b0;
       end else begin
         stamp_valid[port]  <= south_valid[STATION];
-        stamp_strobe[port] <= toggle && south_valid[STATION] && stamp_valid[port];
+        stamp_strobe[port] <= toggle && south_valid[STATION] && last_seen;
+        last_seen          <= last_seen || south_valid[STATION];
       end
     end
 
@@ -155,16 +168,22 @@ module seq_time_dist
   // ---------------------------------------------------------------------------
 
   // Only the strobe bit travels to the hub, through the same depth as the
-  // stampers: depths 2 and 3 in hub_time, depth 4 in hub_last_time.
+  // stampers: depths 2 and 3 in hub_time, and hub_last_time holds the bit of
+  // the last valid time at depth 3, as last_bit does at the port stages.
   logic [1:0] hub_time;
   logic [1:0] hub_valid;
   logic       hub_last_time;
   logic       hub_last_valid;
 
   always_ff @(posedge clk) begin
-    hub_time[0]   <= input_time[AGE_STROBE_BIT];
-    hub_time[1]   <= hub_time[0];
-    hub_last_time <= hub_time[1];
+    hub_time[0] <= input_time[AGE_STROBE_BIT];
+    hub_time[1] <= hub_time[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (hub_valid[1]) begin
+      hub_last_time <= hub_time[1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -176,7 +195,7 @@ module seq_time_dist
     end else begin
       hub_valid[0]   <= input_valid;
       hub_valid[1]   <= hub_valid[0];
-      hub_last_valid <= hub_valid[1];
+      hub_last_valid <= hub_last_valid || hub_valid[1];
       hub_strobe     <= (hub_time[1] ^ hub_last_time) && hub_valid[1] && hub_last_valid;
     end
   end
