@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload",
       "+test=single_session",
-      "+test=latency+stamp_gaps+drop_precedence+saturated_order+cap_alignment",
+      "+test=latency+stamp_gaps+drop_precedence+saturated_order+cap_alignment+gap_boundary",
       "+test=burst+drain_stream",
       "+test=mix",
       "+test=ageing",

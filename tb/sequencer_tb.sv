@@ -5155,8 +5155,7 @@ module sequencer_tb;
       wait_cycles(60);
     end
 
-    // A strobe cannot come from an invalid copy, so a gap must not straddle
-    // an age boundary
+    // Spells stay clear of age boundaries, which gap_boundary covers
     to_boundary = (1 << AGE_STROBE_BIT) - int'(drive_time_in[AGE_STROBE_BIT-1:0]);
     if (to_boundary < 256) begin
       wait_cycles(to_boundary + 16);
@@ -5563,6 +5562,209 @@ module sequencer_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: gap_boundary
+  // ---------------------------------------------------------------------------
+
+  localparam longint unsigned GAP_STEP     = 64'd1 << 20;
+  localparam longint unsigned TIME_MASK    = (64'd1 << TIME_BITS) - 1;
+  localparam longint unsigned A_OFFSET     = 64'h10_0000;
+  localparam longint unsigned B_OFFSET     = 64'hf0_0000;
+  localparam int              C_LEAD_STEPS = 4;
+
+  // Chip time moves to about 64 ticks past the next time whose low 24 bits
+  // equal the offset, in steps of at most 2^20 ticks planned once, as in
+  // step_to_boundary
+  task automatic step_to_offset(longint unsigned offset);
+    longint unsigned distance;
+    int              steps;
+    @(posedge clk);
+    distance = (offset + 64 - time_in) & TIME_MASK;
+    if (distance == 0) begin
+      return;
+    end
+    steps = int'((distance - 1) >> 20);
+    step_time(steps, GAP_STEP);
+    step_time(1, distance - (longint'(steps) << 20));
+  endtask
+
+  function automatic bit upper_half(longint unsigned value);
+    return value[AGE_STROBE_BIT];
+  endfunction
+
+  // Message a arrives early in the lower half of the 2^24-tick circle and
+  // waits in the sorter behind a stalled egress, with d of its session
+  // behind it in the meta store. Time then advances by 2^20 ticks a cycle,
+  // c starts a 64-byte message a few steps before bit 23 rises, and
+  // time_in_valid is low for the given number of cycles from the first time
+  // past the boundary, so that c's port takes its last beats after the gap.
+  // b follows near the top of the circle, more than 2^23 ticks after a, c
+  // and d. Every step from one valid time to the next stays below 2^23
+  // ticks, so the boundary crossed in the gap must age a, c and d ahead of b.
+  // While time_in_valid is low, time_in carries the running time with bit 22
+  // inverted. Its bit 23 has already risen, so a design that takes the bit
+  // from an invalid time loses the boundary as well.
+  task automatic gap_boundary_case(int cycles);
+    int              a_serial;
+    int              d_serial;
+    int              first_serial;
+    longint          loop_edge;
+    longint          gap_edge;
+    longint          after_edge;
+    longint unsigned last_valid;
+    longint unsigned next_valid;
+    longint unsigned running;
+    bit              c_queued;
+    bit              crossing;
+    seq_message      a;
+    seq_message      b;
+    seq_message      c;
+    seq_message      d;
+    seq_message      earlier[3];
+    string           names[3];
+
+    // a and d wait in the lower half
+    stall_egress_full(3);
+    step_to_offset(A_OFFSET);
+    wait_cycles(8);
+    a_serial = model.messages.size();
+    queue_message(1, 3, 16);
+    wait_ingress_idle();
+    d_serial = model.messages.size();
+    queue_message(1, 3, 16);
+    wait_ingress_idle();
+    wait_cycles(16);
+
+    // Steps of 2^20 ticks up to the boundary
+    first_serial = model.messages.size();
+    @(posedge clk);
+    time_step <= GAP_STEP;
+    wait_cycles(2);
+    loop_edge = edge_index;
+    c_queued  = 0;
+    crossing  = 0;
+    for (int k = 0; k < 16 && !crossing; k++) begin
+      @(posedge clk);
+      last_valid = time_in;
+      if (!c_queued && upper_half(last_valid + C_LEAD_STEPS * GAP_STEP) != upper_half(last_valid)) begin
+        queue_message(4, 3, 64);
+        c_queued = 1;
+      end
+      crossing = (upper_half(last_valid + GAP_STEP) != upper_half(last_valid));
+    end
+    if (!crossing || !c_queued) begin
+      model.error($sformatf("gap boundary: chip time 0x%06h did not reach the boundary in steps of 2^20 ticks",
+                            last_valid & TIME_MASK));
+      time_step <= 1;
+      end_of_test();
+      return;
+    end
+
+    // Gap from the first time past the boundary, with time still running
+    running = last_valid + GAP_STEP;
+    for (int k = 0; k < cycles; k++) begin
+      if (k > 0) begin
+        @(posedge clk);
+        running += GAP_STEP;
+      end
+      replacement_time = running ^ (64'd1 << (AGE_STROBE_BIT - 1));
+      invalid_times[TIME_BITS'(replacement_time)] = 1;
+      time_replaced = 1;
+      if (k == 0) begin
+        #(period_ns / 4.0);
+        dut_time_in_valid = 0;
+      end
+    end
+    @(posedge clk);
+    time_replaced = 0;
+    #(period_ns / 4.0);
+    dut_time_in_valid = 1;
+    @(posedge clk);
+    time_step <= 1;
+    wait_cycles(8);
+
+    // The gap as the pins carried it
+    gap_edge = loop_edge;
+    while (gap_edge < edge_index && model.valid_at(gap_edge)) begin
+      gap_edge++;
+    end
+    after_edge = gap_edge;
+    while (after_edge < edge_index && !model.valid_at(after_edge)) begin
+      after_edge++;
+    end
+    last_valid = model.time_at(gap_edge - 1);
+    next_valid = model.time_at(after_edge);
+    $display("INFO gap boundary: time_in_valid low at edges %0d to %0d, last valid time 0x%06h, next 0x%06h, step 0x%06h",
+             gap_edge, after_edge - 1, last_valid & TIME_MASK, next_valid & TIME_MASK, next_valid - last_valid);
+    if (after_edge - gap_edge != cycles || upper_half(last_valid) || !upper_half(next_valid) ||
+        next_valid - last_valid >= (64'd1 << AGE_STROBE_BIT)) begin
+      model.error($sformatf("gap boundary: expected %0d cycles of invalid time across one boundary in a step below 2^23 ticks",
+                            cycles));
+    end
+
+    // b near the top of the circle
+    @(posedge clk);
+    if ((time_in & TIME_MASK) < B_OFFSET) begin
+      step_to_offset(B_OFFSET);
+    end
+    wait_cycles(8);
+    queue_message(2, 3, 16);
+    wait_ingress_idle();
+    wait_cycles(16);
+
+    a = message_from(a_serial, 1, 3);
+    d = message_from(d_serial, 1, 3);
+    c = message_from(first_serial, 4, 3);
+    b = message_from(first_serial, 2, 3);
+    if (a == null || b == null || c == null || d == null || a == d) begin
+      model.error("gap boundary: messages a, b, c and d were not all taken");
+      end_of_test();
+      return;
+    end
+    $display("INFO gap boundary: a 0x%06h age %0d, d 0x%06h age %0d, c 0x%06h age %0d (beats at edges %0d to %0d), b 0x%06h age %0d",
+             a.arrival[TIME_BITS-1:0], model.age_at(a.arrival, edge_index), d.arrival[TIME_BITS-1:0],
+             model.age_at(d.arrival, edge_index), c.arrival[TIME_BITS-1:0], model.age_at(c.arrival, edge_index),
+             c.first_edge, c.last_edge, b.arrival[TIME_BITS-1:0], model.age_at(b.arrival, edge_index));
+    if (model.age_at(a.arrival, edge_index) != 1 || model.age_at(d.arrival, edge_index) != 1 ||
+        model.age_at(c.arrival, edge_index) != 1 || model.age_at(b.arrival, edge_index) != 0 ||
+        b.arrival - c.arrival <= (64'd1 << AGE_STROBE_BIT) || c.first_edge >= gap_edge || c.last_edge < after_edge) begin
+      model.error("gap boundary: expected a, c and d of age 1 and more than 2^23 ticks before b of age 0, with c taken across the gap");
+    end
+
+    // Egress released
+    eg_mode = READY_HIGH;
+    wait_drained();
+
+    earlier = '{a, d, c};
+    names   = '{"a", "d", "c"};
+    if (!b.departed) begin
+      model.error("gap boundary: b never left");
+      end_of_test();
+      return;
+    end
+    $display("INFO gap boundary: %0d-cycle gap, first egress beats valid at edges %0d (a), %0d (d), %0d (c) and %0d (b)",
+             cycles, a.valid_edge, d.valid_edge, c.valid_edge, b.valid_edge);
+    $display("FIGURE gap_boundary_gap_%0d_b_after_a_cycles %0d", cycles, b.valid_edge - a.valid_edge);
+    foreach (earlier[i]) begin
+      if (!earlier[i].departed) begin
+        model.error($sformatf("gap boundary: %s %s never left", names[i], earlier[i].describe()));
+      end
+      else if (b.valid_edge < earlier[i].valid_edge) begin
+        model.error($sformatf("gap boundary: after a %0d-cycle gap, b %s left at edge %0d ahead of %s %s at edge %0d, which arrived %0d ticks earlier",
+                              cycles, b.describe(), b.valid_edge, names[i], earlier[i].describe(),
+                              earlier[i].valid_edge, b.arrival - earlier[i].arrival));
+      end
+    end
+  endtask
+
+  // One gap of a single cycle and one of five, whose step of 6 * 2^20
+  // ticks from the last valid time to the next stays below 2^23
+  task automatic test_gap_boundary();
+    gap_boundary_case(1);
+    gap_boundary_case(5);
+    end_of_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -5598,6 +5800,7 @@ module sequencer_tb;
       "drop_precedence":  return 15;
       "saturated_order":  return 16;
       "cap_alignment":    return 17;
+      "gap_boundary":     return 18;
       default:            return 0;
     endcase
   endfunction
@@ -5778,6 +5981,12 @@ module sequencer_tb;
   initial begin
     wait (run_index == 17);
     test_cap_alignment();
+    part_done();
+  end
+
+  initial begin
+    wait (run_index == 18);
+    test_gap_boundary();
     part_done();
   end
 
