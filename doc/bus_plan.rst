@@ -131,19 +131,19 @@ The stages of the read path, from the banks to the egress, are given in the foll
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 From         To           Count  Box (um)                       Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
-banks_0_1    capture_0_1  258    placed                         M2-M7   150        35.1       0.853       yes
-banks_2_3    capture_2_3  258    placed                         M2-M7   150        31.5       0.851       yes
-banks_4_5    capture_4_5  258    placed                         M1-M7   150        27.6       0.842       yes
-banks_6_7    capture_6_7  258    placed                         M2-M6   150        26.0       0.854       yes
-capture_0_1  read_pair_0  128    20.81, 72.32, 25.82, 100.32    M1-M7   150        83.6       0.558       yes
-capture_2_3  read_pair_1  128    65.20, 72.32, 70.21, 100.32    M1-M7   150        98.4       0.390       yes
-capture_4_5  read_pair_2  128    109.70, 72.32, 114.71, 100.32  M1-M7   150        62.0       0.530       yes
-capture_6_7  read_pair_3  128    154.08, 72.32, 159.10, 100.32  M1-M7   150        89.4       0.634       yes
-read_pair_0  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        123.1      0.625       yes
-read_pair_1  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        123.1      0.625       no
-read_pair_2  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        123.1      0.625       no
-read_pair_3  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        123.1      0.625       no
-read_out     egress       2154   placed                         M1-M7   150        71.5       0.710       yes
+banks_0_1    capture_0_1  258    placed                         M1-M7   150        33.3       0.843       yes
+banks_2_3    capture_2_3  258    placed                         M1-M7   150        31.6       0.835       yes
+banks_4_5    capture_4_5  258    placed                         M1-M7   150        27.6       0.845       yes
+banks_6_7    capture_6_7  258    placed                         M1-M6   150        28.5       0.868       yes
+capture_0_1  read_pair_0  128    20.81, 72.32, 25.82, 100.32    M1-M7   150        92.0       0.704       yes
+capture_2_3  read_pair_1  128    65.20, 72.32, 70.21, 100.32    M1-M7   150        60.4       0.522       yes
+capture_4_5  read_pair_2  128    109.70, 72.32, 114.71, 100.32  M1-M7   150        62.4       0.576       yes
+capture_6_7  read_pair_3  128    154.08, 72.32, 159.10, 100.32  M1-M7   150        78.8       0.617       yes
+read_pair_0  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        125.9      0.614       yes
+read_pair_1  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        125.9      0.614       no
+read_pair_2  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        125.9      0.614       no
+read_pair_3  read_out     177    257.96, 91.92, 295.96, 105.92  M1-M7   150        125.9      0.614       no
+read_out     egress       2154   placed                         M1-M7   150        72.5       0.691       yes
 ===========  ===========  =====  =============================  ======  =========  =========  ==========  =====
 
 5. Chip-time tree
@@ -154,20 +154,20 @@ The stages of the chip-time tree are given in the following table.
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 From          To            Count  Box (um)                     Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
-time_in       time_input    65     1.08, 112.18, 7.08, 143.88   M1-M4   150        2.0        0.352       yes
-time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        114.0      0.583       no
-time_west     time_south_0  26     43.14, 2.58, 55.14, 11.46    M1-M7   150        117.0      0.346       no
-time_west     time_south_1  26     141.42, 2.58, 153.42, 11.46  M1-M7   150        117.0      0.428       no
-time_west     time_south_2  26     239.70, 2.58, 251.70, 11.46  M1-M7   150        117.0      0.311       no
-time_west     time_south_3  26     337.98, 2.58, 349.98, 11.46  M1-M7   150        119.4      0.290       no
-time_south_0  stamp_0       26     18.57, 2.58, 30.57, 11.46    M1-M7   150        33.8       0.610       no
-time_south_0  stamp_1       26     67.71, 2.58, 79.71, 11.46    M1-M7   150        24.9       0.599       no
-time_south_1  stamp_2       26     116.85, 2.58, 128.85, 11.46  M1-M7   150        26.7       0.532       no
-time_south_1  stamp_3       26     165.99, 2.58, 177.99, 11.46  M1-M7   150        26.5       0.508       no
-time_south_2  stamp_4       26     215.13, 2.58, 227.13, 11.46  M1-M6   150        26.6       0.738       no
-time_south_2  stamp_5       26     264.27, 2.58, 276.27, 11.46  M1-M6   150        39.7       0.722       no
-time_south_3  stamp_6       26     313.41, 2.58, 325.41, 11.46  M1-M6   150        34.4       0.559       no
-time_south_3  stamp_7       26     362.55, 2.58, 374.55, 11.46  M1-M6   150        26.9       0.560       no
+time_in       time_input    65     1.08, 112.18, 7.08, 143.88   M1-M4   150        2.5        0.227       yes
+time_input    time_west     25     1.08, 2.58, 13.08, 11.46     M1-M7   150        114.5      0.433       no
+time_west     time_south_0  26     43.14, 2.58, 55.14, 11.46    M1-M7   150        42.9       0.378       no
+time_west     time_south_1  26     141.42, 2.58, 153.42, 11.46  M1-M7   150        114.8      0.359       no
+time_west     time_south_2  26     239.70, 2.58, 251.70, 11.46  M1-M7   150        114.8      0.307       no
+time_west     time_south_3  26     337.98, 2.58, 349.98, 11.46  M1-M7   150        121.5      0.225       no
+time_south_0  stamp_0       25     18.57, 2.58, 30.57, 11.46    M1-M7   150        34.5       0.551       no
+time_south_0  stamp_1       25     67.71, 2.58, 79.71, 11.46    M1-M7   150        25.3       0.571       no
+time_south_1  stamp_2       25     116.85, 2.58, 128.85, 11.46  M1-M7   150        30.3       0.433       no
+time_south_1  stamp_3       25     165.99, 2.58, 177.99, 11.46  M1-M7   150        28.0       0.555       no
+time_south_2  stamp_4       25     215.13, 2.58, 227.13, 11.46  M1-M6   150        27.4       0.579       no
+time_south_2  stamp_5       25     264.27, 2.58, 276.27, 11.46  M1-M6   150        27.1       0.615       no
+time_south_3  stamp_6       25     313.41, 2.58, 325.41, 11.46  M1-M6   150        26.4       0.478       no
+time_south_3  stamp_7       25     362.55, 2.58, 374.55, 11.46  M1-M6   150        29.1       0.472       no
 ============  ============  =====  ===========================  ======  =========  =========  ==========  =====
 
 6. Feedthrough
@@ -178,10 +178,10 @@ The stages of the chip-time feedthrough to the egress are given in the following
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 From        To        Count  Box (um)                        Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
-time_input  feed_0    65     86.49, 112.18, 98.49, 143.88    M1-M7   150        83.6       0.656       no
-feed_0      feed_1    65     169.04, 112.18, 181.04, 143.88  M1-M7   150        81.0       0.636       no
-feed_1      feed_out  65     248.88, 112.18, 254.88, 143.88  M1-M7   150        83.6       0.727       no
-feed_out    time_out  65     pins                            M1-M4   150        2.0        0.581       yes
+time_input  feed_0    65     86.49, 112.18, 98.49, 143.88    M1-M7   150        83.4       0.522       no
+feed_0      feed_1    65     169.04, 112.18, 181.04, 143.88  M1-M7   150        81.6       0.597       no
+feed_1      feed_out  65     248.88, 112.18, 254.88, 143.88  M1-M7   150        84.6       0.589       no
+feed_out    time_out  65     pins                            M1-M5   150        1.6        0.585       yes
 ==========  ========  =====  ==============================  ======  =========  =========  ==========  =====
 
 7. Ingress to bank
@@ -192,30 +192,30 @@ The stages from the ingress pins to the banks are given in the following table.
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 From      To        Count  Box (um)                    Layers  Plan (um)  Span (um)  Slack (ns)  Exact
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
-in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        2.6        0.283       yes
-in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        2.4        0.270       yes
-in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        3.4        0.228       yes
-in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        3.3        0.224       yes
-in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        2.3        0.215       yes
-in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        2.0        0.240       yes
-in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        2.9        0.222       yes
-in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        2.1        0.235       yes
-port_0    buffer_0  432    placed                      M1-M7   150        100.2      0.327       yes
-port_1    buffer_1  432    placed                      M1-M7   150        114.6      0.474       yes
-port_2    buffer_2  432    placed                      M1-M7   150        105.7      0.259       yes
-port_3    buffer_3  432    placed                      M1-M7   150        105.3      0.305       yes
-port_4    buffer_4  432    placed                      M1-M7   150        97.7       0.523       yes
-port_5    buffer_5  432    placed                      M1-M7   150        37.4       0.601       yes
-port_6    buffer_6  432    placed                      M1-M7   150        39.6       0.643       yes
-port_7    buffer_7  432    placed                      M1-M7   150        37.2       0.650       yes
-buffer_0  bank_0    2      macros                      M1-M7   150        80.6       0.472       no
-buffer_1  bank_1    2      macros                      M1-M7   150        105.1      0.517       no
-buffer_2  bank_2    2      macros                      M1-M7   150        94.2       0.494       no
-buffer_3  bank_3    2      macros                      M1-M7   150        122.0      0.361       no
-buffer_4  bank_4    2      macros                      M1-M7   150        149.7      0.348       no
-buffer_5  bank_5    2      macros                      M1-M7   150        146.9      0.485       no
-buffer_6  bank_6    2      macros                      M1-M7   150        149.3      0.487       no
-buffer_7  bank_7    2      macros                      M1-M7   150        146.6      0.444       no
+in_0      port_0    77     0.00, 1.35, 49.14, 2.43     M1-M5   150        4.7        0.162       yes
+in_1      port_1    77     49.14, 1.35, 98.28, 2.43    M1-M5   150        3.7        0.173       yes
+in_2      port_2    77     98.28, 1.35, 147.42, 2.43   M1-M5   150        3.2        0.235       yes
+in_3      port_3    77     147.42, 1.35, 196.56, 2.43  M1-M5   150        2.9        0.264       yes
+in_4      port_4    77     196.56, 1.35, 245.70, 2.43  M1-M5   150        2.9        0.292       yes
+in_5      port_5    77     245.70, 1.35, 294.84, 2.43  M1-M5   150        2.0        0.250       yes
+in_6      port_6    77     294.84, 1.35, 343.98, 2.43  M1-M5   150        2.4        0.304       yes
+in_7      port_7    77     343.98, 1.35, 393.12, 2.43  M1-M5   150        2.3        0.301       yes
+port_0    buffer_0  432    placed                      M1-M7   150        103.7      0.206       yes
+port_1    buffer_1  432    placed                      M1-M7   150        116.4      0.217       yes
+port_2    buffer_2  432    placed                      M1-M7   150        118.0      0.343       yes
+port_3    buffer_3  432    placed                      M1-M7   150        115.7      0.379       yes
+port_4    buffer_4  432    placed                      M1-M7   150        103.4      0.411       yes
+port_5    buffer_5  432    placed                      M1-M7   150        38.9       0.580       yes
+port_6    buffer_6  432    placed                      M1-M7   150        34.3       0.656       yes
+port_7    buffer_7  432    placed                      M1-M7   150        35.7       0.655       yes
+buffer_0  bank_0    2      macros                      M1-M7   150        87.5       0.409       no
+buffer_1  bank_1    2      macros                      M1-M7   150        106.5      0.408       no
+buffer_2  bank_2    2      macros                      M1-M7   150        83.0       0.458       no
+buffer_3  bank_3    2      macros                      M1-M7   150        129.2      0.414       no
+buffer_4  bank_4    2      macros                      M1-M7   150        130.5      0.310       no
+buffer_5  bank_5    2      macros                      M1-M7   150        148.1      0.392       no
+buffer_6  bank_6    2      macros                      M1-M7   150        149.9      0.457       no
+buffer_7  bank_7    2      macros                      M1-M7   150        146.9      0.291       no
 ========  ========  =====  ==========================  ======  =========  =========  ==========  =====
 
 8. Measured figures and their check
@@ -223,9 +223,9 @@ buffer_7  bank_7    2      macros                      M1-M7   150        146.6 
 
 The boxes in sections 4 to 7 are those of the frozen outline. The measured
 figures (counts, layers, spans, slacks and Exact) are of the routed layout of
-release 1.5 (run ``layout-15a`` of ``runs/runs.csv``, DEF SHA-256
-8dd36d879e0844b0...), and of sign-off's timing of that DEF (run
-``slack-15a``, the slack and electrical checks alone), printed by ``make
+release 1.6 (run ``layout-16a`` of ``runs/runs.csv``, DEF SHA-256
+f4239c011467a891...), and of sign-off's timing of that DEF (run
+``slack-16a``, the slack and electrical checks alone), printed by ``make
 check-bus-plan BUS_PLAN_PRINT=--print``. The tables are renewed from each new layout and its
 sign-off run, and ``make signoff`` holds them to its own run on a rebuilt
 layout.
@@ -262,13 +262,13 @@ measured one, and passes only when the check fails on both.
 9. Deviations of the measured layout
 ====================================
 
-The measured layout of release 1.5 keeps the plan. The four pair stations
+The measured layout of release 1.6 keeps the plan. The four pair stations
 stand in their boxes at the top of their channels, every stage hops at most
-149.7 um (buffer_4 > bank_4), and every stage meets setup with at least
-0.215 ns at the slow corner (in_4 > port_4). Each south station holds 26
+149.9 um (buffer_6 > bank_6), and every stage meets setup with at least
+0.162 ns at the slow corner (in_0 > port_0). Each south station holds 26
 registers with ``south_ready``, which takes ``input_valid`` from the input
 station, so the stages from the west stage to the south stations hop up to
-119.4 um.
+121.5 um.
 
 Release 1.1 deviated in two ways, both mended in release 1.2. Its floorplan
 placed the pair stations by the name of release 1.0's pair register, so the
