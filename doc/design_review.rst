@@ -780,11 +780,10 @@ Run                    Before the mend                                After
                        one-beat kinds passing
 =====================  =============================================  ==========
 
-Two weaknesses of the bench remain. The reference model counts age
-boundaries from the difference of times, while the RTL counts one only
-between consecutive valid cycles (specification, section 5.1), so a spell
-of invalid time across a boundary would be predicted wrongly; ``stamp_gaps``
-keeps its spells clear of boundaries, and no run covers that case. The whole
+The reference model counts age boundaries from the difference of times,
+which agrees with the RTL while every step from one valid time to the next
+is below 2^23 ticks (section 10). ``stamp_gaps`` keeps its spells clear of
+boundaries, and ``gap_boundary`` covers a spell across one. The whole
 bench takes about 69 s in sign-off's build, where ``design.json`` gives 40 s
 (the new runs add about 3 s); it took 71 s in the release run
 ``release-1.4b``.
@@ -871,3 +870,69 @@ every alignment, as section 8 of the specification implies. The bench runs
 with N/4 + 1 for that reason. No bench run covers the commit's hold
 decision with the walker in flight, message costs above one token or ``S``
 other than 6; the unit tests cover the commit's decision.
+
+10. Fault of release 1.5
+========================
+
+One fault was found at the block's ports on release 1.5 and is mended in
+release 1.6. It is given in the following table with its failing case, the
+fix and the runs that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Time advancing by at most 2^20 ticks a cycle, message a waiting in
+       the lower half of the 2^24-tick circle, ``time_in_valid`` low for one
+       or more cycles while time crosses 0x800000, and message b arriving
+       0x87fff9 ticks after a. The strobes compared bit 23 only between
+       consecutive valid cycles, so no key register counted the boundary,
+       a kept age 0 beside b, and the wrapped compare put b first. The
+       same reached every key that waited across such a gap.
+     - high
+     - Each port stage and the hub's copy hold bit 23 of the last valid
+       time, and a boundary counts in the first valid cycle whose bit
+       differs from it, so a step of time runs from one valid time to the
+       next (specification, section 5.1).
+     - bench ``gap_boundary`` (gaps of 1 and 5 cycles, a, d and c before
+       b), ``unit-egress`` ``time_dist_tb`` (gaps of 1 to 12 cycles, across
+       the 2^24 wrap, without a boundary and around resets), the order
+       check of every bench run
+
+10.1 Runs before and after the mend
+-----------------------------------
+
+The bench and the time tree's unit test were built on release 1.5's RTL
+with the new runs, and on release 1.6's RTL. The verdicts are given in the
+following table.
+
+==========================  ==========================================  ==========
+Run                         Before the mend                             After
+==========================  ==========================================  ==========
+bench ``gap_boundary``      BENCH FAIL, b left 4 cycles ahead of a      BENCH PASS,
+                            after the gap of 1 and of 5 cycles, and     b 12 cycles
+                            ahead of c, which the reference model's     after a
+                            order check reported too
+``unit-egress``             TIME_DIST FAIL, 8 of 13 cases, no strobe    pass, 13 of
+``time_dist_tb``            after a gap across a boundary at any port   13 cases
+                            or at the hub
+==========================  ==========================================  ==========
+
+The bench run places a and b in one way, with one seed, and its gap always
+starts at the first time past the boundary. It does not hold a capped or
+masked head, a request at the insert arbiter or a commit record across the
+gap, and no pop falls inside it. These wait on the same strobes, which the
+unit test checks at every port and at the hub. Three altered copies of the
+mended RTL (the port stages' old rule, the hub's old rule, and the last bit
+taken from invalid time) each failed ``gap_boundary``; they were scratch
+builds and are not kept.
+
+A step of 2^23 ticks or more between two valid times counts at most one
+boundary, because bit 23 shows only whether an odd number was crossed. The specification leaves
+the order after a step of 2^23 ticks or more open, so no run covers it.

@@ -1126,7 +1126,7 @@ placed-cell target. They take 112.6 um2, 0.66% of the cell area. In the
 workload at TT (run ``record-5``) they draw 0.108 mW, of which 0.107 mW is the
 clock of the 103 spare flops, and 1.1 uW of it is leakage.
 
-15. Releases 1.3 to 1.5
+15. Releases 1.3 to 1.6
 =======================
 
 Release 1.3 added the host register ALERT_SEEN and changed the meaning of
@@ -1140,8 +1140,9 @@ malformed outcome), and is laid out anew by the flow of release 1.2. Its
 registers are ordinary scan flops, and all 1,030 spares of section 14.4 are
 free. Release 1.5 steps the age at 2^23 ticks and grants a ring of saturated
 requests to a saturated one (sections 4.3 and 5.1), and counts a walker
-visit in flight at every hold decision (section 8). It is laid out anew by
-the same flow.
+visit in flight at every hold decision (section 8). Release 1.6 counts a
+boundary that time crosses while it is invalid (section 5.1). Both are laid
+out anew by the same flow.
 
 15.1 Sticky port alerts
 -----------------------

@@ -89,3 +89,5 @@ synth-age3,2026-12-24,,6,synthesis (3-bit age saturating at 7 at 2^21-tick steps
 layout-15a,2026-12-24,cd3f3e7,6,final DEF (make final THREADS=8),93531,22996,,0.0352,0.0,0.0100,1,0,"flow's own timing; overflow 1 edge after the full global route and 4 after repair; 110,199 placed cells; final DEF 8dd36d879e0844b0 (runs/release_1.5.rst, section 3)"
 slack-15a,2026-12-24,cd3f3e7,6,"signoff --only slack,electrical on layout-15a",,,,0.0454,0.0,0.0095,,,"both passed; timing used to restate the bus plan tables"
 record-8,2026-12-24,6e50b21,6,whole sign-off (make signoff with --record) on a clean clone with an empty build,93507,22996,17339.5,0.0454,0.0,0.0095,1,0,"SIGNOFF PASS, 27 passed, not applicable: lock, frozen, antenna, rebuilt, levels, faults, record; final DEF equal to layout-15a's; 91.6 mW, drop 1.44% and 1.26%, clock skew 37.0 ps, port skew 21.5 ps; project checks pass but check-cells (110,199, pending) (runs/release_1.5.rst, section 4)"
+layout-16a,2026-12-25,9c587b0,6,final DEF (make final THREADS=8),93549,23004,,0.0237,0.0,0.0074,5,0,"flow's own timing; overflow 5 edges after the full global route and 2 after repair; 108,549 placed cells; final DEF f4239c011467a891 (runs/release_1.6.rst, section 3)"
+slack-16a,2026-12-25,9c587b0,6,"signoff --only slack,electrical on layout-16a",,,,0.0395,0.0,0.0041,,,"both passed; timing used to restate the bus plan tables"
