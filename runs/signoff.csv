@@ -4,6 +4,8 @@ sequencer,bench_cap_alignment_session_13_pops_per_period,12
 sequencer,bench_cap_alignment_session_14_pops_per_period,12
 sequencer,bench_cap_alignment_session_15_pops_per_period,12
 sequencer,bench_cycles_per_message,4
+sequencer,bench_gap_boundary_gap_1_b_after_a_cycles,12
+sequencer,bench_gap_boundary_gap_5_b_after_a_cycles,12
 sequencer,bench_single_session_cycles_per_message,4
 sequencer,bench_uncontended_latency_cycles,15
 sequencer,bench_workload_end_ns,5785.3
