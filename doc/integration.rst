@@ -16,19 +16,20 @@ aggregation ASIC holds four copies, one per partition, chained on one control
 ring. The hand-off views and the make targets that build them are listed in
 the README.
 
-Figures in these notes describe release 1.5, the routed layout of run
-``layout-15a`` (RTL of commit cd3f3e7, final DEF SHA-256 beginning
-8dd36d879e0844b0). Clock, timing, supply and power figures come from sign-off
-run ``record-8`` (``make signoff`` with ``--record`` on a clean checkout of
-commit 6e50b21), which rebuilt the same final DEF and ended ``SIGNOFF PASS``
-(``runs/release_1.5.rst``, section 4). Scan chains, the spare list and timing
+Figures in these notes describe release 1.6, the routed layout of run
+``layout-16a`` (RTL of commit 9c587b0, final DEF SHA-256 beginning
+f4239c011467a891). Clock, timing, supply and power figures come from sign-off
+run ``release-1.6`` (``make signoff`` with ``--release`` on a clean checkout of
+commit ad3c7ca), which rebuilt the same final DEF. It passed every check but
+``record``, on two new figures of the bench that the record did not yet hold
+(``runs/release_1.6.rst``, section 4). Scan chains, the spare list and timing
 models come from ``make views`` on the same database. The outline, the pins
 and the supply straps are those of release 1.2: the DIEAREA, PINS and
 SPECIALNETS sections of the two final DEFs are equal, so the figures that
 name release 1.2's layout (commit f6ff93e) in sections 2, 3, 7 and 10 hold
-for release 1.5. Each figure names the run or view and the item, figure or
-check that gave it. What changed for chip integration since release 1.4 is
-given in section 15, since release 1.3 in section 14, since release 1.2 in section 13, since release 1.1 in
+for release 1.6. Each figure names the run or view and the item, figure or
+check that gave it. What changed for chip integration since release 1.5 is
+given in section 16, since release 1.4 in section 15, since release 1.3 in section 14, since release 1.2 in section 13, since release 1.1 in
 section 12, and since release 1.0 in section 11.
 
 2. Outline and notch
@@ -118,20 +119,20 @@ port registers, counted from the block's clock pin, and the port skew is the
 largest offset of a port register from that mean. Their values at each corner
 are given in the following table, from the figures
 ``clock_arrival_<clock>_func_<corner>_ns`` and the items
-``clocks/port_skew/func/<corner>/<clock>`` of run ``record-8``.
+``clocks/port_skew/func/<corner>/<clock>`` of run ``release-1.6``.
 The shift mode gives the same insertion delays.
 
 ======  ===============  ==============  ===============  ==============
 Corner  clk insertion    clk port skew   ring_clk         ring_clk port
         (ns)             (ps)            insertion (ns)   skew (ps)
 ======  ===============  ==============  ===============  ==============
-SS      0.345            21.5            0.136            3.8
-TT      0.265            16.9            0.102            1.2
-FF      0.220            14.6            0.084            0.9
+SS      0.349            16.3            0.134            2.5
+TT      0.267            12.6            0.099            0.9
+FF      0.221            13.7            0.081            0.9
 ======  ===============  ==============  ===============  ==============
 
 The port skew limits are 58.8 ps for ``clk`` and 500 ps for ``ring_clk`` (5%
-of each period). The block's clock skew is 37.0 ps (figure
+of each period). The block's clock skew is 38.1 ps (figure
 ``clock_skew_ns`` of the same run).
 
 Every port budget counts from the mean arrival at the port registers. The
@@ -146,11 +147,11 @@ the latest clock sink as clock-tree-path arcs on ``clk`` and ``ring_clk``
 
 The ring's data passes from copy to copy. Its setup check is loose at 10 ns,
 but hold bounds how late a copy may receive ``ring_clk`` after the copy before
-it on the ring. In ``sequencer_fast.lib`` of release 1.5, at the smallest
+it on the ring. In ``sequencer_fast.lib`` of release 1.6, at the smallest
 clock slew and load, the earliest arc of ``ring_tx``, ``ring_tx_valid`` and
-``ring_tx_sof`` is 150.8 ps (``ring_tx[3]``) and the largest hold check of
-``ring_rx``, ``ring_rx_valid`` and ``ring_rx_sof`` is 50.2 ps
-(``ring_rx[4]``), so ``ring_clk`` may reach a copy up to about 100 ps after
+``ring_tx_sof`` is 139.7 ps (``ring_tx[6]``) and the largest hold check of
+``ring_rx``, ``ring_rx_valid`` and ``ring_rx_sof`` is 46.2 ps
+(``ring_rx[2]``), so ``ring_clk`` may reach a copy up to about 93 ps after
 it reaches the one before it, plus the delay of the wire between them.
 
 While ``clk`` is stopped, or runs with a period of 1.38 ns or more, the ring
@@ -214,8 +215,8 @@ the configuration again after each core reset.
 =======
 
 The block has full scan in 16 chains, stitched by location after global
-placement. The 22,996 registers of the synthesized design are scan flops
-(figure ``registers`` of run ``record-8``). The 103 spare flops (section 12) are plain flops and
+placement. The 23,004 registers of the synthesized design are scan flops
+(figure ``registers`` of run ``release-1.6``). The 103 spare flops (section 12) are plain flops and
 belong to no chain. The scan ports are given in the following table.
 
 =====================  =====  ===========================================================
@@ -239,20 +240,20 @@ DLLx1_ASAP7_75t_L) follows them where the chain enters the core domain, and
 holds the last ring bit until the core edge. The latch is listed in the chain
 file but is not a shift stage. The scan flops of the kit have an inverting
 output alone, so a chain with an odd number of scan flops inverts the data
-shifted through it. The lengths and polarity of the chains of release 1.5
+shifted through it. The lengths and polarity of the chains of release 1.6
 are given in the following table, and the tester's expected values follow
 that polarity.
 
 ==================================================  ======  =======
 Chains                                              Stages  Inverts
 ==================================================  ======  =======
-0, 1, 4, 8                                          1,438   no
-2, 3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15            1,437   yes
+0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 14              1,438   no
+7, 11, 13, 15                                       1,437   yes
 ==================================================  ======  =======
 
 The table is read from the chain file that ``make views`` wrote for the
-layout of ``layout-15a``. ``check-scan-shift``, which ``make signoff`` ran
-after the command in run ``record-8``, shifted a pattern through every chain
+layout of ``layout-16a``. ``check-scan-shift``, which ``make signoff`` ran
+after the command in run ``release-1.6``, shifted a pattern through every chain
 of the final netlist with that file, and ``check-chain-trace`` traced the
 chains in the final DEF. Both passed.
 
@@ -271,7 +272,7 @@ Scan port budgets            4.0 ns in and out
 One waveform on both clocks serves shift alone, where the shift constraints
 drop hold on the first stages of the ring-to-core crossing. In a capture
 cycle those 47 flops would miss hold, because the core tree reaches them
-about 210 ps after the ring tree reaches the flops that feed them (section
+about 215 ps after the ring tree reaches the flops that feed them (section
 4). In capture, ``clk`` and ``ring_clk`` must therefore not pulse in the same
 cycle, or the first stages of the ring-to-core crossing in ``u_ring_cdc``
 must be masked.
@@ -299,7 +300,7 @@ Every strap runs the full height of the core, except the 24 of each rail
 whose centres lie at x = 254.38 um (VDD) or 257.28 um (VSS) and east of it,
 which end at y = 107.0 um, 1.0 um below the notch.
 
-Signals are routed on M2 to M7. Run ``record-8`` found no signal wire on M1
+Signals are routed on M2 to M7. Run ``release-1.6`` found no signal wire on M1
 (figure ``wire_length_M1_um``) and no net above M7 (item
 ``routing/top_layer``). M8 and M9 leave only 1.1 um between straps, so the
 chip should not route over the block. The block's share of the static drop is
@@ -310,14 +311,14 @@ The block's drop analysis assumes a bump of each rail every 43.2 um in both
 directions over the block, the VSS array offset by half a pitch, each bump
 feeding the nearest M9 strap of its rail. On the final DEF of f6ff93e that
 gives 44 VDD and 30 VSS feed points, which the same straps give in release
-1.5 (run ``record-8``, check ``ir``), and which
+1.6 (run ``release-1.6``, check ``ir``), and which
 ``scripts/power_sources.py`` writes into
 ``signoff/power_sources.toml`` (specification, section 11.2). A chip whose
 bumps over the block are sparser must repeat the analysis with its own map.
 The macro power that the analysis counts is given in the same section of the
 specification.
 
-The results of run ``record-8`` are given in the following table.
+The results of run ``release-1.6`` are given in the following table.
 Power is that of the testbench's workload run at the typical corner, and the
 drop is the static drop from the feed points above.
 
@@ -345,14 +346,14 @@ Each is written in a session of its own with only that corner's cell libraries
 loaded, on that corner's parasitics, from the functional constraints without
 their ``set_driving_cell`` lines, because the chip drives the ports with its
 own cells. The minimum periods are those of the models that ``make views``
-wrote on release 1.5's layout.
+wrote on release 1.6's layout.
 
 =========  =========================  ==================  =====================
 Corner     File                       Conditions          ``clk`` min. period
 =========  =========================  ==================  =====================
-slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1140.8 ps
-typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    851.0 ps
-fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     748.1 ps
+slow       ``sequencer_slow.lib``     SS, 0.63 V, 100 C   1152.3 ps
+typical    ``sequencer_typical.lib``  TT, 0.70 V, 25 C    859.1 ps
+fast       ``sequencer_fast.lib``     FF, 0.77 V, 0 C     752.4 ps
 =========  =========================  ==================  =====================
 
 The models cover the functional mode. The shift mode is timed at the top from
@@ -363,9 +364,9 @@ extraction rules, so the three SPEF files hold the same parasitics.
 
 The clock-tree-path arcs span the earliest and the latest clock sink, not the
 port registers alone. At the smallest clock slew, ``sequencer_slow.lib`` of
-release 1.5 gives 304.1 ps (minimum) and 373.3 ps (maximum) on ``clk``, and
-105.9 ps and 127.0 ps on ``ring_clk``. The minimum arc on ``clk`` lies about
-41 ps below the insertion delay of section 4 at SS. Which sinks give the two
+release 1.6 gives 277.6 ps (minimum) and 367.9 ps (maximum) on ``clk``, and
+104.1 ps and 124.2 ps on ``ring_clk``. The minimum arc on ``clk`` lies about
+71 ps below the insertion delay of section 4 at SS. Which sinks give the two
 arcs was traced on release 1.2 alone, where the earliest ``clk`` sink was an
 ingress register and the earliest ``ring_clk`` sink the lockup latch. The
 chip must balance ``clk`` to the insertion delay and not to the minimum arc.
@@ -1047,3 +1048,34 @@ A host that reads AGE_SATURATED sees far fewer counts, since a key now
 saturates after 2^24 ticks instead of about 2^22. The tester takes the new
 chain file, and the chip takes the new Liberty models, SDC, netlist, SPEF and
 GDS, and balances ``clk`` to the new insertion delay.
+
+16. Release 1.6
+===============
+
+Release 1.6 counts an age boundary that chip time crosses while
+``time_in_valid`` is low (*Design review*, section 10). It is a new layout by
+the same flow. What changes for chip integration is given in the following
+table, against release 1.5.
+
+==========================  =================================================================
+Item                        Release 1.6 against release 1.5
+==========================  =================================================================
+Pins, outline, supply       unchanged (DIEAREA, PINS and SPECIALNETS equal to release 1.5's)
+Egress pin order            unchanged (``check-pin-order`` in run ``release-1.6``)
+Key order                   exact while every step from one valid time to the next is below
+                            2^23 ticks, however many cycles without valid time lie between
+Registers                   16 added at the port stages of the chip-time tree and the 8 of
+                            ``stamp_valid`` removed, 23,004 scan flops in all
+Scan chains                 16 chains of 1,437 and 1,438 stages, new chain file
+Spare cells                 1,030, all free, new places (``sequencer_spares.csv``)
+Clocks and timing           sections 4 and 8 (``release-1.6``): ``clk`` insertion 0.349 ns at
+                            SS against 0.345, clock skew 38.1 ps against 37.0
+Macro clocks                8 of 24 arrive 25.4 to 37.6 ps before their registers' mean at SS,
+                            against 25 ps (``check-macro-clock``, open); timing passes
+Hand-off views              every view written again from the new layout
+==========================  =================================================================
+
+The chip's source of chip time may hold ``time_in_valid`` low for any number
+of cycles. The tester takes the new chain file, and the chip takes the new
+Liberty models, SDC, netlist, SPEF and GDS, and balances ``clk`` to the new
+insertion delay.

@@ -91,3 +91,5 @@ slack-15a,2026-12-24,cd3f3e7,6,"signoff --only slack,electrical on layout-15a",,
 record-8,2026-12-24,6e50b21,6,whole sign-off (make signoff with --record) on a clean clone with an empty build,93507,22996,17339.5,0.0454,0.0,0.0095,1,0,"SIGNOFF PASS, 27 passed, not applicable: lock, frozen, antenna, rebuilt, levels, faults, record; final DEF equal to layout-15a's; 91.6 mW, drop 1.44% and 1.26%, clock skew 37.0 ps, port skew 21.5 ps; project checks pass but check-cells (110,199, pending) (runs/release_1.5.rst, section 4)"
 layout-16a,2026-12-25,9c587b0,6,final DEF (make final THREADS=8),93549,23004,,0.0237,0.0,0.0074,5,0,"flow's own timing; overflow 5 edges after the full global route and 2 after repair; 108,549 placed cells; final DEF f4239c011467a891 (runs/release_1.6.rst, section 3)"
 slack-16a,2026-12-25,9c587b0,6,"signoff --only slack,electrical on layout-16a",,,,0.0395,0.0,0.0041,,,"both passed; timing used to restate the bus plan tables"
+release-1.6,2026-12-25,ad3c7ca,6,whole sign-off (make signoff SIGNOFF_MODE=--release) on a clean clone with an empty build,93525,23004,17238.6,0.0395,0.0,0.0041,5,0,"SIGNOFF FAIL, 27 passed, failed: record (2 new bench figures not in runs/signoff.csv), not applicable: lock, frozen, antenna, rebuilt, levels, faults; final DEF equal to layout-16a's (f4239c011467a891); 91.6 mW, drop 1.44% and 1.26%, clock skew 38.1 ps, port skew 16.3 ps; project checks pass but check-cells (108,549) and check-macro-clock (8 of 24 past 25 ps, worst -37.6 ps), both pending (runs/release_1.6.rst, sections 4 and 5)"
+record-bench-16,2026-12-25,c931c02,6,"signoff --only bench --record in the working tree",,,,,,,,,"bench passed (16 items); wrote the figures bench_gap_boundary_gap_1_b_after_a_cycles and bench_gap_boundary_gap_5_b_after_a_cycles (12 each) into runs/signoff.csv"

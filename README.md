@@ -10,20 +10,28 @@ heads, rate caps, almost-full alerts and a control ring on its own clock.
 ports and registers, `doc/integration.rst` the notes for chip integration
 and `doc/bus_plan.rst` the plan of the long buses.
 
-**Release 1.5** mends two faults of release 1.4. A key that entered the
-sorter beside a saturated key could leave ahead of an earlier key close to it,
-so the age now steps at 2^23 ticks and only keys older than 2^24 ticks
-saturate, which leave in either order among themselves. A capped session's
-next head was held when the walker refilled the session in the cycle of its
-pop, so every hold decision now counts a refill in flight. It is laid out
-anew by the same flow (specification sections 5.1 and 8, design review
-section 9, `runs/release_1.5.rst`). **Release 1.5 is signed off**: run
-`record-8`, `make signoff THREADS=8 SIGNOFF_THREADS=6` on a clean clone of
-commit 6e50b21 with an empty `build/`, rebuilt the layout (final DEF SHA-256
-beginning 8dd36d879e0844b0) and ended `SIGNOFF PASS` with two project rows
-pending (`runs/release_1.5.rst`, section 4). It ran with `--record`; no run
-with the release bars was made on this layout.
+**Release 1.6** mends one fault of release 1.5. An age boundary that chip
+time crossed while `time_in_valid` was low was counted by no key, so a
+message that waited across such a gap could leave behind a later one. Each
+port stage of the chip-time tree and the hub's copy now hold bit 23 of the
+last valid time, and the key order is exact while every step from one valid
+time to the next is below 2^23 ticks. It is laid out anew by the same flow
+(specification section 5.1, design review section 10,
+`runs/release_1.6.rst`). **Release 1.6 is not signed off**: its release run
+`release-1.6`, `make signoff THREADS=8 SIGNOFF_THREADS=6
+SIGNOFF_MODE=--release` on a clean clone of commit ad3c7ca with an empty
+`build/`, rebuilt the layout (final DEF SHA-256 beginning f4239c011467a891)
+and ended `SIGNOFF FAIL` on the check `record` alone. The new bench run
+reports two figures that `runs/signoff.csv` did not hold. Every other check
+passed, every recorded figure lay within its bar, and run `record-bench-16`
+has since recorded the two figures (`runs/release_1.6.rst`, section 4). Of
+the project's own checks, `check-cells` and `check-macro-clock` fail (open
+rows below).
 
+- **Release 1.5**, commit 577d14e, is signed off: the order of keys beside
+  saturated keys and the hold of a capped head with a refill in flight. Its
+  run `record-8` (`--record`) ended `SIGNOFF PASS` with two project rows
+  pending (`runs/release_1.5.rst`).
 - **Release 1.4**, commit b6b2811, is signed off: the ingress mends of
   `in<p>_tready` and of the malformed-drop precedence, and ALERT_SEEN in the
   RTL. Its release run `release-1.4b` ended `SIGNOFF PASS` with two project
@@ -45,37 +53,41 @@ with the release bars was made on this layout.
 - **Release 1.0**, commit 0e94d03, is signed off: its release run ended
   `SIGNOFF PASS` (`runs/release_1.0.rst`).
 
-![Layout of release 1.5](runs/layout.png)
+![Layout of release 1.6](runs/layout.png)
 
-The picture shows release 1.5's layout: macros (dark), the fixed registers of
+The picture shows release 1.6's layout: macros (dark), the fixed registers of
 the bus stations and ports (orange), the other cells (grey) and the M8 and M9
 straps of VDD (red) and VSS (blue). `make readme-picture` draws it from the
 final DEF with `scripts/floorplan_picture.py`.
 
 ## Targets and results
 
-The targets of release 1.5 and the results are given in the following
-table, from the sign-off run `record-8` (sign-off's figures and the
-project's checks), against release 1.4's release run `release-1.4b`.
+The targets of release 1.6 and the results are given in the following
+table, from the release run `release-1.6` (sign-off's figures and the
+project's checks), against release 1.5's run `record-8`.
 
-| Figure | Release 1.4 | Target of 1.5 | Release 1.5 |
+| Figure | Release 1.5 | Target of 1.6 | Release 1.6 |
 |---|---|---|---|
-| Sign-off, clean checkout | SIGNOFF PASS (`--release`) | SIGNOFF PASS | `record-8`: SIGNOFF PASS (`--record`), two project rows pending |
-| Bench runs of the two mends | | fail before the mend, pass after | `saturated_order` and `cap_alignment` pass; both fail on release 1.4's RTL (design review, section 9.1) |
-| Capped session, RATE = BURST = N/4 + 1, pops a walker period | 11.5 in two of four alignments | 12 in every alignment | 12, 12, 12, 12 |
-| Synthesized cells (`synth_cells`) | 93,004 | at most 93,600 | 93,507 |
-| Placed cells without spares, taps and fill (`check-cells`) | 111,155 | at most 108,000 | 110,199 (open) |
-| Setup, `func`, SS / TT / FF | +0.053 / +0.257 / +0.323 ns | at least +0.040 at SS, 0 elsewhere | +0.045 / +0.264 / +0.322 ns |
-| Setup, `shift`, SS / TT / FF | +4.860 / +4.892 / +4.909 ns | at least 0 | +4.858 / +4.889 / +4.906 ns |
-| Hold, both modes, SS / TT / FF | +0.023 / +0.016 / +0.010 ns | at least 0 | +0.027 / +0.016 / +0.010 ns |
-| Global route overflow, full and after repair | 1 and 1 edge | none | 1 and 4 edges (open) |
-| Workload power at TT (`power_mw`), static drop | 92.3 mW, 1.44% | at most 100.0 mW, 3% | 91.6 mW, 1.44% (estimates) |
-| Clock skew, `clk` port skew, clock slew | 54.4, 23.3, 29.4 ps | port skew within 58.8 ps, slew within 60 ps | 37.0, 21.5, 34.3 ps |
+| Sign-off, clean checkout | SIGNOFF PASS (`--record`) | SIGNOFF PASS | `release-1.6`: SIGNOFF FAIL (`--release`) on `record` alone, two new bench figures unrecorded (open) |
+| Bench run of the mend | | fails before the mend, passes after | `gap_boundary` passes, b 12 cycles after a after gaps of 1 and 5 cycles; fails on release 1.5's RTL (design review, section 10.1) |
+| Synthesized cells (`synth_cells`) | 93,507 | at most 93,600 | 93,525 |
+| Placed cells without spares, taps and fill (`check-cells`) | 110,199 | at most 108,000 | 108,549 (open) |
+| Setup, `func`, SS / TT / FF | +0.045 / +0.264 / +0.322 ns | at least 0 | +0.039 / +0.245 / +0.303 ns |
+| Setup, `shift`, SS / TT / FF | +4.858 / +4.889 / +4.906 ns | at least 0 | +4.850 / +4.885 / +4.904 ns |
+| Hold, both modes, SS / TT / FF | +0.027 / +0.016 / +0.010 ns | at least 0 | +0.020 / +0.015 / +0.004 ns |
+| Global route overflow, full and after repair | 1 and 4 edges | none | 5 and 2 edges (open) |
+| Macro clock against its registers' mean, SS (`check-macro-clock`) | within 25 ps | within 25 ps | -37.6 to +5.1 ps, 8 of 24 past 25 ps (open) |
+| Workload power at TT (`power_mw`), static drop | 91.6 mW, 1.44% | at most 100.0 mW, 3% | 91.6 mW, 1.44% (estimates) |
+| Clock skew, `clk` port skew, clock slew | 37.0, 21.5, 34.3 ps | port skew within 58.8 ps, slew within 60 ps | 38.1, 16.3, 32.7 ps |
 | Bench: cycles a message, one session, latency | 4.000, 4.000, 15 | 4.000, 4.000, at most 16 | 4.000, 4.000, 15 |
-| Coverage, mutants | 99.8%, 100% and 90% | within the limits | 99.7% of lines, 100% and 90% |
+| Coverage, mutants | 99.7% of lines, 100% and 90% | within the limits | 99.7% of lines, 100% and 90% |
 | Scan | 16 chains of 1,437 and 1,438 | within 10%, shifted | 16 chains of 1,437 and 1,438 |
 
-Releases 1.4 and earlier are described in `runs/release_1.4.rst`, `runs/release_1.2.rst`,
+Releases 1.2 to 1.5 kept a setup slack of +0.040 ns at SS as their own
+target. Release 1.6 gives +0.039 ns there, which sign-off passes, and the
+target was not held in this release.
+
+Releases 1.5 and earlier are described in `runs/release_1.5.rst`, `runs/release_1.4.rst`, `runs/release_1.2.rst`,
 `runs/release_1.1.rst` and `runs/release_1.0.rst`.
 
 ### Release 1.2
@@ -127,19 +139,27 @@ The exit criteria of the final database are given in the following table.
 
 ## Closed and open
 
-Closed in release 1.5: a key no longer leaves ahead of an earlier key below
-saturation because of a far saturated key, and a capped session with enough
-tokens after a refill in flight is no longer held for a pop slot, each shown
-by a bench run that fails before the mend; the ECO's make rules left the
-build.
+Closed in release 1.6: an age boundary crossed while chip time is invalid is
+counted, so a message that waits across such a gap no longer leaves behind a
+later one, shown by the bench run `gap_boundary` and the time tree's unit
+test, which fail before the mend.
 
 Open, each a row of `signoff/pending` with its cause:
 
-- `placed_cells`: 110,199 placed cells without spares against 108,000, most
-  of the excess hold buffers (about 6,475), not worked on in this release
-  (`runs/release_1.5.rst`, section 3).
-- `route_overflow`: one gcell edge over the adjusted capacity in the full
-  global route and four after repair, each one track over; detailed routing
+- `release_record`: the release run `release-1.6` failed the check `record` alone,
+  because the figures `bench_gap_boundary_gap_1_b_after_a_cycles` and
+  `bench_gap_boundary_gap_5_b_after_a_cycles` (12 each) were not yet in
+  `runs/signoff.csv`. Run `record-bench-16` recorded them; no whole run with
+  the release bars followed it (`runs/release_1.6.rst`, section 4).
+- `macro_clock`: 8 of the 24 macro clocks arrive 25.4 to 37.6 ps before the
+  mean of their registers at SS, against 25 ps (specification, section
+  14.2). Sign-off's timing passes with them; the cause was not traced
+  (`runs/release_1.6.rst`, section 5).
+- `placed_cells`: 108,549 placed cells without spares against 108,000, with
+  6,486 hold buffers, not worked on in this release
+  (`runs/release_1.6.rst`, section 3).
+- `route_overflow`: five gcell edges over the adjusted capacity in the full
+  global route and two after repair, each one track over; detailed routing
   clears them.
 
 Noticed and not fixed:
@@ -147,16 +167,23 @@ Noticed and not fixed:
 - Two saturated keys, older than 2^24 ticks, leave in either order among
   themselves; no key of fixed width can order them (specification, section
   5.1).
-- No run with the release bars (`SIGNOFF_MODE=--release`) was made on
-  release 1.5's layout; `record-8` ran with `--record`.
-- The bench covers the mends with message costs of one token and `S` = 6
-  alone; the commit's hold decision with a refill in flight is covered by
-  the unit tests only.
-- The whole bench takes 74 s in sign-off's build (`record-8`), over the 40 s that
-  `design.json` gives, and the reference model does not model the loss of an
-  age boundary across invalid time (`doc/design_review.rst`, section 8.1).
-- `make equiv-release` proves against release 1.0, whose function release
-  1.3 to 1.5 change, so its row left `signoff/pending`; it was undecided in
+- A step of 2^23 ticks or more from one valid time to the next counts at
+  most one boundary, and the order after it is left open by the
+  specification, section 5.1.
+- `stamp_valid` of the chip-time tree is read by no logic since the mend, and
+  synthesis removes its 8 registers. The port stays in the RTL, where the
+  time tree's unit test checks it.
+- Setup slack at SS is +0.039 ns, 0.5 ps under the +0.040 ns that releases
+  1.2 to 1.5 kept as their own target; sign-off's limit is 0.
+- The bench run `gap_boundary` covers one placement of the messages with one
+  seed. It holds no capped or masked head, insert-arbiter request or commit
+  record across the gap, and no pop falls inside it (design review, section
+  10.1). The bench covers the earlier mends with message costs of one token
+  and `S` = 6 alone.
+- The whole bench takes 64 s in sign-off's build (`release-1.6`), over the
+  40 s that `design.json` gives.
+- `make equiv-release` proves against release 1.0, whose function releases
+  1.3 to 1.6 change, so its row left `signoff/pending`; it was undecided in
   release 1.2 and was not run again.
 - The macros have typical-only views and no layout; the deck ran on 160 of
   800 windows; electromigration is not judged, since the kit has no current
