@@ -163,7 +163,13 @@ macros of ports 6 and 7 and the meta stores of ports 1, 2, 6 and 7 arrive
 -17.1 ps, against the aim of -12 ps of the specification, section 14.2).
 Sign-off's timing passes at every corner with these arrivals, with at least
 208.2 ps of setup slack into the macros and 121.9 ps out of them at SS, and
-hold met at FF. The cause was not traced. Mending it needs a change of the
+hold met at FF. The global route stage's log of ``layout-16a`` shows the
+trim on its own parasitics: every macro within 3.9 ps of the aim of -12 ps
+(-8.1 to -15.7 ps), with its registers' mean at 402 to 446 ps. On the final
+extraction the means lie at 369 to 391 ps and eight macros fell 15 to 25 ps
+further ahead of them than the trim left them, most at the banks of ports 6
+and 7. Why the final parasitics move these branches more than the registers'
+was not traced. Mending it needs a change of the
 clock tree stage and a new layout and sign-off, which did not fit in this
 release, and the miss stays open as ``macro_clock`` in ``signoff/pending``.
 The check was not run on ``layout-16a`` before the release run.
